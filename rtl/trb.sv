@@ -28,7 +28,9 @@ module trb (
   localparam int BLOCKS = 6;
   localparam logic [6:0] LAST_POSITION = 7'd127;
   localparam logic [6:0] DATA_POSITION = 7'd32;
-  localparam logic [6:0] READY_POSITION = 7'd124;
+  // Steps reach the traceback up to 15 slot starts after their slot began
+  // (the sequencer's drain bound), so the open block must keep room for 16.
+  localparam logic [6:0] READY_POSITION = 7'd111;
 
   function automatic logic [2:0] next_block(input logic [2:0] block);
     next_block = (block == 3'd5) ? 3'd0 : block + 3'd1;

@@ -132,12 +132,14 @@ it reaches the old packet's places only 384 steps later.
 Step admission
 ~~~~~~~~~~~~~~
 
-``step_ready`` is high when the open block has room for at least four more
+``step_ready`` is high when the open block has room for at least 16 more
 steps, or the next ring place is free. Steps arrive only from started slots,
-at most one a slot. When ``seq`` decides to start a slot, at most two steps
-are not yet counted in ``step_ready``: the one of the running slot and the
-one of the slot that starts. Four leaves a margin of two for a later strobe
-of the trellis. A place is free only after the last decode read of its block
+at most one a slot. The datapath delivers the step of a slot within 15 slot
+starts of that slot, which is the bound that ``seq`` also uses to drain the
+datapath before a cut. When ``seq`` decides to start a slot, at most 16 steps
+are therefore not yet counted in ``step_ready``: those of the slots still in
+the equalizer, matched filters, branch metrics and trellis, and the one of
+the slot that starts. A place is free only after the last decode read of its block
 has been issued, so no survivor word is ever written over a word that has
 not been decided. An assertion checks that every new block starts in a free
 place.
