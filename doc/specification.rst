@@ -99,8 +99,13 @@ Symbol slots
 Everything after the buffer advances in slots of 8 cycles. ``seq`` drives
 ``slot_start`` high in the first cycle of a slot and ``slot_cycle[2:0]`` counts
 0 to 7 through it. A slot starts only when the buffer holds the word that it
-needs, the traceback has a free survivor block for the step and the decision
-path has room for what the slot can produce. No unit stalls inside a slot.
+needs and the traceback has room in a free survivor block for the step. No
+unit stalls inside a slot. The traceback holds back its own decisions, so the
+decision FIFO never needs to stop a slot (``dout.room`` is always high). Every
+unit delivers the result of a slot within a fixed number of slot starts, and
+the whole datapath delivers a slot's step to the traceback within 15 slot
+starts, which is the bound that ``seq`` uses to drain the datapath before it
+passes a cut to the traceback.
 
 For each packet the equalizer is fed the words ``64 - EQ_HEAD`` to
 ``3167 + EQ_TAIL``, one word a slot. The first ``EQ_HEAD`` words fill the
@@ -155,7 +160,8 @@ and its MMSE target is ``s[n]``. The shadow taps are 16-bit I and Q with 1.0
 = 4096. At the tap swap the active taps take ``shadow >>> 4`` (12 bits, 1.0 =
 256). The estimator reads and writes the shadow taps through a port of the
 equalizer: two read indices with their data, combinational, and one write a
-cycle. ``seq`` swaps the taps in the slot of the packet's first equalizer word.
+cycle. ``seq`` swaps the taps with the ``slot_start`` at which the equalizer
+begins work on the packet's first word (word 62).
 
 Memory images
 -------------
