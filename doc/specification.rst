@@ -90,8 +90,9 @@ SRAMs, clock gates and synchronizers are used only through the wrappers
 ``sram_512x32``, ``sram_256x32``, ``clock_gate``, ``sync_bit`` and
 ``sync_reset``. Every memory uses port 0 alone, at most one access a cycle,
 with port 1 tied off. Read data changes after the falling edge, so every read
-is registered at the next rising edge inside the wrapper, and the data is
-available one cycle after the address.
+is registered at the next rising edge inside the wrapper. Read data presented
+in cycle c (address and select set up to the edge that ends c) is valid in
+cycle c + 2 and held until the next read.
 
 Symbol slots
 ------------
@@ -120,8 +121,9 @@ Streams between units
 Each datapath unit passes its result for a slot to the next unit with a
 one-cycle ``valid`` strobe and the flags ``first`` (first symbol of the packet)
 and ``last`` (last symbol). The result stays in the producer's output
-registers until its next strobe. A unit begins the work of a slot at
-``slot_start`` with the last result that it captured.
+registers until its next strobe. A unit strobes at most once between two slot
+starts, and never in a ``slot_start`` cycle. A unit begins the work of a slot
+at ``slot_start`` with the last result that it captured.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +156,7 @@ Equalizer and estimator
 
 The equalizer computes
 
-    e[n] = sum_{i=0}^{N-1} w_i x[n + A - i],   N = EQ_TAPS,  A = N/2 + 7
+    e[n] = sum_{i=0}^{N-1} w_i x[n + A - i],   N = EQ_TAPS,  A = floor(N/2) + 7
 
 and its MMSE target is ``s[n]``. The shadow taps are 16-bit I and Q with 1.0
 = 4096. At the tap swap the active taps take ``shadow >>> 4`` (12 bits, 1.0 =

@@ -1,0 +1,390 @@
+// Matched filters for the three principal PAM pulses, and the table cache.
+// The filters run in transposed form: each slot takes the newest equalized
+// pair j, finishes symbol j-3 with it and adds its terms to the partial sums
+// of symbols j-2, j-1 and j, on six multipliers over the eight slot cycles.
+// On cache_load the taps, pseudo-symbols, trellis start and loop gains are
+// read out of u_table into shift registers, which then hold still.
+module mf (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic          slot_start,
+  input  logic [2:0]    slot_cycle,
+  input  logic          in_valid,
+  input  logic          in_first,
+  input  logic          in_last,
+  input  logic [39:0]   in_samples,
+  input  logic          cache_load,
+  output logic          cache_ready,
+  input  logic          fw_req,
+  input  logic          fw_write,
+  input  logic [7:0]    fw_addr,
+  input  logic [31:0]   fw_wdata,
+  output logic          fw_ack,
+  output logic [31:0]   fw_rdata,
+  output logic          out_valid,
+  output logic          out_first,
+  output logic          out_last,
+  output logic          out_parity,
+  output logic [71:0]   out_y,
+  output logic [2303:0] pseudo,
+  output logic [5:0]    trellis_start,
+  output logic [31:0]   loop_gains
+);
+
+  // cache load sequence
+  logic       load_active;
+  logic [7:0] load_addr;
+  logic [7:0] next_addr;
+
+  always_comb begin
+    case (load_addr)
+      8'h2F:   next_addr = 8'h40;
+      8'h9F:   next_addr = 8'hC0;
+      default: next_addr = load_addr + 8'd1;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_active <= 1'b0;
+      load_addr   <= 8'd0;
+    end else if (cache_load) begin
+      load_active <= 1'b1;
+      load_addr   <= 8'd0;
+    end else if (load_active) begin
+      load_active <= load_addr != 8'hC1;
+      load_addr   <= next_addr;
+    end
+  end
+
+  // table memory
+  logic        table_cs;
+  logic        table_we;
+  logic [7:0]  table_addr;
+  logic [31:0] table_rdata;
+
+  assign table_cs = load_active | fw_req;
+  assign table_we = ~load_active & fw_write;
+  assign table_addr = load_active ? load_addr : fw_addr;
+
+  sram_256x32 u_table (
+    .clk   (clk),
+    .cs    (table_cs),
+    .we    (table_we),
+    .addr  (table_addr),
+    .wdata (fw_wdata),
+    .rdata (table_rdata)
+  );
+
+  // Read data comes two cycles after the address, so the fetch kind and the
+  // firmware acknowledge travel through two flops.
+  logic [1:0] fetch_taps;
+  logic [1:0] fetch_pseudo;
+  logic [1:0] fetch_misc;
+  logic [1:0] fetch_done;
+  logic       fw_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_taps   <= 2'b00;
+      fetch_pseudo <= 2'b00;
+      fetch_misc   <= 2'b00;
+      fetch_done   <= 2'b00;
+      fw_pending   <= 1'b0;
+      fw_ack       <= 1'b0;
+    end else begin
+      fetch_taps   <= {fetch_taps[0], load_active && load_addr[7:6] == 2'b00};
+      fetch_pseudo <= {fetch_pseudo[0], load_active && (load_addr[7:6] == 2'b01 || load_addr[7:6] == 2'b10)};
+      fetch_misc   <= {fetch_misc[0], load_active && load_addr[7:6] == 2'b11};
+      fetch_done   <= {fetch_done[0], load_active && load_addr == 8'hC1};
+      fw_pending   <= fw_req;
+      fw_ack       <= fw_pending;
+    end
+  end
+
+  assign fw_rdata = table_rdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cache_ready <= 1'b0;
+    end else if (cache_load) begin
+      cache_ready <= 1'b0;
+    end else if (fetch_done[1]) begin
+      cache_ready <= 1'b1;
+    end
+  end
+
+  // cache shift registers, entry 0 loaded first
+  logic              taps_clk;
+  logic              pseudo_clk;
+  logic              misc_clk;
+  logic signed [9:0] taps [48];
+  logic [23:0]       pseudo_entry [96];
+
+  clock_gate u_taps_gate (
+    .clk         (clk),
+    .enable      (fetch_taps[1]),
+    .test_enable (scan_en),
+    .gated_clk   (taps_clk)
+  );
+
+  clock_gate u_pseudo_gate (
+    .clk         (clk),
+    .enable      (fetch_pseudo[1]),
+    .test_enable (scan_en),
+    .gated_clk   (pseudo_clk)
+  );
+
+  clock_gate u_misc_gate (
+    .clk         (clk),
+    .enable      (fetch_misc[1]),
+    .test_enable (scan_en),
+    .gated_clk   (misc_clk)
+  );
+
+  always_ff @(posedge taps_clk) begin
+    for (int e = 0; e < 47; e++) begin
+      taps[e] <= taps[e + 1];
+    end
+    taps[47] <= table_rdata[9:0];
+  end
+
+  always_ff @(posedge pseudo_clk) begin
+    for (int e = 0; e < 95; e++) begin
+      pseudo_entry[e] <= pseudo_entry[e + 1];
+    end
+    pseudo_entry[95] <= {table_rdata[27:16], table_rdata[11:0]};
+  end
+
+  // word 0xC0 passes through loop_gains on its way to trellis_start
+  always_ff @(posedge misc_clk) begin
+    trellis_start <= loop_gains[5:0];
+    loop_gains    <= table_rdata;
+  end
+
+  for (genvar e = 0; e < 96; e++) begin : pseudo_out
+    assign pseudo[24 * e +: 24] = pseudo_entry[e];
+  end
+
+  // pair taken at slot start
+  logic        pending;
+  logic        take;
+  logic        copy_clk;
+  logic [39:0] copy_samples;
+  logic        copy_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else if (in_valid) begin
+      pending <= 1'b1;
+    end else if (slot_start) begin
+      pending <= 1'b0;
+    end
+  end
+
+  assign take = slot_start & pending;
+
+  clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    copy_samples <= in_samples;
+  end
+
+  always_ff @(posedge copy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_last <= 1'b0;
+    end else begin
+      copy_last <= in_last;
+    end
+  end
+
+  // pair parity and fill, pair 64 is even
+  logic       pair_odd;
+  logic [1:0] fill;
+  logic       symbol_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_odd     <= 1'b0;
+      fill         <= 2'd0;
+      symbol_first <= 1'b0;
+    end else if (take) begin
+      pair_odd     <= ~in_first & ~pair_odd;
+      fill         <= in_first ? 2'd0 : fill + {1'b0, fill != 2'd3};
+      symbol_first <= ~in_first & (fill == 2'd2);
+    end
+  end
+
+  // product steps follow slot_cycle; step s uses tap {~s[2], ~s[1], s[0]}
+  logic              running;
+  logic              step_valid;
+  logic              current_odd;
+  logic              tap_parity;
+  logic [2:0]        tap_index;
+  logic [19:0]       early_sample;
+  logic [19:0]       step_sample;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else if (slot_start) begin
+      running <= pending;
+    end else if (slot_cycle == 3'd7) begin
+      running <= 1'b0;
+    end
+  end
+
+  // The copy is written at the end of the slot start cycle, so step 0
+  // reads the pair and its first flag straight from the equalizer.
+  assign step_valid = slot_start ? pending : running;
+  assign current_odd = slot_start ? ~in_first & ~pair_odd : pair_odd;
+  assign tap_parity = current_odd ^ ~slot_cycle[1];
+  assign tap_index = {~slot_cycle[2], ~slot_cycle[1], slot_cycle[0]};
+  assign early_sample = slot_start ? in_samples[19:0] : copy_samples[19:0];
+  assign step_sample = slot_cycle[0] ? copy_samples[39:20] : early_sample;
+
+  // operands are registered, so the multipliers sit alone between flops
+  logic [19:0] operand_sample;
+
+  always_ff @(posedge clk) begin
+    operand_sample <= step_sample;
+  end
+
+  // tags beside the operands and the products
+  logic       operand_valid;
+  logic [2:0] operand_step;
+  logic       acc_valid;
+  logic [2:0] acc_step;
+  logic       emit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      operand_step  <= 3'd0;
+      acc_valid     <= 1'b0;
+      acc_step      <= 3'd0;
+    end else begin
+      operand_valid <= step_valid;
+      operand_step  <= slot_cycle;
+      acc_valid     <= operand_valid;
+      acc_step      <= operand_step;
+    end
+  end
+
+  assign emit = acc_valid && acc_step == 3'd1 && fill == 2'd3;
+
+  // six lanes, lane 2k for I and 2k+1 for Q of pulse k
+  for (genvar k = 0; k < 3; k++) begin : pulse
+    logic signed [9:0] lane_taps [16];
+    logic signed [9:0] tap_operand;
+
+    for (genvar p = 0; p < 2; p++) begin : parity
+      for (genvar t = 0; t < 8; t++) begin : tap
+        assign lane_taps[8 * p + t] = taps[24 * p + 8 * k + t];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      tap_operand <= lane_taps[{tap_parity, tap_index}];
+    end
+
+    for (genvar c = 0; c < 2; c++) begin : part
+      logic signed [9:0]  sample;
+      logic signed [19:0] product;
+      logic signed [20:0] partial_two;
+      logic signed [21:0] partial_four;
+      logic signed [21:0] partial_six;
+      logic signed [21:0] base;
+      logic signed [21:0] acc;
+      logic signed [22:0] total;
+      logic signed [14:0] scaled;
+      logic signed [11:0] rounded;
+      logic signed [11:0] filtered;
+
+      assign sample = operand_sample[10 * c +: 10];
+
+      always_ff @(posedge clk) begin
+        product <= sample * tap_operand;
+      end
+
+      // The base is picked beside the product, a cycle ahead of its
+      // addition, to keep the select fanout out of the adder's cycle.
+      // partial_two starts at 128, the rounding half of the output shift.
+      always_ff @(posedge clk) begin
+        case (operand_step[2:1])
+          2'd0:    base <= partial_six;
+          2'd1:    base <= partial_four;
+          2'd2:    base <= 22'(partial_two);
+          default: base <= 22'sd128;
+        endcase
+      end
+
+      always_ff @(posedge clk) begin
+        acc <= base + 22'(product);
+      end
+
+      assign total = 23'(acc) + 23'(product);
+
+      always_ff @(posedge clk) begin
+        if (acc_valid && acc_step[0]) begin
+          case (acc_step[2:1])
+            2'd1:    partial_six <= 22'(total);
+            2'd2:    partial_four <= 22'(total);
+            2'd3:    partial_two <= 21'(total);
+            default: ;
+          endcase
+        end
+      end
+
+      assign scaled = total[22:8];
+
+      always_comb begin
+        if (!scaled[14] && |scaled[13:11]) begin
+          rounded = 12'sd2047;
+        end else if (scaled[14] && !(&scaled[13:11])) begin
+          rounded = -12'sd2048;
+        end else begin
+          rounded = scaled[11:0];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (emit) begin
+          filtered <= rounded;
+        end
+      end
+
+      assign out_y[12 * (2 * k + c) +: 12] = filtered;
+    end
+  end
+
+  // output flags, held with out_y
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid  <= 1'b0;
+      out_first  <= 1'b0;
+      out_last   <= 1'b0;
+      out_parity <= 1'b0;
+    end else begin
+      out_valid <= emit;
+      if (emit) begin
+        out_first  <= symbol_first;
+        out_last   <= copy_last;
+        out_parity <= ~pair_odd;
+      end
+    end
+  end
+
+  // stream and table port rules
+  no_pair_at_start: assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && slot_start));
+  pair_per_slot: assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> !pending);
+  no_firmware_during_load: assert property (@(posedge clk) disable iff (!rst_n) fw_req |-> !load_active && !cache_load);
+
+endmodule
