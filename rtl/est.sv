@@ -1,0 +1,1144 @@
+// Channel estimator and MMSE tap solver of one packet.
+// A sequencer issues at most one op a cycle into a pipeline of two complex
+// MAC lanes: issue with the Gram read (I), wait (W), operands (O),
+// multiply (M), complex combine (C), accumulate (A), output rounding (P)
+// and write-back (B).
+// The program correlates the preamble with the stored reference, applies
+// the inverse Gram matrix, sums the residual energy, normalizes the
+// autocorrelation by one reciprocal and runs eight Gauss-Seidel sweeps in
+// the equalizer's shadow taps.
+module est #(
+  parameter int EQ_TAPS = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        start,
+  input  logic        abort,
+  output logic        busy,
+  output logic        done,
+  output logic        rd_req,
+  output logic [5:0]  rd_word,
+  input  logic        rd_grant,
+  input  logic        rd_valid,
+  input  logic [31:0] rd_data,
+  input  logic        fw_req,
+  input  logic        fw_write,
+  input  logic [8:0]  fw_addr,
+  input  logic [31:0] fw_wdata,
+  output logic        fw_ack,
+  output logic [31:0] fw_rdata,
+  output logic [4:0]  tap_rd_index0,
+  output logic [4:0]  tap_rd_index1,
+  input  logic [31:0] tap_rd_data0,
+  input  logic [31:0] tap_rd_data1,
+  output logic        tap_wr_en,
+  output logic [4:0]  tap_wr_index,
+  output logic [31:0] tap_wr_data,
+  output logic [31:0] noise,
+  output logic [15:0] cycles
+);
+
+  localparam int DELAY       = EQ_TAPS / 2 + 7;
+  localparam int CYCLE_BOUND = 6000;
+  localparam int FETCHES     = 114;
+
+  localparam logic [8:0] SCALE_WORD     = 9'h100;
+  localparam logic [8:0] DIVISOR_WORD   = 9'h101;
+  localparam logic [8:0] REFERENCE_BASE = 9'h1C0;
+
+  // The noise quotient is needed at stage C of the first autocorrelation op,
+  // 34 cycles after the noise op issues.
+  localparam logic [5:0] NOISE_GAP  = 6'd33;
+  localparam logic [5:0] ENERGY_GAP = 6'd3;
+  localparam logic [5:0] DRAIN_GAP  = 6'd7;
+
+  typedef enum logic [3:0] {
+    OP_NONE,
+    OP_SCALE_WORD,
+    OP_DIVISOR_WORD,
+    OP_CORR,
+    OP_LS,
+    OP_RES,
+    OP_ENERGY,
+    OP_NOISE,
+    OP_AUTO,
+    OP_DIAGONAL,
+    OP_TARGET,
+    OP_RATIO,
+    OP_SWEEP
+  } op_kind_t;
+
+  typedef struct packed {
+    op_kind_t   kind;
+    logic       first;
+    logic       last;
+    logic       odd;
+    logic       mask;
+    logic [3:0] index;
+    logic [3:0] index_b;
+    logic [4:0] dest;
+    logic [4:0] tap0;
+    logic [4:0] tap1;
+    logic [3:0] lag0;
+    logic [3:0] lag1;
+    logic       conj0;
+    logic       conj1;
+    logic       zero0;
+    logic       zero1;
+    logic       target_valid;
+    logic [3:0] target;
+  } op_t;
+
+  typedef enum logic [3:0] {
+    PHASE_IDLE,
+    PHASE_CONST,
+    PHASE_CORR,
+    PHASE_LS,
+    PHASE_RES,
+    PHASE_ENERGY,
+    PHASE_NOISE,
+    PHASE_AUTO,
+    PHASE_NORM,
+    PHASE_SWEEP,
+    PHASE_DRAIN
+  } phase_t;
+
+  phase_t     phase;
+  logic [5:0] word;
+  logic [4:0] step;
+  logic [3:0] row;
+  logic [3:0] column;
+  logic [3:0] lag;
+  logic [3:0] term;
+  logic       diagonal_next;
+  logic [4:0] norm;
+  logic [2:0] sweep;
+  logic [4:0] tap;
+  logic [3:0] pair;
+  logic [5:0] gap;
+  logic       restart;
+  logic       stop;
+
+  assign restart = start & ((phase == PHASE_IDLE) | abort);
+  assign stop    = abort & ~start;
+
+  // buffer reads
+
+  logic [6:0] fetch_count;
+  logic [5:0] fetch_word;
+  logic [1:0] grant_pending;
+  logic [1:0] fifo_count;
+  logic       claim_pending;
+  logic       fifo_write_pointer;
+  logic       fifo_read_pointer;
+  logic [31:0] fifo_word [2];
+  logic       fifo_push;
+  logic       fifo_pop;
+  logic       word_claim;
+  logic       word_ready;
+  logic [1:0] in_flight;
+
+  assign in_flight  = {1'b0, grant_pending[0]} + {1'b0, grant_pending[1]};
+  assign rd_req     = (phase != PHASE_IDLE) & (fetch_count != 7'(FETCHES))
+                    & ((fifo_count + in_flight) < 2'd2);
+  assign rd_word    = fetch_word;
+  assign fifo_push  = grant_pending[1] & rd_valid;
+  assign word_ready = (fifo_count - {1'b0, claim_pending}) != 2'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_count        <= '0;
+      fetch_word         <= 6'd7;
+      grant_pending      <= '0;
+      fifo_count         <= '0;
+      claim_pending      <= 1'b0;
+      fifo_write_pointer <= 1'b0;
+      fifo_read_pointer  <= 1'b0;
+    end else if (restart) begin
+      fetch_count        <= '0;
+      fetch_word         <= 6'd7;
+      grant_pending      <= '0;
+      fifo_count         <= '0;
+      claim_pending      <= 1'b0;
+      fifo_write_pointer <= 1'b0;
+      fifo_read_pointer  <= 1'b0;
+    end else begin
+      grant_pending <= {grant_pending[0], rd_req & rd_grant};
+      if (rd_req & rd_grant) begin
+        fetch_count <= fetch_count + 7'd1;
+        fetch_word  <= (fetch_word == 6'd63) ? 6'd7 : fetch_word + 6'd1;
+      end
+      fifo_count    <= fifo_count + {1'b0, fifo_push} - {1'b0, fifo_pop};
+      claim_pending <= claim_pending ^ word_claim ^ fifo_pop;
+      if (fifo_push) begin
+        fifo_write_pointer <= ~fifo_write_pointer;
+      end
+      if (fifo_pop) begin
+        fifo_read_pointer <= ~fifo_read_pointer;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_push) begin
+      fifo_word[fifo_write_pointer] <= rd_data;
+    end
+  end
+
+  // sequencer
+
+  op_t        issue_op;
+  logic       issue;
+  logic [8:0] issue_address;
+  logic       issue_read;
+
+  // Sweep terms of tap k: i = k+1 .. hi, then lo .. k-1. The bounds of each
+  // update are computed one update ahead from tap_ahead and loaded at the
+  // update boundary, which keeps the per-op index logic to one add.
+  typedef struct packed {
+    logic [4:0] first_run;
+    logic [4:0] term_count;
+    logic [3:0] pair_last;
+    logic [4:0] tap_plus1;
+    logic [4:0] run2_base;
+    logic [4:0] lag2_base;
+    logic       target_valid;
+    logic [3:0] target;
+  } update_t;
+
+  logic [4:0] tap_ahead;
+  update_t    update_next;
+  update_t    update_now;
+  update_t    update_ahead;
+  logic [4:0] run_high;
+  logic [4:0] run_low;
+  logic [4:0] first_run;
+  logic [4:0] term_count;
+  logic [5:0] target_index;
+  logic [4:0] term0;
+  logic [4:0] term1;
+  logic       run1_0;
+  logic       run1_1;
+  logic [4:0] sweep_i0;
+  logic [4:0] sweep_i1;
+  logic [4:0] sweep_lag0;
+  logic [4:0] sweep_lag1;
+  logic       sweep_last;
+
+  assign run_high     = ({1'b0, tap_ahead} + 6'd15 > 6'(EQ_TAPS - 1)) ? 5'(EQ_TAPS - 1) : tap_ahead + 5'd15;
+  assign run_low      = (tap_ahead > 5'd15) ? tap_ahead - 5'd15 : 5'd0;
+  assign first_run    = run_high - tap_ahead;
+  assign term_count   = first_run + (tap_ahead - run_low);
+  assign target_index = 6'(DELAY) - {1'b0, tap_ahead};
+
+  always_comb begin
+    update_ahead.first_run    = first_run;
+    update_ahead.term_count   = term_count;
+    update_ahead.pair_last    = 4'((term_count + 5'd1) >> 1) - 4'd1;
+    update_ahead.tap_plus1    = tap_ahead + 5'd1;
+    update_ahead.run2_base    = run_low - first_run;
+    update_ahead.lag2_base    = tap_ahead - (run_low - first_run);
+    update_ahead.target_valid = target_index < 6'd16;
+    update_ahead.target       = target_index[3:0];
+  end
+
+  always_ff @(posedge clk) begin
+    update_next <= update_ahead;
+  end
+
+  assign term0      = {pair, 1'b0};
+  assign term1      = {pair, 1'b1};
+  assign run1_0     = term0 < update_now.first_run;
+  assign run1_1     = term1 < update_now.first_run;
+  assign sweep_i0   = run1_0 ? update_now.tap_plus1 + term0 : update_now.run2_base + term0;
+  assign sweep_i1   = run1_1 ? update_now.tap_plus1 + term1 : update_now.run2_base + term1;
+  assign sweep_lag0 = run1_0 ? term0 + 5'd1 : update_now.lag2_base - term0;
+  assign sweep_lag1 = run1_1 ? term1 + 5'd1 : update_now.lag2_base - term1;
+  assign sweep_last = pair == update_now.pair_last;
+
+  always_comb begin
+    issue_op      = '0;
+    issue         = 1'b0;
+    issue_read    = 1'b0;
+    issue_address = '0;
+    word_claim    = 1'b0;
+    case (phase)
+      PHASE_CONST: begin
+        issue         = 1'b1;
+        issue_read    = 1'b1;
+        issue_op.kind = step[0] ? OP_DIVISOR_WORD : OP_SCALE_WORD;
+        issue_address = step[0] ? DIVISOR_WORD : SCALE_WORD;
+      end
+      PHASE_CORR, PHASE_RES: begin
+        issue         = (step != 5'd0) | word_ready;
+        word_claim    = (step == 5'd0) & word_ready;
+        issue_read    = step != 5'd16;
+        issue_address = REFERENCE_BASE + 9'(word) - 9'(5'((step + 5'd1) >> 1));
+        issue_op.first = step == 5'd0;
+        issue_op.last  = step == 5'd15;
+        issue_op.odd   = step[0];
+        issue_op.index = step[3:0];
+        issue_op.mask  = word == 6'd7;
+        if (phase == PHASE_CORR) begin
+          issue_op.kind = OP_CORR;
+        end else if (step == 5'd16) begin
+          issue_op.kind  = OP_ENERGY;
+          issue_op.first = word == 6'd8;
+          issue_op.mask  = word == 6'd8;
+        end else begin
+          issue_op.kind = OP_RES;
+        end
+      end
+      PHASE_LS: begin
+        issue          = 1'b1;
+        issue_read     = 1'b1;
+        issue_address  = {1'b0, row, column};
+        issue_op.kind  = OP_LS;
+        issue_op.first = column == 4'd0;
+        issue_op.last  = column == 4'd15;
+        issue_op.index = column;
+        issue_op.dest  = {1'b0, row};
+      end
+      PHASE_ENERGY: begin
+        issue         = gap == 6'd0;
+        issue_op.kind = OP_ENERGY;
+      end
+      PHASE_NOISE: begin
+        issue         = 1'b1;
+        issue_op.kind = OP_NOISE;
+      end
+      PHASE_AUTO: begin
+        issue = gap == 6'd0;
+        if (diagonal_next) begin
+          issue_op.kind = OP_DIAGONAL;
+        end else begin
+          issue_op.kind    = OP_AUTO;
+          issue_op.first   = term == lag;
+          issue_op.last    = term == 4'd15;
+          issue_op.index   = term;
+          issue_op.index_b = term - lag;
+          issue_op.dest    = {1'b0, lag};
+        end
+      end
+      PHASE_NORM: begin
+        issue          = 1'b1;
+        issue_op.first = 1'b1;
+        issue_op.last  = 1'b1;
+        if (norm < 5'd16) begin
+          issue_op.kind  = OP_TARGET;
+          issue_op.index = norm[3:0];
+          issue_op.dest  = norm;
+        end else begin
+          issue_op.kind  = OP_RATIO;
+          issue_op.index = 4'(norm - 5'd15);
+          issue_op.dest  = norm - 5'd15;
+        end
+      end
+      PHASE_SWEEP: begin
+        issue                 = 1'b1;
+        issue_op.kind         = OP_SWEEP;
+        issue_op.first        = pair == 4'd0;
+        issue_op.last         = sweep_last;
+        issue_op.dest         = tap;
+        issue_op.tap0         = sweep_i0;
+        issue_op.tap1         = sweep_i1;
+        issue_op.lag0         = sweep_lag0[3:0];
+        issue_op.lag1         = sweep_lag1[3:0];
+        issue_op.conj0        = run1_0;
+        issue_op.conj1        = run1_1;
+        issue_op.zero0        = (sweep == 3'd0) & run1_0;
+        issue_op.zero1        = (term1 >= update_now.term_count) | ((sweep == 3'd0) & run1_1);
+        issue_op.target_valid = update_now.target_valid;
+        issue_op.target       = update_now.target;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase         <= PHASE_IDLE;
+      word          <= '0;
+      step          <= '0;
+      row           <= '0;
+      column        <= '0;
+      lag           <= '0;
+      term          <= '0;
+      diagonal_next <= 1'b0;
+      norm          <= '0;
+      sweep         <= '0;
+      tap           <= '0;
+      tap_ahead     <= '0;
+      update_now    <= '0;
+      pair          <= '0;
+      gap           <= '0;
+    end else if (restart) begin
+      phase <= PHASE_CONST;
+      step  <= '0;
+    end else if (stop) begin
+      phase <= PHASE_IDLE;
+    end else begin
+      if (gap != 6'd0) begin
+        gap <= gap - 6'd1;
+      end
+      case (phase)
+        PHASE_CONST: begin
+          step <= step + 5'd1;
+          if (step[0]) begin
+            phase <= PHASE_CORR;
+            word  <= 6'd7;
+            step  <= '0;
+          end
+        end
+        PHASE_CORR: begin
+          if (issue) begin
+            step <= step + 5'd1;
+            if (step == 5'd15) begin
+              step <= '0;
+              word <= word + 6'd1;
+              if (word == 6'd63) begin
+                phase  <= PHASE_LS;
+                row    <= '0;
+                column <= '0;
+              end
+            end
+          end
+        end
+        PHASE_LS: begin
+          column <= column + 4'd1;
+          if (column == 4'd15) begin
+            row <= row + 4'd1;
+            if (row == 4'd15) begin
+              phase <= PHASE_RES;
+              word  <= 6'd7;
+              step  <= '0;
+            end
+          end
+        end
+        PHASE_RES: begin
+          if (issue) begin
+            step <= step + 5'd1;
+            if ((step == 5'd16) | ((step == 5'd15) & (word == 6'd7))) begin
+              step <= '0;
+              word <= word + 6'd1;
+            end
+            if ((step == 5'd16) & (word == 6'd63)) begin
+              phase <= PHASE_ENERGY;
+              gap   <= ENERGY_GAP;
+            end
+          end
+        end
+        PHASE_ENERGY: begin
+          if (issue) begin
+            phase <= PHASE_NOISE;
+          end
+        end
+        PHASE_NOISE: begin
+          phase         <= PHASE_AUTO;
+          gap           <= NOISE_GAP;
+          lag           <= '0;
+          term          <= '0;
+          diagonal_next <= 1'b0;
+        end
+        PHASE_AUTO: begin
+          if (issue) begin
+            if (diagonal_next) begin
+              diagonal_next <= 1'b0;
+              lag           <= 4'd1;
+              term          <= 4'd1;
+            end else if (term == 4'd15) begin
+              if (lag == 4'd0) begin
+                diagonal_next <= 1'b1;
+              end else if (lag == 4'd15) begin
+                phase <= PHASE_NORM;
+                norm  <= '0;
+              end else begin
+                lag  <= lag + 4'd1;
+                term <= lag + 4'd1;
+              end
+            end else begin
+              term <= term + 4'd1;
+            end
+          end
+        end
+        PHASE_NORM: begin
+          norm      <= norm + 5'd1;
+          tap_ahead <= '0;
+          if (norm == 5'd30) begin
+            phase      <= PHASE_SWEEP;
+            sweep      <= '0;
+            tap        <= '0;
+            tap_ahead  <= 5'd1;
+            pair       <= '0;
+            update_now <= update_next;
+          end
+        end
+        PHASE_SWEEP: begin
+          pair <= pair + 4'd1;
+          if (sweep_last) begin
+            pair       <= '0;
+            tap        <= tap + 5'd1;
+            tap_ahead  <= (tap_ahead == 5'(EQ_TAPS - 1)) ? 5'd0 : tap_ahead + 5'd1;
+            update_now <= update_next;
+            if (tap == 5'(EQ_TAPS - 1)) begin
+              tap   <= '0;
+              sweep <= sweep + 3'd1;
+              if (sweep == 3'd7) begin
+                phase <= PHASE_DRAIN;
+                gap   <= DRAIN_GAP;
+              end
+            end
+          end
+        end
+        PHASE_DRAIN: begin
+          if (gap == 6'd0) begin
+            phase <= PHASE_IDLE;
+          end
+        end
+        default: begin
+          phase <= PHASE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign busy = phase != PHASE_IDLE;
+  assign done = (phase == PHASE_DRAIN) & (gap == 6'd0);
+
+  // Gram memory, estimator or firmware
+
+  logic        gram_cs;
+  logic        gram_we;
+  logic [8:0]  gram_addr;
+  logic [31:0] gram_wdata;
+  logic [31:0] gram_rdata;
+  logic        fw_take;
+  logic [1:0]  fw_pending;
+
+  assign fw_take    = fw_req & ~busy & (fw_pending == 2'b00);
+  assign gram_cs    = busy ? (issue & issue_read) : fw_take;
+  assign gram_we    = ~busy & fw_write;
+  assign gram_addr  = busy ? issue_address : fw_addr;
+  assign gram_wdata = fw_wdata;
+  assign fw_ack     = fw_pending[1];
+  assign fw_rdata   = gram_rdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fw_pending <= '0;
+    end else begin
+      fw_pending <= {fw_pending[0], fw_take};
+    end
+  end
+
+  sram_512x32 u_gram (
+    .clk   (clk),
+    .cs    (gram_cs),
+    .we    (gram_we),
+    .addr  (gram_addr),
+    .wdata (gram_wdata),
+    .rdata (gram_rdata)
+  );
+
+  // pipeline control
+
+  op_t op_w;
+  op_t op_o;
+  op_t op_m;
+  op_t op_c;
+  op_t op_a;
+  op_t op_p;
+  op_t op_b;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_w <= '0;
+      op_o <= '0;
+      op_m <= '0;
+      op_c <= '0;
+      op_a <= '0;
+      op_p <= '0;
+      op_b <= '0;
+    end else if (restart | stop) begin
+      op_w <= '0;
+      op_o <= '0;
+      op_m <= '0;
+      op_c <= '0;
+      op_a <= '0;
+      op_p <= '0;
+      op_b <= '0;
+    end else begin
+      op_w <= issue ? issue_op : '0;
+      op_o <= op_w;
+      op_m <= op_o;
+      op_c <= op_m;
+      op_a <= op_c;
+      op_p <= op_a;
+      op_b <= op_p;
+    end
+  end
+
+  assign fifo_pop = ((op_o.kind == OP_CORR) | (op_o.kind == OP_RES)) & op_o.first;
+
+  // register files
+
+  // bank A: correlation (24-bit), then autocorrelation and ratios (16-bit)
+  logic signed [23:0] bank_a_re [16];
+  logic signed [23:0] bank_a_im [16];
+  // bank B: LS estimate, then scaled estimate
+  logic signed [15:0] bank_b_re [16];
+  logic signed [15:0] bank_b_im [16];
+
+  logic [3:0] a_port0_index;
+  logic [3:0] a_port1_index;
+  logic [3:0] b_port0_index;
+  logic [3:0] b_port1_index;
+
+  logic signed [23:0] a_port0_re;
+  logic signed [23:0] a_port0_im;
+  logic signed [23:0] a_port1_re;
+  logic signed [23:0] a_port1_im;
+  logic signed [15:0] b_port0_re;
+  logic signed [15:0] b_port0_im;
+  logic signed [15:0] b_port1_re;
+  logic signed [15:0] b_port1_im;
+
+  // Port 1 of bank A serves the correlation update at stage C and the
+  // second sweep lane at stage O; port 1 of bank B serves the target at
+  // stage C and the autocorrelation at stage O. The users never overlap.
+  assign a_port0_index = (op_o.kind == OP_SWEEP) ? op_o.lag0 : op_o.index;
+  assign a_port1_index = (op_c.kind == OP_CORR) ? op_c.index : op_o.lag1;
+  assign b_port0_index = op_o.index;
+  assign b_port1_index = (op_c.kind == OP_SWEEP) ? op_c.target : op_o.index_b;
+
+  assign a_port0_re = bank_a_re[a_port0_index];
+  assign a_port0_im = bank_a_im[a_port0_index];
+  assign a_port1_re = bank_a_re[a_port1_index];
+  assign a_port1_im = bank_a_im[a_port1_index];
+  assign b_port0_re = bank_b_re[b_port0_index];
+  assign b_port0_im = bank_b_im[b_port0_index];
+  assign b_port1_re = bank_b_re[b_port1_index];
+  assign b_port1_im = bank_b_im[b_port1_index];
+
+  // stage O: operands
+
+  logic [15:0] gram_held;
+  logic [31:0] x_word;
+  logic [31:0] x_held;
+  logic [31:0] reference_pair;
+  logic signed [15:0] x_low_re;
+  logic signed [15:0] x_low_im;
+  logic signed [15:0] x_high_re;
+  logic signed [15:0] x_high_im;
+  logic signed [15:0] s0_re;
+  logic signed [15:0] s0_im;
+  logic signed [15:0] s1_re;
+  logic signed [15:0] s1_im;
+  logic signed [23:0] c_scaled_re;
+  logic signed [23:0] c_scaled_im;
+  logic signed [15:0] residual0_re;
+  logic signed [15:0] residual0_im;
+  logic signed [15:0] residual1_re;
+  logic signed [15:0] residual1_im;
+  logic [31:0]        quotient;
+  logic signed [15:0] reciprocal;
+
+  logic signed [15:0] a0_re, a0_im, b0_re, b0_im;
+  logic signed [15:0] a1_re, a1_im, b1_re, b1_im;
+  logic signed [15:0] op_a0_re, op_a0_im, op_b0_re, op_b0_im;
+  logic signed [15:0] op_a1_re, op_a1_im, op_b1_re, op_b1_im;
+
+  logic [4:0] scale_shift;
+  logic [23:0] noise_divisor;
+
+  assign x_word = op_o.first ? fifo_word[fifo_read_pointer] : x_held;
+  assign x_low_re  = 16'(signed'(x_word[7:0]));
+  assign x_low_im  = 16'(signed'(x_word[15:8]));
+  assign x_high_re = 16'(signed'(x_word[23:16]));
+  assign x_high_im = 16'(signed'(x_word[31:24]));
+
+  // samples s[2k - l] and s[2k + 1 - l] for an even or odd l
+  assign reference_pair = op_o.odd ? {gram_held, gram_rdata[31:16]} : gram_rdata;
+  assign s0_re = 16'(signed'(reference_pair[7:0]));
+  assign s0_im = 16'(signed'(reference_pair[15:8]));
+  assign s1_re = 16'(signed'(reference_pair[23:16]));
+  assign s1_im = 16'(signed'(reference_pair[31:24]));
+
+  // Truncation, not rounding, keeps an incrementer off the register-file read path.
+  assign c_scaled_re = a_port0_re >>> 7;
+  assign c_scaled_im = a_port0_im >>> 7;
+  assign reciprocal   = {1'b0, quotient[14:0]};
+
+  always_comb begin
+    a0_re = '0;
+    a0_im = '0;
+    b0_re = '0;
+    b0_im = '0;
+    a1_re = '0;
+    a1_im = '0;
+    b1_re = '0;
+    b1_im = '0;
+    case (op_o.kind)
+      OP_CORR: begin
+        a0_re = op_o.mask ? 16'sd0 : x_low_re;
+        a0_im = op_o.mask ? 16'sd0 : x_low_im;
+        b0_re = s0_re;
+        b0_im = s0_im;
+        a1_re = x_high_re;
+        a1_im = x_high_im;
+        b1_re = s1_re;
+        b1_im = s1_im;
+      end
+      OP_LS: begin
+        a0_re = gram_rdata[15:0];
+        a0_im = gram_rdata[31:16];
+        b0_re = c_scaled_re[15:0];
+        b0_im = c_scaled_im[15:0];
+      end
+      OP_RES: begin
+        a0_re = b_port0_re;
+        a0_im = b_port0_im;
+        b0_re = s0_re;
+        b0_im = s0_im;
+        a1_re = b_port0_re;
+        a1_im = b_port0_im;
+        b1_re = s1_re;
+        b1_im = s1_im;
+      end
+      OP_ENERGY: begin
+        a0_re = op_o.mask ? 16'sd0 : residual0_re;
+        a0_im = op_o.mask ? 16'sd0 : residual0_im;
+        b0_re = residual0_re;
+        b0_im = residual0_im;
+        a1_re = residual1_re;
+        a1_im = residual1_im;
+        b1_re = residual1_re;
+        b1_im = residual1_im;
+      end
+      OP_AUTO: begin
+        a0_re = b_port0_re;
+        a0_im = b_port0_im;
+        b0_re = b_port1_re;
+        b0_im = b_port1_im;
+      end
+      OP_TARGET: begin
+        a0_re = b_port0_re;
+        a0_im = b_port0_im;
+        b0_re = reciprocal;
+      end
+      OP_RATIO: begin
+        a0_re = a_port0_re[15:0];
+        a0_im = a_port0_im[15:0];
+        b0_re = reciprocal;
+      end
+      OP_SWEEP: begin
+        a0_re = a_port0_re[15:0];
+        a0_im = a_port0_im[15:0];
+        b0_re = op_o.zero0 ? 16'sd0 : tap_rd_data0[15:0];
+        b0_im = op_o.zero0 ? 16'sd0 : tap_rd_data0[31:16];
+        a1_re = a_port1_re[15:0];
+        a1_im = a_port1_im[15:0];
+        b1_re = op_o.zero1 ? 16'sd0 : tap_rd_data1[15:0];
+        b1_im = op_o.zero1 ? 16'sd0 : tap_rd_data1[31:16];
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign tap_rd_index0 = (op_o.kind == OP_SWEEP) ? op_o.tap0 : 5'd0;
+  assign tap_rd_index1 = (op_o.kind == OP_SWEEP) ? op_o.tap1 : 5'd0;
+
+  always_ff @(posedge clk) begin
+    op_a0_re <= a0_re;
+    op_a0_im <= a0_im;
+    op_b0_re <= b0_re;
+    op_b0_im <= b0_im;
+    op_a1_re <= a1_re;
+    op_a1_im <= a1_im;
+    op_b1_re <= b1_re;
+    op_b1_im <= b1_im;
+    if ((op_o.kind == OP_CORR) | (op_o.kind == OP_RES)) begin
+      gram_held <= gram_rdata[15:0];
+    end
+    if (op_o.first & ((op_o.kind == OP_CORR) | (op_o.kind == OP_RES))) begin
+      x_held <= fifo_word[fifo_read_pointer];
+    end
+    if (op_o.kind == OP_SCALE_WORD) begin
+      scale_shift <= gram_rdata[4:0];
+    end
+    if (op_o.kind == OP_DIVISOR_WORD) begin
+      noise_divisor <= gram_rdata[23:0];
+    end
+  end
+
+  // stage M: products
+
+  logic signed [31:0] lane0_rr, lane0_ii, lane0_ri, lane0_ir;
+  logic signed [31:0] lane1_rr, lane1_ii, lane1_ri, lane1_ir;
+
+  est_lane u_lane0 (
+    .clk  (clk),
+    .a_re (op_a0_re),
+    .a_im (op_a0_im),
+    .b_re (op_b0_re),
+    .b_im (op_b0_im),
+    .rr   (lane0_rr),
+    .ii   (lane0_ii),
+    .ri   (lane0_ri),
+    .ir   (lane0_ir)
+  );
+
+  est_lane u_lane1 (
+    .clk  (clk),
+    .a_re (op_a1_re),
+    .a_im (op_a1_im),
+    .b_re (op_b1_re),
+    .b_im (op_b1_im),
+    .rr   (lane1_rr),
+    .ii   (lane1_ii),
+    .ri   (lane1_ri),
+    .ir   (lane1_ir)
+  );
+
+  // stage C: complex combine
+
+  // Each lane's real and imaginary parts leave this stage with the sign of
+  // the accumulation already applied, so stage A adds three operands.
+  logic conj_b;
+  logic conj_a0;
+  logic conj_a1;
+  logic subtract;
+  logic signed [32:0] term0_re, term0_im;
+  logic signed [32:0] term1_re, term1_im;
+  logic signed [32:0] lane0_re, lane0_im;
+  logic signed [32:0] lane1_re, lane1_im;
+
+  assign conj_b   = (op_c.kind == OP_CORR) | (op_c.kind == OP_ENERGY) | (op_c.kind == OP_AUTO);
+  assign conj_a0  = (op_c.kind == OP_SWEEP) & op_c.conj0;
+  assign conj_a1  = (op_c.kind == OP_SWEEP) & op_c.conj1;
+  assign subtract = (op_c.kind == OP_RES) | (op_c.kind == OP_SWEEP);
+
+  function automatic logic signed [32:0] combine(input logic signed [31:0] first,
+                                                 input logic signed [31:0] second,
+                                                 input logic negate_first,
+                                                 input logic negate_second);
+    logic signed [32:0] left;
+    logic signed [32:0] right;
+    left    = 33'(first) ^ {33{negate_first}};
+    right   = 33'(second) ^ {33{negate_second}};
+    combine = left + right + 33'(negate_first) + 33'(negate_second);
+  endfunction
+
+  assign term0_re = combine(lane0_rr, lane0_ii, subtract, ~(conj_b | conj_a0) ^ subtract);
+  assign term0_im = combine(lane0_ri, lane0_ir, conj_b ^ subtract, conj_a0 ^ subtract);
+  assign term1_re = combine(lane1_rr, lane1_ii, subtract, ~(conj_b | conj_a1) ^ subtract);
+  assign term1_im = combine(lane1_ri, lane1_ir, conj_b ^ subtract, conj_a1 ^ subtract);
+
+  // Accumulation bases that do not depend on the previous op are registered
+  // here, which keeps the register-file reads out of stage A.
+  logic signed [39:0] preload;
+  logic signed [39:0] start_re, start_im;
+  logic signed [39:0] start_next_re, start_next_im;
+
+  assign preload = 40'(quotient > 32'h0FFF_FFFF ? 32'h0FFF_FFFF : quotient) <<< 10;
+
+  always_comb begin
+    start_next_re = 40'sd0;
+    start_next_im = 40'sd0;
+    if ((op_c.kind == OP_CORR) & ~op_c.mask) begin
+      start_next_re = 40'(a_port1_re);
+      start_next_im = 40'(a_port1_im);
+    end
+    if ((op_c.kind == OP_RES) & op_c.first) begin
+      start_next_re = 40'(signed'(x_held[7:0])) <<< 13;
+      start_next_im = 40'(signed'(x_held[15:8])) <<< 13;
+    end
+    if ((op_c.kind == OP_AUTO) & op_c.first & (op_c.dest == 5'd0)) begin
+      start_next_re = preload;
+    end
+    if ((op_c.kind == OP_SWEEP) & op_c.first & op_c.target_valid) begin
+      start_next_re = 40'(b_port1_re) <<< 15;
+      start_next_im = -(40'(b_port1_im) <<< 15);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane0_re <= term0_re;
+    lane0_im <= term0_im;
+    lane1_re <= term1_re;
+    lane1_im <= term1_im;
+    start_re <= start_next_re;
+    start_im <= start_next_im;
+  end
+
+  // stage A: accumulate
+
+  // One three-operand sum per component serves the main accumulator, the
+  // correlation entries and the residual energy.
+  logic signed [39:0] acc0_re, acc0_im;
+  logic signed [31:0] acc1_re, acc1_im;
+  logic signed [39:0] energy;
+  logic signed [39:0] base_re, base_im;
+  logic signed [39:0] sum_re, sum_im;
+  logic               lane1_on;
+
+  always_comb begin
+    if ((op_a.kind == OP_CORR) | op_a.first) begin
+      base_re = start_re;
+      base_im = start_im;
+    end else if (op_a.kind == OP_ENERGY) begin
+      base_re = energy;
+      base_im = 40'sd0;
+    end else begin
+      base_re = acc0_re;
+      base_im = acc0_im;
+    end
+  end
+
+  // lane 1 has its own accumulator in the residual step
+  assign lane1_on = op_a.kind != OP_RES;
+  assign sum_re   = base_re + 40'(lane0_re) + (lane1_on ? 40'(lane1_re) : 40'sd0);
+  assign sum_im   = base_im + 40'(lane0_im) + (lane1_on ? 40'(lane1_im) : 40'sd0);
+
+  always_ff @(posedge clk) begin
+    case (op_a.kind)
+      OP_LS, OP_RES, OP_AUTO, OP_TARGET, OP_RATIO, OP_SWEEP: begin
+        acc0_re <= sum_re;
+        acc0_im <= sum_im;
+      end
+      OP_ENERGY: begin
+        energy <= sum_re;
+      end
+      default: begin
+      end
+    endcase
+    if (op_a.kind == OP_RES) begin
+      acc1_re <= (op_a.first ? 32'(signed'(x_held[23:16])) <<< 13 : acc1_re) + 32'(lane1_re);
+      acc1_im <= (op_a.first ? 32'(signed'(x_held[31:24])) <<< 13 : acc1_im) + 32'(lane1_im);
+    end
+  end
+
+  // divider
+
+  logic        divider_start;
+  logic        divider_wide;
+  logic        divider_busy;
+  logic [47:0] divider_numerator;
+  logic [23:0] divider_divisor;
+  logic signed [15:0] result_re;
+  logic signed [15:0] result_im;
+
+  assign divider_wide      = op_a.kind == OP_NOISE;
+  assign divider_start     = divider_wide | (op_b.kind == OP_DIAGONAL);
+  assign divider_numerator = divider_wide ? {energy, 8'd0} : 48'h0000_2000_0000;
+  assign divider_divisor   = divider_wide ? noise_divisor : {8'd0, result_re};
+
+  est_divider u_divider (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (restart),
+    .start     (divider_start),
+    .wide      (divider_wide),
+    .numerator (divider_numerator),
+    .divisor   (divider_divisor),
+    .busy      (divider_busy),
+    .quotient  (quotient)
+  );
+
+  // stage P: output rounding
+
+  logic [4:0]  diagonal_shift;
+  logic [4:0]  output_shift;
+  logic [4:0]  shift_next;
+  logic [4:0]  msb_shift;
+  logic        output_enable;
+  logic signed [15:0] round_re;
+  logic signed [15:0] round_im;
+  logic [5:0]  leading_one;
+
+  // Shifting by one place less and then adding one at the bottom rounds half
+  // up with an incrementer instead of an adder.
+  function automatic logic signed [15:0] round_saturate(input logic signed [39:0] value,
+                                                      input logic [4:0] shift);
+    logic signed [40:0] shifted;
+    logic signed [40:0] rounded;
+    shifted = signed'({value, 1'b0}) >>> shift;
+    rounded = (shifted + 41'sd1) >>> 1;
+    if (~rounded[40] & (|rounded[39:15])) begin
+      round_saturate = 16'sh7FFF;
+    end else if (rounded[40] & ~(&rounded[39:15])) begin
+      round_saturate = -16'sh8000;
+    end else begin
+      round_saturate = rounded[15:0];
+    end
+  endfunction
+
+  function automatic logic signed [15:0] residual_round(input logic signed [31:0] value);
+    logic signed [23:0] rounded;
+    rounded = (24'(value >>> 8) + 24'sd1) >>> 1;
+    if (~rounded[23] & (|rounded[22:15])) begin
+      residual_round = 16'sh7FFF;
+    end else if (rounded[23] & ~(&rounded[22:15])) begin
+      residual_round = -16'sh8000;
+    end else begin
+      residual_round = rounded[15:0];
+    end
+  endfunction
+
+  always_comb begin
+    leading_one = '0;
+    for (int bit_index = 0; bit_index < 40; bit_index++) begin
+      if (acc0_re[bit_index]) begin
+        leading_one = 6'(bit_index);
+      end
+    end
+  end
+
+  // The shift of each op is registered at stage A. The diagonal's own
+  // exponent comes straight from the msb of the accumulator.
+  assign msb_shift = (leading_one > 6'd14) ? 5'(leading_one - 6'd14) : 5'd0;
+
+  always_comb begin
+    case (op_a.kind)
+      OP_LS:       shift_next = scale_shift;
+      OP_TARGET:   shift_next = diagonal_shift + 5'd4;
+      OP_RATIO:    shift_next = 5'd14;
+      OP_SWEEP:    shift_next = 5'd15;
+      OP_DIAGONAL: shift_next = msb_shift;
+      default:     shift_next = diagonal_shift;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    output_shift <= shift_next;
+    if (op_a.kind == OP_DIAGONAL) begin
+      diagonal_shift <= msb_shift;
+    end
+  end
+
+  always_comb begin
+    output_enable = op_p.last;
+    if (op_p.kind == OP_DIAGONAL) begin
+      output_enable = 1'b1;
+    end
+    if ((op_p.kind == OP_AUTO) & (op_p.dest == 5'd0)) begin
+      output_enable = 1'b0;
+    end
+  end
+
+  assign round_re = round_saturate(acc0_re, output_shift);
+  assign round_im = round_saturate(acc0_im, output_shift);
+
+  always_ff @(posedge clk) begin
+    if (output_enable) begin
+      result_re <= round_re;
+      result_im <= round_im;
+    end
+    if ((op_p.kind == OP_RES) & op_p.last) begin
+      residual0_re <= residual_round(acc0_re[31:0]);
+      residual0_im <= residual_round(acc0_im[31:0]);
+      residual1_re <= residual_round(acc1_re);
+      residual1_im <= residual_round(acc1_im);
+    end
+  end
+
+  // stage B: write-back
+
+  logic write_a;
+  logic write_b;
+
+  assign write_a = ((op_b.kind == OP_AUTO) | (op_b.kind == OP_RATIO)) & op_b.last;
+  assign write_b = ((op_b.kind == OP_LS) & op_b.last) | (op_b.kind == OP_TARGET);
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 16; entry++) begin
+      if ((op_a.kind == OP_CORR) & (op_a.index == 4'(entry))) begin
+        bank_a_re[entry] <= sum_re[23:0];
+        bank_a_im[entry] <= sum_im[23:0];
+      end else if (write_a & (op_b.dest[3:0] == 4'(entry))) begin
+        bank_a_re[entry] <= 24'(result_re);
+        bank_a_im[entry] <= 24'(result_im);
+      end
+      if (write_b & (op_b.dest[3:0] == 4'(entry))) begin
+        bank_b_re[entry] <= result_re;
+        bank_b_im[entry] <= result_im;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_wr_en    <= 1'b0;
+      tap_wr_index <= '0;
+      tap_wr_data  <= '0;
+    end else begin
+      tap_wr_en <= (op_p.kind == OP_SWEEP) & op_p.last & ~(restart | stop);
+      if ((op_p.kind == OP_SWEEP) & op_p.last) begin
+        tap_wr_index <= op_p.dest;
+        tap_wr_data  <= {round_im, round_re};
+      end
+    end
+  end
+
+  // status registers
+
+  logic [31:0] noise_pending;
+  logic [15:0] elapsed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      noise_pending <= '0;
+      noise         <= '0;
+      cycles        <= '0;
+      elapsed       <= '0;
+    end else begin
+      if (op_a.kind == OP_AUTO & op_a.first & (op_a.dest == 5'd0)) begin
+        noise_pending <= quotient;
+      end
+      if (restart) begin
+        elapsed <= 16'd1;
+      end else if (busy & (elapsed != 16'hFFFF)) begin
+        elapsed <= elapsed + 16'd1;
+      end
+      if (done & ~stop) begin
+        noise  <= noise_pending;
+        cycles <= elapsed;
+      end
+    end
+  end
+
+  // checks
+
+  // The program must finish within its bound.
+  cycle_bound: assert property (@(posedge clk) disable iff (!rst_n) busy |-> elapsed <= 16'(CYCLE_BOUND));
+
+  // The buffer returns data exactly two cycles after each grant.
+  read_latency: assert property (@(posedge clk) disable iff (!rst_n) grant_pending[1] |-> rd_valid);
+
+  // The noise quotient is complete when the autocorrelation takes it.
+  noise_ready: assert property (@(posedge clk) disable iff (!rst_n)
+                   (op_c.kind == OP_AUTO) & op_c.first & (op_c.dest == 5'd0) |-> ~divider_busy);
+
+  // A sweep never reads a tap whose update is still in flight.
+  tap_ready0: assert property (@(posedge clk) disable iff (!rst_n)
+                   (op_o.kind == OP_SWEEP) & ~op_o.zero0 |->
+                   ~(((op_m.kind == OP_SWEEP) & op_m.last & (op_m.dest == op_o.tap0))
+                   | ((op_c.kind == OP_SWEEP) & op_c.last & (op_c.dest == op_o.tap0))
+                   | ((op_a.kind == OP_SWEEP) & op_a.last & (op_a.dest == op_o.tap0))
+                   | ((op_p.kind == OP_SWEEP) & op_p.last & (op_p.dest == op_o.tap0))
+                   | (tap_wr_en & (tap_wr_index == op_o.tap0))));
+  tap_ready1: assert property (@(posedge clk) disable iff (!rst_n)
+                   (op_o.kind == OP_SWEEP) & ~op_o.zero1 |->
+                   ~(((op_m.kind == OP_SWEEP) & op_m.last & (op_m.dest == op_o.tap1))
+                   | ((op_c.kind == OP_SWEEP) & op_c.last & (op_c.dest == op_o.tap1))
+                   | ((op_a.kind == OP_SWEEP) & op_a.last & (op_a.dest == op_o.tap1))
+                   | ((op_p.kind == OP_SWEEP) & op_p.last & (op_p.dest == op_o.tap1))
+                   | (tap_wr_en & (tap_wr_index == op_o.tap1))));
+
+  // Firmware reaches the Gram memory only while the estimator is idle.
+  firmware_idle: assert property (@(posedge clk) disable iff (!rst_n) fw_req |-> ~busy);
+
+endmodule
