@@ -313,13 +313,37 @@ synchronizer of its own clock.
 
 While ``rst_n`` is low, ``smp_ready`` and ``dec_valid`` are low, the core logic
 holds its reset state, and the fabric side ends a waiting access with ERROR and
-answers every new access with ERROR. The AHB slave keeps running.
+answers every new access with ERROR. The AHB slave keeps running. After
+``rst_n`` rises, accesses that need the core still get ERROR until the core's
+release has crossed into the fabric clock, 52 to 116 ns later with the
+nominal clocks. A write that gets ERROR in such a race may or may not have
+been done.
 
 While ``hresetn`` is low, ``irq`` is low, ``ahb_hreadyout`` is high and
-``ahb_hresp`` is OKAY, and the core drops any half-finished bridge access
-without changing a register or memory word. The core datapath keeps running.
+``ahb_hresp`` is OKAY. An access that the core has already taken is completed
+whole and its answer is dropped. One that the core has not taken never
+happens. The core datapath keeps running.
 
-The minimum lengths of the resets are given in the specification.
+The AHB slave leaves reset two ``hclk`` cycles after ``hresetn`` rises. A
+transfer offered in those two cycles is not taken: it gets a zero-wait OKAY
+and changes nothing. The master must therefore start its first transfer no
+earlier than the third cycle after ``hresetn`` rises, which a master behind
+its own two-stage reset synchronizer on the same reset does.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - functional mode
+     - scan shift (both clocks at 40 ns)
+   * - ``rst_n``
+     - 4 ``hclk`` cycles (80 ns)
+     - 160 ns
+   * - ``hresetn``
+     - 4 ``clk`` cycles (48 ns)
+     - 160 ns
+
+The specification derives these lengths.
 
 Test mode
 ---------

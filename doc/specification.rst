@@ -165,6 +165,15 @@ equalizer: two read indices with their data, combinational, and one write a
 cycle. ``seq`` swaps the taps with the ``slot_start`` at which the equalizer
 begins work on the packet's first word (word 62).
 
+Firmware ports
+~~~~~~~~~~~~~~
+
+``regs`` reaches the Gram and table memories through the ``fw_*`` port of
+``est`` and ``mf``. ``fw_req`` is a one-cycle pulse, and the address, write
+flag and data stay unchanged until the one-cycle ``fw_ack``, which carries
+``fw_rdata`` for a read. The request is not repeated, so a unit that is busy
+when it comes keeps it until it can serve it.
+
 Memory images
 -------------
 
