@@ -1,0 +1,337 @@
+Branch metrics and trellis
+--------------------------
+
+Two units turn the matched-filter outputs into survivor words. ``bmp``
+correlates the three outputs y_k of a symbol with the cached pseudo-symbols
+and gives the 16 values C(u, c). ``trl`` runs one step of the 16-state
+trellis on them, with its own phase and frequency for every survivor, and
+gives the survivor word of the step and the best state after it. The
+detector equations are those of the signal section. This section fixes
+every width, rounding and cycle that they leave open, and the models
+``model/bmp.py`` and ``model/trl.py`` follow it bit for bit.
+
+Correlations (bmp)
+~~~~~~~~~~~~~~~~~~
+
+For symbol i with parity p and entry e = 4u + c,
+
+    C(u, c) = sum_{k=0}^{2} conj(beta_{p,k}(u, c)) y_k(i)
+
+with the 12-bit pseudo-symbols of the ``pseudo`` bus (1.0 = 1024). The real
+part sums the six products beta_re y_re + beta_im y_im, the imaginary part
+the six products beta_re y_im - beta_im y_re, exactly. Each part is then
+divided by 1024, rounded half up (add 512, shift right 10) and saturated to
+-2047..2047. The range is symmetric so that the trellis can never meet
+-2048 there. With the stored tables and equalized samples at the reference
+scale, the correct entry comes out near 670, so the correlations saturate
+only on strong outliers.
+
+Two lanes of 12 multipliers (four per complex product, three pulses) take
+entries 2t and 2t+1 in multiply cycle t = 0 to 7. Every product is
+registered, and the next cycle adds the six products of each part, rounds
+and saturates. Results of pairs 0 to 6 wait in staging registers, and all
+16 entries move to ``out_c`` together with pair 7.
+
+.. list-table:: bmp timing, cycles from the slot start that takes the word
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 0
+     - ``in_y`` and its flags are copied, if a word was strobed since the
+       last slot start or in this cycle
+   * - 1 to 8
+     - products of pairs 0 to 7
+   * - 2 to 9
+     - sums, rounding and saturation of pairs 0 to 7
+   * - 10
+     - ``out_valid``, with ``out_c`` and the flags loaded at the end of cycle 9
+
+The mf result stays on ``in_y`` until its next strobe, so bmp reads it at the
+slot start and never needs a second copy. Cycles 9 and 10 fall in the next
+slot when slots follow each other, and its work then starts beside them. A
+strobe falls in cycle 2 of that slot, or in an idle cycle when slots have
+gaps.
+
+Trellis step (trl)
+~~~~~~~~~~~~~~~~~~
+
+Each survivor s keeps a metric m_s, an absolute phase theta_s, a frequency
+nu_s and its correlative symbol c_s. The tracked phase phi_s of the
+detector equations is held together with the phase state, theta_s =
+(2s + tau) 2^11 + phi_s modulo 2^16, so the tilt tau never needs its own
+register. At the start of a packet theta_s = 2s 2^11, nu_s = 0, c_s is the
+start symbol of table word 0xC0 for every s, m is 0 at the start state and
+-2^14 elsewhere.
+
+.. list-table:: Formats
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - metric m
+     - 16 bits, modulo 2^16, never renormalized
+   * - phase theta
+     - 16 bits unsigned, 2^16 = one turn, so 2^11 is one phase state
+       (2 pi / 32)
+   * - frequency nu
+     - 16 bits signed, 2^-20 turn per symbol (1/16 of a theta LSB), wraps
+   * - cos, sin
+     - 12 bits signed, amplitude 2047, see the table below
+   * - products
+     - 12 x 12 signed, the low 6 bits dropped (floor), 18 bits kept
+   * - branch metric
+     - (P1 + P2 + 32) >> 6, -2048..2048
+
+Step t uses the correlations of symbol 64 + t, whose parity is t mod 2 and
+k = 4 + parity. With (cos, sin) the table values at theta_s, the branch from
+survivor s on symbol u has the products
+
+    P1 = (cos * Re C(u, c_s)) >> 6,   P2 = (sin * Im C(u, c_s)) >> 6
+
+and reaches state q = s + k u mod 16 with the path metric
+m_s + ((P1 + P2 + 32) >> 6) modulo 2^16.
+
+Every state q has four candidates, one for each u. They are computed in a
+fixed order g = 0 to 3, in which g takes the symbol
+
+    u = ((q >> 2) - g) mod 4  for k = 4,   u = (q - g) mod 4  for k = 5.
+
+The compare-select compares candidates 0 with 1 and 2 with 3, then the two
+winners, and at each compare a tie keeps the earlier one. a >= b holds when
+(a - b) mod 2^16 is below 2^15. The winner u* gives the new metric, the
+survivor word bits [2q+1:2q] and the new c_q = u*.
+
+The phase error of the new survivor uses the winning branch, s* = q - k u*:
+
+    E1 = (~sin * Re C(u*, c_s*)) >> 6,   E2 = (cos * Im C(u*, c_s*)) >> 6
+
+where ~sin is the bit inverse, -sin - 1, so E1 + E2 is Im{exp(-j theta) C}
+scaled like the branch metric, less one LSB of Re C. The survivor copy is
+
+    theta_q = theta_s* + (k (2u* - 3) mod 32) 2^11 + (nu_s* >> 4)
+    nu_q    = nu_s*
+
+and the loop filter, applied at the start of the next step, is
+
+    theta_q += (E1 >> a) + (E2 >> a),   nu_q += (E1 >> b) + (E2 >> b)
+
+with the shifts a and b of word 0xC1 counted on the 18-bit products. All
+shifts are arithmetic, so they round towards minus infinity.
+
+.. list-table:: Loop gains, table word 0xC1
+   :header-rows: 1
+
+   * - bits
+     - field
+     - shift on the full product
+     - default
+   * - [1:0]
+     - proportional
+     - 9 + value (a = 3 + value)
+     - 2, shift 11
+   * - [6:4]
+     - integral
+     - 10 + value (b = 4 + value)
+     - 3, shift 13
+   * - others
+     - ignored
+     -
+     - 0
+
+``model.trl.default_loop_gains()`` returns the default word, 0x32. With the
+correct entry near 670 the proportional gain is then about 0.064 rad per
+rad of phase error. The proportional field has only four values because its
+shift lies on the path from the products to the first lookups (see below).
+
+Cos and sin table
+~~~~~~~~~~~~~~~~~
+
+The lookup takes the top 8 bits n of theta and returns the values of the
+angle (n + 1/2) 2 pi / 256, so truncating theta rounds it to the nearest
+table point. A first-quadrant table T[m] = round(2047 sin((m + 1/2) 2 pi /
+256)), m = 0 to 63, serves all four quadrants. With quadrant Q = n[7:6] and
+m = n[5:0], sin takes T[m ^ 63 Q0] and cos T[~(m ^ 63 Q0)], and a value is
+negated as the one's complement, -T - 1, for sin when Q1 is set and for cos
+when Q1 xor Q0 is set. The half-point offset makes 63 - m a bit inverse, so
+no value needs an adder, and every value lies in -2048..2047.
+
+Metric range
+~~~~~~~~~~~~
+
+A branch metric is at most Lambda = 2048 in size. From any state every
+state is reached in two steps (k = 4 then 5 or the reverse), so after two
+steps all metrics lie within 4 Lambda = 8,192 of each other and the four
+candidates of a state within 6 Lambda = 12,288. The start penalty 2^14 =
+16,384 exceeds 4 Lambda, so from the second step on no path from another
+start state can win, and the widest spread in the first steps is 2^14 +
+4 Lambda = 24,576. All of these stay below 2^15, so the modulo compare is
+exact.
+
+Schedule
+~~~~~~~~
+
+A step starts in cycle 2 of a slot, when ``in_valid`` is high then or a
+result has been strobed since the last step started. It reads ``in_c`` and
+its flags in place through cycle 9, and bmp strobes its next result no
+earlier than cycle 10. The multipliers are shared between 16 units, one for
+each new state q. Unit q takes candidate g of state q in branch cycle g and
+the phase error of state q in cycle 7.
+
+.. list-table:: trl step, cycles from the step start (slot cycle 2)
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 0
+     - loop filter of the last step (or the start values), lookups of group 0
+   * - 1 to 4
+     - branch products of candidates 0 to 3; lookups of groups 1 to 3 in
+       cycles 1 to 3
+   * - 2 to 5
+     - path sums of candidates 0 to 3
+   * - 6
+     - compare-select of all 16 states, two units of eight
+   * - 7
+     - phase-error products, survivor copy of theta, nu and c
+   * - 7 to 11
+     - best-state search
+   * - 12
+     - ``out_valid`` with the word, the best state and the flags
+
+Branch cycle g needs only four survivors, the lookup group G_g: states 4g to
+4g+3 when k = 4, and the states equal to g mod 4 when k = 5. Four lookup
+units therefore serve all 16 survivors, unit j taking the states with
+((s mod 4) - (s >> 2)) mod 4 = j. For example with k = 5, cycle 1 takes
+states 1, 5, 9 and 13, and state 5 goes through unit 0.
+
+Each unit keeps the symbol of its next multiplication in a register, the
+candidate index for the branch cycles and u* from the compare-select for the
+phase error, so the multiplier operands come through muxes with registered
+selects from the table values and ``in_c``. The correlative symbol of every
+(state, candidate) pair, c of s = q - k u, is likewise registered when the
+survivors are copied, for the parity of the next step.
+
+The loop closes in the eight cycles of a step. The tightest cycle is cycle
+0, with the gain shift, one carry-save level, a 16-bit add and the table
+lookup of group 0. Path sums move the adds out of the compare-select, so
+cycle 6 holds three 16-bit compares and two muxes in series.
+
+The best state is found over five cycles, four candidates a cycle: states 0
+to 3, then the best so far with 4 to 6, 7 to 9, 10 to 12 and 13 to 15, with
+the tie rule of the compare-select. ``out_word``, ``out_best``,
+``out_first`` and ``out_last`` stay until the next ``out_valid``, and the
+search runs on its own counter, so the last step of a packet comes out
+without another slot.
+
+Clock gates and checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+bmp has no ``scan_en`` port, so it uses enable flops and no clock gate.
+
+.. list-table:: trl clock gates
+   :header-rows: 1
+
+   * - instance
+     - registers
+     - enable
+   * - ``u_phase_gate``
+     - theta, nu
+     - cycles 0 and 7
+   * - ``u_correlative_gate``
+     - correlative symbols
+     - cycle 7, cycle 0 of a first step
+   * - ``g_lookup[j].g_store[g].u_table_gate``
+     - table values of unit j, group g
+     - cycle g
+   * - ``u_product_gate``
+     - products
+     - cycles 1 to 4 and 7
+   * - ``g_path[q].g_store[g].u_path_gate``
+     - path sum g of state q
+     - cycle g + 2
+   * - ``u_metric_gate``
+     - metrics, decisions, word flags
+     - cycle 6
+   * - ``u_output_gate``
+     - output registers
+     - cycle 11
+
+The assertions ``copy_reaches_phase`` and ``phase_held_between_steps``
+check that the phases which the lookups of a step read are those written by
+the survivor copy of the step before, and ``first_lookup_from_filter`` and
+``later_lookup_from_phase`` check the lookup inputs. Together they make sure
+that the loop never uses a phase older than the previous slot. With a one-step
+delay inserted between the survivor copy and the phase registers,
+``copy_reaches_phase`` fails at the first step.
+
+Models
+~~~~~~
+
+``model.bmp.correlations(y_list, table_words)`` takes the entries of
+``model.mf.matched_filter`` and the 256-word table image and returns 16
+(re, im) per symbol (``correlate`` is the same function).
+``model.trl.trellis(c_list, table_words)`` takes those lists for symbols 64
+on and returns (survivor_words, best_states), one each per step.
+``model.trl.default_loop_gains()`` gives word 0xC1 for ``model.tables``.
+
+Unit tests
+~~~~~~~~~~
+
+``tests/unit/bmp/run.sh`` and ``tests/unit/trl/run.sh`` write the vectors
+with their ``gen_vectors.py`` and run the benches under Verilator with
+assertions on. Slots have random gaps. bmp words arrive in a random cycle
+after the last slot start or in the start cycle itself, and now and then a
+slot has none. trl results arrive in cycle 2 or earlier in a gap, and now
+and then a slot has no step. Every C value, survivor word, best state and
+flag is compared with the model, together with the output cycle (10 and 14
+cycles after the slot start), and bmp must leave ``out_c`` unchanged
+between strobes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - content
+     - result
+   * - ``tb_bmp``
+     - full-range packet, packet of small values cut short, packet of
+       medium values, random full-range pseudo-symbols
+     - 550 symbols, 8,800 C values, no mismatch
+   * - ``tb_trl``, set a
+     - stored tables, default gains: full clean packet (0.2 rad, 1e-3
+       cycles per symbol), random packet cut after 400 steps, noisy packet
+     - 4,204 steps, no mismatch
+   * - ``tb_trl``, set b
+     - start word 0x2B, both gains at their largest shift, other bits of
+       word 0xC1 set: random, noisy and random packets
+     - 1,700 steps, no mismatch
+
+Both benches fail when one expected bit is flipped (``+corrupt``), and
+tb_bmp fails on a rounding constant of 511. ``tests/unit/trl/sanity.py``
+runs the model on clean PAM-model correlations of a full packet with known
+symbols, traces back from the best final state and finds no error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase at symbol 64 (rad)
+     - frequency (cycles per symbol)
+     - symbol errors
+   * - 0
+     - 0
+     - 0 of 3,104
+   * - +0.20
+     - +1e-3
+     - 0 of 3,104
+   * - -0.25
+     - -2e-3
+     - 0 of 3,104
+   * - +0.10
+     - +3e-3
+     - 0 of 3,104
+
+With the same script, a stream with two steps of corrupted correlations
+gives 4 errors and fails. A phase of 0.5 rad at symbol 64 costs the first
+five symbols, because the phase states are 0.39 rad apart and the start
+state is forced.

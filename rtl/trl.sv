@@ -1,0 +1,520 @@
+// Trellis of 16 tilted phase states with per-survivor phase tracking.
+// A step takes eight cycles from cycle 2 of its slot: the loop filter and
+// the first cos/sin lookups, four cycles of branch products on 32 shared
+// multipliers, the path sums, the compare-select of all states, and the
+// phase-error products of the new survivors on the same multipliers. The
+// best state is then searched over five cycles beside the next step.
+module trl (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         slot_start,
+  input  logic [2:0]   slot_cycle,
+  input  logic         in_valid,
+  input  logic         in_first,
+  input  logic         in_last,
+  input  logic         in_parity,
+  input  logic [383:0] in_c,
+  input  logic [5:0]   trellis_start,
+  input  logic [31:0]  loop_gains,
+  output logic         out_valid,
+  output logic         out_first,
+  output logic         out_last,
+  output logic [31:0]  out_word,
+  output logic [3:0]   out_best
+);
+
+  localparam int STATES = 16;
+  localparam logic [15:0] START_PENALTY = 16'hC000;
+
+  // Schedule maps
+  function automatic int predecessor(input int parity, input int state, input int symbol);
+    predecessor = (state - (4 + parity) * symbol) & 15;
+  endfunction
+
+  function automatic int lookup_unit(input int state);
+    lookup_unit = ((state & 3) - (state >> 2)) & 3;
+  endfunction
+
+  function automatic int lookup_cycle(input int parity, input int state);
+    lookup_cycle = (parity != 0) ? (state & 3) : (state >> 2);
+  endfunction
+
+  function automatic int lookup_state(input int parity, input int cycle, input int unit);
+    if (parity != 0) begin
+      lookup_state = 4 * ((cycle - unit) & 3) + cycle;
+    end else begin
+      lookup_state = 4 * cycle + ((unit + cycle) & 3);
+    end
+  endfunction
+
+  function automatic logic [1:0] branch_symbol(input logic parity, input logic [3:0] state,
+                                               input logic [1:0] group);
+    branch_symbol = parity ? state[1:0] - group : state[3:2] - group;
+  endfunction
+
+  // k (2u - 3) mod 32, the phase-state advance of symbol u
+  function automatic logic [4:0] advance(input logic parity, input logic [1:0] symbol);
+    case ({parity, symbol})
+      3'b000: advance = 5'd20;
+      3'b001: advance = 5'd28;
+      3'b010: advance = 5'd4;
+      3'b011: advance = 5'd12;
+      3'b100: advance = 5'd17;
+      3'b101: advance = 5'd27;
+      3'b110: advance = 5'd5;
+      default: advance = 5'd15;
+    endcase
+  endfunction
+
+  // Step sequence
+  logic [1:0] start_delay;
+  logic       pending;
+  logic       step_start;
+  logic [7:1] phase;
+  logic [5:1] search;
+
+  // The correlations are strobed in cycle 2 of the slot after the one that
+  // formed them, and they stay on in_c until cycle 2 of the next slot.
+  assign step_start = start_delay[1] & (pending | in_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_delay <= 2'b00;
+      pending     <= 1'b0;
+      phase       <= '0;
+      search      <= '0;
+      out_valid   <= 1'b0;
+    end else begin
+      start_delay <= {start_delay[0], slot_start};
+      if (step_start) begin
+        pending <= 1'b0;
+      end else if (in_valid) begin
+        pending <= 1'b1;
+      end
+      phase     <= {phase[6:1], step_start};
+      search    <= {search[4:1], phase[6]};
+      out_valid <= search[5];
+    end
+  end
+
+  // Survivor state
+  logic [15:0]        theta [STATES];
+  logic signed [15:0] nu [STATES];
+  logic [1:0]         correlative [STATES][4];
+  logic [15:0]        metric [STATES];
+  logic [1:0]         decision [STATES];
+  logic               word_first;
+  logic               word_last;
+
+  // Table values by lookup unit and lookup cycle, {sine, cosine}
+  logic [23:0] table_value [4][4];
+
+  // Multiplier side
+  logic [1:0]         symbol_select [STATES];
+  logic [1:0]         sum_select [STATES];
+  logic signed [17:0] product_real [STATES];
+  logic signed [17:0] product_imag [STATES];
+  logic [15:0]        path [STATES][4];
+
+  // Loop filter and start values
+  logic [15:0] theta_next [STATES];
+  logic [15:0] nu_next [STATES];
+  logic [15:0] theta_copy [STATES];
+  logic [15:0] nu_copy [STATES];
+  logic [1:0]  correlative_next [STATES][4];
+  logic [1:0]  proportional_gain;
+  logic [2:0]  integral_gain;
+
+  assign proportional_gain = loop_gains[1:0];
+  assign integral_gain     = loop_gains[6:4];
+
+  for (genvar q = 0; q < STATES; q++) begin : g_filter
+    logic signed [17:0] proportional_real;
+    logic signed [17:0] proportional_imag;
+    logic signed [17:0] integral_real;
+    logic signed [17:0] integral_imag;
+    logic [15:0]        theta_base;
+    logic [15:0]        theta_step_real;
+    logic [15:0]        theta_step_imag;
+
+    assign proportional_real = (product_real[q] >>> 3) >>> proportional_gain;
+    assign proportional_imag = (product_imag[q] >>> 3) >>> proportional_gain;
+    assign integral_real     = (product_real[q] >>> 4) >>> integral_gain;
+    assign integral_imag     = (product_imag[q] >>> 4) >>> integral_gain;
+
+    // A first step starts from phase state q with no tracked phase.
+    assign theta_base      = in_first ? 16'(q << 12) : theta[q];
+    assign theta_step_real = in_first ? 16'd0 : proportional_real[15:0];
+    assign theta_step_imag = in_first ? 16'd0 : proportional_imag[15:0];
+    assign theta_next[q]   = theta_base + theta_step_real + theta_step_imag;
+    assign nu_next[q]      = in_first ? 16'd0 : nu[q] + integral_real[15:0] + integral_imag[15:0];
+  end
+
+  // Survivor copy, also the phase advance of the winning symbol
+  for (genvar q = 0; q < STATES; q++) begin : g_copy
+    logic [15:0]        theta_candidate [4];
+    logic signed [15:0] nu_candidate [4];
+    logic [15:0]        theta_chosen;
+    logic signed [15:0] nu_chosen;
+    logic signed [15:0] nu_step;
+
+    for (genvar v = 0; v < 4; v++) begin : g_candidate
+      assign theta_candidate[v]  = in_parity ? theta[predecessor(1, q, v)] : theta[predecessor(0, q, v)];
+      assign nu_candidate[v]     = in_parity ? nu[predecessor(1, q, v)] : nu[predecessor(0, q, v)];
+      // the next step has the other parity
+      assign correlative_next[q][v] = in_parity ? decision[predecessor(0, q, v)] : decision[predecessor(1, q, v)];
+    end
+
+    assign theta_chosen  = theta_candidate[decision[q]];
+    assign nu_chosen     = nu_candidate[decision[q]];
+    assign nu_step       = nu_chosen >>> 4;
+    assign theta_copy[q] = theta_chosen + {advance(in_parity, decision[q]), 11'd0} + nu_step;
+    assign nu_copy[q]    = nu_chosen;
+  end
+
+  logic phase_clk;
+  logic correlative_clk;
+
+  clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (step_start | phase[7]),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
+    for (int q = 0; q < STATES; q++) begin
+      theta[q] <= phase[7] ? theta_copy[q] : theta_next[q];
+      nu[q]    <= phase[7] ? nu_copy[q] : nu_next[q];
+    end
+  end
+
+  clock_gate u_correlative_gate (
+    .clk         (clk),
+    .enable      ((step_start & in_first) | phase[7]),
+    .test_enable (scan_en),
+    .gated_clk   (correlative_clk)
+  );
+
+  always_ff @(posedge correlative_clk) begin
+    for (int q = 0; q < STATES; q++) begin
+      for (int v = 0; v < 4; v++) begin
+        correlative[q][v] <= phase[7] ? correlative_next[q][v] : trellis_start[5:4];
+      end
+    end
+  end
+
+  // Lookups: unit j serves the four states of lookup_unit() = j, one in each
+  // of cycles 0 to 3. Cycle 0 reads the loop-filter sum itself.
+  logic [7:0] lookup_index [4];
+  logic [1:0] lookup_group;
+
+  assign lookup_group = phase[3] ? 2'd3 : (phase[2] ? 2'd2 : 2'd1);
+
+  for (genvar j = 0; j < 4; j++) begin : g_lookup
+    logic [7:0]  member_index [4];
+    logic [1:0]  member;
+    logic [7:0]  filter_index;
+    logic [11:0] cosine;
+    logic [11:0] sine;
+
+    for (genvar a = 0; a < 4; a++) begin : g_member
+      assign member_index[a] = theta[4 * a + ((j + a) & 3)][15:8];
+    end
+
+    assign member       = in_parity ? lookup_group - 2'(j) : lookup_group;
+    assign filter_index = in_parity ? theta_next[lookup_state(1, 0, j)][15:8]
+                                    : theta_next[lookup_state(0, 0, j)][15:8];
+    assign lookup_index[j] = (phase[1] | phase[2] | phase[3]) ? member_index[member] : filter_index;
+
+    trl_lookup u_lookup (
+      .index  (lookup_index[j]),
+      .cosine (cosine),
+      .sine   (sine)
+    );
+
+    for (genvar g = 0; g < 4; g++) begin : g_store
+      logic table_clk;
+
+      clock_gate u_table_gate (
+        .clk         (clk),
+        .enable      ((g == 0) ? step_start : phase[g]),
+        .test_enable (scan_en),
+        .gated_clk   (table_clk)
+      );
+
+      always_ff @(posedge table_clk) begin
+        table_value[j][g] <= {sine, cosine};
+      end
+    end
+  end
+
+  // Multiplier operand selects, one cycle ahead: the branch of cycle g in
+  // the branch cycles, the winning branch for the phase error.
+  logic [1:0] select_group [STATES];
+  logic       select_load;
+
+  assign select_load = step_start | phase[1] | phase[2] | phase[3] | phase[6];
+
+  logic [1:0] acs_winner [STATES];
+
+  for (genvar q = 0; q < STATES; q++) begin : g_select
+    assign select_group[q] = step_start ? 2'd0 : (phase[6] ? acs_winner[q] : lookup_group);
+
+    always_ff @(posedge clk) begin
+      if (select_load) begin
+        symbol_select[q] <= branch_symbol(in_parity, 4'(q), select_group[q]);
+      end
+      sum_select[q] <= symbol_select[q];
+    end
+  end
+
+  // Shared multipliers, two per state: branch products cos Cr and sin Ci,
+  // phase-error products (~sin) Cr and cos Ci.
+  logic product_clk;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (phase[1] | phase[2] | phase[3] | phase[4] | phase[7]),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  for (genvar q = 0; q < STATES; q++) begin : g_multiply
+    logic [23:0]        table_candidate [4];
+    logic [23:0]        c_candidate [4];
+    logic [23:0]        table_chosen;
+    logic [23:0]        c_chosen;
+    logic signed [11:0] first_operand;
+    logic signed [11:0] second_operand;
+    logic signed [11:0] c_real;
+    logic signed [11:0] c_imag;
+    logic signed [23:0] real_product;
+    logic signed [23:0] imag_product;
+
+    for (genvar v = 0; v < 4; v++) begin : g_candidate
+      localparam int EVEN_STATE = predecessor(0, q, v);
+      localparam int ODD_STATE = predecessor(1, q, v);
+
+      assign table_candidate[v] = in_parity
+        ? table_value[lookup_unit(ODD_STATE)][lookup_cycle(1, ODD_STATE)]
+        : table_value[lookup_unit(EVEN_STATE)][lookup_cycle(0, EVEN_STATE)];
+      assign c_candidate[v] = in_c[24 * (4 * v + int'(correlative[q][v])) +: 24];
+    end
+
+    assign table_chosen   = table_candidate[symbol_select[q]];
+    assign c_chosen       = c_candidate[symbol_select[q]];
+    assign first_operand  = phase[7] ? ~table_chosen[23:12] : table_chosen[11:0];
+    assign second_operand = phase[7] ? table_chosen[11:0] : table_chosen[23:12];
+    assign c_real         = c_chosen[11:0];
+    assign c_imag         = c_chosen[23:12];
+    assign real_product   = first_operand * c_real;
+    assign imag_product   = second_operand * c_imag;
+
+    always_ff @(posedge product_clk) begin
+      product_real[q] <= real_product[23:6];
+      product_imag[q] <= imag_product[23:6];
+    end
+  end
+
+  // Path sums: predecessor metric plus the rounded branch metric
+  for (genvar q = 0; q < STATES; q++) begin : g_path
+    logic [15:0] metric_candidate [4];
+    logic [15:0] metric_chosen;
+    logic [21:0] path_sum;
+
+    for (genvar v = 0; v < 4; v++) begin : g_candidate
+      localparam int EVEN_STATE = predecessor(0, q, v);
+      localparam int ODD_STATE = predecessor(1, q, v);
+
+      logic [15:0] even_metric;
+      logic [15:0] odd_metric;
+
+      // A first step starts from 0 at the start state and a penalty elsewhere.
+      assign even_metric = in_first ? ((trellis_start[3:0] == 4'(EVEN_STATE)) ? 16'd0 : START_PENALTY)
+                                    : metric[EVEN_STATE];
+      assign odd_metric  = in_first ? ((trellis_start[3:0] == 4'(ODD_STATE)) ? 16'd0 : START_PENALTY)
+                                    : metric[ODD_STATE];
+      assign metric_candidate[v] = in_parity ? odd_metric : even_metric;
+    end
+
+    assign metric_chosen = metric_candidate[sum_select[q]];
+    assign path_sum      = {metric_chosen, 6'd32} + 22'(product_real[q]) + 22'(product_imag[q]);
+
+    for (genvar g = 0; g < 4; g++) begin : g_store
+      logic path_clk;
+
+      clock_gate u_path_gate (
+        .clk         (clk),
+        .enable      (phase[g + 2]),
+        .test_enable (scan_en),
+        .gated_clk   (path_clk)
+      );
+
+      always_ff @(posedge path_clk) begin
+        path[q][g] <= path_sum[21:6];
+      end
+    end
+  end
+
+  // Compare-select, two units of eight states
+  logic [511:0] path_low;
+  logic [511:0] path_high;
+  logic [127:0] metric_low;
+  logic [127:0] metric_high;
+  logic [15:0]  winner_low;
+  logic [15:0]  winner_high;
+  logic [15:0]  acs_metric [STATES];
+
+  for (genvar q = 0; q < 8; q++) begin : g_acs_inputs
+    for (genvar g = 0; g < 4; g++) begin : g_candidate
+      assign path_low[64 * q + 16 * g +: 16]  = path[q][g];
+      assign path_high[64 * q + 16 * g +: 16] = path[q + 8][g];
+    end
+  end
+
+  trl_acs u_acs_low (
+    .path   (path_low),
+    .metric (metric_low),
+    .winner (winner_low)
+  );
+
+  trl_acs u_acs_high (
+    .path   (path_high),
+    .metric (metric_high),
+    .winner (winner_high)
+  );
+
+  for (genvar q = 0; q < 8; q++) begin : g_acs_outputs
+    assign acs_metric[q]     = metric_low[16 * q +: 16];
+    assign acs_metric[q + 8] = metric_high[16 * q +: 16];
+    assign acs_winner[q]     = winner_low[2 * q +: 2];
+    assign acs_winner[q + 8] = winner_high[2 * q +: 2];
+  end
+
+  logic metric_clk;
+
+  clock_gate u_metric_gate (
+    .clk         (clk),
+    .enable      (phase[6]),
+    .test_enable (scan_en),
+    .gated_clk   (metric_clk)
+  );
+
+  always_ff @(posedge metric_clk) begin
+    for (int q = 0; q < STATES; q++) begin
+      metric[q]   <= acs_metric[q];
+      decision[q] <= branch_symbol(in_parity, 4'(q), acs_winner[q]);
+    end
+    word_first <= in_first;
+    word_last  <= in_last;
+  end
+
+  // Best-state search over cycles 7 to 11 of the step
+  function automatic logic at_least(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] difference;
+    difference = a - b;
+    at_least = ~difference[15];
+  endfunction
+
+  logic [3:0]  best_index;
+  logic [15:0] best_value;
+  logic [3:0]  search_index [4];
+  logic [15:0] search_value [4];
+  logic        left_second;
+  logic        right_second;
+  logic        right_wins;
+  logic [1:0]  search_winner;
+
+  always_comb begin
+    search_index[0] = best_index;
+    search_index[1] = 4'd4;
+    search_index[2] = 4'd5;
+    search_index[3] = 4'd6;
+    if (search[1]) begin
+      search_index[0] = 4'd0;
+      search_index[1] = 4'd1;
+      search_index[2] = 4'd2;
+      search_index[3] = 4'd3;
+    end else if (search[3]) begin
+      search_index[1] = 4'd7;
+      search_index[2] = 4'd8;
+      search_index[3] = 4'd9;
+    end else if (search[4]) begin
+      search_index[1] = 4'd10;
+      search_index[2] = 4'd11;
+      search_index[3] = 4'd12;
+    end else if (search[5]) begin
+      search_index[1] = 4'd13;
+      search_index[2] = 4'd14;
+      search_index[3] = 4'd15;
+    end
+  end
+
+  assign search_value[0] = search[1] ? metric[0] : best_value;
+  assign search_value[1] = metric[search_index[1]];
+  assign search_value[2] = metric[search_index[2]];
+  assign search_value[3] = metric[search_index[3]];
+
+  assign left_second   = ~at_least(search_value[0], search_value[1]);
+  assign right_second  = ~at_least(search_value[2], search_value[3]);
+  assign right_wins    = ~at_least(left_second ? search_value[1] : search_value[0],
+                                   right_second ? search_value[3] : search_value[2]);
+  assign search_winner = right_wins ? {1'b1, right_second} : {1'b0, left_second};
+
+  always_ff @(posedge clk) begin
+    if (search != 5'd0) begin
+      best_index <= search_index[search_winner];
+      best_value <= search_value[search_winner];
+    end
+  end
+
+  // Output registers
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (search[5]),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    for (int q = 0; q < STATES; q++) begin
+      out_word[2 * q +: 2] <= decision[q];
+    end
+    out_best  <= search_index[search_winner];
+    out_first <= word_first;
+    out_last  <= word_last;
+  end
+
+  // Loop checks: the lookups of a step read the phases that the survivor
+  // copy of the step before wrote, through the loop filter in cycle 0.
+  logic [255:0] theta_flat;
+  logic [255:0] theta_copy_flat;
+
+  for (genvar q = 0; q < STATES; q++) begin : g_flat
+    assign theta_flat[16 * q +: 16]      = theta[q];
+    assign theta_copy_flat[16 * q +: 16] = theta_copy[q];
+  end
+
+  copy_reaches_phase: assert property (@(posedge clk) disable iff (!rst_n)
+    phase[7] |=> theta_flat == $past(theta_copy_flat));
+
+  phase_held_between_steps: assert property (@(posedge clk) disable iff (!rst_n)
+    !(step_start | phase[7]) |=> theta_flat == $past(theta_flat));
+
+  for (genvar j = 0; j < 4; j++) begin : g_lookup_check
+    first_lookup_from_filter: assert property (@(posedge clk) disable iff (!rst_n)
+      step_start |-> lookup_index[j] == (in_parity ? theta_next[lookup_state(1, 0, j)][15:8]
+                                                   : theta_next[lookup_state(0, 0, j)][15:8]));
+
+    for (genvar g = 1; g < 4; g++) begin : g_cycle
+      later_lookup_from_phase: assert property (@(posedge clk) disable iff (!rst_n)
+        phase[g] |-> lookup_index[j] == (in_parity ? theta[lookup_state(1, g, j)][15:8]
+                                                   : theta[lookup_state(0, g, j)][15:8]));
+    end
+  end
+
+endmodule
