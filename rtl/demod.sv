@@ -1,6 +1,6 @@
 // Golconda-DEMOD top: sample buffer, slot sequencer, datapath units and bus.
 module demod #(
-  parameter int EQ_TAPS = 16
+  parameter int EQ_TAPS = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,

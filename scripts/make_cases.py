@@ -136,7 +136,7 @@ def write_case(directory, name, entries, outcome):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--eq-taps", type=int, default=16)
+    parser.add_argument("--eq-taps", type=int, default=12)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..",
                                                       "tests", "cases"))
     parser.add_argument("--only", nargs="*")
