@@ -202,9 +202,11 @@ and idle.
    * - 0x00 to 0x2F
      - matched-filter taps, word ``24p + 8k + t`` for index parity p, pulse k,
        tap t, 10-bit signed in bits [9:0]
-   * - 0x40 to 0x9F
-     - pseudo-symbols, word ``0x40 + 48p + 16k + 4u + c``, 12-bit real in bits
-       [11:0] and imaginary in bits [27:16], 1.0 = 1024
+   * - 0x40 to 0x97
+     - pseudo-symbols of u = 0 and 1, word ``0x40 + 48p + 16k + 4u + c``,
+       12-bit real in bits [11:0] and imaginary in bits [27:16], 1.0 = 1024.
+       The words of u = 2 and 3 are never read, and beta(3-u, 3-c) is taken
+       as the exact conjugate of beta(u, c)
    * - 0xC0
      - trellis start, bits [3:0] the phase state at symbol 64, bits [5:4] the
        correlative symbol (symbol 63)

@@ -11,15 +11,22 @@ OUTPUT_LIMIT = (1 << (OUTPUT_BITS - 1)) - 1
 
 
 def pseudo_symbols(table_words):
-    """beta[p][k][e] as (re, im), e = 4u + c, from table words 0x40 to 0x9F."""
+    """beta[p][k][e] as (re, im), e = 4u + c.
+
+    Only the words 0x40 + 48p + 16k + 4u + c of u = 0 and 1 are read.  The
+    entries of u = 2 and 3 are the exact conjugates beta(3-u, 3-c) =
+    conj(beta(u, c)), so an imaginary part of -2048 mirrors to +2048.
+    """
     beta = []
     for p in range(2):
         rows = []
         for k in range(PULSES):
-            row = []
-            for e in range(ENTRIES):
+            row = [None] * ENTRIES
+            for e in range(ENTRIES // 2):
                 word = table_words[PSEUDO_WORD + 48 * p + 16 * k + e]
-                row.append((signed(word, 12), signed(word >> 16, 12)))
+                real, imag = signed(word, 12), signed(word >> 16, 12)
+                row[e] = (real, imag)
+                row[ENTRIES - 1 - e] = (real, -imag)
             rows.append(row)
         beta.append(rows)
     return beta
@@ -53,7 +60,8 @@ def correlations(y_list, table_words):
         im0), (re1, im1), (re2, im2)]) as model.mf.matched_filter returns
         them, 12-bit values.  A bare list of three pairs is also taken, and
         then the parity is the list index mod 2 (symbol 64 first).
-    table_words: the 256-word table image (pseudo-symbols at 0x40 to 0x9F).
+    table_words: the 256-word table image (pseudo-symbols of u = 0 and 1
+        at 0x40 + 48p + 16k + 4u + c, the others taken as conjugates).
 
     Returns one list of 16 (re, im) per symbol, entry 4u + c being
     C(u, c) = sum_k conj(beta_{p,k}(u, c)) y_k, taken as the exact integer

@@ -14,7 +14,7 @@ OUTPUT_SHIFT = 8
 
 TAP_WORD = 0x00
 PSEUDO_WORD = 0x40
-PSEUDO_ENTRIES = 96
+PSEUDO_ENTRIES = 48
 START_WORD = 0xC0
 GAINS_WORD = 0xC1
 TABLE_WORDS = 256
@@ -25,9 +25,10 @@ def cache_fields(table_words):
 
     Returns (taps, pseudo, trellis_start, loop_gains): taps[p][k][t] is the
     10-bit tap t of pulse k for index parity p (word 24p + 8k + t, bits
-    [9:0]); pseudo[e] is (re, im) of pseudo-symbol entry e = 48p + 16k +
-    4u + c (word 0x40 + e, bits [11:0] and [27:16]); trellis_start is word
-    0xC0 bits [5:0]; loop_gains is word 0xC1."""
+    [9:0]); pseudo[e] is (re, im) of pseudo-symbol entry e = 24p + 8k +
+    4u + c for u = 0 and 1 only (word 0x40 + 48p + 16k + 4u + c, bits
+    [11:0] and [27:16]); trellis_start is word 0xC0 bits [5:0]; loop_gains
+    is word 0xC1."""
     if len(table_words) != TABLE_WORDS:
         raise ValueError(f"expected {TABLE_WORDS} words, got {len(table_words)}")
     taps = [
@@ -41,9 +42,11 @@ def cache_fields(table_words):
         for p in range(2)
     ]
     pseudo = []
-    for e in range(PSEUDO_ENTRIES):
-        word = table_words[PSEUDO_WORD + e]
-        pseudo.append((signed(word, 12), signed(word >> 16, 12)))
+    for p in range(2):
+        for k in range(PULSES):
+            for e in range(8):
+                word = table_words[PSEUDO_WORD + 48 * p + 16 * k + e]
+                pseudo.append((signed(word, 12), signed(word >> 16, 12)))
     trellis_start = table_words[START_WORD] & 0x3F
     loop_gains = table_words[GAINS_WORD] & 0xFFFFFFFF
     return taps, pseudo, trellis_start, loop_gains

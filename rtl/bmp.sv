@@ -1,9 +1,11 @@
 // Branch-metric precompute. Each symbol gives the 16 correlations
 // C(u, c) = sum_k conj(beta_k(u, c)) y_k of the three matched-filter outputs
-// with the cached pseudo-symbols. Two lanes of 12 multipliers each take one
-// entry a cycle for eight cycles, the products are registered, and the next
-// cycle adds the six products of each part, rounds and saturates. The whole
-// result moves to the output registers at once, two cycles after the slot.
+// with the cached pseudo-symbols. Only u = 0 and 1 are cached, because
+// beta(3-u, 3-c) = conj(beta(u, c)), and the same four real products of a
+// pulse serve both entries. One lane of 12 multipliers takes entry t and its
+// mirror 15-t in cycle t of eight, the next cycle forms the four sums, rounds
+// and saturates them, and the whole result moves to the output registers at
+// once, two cycles after the slot.
 module bmp (
   input  logic          clk,
   input  logic          rst_n,
@@ -14,7 +16,7 @@ module bmp (
   input  logic          in_last,
   input  logic          in_parity,
   input  logic [71:0]   in_y,
-  input  logic [2303:0] pseudo,
+  input  logic [1151:0] pseudo,
   output logic          out_valid,
   output logic          out_first,
   output logic          out_last,
@@ -22,7 +24,6 @@ module bmp (
   output logic [383:0]  out_c
 );
 
-  localparam int LANES = 2;
   localparam int PULSES = 3;
   localparam int PAIRS = 8;
 
@@ -99,33 +100,29 @@ module bmp (
   assign result_load = sum_active & (sum_pair == 3'd7);
 
   // Multipliers
-  logic signed [23:0] product_rr [LANES][PULSES];
-  logic signed [23:0] product_ii [LANES][PULSES];
-  logic signed [23:0] product_ri [LANES][PULSES];
-  logic signed [23:0] product_ir [LANES][PULSES];
+  logic signed [23:0] product_rr [PULSES];
+  logic signed [23:0] product_ii [PULSES];
+  logic signed [23:0] product_ri [PULSES];
+  logic signed [23:0] product_ir [PULSES];
 
-  for (genvar h = 0; h < LANES; h++) begin : g_lane
-    for (genvar k = 0; k < PULSES; k++) begin : g_pulse
-      logic [4:0]         entry;
-      logic [6:0]         index;
-      logic signed [11:0] beta_re;
-      logic signed [11:0] beta_im;
-      logic signed [11:0] y_re;
-      logic signed [11:0] y_im;
+  for (genvar k = 0; k < PULSES; k++) begin : g_pulse
+    logic [5:0]         index;
+    logic signed [11:0] beta_re;
+    logic signed [11:0] beta_im;
+    logic signed [11:0] y_re;
+    logic signed [11:0] y_im;
 
-      assign entry   = {multiply_pair, 1'b0} + 5'(h);
-      assign index   = 7'(48 * work_parity) + 7'(16 * k) + 7'(entry);
-      assign beta_re = pseudo[24 * index +: 12];
-      assign beta_im = pseudo[24 * index + 12 +: 12];
-      assign y_re    = y_work[24 * k +: 12];
-      assign y_im    = y_work[24 * k + 12 +: 12];
+    assign index   = 6'(24 * work_parity) + 6'(8 * k) + 6'(multiply_pair);
+    assign beta_re = pseudo[24 * index +: 12];
+    assign beta_im = pseudo[24 * index + 12 +: 12];
+    assign y_re    = y_work[24 * k +: 12];
+    assign y_im    = y_work[24 * k + 12 +: 12];
 
-      always_ff @(posedge clk) begin
-        product_rr[h][k] <= beta_re * y_re;
-        product_ii[h][k] <= beta_im * y_im;
-        product_ri[h][k] <= beta_re * y_im;
-        product_ir[h][k] <= beta_im * y_re;
-      end
+    always_ff @(posedge clk) begin
+      product_rr[k] <= beta_re * y_re;
+      product_ii[k] <= beta_im * y_im;
+      product_ri[k] <= beta_re * y_im;
+      product_ir[k] <= beta_im * y_re;
     end
   end
 
@@ -140,37 +137,45 @@ module bmp (
     end
   endfunction
 
-  logic [23:0] lane_result [LANES];
+  // Entry t takes conj(beta) y and its mirror 15-t takes beta y. Each of
+  // the four parts is rounded from its own sum, because negating a rounded
+  // or saturated value would not give the same result.
+  logic signed [26:0] direct_real_sum;
+  logic signed [26:0] direct_imag_sum;
+  logic signed [26:0] mirror_real_sum;
+  logic signed [26:0] mirror_imag_sum;
+  logic [23:0]        direct_result;
+  logic [23:0]        mirror_result;
 
-  for (genvar h = 0; h < LANES; h++) begin : g_sum
-    logic signed [26:0] real_sum;
-    logic signed [26:0] imag_sum;
-    logic signed [11:0] real_part;
-    logic signed [11:0] imag_part;
+  assign direct_real_sum = 27'sd512
+                         + product_rr[0] + product_ii[0]
+                         + product_rr[1] + product_ii[1]
+                         + product_rr[2] + product_ii[2];
+  assign direct_imag_sum = 27'sd512
+                         + product_ri[0] - product_ir[0]
+                         + product_ri[1] - product_ir[1]
+                         + product_ri[2] - product_ir[2];
+  assign mirror_real_sum = 27'sd512
+                         + product_rr[0] - product_ii[0]
+                         + product_rr[1] - product_ii[1]
+                         + product_rr[2] - product_ii[2];
+  assign mirror_imag_sum = 27'sd512
+                         + product_ri[0] + product_ir[0]
+                         + product_ri[1] + product_ir[1]
+                         + product_ri[2] + product_ir[2];
 
-    assign real_sum = 27'sd512
-                    + product_rr[h][0] + product_ii[h][0]
-                    + product_rr[h][1] + product_ii[h][1]
-                    + product_rr[h][2] + product_ii[h][2];
-    assign imag_sum = 27'sd512
-                    + product_ri[h][0] - product_ir[h][0]
-                    + product_ri[h][1] - product_ir[h][1]
-                    + product_ri[h][2] - product_ir[h][2];
+  assign direct_result = {saturate(direct_imag_sum[26:10]), saturate(direct_real_sum[26:10])};
+  assign mirror_result = {saturate(mirror_imag_sum[26:10]), saturate(mirror_real_sum[26:10])};
 
-    assign real_part = saturate(real_sum[26:10]);
-    assign imag_part = saturate(imag_sum[26:10]);
-
-    assign lane_result[h] = {imag_part, real_part};
-  end
-
-  // Staging of pairs 0 to 6
-  logic [23:0] staged [14];
+  // Staging of pairs 0 to 6, entries 0 to 6 and 15 down to 9
+  logic [23:0] staged_direct [PAIRS - 1];
+  logic [23:0] staged_mirror [PAIRS - 1];
 
   for (genvar t = 0; t < PAIRS - 1; t++) begin : g_stage
     always_ff @(posedge clk) begin
       if (sum_active && sum_pair == 3'(t)) begin
-        staged[2 * t]     <= lane_result[0];
-        staged[2 * t + 1] <= lane_result[1];
+        staged_direct[t] <= direct_result;
+        staged_mirror[t] <= mirror_result;
       end
     end
   end
@@ -178,11 +183,12 @@ module bmp (
   // Output registers
   always_ff @(posedge clk) begin
     if (result_load) begin
-      for (int e = 0; e < 14; e++) begin
-        out_c[24 * e +: 24] <= staged[e];
+      for (int t = 0; t < PAIRS - 1; t++) begin
+        out_c[24 * t +: 24]        <= staged_direct[t];
+        out_c[24 * (15 - t) +: 24] <= staged_mirror[t];
       end
-      out_c[24 * 14 +: 24] <= lane_result[0];
-      out_c[24 * 15 +: 24] <= lane_result[1];
+      out_c[24 * 7 +: 24] <= direct_result;
+      out_c[24 * 8 +: 24] <= mirror_result;
       out_first  <= sum_first;
       out_last   <= sum_last;
       out_parity <= sum_parity;

@@ -325,7 +325,7 @@ module demod #(
   logic          mf_out_last;
   logic          mf_out_parity;
   logic [71:0]   mf_out_y;
-  logic [2303:0] pseudo;
+  logic [1151:0] pseudo;
   logic [5:0]    trellis_start;
   logic [31:0]   loop_gains;
 

@@ -2,8 +2,9 @@
 // The filters run in transposed form: each slot takes the newest equalized
 // pair j, finishes symbol j-3 with it and adds its terms to the partial sums
 // of symbols j-2, j-1 and j, on six multipliers over the eight slot cycles.
-// On cache_load the taps, pseudo-symbols, trellis start and loop gains are
-// read out of u_table into shift registers, which then hold still.
+// On cache_load the taps, the pseudo-symbols of u = 0 and 1, the trellis
+// start and the loop gains are read out of u_table into shift registers,
+// which then hold still.
 module mf (
   input  logic          clk,
   input  logic          rst_n,
@@ -27,7 +28,7 @@ module mf (
   output logic          out_last,
   output logic          out_parity,
   output logic [71:0]   out_y,
-  output logic [2303:0] pseudo,
+  output logic [1151:0] pseudo,
   output logic [5:0]    trellis_start,
   output logic [31:0]   loop_gains
 );
@@ -37,12 +38,18 @@ module mf (
   logic [7:0] load_addr;
   logic [7:0] next_addr;
 
+  // Each pseudo-symbol block of 16 words is read only in its first eight,
+  // the entries of u = 0 and 1, because bmp forms the others as conjugates.
   always_comb begin
-    case (load_addr)
-      8'h2F:   next_addr = 8'h40;
-      8'h9F:   next_addr = 8'hC0;
-      default: next_addr = load_addr + 8'd1;
-    endcase
+    if (load_addr == 8'h2F) begin
+      next_addr = 8'h40;
+    end else if (load_addr == 8'h97) begin
+      next_addr = 8'hC0;
+    end else if (load_addr[7:6] != 2'b00 && load_addr[3:0] == 4'h7) begin
+      next_addr = {load_addr[7:4] + 4'd1, 4'h0};
+    end else begin
+      next_addr = load_addr + 8'd1;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -120,7 +127,7 @@ module mf (
   logic              pseudo_clk;
   logic              misc_clk;
   logic signed [9:0] taps [48];
-  logic [23:0]       pseudo_entry [96];
+  logic [23:0]       pseudo_entry [48];
 
   clock_gate u_taps_gate (
     .clk         (clk),
@@ -151,10 +158,10 @@ module mf (
   end
 
   always_ff @(posedge pseudo_clk) begin
-    for (int e = 0; e < 95; e++) begin
+    for (int e = 0; e < 47; e++) begin
       pseudo_entry[e] <= pseudo_entry[e + 1];
     end
-    pseudo_entry[95] <= {table_rdata[27:16], table_rdata[11:0]};
+    pseudo_entry[47] <= {table_rdata[27:16], table_rdata[11:0]};
   end
 
   // word 0xC0 passes through loop_gains on its way to trellis_start
@@ -163,7 +170,7 @@ module mf (
     loop_gains    <= table_rdata;
   end
 
-  for (genvar e = 0; e < 96; e++) begin : pseudo_out
+  for (genvar e = 0; e < 48; e++) begin : pseudo_out
     assign pseudo[24 * e +: 24] = pseudo_entry[e];
   end
 

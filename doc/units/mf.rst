@@ -89,12 +89,19 @@ Table cache
 ~~~~~~~~~~~
 
 The table memory ``u_table`` is a ``sram_256x32`` inside the unit. A
-``cache_load`` pulse clears ``cache_ready`` and reads words 0x00 to 0x2F,
-0x40 to 0x9F, 0xC0 and 0xC1, one a cycle, 146 reads in all. The data comes
-back two cycles after the address and is shifted into three shift registers
-through gated clocks, so the cache needs no write decoder. ``cache_ready``
-rises 149 cycles after the ``cache_load`` cycle. A ``cache_load`` during a
-load restarts it.
+``cache_load`` pulse clears ``cache_ready`` and reads, one word a cycle, the
+taps at 0x00 to 0x2F, the pseudo-symbols of u = 0 and 1, then 0xC0 and
+0xC1, 98 reads in all. The data comes back two cycles after the address and
+is shifted into three shift registers through gated clocks, so the cache
+needs no write decoder. ``cache_ready`` rises 101 cycles after the
+``cache_load`` cycle. A ``cache_load`` during a load restarts it.
+
+The pseudo-symbols satisfy beta(3-u, 3-c) = conj(beta(u, c)), and bmp forms
+the entries of u = 2 and 3 from those of u = 0 and 1. Of each block of 16
+words (p, k) at 0x40 + 48p + 16k the cache therefore reads only the first
+eight, so the load visits 0x40 to 0x47, 0x50 to 0x57 and so on up to 0x90
+to 0x97. The other words of the pseudo-symbol area are never read, and
+firmware may leave anything in them.
 
 .. list-table::
    :header-rows: 1
@@ -108,9 +115,9 @@ load restarts it.
      - 48 x 10 bits, entry 24p + 8k + t
      - none
    * - pseudo-symbols
-     - 0x40 to 0x9F, bits [27:16] and [11:0]
-     - 96 x 24 bits
-     - ``pseudo``, entry e = 48p + 16k + 4u + c at [24e+23:24e] =
+     - 0x40 + 48p + 16k + 4u + c for u = 0 and 1, bits [27:16] and [11:0]
+     - 48 x 24 bits
+     - ``pseudo``, entry e = 24p + 8k + 4u + c at [24e+23:24e] =
        {im[11:0], re[11:0]}
    * - trellis start
      - 0xC0, bits [5:0]
@@ -167,21 +174,25 @@ Model
 as returned by ``model.eq.equalize`` and the 256-word table image. It
 returns 3,104 entries for symbols 64 to 3,167, each (parity, [(i0, q0),
 (i1, q1), (i2, q2)]). ``cache_fields`` and ``pseudo_bus`` give the cache
-contents and the ``pseudo`` value of an image.
+contents (the 48 cached pseudo-symbols) and the ``pseudo`` value of an
+image.
 
 Unit test
 ~~~~~~~~~
 
 ``tests/unit/mf/run.sh`` writes the vectors with ``gen_vectors.py`` and runs
-``tb_mf``. The tables have every bit random, so the unused bits must be
-ignored. The bench writes table A through the firmware port in shuffled
-order, reads back 64 random words, loads the cache and checks every export.
-It then runs a full packet of full-range samples and a packet cut after
-1,000 pairs. With the slots stopped it writes table B, checks that the cache
-still holds A, reloads and runs a full packet with B, with a 40-cycle stop in
-the middle. Slots have random gaps, and each pair arrives in a random cycle
-from 1 to 7 of its slot or in the gap behind. Every output, flag and
-acknowledge is compared with the model and the port rules.
+``tb_mf``. Every unused bit of both tables is random, so those bits must be
+ignored. Table A holds conjugate pseudo-symbols in the upper half of each
+block, as the stored tables do. Table B is random throughout, and its export
+shows that the upper halves are never read. The bench writes table A through
+the firmware port in shuffled order, reads back 64 random words, loads the
+cache and checks every export. It then runs a full packet of full-range
+samples and a packet cut after 1,000 pairs. With the slots stopped it writes
+table B, checks that the cache still holds A, reloads and runs a full packet
+with B, with a 40-cycle stop in the middle. Slots have random gaps, and each
+pair arrives in a random cycle from 1 to 7 of its slot or in the gap behind.
+Every output, flag and acknowledge is compared with the model and the port
+rules, and each load must take the time given above.
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +206,6 @@ acknowledge is compared with the model and the port rules.
    * - cache exports compared
      - after each of two loads and after the second table was written
    * - ``cache_load`` to ``cache_ready``
-     - 149 cycles
+     - 101 cycles
 
 The run with ``+corrupt`` flips one bit of one expected symbol and must fail.

@@ -17,20 +17,27 @@ For symbol i with parity p and entry e = 4u + c,
 
     C(u, c) = sum_{k=0}^{2} conj(beta_{p,k}(u, c)) y_k(i)
 
-with the 12-bit pseudo-symbols of the ``pseudo`` bus (1.0 = 1024). The real
-part sums the six products beta_re y_re + beta_im y_im, the imaginary part
-the six products beta_re y_im - beta_im y_re, exactly. Each part is then
-divided by 1024, rounded half up (add 512, shift right 10) and saturated to
--2047..2047. The range is symmetric so that the trellis can never meet
--2048 there. With the stored tables and equalized samples at the reference
-scale, the correct entry comes out near 670, so the correlations saturate
-only on strong outliers.
+with 12-bit pseudo-symbols (1.0 = 1024). The ``pseudo`` bus carries only
+those of u = 0 and 1, and the others are taken as beta_{p,k}(3-u, 3-c) =
+conj(beta_{p,k}(u, c)), the symmetry of the signal section. The conjugate
+is exact, so a stored imaginary part of -2048 stands for +2048 in the
+mirrored entry. The real part sums the six products beta_re y_re + beta_im
+y_im, the imaginary part the six products beta_re y_im - beta_im y_re,
+exactly. Each part is then divided by 1024, rounded half up (add 512, shift
+right 10) and saturated to -2047..2047. The range is symmetric so that the
+trellis can never meet -2048 there. With the stored tables and equalized
+samples at the reference scale, the correct entry comes out near 670, so
+the correlations saturate only on strong outliers.
 
-Two lanes of 12 multipliers (four per complex product, three pulses) take
-entries 2t and 2t+1 in multiply cycle t = 0 to 7. Every product is
-registered, and the next cycle adds the six products of each part, rounds
-and saturates. Results of pairs 0 to 6 wait in staging registers, and all
-16 entries move to ``out_c`` together with pair 7.
+With beta = a + jb and y = x + jz, entry e = 4u + c (u = 0 or 1) is (ax +
+bz) + j(az - bx), and its mirror 15 - e is (ax - bz) + j(az + bx). One lane
+of 12 multipliers (four real products per pulse) therefore takes entries t
+and 15 - t in multiply cycle t = 0 to 7. Every product is registered, and
+the next cycle forms the four sums of the two entries from them. Each sum
+is rounded and saturated on its own, because negating a rounded or
+saturated value would not give the same result. Results of pairs 0 to 6
+wait in staging registers, and all 16 entries move to ``out_c`` together
+with pair 7 (entries 7 and 8).
 
 .. list-table:: bmp timing, cycles from the slot start that takes the word
    :header-rows: 1
@@ -41,7 +48,7 @@ and saturates. Results of pairs 0 to 6 wait in staging registers, and all
      - ``in_y`` and its flags are copied, if a word was strobed since the
        last slot start or in this cycle
    * - 1 to 8
-     - products of pairs 0 to 7
+     - products of pairs 0 to 7 (entries t and 15 - t)
    * - 2 to 9
      - sums, rounding and saturation of pairs 0 to 7
    * - 10
@@ -296,8 +303,10 @@ between strobes.
      - result
    * - ``tb_bmp``
      - full-range packet, packet of small values cut short, packet of
-       medium values, random full-range pseudo-symbols
-     - 550 symbols, 8,800 C values, no mismatch
+       medium values, each on a symmetric table of random full-range
+       pseudo-symbols, and a full-range packet on the same table with a
+       random upper half
+     - 650 symbols, 10,400 C values, no mismatch
    * - ``tb_trl``, set a
      - stored tables, default gains: full clean packet (0.2 rad, 1e-3
        cycles per symbol), random packet cut after 400 steps, noisy packet

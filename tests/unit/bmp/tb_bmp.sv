@@ -14,7 +14,7 @@ module tb_bmp;
   logic          in_last = 1'b0;
   logic          in_parity = 1'b0;
   logic [71:0]   in_y = '0;
-  logic [2303:0] pseudo;
+  logic [1151:0] pseudo;
   logic          out_valid;
   logic          out_first;
   logic          out_last;
@@ -24,7 +24,7 @@ module tb_bmp;
   logic [71:0]   y_memory [ITEMS];
   logic [2:0]    flag_memory [ITEMS];
   logic [383:0]  c_memory [ITEMS];
-  logic [2303:0] pseudo_memory [1];
+  logic [1151:0] pseudo_memory [1];
 
   always #5 clk = ~clk;
 

@@ -6,7 +6,9 @@ module tb_mf;
   localparam int PACKETS = 3;
   localparam int PAIRS = 3107;
   localparam int SYMBOLS = 3104;
-  localparam int CACHE_ENTRIES = 99;
+  localparam int PSEUDO_ENTRIES = 48;
+  localparam int CACHE_ENTRIES = PSEUDO_ENTRIES + 3;
+  localparam int LOAD_CYCLES = 101;
 
   // clock and reset
   logic clk = 1'b0;
@@ -34,7 +36,7 @@ module tb_mf;
   logic          out_last;
   logic          out_parity;
   logic [71:0]   out_y;
-  logic [2303:0] pseudo;
+  logic [1151:0] pseudo;
   logic [5:0]    trellis_start;
   logic [31:0]   loop_gains;
 
@@ -174,15 +176,15 @@ module tb_mf;
   task automatic check_cache(input int table_index);
     int base;
     base = CACHE_ENTRIES * table_index;
-    for (int e = 0; e < 96; e++) begin
+    for (int e = 0; e < PSEUDO_ENTRIES; e++) begin
       if (pseudo[24 * e +: 24] !== cache_mem[base + e]) begin
         fail($sformatf("pseudo entry %0d: got %h, want %h", e, pseudo[24 * e +: 24], cache_mem[base + e]));
       end
     end
-    if (trellis_start !== cache_mem[base + 96][5:0]) begin
-      fail($sformatf("trellis_start got %h, want %h", trellis_start, cache_mem[base + 96][5:0]));
+    if (trellis_start !== cache_mem[base + PSEUDO_ENTRIES][5:0]) begin
+      fail($sformatf("trellis_start got %h, want %h", trellis_start, cache_mem[base + PSEUDO_ENTRIES][5:0]));
     end
-    if (loop_gains !== {cache_mem[base + 97][15:0], cache_mem[base + 98][15:0]}) begin
+    if (loop_gains !== {cache_mem[base + PSEUDO_ENTRIES + 1][15:0], cache_mem[base + PSEUDO_ENTRIES + 2][15:0]}) begin
       fail($sformatf("loop_gains got %h", loop_gains));
     end
   endtask
@@ -199,6 +201,9 @@ module tb_mf;
         fail("cache_ready did not rise within 512 cycles");
         break;
       end
+    end
+    if (load_cycles != LOAD_CYCLES) begin
+      fail($sformatf("cache load took %0d cycles, want %0d", load_cycles, LOAD_CYCLES));
     end
     check_cache(table_index);
   endtask
