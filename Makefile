@@ -1,0 +1,103 @@
+# Golconda-DEMOD: synthesis and the flow through placement.
+#
+# A stage reruns when the content of its inputs changes. Each stage has a stamp holding the hashes of
+# its inputs, which is rewritten only when a hash differs, and the stage's own output depends on the
+# stamp alone.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+export TMPDIR := /tmp
+
+B := build/flow
+THREADS := 4
+OPENROAD := openroad -threads $(THREADS) -exit -no_init
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
+VIEWS := $(B)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(B)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	$(B)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(B)/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all views synth floorplan scan tap pdn gplace stitch place check early clean FORCE
+all: place
+
+# SRAM views, run-time copies of the kit's
+views: $(VIEWS)
+$(B)/views/inputs.sha: flow/views.tcl FORCE
+	$(stamp)
+$(VIEWS) &: $(B)/views/inputs.sha
+	tclsh flow/views.tcl $(B)/views
+
+# synthesis
+synth: $(B)/synth/demod.v
+$(B)/synth/inputs.sha: design.json $(RTL) flow/synth.tcl flow/unit_report.py flow/settings.tcl $(VIEWS) FORCE
+	$(stamp)
+$(B)/synth/demod.v: $(B)/synth/inputs.sha
+	yosys -q -l $(B)/synth/synth.log -c flow/synth.tcl
+	python3 flow/unit_report.py $(B)/synth/stat.json > $(B)/synth/units.txt
+	cat $(B)/synth/units.txt
+
+# floorplan: outline, macros, keep-out, pins
+floorplan: $(B)/1_floorplan.odb
+$(B)/1_floorplan.sha: $(B)/synth/demod.v flow/floorplan.tcl $(COMMON) FORCE
+	$(stamp)
+$(B)/1_floorplan.odb: $(B)/1_floorplan.sha
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(B)/1_floorplan.log
+
+# scan flops
+scan: $(B)/2_scan.odb
+$(B)/2_scan.sha: $(B)/1_floorplan.odb flow/scan.tcl $(COMMON) FORCE
+	$(stamp)
+$(B)/2_scan.odb: $(B)/2_scan.sha
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(B)/2_scan.log
+
+# tap cells
+tap: $(B)/3_tap.odb
+$(B)/3_tap.sha: $(B)/2_scan.odb flow/tap.tcl $(COMMON) FORCE
+	$(stamp)
+$(B)/3_tap.odb: $(B)/3_tap.sha
+	$(OPENROAD) flow/tap.tcl 2>&1 | tee $(B)/3_tap.log
+
+# power grid
+pdn: $(B)/4_pdn.odb
+$(B)/4_pdn.sha: $(B)/3_tap.odb flow/pdn.tcl $(COMMON) FORCE
+	$(stamp)
+$(B)/4_pdn.odb: $(B)/4_pdn.sha
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(B)/4_pdn.log
+
+# global placement
+gplace: $(B)/5_gplace.odb
+$(B)/5_gplace.sha: $(B)/4_pdn.odb flow/gplace.tcl $(COMMON) FORCE
+	$(stamp)
+$(B)/5_gplace.odb: $(B)/5_gplace.sha
+	$(OPENROAD) flow/gplace.tcl 2>&1 | tee $(B)/5_gplace.log
+
+# scan chains
+stitch: $(B)/6_stitch.odb
+$(B)/6_stitch.sha: $(B)/5_gplace.odb flow/stitch.tcl $(COMMON) FORCE
+	$(stamp)
+$(B)/6_stitch.odb: $(B)/6_stitch.sha
+	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(B)/6_stitch.log
+
+# port buffers, repair and detailed placement
+place: $(B)/7_place.odb
+$(B)/7_place.sha: $(B)/6_stitch.odb flow/place.tcl $(COMMON) FORCE
+	$(stamp)
+$(B)/7_place.odb: $(B)/7_place.sha
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(B)/7_place.log
+
+# floorplan and scan targets of the placed design
+check: $(B)/7_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(B)/check_floorplan.log
+
+# constraints and taps of the placed design at sign-off
+early: $(B)/7_place.odb
+	signoff run signoff/demod.toml --early $(B)/7_place.odb
+
+clean:
+	rm -rf $(B)

@@ -1,0 +1,184 @@
+Physical design
+---------------
+
+The block is one flat level on sky130_fd_sc_hd with the seven SRAM macros
+around its edges and the logic in the middle, so the data flows west to east:
+the sample buffer on the west edge, the estimator beside it, the equalizer and
+matched filters in the centre, the trellis between the survivor memories and
+the decision port on the east edge. The flow is our own Tcl, one script a
+stage under ``flow/``, driven by ``make``. Every figure below names the run
+that produced it, and the runs are described under ``runs/``.
+
+Outline
+~~~~~~~
+
+The outline follows from the synthesized cell area. Utilization is the
+standard-cell area (logic, buffers, taps and later the clock tree) over the
+core less the macros and the part of the keep-out inside the core. The
+floorplan script takes the area after placement as a growth factor times the
+synthesized area and sizes the core so that this area fills 44% of the free
+area:
+
+    core = growth x synthesized area / 0.44 + macros + keep-out in the core
+
+The die is 1.3 times as wide as it is high, with a 10 um margin to the core on
+every side, rounded up to whole rows (2.72 um) and sites (0.46 um). The
+growth factor starts at 1.25 and is corrected from the first placement. Once
+the outline is frozen it is written into ``die_size`` in
+``flow/settings.tcl`` and no longer derived.
+
+.. list-table:: Outline from the first synthesis of the base netlist
+   :header-rows: 1
+
+   * - item
+     - value
+   * - synthesized standard-cell area
+     - 1,031,920 um2 (112,060 cells)
+   * - macro area
+     - 1,616,466 um2 (three 683.1 x 416.54 um, four 479.78 x 397.5 um)
+   * - keep-out inside the core
+     - 83,810 um2
+   * - die
+     - 2,477.10 x 1,906.72 um
+   * - core
+     - (10.12, 10.88) to (2,466.98, 1,895.84) um, 4,631,055 um2
+   * - free area
+     - 2,930,779 um2
+
+The synthesized design is 2.9 times the planned 38,000 cells, so the outline
+is that much larger than the plan's 1,890 x 1,450 um. The breakdown by unit is
+in the synthesis record.
+
+Macros
+~~~~~~
+
+The floorplan script finds each macro by its instance name, takes its size
+from its LEF and computes its place from the core edges. The west column is
+placed first. ``place_macro`` then moves each macro by up to half a micron so
+that its pins sit on the routing grid, so every neighbour is placed from where
+the column actually landed, with a guard of 1 um on top of the 60 um channel.
+No macro is turned by 90 degrees, so the met4 supply pins of all of them stay
+upright under the met5 straps. Port 0 of each macro faces the core.
+
+.. list-table:: Macro places, run ``base-1`` floorplan
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - lower left (um)
+     - upper right (um)
+   * - ``u_pbuf.u_bank1``
+     - R180
+     - 10.67, 11.03
+     - 693.77, 427.57
+   * - ``u_pbuf.u_bank0``
+     - MY
+     - 10.67, 579.51
+     - 693.77, 996.05
+   * - ``u_est.u_gram``
+     - MY
+     - 10.67, 1,477.11
+     - 693.77, 1,893.65
+   * - ``u_mf.u_table``
+     - MX
+     - 755.35, 11.03
+     - 1,235.13, 408.53
+   * - ``u_trb.u_surv2``
+     - R0
+     - 755.35, 1,496.15
+     - 1,235.13, 1,893.65
+   * - ``u_trb.u_surv0``
+     - MX
+     - 1,986.31, 11.03
+     - 2,466.09, 408.53
+   * - ``u_trb.u_surv1``
+     - MX
+     - 1,986.31, 470.71
+     - 2,466.09, 868.21
+
+Every macro stands at least 10.09 um from the die edge. The narrowest
+channels are 61.6 um (``u_bank1`` to ``u_table`` and ``u_gram`` to
+``u_surv2``) and 62.2 um (``u_surv0`` to ``u_surv1``). The west edge keeps
+151.9 um between ``u_bank1`` and ``u_bank0`` for the sample pins.
+
+The keep-out for the chip's process monitor is the 300 x 300 um north-east
+corner of the die, from (2,177.10, 1,606.72). It holds a hard placement
+blockage and routing obstructions on met1 to met4. The rows that reach into
+it are cut back to its west edge, so neither cells, taps nor met1 rails enter
+it. Only the met5 straps of the grid cross it.
+
+Pins
+~~~~
+
+Pins are spread evenly over the free stretch of their edge, in a fixed order,
+and put on routing tracks (met3 on the west and east edges, met2 on the
+south edge). Their places depend only on the macro places, so a netlist
+change moves no pin.
+
+.. list-table:: Pins, run ``base-1`` floorplan
+   :header-rows: 1
+
+   * - edge
+     - stretch (um)
+     - pins
+     - pitch (um)
+   * - west, between ``u_bank1`` and ``u_bank0``
+     - y 427.57 to 579.51
+     - ``smp_valid``, ``smp_ready``, ``smp_sop``, ``smp_data[31:0]``
+     - 4.2
+   * - east, between ``u_surv1`` and the keep-out
+     - y 868.21 to 1,606.72
+     - ``dec_ready``, ``dec_valid``, ``dec_sop``, ``dec_eop``,
+       ``dec_err``, ``dec_data[7:0]``
+     - 52.8
+   * - south, between ``u_table`` and ``u_surv0``
+     - x 1,235.13 to 1,986.31
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``, ``hclk``, ``hresetn``, ``irq``, the AHB-Lite slave
+     - 6.8
+
+The clocks and resets enter on the south edge with the bus, near the middle
+of the die, where the clock trees start.
+
+Power grid
+~~~~~~~~~~
+
+The grid has met1 rails on every row (0.48 um), met4 straps upright and met5
+straps across, both 1.6 um wide at a 54.4 um pitch. The met5 straps are the
+block's supply pins (``VPWR``, ``VGND``), fed at both ends by the chip's grid.
+The SRAMs' ``vccd1`` and ``vssd1`` are on the same nets, and their met4 rings
+meet the met5 straps that cross them. Signals use met1 to met4, so the met4
+straps are kept sparse: each pair blocks six of the 59 met4 tracks in a
+pitch, about a tenth.
+
+The drop limit is 3% of 1.80 V, or 54 mV, on each rail at the typical corner,
+counting 4 mW for each SRAM (28 mW in all). Sign-off measures it on the routed
+layout. It has not been run yet.
+
+Clocking
+~~~~~~~~
+
+``clk`` and ``hclk`` each get their own tree from the south edge. The plan for
+the trees, which are built after placement, is:
+
+- Each SRAM's read data changes after the falling edge and is taken at the
+  next rising edge by flops beside the macro. The macro's ``clk0`` and those
+  capture flops hang on the same leaf buffer, so that skew between them does
+  not eat the half cycle.
+- The trellis metric and loop registers are one register-to-register cycle
+  through both ACS units. They are placed together between the survivor
+  memories and are balanced on one branch of the tree.
+- Clock gates (``sdlclkp``) sit at the root of their branches. In scan shift
+  ``scan_en`` opens all of them.
+
+Scan
+~~~~
+
+Every flop is replaced by its scan twin before placement (the kit's
+``sdfrtp``, ``sdfxtp``, ``sedfxtp`` and so on), with its scan enable on
+``scan_en``. After global placement the chains are stitched by location in a
+serpentine over 20 um bands. Chains 0 to 6 hold the ``clk`` flops, balanced to
+within one flop, and chain 7 holds the ``hclk`` flops. The first stage of each
+synchronizer (the ``stage1`` flop of ``sync_bit`` and ``sync_reset``) is always
+followed in its chain by its own second stage, so it feeds nothing else and no
+chain ends on it.

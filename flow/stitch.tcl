@@ -1,0 +1,183 @@
+# Scan chains, stitched by location once the flops have places. Chains 0 to 6 hold the clk flops,
+# balanced to within one flop, and chain 7 the hclk flops. A synchronizer's first stage is always
+# followed in its chain by its second stage, so no chain ends on a first stage and the first stage
+# feeds nothing but the second.
+
+source flow/common.tcl
+open_stage 5_gplace
+
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list pin $iterm]
+        }
+    }
+    return {}
+}
+
+# The clock port behind a clock pin, through clock gates, buffers and inverters.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        lassign [driver_of $net] kind source
+        if {$kind eq "port"} {
+            return $source
+        }
+        if {$kind ne "pin"} {
+            break
+        }
+        set inst [$source getInst]
+        set next [$inst findITerm CLK]
+        if {$next eq "NULL"} {
+            set next [$inst findITerm A]
+        }
+        if {$next eq "NULL"} {
+            break
+        }
+        set net [$next getNet]
+    }
+    error "no clock port behind [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# scan flops by clock, each with its place
+set flops(clk) {}
+set flops(hclk) {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} {
+        continue
+    }
+    set clock [clock_port [$inst findITerm CLK]]
+    lassign [$inst getLocation] x y
+    lappend flops($clock) [list $inst $x $y]
+}
+
+# second stages of the synchronizers, which follow their first stages
+set follower [dict create]
+set following [dict create]
+foreach inst [$block getInsts] {
+    if {![string match {*.stage1$*} [$inst getName]]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || [[lindex $loads 0] getMTerm] eq "NULL" || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+        error "[$inst getName] does not feed exactly one flop"
+    }
+    dict set follower [$inst getName] [[lindex $loads 0] getInst]
+    dict set following [[[lindex $loads 0] getInst] getName] 1
+}
+
+# Serpentine order over bands across the core, so that each link is short.
+proc serpentine {entries band} {
+    set sorted {}
+    foreach entry $entries {
+        lassign $entry inst x y
+        set row [expr {int($y / $band)}]
+        lappend sorted [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    }
+    set order {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $sorted]] {
+        lappend order [lindex $entry 2]
+    }
+    return $order
+}
+
+# Split an order into chains of the given lengths, keeping each synchronizer pair together.
+proc split_chains {order lengths} {
+    global follower following
+    set items {}
+    foreach inst $order {
+        set name [$inst getName]
+        if {[dict exists $following $name]} {
+            continue
+        }
+        if {[dict exists $follower $name]} {
+            lappend items [list $inst [dict get $follower $name]]
+        } else {
+            lappend items [list $inst]
+        }
+    }
+    set chains {}
+    set waiting {}
+    foreach length $lengths {
+        set chain {}
+        while {[llength $chain] < $length} {
+            set room [expr {$length - [llength $chain]}]
+            if {[llength $waiting]} {
+                set item [lindex $waiting 0]
+                if {[llength $item] <= $room} {
+                    set waiting [lrange $waiting 1 end]
+                    lappend chain {*}$item
+                    continue
+                }
+            }
+            set item [lindex $items 0]
+            set items [lrange $items 1 end]
+            if {[llength $item] > $room} {
+                lappend waiting $item
+                continue
+            }
+            lappend chain {*}$item
+        }
+        lappend chains $chain
+    }
+    if {[llength $items] || [llength $waiting]} {
+        error "flops left over after the chains"
+    }
+    return $chains
+}
+
+set band [expr {20.0 * [$block getDbUnitsPerMicron]}]
+set count [llength $flops(clk)]
+set lengths {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    lappend lengths [expr {$count / $core_chains + ($chain < $count % $core_chains)}]
+}
+set chains [split_chains [serpentine $flops(clk) $band] $lengths]
+lappend chains {*}[split_chains [serpentine $flops(hclk) $band] [list [llength $flops(hclk)]]]
+
+# links: scan_in to the first flop, each flop's Q to the next one's scan input, the last Q to scan_out
+set index 0
+foreach chain $chains {
+    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    foreach inst $chain {
+        [$inst findITerm SCD] connect $previous
+        set previous [[$inst findITerm Q] getNet]
+    }
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set tie [$port getNet]
+    $port disconnect
+    $port connect $previous
+    foreach iterm [$tie getITerms] {
+        set driver [$iterm getInst]
+        $iterm disconnect
+        set used 0
+        foreach other [$driver getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                set used 1
+            }
+        }
+        if {!$used} {
+            odb::dbInst_destroy $driver
+        }
+    }
+    odb::dbNet_destroy $tie
+    puts "chain $index: [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
+    incr index
+}
+
+check_stage
+save_stage 6_stitch
+estimate_parasitics -placement
+report_timing_stage 6_stitch

@@ -1,0 +1,59 @@
+# Synthesis: yosys -c flow/synth.tcl, from the project's root.
+
+yosys -import
+source flow/settings.tcl
+package require json
+
+set out build/flow/synth
+file mkdir $out
+
+set handle [open design.json]
+set files [dict get [json::json2dict [read $handle]] files]
+close $handle
+
+# cells and macros as black boxes, then the RTL with its hierarchy
+read_liberty -lib $slow_lib
+foreach lib $macro_libs {
+    read_liberty -lib $lib
+}
+read_slang --ignore-assertions --no-implicit-memories --keep-hierarchy --top $design {*}$files
+hierarchy -check -top $design
+
+# coarse: every multiplier becomes a Booth multiplier, so that all netlists share one architecture
+synth -top $design -booth -run :fine
+
+# fine: memories to flops, adders to Han-Carlson prefix trees
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map +/choices/han-carlson.v
+opt -fast
+
+# Registers are named after the nets they drive, so that equivalence can pair them.
+splitnets
+yosys rename -wire {t:$_*DFF*_} {t:$_DLATCH*_}
+set dont_use_args {}
+foreach pattern $dont_use {
+    lappend dont_use_args -dont_use $pattern
+}
+dfflibmap -liberty $slow_lib {*}$dont_use_args
+opt -fast
+
+# gates, mapped for delay at the slow corner
+abc -liberty $slow_lib -D $abc_delay_ps {*}$dont_use_args
+opt_clean -purge
+setundef -zero
+hilomap -singleton -hicell [lindex $tie_cell 0] [lindex $tie_cell 1] -locell [lindex $tie_cell 0] [lindex $tie_cell 2]
+
+# cells and standard-cell area by unit, before the hierarchy goes
+tee -q -o $out/stat.json stat -json -liberty $slow_lib
+
+# flat netlist
+flatten
+opt_clean -purge
+hilomap -singleton -hicell [lindex $tie_cell 0] [lindex $tie_cell 1] -locell [lindex $tie_cell 0] [lindex $tie_cell 2]
+insbuf -buf {*}$buffer_cell
+opt_clean -purge
+check -assert
+tee -q -o $out/flat_stat.txt stat -liberty $slow_lib
+write_verilog -noattr -noexpr -nohex -nodec $out/$design.v
