@@ -20,6 +20,8 @@
     "rtl/bmp.sv",
     "rtl/trl_lookup.sv",
     "rtl/trl_acs.sv",
+    "rtl/trl_flags.sv",
+    "rtl/trl_frequency.sv",
     "rtl/trl.sv",
     "rtl/trb_reversal.sv",
     "rtl/trb.sv",

@@ -98,10 +98,40 @@ module trl (
     end
   end
 
+  // Step flags and gains, one copy a state so that no flag drives every
+  // slice. The copies sit in their own instances, which keeps synthesis
+  // from merging them. Cycle 0 still reads in_parity and in_first at the
+  // port, because the strobe can fall in the cycle of the step start.
+  logic [STATES-1:0] state_parity;
+  logic [STATES-1:0] state_first;
+  logic [STATES-1:0] state_error;
+  logic [1:0]        proportional_gain [STATES];
+  logic              lookup_parity;
+
+  for (genvar q = 0; q < STATES; q++) begin : g_flags
+    trl_flags u_flags (
+      .clk                (clk),
+      .step_start         (step_start),
+      .error_next         (phase[6]),
+      .in_parity          (in_parity),
+      .in_first           (in_first),
+      .proportional_field (loop_gains[1:0]),
+      .parity             (state_parity[q]),
+      .first              (state_first[q]),
+      .error              (state_error[q]),
+      .proportional_gain  (proportional_gain[q])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_start) begin
+      lookup_parity <= in_parity;
+    end
+  end
+
   // Survivor state
   logic [15:0]        theta [STATES];
   logic signed [15:0] nu [STATES];
-  logic [1:0]         correlative [STATES][4];
   logic [15:0]        metric [STATES];
   logic [1:0]         decision [STATES];
   logic               word_first;
@@ -112,69 +142,83 @@ module trl (
 
   // Multiplier side
   logic [1:0]         symbol_select [STATES];
+  logic [1:0]         correlative_select [STATES];
   logic [1:0]         sum_select [STATES];
   logic signed [17:0] product_real [STATES];
   logic signed [17:0] product_imag [STATES];
   logic [15:0]        path [STATES][4];
 
-  // Loop filter and start values
+  // Phase loop filter in cycle 0
   logic [15:0] theta_next [STATES];
-  logic [15:0] nu_next [STATES];
   logic [15:0] theta_copy [STATES];
   logic [15:0] nu_copy [STATES];
-  logic [1:0]  correlative_next [STATES][4];
-  logic [1:0]  proportional_gain;
-  logic [2:0]  integral_gain;
-
-  assign proportional_gain = loop_gains[1:0];
-  assign integral_gain     = loop_gains[6:4];
 
   for (genvar q = 0; q < STATES; q++) begin : g_filter
     logic signed [17:0] proportional_real;
     logic signed [17:0] proportional_imag;
-    logic signed [17:0] integral_real;
-    logic signed [17:0] integral_imag;
     logic [15:0]        theta_base;
     logic [15:0]        theta_step_real;
     logic [15:0]        theta_step_imag;
 
-    assign proportional_real = (product_real[q] >>> 3) >>> proportional_gain;
-    assign proportional_imag = (product_imag[q] >>> 3) >>> proportional_gain;
-    assign integral_real     = (product_real[q] >>> 4) >>> integral_gain;
-    assign integral_imag     = (product_imag[q] >>> 4) >>> integral_gain;
+    assign proportional_real = (product_real[q] >>> 3) >>> proportional_gain[q];
+    assign proportional_imag = (product_imag[q] >>> 3) >>> proportional_gain[q];
 
     // A first step starts from phase state q with no tracked phase.
     assign theta_base      = in_first ? 16'(q << 12) : theta[q];
     assign theta_step_real = in_first ? 16'd0 : proportional_real[15:0];
     assign theta_step_imag = in_first ? 16'd0 : proportional_imag[15:0];
     assign theta_next[q]   = theta_base + theta_step_real + theta_step_imag;
-    assign nu_next[q]      = in_first ? 16'd0 : nu[q] + integral_real[15:0] + integral_imag[15:0];
   end
 
-  // Survivor copy, also the phase advance of the winning symbol
+  // Frequency loop filter, eight units over cycles 0 and 1
+  logic [15:0] nu_next [8];
+
+  for (genvar i = 0; i < 8; i++) begin : g_frequency
+    trl_frequency u_frequency (
+      .clk            (clk),
+      .step_start     (step_start),
+      .integral_field (loop_gains[6:4]),
+      .lower_first    (in_first),
+      .upper_first    (state_first[i + 8]),
+      .lower_real     (product_real[i]),
+      .lower_imag     (product_imag[i]),
+      .upper_real     (product_real[i + 8]),
+      .upper_imag     (product_imag[i + 8]),
+      .lower_nu       (nu[i]),
+      .upper_nu       (nu[i + 8]),
+      .nu_next        (nu_next[i])
+    );
+  end
+
+  // Survivor copy, also the phase advance of the winning symbol. Every mux
+  // picks the symbol first and the parity last.
   for (genvar q = 0; q < STATES; q++) begin : g_copy
-    logic [15:0]        theta_candidate [4];
-    logic signed [15:0] nu_candidate [4];
+    logic [15:0]        even_theta [4];
+    logic [15:0]        odd_theta [4];
+    logic signed [15:0] even_nu [4];
+    logic signed [15:0] odd_nu [4];
     logic [15:0]        theta_chosen;
     logic signed [15:0] nu_chosen;
     logic signed [15:0] nu_step;
+    logic [15:0]        theta_drift;
 
     for (genvar v = 0; v < 4; v++) begin : g_candidate
-      assign theta_candidate[v]  = in_parity ? theta[predecessor(1, q, v)] : theta[predecessor(0, q, v)];
-      assign nu_candidate[v]     = in_parity ? nu[predecessor(1, q, v)] : nu[predecessor(0, q, v)];
-      // the next step has the other parity
-      assign correlative_next[q][v] = in_parity ? decision[predecessor(0, q, v)] : decision[predecessor(1, q, v)];
+      assign even_theta[v] = theta[predecessor(0, q, v)];
+      assign odd_theta[v]  = theta[predecessor(1, q, v)];
+      assign even_nu[v]    = nu[predecessor(0, q, v)];
+      assign odd_nu[v]     = nu[predecessor(1, q, v)];
     end
 
-    assign theta_chosen  = theta_candidate[decision[q]];
-    assign nu_chosen     = nu_candidate[decision[q]];
+    assign theta_chosen  = state_parity[q] ? odd_theta[decision[q]] : even_theta[decision[q]];
+    assign nu_chosen     = state_parity[q] ? odd_nu[decision[q]] : even_nu[decision[q]];
     assign nu_step       = nu_chosen >>> 4;
-    assign theta_copy[q] = theta_chosen + {advance(in_parity, decision[q]), 11'd0} + nu_step;
+    assign theta_drift   = theta_chosen + nu_step;
+    assign theta_copy[q] = {theta_drift[15:11] + advance(state_parity[q], decision[q]), theta_drift[10:0]};
     assign nu_copy[q]    = nu_chosen;
   end
 
   logic phase_clk;
-  logic correlative_clk;
+  logic frequency_clk;
 
   clock_gate u_phase_gate (
     .clk         (clk),
@@ -185,23 +229,23 @@ module trl (
 
   always_ff @(posedge phase_clk) begin
     for (int q = 0; q < STATES; q++) begin
-      theta[q] <= phase[7] ? theta_copy[q] : theta_next[q];
-      nu[q]    <= phase[7] ? nu_copy[q] : nu_next[q];
+      theta[q] <= state_error[q] ? theta_copy[q] : theta_next[q];
+    end
+    for (int q = 0; q < 8; q++) begin
+      nu[q] <= state_error[q] ? nu_copy[q] : nu_next[q];
     end
   end
 
-  clock_gate u_correlative_gate (
+  clock_gate u_frequency_gate (
     .clk         (clk),
-    .enable      ((step_start & in_first) | phase[7]),
+    .enable      (phase[1] | phase[7]),
     .test_enable (scan_en),
-    .gated_clk   (correlative_clk)
+    .gated_clk   (frequency_clk)
   );
 
-  always_ff @(posedge correlative_clk) begin
-    for (int q = 0; q < STATES; q++) begin
-      for (int v = 0; v < 4; v++) begin
-        correlative[q][v] <= phase[7] ? correlative_next[q][v] : trellis_start[5:4];
-      end
+  always_ff @(posedge frequency_clk) begin
+    for (int q = 8; q < STATES; q++) begin
+      nu[q] <= state_error[q] ? nu_copy[q] : nu_next[q - 8];
     end
   end
 
@@ -223,10 +267,10 @@ module trl (
       assign member_index[a] = theta[4 * a + ((j + a) & 3)][15:8];
     end
 
-    assign member       = in_parity ? lookup_group - 2'(j) : lookup_group;
+    assign member       = lookup_parity ? lookup_group - 2'(j) : lookup_group;
     assign filter_index = in_parity ? theta_next[lookup_state(1, 0, j)][15:8]
                                     : theta_next[lookup_state(0, 0, j)][15:8];
-    assign lookup_index[j] = (phase[1] | phase[2] | phase[3]) ? member_index[member] : filter_index;
+    assign lookup_index[j] = step_start ? filter_index : member_index[member];
 
     trl_lookup u_lookup (
       .index  (lookup_index[j]),
@@ -251,20 +295,46 @@ module trl (
   end
 
   // Multiplier operand selects, one cycle ahead: the branch of cycle g in
-  // the branch cycles, the winning branch for the phase error.
-  logic [1:0] select_group [STATES];
+  // the branch cycles, the winning branch for the phase error. The select
+  // holds the symbol u and the correlative symbol c of its predecessor, so
+  // that the correlation is one 16-way choice of in_c.
   logic       select_load;
+  logic [1:0] acs_winner [STATES];
 
   assign select_load = step_start | phase[1] | phase[2] | phase[3] | phase[6];
 
-  logic [1:0] acs_winner [STATES];
-
   for (genvar q = 0; q < STATES; q++) begin : g_select
-    assign select_group[q] = step_start ? 2'd0 : (phase[6] ? acs_winner[q] : lookup_group);
+    logic [1:0] start_symbol;
+    logic [1:0] start_correlative;
+    logic [1:0] group;
+    logic [1:0] group_symbol [4];
+    logic [1:0] group_correlative [4];
+
+    // the decisions of the step before are the correlative symbols
+    assign start_symbol      = branch_symbol(in_parity, 4'(q), 2'd0);
+    assign start_correlative = in_first ? trellis_start[5:4]
+                                        : (in_parity ? decision[predecessor(1, q, q & 3)]
+                                                     : decision[predecessor(0, q, q >> 2)]);
+
+    for (genvar g = 0; g < 4; g++) begin : g_group
+      localparam int EVEN_SYMBOL = ((q >> 2) - g) & 3;
+      localparam int ODD_SYMBOL = (q - g) & 3;
+
+      assign group_symbol[g]      = state_parity[q] ? 2'(ODD_SYMBOL) : 2'(EVEN_SYMBOL);
+      assign group_correlative[g] = state_first[q] ? trellis_start[5:4]
+                                  : (state_parity[q] ? decision[predecessor(1, q, ODD_SYMBOL)]
+                                                     : decision[predecessor(0, q, EVEN_SYMBOL)]);
+    end
+
+    assign group = phase[6] ? acs_winner[q] : lookup_group;
 
     always_ff @(posedge clk) begin
-      if (select_load) begin
-        symbol_select[q] <= branch_symbol(in_parity, 4'(q), select_group[q]);
+      if (step_start) begin
+        symbol_select[q]      <= start_symbol;
+        correlative_select[q] <= start_correlative;
+      end else if (select_load) begin
+        symbol_select[q]      <= group_symbol[group];
+        correlative_select[q] <= group_correlative[group];
       end
       sum_select[q] <= symbol_select[q];
     end
@@ -281,9 +351,15 @@ module trl (
     .gated_clk   (product_clk)
   );
 
+  logic [23:0] c_entry [16];
+
+  for (genvar e = 0; e < 16; e++) begin : g_entry
+    assign c_entry[e] = in_c[24 * e +: 24];
+  end
+
   for (genvar q = 0; q < STATES; q++) begin : g_multiply
-    logic [23:0]        table_candidate [4];
-    logic [23:0]        c_candidate [4];
+    logic [23:0]        even_table [4];
+    logic [23:0]        odd_table [4];
     logic [23:0]        table_chosen;
     logic [23:0]        c_chosen;
     logic signed [11:0] first_operand;
@@ -297,16 +373,14 @@ module trl (
       localparam int EVEN_STATE = predecessor(0, q, v);
       localparam int ODD_STATE = predecessor(1, q, v);
 
-      assign table_candidate[v] = in_parity
-        ? table_value[lookup_unit(ODD_STATE)][lookup_cycle(1, ODD_STATE)]
-        : table_value[lookup_unit(EVEN_STATE)][lookup_cycle(0, EVEN_STATE)];
-      assign c_candidate[v] = in_c[24 * (4 * v + int'(correlative[q][v])) +: 24];
+      assign even_table[v] = table_value[lookup_unit(EVEN_STATE)][lookup_cycle(0, EVEN_STATE)];
+      assign odd_table[v]  = table_value[lookup_unit(ODD_STATE)][lookup_cycle(1, ODD_STATE)];
     end
 
-    assign table_chosen   = table_candidate[symbol_select[q]];
-    assign c_chosen       = c_candidate[symbol_select[q]];
-    assign first_operand  = phase[7] ? ~table_chosen[23:12] : table_chosen[11:0];
-    assign second_operand = phase[7] ? table_chosen[11:0] : table_chosen[23:12];
+    assign table_chosen   = state_parity[q] ? odd_table[symbol_select[q]] : even_table[symbol_select[q]];
+    assign c_chosen       = c_entry[{symbol_select[q], correlative_select[q]}];
+    assign first_operand  = state_error[q] ? ~table_chosen[23:12] : table_chosen[11:0];
+    assign second_operand = state_error[q] ? table_chosen[11:0] : table_chosen[23:12];
     assign c_real         = c_chosen[11:0];
     assign c_imag         = c_chosen[23:12];
     assign real_product   = first_operand * c_real;
@@ -320,7 +394,11 @@ module trl (
 
   // Path sums: predecessor metric plus the rounded branch metric
   for (genvar q = 0; q < STATES; q++) begin : g_path
-    logic [15:0] metric_candidate [4];
+    logic [15:0] even_metric [4];
+    logic [15:0] odd_metric [4];
+    logic        even_start [4];
+    logic        odd_start [4];
+    logic        start_chosen;
     logic [15:0] metric_chosen;
     logic [21:0] path_sum;
 
@@ -328,18 +406,17 @@ module trl (
       localparam int EVEN_STATE = predecessor(0, q, v);
       localparam int ODD_STATE = predecessor(1, q, v);
 
-      logic [15:0] even_metric;
-      logic [15:0] odd_metric;
-
-      // A first step starts from 0 at the start state and a penalty elsewhere.
-      assign even_metric = in_first ? ((trellis_start[3:0] == 4'(EVEN_STATE)) ? 16'd0 : START_PENALTY)
-                                    : metric[EVEN_STATE];
-      assign odd_metric  = in_first ? ((trellis_start[3:0] == 4'(ODD_STATE)) ? 16'd0 : START_PENALTY)
-                                    : metric[ODD_STATE];
-      assign metric_candidate[v] = in_parity ? odd_metric : even_metric;
+      assign even_metric[v] = metric[EVEN_STATE];
+      assign odd_metric[v]  = metric[ODD_STATE];
+      assign even_start[v]  = trellis_start[3:0] == 4'(EVEN_STATE);
+      assign odd_start[v]   = trellis_start[3:0] == 4'(ODD_STATE);
     end
 
-    assign metric_chosen = metric_candidate[sum_select[q]];
+    // A first step starts from 0 at the start state and a penalty elsewhere.
+    assign start_chosen  = state_parity[q] ? odd_start[sum_select[q]] : even_start[sum_select[q]];
+    assign metric_chosen = state_first[q] ? (start_chosen ? 16'd0 : START_PENALTY)
+                                          : (state_parity[q] ? odd_metric[sum_select[q]]
+                                                             : even_metric[sum_select[q]]);
     assign path_sum      = {metric_chosen, 6'd32} + 22'(product_real[q]) + 22'(product_imag[q]);
 
     for (genvar g = 0; g < 4; g++) begin : g_store
@@ -405,7 +482,7 @@ module trl (
   always_ff @(posedge metric_clk) begin
     for (int q = 0; q < STATES; q++) begin
       metric[q]   <= acs_metric[q];
-      decision[q] <= branch_symbol(in_parity, 4'(q), acs_winner[q]);
+      decision[q] <= branch_symbol(state_parity[q], 4'(q), acs_winner[q]);
     end
     word_first <= in_first;
     word_last  <= in_last;
@@ -427,35 +504,48 @@ module trl (
   logic        right_wins;
   logic [1:0]  search_winner;
 
+  // Each search cycle takes fixed states, so the metrics need no index mux.
   always_comb begin
     search_index[0] = best_index;
     search_index[1] = 4'd4;
     search_index[2] = 4'd5;
     search_index[3] = 4'd6;
+    search_value[0] = best_value;
+    search_value[1] = metric[4];
+    search_value[2] = metric[5];
+    search_value[3] = metric[6];
     if (search[1]) begin
       search_index[0] = 4'd0;
       search_index[1] = 4'd1;
       search_index[2] = 4'd2;
       search_index[3] = 4'd3;
+      search_value[0] = metric[0];
+      search_value[1] = metric[1];
+      search_value[2] = metric[2];
+      search_value[3] = metric[3];
     end else if (search[3]) begin
       search_index[1] = 4'd7;
       search_index[2] = 4'd8;
       search_index[3] = 4'd9;
+      search_value[1] = metric[7];
+      search_value[2] = metric[8];
+      search_value[3] = metric[9];
     end else if (search[4]) begin
       search_index[1] = 4'd10;
       search_index[2] = 4'd11;
       search_index[3] = 4'd12;
+      search_value[1] = metric[10];
+      search_value[2] = metric[11];
+      search_value[3] = metric[12];
     end else if (search[5]) begin
       search_index[1] = 4'd13;
       search_index[2] = 4'd14;
       search_index[3] = 4'd15;
+      search_value[1] = metric[13];
+      search_value[2] = metric[14];
+      search_value[3] = metric[15];
     end
   end
-
-  assign search_value[0] = search[1] ? metric[0] : best_value;
-  assign search_value[1] = metric[search_index[1]];
-  assign search_value[2] = metric[search_index[2]];
-  assign search_value[3] = metric[search_index[3]];
 
   assign left_second   = ~at_least(search_value[0], search_value[1]);
   assign right_second  = ~at_least(search_value[2], search_value[3]);

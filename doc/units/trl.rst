@@ -191,7 +191,10 @@ the phase error of state q in cycle 7.
    * - cycle
      - work
    * - 0
-     - loop filter of the last step (or the start values), lookups of group 0
+     - loop filter of the last step (or the start values), lookups of group 0,
+       frequency loop filter of states 0 to 7
+   * - 1
+     - frequency loop filter of states 8 to 15
    * - 1 to 4
      - branch products of candidates 0 to 3; lookups of groups 1 to 3 in
        cycles 1 to 3
@@ -212,12 +215,25 @@ units therefore serve all 16 survivors, unit j taking the states with
 ((s mod 4) - (s >> 2)) mod 4 = j. For example with k = 5, cycle 1 takes
 states 1, 5, 9 and 13, and state 5 goes through unit 0.
 
-Each unit keeps the symbol of its next multiplication in a register, the
-candidate index for the branch cycles and u* from the compare-select for the
-phase error, so the multiplier operands come through muxes with registered
-selects from the table values and ``in_c``. The correlative symbol of every
-(state, candidate) pair, c of s = q - k u, is likewise registered when the
-survivors are copied, for the parity of the next step.
+Each unit keeps the entry 4u + c of its next multiplication in a register,
+the symbol of candidate g for the branch cycles and u* from the
+compare-select for the phase error, with c of the predecessor s = q - k u.
+The correlative symbols of a step are the decisions of the step before,
+which stay in their registers until cycle 6, so they need no copy of their
+own. The correlation then comes from ``in_c`` through one 16-way mux, and
+the table value through a mux that takes the symbol first and the parity
+last. The survivor copy and the path sums choose their predecessor the same
+way.
+
+The frequencies are not needed before the survivor copy in cycle 7, so
+eight filter units serve them, unit i taking state i in cycle 0 and state
+i + 8 in cycle 1, while the product registers still hold the phase errors.
+The step flags (parity, first step, phase-error cycle) and the loop gains
+are copied into registers for every state (``trl_flags``) and every
+frequency unit (``trl_frequency``), so that no flag drives all 16 slices. Cycle 0 reads ``in_parity`` and ``in_first`` at the
+port, because the strobe can fall in that cycle. The gain copies lag
+``loop_gains`` by one cycle, which is safe because table word 0xC1 changes
+only while the demodulator is idle.
 
 The loop closes in the eight cycles of a step. The tightest cycle is cycle
 0, with the gain shift, one carry-save level, a 16-bit add and the table
@@ -243,11 +259,11 @@ bmp has no ``scan_en`` port, so it uses enable flops and no clock gate.
      - registers
      - enable
    * - ``u_phase_gate``
-     - theta, nu
+     - theta, nu of states 0 to 7
      - cycles 0 and 7
-   * - ``u_correlative_gate``
-     - correlative symbols
-     - cycle 7, cycle 0 of a first step
+   * - ``u_frequency_gate``
+     - nu of states 8 to 15
+     - cycles 1 and 7
    * - ``g_lookup[j].g_store[g].u_table_gate``
      - table values of unit j, group g
      - cycle g

@@ -1,0 +1,29 @@
+// Step flags and proportional gain of one trellis state.
+module trl_flags (
+  input  logic       clk,
+  input  logic       step_start,
+  input  logic       error_next,
+  input  logic       in_parity,
+  input  logic       in_first,
+  input  logic [1:0] proportional_field,
+  output logic       parity,
+  output logic       first,
+  output logic       error,
+  output logic [1:0] proportional_gain
+);
+
+  always_ff @(posedge clk) begin
+    if (step_start) begin
+      parity <= in_parity;
+      first  <= in_first;
+    end
+    error <= error_next;
+  end
+
+  // The gain is a table word that changes only while the demodulator is
+  // idle, so a register copy one cycle late is safe.
+  always_ff @(posedge clk) begin
+    proportional_gain <= proportional_field;
+  end
+
+endmodule
