@@ -28,6 +28,7 @@ module dout (
   logic [5:0] held;
   logic       held_first;
   logic       packet_open;
+  logic       symbol_ready;
 
   // FIFO, entry 0 is the head
   logic [7:0] entry_data [DEPTH];
@@ -49,6 +50,9 @@ module dout (
   logic keep_head;
   logic closing;
 
+  // A cut token is always taken: it frees entries instead of using one, and
+  // it must not wait behind a full FIFO while the port is stalled.
+  assign in_ready    = symbol_ready | in_cut;
   assign pop         = (count != 3'd0) & dec_ready;
   assign take        = in_valid & in_ready;
   assign take_symbol = take & ~in_cut;
@@ -141,13 +145,13 @@ module dout (
       count        <= 3'd0;
       newest       <= 3'd0;
       first_pushed <= 1'b0;
-      in_ready     <= 1'b0;
+      symbol_ready <= 1'b0;
       pkt_done     <= 1'b0;
     end else begin
       fill     <= fill_next;
       count    <= count_next;
       newest   <= newest_next;
-      in_ready <= (count_next != 3'd4) | (fill_next != 2'd3);
+      symbol_ready <= (count_next != 3'd4) | (fill_next != 2'd3);
       pkt_done <= pop & entry_eop[0] & ~entry_err[0];
 
       if (take_symbol & (fill == 2'd0)) begin
