@@ -64,11 +64,22 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stall",
+      "+test=silence",
+      "+test=gap",
+      "+test=framing",
+      "+test=cut_stall",
+      "+test=disable",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=both_resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=both_resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/cpm.py",
+  "model": "model/demod.py",
   "macros": [
     "sky130_sram_2kbyte_1rw1r_32x512_8",
     "sky130_sram_1kbyte_1rw1r_32x256_8"

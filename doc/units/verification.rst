@@ -1,0 +1,323 @@
+Top-level verification
+----------------------
+
+The top-level testbench ``tb/demod_tb.sv`` sees the block as its neighbours do.
+It offers sample words on the west port, takes decision bytes on the east port,
+and acts as firmware on the AHB slave. It never looks inside ``demod``. Every
+decision byte is compared with the bit-exact chain of the reference model,
+through the cases that ``scripts/make_cases.py`` writes to ``tests/cases/``.
+The bench was written from the interface document and this specification by
+someone other than the RTL's author. Each unit section describes its own unit
+bench, and this section covers only the block as a whole.
+
+How a run works
+~~~~~~~~~~~~~~~
+
+Both resets fall at 0.1 ns and are held for 80 ns once ``hclk`` runs, which is
+the longer of the two minimum lengths of the bus section. Firmware then writes
+all 512 Gram words and 256 table words, reads 12 of each back, sets
+``IRQ_MASK`` to 7 and ``ENABLE`` to 1, and waits for ``STATUS.RUN``. ``RUN``
+must follow within 512 cycles plus the time of the read that sees it.
+
+The source plays the case's input entries. An entry's idle count is the number
+of cycles with ``smp_valid`` low after the previous word was taken, so 7 gives
+the line rate of one word in 8 cycles. Each word is then offered until
+``smp_ready`` takes it. While ``smp_valid`` is low, ``smp_data`` and
+``smp_sop`` carry random values. A ``CTRL`` entry is written over AHB.
+
+The checker matches the bytes on the decision port with ``output.hex``, packet
+by packet. A complete packet must give its 768 bytes exactly. A cut packet may
+give nothing, or a prefix of its listed bytes of at least one byte followed by
+one closing byte (``dec_data`` = 0, ``dec_eop`` and ``dec_err``). At word 900 of
+a packet whose record gives ``NOISE``, firmware reads ``NOISE`` and
+``EST_CYCLES``. The estimate is complete by then, because it ends within 6,000
+cycles (750 words) of word 63, and the next packet's estimate has not started.
+``EST_CYCLES`` must lie between 1 and 6,000. At the end of a case the bench
+waits for ``STATUS.IDLE``, compares the three counters and ``IRQ_STATUS`` with
+the case, checks ``irq`` against ``IRQ_STATUS``, clears ``IRQ_STATUS`` and
+checks that ``irq`` falls. It then checks that no byte follows.
+
+The monitors of the port rules run from the power-up reset on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - rule
+   * - decision
+     - an offered byte and its flags stay until taken, ``dec_err`` only with
+       ``dec_eop``, no unknown control output or offered byte
+   * - sample and decision
+     - ``smp_ready`` and ``dec_valid`` low at every edge of either clock while
+       ``rst_n`` is low
+   * - AHB
+     - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY and ``irq`` low at every
+       edge while ``hresetn`` is low
+   * - AHB
+     - wait states and ERROR only in a data phase, and every ERROR in two
+       cycles, the first with ``ahb_hreadyout`` low
+   * - AHB
+     - the read data of every OKAY read is known
+
+A change of a register reaches ``irq`` within 92 ns, so the bench looks at
+``irq`` five ``hclk`` cycles after the write that changed it. Every run has a
+watchdog set a little above its own length, and every AHB access fails the
+run if it is not answered within 2,000 cycles.
+
+Runs
+~~~~
+
+The review column names the finding of the design review that the run
+covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 12
+
+   * - run
+     - stimulus and checks
+     - review
+   * - ``test=workload``
+     - Five packets back to back at line rate on the multipath channel, the
+       port always ready. Every byte, ``NOISE`` and ``EST_CYCLES`` of every
+       packet, the counters, and the throughput figure below. The tail of
+       each of packets 0 to 3 is the next packet's first words.
+     - 1, 11
+   * - ``test=stall``
+     - The workload case with the port stalled for 12,000 cycles in packet 1,
+       which fills the buffer and holds the source back for 2,265 cycles in
+       one stretch. With the buffer backed up there are no idle slots, and
+       each of packets 2 to 4 must end at most 3,122 slots (24,976 cycles,
+       with 7 cycles of margin) after the one before, which is the check that no slot is lost at a
+       packet boundary. Bit-exact, every word taken, no discard.
+     - 2
+   * - ``test=silence``
+     - One packet on a clean single path at delay 8, then silence. All 768
+       bytes and ``dec_eop``, the last ones decided on the zero tail.
+     - 4, 11
+   * - ``test=gap``
+     - Two packets 25,000 idle cycles apart. The first ends on a zero tail,
+       the second starts from idle.
+     - 4
+   * - ``test=framing``
+     - 40 words without ``smp_sop``, a packet cut after 500 words by the next
+       ``smp_sop``, a packet followed by 30 surplus words, a normal packet.
+       ``DISCARD_COUNT`` = 70, ``CUT_COUNT`` = 1, both complete packets
+       bit-exact.
+     - 8
+   * - ``test=cut_stall``
+     - A complete packet, a packet cut after 1,300 words, a complete packet.
+       ``dec_ready`` goes low in the cycle in which the cut packet's first
+       byte appears and stays low until 3,000 cycles after the cutting
+       ``smp_sop`` was taken. That byte must then be taken, followed by the
+       closing byte and nothing else of the packet. The run fails if the
+       first byte did not appear before the cut.
+     - 13
+   * - ``test=disable``
+     - A complete packet and 100 words of the next, then ``ENABLE`` cleared
+       2,000 cycles later while the complete packet is still being decoded.
+       ``STATUS`` shows neither ``RUN`` nor ``IDLE``, a table read and a Gram
+       write get ERROR and change nothing, the complete packet finishes
+       bit-exact, the open one gives nothing, ``IDLE`` rises and table and
+       Gram accesses work. Then the ``enable`` case: a packet of 1,000 words,
+       silence, ``ENABLE`` cleared (closing byte after its released bytes,
+       ``IDLE``, table access), ``ENABLE`` set, a packet bit-exact.
+     - 14
+   * - ``test=core_reset``
+     - Resets in traffic (below), then a longer ``rst_n`` with five accesses
+       inside it that must all get ERROR, and ``STATUS``, ``IRQ_MASK`` and a
+       refused Gram write checked 116 ns after it. Last, a packet bit-exact,
+       with the counters and the discard of the word left on the port.
+     - 3, 12
+   * - ``test=fabric_reset``
+     - Resets while a packet is decoded, which must stay bit-exact. A write
+       offered through a 20-cycle ``hresetn`` must not be taken. Three rounds
+       in which the last write clears ``IRQ_STATUS``, a discarded word sets
+       ``DISCARD``, and ``DISCARD`` must survive an ``hresetn`` (no replayed
+       write), after one, three and four transfers.
+     - 3, 12
+   * - ``test=both_resets``
+     - Both resets together, from a random start of every register and
+       memory (``+verilator+rand+reset+2``), run with seeds 3 and 8.
+     - 3, 12
+   * - ``test=registers``
+     - Reset values of all ten registers, writes to the read-only ones,
+       ``IRQ_MASK``, the images while disabled, every size other than 2, the
+       three unaligned offsets and unmapped addresses (all ERROR and no
+       change), IDLE and BUSY (zero-wait OKAY), a deselected transfer, a
+       write held by another slave's wait state with wrong data in those
+       cycles, two pairs of pipelined transfers, ``DISCARD`` and ``irq``
+       under the mask, windows during the cache load and while enabled
+       (ERROR, read back after the disable), ``EST_BUSY`` during an estimate,
+       cuts by ``smp_sop`` and by ``ENABLE``, and a clear of ``DISCARD``
+       against a discarded word moved one cycle at a time.
+     - 3
+   * - reset check
+     - ``scripts/reset_x_check.sh``, below
+     - 12
+
+Finding 5 (tie-off pins), 7 (cell budgets), 9 (floorplan) and 10 (loop-phase
+assertion) are not bench matters. Finding 6 belongs to the final revision,
+whose run with different frequency offsets in consecutive packets is not yet
+in this bench.
+
+Resets in traffic
+~~~~~~~~~~~~~~~~~
+
+The three reset runs first measure a bridge transfer, 12 ``clk`` cycles from
+the address phase of a read of ``ID`` to its response. For every offset of 0
+to 13 core cycles they start transfer A and assert the reset at that offset
+plus a random fraction of a cycle. Transfer A writes ``IRQ_MASK`` and B reads
+it, or A reads ``ID`` and B writes ``IRQ_MASK``. ``rst_n`` is held for
+exactly four ``hclk`` cycles (80 ns) and ``hresetn`` for exactly four ``clk``
+cycles (48 ns). Transfer B is offered in the first cycle after the last reset
+ends, as a pipelined address phase behind A if A is still waiting. No reset
+edge is placed within 0.3 ns of a clock edge, so that the bench never races a
+clock in one time step. The first reset of each run falls 1,200 to 1,600 words
+into a packet while bytes are on the port. After that, the core reset runs
+re-enable the block and start a new packet before each reset, and the fabric
+reset run goes on with the same packet.
+
+The bench classifies B by its response and its effect. It is not taken when it
+gets a zero-wait OKAY and changes nothing, refused when it gets ERROR and
+changes nothing, and carried out otherwise. It must fall into the table of the
+first access after a reset in the bus section, computed from the measured time
+of its address phase. Once every window of that table has passed, a read of
+``IRQ_MASK`` must be OKAY and show 0 after a core reset. After a fabric reset
+alone it must show the value before A, or A's value if A was cut, or B's value
+if B was carried out. A read of ``ID`` under a reset that ends OKAY must return
+``ID``. An A that ends OKAY more than five ``hclk`` cycles after ``rst_n`` fell
+is an error. ``irq`` must be low when ``rst_n`` rises, stay low after a core
+reset, and come back after a fabric reset, since ``DISCARD`` stays set.
+``CTRL`` must read 0 after a core reset and 1 after a fabric reset.
+
+Throughput figure
+~~~~~~~~~~~~~~~~~
+
+``FIGURE symbol_cycles`` is the time between the last bytes of packets 0 and 3
+of the workload run, divided by the 3 x 3,168 symbols of packets 1 to 3. The
+source runs at one word every 8 cycles and the decision port is always ready,
+so a block that keeps the rate gives 8.0. Packet 4 is left out, because its
+tail words never arrive and it ends only after the tail time-out of the
+buffer section. Its last byte came 26,395 cycles after that of packet 3,
+against 25,344 for each of the others. The figure is printed with three
+decimals.
+
+Results
+~~~~~~~
+
+Verilator 5.046, RTL with the kit views of ``tb/models/``, 12.0 ns ``clk`` and
+20.0 ns ``hclk``, one thread. The times are the wall times of one run each on
+the shared build machine, without the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - time
+     - result
+   * - ``test=workload``
+     - 145,391
+     - 1.2 s
+     - pass, ``symbol_cycles`` 8.000 (packets 25,344 cycles apart)
+   * - ``test=stall``
+     - 150,746
+     - 1.1 s
+     - pass, packets 2 to 4 each 24,976 cycles
+   * - ``test=silence``
+     - 44,016
+     - 0.4 s
+     - pass
+   * - ``test=gap``
+     - 94,356
+     - 0.8 s
+     - pass
+   * - ``test=framing``
+     - 73,921
+     - 0.6 s
+     - pass, the packet cut at 500 words gave nothing
+   * - ``test=cut_stall``
+     - 79,761
+     - 0.6 s
+     - pass, held byte then closing byte
+   * - ``test=disable``
+     - 125,621
+     - 0.9 s
+     - pass
+   * - ``test=core_reset``
+     - 47,156
+     - 0.4 s
+     - pass, B refused 14 times of 14
+   * - ``test=fabric_reset``
+     - 44,405
+     - 0.3 s
+     - pass, B not taken 14 times of 14
+   * - ``test=both_resets +seed=3``
+     - 47,163
+     - 0.4 s
+     - pass, 6 not taken, 8 refused
+   * - ``test=both_resets +seed=8``
+     - 47,160
+     - 0.4 s
+     - pass, 5 not taken, 9 refused
+   * - ``test=registers``
+     - 19,354
+     - 0.1 s
+     - pass
+   * - all twelve
+     - 919,050
+     - 7.4 s
+     -
+
+Under ``signoff run --only design,bench`` an earlier version of the same
+twelve runs took 15.5 s of simulation. Every run also passes when every
+register and memory starts at all ones (``+verilator+rand+reset+1``) and from
+two random starts, as in the gate-level check, and ``both_resets`` passes with
+seeds 1 to 30.
+
+Some checks were seen to fail. A changed expected byte gives a mismatch at
+that byte, and an input count one too high gives the wrong ``DISCARD_COUNT``
+and ``IRQ_STATUS``. An earlier ``dout`` failed ``cut_stall`` by offering a
+second byte of the cut packet before its closing byte, 2 bytes instead of 1
+with any hold, and the current ``dout`` passes. Further checks have not yet
+been shown to fail on a broken design.
+
+Four-state reset check
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/reset_x_check.sh`` runs ``demod`` in Icarus Verilog 13
+(``-g2012``) with the kit views, both resets at their minimum lengths and 400
+``clk`` cycles after them. It fails if a control output (``smp_ready``,
+``dec_valid``, ``dec_sop``, ``dec_eop``, ``dec_err``, ``ahb_hreadyout``,
+``ahb_hresp``, ``irq``) is unknown at any clock edge from the second ``hclk``
+edge in reset on.
+
+On the RTL as written the script fails, because Icarus cannot read the
+design. It rejects every concurrent assertion with ``disable iff`` (in
+``ahb``, ``dout``, ``eq``, ``est``, ``mf``, ``pbuf``, ``trb`` and ``trl``),
+and ``-gno-assertions`` does not help. Once those are out, it also rejects
+``rtl/est.sv`` line 270, a choice between two enumeration constants assigned
+to an enumerated field, without a cast. With copies in the build directory
+that leave out the assertions and write that line as an ``if``, the check
+passes with no unknown output. With a further copy of ``dout.sv`` whose
+``count`` register has no reset, it fails with ``dec_valid`` unknown from the
+first edge on and exits 1.
+
+Not covered
+~~~~~~~~~~~
+
+* Counter wrap at 2^32.
+* An event and a clearing write of ``IRQ_STATUS`` in the same core cycle. The
+  ports do not show which core cycle a write reaches, so the bench checks
+  only that the bit goes from cleared to set exactly once as the word moves
+  later, and that every word is counted.
+* ``NOISE`` of a packet cut before word 900, and the estimate of a packet cut
+  between words 814 and 900.
+* Scan and test mode, which are held low, and the final revision.
+* Mutants. ``signoff``'s mutant check stops before its first mutant,
+  because with no mutant on, ``test=workload`` fails on the RTL as Yosys
+  reads it (packet 0 byte 0 is 0x180, expected 0x1B8), while the same run
+  passes on the RTL itself. Every run that decodes data fails there in the
+  same way, and ``test=registers`` passes.
+* Gate-level runs, which need the synthesized netlist.

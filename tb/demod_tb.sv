@@ -1,0 +1,1781 @@
+// Golconda-DEMOD top-level testbench, checked against the reference model's cases.
+`timescale 1ns / 1ps
+
+module demod_tb;
+
+  // packet figures
+  localparam int PACKET_WORDS = 3168;
+  localparam int PACKET_BYTES = 768;
+  localparam int EQUALIZER_WORDS = 3122;
+  localparam int ESTIMATE_BOUND = 6000;
+  localparam int CACHE_LOAD_BOUND = 512;
+  localparam int NOISE_WORD = 900;
+
+  // case storage
+  localparam int MAX_INPUTS = 16384;
+  localparam int MAX_BYTES = 4096;
+  localparam int MAX_PACKETS = 8;
+
+  // register map
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] IRQ_STATUS = 12'h008;
+  localparam logic [11:0] IRQ_MASK = 12'h00C;
+  localparam logic [11:0] PKT_COUNT = 12'h010;
+  localparam logic [11:0] CUT_COUNT = 12'h014;
+  localparam logic [11:0] DISCARD_COUNT = 12'h018;
+  localparam logic [11:0] NOISE = 12'h01C;
+  localparam logic [11:0] EST_CYCLES = 12'h020;
+  localparam logic [11:0] ID = 12'h024;
+  localparam logic [11:0] TABLE_BASE = 12'h400;
+  localparam logic [11:0] GRAM_BASE = 12'h800;
+  localparam logic [31:0] ID_VALUE = 32'h444D0001;
+
+  localparam logic [31:0] STATUS_IDLE = 32'h1;
+  localparam logic [31:0] STATUS_RUN = 32'h2;
+  localparam logic [31:0] STATUS_EST_BUSY = 32'h4;
+  localparam logic [31:0] EVENT_PKT_DONE = 32'h1;
+  localparam logic [31:0] EVENT_PKT_CUT = 32'h2;
+  localparam logic [31:0] EVENT_DISCARD = 32'h4;
+
+  // Minimum reset lengths: rst_n four hclk cycles, hresetn four clk cycles.
+  localparam int CORE_RESET_HCLK_CYCLES = 4;
+  localparam int FABRIC_RESET_CLK_CYCLES = 4;
+
+  localparam int AHB_TIMEOUT = 2000;
+
+  // run options
+  string test_name = "workload";
+  string cases_dir = "tests/cases";
+  int    seed = 1;
+  real   clk_period = 12.0;
+  real   hclk_period = 20.0;
+  real   hclk_start = 3.0;
+
+  logic [63:0] random_state = 64'h9E3779B97F4A7C15;
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  // clocks
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+
+  initial begin : core_clock
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin : fabric_clock
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("hclk_ns=%f", hclk_period));
+    hclk_start = 1.0 + real'(((seed * 7919) % 97)) * hclk_period / 100.0;
+    #(hclk_start);
+    forever #(hclk_period / 2.0) hclk = ~hclk;
+  end
+
+  // design
+  logic        rst_n = 1'b1;
+  logic        hresetn = 1'b1;
+  logic        smp_valid = 1'b0;
+  logic        smp_ready;
+  logic        smp_sop = 1'b0;
+  logic [31:0] smp_data = 32'd0;
+  logic        dec_valid;
+  logic        dec_ready = 1'b0;
+  logic [7:0]  dec_data;
+  logic        dec_sop;
+  logic        dec_eop;
+  logic        dec_err;
+  logic        ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = 12'd0;
+  logic [1:0]  ahb_htrans = 2'd0;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize = 3'd0;
+  logic [31:0] ahb_hwdata = 32'd0;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hresp;
+  logic        irq;
+  logic [7:0]  scan_out;
+
+  // Another slave's wait state is modelled by holding ahb_hready low.
+  logic hready_forced = 1'b0;
+  assign ahb_hready = hready_forced ? 1'b0 : ahb_hreadyout;
+
+  demod dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .smp_valid     (smp_valid),
+    .smp_ready     (smp_ready),
+    .smp_sop       (smp_sop),
+    .smp_data      (smp_data),
+    .dec_valid     (dec_valid),
+    .dec_ready     (dec_ready),
+    .dec_data      (dec_data),
+    .dec_sop       (dec_sop),
+    .dec_eop       (dec_eop),
+    .dec_err       (dec_err),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .irq           (irq),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      (scan_out)
+  );
+
+  // failures
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 25) begin
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  task automatic fatal(input string message);
+    fail(message);
+    $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // case data, two cases at most
+  logic [31:0] gram_image [512];
+  logic [31:0] table_image [256];
+  logic [63:0] input_a [MAX_INPUTS];
+  logic [63:0] input_b [MAX_INPUTS];
+  logic [10:0] output_a [MAX_BYTES];
+  logic [10:0] output_b [MAX_BYTES];
+  logic [63:0] packets_a [MAX_PACKETS];
+  logic [63:0] packets_b [MAX_PACKETS];
+  logic [31:0] counts_a [6];
+  logic [31:0] counts_b [6];
+  int          offset_a [MAX_PACKETS];
+  int          offset_b [MAX_PACKETS];
+
+  function automatic logic [63:0] input_entry(int slot, int index);
+    return slot == 0 ? input_a[index] : input_b[index];
+  endfunction
+
+  function automatic logic [10:0] output_byte(int slot, int index);
+    return slot == 0 ? output_a[index] : output_b[index];
+  endfunction
+
+  function automatic logic [63:0] packet_record(int slot, int index);
+    return slot == 0 ? packets_a[index] : packets_b[index];
+  endfunction
+
+  function automatic logic [31:0] case_count(int slot, int index);
+    return slot == 0 ? counts_a[index] : counts_b[index];
+  endfunction
+
+  function automatic int packet_offset(int slot, int index);
+    return slot == 0 ? offset_a[index] : offset_b[index];
+  endfunction
+
+  task automatic load_images();
+    for (int i = 0; i < 512; i++) begin
+      gram_image[i] = 32'd0;
+    end
+    for (int i = 0; i < 256; i++) begin
+      table_image[i] = 32'd0;
+    end
+    $readmemh({cases_dir, "/gram.hex"}, gram_image);
+    $readmemh({cases_dir, "/table.hex"}, table_image);
+    if (gram_image[511] == 32'd0 || table_image[8'hC0] == 32'd0) begin
+      fatal({"memory images missing or empty in ", cases_dir});
+    end
+  endtask
+
+  task automatic load_case(input int slot, input string name);
+    string path;
+    int    offset;
+    path = {cases_dir, "/", name};
+    for (int i = 0; i < 6; i++) begin
+      if (slot == 0) counts_a[i] = 32'hFFFFFFFF;
+      else counts_b[i] = 32'hFFFFFFFF;
+    end
+    if (slot == 0) begin
+      $readmemh({path, "/counts.hex"}, counts_a);
+      $readmemh({path, "/input.hex"}, input_a);
+      $readmemh({path, "/packets.hex"}, packets_a);
+      $readmemh({path, "/output.hex"}, output_a);
+    end else begin
+      $readmemh({path, "/counts.hex"}, counts_b);
+      $readmemh({path, "/input.hex"}, input_b);
+      $readmemh({path, "/packets.hex"}, packets_b);
+      $readmemh({path, "/output.hex"}, output_b);
+    end
+    if (case_count(slot, 0) == 32'hFFFFFFFF || case_count(slot, 0) > MAX_INPUTS
+        || case_count(slot, 1) > MAX_BYTES || case_count(slot, 2) > MAX_PACKETS) begin
+      fatal({"case ", name, " missing or too large in ", cases_dir});
+    end
+    offset = 0;
+    for (int p = 0; p < int'(case_count(slot, 2)); p++) begin
+      if (slot == 0) offset_a[p] = offset;
+      else offset_b[p] = offset;
+      offset += int'(packet_record(slot, p)[15:0]);
+    end
+    if (offset != int'(case_count(slot, 1))) begin
+      fatal({"case ", name, ": packet byte counts do not add up"});
+    end
+    $display("case %s: %0d entries, %0d bytes, %0d packets", name, case_count(slot, 0),
+             case_count(slot, 1), case_count(slot, 2));
+  endtask
+
+  // cycle count and watchdog
+  int cycle = 0;
+  int watchdog_cycles = 400000;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (cycle > watchdog_cycles) begin
+      fatal($sformatf("watchdog: run %s not finished after %0d cycles", test_name, watchdog_cycles));
+    end
+  end
+
+  // expected output
+  typedef struct packed {
+    logic [1:0] slot;
+    logic [7:0] index;
+    logic [15:0] listed;
+    logic [15:0] offset;
+    logic       cut;
+    logic       exact_one;
+  } expected_packet_t;
+
+  expected_packet_t expected_queue[$];
+  int packet_bytes_taken = 0;
+  int bytes_taken = 0;
+  int complete_packets = 0;
+  int closing_bytes = 0;
+  int silent_cuts = 0;
+  int eop_cycles[$];
+
+  task automatic expect_packet(input int slot, input int index, input bit exact_one = 1'b0);
+    expected_packet_t packet;
+    logic [63:0] record;
+    record = packet_record(slot, index);
+    packet.slot = 2'(slot);
+    packet.index = 8'(index);
+    packet.listed = record[15:0];
+    packet.offset = 16'(packet_offset(slot, index));
+    packet.cut = record[16];
+    packet.exact_one = exact_one;
+    expected_queue.push_back(packet);
+  endtask
+
+  task automatic expect_case(input int slot);
+    for (int p = 0; p < int'(case_count(slot, 2)); p++) begin
+      expect_packet(slot, p);
+    end
+  endtask
+
+  function automatic bit is_closing(logic [10:0] value);
+    return value[9] && value[10];
+  endfunction
+
+  task automatic take_byte(input logic [10:0] value);
+    expected_packet_t packet;
+    logic [10:0] wanted;
+    bytes_taken++;
+    forever begin
+      if (expected_queue.size() == 0) begin
+        fail($sformatf("byte %03x taken with no packet expected", value));
+        return;
+      end
+      packet = expected_queue[0];
+      if (packet_bytes_taken == 0 && packet.cut && !is_closing(value)
+          && (packet.listed == 0 || value != output_byte(packet.slot, packet.offset))) begin
+        expected_queue.pop_front();
+        silent_cuts++;
+        continue;
+      end
+      break;
+    end
+
+    if (is_closing(value)) begin
+      if (!packet.cut) begin
+        fail($sformatf("closing byte %03x inside complete packet %0d after %0d bytes", value,
+                       packet.index, packet_bytes_taken));
+      end else if (packet_bytes_taken == 0) begin
+        fail($sformatf("closing byte for cut packet %0d, which offered no byte", packet.index));
+      end else if (packet.exact_one && packet_bytes_taken != 1) begin
+        fail($sformatf("cut packet %0d gave %0d bytes before its closing byte, expected the held byte only",
+                       packet.index, packet_bytes_taken));
+      end
+      if (value[8] || value[7:0] != 8'd0) begin
+        fail($sformatf("closing byte is %03x, expected data 0 without dec_sop", value));
+      end
+      expected_queue.pop_front();
+      packet_bytes_taken = 0;
+      closing_bytes++;
+      return;
+    end
+
+    if (packet.cut && packet_bytes_taken >= int'(packet.listed)) begin
+      fail($sformatf("cut packet %0d gave more than its %0d listed bytes", packet.index, packet.listed));
+    end else begin
+      wanted = output_byte(packet.slot, int'(packet.offset) + packet_bytes_taken);
+      if (value != wanted) begin
+        fail($sformatf("packet %0d byte %0d is %03x, expected %03x (err, eop, sop, data)",
+                       packet.index, packet_bytes_taken, value, wanted));
+      end
+    end
+    packet_bytes_taken++;
+    if (!packet.cut && packet_bytes_taken == int'(packet.listed)) begin
+      expected_queue.pop_front();
+      packet_bytes_taken = 0;
+      complete_packets++;
+      eop_cycles.push_back(cycle);
+    end
+  endtask
+
+  // A core reset ends every packet on the port without a closing byte.
+  task automatic abandon_output();
+    expected_queue.delete();
+    packet_bytes_taken = 0;
+  endtask
+
+  function automatic bit output_done();
+    if (packet_bytes_taken != 0) begin
+      return 1'b0;
+    end
+    foreach (expected_queue[i]) begin
+      if (!expected_queue[i].cut) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // port rules, core clock
+  bit          judging = 1'b0;
+  bit          offer_pending = 1'b0;
+  logic [10:0] offered_byte = 11'd0;
+  logic [10:0] port_byte;
+  assign port_byte = {dec_err, dec_eop, dec_sop, dec_data};
+
+  always @(posedge clk) begin
+    if (judging) begin
+      if (!rst_n && $realtime > core_asserted_at) begin
+        if (smp_ready !== 1'b0 || dec_valid !== 1'b0) begin
+          fail($sformatf("smp_ready %b, dec_valid %b during core reset", smp_ready, dec_valid));
+        end
+        offer_pending = 1'b0;
+      end else if (rst_n) begin
+        if ($isunknown({smp_ready, dec_valid})) begin
+          fail("smp_ready or dec_valid unknown");
+        end
+        if (offer_pending && (dec_valid !== 1'b1 || port_byte !== offered_byte)) begin
+          fail($sformatf("offered byte %03x changed to %03x (dec_valid %b) before it was taken",
+                         offered_byte, port_byte, dec_valid));
+        end
+        if (dec_valid === 1'b1) begin
+          if ($isunknown(port_byte)) begin
+            fail("decision byte or flags unknown while dec_valid is high");
+          end
+          if (dec_err && !dec_eop) begin
+            fail("dec_err without dec_eop");
+          end
+          if (dec_ready) begin
+            take_byte(port_byte);
+          end
+        end
+        offer_pending = dec_valid && !dec_ready;
+        offered_byte = port_byte;
+      end
+      if (!hresetn && $realtime > fabric_asserted_at
+          && (irq !== 1'b0 || ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+        fail($sformatf("irq %b, hreadyout %b, hresp %b during fabric reset", irq, ahb_hreadyout, ahb_hresp));
+      end
+    end
+  end
+
+  // port rules, fabric clock
+  bit ahb_data_phase = 1'b0;
+  bit ahb_error_first = 1'b0;
+
+  always @(posedge hclk) begin
+    if (judging) begin
+      if (!hresetn && $realtime > fabric_asserted_at) begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || irq !== 1'b0) begin
+          fail($sformatf("hreadyout %b, hresp %b, irq %b during fabric reset", ahb_hreadyout, ahb_hresp, irq));
+        end
+        ahb_data_phase = 1'b0;
+        ahb_error_first = 1'b0;
+      end else if (hresetn) begin
+        if ($isunknown({ahb_hreadyout, ahb_hresp, irq})) begin
+          fail("hreadyout, hresp or irq unknown");
+        end
+        if (!ahb_data_phase && (!ahb_hreadyout || ahb_hresp)) begin
+          fail($sformatf("hreadyout %b, hresp %b with no transfer in its data phase", ahb_hreadyout, ahb_hresp));
+        end
+        if (ahb_error_first && !(ahb_hresp && ahb_hreadyout)) begin
+          fail("ERROR response without its second cycle");
+        end
+        if (ahb_hresp && ahb_hreadyout && !ahb_error_first) begin
+          fail("ERROR response without its first cycle");
+        end
+        ahb_error_first = ahb_hresp && !ahb_hreadyout;
+        if (ahb_hready) begin
+          ahb_data_phase = ahb_hsel && ahb_htrans[1];
+        end
+      end
+      if (!rst_n && $realtime > core_asserted_at && (smp_ready !== 1'b0 || dec_valid !== 1'b0)) begin
+        fail("smp_ready or dec_valid high during core reset");
+      end
+    end
+  end
+
+  // AHB master
+  bit   bus_busy = 1'b0;
+  int   last_wait_states = 0;
+  real  last_completed_at = 0.0;
+  real  address_taken_at = 0.0;
+  int   address_taken_cycle = 0;
+  event address_taken;
+
+  task automatic bus_acquire();
+    while (bus_busy) begin
+      @(negedge hclk);
+    end
+    bus_busy = 1'b1;
+  endtask
+
+  task automatic bus_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = 12'(random32());
+    ahb_hwrite = random32() & 1;
+    ahb_hsize = 3'(random32());
+  endtask
+
+  // One single transfer. With now set, the address phase is driven at once,
+  // otherwise at the next falling edge of hclk. aborted is set when hresetn
+  // falls before the transfer ends.
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            input logic [2:0] size, output logic [31:0] rdata, output bit error,
+                            output bit aborted, input bit now = 1'b0);
+    int waited;
+    bus_acquire();
+    rdata = 32'd0;
+    error = 1'b0;
+    aborted = 1'b0;
+    if (!now) begin
+      @(negedge hclk);
+    end
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+
+    waited = 0;
+    forever begin
+      @(posedge hclk);
+      if (!hresetn) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (ahb_hready) begin
+        break;
+      end
+      if (++waited > AHB_TIMEOUT) begin
+        fatal($sformatf("AHB address phase at %03x not taken", address));
+      end
+    end
+    address_taken_at = $realtime;
+    address_taken_cycle = cycle;
+    -> address_taken;
+
+    if (!aborted) begin
+      @(negedge hclk);
+      bus_idle();
+      ahb_hwdata = write ? wdata : random32();
+      waited = 0;
+      forever begin
+        @(posedge hclk);
+        if (!hresetn) begin
+          aborted = 1'b1;
+          break;
+        end
+        if (ahb_hreadyout) begin
+          break;
+        end
+        if (++waited > AHB_TIMEOUT) begin
+          fatal($sformatf("AHB access at %03x never completed", address));
+        end
+      end
+      rdata = ahb_hrdata;
+      error = ahb_hresp;
+      last_wait_states = waited;
+      last_completed_at = $realtime;
+      if (!aborted && !write && !error && $isunknown(rdata)) begin
+        fail($sformatf("read data of %03x unknown", address));
+      end
+    end
+    if (aborted) begin
+      bus_idle();
+    end
+    bus_busy = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    ahb_access(1'b0, address, 32'd0, 3'd2, data, error, aborted);
+    if (error || aborted) begin
+      fail($sformatf("read of %03x: %s", address, aborted ? "aborted" : "ERROR response"));
+    end
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    ahb_access(1'b1, address, data, 3'd2, unused, error, aborted);
+    if (error || aborted) begin
+      fail($sformatf("write of %08x to %03x: %s", data, address, aborted ? "aborted" : "ERROR response"));
+    end
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] wanted,
+                             input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (wanted & mask)) begin
+      fail($sformatf("%s: %03x reads %08x, expected %08x under mask %08x", what, address, data, wanted, mask));
+    end
+  endtask
+
+  task automatic expect_error(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size, input string what);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    ahb_access(write, address, wdata, size, data, error, aborted);
+    if (!error) begin
+      fail($sformatf("%s: %s of %03x, size %0d, got OKAY instead of ERROR", what, write ? "write" : "read",
+                     address, size));
+    end
+  endtask
+
+  task automatic hclk_cycles(input int count);
+    repeat (count) @(negedge hclk);
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] wanted, input int limit,
+                             input string what);
+    logic [31:0] data;
+    int start;
+    start = cycle;
+    forever begin
+      reg_read(STATUS, data);
+      if ((data & mask) == wanted) begin
+        break;
+      end
+      if (cycle - start > limit) begin
+        fatal($sformatf("%s: STATUS is %08x after %0d cycles", what, data, limit));
+      end
+      hclk_cycles(8);
+    end
+  endtask
+
+  // firmware steps
+  task automatic write_images();
+    int index;
+    for (int a = 0; a < 512; a++) begin
+      reg_write(GRAM_BASE + 12'(4 * a), gram_image[a]);
+    end
+    for (int a = 0; a < 256; a++) begin
+      reg_write(TABLE_BASE + 12'(4 * a), table_image[a]);
+    end
+    for (int i = 0; i < 12; i++) begin
+      index = i == 0 ? 0 : i == 1 ? 511 : random_range(0, 511);
+      expect_read(GRAM_BASE + 12'(4 * index), 32'hFFFFFFFF, gram_image[index], "Gram read-back");
+      index = i == 0 ? 0 : i == 1 ? 255 : random_range(0, 255);
+      expect_read(TABLE_BASE + 12'(4 * index), 32'hFFFFFFFF, table_image[index], "table read-back");
+    end
+  endtask
+
+  task automatic enable_and_wait();
+    int start;
+    reg_write(CTRL, 32'd1);
+    start = cycle;
+    wait_status(STATUS_RUN, STATUS_RUN, 4 * CACHE_LOAD_BOUND, "RUN after ENABLE");
+    if (cycle - start > CACHE_LOAD_BOUND + 64) begin
+      fail($sformatf("RUN seen %0d cycles after ENABLE was written", cycle - start));
+    end
+    @(negedge clk);
+  endtask
+
+  // sample source
+  bit source_stop = 1'b0;
+  bit source_busy = 1'b0;
+  int words_taken = 0;
+  int source_wait = 0;
+  int source_wait_run = 0;
+  int source_wait_longest = 0;
+  int source_packet = -1;
+  int source_packet_word = 0;
+  int last_sop_cycle = 0;
+  int sops_taken = 0;
+  int words_since_reset = 0;
+
+  always @(negedge clk) begin
+    if (!smp_valid) begin
+      smp_data = random32();
+      smp_sop = random32() & 1;
+    end
+  end
+
+  // Called at a falling edge of clk, returns at the falling edge after the
+  // transfer. The idle cycles count from the cycle after the last transfer.
+  task automatic send_word(input logic [31:0] data, input bit sop, input int idle);
+    smp_valid = 1'b0;
+    repeat (idle) @(negedge clk);
+    smp_valid = 1'b1;
+    smp_data = data;
+    smp_sop = sop;
+    source_wait_run = 0;
+    forever begin
+      @(posedge clk);
+      if (smp_ready === 1'b1) begin
+        break;
+      end
+      source_wait++;
+      source_wait_run++;
+      if (source_wait_run > source_wait_longest) begin
+        source_wait_longest = source_wait_run;
+      end
+    end
+    words_taken++;
+    words_since_reset++;
+    if (sop) begin
+      last_sop_cycle = cycle;
+      sops_taken++;
+    end
+    @(negedge clk);
+    smp_valid = 1'b0;
+  endtask
+
+  bit noise_checks = 1'b1;
+  int noise_checked = 0;
+
+  task automatic check_noise(input int slot, input int index);
+    logic [63:0] record;
+    logic [31:0] data;
+    record = packet_record(slot, index);
+    if (record[17]) begin
+      noise_checked++;
+      expect_read(NOISE, 32'hFFFFFFFF, record[63:32], $sformatf("NOISE of packet %0d", index));
+      reg_read(EST_CYCLES, data);
+      if (data == 0 || data > ESTIMATE_BOUND) begin
+        fail($sformatf("EST_CYCLES of packet %0d is %0d", index, data));
+      end
+    end
+  endtask
+
+  task automatic play(input int slot, input int first, input int count);
+    logic [63:0] entry;
+    int idle;
+    source_busy = 1'b1;
+    source_packet = -1;
+    @(negedge clk);
+    for (int e = first; e < first + count && !source_stop; e++) begin
+      entry = input_entry(slot, e);
+      idle = int'(entry[63:40]);
+      if (entry[33]) begin
+        repeat (idle) @(negedge clk);
+        reg_write(CTRL, entry[31:0]);
+        if (entry[0]) begin
+          wait_status(STATUS_RUN, STATUS_RUN, 4 * CACHE_LOAD_BOUND, "RUN after ENABLE");
+        end else begin
+          after_disable();
+        end
+        @(negedge clk);
+      end else begin
+        if (entry[32]) begin
+          source_packet++;
+          source_packet_word = 0;
+        end else begin
+          source_packet_word++;
+        end
+        send_word(entry[31:0], entry[32], idle);
+        if (noise_checks && entry[32] == 1'b0 && source_packet >= 0 && source_packet_word == NOISE_WORD) begin
+          fork
+            check_noise(slot, source_packet);
+          join_none
+        end
+      end
+    end
+    source_busy = 1'b0;
+  endtask
+
+  task automatic stop_source();
+    source_stop = 1'b1;
+    while (source_busy) begin
+      @(negedge clk);
+    end
+    source_stop = 1'b0;
+  endtask
+
+  // Hook of the disable run, after a CTRL write that clears ENABLE.
+  bit disable_hook = 1'b0;
+
+  task automatic after_disable();
+    if (disable_hook) begin
+      wait_status(STATUS_IDLE, STATUS_IDLE, 60000, "IDLE after ENABLE was cleared");
+      check_table_access();
+    end
+  endtask
+
+  // decision sink
+  int  ready_percent = 100;
+  int  hold_until = 0;
+  bit  hold_on_cut_sop = 1'b0;
+  bit  holding = 1'b0;
+  int  hold_start = -1;
+  int  hold_release_after_cut = 3000;
+  int  cut_sop = 0;
+  int  stall_after_bytes = -1;
+  int  stall_length = 0;
+  bit  stall_done = 1'b0;
+
+  always @(negedge clk) begin
+    bit ready;
+    ready = random_range(0, 99) < ready_percent;
+    if (cycle < hold_until) begin
+      ready = 1'b0;
+    end
+    if (!stall_done && stall_after_bytes >= 0 && bytes_taken >= stall_after_bytes) begin
+      stall_done = 1'b1;
+      hold_until = cycle + stall_length;
+      ready = 1'b0;
+    end
+    if (hold_on_cut_sop && !holding && hold_start < 0 && dec_valid && dec_sop && rst_n
+        && expected_queue.size() > 0 && expected_queue[0].cut && packet_bytes_taken == 0) begin
+      holding = 1'b1;
+      hold_start = cycle;
+    end
+    if (holding) begin
+      ready = 1'b0;
+      if (cut_sop > 0 && sops_taken >= cut_sop && cycle > last_sop_cycle + hold_release_after_cut) begin
+        holding = 1'b0;
+      end
+    end
+    dec_ready = ready;
+  end
+
+  // end of a case
+  int  base_pkt_count = 0;
+  int  base_cut_count = 0;
+  int  base_discard_count = 0;
+  int  extra_discards = 0;
+
+  task automatic wait_output(input int limit, input string what);
+    int start;
+    start = cycle;
+    while (!output_done()) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fatal($sformatf("%s: output incomplete after %0d cycles, %0d packets left, %0d bytes into the current one",
+                        what, limit, expected_queue.size(), packet_bytes_taken));
+      end
+    end
+  endtask
+
+  task automatic finish_case(input int slot);
+    logic [31:0] events;
+    int quiet;
+    while (source_busy) begin
+      @(negedge clk);
+    end
+    wait_output(80000, "end of case");
+    wait_status(STATUS_IDLE | STATUS_EST_BUSY, STATUS_IDLE, 80000, "IDLE at the end of the case");
+    quiet = bytes_taken;
+    expect_read(PKT_COUNT, 32'hFFFFFFFF, case_count(slot, 3) + base_pkt_count, "PKT_COUNT");
+    expect_read(CUT_COUNT, 32'hFFFFFFFF, case_count(slot, 4) + base_cut_count, "CUT_COUNT");
+    expect_read(DISCARD_COUNT, 32'hFFFFFFFF, case_count(slot, 5) + base_discard_count + extra_discards,
+                "DISCARD_COUNT");
+    events = 32'd0;
+    if (case_count(slot, 3) != 0) events |= EVENT_PKT_DONE;
+    if (case_count(slot, 4) != 0) events |= EVENT_PKT_CUT;
+    if (case_count(slot, 5) + extra_discards != 0) events |= EVENT_DISCARD;
+    expect_read(IRQ_STATUS, 32'h7, events, "IRQ_STATUS at the end of the case");
+    hclk_cycles(4);
+    if (irq !== (events != 0)) begin
+      fail($sformatf("irq is %b with IRQ_STATUS %0x and IRQ_MASK 7", irq, events));
+    end
+    reg_write(IRQ_STATUS, 32'h7);
+    expect_read(IRQ_STATUS, 32'h7, 32'd0, "IRQ_STATUS after clearing");
+    hclk_cycles(8);
+    if (irq !== 1'b0) begin
+      fail("irq still high after IRQ_STATUS was cleared");
+    end
+    if (bytes_taken != quiet || dec_valid) begin
+      fail("decision byte after the last expected one");
+    end
+    base_pkt_count += int'(case_count(slot, 3));
+    base_cut_count += int'(case_count(slot, 4));
+    base_discard_count += int'(case_count(slot, 5)) + extra_discards;
+    extra_discards = 0;
+  endtask
+
+  // resets
+  real core_reset_length = 80.0;
+  real fabric_reset_length = 48.0;
+  real core_asserted_at = -1.0;
+  real fabric_asserted_at = -1.0;
+
+  // Both resets fall at 0.1 ns, before the first edge of either clock, and
+  // are held for the longer minimum length once hclk runs. A reset net that
+  // starts at 0 in a random start has no falling edge, so its flops are only
+  // reset by the first clock edge, and judging waits for the second hclk
+  // edge. The first access waits for the fourth hclk cycle and for 116 ns
+  // after rst_n.
+  initial begin : power_up_reset
+    #(0.1);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    core_asserted_at = $realtime;
+    fabric_asserted_at = $realtime;
+  end
+
+  task automatic initial_reset();
+    core_reset_length = real'(CORE_RESET_HCLK_CYCLES) * hclk_period;
+    fabric_reset_length = real'(FABRIC_RESET_CLK_CYCLES) * clk_period;
+    @(posedge hclk);
+    #(hclk_period + 0.1);
+    judging = 1'b1;
+    #((core_reset_length > fabric_reset_length ? core_reset_length : fabric_reset_length) - hclk_period - 0.1);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    hclk_cycles(8);
+    @(negedge clk);
+  endtask
+
+  task automatic setup();
+    initial_reset();
+    expect_read(ID, 32'hFFFFFFFF, ID_VALUE, "ID");
+    write_images();
+    reg_write(IRQ_MASK, 32'h7);
+    enable_and_wait();
+  endtask
+
+  // table access after the block is disabled and idle
+  task automatic check_table_access();
+    int index;
+    for (int i = 0; i < 4; i++) begin
+      index = random_range(0, 255);
+      expect_read(TABLE_BASE + 12'(4 * index), 32'hFFFFFFFF, table_image[index], "table read while idle");
+      reg_write(TABLE_BASE + 12'(4 * index), table_image[index]);
+      index = random_range(0, 511);
+      expect_read(GRAM_BASE + 12'(4 * index), 32'hFFFFFFFF, gram_image[index], "Gram read while idle");
+    end
+  endtask
+
+  // runs
+
+  task automatic test_workload();
+    real figure;
+    load_case(0, "workload");
+    watchdog_cycles = 200000;
+    setup();
+    ready_percent = 100;
+    expect_case(0);
+    play(0, 0, int'(case_count(0, 0)));
+    finish_case(0);
+    if (noise_checked != int'(case_count(0, 2))) begin
+      fail($sformatf("NOISE checked for %0d of %0d packets", noise_checked, case_count(0, 2)));
+    end
+    if (eop_cycles.size() >= 4) begin
+      for (int p = 1; p < eop_cycles.size(); p++) begin
+        $display("packet %0d: last byte %0d cycles after the one before", p, eop_cycles[p] - eop_cycles[p - 1]);
+      end
+      figure = real'(eop_cycles[3] - eop_cycles[0]) / real'(3 * PACKET_WORDS);
+      $display("FIGURE symbol_cycles %0.3f", figure);
+    end else begin
+      fail("too few packets for the throughput figure");
+    end
+  endtask
+
+  task automatic test_stall();
+    int interval;
+    load_case(0, "workload");
+    watchdog_cycles = 220000;
+    setup();
+    ready_percent = 100;
+    stall_after_bytes = PACKET_BYTES + 100;
+    stall_length = 12000;
+    expect_case(0);
+    play(0, 0, int'(case_count(0, 0)));
+    finish_case(0);
+    $display("sample port: %0d cycles of back-pressure in all, longest %0d", source_wait, source_wait_longest);
+    if (source_wait_longest < 1000) begin
+      fail($sformatf("the stall did not fill the buffer, longest back-pressure %0d cycles", source_wait_longest));
+    end
+    for (int p = 2; p < eop_cycles.size(); p++) begin
+      interval = eop_cycles[p] - eop_cycles[p - 1];
+      $display("packet %0d: last byte %0d cycles after the one before", p, interval);
+      if (interval > 8 * EQUALIZER_WORDS + 7) begin
+        fail($sformatf("packet %0d took %0d cycles with the buffer backed up, expected %0d",
+                       p, interval, 8 * EQUALIZER_WORDS));
+      end
+    end
+    if (words_taken != int'(case_count(0, 0))) begin
+      fail($sformatf("%0d words taken of %0d", words_taken, case_count(0, 0)));
+    end
+  endtask
+
+  task automatic test_case_run(input string name, input int percent, input int limit);
+    load_case(0, name);
+    watchdog_cycles = limit;
+    setup();
+    ready_percent = percent;
+    expect_case(0);
+    play(0, 0, int'(case_count(0, 0)));
+    finish_case(0);
+  endtask
+
+  task automatic test_cut_stall();
+    load_case(0, "cut");
+    watchdog_cycles = 140000;
+    setup();
+    ready_percent = 100;
+    hold_on_cut_sop = 1'b1;
+    expect_packet(0, 0);
+    expect_packet(0, 1, 1'b1);
+    expect_packet(0, 2);
+    cut_sop = sops_taken + 3;
+    play(0, 0, int'(case_count(0, 0)));
+    finish_case(0);
+    if (hold_start < 0 || hold_start > last_sop_cycle) begin
+      fail("the cut packet offered no byte before the cut, so the held byte was not tested");
+    end else begin
+      $display("first byte of the cut packet held from cycle %0d, cut at cycle %0d, released after %0d",
+               hold_start, last_sop_cycle, last_sop_cycle + hold_release_after_cut);
+    end
+    if (closing_bytes != 1) begin
+      fail($sformatf("%0d closing bytes, expected 1", closing_bytes));
+    end
+  endtask
+
+  task automatic test_disable();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    load_case(0, "workload");
+    load_case(1, "enable");
+    watchdog_cycles = 190000;
+    setup();
+    ready_percent = 80;
+
+    // complete packet, then ENABLE cleared in the next one
+    expect_packet(0, 0);
+    play(0, 0, PACKET_WORDS + 100);
+    repeat (2000) @(negedge clk);
+    if (complete_packets != 0) begin
+      fail("packet 0 finished before ENABLE was cleared, so the run does not test its completion");
+    end
+    reg_write(CTRL, 32'd0);
+    expect_read(STATUS, STATUS_RUN | STATUS_IDLE, 32'd0, "STATUS after clearing ENABLE with a packet held");
+    ahb_access(1'b0, TABLE_BASE + 12'h10, 32'd0, 3'd2, data, error, aborted);
+    if (complete_packets == 0 && !error) begin
+      fail("table read with IDLE low got OKAY");
+    end
+    ahb_access(1'b1, GRAM_BASE + 12'h20, ~gram_image[8], 3'd2, data, error, aborted);
+    if (complete_packets == 0 && !error) begin
+      fail("Gram write with IDLE low got OKAY");
+    end
+    wait_status(STATUS_IDLE, STATUS_IDLE, 60000, "IDLE after ENABLE was cleared");
+    expect_read(GRAM_BASE + 12'h20, 32'hFFFFFFFF, gram_image[8], "Gram word after a refused write");
+    check_table_access();
+    wait_output(1000, "packet 0 after ENABLE was cleared");
+    expect_read(PKT_COUNT, 32'hFFFFFFFF, 32'd1, "PKT_COUNT after the disable");
+    expect_read(CUT_COUNT, 32'hFFFFFFFF, 32'd1, "CUT_COUNT after the disable");
+    base_pkt_count = 1;
+    base_cut_count = 1;
+    reg_write(IRQ_STATUS, 32'h7);
+    enable_and_wait();
+
+    // the enable case
+    disable_hook = 1'b1;
+    expect_case(1);
+    play(1, 0, int'(case_count(1, 0)));
+    finish_case(1);
+  endtask
+
+  // bridge transfer length in core cycles, from the address phase to the response
+  int bridge_cycles = 0;
+
+  task automatic measure_bridge();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int longest;
+    longest = 0;
+    for (int i = 0; i < 4; i++) begin
+      ahb_access(1'b0, ID, 32'd0, 3'd2, data, error, aborted);
+      if (cycle - address_taken_cycle > longest) begin
+        longest = cycle - address_taken_cycle;
+      end
+    end
+    bridge_cycles = longest;
+    $display("bridge transfer: %0d core cycles from the address phase to the response", bridge_cycles);
+  endtask
+
+  // Distance of a time from the nearest edge of either clock, so that no
+  // reset edge shares a time step with a clock edge.
+  function automatic real edge_distance(real at);
+    real half;
+    real phase;
+    real nearest;
+    half = clk_period / 2.0;
+    phase = at - half * $floor(at / half);
+    nearest = phase < half - phase ? phase : half - phase;
+    half = hclk_period / 2.0;
+    phase = (at - hclk_start) - half * $floor((at - hclk_start) / half);
+    if (phase < nearest) nearest = phase;
+    if (half - phase < nearest) nearest = half - phase;
+    return nearest;
+  endfunction
+
+  // Outcomes of the first access after a reset, from the table in the bus
+  // unit section: not taken (zero-wait OKAY, no effect), refused (ERROR, no
+  // effect) or carried out.
+  localparam int NOT_TAKEN = 1;
+  localparam int REFUSED = 2;
+  localparam int CARRIED_OUT = 4;
+
+  function automatic int allowed_outcomes(bit core, bit fabric, real taken_at, real core_release,
+                                          real fabric_release);
+    int  edges;
+    int  allowed;
+    real since;
+    allowed = 0;
+    if (fabric) begin
+      edges = int'($ceil((taken_at - fabric_release) / hclk_period - 1.0e-6));
+      if (edges <= 2) begin
+        return NOT_TAKEN;
+      end
+      if (edges == 3) begin
+        allowed = NOT_TAKEN;
+      end
+      if (!core) begin
+        return allowed | CARRIED_OUT;
+      end
+    end
+    since = taken_at - core_release;
+    if (since < clk_period + 2.0 * hclk_period) begin
+      return allowed | REFUSED;
+    end
+    if (since > 3.0 * clk_period + 4.0 * hclk_period) begin
+      return allowed | CARRIED_OUT;
+    end
+    return allowed | REFUSED | CARRIED_OUT;
+  endfunction
+
+  function automatic string outcome_name(int outcome);
+    return outcome == NOT_TAKEN ? "not taken" : outcome == REFUSED ? "refused" :
+           outcome == CARRIED_OUT ? "carried out" : "unclear";
+  endfunction
+
+  // One reset at a given core-cycle offset into a bridge transfer. Transfer A
+  // is under way when the reset falls, and transfer B is offered in the first
+  // cycle after the last reset ends, behind A if A is still waiting. Either A
+  // writes IRQ_MASK and B reads it back, or A reads ID and B writes IRQ_MASK.
+  logic [31:0] mask_value = 32'd0;
+  int          resets_done = 0;
+  int          outcome_counts [8] = '{default: 0};
+
+  task automatic reset_in_transfer(input bit core, input bit fabric, input int offset);
+    logic [31:0] data_a;
+    logic [31:0] data_b;
+    logic [31:0] data;
+    bit          error_a;
+    bit          error_b;
+    bit          aborted_a;
+    bit          aborted_b;
+    bit          write_a;
+    real         completed_a;
+    real         taken_b;
+    int          waits_b;
+    logic [2:0]  previous_mask;
+    logic [2:0]  value_a;
+    logic [2:0]  value_b;
+    logic [2:0]  settled;
+    logic [2:0]  without_b;
+    bit          ambiguous_a;
+    real         asserted_at;
+    real         core_release;
+    real         fabric_release;
+    real         settle_at;
+    int          outcome;
+    int          allowed;
+
+    previous_mask = mask_value[2:0];
+    write_a = offset % 2 == 0;
+    value_a = previous_mask == 3'h5 ? 3'h6 : 3'h5;
+    value_b = previous_mask == 3'h5 ? 3'h6 : 3'h5;
+    core_release = 0.0;
+    fabric_release = 0.0;
+
+    fork
+      begin
+        if (write_a) begin
+          ahb_access(1'b1, IRQ_MASK, 32'(value_a), 3'd2, data_a, error_a, aborted_a);
+        end else begin
+          ahb_access(1'b0, ID, 32'd0, 3'd2, data_a, error_a, aborted_a);
+        end
+        completed_a = last_completed_at;
+      end
+      begin
+        @(address_taken);
+        asserted_at = $realtime + real'(offset) * clk_period + real'(random_range(0, 99)) * clk_period / 100.0;
+        while (edge_distance(asserted_at) < 0.3
+               || (core && edge_distance(asserted_at + core_reset_length) < 0.3)
+               || (fabric && edge_distance(asserted_at + fabric_reset_length) < 0.3)) begin
+          asserted_at += 0.4;
+        end
+        #(asserted_at - $realtime);
+        if (core) begin
+          rst_n = 1'b0;
+          core_asserted_at = $realtime;
+          abandon_output();
+          source_stop = 1'b1;
+          words_since_reset = 0;
+          core_release = asserted_at + core_reset_length;
+        end
+        if (fabric) begin
+          hresetn = 1'b0;
+          fabric_asserted_at = $realtime;
+          fabric_release = asserted_at + fabric_reset_length;
+        end
+        if (fabric && (!core || fabric_release < core_release)) begin
+          #(fabric_release - $realtime);
+          hresetn = 1'b1;
+        end
+        if (core) begin
+          #(core_release - $realtime);
+          if (irq !== 1'b0) begin
+            fail($sformatf("irq still high %0.1f ns after rst_n fell", core_reset_length));
+          end
+          rst_n = 1'b1;
+        end
+        if (fabric && core && fabric_release >= core_release) begin
+          #(fabric_release - $realtime);
+          hresetn = 1'b1;
+        end
+
+        // B in the first cycle after the release
+        if (!bus_busy) begin
+          ahb_access(!write_a, IRQ_MASK, 32'(value_b), 3'd2, data_b, error_b, aborted_b, 1'b1);
+          taken_b = address_taken_at;
+          waits_b = last_wait_states;
+        end else begin
+          ahb_hsel = 1'b1;
+          ahb_haddr = IRQ_MASK;
+          ahb_htrans = 2'b10;
+          ahb_hwrite = !write_a;
+          ahb_hsize = 3'd2;
+          wait (!bus_busy);
+          bus_busy = 1'b1;
+          taken_b = $realtime;
+          aborted_b = 1'b0;
+          @(negedge hclk);
+          bus_idle();
+          ahb_hwdata = 32'(value_b);
+          waits_b = 0;
+          forever begin
+            @(posedge hclk);
+            if (ahb_hreadyout) break;
+            if (++waits_b > AHB_TIMEOUT) fatal("pipelined access after a reset never completed");
+          end
+          data_b = ahb_hrdata;
+          error_b = ahb_hresp;
+          bus_busy = 1'b0;
+        end
+      end
+    join
+    resets_done++;
+
+    // transfer A
+    if (!aborted_a && !error_a && !write_a && data_a !== ID_VALUE) begin
+      fail($sformatf("read of ID under a reset at offset %0d got OKAY with %08x", offset, data_a));
+    end
+    if (!core && !aborted_a && error_a) begin
+      fail($sformatf("transfer A got ERROR under a fabric reset alone at offset %0d", offset));
+    end
+    if (core && !fabric && !error_a && completed_a > core_asserted_at + 5.0 * hclk_period) begin
+      fail($sformatf("transfer A ended OKAY %0.1f ns after rst_n fell", completed_a - core_asserted_at));
+    end
+
+    // settled state, once every window of the table has passed
+    settle_at = core ? core_release + 3.0 * clk_period + 5.0 * hclk_period : fabric_release + 5.0 * hclk_period;
+    if ($realtime < settle_at) begin
+      #(settle_at - $realtime);
+    end
+    reg_read(IRQ_MASK, data);
+    settled = data[2:0];
+
+    ambiguous_a = 1'b0;
+    if (core) begin
+      without_b = 3'd0;
+    end else if (write_a) begin
+      without_b = aborted_a ? settled : value_a;
+      ambiguous_a = aborted_a;
+      if (aborted_a && settled != previous_mask && settled != value_a) begin
+        fail($sformatf("IRQ_MASK is %0x after a fabric reset cut its write of %0x (before %0x)",
+                       settled, value_a, previous_mask));
+      end
+    end else begin
+      without_b = previous_mask;
+    end
+
+    // transfer B against the table
+    if (aborted_b) begin
+      outcome = 0;
+      fail("transfer after the reset was aborted");
+    end else if (error_b) begin
+      outcome = REFUSED;
+    end else if (!write_a) begin
+      outcome = settled == value_b && waits_b > 0 ? CARRIED_OUT
+              : settled == without_b && waits_b == 0 ? NOT_TAKEN : 0;
+    end else begin
+      outcome = waits_b == 0 ? NOT_TAKEN : CARRIED_OUT;
+      if (outcome == CARRIED_OUT && data_b[2:0] !== settled) begin
+        fail($sformatf("read after a reset at offset %0d got OKAY with IRQ_MASK %0x, which is %0x",
+                       offset, data_b[2:0], settled));
+      end
+    end
+    if (error_b && settled != without_b) begin
+      fail($sformatf("write refused after a reset at offset %0d changed IRQ_MASK to %0x", offset, settled));
+    end
+    allowed = allowed_outcomes(core, fabric, taken_b, core_release, fabric_release);
+    outcome_counts[outcome]++;
+    if ((outcome & allowed) == 0) begin
+      fail($sformatf("%s after a reset at offset %0d: %s with %0d wait states, taken %0.1f ns after rst_n and %0.1f ns after hresetn rose (IRQ_MASK %0x, was %0x)",
+                     write_a ? "read" : "write", offset, outcome_name(outcome), waits_b,
+                     core ? taken_b - core_release : 0.0, fabric ? taken_b - fabric_release : 0.0,
+                     settled, previous_mask));
+    end
+    mask_value = 32'(settled);
+
+    expect_read(ID, 32'hFFFFFFFF, ID_VALUE, "ID after a reset");
+    expect_read(CTRL, 32'h1, core ? 32'd0 : 32'd1, "CTRL after a reset");
+    if (core) begin
+      check_irq(1'b0, "after a core reset");
+    end else begin
+      check_irq(1'b1, "DISCARD and IRQ_MASK after a fabric reset");
+    end
+  endtask
+
+  // A long core reset: every access that needs the core gets ERROR, and all
+  // are carried out again from 116 ns after the release.
+  task automatic long_core_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_asserted_at = $realtime;
+    abandon_output();
+    source_stop = 1'b1;
+    words_since_reset = 0;
+    hclk_cycles(6);
+    expect_error(1'b0, ID, 32'd0, 3'd2, "read of ID in a core reset");
+    expect_error(1'b1, IRQ_MASK, 32'h7, 3'd2, "write of IRQ_MASK in a core reset");
+    expect_error(1'b0, TABLE_BASE + 12'h20, 32'd0, 3'd2, "table read in a core reset");
+    expect_error(1'b1, GRAM_BASE + 12'h20, 32'd0, 3'd2, "Gram write in a core reset");
+    expect_error(1'b0, STATUS, 32'd0, 3'd2, "read of STATUS in a core reset");
+    @(negedge clk);
+    rst_n = 1'b1;
+    #(3.0 * clk_period + 4.0 * hclk_period);
+    stop_source();
+    expect_read(STATUS, 32'hFFFFFFFF, STATUS_IDLE, "STATUS 116 ns after a long core reset");
+    expect_read(IRQ_MASK, 32'hFFFFFFFF, 32'd0, "IRQ_MASK after a long core reset");
+    expect_read(GRAM_BASE + 12'h20, 32'hFFFFFFFF, gram_image[8], "Gram word after a refused write");
+  endtask
+
+  // A master that drives a write through a long fabric reset: the slave must
+  // not take it.
+  task automatic long_fabric_reset();
+    logic [31:0] data;
+    reg_read(IRQ_MASK, data);
+    bus_acquire();
+    @(negedge hclk);
+    hresetn = 1'b0;
+    fabric_asserted_at = $realtime;
+    ahb_hsel = 1'b1;
+    ahb_haddr = IRQ_MASK;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = ~data;
+    hclk_cycles(20);
+    bus_idle();
+    @(negedge hclk);
+    hresetn = 1'b1;
+    bus_busy = 1'b0;
+    hclk_cycles(4);
+    expect_read(IRQ_MASK, 32'h7, data, "IRQ_MASK after a write held through a fabric reset");
+  endtask
+
+  task automatic test_core_reset();
+    test_reset_run(1'b1, 1'b0);
+  endtask
+
+  task automatic test_fabric_reset();
+    test_reset_run(1'b0, 1'b1);
+  endtask
+
+  task automatic test_both_resets();
+    test_reset_run(1'b1, 1'b1);
+  endtask
+
+  task automatic start_packet(input int first_words);
+    fork
+      play(0, 0, PACKET_WORDS);
+    join_none
+    wait (words_taken >= first_words || !source_busy);
+  endtask
+
+  task automatic test_reset_run(input bit core, input bit fabric);
+    load_case(0, "single");
+    watchdog_cycles = 160000;
+    setup();
+    ready_percent = 70;
+    noise_checks = 1'b0;
+    measure_bridge();
+
+    // With a fabric reset alone, a discarded word keeps irq high, so that
+    // the reset must pull it low.
+    if (!core) begin
+      @(negedge clk);
+      send_word(random32(), 1'b0, 0);
+      extra_discards = 1;
+    end
+    mask_value = 32'h7;
+
+    // first reset deep in a packet, the others early in one
+    for (int offset = 0; offset <= bridge_cycles + 1; offset++) begin
+      if (core && offset > 0) begin
+        enable_and_wait();
+        reg_write(IRQ_MASK, 32'h7);
+        mask_value = 32'h7;
+      end
+      if (offset == 0 || core) begin
+        expect_packet(0, 0);
+        start_packet(words_taken + (offset == 0 ? random_range(1200, 1600) : random_range(64, 160)));
+      end
+      reset_in_transfer(core, fabric, offset);
+      if (core) begin
+        stop_source();
+      end
+    end
+    $display("%0d resets over offsets 0 to %0d of a bridge transfer, next access %0d not taken, %0d refused, %0d carried out",
+             resets_done, bridge_cycles + 1, outcome_counts[NOT_TAKEN], outcome_counts[REFUSED],
+             outcome_counts[CARRIED_OUT]);
+
+    if (core) begin
+      long_core_reset();
+      // The words taken since the reset came while the block was disabled.
+      extra_discards = words_since_reset;
+      base_pkt_count = 0;
+      base_cut_count = 0;
+      base_discard_count = 0;
+      reg_write(IRQ_MASK, 32'h7);
+      enable_and_wait();
+      expect_packet(0, 0);
+      play(0, 0, PACKET_WORDS);
+      finish_case(0);
+    end else begin
+      long_fabric_reset();
+      reg_write(IRQ_MASK, 32'h7);
+      finish_case(0);
+      replay_check();
+    end
+  endtask
+
+  // After a fabric reset the core must not repeat the last bridge write. The
+  // last write clears DISCARD, a discarded word sets it again, and a repeated
+  // write would clear it once more. Rounds 2 and 3 make three and four
+  // transfers after the reset before theirs.
+  task automatic replay_check();
+    logic [31:0] data;
+    for (int round = 1; round <= 3; round++) begin
+      if (round == 3) begin
+        reg_read(ID, data);
+      end
+      reg_write(IRQ_STATUS, 32'h7);
+      @(negedge clk);
+      send_word(random32(), 1'b0, 0);
+      repeat (50) @(negedge clk);
+      @(negedge hclk);
+      hresetn = 1'b0;
+      fabric_asserted_at = $realtime;
+      #(fabric_reset_length);
+      hresetn = 1'b1;
+      hclk_cycles(6);
+      expect_read(IRQ_STATUS, 32'h7, EVENT_DISCARD, $sformatf("IRQ_STATUS after a fabric reset, round %0d", round));
+      expect_read(DISCARD_COUNT, 32'hFFFFFFFF, base_discard_count + round, "DISCARD_COUNT in the replay check");
+    end
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    load_case(0, "single");
+    watchdog_cycles = 120000;
+    initial_reset();
+    measure_bridge();
+
+    // reset values
+    expect_read(CTRL, 32'hFFFFFFFF, 32'd0, "CTRL reset value");
+    expect_read(STATUS, 32'hFFFFFFFF, 32'h1, "STATUS reset value");
+    expect_read(IRQ_STATUS, 32'hFFFFFFFF, 32'd0, "IRQ_STATUS reset value");
+    expect_read(IRQ_MASK, 32'hFFFFFFFF, 32'd0, "IRQ_MASK reset value");
+    expect_read(PKT_COUNT, 32'hFFFFFFFF, 32'd0, "PKT_COUNT reset value");
+    expect_read(CUT_COUNT, 32'hFFFFFFFF, 32'd0, "CUT_COUNT reset value");
+    expect_read(DISCARD_COUNT, 32'hFFFFFFFF, 32'd0, "DISCARD_COUNT reset value");
+    expect_read(NOISE, 32'hFFFFFFFF, 32'd0, "NOISE reset value");
+    expect_read(EST_CYCLES, 32'hFFFFFFFF, 32'd0, "EST_CYCLES reset value");
+    expect_read(ID, 32'hFFFFFFFF, ID_VALUE, "ID");
+
+    // read-only registers ignore writes
+    reg_write(STATUS, 32'hFFFFFFFF);
+    reg_write(PKT_COUNT, 32'hFFFFFFFF);
+    reg_write(CUT_COUNT, 32'h12345678);
+    reg_write(DISCARD_COUNT, 32'hFFFFFFFF);
+    reg_write(NOISE, 32'hFFFFFFFF);
+    reg_write(EST_CYCLES, 32'hFFFFFFFF);
+    reg_write(ID, 32'h0);
+    expect_read(STATUS, 32'hFFFFFFFF, 32'h1, "STATUS after a write");
+    expect_read(PKT_COUNT, 32'hFFFFFFFF, 32'd0, "PKT_COUNT after a write");
+    expect_read(CUT_COUNT, 32'hFFFFFFFF, 32'd0, "CUT_COUNT after a write");
+    expect_read(DISCARD_COUNT, 32'hFFFFFFFF, 32'd0, "DISCARD_COUNT after a write");
+    expect_read(NOISE, 32'hFFFFFFFF, 32'd0, "NOISE after a write");
+    expect_read(EST_CYCLES, 32'hFFFFFFFF, 32'd0, "EST_CYCLES after a write");
+    expect_read(ID, 32'hFFFFFFFF, ID_VALUE, "ID after a write");
+
+    // read-write mask
+    reg_write(IRQ_MASK, 32'h5);
+    expect_read(IRQ_MASK, 32'h7, 32'h5, "IRQ_MASK");
+    reg_write(IRQ_MASK, 32'hFFFFFFFA);
+    expect_read(IRQ_MASK, 32'h7, 32'h2, "IRQ_MASK");
+    reg_write(IRQ_MASK, 32'h0);
+
+    // images while disabled
+    write_images();
+
+    // bad sizes, alignments and addresses
+    reg_write(IRQ_MASK, 32'h3);
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        expect_error(1'b1, IRQ_MASK, 32'h4, 3'(size), "size");
+        expect_error(1'b0, ID, 32'h0, 3'(size), "size");
+        expect_error(1'b1, TABLE_BASE + 12'h8, ~table_image[2], 3'(size), "size");
+      end
+    end
+    for (int low = 1; low < 4; low++) begin
+      expect_error(1'b1, IRQ_MASK + 12'(low), 32'h4, 3'd2, "alignment");
+      expect_error(1'b0, ID + 12'(low), 32'h0, 3'd2, "alignment");
+      expect_error(1'b1, GRAM_BASE + 12'h40 + 12'(low), ~gram_image[16], 3'd2, "alignment");
+    end
+    for (int address = 12'h028; address < 12'h400; address += 12'h04C) begin
+      expect_error(1'b0, 12'(address), 32'h0, 3'd2, "unmapped address");
+      expect_error(1'b1, 12'(address), 32'hFFFFFFFF, 3'd2, "unmapped address");
+    end
+    expect_error(1'b0, 12'h3FC, 32'h0, 3'd2, "unmapped address");
+    expect_error(1'b1, 12'h3FC, 32'h1, 3'd2, "unmapped address");
+    expect_read(IRQ_MASK, 32'h7, 32'h3, "IRQ_MASK after refused writes");
+    expect_read(TABLE_BASE + 12'h8, 32'hFFFFFFFF, table_image[2], "table word after refused writes");
+    expect_read(GRAM_BASE + 12'h40, 32'hFFFFFFFF, gram_image[16], "Gram word after refused writes");
+    expect_read(CTRL, 32'hFFFFFFFF, 32'd0, "CTRL after refused writes");
+
+    idle_transfers();
+    pipelined_transfers();
+
+    // discarded words while disabled, DISCARD and the mask
+    reg_write(IRQ_MASK, 32'h0);
+    for (int i = 0; i < 3; i++) begin
+      @(negedge clk);
+      send_word(random32(), i == 0, 1);
+    end
+    repeat (20) @(negedge clk);
+    expect_read(DISCARD_COUNT, 32'hFFFFFFFF, 32'd3, "DISCARD_COUNT of words sent while disabled");
+    expect_read(IRQ_STATUS, 32'hFFFFFFFF, EVENT_DISCARD, "IRQ_STATUS after discards");
+    check_irq(1'b0, "IRQ_MASK 0");
+    reg_write(IRQ_MASK, 32'h3);
+    check_irq(1'b0, "IRQ_MASK 3 with DISCARD");
+    reg_write(IRQ_MASK, 32'h4);
+    check_irq(1'b1, "IRQ_MASK 4 with DISCARD");
+    reg_write(IRQ_STATUS, 32'h3);
+    expect_read(IRQ_STATUS, 32'h7, EVENT_DISCARD, "IRQ_STATUS after clearing other bits");
+    check_irq(1'b1, "DISCARD still set");
+    reg_write(IRQ_STATUS, 32'h4);
+    expect_read(IRQ_STATUS, 32'h7, 32'd0, "IRQ_STATUS after clearing DISCARD");
+    check_irq(1'b0, "DISCARD cleared");
+
+    clear_against_event();
+
+    // windows while enabled
+    reg_write(CTRL, 32'd1);
+    expect_error(1'b1, TABLE_BASE + 12'h14, ~table_image[5], 3'd2, "table write during the cache load");
+    wait_status(STATUS_RUN, STATUS_RUN, 4 * CACHE_LOAD_BOUND, "RUN after ENABLE");
+    expect_read(CTRL, 32'h1, 32'h1, "CTRL");
+    expect_error(1'b1, TABLE_BASE + 12'h18, ~table_image[6], 3'd2, "table write while enabled");
+    expect_error(1'b0, TABLE_BASE + 12'h18, 32'd0, 3'd2, "table read while enabled");
+    expect_error(1'b1, GRAM_BASE + 12'h7FC, ~gram_image[511], 3'd2, "Gram write while enabled");
+    expect_error(1'b0, GRAM_BASE + 12'h0, 32'd0, 3'd2, "Gram read while enabled");
+
+    // cuts, the estimator and IRQ_STATUS
+    reg_write(IRQ_MASK, 32'h2);
+    reg_write(IRQ_STATUS, 32'h7);
+    @(negedge clk);
+    for (int i = 0; i < 80; i++) begin
+      send_word(input_entry(0, i)[31:0], i == 0, 7);
+    end
+    repeat (40) @(negedge clk);
+    expect_read(STATUS, 32'h7, STATUS_RUN | STATUS_EST_BUSY, "STATUS during an estimate");
+    send_word(input_entry(0, 0)[31:0], 1'b1, 7);
+    for (int i = 1; i < 10; i++) begin
+      send_word(input_entry(0, i)[31:0], 1'b0, 7);
+    end
+    repeat (40) @(negedge clk);
+    expect_read(CUT_COUNT, 32'hFFFFFFFF, 32'd1, "CUT_COUNT after a cut by smp_sop");
+    expect_read(IRQ_STATUS, 32'h7, EVENT_PKT_CUT, "IRQ_STATUS after a cut");
+    check_irq(1'b1, "PKT_CUT with IRQ_MASK 2");
+    expect_read(STATUS, 32'h7, STATUS_RUN, "STATUS with a packet open");
+    repeat (2000) @(negedge clk);
+    reg_write(CTRL, 32'd0);
+    wait_status(STATUS_IDLE, STATUS_IDLE, 20000, "IDLE after ENABLE was cleared");
+    expect_read(STATUS, 32'h7, STATUS_IDLE, "STATUS after the disable");
+    expect_read(CUT_COUNT, 32'hFFFFFFFF, 32'd2, "CUT_COUNT after a cut by ENABLE");
+    expect_read(DISCARD_COUNT, 32'hFFFFFFFF, 32'd3 + 32'(clear_rounds), "DISCARD_COUNT");
+    expect_read(PKT_COUNT, 32'hFFFFFFFF, 32'd0, "PKT_COUNT");
+    reg_write(IRQ_STATUS, 32'h2);
+    check_irq(1'b0, "PKT_CUT cleared");
+
+    // the refused window accesses changed nothing
+    expect_read(TABLE_BASE + 12'h14, 32'hFFFFFFFF, table_image[5], "table word after refused writes");
+    expect_read(TABLE_BASE + 12'h18, 32'hFFFFFFFF, table_image[6], "table word after refused writes");
+    expect_read(GRAM_BASE + 12'h7FC, 32'hFFFFFFFF, gram_image[511], "Gram word after refused writes");
+    check_table_access();
+  endtask
+
+  task automatic check_irq(input bit wanted, input string what);
+    hclk_cycles(5);
+    if (irq !== wanted) begin
+      fail($sformatf("irq is %b, expected %b (%s)", irq, wanted, what));
+    end
+  endtask
+
+  // IDLE and BUSY transfers, a deselected transfer, and a write held in its
+  // address phase by another slave's wait state. The held write carries wrong
+  // data in those cycles, so a slave that takes it early stores the wrong value.
+  task automatic idle_transfers();
+    bus_acquire();
+    @(negedge hclk);
+    for (int kind = 0; kind < 2; kind++) begin
+      ahb_hsel = 1'b1;
+      ahb_haddr = IRQ_MASK;
+      ahb_htrans = 2'(kind);
+      ahb_hwrite = 1'b1;
+      ahb_hsize = 3'd2;
+      @(negedge hclk);
+      ahb_hwdata = 32'h7;
+      bus_idle();
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        fail($sformatf("%s transfer: hreadyout %b, hresp %b", kind ? "BUSY" : "IDLE", ahb_hreadyout, ahb_hresp));
+      end
+    end
+    ahb_hsel = 1'b0;
+    ahb_haddr = IRQ_MASK;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    @(negedge hclk);
+    ahb_hwdata = 32'h7;
+    bus_idle();
+    @(negedge hclk);
+    bus_busy = 1'b0;
+    expect_read(IRQ_MASK, 32'h7, 32'h3, "IRQ_MASK after IDLE, BUSY and deselected transfers");
+
+    bus_acquire();
+    @(negedge hclk);
+    hready_forced = 1'b1;
+    ahb_hsel = 1'b1;
+    ahb_haddr = IRQ_MASK;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = 32'h1;
+    repeat (3) @(negedge hclk);
+    if (ahb_hreadyout !== 1'b1) begin
+      fail("hreadyout low for a transfer held by another slave's wait state");
+    end
+    hready_forced = 1'b0;
+    do @(posedge hclk); while (!ahb_hready);
+    @(negedge hclk);
+    bus_idle();
+    ahb_hwdata = 32'h6;
+    do @(posedge hclk); while (!ahb_hreadyout);
+    if (ahb_hresp) begin
+      fail("held write got ERROR");
+    end
+    @(negedge hclk);
+    bus_busy = 1'b0;
+    expect_read(IRQ_MASK, 32'h7, 32'h6, "IRQ_MASK after a write held by another slave");
+  endtask
+
+  // A second address phase in the data phase of the first: a write and a read
+  // of the same register, then a read of ID and a write.
+  task automatic pipelined_pair(input bit write_first, input logic [11:0] first_address,
+                                input logic [31:0] first_data, input logic [11:0] second_address,
+                                input logic [31:0] second_data, output logic [31:0] first_read,
+                                output logic [31:0] second_read);
+    bus_acquire();
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = first_address;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write_first;
+    ahb_hsize = 3'd2;
+    do @(posedge hclk); while (!ahb_hready);
+    @(negedge hclk);
+    ahb_haddr = second_address;
+    ahb_hwrite = !write_first;
+    ahb_hwdata = first_data;
+    do @(posedge hclk); while (!ahb_hready);
+    first_read = ahb_hrdata;
+    if (ahb_hresp) begin
+      fail("first of two pipelined transfers got ERROR");
+    end
+    @(negedge hclk);
+    bus_idle();
+    ahb_hwdata = second_data;
+    do @(posedge hclk); while (!ahb_hreadyout);
+    second_read = ahb_hrdata;
+    if (ahb_hresp) begin
+      fail("second of two pipelined transfers got ERROR");
+    end
+    @(negedge hclk);
+    bus_busy = 1'b0;
+  endtask
+
+  task automatic pipelined_transfers();
+    logic [31:0] first_read;
+    logic [31:0] second_read;
+    pipelined_pair(1'b1, IRQ_MASK, 32'h6, IRQ_MASK, 32'h0, first_read, second_read);
+    if (second_read[2:0] !== 3'h6) begin
+      fail($sformatf("read of IRQ_MASK right behind its write got %0x", second_read[2:0]));
+    end
+    pipelined_pair(1'b0, ID, 32'h0, IRQ_MASK, 32'h1, first_read, second_read);
+    if (first_read !== ID_VALUE) begin
+      fail($sformatf("pipelined read of ID got %08x", first_read));
+    end
+    expect_read(IRQ_MASK, 32'h7, 32'h1, "IRQ_MASK after pipelined transfers");
+    reg_write(IRQ_MASK, 32'h3);
+  endtask
+
+  // A clearing write of DISCARD against a discarded word, the word moved one
+  // core cycle at a time. Once the word comes late enough to stay set, every
+  // later word must stay set as well, and every word is counted.
+  int clear_rounds = 0;
+
+  task automatic clear_against_event();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    bit was_set;
+    int changes;
+    was_set = 1'b0;
+    changes = 0;
+    for (int delay = 0; delay < bridge_cycles + 6; delay++) begin
+      reg_write(IRQ_STATUS, 32'h7);
+      fork
+        ahb_access(1'b1, IRQ_STATUS, EVENT_DISCARD, 3'd2, data, error, aborted);
+        begin
+          @(address_taken);
+          @(negedge clk);
+          send_word(random32(), 1'b0, delay);
+        end
+      join
+      clear_rounds++;
+      repeat (10) @(negedge clk);
+      reg_read(IRQ_STATUS, data);
+      if (data[2] != was_set) begin
+        changes++;
+      end
+      if (!data[2] && was_set) begin
+        fail($sformatf("DISCARD cleared by a write that came before its word (delay %0d)", delay));
+      end
+      was_set = data[2];
+    end
+    if (changes != 1) begin
+      fail($sformatf("DISCARD against a clearing write: %0d changes over the sweep, expected 1", changes));
+    end
+    reg_write(IRQ_STATUS, 32'h7);
+  endtask
+
+  // main
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("hold_after_cut=%d", hold_release_after_cut));
+    random_state = random_state ^ {32'(seed), 32'(seed * 2654435761)};
+    for (int i = 0; i < 8; i++) begin
+      void'(random32());
+    end
+    $display("test %s, seed %0d, clk %0.2f ns, hclk %0.2f ns", test_name, seed, clk_period, hclk_period);
+    load_images();
+
+    case (test_name)
+      "workload": test_workload();
+      "stall": test_stall();
+      "silence": test_case_run("single", 70, 90000);
+      "gap": test_case_run("gap", 70, 140000);
+      "framing": test_case_run("framing", 70, 110000);
+      "cut_stall": test_cut_stall();
+      "disable": test_disable();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "both_resets": test_both_resets();
+      "registers": test_registers();
+      default: fatal({"unknown test ", test_name});
+    endcase
+
+    $display("run %s: %0d cycles, %0d words taken, %0d bytes taken, %0d complete packets, %0d closing bytes, %0d cut packets with no byte, %0d NOISE values",
+             test_name, cycle, words_taken, bytes_taken, complete_packets, closing_bytes, silent_cuts, noise_checked);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
