@@ -224,3 +224,5 @@ The reference model builds both images from the modulation and the preamble.
 .. include:: units/trb.rst
 .. include:: units/dout.rst
 .. include:: units/bus.rst
+.. include:: units/physical.rst
+.. include:: units/verification.rst

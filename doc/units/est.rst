@@ -20,7 +20,7 @@ the reference s[n] from Gram words 0x1C0 to 0x1FF. The channel model is
 x[n] = sum_l h_l s[n-l], l = 0 to 15, over the 113 rows n = 15 to 127, so the
 estimate is h = G^-1 c with the correlation c_l = sum_n conj(s[n-l]) x[n] and
 the Gram matrix G of the 113 x 16 matrix S (entry (n, l) = s[n-l]). The
-residual energy is E = sum_n |x[n] - sum_l h_l s[n-l]|^2, and the noise
+residual energy is E = sum_n \|x[n] - sum_l h_l s[n-l]\|^2, and the noise
 ratio is delta = E / (97 P), with P the mean power of the 128 reference
 samples and 97 = 113 - 16 the degrees of freedom of the residual.
 
@@ -32,11 +32,11 @@ A = N/2 + 7, the MMSE conditions against the target s[n] are
 We treat s as white with power P, so after division by P the entries are
 r(d) = rho(d) + delta [d = 0] with rho(d) = sum_l h_l conj(h_(l-d)), r(-d) =
 conj(r(d)), and p_k = conj(h_(A-k)), zero outside l = 0 to 15. The matrix is
-Hermitian Toeplitz and r(d) = 0 for |d| > 15. Dividing every row by the
+Hermitian Toeplitz and r(d) = 0 for \|d\| > 15. Dividing every row by the
 diagonal D = rho(0) + delta gives ratios a(d) = rho(d) / D and targets
 q_k = p_k / D, and one sweep updates k = 0 to N-1 in order:
 
-    w_k = q_k - sum_(i != k, |k - i| < 16) a(k - i) w_i
+    w_k = q_k - sum_(i != k, \|k - i\| < 16) a(k - i) w_i
 
 with a(-d) = conj(a(d)). The initial vector is zero, so the first sweep
 treats every tap above k as zero. The taps of an update are read oldest
@@ -99,7 +99,7 @@ widths.
    * - noise ratio delta (``NOISE``)
      - floor(E 2^8 / divisor), 1.0 = 2^16, 32 bits, all ones on overflow
    * - diagonal sum
-     - min(delta, 2^28 - 1) 2^10 + sum_l |h_l|^2, 1.0 = 2^26
+     - min(delta, 2^28 - 1) 2^10 + sum_l \|h_l\|^2, 1.0 = 2^26
    * - exponent e
      - max(0, msb(diagonal sum) - 14)
    * - D
@@ -276,8 +276,8 @@ algorithm in floating point (``estimate_float``), and with the exact solution
 of the same normal equations. Each figure is the mean of 4 packets of the
 signal model with the channel model's amplitude, for the stored CPM reference
 and for a stand-in white reference of random constant-envelope samples. Tap
-error is |w_fixed - w_float| / |w_float| on the shadow taps. MSE is the mean
-|e[n] - s[n]|^2 over about 2,900 data samples relative to the power of s, with the
+error is \|w_fixed - w_float\| / \|w_float\| on the shadow taps. MSE is the mean
+\|e[n] - s[n]\|^2 over about 2,900 data samples relative to the power of s, with the
 fixed-point taps applied as the equalizer applies them (shadow >>> 4).
 
 .. list-table::

@@ -63,9 +63,9 @@ Scaling
 
 The two-tap sum starts at 128, so the sum of all eight products carries the
 rounding half. The output is (sum + 128) >> 8, which rounds half up,
-saturated to -2048..2047. With |g| and |e| at most 512 the exact sum fits in
+saturated to -2048..2047. With \|g\| and \|e\| at most 512 the exact sum fits in
 23 bits. While the equalized samples stay within the 8-bit input range
-(|e| <= 127), the output is at most 8 x 512 x 127 / 256 = 2,032 in size, so
+(\|e\| <= 127), the output is at most 8 x 512 x 127 / 256 = 2,032 in size, so
 the filters never saturate, whatever the taps. Saturation acts only when the
 equalizer output leaves that range.
 

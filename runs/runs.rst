@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slack is at
+ss_100C_1v60 for setup and ff_n40C_1v95 for hold, from the flow's own timing
+after the stage named, with ideal clocks and placement parasitics. Area is
+standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS clk (ns)
+     - TNS clk (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - base-1
+     - 8cdeda0
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1,004,085 (108,749 cells)
+     - base-1-synthesis.rst
+   * - base-2
+     - 8cdeda0
+     - detailed placement
+     - -3.593
+     - -3,754
+     - 0.096
+     - not routed
+     - not routed
+     - 1,186,097 movable, 51.5% utilization
+     - base-2-placement.rst
