@@ -77,14 +77,17 @@ proc report_timing_stage {name} {
         -fields {slew cap input_pins fanout} -digits 3 > $reports/$name.setup.rpt
     report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
         -fields {slew cap input_pins fanout} -digits 3 > $reports/$name.hold.rpt
+    foreach clock {clk hclk} {
+        report_checks -path_delay max -corner slow -path_group $clock -format full_clock_expanded \
+            -fields {slew cap input_pins fanout} -digits 3 > $reports/$name.setup.$clock.rpt
+    }
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$name.electrical.rpt
-    report_design_area > $reports/$name.area.rpt
 }
 
 # The stage fails on an unconstrained endpoint, an illegal macro or an unconnected supply. Scan inputs
 # are unconnected until the chains are stitched, so the check starts with that stage. Unclocked pins are
 # left to the endpoint check, since the tied-off clocks of the SRAMs' second ports are unclocked by design.
-proc check_stage {} {
+proc check_stage {{legal 1}} {
     global power_net ground_net
     utl::teeStringBegin
     check_setup -verbose -unconstrained_endpoints -loops
@@ -131,8 +134,10 @@ proc check_stage {} {
             }
         }
     }
+    # Before detailed placement the cells sit off the rows, so only the grid itself is checked.
+    set scope [expr {$legal ? {} : {-floorplanning}}]
     foreach net [list $power_net $ground_net] {
-        if {[check_power_grid -net $net] != 1} {
+        if {[check_power_grid -net $net {*}$scope] != 1} {
             error "the grid of $net is not connected"
         }
     }

@@ -4,6 +4,17 @@ source flow/common.tcl
 open_stage 4_pdn
 dont_use_cells
 
+# The first stage of each synchronizer drives its second stage with no buffer between them.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {*.stage1$*} [$inst getName]]} {
+        [[$inst findITerm Q] getNet] setDoNotTouch 1
+    }
+}
+
+# Nets with hundreds of loads are buffered by gain before placement. Left to the timing-driven repair
+# inside global placement, they took that repair 100 minutes on this netlist.
+repair_design -pre_placement -buffer_gain $buffer_gain
+
 global_placement -timing_driven -density $place_density
 
 save_stage 5_gplace

@@ -38,10 +38,11 @@ set units {u_crg u_ahb u_regs u_pbuf u_seq u_est u_eq u_mf u_bmp u_trl u_trb u_d
 
 # floorplan
 # The outline follows the first synthesis of the base netlist. Standard-cell area after placement, with taps,
-# buffers, scan flops and later the clock tree, is taken as growth times the synthesized area. Once the outline
-# is frozen, die_size holds it and the derivation is no longer used.
+# buffers, scan flops and later the clock tree, is taken as growth times the synthesized area. The first
+# placement measured 1.46, and 0.04 more is left for the clock tree. Once the outline is frozen, die_size
+# holds it and the derivation is no longer used.
 set utilization 0.44
-set growth 1.25
+set growth 1.50
 set aspect 1.3
 set die_size {}
 set core_margin 10.0
@@ -86,6 +87,7 @@ set core_chains 7
 
 # placement
 set place_density 0.60
+set buffer_gain 4.0
 set min_layer met1
 set max_layer met4
 set clock_min_layer met3

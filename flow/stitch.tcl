@@ -8,6 +8,13 @@ open_stage 5_gplace
 
 set block [ord::get_db_block]
 
+# The nets between synchronizer stages are kept from repair, and opened here for their scan links alone.
+foreach inst [$block getInsts] {
+    if {[string match {*.stage1$*} [$inst getName]]} {
+        [[$inst findITerm Q] getNet] setDoNotTouch 0
+    }
+}
+
 proc driver_of {net} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT"} {
@@ -60,6 +67,7 @@ foreach inst [$block getInsts] {
 
 # second stages of the synchronizers, which follow their first stages
 set follower [dict create]
+set first_stages {}
 set following [dict create]
 foreach inst [$block getInsts] {
     if {![string match {*.stage1$*} [$inst getName]]} {
@@ -71,9 +79,29 @@ foreach inst [$block getInsts] {
             lappend loads $iterm
         }
     }
-    if {[llength $loads] != 1 || [[lindex $loads 0] getMTerm] eq "NULL" || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+    # A buffer that repair put between the stages is taken out, since it would lengthen the window for
+    # metastability, and the net is then kept from further repair.
+    if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "A"} {
+        set buffer [[lindex $loads 0] getInst]
+        set inner [[$inst findITerm Q] getNet]
+        set outer [[$buffer findITerm X] getNet]
+        set loads {}
+        foreach iterm [$outer getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        odb::dbInst_destroy $buffer
+        foreach iterm $loads {
+            $iterm connect $inner
+        }
+        odb::dbNet_destroy $outer
+        puts "buffer taken out after [$inst getName]"
+    }
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
         error "[$inst getName] does not feed exactly one flop"
     }
+    lappend first_stages $inst
     dict set follower [$inst getName] [[lindex $loads 0] getInst]
     dict set following [[[lindex $loads 0] getInst] getName] 1
 }
@@ -177,7 +205,14 @@ foreach chain $chains {
     incr index
 }
 
-check_stage
+# Repair keeps off the nets between synchronizer stages from here on.
+foreach inst $first_stages {
+    [[$inst findITerm Q] getNet] setDoNotTouch 1
+}
+
+# cells added since the grid was built take their supplies
+global_connect
+check_stage 0
 save_stage 6_stitch
 estimate_parasitics -placement
 report_timing_stage 6_stitch

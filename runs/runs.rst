@@ -29,7 +29,7 @@ standard-cell area.
      -
      - 1,004,085 (108,749 cells)
      - base-1-synthesis.rst
-   * - base-2
+   * - base-1
      - 8cdeda0
      - detailed placement
      - -3.593
@@ -37,5 +37,5 @@ standard-cell area.
      - 0.096
      - not routed
      - not routed
-     - 1,186,097 movable, 51.5% utilization
-     - base-2-placement.rst
+     - 1,469,748, 51.5% utilization
+     - base-1-placement.rst

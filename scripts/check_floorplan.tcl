@@ -227,6 +227,29 @@ proc source_port {iterm} {
     return ""
 }
 
+# Scan inputs and output ports that a net reaches, through the buffers that repair added.
+proc chain_loads {net} {
+    set flops {}
+    set ports {}
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            lappend ports [$bterm getName]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        if {$pin eq "SCD"} {
+            lappend flops $inst
+        } elseif {$pin eq "A" && [regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
+            lassign [chain_loads [[$inst findITerm X] getNet]] more_flops more_ports
+            lappend flops {*}$more_flops
+            lappend ports {*}$more_ports
+        }
+    }
+    return [list $flops $ports]
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL"} {
@@ -241,24 +264,22 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     set clocks {}
     set ended ""
     while {1} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                set next [$iterm getInst]
-            }
-        }
-        if {$next eq ""} {
+        lassign [chain_loads $net] flops ports
+        if {[llength $flops] + [llength $ports] != 1} {
+            set ended [concat $ports [llength $flops]]
             break
         }
+        if {[llength $ports]} {
+            set ended [lindex $ports 0]
+            break
+        }
+        set next [lindex $flops 0]
         lappend chain $next
         lappend clocks [source_port [$next findITerm CLK]]
         set net [[$next findITerm Q] getNet]
         if {[llength $chain] > $scan_flops} {
             break
         }
-    }
-    foreach bterm [$net getBTerms] {
-        set ended [$bterm getName]
     }
     set wanted [expr {$index < $core_chains ? "clk" : "hclk"}]
     set clean [expr {[llength [lsort -unique $clocks]] == 1 && [lindex $clocks 0] eq $wanted}]

@@ -10,9 +10,9 @@ reduced trellis that tracks the carrier phase per survivor. Samples come in one
 east edge. Firmware reaches the tables and registers over an AHB-Lite slave on
 the 50 MHz fabric clock.
 
-![Placement of run base-2](runs/base-2-placement.png)
+![Placement of run base-1](runs/base-1-placement.png)
 
-Placement of run base-2 (RTL of commit 8cdeda0): SRAMs in blue, standard-cell
+Placement of run base-1 (RTL of commit 8cdeda0): SRAMs in blue, standard-cell
 density in grey, registers tinted by unit, the process-monitor keep-out in red.
 
 ## Status
@@ -27,13 +27,14 @@ started. The figures below come from the runs and commits named in the table.
 | --- | --- | --- | --- | --- |
 | throughput | 8 cycles a symbol, packets back to back | 8.000 (`bench_symbol_cycles`) | `signoff --only lock,design,bench`, 117139f | met in RTL simulation |
 | testbench | self-checking, bit-exact, all runs | 12 of 12 runs pass, 16 of 16 items | same | met |
-| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | WNS -3.593 ns, TNS -3,754 ns after placement | base-2, 8cdeda0 | open |
-| fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | WNS +7.11 ns after placement | base-2, 8cdeda0 | not yet signed off |
-| hold | 50 ps at ff | +0.096 ns after placement, ideal clocks | base-2, 8cdeda0 | not yet signed off |
+| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | WNS -3.593 ns, TNS -3,754 ns after placement | base-1, 8cdeda0 | open |
+| fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | WNS +7.11 ns after placement | base-1, 8cdeda0 | not yet signed off |
+| hold | 50 ps at ff | +0.096 ns after placement, ideal clocks | base-1, 8cdeda0 | not yet signed off |
 | size | about 38,000 placed cells | 108,749 cells after synthesis at 12 taps | base-1, 8cdeda0 | open, see below |
-| utilization | 44% with the base netlist | 51.5% after placement | base-2, 8cdeda0 | outline to be fixed at RTL freeze |
-| outline | 1.3:1 with a 300 x 300 um north-east keep-out | 2,528.16 x 1,944.80 um, keep-out as placement and met1 to met4 routing blockage | base-2, 8cdeda0 | provisional |
-| scan | full scan, 8 chains | 4 of 8 chains stitched, 2,110 of 13,890 flops | base-2, 8cdeda0 | open |
+| utilization | 44% with the base netlist | 51.5% after placement | base-1, 8cdeda0 | outline to be fixed at RTL freeze |
+| outline | 1.3:1 with a 300 x 300 um north-east keep-out | 2,528.16 x 1,944.80 um, keep-out as placement and met1 to met4 routing blockage | base-1, 8cdeda0 | provisional |
+| scan | full scan, 8 chains | 7 `clk` chains of 1,971 or 1,972 flops, one `hclk` chain of 92; shift not simulated | base-1, 8cdeda0 | stitched, not yet tested |
+| constraints | both modes, port budgets, bounded crossings | `signoff run --early` on the placed database: lock, placement (taps), sdc, constrained, exceptions pass | base-1, 8cdeda0 | passes early |
 | routing | signals on met1 to met4 | not routed | | open |
 | IR drop | 3% per rail, 4 mW per SRAM | not analyzed | | open |
 | final revision | same outline and pins, within 48% | not started | | open |
