@@ -17,7 +17,7 @@ ff_n40C_1v95 for hold, with ideal clocks and placement parasitics
      - result
    * - floorplan, scan, tap, power grid
      - 20 s
-     - die 2,528.16 x 1,944.80 um, 13,890 scan flops, 38,126 taps
+     - die 2,455.94 x 1,890.40 um, 13,890 scan flops, 38,126 taps
    * - global placement, timing driven
      - 106 min
      - 8,048 buffers and 13,210 resized cells from the repair inside it,

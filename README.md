@@ -32,7 +32,7 @@ started. The figures below come from the runs and commits named in the table.
 | hold | 50 ps at ff | +0.096 ns after placement, ideal clocks | base-1, 8cdeda0 | not yet signed off |
 | size | about 38,000 placed cells | 108,749 cells after synthesis at 12 taps | base-1, 8cdeda0 | open, see below |
 | utilization | 44% with the base netlist | 51.5% after placement | base-1, 8cdeda0 | outline to be fixed at RTL freeze |
-| outline | 1.3:1 with a 300 x 300 um north-east keep-out | 2,528.16 x 1,944.80 um, keep-out as placement and met1 to met4 routing blockage | base-1, 8cdeda0 | provisional |
+| outline | 1.3:1 with a 300 x 300 um north-east keep-out | 2,455.94 x 1,890.40 um, keep-out as placement and met1 to met4 routing blockage | base-1, 8cdeda0 | provisional |
 | scan | full scan, 8 chains | 7 `clk` chains of 1,971 or 1,972 flops, one `hclk` chain of 92; shift not simulated | base-1, 8cdeda0 | stitched, not yet tested |
 | constraints | both modes, port budgets, bounded crossings | `signoff run --early` on the placed database: lock, placement (taps), sdc, constrained, exceptions pass | base-1, 8cdeda0 | passes early |
 | routing | signals on met1 to met4 | not routed | | open |
