@@ -39,3 +39,13 @@ standard-cell area.
      - not routed
      - 1,469,748, 51.5% utilization
      - base-1-placement.rst
+   * - base-2
+     - 99d7c1f
+     - detailed placement
+     - -3.961
+     - -2,427
+     - 0.124
+     - not routed
+     - not routed
+     - 917,276 synthesized (94,900 cells), 43.1% utilization
+     - base-2-placement.rst

@@ -23,31 +23,34 @@ area:
 
 The die is 1.3 times as wide as it is high, with a 10 um margin to the core on
 every side, rounded up to whole rows (2.72 um) and sites (0.46 um). The
-growth factor starts at 1.25 and is corrected from the first placement. Once
-the outline is frozen it is written into ``die_size`` in
-``flow/settings.tcl`` and no longer derived.
+growth factor was 1.25 for the first run and is now 1.50: the first
+placement measured 1.46 (scan twins, resizing, repair buffers and taps), and
+0.04 is left for the clock tree. Once the outline is frozen it is written into
+``die_size`` in ``flow/settings.tcl`` and no longer derived.
 
-.. list-table:: Outline from the first synthesis of the base netlist
+.. list-table:: Outline, run ``base-2``
    :header-rows: 1
 
    * - item
      - value
    * - synthesized standard-cell area
-     - 1,031,920 um2 (112,060 cells)
+     - 916,851 um2 (94,900 cells)
    * - macro area
      - 1,616,466 um2 (three 683.1 x 416.54 um, four 479.78 x 397.5 um)
    * - keep-out inside the core
      - 83,810 um2
    * - die
-     - 2,477.10 x 1,906.72 um
+     - 2,528.16 x 1,944.80 um
    * - core
-     - (10.12, 10.88) to (2,466.98, 1,895.84) um, 4,631,055 um2
+     - (10.12, 10.88) to (2,518.04, 1,933.92) um, 4,822,830 um2
    * - free area
-     - 2,930,779 um2
+     - 3,122,554 um2
+   * - standard cells at 44%
+     - 1,373,924 um2
 
-The synthesized design is 2.9 times the planned 38,000 cells, so the outline
-is that much larger than the plan's 1,890 x 1,450 um. The breakdown by unit is
-in the synthesis record.
+The synthesized design is 2.5 times the planned 38,000 cells, so the outline
+is much larger than the plan's 1,890 x 1,450 um. The breakdown by unit is in
+the synthesis records.
 
 Macros
 ~~~~~~
@@ -60,7 +63,7 @@ the column actually landed, with a guard of 1 um on top of the 60 um channel.
 No macro is turned by 90 degrees, so the met4 supply pins of all of them stay
 upright under the met5 straps. Port 0 of each macro faces the core.
 
-.. list-table:: Macro places, run ``base-1`` floorplan
+.. list-table:: Macro places, run ``base-2``
    :header-rows: 1
 
    * - instance
@@ -77,24 +80,24 @@ upright under the met5 straps. Port 0 of each macro faces the core.
      - 693.77, 996.05
    * - ``u_est.u_gram``
      - MY
-     - 10.67, 1,477.11
-     - 693.77, 1,893.65
+     - 10.67, 1,515.19
+     - 693.77, 1,931.73
    * - ``u_mf.u_table``
      - MX
      - 755.35, 11.03
      - 1,235.13, 408.53
    * - ``u_trb.u_surv2``
      - R0
-     - 755.35, 1,496.15
-     - 1,235.13, 1,893.65
+     - 755.35, 1,534.23
+     - 1,235.13, 1,931.73
    * - ``u_trb.u_surv0``
      - MX
-     - 1,986.31, 11.03
-     - 2,466.09, 408.53
+     - 2,037.83, 11.03
+     - 2,517.61, 408.53
    * - ``u_trb.u_surv1``
      - MX
-     - 1,986.31, 470.71
-     - 2,466.09, 868.21
+     - 2,037.83, 470.71
+     - 2,517.61, 868.21
 
 Every macro stands at least 10.09 um from the die edge. The narrowest
 channels are 61.6 um (``u_bank1`` to ``u_table`` and ``u_gram`` to
@@ -102,7 +105,7 @@ channels are 61.6 um (``u_bank1`` to ``u_table`` and ``u_gram`` to
 151.9 um between ``u_bank1`` and ``u_bank0`` for the sample pins.
 
 The keep-out for the chip's process monitor is the 300 x 300 um north-east
-corner of the die, from (2,177.10, 1,606.72). It holds a hard placement
+corner of the die, from (2,228.16, 1,644.80). It holds a hard placement
 blockage and routing obstructions on met1 to met4. The rows that reach into
 it are cut back to its west edge, so neither cells, taps nor met1 rails enter
 it. Only the met5 straps of the grid cross it.
@@ -115,7 +118,7 @@ and put on routing tracks (met3 on the west and east edges, met2 on the
 south edge). Their places depend only on the macro places, so a netlist
 change moves no pin.
 
-.. list-table:: Pins, run ``base-1`` floorplan
+.. list-table:: Pins, run ``base-2``
    :header-rows: 1
 
    * - edge
@@ -127,15 +130,15 @@ change moves no pin.
      - ``smp_valid``, ``smp_ready``, ``smp_sop``, ``smp_data[31:0]``
      - 4.2
    * - east, between ``u_surv1`` and the keep-out
-     - y 868.21 to 1,606.72
+     - y 868.21 to 1,644.80
      - ``dec_ready``, ``dec_valid``, ``dec_sop``, ``dec_eop``,
        ``dec_err``, ``dec_data[7:0]``
-     - 52.8
+     - 55.5
    * - south, between ``u_table`` and ``u_surv0``
-     - x 1,235.13 to 1,986.31
+     - x 1,235.13 to 2,037.83
      - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
        ``scan_out``, ``hclk``, ``hresetn``, ``irq``, the AHB-Lite slave
-     - 6.8
+     - 7.3
 
 The clocks and resets enter on the south edge with the bus, near the middle
 of the die, where the clock trees start.

@@ -10,30 +10,30 @@ reduced trellis that tracks the carrier phase per survivor. Samples come in one
 east edge. Firmware reaches the tables and registers over an AHB-Lite slave on
 the 50 MHz fabric clock.
 
-![Placement of run base-1](runs/base-1-placement.png)
+![Placement of run base-2](runs/base-2-placement.png)
 
-Placement of run base-1 (RTL of commit 8cdeda0): SRAMs in blue, standard-cell
+Placement of run base-2 (RTL of commit 99d7c1f): SRAMs in blue, standard-cell
 density in grey, registers tinted by unit, the process-monitor keep-out in red.
 
 ## Status
 
 The design is **not signed off**. The base RTL is complete at full size and
 passes its testbench bit-exactly against the reference model. The netlist has
-been placed once at the real clock, and setup at the slow corner is still
-3.6 ns short. Nothing has been routed yet, and the final revision has not been
+been placed twice at the real clock, and setup at the slow corner is still
+about 4 ns short. Nothing has been routed yet, and the final revision has not been
 started. The figures below come from the runs and commits named in the table.
 
 | target | specification | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
 | throughput | 8 cycles a symbol, packets back to back | 8.000 (`bench_symbol_cycles`) | `signoff --only lock,design,bench`, 117139f | met in RTL simulation |
 | testbench | self-checking, bit-exact, all runs | 12 of 12 runs pass, 16 of 16 items | same | met |
-| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | WNS -3.593 ns, TNS -3,754 ns after placement | base-1, 8cdeda0 | open |
-| fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | WNS +7.11 ns after placement | base-1, 8cdeda0 | not yet signed off |
-| hold | 50 ps at ff | +0.096 ns after placement, ideal clocks | base-1, 8cdeda0 | not yet signed off |
-| size | about 38,000 placed cells | 108,749 cells after synthesis at 12 taps | base-1, 8cdeda0 | open, see below |
-| utilization | 44% with the base netlist | 51.5% after placement | base-1, 8cdeda0 | outline to be fixed at RTL freeze |
-| outline | 1.3:1 with a 300 x 300 um north-east keep-out | 2,455.94 x 1,890.40 um, keep-out as placement and met1 to met4 routing blockage | base-1, 8cdeda0 | provisional |
-| scan | full scan, 8 chains | 7 `clk` chains of 1,971 or 1,972 flops, one `hclk` chain of 92; shift not simulated | base-1, 8cdeda0 | stitched, not yet tested |
+| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | WNS -3.961 ns, TNS -2,427 ns after placement | base-2, 99d7c1f | open |
+| fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | WNS +7.098 ns after placement | base-2, 99d7c1f | not yet signed off |
+| hold | 50 ps at ff | +0.124 ns after placement, ideal clocks | base-2, 99d7c1f | not yet signed off |
+| size | about 38,000 placed cells | 94,900 cells after synthesis at 12 taps (108,749 in base-1) | base-2, 99d7c1f | open, see below |
+| utilization | 44% with the base netlist | 43.1% after placement | base-2, 99d7c1f | outline to be fixed at RTL freeze |
+| outline | 1.3:1 with a 300 x 300 um north-east keep-out | 2,528.16 x 1,944.80 um, keep-out as placement and met1 to met4 routing blockage | base-2, 99d7c1f | provisional |
+| scan | full scan, 8 chains | 7 `clk` chains of 1,767 or 1,768 flops, one `hclk` chain of 92; shift not simulated | base-2, 99d7c1f | stitched, not yet tested |
 | constraints | both modes, port budgets, bounded crossings | `signoff run --early` on the placed database: lock, placement (taps), sdc, constrained, exceptions pass | base-1, 8cdeda0 | passes early |
 | routing | signals on met1 to met4 | not routed | | open |
 | IR drop | 3% per rail, 4 mW per SRAM | not analyzed | | open |
@@ -43,15 +43,16 @@ Every open sign-off item stands in `signoff/pending` with its figure and
 cause. The SRAMs have a typical-only Liberty model, so every timing figure
 through them is an estimate.
 
-The synthesized design is 2.9 times the planned 38,000 cells. The equalizer
+The synthesized design is 2.5 times the planned 38,000 cells. The equalizer
 is already at its shortest legal length (`EQ_TAPS` = 12). The trellis is the
-largest unit: its 32 shared 12 x 12 multipliers alone are about 15,000 cells,
-above its whole budget of 14,000. Since that netlist, the branch metrics and
-the table cache use the conjugate symmetry of the pseudo-symbols (about 7,900
-cells fewer) and the trellis has been restructured (about 6,200 fewer). By the
-units' own syntheses that puts the design near 95,000 cells, an estimate until
-the flow synthesizes it again. The measured breakdown by unit is in
-`runs/base-1-synthesis.rst`.
+largest unit at 45,642 cells: its 32 shared 12 x 12 multipliers alone are
+about 15,000, above its whole budget of 14,000. The first synthesis counted
+108,749 cells. The branch metrics and the table cache have since used the
+conjugate symmetry of the pseudo-symbols, and the trellis was restructured,
+which gave 94,900 in run base-2. The breakdowns by unit are in `runs/`.
+
+The worst setup paths of both placements are in the trellis, and their RTL
+fixes are described in `runs/base-2-placement.rst`.
 
 ## Layout of the repository
 
