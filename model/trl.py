@@ -200,7 +200,7 @@ def trellis(c_list, table_words):
 
 
 def traceback(survivor_words, final_state):
-    """Symbols of every step, traced back from `final_state` (test helper)."""
+    """Symbols of every step, traced back from `final_state`."""
     symbols = [0] * len(survivor_words)
     state = final_state
     for step in range(len(survivor_words) - 1, -1, -1):

@@ -99,7 +99,7 @@ upright under the met5 straps. Port 0 of each macro faces the core.
      - 2,037.83, 470.71
      - 2,517.61, 868.21
 
-Every macro stands at least 10.09 um from the die edge. The narrowest
+Every macro stands at least 10.55 um from the die edge. The narrowest
 channels are 61.6 um (``u_bank1`` to ``u_table`` and ``u_gram`` to
 ``u_surv2``) and 62.2 um (``u_surv0`` to ``u_surv1``). The west edge keeps
 151.9 um between ``u_bank1`` and ``u_bank0`` for the sample pins.
@@ -155,8 +155,22 @@ straps are kept sparse: each pair blocks six of the 59 met4 tracks in a
 pitch, about a tenth.
 
 The drop limit is 3% of 1.80 V, or 54 mV, on each rail at the typical corner,
-counting 4 mW for each SRAM (28 mW in all). Sign-off measures it on the routed
-layout. It has not been run yet.
+counting 4 mW for each SRAM (28 mW in all). Most of the drop is along the met5
+straps, since each rail has one of them every 54.4 um and the met4 and met1
+pieces below them are short. A met5 strap has 0.0285 ohm a square, so at
+1.6 um it has 17.8 mohm/um and 44.6 ohm over the 2,508 um of core width. Fed
+at both ends and loaded evenly, it drops I R / 8 at its middle. The 35 straps
+of a rail therefore stay within 54 mV up to 9.7 mA each, 340 mA in all, which
+is about 600 mW of block power.
+
+We have no real power figure yet. Sign-off takes it from the workload
+simulation on the final netlist. A vectorless estimate on the placed database
+of run ``base-2`` (``report_power`` at tt_025C_1v80, activity 0.1 on every
+input) gives 1.02 W, 0.91 W of it combinational, which would break the budget.
+That estimate propagates 0.1 through the multiplier trees and is an upper
+bound rather than a forecast. If the workload power comes out above about
+500 mW, the met5 straps are widened to 3.2 um, which halves their drop and
+does not touch the signal layers. The IR check has not been run.
 
 Clocking
 ~~~~~~~~
@@ -173,6 +187,43 @@ the trees, which are built after placement, is:
   memories and are balanced on one branch of the tree.
 - Clock gates (``sdlclkp``) sit at the root of their branches. In scan shift
   ``scan_en`` opens all of them.
+
+Placement
+~~~~~~~~~
+
+Global placement is timing driven at a target density of 0.60. Nets with
+hundreds of loads are buffered by gain before it (``repair_design
+-pre_placement -buffer_gain 4``), because the repair inside timing-driven
+placement took 100 minutes on them in run ``base-1``. The nets between the
+two stages of every synchronizer are kept from repair, so no buffer ever
+stands between the stages. After stitching, the place stage buffers every
+port, repairs slew, capacitance and fanout at the SDC's 0.5 ns limit, and
+legalizes. ``scan_en`` and ``test_mode`` are under case analysis in the SDC,
+which repair leaves alone, so the place stage frees them for that repair and
+holds them again afterwards. Otherwise the 12,574 scan enables would stay on
+one unbuffered net.
+
+.. list-table:: Placement, run ``base-2``
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard-cell area
+     - 1,347,018 um2, 1.47 times synthesis
+   * - utilization
+     - 43.1%
+   * - flops and clock gates
+     - 12,574 cells, 372,611 um2
+   * - logic after resizing
+     - 82,641 cells, 712,493 um2
+   * - buffers from repair and port buffering
+     - 34,611 cells, 209,655 um2
+   * - taps
+     - 41,767 cells, 52,259 um2
+   * - global routing estimate
+     - 26.5% of met1 to met4, overflow 15
+   * - run time of ``make place``
+     - 29.5 minutes
 
 Scan
 ~~~~
