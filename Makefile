@@ -35,7 +35,7 @@ $(VIEWS) &: $(B)/views/inputs.sha
 
 # synthesis
 synth: $(B)/synth/demod.v
-$(B)/synth/inputs.sha: design.json $(RTL) flow/synth.tcl flow/unit_report.py flow/settings.tcl $(VIEWS) FORCE
+$(B)/synth/inputs.sha: $(RTL) flow/synth.tcl flow/unit_report.py flow/settings.tcl $(VIEWS) FORCE
 	$(stamp)
 $(B)/synth/demod.v: $(B)/synth/inputs.sha
 	yosys -q -l $(B)/synth/synth.log -c flow/synth.tcl

@@ -58,4 +58,41 @@ multiplier, which the trellis schedule has room for because the select is
 known a cycle early. The path of run base-1 (the first-step flag into the
 cycle-0 loop filter) still needs its own fix.
 
+Where the other failing endpoints are, from ``find_timing_paths`` on the
+placed database: 1,132 in the trellis (562 of them start in ``u_bmp``, its
+correlation outputs), 521 inside ``u_bmp``, 302 inside ``u_est`` and 75
+inside ``u_mf``. After repair a few nets still miss the 0.5 ns slew limit by
+up to 20 ps, because legalization moved their cells; the clock tree stage
+repairs again.
+
+Global routing of the placed database (``global_route -allow_congestion``,
+met1 to met4, 6.5 minutes) finds little congestion:
+
+.. list-table:: Global routing estimate
+   :header-rows: 1
+
+   * - layer
+     - usage
+     - overflow
+   * - met1
+     - 33.3%
+     - 0
+   * - met2
+     - 32.6%
+     - 14
+   * - met3
+     - 19.1%
+     - 0
+   * - met4
+     - 11.3%
+     - 1
+   * - total
+     - 26.5%, 7.57 m of wire
+     - 15
+
+In run base-1 the same estimate gave 32.2% and an overflow of 84, all of it
+in single gcells along the top edges of ``u_table`` and ``u_bank1``, where
+the macro edge leaves the gcell no capacity. The larger outline of base-2
+took most of that away.
+
 Not run: clock tree, routing and the sign-off checks after placement.
