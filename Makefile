@@ -10,7 +10,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 B := build/flow
-THREADS := 4
+THREADS := 8
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc

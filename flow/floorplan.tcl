@@ -1,4 +1,4 @@
-# Floorplan: outline, macros, keep-out and pins. openroad -threads 4 -exit flow/floorplan.tcl
+# Floorplan: outline, macros, keep-out and pins. openroad -threads 8 -exit flow/floorplan.tcl
 
 source flow/common.tcl
 

@@ -1,7 +1,7 @@
 # Flow settings, by stage. Every stage script sources this file from the project's root.
 
 set design demod
-set threads 4
+set threads 8
 
 # kit
 set pdk $::env(PDK_ROOT)/sky130A
