@@ -7,7 +7,7 @@ build="$root/build/bmp"
 mkdir -p "$build" "$here/vectors"
 python3 "$here/gen_vectors.py" "$here/vectors"
 cp "$here/vectors/count.svh" "$build/"
-verilator --binary --timing -Wno-fatal -O2 -j 4 --top-module tb_bmp \
+verilator --binary --timing -Wno-fatal -O2 --assert -j 4 --top-module tb_bmp \
   -Mdir "$build/obj_dir" -I"$build" \
   "$root/rtl/bmp.sv" "$here/tb_bmp.sv" > "$build/build.log" 2>&1
 cd "$here"

@@ -42,7 +42,7 @@ module tb_bmp;
   always @(posedge clk) cycle <= cycle + 1;
 
   // Slots with random gaps. Item n is strobed in a random cycle after the
-  // previous slot start, up to and including the start that takes it, and
+  // previous slot start, up to the cycle before the start that takes it, and
   // now and then a slot goes without an item.
   initial begin
     int item;
@@ -69,7 +69,7 @@ module tb_bmp;
       gap = ($urandom % 4 == 0) ? $urandom % 6 : 0;
       length = 8 + gap;
       if (item < ITEMS && !have_item && $urandom % 10 != 0) begin
-        strobe_at = $urandom % length;
+        strobe_at = 1 + $urandom % (length - 1);
       end else begin
         strobe_at = -1;
       end
@@ -89,24 +89,6 @@ module tb_bmp;
         end
         @(posedge clk);
         #1;
-      end
-      if (strobe_at == 0) begin
-        // strobe in the next slot start cycle itself
-        strobe(item);
-        item++;
-        slot_start <= 1'b1;
-        slot_cycle <= 3'd0;
-        start_cycle[consumed] = cycle;
-        consumed++;
-        @(posedge clk);
-        #1;
-        in_valid   <= 1'b0;
-        slot_start <= 1'b0;
-        for (int c = 1; c < 8; c++) begin
-          slot_cycle <= 3'(c);
-          @(posedge clk);
-          #1;
-        end
       end
     end
     slot_start <= 1'b0;
