@@ -270,6 +270,7 @@ module mf (
   logic       acc_valid;
   logic [2:0] acc_step;
   logic       emit;
+  logic       emit_late;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -286,6 +287,14 @@ module mf (
   end
 
   assign emit = acc_valid && acc_step == 3'd1 && fill == 2'd3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emit_late <= 1'b0;
+    end else begin
+      emit_late <= emit;
+    end
+  end
 
   // six lanes, lane 2k for I and 2k+1 for Q of pulse k
   for (genvar k = 0; k < 3; k++) begin : pulse
@@ -350,7 +359,13 @@ module mf (
         end
       end
 
-      assign scaled = total[22:8];
+      // The finished sum is registered before rounding and saturation, so
+      // that the last addition has its cycle alone.
+      always_ff @(posedge clk) begin
+        if (emit) begin
+          scaled <= total[22:8];
+        end
+      end
 
       always_comb begin
         if (!scaled[14] && |scaled[13:11]) begin
@@ -363,7 +378,7 @@ module mf (
       end
 
       always_ff @(posedge clk) begin
-        if (emit) begin
+        if (emit_late) begin
           filtered <= rounded;
         end
       end
@@ -380,8 +395,8 @@ module mf (
       out_last   <= 1'b0;
       out_parity <= 1'b0;
     end else begin
-      out_valid <= emit;
-      if (emit) begin
+      out_valid <= emit_late;
+      if (emit_late) begin
         out_first  <= symbol_first;
         out_last   <= copy_last;
         out_parity <= ~pair_odd;

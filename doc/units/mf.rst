@@ -53,10 +53,11 @@ its slot cycle.
 
 The product follows a cycle later, beside the partial sum that it will be
 added to, and the addition takes the cycle after that.
-The last sum of the finished symbol is rounded and saturated in the same
-cycle, so ``out_valid`` is high in cycle 4 of the slot that takes the pair.
-The last addition of a slot, into the two-tap sum, falls in cycle 1 of the
-next slot, well before that slot reads the sum in its cycle 6.
+The last sum of the finished symbol is registered at the end of cycle 3 and
+rounded and saturated in cycle 4, so ``out_valid`` is high in cycle 5 of the
+slot that takes the pair. The last addition of a slot, into the two-tap
+sum, falls in cycle 1 of the next slot, well before that slot reads the sum
+in its cycle 6.
 
 Scaling
 ~~~~~~~

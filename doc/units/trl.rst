@@ -32,33 +32,47 @@ the correlations saturate only on strong outliers.
 With beta = a + jb and y = x + jz, entry e = 4u + c (u = 0 or 1) is (ax +
 bz) + j(az - bx), and its mirror 15 - e is (ax - bz) + j(az + bx). One lane
 of 12 multipliers (four real products per pulse) therefore takes entries t
-and 15 - t in multiply cycle t = 0 to 7. Every product is registered, and
-the next cycle forms the four sums of the two entries from them. Each sum
-is rounded and saturated on its own, because negating a rounded or
-saturated value would not give the same result. Results of pairs 0 to 6
-wait in staging registers, and all 16 entries move to ``out_c`` together
-with pair 7 (entries 7 and 8).
+and 15 - t in multiply cycle t = 0 to 7. Every product is registered. The
+next cycle adds each kind of product over the three pulses (ax, bz, az and
+bx summed over k, with the rounding half 512 in the ax and az sums), and the
+cycle after that forms the four sums of the two entries as the sum and
+difference of two of these. Each sum is rounded and saturated on its own,
+because negating a rounded or saturated value would not give the same
+result. Results of pairs 0 to 6 wait in staging registers, and all 16
+entries move to ``out_c`` together with pair 7 (entries 7 and 8).
+
+The multipliers take their operands from registers. The pseudo-symbol
+register of a pulse is loaded with the entry of the next pair, and the
+word register follows ``in_y`` and its flags in every cycle except while
+pairs 1 to 7 of a word are multiplied. In the cycle before a slot start
+both therefore hold the new word and its pair 0, and the multiply of pair 0
+falls in the slot start cycle itself.
 
 .. list-table:: bmp timing, cycles from the slot start that takes the word
    :header-rows: 1
 
    * - cycle
      - work
-   * - 0
-     - ``in_y`` and its flags are copied, if a word was strobed since the
-       last slot start or in this cycle
-   * - 1 to 8
+   * - -1
+     - ``in_y``, its flags and the pair 0 pseudo-symbols are in the operand
+       registers, if a word was strobed since the last slot start
+   * - 0 to 7
      - products of pairs 0 to 7 (entries t and 15 - t)
+   * - 1 to 8
+     - sums over the pulses of pairs 0 to 7
    * - 2 to 9
-     - sums, rounding and saturation of pairs 0 to 7
+     - entry sums, rounding and saturation of pairs 0 to 7
    * - 10
      - ``out_valid``, with ``out_c`` and the flags loaded at the end of cycle 9
 
-The mf result stays on ``in_y`` until its next strobe, so bmp reads it at the
-slot start and never needs a second copy. Cycles 9 and 10 fall in the next
-slot when slots follow each other, and its work then starts beside them. A
-strobe falls in cycle 2 of that slot, or in an idle cycle when slots have
-gaps.
+The mf result stays on ``in_y`` until its next strobe, and the operand
+registers hold their word through pair 7, so bmp needs no second copy. A
+word must be strobed at least one cycle before the slot start that takes
+it, which the stream rule of never strobing in a slot start cycle already
+gives. mf strobes in cycle 5 of the slot before. Cycles 8 to 10 fall in the
+next slot when slots follow each other, and its work then starts beside
+them. The bmp strobe falls in cycle 2 of that slot, or in an idle cycle
+when slots have gaps.
 
 Trellis step (trl)
 ~~~~~~~~~~~~~~~~~~
@@ -250,7 +264,9 @@ without another slot.
 Clock gates and checks
 ~~~~~~~~~~~~~~~~~~~~~~
 
-bmp has no ``scan_en`` port, so it uses enable flops and no clock gate.
+bmp has no ``scan_en`` port, so it uses enable flops and no clock gate. Its
+assertion ``no_word_at_start`` checks that no word is strobed in a slot
+start cycle.
 
 .. list-table:: trl clock gates
    :header-rows: 1
@@ -304,8 +320,8 @@ Unit tests
 ``tests/unit/bmp/run.sh`` and ``tests/unit/trl/run.sh`` write the vectors
 with their ``gen_vectors.py`` and run the benches under Verilator with
 assertions on. Slots have random gaps. bmp words arrive in a random cycle
-after the last slot start or in the start cycle itself, and now and then a
-slot has none. trl results arrive in cycle 2 or earlier in a gap, and now
+after the last slot start, up to the cycle before the next start, and now
+and then a slot has none. trl results arrive in cycle 2 or earlier in a gap, and now
 and then a slot has no step. Every C value, survivor word, best state and
 flag is compared with the model, together with the output cycle (10 and 14
 cycles after the slot start), and bmp must leave ``out_c`` unchanged

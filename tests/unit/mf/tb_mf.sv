@@ -288,8 +288,8 @@ module tb_mf;
 
   always @(posedge clk) begin
     if (rst_n && out_valid) begin
-      if (!in_slot || slot_cycle != 3'd4) begin
-        fail($sformatf("symbol %0d strobed outside slot cycle 4", symbols_seen));
+      if (!in_slot || slot_cycle != 3'd5) begin
+        fail($sformatf("symbol %0d strobed outside slot cycle 5", symbols_seen));
       end
       if (symbols_seen >= expect_total) begin
         fail($sformatf("surplus symbol %h", out_y));
