@@ -257,7 +257,7 @@ module mf (
   assign early_sample = slot_start ? in_samples[19:0] : copy_samples[19:0];
   assign step_sample = slot_cycle[0] ? copy_samples[39:20] : early_sample;
 
-  // operands are registered, so the multipliers sit alone between flops
+  // operands are registered, so the products sit alone between flops
   logic [19:0] operand_sample;
 
   always_ff @(posedge clk) begin
@@ -296,10 +296,23 @@ module mf (
     end
   end
 
+  // Carry-save adder, one full adder a bit
+  function automatic logic [45:0] compress(input logic [22:0] a, input logic [22:0] b,
+                                           input logic [22:0] d);
+    logic [22:0] sum;
+    logic [22:0] carry;
+    sum   = a ^ b ^ d;
+    carry = (a & b) | (a & d) | (b & d);
+    compress = {carry[21:0], 1'b0, sum};
+  endfunction
+
   // six lanes, lane 2k for I and 2k+1 for Q of pulse k
   for (genvar k = 0; k < 3; k++) begin : pulse
     logic signed [9:0] lane_taps [16];
-    logic signed [9:0] tap_operand;
+    logic signed [9:0] tap_next;
+    logic [4:0]        digit_one;
+    logic [4:0]        digit_two;
+    logic [4:0]        digit_negative;
 
     for (genvar p = 0; p < 2; p++) begin : parity
       for (genvar t = 0; t < 8; t++) begin : tap
@@ -307,65 +320,198 @@ module mf (
       end
     end
 
-    always_ff @(posedge clk) begin
-      tap_operand <= lane_taps[{tap_parity, tap_index}];
+    assign tap_next = lane_taps[{tap_parity, tap_index}];
+
+    // radix-4 Booth digits of the tap, digit i from tap bits 2i+1, 2i, 2i-1
+    for (genvar i = 0; i < 5; i++) begin : digit
+      logic high;
+      logic middle;
+      logic low;
+
+      assign high   = tap_next[2 * i + 1];
+      assign middle = tap_next[2 * i];
+
+      if (i == 0) begin : g_first
+        assign low = 1'b0;
+      end else begin : g_other
+        assign low = tap_next[2 * i - 1];
+      end
+
+      always_ff @(posedge clk) begin
+        digit_one[i]      <= middle ^ low;
+        digit_two[i]      <= (high & ~middle & ~low) | (~high & middle & low);
+        digit_negative[i] <= high;
+      end
     end
 
     for (genvar c = 0; c < 2; c++) begin : part
       logic signed [9:0]  sample;
-      logic signed [19:0] product;
-      logic signed [20:0] partial_two;
-      logic signed [21:0] partial_four;
-      logic signed [21:0] partial_six;
-      logic signed [21:0] base;
-      logic signed [21:0] acc;
-      logic signed [22:0] total;
+      logic [22:0]        multiple_one;
+      logic [22:0]        multiple_two;
+      logic [22:0]        rows [6];
+      logic [45:0]        level_a;
+      logic [45:0]        level_b;
+      logic [45:0]        level_c;
+      logic [45:0]        level_d;
+      logic [22:0]        product_sum;
+      logic [22:0]        product_carry;
+      logic [10:0]        partial_two_low;
+      logic [11:0]        partial_two_high;
+      logic               partial_two_carry;
+      logic [10:0]        partial_four_low;
+      logic [11:0]        partial_four_high;
+      logic               partial_four_carry;
+      logic [10:0]        partial_six_low;
+      logic [11:0]        partial_six_high;
+      logic               partial_six_carry;
+      logic [10:0]        pick_low;
+      logic [11:0]        pick_high;
+      logic               pick_carry;
+      logic [10:0]        base_low;
+      logic [11:0]        base_high;
+      logic [45:0]        acc_vectors;
+      logic [10:0]        acc_low;
+      logic [11:0]        acc_high;
+      logic               acc_carry;
+      logic [45:0]        total_vectors;
+      logic [10:0]        total_low;
+      logic [11:0]        total_high;
+      logic               total_carry;
+      logic [2:0]         finished_low;
+      logic [11:0]        finished_high;
+      logic               finished_carry;
       logic signed [14:0] scaled;
       logic signed [11:0] rounded;
       logic signed [11:0] filtered;
 
       assign sample = operand_sample[10 * c +: 10];
 
-      always_ff @(posedge clk) begin
-        product <= sample * tap_operand;
+      // Products are kept as two carry-save vectors, so that their
+      // carry propagation merges into the additions of the next cycles.
+      // Every sum is taken modulo 2^23, which is exact, because no sum of
+      // up to eight products ever leaves the 23-bit range.
+      assign multiple_one = 23'(sample);
+      assign multiple_two = 23'(sample) << 1;
+
+      // Each negative digit adds its one into a free low bit of the next row.
+      for (genvar i = 0; i < 5; i++) begin : row
+        logic [22:0] selected;
+        logic [22:0] shifted;
+
+        always_comb begin
+          if (digit_one[i]) begin
+            selected = multiple_one;
+          end else if (digit_two[i]) begin
+            selected = multiple_two;
+          end else begin
+            selected = 23'd0;
+          end
+        end
+
+        assign shifted = (selected ^ {23{digit_negative[i]}}) << (2 * i);
+
+        if (i == 0) begin : g_first
+          assign rows[i] = shifted;
+        end else begin : g_other
+          assign rows[i] = shifted | (23'(digit_negative[i - 1]) << (2 * i - 2));
+        end
       end
 
-      // The base is picked beside the product, a cycle ahead of its
-      // addition, to keep the select fanout out of the adder's cycle.
-      // partial_two starts at 128, the rounding half of the output shift.
+      assign rows[5] = 23'(digit_negative[4]) << 8;
+
+      assign level_a = compress(rows[0], rows[1], rows[2]);
+      assign level_b = compress(rows[3], rows[4], rows[5]);
+      assign level_c = compress(level_a[22:0], level_a[45:23], level_b[22:0]);
+      assign level_d = compress(level_c[22:0], level_c[45:23], level_b[45:23]);
+
       always_ff @(posedge clk) begin
+        product_sum   <= level_d[22:0];
+        product_carry <= level_d[45:23];
+      end
+
+      // Sums are held in two parts, bits 10:0 and 22:11, with the carry out
+      // of the low part kept apart, so that no addition is wider than 12
+      // bits.
+      // The base is picked beside the product, a cycle ahead of its
+      // addition, to keep the select fanout out of the adder's cycle, and
+      // takes in the held carry of the partial sum.
+      // partial_two starts at 128, the rounding half of the output shift.
+      always_comb begin
         case (operand_step[2:1])
-          2'd0:    base <= partial_six;
-          2'd1:    base <= partial_four;
-          2'd2:    base <= 22'(partial_two);
-          default: base <= 22'sd128;
+          2'd0: begin
+            pick_low   = partial_six_low;
+            pick_high  = partial_six_high;
+            pick_carry = partial_six_carry;
+          end
+          2'd1: begin
+            pick_low   = partial_four_low;
+            pick_high  = partial_four_high;
+            pick_carry = partial_four_carry;
+          end
+          2'd2: begin
+            pick_low   = partial_two_low;
+            pick_high  = partial_two_high;
+            pick_carry = partial_two_carry;
+          end
+          default: begin
+            pick_low   = 11'd128;
+            pick_high  = 12'd0;
+            pick_carry = 1'b0;
+          end
         endcase
       end
 
       always_ff @(posedge clk) begin
-        acc <= base + 22'(product);
+        base_low  <= pick_low;
+        base_high <= pick_high + 12'(pick_carry);
       end
 
-      assign total = 23'(acc) + 23'(product);
+      assign acc_vectors = compress({base_high, base_low}, product_sum, product_carry);
+
+      always_ff @(posedge clk) begin
+        {acc_carry, acc_low} <= {1'b0, acc_vectors[10:0]} + {1'b0, acc_vectors[33:23]};
+        acc_high             <= acc_vectors[22:11] + acc_vectors[45:34];
+      end
+
+      assign total_vectors = compress({acc_high, acc_low}, product_sum, product_carry);
+
+      assign {total_carry, total_low} = {1'b0, total_vectors[10:0]} + {1'b0, total_vectors[33:23]};
+      assign total_high               = total_vectors[22:11] + total_vectors[45:34] + 12'(acc_carry);
 
       always_ff @(posedge clk) begin
         if (acc_valid && acc_step[0]) begin
           case (acc_step[2:1])
-            2'd1:    partial_six <= 22'(total);
-            2'd2:    partial_four <= 22'(total);
-            2'd3:    partial_two <= 21'(total);
+            2'd1: begin
+              partial_six_low   <= total_low;
+              partial_six_high  <= total_high;
+              partial_six_carry <= total_carry;
+            end
+            2'd2: begin
+              partial_four_low   <= total_low;
+              partial_four_high  <= total_high;
+              partial_four_carry <= total_carry;
+            end
+            2'd3: begin
+              partial_two_low   <= total_low;
+              partial_two_high  <= total_high;
+              partial_two_carry <= total_carry;
+            end
             default: ;
           endcase
         end
       end
 
-      // The finished sum is registered before rounding and saturation, so
-      // that the last addition has its cycle alone.
+      // The finished sum is registered before its carry is resolved and it
+      // is rounded and saturated.
       always_ff @(posedge clk) begin
         if (emit) begin
-          scaled <= total[22:8];
+          finished_low   <= total_low[10:8];
+          finished_high  <= total_high;
+          finished_carry <= total_carry;
         end
       end
+
+      assign scaled = {finished_high + 12'(finished_carry), finished_low};
 
       always_comb begin
         if (!scaled[14] && |scaled[13:11]) begin
