@@ -1,12 +1,12 @@
 // Branch-metric precompute. Each symbol gives the 16 correlations
 // C(u, c) = sum_k conj(beta_k(u, c)) y_k of the three matched-filter outputs
 // with the cached pseudo-symbols. Only u = 0 and 1 are cached, because
-// beta(3-u, 3-c) = conj(beta(u, c)), and the same four real products of a
-// pulse serve both entries. One lane of 12 multipliers takes entry t and its
-// mirror 15-t in cycle t of eight, starting in the slot start cycle, from
-// operands registered the cycle before. Two more cycles form the four sums,
-// round and saturate them, and the whole result moves to the output
-// registers at once.
+// beta(3-u, 3-c) = conj(beta(u, c)), and the same four real dot products
+// over the pulses serve both entries. Entry t and its mirror 15-t are
+// formed in cycle t of eight, starting in the slot start cycle, as four
+// carry-save Booth trees; the next cycle combines them into the four sums of
+// the two entries and the one after that rounds and saturates them. The whole
+// result moves to the output registers at once.
 module bmp (
   input  logic          clk,
   input  logic          rst_n,
@@ -67,15 +67,46 @@ module bmp (
   // word strobed before its slot start is in place for the start cycle.
   assign hold = start | (multiply_active & (multiply_pair != 3'd7));
 
-  // Input word
-  logic [71:0] y_work;
-  logic        work_first;
-  logic        work_last;
-  logic        work_parity;
+  // Input word, y_k kept as the radix-4 Booth digits of its six parts
+  // (I and Q of each pulse), digit i from bits 2i+1, 2i and 2i-1
+  logic [5:0] digit_one [2 * PULSES];
+  logic [5:0] digit_two [2 * PULSES];
+  logic [5:0] digit_negative [2 * PULSES];
+  logic       work_first;
+  logic       work_last;
+  logic       work_parity;
+
+  for (genvar part = 0; part < 2 * PULSES; part++) begin : g_part
+    logic [11:0] value;
+
+    assign value = in_y[12 * part +: 12];
+
+    for (genvar i = 0; i < 6; i++) begin : g_digit
+      logic high;
+      logic middle;
+      logic low;
+
+      assign high   = value[2 * i + 1];
+      assign middle = value[2 * i];
+
+      if (i == 0) begin : g_first
+        assign low = 1'b0;
+      end else begin : g_other
+        assign low = value[2 * i - 1];
+      end
+
+      always_ff @(posedge clk) begin
+        if (!hold) begin
+          digit_one[part][i]      <= middle ^ low;
+          digit_two[part][i]      <= (high & ~middle & ~low) | (~high & middle & low);
+          digit_negative[part][i] <= high;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!hold) begin
-      y_work      <= in_y;
       work_first  <= in_first;
       work_last   <= in_last;
       work_parity <= in_parity;
@@ -95,19 +126,13 @@ module bmp (
     end
   end
 
-  // Multipliers
-  logic signed [23:0] product_rr [PULSES];
-  logic signed [23:0] product_ii [PULSES];
-  logic signed [23:0] product_ri [PULSES];
-  logic signed [23:0] product_ir [PULSES];
+  // Pseudo-symbol registers
+  logic signed [11:0] beta_re [PULSES];
+  logic signed [11:0] beta_im [PULSES];
 
   for (genvar k = 0; k < PULSES; k++) begin : g_pulse
-    logic [23:0]        entries [2 * PAIRS];
-    logic [23:0]        beta;
-    logic signed [11:0] beta_re;
-    logic signed [11:0] beta_im;
-    logic signed [11:0] y_re;
-    logic signed [11:0] y_im;
+    logic [23:0] entries [2 * PAIRS];
+    logic [23:0] beta;
 
     for (genvar p = 0; p < 2; p++) begin : g_parity
       for (genvar t = 0; t < PAIRS; t++) begin : g_pair
@@ -123,20 +148,121 @@ module bmp (
       end
     end
 
-    assign beta_re = beta[11:0];
-    assign beta_im = beta[23:12];
-    assign y_re    = y_work[24 * k +: 12];
-    assign y_im    = y_work[24 * k + 12 +: 12];
+    assign beta_re[k] = beta[11:0];
+    assign beta_im[k] = beta[23:12];
+  end
+
+  // Carry-save adder, one full adder a bit
+  localparam int WIDTH = 26;
+
+  function automatic logic [2 * WIDTH - 1:0] compress(input logic [WIDTH - 1:0] a,
+                                                      input logic [WIDTH - 1:0] b,
+                                                      input logic [WIDTH - 1:0] d);
+    logic [WIDTH - 1:0] sum;
+    logic [WIDTH - 1:0] carry;
+    sum   = a ^ b ^ d;
+    carry = (a & b) | (a & d) | (b & d);
+    compress = {carry[WIDTH - 2:0], 1'b0, sum};
+  endfunction
+
+  // Rows left after each level of a tree of 19 rows: 13, 9, 6, 4, 3, 2
+  localparam int ROWS = 19;
+  localparam int LEVELS = 6;
+
+  function automatic int rows_at(input int level);
+    int count;
+    count = ROWS;
+    for (int l = 0; l < level; l++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  // Dot products over the pulses, kind 0 to 3 = beta_re y_re, beta_im y_im,
+  // beta_re y_im and beta_im y_re, each a tree of the 18 Booth rows of its
+  // three products and one row for the last negative digits and the
+  // rounding half. Sums are taken modulo 2^26, which is exact, because no
+  // entry sum leaves the 26-bit range.
+  logic [WIDTH - 1:0] dot_sum [4];
+  logic [WIDTH - 1:0] dot_carry [4];
+
+  for (genvar q = 0; q < 4; q++) begin : g_dot
+    localparam int Y_PART = (q == 0 || q == 3) ? 0 : 1;
+
+    logic [WIDTH - 1:0] tree [LEVELS + 1][ROWS];
+    logic [1:0]         last_negatives;
+
+    for (genvar k = 0; k < PULSES; k++) begin : g_product
+      logic [WIDTH - 1:0] multiple_one;
+      logic [WIDTH - 1:0] multiple_two;
+
+      if (q == 0 || q == 2) begin : g_real
+        assign multiple_one = WIDTH'(beta_re[k]);
+      end else begin : g_imag
+        assign multiple_one = WIDTH'(beta_im[k]);
+      end
+
+      assign multiple_two = multiple_one << 1;
+
+      // Each negative digit adds its one into a free low bit of the next row.
+      for (genvar i = 0; i < 6; i++) begin : g_row
+        logic [WIDTH - 1:0] selected;
+        logic [WIDTH - 1:0] shifted;
+
+        always_comb begin
+          if (digit_one[2 * k + Y_PART][i]) begin
+            selected = multiple_one;
+          end else if (digit_two[2 * k + Y_PART][i]) begin
+            selected = multiple_two;
+          end else begin
+            selected = '0;
+          end
+        end
+
+        assign shifted = (selected ^ {WIDTH{digit_negative[2 * k + Y_PART][i]}}) << (2 * i);
+
+        if (i == 0) begin : g_first
+          assign tree[0][6 * k + i] = shifted;
+        end else begin : g_other
+          assign tree[0][6 * k + i] = shifted
+                                    | (WIDTH'(digit_negative[2 * k + Y_PART][i - 1]) << (2 * i - 2));
+        end
+      end
+    end
+
+    assign last_negatives = 2'(digit_negative[Y_PART][5])
+                          + 2'(digit_negative[2 + Y_PART][5])
+                          + 2'(digit_negative[4 + Y_PART][5]);
+
+    if (q == 0 || q == 2) begin : g_rounding
+      assign tree[0][ROWS - 1] = (WIDTH'(last_negatives) << 10) | WIDTH'(512);
+    end else begin : g_plain
+      assign tree[0][ROWS - 1] = WIDTH'(last_negatives) << 10;
+    end
+
+    for (genvar l = 0; l < LEVELS; l++) begin : g_level
+      localparam int COUNT = rows_at(l);
+
+      for (genvar g = 0; g < COUNT / 3; g++) begin : g_group
+        logic [2 * WIDTH - 1:0] vectors;
+
+        assign vectors = compress(tree[l][3 * g], tree[l][3 * g + 1], tree[l][3 * g + 2]);
+        assign tree[l + 1][2 * g]     = vectors[WIDTH - 1:0];
+        assign tree[l + 1][2 * g + 1] = vectors[2 * WIDTH - 1:WIDTH];
+      end
+
+      for (genvar r = 0; r < COUNT % 3; r++) begin : g_pass
+        assign tree[l + 1][2 * (COUNT / 3) + r] = tree[l][3 * (COUNT / 3) + r];
+      end
+    end
 
     always_ff @(posedge clk) begin
-      product_rr[k] <= beta_re * y_re;
-      product_ii[k] <= beta_im * y_im;
-      product_ri[k] <= beta_re * y_im;
-      product_ir[k] <= beta_im * y_re;
+      dot_sum[q]   <= tree[LEVELS][0];
+      dot_carry[q] <= tree[LEVELS][1];
     end
   end
 
-  // Tags beside the products and the part sums
+  // Tags beside the dot products and the entry sums
   logic       product_valid;
   logic [2:0] product_pair;
   logic       part_valid;
@@ -173,20 +299,72 @@ module bmp (
     end
   end
 
-  // Part sums over the three pulses, the rounding half added to two of them
-  logic signed [24:0] sum_rr;
-  logic signed [24:0] sum_ii;
-  logic signed [24:0] sum_ri;
-  logic signed [24:0] sum_ir;
+  // Entry sums, 0 to 3 = direct real, direct imaginary, mirror real and
+  // mirror imaginary: dot products 0 + 1, 2 - 3, 0 - 1 and 2 + 3. Entry t
+  // takes conj(beta) y and its mirror 15-t takes beta y. A difference adds
+  // the inverted vectors and two ones in the free bit 0 of the carries.
+  // Only bits 25:10 are kept, with the carry out of bits 9:0.
+  logic [15:0] entry_sum [4];
+  logic [15:0] entry_carry [4];
+  logic        entry_low_carry [4];
 
-  always_ff @(posedge clk) begin
-    sum_rr <= 25'sd512 + product_rr[0] + product_rr[1] + product_rr[2];
-    sum_ii <= product_ii[0] + product_ii[1] + product_ii[2];
-    sum_ri <= 25'sd512 + product_ri[0] + product_ri[1] + product_ri[2];
-    sum_ir <= product_ir[0] + product_ir[1] + product_ir[2];
+  for (genvar m = 0; m < 4; m++) begin : g_entry
+    localparam int FIRST = (m == 0 || m == 2) ? 0 : 2;
+    localparam bit SUBTRACT = (m == 1 || m == 2);
+
+    logic [WIDTH - 1:0]     second_sum;
+    logic [WIDTH - 1:0]     second_carry;
+    logic [2 * WIDTH - 1:0] level_a;
+    logic [2 * WIDTH - 1:0] level_b;
+    logic [WIDTH - 1:0]     low_sum;
+    logic [WIDTH - 1:0]     low_carry;
+    logic [5:0]             bottom;
+    logic [5:0]             top_zero;
+    logic [5:0]             top_one;
+
+    if (SUBTRACT) begin : g_difference
+      assign second_sum   = ~dot_sum[FIRST + 1];
+      assign second_carry = ~dot_carry[FIRST + 1];
+    end else begin : g_sum
+      assign second_sum   = dot_sum[FIRST + 1];
+      assign second_carry = dot_carry[FIRST + 1];
+    end
+
+    assign level_a   = compress(dot_sum[FIRST], dot_carry[FIRST], second_sum);
+    assign low_carry = {level_a[2 * WIDTH - 1:WIDTH + 1], SUBTRACT};
+    assign level_b   = compress(level_a[WIDTH - 1:0], low_carry, second_carry);
+    assign low_sum   = level_b[WIDTH - 1:0];
+
+    // carry out of bits 9:0, selected in two halves
+    assign bottom   = {1'b0, low_sum[4:0]} + {1'b0, level_b[WIDTH + 4:WIDTH]} + 6'(SUBTRACT);
+    assign top_zero = {1'b0, low_sum[9:5]} + {1'b0, level_b[WIDTH + 9:WIDTH + 5]};
+    assign top_one  = {1'b0, low_sum[9:5]} + {1'b0, level_b[WIDTH + 9:WIDTH + 5]} + 6'd1;
+
+    always_ff @(posedge clk) begin
+      entry_sum[m]       <= low_sum[25:10];
+      entry_carry[m]     <= level_b[2 * WIDTH - 1:WIDTH + 10];
+      entry_low_carry[m] <= bottom[5] ? top_one[5] : top_zero[5];
+    end
   end
 
-  // Final sums, rounding and saturation
+  // Rounding and saturation. The 16-bit additions are split into four
+  // carry-select parts of 4 bits to keep their carry chains short.
+  function automatic logic [15:0] add_select(input logic [15:0] a, input logic [15:0] b,
+                                             input logic carry_in);
+    logic [4:0] part_zero;
+    logic [4:0] part_one;
+    logic [4:0] part;
+    logic       carry;
+    carry = carry_in;
+    for (int n = 0; n < 4; n++) begin
+      part_zero = {1'b0, a[4 * n +: 4]} + {1'b0, b[4 * n +: 4]};
+      part_one  = {1'b0, a[4 * n +: 4]} + {1'b0, b[4 * n +: 4]} + 5'd1;
+      part      = carry ? part_one : part_zero;
+      add_select[4 * n +: 4] = part[3:0];
+      carry     = part[4];
+    end
+  endfunction
+
   function automatic logic [11:0] saturate(input logic signed [15:0] value);
     if (value > 16'sd2047) begin
       saturate = 12'h7FF;
@@ -197,23 +375,18 @@ module bmp (
     end
   endfunction
 
-  // Entry t takes conj(beta) y and its mirror 15-t takes beta y. Each of
-  // the four parts is rounded from its own sum, because negating a rounded
-  // or saturated value would not give the same result.
-  logic signed [25:0] direct_real_sum;
-  logic signed [25:0] direct_imag_sum;
-  logic signed [25:0] mirror_real_sum;
-  logic signed [25:0] mirror_imag_sum;
-  logic [23:0]        direct_result;
-  logic [23:0]        mirror_result;
+  // Each of the four parts is rounded from its own sum, because negating a
+  // rounded or saturated value would not give the same result.
+  logic [11:0] entry_result [4];
+  logic [23:0] direct_result;
+  logic [23:0] mirror_result;
 
-  assign direct_real_sum = 26'(sum_rr) + 26'(sum_ii);
-  assign direct_imag_sum = 26'(sum_ri) - 26'(sum_ir);
-  assign mirror_real_sum = 26'(sum_rr) - 26'(sum_ii);
-  assign mirror_imag_sum = 26'(sum_ri) + 26'(sum_ir);
+  for (genvar m = 0; m < 4; m++) begin : g_result
+    assign entry_result[m] = saturate(add_select(entry_sum[m], entry_carry[m], entry_low_carry[m]));
+  end
 
-  assign direct_result = {saturate(direct_imag_sum[25:10]), saturate(direct_real_sum[25:10])};
-  assign mirror_result = {saturate(mirror_imag_sum[25:10]), saturate(mirror_real_sum[25:10])};
+  assign direct_result = {entry_result[1], entry_result[0]};
+  assign mirror_result = {entry_result[3], entry_result[2]};
 
   // Staging of pairs 0 to 6, entries 0 to 6 and 15 down to 9
   logic [23:0] staged_direct [PAIRS - 1];
