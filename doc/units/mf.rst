@@ -18,9 +18,9 @@ each moves one place along with the next pair. For example, pair 67 finishes
 symbol 64, which had taps 0 to 5 from pairs 64, 65 and 66. The tap set of
 symbol j-d has parity p(j) xor (d mod 2).
 
-Six lanes (I and Q of each pulse) each have one 10 x 10 multiplier, and the
-slot cycle is the step. The operands of a step are selected and registered in
-its slot cycle.
+Six lanes (I and Q of each pulse) each form one 10 x 10 product a cycle, and
+the slot cycle is the step. The operands of a step are selected and
+registered in its slot cycle, the tap as its five radix-4 Booth digits.
 
 .. list-table::
    :header-rows: 1
@@ -52,9 +52,16 @@ its slot cycle.
      - two-tap sum
 
 The product follows a cycle later, beside the partial sum that it will be
-added to, and the addition takes the cycle after that.
-The last sum of the finished symbol is registered at the end of cycle 3 and
-rounded and saturated in cycle 4, so ``out_valid`` is high in cycle 5 of the
+added to, and the addition takes the cycle after that. The product is kept
+as two carry-save vectors (five Booth rows and one row for the last
+negative digit, reduced by three levels of full adders), so its carry
+propagation merges into the addition. Sums are held in two parts, bits 10:0
+and 22:11, with the carry out of the low part kept beside them and added
+into the high part one step later, so no addition is wider than 12 bits.
+The base of a step takes in the held carry of its partial sum.
+The last sum of the finished symbol is registered at the end of cycle 3,
+and its held carry is added before it is rounded and saturated in cycle 4,
+so ``out_valid`` is high in cycle 5 of the
 slot that takes the pair. The last addition of a slot, into the two-tap
 sum, falls in cycle 1 of the next slot, well before that slot reads the sum
 in its cycle 6.
@@ -65,7 +72,7 @@ Scaling
 The two-tap sum starts at 128, so the sum of all eight products carries the
 rounding half. The output is (sum + 128) >> 8, which rounds half up,
 saturated to -2048..2047. With \|g\| and \|e\| at most 512 the exact sum fits in
-23 bits. While the equalized samples stay within the 8-bit input range
+23 bits, so every sum is taken modulo 2^23 and is still exact. While the equalized samples stay within the 8-bit input range
 (\|e\| <= 127), the output is at most 8 x 512 x 127 / 256 = 2,032 in size, so
 the filters never saturate, whatever the taps. Saturation acts only when the
 equalizer output leaves that range.

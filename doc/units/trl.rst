@@ -30,22 +30,28 @@ samples at the reference scale, the correct entry comes out near 670, so
 the correlations saturate only on strong outliers.
 
 With beta = a + jb and y = x + jz, entry e = 4u + c (u = 0 or 1) is (ax +
-bz) + j(az - bx), and its mirror 15 - e is (ax - bz) + j(az + bx). One lane
-of 12 multipliers (four real products per pulse) therefore takes entries t
-and 15 - t in multiply cycle t = 0 to 7. Every product is registered. The
-next cycle adds each kind of product over the three pulses (ax, bz, az and
-bx summed over k, with the rounding half 512 in the ax and az sums), and the
-cycle after that forms the four sums of the two entries as the sum and
-difference of two of these. Each sum is rounded and saturated on its own,
-because negating a rounded or saturated value would not give the same
-result. Results of pairs 0 to 6 wait in staging registers, and all 16
-entries move to ``out_c`` together with pair 7 (entries 7 and 8).
+bz) + j(az - bx), and its mirror 15 - e is (ax - bz) + j(az + bx). The unit
+therefore forms the four dot products over the pulses (the sums over k of
+ax, bz, az and bx) of entries t and 15 - t in multiply cycle t = 0 to 7.
+Each dot product is one carry-save tree. y_k is held as its radix-4 Booth
+digits, so each of the three products gives six rows, and one more row
+carries the ones of the last negative digits and, in the ax and az trees,
+the rounding half 512. Six levels of full adders reduce the 19 rows to two
+vectors, which are registered. The next cycle forms the four sums of the two
+entries (ax + bz, az - bx, ax - bz and az + bx) in carry-save form and keeps
+bits 25:10 with the carry out of bits 9:0. The cycle after that adds the two
+vectors in 4-bit carry-select parts and saturates the result. Every sum is
+taken modulo 2^26, which is exact because no sum leaves that range. Each part
+is rounded and saturated on its own, because negating a rounded or saturated
+value would not give the same result. Results of pairs 0 to 6 wait in
+staging registers, and all 16 entries move to ``out_c`` together with pair 7
+(entries 7 and 8).
 
-The multipliers take their operands from registers. The pseudo-symbol
-register of a pulse is loaded with the entry of the next pair, and the
-word register follows ``in_y`` and its flags in every cycle except while
-pairs 1 to 7 of a word are multiplied. In the cycle before a slot start
-both therefore hold the new word and its pair 0, and the multiply of pair 0
+The trees take their operands from registers. The pseudo-symbol register
+of a pulse is loaded with the entry of the next pair, and the digit
+registers follow ``in_y`` and its flags in every cycle except while pairs 1
+to 7 of a word are multiplied. In the cycle before a slot start both
+therefore hold the new word and its pair 0, and the multiply of pair 0
 falls in the slot start cycle itself.
 
 .. list-table:: bmp timing, cycles from the slot start that takes the word
@@ -57,11 +63,11 @@ falls in the slot start cycle itself.
      - ``in_y``, its flags and the pair 0 pseudo-symbols are in the operand
        registers, if a word was strobed since the last slot start
    * - 0 to 7
-     - products of pairs 0 to 7 (entries t and 15 - t)
+     - dot products of pairs 0 to 7 (entries t and 15 - t)
    * - 1 to 8
-     - sums over the pulses of pairs 0 to 7
+     - entry sums of pairs 0 to 7 in carry-save form
    * - 2 to 9
-     - entry sums, rounding and saturation of pairs 0 to 7
+     - addition, rounding and saturation of pairs 0 to 7
    * - 10
      - ``out_valid``, with ``out_c`` and the flags loaded at the end of cycle 9
 
