@@ -306,6 +306,24 @@ module mf (
     compress = {carry[21:0], 1'b0, sum};
   endfunction
 
+  // 12-bit adder with carry in and out, in carry-select parts of 4 bits
+  function automatic logic [12:0] add_select(input logic [11:0] a, input logic [11:0] b,
+                                             input logic carry_in);
+    logic [4:0] part_zero;
+    logic [4:0] part_one;
+    logic [4:0] part;
+    logic       carry;
+    carry = carry_in;
+    for (int n = 0; n < 3; n++) begin
+      part_zero = {1'b0, a[4 * n +: 4]} + {1'b0, b[4 * n +: 4]};
+      part_one  = {1'b0, a[4 * n +: 4]} + {1'b0, b[4 * n +: 4]} + 5'd1;
+      part      = carry ? part_one : part_zero;
+      add_select[4 * n +: 4] = part[3:0];
+      carry     = part[4];
+    end
+    add_select[12] = carry;
+  endfunction
+
   // six lanes, lane 2k for I and 2k+1 for Q of pulse k
   for (genvar k = 0; k < 3; k++) begin : pulse
     logic signed [9:0] lane_taps [16];
@@ -370,6 +388,10 @@ module mf (
       logic [10:0]        base_low;
       logic [11:0]        base_high;
       logic [45:0]        acc_vectors;
+      logic [12:0]        acc_next_low;
+      logic [12:0]        acc_next_high;
+      logic [12:0]        total_next_low;
+      logic [12:0]        total_next_high;
       logic [10:0]        acc_low;
       logic [11:0]        acc_high;
       logic               acc_carry;
@@ -468,15 +490,20 @@ module mf (
 
       assign acc_vectors = compress({base_high, base_low}, product_sum, product_carry);
 
+      assign acc_next_low  = add_select({1'b0, acc_vectors[10:0]}, {1'b0, acc_vectors[33:23]}, 1'b0);
+      assign acc_next_high = add_select(acc_vectors[22:11], acc_vectors[45:34], 1'b0);
+
       always_ff @(posedge clk) begin
-        {acc_carry, acc_low} <= {1'b0, acc_vectors[10:0]} + {1'b0, acc_vectors[33:23]};
-        acc_high             <= acc_vectors[22:11] + acc_vectors[45:34];
+        {acc_carry, acc_low} <= acc_next_low[11:0];
+        acc_high             <= acc_next_high[11:0];
       end
 
       assign total_vectors = compress({acc_high, acc_low}, product_sum, product_carry);
+      assign total_next_low  = add_select({1'b0, total_vectors[10:0]}, {1'b0, total_vectors[33:23]}, 1'b0);
+      assign total_next_high = add_select(total_vectors[22:11], total_vectors[45:34], acc_carry);
 
-      assign {total_carry, total_low} = {1'b0, total_vectors[10:0]} + {1'b0, total_vectors[33:23]};
-      assign total_high               = total_vectors[22:11] + total_vectors[45:34] + 12'(acc_carry);
+      assign {total_carry, total_low} = total_next_low[11:0];
+      assign total_high               = total_next_high[11:0];
 
       always_ff @(posedge clk) begin
         if (acc_valid && acc_step[0]) begin

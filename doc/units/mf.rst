@@ -58,6 +58,7 @@ negative digit, reduced by three levels of full adders), so its carry
 propagation merges into the addition. Sums are held in two parts, bits 10:0
 and 22:11, with the carry out of the low part kept beside them and added
 into the high part one step later, so no addition is wider than 12 bits.
+Each addition is built from carry-select parts of 4 bits.
 The base of a step takes in the held carry of its partial sum.
 The last sum of the finished symbol is registered at the end of cycle 3,
 and its held carry is added before it is rounded and saturated in cycle 4,
