@@ -70,9 +70,23 @@ module mf (
   logic        table_we;
   logic [7:0]  table_addr;
   logic [31:0] table_rdata;
+  logic        fw_waiting;
+  logic        fw_serve;
 
-  assign table_cs = load_active | fw_req;
-  assign table_we = ~load_active & fw_write;
+  // A firmware request that meets the cache load waits for its end. The
+  // register block holds the request's payload until fw_ack.
+  assign fw_serve = (fw_req | fw_waiting) & ~load_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fw_waiting <= 1'b0;
+    end else begin
+      fw_waiting <= (fw_req | fw_waiting) & load_active;
+    end
+  end
+
+  assign table_cs = load_active | fw_serve;
+  assign table_we = fw_serve & fw_write;
   assign table_addr = load_active ? load_addr : fw_addr;
 
   sram_256x32 u_table (
@@ -105,7 +119,7 @@ module mf (
       fetch_pseudo <= {fetch_pseudo[0], load_active && (load_addr[7:6] == 2'b01 || load_addr[7:6] == 2'b10)};
       fetch_misc   <= {fetch_misc[0], load_active && load_addr[7:6] == 2'b11};
       fetch_done   <= {fetch_done[0], load_active && load_addr == 8'hC1};
-      fw_pending   <= fw_req;
+      fw_pending   <= fw_serve;
       fw_ack       <= fw_pending;
     end
   end
@@ -580,6 +594,6 @@ module mf (
   // stream and table port rules
   no_pair_at_start: assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && slot_start));
   pair_per_slot: assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> !pending);
-  no_firmware_during_load: assert property (@(posedge clk) disable iff (!rst_n) fw_req |-> !load_active && !cache_load);
+  one_firmware_request: assert property (@(posedge clk) disable iff (!rst_n) fw_req |-> !fw_waiting);
 
 endmodule

@@ -67,8 +67,9 @@ one-cycle ``fw_ack`` any number of cycles later, with ``fw_rdata`` valid in
 that cycle for a read. There is at most one open request, and ``regs`` ignores
 ``fw_ack`` when none is open. ``fw_addr`` is the word index in the window,
 ``haddr[9:2]`` for the table and ``haddr[10:2]`` for the Gram memory. The unit
-must keep a request that arrives while its memory is busy (for example during
-the table cache load) and serve it later, because the request is not repeated.
+must keep a request that arrives while its memory is busy and serve it later,
+because the request is not repeated. For the table memory that is the cache
+load, and the matched filters section gives the outcome.
 
 Interrupt
 ~~~~~~~~~

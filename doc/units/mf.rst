@@ -143,13 +143,23 @@ to the memory in between.
 Firmware port
 ~~~~~~~~~~~~~
 
-The register block reaches ``u_table`` through the ``fw_*`` port, and only
-while no load is running. A request is a one-cycle ``fw_req`` with
-``fw_write``, ``fw_addr`` and ``fw_wdata``. ``fw_ack`` pulses exactly two
-cycles later, for a read with the word on ``fw_rdata``, which holds it until
-the next read of the memory. A request may come in every cycle.
-A request during a load is a fault that an assertion reports. Its write is
-dropped, and it is still acknowledged.
+The register block reaches ``u_table`` through the ``fw_*`` port. A request
+is a one-cycle ``fw_req`` with ``fw_write``, ``fw_addr`` and ``fw_wdata``.
+While no load runs it is served in its own cycle, and ``fw_ack`` pulses
+exactly two cycles later, for a read with the word on ``fw_rdata``, which
+holds it until the next read of the memory. A request may then come in every
+cycle.
+
+A request that arrives while the cache load reads the memory waits, and is
+served in the cycle after the last read of the load. Its ``fw_ack`` therefore
+comes at most 100 cycles after the request, or later if a new
+``cache_load`` restarts the load. The payload must stay until ``fw_ack``, and
+no other request may come before it, as the register block does. Firmware
+meets this case when it clears ``ENABLE`` soon after setting it and then
+accesses the table window. The cache keeps the words as they were before
+the request, and the write lands in the memory after the load. A request in
+the ``cache_load`` cycle itself is served at once, ahead of every read of
+the load, so a write there does reach the cache.
 
 Clock gates and checks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -174,7 +184,7 @@ Clock gates and checks
      - a pair taken at slot start
 
 The assertions ``no_pair_at_start``, ``pair_per_slot`` and
-``no_firmware_during_load`` check the stream and port rules above.
+``one_firmware_request`` check the stream and port rules above.
 
 Model
 ~~~~~
@@ -198,8 +208,11 @@ the firmware port in shuffled order, reads back 64 random words, loads the
 cache and checks every export. It then runs a full packet of full-range
 samples and a packet cut after 1,000 pairs. With the slots stopped it writes
 table B, checks that the cache still holds A, reloads and runs a full packet
-with B, with a 40-cycle stop in the middle. Slots have random gaps, and each
-pair arrives in a random cycle from 1 to 7 of its slot or in the gap behind.
+with B, with a 40-cycle stop in the middle. At the end it writes the loop
+gains during one more load and reads a random word during another, and
+checks that both requests wait, that the cache keeps the old gains and that
+the write has reached the memory. Slots have random gaps, and each pair
+arrives in a random cycle from 1 to 7 of its slot or in the gap behind.
 Every output, flag and acknowledge is compared with the model and the port
 rules, and each load must take the time given above.
 
@@ -211,9 +224,9 @@ rules, and each load must take the time given above.
    * - symbols compared
      - 7,205, no mismatch
    * - firmware reads compared
-     - 128, no mismatch
+     - 131, no mismatch
    * - cache exports compared
-     - after each of two loads and after the second table was written
+     - after each of three loads and after the second table was written
    * - ``cache_load`` to ``cache_ready``
      - 101 cycles
 

@@ -107,23 +107,33 @@ module tb_mf;
   // Stimulus changes on the falling edge. Verilator applies a nonblocking
   // write made after a rising edge before the gated flops sample it.
 
-  // firmware port, acknowledge exactly two cycles after the request
+  // Firmware port. A request is served at once, or after the 98 reads of a
+  // running cache load, and acknowledged exactly two cycles after that.
   int          fw_checked = 0;
+  int          load_left = 0;
+  bit          fw_waiting = 1'b0;
+  bit          fw_served;
   logic [2:0]  fw_history;
   logic [31:0] fw_expect [2];
   logic        fw_is_read [2];
 
+  assign fw_served = (fw_req || fw_waiting) && load_left == 0;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       fw_history <= 3'd0;
+      load_left <= 0;
+      fw_waiting <= 1'b0;
     end else begin
-      fw_history <= {fw_history[1:0], fw_req};
-      fw_is_read[0] <= fw_req && !fw_write;
+      load_left <= cache_load ? 98 : (load_left > 0 ? load_left - 1 : 0);
+      fw_waiting <= (fw_req || fw_waiting) && load_left != 0;
+      fw_history <= {fw_history[1:0], fw_served};
+      fw_is_read[0] <= fw_served && !fw_write;
       fw_is_read[1] <= fw_is_read[0];
       fw_expect[0] <= expected_word(fw_addr);
       fw_expect[1] <= fw_expect[0];
       if (fw_ack !== fw_history[1]) begin
-        fail($sformatf("fw_ack %b at %0t, request two cycles before %b", fw_ack, $time, fw_history[1]));
+        fail($sformatf("fw_ack %b at %0t, request served two cycles before %b", fw_ack, $time, fw_history[1]));
       end
       if (fw_ack && fw_is_read[1]) begin
         fw_checked++;
@@ -167,6 +177,22 @@ module tb_mf;
       @(negedge clk);
       fw_req <= 1'b0;
       repeat ($urandom_range(0, 2)) @(negedge clk);
+    end
+  endtask
+
+  // One request that waits for the acknowledge, with its payload held
+  task automatic firmware_access(input bit write, input logic [7:0] address, input logic [31:0] data);
+    fw_req <= 1'b1;
+    fw_write <= write;
+    fw_addr <= address;
+    fw_wdata <= data;
+    @(negedge clk);
+    fw_req <= 1'b0;
+    while (!fw_ack) begin
+      @(negedge clk);
+    end
+    if (write) begin
+      image[address] = data;
     end
   endtask
 
@@ -280,6 +306,31 @@ module tb_mf;
       run_slot(1'b0, 0, 1'b0, 1'b0);
     end
     stop_slots(10);
+
+    // Requests during a load wait for its end. The write to the loop gains,
+    // the last word that the load reads, must not reach the cache.
+    begin
+      logic [31:0] saved_gains;
+      saved_gains = image[8'hC1];
+      cache_load <= 1'b1;
+      @(negedge clk);
+      cache_load <= 1'b0;
+      repeat (3) @(negedge clk);
+      firmware_access(1'b1, 8'hC1, ~saved_gains);
+      if (!cache_ready) begin
+        fail("write during the load acknowledged before cache_ready");
+      end
+      check_cache(1);
+      firmware_access(1'b0, 8'hC1, 32'd0);
+      cache_load <= 1'b1;
+      @(negedge clk);
+      cache_load <= 1'b0;
+      repeat (50) @(negedge clk);
+      firmware_access(1'b0, 8'($urandom_range(0, 255)), 32'd0);
+      firmware_access(1'b1, 8'hC1, saved_gains);
+      firmware_access(1'b0, 8'hC1, 32'd0);
+      repeat (4) @(negedge clk);
+    end
     finish_test();
   end
 
