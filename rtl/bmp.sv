@@ -4,9 +4,9 @@
 // beta(3-u, 3-c) = conj(beta(u, c)), and the same four real dot products
 // over the pulses serve both entries. Entry t and its mirror 15-t are
 // formed in cycle t of eight, starting in the slot start cycle, as four
-// carry-save Booth trees; the next cycle combines them into the four sums of
-// the two entries and the one after that rounds and saturates them. The whole
-// result moves to the output registers at once.
+// carry-save Booth trees. The next cycle combines them into the four sums of
+// the two entries, and the one after that rounds and saturates them. The
+// whole result moves to the output registers at once.
 module bmp (
   input  logic          clk,
   input  logic          rst_n,
