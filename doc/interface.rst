@@ -298,6 +298,13 @@ A table or Gram window access while ``ENABLE`` is set or ``IDLE`` is low gets an
 ERROR response and changes nothing. Firmware clears ``ENABLE``, waits for
 ``IDLE``, loads the tables, and sets ``ENABLE`` again.
 
+``IDLE`` does not cover the table cache load, so a table window access can
+arrive while a load that an earlier ``ENABLE`` started still reads the table
+memory. Such an access waits until the load has read its last word and is then
+served, so a write lands in the memory and a read returns the addressed word.
+The cache keeps the words of the load, and the response comes at most about
+100 ``clk`` cycles later, plus the crossing to ``hclk``.
+
 ``IRQ_STATUS.PKT_DONE`` is set when the last byte of a packet (``dec_eop``
 without ``dec_err``) is taken, ``PKT_CUT`` when a packet is cut, and
 ``DISCARD`` when a word is discarded. Writing a one clears a bit. When an event
