@@ -1,9 +1,10 @@
 // Trellis of 16 tilted phase states with per-survivor phase tracking.
-// A step takes eight cycles from cycle 2 of its slot: the loop filter and
-// the first cos/sin lookups, four cycles of branch products on 32 shared
-// multipliers, the path sums, the compare-select of all states, and the
-// phase-error products of the new survivors on the same multipliers. The
-// best state is then searched over five cycles beside the next step.
+// The step flags are captured in cycle 2 of a slot and the step takes the
+// eight cycles from cycle 3: the loop filter and the first cos/sin lookups,
+// four cycles of branch products on 32 shared multipliers, the path sums,
+// the compare-select of all states, and the phase-error products of the new
+// survivors on the same multipliers. The best state is then searched over
+// five cycles beside the next step.
 module trl (
   input  logic         clk,
   input  logic         rst_n,
@@ -70,48 +71,54 @@ module trl (
   // Step sequence
   logic [1:0] start_delay;
   logic       pending;
+  logic       capture;
   logic       step_start;
   logic [7:1] phase;
   logic [5:1] search;
 
   // The correlations are strobed in cycle 2 of the slot after the one that
-  // formed them, and they stay on in_c until cycle 2 of the next slot.
-  assign step_start = start_delay[1] & (pending | in_valid);
+  // formed them, and they stay on in_c until cycle 2 of the next slot. The
+  // flags are copied in cycle 2, so that no port drives the step logic, and
+  // the step reads in_c in its cycles 0 to 3 (slot cycles 3 to 6).
+  assign capture = start_delay[1] & (pending | in_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_delay <= 2'b00;
       pending     <= 1'b0;
+      step_start  <= 1'b0;
       phase       <= '0;
       search      <= '0;
       out_valid   <= 1'b0;
     end else begin
       start_delay <= {start_delay[0], slot_start};
-      if (step_start) begin
+      if (capture) begin
         pending <= 1'b0;
       end else if (in_valid) begin
         pending <= 1'b1;
       end
-      phase     <= {phase[6:1], step_start};
-      search    <= {search[4:1], phase[6]};
-      out_valid <= search[5];
+      step_start <= capture;
+      phase      <= {phase[6:1], step_start};
+      search     <= {search[4:1], phase[6]};
+      out_valid  <= search[5];
     end
   end
 
   // Step flags and gains, one copy a state so that no flag drives every
   // slice. The copies sit in their own instances, which keeps synthesis
-  // from merging them. Cycle 0 still reads in_parity and in_first at the
-  // port, because the strobe can fall in the cycle of the step start.
+  // from merging them.
   logic [STATES-1:0] state_parity;
   logic [STATES-1:0] state_first;
   logic [STATES-1:0] state_error;
   logic [1:0]        proportional_gain [STATES];
   logic              lookup_parity;
+  logic              step_first;
+  logic              step_last;
 
   for (genvar q = 0; q < STATES; q++) begin : g_flags
     trl_flags u_flags (
       .clk                (clk),
-      .step_start         (step_start),
+      .capture            (capture),
       .error_next         (phase[6]),
       .in_parity          (in_parity),
       .in_first           (in_first),
@@ -124,8 +131,10 @@ module trl (
   end
 
   always_ff @(posedge clk) begin
-    if (step_start) begin
+    if (capture) begin
       lookup_parity <= in_parity;
+      step_first    <= in_first;
+      step_last     <= in_last;
     end
   end
 
@@ -142,11 +151,59 @@ module trl (
 
   // Multiplier side
   logic [1:0]         symbol_select [STATES];
-  logic [1:0]         correlative_select [STATES];
-  logic [1:0]         sum_select [STATES];
+  logic [23:0]        c_operand [STATES];
+  logic [23:0]        table_operand [STATES];
+  logic [15:0]        metric_operand [STATES];
   logic signed [17:0] product_real [STATES];
   logic signed [17:0] product_imag [STATES];
   logic [15:0]        path [STATES][4];
+
+  // Three-operand adds: the loop filter (0 to 15), the survivor copy (16 to
+  // 31) and the path sums (32 to 47), each a carry-save level and a Sklansky
+  // prefix. The prefix nets are kept, because the gate mapper otherwise
+  // folds the tree back into a ripple chain of twice the delay.
+  localparam int ADDS = 3 * STATES;
+  localparam int ADD_WIDTH = 22;
+
+  logic [ADD_WIDTH-1:0] add_x [ADDS];
+  logic [ADD_WIDTH-1:0] add_y [ADDS];
+  logic [ADD_WIDTH-1:0] add_z [ADDS];
+  logic [ADD_WIDTH-1:0] add_sum [ADDS];
+
+  for (genvar k = 0; k < ADDS; k++) begin : g_add
+    localparam int WIDTH = (k < 2 * STATES) ? 16 : ADD_WIDTH;
+    localparam int LEVELS = $clog2(WIDTH);
+
+    logic [WIDTH-1:0]            save_sum;
+    logic [WIDTH-1:0]            save_carry;
+    (* keep *) logic [WIDTH-1:0] carry_generate [LEVELS + 1];
+    (* keep *) logic [WIDTH-1:0] carry_propagate [LEVELS + 1];
+
+    assign save_sum   = add_x[k][WIDTH-1:0] ^ add_y[k][WIDTH-1:0] ^ add_z[k][WIDTH-1:0];
+    assign save_carry = {(add_x[k][WIDTH-2:0] & add_y[k][WIDTH-2:0])
+                         | (add_x[k][WIDTH-2:0] & add_z[k][WIDTH-2:0])
+                         | (add_y[k][WIDTH-2:0] & add_z[k][WIDTH-2:0]), 1'b0};
+
+    assign carry_generate[0]  = save_sum & save_carry;
+    assign carry_propagate[0] = save_sum ^ save_carry;
+
+    for (genvar l = 0; l < LEVELS; l++) begin : g_level
+      for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+        localparam int LOWER = ((i >> l) << l) - 1;
+
+        if (((i >> l) & 1) == 1) begin : g_merge
+          assign carry_generate[l + 1][i]  = carry_generate[l][i]
+                                           | (carry_propagate[l][i] & carry_generate[l][LOWER]);
+          assign carry_propagate[l + 1][i] = carry_propagate[l][i] & carry_propagate[l][LOWER];
+        end else begin : g_pass
+          assign carry_generate[l + 1][i]  = carry_generate[l][i];
+          assign carry_propagate[l + 1][i] = carry_propagate[l][i];
+        end
+      end
+    end
+
+    assign add_sum[k] = ADD_WIDTH'(carry_propagate[0] ^ {carry_generate[LEVELS][WIDTH-2:0], 1'b0});
+  end
 
   // Phase loop filter in cycle 0
   logic [15:0] theta_next [STATES];
@@ -164,10 +221,14 @@ module trl (
     assign proportional_imag = (product_imag[q] >>> 3) >>> proportional_gain[q];
 
     // A first step starts from phase state q with no tracked phase.
-    assign theta_base      = in_first ? 16'(q << 12) : theta[q];
-    assign theta_step_real = in_first ? 16'd0 : proportional_real[15:0];
-    assign theta_step_imag = in_first ? 16'd0 : proportional_imag[15:0];
-    assign theta_next[q]   = theta_base + theta_step_real + theta_step_imag;
+    assign theta_base      = state_first[q] ? 16'(q << 12) : theta[q];
+    assign theta_step_real = state_first[q] ? 16'd0 : proportional_real[15:0];
+    assign theta_step_imag = state_first[q] ? 16'd0 : proportional_imag[15:0];
+
+    assign add_x[q]      = 22'(theta_base);
+    assign add_y[q]      = 22'(theta_step_real);
+    assign add_z[q]      = 22'(theta_step_imag);
+    assign theta_next[q] = add_sum[q][15:0];
   end
 
   // Frequency loop filter, eight units over cycles 0 and 1
@@ -178,7 +239,7 @@ module trl (
       .clk            (clk),
       .step_start     (step_start),
       .integral_field (loop_gains[6:4]),
-      .lower_first    (in_first),
+      .lower_first    (state_first[i]),
       .upper_first    (state_first[i + 8]),
       .lower_real     (product_real[i]),
       .lower_imag     (product_imag[i]),
@@ -200,7 +261,6 @@ module trl (
     logic [15:0]        theta_chosen;
     logic signed [15:0] nu_chosen;
     logic signed [15:0] nu_step;
-    logic [15:0]        theta_drift;
 
     for (genvar v = 0; v < 4; v++) begin : g_candidate
       assign even_theta[v] = theta[predecessor(0, q, v)];
@@ -212,9 +272,11 @@ module trl (
     assign theta_chosen  = state_parity[q] ? odd_theta[decision[q]] : even_theta[decision[q]];
     assign nu_chosen     = state_parity[q] ? odd_nu[decision[q]] : even_nu[decision[q]];
     assign nu_step       = nu_chosen >>> 4;
-    assign theta_drift   = theta_chosen + nu_step;
-    assign theta_copy[q] = {theta_drift[15:11] + advance(state_parity[q], decision[q]), theta_drift[10:0]};
-    assign nu_copy[q]    = nu_chosen;
+    assign add_x[STATES + q] = 22'(theta_chosen);
+    assign add_y[STATES + q] = 22'(16'(nu_step));
+    assign add_z[STATES + q] = 22'({advance(state_parity[q], decision[q]), 11'd0});
+    assign theta_copy[q]     = add_sum[STATES + q][15:0];
+    assign nu_copy[q]        = nu_chosen;
   end
 
   logic phase_clk;
@@ -251,8 +313,9 @@ module trl (
 
   // Lookups: unit j serves the four states of lookup_unit() = j, one in each
   // of cycles 0 to 3. Cycle 0 reads the loop-filter sum itself.
-  logic [7:0] lookup_index [4];
-  logic [1:0] lookup_group;
+  logic [7:0]  lookup_index [4];
+  logic [23:0] lookup_value [4];
+  logic [1:0]  lookup_group;
 
   assign lookup_group = phase[3] ? 2'd3 : (phase[2] ? 2'd2 : 2'd1);
 
@@ -268,8 +331,8 @@ module trl (
     end
 
     assign member       = lookup_parity ? lookup_group - 2'(j) : lookup_group;
-    assign filter_index = in_parity ? theta_next[lookup_state(1, 0, j)][15:8]
-                                    : theta_next[lookup_state(0, 0, j)][15:8];
+    assign filter_index = lookup_parity ? theta_next[lookup_state(1, 0, j)][15:8]
+                                        : theta_next[lookup_state(0, 0, j)][15:8];
     assign lookup_index[j] = step_start ? filter_index : member_index[member];
 
     trl_lookup u_lookup (
@@ -277,6 +340,8 @@ module trl (
       .cosine (cosine),
       .sine   (sine)
     );
+
+    assign lookup_value[j] = {sine, cosine};
 
     for (genvar g = 0; g < 4; g++) begin : g_store
       logic table_clk;
@@ -294,28 +359,54 @@ module trl (
     end
   end
 
-  // Multiplier operand selects, one cycle ahead: the branch of cycle g in
-  // the branch cycles, the winning branch for the phase error. The select
-  // holds the symbol u and the correlative symbol c of its predecessor, so
-  // that the correlation is one 16-way choice of in_c.
-  logic       select_load;
+  // Multiplier operands, one cycle ahead. In cycles 0 to 3 each unit takes
+  // candidate g of its state: the symbol u of the branch, the correlation
+  // C(u, c) with c the decision of the predecessor, and {sin, cos} of the
+  // predecessor straight from its lookup unit. The correlations of
+  // candidates 0 to 2 are also held, so that the compare-select in cycle 6
+  // can pass the winner's operands to the phase-error products, with
+  // {cos, ~sin} taken from the stored table values.
+  logic       operand_load;
+  logic [1:0] load_group;
   logic [1:0] acs_winner [STATES];
+  logic       right_second [STATES];
+  logic       right_wins [STATES];
+  logic       left_second [STATES];
 
-  assign select_load = step_start | phase[1] | phase[2] | phase[3] | phase[6];
+  assign operand_load = step_start | phase[1] | phase[2] | phase[3];
+  assign load_group   = {phase[2] | phase[3], phase[1] | phase[3]};
+
+  logic [23:0] c_entry [16];
+
+  for (genvar e = 0; e < 16; e++) begin : g_entry
+    assign c_entry[e] = in_c[24 * e +: 24];
+  end
+
+  logic operand_clk;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_load | phase[6]),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
 
   for (genvar q = 0; q < STATES; q++) begin : g_select
-    logic [1:0] start_symbol;
-    logic [1:0] start_correlative;
-    logic [1:0] group;
-    logic [1:0] group_symbol [4];
-    logic [1:0] group_correlative [4];
+    logic [1:0]  group_symbol [4];
+    logic [1:0]  group_correlative [4];
+    logic [3:0]  group_entry [4];
+    logic [23:0] c_next;
+    logic [23:0] c_held [3];
+    logic [23:0] c_left;
+    logic [23:0] c_right;
+    logic [23:0] c_winner;
+    logic [23:0] group_table [4];
+    logic [23:0] stored_table [4];
+    logic [23:0] table_left;
+    logic [23:0] table_right;
+    logic [23:0] table_winner;
 
     // the decisions of the step before are the correlative symbols
-    assign start_symbol      = branch_symbol(in_parity, 4'(q), 2'd0);
-    assign start_correlative = in_first ? trellis_start[5:4]
-                                        : (in_parity ? decision[predecessor(1, q, q & 3)]
-                                                     : decision[predecessor(0, q, q >> 2)]);
-
     for (genvar g = 0; g < 4; g++) begin : g_group
       localparam int EVEN_SYMBOL = ((q >> 2) - g) & 3;
       localparam int ODD_SYMBOL = (q - g) & 3;
@@ -324,19 +415,52 @@ module trl (
       assign group_correlative[g] = state_first[q] ? trellis_start[5:4]
                                   : (state_parity[q] ? decision[predecessor(1, q, ODD_SYMBOL)]
                                                      : decision[predecessor(0, q, EVEN_SYMBOL)]);
+      assign group_entry[g]       = {group_symbol[g], group_correlative[g]};
+
+      // the predecessor of candidate g is looked up in cycle g
+      localparam int EVEN_UNIT = lookup_unit(predecessor(0, q, EVEN_SYMBOL));
+      localparam int ODD_UNIT = lookup_unit(predecessor(1, q, ODD_SYMBOL));
+
+      assign group_table[g]  = state_parity[q] ? lookup_value[ODD_UNIT] : lookup_value[EVEN_UNIT];
+      assign stored_table[g] = state_parity[q] ? table_value[ODD_UNIT][g] : table_value[EVEN_UNIT][g];
     end
 
-    assign group = phase[6] ? acs_winner[q] : lookup_group;
+    assign c_next = c_entry[group_entry[load_group]];
 
     always_ff @(posedge clk) begin
-      if (step_start) begin
-        symbol_select[q]      <= start_symbol;
-        correlative_select[q] <= start_correlative;
-      end else if (select_load) begin
-        symbol_select[q]      <= group_symbol[group];
-        correlative_select[q] <= group_correlative[group];
+      if (operand_load) begin
+        symbol_select[q] <= group_symbol[load_group];
       end
-      sum_select[q] <= symbol_select[q];
+    end
+
+    for (genvar g = 0; g < 3; g++) begin : g_hold
+      logic hold_clk;
+
+      clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      ((g == 0) ? step_start : phase[g]),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
+      );
+
+      always_ff @(posedge hold_clk) begin
+        c_held[g] <= c_next;
+      end
+    end
+
+    // winner's correlation, in the order of the compare-select
+    assign c_left   = left_second[q] ? c_held[1] : c_held[0];
+    assign c_right  = right_second[q] ? c_operand[q] : c_held[2];
+    assign c_winner = right_wins[q] ? c_right : c_left;
+
+    assign table_left   = left_second[q] ? stored_table[1] : stored_table[0];
+    assign table_right  = right_second[q] ? stored_table[3] : stored_table[2];
+    assign table_winner = right_wins[q] ? table_right : table_left;
+
+    always_ff @(posedge operand_clk) begin
+      c_operand[q]     <= phase[6] ? c_winner : c_next;
+      table_operand[q] <= phase[6] ? {table_winner[11:0], ~table_winner[23:12]}
+                                   : group_table[load_group];
     end
   end
 
@@ -351,17 +475,7 @@ module trl (
     .gated_clk   (product_clk)
   );
 
-  logic [23:0] c_entry [16];
-
-  for (genvar e = 0; e < 16; e++) begin : g_entry
-    assign c_entry[e] = in_c[24 * e +: 24];
-  end
-
   for (genvar q = 0; q < STATES; q++) begin : g_multiply
-    logic [23:0]        even_table [4];
-    logic [23:0]        odd_table [4];
-    logic [23:0]        table_chosen;
-    logic [23:0]        c_chosen;
     logic signed [11:0] first_operand;
     logic signed [11:0] second_operand;
     logic signed [11:0] c_real;
@@ -369,20 +483,10 @@ module trl (
     logic signed [23:0] real_product;
     logic signed [23:0] imag_product;
 
-    for (genvar v = 0; v < 4; v++) begin : g_candidate
-      localparam int EVEN_STATE = predecessor(0, q, v);
-      localparam int ODD_STATE = predecessor(1, q, v);
-
-      assign even_table[v] = table_value[lookup_unit(EVEN_STATE)][lookup_cycle(0, EVEN_STATE)];
-      assign odd_table[v]  = table_value[lookup_unit(ODD_STATE)][lookup_cycle(1, ODD_STATE)];
-    end
-
-    assign table_chosen   = state_parity[q] ? odd_table[symbol_select[q]] : even_table[symbol_select[q]];
-    assign c_chosen       = c_entry[{symbol_select[q], correlative_select[q]}];
-    assign first_operand  = state_error[q] ? ~table_chosen[23:12] : table_chosen[11:0];
-    assign second_operand = state_error[q] ? table_chosen[11:0] : table_chosen[23:12];
-    assign c_real         = c_chosen[11:0];
-    assign c_imag         = c_chosen[23:12];
+    assign first_operand  = table_operand[q][11:0];
+    assign second_operand = table_operand[q][23:12];
+    assign c_real         = c_operand[q][11:0];
+    assign c_imag         = c_operand[q][23:12];
     assign real_product   = first_operand * c_real;
     assign imag_product   = second_operand * c_imag;
 
@@ -392,15 +496,22 @@ module trl (
     end
   end
 
-  // Path sums: predecessor metric plus the rounded branch metric
-  for (genvar q = 0; q < STATES; q++) begin : g_path
+  // Predecessor metrics, chosen in the product cycle of each candidate
+  logic metric_operand_clk;
+
+  clock_gate u_metric_operand_gate (
+    .clk         (clk),
+    .enable      (phase[1] | phase[2] | phase[3] | phase[4]),
+    .test_enable (scan_en),
+    .gated_clk   (metric_operand_clk)
+  );
+
+  for (genvar q = 0; q < STATES; q++) begin : g_metric_operand
     logic [15:0] even_metric [4];
     logic [15:0] odd_metric [4];
     logic        even_start [4];
     logic        odd_start [4];
     logic        start_chosen;
-    logic [15:0] metric_chosen;
-    logic [21:0] path_sum;
 
     for (genvar v = 0; v < 4; v++) begin : g_candidate
       localparam int EVEN_STATE = predecessor(0, q, v);
@@ -413,11 +524,23 @@ module trl (
     end
 
     // A first step starts from 0 at the start state and a penalty elsewhere.
-    assign start_chosen  = state_parity[q] ? odd_start[sum_select[q]] : even_start[sum_select[q]];
-    assign metric_chosen = state_first[q] ? (start_chosen ? 16'd0 : START_PENALTY)
-                                          : (state_parity[q] ? odd_metric[sum_select[q]]
-                                                             : even_metric[sum_select[q]]);
-    assign path_sum      = {metric_chosen, 6'd32} + 22'(product_real[q]) + 22'(product_imag[q]);
+    assign start_chosen = state_parity[q] ? odd_start[symbol_select[q]] : even_start[symbol_select[q]];
+
+    always_ff @(posedge metric_operand_clk) begin
+      metric_operand[q] <= state_first[q] ? (start_chosen ? 16'd0 : START_PENALTY)
+                                          : (state_parity[q] ? odd_metric[symbol_select[q]]
+                                                             : even_metric[symbol_select[q]]);
+    end
+  end
+
+  // Path sums: predecessor metric plus the rounded branch metric
+  for (genvar q = 0; q < STATES; q++) begin : g_path
+    logic [21:0] path_sum;
+
+    assign add_x[2 * STATES + q] = {metric_operand[q], 6'd32};
+    assign add_y[2 * STATES + q] = 22'(product_real[q]);
+    assign add_z[2 * STATES + q] = 22'(product_imag[q]);
+    assign path_sum              = add_sum[2 * STATES + q];
 
     for (genvar g = 0; g < 4; g++) begin : g_store
       logic path_clk;
@@ -435,39 +558,109 @@ module trl (
     end
   end
 
-  // Compare-select, two units of eight states
-  logic [511:0] path_low;
-  logic [511:0] path_high;
+  // Compare-select. The first pair is compared in cycle 4 and its winner
+  // against candidate 2 in cycle 5, so that cycle 6 holds one compare level.
+  logic        left_clk;
+  logic        third_clk;
+  logic [15:0] left_metric [STATES];
+  logic        left_over_third [STATES];
+
+  clock_gate u_left_gate (
+    .clk         (clk),
+    .enable      (phase[4]),
+    .test_enable (scan_en),
+    .gated_clk   (left_clk)
+  );
+
+  clock_gate u_third_gate (
+    .clk         (clk),
+    .enable      (phase[5]),
+    .test_enable (scan_en),
+    .gated_clk   (third_clk)
+  );
+
+  // Metrics wrap, so a is at least b when a - b is below half the range.
+  function automatic logic at_least(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] difference;
+    difference = a - b;
+    at_least = ~difference[15];
+  endfunction
+
+  for (genvar q = 0; q < STATES; q++) begin : g_left
+    logic second;
+
+    assign second = ~at_least(path[q][0], path[q][1]);
+
+    always_ff @(posedge left_clk) begin
+      left_second[q] <= second;
+      left_metric[q] <= second ? path[q][1] : path[q][0];
+    end
+
+    always_ff @(posedge third_clk) begin
+      left_over_third[q] <= at_least(left_metric[q], path[q][2]);
+    end
+  end
+
+  logic [127:0] left_low;
+  logic [127:0] left_high;
+  logic [7:0]   second_low;
+  logic [7:0]   second_high;
+  logic [7:0]   over_low;
+  logic [7:0]   over_high;
+  logic [255:0] path_low;
+  logic [255:0] path_high;
   logic [127:0] metric_low;
   logic [127:0] metric_high;
   logic [15:0]  winner_low;
   logic [15:0]  winner_high;
+  logic [7:0]   right_second_low;
+  logic [7:0]   right_second_high;
+  logic [7:0]   right_wins_low;
+  logic [7:0]   right_wins_high;
   logic [15:0]  acs_metric [STATES];
 
   for (genvar q = 0; q < 8; q++) begin : g_acs_inputs
-    for (genvar g = 0; g < 4; g++) begin : g_candidate
-      assign path_low[64 * q + 16 * g +: 16]  = path[q][g];
-      assign path_high[64 * q + 16 * g +: 16] = path[q + 8][g];
-    end
+    assign left_low[16 * q +: 16]   = left_metric[q];
+    assign left_high[16 * q +: 16]  = left_metric[q + 8];
+    assign second_low[q]            = left_second[q];
+    assign second_high[q]           = left_second[q + 8];
+    assign over_low[q]              = left_over_third[q];
+    assign over_high[q]             = left_over_third[q + 8];
+    assign path_low[32 * q +: 32]   = {path[q][3], path[q][2]};
+    assign path_high[32 * q +: 32]  = {path[q + 8][3], path[q + 8][2]};
   end
 
   trl_acs u_acs_low (
-    .path   (path_low),
-    .metric (metric_low),
-    .winner (winner_low)
+    .left_metric     (left_low),
+    .left_second     (second_low),
+    .left_over_third (over_low),
+    .path            (path_low),
+    .metric          (metric_low),
+    .winner          (winner_low),
+    .right_second    (right_second_low),
+    .right_wins      (right_wins_low)
   );
 
   trl_acs u_acs_high (
-    .path   (path_high),
-    .metric (metric_high),
-    .winner (winner_high)
+    .left_metric     (left_high),
+    .left_second     (second_high),
+    .left_over_third (over_high),
+    .path            (path_high),
+    .metric          (metric_high),
+    .winner          (winner_high),
+    .right_second    (right_second_high),
+    .right_wins      (right_wins_high)
   );
 
   for (genvar q = 0; q < 8; q++) begin : g_acs_outputs
-    assign acs_metric[q]     = metric_low[16 * q +: 16];
-    assign acs_metric[q + 8] = metric_high[16 * q +: 16];
-    assign acs_winner[q]     = winner_low[2 * q +: 2];
-    assign acs_winner[q + 8] = winner_high[2 * q +: 2];
+    assign acs_metric[q]       = metric_low[16 * q +: 16];
+    assign acs_metric[q + 8]   = metric_high[16 * q +: 16];
+    assign acs_winner[q]       = winner_low[2 * q +: 2];
+    assign acs_winner[q + 8]   = winner_high[2 * q +: 2];
+    assign right_second[q]     = right_second_low[q];
+    assign right_second[q + 8] = right_second_high[q];
+    assign right_wins[q]       = right_wins_low[q];
+    assign right_wins[q + 8]   = right_wins_high[q];
   end
 
   logic metric_clk;
@@ -484,24 +677,18 @@ module trl (
       metric[q]   <= acs_metric[q];
       decision[q] <= branch_symbol(state_parity[q], 4'(q), acs_winner[q]);
     end
-    word_first <= in_first;
-    word_last  <= in_last;
+    word_first <= step_first;
+    word_last  <= step_last;
   end
 
   // Best-state search over cycles 7 to 11 of the step
-  function automatic logic at_least(input logic [15:0] a, input logic [15:0] b);
-    logic [15:0] difference;
-    difference = a - b;
-    at_least = ~difference[15];
-  endfunction
-
   logic [3:0]  best_index;
   logic [15:0] best_value;
   logic [3:0]  search_index [4];
   logic [15:0] search_value [4];
-  logic        left_second;
-  logic        right_second;
-  logic        right_wins;
+  logic        search_left_second;
+  logic        search_right_second;
+  logic        search_right_wins;
   logic [1:0]  search_winner;
 
   // Each search cycle takes fixed states, so the metrics need no index mux.
@@ -547,11 +734,12 @@ module trl (
     end
   end
 
-  assign left_second   = ~at_least(search_value[0], search_value[1]);
-  assign right_second  = ~at_least(search_value[2], search_value[3]);
-  assign right_wins    = ~at_least(left_second ? search_value[1] : search_value[0],
-                                   right_second ? search_value[3] : search_value[2]);
-  assign search_winner = right_wins ? {1'b1, right_second} : {1'b0, left_second};
+  assign search_left_second  = ~at_least(search_value[0], search_value[1]);
+  assign search_right_second = ~at_least(search_value[2], search_value[3]);
+  assign search_right_wins   = ~at_least(search_left_second ? search_value[1] : search_value[0],
+                                         search_right_second ? search_value[3] : search_value[2]);
+  assign search_winner       = search_right_wins ? {1'b1, search_right_second}
+                                                 : {1'b0, search_left_second};
 
   always_ff @(posedge clk) begin
     if (search != 5'd0) begin
@@ -597,12 +785,12 @@ module trl (
 
   for (genvar j = 0; j < 4; j++) begin : g_lookup_check
     first_lookup_from_filter: assert property (@(posedge clk) disable iff (!rst_n)
-      step_start |-> lookup_index[j] == (in_parity ? theta_next[lookup_state(1, 0, j)][15:8]
+      step_start |-> lookup_index[j] == (lookup_parity ? theta_next[lookup_state(1, 0, j)][15:8]
                                                    : theta_next[lookup_state(0, 0, j)][15:8]));
 
     for (genvar g = 1; g < 4; g++) begin : g_cycle
       later_lookup_from_phase: assert property (@(posedge clk) disable iff (!rst_n)
-        phase[g] |-> lookup_index[j] == (in_parity ? theta[lookup_state(1, g, j)][15:8]
+        phase[g] |-> lookup_index[j] == (lookup_parity ? theta[lookup_state(1, g, j)][15:8]
                                                    : theta[lookup_state(0, g, j)][15:8]));
     end
   end

@@ -1,8 +1,13 @@
-// Compare and select of eight states on their four path metrics.
+// Compare and select of eight states, the first pair already compared.
 module trl_acs (
-  input  logic [511:0] path,
+  input  logic [127:0] left_metric,
+  input  logic [7:0]   left_second,
+  input  logic [7:0]   left_over_third,
+  input  logic [255:0] path,
   output logic [127:0] metric,
-  output logic [15:0]  winner
+  output logic [15:0]  winner,
+  output logic [7:0]   right_second,
+  output logic [7:0]   right_wins
 );
 
   // Metrics wrap, so a is at least b when a - b is below half the range.
@@ -13,26 +18,25 @@ module trl_acs (
   endfunction
 
   for (genvar q = 0; q < 8; q++) begin : g_state
-    logic [15:0] candidate [4];
-    logic        left_second;
-    logic        right_second;
-    logic [15:0] left_metric;
-    logic [15:0] right_metric;
-    logic        right_wins;
+    logic [15:0] left;
+    logic [15:0] third;
+    logic [15:0] fourth;
+    logic        second;
+    logic        wins;
 
-    for (genvar g = 0; g < 4; g++) begin : g_candidate
-      assign candidate[g] = path[64 * q + 16 * g +: 16];
-    end
+    assign left   = left_metric[16 * q +: 16];
+    assign third  = path[32 * q +: 16];
+    assign fourth = path[32 * q + 16 +: 16];
 
-    // Pairs first, then the two winners; a tie keeps the earlier branch
-    assign left_second  = ~at_least(candidate[0], candidate[1]);
-    assign right_second = ~at_least(candidate[2], candidate[3]);
-    assign left_metric  = left_second ? candidate[1] : candidate[0];
-    assign right_metric = right_second ? candidate[3] : candidate[2];
-    assign right_wins   = ~at_least(left_metric, right_metric);
+    // The left winner against the chosen right candidate, with both right
+    // compares made beside the pair compare. A tie keeps the earlier branch.
+    assign second = ~at_least(third, fourth);
+    assign wins   = second ? ~at_least(left, fourth) : ~left_over_third[q];
 
-    assign metric[16 * q +: 16] = right_wins ? right_metric : left_metric;
-    assign winner[2 * q +: 2]   = right_wins ? {1'b1, right_second} : {1'b0, left_second};
+    assign right_second[q]      = second;
+    assign right_wins[q]        = wins;
+    assign metric[16 * q +: 16] = wins ? (second ? fourth : third) : left;
+    assign winner[2 * q +: 2]   = wins ? {1'b1, second} : {1'b0, left_second[q]};
   end
 
 endmodule

@@ -1,7 +1,7 @@
 // Step flags and proportional gain of one trellis state.
 module trl_flags (
   input  logic       clk,
-  input  logic       step_start,
+  input  logic       capture,
   input  logic       error_next,
   input  logic       in_parity,
   input  logic       in_first,
@@ -13,7 +13,7 @@ module trl_flags (
 );
 
   always_ff @(posedge clk) begin
-    if (step_start) begin
+    if (capture) begin
       parity <= in_parity;
       first  <= in_first;
     end

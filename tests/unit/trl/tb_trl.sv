@@ -146,7 +146,7 @@ module tb_trl;
           $display("ERROR: step %0d flags %b%b", checked, out_first, out_last);
           errors++;
         end
-        if (cycle != slot_at[checked] + 14) begin
+        if (cycle != slot_at[checked] + 15) begin
           $display("ERROR: step %0d out %0d cycles after its slot start", checked,
                    cycle - slot_at[checked]);
           errors++;
