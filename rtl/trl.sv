@@ -110,7 +110,7 @@ module trl (
   logic [STATES-1:0] state_parity;
   logic [STATES-1:0] state_first;
   logic [STATES-1:0] state_error;
-  logic [1:0]        proportional_gain [STATES];
+  logic [3:0]        proportional_select [STATES];
   logic              lookup_parity;
   logic              step_first;
   logic              step_last;
@@ -122,11 +122,11 @@ module trl (
       .error_next         (phase[6]),
       .in_parity          (in_parity),
       .in_first           (in_first),
-      .proportional_field (loop_gains[1:0]),
+      .proportional_field  (loop_gains[1:0]),
       .parity             (state_parity[q]),
       .first              (state_first[q]),
       .error              (state_error[q]),
-      .proportional_gain  (proportional_gain[q])
+      .proportional_select (proportional_select[q])
     );
   end
 
@@ -211,14 +211,27 @@ module trl (
   logic [15:0] nu_copy [STATES];
 
   for (genvar q = 0; q < STATES; q++) begin : g_filter
+    logic signed [17:0] shifted_real [4];
+    logic signed [17:0] shifted_imag [4];
     logic signed [17:0] proportional_real;
     logic signed [17:0] proportional_imag;
     logic [15:0]        theta_base;
     logic [15:0]        theta_step_real;
     logic [15:0]        theta_step_imag;
 
-    assign proportional_real = (product_real[q] >>> 3) >>> proportional_gain[q];
-    assign proportional_imag = (product_imag[q] >>> 3) >>> proportional_gain[q];
+    for (genvar k = 0; k < 4; k++) begin : g_shift
+      assign shifted_real[k] = product_real[q] >>> (3 + k);
+      assign shifted_imag[k] = product_imag[q] >>> (3 + k);
+    end
+
+    always_comb begin
+      proportional_real = '0;
+      proportional_imag = '0;
+      for (int k = 0; k < 4; k++) begin
+        proportional_real |= {18{proportional_select[q][k]}} & shifted_real[k];
+        proportional_imag |= {18{proportional_select[q][k]}} & shifted_imag[k];
+      end
+    end
 
     // A first step starts from phase state q with no tracked phase.
     assign theta_base      = state_first[q] ? 16'(q << 12) : theta[q];
@@ -322,7 +335,9 @@ module trl (
   for (genvar j = 0; j < 4; j++) begin : g_lookup
     logic [7:0]  member_index [4];
     logic [1:0]  member;
-    logic [7:0]  filter_index;
+    logic [7:0]  member_chosen;
+    logic        filter_even;
+    logic        filter_odd;
     logic [11:0] cosine;
     logic [11:0] sine;
 
@@ -330,10 +345,18 @@ module trl (
       assign member_index[a] = theta[4 * a + ((j + a) & 3)][15:8];
     end
 
-    assign member       = lookup_parity ? lookup_group - 2'(j) : lookup_group;
-    assign filter_index = lookup_parity ? theta_next[lookup_state(1, 0, j)][15:8]
-                                        : theta_next[lookup_state(0, 0, j)][15:8];
-    assign lookup_index[j] = step_start ? filter_index : member_index[member];
+    // The filter sum arrives late, so its selects are registered copies of
+    // step_start with the parity, one per unit.
+    always_ff @(posedge clk) begin
+      filter_even <= capture & ~in_parity;
+      filter_odd  <= capture & in_parity;
+    end
+
+    assign member          = lookup_parity ? lookup_group - 2'(j) : lookup_group;
+    assign member_chosen   = step_start ? 8'd0 : member_index[member];
+    assign lookup_index[j] = ({8{filter_even}} & theta_next[lookup_state(0, 0, j)][15:8])
+                           | ({8{filter_odd}} & theta_next[lookup_state(1, 0, j)][15:8])
+                           | member_chosen;
 
     trl_lookup u_lookup (
       .index  (lookup_index[j]),
@@ -400,7 +423,9 @@ module trl (
     logic [23:0] c_left;
     logic [23:0] c_right;
     logic [23:0] c_winner;
-    logic [23:0] group_table [4];
+    logic [3:0]  group_unit [4];
+    logic [3:0]  table_select;
+    logic [23:0] table_next;
     logic [23:0] stored_table [4];
     logic [23:0] table_left;
     logic [23:0] table_right;
@@ -421,8 +446,21 @@ module trl (
       localparam int EVEN_UNIT = lookup_unit(predecessor(0, q, EVEN_SYMBOL));
       localparam int ODD_UNIT = lookup_unit(predecessor(1, q, ODD_SYMBOL));
 
-      assign group_table[g]  = state_parity[q] ? lookup_value[ODD_UNIT] : lookup_value[EVEN_UNIT];
+      assign group_unit[g]   = state_parity[q] ? 4'(1 << ODD_UNIT) : 4'(1 << EVEN_UNIT);
       assign stored_table[g] = state_parity[q] ? table_value[ODD_UNIT][g] : table_value[EVEN_UNIT][g];
+    end
+
+    // The lookup unit of the next candidate, one-hot and a cycle ahead,
+    // because the lookup of cycle 0 ends late.
+    always_ff @(posedge clk) begin
+      if (capture) begin
+        table_select <= in_parity ? 4'(1 << lookup_unit(predecessor(1, q, q & 3)))
+                                  : 4'(1 << lookup_unit(predecessor(0, q, q >> 2)));
+      end else if (step_start | phase[1] | phase[2]) begin
+        table_select <= group_unit[load_group + 2'd1];
+      end else if (phase[3]) begin
+        table_select <= 4'd0;
+      end
     end
 
     assign c_next = c_entry[group_entry[load_group]];
@@ -457,10 +495,18 @@ module trl (
     assign table_right  = right_second[q] ? stored_table[3] : stored_table[2];
     assign table_winner = right_wins[q] ? table_right : table_left;
 
+    // The selects are one-hot and zero outside their cycles, so the table
+    // operand is a single and-or level after the lookups.
+    always_comb begin
+      table_next = {24{phase[6]}} & {table_winner[11:0], ~table_winner[23:12]};
+      for (int u = 0; u < 4; u++) begin
+        table_next |= {24{table_select[u]}} & lookup_value[u];
+      end
+    end
+
     always_ff @(posedge operand_clk) begin
       c_operand[q]     <= phase[6] ? c_winner : c_next;
-      table_operand[q] <= phase[6] ? {table_winner[11:0], ~table_winner[23:12]}
-                                   : group_table[load_group];
+      table_operand[q] <= table_next;
     end
   end
 
@@ -681,70 +727,56 @@ module trl (
     word_last  <= step_last;
   end
 
-  // Best-state search over cycles 7 to 11 of the step
+  // Best-state search over cycles 7 to 11 of the step. Groups of four
+  // states are paired in cycles 7 to 10, and the two pair winners meet the
+  // best so far a cycle later, with the earlier state kept on a tie. The
+  // metrics of a step lie within half the modulo range, so the order of the
+  // compares does not change the result.
+  logic [15:0] group_metric [4];
+  logic        group_left_second;
+  logic        group_right_second;
+  logic [15:0] left_value;
+  logic [3:0]  left_index;
+  logic [15:0] right_value;
+  logic [3:0]  right_index;
+  logic [1:0]  group_number;
+  logic        keep_best;
+  logic        take_left;
+  logic [15:0] next_value;
+  logic [3:0]  next_index;
   logic [3:0]  best_index;
   logic [15:0] best_value;
-  logic [3:0]  search_index [4];
-  logic [15:0] search_value [4];
-  logic        search_left_second;
-  logic        search_right_second;
-  logic        search_right_wins;
-  logic [1:0]  search_winner;
 
-  // Each search cycle takes fixed states, so the metrics need no index mux.
-  always_comb begin
-    search_index[0] = best_index;
-    search_index[1] = 4'd4;
-    search_index[2] = 4'd5;
-    search_index[3] = 4'd6;
-    search_value[0] = best_value;
-    search_value[1] = metric[4];
-    search_value[2] = metric[5];
-    search_value[3] = metric[6];
-    if (search[1]) begin
-      search_index[0] = 4'd0;
-      search_index[1] = 4'd1;
-      search_index[2] = 4'd2;
-      search_index[3] = 4'd3;
-      search_value[0] = metric[0];
-      search_value[1] = metric[1];
-      search_value[2] = metric[2];
-      search_value[3] = metric[3];
-    end else if (search[3]) begin
-      search_index[1] = 4'd7;
-      search_index[2] = 4'd8;
-      search_index[3] = 4'd9;
-      search_value[1] = metric[7];
-      search_value[2] = metric[8];
-      search_value[3] = metric[9];
-    end else if (search[4]) begin
-      search_index[1] = 4'd10;
-      search_index[2] = 4'd11;
-      search_index[3] = 4'd12;
-      search_value[1] = metric[10];
-      search_value[2] = metric[11];
-      search_value[3] = metric[12];
-    end else if (search[5]) begin
-      search_index[1] = 4'd13;
-      search_index[2] = 4'd14;
-      search_index[3] = 4'd15;
-      search_value[1] = metric[13];
-      search_value[2] = metric[14];
-      search_value[3] = metric[15];
+  assign group_number = {search[3] | search[4], search[2] | search[4]};
+
+  for (genvar i = 0; i < 4; i++) begin : g_group_metric
+    assign group_metric[i] = ({16{search[1]}} & metric[i])
+                           | ({16{search[2]}} & metric[4 + i])
+                           | ({16{search[3]}} & metric[8 + i])
+                           | ({16{search[4]}} & metric[12 + i]);
+  end
+
+  assign group_left_second  = ~at_least(group_metric[0], group_metric[1]);
+  assign group_right_second = ~at_least(group_metric[2], group_metric[3]);
+
+  always_ff @(posedge clk) begin
+    if (search[4:1] != 4'd0) begin
+      left_value  <= group_left_second ? group_metric[1] : group_metric[0];
+      left_index  <= {group_number, 1'b0, group_left_second};
+      right_value <= group_right_second ? group_metric[3] : group_metric[2];
+      right_index <= {group_number, 1'b1, group_right_second};
     end
   end
 
-  assign search_left_second  = ~at_least(search_value[0], search_value[1]);
-  assign search_right_second = ~at_least(search_value[2], search_value[3]);
-  assign search_right_wins   = ~at_least(search_left_second ? search_value[1] : search_value[0],
-                                         search_right_second ? search_value[3] : search_value[2]);
-  assign search_winner       = search_right_wins ? {1'b1, search_right_second}
-                                                 : {1'b0, search_left_second};
+  assign keep_best  = ~search[2] & at_least(best_value, left_value) & at_least(best_value, right_value);
+  assign take_left  = ~keep_best & at_least(left_value, right_value);
+  assign next_value = keep_best ? best_value : (take_left ? left_value : right_value);
+  assign next_index = keep_best ? best_index : (take_left ? left_index : right_index);
 
   always_ff @(posedge clk) begin
-    if (search != 5'd0) begin
-      best_index <= search_index[search_winner];
-      best_value <= search_value[search_winner];
+    if (search[5:2] != 4'd0) begin
+      best_index <= next_index;
+      best_value <= next_value;
     end
   end
 
@@ -762,7 +794,7 @@ module trl (
     for (int q = 0; q < STATES; q++) begin
       out_word[2 * q +: 2] <= decision[q];
     end
-    out_best  <= search_index[search_winner];
+    out_best  <= next_index;
     out_first <= word_first;
     out_last  <= word_last;
   end

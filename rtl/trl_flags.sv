@@ -9,7 +9,7 @@ module trl_flags (
   output logic       parity,
   output logic       first,
   output logic       error,
-  output logic [1:0] proportional_gain
+  output logic [3:0] proportional_select
 );
 
   always_ff @(posedge clk) begin
@@ -21,9 +21,12 @@ module trl_flags (
   end
 
   // The gain is a table word that changes only while the demodulator is
-  // idle, so a register copy one cycle late is safe.
+  // idle, so a register copy one cycle late is safe. It is kept decoded, so
+  // that the shift is one and-or level.
   always_ff @(posedge clk) begin
-    proportional_gain <= proportional_field;
+    for (int k = 0; k < 4; k++) begin
+      proportional_select[k] <= proportional_field == 2'(k);
+    end
   end
 
 endmodule
