@@ -178,36 +178,48 @@ exact.
 Schedule
 ~~~~~~~~
 
-A step starts in cycle 2 of a slot, when ``in_valid`` is high then or a
-result has been strobed since the last step started. It reads ``in_c`` and
-its flags in place through cycle 9, and bmp strobes its next result no
-earlier than cycle 10. The multipliers are shared between 16 units, one for
-each new state q. Unit q takes candidate g of state q in branch cycle g and
-the phase error of state q in cycle 7.
+The flags of a step are captured in cycle 2 of a slot, when ``in_valid`` is
+high then or a result has been strobed since the last capture, and the step
+starts in cycle 3. The flags go into registers for every state, so no port
+of trl drives the step logic. The step reads ``in_c`` in place in its cycles
+0 to 3 (slot cycles 3 to 6), and bmp strobes its next result no earlier than
+slot cycle 10. The multipliers are shared between 16 units, one for each new
+state q. Unit q takes candidate g of state q in branch cycle g and the phase
+error of state q in cycle 7.
 
-.. list-table:: trl step, cycles from the step start (slot cycle 2)
+.. list-table:: trl step, cycles from the step start (slot cycle 3)
    :header-rows: 1
 
    * - cycle
      - work
+   * - -1
+     - flags captured (slot cycle 2)
    * - 0
      - loop filter of the last step (or the start values), lookups of group 0,
        frequency loop filter of states 0 to 7
+   * - 0 to 3
+     - multiplier operands of candidates 0 to 3
    * - 1
      - frequency loop filter of states 8 to 15
    * - 1 to 4
-     - branch products of candidates 0 to 3; lookups of groups 1 to 3 in
-       cycles 1 to 3
+     - branch products of candidates 0 to 3, predecessor metrics of
+       candidates 0 to 3; lookups of groups 1 to 3 in cycles 1 to 3
    * - 2 to 5
      - path sums of candidates 0 to 3
+   * - 4
+     - compare of candidates 0 and 1
+   * - 5
+     - winner of candidates 0 and 1 against candidate 2
    * - 6
-     - compare-select of all 16 states, two units of eight
+     - compare-select of all 16 states, two units of eight, and the
+       multiplier operands of the winners
    * - 7
      - phase-error products, survivor copy of theta, nu and c
    * - 7 to 11
      - best-state search
    * - 12
-     - ``out_valid`` with the word, the best state and the flags
+     - ``out_valid`` with the word, the best state and the flags (15 cycles
+       after the slot start)
 
 Branch cycle g needs only four survivors, the lookup group G_g: states 4g to
 4g+3 when k = 4, and the states equal to g mod 4 when k = 5. Four lookup
@@ -215,37 +227,50 @@ units therefore serve all 16 survivors, unit j taking the states with
 ((s mod 4) - (s >> 2)) mod 4 = j. For example with k = 5, cycle 1 takes
 states 1, 5, 9 and 13, and state 5 goes through unit 0.
 
-Each unit keeps the entry 4u + c of its next multiplication in a register,
-the symbol of candidate g for the branch cycles and u* from the
-compare-select for the phase error, with c of the predecessor s = q - k u.
-The correlative symbols of a step are the decisions of the step before,
-which stay in their registers until cycle 6, so they need no copy of their
-own. The correlation then comes from ``in_c`` through one 16-way mux, and
-the table value through a mux that takes the symbol first and the parity
-last. The survivor copy and the path sums choose their predecessor the same
-way.
+Each unit loads the operands of its next multiplication into registers a
+cycle ahead, so the multipliers start from flops. In cycles 0 to 3 the
+correlation is the entry 4u + c of candidate g, chosen from ``in_c`` by one
+16-way mux, with c the decision of the predecessor s = q - k u. The
+correlative symbols of a step are the decisions of the step before, which
+stay in their registers until cycle 6, so they need no copy of their own.
+The table operand {sin, cos} of the predecessor comes straight from the
+lookup unit of cycle g through a one-hot select that is registered a cycle
+ahead. The correlations of candidates 0 to 2 are also held, and the
+compare-select of cycle 6 passes the winner's correlation and its stored
+table value, as {cos, ~sin}, to the operand registers for the phase error.
+The predecessor metric of each candidate is registered in its product
+cycle, so a path sum is one carry-save level and one add.
 
 The frequencies are not needed before the survivor copy in cycle 7, so
 eight filter units serve them, unit i taking state i in cycle 0 and state
 i + 8 in cycle 1, while the product registers still hold the phase errors.
 The step flags (parity, first step, phase-error cycle) and the loop gains
 are copied into registers for every state (``trl_flags``) and every
-frequency unit (``trl_frequency``), so that no flag drives all 16 slices. Cycle 0 reads ``in_parity`` and ``in_first`` at the
-port, because the strobe can fall in that cycle. The gain copies lag
-``loop_gains`` by one cycle, which is safe because table word 0xC1 changes
-only while the demodulator is idle.
+frequency unit (``trl_frequency``), so that no flag drives all 16 slices.
+The gain copies are decoded one-hot, so that each gain shift is one and-or
+level. They lag ``loop_gains`` by one cycle, which is safe because table
+word 0xC1 changes only while the demodulator is idle.
 
 The loop closes in the eight cycles of a step. The tightest cycle is cycle
-0, with the gain shift, one carry-save level, a 16-bit add and the table
-lookup of group 0. Path sums move the adds out of the compare-select, so
-cycle 6 holds three 16-bit compares and two muxes in series.
+0, with the gain shift, one carry-save level, a 16-bit add, the table lookup
+of group 0 and the select of the table operand. The compare-select keeps
+the tie rule above but spreads its compares: candidates 0 and 1 meet in
+cycle 4, their winner meets candidate 2 in cycle 5, and cycle 6 compares
+candidate 3 with candidate 2 and with the left winner side by side, then
+selects. Every three-operand add (loop filter, survivor copy, path sum,
+frequency filter) is a carry-save level and a Sklansky prefix whose nets
+carry the ``keep`` attribute. Without it the gate mapper folds the prefix
+back into a ripple chain of about twice the delay.
 
-The best state is found over five cycles, four candidates a cycle: states 0
-to 3, then the best so far with 4 to 6, 7 to 9, 10 to 12 and 13 to 15, with
-the tie rule of the compare-select. ``out_word``, ``out_best``,
-``out_first`` and ``out_last`` stay until the next ``out_valid``, and the
-search runs on its own counter, so the last step of a packet comes out
-without another slot.
+The best state is the lowest-numbered state of the largest metric. It is
+found over five cycles. In cycles 7 to 10 the states 4n to 4n+3 of group n
+are compared in two pairs, and a cycle later the two pair winners meet the
+best so far, with the earlier state kept on a tie. All metrics of a step
+lie within 2^15 of each other (see the metric range), so the modulo compare
+orders them exactly and the grouping does not change the result.
+``out_word``, ``out_best``, ``out_first`` and ``out_last`` stay until the
+next ``out_valid``, and the search runs on its own counter, so the last step
+of a packet comes out without another slot.
 
 Clock gates and checks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -267,12 +292,27 @@ bmp has no ``scan_en`` port, so it uses enable flops and no clock gate.
    * - ``g_lookup[j].g_store[g].u_table_gate``
      - table values of unit j, group g
      - cycle g
+   * - ``u_operand_gate``
+     - correlation and table operands
+     - cycles 0 to 3 and 6
+   * - ``g_select[q].g_hold[g].u_hold_gate``
+     - held correlation of candidate g of state q
+     - cycle g
    * - ``u_product_gate``
      - products
      - cycles 1 to 4 and 7
+   * - ``u_metric_operand_gate``
+     - predecessor metrics
+     - cycles 1 to 4
    * - ``g_path[q].g_store[g].u_path_gate``
      - path sum g of state q
      - cycle g + 2
+   * - ``u_left_gate``
+     - winner of candidates 0 and 1
+     - cycle 4
+   * - ``u_third_gate``
+     - that winner against candidate 2
+     - cycle 5
    * - ``u_metric_gate``
      - metrics, decisions, word flags
      - cycle 6
@@ -307,7 +347,7 @@ assertions on. Slots have random gaps. bmp words arrive in a random cycle
 after the last slot start or in the start cycle itself, and now and then a
 slot has none. trl results arrive in cycle 2 or earlier in a gap, and now
 and then a slot has no step. Every C value, survivor word, best state and
-flag is compared with the model, together with the output cycle (10 and 14
+flag is compared with the model, together with the output cycle (10 and 15
 cycles after the slot start), and bmp must leave ``out_c`` unchanged
 between strobes.
 
