@@ -159,9 +159,11 @@ module trl (
   logic [15:0]        path [STATES][4];
 
   // Three-operand adds: the loop filter (0 to 15), the survivor copy (16 to
-  // 31) and the path sums (32 to 47), each a carry-save level and a Sklansky
-  // prefix. The prefix nets are kept, because the gate mapper otherwise
-  // folds the tree back into a ripple chain of twice the delay.
+  // 31) and the path sums (32 to 47), each a carry-save level and a prefix
+  // tree, Kogge-Stone for the loop filter that feeds the lookups and
+  // Sklansky for the others. The prefix nets are kept, because the gate
+  // mapper otherwise folds the tree back into a ripple chain of twice the
+  // delay.
   localparam int ADDS = 3 * STATES;
   localparam int ADD_WIDTH = 22;
 
@@ -173,6 +175,7 @@ module trl (
   for (genvar k = 0; k < ADDS; k++) begin : g_add
     localparam int WIDTH = (k < 2 * STATES) ? 16 : ADD_WIDTH;
     localparam int LEVELS = $clog2(WIDTH);
+    localparam bit KOGGE_STONE = k < STATES;
 
     logic [WIDTH-1:0]            save_sum;
     logic [WIDTH-1:0]            save_carry;
@@ -189,9 +192,9 @@ module trl (
 
     for (genvar l = 0; l < LEVELS; l++) begin : g_level
       for (genvar i = 0; i < WIDTH; i++) begin : g_bit
-        localparam int LOWER = ((i >> l) << l) - 1;
+        localparam int LOWER = KOGGE_STONE ? i - (1 << l) : ((i >> l) << l) - 1;
 
-        if (((i >> l) & 1) == 1) begin : g_merge
+        if (KOGGE_STONE ? (i >= (1 << l)) : (((i >> l) & 1) == 1)) begin : g_merge
           assign carry_generate[l + 1][i]  = carry_generate[l][i]
                                            | (carry_propagate[l][i] & carry_generate[l][LOWER]);
           assign carry_propagate[l + 1][i] = carry_propagate[l][i] & carry_propagate[l][LOWER];
