@@ -327,8 +327,38 @@ module trl (
     end
   end
 
-  // Lookups: unit j serves the four states of lookup_unit() = j, one in each
-  // of cycles 0 to 3. Cycle 0 reads the loop-filter sum itself.
+  // Lookups of cycle 0, one for each state that can be in group 0: states 0
+  // to 3 for k = 4 and states 0, 4, 8 and 12 for k = 5. Each reads its filter
+  // sum straight, because the filter and the lookup fill cycle 0.
+  localparam int FIRST_LOOKUPS = 7;
+
+  function automatic int first_state(input int lookup);
+    first_state = (lookup < 4) ? lookup : 4 * (lookup - 3);
+  endfunction
+
+  function automatic int first_lookup(input int state);
+    first_lookup = (state < 4) ? state : 3 + (state >> 2);
+  endfunction
+
+  logic [7:0]  first_index [FIRST_LOOKUPS];
+  logic [23:0] first_value [FIRST_LOOKUPS];
+
+  for (genvar f = 0; f < FIRST_LOOKUPS; f++) begin : g_first_lookup
+    logic [11:0] cosine;
+    logic [11:0] sine;
+
+    assign first_index[f] = theta_next[first_state(f)][15:8];
+
+    trl_lookup u_lookup (
+      .index  (first_index[f]),
+      .cosine (cosine),
+      .sine   (sine)
+    );
+
+    assign first_value[f] = {sine, cosine};
+  end
+
+  // Lookups of cycles 1 to 3: unit j serves the states of lookup_unit() = j
   logic [7:0]  lookup_index [4];
   logic [23:0] lookup_value [4];
   logic [1:0]  lookup_group;
@@ -338,9 +368,7 @@ module trl (
   for (genvar j = 0; j < 4; j++) begin : g_lookup
     logic [7:0]  member_index [4];
     logic [1:0]  member;
-    logic [7:0]  member_chosen;
-    logic        filter_even;
-    logic        filter_odd;
+    logic [23:0] first_table;
     logic [11:0] cosine;
     logic [11:0] sine;
 
@@ -348,18 +376,8 @@ module trl (
       assign member_index[a] = theta[4 * a + ((j + a) & 3)][15:8];
     end
 
-    // The filter sum arrives late, so its selects are registered copies of
-    // step_start with the parity, one per unit.
-    always_ff @(posedge clk) begin
-      filter_even <= capture & ~in_parity;
-      filter_odd  <= capture & in_parity;
-    end
-
     assign member          = lookup_parity ? lookup_group - 2'(j) : lookup_group;
-    assign member_chosen   = step_start ? 8'd0 : member_index[member];
-    assign lookup_index[j] = ({8{filter_even}} & theta_next[lookup_state(0, 0, j)][15:8])
-                           | ({8{filter_odd}} & theta_next[lookup_state(1, 0, j)][15:8])
-                           | member_chosen;
+    assign lookup_index[j] = member_index[member];
 
     trl_lookup u_lookup (
       .index  (lookup_index[j]),
@@ -368,6 +386,8 @@ module trl (
     );
 
     assign lookup_value[j] = {sine, cosine};
+    assign first_table     = lookup_parity ? first_value[first_lookup(lookup_state(1, 0, j))]
+                                           : first_value[first_lookup(lookup_state(0, 0, j))];
 
     for (genvar g = 0; g < 4; g++) begin : g_store
       logic table_clk;
@@ -380,7 +400,7 @@ module trl (
       );
 
       always_ff @(posedge table_clk) begin
-        table_value[j][g] <= {sine, cosine};
+        table_value[j][g] <= (g == 0) ? first_table : {sine, cosine};
       end
     end
   end
@@ -428,6 +448,8 @@ module trl (
     logic [23:0] c_winner;
     logic [3:0]  group_unit [4];
     logic [3:0]  table_select;
+    logic        first_even;
+    logic        first_odd;
     logic [23:0] table_next;
     logic [23:0] stored_table [4];
     logic [23:0] table_left;
@@ -453,12 +475,13 @@ module trl (
       assign stored_table[g] = state_parity[q] ? table_value[ODD_UNIT][g] : table_value[EVEN_UNIT][g];
     end
 
-    // The lookup unit of the next candidate, one-hot and a cycle ahead,
-    // because the lookup of cycle 0 ends late.
+    // The lookup of the next candidate, one-hot and a cycle ahead, because
+    // the lookups of cycle 0 end late.
     always_ff @(posedge clk) begin
+      first_even <= capture & ~in_parity;
+      first_odd  <= capture & in_parity;
       if (capture) begin
-        table_select <= in_parity ? 4'(1 << lookup_unit(predecessor(1, q, q & 3)))
-                                  : 4'(1 << lookup_unit(predecessor(0, q, q >> 2)));
+        table_select <= 4'd0;
       end else if (step_start | phase[1] | phase[2]) begin
         table_select <= group_unit[load_group + 2'd1];
       end else if (phase[3]) begin
@@ -501,7 +524,9 @@ module trl (
     // The selects are one-hot and zero outside their cycles, so the table
     // operand is a single and-or level after the lookups.
     always_comb begin
-      table_next = {24{phase[6]}} & {table_winner[11:0], ~table_winner[23:12]};
+      table_next = ({24{phase[6]}} & {table_winner[11:0], ~table_winner[23:12]})
+                 | ({24{first_even}} & first_value[first_lookup(predecessor(0, q, q >> 2))])
+                 | ({24{first_odd}} & first_value[first_lookup(predecessor(1, q, q & 3))]);
       for (int u = 0; u < 4; u++) begin
         table_next |= {24{table_select[u]}} & lookup_value[u];
       end
@@ -820,13 +845,13 @@ module trl (
 
   for (genvar j = 0; j < 4; j++) begin : g_lookup_check
     first_lookup_from_filter: assert property (@(posedge clk) disable iff (!rst_n)
-      step_start |-> lookup_index[j] == (lookup_parity ? theta_next[lookup_state(1, 0, j)][15:8]
-                                                   : theta_next[lookup_state(0, 0, j)][15:8]));
+      step_start |-> first_index[first_lookup(lookup_state(lookup_parity, 0, j))]
+                     == theta_next[lookup_state(lookup_parity, 0, j)][15:8]);
 
     for (genvar g = 1; g < 4; g++) begin : g_cycle
       later_lookup_from_phase: assert property (@(posedge clk) disable iff (!rst_n)
         phase[g] |-> lookup_index[j] == (lookup_parity ? theta[lookup_state(1, g, j)][15:8]
-                                                   : theta[lookup_state(0, g, j)][15:8]));
+                                                       : theta[lookup_state(0, g, j)][15:8]));
     end
   end
 
