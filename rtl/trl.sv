@@ -521,16 +521,21 @@ module trl (
     assign table_right  = right_second[q] ? stored_table[3] : stored_table[2];
     assign table_winner = right_wins[q] ? table_right : table_left;
 
-    // The selects are one-hot and zero outside their cycles, so the table
-    // operand is a single and-or level after the lookups.
+    // The selects are one-hot and zero outside their cycles. The terms of
+    // the later cycles are kept apart, so that the late lookups of cycle 0
+    // pass a single and-or gate.
+    (* keep *) logic [23:0] table_later;
+
     always_comb begin
-      table_next = ({24{phase[6]}} & {table_winner[11:0], ~table_winner[23:12]})
-                 | ({24{first_even}} & first_value[first_lookup(predecessor(0, q, q >> 2))])
-                 | ({24{first_odd}} & first_value[first_lookup(predecessor(1, q, q & 3))]);
+      table_later = {24{phase[6]}} & {table_winner[11:0], ~table_winner[23:12]};
       for (int u = 0; u < 4; u++) begin
-        table_next |= {24{table_select[u]}} & lookup_value[u];
+        table_later |= {24{table_select[u]}} & lookup_value[u];
       end
     end
+
+    assign table_next = table_later
+                      | ({24{first_even}} & first_value[first_lookup(predecessor(0, q, q >> 2))])
+                      | ({24{first_odd}} & first_value[first_lookup(predecessor(1, q, q & 3))]);
 
     always_ff @(posedge operand_clk) begin
       c_operand[q]     <= phase[6] ? c_winner : c_next;
