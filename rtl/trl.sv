@@ -408,10 +408,10 @@ module trl (
   // Multiplier operands, one cycle ahead. In cycles 0 to 3 each unit takes
   // candidate g of its state: the symbol u of the branch, the correlation
   // C(u, c) with c the decision of the predecessor, and {sin, cos} of the
-  // predecessor straight from its lookup unit. The correlations of
-  // candidates 0 to 2 are also held, so that the compare-select in cycle 6
-  // can pass the winner's operands to the phase-error products, with
-  // {cos, ~sin} taken from the stored table values.
+  // predecessor straight from its lookup. In cycle 6 the compare-select
+  // passes the winner's entry, and {cos, ~sin} from the stored table values,
+  // for the phase-error products. in_c holds until slot cycle 9, which is
+  // cycle 6 of the step.
   logic       operand_load;
   logic [1:0] load_group;
   logic [1:0] acs_winner [STATES];
@@ -441,11 +441,10 @@ module trl (
     logic [1:0]  group_symbol [4];
     logic [1:0]  group_correlative [4];
     logic [3:0]  group_entry [4];
-    logic [23:0] c_next;
-    logic [23:0] c_held [3];
-    logic [23:0] c_left;
-    logic [23:0] c_right;
-    logic [23:0] c_winner;
+    logic [3:0]  entry_left;
+    logic [3:0]  entry_right;
+    logic [3:0]  entry_winner;
+    logic [3:0]  entry_next;
     logic [3:0]  group_unit [4];
     logic [3:0]  table_select;
     logic        first_even;
@@ -489,33 +488,17 @@ module trl (
       end
     end
 
-    assign c_next = c_entry[group_entry[load_group]];
-
     always_ff @(posedge clk) begin
       if (operand_load) begin
         symbol_select[q] <= group_symbol[load_group];
       end
     end
 
-    for (genvar g = 0; g < 3; g++) begin : g_hold
-      logic hold_clk;
-
-      clock_gate u_hold_gate (
-        .clk         (clk),
-        .enable      ((g == 0) ? step_start : phase[g]),
-        .test_enable (scan_en),
-        .gated_clk   (hold_clk)
-      );
-
-      always_ff @(posedge hold_clk) begin
-        c_held[g] <= c_next;
-      end
-    end
-
-    // winner's correlation, in the order of the compare-select
-    assign c_left   = left_second[q] ? c_held[1] : c_held[0];
-    assign c_right  = right_second[q] ? c_operand[q] : c_held[2];
-    assign c_winner = right_wins[q] ? c_right : c_left;
+    // winner's entry, in the order of the compare-select
+    assign entry_left   = left_second[q] ? group_entry[1] : group_entry[0];
+    assign entry_right  = right_second[q] ? group_entry[3] : group_entry[2];
+    assign entry_winner = right_wins[q] ? entry_right : entry_left;
+    assign entry_next   = phase[6] ? entry_winner : group_entry[load_group];
 
     assign table_left   = left_second[q] ? stored_table[1] : stored_table[0];
     assign table_right  = right_second[q] ? stored_table[3] : stored_table[2];
@@ -538,7 +521,7 @@ module trl (
                       | ({24{first_odd}} & first_value[first_lookup(predecessor(1, q, q & 3))]);
 
     always_ff @(posedge operand_clk) begin
-      c_operand[q]     <= phase[6] ? c_winner : c_next;
+      c_operand[q]     <= c_entry[entry_next];
       table_operand[q] <= table_next;
     end
   end
@@ -665,10 +648,44 @@ module trl (
     at_least = ~difference[15];
   endfunction
 
+  // Compares of cycles 4 (0 to 15) and 5 (16 to 31). a is at least b when
+  // a - b is below half the range, and bit 15 of a + ~b + 1 takes its carry
+  // from a kept binary tree over the carry in (leaf 0) and bits 0 to 14.
+  localparam int COMPARES = 2 * STATES;
+
+  logic [15:0] compare_a [COMPARES];
+  logic [15:0] compare_b [COMPARES];
+  logic        compare_at_least [COMPARES];
+
+  for (genvar k = 0; k < COMPARES; k++) begin : g_compare
+    (* keep *) logic [30:0] tree_generate;
+    (* keep *) logic [30:0] tree_propagate;
+
+    assign tree_generate[15:0]  = {compare_a[k][14:0] & ~compare_b[k][14:0], 1'b1};
+    assign tree_propagate[15:0] = {compare_a[k][14:0] ^ ~compare_b[k][14:0], 1'b0};
+
+    for (genvar l = 1; l <= 4; l++) begin : g_level
+      localparam int BASE = 32 - (32 >> l);
+      localparam int CHILD = 32 - (64 >> l);
+
+      for (genvar n = 0; n < (16 >> l); n++) begin : g_node
+        assign tree_generate[BASE + n]  = tree_generate[CHILD + 2 * n + 1]
+                                        | (tree_propagate[CHILD + 2 * n + 1] & tree_generate[CHILD + 2 * n]);
+        assign tree_propagate[BASE + n] = tree_propagate[CHILD + 2 * n + 1] & tree_propagate[CHILD + 2 * n];
+      end
+    end
+
+    assign compare_at_least[k] = ~(compare_a[k][15] ^ ~compare_b[k][15] ^ tree_generate[30]);
+  end
+
   for (genvar q = 0; q < STATES; q++) begin : g_left
     logic second;
 
-    assign second = ~at_least(path[q][0], path[q][1]);
+    assign compare_a[q]          = path[q][0];
+    assign compare_b[q]          = path[q][1];
+    assign compare_a[STATES + q] = left_metric[q];
+    assign compare_b[STATES + q] = path[q][2];
+    assign second                = ~compare_at_least[q];
 
     always_ff @(posedge left_clk) begin
       left_second[q] <= second;
@@ -676,7 +693,7 @@ module trl (
     end
 
     always_ff @(posedge third_clk) begin
-      left_over_third[q] <= at_least(left_metric[q], path[q][2]);
+      left_over_third[q] <= compare_at_least[STATES + q];
     end
   end
 

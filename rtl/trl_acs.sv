@@ -10,17 +10,11 @@ module trl_acs (
   output logic [7:0]   right_wins
 );
 
-  // Metrics wrap, so a is at least b when a - b is below half the range.
-  function automatic logic at_least(input logic [15:0] a, input logic [15:0] b);
-    logic [15:0] difference;
-    difference = a - b;
-    at_least = ~difference[15];
-  endfunction
-
   for (genvar q = 0; q < 8; q++) begin : g_state
     logic [15:0] left;
     logic [15:0] third;
     logic [15:0] fourth;
+    logic        at_least [2];
     logic        second;
     logic        wins;
 
@@ -28,10 +22,38 @@ module trl_acs (
     assign third  = path[32 * q +: 16];
     assign fourth = path[32 * q + 16 +: 16];
 
+    // Metrics wrap, so a is at least b when a - b is below half the range.
+    // Compare 0 is candidate 2 against candidate 3, compare 1 the left
+    // winner against candidate 3. Bit 15 of a + ~b + 1 takes its carry from
+    // a kept binary tree over the carry in (leaf 0) and bits 0 to 14.
+    for (genvar c = 0; c < 2; c++) begin : g_compare
+      logic [15:0]            a;
+      (* keep *) logic [30:0] tree_generate;
+      (* keep *) logic [30:0] tree_propagate;
+
+      assign a = (c == 0) ? third : left;
+
+      assign tree_generate[15:0]  = {a[14:0] & ~fourth[14:0], 1'b1};
+      assign tree_propagate[15:0] = {a[14:0] ^ ~fourth[14:0], 1'b0};
+
+      for (genvar l = 1; l <= 4; l++) begin : g_level
+        localparam int BASE = 32 - (32 >> l);
+        localparam int CHILD = 32 - (64 >> l);
+
+        for (genvar n = 0; n < (16 >> l); n++) begin : g_node
+          assign tree_generate[BASE + n]  = tree_generate[CHILD + 2 * n + 1]
+                                          | (tree_propagate[CHILD + 2 * n + 1] & tree_generate[CHILD + 2 * n]);
+          assign tree_propagate[BASE + n] = tree_propagate[CHILD + 2 * n + 1] & tree_propagate[CHILD + 2 * n];
+        end
+      end
+
+      assign at_least[c] = ~(a[15] ^ ~fourth[15] ^ tree_generate[30]);
+    end
+
     // The left winner against the chosen right candidate, with both right
-    // compares made beside the pair compare. A tie keeps the earlier branch.
-    assign second = ~at_least(third, fourth);
-    assign wins   = second ? ~at_least(left, fourth) : ~left_over_third[q];
+    // compares made beside each other. A tie keeps the earlier branch.
+    assign second = ~at_least[0];
+    assign wins   = second ? ~at_least[1] : ~left_over_third[q];
 
     assign right_second[q]      = second;
     assign right_wins[q]        = wins;
