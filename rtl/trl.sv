@@ -285,9 +285,10 @@ module trl (
       assign odd_nu[v]     = nu[predecessor(1, q, v)];
     end
 
-    assign theta_chosen  = state_parity[q] ? odd_theta[decision[q]] : even_theta[decision[q]];
-    assign nu_chosen     = state_parity[q] ? odd_nu[decision[q]] : even_nu[decision[q]];
-    assign nu_step       = nu_chosen >>> 4;
+    assign theta_chosen = state_parity[q] ? odd_theta[decision[q]] : even_theta[decision[q]];
+    assign nu_chosen    = state_parity[q] ? odd_nu[decision[q]] : even_nu[decision[q]];
+    assign nu_step      = nu_chosen >>> 4;
+
     assign add_x[STATES + q] = 22'(theta_chosen);
     assign add_y[STATES + q] = 22'(16'(nu_step));
     assign add_z[STATES + q] = 22'({advance(state_parity[q], decision[q]), 11'd0});

@@ -182,8 +182,8 @@ The flags of a step are captured in cycle 2 of a slot, when ``in_valid`` is
 high then or a result has been strobed since the last capture, and the step
 starts in cycle 3. The flags go into registers for every state, so no port
 of trl drives the step logic. The step reads ``in_c`` in place in its cycles
-0 to 3 (slot cycles 3 to 6), and bmp strobes its next result no earlier than
-slot cycle 10. The multipliers are shared between 16 units, one for each new
+0 to 3 and 6 (slot cycles 3 to 6 and 9), and bmp strobes its next result no
+earlier than slot cycle 10. The multipliers are shared between 16 units, one for each new
 state q. Unit q takes candidate g of state q in branch cycle g and the phase
 error of state q in cycle 7.
 
@@ -233,13 +233,17 @@ correlation is the entry 4u + c of candidate g, chosen from ``in_c`` by one
 16-way mux, with c the decision of the predecessor s = q - k u. The
 correlative symbols of a step are the decisions of the step before, which
 stay in their registers until cycle 6, so they need no copy of their own.
-The table operand {sin, cos} of the predecessor comes straight from the
-lookup unit of cycle g through a one-hot select that is registered a cycle
-ahead. The correlations of candidates 0 to 2 are also held, and the
-compare-select of cycle 6 passes the winner's correlation and its stored
-table value, as {cos, ~sin}, to the operand registers for the phase error.
-The predecessor metric of each candidate is registered in its product
-cycle, so a path sum is one carry-save level and one add.
+The table operand {sin, cos} of the predecessor comes straight from its
+lookup through a one-hot select that is registered a cycle ahead. In cycle
+6 the compare-select passes the winner's entry to the same 16-way mux, and
+the winner's stored table value, as {cos, ~sin}, to the table operand, for
+the phase error. The predecessor metric of each candidate is registered in
+its product cycle, so a path sum is one carry-save level and one add.
+
+The lookups of cycle 0 read the loop-filter sums with no select in between.
+There is one for each state that can be in group 0 (states 0 to 3 and 0, 4,
+8, 12), seven in all, and each drives at most eight table operands. The four
+units above serve cycles 1 to 3 only.
 
 The frequencies are not needed before the survivor copy in cycle 7, so
 eight filter units serve them, unit i taking state i in cycle 0 and state
@@ -258,9 +262,11 @@ the tie rule above but spreads its compares: candidates 0 and 1 meet in
 cycle 4, their winner meets candidate 2 in cycle 5, and cycle 6 compares
 candidate 3 with candidate 2 and with the left winner side by side, then
 selects. Every three-operand add (loop filter, survivor copy, path sum,
-frequency filter) is a carry-save level and a Sklansky prefix whose nets
-carry the ``keep`` attribute. Without it the gate mapper folds the prefix
-back into a ripple chain of about twice the delay.
+frequency filter) is a carry-save level and a prefix tree (Kogge-Stone for
+the loop filter, Sklansky for the others), and every compare of cycles 4 to
+6 takes the carry into its sign bit from a binary tree. The nets of these
+trees carry the ``keep`` attribute, because without it the gate mapper folds
+them back into ripple chains of about twice the delay.
 
 The best state is the lowest-numbered state of the largest metric. It is
 found over five cycles. In cycles 7 to 10 the states 4n to 4n+3 of group n
@@ -295,9 +301,6 @@ bmp has no ``scan_en`` port, so it uses enable flops and no clock gate.
    * - ``u_operand_gate``
      - correlation and table operands
      - cycles 0 to 3 and 6
-   * - ``g_select[q].g_hold[g].u_hold_gate``
-     - held correlation of candidate g of state q
-     - cycle g
    * - ``u_product_gate``
      - products
      - cycles 1 to 4 and 7
