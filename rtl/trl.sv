@@ -147,7 +147,7 @@ module trl (
   logic               word_last;
 
   // Table values by lookup unit and lookup cycle, {sine, cosine}
-  logic [23:0] table_value [4][4];
+  logic [23:0] table_value [4][1:3];
 
   // Multiplier side
   logic [1:0]         symbol_select [STATES];
@@ -359,6 +359,21 @@ module trl (
     assign first_value[f] = {sine, cosine};
   end
 
+  // Stored for the phase error, one register for each of the seven
+  logic        first_clk;
+  logic [23:0] first_stored [FIRST_LOOKUPS];
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (step_start),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_stored <= first_value;
+  end
+
   // Lookups of cycles 1 to 3: unit j serves the states of lookup_unit() = j
   logic [7:0]  lookup_index [4];
   logic [23:0] lookup_value [4];
@@ -369,7 +384,6 @@ module trl (
   for (genvar j = 0; j < 4; j++) begin : g_lookup
     logic [7:0]  member_index [4];
     logic [1:0]  member;
-    logic [23:0] first_table;
     logic [11:0] cosine;
     logic [11:0] sine;
 
@@ -387,21 +401,19 @@ module trl (
     );
 
     assign lookup_value[j] = {sine, cosine};
-    assign first_table     = lookup_parity ? first_value[first_lookup(lookup_state(1, 0, j))]
-                                           : first_value[first_lookup(lookup_state(0, 0, j))];
 
-    for (genvar g = 0; g < 4; g++) begin : g_store
+    for (genvar g = 1; g < 4; g++) begin : g_store
       logic table_clk;
 
       clock_gate u_table_gate (
         .clk         (clk),
-        .enable      ((g == 0) ? step_start : phase[g]),
+        .enable      (phase[g]),
         .test_enable (scan_en),
         .gated_clk   (table_clk)
       );
 
       always_ff @(posedge table_clk) begin
-        table_value[j][g] <= (g == 0) ? first_table : {sine, cosine};
+        table_value[j][g] <= {sine, cosine};
       end
     end
   end
@@ -472,7 +484,13 @@ module trl (
       localparam int ODD_UNIT = lookup_unit(predecessor(1, q, ODD_SYMBOL));
 
       assign group_unit[g]   = state_parity[q] ? 4'(1 << ODD_UNIT) : 4'(1 << EVEN_UNIT);
-      assign stored_table[g] = state_parity[q] ? table_value[ODD_UNIT][g] : table_value[EVEN_UNIT][g];
+      if (g == 0) begin : g_first
+        assign stored_table[g] = state_parity[q]
+                               ? first_stored[first_lookup(predecessor(1, q, ODD_SYMBOL))]
+                               : first_stored[first_lookup(predecessor(0, q, EVEN_SYMBOL))];
+      end else begin : g_later
+        assign stored_table[g] = state_parity[q] ? table_value[ODD_UNIT][g] : table_value[EVEN_UNIT][g];
+      end
     end
 
     // The lookup of the next candidate, one-hot and a cycle ahead, because

@@ -242,8 +242,8 @@ its product cycle, so a path sum is one carry-save level and one add.
 
 The lookups of cycle 0 read the loop-filter sums with no select in between.
 There is one for each state that can be in group 0 (states 0 to 3 and 0, 4,
-8, 12), seven in all, and each drives at most eight table operands. The four
-units above serve cycles 1 to 3 only.
+8, 12), seven in all, and each drives at most eight table operands and its
+own stored value. The four units above serve cycles 1 to 3 only.
 
 The frequencies are not needed before the survivor copy in cycle 7, so
 eight filter units serve them, unit i taking state i in cycle 0 and state
@@ -295,8 +295,11 @@ bmp has no ``scan_en`` port, so it uses enable flops and no clock gate.
    * - ``u_frequency_gate``
      - nu of states 8 to 15
      - cycles 1 and 7
+   * - ``u_first_gate``
+     - table values of the seven cycle-0 lookups
+     - cycle 0
    * - ``g_lookup[j].g_store[g].u_table_gate``
-     - table values of unit j, group g
+     - table values of unit j, group g (1 to 3)
      - cycle g
    * - ``u_operand_gate``
      - correlation and table operands
