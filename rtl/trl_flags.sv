@@ -1,7 +1,7 @@
 // Step flags and proportional gain of one trellis state.
 module trl_flags (
   input  logic       clk,
-  input  logic       step_start,
+  input  logic       capture,
   input  logic       error_next,
   input  logic       in_parity,
   input  logic       in_first,
@@ -9,11 +9,11 @@ module trl_flags (
   output logic       parity,
   output logic       first,
   output logic       error,
-  output logic [1:0] proportional_gain
+  output logic [3:0] proportional_select
 );
 
   always_ff @(posedge clk) begin
-    if (step_start) begin
+    if (capture) begin
       parity <= in_parity;
       first  <= in_first;
     end
@@ -21,9 +21,12 @@ module trl_flags (
   end
 
   // The gain is a table word that changes only while the demodulator is
-  // idle, so a register copy one cycle late is safe.
+  // idle, so a register copy one cycle late is safe. It is kept decoded, so
+  // that the shift is one and-or level.
   always_ff @(posedge clk) begin
-    proportional_gain <= proportional_field;
+    for (int k = 0; k < 4; k++) begin
+      proportional_select[k] <= proportional_field == 2'(k);
+    end
   end
 
 endmodule
