@@ -30,11 +30,11 @@ RECIPROCAL_BITS = 15
 NOISE_BITS = 32
 
 # Idle cycles of the RTL program and pipeline latencies, in cycles
-ENERGY_GAP = 3
-NOISE_GAP = 33
+ENERGY_GAP = 4
+NOISE_GAP = 35
 FETCH_DEPTH = 2
 FETCH_LATENCY = 2
-PIPELINE_TAIL = 8
+PIPELINE_TAIL = 9
 
 
 def _signed(value, bits):

@@ -49,9 +49,9 @@ module est #(
 
   // The noise quotient is needed at stage C of the first autocorrelation op,
   // 34 cycles after the noise op issues.
-  localparam logic [5:0] NOISE_GAP  = 6'd33;
-  localparam logic [5:0] ENERGY_GAP = 6'd3;
-  localparam logic [5:0] DRAIN_GAP  = 6'd7;
+  localparam logic [5:0] NOISE_GAP  = 6'd35;
+  localparam logic [5:0] ENERGY_GAP = 6'd4;
+  localparam logic [5:0] DRAIN_GAP  = 6'd8;
 
   typedef enum logic [3:0] {
     OP_NONE,
@@ -267,8 +267,13 @@ module est #(
       PHASE_CONST: begin
         issue         = 1'b1;
         issue_read    = 1'b1;
-        issue_op.kind = step[0] ? OP_DIVISOR_WORD : OP_SCALE_WORD;
-        issue_address = step[0] ? DIVISOR_WORD : SCALE_WORD;
+        if (step[0]) begin
+          issue_op.kind = OP_DIVISOR_WORD;
+          issue_address = DIVISOR_WORD;
+        end else begin
+          issue_op.kind = OP_SCALE_WORD;
+          issue_address = SCALE_WORD;
+        end
       end
       PHASE_CORR, PHASE_RES: begin
         issue         = (step != 5'd0) | word_ready;
@@ -303,6 +308,7 @@ module est #(
       PHASE_ENERGY: begin
         issue         = gap == 6'd0;
         issue_op.kind = OP_ENERGY;
+        issue_op.last = 1'b1;
       end
       PHASE_NOISE: begin
         issue         = 1'b1;
@@ -547,9 +553,11 @@ module est #(
   op_t op_w;
   op_t op_o;
   op_t op_m;
-  op_t op_c;
   op_t op_a;
+  op_t op_l;
+  op_t op_h;
   op_t op_p;
+  op_t op_r;
   op_t op_b;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -557,26 +565,32 @@ module est #(
       op_w <= '0;
       op_o <= '0;
       op_m <= '0;
-      op_c <= '0;
       op_a <= '0;
+      op_l <= '0;
+      op_h <= '0;
       op_p <= '0;
+      op_r <= '0;
       op_b <= '0;
     end else if (restart | stop) begin
       op_w <= '0;
       op_o <= '0;
       op_m <= '0;
-      op_c <= '0;
       op_a <= '0;
+      op_l <= '0;
+      op_h <= '0;
       op_p <= '0;
+      op_r <= '0;
       op_b <= '0;
     end else begin
       op_w <= issue ? issue_op : '0;
       op_o <= op_w;
       op_m <= op_o;
-      op_c <= op_m;
-      op_a <= op_c;
-      op_p <= op_a;
-      op_b <= op_p;
+      op_a <= op_m;
+      op_l <= op_a;
+      op_h <= op_l;
+      op_p <= op_h;
+      op_r <= op_p;
+      op_b <= op_r;
     end
   end
 
@@ -605,13 +619,13 @@ module est #(
   logic signed [15:0] b_port1_re;
   logic signed [15:0] b_port1_im;
 
-  // Port 1 of bank A serves the correlation update at stage C and the
+  // Port 1 of bank A serves the correlation update at stage M and the
   // second sweep lane at stage O; port 1 of bank B serves the target at
-  // stage C and the autocorrelation at stage O. The users never overlap.
+  // stage M and the autocorrelation at stage O. The users never overlap.
   assign a_port0_index = (op_o.kind == OP_SWEEP) ? op_o.lag0 : op_o.index;
-  assign a_port1_index = (op_c.kind == OP_CORR) ? op_c.index : op_o.lag1;
+  assign a_port1_index = (op_m.kind == OP_CORR) ? op_m.index : op_o.lag1;
   assign b_port0_index = op_o.index;
-  assign b_port1_index = (op_c.kind == OP_SWEEP) ? op_c.target : op_o.index_b;
+  assign b_port1_index = (op_m.kind == OP_SWEEP) ? op_m.target : op_o.index_b;
 
   assign a_port0_re = bank_a_re[a_port0_index];
   assign a_port0_im = bank_a_im[a_port0_index];
@@ -644,6 +658,8 @@ module est #(
   logic signed [15:0] residual1_im;
   logic [31:0]        quotient;
   logic signed [15:0] reciprocal;
+  logic [31:0]        tap0;
+  logic [31:0]        tap1;
 
   logic signed [15:0] a0_re, a0_im, b0_re, b0_im;
   logic signed [15:0] a1_re, a1_im, b1_re, b1_im;
@@ -670,6 +686,11 @@ module est #(
   assign c_scaled_re = a_port0_re >>> 7;
   assign c_scaled_im = a_port0_im >>> 7;
   assign reciprocal   = {1'b0, quotient[14:0]};
+
+  // A tap written in the previous cycle is not yet in the shadow registers,
+  // so it is taken from the write port instead.
+  assign tap0 = (tap_wr_en & (tap_wr_index == op_o.tap0)) ? tap_wr_data : tap_rd_data0;
+  assign tap1 = (tap_wr_en & (tap_wr_index == op_o.tap1)) ? tap_wr_data : tap_rd_data1;
 
   always_comb begin
     a0_re = '0;
@@ -736,12 +757,12 @@ module est #(
       OP_SWEEP: begin
         a0_re = a_port0_re[15:0];
         a0_im = a_port0_im[15:0];
-        b0_re = op_o.zero0 ? 16'sd0 : tap_rd_data0[15:0];
-        b0_im = op_o.zero0 ? 16'sd0 : tap_rd_data0[31:16];
+        b0_re = op_o.zero0 ? 16'sd0 : tap0[15:0];
+        b0_im = op_o.zero0 ? 16'sd0 : tap0[31:16];
         a1_re = a_port1_re[15:0];
         a1_im = a_port1_im[15:0];
-        b1_re = op_o.zero1 ? 16'sd0 : tap_rd_data1[15:0];
-        b1_im = op_o.zero1 ? 16'sd0 : tap_rd_data1[31:16];
+        b1_re = op_o.zero1 ? 16'sd0 : tap1[15:0];
+        b1_im = op_o.zero1 ? 16'sd0 : tap1[31:16];
       end
       default: begin
       end
@@ -751,15 +772,34 @@ module est #(
   assign tap_rd_index0 = (op_o.kind == OP_SWEEP) ? op_o.tap0 : 5'd0;
   assign tap_rd_index1 = (op_o.kind == OP_SWEEP) ? op_o.tap1 : 5'd0;
 
+  // signs of the four real products of each lane
+  logic conj_b;
+  logic conj_a0;
+  logic conj_a1;
+  logic subtract;
+  logic [3:0] negate0;
+  logic [3:0] negate1;
+  logic [3:0] op_negate0;
+  logic [3:0] op_negate1;
+
+  assign conj_b   = (op_o.kind == OP_CORR) | (op_o.kind == OP_ENERGY) | (op_o.kind == OP_AUTO);
+  assign conj_a0  = (op_o.kind == OP_SWEEP) & op_o.conj0;
+  assign conj_a1  = (op_o.kind == OP_SWEEP) & op_o.conj1;
+  assign subtract = (op_o.kind == OP_RES) | (op_o.kind == OP_SWEEP);
+  assign negate0  = {subtract, ~(conj_b | conj_a0) ^ subtract, conj_b ^ subtract, conj_a0 ^ subtract};
+  assign negate1  = {subtract, ~(conj_b | conj_a1) ^ subtract, conj_b ^ subtract, conj_a1 ^ subtract};
+
   always_ff @(posedge clk) begin
-    op_a0_re <= a0_re;
-    op_a0_im <= a0_im;
-    op_b0_re <= b0_re;
-    op_b0_im <= b0_im;
-    op_a1_re <= a1_re;
-    op_a1_im <= a1_im;
-    op_b1_re <= b1_re;
-    op_b1_im <= b1_im;
+    op_a0_re   <= a0_re;
+    op_a0_im   <= a0_im;
+    op_b0_re   <= b0_re;
+    op_b0_im   <= b0_im;
+    op_a1_re   <= a1_re;
+    op_a1_im   <= a1_im;
+    op_b1_re   <= b1_re;
+    op_b1_im   <= b1_im;
+    op_negate0 <= negate0;
+    op_negate1 <= negate1;
     if ((op_o.kind == OP_CORR) | (op_o.kind == OP_RES)) begin
       gram_held <= gram_rdata[15:0];
     end
@@ -774,150 +814,263 @@ module est #(
     end
   end
 
-  // stage M: products
+  // stage M: products in carry-save form
 
-  logic signed [31:0] lane0_rr, lane0_ii, lane0_ri, lane0_ir;
-  logic signed [31:0] lane1_rr, lane1_ii, lane1_ri, lane1_ir;
+  logic [39:0] lane0_re_sum, lane0_re_carry, lane0_im_sum, lane0_im_carry;
+  logic [39:0] lane1_re_sum, lane1_re_carry, lane1_im_sum, lane1_im_carry;
 
   est_lane u_lane0 (
-    .clk  (clk),
-    .a_re (op_a0_re),
-    .a_im (op_a0_im),
-    .b_re (op_b0_re),
-    .b_im (op_b0_im),
-    .rr   (lane0_rr),
-    .ii   (lane0_ii),
-    .ri   (lane0_ri),
-    .ir   (lane0_ir)
+    .clk        (clk),
+    .a_re       (op_a0_re),
+    .a_im       (op_a0_im),
+    .b_re       (op_b0_re),
+    .b_im       (op_b0_im),
+    .negate_rr  (op_negate0[3]),
+    .negate_ii  (op_negate0[2]),
+    .negate_ri  (op_negate0[1]),
+    .negate_ir  (op_negate0[0]),
+    .real_sum   (lane0_re_sum),
+    .real_carry (lane0_re_carry),
+    .imag_sum   (lane0_im_sum),
+    .imag_carry (lane0_im_carry)
   );
 
   est_lane u_lane1 (
-    .clk  (clk),
-    .a_re (op_a1_re),
-    .a_im (op_a1_im),
-    .b_re (op_b1_re),
-    .b_im (op_b1_im),
-    .rr   (lane1_rr),
-    .ii   (lane1_ii),
-    .ri   (lane1_ri),
-    .ir   (lane1_ir)
+    .clk        (clk),
+    .a_re       (op_a1_re),
+    .a_im       (op_a1_im),
+    .b_re       (op_b1_re),
+    .b_im       (op_b1_im),
+    .negate_rr  (op_negate1[3]),
+    .negate_ii  (op_negate1[2]),
+    .negate_ri  (op_negate1[1]),
+    .negate_ir  (op_negate1[0]),
+    .real_sum   (lane1_re_sum),
+    .real_carry (lane1_re_carry),
+    .imag_sum   (lane1_im_sum),
+    .imag_carry (lane1_im_carry)
   );
 
-  // stage C: complex combine
-
-  // Each lane's real and imaginary parts leave this stage with the sign of
-  // the accumulation already applied, so stage A adds three operands.
-  logic conj_b;
-  logic conj_a0;
-  logic conj_a1;
-  logic subtract;
-  logic signed [32:0] term0_re, term0_im;
-  logic signed [32:0] term1_re, term1_im;
-  logic signed [32:0] lane0_re, lane0_im;
-  logic signed [32:0] lane1_re, lane1_im;
-
-  assign conj_b   = (op_c.kind == OP_CORR) | (op_c.kind == OP_ENERGY) | (op_c.kind == OP_AUTO);
-  assign conj_a0  = (op_c.kind == OP_SWEEP) & op_c.conj0;
-  assign conj_a1  = (op_c.kind == OP_SWEEP) & op_c.conj1;
-  assign subtract = (op_c.kind == OP_RES) | (op_c.kind == OP_SWEEP);
-
-  function automatic logic signed [32:0] combine(input logic signed [31:0] first,
-                                                 input logic signed [31:0] second,
-                                                 input logic negate_first,
-                                                 input logic negate_second);
-    logic signed [32:0] left;
-    logic signed [32:0] right;
-    left    = 33'(first) ^ {33{negate_first}};
-    right   = 33'(second) ^ {33{negate_second}};
-    combine = left + right + 33'(negate_first) + 33'(negate_second);
-  endfunction
-
-  assign term0_re = combine(lane0_rr, lane0_ii, subtract, ~(conj_b | conj_a0) ^ subtract);
-  assign term0_im = combine(lane0_ri, lane0_ir, conj_b ^ subtract, conj_a0 ^ subtract);
-  assign term1_re = combine(lane1_rr, lane1_ii, subtract, ~(conj_b | conj_a1) ^ subtract);
-  assign term1_im = combine(lane1_ri, lane1_ir, conj_b ^ subtract, conj_a1 ^ subtract);
-
-  // Accumulation bases that do not depend on the previous op are registered
-  // here, which keeps the register-file reads out of stage A.
+  // Start values of a sum, registered beside the products. The sweep and the
+  // residual start with half an output LSB, so that their rounding later is
+  // a plain truncation.
   logic signed [39:0] preload;
-  logic signed [39:0] start_re, start_im;
-  logic signed [39:0] start_next_re, start_next_im;
+  logic [39:0] start_re, start_im;
+  logic [39:0] start_next_re, start_next_im;
+  logic [31:0] start1_re, start1_im;
+  logic        take_start;
+  logic        take_energy;
+  logic        lane1_on;
+  logic        accumulate;
+  logic        accumulate1;
 
   assign preload = 40'(quotient > 32'h0FFF_FFFF ? 32'h0FFF_FFFF : quotient) <<< 10;
 
   always_comb begin
-    start_next_re = 40'sd0;
-    start_next_im = 40'sd0;
-    if ((op_c.kind == OP_CORR) & ~op_c.mask) begin
+    start_next_re = 40'd0;
+    start_next_im = 40'd0;
+    if ((op_m.kind == OP_CORR) & ~op_m.mask) begin
       start_next_re = 40'(a_port1_re);
       start_next_im = 40'(a_port1_im);
     end
-    if ((op_c.kind == OP_RES) & op_c.first) begin
-      start_next_re = 40'(signed'(x_held[7:0])) <<< 13;
-      start_next_im = 40'(signed'(x_held[15:8])) <<< 13;
+    if ((op_m.kind == OP_RES) & op_m.first) begin
+      start_next_re = (40'(signed'(x_held[7:0])) <<< 13) | 40'h100;
+      start_next_im = (40'(signed'(x_held[15:8])) <<< 13) | 40'h100;
     end
-    if ((op_c.kind == OP_AUTO) & op_c.first & (op_c.dest == 5'd0)) begin
+    if ((op_m.kind == OP_AUTO) & op_m.first & (op_m.dest == 5'd0)) begin
       start_next_re = preload;
     end
-    if ((op_c.kind == OP_SWEEP) & op_c.first & op_c.target_valid) begin
-      start_next_re = 40'(b_port1_re) <<< 15;
-      start_next_im = -(40'(b_port1_im) <<< 15);
+    if ((op_m.kind == OP_SWEEP) & op_m.first) begin
+      start_next_re = 40'h4000;
+      start_next_im = 40'h4000;
+      if (op_m.target_valid) begin
+        start_next_re = (40'(b_port1_re) <<< 15) | 40'h4000;
+        start_next_im = -(40'(b_port1_im) <<< 15) | 40'h4000;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    lane0_re <= term0_re;
-    lane0_im <= term0_im;
-    lane1_re <= term1_re;
-    lane1_im <= term1_im;
-    start_re <= start_next_re;
-    start_im <= start_next_im;
+    start_re    <= start_next_re;
+    start_im    <= start_next_im;
+    start1_re   <= (32'(signed'(x_held[23:16])) <<< 13) | 32'h100;
+    start1_im   <= (32'(signed'(x_held[31:24])) <<< 13) | 32'h100;
+    take_start  <= (op_m.kind == OP_CORR) | op_m.first;
+    take_energy <= op_m.kind == OP_ENERGY;
+    lane1_on    <= op_m.kind != OP_RES;
+    accumulate  <= (op_m.kind == OP_CORR) | (op_m.kind == OP_LS) | (op_m.kind == OP_RES)
+                 | (op_m.kind == OP_ENERGY) | (op_m.kind == OP_AUTO) | (op_m.kind == OP_TARGET)
+                 | (op_m.kind == OP_RATIO) | (op_m.kind == OP_SWEEP);
+    accumulate1 <= op_m.kind == OP_RES;
   end
 
-  // stage A: accumulate
+  // stage A: accumulate in carry-save form
 
-  // One three-operand sum per component serves the main accumulator, the
-  // correlation entries and the residual energy.
-  logic signed [39:0] acc0_re, acc0_im;
-  logic signed [31:0] acc1_re, acc1_im;
-  logic signed [39:0] energy;
-  logic signed [39:0] base_re, base_im;
-  logic signed [39:0] sum_re, sum_im;
-  logic               lane1_on;
+  // The accumulators keep a sum and a carry word, and the products join them
+  // through full-adder levels only. The carries are resolved in stages L and
+  // H, which also yield the correlation entries and the energy.
+  function automatic logic [79:0] full_add(input logic [39:0] first,
+                                           input logic [39:0] second,
+                                           input logic [39:0] third);
+    full_add[39:0]  = first ^ second ^ third;
+    full_add[79:40] = ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
+
+  function automatic logic [79:0] reduce6(input logic [39:0] row0, input logic [39:0] row1,
+                                          input logic [39:0] row2, input logic [39:0] row3,
+                                          input logic [39:0] row4, input logic [39:0] row5);
+    logic [79:0] first;
+    logic [79:0] second;
+    logic [79:0] third;
+    first   = full_add(row0, row1, row2);
+    second  = full_add(row3, row4, row5);
+    third   = full_add(first[39:0], first[79:40], second[39:0]);
+    reduce6 = full_add(third[39:0], third[79:40], second[79:40]);
+  endfunction
+
+  function automatic logic [79:0] reduce4(input logic [39:0] row0, input logic [39:0] row1,
+                                          input logic [39:0] row2, input logic [39:0] row3);
+    logic [79:0] first;
+    first   = full_add(row0, row1, row2);
+    reduce4 = full_add(first[39:0], first[79:40], row3);
+  endfunction
+
+  logic [39:0] energy;
+  logic [39:0] acc_re_sum, acc_re_carry, acc_im_sum, acc_im_carry;
+  logic [31:0] acc1_re_sum, acc1_re_carry, acc1_im_sum, acc1_im_carry;
+  logic [39:0] base_re_sum, base_re_carry, base_im_sum, base_im_carry;
+  logic [39:0] base1_re_sum, base1_re_carry, base1_im_sum, base1_im_carry;
+  logic [79:0] next_re;
+  logic [79:0] next_im;
+  logic [79:0] next1_re;
+  logic [79:0] next1_im;
 
   always_comb begin
-    if ((op_a.kind == OP_CORR) | op_a.first) begin
-      base_re = start_re;
-      base_im = start_im;
-    end else if (op_a.kind == OP_ENERGY) begin
-      base_re = energy;
-      base_im = 40'sd0;
+    if (take_start) begin
+      base_re_sum   = start_re;
+      base_re_carry = '0;
+      base_im_sum   = start_im;
+      base_im_carry = '0;
+    end else if (take_energy) begin
+      base_re_sum   = energy;
+      base_re_carry = '0;
+      base_im_sum   = '0;
+      base_im_carry = '0;
     end else begin
-      base_re = acc0_re;
-      base_im = acc0_im;
+      base_re_sum   = acc_re_sum;
+      base_re_carry = acc_re_carry;
+      base_im_sum   = acc_im_sum;
+      base_im_carry = acc_im_carry;
+    end
+    if (take_start) begin
+      base1_re_sum   = 40'(start1_re);
+      base1_re_carry = '0;
+      base1_im_sum   = 40'(start1_im);
+      base1_im_carry = '0;
+    end else begin
+      base1_re_sum   = 40'(acc1_re_sum);
+      base1_re_carry = 40'(acc1_re_carry);
+      base1_im_sum   = 40'(acc1_im_sum);
+      base1_im_carry = 40'(acc1_im_carry);
     end
   end
 
   // lane 1 has its own accumulator in the residual step
-  assign lane1_on = op_a.kind != OP_RES;
-  assign sum_re   = base_re + 40'(lane0_re) + (lane1_on ? 40'(lane1_re) : 40'sd0);
-  assign sum_im   = base_im + 40'(lane0_im) + (lane1_on ? 40'(lane1_im) : 40'sd0);
+  assign next_re  = reduce6(base_re_sum, base_re_carry, lane0_re_sum, lane0_re_carry,
+                            lane1_on ? lane1_re_sum : 40'd0, lane1_on ? lane1_re_carry : 40'd0);
+  assign next_im  = reduce6(base_im_sum, base_im_carry, lane0_im_sum, lane0_im_carry,
+                            lane1_on ? lane1_im_sum : 40'd0, lane1_on ? lane1_im_carry : 40'd0);
+  assign next1_re = reduce4(base1_re_sum, base1_re_carry, lane1_re_sum, lane1_re_carry);
+  assign next1_im = reduce4(base1_im_sum, base1_im_carry, lane1_im_sum, lane1_im_carry);
 
   always_ff @(posedge clk) begin
-    case (op_a.kind)
-      OP_LS, OP_RES, OP_AUTO, OP_TARGET, OP_RATIO, OP_SWEEP: begin
-        acc0_re <= sum_re;
-        acc0_im <= sum_im;
+    if (accumulate) begin
+      acc_re_sum   <= next_re[39:0];
+      acc_re_carry <= next_re[79:40];
+      acc_im_sum   <= next_im[39:0];
+      acc_im_carry <= next_im[79:40];
+    end
+    if (accumulate1) begin
+      acc1_re_sum   <= next1_re[31:0];
+      acc1_re_carry <= next1_re[71:40];
+      acc1_im_sum   <= next1_im[31:0];
+      acc1_im_carry <= next1_im[71:40];
+    end
+  end
+
+  // stage L: low halves of the accumulators
+
+  logic [20:0] low_re, low_im;
+  logic [16:0] low1_re, low1_im;
+  logic [19:0] high_re_sum, high_re_carry, high_im_sum, high_im_carry;
+  logic [15:0] high1_re_sum, high1_re_carry, high1_im_sum, high1_im_carry;
+
+  always_ff @(posedge clk) begin
+    low_re         <= {1'b0, acc_re_sum[19:0]} + {1'b0, acc_re_carry[19:0]};
+    low_im         <= {1'b0, acc_im_sum[19:0]} + {1'b0, acc_im_carry[19:0]};
+    low1_re        <= {1'b0, acc1_re_sum[15:0]} + {1'b0, acc1_re_carry[15:0]};
+    low1_im        <= {1'b0, acc1_im_sum[15:0]} + {1'b0, acc1_im_carry[15:0]};
+    high_re_sum    <= acc_re_sum[39:20];
+    high_re_carry  <= acc_re_carry[39:20];
+    high_im_sum    <= acc_im_sum[39:20];
+    high_im_carry  <= acc_im_carry[39:20];
+    high1_re_sum   <= acc1_re_sum[31:16];
+    high1_re_carry <= acc1_re_carry[31:16];
+    high1_im_sum   <= acc1_im_sum[31:16];
+    high1_im_carry <= acc1_im_carry[31:16];
+  end
+
+  // stage H: high halves, the resolved sums
+
+  logic signed [39:0] total_re, total_im;
+  logic signed [31:0] total1_re, total1_im;
+  logic [39:0]        resolved_re;
+
+  assign resolved_re = {high_re_sum + high_re_carry + 20'(low_re[20]), low_re[19:0]};
+
+  always_ff @(posedge clk) begin
+    total_re  <= resolved_re;
+    total_im  <= {high_im_sum + high_im_carry + 20'(low_im[20]), low_im[19:0]};
+    total1_re <= {high1_re_sum + high1_re_carry + 16'(low1_re[16]), low1_re[15:0]};
+    total1_im <= {high1_im_sum + high1_im_carry + 16'(low1_im[16]), low1_im[15:0]};
+    if (op_h.kind == OP_ENERGY) begin
+      energy <= resolved_re;
+    end
+  end
+
+  // The output shift of each op is registered at stage H. The diagonal's own
+  // exponent comes from the msb of the previous sum, which is its own.
+  logic [4:0]  diagonal_shift;
+  logic [4:0]  output_shift;
+  logic [4:0]  shift_next;
+  logic [4:0]  msb_shift;
+  logic [5:0]  leading_one;
+
+  always_comb begin
+    leading_one = '0;
+    for (int bit_index = 0; bit_index < 40; bit_index++) begin
+      if (total_re[bit_index]) begin
+        leading_one = 6'(bit_index);
       end
-      OP_ENERGY: begin
-        energy <= sum_re;
-      end
-      default: begin
-      end
+    end
+  end
+
+  assign msb_shift = (leading_one > 6'd14) ? 5'(leading_one - 6'd14) : 5'd0;
+
+  always_comb begin
+    case (op_h.kind)
+      OP_LS:       shift_next = scale_shift;
+      OP_TARGET:   shift_next = diagonal_shift + 5'd4;
+      OP_RATIO:    shift_next = 5'd14;
+      OP_DIAGONAL: shift_next = msb_shift;
+      default:     shift_next = diagonal_shift;
     endcase
-    if (op_a.kind == OP_RES) begin
-      acc1_re <= (op_a.first ? 32'(signed'(x_held[23:16])) <<< 13 : acc1_re) + 32'(lane1_re);
-      acc1_im <= (op_a.first ? 32'(signed'(x_held[31:24])) <<< 13 : acc1_im) + 32'(lane1_im);
+  end
+
+  always_ff @(posedge clk) begin
+    output_shift <= shift_next;
+    if (op_h.kind == OP_DIAGONAL) begin
+      diagonal_shift <= msb_shift;
     end
   end
 
@@ -931,7 +1084,7 @@ module est #(
   logic signed [15:0] result_re;
   logic signed [15:0] result_im;
 
-  assign divider_wide      = op_a.kind == OP_NOISE;
+  assign divider_wide      = op_h.kind == OP_NOISE;
   assign divider_start     = divider_wide | (op_b.kind == OP_DIAGONAL);
   assign divider_numerator = divider_wide ? {energy, 8'd0} : 48'h0000_2000_0000;
   assign divider_divisor   = divider_wide ? noise_divisor : {8'd0, result_re};
@@ -948,100 +1101,98 @@ module est #(
     .quotient  (quotient)
   );
 
-  // stage P: output rounding
+  // stage P: output shift, taps, residuals, correlation entries
 
-  logic [4:0]  diagonal_shift;
-  logic [4:0]  output_shift;
-  logic [4:0]  shift_next;
-  logic [4:0]  msb_shift;
-  logic        output_enable;
-  logic signed [15:0] round_re;
-  logic signed [15:0] round_im;
-  logic [5:0]  leading_one;
+  // A shifted value s rounds to (s + 1) >> 1. The saturation is decided
+  // here on s, so that stage R only adds one to the low 17 bits.
+  logic [16:0] shifted_re, shifted_im;
+  logic [1:0]  clamp_re, clamp_im;
 
-  // Shifting by one place less and then adding one at the bottom rounds half
-  // up with an incrementer instead of an adder.
-  function automatic logic signed [15:0] round_saturate(input logic signed [39:0] value,
-                                                      input logic [4:0] shift);
+  function automatic logic [18:0] shift_clamp(input logic signed [39:0] value, input logic [4:0] shift);
     logic signed [40:0] shifted;
-    logic signed [40:0] rounded;
+    logic               high;
+    logic               low;
     shifted = signed'({value, 1'b0}) >>> shift;
-    rounded = (shifted + 41'sd1) >>> 1;
-    if (~rounded[40] & (|rounded[39:15])) begin
-      round_saturate = 16'sh7FFF;
-    end else if (rounded[40] & ~(&rounded[39:15])) begin
-      round_saturate = -16'sh8000;
+    high    = ~shifted[40] & ((|shifted[39:16]) | (&shifted[15:0]));
+    low     = shifted[40] & ~((&shifted[39:17]) & (shifted[16] | (&shifted[15:0])));
+    shift_clamp = {high, low, shifted[16:0]};
+  endfunction
+
+  // Saturation of a value whose rounding offset is already in the sum.
+  function automatic logic signed [15:0] clamp25(input logic [24:0] value);
+    if (~value[24] & (|value[23:15])) begin
+      clamp25 = 16'sh7FFF;
+    end else if (value[24] & ~(&value[23:15])) begin
+      clamp25 = -16'sh8000;
     end else begin
-      round_saturate = rounded[15:0];
+      clamp25 = value[15:0];
     end
   endfunction
 
-  function automatic logic signed [15:0] residual_round(input logic signed [31:0] value);
-    logic signed [23:0] rounded;
-    rounded = (24'(value >>> 8) + 24'sd1) >>> 1;
-    if (~rounded[23] & (|rounded[22:15])) begin
-      residual_round = 16'sh7FFF;
-    end else if (rounded[23] & ~(&rounded[22:15])) begin
-      residual_round = -16'sh8000;
+  function automatic logic signed [15:0] clamp23(input logic [22:0] value);
+    if (~value[22] & (|value[21:15])) begin
+      clamp23 = 16'sh7FFF;
+    end else if (value[22] & ~(&value[21:15])) begin
+      clamp23 = -16'sh8000;
     end else begin
-      residual_round = rounded[15:0];
+      clamp23 = value[15:0];
     end
   endfunction
 
-  always_comb begin
-    leading_one = '0;
-    for (int bit_index = 0; bit_index < 40; bit_index++) begin
-      if (acc0_re[bit_index]) begin
-        leading_one = 6'(bit_index);
+  logic [18:0] clamp_next_re, clamp_next_im;
+
+  assign clamp_next_re = shift_clamp(total_re, output_shift);
+  assign clamp_next_im = shift_clamp(total_im, output_shift);
+
+  always_ff @(posedge clk) begin
+    shifted_re <= clamp_next_re[16:0];
+    shifted_im <= clamp_next_im[16:0];
+    clamp_re   <= clamp_next_re[18:17];
+    clamp_im   <= clamp_next_im[18:17];
+    if ((op_p.kind == OP_RES) & op_p.last) begin
+      residual0_re <= clamp23(total_re[31:9]);
+      residual0_im <= clamp23(total_im[31:9]);
+      residual1_re <= clamp23(total1_re[31:9]);
+      residual1_im <= clamp23(total1_im[31:9]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_wr_en    <= 1'b0;
+      tap_wr_index <= '0;
+      tap_wr_data  <= '0;
+    end else begin
+      tap_wr_en <= (op_p.kind == OP_SWEEP) & op_p.last & ~(restart | stop);
+      if ((op_p.kind == OP_SWEEP) & op_p.last) begin
+        tap_wr_index <= op_p.dest;
+        tap_wr_data  <= {clamp25(total_im[39:15]), clamp25(total_re[39:15])};
       end
     end
   end
 
-  // The shift of each op is registered at stage A. The diagonal's own
-  // exponent comes straight from the msb of the accumulator.
-  assign msb_shift = (leading_one > 6'd14) ? 5'(leading_one - 6'd14) : 5'd0;
+  // stage R: rounding
+
+  logic output_enable;
+  logic [16:0] rounded_re, rounded_im;
 
   always_comb begin
-    case (op_a.kind)
-      OP_LS:       shift_next = scale_shift;
-      OP_TARGET:   shift_next = diagonal_shift + 5'd4;
-      OP_RATIO:    shift_next = 5'd14;
-      OP_SWEEP:    shift_next = 5'd15;
-      OP_DIAGONAL: shift_next = msb_shift;
-      default:     shift_next = diagonal_shift;
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    output_shift <= shift_next;
-    if (op_a.kind == OP_DIAGONAL) begin
-      diagonal_shift <= msb_shift;
-    end
-  end
-
-  always_comb begin
-    output_enable = op_p.last;
-    if (op_p.kind == OP_DIAGONAL) begin
+    output_enable = op_r.last & (op_r.kind != OP_SWEEP) & (op_r.kind != OP_RES) & (op_r.kind != OP_ENERGY);
+    if (op_r.kind == OP_DIAGONAL) begin
       output_enable = 1'b1;
     end
-    if ((op_p.kind == OP_AUTO) & (op_p.dest == 5'd0)) begin
+    if ((op_r.kind == OP_AUTO) & (op_r.dest == 5'd0)) begin
       output_enable = 1'b0;
     end
   end
 
-  assign round_re = round_saturate(acc0_re, output_shift);
-  assign round_im = round_saturate(acc0_im, output_shift);
+  assign rounded_re = shifted_re + 17'd1;
+  assign rounded_im = shifted_im + 17'd1;
 
   always_ff @(posedge clk) begin
     if (output_enable) begin
-      result_re <= round_re;
-      result_im <= round_im;
-    end
-    if ((op_p.kind == OP_RES) & op_p.last) begin
-      residual0_re <= residual_round(acc0_re[31:0]);
-      residual0_im <= residual_round(acc0_im[31:0]);
-      residual1_re <= residual_round(acc1_re);
-      residual1_im <= residual_round(acc1_im);
+      result_re <= clamp_re[1] ? 16'sh7FFF : (clamp_re[0] ? -16'sh8000 : rounded_re[16:1]);
+      result_im <= clamp_im[1] ? 16'sh7FFF : (clamp_im[0] ? -16'sh8000 : rounded_im[16:1]);
     end
   end
 
@@ -1055,9 +1206,9 @@ module est #(
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 16; entry++) begin
-      if ((op_a.kind == OP_CORR) & (op_a.index == 4'(entry))) begin
-        bank_a_re[entry] <= sum_re[23:0];
-        bank_a_im[entry] <= sum_im[23:0];
+      if ((op_p.kind == OP_CORR) & (op_p.index == 4'(entry))) begin
+        bank_a_re[entry] <= total_re[23:0];
+        bank_a_im[entry] <= total_im[23:0];
       end else if (write_a & (op_b.dest[3:0] == 4'(entry))) begin
         bank_a_re[entry] <= 24'(result_re);
         bank_a_im[entry] <= 24'(result_im);
@@ -1065,20 +1216,6 @@ module est #(
       if (write_b & (op_b.dest[3:0] == 4'(entry))) begin
         bank_b_re[entry] <= result_re;
         bank_b_im[entry] <= result_im;
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tap_wr_en    <= 1'b0;
-      tap_wr_index <= '0;
-      tap_wr_data  <= '0;
-    end else begin
-      tap_wr_en <= (op_p.kind == OP_SWEEP) & op_p.last & ~(restart | stop);
-      if ((op_p.kind == OP_SWEEP) & op_p.last) begin
-        tap_wr_index <= op_p.dest;
-        tap_wr_data  <= {round_im, round_re};
       end
     end
   end
@@ -1095,7 +1232,7 @@ module est #(
       cycles        <= '0;
       elapsed       <= '0;
     end else begin
-      if (op_a.kind == OP_AUTO & op_a.first & (op_a.dest == 5'd0)) begin
+      if (op_m.kind == OP_AUTO & op_m.first & (op_m.dest == 5'd0)) begin
         noise_pending <= quotient;
       end
       if (restart) begin
@@ -1120,23 +1257,47 @@ module est #(
 
   // The noise quotient is complete when the autocorrelation takes it.
   noise_ready: assert property (@(posedge clk) disable iff (!rst_n)
-                   (op_c.kind == OP_AUTO) & op_c.first & (op_c.dest == 5'd0) |-> ~divider_busy);
+                   (op_m.kind == OP_AUTO) & op_m.first & (op_m.dest == 5'd0) |-> ~divider_busy);
 
-  // A sweep never reads a tap whose update is still in flight.
+  // The last energy op never reads a residual that is still in flight.
+  residual_ready: assert property (@(posedge clk) disable iff (!rst_n)
+                   (op_o.kind == OP_ENERGY) & op_o.last |->
+                   ~(((op_m.kind == OP_RES) & op_m.last) | ((op_a.kind == OP_RES) & op_a.last)
+                   | ((op_l.kind == OP_RES) & op_l.last) | ((op_h.kind == OP_RES) & op_h.last)
+                   | ((op_p.kind == OP_RES) & op_p.last)));
+
+  // A sweep never reads a tap whose update is still in flight. A tap on the
+  // write port is forwarded.
+  function automatic logic tap_in_flight(input logic [4:0] index);
+    tap_in_flight = ((op_m.kind == OP_SWEEP) & op_m.last & (op_m.dest == index))
+                  | ((op_a.kind == OP_SWEEP) & op_a.last & (op_a.dest == index))
+                  | ((op_l.kind == OP_SWEEP) & op_l.last & (op_l.dest == index))
+                  | ((op_h.kind == OP_SWEEP) & op_h.last & (op_h.dest == index))
+                  | ((op_p.kind == OP_SWEEP) & op_p.last & (op_p.dest == index));
+  endfunction
+
   tap_ready0: assert property (@(posedge clk) disable iff (!rst_n)
-                   (op_o.kind == OP_SWEEP) & ~op_o.zero0 |->
-                   ~(((op_m.kind == OP_SWEEP) & op_m.last & (op_m.dest == op_o.tap0))
-                   | ((op_c.kind == OP_SWEEP) & op_c.last & (op_c.dest == op_o.tap0))
-                   | ((op_a.kind == OP_SWEEP) & op_a.last & (op_a.dest == op_o.tap0))
-                   | ((op_p.kind == OP_SWEEP) & op_p.last & (op_p.dest == op_o.tap0))
-                   | (tap_wr_en & (tap_wr_index == op_o.tap0))));
+                   (op_o.kind == OP_SWEEP) & ~op_o.zero0 |-> ~tap_in_flight(op_o.tap0));
   tap_ready1: assert property (@(posedge clk) disable iff (!rst_n)
-                   (op_o.kind == OP_SWEEP) & ~op_o.zero1 |->
-                   ~(((op_m.kind == OP_SWEEP) & op_m.last & (op_m.dest == op_o.tap1))
-                   | ((op_c.kind == OP_SWEEP) & op_c.last & (op_c.dest == op_o.tap1))
-                   | ((op_a.kind == OP_SWEEP) & op_a.last & (op_a.dest == op_o.tap1))
-                   | ((op_p.kind == OP_SWEEP) & op_p.last & (op_p.dest == op_o.tap1))
-                   | (tap_wr_en & (tap_wr_index == op_o.tap1))));
+                   (op_o.kind == OP_SWEEP) & ~op_o.zero1 |-> ~tap_in_flight(op_o.tap1));
+
+  // A sweep never reads a ratio whose write-back is still in flight.
+  function automatic logic ratio_in_flight(input logic [3:0] lag);
+    ratio_in_flight = ((op_m.kind == OP_RATIO) & (op_m.dest[3:0] == lag))
+                    | ((op_a.kind == OP_RATIO) & (op_a.dest[3:0] == lag))
+                    | ((op_l.kind == OP_RATIO) & (op_l.dest[3:0] == lag))
+                    | ((op_h.kind == OP_RATIO) & (op_h.dest[3:0] == lag))
+                    | ((op_p.kind == OP_RATIO) & (op_p.dest[3:0] == lag))
+                    | ((op_r.kind == OP_RATIO) & (op_r.dest[3:0] == lag))
+                    | ((op_b.kind == OP_RATIO) & (op_b.dest[3:0] == lag));
+  endfunction
+
+  ratio_ready: assert property (@(posedge clk) disable iff (!rst_n)
+                   (op_o.kind == OP_SWEEP) |-> ~ratio_in_flight(op_o.lag0) & ~ratio_in_flight(op_o.lag1));
+
+  // done follows the last tap write.
+  drain_done: assert property (@(posedge clk) disable iff (!rst_n)
+                   done |-> ~tap_wr_en & ~tap_in_flight(5'(EQ_TAPS - 1)));
 
   // Firmware reaches the Gram memory only while the estimator is idle.
   firmware_idle: assert property (@(posedge clk) disable iff (!rst_n) fw_req |-> ~busy);
