@@ -13,6 +13,7 @@
     "rtl/seq.sv",
     "rtl/est_lane.sv",
     "rtl/est_divider.sv",
+    "rtl/est_resolve.sv",
     "rtl/est.sv",
     "rtl/eq_adder_tree.sv",
     "rtl/eq.sv",

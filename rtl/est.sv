@@ -571,16 +571,6 @@ module est #(
       op_p <= '0;
       op_r <= '0;
       op_b <= '0;
-    end else if (restart | stop) begin
-      op_w <= '0;
-      op_o <= '0;
-      op_m <= '0;
-      op_a <= '0;
-      op_l <= '0;
-      op_h <= '0;
-      op_p <= '0;
-      op_r <= '0;
-      op_b <= '0;
     end else begin
       op_w <= issue ? issue_op : '0;
       op_o <= op_w;
@@ -591,6 +581,17 @@ module est #(
       op_p <= op_h;
       op_r <= op_p;
       op_b <= op_r;
+      if (restart | stop) begin
+        op_w.kind <= OP_NONE;
+        op_o.kind <= OP_NONE;
+        op_m.kind <= OP_NONE;
+        op_a.kind <= OP_NONE;
+        op_l.kind <= OP_NONE;
+        op_h.kind <= OP_NONE;
+        op_p.kind <= OP_NONE;
+        op_r.kind <= OP_NONE;
+        op_b.kind <= OP_NONE;
+      end
     end
   end
 
@@ -622,10 +623,15 @@ module est #(
   // Port 1 of bank A serves the correlation update at stage M and the
   // second sweep lane at stage O; port 1 of bank B serves the target at
   // stage M and the autocorrelation at stage O. The users never overlap.
-  assign a_port0_index = (op_o.kind == OP_SWEEP) ? op_o.lag0 : op_o.index;
-  assign a_port1_index = (op_m.kind == OP_CORR) ? op_m.index : op_o.lag1;
+  // Each index drives a read multiplexer of hundreds of cells, so it is
+  // selected a stage early and comes straight from a register.
+  always_ff @(posedge clk) begin
+    a_port0_index <= (op_w.kind == OP_SWEEP) ? op_w.lag0 : op_w.index;
+    a_port1_index <= (op_o.kind == OP_CORR) ? op_o.index : op_w.lag1;
+    b_port1_index <= (op_o.kind == OP_SWEEP) ? op_o.target : op_w.index_b;
+  end
+
   assign b_port0_index = op_o.index;
-  assign b_port1_index = (op_m.kind == OP_SWEEP) ? op_m.target : op_o.index_b;
 
   assign a_port0_re = bank_a_re[a_port0_index];
   assign a_port0_im = bank_a_im[a_port0_index];
@@ -853,15 +859,19 @@ module est #(
 
   // Start values of a sum, registered beside the products. The sweep and the
   // residual start with half an output LSB, so that their rounding later is
-  // a plain truncation.
+  // a plain truncation. The negated target of a sweep is left as its
+  // complement, and the carry word of the base adds the one.
   logic signed [39:0] preload;
   logic [39:0] start_re, start_im;
   logic [39:0] start_next_re, start_next_im;
+  logic        start_im_plus;
   logic [31:0] start1_re, start1_im;
-  logic        take_start;
-  logic        take_energy;
-  logic        lane1_on;
-  logic        accumulate;
+  logic [1:0]  take_start;
+  logic [1:0]  take_energy;
+  logic [1:0]  take_sum;
+  logic        take_start1;
+  logic [1:0]  lane1_on;
+  logic [1:0]  accumulate;
   logic        accumulate1;
 
   assign preload = 40'(quotient > 32'h0FFF_FFFF ? 32'h0FFF_FFFF : quotient) <<< 10;
@@ -885,22 +895,25 @@ module est #(
       start_next_im = 40'h4000;
       if (op_m.target_valid) begin
         start_next_re = (40'(b_port1_re) <<< 15) | 40'h4000;
-        start_next_im = -(40'(b_port1_im) <<< 15) | 40'h4000;
+        start_next_im = ~(40'(b_port1_im) <<< 15);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    start_re    <= start_next_re;
-    start_im    <= start_next_im;
+    start_re      <= start_next_re;
+    start_im      <= start_next_im;
+    start_im_plus <= (op_m.kind == OP_SWEEP) & op_m.target_valid;
     start1_re   <= (32'(signed'(x_held[23:16])) <<< 13) | 32'h100;
     start1_im   <= (32'(signed'(x_held[31:24])) <<< 13) | 32'h100;
-    take_start  <= (op_m.kind == OP_CORR) | op_m.first;
-    take_energy <= op_m.kind == OP_ENERGY;
-    lane1_on    <= op_m.kind != OP_RES;
-    accumulate  <= (op_m.kind == OP_CORR) | (op_m.kind == OP_LS) | (op_m.kind == OP_RES)
-                 | (op_m.kind == OP_ENERGY) | (op_m.kind == OP_AUTO) | (op_m.kind == OP_TARGET)
-                 | (op_m.kind == OP_RATIO) | (op_m.kind == OP_SWEEP);
+    take_start  <= {2{(op_m.kind == OP_CORR) | op_m.first}};
+    take_energy <= {2{(op_m.kind == OP_ENERGY) & ~op_m.first}};
+    take_sum    <= {2{(op_m.kind != OP_CORR) & (op_m.kind != OP_ENERGY) & ~op_m.first}};
+    take_start1 <= op_m.first;
+    lane1_on    <= {2{op_m.kind != OP_RES}};
+    accumulate  <= {2{(op_m.kind == OP_CORR) | (op_m.kind == OP_LS) | (op_m.kind == OP_RES)
+                    | (op_m.kind == OP_ENERGY) | (op_m.kind == OP_AUTO) | (op_m.kind == OP_TARGET)
+                    | (op_m.kind == OP_RATIO) | (op_m.kind == OP_SWEEP)}};
     accumulate1 <= op_m.kind == OP_RES;
   end
 
@@ -945,48 +958,31 @@ module est #(
   logic [79:0] next1_re;
   logic [79:0] next1_im;
 
-  always_comb begin
-    if (take_start) begin
-      base_re_sum   = start_re;
-      base_re_carry = '0;
-      base_im_sum   = start_im;
-      base_im_carry = '0;
-    end else if (take_energy) begin
-      base_re_sum   = energy;
-      base_re_carry = '0;
-      base_im_sum   = '0;
-      base_im_carry = '0;
-    end else begin
-      base_re_sum   = acc_re_sum;
-      base_re_carry = acc_re_carry;
-      base_im_sum   = acc_im_sum;
-      base_im_carry = acc_im_carry;
-    end
-    if (take_start) begin
-      base1_re_sum   = 40'(start1_re);
-      base1_re_carry = '0;
-      base1_im_sum   = 40'(start1_im);
-      base1_im_carry = '0;
-    end else begin
-      base1_re_sum   = 40'(acc1_re_sum);
-      base1_re_carry = 40'(acc1_re_carry);
-      base1_im_sum   = 40'(acc1_im_sum);
-      base1_im_carry = 40'(acc1_im_carry);
-    end
-  end
+  // Each base is one of three words, picked by three exclusive selects.
+  assign base_re_sum    = ({40{take_start[0]}} & start_re) | ({40{take_energy[0]}} & energy)
+                        | ({40{take_sum[0]}} & acc_re_sum);
+  assign base_re_carry  = {40{take_sum[0]}} & acc_re_carry;
+  assign base_im_sum    = ({40{take_start[1]}} & start_im) | ({40{take_sum[1]}} & acc_im_sum);
+  assign base_im_carry  = ({40{take_sum[1]}} & acc_im_carry) | ({40{take_start[1] & start_im_plus}} & 40'h4001);
+  assign base1_re_sum   = take_start1 ? 40'(start1_re) : 40'(acc1_re_sum);
+  assign base1_re_carry = take_start1 ? 40'd0 : 40'(acc1_re_carry);
+  assign base1_im_sum   = take_start1 ? 40'(start1_im) : 40'(acc1_im_sum);
+  assign base1_im_carry = take_start1 ? 40'd0 : 40'(acc1_im_carry);
 
   // lane 1 has its own accumulator in the residual step
   assign next_re  = reduce6(base_re_sum, base_re_carry, lane0_re_sum, lane0_re_carry,
-                            lane1_on ? lane1_re_sum : 40'd0, lane1_on ? lane1_re_carry : 40'd0);
+                            {40{lane1_on[0]}} & lane1_re_sum, {40{lane1_on[0]}} & lane1_re_carry);
   assign next_im  = reduce6(base_im_sum, base_im_carry, lane0_im_sum, lane0_im_carry,
-                            lane1_on ? lane1_im_sum : 40'd0, lane1_on ? lane1_im_carry : 40'd0);
+                            {40{lane1_on[1]}} & lane1_im_sum, {40{lane1_on[1]}} & lane1_im_carry);
   assign next1_re = reduce4(base1_re_sum, base1_re_carry, lane1_re_sum, lane1_re_carry);
   assign next1_im = reduce4(base1_im_sum, base1_im_carry, lane1_im_sum, lane1_im_carry);
 
   always_ff @(posedge clk) begin
-    if (accumulate) begin
+    if (accumulate[0]) begin
       acc_re_sum   <= next_re[39:0];
       acc_re_carry <= next_re[79:40];
+    end
+    if (accumulate[1]) begin
       acc_im_sum   <= next_im[39:0];
       acc_im_carry <= next_im[79:40];
     end
@@ -998,50 +994,63 @@ module est #(
     end
   end
 
-  // stage L: low halves of the accumulators
-
-  logic [20:0] low_re, low_im;
-  logic [16:0] low1_re, low1_im;
-  logic [19:0] high_re_sum, high_re_carry, high_im_sum, high_im_carry;
-  logic [15:0] high1_re_sum, high1_re_carry, high1_im_sum, high1_im_carry;
-
-  always_ff @(posedge clk) begin
-    low_re         <= {1'b0, acc_re_sum[19:0]} + {1'b0, acc_re_carry[19:0]};
-    low_im         <= {1'b0, acc_im_sum[19:0]} + {1'b0, acc_im_carry[19:0]};
-    low1_re        <= {1'b0, acc1_re_sum[15:0]} + {1'b0, acc1_re_carry[15:0]};
-    low1_im        <= {1'b0, acc1_im_sum[15:0]} + {1'b0, acc1_im_carry[15:0]};
-    high_re_sum    <= acc_re_sum[39:20];
-    high_re_carry  <= acc_re_carry[39:20];
-    high_im_sum    <= acc_im_sum[39:20];
-    high_im_carry  <= acc_im_carry[39:20];
-    high1_re_sum   <= acc1_re_sum[31:16];
-    high1_re_carry <= acc1_re_carry[31:16];
-    high1_im_sum   <= acc1_im_sum[31:16];
-    high1_im_carry <= acc1_im_carry[31:16];
-  end
-
-  // stage H: high halves, the resolved sums
+  // stages L and H: carries resolved, low half first
 
   logic signed [39:0] total_re, total_im;
   logic signed [31:0] total1_re, total1_im;
-  logic [39:0]        resolved_re;
 
-  assign resolved_re = {high_re_sum + high_re_carry + 20'(low_re[20]), low_re[19:0]};
+  est_resolve #(
+    .WIDTH (40),
+    .LOW   (20)
+  ) u_resolve_re (
+    .clk   (clk),
+    .sum   (acc_re_sum),
+    .carry (acc_re_carry),
+    .total (total_re)
+  );
 
+  est_resolve #(
+    .WIDTH (40),
+    .LOW   (20)
+  ) u_resolve_im (
+    .clk   (clk),
+    .sum   (acc_im_sum),
+    .carry (acc_im_carry),
+    .total (total_im)
+  );
+
+  est_resolve #(
+    .WIDTH (32),
+    .LOW   (16)
+  ) u_resolve1_re (
+    .clk   (clk),
+    .sum   (acc1_re_sum),
+    .carry (acc1_re_carry),
+    .total (total1_re)
+  );
+
+  est_resolve #(
+    .WIDTH (32),
+    .LOW   (16)
+  ) u_resolve1_im (
+    .clk   (clk),
+    .sum   (acc1_im_sum),
+    .carry (acc1_im_carry),
+    .total (total1_im)
+  );
+
+  // The energy is the base of the next energy op, at least five cycles later.
   always_ff @(posedge clk) begin
-    total_re  <= resolved_re;
-    total_im  <= {high_im_sum + high_im_carry + 20'(low_im[20]), low_im[19:0]};
-    total1_re <= {high1_re_sum + high1_re_carry + 16'(low1_re[16]), low1_re[15:0]};
-    total1_im <= {high1_im_sum + high1_im_carry + 16'(low1_im[16]), low1_im[15:0]};
-    if (op_h.kind == OP_ENERGY) begin
-      energy <= resolved_re;
+    if (op_p.kind == OP_ENERGY) begin
+      energy <= total_re;
     end
   end
 
   // The output shift of each op is registered at stage H. The diagonal's own
   // exponent comes from the msb of the previous sum, which is its own.
   logic [4:0]  diagonal_shift;
-  logic [4:0]  output_shift;
+  logic [4:0]  output_shift_re;
+  logic [4:0]  output_shift_im;
   logic [4:0]  shift_next;
   logic [4:0]  msb_shift;
   logic [5:0]  leading_one;
@@ -1068,7 +1077,8 @@ module est #(
   end
 
   always_ff @(posedge clk) begin
-    output_shift <= shift_next;
+    output_shift_re <= shift_next;
+    output_shift_im <= shift_next;
     if (op_h.kind == OP_DIAGONAL) begin
       diagonal_shift <= msb_shift;
     end
@@ -1084,9 +1094,22 @@ module est #(
   logic signed [15:0] result_re;
   logic signed [15:0] result_im;
 
-  assign divider_wide      = op_h.kind == OP_NOISE;
-  assign divider_start     = divider_wide | (op_b.kind == OP_DIAGONAL);
-  assign divider_numerator = divider_wide ? {energy, 8'd0} : 48'h0000_2000_0000;
+  // The selects of the divider inputs come from registers.
+  logic divider_reciprocal;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divider_wide       <= 1'b0;
+      divider_reciprocal <= 1'b0;
+    end else begin
+      divider_wide       <= (op_l.kind == OP_NOISE) & ~(restart | stop);
+      divider_reciprocal <= (op_r.kind == OP_DIAGONAL) & ~(restart | stop);
+    end
+  end
+
+  assign divider_start     = divider_wide | divider_reciprocal;
+  // The noise op holds the accumulator, so its own sum is the energy.
+  assign divider_numerator = divider_wide ? {total_re, 8'd0} : 48'h0000_2000_0000;
   assign divider_divisor   = divider_wide ? noise_divisor : {8'd0, result_re};
 
   est_divider u_divider (
@@ -1141,8 +1164,8 @@ module est #(
 
   logic [18:0] clamp_next_re, clamp_next_im;
 
-  assign clamp_next_re = shift_clamp(total_re, output_shift);
-  assign clamp_next_im = shift_clamp(total_im, output_shift);
+  assign clamp_next_re = shift_clamp(total_re, output_shift_re);
+  assign clamp_next_im = shift_clamp(total_im, output_shift_im);
 
   always_ff @(posedge clk) begin
     shifted_re <= clamp_next_re[16:0];
@@ -1177,13 +1200,12 @@ module est #(
   logic [16:0] rounded_re, rounded_im;
 
   always_comb begin
-    output_enable = op_r.last & (op_r.kind != OP_SWEEP) & (op_r.kind != OP_RES) & (op_r.kind != OP_ENERGY);
-    if (op_r.kind == OP_DIAGONAL) begin
-      output_enable = 1'b1;
-    end
-    if ((op_r.kind == OP_AUTO) & (op_r.dest == 5'd0)) begin
-      output_enable = 1'b0;
-    end
+    case (op_r.kind)
+      OP_LS, OP_TARGET, OP_RATIO: output_enable = op_r.last;
+      OP_AUTO:                    output_enable = op_r.last & (op_r.dest != 5'd0);
+      OP_DIAGONAL:                output_enable = 1'b1;
+      default:                    output_enable = 1'b0;
+    endcase
   end
 
   assign rounded_re = shifted_re + 17'd1;
