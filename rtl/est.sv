@@ -698,82 +698,82 @@ module est #(
   assign tap0 = (tap_wr_en & (tap_wr_index == op_o.tap0)) ? tap_wr_data : tap_rd_data0;
   assign tap1 = (tap_wr_en & (tap_wr_index == op_o.tap1)) ? tap_wr_data : tap_rd_data1;
 
-  always_comb begin
-    a0_re = '0;
-    a0_im = '0;
-    b0_re = '0;
-    b0_im = '0;
-    a1_re = '0;
-    a1_im = '0;
-    b1_re = '0;
-    b1_im = '0;
-    case (op_o.kind)
-      OP_CORR: begin
-        a0_re = op_o.mask ? 16'sd0 : x_low_re;
-        a0_im = op_o.mask ? 16'sd0 : x_low_im;
-        b0_re = s0_re;
-        b0_im = s0_im;
-        a1_re = x_high_re;
-        a1_im = x_high_im;
-        b1_re = s1_re;
-        b1_im = s1_im;
-      end
-      OP_LS: begin
-        a0_re = gram_rdata[15:0];
-        a0_im = gram_rdata[31:16];
-        b0_re = c_scaled_re[15:0];
-        b0_im = c_scaled_im[15:0];
-      end
-      OP_RES: begin
-        a0_re = b_port0_re;
-        a0_im = b_port0_im;
-        b0_re = s0_re;
-        b0_im = s0_im;
-        a1_re = b_port0_re;
-        a1_im = b_port0_im;
-        b1_re = s1_re;
-        b1_im = s1_im;
-      end
-      OP_ENERGY: begin
-        a0_re = op_o.mask ? 16'sd0 : residual0_re;
-        a0_im = op_o.mask ? 16'sd0 : residual0_im;
-        b0_re = residual0_re;
-        b0_im = residual0_im;
-        a1_re = residual1_re;
-        a1_im = residual1_im;
-        b1_re = residual1_re;
-        b1_im = residual1_im;
-      end
-      OP_AUTO: begin
-        a0_re = b_port0_re;
-        a0_im = b_port0_im;
-        b0_re = b_port1_re;
-        b0_im = b_port1_im;
-      end
-      OP_TARGET: begin
-        a0_re = b_port0_re;
-        a0_im = b_port0_im;
-        b0_re = reciprocal;
-      end
-      OP_RATIO: begin
-        a0_re = a_port0_re[15:0];
-        a0_im = a_port0_im[15:0];
-        b0_re = reciprocal;
-      end
-      OP_SWEEP: begin
-        a0_re = a_port0_re[15:0];
-        a0_im = a_port0_im[15:0];
-        b0_re = op_o.zero0 ? 16'sd0 : tap0[15:0];
-        b0_im = op_o.zero0 ? 16'sd0 : tap0[31:16];
-        a1_re = a_port1_re[15:0];
-        a1_im = a_port1_im[15:0];
-        b1_re = op_o.zero1 ? 16'sd0 : tap1[15:0];
-        b1_im = op_o.zero1 ? 16'sd0 : tap1[31:16];
-      end
-      default: begin
-      end
-    endcase
+  // One-hot op kinds of stage O, registered at stage W because each drives
+  // an operand multiplexer of about a hundred cells.
+  typedef enum int {
+    SELECT_CORR,
+    SELECT_LS,
+    SELECT_RES,
+    SELECT_ENERGY,
+    SELECT_AUTO,
+    SELECT_TARGET,
+    SELECT_RATIO,
+    SELECT_SWEEP,
+    SELECTS
+  } select_t;
+
+  logic [SELECTS-1:0] select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select <= '0;
+    end else begin
+      select[SELECT_CORR]   <= (op_w.kind == OP_CORR) & ~(restart | stop);
+      select[SELECT_LS]     <= (op_w.kind == OP_LS) & ~(restart | stop);
+      select[SELECT_RES]    <= (op_w.kind == OP_RES) & ~(restart | stop);
+      select[SELECT_ENERGY] <= (op_w.kind == OP_ENERGY) & ~(restart | stop);
+      select[SELECT_AUTO]   <= (op_w.kind == OP_AUTO) & ~(restart | stop);
+      select[SELECT_TARGET] <= (op_w.kind == OP_TARGET) & ~(restart | stop);
+      select[SELECT_RATIO]  <= (op_w.kind == OP_RATIO) & ~(restart | stop);
+      select[SELECT_SWEEP]  <= (op_w.kind == OP_SWEEP) & ~(restart | stop);
+    end
   end
+
+  function automatic logic [15:0] pick(input logic enable, input logic [15:0] value);
+    pick = {16{enable}} & value;
+  endfunction
+
+  logic [15:0] x_masked_re;
+  logic [15:0] x_masked_im;
+  logic [15:0] residual_masked_re;
+  logic [15:0] residual_masked_im;
+  logic [15:0] tap0_re;
+  logic [15:0] tap0_im;
+  logic [15:0] tap1_re;
+  logic [15:0] tap1_im;
+
+  assign x_masked_re        = op_o.mask ? 16'd0 : x_low_re;
+  assign x_masked_im        = op_o.mask ? 16'd0 : x_low_im;
+  assign residual_masked_re = op_o.mask ? 16'd0 : residual0_re;
+  assign residual_masked_im = op_o.mask ? 16'd0 : residual0_im;
+  assign tap0_re            = op_o.zero0 ? 16'd0 : tap0[15:0];
+  assign tap0_im            = op_o.zero0 ? 16'd0 : tap0[31:16];
+  assign tap1_re            = op_o.zero1 ? 16'd0 : tap1[15:0];
+  assign tap1_im            = op_o.zero1 ? 16'd0 : tap1[31:16];
+
+  assign a0_re = pick(select[SELECT_CORR], x_masked_re) | pick(select[SELECT_LS], gram_rdata[15:0])
+               | pick(select[SELECT_RES] | select[SELECT_AUTO] | select[SELECT_TARGET], b_port0_re)
+               | pick(select[SELECT_ENERGY], residual_masked_re)
+               | pick(select[SELECT_RATIO] | select[SELECT_SWEEP], a_port0_re[15:0]);
+  assign a0_im = pick(select[SELECT_CORR], x_masked_im) | pick(select[SELECT_LS], gram_rdata[31:16])
+               | pick(select[SELECT_RES] | select[SELECT_AUTO] | select[SELECT_TARGET], b_port0_im)
+               | pick(select[SELECT_ENERGY], residual_masked_im)
+               | pick(select[SELECT_RATIO] | select[SELECT_SWEEP], a_port0_im[15:0]);
+  assign b0_re = pick(select[SELECT_CORR] | select[SELECT_RES], s0_re) | pick(select[SELECT_LS], c_scaled_re[15:0])
+               | pick(select[SELECT_ENERGY], residual0_re) | pick(select[SELECT_AUTO], b_port1_re)
+               | pick(select[SELECT_TARGET] | select[SELECT_RATIO], reciprocal)
+               | pick(select[SELECT_SWEEP], tap0_re);
+  assign b0_im = pick(select[SELECT_CORR] | select[SELECT_RES], s0_im) | pick(select[SELECT_LS], c_scaled_im[15:0])
+               | pick(select[SELECT_ENERGY], residual0_im) | pick(select[SELECT_AUTO], b_port1_im)
+               | pick(select[SELECT_SWEEP], tap0_im);
+  assign a1_re = pick(select[SELECT_CORR], x_high_re) | pick(select[SELECT_RES], b_port0_re)
+               | pick(select[SELECT_ENERGY], residual1_re) | pick(select[SELECT_SWEEP], a_port1_re[15:0]);
+  assign a1_im = pick(select[SELECT_CORR], x_high_im) | pick(select[SELECT_RES], b_port0_im)
+               | pick(select[SELECT_ENERGY], residual1_im) | pick(select[SELECT_SWEEP], a_port1_im[15:0]);
+  assign b1_re = pick(select[SELECT_CORR] | select[SELECT_RES], s1_re) | pick(select[SELECT_ENERGY], residual1_re)
+               | pick(select[SELECT_SWEEP], tap1_re);
+  assign b1_im = pick(select[SELECT_CORR] | select[SELECT_RES], s1_im) | pick(select[SELECT_ENERGY], residual1_im)
+               | pick(select[SELECT_SWEEP], tap1_im);
 
   assign tap_rd_index0 = (op_o.kind == OP_SWEEP) ? op_o.tap0 : 5'd0;
   assign tap_rd_index1 = (op_o.kind == OP_SWEEP) ? op_o.tap1 : 5'd0;
@@ -870,46 +870,49 @@ module est #(
   logic [1:0]  take_energy;
   logic [1:0]  take_sum;
   logic        take_start1;
+  logic        take_sum1;
   logic [1:0]  lane1_on;
   logic [1:0]  accumulate;
   logic        accumulate1;
 
   assign preload = 40'(quotient > 32'h0FFF_FFFF ? 32'h0FFF_FFFF : quotient) <<< 10;
 
-  always_comb begin
-    start_next_re = 40'd0;
-    start_next_im = 40'd0;
-    if ((op_m.kind == OP_CORR) & ~op_m.mask) begin
-      start_next_re = 40'(a_port1_re);
-      start_next_im = 40'(a_port1_im);
-    end
-    if ((op_m.kind == OP_RES) & op_m.first) begin
-      start_next_re = (40'(signed'(x_held[7:0])) <<< 13) | 40'h100;
-      start_next_im = (40'(signed'(x_held[15:8])) <<< 13) | 40'h100;
-    end
-    if ((op_m.kind == OP_AUTO) & op_m.first & (op_m.dest == 5'd0)) begin
-      start_next_re = preload;
-    end
-    if ((op_m.kind == OP_SWEEP) & op_m.first) begin
-      start_next_re = 40'h4000;
-      start_next_im = 40'h4000;
-      if (op_m.target_valid) begin
-        start_next_re = (40'(b_port1_re) <<< 15) | 40'h4000;
-        start_next_im = ~(40'(b_port1_im) <<< 15);
-      end
-    end
+  // selects of the start value, registered at stage O
+  logic start_correlation;
+  logic start_residual;
+  logic start_preload;
+  logic start_sweep;
+  logic start_target;
+
+  always_ff @(posedge clk) begin
+    start_correlation <= (op_o.kind == OP_CORR) & ~op_o.mask;
+    start_residual    <= (op_o.kind == OP_RES) & op_o.first;
+    start_preload     <= (op_o.kind == OP_AUTO) & op_o.first & (op_o.dest == 5'd0);
+    start_sweep       <= (op_o.kind == OP_SWEEP) & op_o.first & ~op_o.target_valid;
+    start_target      <= (op_o.kind == OP_SWEEP) & op_o.first & op_o.target_valid;
   end
+
+  assign start_next_re = ({40{start_correlation}} & 40'(a_port1_re))
+                       | ({40{start_residual}} & ((40'(signed'(x_held[7:0])) <<< 13) | 40'h100))
+                       | ({40{start_preload}} & preload)
+                       | ({40{start_sweep}} & 40'h4000)
+                       | ({40{start_target}} & ((40'(b_port1_re) <<< 15) | 40'h4000));
+  assign start_next_im = ({40{start_correlation}} & 40'(a_port1_im))
+                       | ({40{start_residual}} & ((40'(signed'(x_held[15:8])) <<< 13) | 40'h100))
+                       | ({40{start_sweep}} & 40'h4000)
+                       | ({40{start_target}} & ~(40'(b_port1_im) <<< 15));
 
   always_ff @(posedge clk) begin
     start_re      <= start_next_re;
     start_im      <= start_next_im;
-    start_im_plus <= (op_m.kind == OP_SWEEP) & op_m.target_valid;
+    start_im_plus <= start_target;
     start1_re   <= (32'(signed'(x_held[23:16])) <<< 13) | 32'h100;
     start1_im   <= (32'(signed'(x_held[31:24])) <<< 13) | 32'h100;
     take_start  <= {2{(op_m.kind == OP_CORR) | op_m.first}};
     take_energy <= {2{(op_m.kind == OP_ENERGY) & ~op_m.first}};
     take_sum    <= {2{(op_m.kind != OP_CORR) & (op_m.kind != OP_ENERGY) & ~op_m.first}};
     take_start1 <= op_m.first;
+    take_sum1   <= ~op_m.first;
     lane1_on    <= {2{op_m.kind != OP_RES}};
     accumulate  <= {2{(op_m.kind == OP_CORR) | (op_m.kind == OP_LS) | (op_m.kind == OP_RES)
                     | (op_m.kind == OP_ENERGY) | (op_m.kind == OP_AUTO) | (op_m.kind == OP_TARGET)
@@ -964,10 +967,10 @@ module est #(
   assign base_re_carry  = {40{take_sum[0]}} & acc_re_carry;
   assign base_im_sum    = ({40{take_start[1]}} & start_im) | ({40{take_sum[1]}} & acc_im_sum);
   assign base_im_carry  = ({40{take_sum[1]}} & acc_im_carry) | ({40{take_start[1] & start_im_plus}} & 40'h4001);
-  assign base1_re_sum   = take_start1 ? 40'(start1_re) : 40'(acc1_re_sum);
-  assign base1_re_carry = take_start1 ? 40'd0 : 40'(acc1_re_carry);
-  assign base1_im_sum   = take_start1 ? 40'(start1_im) : 40'(acc1_im_sum);
-  assign base1_im_carry = take_start1 ? 40'd0 : 40'(acc1_im_carry);
+  assign base1_re_sum   = ({40{take_start1}} & 40'(start1_re)) | ({40{take_sum1}} & 40'(acc1_re_sum));
+  assign base1_re_carry = {40{take_sum1}} & 40'(acc1_re_carry);
+  assign base1_im_sum   = ({40{take_start1}} & 40'(start1_im)) | ({40{take_sum1}} & 40'(acc1_im_sum));
+  assign base1_im_carry = {40{take_sum1}} & 40'(acc1_im_carry);
 
   // lane 1 has its own accumulator in the residual step
   assign next_re  = reduce6(base_re_sum, base_re_carry, lane0_re_sum, lane0_re_carry,
@@ -1049,27 +1052,26 @@ module est #(
   // The output shift of each op is registered at stage H. The diagonal's own
   // exponent comes from the msb of the previous sum, which is its own.
   logic [4:0]  diagonal_shift;
+  logic [4:0]  target_shift;
   logic [4:0]  output_shift_re;
   logic [4:0]  output_shift_im;
   logic [4:0]  shift_next;
   logic [4:0]  msb_shift;
-  logic [5:0]  leading_one;
 
+  // The diagonal sum is never negative, and bits 14 and below give no shift.
   always_comb begin
-    leading_one = '0;
-    for (int bit_index = 0; bit_index < 40; bit_index++) begin
+    msb_shift = '0;
+    for (int bit_index = 15; bit_index < 40; bit_index++) begin
       if (total_re[bit_index]) begin
-        leading_one = 6'(bit_index);
+        msb_shift = 5'(bit_index - 14);
       end
     end
   end
 
-  assign msb_shift = (leading_one > 6'd14) ? 5'(leading_one - 6'd14) : 5'd0;
-
   always_comb begin
     case (op_h.kind)
       OP_LS:       shift_next = scale_shift;
-      OP_TARGET:   shift_next = diagonal_shift + 5'd4;
+      OP_TARGET:   shift_next = target_shift;
       OP_RATIO:    shift_next = 5'd14;
       OP_DIAGONAL: shift_next = msb_shift;
       default:     shift_next = diagonal_shift;
@@ -1082,6 +1084,7 @@ module est #(
     if (op_h.kind == OP_DIAGONAL) begin
       diagonal_shift <= msb_shift;
     end
+    target_shift <= diagonal_shift + 5'd4;
   end
 
   // divider
@@ -1095,19 +1098,16 @@ module est #(
   logic signed [15:0] result_im;
 
   // The selects of the divider inputs come from registers.
-  logic divider_reciprocal;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       divider_wide       <= 1'b0;
-      divider_reciprocal <= 1'b0;
+      divider_start      <= 1'b0;
     end else begin
       divider_wide       <= (op_l.kind == OP_NOISE) & ~(restart | stop);
-      divider_reciprocal <= (op_r.kind == OP_DIAGONAL) & ~(restart | stop);
+      divider_start      <= ((op_l.kind == OP_NOISE) | (op_r.kind == OP_DIAGONAL)) & ~(restart | stop);
     end
   end
 
-  assign divider_start     = divider_wide | divider_reciprocal;
   // The noise op holds the accumulator, so its own sum is the energy.
   assign divider_numerator = divider_wide ? {total_re, 8'd0} : 48'h0000_2000_0000;
   assign divider_divisor   = divider_wide ? noise_divisor : {8'd0, result_re};
@@ -1220,22 +1220,41 @@ module est #(
 
   // stage B: write-back
 
-  logic write_a;
-  logic write_b;
+  // Entry write enables are decoded a stage ahead, the correlation ones at
+  // stage H and the write-back ones at stage R.
+  logic        write_a;
+  logic        write_b;
+  logic [15:0] write_correlation_entry;
+  logic [15:0] write_a_entry;
+  logic [15:0] write_b_entry;
 
-  assign write_a = ((op_b.kind == OP_AUTO) | (op_b.kind == OP_RATIO)) & op_b.last;
-  assign write_b = ((op_b.kind == OP_LS) & op_b.last) | (op_b.kind == OP_TARGET);
+  assign write_a = ((op_r.kind == OP_AUTO) | (op_r.kind == OP_RATIO)) & op_r.last;
+  assign write_b = ((op_r.kind == OP_LS) & op_r.last) | (op_r.kind == OP_TARGET);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_correlation_entry <= '0;
+      write_a_entry           <= '0;
+      write_b_entry           <= '0;
+    end else begin
+      for (int entry = 0; entry < 16; entry++) begin
+        write_correlation_entry[entry] <= (op_h.kind == OP_CORR) & (op_h.index == 4'(entry)) & ~(restart | stop);
+        write_a_entry[entry]           <= write_a & (op_r.dest[3:0] == 4'(entry)) & ~(restart | stop);
+        write_b_entry[entry]           <= write_b & (op_r.dest[3:0] == 4'(entry)) & ~(restart | stop);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 16; entry++) begin
-      if ((op_p.kind == OP_CORR) & (op_p.index == 4'(entry))) begin
+      if (write_correlation_entry[entry]) begin
         bank_a_re[entry] <= total_re[23:0];
         bank_a_im[entry] <= total_im[23:0];
-      end else if (write_a & (op_b.dest[3:0] == 4'(entry))) begin
+      end else if (write_a_entry[entry]) begin
         bank_a_re[entry] <= 24'(result_re);
         bank_a_im[entry] <= 24'(result_im);
       end
-      if (write_b & (op_b.dest[3:0] == 4'(entry))) begin
+      if (write_b_entry[entry]) begin
         bank_b_re[entry] <= result_re;
         bank_b_im[entry] <= result_im;
       end
