@@ -669,8 +669,10 @@ module est #(
 
   logic signed [15:0] a0_re, a0_im, b0_re, b0_im;
   logic signed [15:0] a1_re, a1_im, b1_re, b1_im;
-  logic signed [15:0] op_a0_re, op_a0_im, op_b0_re, op_b0_im;
-  logic signed [15:0] op_a1_re, op_a1_im, op_b1_re, op_b1_im;
+  logic signed [15:0] op_a0_re, op_a0_im, op_a1_re, op_a1_im;
+  logic [15:0]        op_b0_re, op_b0_im, op_b1_re, op_b1_im;
+  logic [7:0]         op_minus0_rr, op_minus0_ii, op_minus0_ri, op_minus0_ir;
+  logic [7:0]         op_minus1_rr, op_minus1_ii, op_minus1_ri, op_minus1_ir;
 
   logic [4:0] scale_shift;
   logic [23:0] noise_divisor;
@@ -785,8 +787,6 @@ module est #(
   logic subtract;
   logic [3:0] negate0;
   logic [3:0] negate1;
-  logic [3:0] op_negate0;
-  logic [3:0] op_negate1;
 
   assign conj_b   = (op_o.kind == OP_CORR) | (op_o.kind == OP_ENERGY) | (op_o.kind == OP_AUTO);
   assign conj_a0  = (op_o.kind == OP_SWEEP) & op_o.conj0;
@@ -795,17 +795,42 @@ module est #(
   assign negate0  = {subtract, ~(conj_b | conj_a0) ^ subtract, conj_b ^ subtract, conj_a0 ^ subtract};
   assign negate1  = {subtract, ~(conj_b | conj_a1) ^ subtract, conj_b ^ subtract, conj_a1 ^ subtract};
 
+  // Radix-4 Booth digits of a multiplier, {two, one} for each pair of bits.
+  // The sign of digit j is bit 2j + 1 of the multiplier.
+  function automatic logic [15:0] booth_digits(input logic [15:0] multiplier);
+    logic [16:0] low_bits;
+    logic [2:0]  triplet;
+    low_bits = {multiplier, 1'b0};
+    for (int digit = 0; digit < 8; digit++) begin
+      triplet = low_bits[2 * digit +: 3];
+      booth_digits[2 * digit]     = triplet[1] ^ triplet[0];
+      booth_digits[2 * digit + 1] = (triplet == 3'b100) | (triplet == 3'b011);
+    end
+  endfunction
+
+  function automatic logic [7:0] booth_signs(input logic [15:0] multiplier, input logic negate);
+    for (int digit = 0; digit < 8; digit++) begin
+      booth_signs[digit] = multiplier[2 * digit + 1] ^ negate;
+    end
+  endfunction
+
   always_ff @(posedge clk) begin
     op_a0_re   <= a0_re;
     op_a0_im   <= a0_im;
-    op_b0_re   <= b0_re;
-    op_b0_im   <= b0_im;
+    op_b0_re   <= booth_digits(b0_re);
+    op_b0_im   <= booth_digits(b0_im);
     op_a1_re   <= a1_re;
     op_a1_im   <= a1_im;
-    op_b1_re   <= b1_re;
-    op_b1_im   <= b1_im;
-    op_negate0 <= negate0;
-    op_negate1 <= negate1;
+    op_b1_re   <= booth_digits(b1_re);
+    op_b1_im   <= booth_digits(b1_im);
+    op_minus0_rr <= booth_signs(b0_re, negate0[3]);
+    op_minus0_ii <= booth_signs(b0_im, negate0[2]);
+    op_minus0_ri <= booth_signs(b0_im, negate0[1]);
+    op_minus0_ir <= booth_signs(b0_re, negate0[0]);
+    op_minus1_rr <= booth_signs(b1_re, negate1[3]);
+    op_minus1_ii <= booth_signs(b1_im, negate1[2]);
+    op_minus1_ri <= booth_signs(b1_im, negate1[1]);
+    op_minus1_ir <= booth_signs(b1_re, negate1[0]);
     if ((op_o.kind == OP_CORR) | (op_o.kind == OP_RES)) begin
       gram_held <= gram_rdata[15:0];
     end
@@ -822,8 +847,10 @@ module est #(
 
   // stage M: products in carry-save form
 
-  logic [39:0] lane0_re_sum, lane0_re_carry, lane0_im_sum, lane0_im_carry;
-  logic [39:0] lane1_re_sum, lane1_re_carry, lane1_im_sum, lane1_im_carry;
+  logic [39:0] lane0_re_word0, lane0_re_word1, lane0_re_word2;
+  logic [39:0] lane0_im_word0, lane0_im_word1, lane0_im_word2;
+  logic [39:0] lane1_re_word0, lane1_re_word1, lane1_re_word2;
+  logic [39:0] lane1_im_word0, lane1_im_word1, lane1_im_word2;
 
   est_lane u_lane0 (
     .clk        (clk),
@@ -831,14 +858,16 @@ module est #(
     .a_im       (op_a0_im),
     .b_re       (op_b0_re),
     .b_im       (op_b0_im),
-    .negate_rr  (op_negate0[3]),
-    .negate_ii  (op_negate0[2]),
-    .negate_ri  (op_negate0[1]),
-    .negate_ir  (op_negate0[0]),
-    .real_sum   (lane0_re_sum),
-    .real_carry (lane0_re_carry),
-    .imag_sum   (lane0_im_sum),
-    .imag_carry (lane0_im_carry)
+    .minus_rr   (op_minus0_rr),
+    .minus_ii   (op_minus0_ii),
+    .minus_ri   (op_minus0_ri),
+    .minus_ir   (op_minus0_ir),
+    .real_word0 (lane0_re_word0),
+    .real_word1 (lane0_re_word1),
+    .real_word2 (lane0_re_word2),
+    .imag_word0 (lane0_im_word0),
+    .imag_word1 (lane0_im_word1),
+    .imag_word2 (lane0_im_word2)
   );
 
   est_lane u_lane1 (
@@ -847,14 +876,16 @@ module est #(
     .a_im       (op_a1_im),
     .b_re       (op_b1_re),
     .b_im       (op_b1_im),
-    .negate_rr  (op_negate1[3]),
-    .negate_ii  (op_negate1[2]),
-    .negate_ri  (op_negate1[1]),
-    .negate_ir  (op_negate1[0]),
-    .real_sum   (lane1_re_sum),
-    .real_carry (lane1_re_carry),
-    .imag_sum   (lane1_im_sum),
-    .imag_carry (lane1_im_carry)
+    .minus_rr   (op_minus1_rr),
+    .minus_ii   (op_minus1_ii),
+    .minus_ri   (op_minus1_ri),
+    .minus_ir   (op_minus1_ir),
+    .real_word0 (lane1_re_word0),
+    .real_word1 (lane1_re_word1),
+    .real_word2 (lane1_re_word2),
+    .imag_word0 (lane1_im_word0),
+    .imag_word1 (lane1_im_word1),
+    .imag_word2 (lane1_im_word2)
   );
 
   // Start values of a sum, registered beside the products. The sweep and the
@@ -867,7 +898,7 @@ module est #(
   logic        start_im_plus;
   logic [31:0] start1_re, start1_im;
   logic [1:0]  take_start;
-  logic [1:0]  take_energy;
+  logic        take_energy;
   logic [1:0]  take_sum;
   logic        take_start1;
   logic        take_sum1;
@@ -909,7 +940,7 @@ module est #(
     start1_re   <= (32'(signed'(x_held[23:16])) <<< 13) | 32'h100;
     start1_im   <= (32'(signed'(x_held[31:24])) <<< 13) | 32'h100;
     take_start  <= {2{(op_m.kind == OP_CORR) | op_m.first}};
-    take_energy <= {2{(op_m.kind == OP_ENERGY) & ~op_m.first}};
+    take_energy <= (op_m.kind == OP_ENERGY) & ~op_m.first;
     take_sum    <= {2{(op_m.kind != OP_CORR) & (op_m.kind != OP_ENERGY) & ~op_m.first}};
     take_start1 <= op_m.first;
     take_sum1   <= ~op_m.first;
@@ -932,23 +963,33 @@ module est #(
     full_add[79:40] = ((first & second) | (first & third) | (second & third)) << 1;
   endfunction
 
-  function automatic logic [79:0] reduce6(input logic [39:0] row0, input logic [39:0] row1,
+  // eight words to two in four levels
+  function automatic logic [79:0] reduce8(input logic [39:0] row0, input logic [39:0] row1,
                                           input logic [39:0] row2, input logic [39:0] row3,
-                                          input logic [39:0] row4, input logic [39:0] row5);
+                                          input logic [39:0] row4, input logic [39:0] row5,
+                                          input logic [39:0] row6, input logic [39:0] row7);
     logic [79:0] first;
     logic [79:0] second;
     logic [79:0] third;
+    logic [79:0] fourth;
+    logic [79:0] fifth;
     first   = full_add(row0, row1, row2);
     second  = full_add(row3, row4, row5);
     third   = full_add(first[39:0], first[79:40], second[39:0]);
-    reduce6 = full_add(third[39:0], third[79:40], second[79:40]);
+    fourth  = full_add(second[79:40], row6, row7);
+    fifth   = full_add(third[39:0], third[79:40], fourth[39:0]);
+    reduce8 = full_add(fifth[39:0], fifth[79:40], fourth[79:40]);
   endfunction
 
-  function automatic logic [79:0] reduce4(input logic [39:0] row0, input logic [39:0] row1,
-                                          input logic [39:0] row2, input logic [39:0] row3);
+  // five words to two in three levels
+  function automatic logic [79:0] reduce5(input logic [39:0] row0, input logic [39:0] row1,
+                                          input logic [39:0] row2, input logic [39:0] row3,
+                                          input logic [39:0] row4);
     logic [79:0] first;
+    logic [79:0] second;
     first   = full_add(row0, row1, row2);
-    reduce4 = full_add(first[39:0], first[79:40], row3);
+    second  = full_add(first[39:0], first[79:40], row3);
+    reduce5 = full_add(second[39:0], second[79:40], row4);
   endfunction
 
   logic [39:0] energy;
@@ -962,7 +1003,7 @@ module est #(
   logic [79:0] next1_im;
 
   // Each base is one of three words, picked by three exclusive selects.
-  assign base_re_sum    = ({40{take_start[0]}} & start_re) | ({40{take_energy[0]}} & energy)
+  assign base_re_sum    = ({40{take_start[0]}} & start_re) | ({40{take_energy}} & energy)
                         | ({40{take_sum[0]}} & acc_re_sum);
   assign base_re_carry  = {40{take_sum[0]}} & acc_re_carry;
   assign base_im_sum    = ({40{take_start[1]}} & start_im) | ({40{take_sum[1]}} & acc_im_sum);
@@ -973,12 +1014,14 @@ module est #(
   assign base1_im_carry = {40{take_sum1}} & 40'(acc1_im_carry);
 
   // lane 1 has its own accumulator in the residual step
-  assign next_re  = reduce6(base_re_sum, base_re_carry, lane0_re_sum, lane0_re_carry,
-                            {40{lane1_on[0]}} & lane1_re_sum, {40{lane1_on[0]}} & lane1_re_carry);
-  assign next_im  = reduce6(base_im_sum, base_im_carry, lane0_im_sum, lane0_im_carry,
-                            {40{lane1_on[1]}} & lane1_im_sum, {40{lane1_on[1]}} & lane1_im_carry);
-  assign next1_re = reduce4(base1_re_sum, base1_re_carry, lane1_re_sum, lane1_re_carry);
-  assign next1_im = reduce4(base1_im_sum, base1_im_carry, lane1_im_sum, lane1_im_carry);
+  assign next_re  = reduce8(base_re_sum, base_re_carry, lane0_re_word0, lane0_re_word1, lane0_re_word2,
+                            {40{lane1_on[0]}} & lane1_re_word0, {40{lane1_on[0]}} & lane1_re_word1,
+                            {40{lane1_on[0]}} & lane1_re_word2);
+  assign next_im  = reduce8(base_im_sum, base_im_carry, lane0_im_word0, lane0_im_word1, lane0_im_word2,
+                            {40{lane1_on[1]}} & lane1_im_word0, {40{lane1_on[1]}} & lane1_im_word1,
+                            {40{lane1_on[1]}} & lane1_im_word2);
+  assign next1_re = reduce5(base1_re_sum, base1_re_carry, lane1_re_word0, lane1_re_word1, lane1_re_word2);
+  assign next1_im = reduce5(base1_im_sum, base1_im_carry, lane1_im_word0, lane1_im_word1, lane1_im_word2);
 
   always_ff @(posedge clk) begin
     if (accumulate[0]) begin
@@ -1323,14 +1366,14 @@ module est #(
                    (op_o.kind == OP_SWEEP) & ~op_o.zero1 |-> ~tap_in_flight(op_o.tap1));
 
   // A sweep never reads a ratio whose write-back is still in flight.
-  function automatic logic ratio_in_flight(input logic [3:0] lag);
-    ratio_in_flight = ((op_m.kind == OP_RATIO) & (op_m.dest[3:0] == lag))
-                    | ((op_a.kind == OP_RATIO) & (op_a.dest[3:0] == lag))
-                    | ((op_l.kind == OP_RATIO) & (op_l.dest[3:0] == lag))
-                    | ((op_h.kind == OP_RATIO) & (op_h.dest[3:0] == lag))
-                    | ((op_p.kind == OP_RATIO) & (op_p.dest[3:0] == lag))
-                    | ((op_r.kind == OP_RATIO) & (op_r.dest[3:0] == lag))
-                    | ((op_b.kind == OP_RATIO) & (op_b.dest[3:0] == lag));
+  function automatic logic ratio_in_flight(input logic [3:0] entry);
+    ratio_in_flight = ((op_m.kind == OP_RATIO) & (op_m.dest[3:0] == entry))
+                    | ((op_a.kind == OP_RATIO) & (op_a.dest[3:0] == entry))
+                    | ((op_l.kind == OP_RATIO) & (op_l.dest[3:0] == entry))
+                    | ((op_h.kind == OP_RATIO) & (op_h.dest[3:0] == entry))
+                    | ((op_p.kind == OP_RATIO) & (op_p.dest[3:0] == entry))
+                    | ((op_r.kind == OP_RATIO) & (op_r.dest[3:0] == entry))
+                    | ((op_b.kind == OP_RATIO) & (op_b.dest[3:0] == entry));
   endfunction
 
   ratio_ready: assert property (@(posedge clk) disable iff (!rst_n)
