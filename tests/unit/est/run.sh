@@ -1,9 +1,13 @@
 #!/bin/sh
-# Builds and runs the estimator unit test at 12, 16 and 24 taps.
+# Builds and runs the estimator unit tests: one lane, then the unit at 12, 16 and 24 taps.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/est
 mkdir -p "$build"
+verilator --binary -Wno-fatal -O2 -j 4 --top-module tb_lane -Mdir "$build/obj_lane" -o tb_lane \
+  "$root/tests/unit/est/tb_lane.sv" "$root/rtl/est_lane.sv" > "$build/build_lane.log" 2>&1 \
+  || { cat "$build/build_lane.log"; exit 1; }
+"$build/obj_lane/tb_lane"
 for taps in 12 16 24; do
   verilator --binary --timing -Wno-fatal -O2 --assert --timescale 1ns/1ps -j 4 \
     -GEQ_TAPS=$taps --top-module tb_est -Mdir "$build/obj_$taps" -o tb_est \
