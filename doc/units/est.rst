@@ -6,7 +6,9 @@ preamble. It forms the least-squares estimate of a 16-tap T/2 channel, the
 noise variance from the fit residual, the autocorrelation of the estimate and
 the MMSE taps, which it solves by Gauss-Seidel in a fixed 8 sweeps. A
 sequencer issues at most one op a cycle into a pipeline of two complex MAC
-lanes with four real 16 x 16 multipliers each. The correlation, the estimate
+lanes with four real 16 x 16 multipliers each. The products and the sums stay
+in carry-save form until two pipeline stages resolve the carries, so no stage
+holds a multiplier and a wide adder together. The correlation, the estimate
 and the autocorrelation are held in two small register files, and the taps
 iterate in the equalizer's shadow taps through the tap port. The Gram memory
 ``u_gram`` (a ``sram_512x32``) is inside the unit and holds the inverse Gram
@@ -150,11 +152,11 @@ their delay to the correlation or residual step.
      - lane 0, one Gram word an op
    * - residual and its energy
      - 912 + 57
-     - 972
+     - 973
      - both, samples 2m and 2m+1 of word m
    * - noise division
      - 1
-     - 34
+     - 36
      - divider, 32 steps
    * - autocorrelation and D
      - 136 + 1
@@ -170,11 +172,11 @@ their delay to the correlation or residual step.
      - both, two taps an op
    * - pipeline drain to ``done``
      -
-     - 8
+     - 9
      -
    * - total (``EST_CYCLES``)
      -
-     - 2,929, 3,377, 4,337
+     - 2,933, 3,381, 4,341
      -
 
 The bound is 6,000 cycles, checked by an assertion in the RTL. In the
@@ -198,38 +200,57 @@ Pipeline
      - op issued, Gram address
    * - W
      - t + 1
-     - Gram read
+     - Gram read, one-hot op kind and register-file read indexes for stage O
    * - O
      - t + 2
-     - operand select into registers, tap port and register-file reads
+     - operand select, tap port and register-file reads, Booth digits of the
+       multipliers with the sign of each product, into registers
    * - M
      - t + 3
-     - four products a lane, registered
-   * - C
-     - t + 4
-     - real and imaginary part of each lane's product, with the sign of the
-       accumulation, and the start value of a sum (correlation entry, target,
-       preload), registered
+     - Booth rows of the four products a lane, reduced to three words a
+       component; the start value of a sum (correlation entry, target,
+       preload, residual sample)
    * - A
+     - t + 4
+     - the lane words and the accumulator's sum and carry words reduced to a
+       new sum and carry
+   * - L
      - t + 5
-     - one three-operand sum per component into the accumulator, a
-       correlation entry or the energy, and the output shift of the op (for
-       the diagonal, from the msb of the accumulator)
-   * - P
+     - carry of the low 20 bits (16 bits for lane 1's residual accumulator)
+   * - H
      - t + 6
-     - rounding shift and saturation, residual rounding
-   * - B
+     - high bits, the resolved sum; output shift of the op (for the diagonal,
+       from the msb of the previous sum)
+   * - P
      - t + 7
-     - write to a register file, the tap port or the divider
-       (``tap_wr_en`` in this cycle)
+     - shift and saturation decision, shadow tap and residual saturation,
+       correlation entry write
+   * - R
+     - t + 8
+     - rounding increment, result register
+   * - B
+     - t + 9
+     - write to a register file, start of the reciprocal division
 
-A tap written by the op issued at t can be read by an op issued at t + 6 or
-later. Each update has at least 6 ops (11 terms at N = 12) and reads the
-previous tap in its last op, so no sweep ever waits. At N = 12 this leaves
-no spare cycle, and a longer pipeline would need a stall there. An assertion checks that
-no sweep op reads a tap with a write in flight. The noise quotient is taken
-at stage C of the first autocorrelation op, which issues 34 cycles after the
-noise op, and the second division (R) runs beside the autocorrelation.
+The sweep and the residual sums start with half an output LSB (2^14 and
+2^8), so their rounding is a truncation and the tap and the residual are
+ready at stage P. For example, a sweep sum of 3 x 2^14 holds 2^16 at stage
+H and gives the tap 2, as round(3 x 2^14, 15) does. The negated target of a
+sweep enters as its one's complement with the one in the carry word.
+
+A tap written by the op issued at t is on the tap port (``tap_wr_en``) at
+t + 8 and in the shadow taps from t + 9. An op issued at t + 6 reads it at
+stage O in cycle t + 8, so the estimator forwards the tap from its write port
+in that one cycle. Each update has at least 6 ops (11 terms at N = 12) and
+reads the previous tap in its last op, so no sweep ever waits. At N = 12 this
+leaves no spare cycle. Assertions check that no sweep op reads a tap or a
+ratio with a write in flight and that the last energy op reads no residual
+in flight. The noise division starts when the noise op reaches stage H,
+where its resolved sum is the energy, and its quotient is taken at stage M
+of the first autocorrelation op, which issues 36 cycles after the noise op.
+The second division (R) runs beside the autocorrelation. Each gap of the
+program is the shortest one, because one cycle less fires the matching
+assertion in the unit bench.
 
 Buffer reads
 ~~~~~~~~~~~~
@@ -391,19 +412,28 @@ reference autocorrelation as image constants, a register file for N lags
 of r(d) instead of 16, the full band in every update and about 450 more
 cycles at 24 taps, so it is not built.
 
-A synthesis of the unit alone (EQ_TAPS = 24, with the flow's Booth and
-prefix-adder mapping at the slow corner) has about 20,600 cells, of which
-7,400 are the two lanes and 2,900 are flops, 1,280 of them in the register
-files. That is well above the 9,000 cells planned for the unit. A timing
-run on that netlist, before any buffering or placement, misses 12.0 ns by
-up to 17 ns. The worst paths start at nets with hundreds of loads (the
-register-file read index and the op decode), which only the flow's buffering
-can judge, so these figures are not a timing result.
+A synthesis of the unit alone at EQ_TAPS = 24, with the flow's recipe at the
+slow corner, has 19,400 cells and 218,300 um2 of cell area, of which 6,000
+cells are the two lanes and 3,530 are flops, 1,280 of them in the register
+files. That is well above the 9,000 cells planned for the unit. A timing run
+on that netlist at 12.0 ns with buffering by gain but no placement, wires or
+scan puts every register-to-register path of the unit at or below 9.0 ns
+arrival plus setup. The slowest are the divider's remainder step (9.0 ns),
+the lane products (7.7 ns) and the cycle counter of ``EST_CYCLES``
+(7.6 ns). These are not a timing result of the placed design.
+
+Each carry resolution is its own module (``est_resolve``), because the flow
+maps gates one module at a time, and inside ``est`` the slowest path of the
+module set the required time of every adder, which then came out as a
+ripple chain. For the same reason every select that drives more than about
+a hundred cells comes straight from a register.
 
 Verification
 ~~~~~~~~~~~~
 
-``tests/unit/est/run.sh`` builds ``tests/unit/est/tb_est.sv`` with Verilator at
+``tests/unit/est/run.sh`` first checks one lane (``tb_lane.sv``) against the
+four signed products on 200,000 operand sets, half of them full-scale
+corners. It then builds ``tests/unit/est/tb_est.sv`` with Verilator at
 N = 12, 16 and 24 and runs the vectors that ``gen_vectors.py`` writes from
 the model. For every run the bench loads the Gram image through the firmware
 port and reads part of it back, models the buffer's grants with the run's busy
