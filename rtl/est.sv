@@ -1,8 +1,8 @@
 // Channel estimator and MMSE tap solver of one packet.
 // A sequencer issues at most one op a cycle into a pipeline of two complex
-// MAC lanes: issue with the Gram read (I), wait (W), operands (O),
-// multiply (M), complex combine (C), accumulate (A), output rounding (P)
-// and write-back (B).
+// MAC lanes: issue with the Gram read (I), wait (W), operands (O), products
+// in carry-save form (M), accumulate (A), carries of the low and the high
+// half (L, H), output shift (P), rounding (R) and write-back (B).
 // The program correlates the preamble with the stored reference, applies
 // the inverse Gram matrix, sums the residual energy, normalizes the
 // autocorrelation by one reciprocal and runs eight Gauss-Seidel sweeps in
@@ -695,8 +695,8 @@ module est #(
   assign c_scaled_im = a_port0_im >>> 7;
   assign reciprocal   = {1'b0, quotient[14:0]};
 
-  // A tap written in the previous cycle is not yet in the shadow registers,
-  // so it is taken from the write port instead.
+  // A tap on the write port reaches the shadow registers only at the end of
+  // this cycle, so it is forwarded from the port.
   assign tap0 = (tap_wr_en & (tap_wr_index == op_o.tap0)) ? tap_wr_data : tap_rd_data0;
   assign tap1 = (tap_wr_en & (tap_wr_index == op_o.tap1)) ? tap_wr_data : tap_rd_data1;
 
