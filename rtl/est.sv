@@ -127,6 +127,9 @@ module est #(
 
   logic [6:0] fetch_count;
   logic [5:0] fetch_word;
+  logic [5:0] fetch_word_next;
+  logic       fetch_open;
+  logic       fetch_open_next;
   logic [1:0] grant_pending;
   logic [1:0] fifo_count;
   logic       claim_pending;
@@ -139,10 +142,13 @@ module est #(
   logic       word_ready;
   logic [1:0] in_flight;
 
+  // The fetch counters follow a grant one cycle late, so that rd_grant, which
+  // arrives late in its cycle, only sets grant_pending. The word and the
+  // open flag of a request right after a grant come from the next values.
   assign in_flight  = {1'b0, grant_pending[0]} + {1'b0, grant_pending[1]};
-  assign rd_req     = (phase != PHASE_IDLE) & (fetch_count != 7'(FETCHES))
+  assign rd_req     = (phase != PHASE_IDLE) & (grant_pending[0] ? fetch_open_next : fetch_open)
                     & ((fifo_count + in_flight) < 2'd2);
-  assign rd_word    = fetch_word;
+  assign rd_word    = grant_pending[0] ? fetch_word_next : fetch_word;
   assign fifo_push  = grant_pending[1] & rd_valid;
   assign word_ready = (fifo_count - {1'b0, claim_pending}) != 2'd0;
 
@@ -150,6 +156,9 @@ module est #(
     if (!rst_n) begin
       fetch_count        <= '0;
       fetch_word         <= 6'd7;
+      fetch_word_next    <= 6'd8;
+      fetch_open         <= 1'b1;
+      fetch_open_next    <= 1'b1;
       grant_pending      <= '0;
       fifo_count         <= '0;
       claim_pending      <= 1'b0;
@@ -158,6 +167,9 @@ module est #(
     end else if (restart) begin
       fetch_count        <= '0;
       fetch_word         <= 6'd7;
+      fetch_word_next    <= 6'd8;
+      fetch_open         <= 1'b1;
+      fetch_open_next    <= 1'b1;
       grant_pending      <= '0;
       fifo_count         <= '0;
       claim_pending      <= 1'b0;
@@ -165,9 +177,12 @@ module est #(
       fifo_read_pointer  <= 1'b0;
     end else begin
       grant_pending <= {grant_pending[0], rd_req & rd_grant};
-      if (rd_req & rd_grant) begin
-        fetch_count <= fetch_count + 7'd1;
-        fetch_word  <= (fetch_word == 6'd63) ? 6'd7 : fetch_word + 6'd1;
+      if (grant_pending[0]) begin
+        fetch_count     <= fetch_count + 7'd1;
+        fetch_word      <= fetch_word_next;
+        fetch_word_next <= (fetch_word_next == 6'd63) ? 6'd7 : fetch_word_next + 6'd1;
+        fetch_open      <= fetch_open_next;
+        fetch_open_next <= fetch_count != 7'(FETCHES - 2);
       end
       fifo_count    <= fifo_count + {1'b0, fifo_push} - {1'b0, fifo_pop};
       claim_pending <= claim_pending ^ word_claim ^ fifo_pop;
