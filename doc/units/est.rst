@@ -259,7 +259,10 @@ The estimator reads words 7 to 63 twice, for the correlation and for the
 residual. It keeps ``rd_req`` up while fewer than two words are held or in
 flight, and takes ``rd_data`` two cycles after each grant into a two-word
 FIFO. The first op of each word waits until its word is in the FIFO, so a late
-grant only delays the program. With at least one grant in every few cycles
+grant only delays the program. Because ``rd_grant`` comes late in its cycle, it
+only sets a pending flag, and the fetch counters advance in the next cycle. A
+request in that cycle takes its word number from a register that already
+holds the next one. With at least one grant in every few cycles
 the FIFO stays ahead, because a word is used for 16 or 17 cycles.
 
 Control
