@@ -1,5 +1,7 @@
 // Restoring divider of the estimator, one quotient bit a cycle.
 // A quotient that does not fit the requested width comes out as all ones.
+// The remainder also steps on overflow, where its value is never used, and
+// is cleared while idle, so that it needs no enable.
 module est_divider (
   input  logic        clk,
   input  logic        rst_n,
@@ -47,15 +49,10 @@ module est_divider (
       remainder    <= {8'd0, head};
       overflow     <= {8'd0, head} >= divisor;
       quotient     <= wide ? numerator[31:0] : {numerator[14:0], 17'd0};
-    end else if (busy) begin
-      if (overflow) begin
-        quotient <= {quotient[30:0], 1'b1};
-      end else if (!difference[25]) begin
-        remainder <= difference[23:0];
-        quotient  <= {quotient[30:0], 1'b1};
-      end else begin
-        remainder <= shifted[23:0];
-        quotient  <= {quotient[30:0], 1'b0};
+    end else begin
+      remainder <= busy ? (difference[25] ? shifted[23:0] : difference[23:0]) : 24'd0;
+      if (busy) begin
+        quotient <= {quotient[30:0], overflow | ~difference[25]};
       end
     end
   end
