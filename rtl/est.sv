@@ -1323,6 +1323,19 @@ module est #(
 
   logic [31:0] noise_pending;
   logic [15:0] elapsed;
+  logic        running;
+
+  // A register copy of busy, so that the phase decode stays out of the
+  // counter's carry chain.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else if (restart) begin
+      running <= 1'b1;
+    end else if (stop | done) begin
+      running <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1336,7 +1349,7 @@ module est #(
       end
       if (restart) begin
         elapsed <= 16'd1;
-      end else if (busy & (elapsed != 16'hFFFF)) begin
+      end else if (running & (elapsed != 16'hFFFF)) begin
         elapsed <= elapsed + 16'd1;
       end
       if (done & ~stop) begin
@@ -1347,6 +1360,9 @@ module est #(
   end
 
   // checks
+
+  // The counter's copy of busy never differs from it.
+  running_busy: assert property (@(posedge clk) disable iff (!rst_n) running == busy);
 
   // The program must finish within its bound.
   cycle_bound: assert property (@(posedge clk) disable iff (!rst_n) busy |-> elapsed <= 16'(CYCLE_BOUND));
