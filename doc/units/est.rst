@@ -416,14 +416,14 @@ of r(d) instead of 16, the full band in every update and about 450 more
 cycles at 24 taps, so it is not built.
 
 A synthesis of the unit alone at EQ_TAPS = 24, with the flow's recipe at the
-slow corner, has 19,350 cells and 218,300 um2 of cell area, of which 6,000
+slow corner, has 19,400 cells and 218,500 um2 of cell area, of which 6,000
 cells are the two lanes and 3,540 are flops, 1,280 of them in the register
 files. That is well above the 9,000 cells planned for the unit. A timing run
 on that netlist at 12.0 ns with buffering by gain but no placement, wires or
 scan puts every register-to-register path of the unit at or below 8.6 ns
-arrival plus setup. The slowest are the divider's remainder step (8.6 ns),
-the cycle counter of ``EST_CYCLES`` (8.6 ns) and the lane products
-(7.5 ns). These are not a timing result of the placed design.
+arrival plus setup. The slowest are the divider's remainder step (8.6 ns)
+and the lane products (7.5 ns), and no path inside ``est`` itself takes
+more than 7.0 ns. These are not a timing result of the placed design.
 
 Each carry resolution is its own module (``est_resolve``), because the flow
 maps gates one module at a time, and inside ``est`` the slowest path of the
