@@ -1,8 +1,8 @@
 // Channel estimator and MMSE tap solver of one packet.
 // A sequencer issues at most one op a cycle into a pipeline of two complex
-// MAC lanes: issue with the Gram read (I), wait (W), operands (O),
-// multiply (M), complex combine (C), accumulate (A), output rounding (P)
-// and write-back (B).
+// MAC lanes: issue with the Gram read (I), wait (W), operands (O), products
+// in carry-save form (M), accumulate (A), carries of the low and the high
+// half (L, H), output shift (P), rounding (R) and write-back (B).
 // The program correlates the preamble with the stored reference, applies
 // the inverse Gram matrix, sums the residual energy, normalizes the
 // autocorrelation by one reciprocal and runs eight Gauss-Seidel sweeps in
@@ -49,9 +49,9 @@ module est #(
 
   // The noise quotient is needed at stage C of the first autocorrelation op,
   // 34 cycles after the noise op issues.
-  localparam logic [5:0] NOISE_GAP  = 6'd33;
-  localparam logic [5:0] ENERGY_GAP = 6'd3;
-  localparam logic [5:0] DRAIN_GAP  = 6'd7;
+  localparam logic [5:0] NOISE_GAP  = 6'd35;
+  localparam logic [5:0] ENERGY_GAP = 6'd4;
+  localparam logic [5:0] DRAIN_GAP  = 6'd8;
 
   typedef enum logic [3:0] {
     OP_NONE,
@@ -127,6 +127,9 @@ module est #(
 
   logic [6:0] fetch_count;
   logic [5:0] fetch_word;
+  logic [5:0] fetch_word_next;
+  logic       fetch_open;
+  logic       fetch_open_next;
   logic [1:0] grant_pending;
   logic [1:0] fifo_count;
   logic       claim_pending;
@@ -139,10 +142,13 @@ module est #(
   logic       word_ready;
   logic [1:0] in_flight;
 
+  // The fetch counters follow a grant one cycle late, so that rd_grant, which
+  // arrives late in its cycle, only sets grant_pending. The word and the
+  // open flag of a request right after a grant come from the next values.
   assign in_flight  = {1'b0, grant_pending[0]} + {1'b0, grant_pending[1]};
-  assign rd_req     = (phase != PHASE_IDLE) & (fetch_count != 7'(FETCHES))
+  assign rd_req     = (phase != PHASE_IDLE) & (grant_pending[0] ? fetch_open_next : fetch_open)
                     & ((fifo_count + in_flight) < 2'd2);
-  assign rd_word    = fetch_word;
+  assign rd_word    = grant_pending[0] ? fetch_word_next : fetch_word;
   assign fifo_push  = grant_pending[1] & rd_valid;
   assign word_ready = (fifo_count - {1'b0, claim_pending}) != 2'd0;
 
@@ -150,6 +156,9 @@ module est #(
     if (!rst_n) begin
       fetch_count        <= '0;
       fetch_word         <= 6'd7;
+      fetch_word_next    <= 6'd8;
+      fetch_open         <= 1'b1;
+      fetch_open_next    <= 1'b1;
       grant_pending      <= '0;
       fifo_count         <= '0;
       claim_pending      <= 1'b0;
@@ -158,6 +167,9 @@ module est #(
     end else if (restart) begin
       fetch_count        <= '0;
       fetch_word         <= 6'd7;
+      fetch_word_next    <= 6'd8;
+      fetch_open         <= 1'b1;
+      fetch_open_next    <= 1'b1;
       grant_pending      <= '0;
       fifo_count         <= '0;
       claim_pending      <= 1'b0;
@@ -165,9 +177,12 @@ module est #(
       fifo_read_pointer  <= 1'b0;
     end else begin
       grant_pending <= {grant_pending[0], rd_req & rd_grant};
-      if (rd_req & rd_grant) begin
-        fetch_count <= fetch_count + 7'd1;
-        fetch_word  <= (fetch_word == 6'd63) ? 6'd7 : fetch_word + 6'd1;
+      if (grant_pending[0]) begin
+        fetch_count     <= fetch_count + 7'd1;
+        fetch_word      <= fetch_word_next;
+        fetch_word_next <= (fetch_word_next == 6'd63) ? 6'd7 : fetch_word_next + 6'd1;
+        fetch_open      <= fetch_open_next;
+        fetch_open_next <= fetch_count != 7'(FETCHES - 2);
       end
       fifo_count    <= fifo_count + {1'b0, fifo_push} - {1'b0, fifo_pop};
       claim_pending <= claim_pending ^ word_claim ^ fifo_pop;
@@ -267,8 +282,13 @@ module est #(
       PHASE_CONST: begin
         issue         = 1'b1;
         issue_read    = 1'b1;
-        issue_op.kind = step[0] ? OP_DIVISOR_WORD : OP_SCALE_WORD;
-        issue_address = step[0] ? DIVISOR_WORD : SCALE_WORD;
+        if (step[0]) begin
+          issue_op.kind = OP_DIVISOR_WORD;
+          issue_address = DIVISOR_WORD;
+        end else begin
+          issue_op.kind = OP_SCALE_WORD;
+          issue_address = SCALE_WORD;
+        end
       end
       PHASE_CORR, PHASE_RES: begin
         issue         = (step != 5'd0) | word_ready;
@@ -303,6 +323,7 @@ module est #(
       PHASE_ENERGY: begin
         issue         = gap == 6'd0;
         issue_op.kind = OP_ENERGY;
+        issue_op.last = 1'b1;
       end
       PHASE_NOISE: begin
         issue         = 1'b1;
@@ -547,9 +568,11 @@ module est #(
   op_t op_w;
   op_t op_o;
   op_t op_m;
-  op_t op_c;
   op_t op_a;
+  op_t op_l;
+  op_t op_h;
   op_t op_p;
+  op_t op_r;
   op_t op_b;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -557,26 +580,33 @@ module est #(
       op_w <= '0;
       op_o <= '0;
       op_m <= '0;
-      op_c <= '0;
       op_a <= '0;
+      op_l <= '0;
+      op_h <= '0;
       op_p <= '0;
-      op_b <= '0;
-    end else if (restart | stop) begin
-      op_w <= '0;
-      op_o <= '0;
-      op_m <= '0;
-      op_c <= '0;
-      op_a <= '0;
-      op_p <= '0;
+      op_r <= '0;
       op_b <= '0;
     end else begin
       op_w <= issue ? issue_op : '0;
       op_o <= op_w;
       op_m <= op_o;
-      op_c <= op_m;
-      op_a <= op_c;
-      op_p <= op_a;
-      op_b <= op_p;
+      op_a <= op_m;
+      op_l <= op_a;
+      op_h <= op_l;
+      op_p <= op_h;
+      op_r <= op_p;
+      op_b <= op_r;
+      if (restart | stop) begin
+        op_w.kind <= OP_NONE;
+        op_o.kind <= OP_NONE;
+        op_m.kind <= OP_NONE;
+        op_a.kind <= OP_NONE;
+        op_l.kind <= OP_NONE;
+        op_h.kind <= OP_NONE;
+        op_p.kind <= OP_NONE;
+        op_r.kind <= OP_NONE;
+        op_b.kind <= OP_NONE;
+      end
     end
   end
 
@@ -605,13 +635,18 @@ module est #(
   logic signed [15:0] b_port1_re;
   logic signed [15:0] b_port1_im;
 
-  // Port 1 of bank A serves the correlation update at stage C and the
+  // Port 1 of bank A serves the correlation update at stage M and the
   // second sweep lane at stage O; port 1 of bank B serves the target at
-  // stage C and the autocorrelation at stage O. The users never overlap.
-  assign a_port0_index = (op_o.kind == OP_SWEEP) ? op_o.lag0 : op_o.index;
-  assign a_port1_index = (op_c.kind == OP_CORR) ? op_c.index : op_o.lag1;
+  // stage M and the autocorrelation at stage O. The users never overlap.
+  // Each index drives a read multiplexer of hundreds of cells, so it is
+  // selected a stage early and comes straight from a register.
+  always_ff @(posedge clk) begin
+    a_port0_index <= (op_w.kind == OP_SWEEP) ? op_w.lag0 : op_w.index;
+    a_port1_index <= (op_o.kind == OP_CORR) ? op_o.index : op_w.lag1;
+    b_port1_index <= (op_o.kind == OP_SWEEP) ? op_o.target : op_w.index_b;
+  end
+
   assign b_port0_index = op_o.index;
-  assign b_port1_index = (op_c.kind == OP_SWEEP) ? op_c.target : op_o.index_b;
 
   assign a_port0_re = bank_a_re[a_port0_index];
   assign a_port0_im = bank_a_im[a_port0_index];
@@ -644,11 +679,15 @@ module est #(
   logic signed [15:0] residual1_im;
   logic [31:0]        quotient;
   logic signed [15:0] reciprocal;
+  logic [31:0]        tap0;
+  logic [31:0]        tap1;
 
   logic signed [15:0] a0_re, a0_im, b0_re, b0_im;
   logic signed [15:0] a1_re, a1_im, b1_re, b1_im;
-  logic signed [15:0] op_a0_re, op_a0_im, op_b0_re, op_b0_im;
-  logic signed [15:0] op_a1_re, op_a1_im, op_b1_re, op_b1_im;
+  logic signed [15:0] op_a0_re, op_a0_im, op_a1_re, op_a1_im;
+  logic [15:0]        op_b0_re, op_b0_im, op_b1_re, op_b1_im;
+  logic [7:0]         op_minus0_rr, op_minus0_ii, op_minus0_ri, op_minus0_ir;
+  logic [7:0]         op_minus1_rr, op_minus1_ii, op_minus1_ri, op_minus1_ir;
 
   logic [4:0] scale_shift;
   logic [23:0] noise_divisor;
@@ -671,95 +710,142 @@ module est #(
   assign c_scaled_im = a_port0_im >>> 7;
   assign reciprocal   = {1'b0, quotient[14:0]};
 
-  always_comb begin
-    a0_re = '0;
-    a0_im = '0;
-    b0_re = '0;
-    b0_im = '0;
-    a1_re = '0;
-    a1_im = '0;
-    b1_re = '0;
-    b1_im = '0;
-    case (op_o.kind)
-      OP_CORR: begin
-        a0_re = op_o.mask ? 16'sd0 : x_low_re;
-        a0_im = op_o.mask ? 16'sd0 : x_low_im;
-        b0_re = s0_re;
-        b0_im = s0_im;
-        a1_re = x_high_re;
-        a1_im = x_high_im;
-        b1_re = s1_re;
-        b1_im = s1_im;
-      end
-      OP_LS: begin
-        a0_re = gram_rdata[15:0];
-        a0_im = gram_rdata[31:16];
-        b0_re = c_scaled_re[15:0];
-        b0_im = c_scaled_im[15:0];
-      end
-      OP_RES: begin
-        a0_re = b_port0_re;
-        a0_im = b_port0_im;
-        b0_re = s0_re;
-        b0_im = s0_im;
-        a1_re = b_port0_re;
-        a1_im = b_port0_im;
-        b1_re = s1_re;
-        b1_im = s1_im;
-      end
-      OP_ENERGY: begin
-        a0_re = op_o.mask ? 16'sd0 : residual0_re;
-        a0_im = op_o.mask ? 16'sd0 : residual0_im;
-        b0_re = residual0_re;
-        b0_im = residual0_im;
-        a1_re = residual1_re;
-        a1_im = residual1_im;
-        b1_re = residual1_re;
-        b1_im = residual1_im;
-      end
-      OP_AUTO: begin
-        a0_re = b_port0_re;
-        a0_im = b_port0_im;
-        b0_re = b_port1_re;
-        b0_im = b_port1_im;
-      end
-      OP_TARGET: begin
-        a0_re = b_port0_re;
-        a0_im = b_port0_im;
-        b0_re = reciprocal;
-      end
-      OP_RATIO: begin
-        a0_re = a_port0_re[15:0];
-        a0_im = a_port0_im[15:0];
-        b0_re = reciprocal;
-      end
-      OP_SWEEP: begin
-        a0_re = a_port0_re[15:0];
-        a0_im = a_port0_im[15:0];
-        b0_re = op_o.zero0 ? 16'sd0 : tap_rd_data0[15:0];
-        b0_im = op_o.zero0 ? 16'sd0 : tap_rd_data0[31:16];
-        a1_re = a_port1_re[15:0];
-        a1_im = a_port1_im[15:0];
-        b1_re = op_o.zero1 ? 16'sd0 : tap_rd_data1[15:0];
-        b1_im = op_o.zero1 ? 16'sd0 : tap_rd_data1[31:16];
-      end
-      default: begin
-      end
-    endcase
+  // A tap on the write port reaches the shadow registers only at the end of
+  // this cycle, so it is forwarded from the port.
+  assign tap0 = (tap_wr_en & (tap_wr_index == op_o.tap0)) ? tap_wr_data : tap_rd_data0;
+  assign tap1 = (tap_wr_en & (tap_wr_index == op_o.tap1)) ? tap_wr_data : tap_rd_data1;
+
+  // One-hot op kinds of stage O, registered at stage W because each drives
+  // an operand multiplexer of about a hundred cells.
+  typedef enum int {
+    SELECT_CORR,
+    SELECT_LS,
+    SELECT_RES,
+    SELECT_ENERGY,
+    SELECT_AUTO,
+    SELECT_TARGET,
+    SELECT_RATIO,
+    SELECT_SWEEP,
+    SELECTS
+  } select_t;
+
+  logic [SELECTS-1:0] select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select <= '0;
+    end else begin
+      select[SELECT_CORR]   <= (op_w.kind == OP_CORR) & ~(restart | stop);
+      select[SELECT_LS]     <= (op_w.kind == OP_LS) & ~(restart | stop);
+      select[SELECT_RES]    <= (op_w.kind == OP_RES) & ~(restart | stop);
+      select[SELECT_ENERGY] <= (op_w.kind == OP_ENERGY) & ~(restart | stop);
+      select[SELECT_AUTO]   <= (op_w.kind == OP_AUTO) & ~(restart | stop);
+      select[SELECT_TARGET] <= (op_w.kind == OP_TARGET) & ~(restart | stop);
+      select[SELECT_RATIO]  <= (op_w.kind == OP_RATIO) & ~(restart | stop);
+      select[SELECT_SWEEP]  <= (op_w.kind == OP_SWEEP) & ~(restart | stop);
+    end
   end
+
+  function automatic logic [15:0] pick(input logic enable, input logic [15:0] value);
+    pick = {16{enable}} & value;
+  endfunction
+
+  logic [15:0] x_masked_re;
+  logic [15:0] x_masked_im;
+  logic [15:0] residual_masked_re;
+  logic [15:0] residual_masked_im;
+  logic [15:0] tap0_re;
+  logic [15:0] tap0_im;
+  logic [15:0] tap1_re;
+  logic [15:0] tap1_im;
+
+  assign x_masked_re        = op_o.mask ? 16'd0 : x_low_re;
+  assign x_masked_im        = op_o.mask ? 16'd0 : x_low_im;
+  assign residual_masked_re = op_o.mask ? 16'd0 : residual0_re;
+  assign residual_masked_im = op_o.mask ? 16'd0 : residual0_im;
+  assign tap0_re            = op_o.zero0 ? 16'd0 : tap0[15:0];
+  assign tap0_im            = op_o.zero0 ? 16'd0 : tap0[31:16];
+  assign tap1_re            = op_o.zero1 ? 16'd0 : tap1[15:0];
+  assign tap1_im            = op_o.zero1 ? 16'd0 : tap1[31:16];
+
+  assign a0_re = pick(select[SELECT_CORR], x_masked_re) | pick(select[SELECT_LS], gram_rdata[15:0])
+               | pick(select[SELECT_RES] | select[SELECT_AUTO] | select[SELECT_TARGET], b_port0_re)
+               | pick(select[SELECT_ENERGY], residual_masked_re)
+               | pick(select[SELECT_RATIO] | select[SELECT_SWEEP], a_port0_re[15:0]);
+  assign a0_im = pick(select[SELECT_CORR], x_masked_im) | pick(select[SELECT_LS], gram_rdata[31:16])
+               | pick(select[SELECT_RES] | select[SELECT_AUTO] | select[SELECT_TARGET], b_port0_im)
+               | pick(select[SELECT_ENERGY], residual_masked_im)
+               | pick(select[SELECT_RATIO] | select[SELECT_SWEEP], a_port0_im[15:0]);
+  assign b0_re = pick(select[SELECT_CORR] | select[SELECT_RES], s0_re) | pick(select[SELECT_LS], c_scaled_re[15:0])
+               | pick(select[SELECT_ENERGY], residual0_re) | pick(select[SELECT_AUTO], b_port1_re)
+               | pick(select[SELECT_TARGET] | select[SELECT_RATIO], reciprocal)
+               | pick(select[SELECT_SWEEP], tap0_re);
+  assign b0_im = pick(select[SELECT_CORR] | select[SELECT_RES], s0_im) | pick(select[SELECT_LS], c_scaled_im[15:0])
+               | pick(select[SELECT_ENERGY], residual0_im) | pick(select[SELECT_AUTO], b_port1_im)
+               | pick(select[SELECT_SWEEP], tap0_im);
+  assign a1_re = pick(select[SELECT_CORR], x_high_re) | pick(select[SELECT_RES], b_port0_re)
+               | pick(select[SELECT_ENERGY], residual1_re) | pick(select[SELECT_SWEEP], a_port1_re[15:0]);
+  assign a1_im = pick(select[SELECT_CORR], x_high_im) | pick(select[SELECT_RES], b_port0_im)
+               | pick(select[SELECT_ENERGY], residual1_im) | pick(select[SELECT_SWEEP], a_port1_im[15:0]);
+  assign b1_re = pick(select[SELECT_CORR] | select[SELECT_RES], s1_re) | pick(select[SELECT_ENERGY], residual1_re)
+               | pick(select[SELECT_SWEEP], tap1_re);
+  assign b1_im = pick(select[SELECT_CORR] | select[SELECT_RES], s1_im) | pick(select[SELECT_ENERGY], residual1_im)
+               | pick(select[SELECT_SWEEP], tap1_im);
 
   assign tap_rd_index0 = (op_o.kind == OP_SWEEP) ? op_o.tap0 : 5'd0;
   assign tap_rd_index1 = (op_o.kind == OP_SWEEP) ? op_o.tap1 : 5'd0;
 
+  // signs of the four real products of each lane
+  logic conj_b;
+  logic conj_a0;
+  logic conj_a1;
+  logic subtract;
+  logic [3:0] negate0;
+  logic [3:0] negate1;
+
+  assign conj_b   = (op_o.kind == OP_CORR) | (op_o.kind == OP_ENERGY) | (op_o.kind == OP_AUTO);
+  assign conj_a0  = (op_o.kind == OP_SWEEP) & op_o.conj0;
+  assign conj_a1  = (op_o.kind == OP_SWEEP) & op_o.conj1;
+  assign subtract = (op_o.kind == OP_RES) | (op_o.kind == OP_SWEEP);
+  assign negate0  = {subtract, ~(conj_b | conj_a0) ^ subtract, conj_b ^ subtract, conj_a0 ^ subtract};
+  assign negate1  = {subtract, ~(conj_b | conj_a1) ^ subtract, conj_b ^ subtract, conj_a1 ^ subtract};
+
+  // Radix-4 Booth digits of a multiplier, {two, one} for each pair of bits.
+  // The sign of digit j is bit 2j + 1 of the multiplier.
+  function automatic logic [15:0] booth_digits(input logic [15:0] multiplier);
+    logic [16:0] low_bits;
+    logic [2:0]  triplet;
+    low_bits = {multiplier, 1'b0};
+    for (int digit = 0; digit < 8; digit++) begin
+      triplet = low_bits[2 * digit +: 3];
+      booth_digits[2 * digit]     = triplet[1] ^ triplet[0];
+      booth_digits[2 * digit + 1] = (triplet == 3'b100) | (triplet == 3'b011);
+    end
+  endfunction
+
+  function automatic logic [7:0] booth_signs(input logic [15:0] multiplier, input logic negate);
+    for (int digit = 0; digit < 8; digit++) begin
+      booth_signs[digit] = multiplier[2 * digit + 1] ^ negate;
+    end
+  endfunction
+
   always_ff @(posedge clk) begin
-    op_a0_re <= a0_re;
-    op_a0_im <= a0_im;
-    op_b0_re <= b0_re;
-    op_b0_im <= b0_im;
-    op_a1_re <= a1_re;
-    op_a1_im <= a1_im;
-    op_b1_re <= b1_re;
-    op_b1_im <= b1_im;
+    op_a0_re   <= a0_re;
+    op_a0_im   <= a0_im;
+    op_b0_re   <= booth_digits(b0_re);
+    op_b0_im   <= booth_digits(b0_im);
+    op_a1_re   <= a1_re;
+    op_a1_im   <= a1_im;
+    op_b1_re   <= booth_digits(b1_re);
+    op_b1_im   <= booth_digits(b1_im);
+    op_minus0_rr <= booth_signs(b0_re, negate0[3]);
+    op_minus0_ii <= booth_signs(b0_im, negate0[2]);
+    op_minus0_ri <= booth_signs(b0_im, negate0[1]);
+    op_minus0_ir <= booth_signs(b0_re, negate0[0]);
+    op_minus1_rr <= booth_signs(b1_re, negate1[3]);
+    op_minus1_ii <= booth_signs(b1_im, negate1[2]);
+    op_minus1_ri <= booth_signs(b1_im, negate1[1]);
+    op_minus1_ir <= booth_signs(b1_re, negate1[0]);
     if ((op_o.kind == OP_CORR) | (op_o.kind == OP_RES)) begin
       gram_held <= gram_rdata[15:0];
     end
@@ -774,151 +860,289 @@ module est #(
     end
   end
 
-  // stage M: products
+  // stage M: products in carry-save form
 
-  logic signed [31:0] lane0_rr, lane0_ii, lane0_ri, lane0_ir;
-  logic signed [31:0] lane1_rr, lane1_ii, lane1_ri, lane1_ir;
+  logic [39:0] lane0_re_word0, lane0_re_word1, lane0_re_word2;
+  logic [39:0] lane0_im_word0, lane0_im_word1, lane0_im_word2;
+  logic [39:0] lane1_re_word0, lane1_re_word1, lane1_re_word2;
+  logic [39:0] lane1_im_word0, lane1_im_word1, lane1_im_word2;
 
   est_lane u_lane0 (
-    .clk  (clk),
-    .a_re (op_a0_re),
-    .a_im (op_a0_im),
-    .b_re (op_b0_re),
-    .b_im (op_b0_im),
-    .rr   (lane0_rr),
-    .ii   (lane0_ii),
-    .ri   (lane0_ri),
-    .ir   (lane0_ir)
+    .clk        (clk),
+    .a_re       (op_a0_re),
+    .a_im       (op_a0_im),
+    .b_re       (op_b0_re),
+    .b_im       (op_b0_im),
+    .minus_rr   (op_minus0_rr),
+    .minus_ii   (op_minus0_ii),
+    .minus_ri   (op_minus0_ri),
+    .minus_ir   (op_minus0_ir),
+    .real_word0 (lane0_re_word0),
+    .real_word1 (lane0_re_word1),
+    .real_word2 (lane0_re_word2),
+    .imag_word0 (lane0_im_word0),
+    .imag_word1 (lane0_im_word1),
+    .imag_word2 (lane0_im_word2)
   );
 
   est_lane u_lane1 (
-    .clk  (clk),
-    .a_re (op_a1_re),
-    .a_im (op_a1_im),
-    .b_re (op_b1_re),
-    .b_im (op_b1_im),
-    .rr   (lane1_rr),
-    .ii   (lane1_ii),
-    .ri   (lane1_ri),
-    .ir   (lane1_ir)
+    .clk        (clk),
+    .a_re       (op_a1_re),
+    .a_im       (op_a1_im),
+    .b_re       (op_b1_re),
+    .b_im       (op_b1_im),
+    .minus_rr   (op_minus1_rr),
+    .minus_ii   (op_minus1_ii),
+    .minus_ri   (op_minus1_ri),
+    .minus_ir   (op_minus1_ir),
+    .real_word0 (lane1_re_word0),
+    .real_word1 (lane1_re_word1),
+    .real_word2 (lane1_re_word2),
+    .imag_word0 (lane1_im_word0),
+    .imag_word1 (lane1_im_word1),
+    .imag_word2 (lane1_im_word2)
   );
 
-  // stage C: complex combine
-
-  // Each lane's real and imaginary parts leave this stage with the sign of
-  // the accumulation already applied, so stage A adds three operands.
-  logic conj_b;
-  logic conj_a0;
-  logic conj_a1;
-  logic subtract;
-  logic signed [32:0] term0_re, term0_im;
-  logic signed [32:0] term1_re, term1_im;
-  logic signed [32:0] lane0_re, lane0_im;
-  logic signed [32:0] lane1_re, lane1_im;
-
-  assign conj_b   = (op_c.kind == OP_CORR) | (op_c.kind == OP_ENERGY) | (op_c.kind == OP_AUTO);
-  assign conj_a0  = (op_c.kind == OP_SWEEP) & op_c.conj0;
-  assign conj_a1  = (op_c.kind == OP_SWEEP) & op_c.conj1;
-  assign subtract = (op_c.kind == OP_RES) | (op_c.kind == OP_SWEEP);
-
-  function automatic logic signed [32:0] combine(input logic signed [31:0] first,
-                                                 input logic signed [31:0] second,
-                                                 input logic negate_first,
-                                                 input logic negate_second);
-    logic signed [32:0] left;
-    logic signed [32:0] right;
-    left    = 33'(first) ^ {33{negate_first}};
-    right   = 33'(second) ^ {33{negate_second}};
-    combine = left + right + 33'(negate_first) + 33'(negate_second);
-  endfunction
-
-  assign term0_re = combine(lane0_rr, lane0_ii, subtract, ~(conj_b | conj_a0) ^ subtract);
-  assign term0_im = combine(lane0_ri, lane0_ir, conj_b ^ subtract, conj_a0 ^ subtract);
-  assign term1_re = combine(lane1_rr, lane1_ii, subtract, ~(conj_b | conj_a1) ^ subtract);
-  assign term1_im = combine(lane1_ri, lane1_ir, conj_b ^ subtract, conj_a1 ^ subtract);
-
-  // Accumulation bases that do not depend on the previous op are registered
-  // here, which keeps the register-file reads out of stage A.
+  // Start values of a sum, registered beside the products. The sweep and the
+  // residual start with half an output LSB, so that their rounding later is
+  // a plain truncation. The negated target of a sweep is left as its
+  // complement, and the carry word of the base adds the one.
   logic signed [39:0] preload;
-  logic signed [39:0] start_re, start_im;
-  logic signed [39:0] start_next_re, start_next_im;
+  logic [39:0] start_re, start_im;
+  logic [39:0] start_next_re, start_next_im;
+  logic        start_im_plus;
+  logic [31:0] start1_re, start1_im;
+  logic [1:0]  take_start;
+  logic        take_energy;
+  logic [1:0]  take_sum;
+  logic        take_start1;
+  logic        take_sum1;
+  logic [1:0]  lane1_on;
+  logic [1:0]  accumulate;
+  logic        accumulate1;
 
   assign preload = 40'(quotient > 32'h0FFF_FFFF ? 32'h0FFF_FFFF : quotient) <<< 10;
 
-  always_comb begin
-    start_next_re = 40'sd0;
-    start_next_im = 40'sd0;
-    if ((op_c.kind == OP_CORR) & ~op_c.mask) begin
-      start_next_re = 40'(a_port1_re);
-      start_next_im = 40'(a_port1_im);
-    end
-    if ((op_c.kind == OP_RES) & op_c.first) begin
-      start_next_re = 40'(signed'(x_held[7:0])) <<< 13;
-      start_next_im = 40'(signed'(x_held[15:8])) <<< 13;
-    end
-    if ((op_c.kind == OP_AUTO) & op_c.first & (op_c.dest == 5'd0)) begin
-      start_next_re = preload;
-    end
-    if ((op_c.kind == OP_SWEEP) & op_c.first & op_c.target_valid) begin
-      start_next_re = 40'(b_port1_re) <<< 15;
-      start_next_im = -(40'(b_port1_im) <<< 15);
-    end
-  end
+  // selects of the start value, registered at stage O
+  logic start_correlation;
+  logic start_residual;
+  logic start_preload;
+  logic start_sweep;
+  logic start_target;
 
   always_ff @(posedge clk) begin
-    lane0_re <= term0_re;
-    lane0_im <= term0_im;
-    lane1_re <= term1_re;
-    lane1_im <= term1_im;
-    start_re <= start_next_re;
-    start_im <= start_next_im;
+    start_correlation <= (op_o.kind == OP_CORR) & ~op_o.mask;
+    start_residual    <= (op_o.kind == OP_RES) & op_o.first;
+    start_preload     <= (op_o.kind == OP_AUTO) & op_o.first & (op_o.dest == 5'd0);
+    start_sweep       <= (op_o.kind == OP_SWEEP) & op_o.first & ~op_o.target_valid;
+    start_target      <= (op_o.kind == OP_SWEEP) & op_o.first & op_o.target_valid;
   end
 
-  // stage A: accumulate
+  assign start_next_re = ({40{start_correlation}} & 40'(a_port1_re))
+                       | ({40{start_residual}} & ((40'(signed'(x_held[7:0])) <<< 13) | 40'h100))
+                       | ({40{start_preload}} & preload)
+                       | ({40{start_sweep}} & 40'h4000)
+                       | ({40{start_target}} & ((40'(b_port1_re) <<< 15) | 40'h4000));
+  assign start_next_im = ({40{start_correlation}} & 40'(a_port1_im))
+                       | ({40{start_residual}} & ((40'(signed'(x_held[15:8])) <<< 13) | 40'h100))
+                       | ({40{start_sweep}} & 40'h4000)
+                       | ({40{start_target}} & ~(40'(b_port1_im) <<< 15));
 
-  // One three-operand sum per component serves the main accumulator, the
-  // correlation entries and the residual energy.
-  logic signed [39:0] acc0_re, acc0_im;
-  logic signed [31:0] acc1_re, acc1_im;
-  logic signed [39:0] energy;
-  logic signed [39:0] base_re, base_im;
-  logic signed [39:0] sum_re, sum_im;
-  logic               lane1_on;
-
-  always_comb begin
-    if ((op_a.kind == OP_CORR) | op_a.first) begin
-      base_re = start_re;
-      base_im = start_im;
-    end else if (op_a.kind == OP_ENERGY) begin
-      base_re = energy;
-      base_im = 40'sd0;
-    end else begin
-      base_re = acc0_re;
-      base_im = acc0_im;
-    end
+  always_ff @(posedge clk) begin
+    start_re      <= start_next_re;
+    start_im      <= start_next_im;
+    start_im_plus <= start_target;
+    start1_re   <= (32'(signed'(x_held[23:16])) <<< 13) | 32'h100;
+    start1_im   <= (32'(signed'(x_held[31:24])) <<< 13) | 32'h100;
+    take_start  <= {2{(op_m.kind == OP_CORR) | op_m.first}};
+    take_energy <= (op_m.kind == OP_ENERGY) & ~op_m.first;
+    take_sum    <= {2{(op_m.kind != OP_CORR) & (op_m.kind != OP_ENERGY) & ~op_m.first}};
+    take_start1 <= op_m.first;
+    take_sum1   <= ~op_m.first;
+    lane1_on    <= {2{op_m.kind != OP_RES}};
+    accumulate  <= {2{(op_m.kind == OP_CORR) | (op_m.kind == OP_LS) | (op_m.kind == OP_RES)
+                    | (op_m.kind == OP_ENERGY) | (op_m.kind == OP_AUTO) | (op_m.kind == OP_TARGET)
+                    | (op_m.kind == OP_RATIO) | (op_m.kind == OP_SWEEP)}};
+    accumulate1 <= op_m.kind == OP_RES;
   end
+
+  // stage A: accumulate in carry-save form
+
+  // The accumulators keep a sum and a carry word, and the products join them
+  // through full-adder levels only. The carries are resolved in stages L and
+  // H, which also yield the correlation entries and the energy.
+  function automatic logic [79:0] full_add(input logic [39:0] first,
+                                           input logic [39:0] second,
+                                           input logic [39:0] third);
+    full_add[39:0]  = first ^ second ^ third;
+    full_add[79:40] = ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
+
+  // eight words to two in four levels
+  function automatic logic [79:0] reduce8(input logic [39:0] row0, input logic [39:0] row1,
+                                          input logic [39:0] row2, input logic [39:0] row3,
+                                          input logic [39:0] row4, input logic [39:0] row5,
+                                          input logic [39:0] row6, input logic [39:0] row7);
+    logic [79:0] first;
+    logic [79:0] second;
+    logic [79:0] third;
+    logic [79:0] fourth;
+    logic [79:0] fifth;
+    first   = full_add(row0, row1, row2);
+    second  = full_add(row3, row4, row5);
+    third   = full_add(first[39:0], first[79:40], second[39:0]);
+    fourth  = full_add(second[79:40], row6, row7);
+    fifth   = full_add(third[39:0], third[79:40], fourth[39:0]);
+    reduce8 = full_add(fifth[39:0], fifth[79:40], fourth[79:40]);
+  endfunction
+
+  // five words to two in three levels
+  function automatic logic [79:0] reduce5(input logic [39:0] row0, input logic [39:0] row1,
+                                          input logic [39:0] row2, input logic [39:0] row3,
+                                          input logic [39:0] row4);
+    logic [79:0] first;
+    logic [79:0] second;
+    first   = full_add(row0, row1, row2);
+    second  = full_add(first[39:0], first[79:40], row3);
+    reduce5 = full_add(second[39:0], second[79:40], row4);
+  endfunction
+
+  logic [39:0] energy;
+  logic [39:0] acc_re_sum, acc_re_carry, acc_im_sum, acc_im_carry;
+  logic [31:0] acc1_re_sum, acc1_re_carry, acc1_im_sum, acc1_im_carry;
+  logic [39:0] base_re_sum, base_re_carry, base_im_sum, base_im_carry;
+  logic [39:0] base1_re_sum, base1_re_carry, base1_im_sum, base1_im_carry;
+  logic [79:0] next_re;
+  logic [79:0] next_im;
+  logic [79:0] next1_re;
+  logic [79:0] next1_im;
+
+  // Each base is one of three words, picked by three exclusive selects.
+  assign base_re_sum    = ({40{take_start[0]}} & start_re) | ({40{take_energy}} & energy)
+                        | ({40{take_sum[0]}} & acc_re_sum);
+  assign base_re_carry  = {40{take_sum[0]}} & acc_re_carry;
+  assign base_im_sum    = ({40{take_start[1]}} & start_im) | ({40{take_sum[1]}} & acc_im_sum);
+  assign base_im_carry  = ({40{take_sum[1]}} & acc_im_carry) | ({40{take_start[1] & start_im_plus}} & 40'h4001);
+  assign base1_re_sum   = ({40{take_start1}} & 40'(start1_re)) | ({40{take_sum1}} & 40'(acc1_re_sum));
+  assign base1_re_carry = {40{take_sum1}} & 40'(acc1_re_carry);
+  assign base1_im_sum   = ({40{take_start1}} & 40'(start1_im)) | ({40{take_sum1}} & 40'(acc1_im_sum));
+  assign base1_im_carry = {40{take_sum1}} & 40'(acc1_im_carry);
 
   // lane 1 has its own accumulator in the residual step
-  assign lane1_on = op_a.kind != OP_RES;
-  assign sum_re   = base_re + 40'(lane0_re) + (lane1_on ? 40'(lane1_re) : 40'sd0);
-  assign sum_im   = base_im + 40'(lane0_im) + (lane1_on ? 40'(lane1_im) : 40'sd0);
+  assign next_re  = reduce8(base_re_sum, base_re_carry, lane0_re_word0, lane0_re_word1, lane0_re_word2,
+                            {40{lane1_on[0]}} & lane1_re_word0, {40{lane1_on[0]}} & lane1_re_word1,
+                            {40{lane1_on[0]}} & lane1_re_word2);
+  assign next_im  = reduce8(base_im_sum, base_im_carry, lane0_im_word0, lane0_im_word1, lane0_im_word2,
+                            {40{lane1_on[1]}} & lane1_im_word0, {40{lane1_on[1]}} & lane1_im_word1,
+                            {40{lane1_on[1]}} & lane1_im_word2);
+  assign next1_re = reduce5(base1_re_sum, base1_re_carry, lane1_re_word0, lane1_re_word1, lane1_re_word2);
+  assign next1_im = reduce5(base1_im_sum, base1_im_carry, lane1_im_word0, lane1_im_word1, lane1_im_word2);
 
   always_ff @(posedge clk) begin
-    case (op_a.kind)
-      OP_LS, OP_RES, OP_AUTO, OP_TARGET, OP_RATIO, OP_SWEEP: begin
-        acc0_re <= sum_re;
-        acc0_im <= sum_im;
-      end
-      OP_ENERGY: begin
-        energy <= sum_re;
-      end
-      default: begin
-      end
-    endcase
-    if (op_a.kind == OP_RES) begin
-      acc1_re <= (op_a.first ? 32'(signed'(x_held[23:16])) <<< 13 : acc1_re) + 32'(lane1_re);
-      acc1_im <= (op_a.first ? 32'(signed'(x_held[31:24])) <<< 13 : acc1_im) + 32'(lane1_im);
+    if (accumulate[0]) begin
+      acc_re_sum   <= next_re[39:0];
+      acc_re_carry <= next_re[79:40];
     end
+    if (accumulate[1]) begin
+      acc_im_sum   <= next_im[39:0];
+      acc_im_carry <= next_im[79:40];
+    end
+    if (accumulate1) begin
+      acc1_re_sum   <= next1_re[31:0];
+      acc1_re_carry <= next1_re[71:40];
+      acc1_im_sum   <= next1_im[31:0];
+      acc1_im_carry <= next1_im[71:40];
+    end
+  end
+
+  // stages L and H: carries resolved, low half first
+
+  logic signed [39:0] total_re, total_im;
+  logic signed [31:0] total1_re, total1_im;
+
+  est_resolve #(
+    .WIDTH (40),
+    .LOW   (20)
+  ) u_resolve_re (
+    .clk   (clk),
+    .sum   (acc_re_sum),
+    .carry (acc_re_carry),
+    .total (total_re)
+  );
+
+  est_resolve #(
+    .WIDTH (40),
+    .LOW   (20)
+  ) u_resolve_im (
+    .clk   (clk),
+    .sum   (acc_im_sum),
+    .carry (acc_im_carry),
+    .total (total_im)
+  );
+
+  est_resolve #(
+    .WIDTH (32),
+    .LOW   (16)
+  ) u_resolve1_re (
+    .clk   (clk),
+    .sum   (acc1_re_sum),
+    .carry (acc1_re_carry),
+    .total (total1_re)
+  );
+
+  est_resolve #(
+    .WIDTH (32),
+    .LOW   (16)
+  ) u_resolve1_im (
+    .clk   (clk),
+    .sum   (acc1_im_sum),
+    .carry (acc1_im_carry),
+    .total (total1_im)
+  );
+
+  // The energy is the base of the next energy op, at least five cycles later.
+  always_ff @(posedge clk) begin
+    if (op_p.kind == OP_ENERGY) begin
+      energy <= total_re;
+    end
+  end
+
+  // The output shift of each op is registered at stage H. The diagonal's own
+  // exponent comes from the msb of the previous sum, which is its own.
+  logic [4:0]  diagonal_shift;
+  logic [4:0]  target_shift;
+  logic [4:0]  output_shift_re;
+  logic [4:0]  output_shift_im;
+  logic [4:0]  shift_next;
+  logic [4:0]  msb_shift;
+
+  // The diagonal sum is never negative, and bits 14 and below give no shift.
+  always_comb begin
+    msb_shift = '0;
+    for (int bit_index = 15; bit_index < 40; bit_index++) begin
+      if (total_re[bit_index]) begin
+        msb_shift = 5'(bit_index - 14);
+      end
+    end
+  end
+
+  always_comb begin
+    case (op_h.kind)
+      OP_LS:       shift_next = scale_shift;
+      OP_TARGET:   shift_next = target_shift;
+      OP_RATIO:    shift_next = 5'd14;
+      OP_DIAGONAL: shift_next = msb_shift;
+      default:     shift_next = diagonal_shift;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    output_shift_re <= shift_next;
+    output_shift_im <= shift_next;
+    if (op_h.kind == OP_DIAGONAL) begin
+      diagonal_shift <= msb_shift;
+    end
+    target_shift <= diagonal_shift + 5'd4;
   end
 
   // divider
@@ -931,9 +1155,19 @@ module est #(
   logic signed [15:0] result_re;
   logic signed [15:0] result_im;
 
-  assign divider_wide      = op_a.kind == OP_NOISE;
-  assign divider_start     = divider_wide | (op_b.kind == OP_DIAGONAL);
-  assign divider_numerator = divider_wide ? {energy, 8'd0} : 48'h0000_2000_0000;
+  // The selects of the divider inputs come from registers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divider_wide       <= 1'b0;
+      divider_start      <= 1'b0;
+    end else begin
+      divider_wide       <= (op_l.kind == OP_NOISE) & ~(restart | stop);
+      divider_start      <= ((op_l.kind == OP_NOISE) | (op_r.kind == OP_DIAGONAL)) & ~(restart | stop);
+    end
+  end
+
+  // The noise op holds the accumulator, so its own sum is the energy.
+  assign divider_numerator = divider_wide ? {total_re, 8'd0} : 48'h0000_2000_0000;
   assign divider_divisor   = divider_wide ? noise_divisor : {8'd0, result_re};
 
   est_divider u_divider (
@@ -948,124 +1182,59 @@ module est #(
     .quotient  (quotient)
   );
 
-  // stage P: output rounding
+  // stage P: output shift, taps, residuals, correlation entries
 
-  logic [4:0]  diagonal_shift;
-  logic [4:0]  output_shift;
-  logic [4:0]  shift_next;
-  logic [4:0]  msb_shift;
-  logic        output_enable;
-  logic signed [15:0] round_re;
-  logic signed [15:0] round_im;
-  logic [5:0]  leading_one;
+  // A shifted value s rounds to (s + 1) >> 1. The saturation is decided
+  // here on s, so that stage R only adds one to the low 17 bits.
+  logic [16:0] shifted_re, shifted_im;
+  logic [1:0]  clamp_re, clamp_im;
 
-  // Shifting by one place less and then adding one at the bottom rounds half
-  // up with an incrementer instead of an adder.
-  function automatic logic signed [15:0] round_saturate(input logic signed [39:0] value,
-                                                      input logic [4:0] shift);
+  function automatic logic [18:0] shift_clamp(input logic signed [39:0] value, input logic [4:0] shift);
     logic signed [40:0] shifted;
-    logic signed [40:0] rounded;
+    logic               high;
+    logic               low;
     shifted = signed'({value, 1'b0}) >>> shift;
-    rounded = (shifted + 41'sd1) >>> 1;
-    if (~rounded[40] & (|rounded[39:15])) begin
-      round_saturate = 16'sh7FFF;
-    end else if (rounded[40] & ~(&rounded[39:15])) begin
-      round_saturate = -16'sh8000;
+    high    = ~shifted[40] & ((|shifted[39:16]) | (&shifted[15:0]));
+    low     = shifted[40] & ~((&shifted[39:17]) & (shifted[16] | (&shifted[15:0])));
+    shift_clamp = {high, low, shifted[16:0]};
+  endfunction
+
+  // Saturation of a value whose rounding offset is already in the sum.
+  function automatic logic signed [15:0] clamp25(input logic [24:0] value);
+    if (~value[24] & (|value[23:15])) begin
+      clamp25 = 16'sh7FFF;
+    end else if (value[24] & ~(&value[23:15])) begin
+      clamp25 = -16'sh8000;
     end else begin
-      round_saturate = rounded[15:0];
+      clamp25 = value[15:0];
     end
   endfunction
 
-  function automatic logic signed [15:0] residual_round(input logic signed [31:0] value);
-    logic signed [23:0] rounded;
-    rounded = (24'(value >>> 8) + 24'sd1) >>> 1;
-    if (~rounded[23] & (|rounded[22:15])) begin
-      residual_round = 16'sh7FFF;
-    end else if (rounded[23] & ~(&rounded[22:15])) begin
-      residual_round = -16'sh8000;
+  function automatic logic signed [15:0] clamp23(input logic [22:0] value);
+    if (~value[22] & (|value[21:15])) begin
+      clamp23 = 16'sh7FFF;
+    end else if (value[22] & ~(&value[21:15])) begin
+      clamp23 = -16'sh8000;
     end else begin
-      residual_round = rounded[15:0];
+      clamp23 = value[15:0];
     end
   endfunction
 
-  always_comb begin
-    leading_one = '0;
-    for (int bit_index = 0; bit_index < 40; bit_index++) begin
-      if (acc0_re[bit_index]) begin
-        leading_one = 6'(bit_index);
-      end
-    end
-  end
+  logic [18:0] clamp_next_re, clamp_next_im;
 
-  // The shift of each op is registered at stage A. The diagonal's own
-  // exponent comes straight from the msb of the accumulator.
-  assign msb_shift = (leading_one > 6'd14) ? 5'(leading_one - 6'd14) : 5'd0;
-
-  always_comb begin
-    case (op_a.kind)
-      OP_LS:       shift_next = scale_shift;
-      OP_TARGET:   shift_next = diagonal_shift + 5'd4;
-      OP_RATIO:    shift_next = 5'd14;
-      OP_SWEEP:    shift_next = 5'd15;
-      OP_DIAGONAL: shift_next = msb_shift;
-      default:     shift_next = diagonal_shift;
-    endcase
-  end
+  assign clamp_next_re = shift_clamp(total_re, output_shift_re);
+  assign clamp_next_im = shift_clamp(total_im, output_shift_im);
 
   always_ff @(posedge clk) begin
-    output_shift <= shift_next;
-    if (op_a.kind == OP_DIAGONAL) begin
-      diagonal_shift <= msb_shift;
-    end
-  end
-
-  always_comb begin
-    output_enable = op_p.last;
-    if (op_p.kind == OP_DIAGONAL) begin
-      output_enable = 1'b1;
-    end
-    if ((op_p.kind == OP_AUTO) & (op_p.dest == 5'd0)) begin
-      output_enable = 1'b0;
-    end
-  end
-
-  assign round_re = round_saturate(acc0_re, output_shift);
-  assign round_im = round_saturate(acc0_im, output_shift);
-
-  always_ff @(posedge clk) begin
-    if (output_enable) begin
-      result_re <= round_re;
-      result_im <= round_im;
-    end
+    shifted_re <= clamp_next_re[16:0];
+    shifted_im <= clamp_next_im[16:0];
+    clamp_re   <= clamp_next_re[18:17];
+    clamp_im   <= clamp_next_im[18:17];
     if ((op_p.kind == OP_RES) & op_p.last) begin
-      residual0_re <= residual_round(acc0_re[31:0]);
-      residual0_im <= residual_round(acc0_im[31:0]);
-      residual1_re <= residual_round(acc1_re);
-      residual1_im <= residual_round(acc1_im);
-    end
-  end
-
-  // stage B: write-back
-
-  logic write_a;
-  logic write_b;
-
-  assign write_a = ((op_b.kind == OP_AUTO) | (op_b.kind == OP_RATIO)) & op_b.last;
-  assign write_b = ((op_b.kind == OP_LS) & op_b.last) | (op_b.kind == OP_TARGET);
-
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 16; entry++) begin
-      if ((op_a.kind == OP_CORR) & (op_a.index == 4'(entry))) begin
-        bank_a_re[entry] <= sum_re[23:0];
-        bank_a_im[entry] <= sum_im[23:0];
-      end else if (write_a & (op_b.dest[3:0] == 4'(entry))) begin
-        bank_a_re[entry] <= 24'(result_re);
-        bank_a_im[entry] <= 24'(result_im);
-      end
-      if (write_b & (op_b.dest[3:0] == 4'(entry))) begin
-        bank_b_re[entry] <= result_re;
-        bank_b_im[entry] <= result_im;
-      end
+      residual0_re <= clamp23(total_re[31:9]);
+      residual0_im <= clamp23(total_im[31:9]);
+      residual1_re <= clamp23(total1_re[31:9]);
+      residual1_im <= clamp23(total1_im[31:9]);
     end
   end
 
@@ -1078,7 +1247,74 @@ module est #(
       tap_wr_en <= (op_p.kind == OP_SWEEP) & op_p.last & ~(restart | stop);
       if ((op_p.kind == OP_SWEEP) & op_p.last) begin
         tap_wr_index <= op_p.dest;
-        tap_wr_data  <= {round_im, round_re};
+        tap_wr_data  <= {clamp25(total_im[39:15]), clamp25(total_re[39:15])};
+      end
+    end
+  end
+
+  // stage R: rounding
+
+  logic output_enable;
+  logic [16:0] rounded_re, rounded_im;
+
+  always_comb begin
+    case (op_r.kind)
+      OP_LS, OP_TARGET, OP_RATIO: output_enable = op_r.last;
+      OP_AUTO:                    output_enable = op_r.last & (op_r.dest != 5'd0);
+      OP_DIAGONAL:                output_enable = 1'b1;
+      default:                    output_enable = 1'b0;
+    endcase
+  end
+
+  assign rounded_re = shifted_re + 17'd1;
+  assign rounded_im = shifted_im + 17'd1;
+
+  always_ff @(posedge clk) begin
+    if (output_enable) begin
+      result_re <= clamp_re[1] ? 16'sh7FFF : (clamp_re[0] ? -16'sh8000 : rounded_re[16:1]);
+      result_im <= clamp_im[1] ? 16'sh7FFF : (clamp_im[0] ? -16'sh8000 : rounded_im[16:1]);
+    end
+  end
+
+  // stage B: write-back
+
+  // Entry write enables are decoded a stage ahead, the correlation ones at
+  // stage H and the write-back ones at stage R.
+  logic        write_a;
+  logic        write_b;
+  logic [15:0] write_correlation_entry;
+  logic [15:0] write_a_entry;
+  logic [15:0] write_b_entry;
+
+  assign write_a = ((op_r.kind == OP_AUTO) | (op_r.kind == OP_RATIO)) & op_r.last;
+  assign write_b = ((op_r.kind == OP_LS) & op_r.last) | (op_r.kind == OP_TARGET);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_correlation_entry <= '0;
+      write_a_entry           <= '0;
+      write_b_entry           <= '0;
+    end else begin
+      for (int entry = 0; entry < 16; entry++) begin
+        write_correlation_entry[entry] <= (op_h.kind == OP_CORR) & (op_h.index == 4'(entry)) & ~(restart | stop);
+        write_a_entry[entry]           <= write_a & (op_r.dest[3:0] == 4'(entry)) & ~(restart | stop);
+        write_b_entry[entry]           <= write_b & (op_r.dest[3:0] == 4'(entry)) & ~(restart | stop);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 16; entry++) begin
+      if (write_correlation_entry[entry]) begin
+        bank_a_re[entry] <= total_re[23:0];
+        bank_a_im[entry] <= total_im[23:0];
+      end else if (write_a_entry[entry]) begin
+        bank_a_re[entry] <= 24'(result_re);
+        bank_a_im[entry] <= 24'(result_im);
+      end
+      if (write_b_entry[entry]) begin
+        bank_b_re[entry] <= result_re;
+        bank_b_im[entry] <= result_im;
       end
     end
   end
@@ -1087,6 +1323,19 @@ module est #(
 
   logic [31:0] noise_pending;
   logic [15:0] elapsed;
+  logic        running;
+
+  // A register copy of busy, so that the phase decode stays out of the
+  // counter's carry chain.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else if (restart) begin
+      running <= 1'b1;
+    end else if (stop | done) begin
+      running <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1095,12 +1344,12 @@ module est #(
       cycles        <= '0;
       elapsed       <= '0;
     end else begin
-      if (op_a.kind == OP_AUTO & op_a.first & (op_a.dest == 5'd0)) begin
+      if (op_m.kind == OP_AUTO & op_m.first & (op_m.dest == 5'd0)) begin
         noise_pending <= quotient;
       end
       if (restart) begin
         elapsed <= 16'd1;
-      end else if (busy & (elapsed != 16'hFFFF)) begin
+      end else if (running & (elapsed != 16'hFFFF)) begin
         elapsed <= elapsed + 16'd1;
       end
       if (done & ~stop) begin
@@ -1112,6 +1361,9 @@ module est #(
 
   // checks
 
+  // The counter's copy of busy never differs from it.
+  running_busy: assert property (@(posedge clk) disable iff (!rst_n) running == busy);
+
   // The program must finish within its bound.
   cycle_bound: assert property (@(posedge clk) disable iff (!rst_n) busy |-> elapsed <= 16'(CYCLE_BOUND));
 
@@ -1120,23 +1372,47 @@ module est #(
 
   // The noise quotient is complete when the autocorrelation takes it.
   noise_ready: assert property (@(posedge clk) disable iff (!rst_n)
-                   (op_c.kind == OP_AUTO) & op_c.first & (op_c.dest == 5'd0) |-> ~divider_busy);
+                   (op_m.kind == OP_AUTO) & op_m.first & (op_m.dest == 5'd0) |-> ~divider_busy);
 
-  // A sweep never reads a tap whose update is still in flight.
+  // The last energy op never reads a residual that is still in flight.
+  residual_ready: assert property (@(posedge clk) disable iff (!rst_n)
+                   (op_o.kind == OP_ENERGY) & op_o.last |->
+                   ~(((op_m.kind == OP_RES) & op_m.last) | ((op_a.kind == OP_RES) & op_a.last)
+                   | ((op_l.kind == OP_RES) & op_l.last) | ((op_h.kind == OP_RES) & op_h.last)
+                   | ((op_p.kind == OP_RES) & op_p.last)));
+
+  // A sweep never reads a tap whose update is still in flight. A tap on the
+  // write port is forwarded.
+  function automatic logic tap_in_flight(input logic [4:0] index);
+    tap_in_flight = ((op_m.kind == OP_SWEEP) & op_m.last & (op_m.dest == index))
+                  | ((op_a.kind == OP_SWEEP) & op_a.last & (op_a.dest == index))
+                  | ((op_l.kind == OP_SWEEP) & op_l.last & (op_l.dest == index))
+                  | ((op_h.kind == OP_SWEEP) & op_h.last & (op_h.dest == index))
+                  | ((op_p.kind == OP_SWEEP) & op_p.last & (op_p.dest == index));
+  endfunction
+
   tap_ready0: assert property (@(posedge clk) disable iff (!rst_n)
-                   (op_o.kind == OP_SWEEP) & ~op_o.zero0 |->
-                   ~(((op_m.kind == OP_SWEEP) & op_m.last & (op_m.dest == op_o.tap0))
-                   | ((op_c.kind == OP_SWEEP) & op_c.last & (op_c.dest == op_o.tap0))
-                   | ((op_a.kind == OP_SWEEP) & op_a.last & (op_a.dest == op_o.tap0))
-                   | ((op_p.kind == OP_SWEEP) & op_p.last & (op_p.dest == op_o.tap0))
-                   | (tap_wr_en & (tap_wr_index == op_o.tap0))));
+                   (op_o.kind == OP_SWEEP) & ~op_o.zero0 |-> ~tap_in_flight(op_o.tap0));
   tap_ready1: assert property (@(posedge clk) disable iff (!rst_n)
-                   (op_o.kind == OP_SWEEP) & ~op_o.zero1 |->
-                   ~(((op_m.kind == OP_SWEEP) & op_m.last & (op_m.dest == op_o.tap1))
-                   | ((op_c.kind == OP_SWEEP) & op_c.last & (op_c.dest == op_o.tap1))
-                   | ((op_a.kind == OP_SWEEP) & op_a.last & (op_a.dest == op_o.tap1))
-                   | ((op_p.kind == OP_SWEEP) & op_p.last & (op_p.dest == op_o.tap1))
-                   | (tap_wr_en & (tap_wr_index == op_o.tap1))));
+                   (op_o.kind == OP_SWEEP) & ~op_o.zero1 |-> ~tap_in_flight(op_o.tap1));
+
+  // A sweep never reads a ratio whose write-back is still in flight.
+  function automatic logic ratio_in_flight(input logic [3:0] entry);
+    ratio_in_flight = ((op_m.kind == OP_RATIO) & (op_m.dest[3:0] == entry))
+                    | ((op_a.kind == OP_RATIO) & (op_a.dest[3:0] == entry))
+                    | ((op_l.kind == OP_RATIO) & (op_l.dest[3:0] == entry))
+                    | ((op_h.kind == OP_RATIO) & (op_h.dest[3:0] == entry))
+                    | ((op_p.kind == OP_RATIO) & (op_p.dest[3:0] == entry))
+                    | ((op_r.kind == OP_RATIO) & (op_r.dest[3:0] == entry))
+                    | ((op_b.kind == OP_RATIO) & (op_b.dest[3:0] == entry));
+  endfunction
+
+  ratio_ready: assert property (@(posedge clk) disable iff (!rst_n)
+                   (op_o.kind == OP_SWEEP) |-> ~ratio_in_flight(op_o.lag0) & ~ratio_in_flight(op_o.lag1));
+
+  // done follows the last tap write.
+  drain_done: assert property (@(posedge clk) disable iff (!rst_n)
+                   done |-> ~tap_wr_en & ~tap_in_flight(5'(EQ_TAPS - 1)));
 
   // Firmware reaches the Gram memory only while the estimator is idle.
   firmware_idle: assert property (@(posedge clk) disable iff (!rst_n) fw_req |-> ~busy);
