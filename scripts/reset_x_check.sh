@@ -1,23 +1,29 @@
-#!/bin/sh
-# Four-state reset check of demod in Icarus Verilog. Options --replace FILE=COPY
-# build with COPY in place of the design file FILE.
+#!/bin/bash
+# Four-state reset check in Icarus: no control output of demod is X or Z from reset on, both clocks running.
+#
+#   scripts/reset_x_check.sh [--build DIR] [--replace FILE=COPY] [--patch PATCH]
+#
+# --replace builds with COPY in place of the design file FILE, and --patch applies PATCH (paths a/rtl/...)
+# to the copies. tests/cases/reset_x/ holds a bad input that must fail.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/xcheck
-mkdir -p "$build"
 cd "$root"
-
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") || {
-  echo "reset_x_check: cannot read the file list of design.json"
-  exit 2
-}
+build=$root/build/xcheck
+replacements=()
+patches=()
 
 while [ $# -gt 0 ]; do
   case "$1" in
+    --build)
+      build=$(realpath -m "$2")
+      shift 2
+      ;;
     --replace)
-      original=${2%%=*}
-      copy=${2#*=}
-      files=$(echo " $files " | sed "s# $original # $copy #")
+      replacements+=("$2")
+      shift 2
+      ;;
+    --patch)
+      patches+=("$(realpath "$2")")
       shift 2
       ;;
     *)
@@ -27,7 +33,41 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-iverilog -g2012 -o "$build/xcheck.vvp" -s xcheck_tb tb/xcheck/xcheck_tb.sv $files tb/models/*.v \
+files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") || {
+  echo "reset_x_check: cannot read the file list of design.json"
+  exit 2
+}
+
+# design sources, with replacements and patches
+rm -rf "$build/source" "$build/icarus"
+mkdir -p "$build/source"
+for file in $files; do
+  origin=$file
+  for replacement in "${replacements[@]}"; do
+    if [ "${replacement%%=*}" = "$file" ]; then
+      origin=${replacement#*=}
+    fi
+  done
+  mkdir -p "$build/source/$(dirname "$file")"
+  cp "$origin" "$build/source/$file" || exit 2
+done
+for patch_file in "${patches[@]}"; do
+  echo "reset_x_check: applying $patch_file"
+  patch -s -d "$build/source" -p1 --no-backup-if-mismatch < "$patch_file" || {
+    echo "reset_x_check: $patch_file does not apply"
+    exit 2
+  }
+done
+
+# Icarus 13 cannot parse concurrent assertions, which drive no logic, so they are blanked in the copies.
+(cd "$build/source" && python3 "$root/tb/xcheck/strip_assertions.py" --out "$build/icarus" $files) || {
+  echo "reset_x_check: the assertion filter stopped"
+  exit 1
+}
+
+# build
+icarus_files=$(for file in $files; do echo "$build/icarus/$file"; done)
+iverilog -g2012 -o "$build/xcheck.vvp" -s xcheck_tb tb/xcheck/xcheck_tb.sv $icarus_files tb/models/*.v \
   > "$build/iverilog.log" 2>&1
 if [ $? -ne 0 ]; then
   echo "reset_x_check: Icarus cannot build the design, see $build/iverilog.log:"
@@ -35,13 +75,15 @@ if [ $? -ne 0 ]; then
   exit 1
 fi
 
-vvp -n "$build/xcheck.vvp" > "$build/vvp.log" 2>&1
+# run
+timeout 300 vvp -n "$build/xcheck.vvp" > "$build/vvp.log" 2>&1
+status=$?
 grep "X CHECK" "$build/vvp.log"
-if grep -q "X CHECK PASS" "$build/vvp.log"; then
+if [ $status -eq 0 ] && grep -q "^X CHECK PASS" "$build/vvp.log" && ! grep -q "^X CHECK FAIL" "$build/vvp.log"; then
   exit 0
 fi
-if ! grep -q "X CHECK FAIL" "$build/vvp.log"; then
-  echo "reset_x_check: simulation ended without a verdict, see $build/vvp.log"
+if ! grep -q "^X CHECK FAIL" "$build/vvp.log"; then
+  echo "reset_x_check: simulation ended without a verdict (exit $status), see $build/vvp.log"
   tail -5 "$build/vvp.log"
 fi
 exit 1

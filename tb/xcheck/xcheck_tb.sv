@@ -77,6 +77,7 @@ module xcheck_tb;
       if ($isunknown(ahb_hreadyout)) report("ahb_hreadyout", edge_name);
       if ($isunknown(ahb_hresp)) report("ahb_hresp", edge_name);
       if ($isunknown(irq)) report("irq", edge_name);
+      if ($isunknown(scan_out)) report("scan_out", edge_name);
     end
   endtask
 
