@@ -101,3 +101,11 @@ early: $(B)/7_place.odb
 
 clean:
 	rm -rf $(B)
+
+# four-state reset check of the RTL, and scan shift through the stitched database
+.PHONY: xcheck scancheck
+xcheck:
+	scripts/reset_x_check.sh
+
+scancheck:
+	scripts/scan_shift_check.sh
