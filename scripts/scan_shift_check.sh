@@ -62,6 +62,7 @@ if [ ${#lengths[@]} -ne 8 ]; then
 fi
 
 # Kit cells from their functional models with no delay, and the SRAMs from their simulation views.
+# Verilator builds the bench, because Icarus 13 ran this netlist for 15 minutes and then crashed.
 # The C++ is split into small files and built without optimization, which takes minutes instead of the
 # 20 that one file at -Os took, and the short shift run does not need the speed.
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog

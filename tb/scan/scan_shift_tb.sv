@@ -105,10 +105,12 @@ module scan_shift_tb;
 
   initial begin
     for (int c = 0; c < CHAINS; c++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", c), expected[c])) begin
+      int given;
+      if (!$value$plusargs($sformatf("length%0d=%%d", c), given)) begin
         $display("SCAN SHIFT FAIL: +length%0d must give the length of chain %0d in the database", c, c);
         $finish;
       end
+      expected[c] = given;
       lfsr[c] = 32'h1357_9BDF + 32'(c) * 32'h0F0F_1111;
     end
 
