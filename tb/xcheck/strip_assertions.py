@@ -27,7 +27,7 @@ ASSERTION_WORDS = {
 
 # A removed statement must follow one of these, so that it is a whole item of a list of items or
 # statements and never the body of an if, else, loop or event control.
-ITEM_BOUNDARIES = {";", "begin", "end", "generate", "endgenerate"}
+ITEM_BOUNDARIES = {";", "begin", "end", "generate", "endgenerate", "endfunction", "endtask"}
 
 CASE_WORDS = {"case", "casez", "casex", "randcase"}
 
