@@ -33,7 +33,6 @@ set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_s
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_1
 set tie_cell {sky130_fd_sc_hd__conb_1 HI LO}
 set buffer_cell {sky130_fd_sc_hd__buf_2 A X}
-set abc_delay_ps 9000
 set units {u_crg u_ahb u_regs u_pbuf u_seq u_est u_eq u_mf u_bmp u_trl u_trb u_dout}
 
 # floorplan

@@ -39,8 +39,11 @@ foreach pattern $dont_use {
 dfflibmap -liberty $slow_lib {*}$dont_use_args
 opt -fast
 
-# gates, mapped for delay at the slow corner
-abc -liberty $slow_lib -D $abc_delay_ps {*}$dont_use_args
+# Gates by ABC's default script at the slow corner. That script ignores a delay target (-D gave the same
+# netlist from 3 to 9 ns) and turns prefix adders back into ripple chains, so the RTL keeps its wide adds
+# in carry-save form or behind registers. A script of map -D 5000 closed the same paths with 1.4 times
+# the cells (run base-3).
+abc -liberty $slow_lib {*}$dont_use_args
 opt_clean -purge
 setundef -zero
 hilomap -singleton -hicell [lindex $tie_cell 0] [lindex $tie_cell 1] -locell [lindex $tie_cell 0] [lindex $tie_cell 2]
