@@ -174,9 +174,14 @@ module dout (
     end
   end
 
+  // Each slot of the held bits gets its own constant select. Yosys turns a
+  // variable part select here into a shift by a negative amount, and a
+  // simulation of its output by Verilator 5.046 does not shift at all.
   always_ff @(posedge clk) begin
-    if (take_symbol & (fill != 2'd3)) begin
-      held[2 * fill +: 2] <= in_symbol;
+    for (int i = 0; i < 3; i++) begin
+      if (take_symbol & (fill == 2'(i))) begin
+        held[2 * i +: 2] <= in_symbol;
+      end
     end
   end
 
