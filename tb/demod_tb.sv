@@ -106,6 +106,7 @@ module demod_tb;
   logic [31:0] ahb_hrdata;
   logic        ahb_hresp;
   logic        irq;
+  logic        test_mode = 1'b0;
   logic [7:0]  scan_out;
 
   // Another slave's wait state is modelled by holding ahb_hready low.
@@ -139,7 +140,7 @@ module demod_tb;
     .ahb_hresp     (ahb_hresp),
     .irq           (irq),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (8'd0),
     .scan_out      (scan_out)
   );
@@ -379,9 +380,13 @@ module demod_tb;
 
   always @(posedge clk) begin
     if (judging) begin
-      if (!rst_n && $realtime > core_asserted_at) begin
+      if (!rst_n && !test_mode && $realtime > core_asserted_at) begin
         if (smp_ready !== 1'b0 || dec_valid !== 1'b0) begin
           fail($sformatf("smp_ready %b, dec_valid %b during core reset", smp_ready, dec_valid));
+        end
+        // The head entry of the decision FIFO is reset with the rest.
+        if (port_byte !== 11'd0) begin
+          fail($sformatf("decision byte and flags %03x during core reset, expected 0", port_byte));
         end
         offer_pending = 1'b0;
       end else if (rst_n) begin
@@ -402,11 +407,13 @@ module demod_tb;
           if (dec_ready) begin
             take_byte(port_byte);
           end
+        end else if (dec_err !== 1'b0) begin
+          fail("dec_err high with no byte offered");
         end
         offer_pending = dec_valid && !dec_ready;
         offered_byte = port_byte;
       end
-      if (!hresetn && $realtime > fabric_asserted_at
+      if (!hresetn && !test_mode && $realtime > fabric_asserted_at
           && (irq !== 1'b0 || ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
         fail($sformatf("irq %b, hreadyout %b, hresp %b during fabric reset", irq, ahb_hreadyout, ahb_hresp));
       end
@@ -419,7 +426,7 @@ module demod_tb;
 
   always @(posedge hclk) begin
     if (judging) begin
-      if (!hresetn && $realtime > fabric_asserted_at) begin
+      if (!hresetn && !test_mode && $realtime > fabric_asserted_at) begin
         if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || irq !== 1'b0) begin
           fail($sformatf("hreadyout %b, hresp %b, irq %b during fabric reset", ahb_hreadyout, ahb_hresp, irq));
         end
@@ -443,7 +450,7 @@ module demod_tb;
           ahb_data_phase = ahb_hsel && ahb_htrans[1];
         end
       end
-      if (!rst_n && $realtime > core_asserted_at && (smp_ready !== 1'b0 || dec_valid !== 1'b0)) begin
+      if (!rst_n && !test_mode && $realtime > core_asserted_at && (smp_ready !== 1'b0 || dec_valid !== 1'b0)) begin
         fail("smp_ready or dec_valid high during core reset");
       end
     end
@@ -698,11 +705,11 @@ module demod_tb;
     end
   endtask
 
-  task automatic play(input int slot, input int first, input int count);
+  task automatic play(input int slot, input int first, input int count, input int first_packet = 0);
     logic [63:0] entry;
     int idle;
     source_busy = 1'b1;
-    source_packet = -1;
+    source_packet = first_packet - 1;
     @(negedge clk);
     for (int e = first; e < first + count && !source_stop; e++) begin
       entry = input_entry(slot, e);
@@ -962,7 +969,7 @@ module demod_tb;
 
   task automatic test_cut_stall();
     load_case(0, "cut");
-    watchdog_cycles = 140000;
+    watchdog_cycles = 180000;
     setup();
     ready_percent = 100;
     hold_on_cut_sop = 1'b1;
@@ -981,6 +988,59 @@ module demod_tb;
     if (closing_bytes != 1) begin
       fail($sformatf("%0d closing bytes, expected 1", closing_bytes));
     end
+    reset_under_closing_byte();
+  endtask
+
+  // The cut packet is sent again up to the word that cuts it, with its first
+  // byte held on the port, so that the closing byte waits behind it. rst_n
+  // falls there for the minimum length, and the last packet of the case must
+  // then come out whole.
+  task automatic reset_under_closing_byte();
+    int first;
+    int cut_entry;
+    first = -1;
+    cut_entry = -1;
+    for (int e = 0, sops = 0; e < int'(case_count(0, 0)) && cut_entry < 0; e++) begin
+      if (input_entry(0, e)[32] && !input_entry(0, e)[33]) begin
+        sops++;
+        if (sops == 2) first = e;
+        if (sops == 3) cut_entry = e;
+      end
+    end
+    if (first < 0 || cut_entry < 0) begin
+      fatal("case cut: no second and third packet start");
+    end
+
+    holding = 1'b0;
+    hold_start = -1;
+    cut_sop = sops_taken + 2;
+    expect_packet(0, 1, 1'b1);
+    play(0, first, cut_entry - first + 1, 1);
+    repeat (hold_release_after_cut / 2) @(negedge clk);
+    if (!holding || dec_valid !== 1'b1 || dec_sop !== 1'b1) begin
+      fail("first byte of the resent cut packet not held on the port");
+    end
+
+    rst_n = 1'b0;
+    core_asserted_at = $realtime;
+    abandon_output();
+    hold_on_cut_sop = 1'b0;
+    holding = 1'b0;
+    #(core_reset_length);
+    @(negedge clk);
+    rst_n = 1'b1;
+    #(3.0 * clk_period + 4.0 * hclk_period);
+    expect_read(STATUS, 32'hFFFFFFFF, STATUS_IDLE, "STATUS after a core reset under a closing byte");
+
+    reg_write(IRQ_MASK, 32'h7);
+    enable_and_wait();
+    expect_packet(0, 2);
+    play(0, cut_entry, int'(case_count(0, 0)) - cut_entry, 2);
+    wait_output(80000, "packet after the core reset");
+    wait_status(STATUS_IDLE | STATUS_EST_BUSY, STATUS_IDLE, 80000, "IDLE after the packet behind the core reset");
+    expect_read(PKT_COUNT, 32'hFFFFFFFF, 32'd1, "PKT_COUNT of the packet behind the core reset");
+    expect_read(CUT_COUNT, 32'hFFFFFFFF, 32'd0, "CUT_COUNT of the packet behind the core reset");
+    expect_read(IRQ_STATUS, 32'h7, EVENT_PKT_DONE, "IRQ_STATUS after the packet behind the core reset");
   endtask
 
   task automatic test_disable();
@@ -1583,6 +1643,41 @@ module demod_tb;
     expect_read(TABLE_BASE + 12'h18, 32'hFFFFFFFF, table_image[6], "table word after refused writes");
     expect_read(GRAM_BASE + 12'h7FC, 32'hFFFFFFFF, gram_image[511], "Gram word after refused writes");
     check_table_access();
+    test_mode_resets();
+  endtask
+
+  // With test_mode high the internal resets are held off, so both resets
+  // together change nothing. Each round ends on a write that clears DISCARD,
+  // and a discarded word sets it again, so a bridge half that was cleared
+  // alone would repeat the write and clear it once more. The rounds are five
+  // transfers apart, so the request toggle is 1 in one of them.
+  task automatic test_mode_resets();
+    reg_write(IRQ_MASK, 32'h5);
+    for (int round = 0; round < 2; round++) begin
+      reg_write(IRQ_STATUS, 32'h7);
+      @(negedge clk);
+      send_word(random32(), 1'b0, 0);
+      check_irq(1'b1, "DISCARD and IRQ_MASK 5 before test mode");
+      @(negedge hclk);
+      test_mode = 1'b1;
+      @(negedge clk);
+      rst_n = 1'b0;
+      hresetn = 1'b0;
+      #(core_reset_length > fabric_reset_length ? core_reset_length : fabric_reset_length);
+      if (irq !== 1'b1) begin
+        fail("irq fell under the resets with test_mode high");
+      end
+      @(negedge clk);
+      rst_n = 1'b1;
+      hresetn = 1'b1;
+      hclk_cycles(4);
+      test_mode = 1'b0;
+      hclk_cycles(4);
+      expect_read(IRQ_STATUS, 32'h7, EVENT_DISCARD, $sformatf("IRQ_STATUS after resets in test mode, round %0d", round));
+      expect_read(IRQ_MASK, 32'hFFFFFFFF, 32'h5, $sformatf("IRQ_MASK after resets in test mode, round %0d", round));
+      expect_read(ID, 32'hFFFFFFFF, ID_VALUE, $sformatf("ID after resets in test mode, round %0d", round));
+      expect_read(CTRL, 32'h1, 32'h0, $sformatf("CTRL after resets in test mode, round %0d", round));
+    end
   endtask
 
   task automatic check_irq(input bit wanted, input string what);
