@@ -1167,6 +1167,9 @@ module demod_tb;
   // is under way when the reset falls, and transfer B is offered in the first
   // cycle after the last reset ends, behind A if A is still waiting. Either A
   // writes IRQ_MASK and B reads it back, or A reads ID and B writes IRQ_MASK.
+  // With a negative offset the reset falls that many core cycles before A's
+  // address phase, so that the core-reset flag reaches the fabric in the
+  // address or data phase of A, which is then a write.
   logic [31:0] mask_value = 32'd0;
   int          resets_done = 0;
   int          outcome_counts [8] = '{default: 0};
@@ -1193,18 +1196,29 @@ module demod_tb;
     real         core_release;
     real         fabric_release;
     real         settle_at;
+    real         lead;
+    real         address_at;
     int          outcome;
     int          allowed;
 
     previous_mask = mask_value[2:0];
-    write_a = offset % 2 == 0;
+    write_a = offset < 0 || offset % 2 == 0;
     value_a = previous_mask == 3'h5 ? 3'h6 : 3'h5;
     value_b = previous_mask == 3'h5 ? 3'h6 : 3'h5;
     core_release = 0.0;
     fabric_release = 0.0;
 
+    // A's address phase, one hclk cycle after the first falling edge of hclk
+    // that follows the lead
+    lead = 6.0 * clk_period;
+    address_at = hclk_start + hclk_period * $ceil(($realtime + lead - hclk_start) / hclk_period + 1.0e-6)
+               + hclk_period / 2.0;
+
     fork
       begin
+        if (offset < 0) begin
+          #(lead);
+        end
         if (write_a) begin
           ahb_access(1'b1, IRQ_MASK, 32'(value_a), 3'd2, data_a, error_a, aborted_a);
         end else begin
@@ -1213,8 +1227,13 @@ module demod_tb;
         completed_a = last_completed_at;
       end
       begin
-        @(address_taken);
-        asserted_at = $realtime + real'(offset) * clk_period + real'(random_range(0, 99)) * clk_period / 100.0;
+        if (offset >= 0) begin
+          @(address_taken);
+          asserted_at = $realtime + real'(offset) * clk_period;
+        end else begin
+          asserted_at = address_at + real'(offset) * clk_period;
+        end
+        asserted_at += real'(random_range(0, 99)) * clk_period / 100.0;
         while (edge_distance(asserted_at) < 0.3
                || (core && edge_distance(asserted_at + core_reset_length) < 0.3)
                || (fabric && edge_distance(asserted_at + fabric_reset_length) < 0.3)) begin
@@ -1250,7 +1269,15 @@ module demod_tb;
           hresetn = 1'b1;
         end
 
-        // B in the first cycle after the release
+        // B in the first cycle after the release, or behind A. The master
+        // clears the bus half a cycle after A's address phase, so B is not
+        // driven before then.
+        if (offset < 0 && address_taken_at < asserted_at) begin
+          @(address_taken);
+        end
+        if ($realtime < address_taken_at + hclk_period / 2.0 + 1.0) begin
+          #(address_taken_at + hclk_period / 2.0 + 1.0 - $realtime);
+        end
         if (!bus_busy) begin
           ahb_access(!write_a, IRQ_MASK, 32'(value_b), 3'd2, data_b, error_b, aborted_b, 1'b1);
           taken_b = address_taken_at;
@@ -1421,6 +1448,7 @@ module demod_tb;
   endtask
 
   task automatic test_reset_run(input bit core, input bit fabric);
+    int first_offset;
     load_case(0, "single");
     watchdog_cycles = 160000;
     setup();
@@ -1437,24 +1465,26 @@ module demod_tb;
     end
     mask_value = 32'h7;
 
-    // first reset deep in a packet, the others early in one
-    for (int offset = 0; offset <= bridge_cycles + 1; offset++) begin
-      if (core && offset > 0) begin
+    // First reset deep in a packet, the others early in one. A core reset
+    // alone also falls up to five core cycles before the transfer.
+    first_offset = core && !fabric ? -5 : 0;
+    for (int offset = first_offset; offset <= bridge_cycles + 1; offset++) begin
+      if (core && offset > first_offset) begin
         enable_and_wait();
         reg_write(IRQ_MASK, 32'h7);
         mask_value = 32'h7;
       end
-      if (offset == 0 || core) begin
+      if (offset == first_offset || core) begin
         expect_packet(0, 0);
-        start_packet(words_taken + (offset == 0 ? random_range(1200, 1600) : random_range(64, 160)));
+        start_packet(words_taken + (offset == first_offset ? random_range(1200, 1600) : random_range(64, 160)));
       end
       reset_in_transfer(core, fabric, offset);
       if (core) begin
         stop_source();
       end
     end
-    $display("%0d resets over offsets 0 to %0d of a bridge transfer, next access %0d not taken, %0d refused, %0d carried out",
-             resets_done, bridge_cycles + 1, outcome_counts[NOT_TAKEN], outcome_counts[REFUSED],
+    $display("%0d resets over offsets %0d to %0d of a bridge transfer, next access %0d not taken, %0d refused, %0d carried out",
+             resets_done, first_offset, bridge_cycles + 1, outcome_counts[NOT_TAKEN], outcome_counts[REFUSED],
              outcome_counts[CARRIED_OUT]);
 
     if (core) begin
