@@ -192,6 +192,9 @@ byte of it has been offered, nothing of it appears on the port. ``CUT_COUNT``
 counts every cut. Packets that were received in full before the cut are decoded
 and returned as usual.
 
+While ``rst_n`` is low, ``dec_data``, ``dec_sop``, ``dec_eop`` and ``dec_err``
+are 0. ``dec_err`` is high only while a closing byte is offered.
+
 The matched filter and equalizer of the last data symbols need samples beyond
 the 3,168th word. These tail words are the words that follow the packet in the
 buffer, which are the next packet's first words when that packet has arrived.
@@ -357,4 +360,5 @@ Test mode
 
 In functional mode ``test_mode`` and ``scan_en`` are low. In scan shift both
 are high, both clocks run at 40 ns, the internal resets are held off and every
-clock gate is open. The chains are stitched by the flow.
+clock gate is open. The chains are stitched by the flow. While ``test_mode`` is high,
+``rst_n`` and ``hresetn`` have no effect inside the block.
