@@ -158,13 +158,13 @@ module trl (
   logic signed [17:0] product_imag [STATES];
   logic [15:0]        path [STATES][4];
 
-  // Three-operand adds: the loop filter (0 to 15), the survivor copy (16 to
-  // 31) and the path sums (32 to 47), each a carry-save level and a prefix
-  // tree, Kogge-Stone for the loop filter that feeds the lookups and
-  // Sklansky for the others. The prefix nets are kept, because the gate
-  // mapper otherwise folds the tree back into a ripple chain of twice the
-  // delay.
-  localparam int ADDS = 3 * STATES;
+  // Adds: the loop filter (0 to 15), the survivor copy (16 to 31), the path
+  // sums (32 to 47) and the phase steps (48 to 63). The three-operand ones
+  // start with a carry-save level. Each ends in a prefix tree, Kogge-Stone
+  // for the loop filter that feeds the lookups and Sklansky for the others.
+  // The prefix nets are kept, because the gate mapper otherwise folds the
+  // tree back into a ripple chain of twice the delay.
+  localparam int ADDS = 4 * STATES;
   localparam int ADD_WIDTH = 22;
 
   logic [ADD_WIDTH-1:0] add_x [ADDS];
@@ -173,19 +173,26 @@ module trl (
   logic [ADD_WIDTH-1:0] add_sum [ADDS];
 
   for (genvar k = 0; k < ADDS; k++) begin : g_add
-    localparam int WIDTH = (k < 2 * STATES) ? 16 : ADD_WIDTH;
+    localparam bit PATH = (k >= 2 * STATES) && (k < 3 * STATES);
+    localparam int WIDTH = PATH ? ADD_WIDTH : 16;
     localparam int LEVELS = $clog2(WIDTH);
     localparam bit KOGGE_STONE = k < STATES;
+    localparam bit TWO_OPERANDS = (k < STATES) || (k >= 3 * STATES);
 
     logic [WIDTH-1:0]            save_sum;
     logic [WIDTH-1:0]            save_carry;
     (* keep *) logic [WIDTH-1:0] carry_generate [LEVELS + 1];
     (* keep *) logic [WIDTH-1:0] carry_propagate [LEVELS + 1];
 
-    assign save_sum   = add_x[k][WIDTH-1:0] ^ add_y[k][WIDTH-1:0] ^ add_z[k][WIDTH-1:0];
-    assign save_carry = {(add_x[k][WIDTH-2:0] & add_y[k][WIDTH-2:0])
-                         | (add_x[k][WIDTH-2:0] & add_z[k][WIDTH-2:0])
-                         | (add_y[k][WIDTH-2:0] & add_z[k][WIDTH-2:0]), 1'b0};
+    if (TWO_OPERANDS) begin : g_two
+      assign save_sum   = add_x[k][WIDTH-1:0];
+      assign save_carry = add_y[k][WIDTH-1:0];
+    end else begin : g_three
+      assign save_sum   = add_x[k][WIDTH-1:0] ^ add_y[k][WIDTH-1:0] ^ add_z[k][WIDTH-1:0];
+      assign save_carry = {(add_x[k][WIDTH-2:0] & add_y[k][WIDTH-2:0])
+                           | (add_x[k][WIDTH-2:0] & add_z[k][WIDTH-2:0])
+                           | (add_y[k][WIDTH-2:0] & add_z[k][WIDTH-2:0]), 1'b0};
+    end
 
     assign carry_generate[0]  = save_sum & save_carry;
     assign carry_propagate[0] = save_sum ^ save_carry;
@@ -208,23 +215,45 @@ module trl (
     assign add_sum[k] = ADD_WIDTH'(carry_propagate[0] ^ {carry_generate[LEVELS][WIDTH-2:0], 1'b0});
   end
 
-  // Phase loop filter in cycle 0
-  logic [15:0] theta_next [STATES];
-  logic [15:0] theta_copy [STATES];
-  logic [15:0] nu_copy [STATES];
+  // Phase errors. The error of candidate 3 is multiplied in cycle 5 and
+  // held, the error of the best of candidates 0 to 2 in cycle 6, and the
+  // compare-select of cycle 6 picks one of them (fourth_wins). Cycle 7 forms the proportional step
+  // of the winner, and cycle 0 of the next step adds it to the phase.
+  logic               error_clk;
+  logic               step_clk;
+  logic               fourth_wins [STATES];
+  logic signed [17:0] error_real [STATES];
+  logic signed [17:0] error_imag [STATES];
+  logic [15:0]        theta_step [STATES];
 
-  for (genvar q = 0; q < STATES; q++) begin : g_filter
+  clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (phase[6] | phase[7]),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (phase[7]),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  for (genvar q = 0; q < STATES; q++) begin : g_step
+    logic signed [17:0] chosen_real;
+    logic signed [17:0] chosen_imag;
     logic signed [17:0] shifted_real [4];
     logic signed [17:0] shifted_imag [4];
     logic signed [17:0] proportional_real;
     logic signed [17:0] proportional_imag;
-    logic [15:0]        theta_base;
-    logic [15:0]        theta_step_real;
-    logic [15:0]        theta_step_imag;
+
+    assign chosen_real = fourth_wins[q] ? error_real[q] : product_real[q];
+    assign chosen_imag = fourth_wins[q] ? error_imag[q] : product_imag[q];
 
     for (genvar k = 0; k < 4; k++) begin : g_shift
-      assign shifted_real[k] = product_real[q] >>> (3 + k);
-      assign shifted_imag[k] = product_imag[q] >>> (3 + k);
+      assign shifted_real[k] = chosen_real >>> (3 + k);
+      assign shifted_imag[k] = chosen_imag >>> (3 + k);
     end
 
     always_comb begin
@@ -236,14 +265,33 @@ module trl (
       end
     end
 
-    // A first step starts from phase state q with no tracked phase.
-    assign theta_base      = state_first[q] ? 16'(q << 12) : theta[q];
-    assign theta_step_real = state_first[q] ? 16'd0 : proportional_real[15:0];
-    assign theta_step_imag = state_first[q] ? 16'd0 : proportional_imag[15:0];
+    assign add_x[3 * STATES + q] = 22'(proportional_real[15:0]);
+    assign add_y[3 * STATES + q] = 22'(proportional_imag[15:0]);
+    assign add_z[3 * STATES + q] = '0;
 
-    assign add_x[q]      = 22'(theta_base);
-    assign add_y[q]      = 22'(theta_step_real);
-    assign add_z[q]      = 22'(theta_step_imag);
+    // Cycle 6 stores the error of candidate 3, cycle 7 the winner's.
+    always_ff @(posedge error_clk) begin
+      if (!(state_error[q] & fourth_wins[q])) begin
+        error_real[q] <= product_real[q];
+        error_imag[q] <= product_imag[q];
+      end
+    end
+
+    always_ff @(posedge step_clk) begin
+      theta_step[q] <= add_sum[3 * STATES + q][15:0];
+    end
+  end
+
+  // Phase loop filter in cycle 0
+  logic [15:0] theta_next [STATES];
+  logic [15:0] theta_copy [STATES];
+  logic [15:0] nu_copy [STATES];
+
+  for (genvar q = 0; q < STATES; q++) begin : g_filter
+    // A first step starts from phase state q with no tracked phase.
+    assign add_x[q]      = state_first[q] ? 22'(q << 12) : 22'(theta[q]);
+    assign add_y[q]      = state_first[q] ? 22'd0 : 22'(theta_step[q]);
+    assign add_z[q]      = '0;
     assign theta_next[q] = add_sum[q][15:0];
   end
 
@@ -257,10 +305,10 @@ module trl (
       .integral_field (loop_gains[6:4]),
       .lower_first    (state_first[i]),
       .upper_first    (state_first[i + 8]),
-      .lower_real     (product_real[i]),
-      .lower_imag     (product_imag[i]),
-      .upper_real     (product_real[i + 8]),
-      .upper_imag     (product_imag[i + 8]),
+      .lower_real     (error_real[i]),
+      .lower_imag     (error_imag[i]),
+      .upper_real     (error_real[i + 8]),
+      .upper_imag     (error_imag[i + 8]),
       .lower_nu       (nu[i]),
       .upper_nu       (nu[i + 8]),
       .nu_next        (nu_next[i])
@@ -377,13 +425,14 @@ module trl (
   // Lookups of cycles 1 to 3: unit j serves the states of lookup_unit() = j
   logic [7:0]  lookup_index [4];
   logic [23:0] lookup_value [4];
-  logic [1:0]  lookup_group;
+  logic [1:0]  next_group;
 
-  assign lookup_group = phase[3] ? 2'd3 : (phase[2] ? 2'd2 : 2'd1);
+  assign next_group = phase[2] ? 2'd3 : (phase[1] ? 2'd2 : 2'd1);
 
   for (genvar j = 0; j < 4; j++) begin : g_lookup
     logic [7:0]  member_index [4];
-    logic [1:0]  member;
+    logic [1:0]  next_member;
+    logic [3:0]  member_select;
     logic [11:0] cosine;
     logic [11:0] sine;
 
@@ -391,8 +440,22 @@ module trl (
       assign member_index[a] = theta[4 * a + ((j + a) & 3)][15:8];
     end
 
-    assign member          = lookup_parity ? lookup_group - 2'(j) : lookup_group;
-    assign lookup_index[j] = member_index[member];
+    // The member of the next cycle is decoded a cycle ahead, so that the
+    // phase registers pass one and-or level to the lookup.
+    assign next_member = lookup_parity ? next_group - 2'(j) : next_group;
+
+    always_ff @(posedge clk) begin
+      for (int a = 0; a < 4; a++) begin
+        member_select[a] <= next_member == 2'(a);
+      end
+    end
+
+    always_comb begin
+      lookup_index[j] = '0;
+      for (int a = 0; a < 4; a++) begin
+        lookup_index[j] |= {8{member_select[a]}} & member_index[a];
+      end
+    end
 
     trl_lookup u_lookup (
       .index  (lookup_index[j]),
@@ -421,19 +484,18 @@ module trl (
   // Multiplier operands, one cycle ahead. In cycles 0 to 3 each unit takes
   // candidate g of its state: the symbol u of the branch, the correlation
   // C(u, c) with c the decision of the predecessor, and {sin, cos} of the
-  // predecessor straight from its lookup. In cycle 6 the compare-select
-  // passes the winner's entry, and {cos, ~sin} from the stored table values,
-  // for the phase-error products. in_c holds until slot cycle 9, which is
-  // cycle 6 of the step.
+  // predecessor straight from its lookup. For the phase errors, cycle 4
+  // loads the entry of candidate 3 and cycle 5 that of the winner of
+  // candidates 0 to 2, each with {cos, ~sin} from the stored table values.
+  // in_c holds until slot cycle 9, which is cycle 6 of the step.
   logic       operand_load;
   logic [1:0] load_group;
   logic [1:0] acs_winner [STATES];
-  logic       right_second [STATES];
-  logic       right_wins [STATES];
   logic       left_second [STATES];
+  logic       third_loses [STATES];
 
   assign operand_load = step_start | phase[1] | phase[2] | phase[3];
-  assign load_group   = {phase[2] | phase[3], phase[1] | phase[3]};
+  assign load_group   = {phase[2] | phase[3] | phase[4], phase[1] | phase[3] | phase[4]};
 
   logic [23:0] c_entry [16];
 
@@ -445,7 +507,7 @@ module trl (
 
   clock_gate u_operand_gate (
     .clk         (clk),
-    .enable      (operand_load | phase[6]),
+    .enable      (operand_load | phase[4] | phase[5]),
     .test_enable (scan_en),
     .gated_clk   (operand_clk)
   );
@@ -455,7 +517,6 @@ module trl (
     logic [1:0]  group_correlative [4];
     logic [3:0]  group_entry [4];
     logic [3:0]  entry_left;
-    logic [3:0]  entry_right;
     logic [3:0]  entry_winner;
     logic [3:0]  entry_next;
     logic [3:0]  group_unit [4];
@@ -465,7 +526,6 @@ module trl (
     logic [23:0] table_next;
     logic [23:0] stored_table [4];
     logic [23:0] table_left;
-    logic [23:0] table_right;
     logic [23:0] table_winner;
 
     // the decisions of the step before are the correlative symbols
@@ -513,15 +573,13 @@ module trl (
       end
     end
 
-    // winner's entry, in the order of the compare-select
+    // winner of candidates 0 to 2, in the order of the compare-select
     assign entry_left   = left_second[q] ? group_entry[1] : group_entry[0];
-    assign entry_right  = right_second[q] ? group_entry[3] : group_entry[2];
-    assign entry_winner = right_wins[q] ? entry_right : entry_left;
-    assign entry_next   = phase[6] ? entry_winner : group_entry[load_group];
+    assign entry_winner = third_loses[q] ? entry_left : group_entry[2];
+    assign entry_next   = phase[5] ? entry_winner : group_entry[load_group];
 
     assign table_left   = left_second[q] ? stored_table[1] : stored_table[0];
-    assign table_right  = right_second[q] ? stored_table[3] : stored_table[2];
-    assign table_winner = right_wins[q] ? table_right : table_left;
+    assign table_winner = third_loses[q] ? table_left : stored_table[2];
 
     // The selects are one-hot and zero outside their cycles. The terms of
     // the later cycles are kept apart, so that the late lookups of cycle 0
@@ -529,7 +587,8 @@ module trl (
     (* keep *) logic [23:0] table_later;
 
     always_comb begin
-      table_later = {24{phase[6]}} & {table_winner[11:0], ~table_winner[23:12]};
+      table_later = ({24{phase[4]}} & {stored_table[3][11:0], ~stored_table[3][23:12]})
+                  | ({24{phase[5]}} & {table_winner[11:0], ~table_winner[23:12]});
       for (int u = 0; u < 4; u++) begin
         table_later |= {24{table_select[u]}} & lookup_value[u];
       end
@@ -551,7 +610,7 @@ module trl (
 
   clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (phase[1] | phase[2] | phase[3] | phase[4] | phase[7]),
+    .enable      (phase[1] | phase[2] | phase[3] | phase[4] | phase[5] | phase[6]),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
@@ -705,6 +764,7 @@ module trl (
     assign compare_a[STATES + q] = left_metric[q];
     assign compare_b[STATES + q] = path[q][2];
     assign second                = ~compare_at_least[q];
+    assign third_loses[q]        = compare_at_least[STATES + q];
 
     always_ff @(posedge left_clk) begin
       left_second[q] <= second;
@@ -728,10 +788,6 @@ module trl (
   logic [127:0] metric_high;
   logic [15:0]  winner_low;
   logic [15:0]  winner_high;
-  logic [7:0]   right_second_low;
-  logic [7:0]   right_second_high;
-  logic [7:0]   right_wins_low;
-  logic [7:0]   right_wins_high;
   logic [15:0]  acs_metric [STATES];
 
   for (genvar q = 0; q < 8; q++) begin : g_acs_inputs
@@ -751,9 +807,7 @@ module trl (
     .left_over_third (over_low),
     .path            (path_low),
     .metric          (metric_low),
-    .winner          (winner_low),
-    .right_second    (right_second_low),
-    .right_wins      (right_wins_low)
+    .winner          (winner_low)
   );
 
   trl_acs u_acs_high (
@@ -762,9 +816,7 @@ module trl (
     .left_over_third (over_high),
     .path            (path_high),
     .metric          (metric_high),
-    .winner          (winner_high),
-    .right_second    (right_second_high),
-    .right_wins      (right_wins_high)
+    .winner          (winner_high)
   );
 
   for (genvar q = 0; q < 8; q++) begin : g_acs_outputs
@@ -772,10 +824,6 @@ module trl (
     assign acs_metric[q + 8]   = metric_high[16 * q +: 16];
     assign acs_winner[q]       = winner_low[2 * q +: 2];
     assign acs_winner[q + 8]   = winner_high[2 * q +: 2];
-    assign right_second[q]     = right_second_low[q];
-    assign right_second[q + 8] = right_second_high[q];
-    assign right_wins[q]       = right_wins_low[q];
-    assign right_wins[q + 8]   = right_wins_high[q];
   end
 
   logic metric_clk;
@@ -790,7 +838,8 @@ module trl (
   always_ff @(posedge metric_clk) begin
     for (int q = 0; q < STATES; q++) begin
       metric[q]   <= acs_metric[q];
-      decision[q] <= branch_symbol(state_parity[q], 4'(q), acs_winner[q]);
+      decision[q]    <= branch_symbol(state_parity[q], 4'(q), acs_winner[q]);
+      fourth_wins[q] <= acs_winner[q] == 2'd3;
     end
     word_first <= step_first;
     word_last  <= step_last;

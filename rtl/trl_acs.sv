@@ -5,9 +5,7 @@ module trl_acs (
   input  logic [7:0]   left_over_third,
   input  logic [255:0] path,
   output logic [127:0] metric,
-  output logic [15:0]  winner,
-  output logic [7:0]   right_second,
-  output logic [7:0]   right_wins
+  output logic [15:0]  winner
 );
 
   for (genvar q = 0; q < 8; q++) begin : g_state
@@ -55,8 +53,6 @@ module trl_acs (
     assign second = ~at_least[0];
     assign wins   = second ? ~at_least[1] : ~left_over_third[q];
 
-    assign right_second[q]      = second;
-    assign right_wins[q]        = wins;
     assign metric[16 * q +: 16] = wins ? (second ? fourth : third) : left;
     assign winner[2 * q +: 2]   = wins ? {1'b1, second} : {1'b0, left_second[q]};
   end

@@ -77,16 +77,20 @@ module trl_lookup (
   endfunction
 
   logic [1:0]  quadrant;
-  logic [5:0]  sine_address;
+  logic [10:0] direct_entry;
+  logic [10:0] mirror_entry;
   logic [10:0] sine_entry;
   logic [10:0] cosine_entry;
   logic        sine_negative;
   logic        cosine_negative;
 
+  // Both quarter-table reads start from the low index bits, and the
+  // quadrant bits, the last of a sum to settle, only choose between them.
   assign quadrant     = index[7:6];
-  assign sine_address = index[5:0] ^ {6{quadrant[0]}};
-  assign sine_entry   = quarter(sine_address);
-  assign cosine_entry = quarter(~sine_address);
+  assign direct_entry = quarter(index[5:0]);
+  assign mirror_entry = quarter(~index[5:0]);
+  assign sine_entry   = quadrant[0] ? mirror_entry : direct_entry;
+  assign cosine_entry = quadrant[0] ? direct_entry : mirror_entry;
 
   // Negative values are the one's complement of the entry, so no adder is
   // needed and the range stays within 12 bits.
