@@ -20,6 +20,7 @@
     "rtl/mf.sv",
     "rtl/bmp.sv",
     "rtl/trl_lookup.sv",
+    "rtl/trl_multiplier.sv",
     "rtl/trl_acs.sv",
     "rtl/trl_flags.sv",
     "rtl/trl_frequency.sv",

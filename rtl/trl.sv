@@ -151,7 +151,9 @@ module trl (
 
   // Multiplier side
   logic [1:0]         symbol_select [STATES];
-  logic [23:0]        c_operand [STATES];
+  logic [11:0]        c_one [STATES];
+  logic [11:0]        c_two [STATES];
+  logic [11:0]        c_negative [STATES];
   logic [23:0]        table_operand [STATES];
   logic [15:0]        metric_operand [STATES];
   logic signed [17:0] product_real [STATES];
@@ -216,19 +218,22 @@ module trl (
   end
 
   // Phase errors. The error of candidate 3 is multiplied in cycle 5 and
-  // held, the error of the best of candidates 0 to 2 in cycle 6, and the
-  // compare-select of cycle 6 picks one of them (fourth_wins). Cycle 7 forms the proportional step
-  // of the winner, and cycle 0 of the next step adds it to the phase.
+  // held, the error of the best of candidates 0 to 2 in cycle 6 stays in
+  // the product registers until cycle 1, and the compare-select of cycle 6
+  // picks one of them. Cycle 7 forms the proportional step of the winner,
+  // and cycle 0 of the next step adds it to the phase.
   logic               error_clk;
   logic               step_clk;
   logic               fourth_wins [STATES];
+  logic signed [17:0] fourth_real [STATES];
+  logic signed [17:0] fourth_imag [STATES];
   logic signed [17:0] error_real [STATES];
   logic signed [17:0] error_imag [STATES];
   logic [15:0]        theta_step [STATES];
 
   clock_gate u_error_gate (
     .clk         (clk),
-    .enable      (phase[6] | phase[7]),
+    .enable      (phase[6]),
     .test_enable (scan_en),
     .gated_clk   (error_clk)
   );
@@ -241,19 +246,17 @@ module trl (
   );
 
   for (genvar q = 0; q < STATES; q++) begin : g_step
-    logic signed [17:0] chosen_real;
-    logic signed [17:0] chosen_imag;
     logic signed [17:0] shifted_real [4];
     logic signed [17:0] shifted_imag [4];
     logic signed [17:0] proportional_real;
     logic signed [17:0] proportional_imag;
 
-    assign chosen_real = fourth_wins[q] ? error_real[q] : product_real[q];
-    assign chosen_imag = fourth_wins[q] ? error_imag[q] : product_imag[q];
+    assign error_real[q] = fourth_wins[q] ? fourth_real[q] : product_real[q];
+    assign error_imag[q] = fourth_wins[q] ? fourth_imag[q] : product_imag[q];
 
     for (genvar k = 0; k < 4; k++) begin : g_shift
-      assign shifted_real[k] = chosen_real >>> (3 + k);
-      assign shifted_imag[k] = chosen_imag >>> (3 + k);
+      assign shifted_real[k] = error_real[q] >>> (3 + k);
+      assign shifted_imag[k] = error_imag[q] >>> (3 + k);
     end
 
     always_comb begin
@@ -269,12 +272,9 @@ module trl (
     assign add_y[3 * STATES + q] = 22'(proportional_imag[15:0]);
     assign add_z[3 * STATES + q] = '0;
 
-    // Cycle 6 stores the error of candidate 3, cycle 7 the winner's.
     always_ff @(posedge error_clk) begin
-      if (!(state_error[q] & fourth_wins[q])) begin
-        error_real[q] <= product_real[q];
-        error_imag[q] <= product_imag[q];
-      end
+      fourth_real[q] <= product_real[q];
+      fourth_imag[q] <= product_imag[q];
     end
 
     always_ff @(posedge step_clk) begin
@@ -598,8 +598,27 @@ module trl (
                       | ({24{first_even}} & first_value[first_lookup(predecessor(0, q, q >> 2))])
                       | ({24{first_odd}} & first_value[first_lookup(predecessor(1, q, q & 3))]);
 
+    // The correlation is stored as the radix-4 Booth digits of its real
+    // (digits 0 to 5) and imaginary part (6 to 11), digit i from bits 2i+1,
+    // 2i and 2i-1, so that the multipliers start from encoded digits.
+    logic [23:0] c_next;
+
+    assign c_next = c_entry[entry_next];
+
     always_ff @(posedge operand_clk) begin
-      c_operand[q]     <= c_entry[entry_next];
+      for (int part = 0; part < 2; part++) begin
+        for (int i = 0; i < 6; i++) begin
+          logic high;
+          logic middle;
+          logic low;
+          high   = c_next[12 * part + 2 * i + 1];
+          middle = c_next[12 * part + 2 * i];
+          low    = (i == 0) ? 1'b0 : c_next[12 * part + 2 * i - 1];
+          c_one[q][6 * part + i]      <= middle ^ low;
+          c_two[q][6 * part + i]      <= (high & ~middle & ~low) | (~high & middle & low);
+          c_negative[q][6 * part + i] <= high;
+        end
+      end
       table_operand[q] <= table_next;
     end
   end
@@ -616,23 +635,28 @@ module trl (
   );
 
   for (genvar q = 0; q < STATES; q++) begin : g_multiply
-    logic signed [11:0] first_operand;
-    logic signed [11:0] second_operand;
-    logic signed [11:0] c_real;
-    logic signed [11:0] c_imag;
-    logic signed [23:0] real_product;
-    logic signed [23:0] imag_product;
+    logic [17:0] real_product;
+    logic [17:0] imag_product;
 
-    assign first_operand  = table_operand[q][11:0];
-    assign second_operand = table_operand[q][23:12];
-    assign c_real         = c_operand[q][11:0];
-    assign c_imag         = c_operand[q][23:12];
-    assign real_product   = first_operand * c_real;
-    assign imag_product   = second_operand * c_imag;
+    trl_multiplier u_real (
+      .digit_one      (c_one[q][5:0]),
+      .digit_two      (c_two[q][5:0]),
+      .digit_negative (c_negative[q][5:0]),
+      .multiplicand   (table_operand[q][11:0]),
+      .product        (real_product)
+    );
+
+    trl_multiplier u_imag (
+      .digit_one      (c_one[q][11:6]),
+      .digit_two      (c_two[q][11:6]),
+      .digit_negative (c_negative[q][11:6]),
+      .multiplicand   (table_operand[q][23:12]),
+      .product        (imag_product)
+    );
 
     always_ff @(posedge product_clk) begin
-      product_real[q] <= real_product[23:6];
-      product_imag[q] <= imag_product[23:6];
+      product_real[q] <= real_product;
+      product_imag[q] <= imag_product;
     end
   end
 

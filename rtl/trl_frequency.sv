@@ -1,6 +1,6 @@
 // Frequency loop filter shared by two trellis states, the lower in cycle 0
-// of a step and the upper in cycle 1, while the product registers still
-// hold the phase errors of the step before.
+// of a step and the upper in cycle 1, while the phase errors of the step
+// before are still held.
 module trl_frequency (
   input  logic               clk,
   input  logic               step_start,

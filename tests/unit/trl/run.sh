@@ -9,7 +9,7 @@ python3 "$here/sanity.py"
 python3 "$here/gen_vectors.py"
 verilator --binary --timing -Wno-fatal -O2 --assert -j 4 --top-module tb_trl \
   -Mdir "$build/obj_dir" \
-  "$root/rtl/trl.sv" "$root/rtl/trl_flags.sv" "$root/rtl/trl_frequency.sv" "$root/rtl/trl_acs.sv" "$root/rtl/trl_lookup.sv" "$root/rtl/clock_gate.sv" \
+  "$root/rtl/trl.sv" "$root/rtl/trl_flags.sv" "$root/rtl/trl_frequency.sv" "$root/rtl/trl_acs.sv" "$root/rtl/trl_lookup.sv" "$root/rtl/trl_multiplier.sv" "$root/rtl/clock_gate.sv" \
   "$root/tb/models/sky130_fd_sc_hd__sdlclkp_1.v" "$here/tb_trl.sv" > "$build/build.log" 2>&1
 cd "$here"
 for set in vectors_a vectors_b; do
