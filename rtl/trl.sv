@@ -1,10 +1,11 @@
 // Trellis of 16 tilted phase states with per-survivor phase tracking.
 // The step flags are captured in cycle 2 of a slot and the step takes the
-// eight cycles from cycle 3: the loop filter and the first cos/sin lookups,
+// eight cycles from cycle 3: the phase update and the first cos/sin lookups,
 // four cycles of branch products on 32 shared multipliers, the path sums,
-// the compare-select of all states, and the phase-error products of the new
-// survivors on the same multipliers. The best state is then searched over
-// five cycles beside the next step.
+// the phase errors of the candidates that can still win on the same
+// multipliers, the compare-select of all states, and the proportional step
+// of each new survivor. The best state is then searched over five cycles
+// beside the next step.
 module trl (
   input  logic         clk,
   input  logic         rst_n,

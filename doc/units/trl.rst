@@ -168,8 +168,7 @@ shifts are arithmetic, so they round towards minus infinity.
 
 ``model.trl.default_loop_gains()`` returns the default word, 0x32. With the
 correct entry near 670 the proportional gain is then about 0.064 rad per
-rad of phase error. The proportional field has only four values because its
-shift lies on the path from the products to the first lookups (see below).
+rad of phase error.
 
 Cos and sin table
 ~~~~~~~~~~~~~~~~~
@@ -202,10 +201,11 @@ The flags of a step are captured in cycle 2 of a slot, when ``in_valid`` is
 high then or a result has been strobed since the last capture, and the step
 starts in cycle 3. The flags go into registers for every state, so no port
 of trl drives the step logic. The step reads ``in_c`` in place in its cycles
-0 to 3 and 6 (slot cycles 3 to 6 and 9), and bmp strobes its next result no
-earlier than slot cycle 10. The multipliers are shared between 16 units, one for each new
-state q. Unit q takes candidate g of state q in branch cycle g and the phase
-error of state q in cycle 7.
+0 to 5 (slot cycles 3 to 8), and bmp strobes its next result no earlier than
+slot cycle 10. The multipliers are shared between 16 units, one for each new
+state q. Unit q takes candidate g of state q in branch cycle g, and in cycles
+5 and 6 the phase errors of the two candidates of state q that can still
+win.
 
 .. list-table:: trl step, cycles from the step start (slot cycle 3)
    :header-rows: 1
@@ -215,8 +215,8 @@ error of state q in cycle 7.
    * - -1
      - flags captured (slot cycle 2)
    * - 0
-     - loop filter of the last step (or the start values), lookups of group 0,
-       frequency loop filter of states 0 to 7
+     - phase plus the proportional step of the last step (or the start
+       values), lookups of group 0, frequency loop filter of states 0 to 7
    * - 0 to 3
      - multiplier operands of candidates 0 to 3
    * - 1
@@ -227,14 +227,19 @@ error of state q in cycle 7.
    * - 2 to 5
      - path sums of candidates 0 to 3
    * - 4
-     - compare of candidates 0 and 1
+     - compare of candidates 0 and 1, multiplier operands of the phase error
+       of candidate 3
    * - 5
-     - winner of candidates 0 and 1 against candidate 2
+     - winner of candidates 0 and 1 against candidate 2, multiplier operands
+       of the phase error of that winner; phase-error products of
+       candidate 3
    * - 6
-     - compare-select of all 16 states, two units of eight, and the
-       multiplier operands of the winners
+     - compare-select of all 16 states, two units of eight; phase-error
+       products of the winner of candidates 0 to 2, those of candidate 3
+       stored
    * - 7
-     - phase-error products, survivor copy of theta, nu and c
+     - proportional step of the winning phase error, survivor copy of theta,
+       nu and c
    * - 7 to 11
      - best-state search
    * - 12
@@ -254,20 +259,41 @@ correlation is the entry 4u + c of candidate g, chosen from ``in_c`` by one
 correlative symbols of a step are the decisions of the step before, which
 stay in their registers until cycle 6, so they need no copy of their own.
 The table operand {sin, cos} of the predecessor comes straight from its
-lookup through a one-hot select that is registered a cycle ahead. In cycle
-6 the compare-select passes the winner's entry to the same 16-way mux, and
-the winner's stored table value, as {cos, ~sin}, to the table operand, for
-the phase error. The predecessor metric of each candidate is registered in
-its product cycle, so a path sum is one carry-save level and one add.
+lookup through a one-hot select that is registered a cycle ahead. The
+predecessor metric of each candidate is registered in its product cycle, so
+a path sum is one carry-save level and one add.
 
-The lookups of cycle 0 read the loop-filter sums with no select in between.
+The winner of a state is known only at the end of cycle 6, too late for a
+phase-error product and a loop filter before the lookups of cycle 0. We
+therefore multiply the phase errors of both candidates that can still win.
+Cycle 4 loads the entry and the stored table value, as {cos, ~sin}, of
+candidate 3. Cycle 5 loads those of the winner of candidates 0 to 2, taken
+from the compare of that cycle. The products of candidate 3 are stored in
+cycle 6, those of the other candidate stay in the product registers until
+cycle 1 of the next step, and the decision of cycle 6 selects one of them.
+This gives the same error as a product of the final winner, because when
+candidate 3 loses, the winner is the one that cycle 5 chose (the metrics of
+a state are within 2^15, so the compares are transitive). Cycle 7 forms
+the proportional step (E1 >> a) + (E2 >> a) of the selected error and
+registers it, and cycle 0 adds it to the phase.
+
+Each correlation is stored in the operand registers as the radix-4 Booth
+digits of its real and imaginary parts (digit i from bits 2i+1, 2i and
+2i-1), encoded as it is loaded. The multipliers (``trl_multiplier``) are
+therefore arrays of six Booth rows and one row for the last negative digit,
+reduced in four carry-save levels and added with kept Sklansky carries.
+Only bits 23:6 of the product are kept. The array was checked against the
+plain product for every pair of 12-bit operands.
+
+The lookups of cycle 0 read the sums of the phase and its step with no
+select in between.
 There is one for each state that can be in group 0 (states 0 to 3 and 0, 4,
 8, 12), seven in all, and each drives at most eight table operands and its
 own stored value. The four units above serve cycles 1 to 3 only.
 
 The frequencies are not needed before the survivor copy in cycle 7, so
 eight filter units serve them, unit i taking state i in cycle 0 and state
-i + 8 in cycle 1, while the product registers still hold the phase errors.
+i + 8 in cycle 1, while the selected phase errors are still held.
 The step flags (parity, first step, phase-error cycle) and the loop gains
 are copied into registers for every state (``trl_flags``) and every
 frequency unit (``trl_frequency``), so that no flag drives all 16 slices.
@@ -275,16 +301,20 @@ The gain copies are decoded one-hot, so that each gain shift is one and-or
 level. They lag ``loop_gains`` by one cycle, which is safe because table
 word 0xC1 changes only while the demodulator is idle.
 
-The loop closes in the eight cycles of a step. The tightest cycle is cycle
-0, with the gain shift, one carry-save level, a 16-bit add, the table lookup
-of group 0 and the select of the table operand. The compare-select keeps
+The loop closes in the eight cycles of a step. Cycle 0 holds a 16-bit add,
+the table lookup of group 0 and the select of the table operand. The lookup
+reads both quarter-table entries from the low six index bits and lets the
+quadrant bits, the last of the sum to settle, only select and negate. The
+members of the later lookup units are decoded a cycle ahead. The
+compare-select keeps
 the tie rule above but spreads its compares: candidates 0 and 1 meet in
 cycle 4, their winner meets candidate 2 in cycle 5, and cycle 6 compares
 candidate 3 with candidate 2 and with the left winner side by side, then
-selects. Every three-operand add (loop filter, survivor copy, path sum,
-frequency filter) is a carry-save level and a prefix tree (Kogge-Stone for
-the loop filter, Sklansky for the others), and every compare of cycles 4 to
-6 takes the carry into its sign bit from a binary tree. The nets of these
+selects. Every three-operand add (survivor copy, path sum, frequency
+filter) is a carry-save level and a Sklansky prefix tree. The two-operand
+adds are the proportional step (Sklansky) and the phase update of cycle 0
+(Kogge-Stone). Every compare of cycles 4 to 6 takes the carry into its sign
+bit from a binary tree. The nets of these
 trees carry the ``keep`` attribute, because without it the gate mapper folds
 them back into ripple chains of about twice the delay.
 
@@ -324,11 +354,17 @@ start cycle.
      - table values of unit j, group g (1 to 3)
      - cycle g
    * - ``u_operand_gate``
-     - correlation and table operands
-     - cycles 0 to 3 and 6
+     - correlation digits and table operands
+     - cycles 0 to 5
    * - ``u_product_gate``
      - products
-     - cycles 1 to 4 and 7
+     - cycles 1 to 6
+   * - ``u_error_gate``
+     - phase-error products of candidate 3
+     - cycle 6
+   * - ``u_step_gate``
+     - proportional steps
+     - cycle 7
    * - ``u_metric_operand_gate``
      - predecessor metrics
      - cycles 1 to 4
