@@ -282,14 +282,13 @@ digits of its real and imaginary parts (digit i from bits 2i+1, 2i and
 2i-1), encoded as it is loaded. The multipliers (``trl_multiplier``) are
 therefore arrays of six Booth rows and one row for the last negative digit,
 reduced in four carry-save levels and added with kept Sklansky carries.
-Only bits 23:6 of the product are kept. The array was checked against the
-plain product for every pair of 12-bit operands.
+Only bits 23:6 of the product are kept. The unit test compares the array
+with the plain product for every pair of 12-bit operands.
 
 The lookups of cycle 0 read the sums of the phase and its step with no
-select in between.
-There is one for each state that can be in group 0 (states 0 to 3 and 0, 4,
-8, 12), seven in all, and each drives at most eight table operands and its
-own stored value. The four units above serve cycles 1 to 3 only.
+select in between. There is one for each state that can be in group 0
+(states 0 to 3 and 0, 4, 8, 12), seven in all, and each drives at most eight
+table operands and its own stored value. The four units above serve cycles 1 to 3 only.
 
 The frequencies are not needed before the survivor copy in cycle 7, so
 eight filter units serve them, unit i taking state i in cycle 0 and state
@@ -435,9 +434,14 @@ between strobes.
      - start word 0x2B, both gains at their largest shift, other bits of
        word 0xC1 set: random, noisy and random packets
      - 1,700 steps, no mismatch
+   * - ``tb_multiplier``
+     - ``trl_multiplier`` on the Booth digits of every 12-bit operand, times
+       every 12-bit multiplicand, against the plain product
+     - 16,777,216 pairs, no mismatch
 
 Both benches fail when one expected bit is flipped (``+corrupt``), and
-tb_bmp fails on a rounding constant of 511. ``tests/unit/trl/sanity.py``
+tb_bmp fails on a rounding constant of 511. tb_multiplier fails with 8,388,608
+mismatches when the last row takes its negative digit from digit 4. ``tests/unit/trl/sanity.py``
 runs the model on clean PAM-model correlations of a full packet with known
 symbols, traces back from the best final state and finds no error:
 

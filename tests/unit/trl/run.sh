@@ -24,3 +24,11 @@ if "$build/obj_dir/Vtb_trl" +vectors=vectors_a +corrupt > "$build/corrupt.log" 2
   exit 1
 fi
 echo "tb_trl fails with a corrupted vector, as it must"
+
+# Every operand pair of the Booth multiplier. Built with -O0, because with
+# -O2 this Verilator lost the counters of the loop and passed a broken array.
+verilator --binary --timing -Wno-fatal -O0 -j 4 --top-module tb_multiplier \
+  -Mdir "$build/multiplier_dir" \
+  "$root/rtl/trl_multiplier.sv" "$here/tb_multiplier.sv" > "$build/multiplier_build.log" 2>&1
+"$build/multiplier_dir/Vtb_multiplier" | tee "$build/multiplier.log" | grep -v "^- "
+grep -q "^PASS" "$build/multiplier.log"
