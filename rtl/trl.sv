@@ -420,7 +420,9 @@ module trl (
   );
 
   always_ff @(posedge first_clk) begin
-    first_stored <= first_value;
+    for (int f = 0; f < FIRST_LOOKUPS; f++) begin
+      first_stored[f] <= first_value[f];
+    end
   end
 
   // Lookups of cycles 1 to 3: unit j serves the states of lookup_unit() = j
