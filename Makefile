@@ -1,4 +1,4 @@
-# Golconda-DEMOD: synthesis and the flow through placement.
+# Golconda-DEMOD: synthesis and the flow through the clock tree.
 #
 # A stage reruns when the content of its inputs changes. Each stage has a stamp holding the hashes of
 # its inputs, which is rewritten only when a hash differs, and the stage's own output depends on the
@@ -23,8 +23,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all views synth floorplan scan tap pdn gplace stitch place check early clean FORCE
-all: place
+.PHONY: all views synth floorplan scan tap pdn gplace stitch place cts check early clean FORCE
+all: cts
 
 # SRAM views, run-time copies of the kit's
 views: $(VIEWS)
@@ -90,6 +90,13 @@ $(B)/7_place.sha: $(B)/6_stitch.odb flow/place.tcl $(COMMON) FORCE
 	$(stamp)
 $(B)/7_place.odb: $(B)/7_place.sha
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(B)/7_place.log
+
+# clock trees and repair against them
+cts: $(B)/8_cts.odb
+$(B)/8_cts.sha: $(B)/7_place.odb flow/cts.tcl scripts/clock_report.tcl $(COMMON) FORCE
+	$(stamp)
+$(B)/8_cts.odb: $(B)/8_cts.sha
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/8_cts.log
 
 # floorplan and scan targets of the placed design
 check: $(B)/7_place.odb

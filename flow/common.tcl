@@ -55,11 +55,12 @@ proc dont_use_cells {} {
     }
 }
 
-# Worst and total negative slack by clock, setup at the slow corner and hold at the fast one, and the worst paths.
-proc report_timing_stage {name} {
+# Worst and total negative slack by clock, setup at the slow corner and hold at the fast one unless other
+# corner and side pairs are given, and the worst paths.
+proc report_timing_stage {name {checks {slow max fast min}}} {
     global reports
     set summary [open $reports/$name.slack.txt w]
-    foreach {corner side} {slow max fast min} {
+    foreach {corner side} $checks {
         foreach clock {clk hclk} {
             set paths [find_timing_paths -path_delay $side -corner $corner -path_group $clock \
                 -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
@@ -73,12 +74,16 @@ proc report_timing_stage {name} {
         }
     }
     close $summary
-    report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
-        -fields {slew cap input_pins fanout} -digits 3 > $reports/$name.setup.rpt
-    report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
-        -fields {slew cap input_pins fanout} -digits 3 > $reports/$name.hold.rpt
+    set file [open $reports/$name.slack.txt]
+    puts -nonewline [read $file]
+    close $file
+    foreach {corner side} $checks {
+        set kind [expr {$side eq "max" ? "setup" : "hold"}]
+        report_checks -path_delay $side -corner $corner -group_path_count 5 -format full_clock_expanded \
+            -fields {slew cap input_pins fanout} -digits 3 > $reports/$name.$kind.rpt
+    }
     foreach clock {clk hclk} {
-        report_checks -path_delay max -corner slow -path_group $clock -format full_clock_expanded \
+        report_checks -path_delay max -corner [lindex $checks 0] -path_group $clock -format full_clock_expanded \
             -fields {slew cap input_pins fanout} -digits 3 > $reports/$name.setup.$clock.rpt
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$name.electrical.rpt

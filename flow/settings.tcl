@@ -93,3 +93,43 @@ set max_layer met4
 set clock_min_layer met3
 set signal_wire_layer met2
 set clock_wire_layer met3
+
+# clock tree
+# Leaf clusters of about 20 flops within 60 um keep each leaf net short on met3 and met4.
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_cluster_size 20
+set cts_cluster_diameter 60
+set macro_clock_pin clk0
+set trellis_registers u_trl.*
+
+# timing repair after the tree and after global routing
+# The base RTL misses setup by about 4 ns, far beyond what sizing and buffering can win, so setup repair
+# is capped at setup_repair_iterations moves a stage to let the base reach GDS. Hold repair is not capped.
+set setup_margin 0.0
+set hold_margin 0.05
+set setup_repair_iterations 200
+
+# global routing
+# Capacity taken off each layer for the detailed router. The lower layers carry the pin access and
+# the met1 rails, so they get the larger share.
+set routing_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set congestion_iterations 100
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_margin 30
+
+# detailed routing
+set route_antenna_rounds 3
+
+# fill
+# Decap cells of the kit have only the met1 rails in metal, the same shapes as the grid's followpins, so
+# they are placed after routing together with the fill.
+set fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# extraction, one rule set per corner as sign-off uses them
+set rcx_rules(slow) $pdk/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rcx_rules(fast) $pdk/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+set corner_name(slow) $slow_corner
+set corner_name(fast) $fast_corner
