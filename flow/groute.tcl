@@ -1,0 +1,89 @@
+# Global routing, incremental repair on its parasitics, and antenna repair.
+
+source flow/common.tcl
+set ::clock_tree_built 1
+open_stage 8_cts
+dont_use_cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The router may finish with overflow so that its congestion report is complete. The stage then stops on
+# overflow, because detailed routing does not converge on it, except for single wires in gcells that a
+# macro edge crosses (see settings).
+proc check_overflow {report} {
+    global macro_edge_overflow
+    if {![file exists $report]} {
+        return
+    }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set block [ord::get_db_block]
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [expr {[$box xMin] / $micron}] [expr {[$box yMin] / $micron}] \
+                [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]]
+        }
+    }
+    set edge_gcells 0
+    foreach {- overflow x0 y0 x1 y1} [regexp -all -inline {overflow:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+        # within one gcell of the macro's outline, on either side
+        set gcell [expr {$x1 - $x0}]
+        set on_edge 0
+        foreach macro $macros {
+            lassign $macro mx0 my0 mx1 my1
+            set near [expr {$x0 < $mx1 + $gcell && $mx0 - $gcell < $x1 && $y0 < $my1 + $gcell && $my0 - $gcell < $y1}]
+            set deep [expr {$x0 >= $mx0 + $gcell && $x1 <= $mx1 - $gcell && $y0 >= $my0 + $gcell && $y1 <= $my1 - $gcell}]
+            if {$near && !$deep} {
+                set on_edge 1
+            }
+        }
+        if {!$on_edge || $overflow > 1} {
+            error "global routing overflow of $overflow at ($x0, $y0), not a single wire at a macro edge, see $report"
+        }
+        incr edge_gcells
+    }
+    if {$edge_gcells > $macro_edge_overflow} {
+        error "global routing left $edge_gcells gcells over capacity along macro edges, see $report"
+    }
+    puts "global routing: $edge_gcells gcells with one wire over capacity along macro edges"
+}
+
+file delete $reports/9_groute.congestion.rpt $reports/9_groute.repair.congestion.rpt
+global_route -allow_congestion -congestion_iterations $congestion_iterations -verbose \
+    -congestion_report_file $reports/9_groute.congestion.rpt
+check_overflow $reports/9_groute.congestion.rpt
+estimate_parasitics -global_routing
+report_timing_stage 9_groute_first
+
+# Repair on the routed parasitics, setup only where settings allow it. The router is put in incremental mode
+# only around legalization, which reroutes every net that repair changed. Held in incremental mode
+# throughout, repair_design ran single-threaded for over nine minutes without finishing its first round.
+repair_design
+if {$groute_setup_repair} {
+    repair_timing -setup -setup_margin $setup_margin -max_iterations $setup_repair_iterations -skip_last_gasp
+}
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/9_groute.repair.congestion.rpt
+check_overflow $reports/9_groute.repair.congestion.rpt
+
+# Antennas by the technology LEF, with the SRAM inputs counted by the gate area in their LEF copies.
+repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement -verbose
+check_antennas -report_file $reports/9_groute.antenna.rpt
+
+estimate_parasitics -global_routing
+global_connect
+check_stage
+save_stage 9_groute
+report_timing_stage 9_groute
