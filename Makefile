@@ -1,4 +1,4 @@
-# Golconda-DEMOD: synthesis and the flow through the clock tree.
+# Golconda-DEMOD: synthesis, the flow to GDS, the hand-off views and sign-off.
 #
 # A stage reruns when the content of its inputs changes. Each stage has a stamp holding the hashes of
 # its inputs, which is rewritten only when a hash differs, and the stage's own output depends on the
@@ -23,8 +23,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all views synth floorplan scan tap pdn gplace stitch place cts check early clean FORCE
-all: cts
+.PHONY: all views synth floorplan scan tap pdn gplace stitch place cts groute route finish gds corners handoff \
+	check early clock_report signoff clean FORCE
+all: handoff
 
 # SRAM views, run-time copies of the kit's
 views: $(VIEWS)
@@ -98,6 +99,51 @@ $(B)/8_cts.sha: $(B)/7_place.odb flow/cts.tcl scripts/clock_report.tcl $(COMMON)
 $(B)/8_cts.odb: $(B)/8_cts.sha
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/8_cts.log
 
+# global routing, repair on its parasitics, antennas
+groute: $(B)/9_groute.odb
+$(B)/9_groute.sha: $(B)/8_cts.odb flow/groute.tcl $(COMMON) FORCE
+	$(stamp)
+$(B)/9_groute.odb: $(B)/9_groute.sha
+	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(B)/9_groute.log
+
+# detailed routing
+route: $(B)/10_route.odb
+$(B)/10_route.sha: $(B)/9_groute.odb flow/route.tcl $(COMMON) FORCE
+	$(stamp)
+$(B)/10_route.odb: $(B)/10_route.sha
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/10_route.log
+
+# fill, final database, DEF, netlists, SDC and LEF abstract
+F := $(B)/final
+FINAL := $(F)/demod.odb $(F)/demod.def $(F)/demod.v $(F)/demod.pg.v $(F)/demod.sdc $(F)/demod.lef
+finish: $(FINAL)
+$(F)/inputs.sha: $(B)/10_route.odb flow/finish.tcl $(COMMON) FORCE
+	$(stamp)
+$(FINAL) &: $(F)/inputs.sha
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/11_finish.log
+
+# GDS from the DEF with the cells' and the SRAMs' layouts
+gds: $(F)/demod.gds
+$(F)/gds.sha: $(F)/demod.def flow/gds.tcl flow/stream.py flow/settings.tcl $(VIEWS) FORCE
+	$(stamp)
+$(F)/demod.gds: $(F)/gds.sha
+	tclsh flow/gds.tcl 2>&1 | tee $(B)/12_gds.log
+
+# SPEF and Liberty timing model, one session per corner
+CORNER_VIEWS := $(F)/demod_ss_100C_1v60.spef $(F)/demod_ss_100C_1v60.lib $(F)/demod_ff_n40C_1v95.spef $(F)/demod_ff_n40C_1v95.lib
+corners: $(CORNER_VIEWS)
+$(F)/corners.sha: $(F)/demod.odb flow/corner.tcl $(COMMON) FORCE
+	$(stamp)
+$(CORNER_VIEWS) &: $(F)/corners.sha
+	CORNER=slow $(OPENROAD) flow/corner.tcl 2>&1 | tee $(B)/13_slow.log
+	CORNER=fast $(OPENROAD) flow/corner.tcl 2>&1 | tee $(B)/13_fast.log
+
+handoff: finish gds corners
+
+# clock skew and insertion delay of the final layout, on its extracted parasitics
+clock_report: $(CORNER_VIEWS)
+	$(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(B)/clock_report.log
+
 # floorplan and scan targets of the placed design
 check: $(B)/7_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(B)/check_floorplan.log
@@ -105,6 +151,16 @@ check: $(B)/7_place.odb
 # constraints and taps of the placed design at sign-off
 early: $(B)/7_place.odb
 	signoff run signoff/demod.toml --early $(B)/7_place.odb
+
+# Everything from the sources to the hand-off views, then sign-off and the project's own checks. Every
+# check runs even after another has failed, and the log is kept in build/signoff/make_signoff.log.
+signoff:
+	@mkdir -p build/signoff
+	{ status=0; \
+	  $(MAKE) --no-print-directory handoff || exit 1; \
+	  signoff run signoff/demod.toml || status=1; \
+	  $(MAKE) --no-print-directory -k xcheck scancheck check clock_report || status=1; \
+	  echo "make signoff: exit $$status"; exit $$status; } 2>&1 | tee build/signoff/make_signoff.log
 
 clean:
 	rm -rf $(B)
