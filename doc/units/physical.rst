@@ -175,18 +175,27 @@ does not touch the signal layers. The IR check has not been run.
 Clocking
 ~~~~~~~~
 
-``clk`` and ``hclk`` each get their own tree from the south edge. The plan for
-the trees, which are built after placement, is:
+``clk`` and ``hclk`` each get their own tree from the south edge, built
+after placement on met3 and met4 with leaf clusters of about 20 flops within
+60 um (``flow/cts.tcl``):
 
 - Each SRAM's read data changes after the falling edge and is taken at the
-  next rising edge by flops beside the macro. The macro's ``clk0`` and those
-  capture flops hang on the same leaf buffer, so that skew between them does
-  not eat the half cycle.
-- The trellis metric and loop registers are one register-to-register cycle
-  through both ACS units. They are placed together between the survivor
-  memories and are balanced on one branch of the tree.
-- Clock gates (``sdlclkp``) sit at the root of their branches. In scan shift
-  ``scan_en`` opens all of them.
+  next rising edge by flops beside the macro. The clock stage finds those
+  capture flops from the macro's ``dout0`` pins, takes the macro's ``clk0``
+  off the net while the tree is built, and then hangs it on the leaf net that
+  most of its capture flops share. Skew between a macro and its capture flops
+  therefore does not eat the half cycle.
+- Clock gates (``sdlclkp``) are sinks of the tree above them and roots of
+  their own subtrees. In scan shift ``scan_en`` opens all of them.
+- After the tree, the SDC is read again with ``clock_tree_built`` set, so the
+  port budgets count from the mean arrival at the registers, and setup and
+  hold are repaired against the propagated clocks. Hold is repaired with
+  ``scan_en`` free, so the shift paths from each flop to the next one's scan
+  input get their buffers too.
+
+``scripts/clock_report.tcl`` reports insertion delay and skew at the
+registers of each clock and corner, from placement parasitics after the tree
+and from the extracted parasitics of the final layout.
 
 Placement
 ~~~~~~~~~
@@ -236,3 +245,24 @@ within one flop, and chain 7 holds the ``hclk`` flops. The first stage of each
 synchronizer (the ``stage1`` flop of ``sync_bit`` and ``sync_reset``) is always
 followed in its chain by its own second stage, so it feeds nothing else and no
 chain ends on it.
+
+Routing and hand-off
+~~~~~~~~~~~~~~~~~~~~
+
+Global routing uses met1 to met4 with no capacity taken off any layer. The
+stage stops on overflow, except for single wires in gcells that a macro edge
+crosses, up to a set number of gcells, because the row of gcells across the
+top edge of ``u_mf.u_table`` keeps one wire too many wherever the grid is put.
+After the route the design is repaired on the routed parasitics, legalized,
+routed again where repair changed it, and antennas are repaired with diodes
+(``repair_antennas``, 30% ratio margin). The SRAM views carry a gate area on
+every input pin, since the kit's LEF has no antenna figures for them.
+
+Detailed routing runs on met1 to met4 and repeats antenna repair on the
+routed wires. Fill and decap cells go in after routing, since the kit's decap
+cells have only the met1 rails. The final stage writes the database, DEF,
+netlists with and without supplies, the SDC after the tree and a LEF
+abstract, and one session per corner writes the SPEF (the kit's
+``*.calibre`` rules, max for slow and min for fast) and a Liberty timing
+model. The GDS is streamed by KLayout from the DEF with the cells' and the
+SRAMs' layouts.
