@@ -59,9 +59,44 @@ outline still comes from the synthesized area times a growth of 1.50, and
 the placed area of this netlist is only 1.44 times its synthesized area. The
 outline is fixed from the routed area at RTL freeze. All other items pass:
 seven ``clk`` chains of 2,268 or 2,269 flops and one ``hclk`` chain of 92, with
-15,970 scan flops. `signoff run --early` on this database is recorded in the
-table of runs.
+15,970 scan flops. ``signoff run --early`` on this database passes lock,
+placement (taps on 158,789 of 158,789 cells), exceptions, constrained and sdc.
 
 The placed database still has 73 pins over the 0.5 ns slew limit, the worst
 at 1.02 ns, on nets where repair found no buffering that meets the rules
 (RSZ-2005). The clock tree stage repairs slew again.
+
+Clock tree
+----------
+
+``make handoff`` then built the trees (``flow/cts.tcl``, 10 minutes). With
+the propagated clocks the setup WNS fell to -0.603 ns (15 endpoints) and hold
+at the fast corner to -0.416 ns (754 endpoints). Setup repair, capped at 200
+moves, and hold repair brought both back:
+
+.. list-table:: After the clock tree, placement parasitics
+   :header-rows: 1
+
+   * - item
+     - value
+   * - setup WNS / TNS ``clk``, ss
+     - +0.027 ns / 0
+   * - setup WNS ``hclk``, ss
+     - +6.992 ns
+   * - hold WNS ``clk`` / ``hclk``, ff (0.05 ns margin counted in repair)
+     - +0.043 ns / +0.099 ns
+   * - standard-cell area
+     - 1,695,680 um2
+   * - ``clk`` insertion at the registers, ss
+     - 3.426 to 5.115 ns, mean 4.329, skew 1.689 ns
+   * - ``clk`` insertion at the registers, ff
+     - 1.329 to 1.991 ns, skew 0.662 ns
+   * - ``hclk`` skew, ss / ff
+     - 0.005 / 0.003 ns
+   * - each SRAM against its 32 capture flops, ss
+     - macro clock 0.03 to 0.08 ns later than the flops
+
+Nearly all of the ``clk`` skew is inside the trellis (1.675 ns over its 5,519
+registers): the branches behind its clock gates are not balanced against the
+ungated ones. Setup still meets, so the skew is left for now and listed in
+the README.

@@ -49,3 +49,33 @@ standard-cell area.
      - not routed
      - 917,276 synthesized (94,900 cells), 43.1% utilization
      - base-2-placement.rst
+   * - base-3
+     - 4521f5c
+     - synthesis (placement stopped for base-4)
+     -
+     -
+     -
+     -
+     -
+     - 1,061,501 synthesized (113,944 cells)
+     - base-3-synthesis.rst
+   * - base-4
+     - 35b37ad
+     - detailed placement
+     - +0.344
+     - 0
+     - 0.122
+     - not routed
+     - not routed
+     - 1,622,094 placed, 40.5% utilization (121,338 cells synthesized)
+     - base-4-placement.rst
+   * - base-4
+     - 35b37ad
+     - clock tree and repair (propagated clocks)
+     - +0.027
+     - 0
+     - 0.043
+     - not routed
+     - not routed
+     - 1,695,680
+     - base-4-placement.rst

@@ -10,32 +10,38 @@ reduced trellis that tracks the carrier phase per survivor. Samples come in one
 east edge. Firmware reaches the tables and registers over an AHB-Lite slave on
 the 50 MHz fabric clock.
 
-![Placement of run base-2](runs/base-2-placement.png)
+![Placement of run base-4](runs/base-4-placement.png)
 
-Placement of run base-2 (RTL of commit 99d7c1f): SRAMs in blue, standard-cell
+Placement of run base-4 (RTL of commit 35b37ad): SRAMs in blue, standard-cell
 density in grey, registers tinted by unit, the process-monitor keep-out in red.
 
 ## Status
 
-The design is **not signed off**. The base RTL is complete at full size and
-passes its testbench bit-exactly against the reference model. The netlist has
-been placed twice at the real clock, and setup at the slow corner is still
-about 4 ns short. Nothing has been routed yet, and the final revision has not been
-started. The figures below come from the runs and commits named in the table.
+The design is **not signed off**. The base RTL is complete at full size,
+passes its testbench bit-exactly against the reference model, and meets setup
+and hold at the slow and fast corners after placement and after the clock
+tree (run base-4). Routing of that run and the first whole `signoff run` are
+the next steps. The final revision has not been started. Every figure below
+names the run and commit that produced it.
 
 | target | specification | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
-| throughput | 8 cycles a symbol, packets back to back | 8.000 (`bench_symbol_cycles`) | `signoff --only lock,design,bench`, 117139f | met in RTL simulation |
+| throughput | 8 cycles a symbol, packets back to back | 8.000 (`bench_symbol_cycles`) | `signoff --only lock,design,bench,coverage,mutants`, f444b46 | met in RTL simulation |
 | testbench | self-checking, bit-exact, all runs | 12 of 12 runs pass, 16 of 16 items | same | met |
-| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | WNS -3.961 ns, TNS -2,427 ns after placement | base-2, 99d7c1f | open |
-| fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | WNS +7.098 ns after placement | base-2, 99d7c1f | not yet signed off |
-| hold | 50 ps at ff | +0.124 ns after placement, ideal clocks | base-2, 99d7c1f | not yet signed off |
-| size | about 38,000 placed cells | 94,900 cells after synthesis at 12 taps (108,749 in base-1) | base-2, 99d7c1f | open, see below |
-| utilization | 44% with the base netlist | 43.1% after placement | base-2, 99d7c1f | outline to be fixed at RTL freeze |
-| outline | 1.3:1 with a 300 x 300 um north-east keep-out | 2,528.16 x 1,944.80 um, keep-out as placement and met1 to met4 routing blockage | base-2, 99d7c1f | provisional |
-| scan | full scan, 8 chains | 7 `clk` chains of 1,767 or 1,768 flops, one `hclk` chain of 92; shift not simulated | base-2, 99d7c1f | stitched, not yet tested |
-| constraints | both modes, port budgets, bounded crossings | `signoff run --early` on the placed database: lock, placement (taps), sdc, constrained, exceptions pass | base-1, 8cdeda0 | passes early |
-| routing | signals on met1 to met4 | not routed | | open |
+| coverage | 90% of lines and branches | passes (3 of 3 items) | same | met |
+| mutants | 26 of 30, and 14 of 20 in control logic | passes; 4 survivors listed below | same | met |
+| gate-level simulation | every run on the synthesized netlist | all runs pass on the synthesized netlist from four starts; no routed netlist yet | `signoff --only gatesim`, 35b37ad | open |
+| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | WNS +0.344 ns after placement (ideal clocks), +0.027 ns after the clock tree (propagated, placement parasitics) | base-4, 35b37ad | met before routing |
+| fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | WNS +6.992 ns after the clock tree | base-4, 35b37ad | met before routing |
+| hold | 50 ps at ff | +0.043 ns on `clk` (margin counted), +0.099 ns on `hclk` after the clock tree | base-4, 35b37ad | met before routing |
+| size | about 38,000 placed cells | 121,338 cells after synthesis at 12 taps | base-4, 35b37ad | open, see below |
+| utilization | 44% with the base netlist | 40.5% after placement in the provisional outline | base-4, 35b37ad | outline fixed at RTL freeze |
+| outline | 1.3:1 with a 300 x 300 um north-east keep-out | 2,746.66 x 2,113.44 um (provisional), keep-out as placement and met1 to met4 routing blockage | base-4, 35b37ad | see RTL freeze |
+| scan | full scan, 8 chains | 7 `clk` chains of 2,268 or 2,269 flops, one `hclk` chain of 92; every chain shifts intact in `make scancheck` on the placed database of base-2 | base-4, 35b37ad | passes on placed databases |
+| reset | no control output unknown after reset (own check) | `make xcheck` passes | 35b37ad | met |
+| constraints | both modes, port budgets, bounded crossings | `signoff run --early` on the placed database: lock, placement (taps), sdc, constrained, exceptions pass | base-4, 35b37ad | passes early |
+| clock tree | skew and insertion per clock (own report) | `clk` 3.43 to 5.12 ns insertion, 1.69 ns skew at ss; `hclk` 0.005 ns skew | base-4, 35b37ad | skew to be reduced |
+| routing | signals on met1 to met4 | not routed yet | | open |
 | IR drop | 3% per rail, 4 mW per SRAM | not analyzed | | open |
 | final revision | same outline and pins, within 48% | not started | | open |
 
@@ -43,16 +49,22 @@ Every open sign-off item stands in `signoff/pending` with its figure and
 cause. The SRAMs have a typical-only Liberty model, so every timing figure
 through them is an estimate.
 
-The synthesized design is 2.5 times the planned 38,000 cells. The equalizer
+The synthesized design is 3.2 times the planned 38,000 cells. The equalizer
 is already at its shortest legal length (`EQ_TAPS` = 12). The trellis is the
-largest unit at 45,642 cells: its 32 shared 12 x 12 multipliers alone are
-about 15,000, above its whole budget of 14,000. The first synthesis counted
-108,749 cells. The branch metrics and the table cache have since used the
-conjugate symmetry of the pseudo-symbols, and the trellis was restructured,
-which gave 94,900 in run base-2. The breakdowns by unit are in `runs/`.
+largest unit at 72,431 cells, with its 32 hand-written 12 x 12 Booth
+multipliers and the operand registers that closed its timing. The breakdowns
+by unit are in `runs/`.
 
-The worst setup paths of both placements are in the trellis, and their RTL
-fixes are described in `runs/base-2-placement.rst`.
+Known weaknesses: the `clk` tree has 1.69 ns of skew at the slow corner, since
+the branches behind the trellis clock gates are not balanced against the
+ungated ones; the `clk` port's slew breaks the 0.5 ns limit on the long wire
+to the tree's root; global routing leaves one wire of overflow in about 20
+gcells along the top edge of `u_mf.u_table`, which the route stage lets
+through to the detailed router; the placed database has 73 pins over the
+slew limit before the clock stage repairs them; four mutants survive (est.sv
+lines 398, 432 and 965, regs.sv line 106); the bench's twelve runs took 79 s
+together on a loaded machine, against 40 s; and `make place` takes 102
+minutes, so CI takes about two hours against the aim of 20 minutes.
 
 ## Layout of the repository
 
@@ -79,19 +91,33 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 
 | command | what it does |
 | --- | --- |
-| `.ci/run` | the landing test: sign-off of the sources and the bench, the flow through placement, `signoff run --early`, the floorplan check |
+| `.ci/run` | the landing test: sign-off of the sources, bench, coverage and mutants, the flow through placement, `signoff run --early`, the floorplan check, the reset check |
 | `signoff run signoff/demod.toml --only lock,design,bench --out build/signoff/bench` | the bench and the source checks alone |
 | `make place` | synthesis to detailed placement in `build/flow/` |
+| `make handoff` | on to the clock tree, routing, fill, the final database, GDS, DEF, netlists, SDC, LEF abstract, and SPEF and Liberty for each corner in `build/flow/final/` |
+| `make signoff` | everything from the sources, then `signoff run signoff/demod.toml` and the own checks, with its log in `build/signoff/make_signoff.log` |
+| `make check`, `make xcheck`, `make scancheck`, `make clock_report` | the own checks (below) |
 | `python3 -m tests.model` | the model's self-tests |
 | `python3 scripts/make_cases.py` | rewrites `tests/cases/` from the model |
 | `sh tests/unit/UNIT/run.sh` | one unit bench (est, eq, mf, bmp, trl, trb, dout, pbuf, bus) |
 
 `build/` is not part of the repository, and every result in it is rebuilt
-from committed files. The routing, sign-off and hand-off targets of the
-Makefile are not written yet.
+from committed files.
 
-Own checks beside `signoff`: `scripts/check_floorplan.tcl` holds the placed
-database to the floorplan and scan targets, and `scripts/reset_x_check.sh`
-runs the four-state reset simulation in Icarus. The reset check cannot read
-the RTL's concurrent assertions in Icarus 13 and fails for that reason, as
-`signoff/pending` records. The scan shift simulation is not written yet.
+Own checks beside `signoff`, for the targets that it does not measure:
+
+- `scripts/check_floorplan.tcl` holds the placed database to the floorplan
+  and scan targets (utilization, keep-out, pin sides, macro orientation and
+  edge margin, chains, routing layers).
+- `scripts/reset_x_check.sh` runs the four-state reset simulation in Icarus.
+  Icarus 13 cannot read concurrent assertions, so the check hands it copies
+  in which an exact filter blanks them and stops on anything it cannot
+  classify.
+- `scripts/scan_shift_check.sh` shifts a pattern through every chain of a
+  stitched database in Verilator with the kit's cell models.
+- `scripts/clock_report.tcl` reports insertion delay and skew per clock.
+- `scripts/outline.tcl` computes the outline that gives 44% utilization to
+  the cells of a database.
+
+The design is one flat level, so no flat-timing script across a hierarchy is
+needed.
