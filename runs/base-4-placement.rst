@@ -94,7 +94,7 @@ moves, and hold repair brought both back:
    * - ``hclk`` skew, ss / ff
      - 0.005 / 0.003 ns
    * - each SRAM against its 32 capture flops, ss
-     - macro clock 0.03 to 0.08 ns later than the flops
+     - macro clock 0.02 to 0.08 ns later than the flops, 0.27 ns for ``u_trb.u_surv2``
 
 Nearly all of the ``clk`` skew is inside the trellis (1.675 ns over its 5,519
 registers): the branches behind its clock gates are not balanced against the
