@@ -37,7 +37,7 @@ names the run and commit that produced it.
 | size | about 38,000 placed cells | 121,338 cells after synthesis at 12 taps | base-4, 35b37ad | open, see below |
 | utilization | 44% with the base netlist | 40.5% after placement in the provisional outline | base-4, 35b37ad | outline fixed at RTL freeze |
 | outline | 1.3:1 with a 300 x 300 um north-east keep-out | 2,746.66 x 2,113.44 um (provisional), keep-out as placement and met1 to met4 routing blockage | base-4, 35b37ad | see RTL freeze |
-| scan | full scan, 8 chains | 7 `clk` chains of 2,268 or 2,269 flops, one `hclk` chain of 92; every chain shifts intact in `make scancheck` on the placed database of base-2 | base-4, 35b37ad | passes on placed databases |
+| scan | full scan, 8 chains | 7 `clk` chains of 2,268 or 2,269 flops, one `hclk` chain of 92; every chain shifts intact in `scripts/scan_shift_check.sh` on the placed database | base-4, 35b37ad | passes on the placed database |
 | reset | no control output unknown after reset (own check) | `make xcheck` passes | 35b37ad | met |
 | constraints | both modes, port budgets, bounded crossings | `signoff run --early` on the placed database: lock, placement (taps), sdc, constrained, exceptions pass | base-4, 35b37ad | passes early |
 | clock tree | skew and insertion per clock (own report) | `clk` 3.43 to 5.12 ns insertion, 1.69 ns skew at ss; `hclk` 0.005 ns skew | base-4, 35b37ad | skew to be reduced |
