@@ -62,21 +62,9 @@ check_overflow $reports/9_groute.congestion.rpt
 estimate_parasitics -global_routing
 report_timing_stage 9_groute_first
 
-# Repair on the routed parasitics, setup only where settings allow it, then legalization and a second
-# full route. An incremental route around legalization did not finish in 26 minutes, since it keeps
-# working on the few gcells that check_overflow lets through, while a full route takes about 11.
-repair_design
-if {$groute_setup_repair} {
-    repair_timing -setup -setup_margin $setup_margin -max_iterations $setup_repair_iterations -skip_last_gasp
-}
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-grt::clear
-global_route -allow_congestion -congestion_iterations $congestion_iterations -verbose \
-    -congestion_report_file $reports/9_groute.repair.congestion.rpt
-check_overflow $reports/9_groute.repair.congestion.rpt
+# Timing is not repaired here. On global-route parasitics, repair and legalization held the router in
+# incremental updates that had not finished after 25 minutes (run base-4), so the last setup and hold
+# misses are left to the ECO stage on the routed database, where the parasitics are extracted.
 
 # Antennas by the technology LEF, with the SRAM inputs counted by the gate area in their LEF copies.
 repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin

@@ -36,14 +36,15 @@ set buffer_cell {sky130_fd_sc_hd__buf_2 A X}
 set units {u_crg u_ahb u_regs u_pbuf u_seq u_est u_eq u_mf u_bmp u_trl u_trb u_dout}
 
 # floorplan
-# The outline follows the first synthesis of the base netlist. Standard-cell area after placement, with taps,
-# buffers, scan flops and later the clock tree, is taken as growth times the synthesized area. The first
-# placement measured 1.46, and 0.04 more is left for the clock tree. Once the outline is frozen, die_size
-# holds it and the derivation is no longer used.
+# The outline is frozen with the base RTL (commit 35b37ad). scripts/outline.tcl computed it from the
+# 1,695,680 um2 of standard cells after the clock tree and its repair in run base-4, for 44% utilization
+# at 1.3:1, and the floorplan rounds it to rows and sites (2,710.32 x 2,086.24 um). Before the freeze the
+# outline was derived from the synthesized area times growth, which the floorplan still does when
+# die_size is empty.
 set utilization 0.44
 set growth 1.50
 set aspect 1.3
-set die_size {}
+set die_size {2710.14 2084.72}
 set core_margin 10.0
 set macro_channel 60.0
 set keepout_size 300.0
@@ -108,9 +109,6 @@ set trellis_registers u_trl.*
 set setup_margin 0.0
 set hold_margin 0.05
 set setup_repair_iterations 200
-# On global-route parasitics the same repair had not finished its first report round after 15 minutes,
-# so it is left out there for now.
-set groute_setup_repair 0
 
 # global routing
 # No capacity is taken off any layer. With 0.45, 0.35, 0.1 and 0.1 on met1 to met4 the placed design

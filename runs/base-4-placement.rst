@@ -100,3 +100,21 @@ Nearly all of the ``clk`` skew is inside the trellis (1.675 ns over its 5,519
 registers): the branches behind its clock gates are not balanced against the
 ungated ones. Setup still meets, so the skew is left for now and listed in
 the README.
+
+Frozen outline
+--------------
+
+The RTL of this run is the frozen base. ``scripts/outline.tcl`` on the
+database after the clock tree gave the outline for 44% utilization, and the
+floorplan rounds it to rows and sites:
+
+.. code-block:: text
+
+   standard cells 1695680 um2, macros 1616466 um2, keep-out in the core 84100 um2
+   die 2710.14 x 2084.72 um for 44% utilization (before rounding to rows and sites)
+   die 2710.32 x 2086.24 um, core 10.12 10.88 2700.20 2075.36
+
+The die is 2,710.32 x 2,086.24 um (5,654,378 um2), against 2,746.66 x
+2,113.44 um in this run. The floorplan script placed the seven macros and the
+pins in it with the same channels (61.6 and 62.2 um) and edge margins. No run
+has been placed in the frozen outline yet.

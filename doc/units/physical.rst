@@ -12,43 +12,39 @@ that produced it, and the runs are described under ``runs/``.
 Outline
 ~~~~~~~
 
-The outline follows from the synthesized cell area. Utilization is the
-standard-cell area (logic, buffers, taps and later the clock tree) over the
-core less the macros and the part of the keep-out inside the core. The
-floorplan script takes the area after placement as a growth factor times the
-synthesized area and sizes the core so that this area fills 44% of the free
-area:
+Utilization is the standard-cell area (logic, buffers, taps and the clock
+tree, without fill and decap) over the core less the macros and the part of
+the keep-out inside the core. The outline is sized so that this comes to 44%:
 
-    core = growth x synthesized area / 0.44 + macros + keep-out in the core
+    core = standard-cell area / 0.44 + macros + keep-out in the core
 
 The die is 1.3 times as wide as it is high, with a 10 um margin to the core on
-every side, rounded up to whole rows (2.72 um) and sites (0.46 um). The
-growth factor was 1.25 for the first run and is now 1.50: the first
-placement measured 1.46 (scan twins, resizing, repair buffers and taps), and
-0.04 is left for the clock tree. Once the outline is frozen it is written into
-``die_size`` in ``flow/settings.tcl`` and no longer derived.
+every side, rounded up to whole rows (2.72 um) and sites (0.46 um).
 
-.. list-table:: Outline, run ``base-2``
+The outline was frozen with the base RTL at commit 35b37ad. Its cell area is
+that of run ``base-4`` after the clock tree and its repair, measured by
+``scripts/outline.tcl``. The routed database was not ready at the freeze, and
+routing adds only antenna diodes to that area. Before the freeze the floorplan
+took the cell area as a growth factor (1.50) times the synthesized area, and
+runs ``base-1`` to ``base-4`` were placed in those provisional outlines.
+
+.. list-table:: Frozen outline
    :header-rows: 1
 
    * - item
      - value
-   * - synthesized standard-cell area
-     - 916,851 um2 (94,900 cells)
+   * - standard-cell area, base-4 after the clock tree
+     - 1,695,680 um2 (121,338 cells after synthesis)
    * - macro area
      - 1,616,466 um2 (three 683.1 x 416.54 um, four 479.78 x 397.5 um)
    * - keep-out inside the core
-     - 83,810 um2
+     - 84,100 um2
    * - die
-     - 2,528.16 x 1,944.80 um
+     - 2,710.32 x 2,086.24 um, 5,654,378 um2
    * - core
-     - (10.12, 10.88) to (2,518.04, 1,933.92) um, 4,822,830 um2
-   * - free area
-     - 3,122,554 um2
-   * - standard cells at 44%
-     - 1,373,924 um2
+     - (10.12, 10.88) to (2,700.20, 2,075.36) um
 
-The synthesized design is 2.5 times the planned 38,000 cells, so the outline
+The synthesized design is 3.2 times the planned 38,000 cells, so the outline
 is much larger than the plan's 1,890 x 1,450 um. The breakdown by unit is in
 the synthesis records.
 
@@ -63,7 +59,7 @@ the column actually landed, with a guard of 1 um on top of the 60 um channel.
 No macro is turned by 90 degrees, so the met4 supply pins of all of them stay
 upright under the met5 straps. Port 0 of each macro faces the core.
 
-.. list-table:: Macro places, run ``base-2``
+.. list-table:: Macro places in the frozen outline
    :header-rows: 1
 
    * - instance
@@ -80,24 +76,24 @@ upright under the met5 straps. Port 0 of each macro faces the core.
      - 693.77, 996.05
    * - ``u_est.u_gram``
      - MY
-     - 10.67, 1,515.19
-     - 693.77, 1,931.73
+     - 10.67, 1,656.63
+     - 693.77, 2,073.17
    * - ``u_mf.u_table``
      - MX
      - 755.35, 11.03
      - 1,235.13, 408.53
    * - ``u_trb.u_surv2``
      - R0
-     - 755.35, 1,534.23
-     - 1,235.13, 1,931.73
+     - 755.35, 1,675.67
+     - 1,235.13, 2,073.17
    * - ``u_trb.u_surv0``
      - MX
-     - 2,037.83, 11.03
-     - 2,517.61, 408.53
+     - 2,219.99, 11.03
+     - 2,699.77, 408.53
    * - ``u_trb.u_surv1``
      - MX
-     - 2,037.83, 470.71
-     - 2,517.61, 868.21
+     - 2,219.99, 470.71
+     - 2,699.77, 868.21
 
 Every macro stands at least 10.55 um from the die edge. The narrowest
 channels are 61.6 um (``u_bank1`` to ``u_table`` and ``u_gram`` to
@@ -105,7 +101,7 @@ channels are 61.6 um (``u_bank1`` to ``u_table`` and ``u_gram`` to
 151.9 um between ``u_bank1`` and ``u_bank0`` for the sample pins.
 
 The keep-out for the chip's process monitor is the 300 x 300 um north-east
-corner of the die, from (2,228.16, 1,644.80). It holds a hard placement
+corner of the die, from (2,410.32, 1,786.24). It holds a hard placement
 blockage and routing obstructions on met1 to met4. The rows that reach into
 it are cut back to its west edge, so neither cells, taps nor met1 rails enter
 it. Only the met5 straps of the grid cross it.
@@ -118,7 +114,7 @@ and put on routing tracks (met3 on the west and east edges, met2 on the
 south edge). Their places depend only on the macro places, so a netlist
 change moves no pin.
 
-.. list-table:: Pins, run ``base-2``
+.. list-table:: Pins in the frozen outline
    :header-rows: 1
 
    * - edge
@@ -130,15 +126,15 @@ change moves no pin.
      - ``smp_valid``, ``smp_ready``, ``smp_sop``, ``smp_data[31:0]``
      - 4.2
    * - east, between ``u_surv1`` and the keep-out
-     - y 868.21 to 1,644.80
+     - y 868.21 to 1,786.24
      - ``dec_ready``, ``dec_valid``, ``dec_sop``, ``dec_eop``,
        ``dec_err``, ``dec_data[7:0]``
-     - 55.5
+     - 65.6
    * - south, between ``u_table`` and ``u_surv0``
-     - x 1,235.13 to 2,037.83
+     - x 1,235.13 to 2,219.99
      - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
        ``scan_out``, ``hclk``, ``hresetn``, ``irq``, the AHB-Lite slave
-     - 7.3
+     - 8.95
 
 The clocks and resets enter on the south edge with the bus, near the middle
 of the die, where the clock trees start.

@@ -35,8 +35,8 @@ names the run and commit that produced it.
 | fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | WNS +6.992 ns after the clock tree | base-4, 35b37ad | met before routing |
 | hold | 50 ps at ff | +0.043 ns on `clk` (margin counted), +0.099 ns on `hclk` after the clock tree | base-4, 35b37ad | met before routing |
 | size | about 38,000 placed cells | 121,338 cells after synthesis at 12 taps | base-4, 35b37ad | open, see below |
-| utilization | 44% with the base netlist | 40.5% after placement in the provisional outline | base-4, 35b37ad | outline fixed at RTL freeze |
-| outline | 1.3:1 with a 300 x 300 um north-east keep-out | 2,746.66 x 2,113.44 um (provisional), keep-out as placement and met1 to met4 routing blockage | base-4, 35b37ad | see RTL freeze |
+| utilization | 44% with the base netlist | 44% of the frozen outline for base-4's cells after the clock tree (1,695,680 um2); 40.5% in the provisional outline that base-4 was placed in | base-4, 35b37ad | frozen, not yet placed in |
+| outline | 1.3:1 with a 300 x 300 um north-east keep-out | frozen at 2,710.32 x 2,086.24 um (die_area_um2 5,654,378), keep-out as placement and met1 to met4 routing blockage | base-4, 35b37ad | frozen |
 | scan | full scan, 8 chains | 7 `clk` chains of 2,268 or 2,269 flops, one `hclk` chain of 92; every chain shifts intact in `scripts/scan_shift_check.sh` on the placed database | base-4, 35b37ad | passes on the placed database |
 | reset | no control output unknown after reset (own check) | `make xcheck` passes | 35b37ad | met |
 | constraints | both modes, port budgets, bounded crossings | `signoff run --early` on the placed database: lock, placement (taps), sdc, constrained, exceptions pass | base-4, 35b37ad | passes early |
@@ -44,6 +44,13 @@ names the run and commit that produced it.
 | routing | signals on met1 to met4 | not routed yet | | open |
 | IR drop | 3% per rail, 4 mW per SRAM | not analyzed | | open |
 | final revision | same outline and pins, within 48% | not started | | open |
+
+The base RTL is frozen at commit 35b37ad. Later RTL changes need a reason from
+a report, a review or a failing test. The outline was fixed then from the
+cell area of run base-4 after its clock tree (`scripts/outline.tcl`), since
+its routed database was not ready, and the floorplan places the macros and
+pins in it by query (`doc/units/physical.rst`). Run base-4 itself was placed
+and routed in the larger provisional outline of 2,746.66 x 2,113.44 um.
 
 Every open sign-off item stands in `signoff/pending` with its figure and
 cause. The SRAMs have a typical-only Liberty model, so every timing figure
