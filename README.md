@@ -34,7 +34,7 @@ names the run and commit that produced it.
 | core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | WNS +0.344 ns after placement (ideal clocks), +0.027 ns after the clock tree (propagated, placement parasitics) | base-4, 35b37ad | met before routing |
 | fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | WNS +6.992 ns after the clock tree | base-4, 35b37ad | met before routing |
 | hold | 50 ps at ff | +0.043 ns on `clk` (margin counted), +0.099 ns on `hclk` after the clock tree | base-4, 35b37ad | met before routing |
-| size | about 38,000 placed cells | 121,338 cells after synthesis at 12 taps | base-4, 35b37ad | open, see below |
+| size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | 121,338 cells after synthesis at 12 taps; `signoff --only size` on the placed database counts 120,960, buffers and ties aside | base-4, 35b37ad | fails, see below |
 | utilization | 44% with the base netlist | 44% of the frozen outline for base-4's cells after the clock tree (1,695,680 um2); 40.5% in the provisional outline that base-4 was placed in | base-4, 35b37ad | frozen, not yet placed in |
 | outline | 1.3:1 with a 300 x 300 um north-east keep-out | frozen at 2,710.32 x 2,086.24 um (die_area_um2 5,654,378), keep-out as placement and met1 to met4 routing blockage | base-4, 35b37ad | frozen |
 | scan | full scan, 8 chains | 7 `clk` chains of 2,268 or 2,269 flops, one `hclk` chain of 92; every chain shifts intact in `scripts/scan_shift_check.sh` on the placed database | base-4, 35b37ad | passes on the placed database |
@@ -60,7 +60,10 @@ The synthesized design is 3.2 times the planned 38,000 cells. The equalizer
 is already at its shortest legal length (`EQ_TAPS` = 12). The trellis is the
 largest unit at 72,431 cells, with its 32 hand-written 12 x 12 Booth
 multipliers and the operand registers that closed its timing. The breakdowns
-by unit are in `runs/`.
+by unit are in `runs/`. Run base-2's 94,900 cells passed the size check, and
+the trellis timing fixes took the design 7,000 cells over its bound, so the
+next RTL change (with that report as its reason) has to take cells out of the
+trellis without giving back its timing.
 
 Known weaknesses: the `clk` tree has 1.69 ns of skew at the slow corner, since
 the branches behind the trellis clock gates are not balanced against the
