@@ -50,7 +50,8 @@ a report, a review or a failing test. The outline was fixed then from the
 cell area of run base-4 after its clock tree (`scripts/outline.tcl`), since
 its routed database was not ready, and the floorplan places the macros and
 pins in it by query (`doc/units/physical.rst`). Run base-4 itself was placed
-and routed in the larger provisional outline of 2,746.66 x 2,113.44 um.
+in the larger provisional outline of 2,746.66 x 2,113.44 um and is being
+routed there.
 
 Every open sign-off item stands in `signoff/pending` with its figure and
 cause. The SRAMs have a typical-only Liberty model, so every timing figure
@@ -67,8 +68,10 @@ trellis without giving back its timing.
 
 Known weaknesses: the `clk` tree has 1.69 ns of skew at the slow corner, since
 the branches behind the trellis clock gates are not balanced against the
-ungated ones; the `clk` port's slew breaks the 0.5 ns limit on the long wire
-to the tree's root; global routing leaves one wire of overflow in about 20
+ungated ones; the `clk` port's slew is 1.03 ns against the 0.5 ns limit on
+the long wire to the tree's root, and about 20 pins inside the trellis adders
+keep slews of 0.6 to 1.0 ns after the clock stage's repair (small drivers such
+as `o21ai_0` that repair did not resize); global routing leaves one wire of overflow in about 20
 gcells along the top edge of `u_mf.u_table`, which the route stage lets
 through to the detailed router; the placed database has 73 pins over the
 slew limit before the clock stage repairs them; four mutants survive (est.sv
