@@ -101,9 +101,10 @@ covers.
      - 4
    * - ``test=framing``
      - 40 words without ``smp_sop``, a packet cut after 500 words by the next
-       ``smp_sop``, a packet followed by 30 surplus words, a normal packet.
-       ``DISCARD_COUNT`` = 70, ``CUT_COUNT`` = 1, both complete packets
-       bit-exact.
+       ``smp_sop``, a packet cut after 195 words at line rate (the cut falls
+       in the estimator's LS phase), a packet followed by 30 surplus words, a
+       normal packet. ``DISCARD_COUNT`` = 70, ``CUT_COUNT`` = 2, both complete
+       packets bit-exact.
      - 8
    * - ``test=cut_stall``
      - A complete packet, a packet cut after 1,300 words, a complete packet.
