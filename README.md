@@ -29,7 +29,7 @@ names the run and commit that produced it.
 | throughput | 8 cycles a symbol, packets back to back | 8.000 (`bench_symbol_cycles`) | `signoff --only lock,design,bench,coverage,mutants`, f444b46 | met in RTL simulation |
 | testbench | self-checking, bit-exact, all runs | 12 of 12 runs pass, 16 of 16 items | same | met |
 | coverage | 90% of lines and branches | passes (3 of 3 items) | same | met |
-| mutants | 26 of 30, and 14 of 20 in control logic | passes; 4 survivors listed below | same | met |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 on the default draw; 26 of 30 and 14 of 20 with `--seed 2` | `signoff --only mutants`, cc877a6 (merged in 7d854e5) | met, the second draw at the bar |
 | gate-level simulation | every run on the synthesized netlist | all runs pass on the synthesized netlist from four starts; no routed netlist yet | `signoff --only gatesim`, 35b37ad | open |
 | core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | WNS +0.344 ns after placement (ideal clocks), +0.027 ns after the clock tree (propagated, placement parasitics) | base-4, 35b37ad | met before routing |
 | fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | WNS +6.992 ns after the clock tree | base-4, 35b37ad | met before routing |
@@ -74,9 +74,11 @@ keep slews of 0.6 to 1.0 ns after the clock stage's repair (small drivers such
 as `o21ai_0` that repair did not resize); global routing leaves one wire of overflow in about 20
 gcells along the top edge of `u_mf.u_table`, which the route stage lets
 through to the detailed router; the placed database has 73 pins over the
-slew limit before the clock stage repairs them; four mutants survive (est.sv
-lines 398, 432 and 965, regs.sv line 106); the bench's twelve runs took 79 s
-together on a loaded machine, against 40 s; and `make place` takes 102
+slew limit before the clock stage repairs them; four mutants of the default
+draw survive (est.sv lines 398, 432 and 965, regs.sv line 106), which
+`tb/README.rst` argues change no output, one of them proved by Yosys and the
+others only argued and tried with random stimulus; the bench's twelve runs
+took 74 to 92 s together on a loaded machine, against 40 s; and `make place` takes 102
 minutes, so CI takes about two hours against the aim of 20 minutes.
 
 ## Layout of the repository
