@@ -118,3 +118,39 @@ The die is 2,710.32 x 2,086.24 um (5,654,378 um2), against 2,746.66 x
 2,113.44 um in this run. The floorplan script placed the seven macros and the
 pins in it with the same channels (61.6 and 62.2 um) and edge margins. No run
 has been placed in the frozen outline yet.
+
+Global routing
+--------------
+
+The first global route of the database after the clock tree took 15.5 to
+16.5 minutes in each attempt and left one wire of overflow in 4 gcells along
+macro edges, which the stage lets through:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1           1158702        412555           35.60%             0 /  0 /  0
+   met2           1187734        382513           32.21%             0 /  1 /  4
+   met3            839128        153712           18.32%             3 /  0 / 21
+   met4            590911         58850            9.96%             0 /  1 /  3
+   global routing: 4 gcells with one wire over capacity along macro edges
+
+On global-route parasitics, setup at ss is -0.592 ns (TNS -5.25 ns, 31
+endpoints) and hold at ff +0.042 ns, against +0.027 ns and +0.043 ns on
+placement parasitics after the tree.
+
+The stage failed to finish twice, and neither failure is understood yet:
+
+- With repair on the routed parasitics, hold repair added 11 buffers and
+  resized 126 cells, and then the router kept running incremental updates
+  (``Maximum degree: 337`` again and again) for over 25 minutes without
+  reaching legalization. The stage was stopped, and its timing repair was
+  moved to an ECO stage on the routed database, which is not written yet.
+- Without that repair, ``repair_antennas`` (ratio margin 30%) inserted 5,879
+  diodes and the router then went into the same run of incremental updates.
+  That run was still going when this record was written, and it ends with
+  the session, so no routed database exists.
+
+The next step is to find what holds the router there (each incremental
+update after a change of the netlist), or to legalize and route again in
+full after each change, as the repair branch did before legalization.

@@ -79,3 +79,13 @@ standard-cell area.
      - not routed
      - 1,695,680
      - base-4-placement.rst
+   * - base-4
+     - 35b37ad
+     - global routing (stage not finished, see record)
+     - -0.592
+     - -5.25
+     - 0.042
+     - 4 gcells, one wire each, at macro edges
+     - not routed
+     - 1,695,680 before diodes
+     - base-4-placement.rst
