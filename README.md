@@ -20,8 +20,10 @@ density in grey, registers tinted by unit, the process-monitor keep-out in red.
 The design is **not signed off**. The base RTL is complete at full size,
 passes its testbench bit-exactly against the reference model, and meets setup
 and hold at the slow and fast corners after placement and after the clock
-tree (run base-4). Routing of that run and the first whole `signoff run` are
-the next steps. The final revision has not been started. Every figure below
+tree (run base-4). Its global route has almost no overflow, but the routing
+stage did not finish, so there is no routed database and no whole
+`signoff run` yet. The detailed-route, fill, GDS and view stages and
+`make signoff` are written but have not run end to end. The final revision has not been started. Every figure below
 names the run and commit that produced it.
 
 | target | specification | measured | run, commit | state |
@@ -41,7 +43,7 @@ names the run and commit that produced it.
 | reset | no control output unknown after reset (own check) | `make xcheck` passes | 35b37ad | met |
 | constraints | both modes, port budgets, bounded crossings | `signoff run --early` on the placed database: lock, placement (taps), sdc, constrained, exceptions pass | base-4, 35b37ad | passes early |
 | clock tree | skew and insertion per clock (own report) | `clk` 3.43 to 5.12 ns insertion, 1.69 ns skew at ss; `hclk` 0.005 ns skew | base-4, 35b37ad | skew to be reduced |
-| routing | signals on met1 to met4 | not routed yet | | open |
+| routing | signals on met1 to met4 | global route on met1 to met4: one wire of overflow in 4 gcells at macro edges, setup -0.592 ns on its parasitics; the stage did not finish (see `runs/base-4-placement.rst`) | base-4, 35b37ad | open |
 | IR drop | 3% per rail, 4 mW per SRAM | not analyzed | | open |
 | final revision | same outline and pins, within 48% | not started | | open |
 
