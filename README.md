@@ -111,8 +111,8 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | `.ci/run` | the landing test: sign-off of the sources, bench, coverage and mutants, the flow through placement, `signoff run --early`, the floorplan check, the reset check |
 | `signoff run signoff/demod.toml --only lock,design,bench --out build/signoff/bench` | the bench and the source checks alone |
 | `make place` | synthesis to detailed placement in `build/flow/` |
-| `make handoff` | on to the clock tree, routing, fill, the final database, GDS, DEF, netlists, SDC, LEF abstract, and SPEF and Liberty for each corner in `build/flow/final/` |
-| `make signoff` | everything from the sources, then `signoff run signoff/demod.toml` and the own checks, with its log in `build/signoff/make_signoff.log` |
+| `make handoff` | on to the clock tree, routing, fill, the final database, GDS, DEF, netlists, SDC, LEF abstract, and SPEF and Liberty for each corner in `build/flow/final/`; run so far through the clock tree and into global routing |
+| `make signoff` | everything from the sources, then `signoff run signoff/demod.toml` and the own checks, with its log in `build/signoff/make_signoff.log`; not run yet |
 | `make check`, `make xcheck`, `make scancheck`, `make clock_report` | the own checks (below) |
 | `python3 -m tests.model` | the model's self-tests |
 | `python3 scripts/make_cases.py` | rewrites `tests/cases/` from the model |
