@@ -159,14 +159,15 @@ module trl (
   logic [15:0]        metric_operand [STATES];
   logic signed [17:0] product_real [STATES];
   logic signed [17:0] product_imag [STATES];
-  logic [15:0]        path [STATES][4];
+  logic [15:0]        path [STATES][2];
 
   // Adds: the loop filter (0 to 15), the survivor copy (16 to 31), the path
   // sums (32 to 47) and the phase steps (48 to 63). The three-operand ones
   // start with a carry-save level. Each ends in a prefix tree, Kogge-Stone
   // for the loop filter that feeds the lookups and Sklansky for the others.
-  // The prefix nets are kept, because the gate mapper otherwise folds the
-  // tree back into a ripple chain of twice the delay.
+  // The gate mapper folds an unmarked tree back into a ripple chain of twice
+  // the delay, so the loop filter keeps every prefix net and the others keep
+  // the generate nets of every second level.
   localparam int ADDS = 4 * STATES;
   localparam int ADD_WIDTH = 22;
 
@@ -182,10 +183,24 @@ module trl (
     localparam bit KOGGE_STONE = k < STATES;
     localparam bit TWO_OPERANDS = (k < STATES) || (k >= 3 * STATES);
 
-    logic [WIDTH-1:0]            save_sum;
-    logic [WIDTH-1:0]            save_carry;
-    (* keep *) logic [WIDTH-1:0] carry_generate [LEVELS + 1];
-    (* keep *) logic [WIDTH-1:0] carry_propagate [LEVELS + 1];
+    logic [WIDTH-1:0] save_sum;
+    logic [WIDTH-1:0] save_carry;
+    logic [WIDTH-1:0] carry_generate [LEVELS + 1];
+    logic [WIDTH-1:0] carry_propagate [LEVELS + 1];
+
+    if (KOGGE_STONE) begin : g_kept
+      (* keep *) logic [WIDTH-1:0] kept_generate [LEVELS + 1];
+      (* keep *) logic [WIDTH-1:0] kept_propagate [LEVELS + 1];
+
+      assign kept_generate  = carry_generate;
+      assign kept_propagate = carry_propagate;
+    end else begin : g_even
+      for (genvar l = 2; l <= LEVELS; l += 2) begin : g_level
+        (* keep *) logic [WIDTH-1:0] kept_generate;
+
+        assign kept_generate = carry_generate[l];
+      end
+    end
 
     if (TWO_OPERANDS) begin : g_two
       assign save_sum   = add_x[k][WIDTH-1:0];
@@ -219,25 +234,15 @@ module trl (
   end
 
   // Phase errors. The error of candidate 3 is multiplied in cycle 5 and
-  // held, the error of the best of candidates 0 to 2 in cycle 6 stays in
-  // the product registers until cycle 1, and the compare-select of cycle 6
-  // picks one of them. Cycle 7 forms the proportional step of the winner,
-  // and cycle 0 of the next step adds it to the phase.
-  logic               error_clk;
+  // that of the best of candidates 0 to 2 in cycle 6. The compare-select of
+  // cycle 6 lets the second into the product registers only when candidate
+  // 3 has lost, and the winner's error stays there until cycle 1. Cycle 7
+  // forms the proportional step of the winner, and cycle 0 of the next step
+  // adds it to the phase.
   logic               step_clk;
-  logic               fourth_wins [STATES];
-  logic signed [17:0] fourth_real [STATES];
-  logic signed [17:0] fourth_imag [STATES];
   logic signed [17:0] error_real [STATES];
   logic signed [17:0] error_imag [STATES];
   logic [15:0]        theta_step [STATES];
-
-  clock_gate u_error_gate (
-    .clk         (clk),
-    .enable      (phase[6]),
-    .test_enable (scan_en),
-    .gated_clk   (error_clk)
-  );
 
   clock_gate u_step_gate (
     .clk         (clk),
@@ -252,8 +257,8 @@ module trl (
     logic signed [17:0] proportional_real;
     logic signed [17:0] proportional_imag;
 
-    assign error_real[q] = fourth_wins[q] ? fourth_real[q] : product_real[q];
-    assign error_imag[q] = fourth_wins[q] ? fourth_imag[q] : product_imag[q];
+    assign error_real[q] = product_real[q];
+    assign error_imag[q] = product_imag[q];
 
     for (genvar k = 0; k < 4; k++) begin : g_shift
       assign shifted_real[k] = error_real[q] >>> (3 + k);
@@ -272,11 +277,6 @@ module trl (
     assign add_x[3 * STATES + q] = 22'(proportional_real[15:0]);
     assign add_y[3 * STATES + q] = 22'(proportional_imag[15:0]);
     assign add_z[3 * STATES + q] = '0;
-
-    always_ff @(posedge error_clk) begin
-      fourth_real[q] <= product_real[q];
-      fourth_imag[q] <= product_imag[q];
-    end
 
     always_ff @(posedge step_clk) begin
       theta_step[q] <= add_sum[3 * STATES + q][15:0];
@@ -628,18 +628,17 @@ module trl (
 
   // Shared multipliers, two per state: branch products cos Cr and sin Ci,
   // phase-error products (~sin) Cr and cos Ci.
-  logic product_clk;
-
-  clock_gate u_product_gate (
-    .clk         (clk),
-    .enable      (phase[1] | phase[2] | phase[3] | phase[4] | phase[5] | phase[6]),
-    .test_enable (scan_en),
-    .gated_clk   (product_clk)
-  );
-
   for (genvar q = 0; q < STATES; q++) begin : g_multiply
+    logic        product_clk;
     logic [17:0] real_product;
     logic [17:0] imag_product;
+
+    clock_gate u_product_gate (
+      .clk         (clk),
+      .enable      (phase[1] | phase[2] | phase[3] | phase[4] | phase[5] | (phase[6] & acs_winner[q] != 2'd3)),
+      .test_enable (scan_en),
+      .gated_clk   (product_clk)
+    );
 
     trl_multiplier u_real (
       .digit_one      (c_one[q][5:0]),
@@ -709,12 +708,15 @@ module trl (
     assign add_z[2 * STATES + q] = 22'(product_imag[q]);
     assign path_sum              = add_sum[2 * STATES + q];
 
-    for (genvar g = 0; g < 4; g++) begin : g_store
+    // Candidates 0 and 2 share a register, as do 1 and 3, because the
+    // compare of cycle 4 has read the first of each pair before the second
+    // is stored.
+    for (genvar g = 0; g < 2; g++) begin : g_store
       logic path_clk;
 
       clock_gate u_path_gate (
         .clk         (clk),
-        .enable      (phase[g + 2]),
+        .enable      (phase[g + 2] | phase[g + 4]),
         .test_enable (scan_en),
         .gated_clk   (path_clk)
       );
@@ -753,18 +755,25 @@ module trl (
     at_least = ~difference[15];
   endfunction
 
-  // Compares of cycles 4 (0 to 15) and 5 (16 to 31). a is at least b when
+  // Compares of cycles 4 (0 to 15) and 5 (16 to 31), and the two group
+  // compares of the best-state search (32 and 33). a is at least b when
   // a - b is below half the range, and bit 15 of a + ~b + 1 takes its carry
-  // from a kept binary tree over the carry in (leaf 0) and bits 0 to 14.
-  localparam int COMPARES = 2 * STATES;
+  // from a binary tree over the carry in (leaf 0) and bits 0 to 14. Its
+  // second and fourth levels are kept, so that the mapper cannot ripple it.
+  localparam int COMPARES = 2 * STATES + 2;
 
   logic [15:0] compare_a [COMPARES];
   logic [15:0] compare_b [COMPARES];
   logic        compare_at_least [COMPARES];
 
   for (genvar k = 0; k < COMPARES; k++) begin : g_compare
-    (* keep *) logic [30:0] tree_generate;
-    (* keep *) logic [30:0] tree_propagate;
+    logic [30:0]           tree_generate;
+    logic [30:0]           tree_propagate;
+    (* keep *) logic [3:0] kept_second;
+    (* keep *) logic       kept_fourth;
+
+    assign kept_second = tree_generate[27:24];
+    assign kept_fourth = tree_generate[30];
 
     assign tree_generate[15:0]  = {compare_a[k][14:0] & ~compare_b[k][14:0], 1'b1};
     assign tree_propagate[15:0] = {compare_a[k][14:0] ^ ~compare_b[k][14:0], 1'b0};
@@ -789,7 +798,7 @@ module trl (
     assign compare_a[q]          = path[q][0];
     assign compare_b[q]          = path[q][1];
     assign compare_a[STATES + q] = left_metric[q];
-    assign compare_b[STATES + q] = path[q][2];
+    assign compare_b[STATES + q] = path[q][0];
     assign second                = ~compare_at_least[q];
     assign third_loses[q]        = compare_at_least[STATES + q];
 
@@ -824,8 +833,8 @@ module trl (
     assign second_high[q]           = left_second[q + 8];
     assign over_low[q]              = left_over_third[q];
     assign over_high[q]             = left_over_third[q + 8];
-    assign path_low[32 * q +: 32]   = {path[q][3], path[q][2]};
-    assign path_high[32 * q +: 32]  = {path[q + 8][3], path[q + 8][2]};
+    assign path_low[32 * q +: 32]   = {path[q][1], path[q][0]};
+    assign path_high[32 * q +: 32]  = {path[q + 8][1], path[q + 8][0]};
   end
 
   trl_acs u_acs_low (
@@ -865,8 +874,7 @@ module trl (
   always_ff @(posedge metric_clk) begin
     for (int q = 0; q < STATES; q++) begin
       metric[q]   <= acs_metric[q];
-      decision[q]    <= branch_symbol(state_parity[q], 4'(q), acs_winner[q]);
-      fourth_wins[q] <= acs_winner[q] == 2'd3;
+      decision[q] <= branch_symbol(state_parity[q], 4'(q), acs_winner[q]);
     end
     word_first <= step_first;
     word_last  <= step_last;
@@ -901,8 +909,12 @@ module trl (
                            | ({16{search[4]}} & metric[12 + i]);
   end
 
-  assign group_left_second  = ~at_least(group_metric[0], group_metric[1]);
-  assign group_right_second = ~at_least(group_metric[2], group_metric[3]);
+  assign compare_a[2 * STATES]     = group_metric[0];
+  assign compare_b[2 * STATES]     = group_metric[1];
+  assign compare_a[2 * STATES + 1] = group_metric[2];
+  assign compare_b[2 * STATES + 1] = group_metric[3];
+  assign group_left_second         = ~compare_at_least[2 * STATES];
+  assign group_right_second        = ~compare_at_least[2 * STATES + 1];
 
   always_ff @(posedge clk) begin
     if (search[4:1] != 4'd0) begin

@@ -23,11 +23,17 @@ module trl_acs (
     // Metrics wrap, so a is at least b when a - b is below half the range.
     // Compare 0 is candidate 2 against candidate 3, compare 1 the left
     // winner against candidate 3. Bit 15 of a + ~b + 1 takes its carry from
-    // a kept binary tree over the carry in (leaf 0) and bits 0 to 14.
+    // a binary tree over the carry in (leaf 0) and bits 0 to 14, whose second
+    // and fourth levels are kept.
     for (genvar c = 0; c < 2; c++) begin : g_compare
       logic [15:0]            a;
-      (* keep *) logic [30:0] tree_generate;
-      (* keep *) logic [30:0] tree_propagate;
+      logic [30:0]           tree_generate;
+      logic [30:0]           tree_propagate;
+      (* keep *) logic [3:0] kept_second;
+      (* keep *) logic       kept_fourth;
+
+      assign kept_second = tree_generate[27:24];
+      assign kept_fourth = tree_generate[30];
 
       assign a = (c == 0) ? third : left;
 

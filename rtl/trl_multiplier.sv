@@ -31,31 +31,34 @@ module trl_multiplier (
     return {carry, sum};
   endfunction
 
-  logic [WIDTH - 1:0] multiple_one;
-  logic [WIDTH - 1:0] multiple_two;
+  logic [12:0]        multiple_one;
+  logic [12:0]        multiple_two;
   logic [WIDTH - 1:0] tree [LEVELS + 1][ROWS];
   logic [WIDTH - 1:0] total;
 
-  assign multiple_one = WIDTH'(signed'(multiplicand));
-  assign multiple_two = multiple_one << 1;
+  assign multiple_one = 13'(signed'(multiplicand));
+  assign multiple_two = {multiplicand, 1'b0};
 
-  // Booth rows. Each negative digit adds its one into a free low bit of the
-  // next row, and the last one has a row of its own.
+  // Booth rows of 13 bits. Each row has its sign bit inverted, which adds
+  // 2^12 in place of a sign extension, and the last row takes away all six
+  // (2^24 - 1365 * 2^12). Each negative digit adds its one into a free low
+  // bit of the next row, and the last one goes into the constant row.
   for (genvar i = 0; i < 6; i++) begin : g_row
-    logic [WIDTH - 1:0] selected;
-    logic [WIDTH - 1:0] shifted;
+    logic [12:0] selected;
+    logic [12:0] signed_row;
 
-    assign selected = ({WIDTH{digit_one[i]}} & multiple_one) | ({WIDTH{digit_two[i]}} & multiple_two);
-    assign shifted  = (selected ^ {WIDTH{digit_negative[i]}}) << (2 * i);
+    assign selected   = ({13{digit_one[i]}} & multiple_one) | ({13{digit_two[i]}} & multiple_two);
+    assign signed_row = selected ^ {13{digit_negative[i]}};
 
     if (i == 0) begin : g_first
-      assign tree[0][i] = shifted;
+      assign tree[0][i] = WIDTH'({~signed_row[12], signed_row[11:0]});
     end else begin : g_other
-      assign tree[0][i] = shifted | (WIDTH'(digit_negative[i - 1]) << (2 * i - 2));
+      assign tree[0][i] = (WIDTH'({~signed_row[12], signed_row[11:0]}) << (2 * i))
+                        | (WIDTH'(digit_negative[i - 1]) << (2 * i - 2));
     end
   end
 
-  assign tree[0][ROWS - 1] = WIDTH'(digit_negative[5]) << 10;
+  assign tree[0][ROWS - 1] = 24'hAAB000 | (WIDTH'(digit_negative[5]) << 10);
 
   // Carry-save levels down to two rows
   for (genvar l = 0; l < LEVELS; l++) begin : g_level
@@ -79,7 +82,7 @@ module trl_multiplier (
   localparam int PREFIX_LEVELS = $clog2(WIDTH);
 
   (* keep *) logic [WIDTH - 1:0] carry_generate [PREFIX_LEVELS + 1];
-  (* keep *) logic [WIDTH - 1:0] carry_propagate [PREFIX_LEVELS + 1];
+  logic [WIDTH - 1:0]            carry_propagate [PREFIX_LEVELS + 1];
 
   assign carry_generate[0]  = tree[LEVELS][0] & tree[LEVELS][1];
   assign carry_propagate[0] = tree[LEVELS][0] ^ tree[LEVELS][1];

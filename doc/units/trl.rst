@@ -235,8 +235,8 @@ win.
        candidate 3
    * - 6
      - compare-select of all 16 states, two units of eight; phase-error
-       products of the winner of candidates 0 to 2, those of candidate 3
-       stored
+       products of the winner of candidates 0 to 2, stored only where
+       candidate 3 has lost
    * - 7
      - proportional step of the winning phase error, survivor copy of theta,
        nu and c
@@ -261,16 +261,21 @@ stay in their registers until cycle 6, so they need no copy of their own.
 The table operand {sin, cos} of the predecessor comes straight from its
 lookup through a one-hot select that is registered a cycle ahead. The
 predecessor metric of each candidate is registered in its product cycle, so
-a path sum is one carry-save level and one add.
+a path sum is one carry-save level and one add. Each state has two path
+registers: candidates 0 and 2 share one, and candidates 1 and 3 the other.
+The compare of cycle 4 reads candidates 0 and 1 before candidates 2 and 3
+are stored over them at the end of cycles 4 and 5.
 
 The winner of a state is known only at the end of cycle 6, too late for a
 phase-error product and a loop filter before the lookups of cycle 0. We
 therefore multiply the phase errors of both candidates that can still win.
 Cycle 4 loads the entry and the stored table value, as {cos, ~sin}, of
 candidate 3. Cycle 5 loads those of the winner of candidates 0 to 2, taken
-from the compare of that cycle. The products of candidate 3 are stored in
-cycle 6, those of the other candidate stay in the product registers until
-cycle 1 of the next step, and the decision of cycle 6 selects one of them.
+from the compare of that cycle. The products of candidate 3 reach the
+product registers at the end of cycle 5. At the end of cycle 6 the product
+clock of each state is gated by its own compare-select, so the products of
+the other candidate replace them only where candidate 3 has lost. The
+registers then hold the winner's error until cycle 1 of the next step.
 This gives the same error as a product of the final winner, because when
 candidate 3 loses, the winner is the one that cycle 5 chose (the metrics of
 a state are within 2^15, so the compares are transitive). Cycle 7 forms
@@ -280,10 +285,13 @@ registers it, and cycle 0 adds it to the phase.
 Each correlation is stored in the operand registers as the radix-4 Booth
 digits of its real and imaginary parts (digit i from bits 2i+1, 2i and
 2i-1), encoded as it is loaded. The multipliers (``trl_multiplier``) are
-therefore arrays of six Booth rows and one row for the last negative digit,
-reduced in four carry-save levels and added with kept Sklansky carries.
-Only bits 23:6 of the product are kept. The unit test compares the array
-with the plain product for every pair of 12-bit operands.
+therefore arrays of six Booth rows and one constant row, reduced in four
+carry-save levels and added with kept Sklansky carries. Each row is 13 bits
+wide with its sign bit inverted, which adds 2^12 to it in place of a sign
+extension. The constant row takes the six offsets away again (2^24 - 1365 x
+2^12 = 0xAAB000) and carries the one of the last negative digit. Only bits
+23:6 of the product are kept. The unit test compares the array with the
+plain product for every pair of 12-bit operands.
 
 The lookups of cycle 0 read the sums of the phase and its step with no
 select in between. There is one for each state that can be in group 0
@@ -312,10 +320,15 @@ candidate 3 with candidate 2 and with the left winner side by side, then
 selects. Every three-operand add (survivor copy, path sum, frequency
 filter) is a carry-save level and a Sklansky prefix tree. The two-operand
 adds are the proportional step (Sklansky) and the phase update of cycle 0
-(Kogge-Stone). Every compare of cycles 4 to 6 takes the carry into its sign
-bit from a binary tree. The nets of these
-trees carry the ``keep`` attribute, because without it the gate mapper folds
-them back into ripple chains of about twice the delay.
+(Kogge-Stone). Every compare of cycles 4 to 6, and the group compares of
+the best-state search, take the carry into the sign bit from a binary tree.
+Without the ``keep`` attribute the gate mapper folds these trees back into
+ripple chains of about twice the delay. The phase update of cycle 0 keeps
+every generate and propagate net, because it feeds the lookups. The other
+adds and the compares keep only the generate nets of every second level,
+which holds the tree shape with about 7,000 fewer cells in the unit. The
+multipliers keep every generate net, because they lost 1.6 ns with every
+second level.
 
 The best state is the lowest-numbered state of the largest metric. It is
 found over five cycles. In cycles 7 to 10 the states 4n to 4n+3 of group n
@@ -355,12 +368,9 @@ start cycle.
    * - ``u_operand_gate``
      - correlation digits and table operands
      - cycles 0 to 5
-   * - ``u_product_gate``
-     - products
-     - cycles 1 to 6
-   * - ``u_error_gate``
-     - phase-error products of candidate 3
-     - cycle 6
+   * - ``g_multiply[q].u_product_gate``
+     - products of state q
+     - cycles 1 to 5, and cycle 6 unless candidate 3 wins
    * - ``u_step_gate``
      - proportional steps
      - cycle 7
@@ -368,8 +378,8 @@ start cycle.
      - predecessor metrics
      - cycles 1 to 4
    * - ``g_path[q].g_store[g].u_path_gate``
-     - path sum g of state q
-     - cycle g + 2
+     - path sums g and g + 2 of state q (g = 0, 1)
+     - cycles g + 2 and g + 4
    * - ``u_left_gate``
      - winner of candidates 0 and 1
      - cycle 4
