@@ -500,6 +500,14 @@ module trl (
   assign operand_load = step_start | phase[1] | phase[2] | phase[3];
   assign load_group   = {phase[2] | phase[3] | phase[4], phase[1] | phase[3] | phase[4]};
 
+  // The symbol of candidate g is registered in its product cycle g + 1 and
+  // chooses the predecessor metric of its path sum.
+  logic       metric_load;
+  logic [1:0] metric_group;
+
+  assign metric_load  = phase[1] | phase[2] | phase[3] | phase[4];
+  assign metric_group = {phase[3] | phase[4], phase[2] | phase[4]};
+
   logic [23:0] c_entry [16];
 
   for (genvar e = 0; e < 16; e++) begin : g_entry
@@ -571,8 +579,8 @@ module trl (
     end
 
     always_ff @(posedge clk) begin
-      if (operand_load) begin
-        symbol_select[q] <= group_symbol[load_group];
+      if (metric_load) begin
+        symbol_select[q] <= group_symbol[metric_group];
       end
     end
 
@@ -662,16 +670,7 @@ module trl (
     end
   end
 
-  // Predecessor metrics, chosen in the product cycle of each candidate
-  logic metric_operand_clk;
-
-  clock_gate u_metric_operand_gate (
-    .clk         (clk),
-    .enable      (phase[1] | phase[2] | phase[3] | phase[4]),
-    .test_enable (scan_en),
-    .gated_clk   (metric_operand_clk)
-  );
-
+  // Predecessor metrics, chosen in the path-sum cycle of each candidate
   for (genvar q = 0; q < STATES; q++) begin : g_metric_operand
     logic [15:0] even_metric [4];
     logic [15:0] odd_metric [4];
@@ -692,11 +691,9 @@ module trl (
     // A first step starts from 0 at the start state and a penalty elsewhere.
     assign start_chosen = state_parity[q] ? odd_start[symbol_select[q]] : even_start[symbol_select[q]];
 
-    always_ff @(posedge metric_operand_clk) begin
-      metric_operand[q] <= state_first[q] ? (start_chosen ? 16'd0 : START_PENALTY)
-                                          : (state_parity[q] ? odd_metric[symbol_select[q]]
-                                                             : even_metric[symbol_select[q]]);
-    end
+    assign metric_operand[q] = state_first[q] ? (start_chosen ? 16'd0 : START_PENALTY)
+                                              : (state_parity[q] ? odd_metric[symbol_select[q]]
+                                                                 : even_metric[symbol_select[q]]);
   end
 
   // Path sums: predecessor metric plus the rounded branch metric

@@ -222,10 +222,10 @@ win.
    * - 1
      - frequency loop filter of states 8 to 15
    * - 1 to 4
-     - branch products of candidates 0 to 3, predecessor metrics of
-       candidates 0 to 3; lookups of groups 1 to 3 in cycles 1 to 3
+     - branch products of candidates 0 to 3, branch symbols of candidates
+       0 to 3; lookups of groups 1 to 3 in cycles 1 to 3
    * - 2 to 5
-     - path sums of candidates 0 to 3
+     - predecessor metrics and path sums of candidates 0 to 3
    * - 4
      - compare of candidates 0 and 1, multiplier operands of the phase error
        of candidate 3
@@ -260,8 +260,9 @@ correlative symbols of a step are the decisions of the step before, which
 stay in their registers until cycle 6, so they need no copy of their own.
 The table operand {sin, cos} of the predecessor comes straight from its
 lookup through a one-hot select that is registered a cycle ahead. The
-predecessor metric of each candidate is registered in its product cycle, so
-a path sum is one carry-save level and one add. Each state has two path
+branch symbol of each candidate is registered in its product cycle, and in
+the next cycle it chooses the predecessor metric that enters the carry-save
+level of the path sum. Each state has two path
 registers: candidates 0 and 2 share one, and candidates 1 and 3 the other.
 The compare of cycle 4 reads candidates 0 and 1 before candidates 2 and 3
 are stored over them at the end of cycles 4 and 5.
@@ -374,9 +375,6 @@ start cycle.
    * - ``u_step_gate``
      - proportional steps
      - cycle 7
-   * - ``u_metric_operand_gate``
-     - predecessor metrics
-     - cycles 1 to 4
    * - ``g_path[q].g_store[g].u_path_gate``
      - path sums g and g + 2 of state q (g = 0, 1)
      - cycles g + 2 and g + 4
