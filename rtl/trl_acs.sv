@@ -26,7 +26,7 @@ module trl_acs (
     // a binary tree over the carry in (leaf 0) and bits 0 to 14, whose second
     // and fourth levels are kept.
     for (genvar c = 0; c < 2; c++) begin : g_compare
-      logic [15:0]            a;
+      logic [15:0]           a;
       logic [30:0]           tree_generate;
       logic [30:0]           tree_propagate;
       (* keep *) logic [3:0] kept_second;

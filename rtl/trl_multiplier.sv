@@ -77,7 +77,7 @@ module trl_multiplier (
     end
   end
 
-  // Sklansky carries of the last two rows. The prefix nets are kept,
+  // Sklansky carries of the last two rows. The generate nets are kept,
   // because the gate mapper otherwise folds the tree back into a ripple chain.
   localparam int PREFIX_LEVELS = $clog2(WIDTH);
 
