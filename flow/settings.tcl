@@ -36,15 +36,14 @@ set buffer_cell {sky130_fd_sc_hd__buf_2 A X}
 set units {u_crg u_ahb u_regs u_pbuf u_seq u_est u_eq u_mf u_bmp u_trl u_trb u_dout}
 
 # floorplan
-# The outline is frozen with the base RTL (commit 35b37ad). scripts/outline.tcl computed it from the
-# 1,695,680 um2 of standard cells after the clock tree and its repair in run base-4, for 44% utilization
-# at 1.3:1, and the floorplan rounds it to rows and sites (2,710.32 x 2,086.24 um). Before the freeze the
-# outline was derived from the synthesized area times growth, which the floorplan still does when
-# die_size is empty.
+# Until the outline is frozen it follows the synthesized area: standard-cell area after placement, with
+# taps, buffers, scan flops and the clock tree, is taken as growth times the synthesized area (1.44 in run
+# base-4). At the freeze scripts/outline.tcl computes the outline from the routed cell area, and die_size
+# holds it from then on.
 set utilization 0.44
 set growth 1.50
 set aspect 1.3
-set die_size {2710.14 2084.72}
+set die_size {}
 set core_margin 10.0
 set macro_channel 60.0
 set keepout_size 300.0

@@ -101,10 +101,10 @@ registers): the branches behind its clock gates are not balanced against the
 ungated ones. Setup still meets, so the skew is left for now and listed in
 the README.
 
-Frozen outline
---------------
+Outline computed for the freeze
+-------------------------------
 
-The RTL of this run is the frozen base. ``scripts/outline.tcl`` on the
+``scripts/outline.tcl`` on the
 database after the clock tree gave the outline for 44% utilization, and the
 floorplan rounds it to rows and sites:
 
@@ -117,7 +117,22 @@ floorplan rounds it to rows and sites:
 The die is 2,710.32 x 2,086.24 um (5,654,378 um2), against 2,746.66 x
 2,113.44 um in this run. The floorplan script placed the seven macros and the
 pins in it with the same channels (61.6 and 62.2 um) and edge margins. No run
-has been placed in the frozen outline yet.
+was placed in it. The outline was withdrawn, with the freeze of this RTL,
+once ``signoff run --only size`` on this run's placed database failed:
+
+.. code-block:: text
+
+   FAIL  size         1 of 2 items passed, 18 s
+           fail cells: 1.2096e+05 cells (at most 1.14e+05), buffers and ties aside; 76000 planned
+
+Commit 69b3a9b takes the trellis from 72,431 to about 62,700 cells after
+synthesis (shared path registers, Booth rows without sign extension, ``keep``
+only on the adder nets whose timing needs it, no second copy of the
+candidate-3 error, the predecessor metric chosen in the path-sum cycle). It
+passes the trellis unit bench and the top-level testbench, and its worst
+trellis endpoint in a unit estimate before placement is +1.68 ns, against
++1.88 ns for this run's RTL. It has not been placed.
+
 
 Global routing
 --------------

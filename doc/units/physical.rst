@@ -21,30 +21,16 @@ the keep-out inside the core. The outline is sized so that this comes to 44%:
 The die is 1.3 times as wide as it is high, with a 10 um margin to the core on
 every side, rounded up to whole rows (2.72 um) and sites (0.46 um).
 
-The outline was frozen with the base RTL at commit 35b37ad. Its cell area is
-that of run ``base-4`` after the clock tree and its repair, measured by
-``scripts/outline.tcl``. The routed database was not ready at the freeze, and
-routing adds only antenna diodes to that area. Before the freeze the floorplan
-took the cell area as a growth factor (1.50) times the synthesized area, and
-runs ``base-1`` to ``base-4`` were placed in those provisional outlines.
+Until the RTL is frozen the floorplan takes the cell area as a growth factor
+(1.50) times the synthesized area, and at the freeze ``scripts/outline.tcl``
+computes the outline from the routed cell area. For the RTL of commit 35b37ad
+it gave 2,710.32 x 2,086.24 um from the 1,695,680 um2 of run ``base-4`` after
+the clock tree. That outline was withdrawn before any run used it, because the
+size check on the same run called for the trellis change of commit 69b3a9b,
+which takes about 9,700 cells out. The outline is frozen from the routed area
+of the netlist with that change.
 
-.. list-table:: Frozen outline
-   :header-rows: 1
-
-   * - item
-     - value
-   * - standard-cell area, base-4 after the clock tree
-     - 1,695,680 um2 (121,338 cells after synthesis)
-   * - macro area
-     - 1,616,466 um2 (three 683.1 x 416.54 um, four 479.78 x 397.5 um)
-   * - keep-out inside the core
-     - 84,100 um2
-   * - die
-     - 2,710.32 x 2,086.24 um, 5,654,378 um2
-   * - core
-     - (10.12, 10.88) to (2,700.20, 2,075.36) um
-
-The synthesized design is 3.2 times the planned 38,000 cells, so the outline
+The synthesized design is 2.9 times the planned 38,000 cells, so the outline
 is much larger than the plan's 1,890 x 1,450 um. The breakdown by unit is in
 the synthesis records.
 
@@ -59,7 +45,7 @@ the column actually landed, with a guard of 1 um on top of the 60 um channel.
 No macro is turned by 90 degrees, so the met4 supply pins of all of them stay
 upright under the met5 straps. Port 0 of each macro faces the core.
 
-.. list-table:: Macro places in the frozen outline
+.. list-table:: Macro places in the outline computed for 35b37ad
    :header-rows: 1
 
    * - instance
@@ -114,7 +100,7 @@ and put on routing tracks (met3 on the west and east edges, met2 on the
 south edge). Their places depend only on the macro places, so a netlist
 change moves no pin.
 
-.. list-table:: Pins in the frozen outline
+.. list-table:: Pins in the outline computed for 35b37ad
    :header-rows: 1
 
    * - edge

@@ -36,9 +36,9 @@ names the run and commit that produced it.
 | core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | WNS +0.344 ns after placement (ideal clocks), +0.027 ns after the clock tree (propagated, placement parasitics) | base-4, 35b37ad | met before routing |
 | fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | WNS +6.992 ns after the clock tree | base-4, 35b37ad | met before routing |
 | hold | 50 ps at ff | +0.043 ns on `clk` (margin counted), +0.099 ns on `hclk` after the clock tree | base-4, 35b37ad | met before routing |
-| size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | 121,338 cells after synthesis at 12 taps; `signoff --only size` on the placed database counts 120,960, buffers and ties aside | base-4, 35b37ad | fails, see below |
-| utilization | 44% with the base netlist | 44% of the frozen outline for base-4's cells after the clock tree (1,695,680 um2); 40.5% in the provisional outline that base-4 was placed in | base-4, 35b37ad | frozen, not yet placed in |
-| outline | 1.3:1 with a 300 x 300 um north-east keep-out | frozen at 2,710.32 x 2,086.24 um (die_area_um2 5,654,378), keep-out as placement and met1 to met4 routing blockage | base-4, 35b37ad | frozen |
+| size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | 121,338 cells after synthesis at 12 taps; `signoff --only size` on the placed database counts 120,960, buffers and ties aside. The trellis change of 69b3a9b brings synthesis to about 111,700 (not yet placed) | base-4, 35b37ad | fails in base-4 |
+| utilization | 44% with the base netlist | 40.5% after placement in the provisional outline | base-4, 35b37ad | open, the outline is fixed at RTL freeze |
+| outline | 1.3:1 with a 300 x 300 um north-east keep-out | provisional 2,746.66 x 2,113.44 um, keep-out as placement and met1 to met4 routing blockage; 2,710.32 x 2,086.24 um (die_area_um2 5,654,378) was computed for 35b37ad and withdrawn with its freeze | base-4, 35b37ad | open |
 | scan | full scan, 8 chains | 7 `clk` chains of 2,268 or 2,269 flops, one `hclk` chain of 92; every chain shifts intact in `scripts/scan_shift_check.sh` on the placed database | base-4, 35b37ad | passes on the placed database |
 | reset | no control output unknown after reset (own check) | `make xcheck` passes | 35b37ad | met |
 | constraints | both modes, port budgets, bounded crossings | `signoff run --early` on the placed database: lock, placement (taps), sdc, constrained, exceptions pass | base-4, 35b37ad | passes early |
@@ -47,26 +47,27 @@ names the run and commit that produced it.
 | IR drop | 3% per rail, 4 mW per SRAM | not analyzed | | open |
 | final revision | same outline and pins, within 48% | not started | | open |
 
-The base RTL is frozen at commit 35b37ad. Later RTL changes need a reason from
-a report, a review or a failing test. The outline was fixed then from the
-cell area of run base-4 after its clock tree (`scripts/outline.tcl`), since
-its routed database was not ready, and the floorplan places the macros and
-pins in it by query (`doc/units/physical.rst`). Run base-4 itself was placed
-in the larger provisional outline of 2,746.66 x 2,113.44 um and is being
-routed there.
+The RTL is not frozen yet. It was frozen at 35b37ad, with an outline of
+2,710.32 x 2,086.24 um computed from base-4's cells after the clock tree
+(`scripts/outline.tcl`), until the size check on the same run failed. Commit
+69b3a9b then took about 9,700 cells out of the trellis, with that report as
+its reason. It passes the trellis unit bench and the top-level testbench
+(16 of 16 items, `bench_symbol_cycles` 8.000) but has not been placed, so
+every layout figure in the table is from 35b37ad. The freeze and its outline
+follow from the routed area of this RTL.
 
 Every open sign-off item stands in `signoff/pending` with its figure and
 cause. The SRAMs have a typical-only Liberty model, so every timing figure
 through them is an estimate.
 
-The synthesized design is 3.2 times the planned 38,000 cells. The equalizer
+The synthesized design is 2.9 times the planned 38,000 cells. The equalizer
 is already at its shortest legal length (`EQ_TAPS` = 12). The trellis is the
-largest unit at 72,431 cells, with its 32 hand-written 12 x 12 Booth
-multipliers and the operand registers that closed its timing. The breakdowns
-by unit are in `runs/`. Run base-2's 94,900 cells passed the size check, and
-the trellis timing fixes took the design 7,000 cells over its bound, so the
-next RTL change (with that report as its reason) has to take cells out of the
-trellis without giving back its timing.
+largest unit, 72,431 cells in base-4 and about 62,700 after 69b3a9b, with its
+32 hand-written 12 x 12 Booth multipliers and the operand registers that
+closed its timing. The breakdowns by unit are in `runs/`. Run base-2's 94,900
+cells passed the size check, and base-4's trellis timing fixes took the
+design 7,000 cells over its bound, which 69b3a9b should recover with about
+2,300 cells to spare, an estimate from synthesis.
 
 Known weaknesses: the `clk` tree has 1.69 ns of skew at the slow corner, since
 the branches behind the trellis clock gates are not balanced against the
