@@ -36,7 +36,7 @@ names the run and commit that produced it.
 | core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | WNS +0.344 ns after placement (ideal clocks), +0.027 ns after the clock tree (propagated, placement parasitics) | base-4, 35b37ad | met before routing |
 | fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | WNS +6.992 ns after the clock tree | base-4, 35b37ad | met before routing |
 | hold | 50 ps at ff | +0.043 ns on `clk` (margin counted), +0.099 ns on `hclk` after the clock tree | base-4, 35b37ad | met before routing |
-| size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | 121,338 cells after synthesis at 12 taps; `signoff --only size` on the placed database counts 120,960, buffers and ties aside. The trellis change of 69b3a9b brings synthesis to about 111,700 (not yet placed) | base-4, 35b37ad | fails in base-4 |
+| size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | 121,338 cells after synthesis at 12 taps; `signoff --only size` on the placed database counts 120,960, buffers and ties aside. The trellis change of 69b3a9b brings synthesis to about 112,000 (not yet placed) | base-4, 35b37ad | fails in base-4 |
 | utilization | 44% with the base netlist | 40.5% after placement in the provisional outline | base-4, 35b37ad | open, the outline is fixed at RTL freeze |
 | outline | 1.3:1 with a 300 x 300 um north-east keep-out | provisional 2,746.66 x 2,113.44 um, keep-out as placement and met1 to met4 routing blockage; 2,710.32 x 2,086.24 um (die_area_um2 5,654,378) was computed for 35b37ad and withdrawn with its freeze | base-4, 35b37ad | open |
 | scan | full scan, 8 chains | 7 `clk` chains of 2,268 or 2,269 flops, one `hclk` chain of 92; every chain shifts intact in `scripts/scan_shift_check.sh` on the placed database | base-4, 35b37ad | passes on the placed database |
@@ -67,7 +67,7 @@ largest unit, 72,431 cells in base-4 and about 62,700 after 69b3a9b, with its
 closed its timing. The breakdowns by unit are in `runs/`. Run base-2's 94,900
 cells passed the size check, and base-4's trellis timing fixes took the
 design 7,000 cells over its bound, which 69b3a9b should recover with about
-2,300 cells to spare, an estimate from synthesis.
+2,000 cells to spare, an estimate from synthesis.
 
 Known weaknesses: the `clk` tree has 1.69 ns of skew at the slow corner, since
 the branches behind the trellis clock gates are not balanced against the
