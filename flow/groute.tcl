@@ -16,7 +16,7 @@ foreach {layer adjustment} $routing_adjustments {
 proc check_overflow {report} {
     global macro_edge_overflow
     if {![file exists $report]} {
-        return
+        return 0
     }
     set file [open $report]
     set text [read $file]
@@ -53,12 +53,13 @@ proc check_overflow {report} {
         error "global routing left $edge_gcells gcells over capacity along macro edges, see $report"
     }
     puts "global routing: $edge_gcells gcells with one wire over capacity along macro edges"
+    return $edge_gcells
 }
 
 file delete $reports/9_groute.congestion.rpt $reports/9_groute.repair.congestion.rpt
 global_route -allow_congestion -congestion_iterations $congestion_iterations -verbose \
     -congestion_report_file $reports/9_groute.congestion.rpt
-check_overflow $reports/9_groute.congestion.rpt
+set edge_overflow [check_overflow $reports/9_groute.congestion.rpt]
 estimate_parasitics -global_routing
 report_timing_stage 9_groute_first
 
@@ -67,9 +68,16 @@ report_timing_stage 9_groute_first
 # misses are left to the ECO stage on the routed database, where the parasitics are extracted.
 
 # Antennas by the technology LEF, with the SRAM inputs counted by the gate area in their LEF copies.
-repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
-check_placement -verbose
-check_antennas -report_file $reports/9_groute.antenna.rpt
+# Repair here reroutes the changed nets incrementally, and the incremental router stops on any overflow
+# (GRT-0232, run base-4, after 45 minutes of rerouting for 5,879 diodes). With the single wires at macro
+# edges left in, diodes are therefore inserted after detailed routing only, by the route stage's rounds.
+if {$edge_overflow == 0} {
+    repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+    check_placement -verbose
+    check_antennas -report_file $reports/9_groute.antenna.rpt
+} else {
+    puts "antenna repair left to detailed routing: $edge_overflow gcells with one wire over capacity"
+}
 
 estimate_parasitics -global_routing
 global_connect
