@@ -144,8 +144,8 @@ handoff: finish gds corners
 clock_report: $(CORNER_VIEWS)
 	$(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(B)/clock_report.log
 
-# floorplan and scan targets of the placed design
-check: $(B)/7_place.odb
+# floorplan and scan targets of the design with its clock tree
+check: $(B)/8_cts.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(B)/check_floorplan.log
 
 # constraints and taps of the placed design at sign-off

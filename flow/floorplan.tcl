@@ -81,14 +81,39 @@ foreach {key name orientation} $macros {
 # The west column is placed from the core edges first. Its neighbours then take their places from where
 # the column's macros actually landed, since place_macro moves each one onto the routing grid, and keep
 # a guard of one micron on top of the channel.
-proc place_at {key x y} {
+proc place_at {key x y {edge none}} {
     global block instance turn height core_left core_bottom core_top site_width row_height
+    global gcell_size gcell_edge_low gcell_edge_high
     set x [expr {$core_left + ceil(($x - $core_left) / $site_width) * $site_width}]
     set y [expr {$core_bottom + ceil(($y - $core_bottom) / $row_height) * $row_height}]
     if {$y + $height($key) > $core_top} {
         set y [expr {$y - $row_height}]
     }
-    place_macro -macro_name $instance($key) -location [list $x $y] -orientation $turn($key)
+    # The edge that faces the logic is moved away from the core edge, a row at a time, until it covers
+    # only a sliver of its global-routing gcell row (see settings).
+    set step [expr {$edge eq "bottom" ? -$row_height : $row_height}]
+    for {set tries 0} {$tries <= 40} {incr tries} {
+        if {$tries > 0} {
+            [$block findInst $instance($key)] setPlacementStatus UNPLACED
+        }
+        place_macro -macro_name $instance($key) -location [list $x $y] -orientation $turn($key)
+        set box [[$block findInst $instance($key)] getBBox]
+        if {$edge eq "none"} {
+            break
+        }
+        if {$edge eq "top"} {
+            set sliver [expr {fmod([um [$box yMax]], $gcell_size)}]
+        } else {
+            set sliver [expr {$gcell_size - fmod([um [$box yMin]], $gcell_size)}]
+        }
+        if {$sliver >= $gcell_edge_low && $sliver <= $gcell_edge_high} {
+            break
+        }
+        set y [expr {$y + $step}]
+    }
+    if {$tries > 40} {
+        error "no place for $instance($key) with its $edge edge on a sliver of a gcell row"
+    }
     set inst [$block findInst $instance($key)]
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
@@ -99,13 +124,13 @@ proc um {value} {
     return [expr {$value / double($micron)}]
 }
 set guard 1.0
-set place(bank1) [place_at bank1 $core_left $core_bottom]
-set place(bank0) [place_at bank0 $core_left [expr {[lindex $place(bank1) 3] + $sample_gap}]]
-set place(gram) [place_at gram $core_left [expr {$core_top - $height(gram)}]]
-set place(table) [place_at table [expr {[lindex $place(bank1) 2] + $macro_channel + $guard}] $core_bottom]
-set place(surv2) [place_at surv2 [expr {[lindex $place(gram) 2] + $macro_channel + $guard}] [expr {$core_top - $height(surv2)}]]
-set place(surv0) [place_at surv0 [expr {$core_right - $width(surv0) - $guard}] $core_bottom]
-set place(surv1) [place_at surv1 [expr {$core_right - $width(surv1) - $guard}] [expr {[lindex $place(surv0) 3] + $macro_channel + $guard}]]
+set place(bank1) [place_at bank1 $core_left $core_bottom top]
+set place(bank0) [place_at bank0 $core_left [expr {[lindex $place(bank1) 3] + $sample_gap}] top]
+set place(gram) [place_at gram $core_left [expr {$core_top - $height(gram)}] bottom]
+set place(table) [place_at table [expr {[lindex $place(bank1) 2] + $macro_channel + $guard}] $core_bottom top]
+set place(surv2) [place_at surv2 [expr {[lindex $place(gram) 2] + $macro_channel + $guard}] [expr {$core_top - $height(surv2)}] bottom]
+set place(surv0) [place_at surv0 [expr {$core_right - $width(surv0) - $guard}] $core_bottom top]
+set place(surv1) [place_at surv1 [expr {$core_right - $width(surv1) - $guard}] [expr {[lindex $place(surv0) 3] + $macro_channel + $guard}] top]
 foreach key {bank1 bank0 gram table surv2 surv0 surv1} {
     puts [format "%-6s %-26s %-4s at %8.2f %8.2f to %8.2f %8.2f" $key $instance($key) $turn($key) {*}$place($key)]
 }

@@ -36,14 +36,15 @@ set buffer_cell {sky130_fd_sc_hd__buf_2 A X}
 set units {u_crg u_ahb u_regs u_pbuf u_seq u_est u_eq u_mf u_bmp u_trl u_trb u_dout}
 
 # floorplan
-# Until the outline is frozen it follows the synthesized area: standard-cell area after placement, with
-# taps, buffers, scan flops and the clock tree, is taken as growth times the synthesized area (1.44 in run
-# base-4). At the freeze scripts/outline.tcl computes the outline from the routed cell area, and die_size
-# holds it from then on.
+# Until the outline is frozen it follows the synthesized area: standard-cell area with taps, buffers, scan
+# flops, the clock tree and the antenna diodes is taken as growth times the synthesized area. Measured:
+# 1.39 after placement for 69b3a9b (40.7% in the CI run of 2d9fc14 at a growth of 1.50), 4.5% more for the
+# clock tree and 0.9% for diodes (run base-4), so 1.46. At the freeze die_size holds the outline.
+# Frozen with the RTL of 69b3a9b: the outline that growth 1.46 gives for its synthesized area.
 set utilization 0.44
-set growth 1.50
+set growth 1.46
 set aspect 1.3
-set die_size {}
+set die_size {2627.06 2020.96}
 set core_margin 10.0
 set macro_channel 60.0
 set keepout_size 300.0
@@ -114,11 +115,18 @@ set setup_repair_iterations 200
 # came to 42% usage and 5,512 overflow after three rip-up rounds, with 0.2, 0.2, 0.1 and 0.1 to 512,
 # and with none to 112, nearly all of it in gcells that a macro edge covers.
 set routing_adjustments {}
-# The gcell row across the top edge of u_table, whose port 0 faces north, keeps 22 gcells with one wire
-# over capacity after every rip-up round, since 1.43 um of the macro lies in that row. Moving the gcell
-# grid with -grid_origin changed nothing. Overflow of one wire in a gcell that a macro edge crosses is
-# therefore let through to the detailed router, which reaches those pins on its own tracks, up to
-# macro_edge_overflow gcells. Any other overflow stops the stage.
+# In run base-4 every gcell but one left over capacity lay along or just inside the north edge of u_bank0,
+# which covered 2.45 um of its 6.9 um gcell row; in an earlier run, 22 gcells along u_table, which covered
+# 1.43 um. Moving the gcell grid with -grid_origin changed nothing. A macro edge that reaches only 0.8 um into a gcell row routed clean in another sky130 block
+# with these SRAMs ('signoff help closing', sky130hd at size). The floorplan therefore moves each macro away
+# from the core edge, a row at a time, until the edge that faces the logic covers 0.4 to 1.2 um of its
+# row. The gcells are 15 met2 pitches, from the die's origin.
+set gcell_size 6.9
+set gcell_edge_low 0.4
+set gcell_edge_high 1.2
+# Overflow of one wire in a gcell that a macro edge crosses is let through to the detailed router, which
+# reaches those pins on its own tracks, up to macro_edge_overflow gcells. Any other overflow stops the
+# stage.
 set macro_edge_overflow 40
 set congestion_iterations 100
 set diode_cell sky130_fd_sc_hd__diode_2

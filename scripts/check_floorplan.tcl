@@ -1,8 +1,10 @@
-# Floorplan and scan targets of a placed database.
-#   openroad -exit -no_init scripts/check_floorplan.tcl     (CHECK_ODB overrides build/flow/7_place.odb)
+# Floorplan and scan targets of a database from the clock tree on.
+#   openroad -exit -no_init scripts/check_floorplan.tcl     (CHECK_ODB overrides build/flow/8_cts.odb)
+# Utilization counts the clock tree, as the specification defines it, so the check reads a database that
+# has one.
 
 source flow/settings.tcl
-set database build/flow/7_place.odb
+set database build/flow/8_cts.odb
 if {[info exists ::env(CHECK_ODB)]} {
     set database $::env(CHECK_ODB)
 }
@@ -122,11 +124,13 @@ foreach net [$block getNets] {
 }
 judge [expr {$wires == 0}] "$wires supply wires below met5 in the keep-out"
 
-# utilization: cells, taps and buffers over the core less the macros and the keep-out
+# utilization: cells, taps, buffers and the clock tree over the core less the macros and the keep-out;
+# fill and decap cells, placed after routing, are not counted
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} {
+    set name [$master getName]
+    if {![$master isBlock] && ![string match {*__fill_*} $name] && ![string match {*__decap_*} $name]} {
         set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
 }
