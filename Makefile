@@ -23,7 +23,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all views synth floorplan scan tap pdn gplace stitch place cts groute route finish gds corners handoff \
+.PHONY: all views synth floorplan scan tap pdn gplace stitch place cts groute route eco finish gds corners handoff \
 	check early clock_report signoff clean FORCE
 all: handoff
 
@@ -113,11 +113,20 @@ $(B)/10_route.sha: $(B)/9_groute.odb flow/route.tcl $(COMMON) FORCE
 $(B)/10_route.odb: $(B)/10_route.sha
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/10_route.log
 
+# timing ECO on extracted parasitics: repair, legalization of the changed cells, routing of their nets
+eco: $(B)/10_eco.odb
+$(B)/10_eco.sha: $(B)/10_route.odb flow/eco.tcl flow/extract.tcl $(COMMON) FORCE
+	$(stamp)
+$(B)/10_eco.odb: $(B)/10_eco.sha
+	CORNER=slow STAGE=10_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(B)/10_eco_slow.log
+	CORNER=fast STAGE=10_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(B)/10_eco_fast.log
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/10_eco.log
+
 # fill, final database, DEF, netlists, SDC and LEF abstract
 F := $(B)/final
 FINAL := $(F)/demod.odb $(F)/demod.def $(F)/demod.v $(F)/demod.pg.v $(F)/demod.sdc $(F)/demod.lef
 finish: $(FINAL)
-$(F)/inputs.sha: $(B)/10_route.odb flow/finish.tcl $(COMMON) FORCE
+$(F)/inputs.sha: $(B)/10_eco.odb flow/finish.tcl $(COMMON) FORCE
 	$(stamp)
 $(FINAL) &: $(F)/inputs.sha
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/11_finish.log

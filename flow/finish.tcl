@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-open_stage 10_route
+open_stage 10_eco
 
 filler_placement $fill_cells
 global_connect

@@ -83,7 +83,7 @@ foreach {key name orientation} $macros {
 # a guard of one micron on top of the channel.
 proc place_at {key x y {edge none}} {
     global block instance turn height core_left core_bottom core_top site_width row_height
-    global gcell_size gcell_edge_low gcell_edge_high
+    global gcell_size gcell_edge_low gcell_edge_high min_edge_strip
     set x [expr {$core_left + ceil(($x - $core_left) / $site_width) * $site_width}]
     set y [expr {$core_bottom + ceil(($y - $core_bottom) / $row_height) * $row_height}]
     if {$y + $height($key) > $core_top} {
@@ -91,7 +91,15 @@ proc place_at {key x y {edge none}} {
     }
     # The edge that faces the logic is moved away from the core edge, a row at a time, until it covers
     # only a sliver of its global-routing gcell row (see settings).
+    # A macro that leaves the core edge leaves at least min_edge_strip to it, room for rows that the
+    # grid's channel repair can reach (a strip of 7.6 um above u_gram stopped it with PDN-0179).
     set step [expr {$edge eq "bottom" ? -$row_height : $row_height}]
+    set y0 $y
+    if {$edge eq "top"} {
+        set at_core_edge [expr {$y0 - $core_bottom < $row_height}]
+    } else {
+        set at_core_edge [expr {$core_top - $y0 - $height($key) < $row_height}]
+    }
     for {set tries 0} {$tries <= 40} {incr tries} {
         if {$tries > 0} {
             [$block findInst $instance($key)] setPlacementStatus UNPLACED
@@ -106,7 +114,8 @@ proc place_at {key x y {edge none}} {
         } else {
             set sliver [expr {$gcell_size - fmod([um [$box yMin]], $gcell_size)}]
         }
-        if {$sliver >= $gcell_edge_low && $sliver <= $gcell_edge_high} {
+        set moved [expr {abs($y - $y0)}]
+        if {$sliver >= $gcell_edge_low && $sliver <= $gcell_edge_high && (!$at_core_edge || $moved < 0.01 || $moved >= $min_edge_strip)} {
             break
         }
         set y [expr {$y + $step}]

@@ -5,7 +5,8 @@ set ::clock_tree_built 1
 open_stage 9_groute
 dont_use_cells
 
-set route_options [list -bottom_routing_layer $min_layer -top_routing_layer $max_layer -verbose 1]
+# The routing layers come from set_routing_layers when the stage opens.
+set route_options [list -verbose 1]
 detailed_route {*}$route_options -output_drc $reports/10_route.drc.rpt
 
 # Each round inserts diodes where the routed wires still break a ratio, then routes the changed nets again.

@@ -124,6 +124,7 @@ set routing_adjustments {}
 set gcell_size 6.9
 set gcell_edge_low 0.4
 set gcell_edge_high 1.2
+set min_edge_strip 20.0
 # Overflow of one wire in a gcell that a macro edge crosses is let through to the detailed router, which
 # reaches those pins on its own tracks, up to macro_edge_overflow gcells. Any other overflow stops the
 # stage.
@@ -135,6 +136,9 @@ set antenna_margin 30
 
 # detailed routing
 set route_antenna_rounds 3
+
+# timing ECO on the routed database (flow/eco.tcl)
+set eco_setup_iterations 1000
 
 # fill
 # Decap cells of the kit have only the met1 rails in metal, the same shapes as the grid's followpins, so

@@ -1,0 +1,96 @@
+# Timing ECO on the routed database: extracted parasitics at both corners, electrical, setup and hold
+# repair, legalization of the new and resized cells only, and detailed routing of the nets that they
+# touch. Parasitics at global routing are estimates, so the last repair is made here on extracted ones.
+
+source flow/common.tcl
+set ::clock_tree_built 1
+open_stage 10_route
+dont_use_cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Parasitics of each corner from its own extraction (flow/extract.tcl, one session per corner).
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/10_route.$corner.spef
+}
+report_timing_stage 10_eco_before
+
+# The state of every cell before the repair, to find what it changed.
+set block [ord::get_db_block]
+array set before {}
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_iterations $eco_setup_iterations -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+
+# Only new and resized cells move in legalization.
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed]} {
+        continue
+    }
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [$master getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+puts "eco: [llength $changed] new or resized cells"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins are new, resized or moved lose their wires and are routed again.
+array set nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            set nets([$net getName]) $net
+        }
+    }
+}
+foreach {name net} [array get nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [array size nets] nets routed again"
+global_route -end_incremental
+
+# The routing layers come from set_routing_layers when the stage opens.
+set route_options [list -verbose 1]
+detailed_route {*}$route_options -output_drc $reports/10_eco.drc.rpt
+set round 1
+while {[check_antennas -report_file $reports/10_eco.antenna.rpt] > 0 && $round <= $route_antenna_rounds} {
+    puts "antenna round $round"
+    if {![repair_antennas $diode_cell]} {
+        break
+    }
+    detailed_route {*}$route_options -output_drc $reports/10_eco.drc.rpt
+    incr round
+}
+
+global_connect
+check_stage
+save_stage 10_eco
+
+# Timing after the ECO is measured on the final database by the corner views (flow/corner.tcl).
