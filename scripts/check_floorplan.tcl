@@ -231,7 +231,8 @@ proc source_port {iterm} {
     return ""
 }
 
-# Scan inputs and output ports that a net reaches, through the buffers that repair added.
+# Scan inputs and output ports that a net reaches, through the buffers that repair added and the delay
+# cells that hold repair put into the shift paths (dlygate, dlymetal, clkdlybuf: input A, output X).
 proc chain_loads {net} {
     set flops {}
     set ports {}
@@ -245,7 +246,7 @@ proc chain_loads {net} {
         set inst [$iterm getInst]
         if {$pin eq "SCD"} {
             lappend flops $inst
-        } elseif {$pin eq "A" && [regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
+        } elseif {$pin eq "A" && [regexp {__((clk)?buf_|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} {
             lassign [chain_loads [[$inst findITerm X] getNet]] more_flops more_ports
             lappend flops {*}$more_flops
             lappend ports {*}$more_ports
