@@ -119,11 +119,13 @@ set routing_adjustments {}
 # which covered 2.45 um of its 6.9 um gcell row; in an earlier run, 22 gcells along u_table, which covered
 # 1.43 um. Moving the gcell grid with -grid_origin changed nothing. A macro edge that reaches only 0.8 um into a gcell row routed clean in another sky130 block
 # with these SRAMs ('signoff help closing', sky130hd at size). The floorplan therefore moves each macro away
-# from the core edge, a row at a time, until the edge that faces the logic covers 0.4 to 1.2 um of its
-# row. The gcells are 15 met2 pitches, from the die's origin.
+# from the core edge, a row at a time, until the edge that faces the logic covers 0.4 to 0.9 um of its
+# row. The gcells are 15 met2 pitches, from the die's origin. In run base-5 the north edges of u_table
+# (1.03 um into its row) and u_surv1 (1.13 um) held all 70 gcells over capacity, while edges at 0.59,
+# 0.69, 0.83 and 1.09 um (the last a south edge) held none, so the window closes at 0.9 um.
 set gcell_size 6.9
 set gcell_edge_low 0.4
-set gcell_edge_high 1.2
+set gcell_edge_high 0.9
 set min_edge_strip 20.0
 # Overflow of one wire in a gcell that a macro edge crosses is let through to the detailed router, which
 # reaches those pins on its own tracks, up to macro_edge_overflow gcells. Any other overflow stops the
