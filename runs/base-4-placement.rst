@@ -154,18 +154,30 @@ On global-route parasitics, setup at ss is -0.592 ns (TNS -5.25 ns, 31
 endpoints) and hold at ff +0.042 ns, against +0.027 ns and +0.043 ns on
 placement parasitics after the tree.
 
-The stage failed to finish twice, and neither failure is understood yet:
+The stage failed to finish twice:
 
 - With repair on the routed parasitics, hold repair added 11 buffers and
   resized 126 cells, and then the router kept running incremental updates
   (``Maximum degree: 337`` again and again) for over 25 minutes without
   reaching legalization. The stage was stopped, and its timing repair was
-  moved to an ECO stage on the routed database, which is not written yet.
+  moved to an ECO stage on the routed database (``flow/eco.tcl``).
 - Without that repair, ``repair_antennas`` (ratio margin 30%) inserted 5,879
-  diodes and the router then went into the same run of incremental updates.
-  That run was still going when this record was written, and it ends with
-  the session, so no routed database exists.
+  diodes and the router then rerouted incrementally for about 45 minutes and
+  stopped with ``[ERROR GRT-0232] Routing congestion too high``. The
+  incremental route does not let overflow through as the stage's own check
+  does, and the first route had left single wires over capacity at four
+  macro-edge gcells.
 
-The next step is to find what holds the router there (each incremental
-update after a change of the netlist), or to legalize and route again in
-full after each change, as the repair branch did before legalization.
+Since commit a2f795f the stage skips antenna repair when any gcell is over
+capacity, and leaves it to the antenna rounds of detailed routing. With that
+change the stage finished (16.4 minutes of router time) with the same four
+gcells and the same timing as above, and saved its database.
+
+Detailed routing
+----------------
+
+The first start of ``flow/route.tcl`` stopped at once with DRT-0509: the
+router no longer takes ``-bottom_routing_layer`` and ``-top_routing_layer``.
+The layers already come from ``set_routing_layers`` when the stage opens, so
+the options were dropped (commit 3b393f3) and the route was started again on
+8 threads. It had not finished when this record was written.

@@ -81,11 +81,41 @@ standard-cell area.
      - base-4-placement.rst
    * - base-4
      - 35b37ad
-     - global routing (stage not finished, see record)
+     - global routing, antenna repair left to detailed routing (a2f795f)
      - -0.592
      - -5.25
      - 0.042
      - 4 gcells, one wire each, at macro edges
      - not routed
-     - 1,695,680 before diodes
+     - 1,695,680
      - base-4-placement.rst
+   * - base-5
+     - 69b3a9b (freeze)
+     - detailed placement
+     - +0.817
+     - 0
+     - 0.099
+     - not routed
+     - not routed
+     - 1,464,749 with taps (112,172 cells synthesized)
+     - base-5-placement.rst
+   * - base-5
+     - 69b3a9b (freeze)
+     - clock tree and repair (propagated clocks)
+     - +0.324
+     - 0
+     - 0.046
+     - not routed
+     - not routed
+     - 1,531,066, 43.6% utilization
+     - base-5-placement.rst
+   * - base-5
+     - 69b3a9b (freeze)
+     - global routing (stopped on overflow)
+     -
+     -
+     -
+     - 70 gcells along two macro edges, 84 units
+     - not routed
+     - 1,531,066
+     - base-5-placement.rst
