@@ -10,21 +10,27 @@ reduced trellis that tracks the carrier phase per survivor. Samples come in one
 east edge. Firmware reaches the tables and registers over an AHB-Lite slave on
 the 50 MHz fabric clock.
 
-![Placement of run base-4](runs/base-4-placement.png)
+![Placement of run base-5](runs/base-5-placement.png)
 
-Placement of run base-4 (RTL of commit 35b37ad): SRAMs in blue, standard-cell
-density in grey, registers tinted by unit, the process-monitor keep-out in red.
+Placement of run base-5 (the frozen RTL of commit 69b3a9b) after the clock
+tree: SRAMs in blue, standard-cell density in grey, registers tinted by unit,
+the process-monitor keep-out in red.
 
 ## Status
 
-The design is **not signed off**. The base RTL is complete at full size,
-passes its testbench bit-exactly against the reference model, and meets setup
-and hold at the slow and fast corners after placement and after the clock
-tree (run base-4). Its global route has almost no overflow, but the routing
-stage did not finish, so there is no routed database and no whole
-`signoff run` yet. The detailed-route, fill, GDS and view stages and
-`make signoff` are written but have not run end to end. The final revision has not been started. Every figure below
-names the run and commit that produced it.
+The design is **not signed off**. The RTL is frozen at commit 69b3a9b: it
+passes its testbench bit-exactly against the reference model, and in run
+base-5 it meets setup and hold at the slow and fast corners after placement
+and after the clock tree, fills the frozen outline to 43.6%, and passes the
+size check. No run has a routed database yet, so there is no whole
+`signoff run`. Base-5's global route stopped on overflow along two macro
+edges, which set the floorplan rule of commit 4008b8e; run base-6 places the
+same RTL under that rule. The run of the older RTL (base-4, 35b37ad) finished
+its global route and is the first to reach detailed routing. The ECO, fill,
+GDS and view stages and `make signoff` are written but have not run. The
+final revision has not been started. Every figure below names the run and
+commit that produced it; the README's own commit is the last one that
+touched it.
 
 | target | specification | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
@@ -32,29 +38,28 @@ names the run and commit that produced it.
 | testbench | self-checking, bit-exact, all runs | 12 of 12 runs pass, 16 of 16 items | same | met |
 | coverage | 90% of lines and branches | passes (3 of 3 items) | same | met |
 | mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 on the default draw; 26 of 30 and 14 of 20 with `--seed 2` | `signoff --only mutants`, cc877a6 (merged in 7d854e5) | met, the second draw at the bar |
-| gate-level simulation | every run on the synthesized netlist | all runs pass on the synthesized netlist from four starts; no routed netlist yet | `signoff --only gatesim`, 35b37ad | open |
-| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | WNS +0.344 ns after placement (ideal clocks), +0.027 ns after the clock tree (propagated, placement parasitics) | base-4, 35b37ad | met before routing |
-| fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | WNS +6.992 ns after the clock tree | base-4, 35b37ad | met before routing |
-| hold | 50 ps at ff | +0.043 ns on `clk` (margin counted), +0.099 ns on `hclk` after the clock tree | base-4, 35b37ad | met before routing |
-| size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | 121,338 cells after synthesis at 12 taps; `signoff --only size` on the placed database counts 120,960, buffers and ties aside. The trellis change of 69b3a9b brings synthesis to about 112,000 (not yet placed) | base-4, 35b37ad | fails in base-4 |
-| utilization | 44% with the base netlist | 40.5% after placement in the provisional outline | base-4, 35b37ad | open, the outline is fixed at RTL freeze |
-| outline | 1.3:1 with a 300 x 300 um north-east keep-out | provisional 2,746.66 x 2,113.44 um, keep-out as placement and met1 to met4 routing blockage; 2,710.32 x 2,086.24 um (die_area_um2 5,654,378) was computed for 35b37ad and withdrawn with its freeze | base-4, 35b37ad | open |
-| scan | full scan, 8 chains | 7 `clk` chains of 2,268 or 2,269 flops, one `hclk` chain of 92; every chain shifts intact in `scripts/scan_shift_check.sh` on the placed database | base-4, 35b37ad | passes on the placed database |
+| gate-level simulation | every run on the synthesized netlist | all runs pass on the synthesized netlist of 35b37ad from four starts; not run on 69b3a9b's netlist; no routed netlist yet | `signoff --only gatesim`, 35b37ad | open |
+| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | WNS +0.817 ns after placement (ideal clocks), +0.324 ns after the clock tree (propagated, placement parasitics) | base-5, 69b3a9b | met before routing |
+| fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | WNS +7.037 ns after the clock tree | base-5, 69b3a9b | met before routing |
+| hold | 50 ps at ff | +0.046 ns on `clk` (margin counted in repair), +0.102 ns on `hclk` after the clock tree | base-5, 69b3a9b | met before routing |
+| size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | `signoff --only size` on the database after the clock tree: 111,996 cells, buffers and ties aside (115,933 in all); routing's diodes and ECO cells are not counted yet | base-5, 69b3a9b | passes before routing, 2,004 cells to spare |
+| utilization | 44% with the base netlist | 43.6% after the clock tree (`make check`) | base-5, 69b3a9b | met |
+| outline | 1.3:1 with a 300 x 300 um north-east keep-out | frozen at 2,627.06 x 2,020.96 um (5,309,190 um2, 1.30:1), keep-out as placement and met1 to met4 routing blockage; computed from measured growth (1.46 times the synthesized area), not from a routed area | base-5, 69b3a9b | fixed |
+| scan | full scan, 8 chains | 7 `clk` chains of 2,087 or 2,088 flops, one `hclk` chain of 92, 14,706 flops, on the database after the clock tree (`make check`) | base-5, 69b3a9b | passes before routing |
 | reset | no control output unknown after reset (own check) | `make xcheck` passes | 35b37ad | met |
-| constraints | both modes, port budgets, bounded crossings | `signoff run --early` on the placed database: lock, placement (taps), sdc, constrained, exceptions pass | base-4, 35b37ad | passes early |
-| clock tree | skew and insertion per clock (own report) | `clk` 3.43 to 5.12 ns insertion, 1.69 ns skew at ss; `hclk` 0.005 ns skew | base-4, 35b37ad | skew to be reduced |
-| routing | signals on met1 to met4 | global route on met1 to met4: one wire of overflow in 4 gcells at macro edges, setup -0.592 ns on its parasitics; the stage did not finish (see `runs/base-4-placement.rst`) | base-4, 35b37ad | open |
+| constraints | both modes, port budgets, bounded crossings | `signoff run --early` on the placed database: lock, placement (taps), sdc, constrained, exceptions pass | base-5, 69b3a9b | passes early |
+| clock tree | skew and insertion per clock (own report) | `clk` 3.21 to 4.50 ns insertion, 1.29 ns skew at ss, all inside `u_trl`; `hclk` 0.010 ns skew | base-5, 69b3a9b | skew to be reduced |
+| routing | signals on met1 to met4 | base-5: 70 gcells over capacity along the north edges of `u_surv1`, `u_table` and `u_surv0`, which lay 1.03 to 1.13 um into their gcell rows (base-6 moves them). Base-4 (35b37ad): 4 gcells with one wire over, setup -0.592 ns on global-route parasitics, detailed route running | base-5, 69b3a9b; base-4, 35b37ad | open |
 | IR drop | 3% per rail, 4 mW per SRAM | not analyzed | | open |
 | final revision | same outline and pins, within 48% | not started | | open |
 
-The RTL is not frozen yet. It was frozen at 35b37ad, with an outline of
-2,710.32 x 2,086.24 um computed from base-4's cells after the clock tree
-(`scripts/outline.tcl`), until the size check on the same run failed. Commit
-69b3a9b then took about 9,700 cells out of the trellis, with that report as
-its reason. It passes the trellis unit bench and the top-level testbench
-(16 of 16 items, `bench_symbol_cycles` 8.000) but has not been placed, so
-every layout figure in the table is from 35b37ad. The freeze and its outline
-follow from the routed area of this RTL.
+The RTL was frozen at 69b3a9b after the size check of run base-4 (RTL
+35b37ad) failed with 120,960 cells; 69b3a9b takes about 9,700 cells out of the
+trellis. The outline (`die_size` in `flow/settings.tcl`) is the one that a
+growth of 1.46 gives for this RTL's synthesized area: 1.39 measured after
+placement in the CI run of 2d9fc14, plus 4.5% for the clock tree and 0.9% for
+the antenna diodes measured in base-4. Base-5 measured 1.47 after the clock
+tree (1,531,066 um2 of cells, taps and tree for 1,041,571 um2 synthesized).
 
 Every open sign-off item stands in `signoff/pending` with its figure and
 cause. The SRAMs have a typical-only Liberty model, so every timing figure
@@ -62,27 +67,24 @@ through them is an estimate.
 
 The synthesized design is 2.9 times the planned 38,000 cells. The equalizer
 is already at its shortest legal length (`EQ_TAPS` = 12). The trellis is the
-largest unit, 72,431 cells in base-4 and about 62,700 after 69b3a9b, with its
-32 hand-written 12 x 12 Booth multipliers and the operand registers that
-closed its timing. The breakdowns by unit are in `runs/`. Run base-2's 94,900
-cells passed the size check, and base-4's trellis timing fixes took the
-design 7,000 cells over its bound, which 69b3a9b should recover with about
-2,000 cells to spare, an estimate from synthesis.
+largest unit, with its 32 hand-written 12 x 12 Booth multipliers and the
+operand registers that closed its timing. The breakdowns by unit are in
+`runs/`.
 
-Known weaknesses: the `clk` tree has 1.69 ns of skew at the slow corner, since
-the branches behind the trellis clock gates are not balanced against the
-ungated ones; the `clk` port's slew is 1.03 ns against the 0.5 ns limit on
-the long wire to the tree's root, and about 20 pins inside the trellis adders
-keep slews of 0.6 to 1.0 ns after the clock stage's repair (small drivers such
-as `o21ai_0` that repair did not resize); global routing leaves one wire of overflow in about 20
-gcells along the top edge of `u_mf.u_table`, which the route stage lets
-through to the detailed router; the placed database has 73 pins over the
-slew limit before the clock stage repairs them; four mutants of the default
-draw survive (est.sv lines 398, 432 and 965, regs.sv line 106), which
-`tb/README.rst` argues change no output, one of them proved by Yosys and the
-others only argued and tried with random stimulus; the bench's twelve runs
-took 74 to 92 s together on a loaded machine, against 40 s; and `make place` takes 102
-minutes, so CI takes about two hours against the aim of 20 minutes.
+Known weaknesses: the `clk` tree has 1.29 ns of skew at the slow corner in
+base-5, since the branches behind the trellis clock gates are not balanced
+against the ungated ones; the `clk` port's slew is 1.01 ns against the 0.5 ns
+limit on the long wire to the tree's root, and two nets inside the trellis
+adders keep 1.00 to 1.02 ns after the clock stage's repair (53 pins over the
+limit in all); the size check has 2,004 cells to spare before routing adds
+diodes (base-4's global route wanted 5,879 at a 30% margin) and ECO buffers,
+so it may fail on the routed database; the ECO stage (`flow/eco.tcl`) is
+untested; four mutants of the default draw survive (est.sv lines 398, 432
+and 965, regs.sv line 106), which `tb/README.rst` argues change no output,
+one of them proved by Yosys and the others only argued and tried with random
+stimulus; the bench's twelve runs took 74 to 92 s together on a loaded
+machine, against 40 s; and `make place` takes 49 minutes, so CI takes about
+an hour against the aim of 20 minutes.
 
 ## Layout of the repository
 
@@ -109,10 +111,10 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 
 | command | what it does |
 | --- | --- |
-| `.ci/run` | the landing test: sign-off of the sources, bench, coverage and mutants, the flow through placement, `signoff run --early`, the floorplan check, the reset check |
+| `.ci/run` | the landing test: sign-off of the sources, bench, coverage and mutants, the flow through placement and the clock tree, `signoff run --early`, the floorplan check on the database after the clock tree, the reset check |
 | `signoff run signoff/demod.toml --only lock,design,bench --out build/signoff/bench` | the bench and the source checks alone |
 | `make place` | synthesis to detailed placement in `build/flow/` |
-| `make handoff` | on to the clock tree, routing, fill, the final database, GDS, DEF, netlists, SDC, LEF abstract, and SPEF and Liberty for each corner in `build/flow/final/`; run so far through the clock tree and into global routing |
+| `make handoff` | on to the clock tree, routing, fill, the final database, GDS, DEF, netlists, SDC, LEF abstract, and SPEF and Liberty for each corner in `build/flow/final/`; run so far through global routing (base-4 and base-5) and into detailed routing (base-4); the ECO stage (`make eco`, extraction per corner by `flow/extract.tcl`, then `flow/eco.tcl`) has not run |
 | `make signoff` | everything from the sources, then `signoff run signoff/demod.toml` and the own checks, with its log in `build/signoff/make_signoff.log`; not run yet |
 | `make check`, `make xcheck`, `make scancheck`, `make clock_report` | the own checks (below) |
 | `python3 -m tests.model` | the model's self-tests |
@@ -124,8 +126,8 @@ from committed files.
 
 Own checks beside `signoff`, for the targets that it does not measure:
 
-- `scripts/check_floorplan.tcl` holds the placed database to the floorplan
-  and scan targets (utilization, keep-out, pin sides, macro orientation and
+- `scripts/check_floorplan.tcl` holds the database after the clock tree to
+  the floorplan and scan targets (utilization, keep-out, pin sides, macro orientation and
   edge margin, chains, routing layers).
 - `scripts/reset_x_check.sh` runs the four-state reset simulation in Icarus.
   Icarus 13 cannot read concurrent assertions, so the check hands it copies
