@@ -45,7 +45,7 @@ touched it.
 | size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | `signoff --only size` on the database after the clock tree: 111,996 cells, buffers and ties aside (115,933 in all); routing's diodes and ECO cells are not counted yet | base-5, 69b3a9b | passes before routing, 2,004 cells to spare |
 | utilization | 44% with the base netlist | 43.6% after the clock tree (`make check`) | base-5, 69b3a9b | met |
 | outline | 1.3:1 with a 300 x 300 um north-east keep-out | frozen at 2,627.06 x 2,020.96 um (5,309,190 um2, 1.30:1), keep-out as placement and met1 to met4 routing blockage; computed from measured growth (1.46 times the synthesized area), not from a routed area | base-5, 69b3a9b | fixed |
-| scan | full scan, 8 chains | 7 `clk` chains of 2,087 or 2,088 flops, one `hclk` chain of 92, 14,706 flops, on the database after the clock tree (`make check`) | base-5, 69b3a9b | passes before routing |
+| scan | full scan, 8 chains | 7 `clk` chains of 2,087 or 2,088 flops, one `hclk` chain of 92, 14,706 flops, on the database after the clock tree (`make check`); every chain shifts intact in `scripts/scan_shift_check.sh` on that database, with hold repair's delay cells in the shift paths | base-5, 69b3a9b | passes before routing |
 | reset | no control output unknown after reset (own check) | `make xcheck` passes | 35b37ad | met |
 | constraints | both modes, port budgets, bounded crossings | `signoff run --early` on the placed database: lock, placement (taps), sdc, constrained, exceptions pass | base-5, 69b3a9b | passes early |
 | clock tree | skew and insertion per clock (own report) | `clk` 3.21 to 4.50 ns insertion, 1.29 ns skew at ss, all inside `u_trl`; `hclk` 0.010 ns skew | base-5, 69b3a9b | skew to be reduced |
