@@ -104,3 +104,8 @@ overflowed at 2.45 um. The window therefore closes at 0.9 um (commit
 
 Base-5 has no routed database. Its placed and clock-tree databases stay in
 the build folder of this run only.
+
+``scripts/scan_shift_check.sh`` on the database after the clock tree shifts
+a pattern intact through all eight chains (2,088 flops in chains 0 to 4,
+2,087 in chains 5 and 6, 92 in chain 7), with hold repair's delay cells in
+the shift paths.
