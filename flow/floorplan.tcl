@@ -168,6 +168,35 @@ foreach layer {met1 met2 met3 met4} {
         [expr {round($die_width * $micron)}] [expr {round($die_height * $micron)}]
 }
 
+# Each macro's pins lie on its edge that faces the logic, in a gcell row of which the macro covers only a
+# sliver. In run base-6 all 60 gcells over capacity at global routing lay in that row along u_table's
+# pins or at the mouth of the channel west of it: the row had 0 to 4 vertical tracks left to the row
+# above it, and cells there compete with the pins for them. The rest of that row is kept free of cells.
+set pin_edges {bank1 top bank0 top gram bottom table top surv2 bottom surv0 top surv1 top}
+foreach {key edge} $pin_edges {
+    lassign $place($key) x0 y0 x1 y1
+    if {$edge eq "top"} {
+        set strip [list $x0 $y1 $x1 [expr {(floor($y1 / $gcell_size) + 1) * $gcell_size}]]
+    } else {
+        set strip [list $x0 [expr {floor($y0 / $gcell_size) * $gcell_size}] $x1 $y0]
+    }
+    create_blockage -region $strip
+    puts [format "pin strip of %-6s %8.2f %8.2f to %8.2f %8.2f" $key {*}$strip]
+}
+# The channels between neighbouring macros take only buffers (soft blockages), so that the placer does
+# not fill them with logic whose wires crowd their mouths.
+foreach {a b side} {bank1 table x gram surv2 x surv0 surv1 y} {
+    lassign $place($a) ax0 ay0 ax1 ay1
+    lassign $place($b) bx0 by0 bx1 by1
+    if {$side eq "x"} {
+        set channel [list $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]]
+    } else {
+        set channel [list [expr {max($ax0, $bx0)}] $ay1 [expr {min($ax1, $bx1)}] $by0]
+    }
+    create_blockage -region $channel -soft
+    puts [format "channel %-6s %-6s %8.2f %8.2f to %8.2f %8.2f" $a $b {*}$channel]
+}
+
 # Rows stop at the macros. cut_rows leaves the keep-out alone, so the rows that reach into it are cut
 # back to its west edge here.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $tap_row_width
