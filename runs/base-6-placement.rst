@@ -47,12 +47,12 @@ The edges of ``u_surv0``, ``u_surv1`` and ``u_surv2`` that had overflowed in
 base-5 now hold none, and neither do the edges of ``u_bank0``, ``u_bank1``
 and ``u_gram``. Every gcell over capacity lies at ``u_table``:
 
-- 33 in the gcell row of its pins (y = 448.5 to 455.4 um, the macro's top
+- 35 in the gcell row of its pins (y = 448.5 to 455.4 um, the macro's top
   0.83 um in its bottom), nearly all vertical congestion with a capacity of
   0 to 4 tracks to the row above; their wires are the table's ``dout0`` and
   ``din0`` nets;
 - at the mouth of the 61.6 um channel between ``u_bank1`` and ``u_table``
-  (x = 752 to 780 um, y = 434.7 to 455.4 um);
+  (5 gcells at x = 752 to 780 um, y = 434.7 to 448.5 um);
 - 20 gcells inside the macro's outline, at y = 379.5 um and x = 1,159 um,
   where two nets, ``net63640`` and ``net63635``, cross it. They run from
   repair buffers in the space east of the table (1,307.78, 141.44 and

@@ -119,3 +119,23 @@ standard-cell area.
      - not routed
      - 1,531,066
      - base-5-placement.rst
+   * - base-6
+     - 69b3a9b (freeze)
+     - clock tree and repair (propagated clocks)
+     - +0.127
+     - 0
+     - 0.043
+     - not routed
+     - not routed
+     - 43.6% utilization
+     - base-6-placement.rst
+   * - base-6
+     - 69b3a9b (freeze)
+     - global routing (stopped on overflow)
+     -
+     -
+     -
+     - 60 gcells at u_table, 66 units
+     - not routed
+     -
+     - base-6-placement.rst
