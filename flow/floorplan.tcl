@@ -171,17 +171,20 @@ foreach layer {met1 met2 met3 met4} {
 # Each macro's pins lie on its edge that faces the logic, in a gcell row of which the macro covers only a
 # sliver. In run base-6 all 60 gcells over capacity at global routing lay in that row along u_table's
 # pins or at the mouth of the channel west of it: the row had 0 to 4 vertical tracks left to the row
-# above it, and cells there compete with the pins for them. The rest of that row is kept free of cells.
+# above it, and cells there compete with the pins for them. The rest of that row is kept free of cells:
+# the rows are cut back from the macros in y as far as the next gcell boundary beyond the farthest pin
+# edge (a placement blockage there would hold the taps that the rows get, DPL-0033 in run base-7).
 set pin_edges {bank1 top bank0 top gram bottom table top surv2 bottom surv0 top surv1 top}
+set pin_row_halo $macro_halo
 foreach {key edge} $pin_edges {
     lassign $place($key) x0 y0 x1 y1
     if {$edge eq "top"} {
-        set strip [list $x0 $y1 $x1 [expr {(floor($y1 / $gcell_size) + 1) * $gcell_size}]]
+        set reach [expr {(floor($y1 / $gcell_size) + 1) * $gcell_size - $y1}]
     } else {
-        set strip [list $x0 [expr {floor($y0 / $gcell_size) * $gcell_size}] $x1 $y0]
+        set reach [expr {$y0 - floor($y0 / $gcell_size) * $gcell_size}]
     }
-    create_blockage -region $strip
-    puts [format "pin strip of %-6s %8.2f %8.2f to %8.2f %8.2f" $key {*}$strip]
+    set pin_row_halo [expr {max($pin_row_halo, $reach)}]
+    puts [format "pin row of %-6s %s edge, %.2f um to the gcell boundary" $key $edge $reach]
 }
 # The channels between neighbouring macros take only buffers (soft blockages), so that the placer does
 # not fill them with logic whose wires crowd their mouths.
@@ -197,9 +200,9 @@ foreach {a b side} {bank1 table x gram surv2 x surv0 surv1 y} {
     puts [format "channel %-6s %-6s %8.2f %8.2f to %8.2f %8.2f" $a $b {*}$channel]
 }
 
-# Rows stop at the macros. cut_rows leaves the keep-out alone, so the rows that reach into it are cut
+# Rows stop at the macros, and in y at the pin rows above. cut_rows leaves the keep-out alone, so the rows that reach into it are cut
 # back to its west edge here.
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $tap_row_width
+cut_rows -halo_width_x $macro_halo -halo_width_y $pin_row_halo -row_min_width $tap_row_width
 set keepout_x [expr {round($keepout_left * $micron)}]
 set keepout_y [expr {round($keepout_bottom * $micron)}]
 foreach row [$block getRows] {
