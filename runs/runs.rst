@@ -139,3 +139,23 @@ standard-cell area.
      - not routed
      -
      - base-6-placement.rst
+   * - base-7
+     - 69b3a9b (freeze)
+     - clock tree and repair (propagated clocks)
+     - +0.191
+     - 0
+     - 0.041
+     - not routed
+     - not routed
+     - 43.6% utilization
+     - base-7-placement.rst
+   * - base-7
+     - 69b3a9b (freeze)
+     - global routing and antenna repair (8,941 diodes)
+     - -0.209
+     - -0.597
+     - 0.041
+     - 0
+     - not routed
+     -
+     - base-7-placement.rst
