@@ -10,24 +10,26 @@ reduced trellis that tracks the carrier phase per survivor. Samples come in one
 east edge. Firmware reaches the tables and registers over an AHB-Lite slave on
 the 50 MHz fabric clock.
 
-![Placement of run base-5](runs/base-5-placement.png)
+![Placement of run base-7](runs/base-7-placement.png)
 
-Placement of run base-5 (the frozen RTL of commit 69b3a9b) after the clock
+Placement of run base-7 (the frozen RTL of commit 69b3a9b) after the clock
 tree: SRAMs in blue, standard-cell density in grey, registers tinted by unit,
-the process-monitor keep-out in red.
+the process-monitor keep-out and the channels between macros (buffers only)
+in red.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 69b3a9b: it
 passes its testbench bit-exactly against the reference model, and in run
-base-5 it meets setup and hold at the slow and fast corners after placement
-and after the clock tree, fills the frozen outline to 43.6%, and passes the
-size check. No run has a routed database yet, so there is no whole
-`signoff run`. Base-5's global route stopped on overflow along two macro
-edges, which set the floorplan rule of commit 4008b8e; run base-6 places the
-same RTL under that rule. The run of the older RTL (base-4, 35b37ad) finished
-its global route and is the first to reach detailed routing. The ECO, fill,
-GDS and view stages and `make signoff` are written but have not run. The
+base-7 it meets setup and hold at the slow and fast corners after placement
+and after the clock tree, fills the frozen outline to 43.6%, passes the
+size check, and routes globally with no overflow. No run has a routed
+database yet, so there is no whole `signoff run`. Runs base-5 and base-6
+stopped at global routing on overflow at macro pin edges, which set the
+floorplan rules of commits 4008b8e and 4e029c7 (`runs/base-6-placement.rst`).
+Base-7 and the run of the older RTL (base-4, 35b37ad) are in detailed
+routing. The ECO, fill, GDS and view stages and `make signoff` are written
+but have not run. The
 final revision has not been started. Every figure below names the run and
 commit that produced it; the README's own commit is the last one that
 touched it.
@@ -39,17 +41,17 @@ touched it.
 | coverage | 90% of lines and branches | passes (3 of 3 items) | same | met |
 | mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 on the default draw; 26 of 30 and 14 of 20 with `--seed 2` | `signoff --only mutants`, cc877a6 (merged in 7d854e5) | met, the second draw at the bar |
 | gate-level simulation | every run on the synthesized netlist | all runs pass on the synthesized netlist of 35b37ad from four starts; not run on 69b3a9b's netlist; no routed netlist yet | `signoff --only gatesim`, 35b37ad | open |
-| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | WNS +0.817 ns after placement (ideal clocks), +0.324 ns after the clock tree (propagated, placement parasitics) | base-5, 69b3a9b | met before routing |
-| fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | WNS +7.037 ns after the clock tree | base-5, 69b3a9b | met before routing |
-| hold | 50 ps at ff | +0.046 ns on `clk` (margin counted in repair), +0.102 ns on `hclk` after the clock tree | base-5, 69b3a9b | met before routing |
-| size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | `signoff --only size` on the database after the clock tree: 111,996 cells, buffers and ties aside (115,933 in all); routing's diodes and ECO cells are not counted yet | base-5, 69b3a9b | passes before routing, 2,004 cells to spare |
-| utilization | 44% with the base netlist | 43.6% after the clock tree (`make check`) | base-5, 69b3a9b | met |
+| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | WNS +0.546 ns after placement (ideal clocks), +0.191 ns after the clock tree (propagated, placement parasitics), -0.209 ns (9 endpoints) on global-route parasitics after antenna repair, left to the ECO stage | base-7, 69b3a9b | open |
+| fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | WNS +6.989 ns on global-route parasitics | base-7, 69b3a9b | met before detailed routing |
+| hold | 50 ps at ff | +0.041 ns on `clk` (margin counted in repair), +0.106 ns on `hclk` on global-route parasitics | base-7, 69b3a9b | met before detailed routing |
+| size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | `signoff --only size`: 111,996 cells, buffers and ties aside (115,933 in all); its report names the synthesized netlist and design.json as its inputs | base-5, 69b3a9b | passes, 2,004 cells to spare |
+| utilization | 44% with the base netlist | 43.6% after the clock tree (`make check`) | base-5, base-6 and base-7, 69b3a9b | met |
 | outline | 1.3:1 with a 300 x 300 um north-east keep-out | frozen at 2,627.06 x 2,020.96 um (5,309,190 um2, 1.30:1), keep-out as placement and met1 to met4 routing blockage; computed from measured growth (1.46 times the synthesized area), not from a routed area | base-5, 69b3a9b | fixed |
 | scan | full scan, 8 chains | 7 `clk` chains of 2,087 or 2,088 flops, one `hclk` chain of 92, 14,706 flops, on the database after the clock tree (`make check`); every chain shifts intact in `scripts/scan_shift_check.sh` on that database, with hold repair's delay cells in the shift paths | base-5, 69b3a9b | passes before routing |
 | reset | no control output unknown after reset (own check) | `make xcheck` passes | 35b37ad | met |
 | constraints | both modes, port budgets, bounded crossings | `signoff run --early` on the placed database: lock, placement (taps), sdc, constrained, exceptions pass | base-5, 69b3a9b | passes early |
-| clock tree | skew and insertion per clock (own report) | `clk` 3.21 to 4.50 ns insertion, 1.29 ns skew at ss, all inside `u_trl`; `hclk` 0.010 ns skew | base-5, 69b3a9b | skew to be reduced |
-| routing | signals on met1 to met4 | base-5: 70 gcells over capacity along the north edges of `u_surv1`, `u_table` and `u_surv0`, which lay 1.03 to 1.13 um into their gcell rows (base-6 moves them). Base-4 (35b37ad): 4 gcells with one wire over, setup -0.592 ns on global-route parasitics, detailed route running | base-5, 69b3a9b; base-4, 35b37ad | open |
+| clock tree | skew and insertion per clock (own report) | `clk` 3.17 to 4.51 ns insertion, 1.34 ns skew at ss; in base-5 all of it lay inside `u_trl`; `hclk` 0.007 ns skew | base-7, 69b3a9b | skew to be reduced |
+| routing | signals on met1 to met4 | base-7: global route with no overflow on met1 to met4, 8,941 diodes and 1,777 jumpers from antenna repair with 4 nets left to detailed routing; detailed route running. Base-5 and base-6 stopped at global routing on overflow at macro pin edges (70 and 60 gcells). Base-4 (35b37ad): 4 gcells with one wire over, detailed route running | base-7, 69b3a9b; base-4, 35b37ad | open |
 | IR drop | 3% per rail, 4 mW per SRAM | not analyzed | | open |
 | final revision | same outline and pins, within 48% | not started | | open |
 
@@ -71,14 +73,12 @@ largest unit, with its 32 hand-written 12 x 12 Booth multipliers and the
 operand registers that closed its timing. The breakdowns by unit are in
 `runs/`.
 
-Known weaknesses: the `clk` tree has 1.29 ns of skew at the slow corner in
+Known weaknesses: the `clk` tree has 1.29 to 1.40 ns of skew at the slow corner in
 base-5, since the branches behind the trellis clock gates are not balanced
 against the ungated ones; the `clk` port's slew is 1.01 ns against the 0.5 ns
 limit on the long wire to the tree's root, and two nets inside the trellis
 adders keep 1.00 to 1.02 ns after the clock stage's repair (53 pins over the
-limit in all); the size check has 2,004 cells to spare before routing adds
-diodes (base-4's global route wanted 5,879 at a 30% margin) and ECO buffers,
-so it may fail on the routed database; the ECO stage (`flow/eco.tcl`) is
+limit in all); the size check has 2,004 cells to spare; the ECO stage (`flow/eco.tcl`) is
 untested; four mutants of the default draw survive (est.sv lines 398, 432
 and 965, regs.sv line 106), which `tb/README.rst` argues change no output,
 one of them proved by Yosys and the others only argued and tried with random
@@ -114,7 +114,7 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | `.ci/run` | the landing test: sign-off of the sources, bench, coverage and mutants, the flow through placement and the clock tree, `signoff run --early`, the floorplan check on the database after the clock tree, the reset check |
 | `signoff run signoff/demod.toml --only lock,design,bench --out build/signoff/bench` | the bench and the source checks alone |
 | `make place` | synthesis to detailed placement in `build/flow/` |
-| `make handoff` | on to the clock tree, routing, fill, the final database, GDS, DEF, netlists, SDC, LEF abstract, and SPEF and Liberty for each corner in `build/flow/final/`; run so far through global routing (base-4 and base-5) and into detailed routing (base-4); the ECO stage (`make eco`, extraction per corner by `flow/extract.tcl`, then `flow/eco.tcl`) has not run |
+| `make handoff` | on to the clock tree, routing, fill, the final database, GDS, DEF, netlists, SDC, LEF abstract, and SPEF and Liberty for each corner in `build/flow/final/`; run so far through global routing (base-4 to base-7) and into detailed routing (base-4 and base-7, not finished); the ECO stage (`make eco`, extraction per corner by `flow/extract.tcl`, then `flow/eco.tcl`) has not run |
 | `make signoff` | everything from the sources, then `signoff run signoff/demod.toml` and the own checks, with its log in `build/signoff/make_signoff.log`; not run yet |
 | `make check`, `make xcheck`, `make scancheck`, `make clock_report` | the own checks (below) |
 | `python3 -m tests.model` | the model's self-tests |
