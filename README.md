@@ -74,7 +74,7 @@ operand registers that closed its timing. The breakdowns by unit are in
 `runs/`.
 
 Known weaknesses: the `clk` tree has 1.29 to 1.40 ns of skew at the slow corner in
-base-5, since the branches behind the trellis clock gates are not balanced
+runs base-5 to base-7, since the branches behind the trellis clock gates are not balanced
 against the ungated ones; the `clk` port's slew is 1.01 ns against the 0.5 ns
 limit on the long wire to the tree's root, and two nets inside the trellis
 adders keep 1.00 to 1.02 ns after the clock stage's repair (53 pins over the
