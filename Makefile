@@ -108,14 +108,14 @@ $(B)/9_groute.odb: $(B)/9_groute.sha
 
 # detailed routing
 route: $(B)/10_route.odb
-$(B)/10_route.sha: $(B)/9_groute.odb flow/route.tcl $(COMMON) FORCE
+$(B)/10_route.sha: $(B)/9_groute.odb flow/route.tcl flow/route_common.tcl $(COMMON) FORCE
 	$(stamp)
 $(B)/10_route.odb: $(B)/10_route.sha
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/10_route.log
 
 # timing ECO on extracted parasitics: repair, legalization of the changed cells, routing of their nets
 eco: $(B)/10_eco.odb
-$(B)/10_eco.sha: $(B)/10_route.odb flow/eco.tcl flow/extract.tcl $(COMMON) FORCE
+$(B)/10_eco.sha: $(B)/10_route.odb flow/eco.tcl flow/extract.tcl flow/route_common.tcl $(COMMON) FORCE
 	$(stamp)
 $(B)/10_eco.odb: $(B)/10_eco.sha
 	CORNER=slow STAGE=10_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(B)/10_eco_slow.log

@@ -3,6 +3,7 @@
 # touch. Parasitics at global routing are estimates, so the last repair is made here on extracted ones.
 
 source flow/common.tcl
+source flow/route_common.tcl
 set ::clock_tree_built 1
 open_stage 10_route
 dont_use_cells
@@ -77,15 +78,20 @@ puts "eco: [array size nets] nets routed again"
 global_route -end_incremental
 
 # The routing layers come from set_routing_layers when the stage opens.
-set route_options [list -verbose 1]
+# The iterations have the same cap as the route stage, and with violations left the antenna rounds are
+# skipped there too (see flow/route.tcl).
+set route_options [list -verbose 1 -droute_end_iter $route_end_iteration]
 detailed_route {*}$route_options -output_drc $reports/10_eco.drc.rpt
+set route_violations [route_violation_count $reports/10_eco.drc.rpt]
+puts "eco: $route_violations routing violations after $route_end_iteration iterations"
 set round 1
-while {[check_antennas -report_file $reports/10_eco.antenna.rpt] > 0 && $round <= $route_antenna_rounds} {
+while {$route_violations == 0 && [check_antennas -report_file $reports/10_eco.antenna.rpt] > 0 && $round <= $route_antenna_rounds} {
     puts "antenna round $round"
     if {![repair_antennas $diode_cell]} {
         break
     }
     detailed_route {*}$route_options -output_drc $reports/10_eco.drc.rpt
+    set route_violations [route_violation_count $reports/10_eco.drc.rpt]
     incr round
 }
 

@@ -1,22 +1,33 @@
 # Detailed routing on met1 to met4, with antenna repair on the routed wires.
 
 source flow/common.tcl
+source flow/route_common.tcl
 set ::clock_tree_built 1
 open_stage 9_groute
 dont_use_cells
 
 # The routing layers come from set_routing_layers when the stage opens.
-set route_options [list -verbose 1]
+# The router's iterations are capped so that the base reaches GDS: in run base-7 (placement density 0.60,
+# no layer adjustment at global routing) the first iteration took 39 minutes and left 327,006 violations,
+# and the second had only brought them to 312,448 at 80% after 30 minutes. What the cap leaves is counted
+# in the route stage's DRC report and by sign-off's drc and routing checks. The cap is route_end_iteration
+# in flow/route_common.tcl.
+set route_options [list -verbose 1 -droute_end_iter $route_end_iteration]
 detailed_route {*}$route_options -output_drc $reports/10_route.drc.rpt
+set route_violations [route_violation_count $reports/10_route.drc.rpt]
+puts "detailed routing: $route_violations violations after $route_end_iteration iterations"
 
 # Each round inserts diodes where the routed wires still break a ratio, then routes the changed nets again.
+# With violations left by the cap, a round would route the whole design again, so the rounds are skipped
+# and the antenna violations are left to sign-off's antenna check.
 set round 1
-while {[check_antennas -report_file $reports/10_route.antenna.rpt] > 0 && $round <= $route_antenna_rounds} {
+while {$route_violations == 0 && [check_antennas -report_file $reports/10_route.antenna.rpt] > 0 && $round <= $route_antenna_rounds} {
     puts "antenna round $round"
     if {![repair_antennas $diode_cell]} {
         break
     }
     detailed_route {*}$route_options -output_drc $reports/10_route.drc.rpt
+    set route_violations [route_violation_count $reports/10_route.drc.rpt]
     incr round
 }
 
