@@ -78,12 +78,13 @@ puts "eco: [array size nets] nets routed again"
 global_route -end_incremental
 
 # The routing layers come from set_routing_layers when the stage opens.
-# The iterations have the same cap as the route stage, and with violations left the antenna rounds are
-# skipped there too (see flow/route.tcl).
-set route_options [list -verbose 1 -droute_end_iter $route_end_iteration]
+# The iterations are capped as in the route stage, here at the first (iteration 0), which took 39 minutes
+# on the whole of run base-7; with violations left the antenna rounds are skipped (see flow/route.tcl).
+set eco_end_iteration 0
+set route_options [list -verbose 1 -droute_end_iter $eco_end_iteration]
 detailed_route {*}$route_options -output_drc $reports/10_eco.drc.rpt
 set route_violations [route_violation_count $reports/10_eco.drc.rpt]
-puts "eco: $route_violations routing violations after $route_end_iteration iterations"
+puts "eco: $route_violations routing violations after iteration $eco_end_iteration"
 set round 1
 while {$route_violations == 0 && [check_antennas -report_file $reports/10_eco.antenna.rpt] > 0 && $round <= $route_antenna_rounds} {
     puts "antenna round $round"

@@ -15,7 +15,7 @@ dont_use_cells
 set route_options [list -verbose 1 -droute_end_iter $route_end_iteration]
 detailed_route {*}$route_options -output_drc $reports/10_route.drc.rpt
 set route_violations [route_violation_count $reports/10_route.drc.rpt]
-puts "detailed routing: $route_violations violations after $route_end_iteration iterations"
+puts "detailed routing: $route_violations violations after iteration $route_end_iteration"
 
 # Each round inserts diodes where the routed wires still break a ratio, then routes the changed nets again.
 # With violations left by the cap, a round would route the whole design again, so the rounds are skipped

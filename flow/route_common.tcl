@@ -1,6 +1,7 @@
 # Shared by the detailed routing stages (route, eco).
 
-# Routing iterations: the base is routed with a cap so that it reaches GDS (see flow/route.tcl).
+# Routing iterations: the base is routed with a cap so that it reaches GDS (see flow/route.tcl). The
+# value is the number of the last iteration (-droute_end_iter), so 1 runs iterations 0 and 1 (run base-7).
 set route_end_iteration 1
 
 # Number of violations in a detailed router's DRC report: one "violation type:" line each. A missing
