@@ -82,8 +82,7 @@ global_route -end_incremental
 # on the whole of run base-7; with violations left the antenna rounds are skipped (see flow/route.tcl).
 set eco_end_iteration 0
 set route_options [list -verbose 1 -droute_end_iter $eco_end_iteration]
-detailed_route {*}$route_options -output_drc $reports/10_eco.drc.rpt
-set route_violations [route_violation_count $reports/10_eco.drc.rpt]
+set route_violations [detailed_route_counted {*}$route_options -output_drc $reports/10_eco.drc.rpt]
 puts "eco: $route_violations routing violations after iteration $eco_end_iteration"
 set round 1
 while {$route_violations == 0 && [check_antennas -report_file $reports/10_eco.antenna.rpt] > 0 && $round <= $route_antenna_rounds} {
@@ -91,8 +90,7 @@ while {$route_violations == 0 && [check_antennas -report_file $reports/10_eco.an
     if {![repair_antennas $diode_cell]} {
         break
     }
-    detailed_route {*}$route_options -output_drc $reports/10_eco.drc.rpt
-    set route_violations [route_violation_count $reports/10_eco.drc.rpt]
+    set route_violations [detailed_route_counted {*}$route_options -output_drc $reports/10_eco.drc.rpt]
     incr round
 }
 

@@ -10,11 +10,10 @@ dont_use_cells
 # The router's iterations are capped so that the base reaches GDS: in run base-7 (placement density 0.60,
 # no layer adjustment at global routing) the first iteration took 39 minutes and left 327,006 violations,
 # and the second had only brought them to 312,448 at 80% after 30 minutes. What the cap leaves is counted
-# in the route stage's DRC report and by sign-off's drc and routing checks. The cap is route_end_iteration
+# by the router (flow/route_common.tcl) and by sign-off's drc and routing checks. The cap is route_end_iteration
 # in flow/route_common.tcl.
 set route_options [list -verbose 1 -droute_end_iter $route_end_iteration]
-detailed_route {*}$route_options -output_drc $reports/10_route.drc.rpt
-set route_violations [route_violation_count $reports/10_route.drc.rpt]
+set route_violations [detailed_route_counted {*}$route_options -output_drc $reports/10_route.drc.rpt]
 puts "detailed routing: $route_violations violations after iteration $route_end_iteration"
 
 # Each round inserts diodes where the routed wires still break a ratio, then routes the changed nets again.
@@ -26,8 +25,7 @@ while {$route_violations == 0 && [check_antennas -report_file $reports/10_route.
     if {![repair_antennas $diode_cell]} {
         break
     }
-    detailed_route {*}$route_options -output_drc $reports/10_route.drc.rpt
-    set route_violations [route_violation_count $reports/10_route.drc.rpt]
+    set route_violations [detailed_route_counted {*}$route_options -output_drc $reports/10_route.drc.rpt]
     incr round
 }
 

@@ -4,25 +4,19 @@
 # value is the number of the last iteration (-droute_end_iter), so 1 runs iterations 0 and 1 (run base-7).
 set route_end_iteration 1
 
-# Number of violations in a detailed router's DRC report: one "violation type:" line each. A missing
-# report, or one with text but no such line, is an error, never zero.
-proc route_violation_count {report} {
-    if {![file exists $report]} {
-        error "no DRC report from the detailed router: $report"
+# Detailed routing that returns the number of violations that the router reports after its last
+# iteration (DRT-0199). Its DRC report is not the count: in run base-7 it held 21,132 entries where the
+# router counted 305,594. A run whose log has no count is an error, never zero.
+proc detailed_route_counted {args} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        error $message
     }
-    set file [open $report]
-    set count 0
-    set other 0
-    while {[gets $file line] >= 0} {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr count
-        } elseif {[string trim $line] ne ""} {
-            incr other
-        }
+    set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+    if {[llength $counts] == 0} {
+        error "the detailed router reported no violation count"
     }
-    close $file
-    if {$count == 0 && $other > 0} {
-        error "no violation lines recognized in the detailed router's DRC report $report"
-    }
-    return $count
+    return [lindex $counts end]
 }
