@@ -159,3 +159,33 @@ standard-cell area.
      - not routed
      -
      - base-7-placement.rst
+   * - base-7
+     - 69b3a9b (freeze)
+     - detailed routing, capped at iteration 1 (router's count)
+     -
+     -
+     -
+     - 0
+     - 305,594 (router); 50,855 (sign-off routing check)
+     -
+     - base-7-routing.rst
+   * - base-7
+     - 69b3a9b (freeze)
+     - whole sign-off run of the routed database without the ECO stage (extracted, sign-off's timing)
+     - -3.052
+     - -1,153
+     - -0.091 (ff); -0.195 at ss
+     - 0
+     - 50,855 (routing check)
+     -
+     - base-7-routing.rst
+   * - base-8 (scratch)
+     - 69b3a9b (freeze)
+     - global routing with placement density 0.50 and layer adjustments 0.45, 0.35, 0.1, 0.1 (stopped on overflow)
+     - +0.175 (after the tree)
+     - 0
+     - 0.041
+     - 304 (119 gcells, east of the core)
+     - not routed
+     -
+     - base-7-routing.rst

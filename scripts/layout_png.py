@@ -1,6 +1,9 @@
 # Small layout picture of a checkpoint: openroad -python -exit scripts/layout_png.py, with ODB and PNG set.
 # Standard-cell density is grey, SRAM macros blue, the keep-out red; registers of each unit are tinted.
+# Fill and decap cells are left out. With VIOLATIONS set to sign-off's routing/violations.txt, each
+# pixel that holds a violation is drawn black.
 import os
+import re
 import struct
 import zlib
 
@@ -28,6 +31,8 @@ for inst in block.getInsts():
     box = inst.getBBox()
     if inst.getMaster().isBlock():
         macros.append(box)
+        continue
+    if re.match(r"sky130_fd_sc_hd__(fill|decap)", inst.getMaster().getName()):
         continue
     x = min(WIDTH - 1, int((box.xMin() + box.xMax()) / 2 * scale))
     y = min(height - 1, int((box.yMin() + box.yMax()) / 2 * scale))
@@ -59,6 +64,20 @@ for box in macros:
     paint(box, (40, 60, 140), True)
 for blockage in block.getBlockages():
     paint(blockage.getBBox(), (200, 30, 30), False)
+
+if os.environ.get("VIOLATIONS"):
+    micron = block.getDbUnitsPerMicron()
+    marked = 0
+    with open(os.environ["VIOLATIONS"]) as handle:
+        for line in handle:
+            found = re.search(r" at ([\d.]+) ([\d.]+) um", line)
+            if not found:
+                raise SystemExit(f"unparsed violation line: {line.strip()}")
+            x = min(WIDTH - 1, int(float(found.group(1)) * micron * scale))
+            y = min(height - 1, int(float(found.group(2)) * micron * scale))
+            rows[height - 1 - y][1 + 3 * x:4 + 3 * x] = bytes((0, 0, 0))
+            marked += 1
+    print(f"{marked} violations drawn")
 
 def chunk(kind, data):
     return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)

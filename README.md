@@ -23,36 +23,49 @@ The design is **not signed off**. The RTL is frozen at commit 69b3a9b: it
 passes its testbench bit-exactly against the reference model, and in run
 base-7 it meets setup and hold at the slow and fast corners after placement
 and after the clock tree, fills the frozen outline to 43.6%, passes the
-size check, and routes globally with no overflow. No run has a routed
-database yet, so there is no whole `signoff run`. Runs base-5 and base-6
-stopped at global routing on overflow at macro pin edges, which set the
-floorplan rules of commits 4008b8e and 4e029c7 (`runs/base-6-placement.rst`).
-Base-7 and the run of the older RTL (base-4, 35b37ad) are in detailed
-routing. The ECO, fill, GDS and view stages and `make signoff` are written
-but have not run. The
-final revision has not been started. Every figure below names the run and
-commit that produced it; the README's own commit is the last one that
-touched it.
+size check, and routes globally with no overflow. Detailed routing does not
+converge on that placement: the router's first two iterations took 39
+minutes each and left 305,594 violations, mostly met1 and met2 shorts in the
+placed area (placement density 0.60, no layer adjustment at global routing).
+The route stage is therefore capped at the router's iteration 1, so that the
+base reaches GDS (commit 2a2fc8f, `runs/base-7-routing.rst`).
+
+One whole `signoff run signoff/demod.toml` has been made of the routed base,
+on run base-7's layout without its ECO stage (the routed database finished
+and streamed directly, in a scratch checkout of 994588d). In it
+design, size, bench, coverage, mutants, equiv, gatesim, crossings, placement,
+macros, grid, power, ir, corners, parasitics, sdc, constrained and exceptions
+pass, and structure passes with `ahb_htrans[0]` listed as unread (8a48249).
+The misses are in `signoff/pending`: routing, drc, lvs and antenna (the
+capped router's shorts), slack and electrical (detoured wires; setup -3.05
+ns at ss), clocks (port skew and clock-pin slew), and rtl, whose reader
+cannot map five `u_trl` arrays that are written on different gated clocks.
+The ECO stage on that layout and the second layout-planning run (base-8:
+placement density 0.50 with layer adjustments) are described in
+`runs/base-7-routing.rst`. The final revision has not been started. Every
+figure below names the run and commit that produced it; the README's own
+commit is the last one that touched it.
 
 | target | specification | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
 | throughput | 8 cycles a symbol, packets back to back | 8.000 (`bench_symbol_cycles`) | `signoff --only lock,design,bench,coverage,mutants`, f444b46 | met in RTL simulation |
-| testbench | self-checking, bit-exact, all runs | 12 of 12 runs pass, 16 of 16 items | same | met |
+| testbench | self-checking, bit-exact, all runs | 12 of 12 runs pass, 16 of 16 items | whole sign-off run of base-7, 994588d | met |
 | coverage | 90% of lines and branches | passes (3 of 3 items) | same | met |
-| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20 on the default draw; 26 of 30 and 14 of 20 with `--seed 2` | `signoff --only mutants`, cc877a6 (merged in 7d854e5) | met, the second draw at the bar |
-| gate-level simulation | every run on the synthesized netlist | all runs pass on the synthesized netlist of 35b37ad from four starts; not run on 69b3a9b's netlist; no routed netlist yet | `signoff --only gatesim`, 35b37ad | open |
-| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | WNS +0.546 ns after placement (ideal clocks), +0.191 ns after the clock tree (propagated, placement parasitics), -0.209 ns (9 endpoints) on global-route parasitics after antenna repair, left to the ECO stage | base-7, 69b3a9b | open |
-| fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | WNS +6.989 ns on global-route parasitics | base-7, 69b3a9b | met before detailed routing |
-| hold | 50 ps at ff | +0.041 ns on `clk` (margin counted in repair), +0.106 ns on `hclk` on global-route parasitics | base-7, 69b3a9b | met before detailed routing |
-| size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | `signoff --only size`: 111,996 cells, buffers and ties aside (115,933 in all); its report names the synthesized netlist and design.json as its inputs | base-5, 69b3a9b | passes, 2,004 cells to spare |
-| utilization | 44% with the base netlist | 43.6% after the clock tree (`make check`) | base-5, base-6 and base-7, 69b3a9b | met |
+| mutants | 26 of 30, and 14 of 20 in control logic | passes (2 of 2 items) on the default draw; 26 of 30 and 14 of 20 with `--seed 2` (cc877a6) | same | met, the second draw at the bar |
+| gate-level simulation | every run on the synthesized and final netlists | passes, 24 of 24 items, on the routed netlist of base-7 | same | met on the capped layout |
+| equivalence | synthesized against final netlist | passes, 6 of 6 items, with scan_en = 0 | same | met |
+| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | +0.191 ns after the clock tree (placement parasitics), -0.209 ns on global-route parasitics; sign-off on the capped, un-ECO'd layout: -3.052 ns (1,005 endpoints) | base-7, 69b3a9b | open |
+| fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | +6.78 ns on the routed layout's extracted parasitics (flow's ECO stage, before repair) | base-7, 69b3a9b | met |
+| hold | no miss at any corner | sign-off on the un-ECO'd layout: -0.195 ns at ss, -0.154 ns at tt, -0.091 ns at ff, all in `u_trl` | base-7, 69b3a9b | open |
+| size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | `signoff` size passes; 111,996 cells, buffers and ties aside (run base-5) | base-7, 994588d | passes |
+| utilization | 44% with the base netlist | 43.6% after the clock tree (`make check`) | base-5 to base-7, 69b3a9b | met |
 | outline | 1.3:1 with a 300 x 300 um north-east keep-out | frozen at 2,627.06 x 2,020.96 um (5,309,190 um2, 1.30:1), keep-out as placement and met1 to met4 routing blockage; computed from measured growth (1.46 times the synthesized area), not from a routed area | base-5, 69b3a9b | fixed |
-| scan | full scan, 8 chains | 7 `clk` chains of 2,087 or 2,088 flops, one `hclk` chain of 92, 14,706 flops, on the database after the clock tree (`make check`); every chain shifts intact in `scripts/scan_shift_check.sh` on that database, with hold repair's delay cells in the shift paths | base-5, 69b3a9b | passes before routing |
+| scan | full scan, 8 chains | 7 `clk` chains of 2,087 or 2,088 flops, one `hclk` chain of 92, 14,706 flops (`make check`); every chain shifts intact in `scripts/scan_shift_check.sh` on the database after the clock tree | base-5, 69b3a9b | passes before routing |
 | reset | no control output unknown after reset (own check) | `make xcheck` passes | 35b37ad | met |
-| constraints | both modes, port budgets, bounded crossings | `signoff run --early` on the placed database: lock, placement (taps), sdc, constrained, exceptions pass | base-5, 69b3a9b | passes early |
-| clock tree | skew and insertion per clock (own report) | `clk` 3.17 to 4.51 ns insertion, 1.34 ns skew at ss; in base-5 all of it lay inside `u_trl`; `hclk` 0.007 ns skew | base-7, 69b3a9b | skew to be reduced |
-| routing | signals on met1 to met4 | base-7: global route with no overflow on met1 to met4, 8,941 diodes and 1,777 jumpers from antenna repair with 4 nets left to detailed routing; detailed route running. Base-5 and base-6 stopped at global routing on overflow at macro pin edges (70 and 60 gcells). Base-4 (35b37ad): 4 gcells with one wire over, detailed route running | base-7, 69b3a9b; base-4, 35b37ad | open |
-| IR drop | 3% per rail, 4 mW per SRAM | not analyzed | | open |
+| constraints | both modes, port budgets, bounded crossings | sdc, constrained, exceptions and crossings pass on the routed layout | base-7, 994588d | met |
+| clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | `clk` 3.17 to 4.51 ns insertion, 1.34 ns skew at ss after the tree; sign-off: port skew 0.653 ns, clock-pin slew 371 ps at tt (324 pins over) | base-7, 69b3a9b | open |
+| routing | signals on met1 to met4, clean | global route with no overflow; detailed route capped at iteration 1 with 305,594 router violations, 50,855 in sign-off's routing check; 426 nets over an antenna ratio | base-7, 69b3a9b | open |
+| IR drop | 3% per rail, 4 mW per SRAM | ir passes (static, 80 and 78 feed points); an estimate, since the SRAMs' power is only what their typical Liberty states | base-7, 994588d | met as an estimate |
 | final revision | same outline and pins, within 48% | not started | | open |
 
 The RTL was frozen at 69b3a9b after the size check of run base-4 (RTL
@@ -114,8 +127,8 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | `.ci/run` | the landing test: sign-off of the sources, bench, coverage and mutants, the flow through placement and the clock tree, `signoff run --early`, the floorplan check on the database after the clock tree, the reset check |
 | `signoff run signoff/demod.toml --only lock,design,bench --out build/signoff/bench` | the bench and the source checks alone |
 | `make place` | synthesis to detailed placement in `build/flow/` |
-| `make handoff` | on to the clock tree, routing, fill, the final database, GDS, DEF, netlists, SDC, LEF abstract, and SPEF and Liberty for each corner in `build/flow/final/`; run so far through global routing (base-4 to base-7) and into detailed routing (base-4 and base-7, not finished); the ECO stage (`make eco`, extraction per corner by `flow/extract.tcl`, then `flow/eco.tcl`) has not run |
-| `make signoff` | everything from the sources, then `signoff run signoff/demod.toml` and the own checks, with its log in `build/signoff/make_signoff.log`; not run yet |
+| `make handoff` | on to the clock tree, routing, the ECO stage, fill, the final database, GDS, DEF, netlists, SDC, LEF abstract, and SPEF and Liberty for each corner in `build/flow/final/`; the base (run base-7) has been through routing (capped) and the ECO stage; fill, GDS and the views have run on the routed database without the ECO stage |
+| `make signoff` | everything from the sources, then `signoff run signoff/demod.toml` and the own checks, with its log in `build/signoff/make_signoff.log`; started once from an empty `build/` and stopped during global placement once the uncapped router was seen not to converge; not run to its end yet |
 | `make check`, `make xcheck`, `make scancheck`, `make clock_report` | the own checks (below) |
 | `python3 -m tests.model` | the model's self-tests |
 | `python3 scripts/make_cases.py` | rewrites `tests/cases/` from the model |
