@@ -60,10 +60,10 @@ commit is the last one that touched it.
 | size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | `signoff` size passes; 111,996 cells, buffers and ties aside (run base-5) | base-7, 994588d | passes |
 | utilization | 44% with the base netlist | 43.6% after the clock tree (`make check`) | base-5 to base-7, 69b3a9b | met |
 | outline | 1.3:1 with a 300 x 300 um north-east keep-out | frozen at 2,627.06 x 2,020.96 um (5,309,190 um2, 1.30:1), keep-out as placement and met1 to met4 routing blockage; computed from measured growth (1.46 times the synthesized area), not from a routed area | base-5, 69b3a9b | fixed |
-| scan | full scan, 8 chains | 7 `clk` chains of 2,087 or 2,088 flops, one `hclk` chain of 92, 14,706 flops (`make check`); every chain shifts intact in `scripts/scan_shift_check.sh` on the database after the clock tree | base-5, 69b3a9b | passes before routing |
+| scan | full scan, 8 chains | 7 `clk` chains of 2,087 or 2,088 flops, one `hclk` chain of 92, 14,706 flops (`make check`); every chain shifts intact in `scripts/scan_shift_check.sh` on the routed database | base-7 routed without ECO, 69b3a9b | passes |
 | reset | no control output unknown after reset (own check) | `make xcheck` passes | 35b37ad | met |
 | constraints | both modes, port budgets, bounded crossings | sdc, constrained, exceptions and crossings pass on the routed layout | base-7, 994588d | met |
-| clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | `clk` 3.17 to 4.51 ns insertion, 1.34 ns skew at ss after the tree; sign-off: port skew 0.653 ns, clock-pin slew 371 ps at tt (324 pins over) | base-7, 69b3a9b | open |
+| clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | `make clock_report` on the routed layout's extracted parasitics: `clk` 4.75 to 6.64 ns insertion, 1.895 ns skew at ss (0.706 ns at ff), all of it inside `u_trl`; `hclk` 0.023 ns; SRAM clock pins 0.04 to 0.23 ns later than the flops beside them at ss; sign-off: port skew 0.653 ns, clock-pin slew 371 ps at tt (324 pins over) | base-7 routed without ECO, 69b3a9b | open |
 | routing | signals on met1 to met4, clean | global route with no overflow; detailed route capped at iteration 1 with 305,594 router violations, 50,855 in sign-off's routing check; 426 nets over an antenna ratio | base-7, 69b3a9b | open |
 | IR drop | 3% per rail, 4 mW per SRAM | ir passes (static, 80 and 78 feed points); an estimate, since the SRAMs' power is only what their typical Liberty states | base-7, 994588d | met as an estimate |
 | final revision | same outline and pins, within 48% | not started | | open |
