@@ -86,18 +86,30 @@ largest unit, with its 32 hand-written 12 x 12 Booth multipliers and the
 operand registers that closed its timing. The breakdowns by unit are in
 `runs/`.
 
-Known weaknesses: the `clk` tree has 1.29 to 1.40 ns of skew at the slow corner in
-runs base-5 to base-7, since the branches behind the trellis clock gates are not balanced
-against the ungated ones; the `clk` port's slew is 1.01 ns against the 0.5 ns
-limit on the long wire to the tree's root, and two nets inside the trellis
-adders keep 1.00 to 1.02 ns after the clock stage's repair (53 pins over the
-limit in all); the size check has 2,004 cells to spare; the ECO stage (`flow/eco.tcl`) is
-untested; four mutants of the default draw survive (est.sv lines 398, 432
-and 965, regs.sv line 106), which `tb/README.rst` argues change no output,
-one of them proved by Yosys and the others only argued and tried with random
-stimulus; the bench's twelve runs took 74 to 92 s together on a loaded
-machine, against 40 s; and `make place` takes 49 minutes, so CI takes about
-an hour against the aim of 20 minutes.
+Known weaknesses: detailed routing does not converge on the base's
+placement, so the routed base is capped and carries 305,594 router
+violations (`runs/base-7-routing.rst`); a lower placement density with layer
+adjustments (base-8, scratch) still overflowed at global routing above
+`u_trb.u_surv1`. The `clk` tree has 1.3 to 1.9 ns of skew at the slow
+corner (runs base-5 to base-7), all inside `u_trl`, since the branches
+behind the trellis clock gates are not balanced against the ungated ones;
+this is also where the hold misses lie. The `clk` port's slew is 1.79 ns
+at ss against 0.5 ns on the routed layout, on the long wire from the pin to
+the tree's root. The SRAMs' `dout0` pins drive up to
+95 fF against their 27.56 fF limit. The whole sign-off run of the routed base
+was made in a scratch checkout outside the project's folder, so its lock
+check had nothing to compare; `signoff run --only lock,structure` in the
+project's folder passes. Its GDS had lost the SRAMs' LEF (fixed in 00c897b),
+so its lvs and drc figures for the macros are not the layout's. The ECO
+stage (`flow/eco.tcl`) has run only on the capped layout, where its
+incremental global route took 33 minutes. Sign-off's mutants check did not
+try its survivors for equivalence, for the same unmapped arrays that stop
+the rtl check. Four mutants of the default draw survive (est.sv lines 398,
+432 and 965, regs.sv line 106), which `tb/README.rst` argues change no
+output, one of them proved by Yosys and the others only argued and tried
+with random stimulus; the bench's twelve runs took 74 to 96 s together on a
+loaded machine, against 40 s; and `make place` takes 49 minutes, so CI
+takes about an hour against the aim of 20 minutes.
 
 ## Layout of the repository
 
