@@ -124,3 +124,13 @@ out). They lie inside the placed area, densest in two upright stripes: x
 The first runs just east of the east edges of ``u_mf.u_table`` and
 ``u_trb.u_surv2`` (x 1,235 um); what the second follows has not been
 found. Only 2,449 of them involve a supply net.
+
+Outline from the routed area
+----------------------------
+
+``scripts/outline.tcl`` on the routed database (without the ECO stage)
+counts 1,552,215 um2 of standard cells (fill and decap aside), 1,616,466
+um2 of macros and 84,100 um2 of keep-out in the core, and gives a die of
+2,630.07 x 2,023.13 um (5,320,974 um2, 1.30:1) for 44% utilization. The
+frozen outline, 2,627.06 x 2,020.96 um, is 3.0 um narrower and 2.2 um lower,
+and that database fills it to about 44.2%. The frozen outline was kept.
