@@ -10,12 +10,13 @@ reduced trellis that tracks the carrier phase per survivor. Samples come in one
 east edge. Firmware reaches the tables and registers over an AHB-Lite slave on
 the 50 MHz fabric clock.
 
-![Placement of run base-7](runs/base-7-placement.png)
+![Routed layout of run base-7](runs/base-7-routing.png)
 
-Placement of run base-7 (the frozen RTL of commit 69b3a9b) after the clock
-tree: SRAMs in blue, standard-cell density in grey, registers tinted by unit,
-the process-monitor keep-out and the channels between macros (buffers only)
-in red.
+Run base-7 (the frozen RTL of commit 69b3a9b) after capped detailed
+routing: SRAMs in blue, standard-cell density in grey, registers tinted by
+unit, the process-monitor keep-out and the channels between macros (buffers
+only) in red, and each of sign-off's 50,855 routing violations as a black
+pixel. The picture after the clock tree alone is `runs/base-7-placement.png`.
 
 ## Status
 
