@@ -134,3 +134,40 @@ um2 of macros and 84,100 um2 of keep-out in the core, and gives a die of
 2,630.07 x 2,023.13 um (5,320,974 um2, 1.30:1) for 44% utilization. The
 frozen outline, 2,627.06 x 2,020.96 um, is 3.0 um narrower and 2.2 um lower,
 and that database fills it to about 44.2%. The frozen outline was kept.
+
+ECO stage on the capped layout
+------------------------------
+
+``make eco`` (extraction per corner, then ``flow/eco.tcl``; run from the
+text of 994588d, whose only difference from the committed stage is how the
+violations are counted) on the capped layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - timing on extracted parasitics, before repair
+     - setup -3.05 ns at ss (1,001 endpoints, TNS -1,145 ns); hold -0.087 ns
+       at ff (131 endpoints); ``hclk`` +6.78 ns
+   * - ``repair_design``
+     - 8,326 slew, 72 capacitance and 7 fanout violations; 7,554 cells
+       resized, 71 buffers
+   * - setup repair (``RSZ`` estimate; nets that it changed fall back to
+       wire-load models, EST-0027)
+     - -2.324 to -0.268 ns; 1,031 cells sized up, 88 cloned, 118 pin swaps;
+       163 endpoints still missing
+   * - hold repair
+     - -0.279 to +0.050 ns, 325 hold buffers
+   * - legalization of the 8,598 new or resized cells
+     - largest move 178.6 um
+   * - incremental global route of 20,216 nets
+     - 33 minutes
+   * - detailed route, iteration 0 only
+     - 1 hour 24 minutes; 584,284 router violations (388,877 met1 shorts,
+       103,732 met2 shorts); 7,537,850 um of wire
+
+On a layout that the router has left dirty, the ECO stage's routing starts
+its iteration 0 over every window with violations, and it nearly doubled
+them. The stage is meant for a converged route; on the capped base it
+trades routing for timing.
