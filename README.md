@@ -41,9 +41,13 @@ The misses are in `signoff/pending`: routing, drc, lvs and antenna (the
 capped router's shorts), slack and electrical (detoured wires; setup -3.05
 ns at ss), clocks (port skew and clock-pin slew), and rtl, whose reader
 cannot map five `u_trl` arrays that are written on different gated clocks.
-The ECO stage on that layout and the second layout-planning run (base-8:
-placement density 0.50 with layer adjustments) are described in
-`runs/base-7-routing.rst`. The final revision has not been started. Every
+The ECO stage then ran on that layout as committed (`make eco`): on
+extracted parasitics it repaired setup from -3.05 ns to -0.27 ns on its
+own estimate and hold to +0.05 ns with 325 buffers, but its capped routing
+of the changed nets nearly doubled the router's violations (584,284), so its
+layout is no cleaner. It and the scratch run base-8 (placement density 0.50
+with layer adjustments, which overflowed at global routing above
+`u_trb.u_surv1`) are described in `runs/base-7-routing.rst`. The final revision has not been started. Every
 figure below names the run and commit that produced it; the README's own
 commit is the last one that touched it.
 
