@@ -59,16 +59,16 @@ commit is the last one that touched it.
 | mutants | 26 of 30, and 14 of 20 in control logic | passes (2 of 2 items) on the default draw; 26 of 30 and 14 of 20 with `--seed 2` (cc877a6) | same | met, the second draw at the bar |
 | gate-level simulation | every run on the synthesized and final netlists | passes, 24 of 24 items, on the routed netlist of base-7 | same | met on the capped layout |
 | equivalence | synthesized against final netlist | passes, 6 of 6 items, with scan_en = 0 | same | met |
-| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | +0.191 ns after the clock tree (placement parasitics), -0.209 ns on global-route parasitics; sign-off on the capped, un-ECO'd layout: -3.052 ns (1,005 endpoints) | base-7, 69b3a9b | open |
+| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | +0.191 ns after the clock tree (placement parasitics), -0.209 ns on global-route parasitics; sign-off of the capped final layout after the ECO stage: -4.502 ns (895 endpoints), and -3.052 ns (1,005) without the ECO stage | base-7, 69b3a9b | open |
 | fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | +6.78 ns on the routed layout's extracted parasitics (flow's ECO stage, before repair) | base-7, 69b3a9b | met |
-| hold | no miss at any corner | sign-off on the un-ECO'd layout: -0.195 ns at ss, -0.154 ns at tt, -0.091 ns at ff, all in `u_trl` | base-7, 69b3a9b | open |
+| hold | no miss at any corner | sign-off of the final layout after the ECO stage: -0.079 ns at ss, -0.239 ns at tt, -0.204 ns at ff (1, 12 and 17 endpoints), worst into `u_trb.u_surv2`'s `din0`; without the ECO stage -0.195, -0.154 and -0.091 ns, in `u_trl` | base-7, 69b3a9b | open |
 | size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | `signoff` size passes; 111,996 cells, buffers and ties aside (run base-5) | base-7, 994588d | passes |
 | utilization | 44% with the base netlist | 43.6% after the clock tree (`make check`) | base-5 to base-7, 69b3a9b | met |
 | outline | 1.3:1 with a 300 x 300 um north-east keep-out | frozen at 2,627.06 x 2,020.96 um (5,309,190 um2, 1.30:1), keep-out as placement and met1 to met4 routing blockage, computed from measured growth (1.46 times the synthesized area); `scripts/outline.tcl` on the routed database (1,552,215 um2 of standard cells, fill and decap aside) gives 2,630.07 x 2,023.13 um (5,320,974 um2) for 44%, 3.0 and 2.2 um more than the frozen outline, which that database fills to about 44.2%; the frozen outline was kept, as the two differ by less than a gcell | base-7 routed without ECO, 69b3a9b | fixed |
 | scan | full scan, 8 chains | 7 `clk` chains of 2,087 or 2,088 flops, one `hclk` chain of 92, 14,706 flops (`make check`); every chain shifts intact in `scripts/scan_shift_check.sh` on the routed database | base-7 routed without ECO, 69b3a9b | passes |
 | reset | no control output unknown after reset (own check) | `make xcheck` passes | 35b37ad | met |
 | constraints | both modes, port budgets, bounded crossings | sdc, constrained, exceptions and crossings pass on the routed layout | base-7, 994588d | met |
-| clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | `make clock_report` on the routed layout's extracted parasitics: `clk` 4.75 to 6.64 ns insertion, 1.895 ns skew at ss (0.706 ns at ff), all of it inside `u_trl`; `hclk` 0.023 ns; SRAM clock pins 0.04 to 0.23 ns later than the flops beside them at ss; sign-off: port skew 0.653 ns, clock-pin slew 371 ps at tt (324 pins over) | base-7 routed without ECO, 69b3a9b | open |
+| clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | `scripts/clock_report.tcl` on the final layout's extracted parasitics: `clk` 5.08 to 6.81 ns insertion, 1.730 ns skew at ss (0.657 ns at ff), all of it inside `u_trl`; `hclk` 0.021 ns; SRAM clock pins 0.04 to 0.09 ns later than the flops beside them at ss, and `u_trb.u_surv2`'s 0.666 ns later; sign-off: port skew 0.711 ns, clock-pin slew 408 ps at tt (375 pins over) | base-7 final layout, 69b3a9b | open |
 | routing | signals on met1 to met4, clean | global route with no overflow; detailed route capped at iteration 1 with 305,594 router violations, 50,855 in sign-off's routing check; 426 nets over an antenna ratio; drc: 42,253 markers in 14 rules; lvs: 2,963 shorts, every other item passing | base-7 routed without ECO, 69b3a9b | open |
 | IR drop | 3% per rail, 4 mW per SRAM | ir passes (static, 80 and 78 feed points); an estimate, since the SRAMs' power is only what their typical Liberty states | base-7, 994588d | met as an estimate |
 | final revision | same outline and pins, within 48% | not started | | open |
