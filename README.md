@@ -31,24 +31,28 @@ placed area (placement density 0.60, no layer adjustment at global routing).
 The route stage is therefore capped at the router's iteration 1, so that the
 base reaches GDS (commit 2a2fc8f, `runs/base-7-routing.rst`).
 
-One whole `signoff run signoff/demod.toml` has been made of the routed base,
-on run base-7's layout without its ECO stage (the routed database finished
-and streamed directly, in a scratch checkout of 994588d). In it
-design, size, bench, coverage, mutants, equiv, gatesim, crossings, placement,
-macros, grid, power, ir, corners, parasitics, sdc, constrained and exceptions
-pass, and structure passes with `ahb_htrans[0]` listed as unread (8a48249).
-The misses are in `signoff/pending`: routing, drc, lvs and antenna (the
-capped router's shorts), slack and electrical (detoured wires; setup -3.05
-ns at ss), clocks (port skew and clock-pin slew), and rtl, whose reader
-cannot map five `u_trl` arrays that are written on different gated clocks.
-The ECO stage then ran on that layout as committed (`make eco`): on
+Two whole runs of `signoff run signoff/demod.toml` have been made of the
+routed base. The first took run base-7's routed database without its ECO
+stage (finished and streamed directly, in a scratch checkout of 994588d).
+The second, in the project's folder with `--record`, took the final layout
+that `make handoff` builds (route, ECO stage, fill, GDS). In the second,
+lock, design, size, structure (with `ahb_htrans[0]` listed as unread,
+8a48249), bench, equiv, gatesim, coverage, mutants, placement, grid, macros,
+crossings, corners, power, ir, parasitics, sdc, constrained and exceptions
+pass. The misses are in `signoff/pending`: routing, drc, lvs and antenna
+(the capped router's shorts), slack and electrical (detoured wires; setup
+-4.50 ns at ss), clocks (port skew and clock-pin slew), and rtl, whose
+reader cannot map five `u_trl` arrays that are written on different gated
+clocks.
+
+The ECO stage (`make eco`) on the capped route: on
 extracted parasitics it repaired setup from -3.05 ns to -0.27 ns on its
 own estimate and hold to +0.05 ns with 325 buffers, but its capped routing
 of the changed nets nearly doubled the router's violations (584,284), so its
 layout is no cleaner. It and the scratch run base-8 (placement density 0.50
 with layer adjustments, which overflowed at global routing above
-`u_trb.u_surv1`) are described in `runs/base-7-routing.rst`. The final revision has not been started. Every
-figure below names the run and commit that produced it; the README's own
+`u_trb.u_surv1`) are described in `runs/base-7-routing.rst`. The final
+revision has not been started. Every figure below names the run and commit that produced it; the README's own
 commit is the last one that touched it.
 
 | target | specification | measured | run, commit | state |
