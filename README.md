@@ -113,7 +113,7 @@ so its lvs and drc figures for the macros are not the layout's. The ECO
 stage (`flow/eco.tcl`) has run only on the capped layout, where its
 incremental global route took 33 minutes. Synthesis counts `flow/settings.tcl`
 among its inputs, so every floorplan setting re-synthesizes: a `make
-clock_report` after the floorplan changes of 4e029c7 ran synthesis again,
+clock_report` after later floorplan settings ran synthesis again,
 and its netlist was not byte-equal to the one that run base-7 placed (the
 difference was not examined). Sign-off's mutants check did not
 try its survivors for equivalence, for the same unmapped arrays that stop
