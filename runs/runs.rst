@@ -189,3 +189,17 @@ standard-cell area.
      - not routed
      -
      - base-7-routing.rst
+   * - base-7
+     - 69b3a9b (freeze)
+     - final layout (route, ECO stage with its route capped at iteration 0, fill, GDS): whole sign-off run with ``--record``
+     - -4.502
+     - -797
+     - -0.204 (ff); -0.239 at tt
+     - 0
+     - 46,712 (routing check); 62,604 drc markers
+     - 1,533,520 (sign-off's cell area)
+     - base-7-routing.rst
+
+``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``
+(here by the whole run of base-7's final layout); later whole runs are held
+within 2% of it.

@@ -38,8 +38,9 @@ The second, in the project's folder with `--record`, took the final layout
 that `make handoff` builds (route, ECO stage, fill, GDS). In the second,
 lock, design, size, structure (with `ahb_htrans[0]` listed as unread,
 8a48249), bench, equiv, gatesim, coverage, mutants, placement, grid, macros,
-crossings, corners, power, ir, parasitics, sdc, constrained and exceptions
-pass. The misses are in `signoff/pending`: routing, drc, lvs and antenna
+crossings, corners, power, ir, parasitics, sdc, constrained, exceptions and
+goals pass, and it wrote `runs/signoff.csv`, the record that later runs are
+compared with. The misses are in `signoff/pending`: routing, drc, lvs and antenna
 (the capped router's shorts), slack and electrical (detoured wires; setup
 -4.50 ns at ss), clocks (port skew and clock-pin slew), and rtl, whose
 reader cannot map five `u_trl` arrays that are written on different gated
@@ -73,7 +74,7 @@ commit is the last one that touched it.
 | reset | no control output unknown after reset (own check) | `make xcheck` passes | 35b37ad | met |
 | constraints | both modes, port budgets, bounded crossings | sdc, constrained, exceptions and crossings pass on the routed layout | base-7, 994588d | met |
 | clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | `scripts/clock_report.tcl` on the final layout's extracted parasitics: `clk` 5.08 to 6.81 ns insertion, 1.730 ns skew at ss (0.657 ns at ff), all of it inside `u_trl`; `hclk` 0.021 ns; SRAM clock pins 0.04 to 0.09 ns later than the flops beside them at ss, and `u_trb.u_surv2`'s 0.666 ns later; sign-off: port skew 0.711 ns, clock-pin slew 408 ps at tt (375 pins over) | base-7 final layout, 69b3a9b | open |
-| routing | signals on met1 to met4, clean | global route with no overflow; detailed route capped at iteration 1 with 305,594 router violations, 584,284 after the ECO stage's reroute; sign-off's routing check: 46,712 on the final layout (50,855 without the ECO stage); 692 nets over an antenna ratio; lvs: 2,817 shorts, every other item passing; drc without the ECO stage: 42,253 markers in 14 rules | base-7, 69b3a9b | open |
+| routing | signals on met1 to met4, clean | global route with no overflow; detailed route capped at iteration 1 with 305,594 router violations, 584,284 after the ECO stage's reroute; sign-off's routing check: 46,712 on the final layout (50,855 without the ECO stage); 692 nets over an antenna ratio; lvs: 2,817 shorts, every other item passing; drc: 62,604 markers in 20 rules on the final layout (42,253 in 14 without the ECO stage) | base-7, 69b3a9b | open |
 | IR drop | 3% per rail, 4 mW per SRAM | ir passes (static, 80 and 78 feed points); an estimate, since the SRAMs' power is only what their typical Liberty states | base-7, 994588d | met as an estimate |
 | final revision | same outline and pins, within 48% | not started | | open |
 
