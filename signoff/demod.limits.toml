@@ -95,3 +95,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 8.0
+
+# outline frozen at RTL freeze: 2,627.06 x 2,020.96 um, 44% utilization of the base netlist
+[[goal]]
+figure = "die_area_um2"
+max = 5309184
