@@ -78,19 +78,20 @@ puts "eco: [array size nets] nets routed again"
 global_route -end_incremental
 
 # The routing layers come from set_routing_layers when the stage opens.
-# The iterations are capped as in the route stage, here at the first (iteration 0), which took 39 minutes
-# on the whole of run base-7; with violations left the antenna rounds are skipped (see flow/route.tcl).
-set eco_end_iteration 0
-set route_options [list -verbose 1 -droute_end_iter $eco_end_iteration]
-set route_violations [detailed_route_counted {*}$route_options -output_drc $reports/10_eco.drc.rpt]
-puts "eco: $route_violations routing violations after iteration $eco_end_iteration"
+set route_violations [detailed_route_counted -verbose 1 -output_drc $reports/10_eco.drc.rpt]
+if {$route_violations > 0} {
+    error "eco: detailed routing left $route_violations violations, see $reports/10_eco.drc.rpt"
+}
 set round 1
-while {$route_violations == 0 && [check_antennas -report_file $reports/10_eco.antenna.rpt] > 0 && $round <= $route_antenna_rounds} {
+while {[check_antennas -report_file $reports/10_eco.antenna.rpt] > 0 && $round <= $route_antenna_rounds} {
     puts "antenna round $round"
     if {![repair_antennas $diode_cell]} {
         break
     }
-    set route_violations [detailed_route_counted {*}$route_options -output_drc $reports/10_eco.drc.rpt]
+    set route_violations [detailed_route_counted -verbose 1 -output_drc $reports/10_eco.drc.rpt]
+    if {$route_violations > 0} {
+        error "eco: detailed routing after antenna round $round left $route_violations violations"
+    }
     incr round
 }
 

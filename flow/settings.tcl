@@ -127,10 +127,6 @@ set gcell_size 6.9
 set gcell_edge_low 0.4
 set gcell_edge_high 0.9
 set min_edge_strip 20.0
-# Overflow of one wire in a gcell that a macro edge crosses is let through to the detailed router, which
-# reaches those pins on its own tracks, up to macro_edge_overflow gcells. Any other overflow stops the
-# stage.
-set macro_edge_overflow 40
 set congestion_iterations 100
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
