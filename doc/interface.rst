@@ -275,7 +275,17 @@ Address map
      - ``ID``
      - RO
      - 0x444D0001
-     - block identifier
+     - block identifier, 0x444D0002 in the final revision
+   * - 0x028
+     - ``CFO_CTRL``
+     - RW
+     - 0
+     - final revision only: bit 0 ``CORRECT``
+   * - 0x02C
+     - ``FREQUENCY``
+     - RO
+     - 0
+     - final revision only: frequency of the last estimate
    * - 0x400 to 0x7FC
      - table window
      - RW
@@ -314,6 +324,51 @@ without ``dec_err``) is taken, ``PKT_CUT`` when a packet is cut, and
 and a clearing write meet in one cycle, the event wins and the bit stays set.
 ``irq`` is high while ``IRQ_STATUS & IRQ_MASK`` is not zero, a few ``hclk``
 cycles after the status changes.
+
+Frequency correction
+~~~~~~~~~~~~~~~~~~~~
+
+In the final revision ``CFO_CTRL.CORRECT`` turns on the carrier-frequency
+estimate and the derotation of each packet's samples. The other bits of
+``CFO_CTRL`` read as zero and ignore writes, and the unmapped addresses are
+0x030 to 0x3FC. In the base, 0x028 and 0x02C are unmapped and get ERROR.
+
+.. list-table:: ``FREQUENCY``
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - ``[15:0]``
+     - the frequency F that the last estimate applied, two's complement,
+       2^-22 cycles per sample a unit (about 5 Hz). The offset at the
+       input is F 2^-22 cycles per sample, positive when the signal turns
+       counterclockwise
+   * - ``[31:16]``
+     - copies of bit 15
+
+A packet takes ``CORRECT`` as it is when its estimate starts, a few cycles
+after its word 63 is taken. A write to ``CFO_CTRL`` that has had its
+response before word 63 of a packet is offered applies to that packet and
+the ones after it. A write whose response comes after word 63 has been
+taken applies only from the next packet, and between the two either can
+happen. Clearing ``CORRECT`` therefore never changes a packet whose
+estimate is already running, and a packet decoded without the correction
+has the frequency zero.
+
+``FREQUENCY`` loads together with ``NOISE`` and ``EST_CYCLES`` when an
+estimate ends, with zero for a packet without the correction, and is
+cleared by a core reset like them. A cut that aborts an estimate, in the
+frequency step or later, leaves all three as they were and leaves nothing
+for the next packet, whose estimate starts from its own unrotated preamble.
+A packet that has reached the equalizer keeps its frequency to its end,
+including its tail words.
+
+Within the offset range of the specification the error rate stays close to
+the one without an offset. Past it the frequency wraps around, and the packet
+comes out whole but with random decisions and a ``NOISE`` value far above
+the usual one (the specification gives the figures). With ``CORRECT``
+clear the final revision returns exactly the base's decisions and
+``NOISE``.
 
 Resets
 ------

@@ -215,9 +215,200 @@ and idle.
 
 The reference model builds both images from the modulation and the preamble.
 
+Final revision
+--------------
+
+The final revision serves a high-dynamics flight profile, whose Doppler
+shift is far beyond what the per-survivor phase tracking follows. It
+estimates the carrier frequency of each packet from its preamble and turns
+every sample back by that frequency as it leaves the buffer, so the
+estimator and the equalizer see the packet as the base would see it without
+an offset. Ports, pins, outline and keep-out are the base's. Two registers
+take free addresses (``CFO_CTRL`` and ``FREQUENCY`` in the interface
+document), and ``ID`` tells the revisions apart. The arithmetic and cycles
+are in the section on the frequency estimate and derotator.
+
+Frequency estimate
+~~~~~~~~~~~~~~~~~~
+
+The estimator opens its program with a frequency step on the unrotated
+preamble. It correlates two windows of 48 samples, 64 samples apart (samples
+16 to 63 and 80 to 127), with the stored reference at each of the 16 lags of
+the LS estimate, and takes one arctangent of
+
+    P = sum_l z2_l conj(z1_l)
+
+With an offset of f cycles per sample the second window has turned by 2 pi
+64 f against the first, and the angle of P is that turn. Summing over the
+lags makes every path of the channel add with a positive weight, so the
+estimate does not depend on where the main path lies in the LS window. An
+estimate at a single lag would take only about 130 complex MACs, but it
+fails whenever the main path is off that lag. With a single path at delay 6,
+no offset and 16 dB, correlating at lag 8 gives 3.3e-3 and 3.6e-3 cycles
+per sample and 1,692 symbol errors in two packets, where the base and the 16
+lags give none (``python3 -m model.cfo``). The 16 lags cost 1,536 complex
+MACs in 768 ops of the two lanes.
+
+The angle is 16 bits with 2^16 to a turn. Because the windows are 2^6
+samples apart, the same 16 bits are the frequency F with 2^22 to one cycle
+per sample, one LSB being 2.4e-7 cycles per sample or 5.0 Hz at the 20.83
+MHz sample rate.
+
+Derotator
+~~~~~~~~~
+
+A read of sample n of a packet returns x[n] exp(-j 2 pi F n 2^-22), with F
+the frequency of the packet that its reader works on. The phase F n is kept
+modulo one turn in 22 bits, rounded to the nearest of 1,024 points of a
+13-bit cosine and sine table, and the rotated sample is rounded half up and
+saturated back to 8-bit I and Q. Table point 0 is exactly (1, 0), so a
+frequency of zero passes every sample unchanged.
+
+The estimator reads packet n+1 out of order and twice while the equalizer
+reads packet n in order, so each reader has its own frequency register, and
+the angle of a read is formed from its reader's register and the word index
+in the grant cycle. The derotator itself is shared, one word a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - reader
+     - loaded
+   * - estimator frequency
+     - estimator
+     - cleared at ``est_start``, so that the frequency step reads the words
+       unrotated; loaded with F at the end of the step
+   * - equalizer frequency
+     - equalizer
+     - from the estimator frequency at ``read_start``, the deciding cycle
+       of the packet's first slot
+
+The pair is double-buffered like the shadow and active taps and moves with
+the same packet, but one slot earlier than the taps. The equalizer reads
+word 62 in the first slot and the taps swap at the start of the next one,
+so the word must already be rotated with its own packet's frequency. No
+word of the previous packet is read after ``read_start``. The next
+``est_start`` comes at least one cycle after ``read_start``, because
+``frame_preamble`` needs a free estimator record, so the copy always takes
+the right value. The tail words of a packet, which are the next packet's
+first words, are rotated with the packet's own frequency at indexes 6,336 to
+6,367.
+
+The derotator adds one register stage to the read path. The estimator gets
+``rd_data`` three cycles after the grant, the equalizer gets ``eq_valid`` in
+slot cycle 4, and no estimator read is granted in the cycle of an equalizer
+read.
+
+Cycles
+~~~~~~
+
+With ``CORRECT`` set the frequency step adds 812 cycles: 768 ops for the
+two windows, 16 product ops, 25 cycles from the last product op to the
+first request of a rotated word (normalization, 16 arctangent steps and the
+rounding), and the wait for that word. At 24 taps this takes ``EST_CYCLES``
+from 4,342 to 5,154 with the buffer busy in two cycles of every eight, 846
+cycles within the bound of 6,000, so the buffer sizes of the base hold
+unchanged. At 12 taps the figure is 3,746.
+
+Range and rate
+~~~~~~~~~~~~~~
+
+The angle of P is unambiguous within half a turn, so the estimate can tell
+offsets within +-1/128 = +-7.81e-3 cycles per sample (+-163 kHz). Its error
+takes part of that. Without noise it grows with the offset up to 7.4e-4 at
+6e-3 on the echo channel of the study, and under noise its deviation is
+2.4e-4 at 10 dB. An offset f is therefore estimated on the right side of the
+wrap while f + 7.4e-4 + 3 x 2.4e-4 stays below 7.81e-3, that is up to
+6.35e-3. The revision covers offsets within +-6.0e-3 cycles per sample
+(+-125 kHz, +-0.012 cycles per symbol), at Es/N0 of 10 dB and above, on
+channels like those of the study, whose main paths lie from delay 4 to 12.
+
+The correction is constant over the packet, and the estimate is the
+frequency at the middle of the windows (sample 71.5). If the frequency
+drifts at r cycles per sample per sample, the trellis sees a residual of r
+(n - 71.5), which grows to 6,264 r at the last data sample. The trellis
+follows it with a constant phase lag of 8 pi r / K_i rad, where K_i = 1.0e-3
+rad per symbol per rad is its integral gain with the default loop gains. Its
+unit test shows error-free tracking of 1.5e-3 cycles per sample, so the
+revision covers a rate of 1.5e-3 / 6,264 = 2.4e-7 cycles per sample per
+sample (104 MHz/s), at which the lag is 0.006 rad and the quadratic phase
+left over the LS rows 0.002 rad. Each packet is estimated anew, so the rate
+limit applies within a packet only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset at sample 71.5
+     - outcome
+   * - within +-6.0e-3, with a drift within 2.4e-7 cycles per sample per
+       sample
+     - the packet is decoded with an error rate within a factor of 2.5 of
+       the base's without an offset (study in the unit section)
+   * - from 6.0e-3 to 7.8e-3 in size
+     - decoded as above, or as below when the error takes the estimate
+       across the wrap, depending on channel and noise
+   * - beyond 7.8e-3 in size
+     - the angle wraps and F comes out about 1/64 cycles per sample from
+       the offset. The packet is still decoded and closed normally (768
+       bytes, ``dec_eop`` without ``dec_err``, counted in ``PKT_COUNT``),
+       but its decisions are random. ``FREQUENCY`` shows the wrapped value
+       and ``NOISE`` reads about 23 times its value within the range
+       (16,675 at +9e-3 against 732 at +6e-3, on a single path at 16 dB,
+       ``python3 -m model.cfo``)
+
+The block does not flag a wrapped packet itself. Firmware can compare
+``NOISE`` with a threshold.
+
+With ``CORRECT`` clear, its reset value, every packet has the frequency
+zero, the estimator runs the base's program, and every sample passes
+unchanged. The decisions, ``NOISE`` and the counters are then exactly the
+base's, and ``EST_CYCLES`` is one more than the base's, from the derotator's
+stage. Every run of the base's testbench passes unchanged on the final
+revision in that state, apart from two readings: ``ID`` reads 0x444D0002,
+and the addresses 0x028 and 0x02C are registers instead of unmapped. With
+``CORRECT`` set and no offset, noise still gives a frequency of typically
+1e-4 to 2e-4, so the decisions are no longer the base's bit for bit. A
+packet whose F comes out exactly zero has the base's decisions and
+``NOISE``.
+
+Area
+~~~~
+
+No synthesis of the final revision has been run, so the figures below are
+estimates from comparable parts of the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+   * - derotator: eight 8 x 13 products, rounding, saturation, output stage
+     - 2,800
+   * - phase: a 16 x 13 product (low 22 bits), the adder for the second
+       sample, two quarter-table lookups of 257 entries
+     - 1,500
+   * - frequency registers, reader select, ``CFO_CTRL`` and ``FREQUENCY``
+     - 500
+   * - estimator: window and product ops, operand shift, normalization,
+       arctangent, program
+     - 1,500
+   * - total
+     - 6,300
+
+That is 5.6% of the base's 112,172 synthesized cells, below the 8% of the
+statement of work.
+Run base-7 fills the frozen outline to 43.6% after the clock tree. At the
+base's own 13.6 um2 of placed area per synthesized cell (run base-5,
+1,531,066 um2 for 112,172 cells), one point of utilization is 2,570 cells.
+The estimate then gives 46.0%, 8% would give 47.1%, and the
+limit of 48% leaves room for 11,300 cells. The logic sits on the buffer's
+read side, in the room that the floorplan leaves west of the equalizer.
+
 .. include:: units/signal.rst
 .. include:: units/pbuf.rst
 .. include:: units/est.rst
+.. include:: units/cfo.rst
 .. include:: units/eq.rst
 .. include:: units/mf.rst
 .. include:: units/trl.rst
