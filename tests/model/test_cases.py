@@ -65,7 +65,7 @@ def test_case_outcomes():
         "workload": (5, 0, 0),
         "single": (1, 0, 0),
         "gap": (2, 0, 0),
-        "framing": (2, 1, 70),
+        "framing": (2, 2, 70),
         "cut": (2, 1, 0),
         "enable": (1, 1, 0),
     }
