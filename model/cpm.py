@@ -148,12 +148,31 @@ def bytes_to_symbols(data):
     return np.stack([(b >> (2 * j)) & 3 for j in range(4)], axis=1).reshape(-1)
 
 
+def carrier_phase(count, frequency=0.0, rate=0.0):
+    """Carrier phase in cycles at samples 0..count-1.
+
+    frequency in cycles per sample, either one value or one for each sample
+    (the phase then advances by frequency[n] from sample n to n + 1); rate
+    in cycles per sample per sample, a linear drift of the frequency.
+    """
+    n = np.arange(count)
+    if np.ndim(frequency) == 0:
+        cycles = frequency * n
+    else:
+        steps = np.asarray(frequency, dtype=float)
+        assert len(steps) == count
+        cycles = np.concatenate(([0.0], np.cumsum(steps[:-1])))
+    if rate:
+        cycles = cycles + 0.5 * rate * n * n
+    return cycles
+
+
 def channel(samples, taps=(0, 0, 0, 0, 0, 0, 0, 0, 1), es_n0_db=None, phase=0.0,
-            frequency=0.0, rng=None, amplitude=INPUT_AMPLITUDE):
+            frequency=0.0, rng=None, amplitude=INPUT_AMPLITUDE, rate=0.0):
     """Multipath, carrier offset and AWGN, quantized to 8-bit I and Q.
 
     taps: complex T/2 taps h_l, l = 0..15, normalized here to unit energy.
-    frequency in cycles per T/2 sample.  Es/N0 counts the symbol energy of
+    frequency and rate as in carrier_phase().  Es/N0 counts the symbol energy of
     the received signal against white noise of variance 2 A^2 / (Es/N0) per
     complex sample.  Returns int64 arrays (I, Q) saturated to -128..127.
     """
@@ -161,8 +180,8 @@ def channel(samples, taps=(0, 0, 0, 0, 0, 0, 0, 0, 1), es_n0_db=None, phase=0.0,
     assert len(taps) <= 16
     taps = taps / np.sqrt(np.sum(np.abs(taps) ** 2))
     y = np.convolve(samples, taps)[:len(samples)]
-    n = np.arange(len(samples))
-    y = amplitude * y * np.exp(1j * (phase + 2 * np.pi * frequency * n))
+    cycles = carrier_phase(len(samples), frequency, rate)
+    y = amplitude * y * np.exp(1j * (phase + 2 * np.pi * cycles))
     if es_n0_db is not None:
         variance = 2 * amplitude ** 2 / 10 ** (es_n0_db / 10)
         noise = rng.standard_normal((2, len(samples))) * np.sqrt(variance / 2)
@@ -173,14 +192,19 @@ def channel(samples, taps=(0, 0, 0, 0, 0, 0, 0, 0, 1), es_n0_db=None, phase=0.0,
 
 
 def burst(packets, taps=(0, 0, 0, 0, 0, 0, 0, 0, 1), es_n0_db=None, phase=0.0,
-          frequency=0.0, rng=None, amplitude=INPUT_AMPLITUDE):
+          frequency=0.0, rng=None, amplitude=INPUT_AMPLITUDE, rate=0.0):
     """Sample words of back-to-back packets sent by one phase-continuous carrier.
 
     packets: list of data symbol arrays (3,072 each).  The carrier starts
-    unmodulated at the first preamble.  Returns 3,168 words a packet.
+    unmodulated at the first preamble.  frequency: one value, or a list
+    with one for each packet, the carrier keeping its phase across the
+    steps.  Returns 3,168 words a packet.
     """
     symbols = np.concatenate([packet_symbols(data) for data in packets])
-    i, q = channel(modulate(symbols), taps, es_n0_db, phase, frequency, rng, amplitude)
+    if np.ndim(frequency):
+        assert len(frequency) == len(packets)
+        frequency = np.repeat(np.asarray(frequency, dtype=float), 2 * PACKET_LENGTH)
+    i, q = channel(modulate(symbols), taps, es_n0_db, phase, frequency, rng, amplitude, rate)
     return pack_words(i, q)
 
 

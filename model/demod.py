@@ -8,6 +8,7 @@ from model import eq
 from model import est
 from model import framing
 from model import mf
+from model import nco
 from model import receiver_float
 from model import tables
 from model import trb
@@ -37,20 +38,27 @@ def shadow_pairs(tap_words):
     return [(word & 0xFFFF, (word >> 16) & 0xFFFF) for word in tap_words]
 
 
-def survivors(words, gram, table, eq_taps):
+def equalizer_words(words, frequency):
+    """Packet words 62 to 3183 as the equalizer reads them with `frequency`."""
+    return nco.rotate_words(words[eq.FIRST_WORD:eq.LAST_WORD + 1], frequency, eq.FIRST_WORD)
+
+
+def survivors(words, gram, table, eq_taps, correct=None):
     """Survivor words and best states of a packet's 3,104 steps.
 
     words: packet words 0..3183 (the 3,168 packet words and the 16 tail
-    words).  Returns (survivor_words, best_states, noise).
+    words).  correct: None for the base, else CFO_CTRL.CORRECT of the final
+    revision for this packet.  Returns (survivor_words, best_states,
+    estimate), estimate being the dict of est.estimate().
     """
     words = [int(word) for word in words]
-    estimate = est.estimate(words[:64], gram, eq_taps)
-    equalized = eq.equalize(words[eq.FIRST_WORD:eq.LAST_WORD + 1],
+    estimate = est.estimate(words[:64], gram, eq_taps, correct=correct)
+    equalized = eq.equalize(equalizer_words(words, estimate["frequency"]),
                             shadow_pairs(estimate["taps"]), eq_taps)
     filtered = mf.matched_filter(equalized, table)
     correlated = bmp.correlate(filtered, table)
     survivor_words, best_states = trl.trellis(correlated, table)
-    return survivor_words, best_states, estimate["noise"]
+    return survivor_words, best_states, estimate
 
 
 def cut_decisions(survivor_words, best_states, count):
@@ -70,19 +78,25 @@ def cut_decisions(survivor_words, best_states, count):
     return decisions[:end - trb.DATA_STEP]
 
 
-def packet_result(packet, gram, table, eq_taps):
-    """Listed bytes, cut flag and NOISE of one framed packet."""
+def packet_result(packet, gram, table, eq_taps, final=False):
+    """Listed bytes, cut flag, NOISE and FREQUENCY of one framed packet.
+
+    final: the final revision, which applies the packet's CORRECT value.
+    """
     count = packet["count"]
-    result = {"count": count, "cut": count < PACKET_WORDS, "bytes": [], "noise": None}
+    result = {"count": count, "cut": count < PACKET_WORDS, "bytes": [], "noise": None,
+              "frequency": None}
     if count < 64:
         return result
     if result["cut"]:
         words = list(packet["words"]) + [0] * (PACKET_WORDS + eq.EQ_TAIL - count)
     else:
         words = list(packet["words"]) + list(packet["tail"])
-    survivor_words, best_states, noise = survivors(words, gram, table, eq_taps)
+    correct = packet.get("correct", False) if final else None
+    survivor_words, best_states, estimate = survivors(words, gram, table, eq_taps, correct)
     if not result["cut"] or count >= NOISE_WORDS:
-        result["noise"] = noise
+        result["noise"] = estimate["noise"]
+        result["frequency"] = estimate["frequency"]
     if result["cut"]:
         decisions = cut_decisions(survivor_words, best_states, count)
         if decisions:
@@ -92,18 +106,19 @@ def packet_result(packet, gram, table, eq_taps):
     return result
 
 
-def run(events, eq_taps=16, enabled=True):
+def run(events, eq_taps=16, enabled=True, final=False):
     """Expected outcome of a timed input stream, see framing.frame().
 
     Returns dict(packets=[packet_result() of every packet that started],
     pkt_count, cut_count, discard_count).  A complete packet lists its 768
     bytes as (data, sop, eop).  A cut packet lists the bytes it may release
     before the cut, and the block shows a prefix of them and then a closing
-    byte, or nothing.
+    byte, or nothing.  final: the outcome of the final revision, which
+    follows the "correct" events; the base has no such register.
     """
     gram, table = images(eq_taps)
     framed = framing.frame(events, enabled)
-    packets = [packet_result(p, gram, table, eq_taps) for p in framed["packets"]]
+    packets = [packet_result(p, gram, table, eq_taps, final) for p in framed["packets"]]
     return {
         "packets": packets,
         "pkt_count": sum(1 for p in packets if not p["cut"]),
@@ -112,11 +127,14 @@ def run(events, eq_taps=16, enabled=True):
     }
 
 
-def decide(words, eq_taps=16, gram=None, table=None):
-    """Data decisions of one complete packet, words 0..3183 with the tail."""
+def decide(words, eq_taps=16, gram=None, table=None, correct=None):
+    """Data decisions of one complete packet, words 0..3183 with the tail.
+
+    correct: None for the base, else CORRECT of the final revision.
+    """
     if gram is None:
         gram, table = images(eq_taps)
-    survivor_words, best_states, _ = survivors(words, gram, table, eq_taps)
+    survivor_words, best_states, _ = survivors(words, gram, table, eq_taps, correct)
     return trb.traceback(survivor_words, best_states)
 
 

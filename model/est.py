@@ -2,6 +2,8 @@
 
 import numpy as np
 
+from model import nco
+
 LS_FIRST_ROW = 15
 LS_ROWS = 113
 CHANNEL_TAPS = 16
@@ -29,12 +31,30 @@ RECIPROCAL_NUMERATOR = 1 << 29
 RECIPROCAL_BITS = 15
 NOISE_BITS = 32
 
+# Frequency step of the final revision: two windows of 48 samples, 64
+# samples apart, each correlated with the reference at the 16 lags
+FREQUENCY_WINDOWS = ((8, 32), (40, 64))
+FREQUENCY_LAG = 64
+FREQUENCY_OPERAND_SHIFT = 6
+ARCTANGENT_INPUT_BITS = 16
+ARCTANGENT_STEPS = 16
+ARCTANGENT_FRACTION = 20
+ANGLE_BITS = 16
+ARCTANGENT_CONSTANTS = (131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
+                        652, 326, 163, 81, 41, 20, 10, 5)
+
 # Idle cycles of the RTL program and pipeline latencies, in cycles
 ENERGY_GAP = 4
 NOISE_GAP = 35
 FETCH_DEPTH = 2
 FETCH_LATENCY = 2
 PIPELINE_TAIL = 9
+
+# The final revision's reads pass the derotator, one stage more, and the
+# first rotated read waits for the frequency: normalization, 16 arctangent
+# steps and the rounding follow stage H of the last product op.
+FINAL_FETCH_LATENCY = 3
+FREQUENCY_READY = 25
 
 
 def _signed(value, bits):
@@ -259,14 +279,98 @@ def _arithmetic(preamble_words, gram_words, eq_taps):
     return taps, noise, internal
 
 
-def program(eq_taps):
+def arctangent(real, imag):
+    """Angle of (real, imag) in 2^-16 turns, 16-bit signed, by the RTL's CORDIC.
+
+    The inputs are 16-bit signed.  A vector in the left half-plane is turned
+    by half a turn first.  Each of the 16 steps turns (x, y) towards the
+    positive x axis by atan(2^-i), with y >= 0 turning clockwise, on 18-bit
+    x and y with arithmetic shifts.  The angle is kept modulo 2^20 and
+    rounded half up to 16 bits.
+    """
+    x, y, z = real, imag, 0
+    if x < 0:
+        x, y, z = -x, -y, 1 << (ARCTANGENT_FRACTION - 1)
+    for i in range(ARCTANGENT_STEPS):
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + ARCTANGENT_CONSTANTS[i]
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - ARCTANGENT_CONSTANTS[i]
+    z &= (1 << ARCTANGENT_FRACTION) - 1
+    drop = ARCTANGENT_FRACTION - ANGLE_BITS
+    angle = ((z + (1 << (drop - 1))) >> drop) & ((1 << ANGLE_BITS) - 1)
+    return _signed(angle, ANGLE_BITS)
+
+
+def normalize(real, imag):
+    """Both parts shifted by the same amount, so that the larger has 15 magnitude bits.
+
+    A positive shift is to the right (arithmetic), a negative one to the
+    left.  Zero stays zero.
+    """
+    magnitude = max(v if v >= 0 else ~v for v in (real, imag))
+    shift = magnitude.bit_length() - (ARCTANGENT_INPUT_BITS - 1)
+    if shift < 0:
+        return real << -shift, imag << -shift, shift
+    return real >> shift, imag >> shift, shift
+
+
+def half_correlations(x, s):
+    """z[k][l] = sum over window k of x[n] conj(s[n - l]), exact."""
+    windows = []
+    for first_word, end_word in FREQUENCY_WINDOWS:
+        row = []
+        for l in range(CHANNEL_TAPS):
+            real = 0
+            imag = 0
+            for n in range(2 * first_word, 2 * end_word):
+                product = _multiply_conj(x[n], s[n - l])
+                real += product[0]
+                imag += product[1]
+            row.append((real, imag))
+        windows.append(row)
+    return windows
+
+
+def frequency_step(preamble_words, gram_words):
+    """Frequency of a packet from its unrotated preamble, in 2^-22 turns a sample.
+
+    Returns (frequency, internal values for tests).
+    """
+    x = _samples(preamble_words)
+    s = _samples(gram_words[REFERENCE_BASE:REFERENCE_BASE + 64])
+    first, second = half_correlations(x, s)
+
+    real = 0
+    imag = 0
+    for l in range(CHANNEL_TAPS):
+        a = (first[l][0] >> FREQUENCY_OPERAND_SHIFT, first[l][1] >> FREQUENCY_OPERAND_SHIFT)
+        b = (second[l][0] >> FREQUENCY_OPERAND_SHIFT, second[l][1] >> FREQUENCY_OPERAND_SHIFT)
+        product = _multiply_conj(b, a)
+        real += product[0]
+        imag += product[1]
+    p_real, p_imag, shift = normalize(real, imag)
+    angle = arctangent(p_real, p_imag)
+    internal = dict(first=first, second=second, product=(real, imag), shift=shift,
+                    normalized=(p_real, p_imag), angle=angle)
+    return angle, internal
+
+
+def program(eq_taps, correct=False):
     """The estimator's op stream as (kind, needs_word, gap) in issue order.
 
     needs_word marks the first op of a word group, which waits for its
     buffer word. gap is the number of idle cycles the op must follow the
-    previous op by.
+    previous op by.  correct adds the frequency step of the final revision
+    after the constants.
     """
     ops = [("const", False, 0), ("const", False, 0)]
+    if correct:
+        for first_word, end_word in FREQUENCY_WINDOWS:
+            for _ in range(first_word, end_word):
+                ops.append(("freq", True, 0))
+                ops.extend([("freq", False, 0)] * 15)
+        ops.extend([("product", False, 0)] * CHANNEL_TAPS)
     words = range(7, 64)
     for _ in words:
         ops.append(("corr", True, 0))
@@ -297,16 +401,26 @@ def steady_busy(cycle):
     return cycle % 8 in (0, 4)
 
 
-def schedule(eq_taps, busy=steady_busy):
+def schedule(eq_taps, busy=steady_busy, correct=None):
     """Issue cycle of every op of program(), cycle 0 being the start cycle.
 
     busy(t) is true when the buffer cannot grant in cycle t. Requests go
     out from cycle 1, at most FETCH_DEPTH words ahead of the word groups
     that have taken their word; data arrives FETCH_LATENCY cycles after
     the grant and can start a group in the cycle after that.
+
+    correct: None for the base; False or True for the final revision with
+    CFO_CTRL.CORRECT low or high.  The final revision's reads take
+    FINAL_FETCH_LATENCY cycles, and with CORRECT high the rotated words of
+    the correlation are requested only from FREQUENCY_READY cycles after
+    the last product op.
     """
-    ops = program(eq_taps)
-    fetches = 2 * 57
+    ops = program(eq_taps, bool(correct))
+    latency = FETCH_LATENCY if correct is None else FINAL_FETCH_LATENCY
+    raw_fetches = sum(end - first for first, end in FREQUENCY_WINDOWS) if correct else 0
+    fetches = raw_fetches + 2 * 57
+    last_product = max((i for i, op in enumerate(ops) if op[0] == "product"), default=None)
+    ready = None
     requested = 0
     claimed = 0
     arrivals = []
@@ -323,36 +437,47 @@ def schedule(eq_taps, busy=steady_busy):
         issue = cycle - last_issue > gap
         if needs_word and arrived - claimed <= 0:
             issue = False
-        if requested < fetches and requested - popped < FETCH_DEPTH and not busy(cycle):
-            arrivals.append(cycle + FETCH_LATENCY)
+        barrier = raw_fetches > 0 and requested >= raw_fetches and (ready is None or cycle < ready)
+        if requested < fetches and requested - popped < FETCH_DEPTH and not busy(cycle) \
+                and not barrier:
+            arrivals.append(cycle + latency)
             requested += 1
         if issue:
             if needs_word:
                 claimed += 1
                 pops.append(cycle + 2)
             last_issue = cycle
+            if len(issued) == last_product:
+                ready = cycle + FREQUENCY_READY
             issued.append(cycle)
         cycle += 1
     return issued
 
 
-def cycle_count(eq_taps, busy=steady_busy):
+def cycle_count(eq_taps, busy=steady_busy, correct=None):
     """EST_CYCLES of the RTL for a buffer busy pattern, see schedule()."""
-    return schedule(eq_taps, busy)[-1] + PIPELINE_TAIL
+    return schedule(eq_taps, busy, correct)[-1] + PIPELINE_TAIL
 
 
-def estimate(preamble_words, gram_words, eq_taps, busy=steady_busy):
+def estimate(preamble_words, gram_words, eq_taps, busy=steady_busy, correct=None):
     """LS estimate, noise and MMSE taps of one packet, as the RTL forms them.
 
     preamble_words: packet words 0..63; gram_words: the 512-word Gram image;
     eq_taps: EQ_TAPS.  busy: buffer busy pattern for the cycle count, see
-    cycle_count().  Returns dict(taps=EQ_TAPS shadow words {im, re},
-    noise=NOISE register, cycles=EST_CYCLES register).
+    cycle_count().  correct: None for the base, else CFO_CTRL.CORRECT of
+    the final revision at the start of the estimate.  Returns
+    dict(taps=EQ_TAPS shadow words {im, re}, noise=NOISE register,
+    cycles=EST_CYCLES register, frequency=the packet's frequency).
     """
     _check_taps(eq_taps)
+    frequency = 0
+    if correct:
+        frequency, _ = frequency_step(preamble_words, gram_words)
+        preamble_words = nco.rotate_words(preamble_words, frequency, 0)
     taps, noise, _ = _arithmetic(preamble_words, gram_words, eq_taps)
     words = [((w[1] & 0xFFFF) << 16) | (w[0] & 0xFFFF) for w in taps]
-    return dict(taps=words, noise=noise, cycles=cycle_count(eq_taps, busy))
+    return dict(taps=words, noise=noise, cycles=cycle_count(eq_taps, busy, correct),
+                frequency=frequency)
 
 
 def internals(preamble_words, gram_words, eq_taps):

@@ -46,7 +46,7 @@ def _check_enable_margins(timed):
                                  f"cleared at cycle {change}")
 
 
-def frame(events, enabled=False):
+def frame(events, enabled=False, correct=False):
     """Packets framed from a timed input stream.
 
     events is a list of dicts in time order. Each gives its time as "cycle"
@@ -55,11 +55,17 @@ def frame(events, enabled=False):
 
         {"word": w, "sop": s}   word w (0 to 2**32 - 1) offered with smp_sop = s
         {"enable": e}           CTRL.ENABLE changes to e in the core clock domain
+        {"correct": c}          CFO_CTRL.CORRECT of the final revision changes to c
 
     enabled is the state of ENABLE before the first event, with the table
-    cache already loaded when it is True. Times are those at which the words
-    are offered, so a long back-pressure stall of the sample port near a
-    packet's end can move a tail word across the thresholds below.
+    cache already loaded when it is True, and correct that of CORRECT.
+    A packet takes the CORRECT value of the last change listed before its
+    word 63, since its estimate starts a few cycles after that word and a
+    register write completes before the next word is offered.
+
+    Times are those at which the words are offered, so a long back-pressure
+    stall of the sample port near a packet's end can move a tail word
+    across the thresholds below.
 
     Returns a dict:
 
@@ -69,6 +75,7 @@ def frame(events, enabled=False):
                       "cut"    True if the packet was cut
                       "count"  number of words received
                       "start"  cycle of word 0, "end" cycle of its last word
+                      "correct"  CORRECT for its estimate
                       "tail"   for a complete packet, the 16 tail words: the
                                next framed words, or 0 where that word comes
                                more than 20,000 cycles after "end" or never;
@@ -89,6 +96,7 @@ def frame(events, enabled=False):
     discards = 0
     cuts = 0
     running = enabled
+    correcting = bool(correct)
     open_packet = None
     framed = []
 
@@ -99,6 +107,9 @@ def frame(events, enabled=False):
         open_packet = None
 
     for cycle, event in timed:
+        if "correct" in event:
+            correcting = bool(event["correct"])
+            continue
         if "enable" in event:
             running = bool(event["enable"])
             if not running and open_packet is not None:
@@ -112,13 +123,15 @@ def frame(events, enabled=False):
         if event.get("sop", False):
             if open_packet is not None:
                 cut_open()
-            open_packet = {"words": [], "cut": False, "start": cycle}
+            open_packet = {"words": [], "cut": False, "start": cycle, "correct": correcting}
             packets.append(open_packet)
         elif open_packet is None:
             discards += 1
             continue
         open_packet["words"].append(word)
         open_packet["end"] = cycle
+        if len(open_packet["words"]) == PREAMBLE_WORDS:
+            open_packet["correct"] = correcting
         framed.append((cycle, word, len(packets) - 1))
         if len(open_packet["words"]) == PACKET_WORDS:
             open_packet = None

@@ -194,7 +194,7 @@ stays ahead, because every word serves 16 ops.
 Study
 ~~~~~
 
-``python3 -m model.cfo`` repeats the figures below in about 85 seconds, with
+``python3 -m model.cfo`` repeats the figures below in about 90 seconds, with
 the channel model of the signal section and a random carrier phase. The
 largest error of the estimate without noise is taken over offsets of 0,
 +-3e-3 and +-6e-3 cycles a sample, four packets each.
@@ -287,3 +287,18 @@ positive ones on the multipath channel. At the rate limit there is no loss,
 and above it the multipath channel loses first. On the same data the base
 without the correction makes 1.58e-2 and 1.07e-2 errors with an offset of
 1e-3 (single path and multipath), and 0.148 and 0.145 with 2e-3.
+
+Verification
+~~~~~~~~~~~~
+
+``python3 -m tests.model`` checks the table, the identity at a phase below
+one table step, the derotator against floating point, the arctangent within
+4 LSB over normalized inputs, the estimate on clean channels and its wrap
+past the range, that both readers turn a sample by its index in the packet,
+that ``CORRECT`` clear gives the base's estimate and survivor words, the
+first rotated read after the frequency, and the packet's ``CORRECT`` value
+taken at word 63. Each of these fails on a model with the matching fault
+(a wrong arctangent constant, a sign, the equalizer's first index, the
+estimator's first index, ``FREQUENCY_READY`` less one, the frequency step
+left out, word 64 for word 63). The top-level cases of the final revision
+are the ``cfo_`` cases in ``tests/cases``, whose README lists them.

@@ -292,16 +292,19 @@ and lists blocks 0 to 7, which is 248 bytes.
 
    * - function
      - use
-   * - ``cpm.burst(packets, taps, es_n0_db, phase, frequency, rng)``
-     - sample words of back-to-back packets through the channel
+   * - ``cpm.burst(packets, taps, es_n0_db, phase, frequency, rng, rate=0)``
+     - sample words of back-to-back packets through the channel, with one
+       frequency or one for each packet, and a drift
    * - ``tables.reference_words()``, ``tables.table_image()``
      - Gram words 0x1C0 to 0x1FF, and the 256-word table image
    * - ``demod.images(eq_taps)``
      - the Gram and table images as firmware loads them
-   * - ``demod.run(events, eq_taps)``
-     - expected bytes, ``NOISE`` and counters of a timed input stream
-   * - ``demod.decide(words, eq_taps)``
-     - the 3,072 data decisions of one packet with its tail
+   * - ``demod.run(events, eq_taps, final=False)``
+     - expected bytes, ``NOISE``, ``FREQUENCY`` and counters of a timed
+       input stream, for the final revision with ``final``
+   * - ``demod.decide(words, eq_taps, correct=None)``
+     - the 3,072 data decisions of one packet with its tail, for the final
+       revision when ``correct`` is given
    * - ``receiver_float.demodulate(words, eq_taps)``
      - the same decisions in floating point
 
@@ -405,12 +408,13 @@ firmware loads the matrix.
 Self-tests and cases
 ~~~~~~~~~~~~~~~~~~~~
 
-``python3 -m tests.model`` runs the model self-tests in about 6 seconds. They
+``python3 -m tests.model`` runs the model self-tests in about 14 seconds. They
 check the modulator against the phase equation, the preamble tables against
 the PRBS, the table layout, the approximation ratio, error-free decisions on
 clean single-path and multipath channels (floating point and bit-exact), the
-error rate under noise, the cut rule and the generated cases.
+error rate under noise, the cut rule, the frequency estimate and derotator of
+the final revision, and the generated cases.
 
 ``scripts/make_cases.py`` writes the top-level cases to ``tests/cases`` in
-about 7 seconds, 0.9 MB in all. Their file formats and the list of cases are
+about 20 seconds, 1.9 MB in all. Their file formats and the list of cases are
 in the README there.

@@ -7,7 +7,8 @@ import traceback
 
 from tests.model import Skip
 
-MODULES = ("test_signal", "test_pam", "test_tables", "test_receiver", "test_demod", "test_cases")
+MODULES = ("test_signal", "test_pam", "test_tables", "test_receiver", "test_demod", "test_frequency",
+           "test_cases")
 
 
 def main(selected):

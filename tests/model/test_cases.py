@@ -7,7 +7,12 @@ import tempfile
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
 CASES = os.path.join(ROOT, "tests", "cases")
-NAMES = ("workload", "single", "gap", "framing", "cut", "enable")
+BASE_NAMES = ("workload", "single", "gap", "framing", "cut", "enable")
+FINAL_NAMES = ("cfo_range", "cfo_edge", "cfo_past", "cfo_drift", "cfo_back_to_back", "cfo_zero",
+               "cfo_toggle", "cfo_cut")
+NAMES = BASE_NAMES + FINAL_NAMES
+KINDS = ("counts", "input", "packets", "output", "frequency")
+UNIT = 2.0 ** -22
 
 
 def _read(path):
@@ -19,8 +24,17 @@ def _read(path):
 
 def _case(name):
     path = os.path.join(CASES, name)
-    return {kind: _read(os.path.join(path, kind + ".hex"))
-            for kind in ("counts", "input", "packets", "output")}
+    return {kind: _read(os.path.join(path, kind + ".hex")) for kind in KINDS}
+
+
+def _frequencies(name):
+    """FREQUENCY of every packet that gives it, in cycles per sample, else None."""
+    values = []
+    for entry in _case(name)["frequency"]:
+        value = entry & 0xFFFF
+        value -= (value >> 15) << 16
+        values.append(value * UNIT if (entry >> 16) & 1 else None)
+    return values
 
 
 def test_images():
@@ -34,6 +48,11 @@ def test_case_files_are_consistent():
         case = _case(name)
         counts = case["counts"]
         assert counts[:3] == [len(case["input"]), len(case["output"]), len(case["packets"])], name
+        assert len(case["frequency"]) == len(case["packets"]), name
+        for record, frequency in zip(case["packets"], case["frequency"]):
+            assert frequency >> 17 == 0 and (frequency >> 16) & 1 == (record >> 17) & 1, name
+            if name in BASE_NAMES:
+                assert frequency & 0xFFFF == 0, name
         position = 0
         complete = 0
         cut = 0
@@ -55,9 +74,11 @@ def test_case_files_are_consistent():
         assert position == len(case["output"])
         assert counts[3] == complete and counts[4] == cut, name
         for entry in case["input"]:
-            assert (entry >> 34) & 0x3F == 0
+            assert (entry >> 35) & 0x1F == 0 and (entry >> 33) & 3 != 3
             if (entry >> 33) & 1:
                 assert entry & 0xFFFFFFFE == 0 and entry >> 40 >= 2000
+            if (entry >> 34) & 1:
+                assert entry & 0xFFFFFFFE == 0 and name in FINAL_NAMES
 
 
 def test_case_outcomes():
@@ -68,6 +89,14 @@ def test_case_outcomes():
         "framing": (2, 2, 70),
         "cut": (2, 1, 0),
         "enable": (1, 1, 0),
+        "cfo_range": (4, 0, 0),
+        "cfo_edge": (2, 0, 0),
+        "cfo_past": (2, 0, 0),
+        "cfo_drift": (2, 0, 0),
+        "cfo_back_to_back": (4, 0, 0),
+        "cfo_zero": (1, 0, 0),
+        "cfo_toggle": (3, 0, 0),
+        "cfo_cut": (2, 1, 0),
     }
     for name, (packets, cuts, discards) in expected.items():
         counts = _case(name)["counts"]
@@ -78,14 +107,49 @@ def test_case_outcomes():
     assert (truncated >> 16) & 3 == 1
 
 
+def test_frequency_cases():
+    # the estimates lie where the stream generator put the offsets
+    offsets = {
+        "cfo_range": (-4e-3, -1e-3, 2e-3, 5e-3),
+        "cfo_edge": (6e-3, -6e-3),
+        "cfo_past": (9e-3 - 1 / 64, 1e-3),
+        "cfo_back_to_back": (5e-3, -5e-3, 0.0, 2.5e-3),
+        "cfo_zero": (0.0,),
+        "cfo_toggle": (1e-3, 0.0, 1e-3),
+        "cfo_cut": (3e-3, None, -3e-3),
+    }
+    for name, expected in offsets.items():
+        found = _frequencies(name)
+        assert len(found) == len(expected), name
+        for value, offset in zip(found, expected):
+            if offset is None:
+                assert value is None, name
+            elif name == "cfo_toggle" and offset == 0.0:
+                assert value == 0.0
+            else:
+                assert abs(value - offset) < 5e-4, (name, value, offset)
+    drift = _frequencies("cfo_drift")
+    assert abs(drift[0] - 2e-3) < 5e-4 and abs(drift[1] - drift[0] - 3168 * 2 * 2.4e-7) < 5e-4
+
+    # packets past the range come out whole with a NOISE far above the others
+    past = [record >> 32 for record in _case("cfo_past")["packets"]]
+    assert past[0] > 10 * past[1]
+
+    # a clean packet with the correction on: the base's bytes but for the two
+    # bytes that the zero tail words decide
+    single = _case("single")["output"]
+    zero = _case("cfo_zero")["output"]
+    assert zero[:766] == single[:766] and zero != single
+
+
 def test_cases_are_up_to_date():
-    # regenerates the two small cases and compares them with the committed files
+    # regenerates three small cases and compares them with the committed files
     with tempfile.TemporaryDirectory() as scratch:
         subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "make_cases.py"),
-                        "--out", scratch, "--only", "single", "enable"],
+                        "--out", scratch, "--only", "single", "enable", "cfo_zero"],
                        check=True, capture_output=True)
-        for name in ("single", "enable"):
-            for kind in ("counts", "input", "packets", "output"):
+        for name in ("single", "enable", "cfo_zero"):
+            for kind in KINDS:
                 with open(os.path.join(scratch, name, kind + ".hex")) as f:
                     fresh = f.read()
                 with open(os.path.join(CASES, name, kind + ".hex")) as f:
