@@ -158,9 +158,9 @@ covers.
      - 12
 
 Finding 5 (tie-off pins), 7 (cell budgets), 9 (floorplan) and 10 (loop-phase
-assertion) are not bench matters. Finding 6 belongs to the final revision,
-whose run with different frequency offsets in consecutive packets is not yet
-in this bench.
+assertion) are not bench matters. Finding 6 belongs to the final revision.
+Its case with different frequency offsets in consecutive packets is
+``cfo_back_to_back`` in ``tests/cases``, which no bench runs yet.
 
 Resets in traffic
 ~~~~~~~~~~~~~~~~~
