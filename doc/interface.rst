@@ -346,14 +346,34 @@ estimate and the derotation of each packet's samples. The other bits of
    * - ``[31:16]``
      - copies of bit 15
 
-A packet takes ``CORRECT`` as it is when its estimate starts, a few cycles
-after its word 63 is taken. A write to ``CFO_CTRL`` that has had its
-response before word 63 of a packet is offered applies to that packet and
-the ones after it. A write whose response comes after word 63 has been
-taken applies only from the next packet, and between the two either can
-happen. Clearing ``CORRECT`` therefore never changes a packet whose
-estimate is already running, and a packet decoded without the correction
-has the frequency zero.
+A packet takes ``CORRECT`` as it is when its estimate starts, two cycles
+after the cycle in which its word 63 is taken. ``regs`` writes ``CFO_CTRL``
+in the cycle in which it takes the request, but the AHB response comes only
+after the acknowledge has crossed back, 60 to 100 ns later. A write can
+therefore reach a packet whose word 63 was taken before the response. At the
+bus the rule has a window, with Tc and Th the ``clk`` and ``hclk`` periods:
+
+.. list-table::
+   :header-rows: 1
+
+   * - response of the ``CFO_CTRL`` write (``ahb_hreadyout`` rising)
+     - the written ``CORRECT`` applies from
+   * - before word 63 of a packet is offered
+     - that packet
+   * - more than 2 Tc + 5 Th (124 ns at the functional clocks) after word
+       63 is taken
+     - the next packet
+   * - in between
+     - that packet or the next, either can happen
+
+The bound is the latest write that still reaches the estimate, taken in the
+cycle after word 63, plus the longest crossing of its acknowledge, which is
+five ``hclk`` cycles with a synchronizer miss. For example, a write whose
+address phase is taken 48 to 60 ns before word 63 is offered is taken by
+``regs`` close to the packet's ``est_start``, and its response comes 44 to
+120 ns after word 63 is taken, so either outcome is correct. Clearing
+``CORRECT`` never changes a packet whose estimate is already running, and a
+packet decoded without the correction has the frequency zero.
 
 ``FREQUENCY`` loads together with ``NOISE`` and ``EST_CYCLES`` when an
 estimate ends, with zero for a packet without the correction, and is

@@ -105,6 +105,10 @@ registers. The first op of each lag in window 2 moves z1_l >> 6 into the
 estimate registers, which are 16 bits wide and free until the LS step, and
 starts z2_l from zero in the correlation registers.
 
+The estimator takes ``CORRECT`` in its ``est_start`` cycle and keeps it to
+the end of the program. The interface document gives the rule for a
+``CFO_CTRL`` write that comes close to that cycle.
+
 .. list-table:: Frequency step, cycles from ``start`` with the buffer busy in cycles 0 and 4 of 8
    :header-rows: 1
 

@@ -9,9 +9,12 @@ ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
 CASES = os.path.join(ROOT, "tests", "cases")
 BASE_NAMES = ("workload", "single", "gap", "framing", "cut", "enable")
 FINAL_NAMES = ("cfo_range", "cfo_edge", "cfo_past", "cfo_drift", "cfo_back_to_back", "cfo_zero",
-               "cfo_toggle", "cfo_cut")
+               "cfo_toggle", "cfo_cut", "cfo_window")
 NAMES = BASE_NAMES + FINAL_NAMES
 KINDS = ("counts", "input", "packets", "output", "frequency")
+OUTCOME_KINDS = ("packets", "output", "frequency")
+# cases with a posted write, whose outcome a packet later is in next/
+EITHER_NAMES = ("cfo_window",)
 UNIT = 2.0 ** -22
 
 
@@ -24,13 +27,18 @@ def _read(path):
 
 def _case(name):
     path = os.path.join(CASES, name)
-    return {kind: _read(os.path.join(path, kind + ".hex")) for kind in KINDS}
+    case = {kind: _read(os.path.join(path, kind + ".hex")) for kind in KINDS}
+    if name in EITHER_NAMES:
+        case["next"] = {kind: _read(os.path.join(path, "next", kind + ".hex"))
+                        for kind in OUTCOME_KINDS}
+    return case
 
 
-def _frequencies(name):
+def _frequencies(name, outcome=None):
     """FREQUENCY of every packet that gives it, in cycles per sample, else None."""
+    case = _case(name)
     values = []
-    for entry in _case(name)["frequency"]:
+    for entry in (case[outcome] if outcome else case)["frequency"]:
         value = entry & 0xFFFF
         value -= (value >> 15) << 16
         values.append(value * UNIT if (entry >> 16) & 1 else None)
@@ -43,42 +51,53 @@ def test_images():
     assert len(table) == 256 and table[0xC0] == 0x2C
 
 
+def _check_outcome(name, case, outcome):
+    counts = case["counts"]
+    assert counts[1:3] == [len(outcome["output"]), len(outcome["packets"])], name
+    assert len(outcome["frequency"]) == len(outcome["packets"]), name
+    for record, frequency in zip(outcome["packets"], outcome["frequency"]):
+        assert frequency >> 17 == 0 and (frequency >> 16) & 1 == (record >> 17) & 1, name
+        if name in BASE_NAMES:
+            assert frequency & 0xFFFF == 0, name
+    position = 0
+    complete = 0
+    cut = 0
+    for record in outcome["packets"]:
+        listed = record & 0xFFFF
+        is_cut = (record >> 16) & 1
+        has_noise = (record >> 17) & 1
+        data = outcome["output"][position:position + listed]
+        position += listed
+        assert all(b >> 10 == 0 for b in data)
+        if is_cut:
+            cut += 1
+            assert all(not (b >> 9) & 1 for b in data)
+        else:
+            complete += 1
+            assert listed == 768 and has_noise
+            assert data[0] >> 8 == 1 and data[-1] >> 8 == 2
+            assert all((b >> 8) == 0 for b in data[1:-1])
+    assert position == len(outcome["output"])
+    assert counts[3] == complete and counts[4] == cut, name
+
+
 def test_case_files_are_consistent():
     for name in NAMES:
         case = _case(name)
-        counts = case["counts"]
-        assert counts[:3] == [len(case["input"]), len(case["output"]), len(case["packets"])], name
-        assert len(case["frequency"]) == len(case["packets"]), name
-        for record, frequency in zip(case["packets"], case["frequency"]):
-            assert frequency >> 17 == 0 and (frequency >> 16) & 1 == (record >> 17) & 1, name
-            if name in BASE_NAMES:
-                assert frequency & 0xFFFF == 0, name
-        position = 0
-        complete = 0
-        cut = 0
-        for record in case["packets"]:
-            listed = record & 0xFFFF
-            is_cut = (record >> 16) & 1
-            has_noise = (record >> 17) & 1
-            data = case["output"][position:position + listed]
-            position += listed
-            assert all(b >> 10 == 0 for b in data)
-            if is_cut:
-                cut += 1
-                assert all(not (b >> 9) & 1 for b in data)
-            else:
-                complete += 1
-                assert listed == 768 and has_noise
-                assert data[0] >> 8 == 1 and data[-1] >> 8 == 2
-                assert all((b >> 8) == 0 for b in data[1:-1])
-        assert position == len(case["output"])
-        assert counts[3] == complete and counts[4] == cut, name
+        assert case["counts"][0] == len(case["input"]), name
+        _check_outcome(name, case, case)
+        if name in EITHER_NAMES:
+            _check_outcome(name, case, case["next"])
         for entry in case["input"]:
-            assert (entry >> 35) & 0x1F == 0 and (entry >> 33) & 3 != 3
+            assert (entry >> 36) & 0xF == 0 and (entry >> 33) & 3 != 3
             if (entry >> 33) & 1:
                 assert entry & 0xFFFFFFFE == 0 and entry >> 40 >= 2000
             if (entry >> 34) & 1:
                 assert entry & 0xFFFFFFFE == 0 and name in FINAL_NAMES
+            if (entry >> 35) & 1:
+                assert (entry >> 34) & 1 and name in EITHER_NAMES
+        posted = sum((entry >> 35) & 1 for entry in case["input"])
+        assert posted == (name in EITHER_NAMES), name
 
 
 def test_case_outcomes():
@@ -97,6 +116,7 @@ def test_case_outcomes():
         "cfo_zero": (1, 0, 0),
         "cfo_toggle": (3, 0, 0),
         "cfo_cut": (2, 1, 0),
+        "cfo_window": (3, 0, 0),
     }
     for name, (packets, cuts, discards) in expected.items():
         counts = _case(name)["counts"]
@@ -131,6 +151,23 @@ def test_frequency_cases():
     drift = _frequencies("cfo_drift")
     assert abs(drift[0] - 2e-3) < 5e-4 and abs(drift[1] - drift[0] - 3168 * 2 * 2.4e-7) < 5e-4
 
+    # the clear meets word 63 of the second packet, which is either turned
+    # back (the write applies a packet later) or not; the rest is the same
+    window = _frequencies("cfo_window")
+    late = _frequencies("cfo_window", "next")
+    assert abs(window[0] - 2e-3) < 5e-4 and window[1:] == [0.0, 0.0]
+    assert late[0] == window[0] and abs(late[1] - 2e-3) < 5e-4 and late[2] == 0.0
+    case = _case("cfo_window")
+    assert case["packets"][0] == case["next"]["packets"][0]
+    assert case["packets"][2] == case["next"]["packets"][2]
+    assert (case["packets"][1] >> 32) > 2 * (case["next"]["packets"][1] >> 32)
+    assert case["output"][:768] == case["next"]["output"][:768]
+    assert case["output"][1536:] == case["next"]["output"][1536:]
+    assert case["output"][768:1536] != case["next"]["output"][768:1536]
+    posted = [n for n, entry in enumerate(case["input"]) if (entry >> 35) & 1]
+    words = [n for n, entry in enumerate(case["input"]) if not (entry >> 33) & 3]
+    assert words.index(posted[0] + 1) == 3168 + 63
+
     # packets past the range come out whole with a NOISE far above the others
     past = [record >> 32 for record in _case("cfo_past")["packets"]]
     assert past[0] > 10 * past[1]
@@ -143,19 +180,18 @@ def test_frequency_cases():
 
 
 def test_cases_are_up_to_date():
-    # regenerates three small cases and compares them with the committed files
+    # regenerates four small cases and compares them with the committed files
+    fresh_names = ("single", "enable", "cfo_zero", "cfo_window")
     with tempfile.TemporaryDirectory() as scratch:
         subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "make_cases.py"),
-                        "--out", scratch, "--only", "single", "enable", "cfo_zero"],
+                        "--out", scratch, "--only", *fresh_names],
                        check=True, capture_output=True)
-        for name in ("single", "enable", "cfo_zero"):
-            for kind in KINDS:
-                with open(os.path.join(scratch, name, kind + ".hex")) as f:
-                    fresh = f.read()
-                with open(os.path.join(CASES, name, kind + ".hex")) as f:
-                    assert f.read() == fresh, (name, kind)
-        for image in ("gram", "table"):
-            with open(os.path.join(scratch, image + ".hex")) as f:
+        files = [os.path.join(name, kind + ".hex") for name in fresh_names for kind in KINDS]
+        files += [os.path.join(name, "next", kind + ".hex") for name in EITHER_NAMES
+                  for kind in OUTCOME_KINDS]
+        files += ["gram.hex", "table.hex"]
+        for name in files:
+            with open(os.path.join(scratch, name)) as f:
                 fresh = f.read()
-            with open(os.path.join(CASES, image + ".hex")) as f:
-                assert f.read() == fresh, image
+            with open(os.path.join(CASES, name)) as f:
+                assert f.read() == fresh, name
