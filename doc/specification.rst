@@ -375,35 +375,53 @@ packet whose F comes out exactly zero has the base's decisions and
 Area
 ~~~~
 
-No synthesis of the final revision has been run, so the figures below are
-estimates from comparable parts of the base.
+No synthesis of the final revision has been run, so every figure below is
+an estimate. The derotator and the phase unit come from a trial synthesis of
+their arithmetic alone, written as plain RTL and taken through the steps of
+``flow/synth.tcl`` (Booth multipliers, Han-Carlson adders, flop mapping and
+ABC on sky130_fd_sc_hd at ss 1.60 V 100 C). It ran outside the project flow,
+without control logic and with no timing report. The other two parts are
+estimated from comparable parts of the base.
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - cells
-   * - derotator: eight 8 x 13 products, rounding, saturation, output stage
-     - 2,800
-   * - phase: a 16 x 13 product (low 22 bits), the adder for the second
-       sample, two quarter-table lookups of 257 entries
-     - 1,500
+     - source
+   * - derotator: eight 8 x 13 products, rounding, saturation, output
+       register
+     - 3,974
+     - trial synthesis
+   * - phase unit: a 16 x 13 product (low 22 bits), the adder for the
+       second sample, four quarter-table lookups of 257 entries (C and S
+       for each of the two samples), C and S registers
+     - 2,202
+     - trial synthesis
    * - frequency registers, reader select, ``CFO_CTRL`` and ``FREQUENCY``
      - 500
+     - comparable parts
    * - estimator: window and product ops, operand shift, normalization,
        arctangent, program
      - 1,500
+     - comparable parts
    * - total
-     - 6,300
+     - 8,176
+     -
 
-That is 5.6% of the base's 112,172 synthesized cells, below the 8% of the
-statement of work.
-Run base-7 fills the frozen outline to 43.6% after the clock tree. At the
-base's own 13.6 um2 of placed area per synthesized cell (run base-5,
-1,531,066 um2 for 112,172 cells), one point of utilization is 2,570 cells.
-The estimate then gives 46.0%, 8% would give 47.1%, and the
-limit of 48% leaves room for 11,300 cells. The logic sits on the buffer's
-read side, in the room that the floorplan leaves west of the equalizer.
+That is 7.3% of the base's 112,172 synthesized cells, within the 8% of the
+statement of work. The limit of 48% applies to the final layout, so we count
+from the routed base. Run base-7's routed database fills the frozen outline
+to 44.2%: 1,552,215 um2 of standard cells, from the record of its routing,
+over the 3,510,984 um2 of the frozen core less the macros and the keep-out.
+That is 13.84 um2 per synthesized cell, so one point of utilization is 2,537
+cells. The estimate then gives 47.4%, and 8% more logic would give 47.7%.
+
+The room left under 48% is 0.57 point, about 1,440 cells, and the final
+revision's timing and hold repair must fit in it. For scale, base-7 grew by
+0.6 point from the clock tree (43.6%) to the routed database, and its final
+layout still misses setup by 4.50 ns. The logic sits on the buffer's read
+side, in the room that the floorplan leaves west of the equalizer.
 
 .. include:: units/signal.rst
 .. include:: units/pbuf.rst
