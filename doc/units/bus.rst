@@ -14,12 +14,15 @@ Access flow
 ~~~~~~~~~~~
 
 ``ahb`` decodes the address phase at once. A transfer with ``ahb_hsize`` other
-than 2, an unaligned address or an address outside the map (0x028 to 0x3FC)
-gets the two-cycle ERROR without crossing, and so does every access while the
-core is seen in reset. IDLE and BUSY get the zero-wait OKAY that the slave
-gives whenever it has no data phase. A legal read flips the request toggle at
-the end of its address phase. A legal write waits one cycle, takes
-``ahb_hwdata`` at the end of the first data cycle and flips the toggle then.
+than 2, an unaligned address or an address outside the map gets the
+two-cycle ERROR without crossing, and so does every access while the core is
+seen in reset. The unmapped addresses are 0x028 to 0x3FC in the base and
+0x030 to 0x3FC in the final revision, whose ``CFO_CTRL`` and ``FREQUENCY``
+take 0x028 and 0x02C and cross like the other registers. IDLE and BUSY get
+the zero-wait OKAY that the slave gives whenever it has no data phase. A
+legal read flips the request toggle at the end of its address phase. A legal
+write waits one cycle, takes ``ahb_hwdata`` at the end of the first data
+cycle and flips the toggle then.
 The data phase holds ``ahb_hreadyout`` low until the acknowledge arrives, and
 ends with OKAY and ``ahb_hrdata``, or with ERROR when ``regs`` set
 ``bridge_err``.
@@ -258,6 +261,15 @@ phase between them drifts through the whole run, and its start is random.
 outcome of every access from a model of the register map. The bench acts as
 an AHB master with back-to-back transfers, cancels the next transfer after
 some ERROR first cycles, and checks the form of every response.
+
+``gen_vectors.py --revision final`` writes the final revision's program
+instead: ``ID`` reads 0x444D0002, ``CFO_CTRL`` and ``FREQUENCY`` are read,
+written, reset and met by the reset trials, each ``S`` line also sets the
+frequency input, and the ERROR cases start at 0x030. ``run.sh`` runs the
+base program only, because the final revision's ``regs`` and ``ahb`` are not
+written yet. The final program has only been run against the base RTL, where
+it fails as it must: 505 errors with seed 1, starting with the read of ``ID``
+and the ERROR answers at 0x028 and 0x02C.
 
 The program covers the reset values, every register read and write, writes to
 read-only registers, all ERROR cases, windows at their bounds and with

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 """Write the access program and expected outcomes for the bus unit bench."""
 
+import argparse
 import random
-import sys
 from pathlib import Path
 
-BLOCK_ID = 0x444D0001
+BLOCK_ID = {"base": 0x444D0001, "final": 0x444D0002}
 CTRL = 0x000
 STATUS = 0x004
 IRQ_STATUS = 0x008
@@ -16,15 +16,25 @@ DISCARD_COUNT = 0x018
 NOISE = 0x01C
 EST_CYCLES = 0x020
 ID = 0x024
+CFO_CTRL = 0x028
+FREQUENCY = 0x02C
 TABLE = 0x400
 GRAM = 0x800
 HCLK_PS = 20000
 
 
 class BusModel:
-    """Register map and windows as seen from the AHB port."""
+    """Register map and windows as seen from the AHB port.
 
-    def __init__(self):
+    The final revision adds CFO_CTRL and FREQUENCY, so its unmapped range
+    starts at 0x030 instead of 0x028.
+    """
+
+    def __init__(self, revision="base"):
+        self.final = revision == "final"
+        self.block_id = BLOCK_ID[revision]
+        self.map_end = 0x030 if self.final else 0x028
+        self.frequency = 0
         self.table = {}
         self.gram = {}
         self.idle = 1
@@ -41,6 +51,7 @@ class BusModel:
         self.pkt_count = 0
         self.cut_count = 0
         self.discard_count = 0
+        self.correct = 0
 
     def event(self, mask):
         self.irq_status |= mask
@@ -58,7 +69,7 @@ class BusModel:
 
     def access(self, write, addr, wdata, size=2):
         """Return (error, read data) and apply the access."""
-        if size != 2 or addr & 3 or (0x028 <= addr < TABLE):
+        if size != 2 or addr & 3 or (self.map_end <= addr < TABLE):
             return 1, 0
         if addr >= TABLE:
             if self.enable or not self.idle:
@@ -75,6 +86,8 @@ class BusModel:
                 self.irq_status &= ~wdata & 7
             elif addr == IRQ_MASK:
                 self.irq_mask = wdata & 7
+            elif addr == CFO_CTRL:
+                self.correct = wdata & 1
             return 0, 0
         values = {
             CTRL: self.enable,
@@ -86,15 +99,19 @@ class BusModel:
             DISCARD_COUNT: self.discard_count,
             NOISE: self.noise,
             EST_CYCLES: self.est_cycles,
-            ID: BLOCK_ID,
+            ID: self.block_id,
         }
+        if self.final:
+            values[CFO_CTRL] = self.correct
+            values[FREQUENCY] = (self.frequency - ((self.frequency >> 15) << 16)) & 0xFFFFFFFF
         return 0, values[addr]
 
 
 class Program:
-    def __init__(self, seed):
+    def __init__(self, seed, revision="base"):
         self.rng = random.Random(seed)
-        self.model = BusModel()
+        self.model = BusModel(revision)
+        self.final = self.model.final
         self.lines = []
         self.crossings = 0
 
@@ -118,10 +135,16 @@ class Program:
     def write(self, addr, wdata, **kw):
         self.access(1, addr, wdata, **kw)
 
-    def status(self, idle, run, est_busy, noise, est_cycles):
+    def status(self, idle, run, est_busy, noise, est_cycles, frequency=None):
         m = self.model
         m.idle, m.run, m.est_busy, m.noise, m.est_cycles = idle, run, est_busy, noise, est_cycles
-        self.emit("S", idle, run, est_busy, f"{noise:08x}", f"{est_cycles:04x}")
+        if not self.final:
+            self.emit("S", idle, run, est_busy, f"{noise:08x}", f"{est_cycles:04x}")
+            return
+        if frequency is not None:
+            m.frequency = frequency
+        self.emit("S", idle, run, est_busy, f"{noise:08x}", f"{est_cycles:04x}",
+                  f"{m.frequency:04x}")
 
     def event(self, mask):
         self.model.event(mask)
@@ -134,7 +157,7 @@ class Program:
         self.emit("D", cycles)
 
     def read_all_registers(self):
-        for addr in range(0, 0x028, 4):
+        for addr in range(0, self.model.map_end, 4):
             self.read(addr)
 
     def random_window_address(self):
@@ -157,15 +180,26 @@ class Program:
         for addr in (STATUS, PKT_COUNT, CUT_COUNT, DISCARD_COUNT, NOISE, EST_CYCLES, ID):
             self.write(addr, self.rng.getrandbits(32))
             self.read(addr)
+        if self.final:
+            for value in (1, 0, 0xFFFFFFFF, 0xFFFFFFFE, 3):
+                self.write(CFO_CTRL, value)
+                self.read(CFO_CTRL)
+            self.write(FREQUENCY, self.rng.getrandbits(32))
+            self.read(FREQUENCY)
+            self.write(CFO_CTRL, 0)
         self.write(IRQ_MASK, 0)
 
     def status_inputs(self):
-        for _ in range(8):
+        for number in range(8):
+            frequency = None
+            if self.final:
+                frequency = (0x7FFF, 0x8000, 0xFFFF, 0x0001)[number] if number < 4 \
+                    else self.rng.getrandbits(16)
             self.status(self.rng.getrandbits(1), self.rng.getrandbits(1), self.rng.getrandbits(1),
-                        self.rng.getrandbits(32), self.rng.getrandbits(16))
-            for addr in (STATUS, NOISE, EST_CYCLES):
+                        self.rng.getrandbits(32), self.rng.getrandbits(16), frequency)
+            for addr in (STATUS, NOISE, EST_CYCLES) + ((FREQUENCY,) if self.final else ()):
                 self.read(addr)
-        self.status(1, 0, 0, 0x12345678, 0x0BCD)
+        self.status(1, 0, 0, 0x12345678, 0x0BCD, 0xFF4D if self.final else None)
 
     def error_cases(self):
         for size in (0, 1, 3, 4, 5, 6, 7):
@@ -174,7 +208,15 @@ class Program:
         for base in (CTRL, IRQ_MASK, ID, TABLE, 0x7FC, GRAM, 0xFFC):
             for offset in (1, 2, 3):
                 self.access(self.rng.getrandbits(1), base + offset, self.rng.getrandbits(32))
-        for addr in (0x028, 0x02C, 0x040, 0x100, 0x200, 0x3F0, 0x3FC):
+        unmapped = (0x028, 0x02C, 0x040, 0x100, 0x200, 0x3F0, 0x3FC)
+        if self.final:
+            unmapped = (0x030, 0x034, 0x040, 0x100, 0x200, 0x3F0, 0x3FC)
+            for size in (0, 1, 3):
+                self.access(self.rng.getrandbits(1), CFO_CTRL, 1, size=size)
+            for offset in (1, 2, 3):
+                self.access(1, CFO_CTRL + offset, 1)
+            self.read(CFO_CTRL)
+        for addr in unmapped:
             self.write(addr, self.rng.getrandbits(32))
             self.read(addr)
         self.read(ID)
@@ -294,6 +336,8 @@ class Program:
         else:
             if addr == CTRL:
                 self.model.enable = new
+            elif addr == CFO_CTRL:
+                self.model.correct = new
             else:
                 self.model.irq_mask = new
             self.read(addr, mode=4, alt=old)
@@ -326,6 +370,8 @@ class Program:
                 new = self.rng.getrandbits(32)
             elif addr == CTRL:
                 old, new = m.enable, 1
+            elif addr == CFO_CTRL:
+                old, new = m.correct, 1 - m.correct
             else:
                 old, new = m.irq_mask, self.rng.randrange(1, 8) | 4
             m.access(1, addr, new)
@@ -382,6 +428,8 @@ class Program:
     def resets(self, step_ps, span_ps):
         targets = [("R", ID), ("W", IRQ_MASK), ("W", TABLE + 0x80), ("R", GRAM + 0x80),
                    ("W", CTRL), ("W", GRAM + 0x84), ("R", IRQ_MASK)]
+        if self.final:
+            targets += [("W", CFO_CTRL), ("R", FREQUENCY)]
         self.write(TABLE + 0x80, 0x11111111)
         self.write(GRAM + 0x80, 0x22222222)
         self.write(GRAM + 0x84, 0x33333333)
@@ -423,8 +471,13 @@ class Program:
 
 
 def main():
-    out = Path(sys.argv[1]) if len(sys.argv) > 1 else Path(__file__).with_name("vectors.txt")
-    program = Program(seed=20250)
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("out", nargs="?", type=Path)
+    parser.add_argument("--revision", choices=("base", "final"), default="base")
+    args = parser.parse_args()
+    final = args.revision == "final"
+    out = args.out or Path(__file__).with_name("vectors_final.txt" if final else "vectors.txt")
+    program = Program(seed=20250, revision=args.revision)
     program.build()
     header = [
         "# generated by tests/unit/bus/gen_vectors.py, do not edit",
@@ -435,6 +488,9 @@ def main():
         "# I htrans sel | S idle run busy noise cycles",
         "# E mask | C mask evt before k | K irq | D cycles | T kind offset_ps op addr wdata rdata | P",
     ]
+    if final:
+        header[0] = "# generated by tests/unit/bus/gen_vectors.py --revision final, do not edit"
+        header[5] = "# I htrans sel | S idle run busy noise cycles frequency"
     out.write_text("\n".join(header + program.lines) + "\n")
     print(f"{out}: {len(program.lines)} operations")
 
