@@ -75,7 +75,8 @@ named by their plusargs (``+test=workload`` is the run ``test=workload``).
      - A frequency register for each reader, double-buffered with the taps,
        the angle taken as frequency times sample index, and a raw path for the
        frequency step.
-     - final-revision run with different offsets in back-to-back packets
+     - ``cfo_back_to_back`` (different offsets in back-to-back packets),
+       which no bench runs yet
    * - 7
      - The cell budgets left out the multipliers, so the design came to about
        46,000 cells and 12 taps could not reach 38,000.
@@ -155,3 +156,104 @@ named by their plusargs (``+test=workload`` is the run ``test=workload``).
        then ``IDLE`` rises. Input is discarded until a new ``smp_sop`` after
        the demodulator runs again.
      - ``test=disable``
+
+Final revision
+--------------
+
+A review of the final revision's specification worked its cases through in
+the same way and found faults 15 to 17. Rows 18 to 20 are the places where
+the specification had already departed from the plan's final revision, each
+with the failing case that the specification gives. None of the final
+revision's RTL exists yet, so no bench of it covers these rows. Figures of
+the form "a model that ..." come from runs of the reference model with that
+one step changed, outside the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 15
+     - The bus rule for ``CFO_CTRL`` near word 63 left out the crossing.
+       ``regs`` writes the register in the cycle in which it takes the
+       request, and the response comes 60 to 100 ns later. A write taken in
+       the cycle after word 63 still reaches that packet's estimate, but its
+       response comes after word 63 was taken, where the rule said "only
+       from the next packet". A bench written from the interface would
+       expect the packet uncorrected and get it corrected.
+     - medium
+     - The rule has a window. A response before word 63 is offered applies
+       to that packet, one more than 2 Tc + 5 Th (124 ns) after word 63 is
+       taken only from the next, and in between either can happen.
+     - ``cfo_window``, a posted write answered 44 to 120 ns after word 63
+       with both outcomes listed, checked by the model self-tests. No bench
+       runs it yet.
+   * - 16
+     - The area check started from 43.6% after the clock tree, although
+       the 48% limit applies to the final layout, and it counted two table
+       lookups where two samples need C and S each. From the routed base
+       (44.2%, 2,537 cells a point) its own 6,300 cells give 46.7%, not
+       46.0%. A trial synthesis of the arithmetic gives 3,974 cells for the
+       derotator (2,800 planned) and 2,202 for the phase unit (1,500).
+     - medium
+     - The estimate counts from the routed base with four lookups and the
+       trial-synthesis figures: 8,176 cells and 47.4%, which leaves 0.57
+       point (about 1,440 cells) for timing and hold repair.
+     - Nothing yet. The first synthesis of the final revision and the
+       utilization check of its layout will replace the estimate.
+   * - 17
+     - The bus unit section still had ``ahb`` answer 0x028 to 0x3FC with
+       ERROR without crossing, and the bus unit model used the same rule. An
+       ``ahb`` built from it refuses ``CFO_CTRL`` and ``FREQUENCY``, so
+       ``CORRECT`` can never be set.
+     - low
+     - The final revision's ``ahb`` leaves only 0x030 to 0x3FC unmapped,
+       and ``gen_vectors.py`` has ``--revision final``.
+     - Bus unit bench on the base program (10 runs pass). The final
+       program fails on the base RTL with 505 errors and no bench runs it
+       on the final RTL yet.
+   * - 18
+     - The plan estimated the frequency at one lag (about 130 complex
+       MACs). That fails whenever the main path is off the lag. On a single
+       path at delay 6 with no offset and 16 dB, lag 8 gives 3.3e-3 and
+       3.6e-3 cycles per sample and 1,692 symbol errors in two packets,
+       where the base and 16 lags give none.
+     - high
+     - P is summed over the 16 lags of the LS estimate, 1,536 complex MACs
+       in 768 ops. The step adds 812 cycles, and ``EST_CYCLES`` at 24 taps
+       is 5,154 against the bound of 6,000.
+     - ``python3 -m model.cfo`` (the delay-6 figures) and the self-test
+       ``test_estimate_on_clean_channels``, which a single-lag step fails by
+       1.0e-3 to 3.5e-3 cycles per sample on the delay-4 path. No bench
+       runs the ``cfo_`` cases yet.
+   * - 19
+     - The plan switched each reader's frequency with the taps. The taps
+       swap at the start of a packet's second slot, but the equalizer reads
+       word 62 in the first, which would then be turned with the previous
+       packet's frequency.
+     - low
+     - The equalizer frequency is copied from the estimator's at
+       ``read_start``, one slot before the taps. The next ``est_start``
+       comes at least one cycle later.
+     - No case shows it. A model that turns word 62 with the previous
+       frequency changes no byte of ``cfo_back_to_back``, ``cfo_range`` or
+       ``cfo_drift`` at 12 taps, and at 24 taps only equalizer outputs 0 and
+       1. Only a check of the equalizer's input words can cover it, and no
+       bench has one yet.
+   * - 20
+     - The plan put the frequency step just ahead of the LS step. The
+       correlation reads rotated words, so with the step after it the
+       correlation reads words turned by zero, and the LS estimate sees a
+       channel that turns through the preamble.
+     - high
+     - The frequency step opens the program, and the first correlation
+       fetch waits for the frequency (25 cycles and the derotator's fetch
+       latency).
+     - Self-tests ``test_first_rotated_read_waits_for_the_frequency`` and
+       ``test_estimator_reads_its_preamble_turned_back``. In ``cfo_range`` a
+       model whose LS estimate reads the words unrotated differs in 525 and
+       644 of 768 bytes of packets 1 and 4. No bench runs the case yet.

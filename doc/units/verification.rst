@@ -158,9 +158,11 @@ covers.
      - 12
 
 Finding 5 (tie-off pins), 7 (cell budgets), 9 (floorplan) and 10 (loop-phase
-assertion) are not bench matters. Finding 6 belongs to the final revision.
-Its case with different frequency offsets in consecutive packets is
-``cfo_back_to_back`` in ``tests/cases``, which no bench runs yet.
+assertion) are not bench matters, and neither is finding 16 (the final
+revision's area). Findings 6, 15 and 18 to 20 belong to the final revision,
+whose cases (``cfo_back_to_back``, ``cfo_window`` and the other ``cfo_``
+cases in ``tests/cases``) no bench runs yet. Finding 17 belongs to the bus
+unit test.
 
 Resets in traffic
 ~~~~~~~~~~~~~~~~~
