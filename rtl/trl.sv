@@ -345,8 +345,18 @@ module trl (
     assign nu_copy[q]        = nu_chosen;
   end
 
-  logic phase_clk;
-  logic frequency_clk;
+  // Each half of nu is an array of its own, because the halves are written
+  // on different gated clocks and a reader that infers memories cannot map
+  // one array with two write clocks.
+  logic               phase_clk;
+  logic               frequency_clk;
+  logic signed [15:0] lower_nu [8];
+  logic signed [15:0] upper_nu [8];
+
+  for (genvar q = 0; q < 8; q++) begin : g_nu
+    assign nu[q]     = lower_nu[q];
+    assign nu[q + 8] = upper_nu[q];
+  end
 
   clock_gate u_phase_gate (
     .clk         (clk),
@@ -360,7 +370,7 @@ module trl (
       theta[q] <= state_error[q] ? theta_copy[q] : theta_next[q];
     end
     for (int q = 0; q < 8; q++) begin
-      nu[q] <= state_error[q] ? nu_copy[q] : nu_next[q];
+      lower_nu[q] <= state_error[q] ? nu_copy[q] : nu_next[q];
     end
   end
 
@@ -373,7 +383,7 @@ module trl (
 
   always_ff @(posedge frequency_clk) begin
     for (int q = 8; q < STATES; q++) begin
-      nu[q] <= state_error[q] ? nu_copy[q] : nu_next[q - 8];
+      upper_nu[q - 8] <= state_error[q] ? nu_copy[q] : nu_next[q - 8];
     end
   end
 
@@ -468,8 +478,10 @@ module trl (
 
     assign lookup_value[j] = {sine, cosine};
 
+    // own register for each gated clock
     for (genvar g = 1; g < 4; g++) begin : g_store
-      logic table_clk;
+      logic        table_clk;
+      logic [23:0] stored_value;
 
       clock_gate u_table_gate (
         .clk         (clk),
@@ -479,8 +491,10 @@ module trl (
       );
 
       always_ff @(posedge table_clk) begin
-        table_value[j][g] <= {sine, cosine};
+        stored_value <= {sine, cosine};
       end
+
+      assign table_value[j][g] = stored_value;
     end
   end
 
@@ -637,9 +651,11 @@ module trl (
   // Shared multipliers, two per state: branch products cos Cr and sin Ci,
   // phase-error products (~sin) Cr and cos Ci.
   for (genvar q = 0; q < STATES; q++) begin : g_multiply
-    logic        product_clk;
-    logic [17:0] real_product;
-    logic [17:0] imag_product;
+    logic               product_clk;
+    logic [17:0]        real_product;
+    logic [17:0]        imag_product;
+    logic signed [17:0] stored_real;
+    logic signed [17:0] stored_imag;
 
     clock_gate u_product_gate (
       .clk         (clk),
@@ -665,9 +681,12 @@ module trl (
     );
 
     always_ff @(posedge product_clk) begin
-      product_real[q] <= real_product;
-      product_imag[q] <= imag_product;
+      stored_real <= real_product;
+      stored_imag <= imag_product;
     end
+
+    assign product_real[q] = stored_real;
+    assign product_imag[q] = stored_imag;
   end
 
   // Predecessor metrics, chosen in the path-sum cycle of each candidate
@@ -709,7 +728,8 @@ module trl (
     // compare of cycle 4 has read the first of each pair before the second
     // is stored.
     for (genvar g = 0; g < 2; g++) begin : g_store
-      logic path_clk;
+      logic        path_clk;
+      logic [15:0] stored_path;
 
       clock_gate u_path_gate (
         .clk         (clk),
@@ -719,8 +739,10 @@ module trl (
       );
 
       always_ff @(posedge path_clk) begin
-        path[q][g] <= path_sum[21:6];
+        stored_path <= path_sum[21:6];
       end
+
+      assign path[q][g] = stored_path;
     end
   end
 
