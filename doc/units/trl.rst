@@ -391,6 +391,15 @@ start cycle.
      - output registers
      - cycle 11
 
+No array is written on two gated clocks. The two halves of nu are the
+arrays ``lower_nu`` and ``upper_nu``, and the products, the table values of
+cycles 1 to 3 and the path sums are held in registers declared in the
+generate block of their own gate (``stored_real``, ``stored_imag``,
+``stored_value`` and ``stored_path``), which drive the arrays that the rest
+of the unit reads. A tool that infers memories from the RTL cannot map an
+array with several write clocks, while the synthesis script reads every
+array as registers.
+
 The assertions ``copy_reaches_phase`` and ``phase_held_between_steps``
 check that the phases which the lookups of a step read are those written by
 the survivor copy of the step before, and ``first_lookup_from_filter`` and
