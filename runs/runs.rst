@@ -199,6 +199,46 @@ standard-cell area.
      - 46,712 (routing check); 62,604 drc markers
      - 1,533,520 (sign-off's cell area)
      - base-7-routing.rst
+   * - base-9a (scratch)
+     - 69b3a9b (freeze)
+     - global routing, density 0.50 routability-driven, adjustments 0.45, 0.35, 0.1, 0.1 (stopped on overflow)
+     - +0.030 (after the tree)
+     - 0
+     - 0.039
+     - 109 (met3 66, met4 41, met2 2)
+     - not routed
+     -
+     - base-9-trials.rst
+   * - base-9b (scratch)
+     - 69b3a9b (freeze)
+     - global routing, density 0.45, adjustments 0.45, 0.35, 0.1, 0.1 (stopped on overflow)
+     - +0.242 (after the tree)
+     - 0
+     - 0.042
+     - 342 (207 gcells, bay above ``u_surv1``)
+     - not routed
+     -
+     - base-9-trials.rst
+   * - base-9c (scratch)
+     - 69b3a9b (freeze)
+     - detailed placement failed (DPL-0036) on a 30% density limit over the bay
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     - base-9-trials.rst
+   * - base-9d (scratch)
+     - 69b3a9b (freeze)
+     - global routing of base-9b's placement, adjustments 0.45, 0.35, 0, 0
+     - -0.671 (global-route parasitics)
+     - -10.9
+     - 0.001
+     - 0
+     - not routed
+     -
+     - base-9-trials.rst
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``
 (here by the whole run of base-7's final layout); later whole runs are held

@@ -1,7 +1,10 @@
 # Small layout picture of a checkpoint: openroad -python -exit scripts/layout_png.py, with ODB and PNG set.
 # Standard-cell density is grey, SRAM macros blue, the keep-out red; registers of each unit are tinted.
 # Fill and decap cells are left out. With VIOLATIONS set to sign-off's routing/violations.txt, each
-# pixel that holds a violation is drawn black.
+# pixel that holds a violation is drawn black; with CONGESTION set to a global-routing congestion
+# report, each gcell over capacity is drawn black. With WIRE=1 the grey shows the estimated signal-wire
+# density instead of the cell density: each net's half perimeter spread evenly over its pins' bounding
+# box, from white at none to black at WIRE_FULL um of wire per um2 (default 10).
 import os
 import re
 import struct
@@ -42,13 +45,45 @@ for inst in block.getInsts():
         tint[y][x] = UNIT_COLOURS[unit]
 
 pixel_area = (1 / scale) ** 2
+wire = os.environ.get("WIRE") == "1"
+if wire:
+    full = float(os.environ.get("WIRE_FULL", "10"))
+    micron = block.getDbUnitsPerMicron()
+    density = [[0.0] * WIDTH for _ in range(height)]
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+            continue
+        points = [iterm.getBBox() for iterm in net.getITerms()]
+        for bterm in net.getBTerms():
+            points += [pin.getBBox() for pin in bterm.getBPins()]
+        if len(points) < 2:
+            continue
+        x0 = min(box.xMin() for box in points)
+        x1 = max(box.xMax() for box in points)
+        y0 = min(box.yMin() for box in points)
+        y1 = max(box.yMax() for box in points)
+        half_perimeter = (x1 - x0 + y1 - y0) / micron
+        px0, px1 = int(x0 * scale), min(WIDTH - 1, int(x1 * scale))
+        py0, py1 = int(y0 * scale), min(height - 1, int(y1 * scale))
+        share = half_perimeter / ((px1 - px0 + 1) * (py1 - py0 + 1) * pixel_area / micron ** 2)
+        for y in range(py0, py1 + 1):
+            line = density[y]
+            for x in range(px0, px1 + 1):
+                line[x] += share
+    values = sorted(value for line in density for value in line if value > 0)
+    print(f"wire density: median {values[len(values) // 2]:.2f}, 99th percentile {values[int(len(values) * 0.99)]:.2f}, "
+          f"highest {values[-1]:.2f} um per um2")
 rows = []
 for y in range(height - 1, -1, -1):
     row = bytearray([0])
     for x in range(WIDTH):
-        fill = min(1.0, area[y][x] / pixel_area)
-        grey = int(255 - 150 * fill)
-        colour = tint[y][x] or (grey, grey, grey)
+        if wire:
+            grey = int(15 * (1 - min(1.0, density[y][x] / full))) * 17
+            colour = (grey, grey, grey)
+        else:
+            fill = min(1.0, area[y][x] / pixel_area)
+            grey = int(255 - 150 * fill)
+            colour = tint[y][x] or (grey, grey, grey)
         row += bytes(colour)
     rows.append(row)
 
@@ -78,6 +113,18 @@ if os.environ.get("VIOLATIONS"):
             rows[height - 1 - y][1 + 3 * x:4 + 3 * x] = bytes((0, 0, 0))
             marked += 1
     print(f"{marked} violations drawn")
+
+if os.environ.get("CONGESTION"):
+    with open(os.environ["CONGESTION"]) as handle:
+        text = handle.read()
+    boxes = re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text)
+    if len(boxes) != text.count("violation type"):
+        raise SystemExit("unparsed entries in the congestion report")
+    micron = block.getDbUnitsPerMicron()
+    for found in boxes:
+        x0, y0, x1, y1 = (int(float(value) * micron) for value in found)
+        paint(odb.Rect(x0, y0, x1, y1), (0, 0, 0), True)
+    print(f"{len(boxes)} gcells over capacity drawn")
 
 def chunk(kind, data):
     return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
