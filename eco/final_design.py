@@ -1,0 +1,30 @@
+#!/usr/bin/env python3
+"""Writes the final revision's design JSON, whose RTL is the patched copy of the base sources.
+
+    python3 eco/final_design.py build/final/src > build/final/design.json
+
+The copy's own design.json lists its files relative to the copy, and sign-off reads paths from the
+project's root, so the RTL and the flow's files are named inside the copy. The bench, its cases, the
+specification and the model are the project's own.
+"""
+
+import json
+import os
+import sys
+
+
+def main(copy):
+    design = json.load(open(os.path.join(copy, "design.json")))
+    design["files"] = [os.path.join(copy, path) for path in design["files"]]
+    design["inc"] = [os.path.join(copy, path) for path in design["inc"]]
+    design["flow"]["config"] = os.path.join(copy, design["flow"]["config"])
+    design["flow"]["sdc"] = [os.path.join(copy, path) for path in design["flow"]["sdc"]]
+    for path in design["files"] + [design["flow"]["config"]] + design["flow"]["sdc"]:
+        if not os.path.exists(path):
+            sys.exit(f"final_design: {path} is missing")
+    json.dump(design, sys.stdout, indent=2)
+    sys.stdout.write("\n")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1])
