@@ -181,3 +181,38 @@ xcheck:
 
 scancheck:
 	scripts/scan_shift_check.sh
+
+# Final revision, an ECO on the base: the base sources are copied to build/final/src and eco/final.patch
+# is applied to the copy, so the targets above still rebuild the base. The patch must apply exactly, with
+# no fuzz and no offset. build/final/design.json names the patched RTL for sign-off, and synthesis runs
+# flow/synth.tcl inside the copy, into build/final/src/build/flow/synth.
+FINAL := build/final
+FINAL_SRC := $(FINAL)/src
+FINAL_SYNTH := $(FINAL_SRC)/build/flow/synth
+
+.PHONY: final_src final_synth final_unit
+final_src: $(FINAL)/design.json
+$(FINAL)/inputs.sha: $(RTL) design.json $(wildcard flow/*) $(wildcard constraints/*) eco/final.patch \
+	eco/final_design.py FORCE
+	$(stamp)
+$(FINAL)/design.json: $(FINAL)/inputs.sha
+	rm -rf $(FINAL_SRC)
+	mkdir -p $(FINAL_SRC)
+	cp -r rtl flow constraints design.json $(FINAL_SRC)/
+	patch -d $(FINAL_SRC) -p1 --batch --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/eco/final.patch \
+		| tee $(FINAL)/patch.log
+	! grep -E "offset|fuzz|FAILED|reject" $(FINAL)/patch.log
+	python3 eco/final_design.py $(FINAL_SRC) > $@
+
+# synthesis of the final revision, with the base's SRAM views
+final_synth: $(FINAL_SYNTH)/demod.v
+$(FINAL_SYNTH)/demod.v: $(FINAL)/design.json $(VIEWS)
+	mkdir -p $(FINAL_SYNTH)
+	ln -sfn ../../../../flow/views $(FINAL_SRC)/build/flow/views
+	cd $(FINAL_SRC) && yosys -q -l build/flow/synth/synth.log -c flow/synth.tcl
+	cd $(FINAL_SRC) && python3 flow/unit_report.py build/flow/synth/stat.json > build/flow/synth/units.txt
+	cat $(FINAL_SYNTH)/units.txt
+
+# unit benches of the final revision's new logic against the reference model
+final_unit: $(FINAL)/design.json
+	eco/unit/run.sh
