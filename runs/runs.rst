@@ -199,6 +199,16 @@ standard-cell area.
      - 46,712 (routing check); 62,604 drc markers
      - 1,533,520 (sign-off's cell area)
      - base-7-routing.rst
+   * - final-1
+     - base with eco/final.patch of e12bc07
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1,097,335 synthesized (119,548 cells), +5.35% on the base
+     - final-1-synthesis.rst
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``
 (here by the whole run of base-7's final layout); later whole runs are held
