@@ -239,6 +239,16 @@ standard-cell area.
      - not routed
      -
      - base-9-trials.rst
+   * - final-1
+     - base with eco/final.patch of e12bc07
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1,097,335 synthesized (119,548 cells), +5.35% on the base
+     - final-1-synthesis.rst
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``
 (here by the whole run of base-7's final layout); later whole runs are held
