@@ -181,3 +181,18 @@ xcheck:
 
 scancheck:
 	scripts/scan_shift_check.sh
+
+# The synthesized netlist against that of the frozen RTL (69b3a9b), built from its own archive. The
+# name map pairs the u_trl arrays that 990ba86 split by write clock.
+FROZEN := 69b3a9b
+FROZEN_DIR := build/frozen-$(FROZEN)
+.PHONY: equiv_frozen
+$(FROZEN_DIR)/build/flow/synth/demod.v:
+	rm -rf $(FROZEN_DIR)
+	mkdir -p $(FROZEN_DIR)
+	git archive $(FROZEN) | tar -x -C $(FROZEN_DIR)
+	$(MAKE) -C $(FROZEN_DIR) synth
+
+equiv_frozen: $(FROZEN_DIR)/build/flow/synth/demod.v $(B)/synth/demod.v
+	scripts/equiv_netlists.sh $(FROZEN_DIR)/build/flow/synth/demod.v $(B)/synth/demod.v \
+		tests/cases/equiv_frozen/names.txt build/equiv_frozen 2>&1 | tee build/equiv_frozen.log

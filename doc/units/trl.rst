@@ -400,6 +400,20 @@ of the unit reads. A tool that infers memories from the RTL cannot map an
 array with several write clocks, while the synthesis script reads every
 array as registers.
 
+The split changes no gate of the synthesized netlist's function. ``make
+equiv_frozen`` synthesizes the frozen RTL (69b3a9b) from its own archive
+under ``build/`` and runs ``scripts/equiv_netlists.sh`` on the two netlists.
+The script cuts every flop into a state input and a next-state output,
+renames the flops of the five old arrays by
+``tests/cases/equiv_frozen/names.txt``, turns each clock gate into the load
+enable of its flops, cuts the SRAMs out, and has ABC's ``cec`` compare the
+outputs, the SRAM inputs and the next states. Because the proof holds in
+every state, the two netlists behave alike from any common start. On the
+RTL of 990ba86 it paired 14,706 flops and proved all 15,167 outputs equal in
+157 s after the two syntheses (14 s of it in ``cec``), 6 min 55 s for the
+target from an empty ``build/``. It fails when one NAND gate of the new
+netlist is made a NOR, or when two names of the map are swapped.
+
 The assertions ``copy_reaches_phase`` and ``phase_held_between_steps``
 check that the phases which the lookups of a step read are those written by
 the survivor copy of the step before, and ``first_lookup_from_filter`` and

@@ -156,6 +156,7 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | `make handoff` | on to the clock tree, routing, the ECO stage, fill, the final database, GDS, DEF, netlists, SDC, LEF abstract, and SPEF and Liberty for each corner in `build/flow/final/`; the base (run base-7) has been through routing (capped) and the ECO stage; fill, GDS and the views have run on the routed database without the ECO stage |
 | `make signoff` | everything from the sources, then `signoff run signoff/demod.toml` and the own checks, with its log in `build/signoff/make_signoff.log`; started once from an empty `build/` and stopped during global placement once the uncapped router was seen not to converge; not run to its end yet |
 | `make check`, `make xcheck`, `make scancheck`, `make clock_report` | the own checks (below) |
+| `make equiv_frozen` | synthesizes the frozen RTL (69b3a9b) from its archive in `build/frozen-69b3a9b/` and proves the current synthesized netlist equal to it with `scripts/equiv_netlists.sh` (`doc/units/trl.rst`) |
 | `python3 -m tests.model` | the model's self-tests |
 | `python3 scripts/make_cases.py` | rewrites `tests/cases/` from the model |
 | `sh tests/unit/UNIT/run.sh` | one unit bench (est, eq, mf, bmp, trl, trb, dout, pbuf, bus) |
