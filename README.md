@@ -116,14 +116,15 @@ incremental global route took 33 minutes. Synthesis counts `flow/settings.tcl`
 among its inputs, so every floorplan setting re-synthesizes: a `make
 clock_report` after later floorplan settings ran synthesis again,
 and its netlist was not byte-equal to the one that run base-7 placed (the
-difference was not examined). Sign-off's mutants check did not
-try its survivors for equivalence, for the same unmapped arrays that stop
-the rtl check. Four mutants of the default draw survive (est.sv lines 398,
-432 and 965, regs.sv line 106), which `tb/README.rst` argues change no
-output, one of them proved by Yosys and the others only argued and tried
-with random stimulus; the bench's twelve runs took 74 to 96 s together on a
-loaded machine, against 40 s; and `make place` takes 49 minutes, so CI
-takes about an hour against the aim of 20 minutes.
+difference was not examined). Of the four mutants of the default draw
+that pass every bench run, sign-off's mutants check proves three equivalent
+since the RTL of 990ba86 (est.sv lines 398 and 432, regs.sv line 106). The
+fourth (est.sv line 965, the accumulator's load enable) stays a survivor,
+which `tb/README.rst` argues changes no output, so no test can catch it;
+that argument was only tried with random stimulus, not proved. The bench's
+twelve runs took 74 to 96 s together on a loaded machine, against 40 s, and
+`make place` takes 49 minutes, so CI takes about an hour against the aim of
+20 minutes.
 
 ## Layout of the repository
 
