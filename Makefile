@@ -1,8 +1,9 @@
 # Golconda-DEMOD: synthesis, the flow to GDS, the hand-off views and sign-off.
 #
-# A stage reruns when the content of its inputs changes. Each stage has a stamp holding the hashes of
-# its inputs, which is rewritten only when a hash differs, and the stage's own output depends on the
-# stamp alone.
+# A stage reruns when the content of its own scripts and settings changes, or when the stage before it
+# has run again. Its stamp holds the hashes of the scripts and settings files that it reads and is
+# rewritten only when a hash differs, so a new date alone reruns nothing. The stamps are taken under
+# make -n too (the + in their recipe), which therefore names exactly the stages that would run.
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -13,144 +14,178 @@ B := build/flow
 THREADS := 8
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc
-VIEWS := $(B)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(B)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
-	$(B)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(B)/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
 
 define stamp
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
++@mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+# Settings files of each stage. A stage reads only these (FLOW_SETTINGS, see flow/settings.tcl) and its
+# stamp hashes them. Every OpenROAD stage reads the kit and the layers through flow/common.tcl, which
+# sets the routing layers and the wire models of the parasitic estimates, so a layer change reruns
+# everything from the floorplan. The stages that call check_stage read the power grid's file for the
+# names of the supply nets. Otherwise a stage reads its own file and:
+#   pdn       the floorplan's macro halo
+#   place     synthesis's buffer cell for the port buffers
+#   cts       the repair margins, shared with the ECO stage
+#   route     the antenna diode of global routing
+#   eco       the diode, the antenna rounds of detailed routing, and extraction for its parasitics
+S := flow/settings
+OPENROAD_SETTINGS := $(S)/kit.tcl $(S)/layers.tcl
+SYNTH_SETTINGS := $(S)/kit.tcl $(S)/synth.tcl
+FLOORPLAN_SETTINGS := $(OPENROAD_SETTINGS) $(S)/floorplan.tcl
+SCAN_SETTINGS := $(OPENROAD_SETTINGS)
+TAP_SETTINGS := $(OPENROAD_SETTINGS) $(S)/tap.tcl
+PDN_SETTINGS := $(OPENROAD_SETTINGS) $(S)/floorplan.tcl $(S)/pdn.tcl
+GPLACE_SETTINGS := $(OPENROAD_SETTINGS) $(S)/place.tcl
+STITCH_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/scan.tcl
+PLACE_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/synth.tcl
+CTS_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/cts.tcl $(S)/repair.tcl
+GROUTE_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/groute.tcl
+ROUTE_SETTINGS := $(OPENROAD_SETTINGS) $(S)/groute.tcl $(S)/route.tcl
+ECO_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/groute.tcl $(S)/route.tcl $(S)/repair.tcl $(S)/eco.tcl \
+	$(S)/extraction.tcl
+FINISH_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/finish.tcl
+GDS_SETTINGS := $(S)/kit.tcl
+CORNER_SETTINGS := $(OPENROAD_SETTINGS) $(S)/extraction.tcl
 
 .PHONY: all views synth floorplan scan tap pdn gplace stitch place cts groute route eco finish gds corners handoff \
 	check early clock_report signoff clean FORCE
 all: handoff
 
-# SRAM views, run-time copies of the kit's
+# A stage that writes several files is known to make by the first of them, since make -n (GNU make 4.4)
+# does not follow a grouped target on to the stages after it.
+
+# SRAM views, run-time copies of the kit's LEF and Liberty files
+VIEWS := $(B)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 views: $(VIEWS)
 $(B)/views/inputs.sha: flow/views.tcl FORCE
 	$(stamp)
-$(VIEWS) &: $(B)/views/inputs.sha
+$(VIEWS): $(B)/views/inputs.sha
 	tclsh flow/views.tcl $(B)/views
 
 # synthesis
 synth: $(B)/synth/demod.v
-$(B)/synth/inputs.sha: $(RTL) flow/synth.tcl flow/unit_report.py flow/settings.tcl $(VIEWS) FORCE
+$(B)/synth/inputs.sha: design.json $(RTL) flow/synth.tcl flow/unit_report.py flow/settings.tcl $(SYNTH_SETTINGS) FORCE
 	$(stamp)
-$(B)/synth/demod.v: $(B)/synth/inputs.sha
-	yosys -q -l $(B)/synth/synth.log -c flow/synth.tcl
+$(B)/synth/demod.v: $(B)/synth/inputs.sha $(VIEWS)
+	FLOW_SETTINGS="$(SYNTH_SETTINGS)" yosys -q -l $(B)/synth/synth.log -c flow/synth.tcl
 	python3 flow/unit_report.py $(B)/synth/stat.json > $(B)/synth/units.txt
 	cat $(B)/synth/units.txt
 
 # floorplan: outline, macros, keep-out, pins
 floorplan: $(B)/1_floorplan.odb
-$(B)/1_floorplan.sha: $(B)/synth/demod.v flow/floorplan.tcl $(COMMON) FORCE
+$(B)/1_floorplan.sha: flow/floorplan.tcl $(COMMON) $(FLOORPLAN_SETTINGS) FORCE
 	$(stamp)
-$(B)/1_floorplan.odb: $(B)/1_floorplan.sha
-	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(B)/1_floorplan.log
+$(B)/1_floorplan.odb: $(B)/1_floorplan.sha $(B)/synth/demod.v
+	FLOW_SETTINGS="$(FLOORPLAN_SETTINGS)" $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(B)/1_floorplan.log
 
 # scan flops
 scan: $(B)/2_scan.odb
-$(B)/2_scan.sha: $(B)/1_floorplan.odb flow/scan.tcl $(COMMON) FORCE
+$(B)/2_scan.sha: flow/scan.tcl $(COMMON) $(SCAN_SETTINGS) FORCE
 	$(stamp)
-$(B)/2_scan.odb: $(B)/2_scan.sha
-	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(B)/2_scan.log
+$(B)/2_scan.odb: $(B)/2_scan.sha $(B)/1_floorplan.odb
+	FLOW_SETTINGS="$(SCAN_SETTINGS)" $(OPENROAD) flow/scan.tcl 2>&1 | tee $(B)/2_scan.log
 
 # tap cells
 tap: $(B)/3_tap.odb
-$(B)/3_tap.sha: $(B)/2_scan.odb flow/tap.tcl $(COMMON) FORCE
+$(B)/3_tap.sha: flow/tap.tcl $(COMMON) $(TAP_SETTINGS) FORCE
 	$(stamp)
-$(B)/3_tap.odb: $(B)/3_tap.sha
-	$(OPENROAD) flow/tap.tcl 2>&1 | tee $(B)/3_tap.log
+$(B)/3_tap.odb: $(B)/3_tap.sha $(B)/2_scan.odb
+	FLOW_SETTINGS="$(TAP_SETTINGS)" $(OPENROAD) flow/tap.tcl 2>&1 | tee $(B)/3_tap.log
 
 # power grid
 pdn: $(B)/4_pdn.odb
-$(B)/4_pdn.sha: $(B)/3_tap.odb flow/pdn.tcl $(COMMON) FORCE
+$(B)/4_pdn.sha: flow/pdn.tcl $(COMMON) $(PDN_SETTINGS) FORCE
 	$(stamp)
-$(B)/4_pdn.odb: $(B)/4_pdn.sha
-	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(B)/4_pdn.log
+$(B)/4_pdn.odb: $(B)/4_pdn.sha $(B)/3_tap.odb
+	FLOW_SETTINGS="$(PDN_SETTINGS)" $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(B)/4_pdn.log
 
 # global placement
 gplace: $(B)/5_gplace.odb
-$(B)/5_gplace.sha: $(B)/4_pdn.odb flow/gplace.tcl $(COMMON) FORCE
+$(B)/5_gplace.sha: flow/gplace.tcl $(COMMON) $(GPLACE_SETTINGS) FORCE
 	$(stamp)
-$(B)/5_gplace.odb: $(B)/5_gplace.sha
-	$(OPENROAD) flow/gplace.tcl 2>&1 | tee $(B)/5_gplace.log
+$(B)/5_gplace.odb: $(B)/5_gplace.sha $(B)/4_pdn.odb
+	FLOW_SETTINGS="$(GPLACE_SETTINGS)" $(OPENROAD) flow/gplace.tcl 2>&1 | tee $(B)/5_gplace.log
 
 # scan chains
 stitch: $(B)/6_stitch.odb
-$(B)/6_stitch.sha: $(B)/5_gplace.odb flow/stitch.tcl $(COMMON) FORCE
+$(B)/6_stitch.sha: flow/stitch.tcl $(COMMON) $(STITCH_SETTINGS) FORCE
 	$(stamp)
-$(B)/6_stitch.odb: $(B)/6_stitch.sha
-	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(B)/6_stitch.log
+$(B)/6_stitch.odb: $(B)/6_stitch.sha $(B)/5_gplace.odb
+	FLOW_SETTINGS="$(STITCH_SETTINGS)" $(OPENROAD) flow/stitch.tcl 2>&1 | tee $(B)/6_stitch.log
 
 # port buffers, repair and detailed placement
 place: $(B)/7_place.odb
-$(B)/7_place.sha: $(B)/6_stitch.odb flow/place.tcl $(COMMON) FORCE
+$(B)/7_place.sha: flow/place.tcl $(COMMON) $(PLACE_SETTINGS) FORCE
 	$(stamp)
-$(B)/7_place.odb: $(B)/7_place.sha
-	$(OPENROAD) flow/place.tcl 2>&1 | tee $(B)/7_place.log
+$(B)/7_place.odb: $(B)/7_place.sha $(B)/6_stitch.odb
+	FLOW_SETTINGS="$(PLACE_SETTINGS)" $(OPENROAD) flow/place.tcl 2>&1 | tee $(B)/7_place.log
 
 # clock trees and repair against them
 cts: $(B)/8_cts.odb
-$(B)/8_cts.sha: $(B)/7_place.odb flow/cts.tcl scripts/clock_report.tcl $(COMMON) FORCE
+$(B)/8_cts.sha: flow/cts.tcl scripts/clock_report.tcl $(COMMON) $(CTS_SETTINGS) FORCE
 	$(stamp)
-$(B)/8_cts.odb: $(B)/8_cts.sha
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/8_cts.log
+$(B)/8_cts.odb: $(B)/8_cts.sha $(B)/7_place.odb
+	FLOW_SETTINGS="$(CTS_SETTINGS)" $(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/8_cts.log
 
 # global routing, repair on its parasitics, antennas
 groute: $(B)/9_groute.odb
-$(B)/9_groute.sha: $(B)/8_cts.odb flow/groute.tcl $(COMMON) FORCE
+$(B)/9_groute.sha: flow/groute.tcl $(COMMON) $(GROUTE_SETTINGS) FORCE
 	$(stamp)
-$(B)/9_groute.odb: $(B)/9_groute.sha
-	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(B)/9_groute.log
+$(B)/9_groute.odb: $(B)/9_groute.sha $(B)/8_cts.odb
+	FLOW_SETTINGS="$(GROUTE_SETTINGS)" $(OPENROAD) flow/groute.tcl 2>&1 | tee $(B)/9_groute.log
 
 # detailed routing
 route: $(B)/10_route.odb
-$(B)/10_route.sha: $(B)/9_groute.odb flow/route.tcl flow/route_common.tcl $(COMMON) FORCE
+$(B)/10_route.sha: flow/route.tcl flow/route_common.tcl $(COMMON) $(ROUTE_SETTINGS) FORCE
 	$(stamp)
-$(B)/10_route.odb: $(B)/10_route.sha
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/10_route.log
+$(B)/10_route.odb: $(B)/10_route.sha $(B)/9_groute.odb
+	FLOW_SETTINGS="$(ROUTE_SETTINGS)" $(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/10_route.log
 
 # timing ECO on extracted parasitics: repair, legalization of the changed cells, routing of their nets
 eco: $(B)/10_eco.odb
-$(B)/10_eco.sha: $(B)/10_route.odb flow/eco.tcl flow/extract.tcl flow/route_common.tcl $(COMMON) FORCE
+$(B)/10_eco.sha: flow/eco.tcl flow/extract.tcl flow/route_common.tcl $(COMMON) $(ECO_SETTINGS) FORCE
 	$(stamp)
-$(B)/10_eco.odb: $(B)/10_eco.sha
-	CORNER=slow STAGE=10_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(B)/10_eco_slow.log
-	CORNER=fast STAGE=10_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(B)/10_eco_fast.log
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/10_eco.log
+$(B)/10_eco.odb: $(B)/10_eco.sha $(B)/10_route.odb
+	CORNER=slow STAGE=10_route FLOW_SETTINGS="$(ECO_SETTINGS)" $(OPENROAD) flow/extract.tcl 2>&1 | tee $(B)/10_eco_slow.log
+	CORNER=fast STAGE=10_route FLOW_SETTINGS="$(ECO_SETTINGS)" $(OPENROAD) flow/extract.tcl 2>&1 | tee $(B)/10_eco_fast.log
+	FLOW_SETTINGS="$(ECO_SETTINGS)" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/10_eco.log
 
 # fill, final database, DEF, netlists, SDC and LEF abstract
 F := $(B)/final
-FINAL := $(F)/demod.odb $(F)/demod.def $(F)/demod.v $(F)/demod.pg.v $(F)/demod.sdc $(F)/demod.lef
-finish: $(FINAL)
-$(F)/inputs.sha: $(B)/10_eco.odb flow/finish.tcl $(COMMON) FORCE
+finish: $(F)/demod.odb
+$(F)/inputs.sha: flow/finish.tcl $(COMMON) $(FINISH_SETTINGS) FORCE
 	$(stamp)
-$(FINAL) &: $(F)/inputs.sha
-	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/11_finish.log
+$(F)/demod.odb: $(F)/inputs.sha $(B)/10_eco.odb
+	FLOW_SETTINGS="$(FINISH_SETTINGS)" $(OPENROAD) flow/finish.tcl 2>&1 | tee $(B)/11_finish.log
 
 # GDS from the DEF with the cells' and the SRAMs' layouts
 gds: $(F)/demod.gds
-$(F)/gds.sha: $(F)/demod.def flow/gds.tcl flow/stream.py flow/settings.tcl $(VIEWS) FORCE
+$(F)/gds.sha: flow/gds.tcl flow/stream.py flow/settings.tcl $(GDS_SETTINGS) FORCE
 	$(stamp)
-$(F)/demod.gds: $(F)/gds.sha
-	tclsh flow/gds.tcl 2>&1 | tee $(B)/12_gds.log
+$(F)/demod.gds: $(F)/gds.sha $(F)/demod.odb $(VIEWS)
+	FLOW_SETTINGS="$(GDS_SETTINGS)" tclsh flow/gds.tcl 2>&1 | tee $(B)/12_gds.log
 
 # SPEF and Liberty timing model, one session per corner
-CORNER_VIEWS := $(F)/demod_ss_100C_1v60.spef $(F)/demod_ss_100C_1v60.lib $(F)/demod_ff_n40C_1v95.spef $(F)/demod_ff_n40C_1v95.lib
-corners: $(CORNER_VIEWS)
-$(F)/corners.sha: $(F)/demod.odb flow/corner.tcl $(COMMON) FORCE
+corners: $(F)/demod_ss_100C_1v60.spef
+$(F)/corners.sha: flow/corner.tcl $(COMMON) $(CORNER_SETTINGS) FORCE
 	$(stamp)
-$(CORNER_VIEWS) &: $(F)/corners.sha
-	CORNER=slow $(OPENROAD) flow/corner.tcl 2>&1 | tee $(B)/13_slow.log
-	CORNER=fast $(OPENROAD) flow/corner.tcl 2>&1 | tee $(B)/13_fast.log
+$(F)/demod_ss_100C_1v60.spef: $(F)/corners.sha $(F)/demod.odb
+	CORNER=slow FLOW_SETTINGS="$(CORNER_SETTINGS)" $(OPENROAD) flow/corner.tcl 2>&1 | tee $(B)/13_slow.log
+	CORNER=fast FLOW_SETTINGS="$(CORNER_SETTINGS)" $(OPENROAD) flow/corner.tcl 2>&1 | tee $(B)/13_fast.log
 
 handoff: finish gds corners
 
-# clock skew and insertion delay of the final layout, on its extracted parasitics
-clock_report: $(CORNER_VIEWS)
+# Clock skew and insertion delay of the final layout on its extracted parasitics. The report builds
+# nothing: it reads the database and the SPEF that make handoff left, and stops when a SPEF is missing
+# or older than the database.
+CLOCK_SPEF := $(F)/demod_ss_100C_1v60.spef $(F)/demod_ff_n40C_1v95.spef
+clock_report:
+	@for spef in $(CLOCK_SPEF); do \
+	    [ -f $(F)/demod.odb ] && [ $$spef -nt $(F)/demod.odb ] || \
+	    { echo "clock_report: $$spef is missing or older than $(F)/demod.odb (make corners)"; exit 1; }; \
+	done
 	$(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(B)/clock_report.log
 
 # floorplan and scan targets of the design with its clock tree

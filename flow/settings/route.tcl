@@ -1,0 +1,3 @@
+# Detailed routing
+
+set route_antenna_rounds 3

@@ -1,0 +1,4 @@
+# Scan chains
+
+set scan_chains 8
+set core_chains 7
