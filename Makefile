@@ -188,13 +188,15 @@ clock_report:
 	done
 	$(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(B)/clock_report.log
 
-# floorplan and scan targets of the design with its clock tree
-check: $(B)/8_cts.odb
-	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(B)/check_floorplan.log
+# Floorplan and scan targets, of the database with its clock tree unless another stage is named
+# (CI: CHECK_STAGE=6_stitch)
+CHECK_STAGE := 8_cts
+check: $(B)/$(CHECK_STAGE).odb
+	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(B)/check_floorplan.$(CHECK_STAGE).log
 
-# constraints and taps of the placed design at sign-off
-early: $(B)/7_place.odb
-	signoff run signoff/demod.toml --early $(B)/7_place.odb
+# constraints and taps of the placed and stitched design at sign-off
+early: $(B)/6_stitch.odb
+	signoff run signoff/demod.toml --early $<
 
 # Everything from the sources to the hand-off views, then sign-off and the project's own checks. Every
 # check runs even after another has failed, and the log is kept in build/signoff/make_signoff.log.

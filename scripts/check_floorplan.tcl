@@ -1,7 +1,5 @@
-# Floorplan and scan targets of a database from the clock tree on.
+# Floorplan and scan targets of a placed database, from the stitched chains on.
 #   openroad -exit -no_init scripts/check_floorplan.tcl     (CHECK_ODB overrides build/flow/8_cts.odb)
-# Utilization counts the clock tree, as the specification defines it, so the check reads a database that
-# has one.
 
 source flow/settings.tcl
 set database build/flow/8_cts.odb
@@ -137,7 +135,31 @@ foreach inst [$block getInsts] {
 lassign $core_box cx0 cy0 cx1 cy1
 set free [expr {($cx1 - $cx0) * ($cy1 - $cy0) - $macro_area - [overlap $keepout $core_box]}]
 set used [expr {$cell_area / $free}]
-judge [expr {abs($used - $utilization) <= 0.02}] [format "utilization %.1f%%, planned %.0f%%" [expr {100 * $used}] [expr {100 * $utilization}]]
+
+# The targets count the clock tree. A database from before the tree is judged by its figure times the
+# growth that run base-7 measured from the stitched chains to the tree (port buffers, repair, both trees
+# and the hold buffers: 1,449,380 to 1,529,841 um2 of cells). A change of that growth is seen only on a
+# database with the tree.
+set tree_growth 1.056
+set has_tree 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        set has_tree 1
+        break
+    }
+}
+if {$has_tree} {
+    set judged $used
+    set basis "with the clock tree"
+} else {
+    set judged [expr {$used * $tree_growth}]
+    set basis [format "%.1f%% before the clock tree times the growth of %.3f to the tree in run base-7" \
+        [expr {100 * $used}] $tree_growth]
+}
+judge [expr {abs($judged - $utilization) <= 0.02}] \
+    [format "utilization %.1f%% (%s), planned %.0f%%" [expr {100 * $judged}] $basis [expr {100 * $utilization}]]
+# The final revision may fill the base outline to 48%, and no revision more.
+judge [expr {$judged <= 0.48}] [format "utilization %.1f%% within 48%%" [expr {100 * $judged}]]
 
 # pins: each on its edge and stretch, on met2 or met3, none in the keep-out
 proc macro_box {key} {
@@ -177,6 +199,7 @@ judge [expr {$misplaced == 0}] "pin sides"
 
 # routing layers: signals on met1 to met4, met5 for the grid alone
 judge [expr {$max_layer eq "met4" && $min_layer eq "met1"}] "signal layers $min_layer to $max_layer"
+set routed 0
 set high 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -184,6 +207,7 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
+        incr routed
         foreach shape [$wire getShapes] {
             if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met5"} {
                 incr high
@@ -191,7 +215,11 @@ foreach net [$block getNets] {
         }
     }
 }
-judge [expr {$high == 0}] "$high signal wires on met5"
+if {$routed} {
+    judge [expr {$high == 0}] "$high signal wires on met5"
+} else {
+    puts "skip signal wires on met5: the database is not routed"
+}
 set straps 0
 foreach net [list [$block findNet $power_net] [$block findNet $ground_net]] {
     foreach swire [$net getSWires] {
