@@ -1,0 +1,14 @@
+# Global routing and antenna repair
+
+# Pin access takes met1 and met2 tracks that the global router would otherwise count as free, so part of
+# their capacity is taken off. With none taken off, base-7's guides put 41% of the demand on met1 and the
+# detailed router left 305,594 violations. met3 and met4 stay whole: with 0.1 taken off them the same
+# placement overflowed 342 times at the bay above u_surv1 (base-9b), with none it had no overflow
+# (base-9d). These apply to global routing only, so the placer never reads them.
+set routing_adjustments {met1 0.45 met2 0.35 met3 0 met4 0}
+set congestion_iterations 100
+
+# antennas
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_margin 30
