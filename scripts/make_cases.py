@@ -187,6 +187,11 @@ def case_cfo_cut(rng):
             + word_entries(first[cpm.PACKET_LENGTH:cut_end]) + word_entries(last))
 
 
+def case_cfo_workload(rng):
+    # the stream of the workload case, which is case 0
+    return [correct_entry(1)] + case_workload(np.random.default_rng(CASE_SEED))
+
+
 # name, builder, outcome of the final revision
 CASES = (
     ("workload", case_workload, False),
@@ -203,6 +208,7 @@ CASES = (
     ("cfo_zero", case_cfo_zero, True),
     ("cfo_toggle", case_cfo_toggle, True),
     ("cfo_cut", case_cfo_cut, True),
+    ("cfo_workload", case_cfo_workload, True),
 )
 
 
