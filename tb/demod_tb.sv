@@ -10,6 +10,9 @@ module demod_tb;
   localparam int ESTIMATE_BOUND = 6000;
   localparam int CACHE_LOAD_BOUND = 512;
   localparam int NOISE_WORD = 900;
+  localparam int KEPT_WORD = 40;
+  localparam int FREQUENCY_STEP_CYCLES = 812;
+  localparam int STEP_TOLERANCE = 16;
 
   // case storage
   localparam int MAX_INPUTS = 16384;
@@ -27,9 +30,12 @@ module demod_tb;
   localparam logic [11:0] NOISE = 12'h01C;
   localparam logic [11:0] EST_CYCLES = 12'h020;
   localparam logic [11:0] ID = 12'h024;
+  localparam logic [11:0] CFO_CTRL = 12'h028;
+  localparam logic [11:0] FREQUENCY = 12'h02C;
   localparam logic [11:0] TABLE_BASE = 12'h400;
   localparam logic [11:0] GRAM_BASE = 12'h800;
-  localparam logic [31:0] ID_VALUE = 32'h444D0001;
+  localparam logic [31:0] ID_BASE = 32'h444D0001;
+  localparam logic [31:0] ID_FINAL = 32'h444D0002;
 
   localparam logic [31:0] STATUS_IDLE = 32'h1;
   localparam logic [31:0] STATUS_RUN = 32'h2;
@@ -46,6 +52,10 @@ module demod_tb;
 
   // run options
   string test_name = "workload";
+  string revision = "base";
+  bit    final_revision = 1'b0;
+  logic [31:0] id_value = ID_BASE;
+  logic [11:0] first_unmapped = 12'h028;
   string cases_dir = "tests/cases";
   int    seed = 1;
   real   clk_period = 12.0;
@@ -172,6 +182,8 @@ module demod_tb;
   logic [63:0] packets_b [MAX_PACKETS];
   logic [31:0] counts_a [6];
   logic [31:0] counts_b [6];
+  logic [31:0] frequency_a [MAX_PACKETS];
+  logic [31:0] frequency_b [MAX_PACKETS];
   int          offset_a [MAX_PACKETS];
   int          offset_b [MAX_PACKETS];
 
@@ -193,6 +205,17 @@ module demod_tb;
 
   function automatic int packet_offset(int slot, int index);
     return slot == 0 ? offset_a[index] : offset_b[index];
+  endfunction
+
+  function automatic logic [31:0] frequency_record(int slot, int index);
+    return slot == 0 ? frequency_a[index] : frequency_b[index];
+  endfunction
+
+  // FREQUENCY as read: bits [31:16] copy bit 15
+  function automatic logic [31:0] frequency_value(int slot, int index);
+    logic [15:0] value;
+    value = frequency_record(slot, index)[15:0];
+    return {{16{value[15]}}, value};
   endfunction
 
   task automatic load_images();
@@ -217,16 +240,22 @@ module demod_tb;
       if (slot == 0) counts_a[i] = 32'hFFFFFFFF;
       else counts_b[i] = 32'hFFFFFFFF;
     end
+    for (int i = 0; i < MAX_PACKETS; i++) begin
+      if (slot == 0) frequency_a[i] = 32'hFFFFFFFF;
+      else frequency_b[i] = 32'hFFFFFFFF;
+    end
     if (slot == 0) begin
       $readmemh({path, "/counts.hex"}, counts_a);
       $readmemh({path, "/input.hex"}, input_a);
       $readmemh({path, "/packets.hex"}, packets_a);
       $readmemh({path, "/output.hex"}, output_a);
+      $readmemh({path, "/frequency.hex"}, frequency_a);
     end else begin
       $readmemh({path, "/counts.hex"}, counts_b);
       $readmemh({path, "/input.hex"}, input_b);
       $readmemh({path, "/packets.hex"}, packets_b);
       $readmemh({path, "/output.hex"}, output_b);
+      $readmemh({path, "/frequency.hex"}, frequency_b);
     end
     if (case_count(slot, 0) == 32'hFFFFFFFF || case_count(slot, 0) > MAX_INPUTS
         || case_count(slot, 1) > MAX_BYTES || case_count(slot, 2) > MAX_PACKETS) begin
@@ -240,6 +269,20 @@ module demod_tb;
     end
     if (offset != int'(case_count(slot, 1))) begin
       fatal({"case ", name, ": packet byte counts do not add up"});
+    end
+
+    // The frequency file gives a value exactly where the packet file gives NOISE.
+    for (int p = 0; p < int'(case_count(slot, 2)); p++) begin
+      if (frequency_record(slot, p)[31:17] != 0 || frequency_record(slot, p)[16] != packet_record(slot, p)[17]) begin
+        fatal($sformatf("case %s: frequency entry %0d missing or not matching the packet file", name, p));
+      end
+    end
+
+    // A CFO_CTRL entry exists only for the final revision.
+    for (int e = 0; e < int'(case_count(slot, 0)); e++) begin
+      if (input_entry(slot, e)[34] && !final_revision) begin
+        fatal({"case ", name, " writes CFO_CTRL and holds for the final revision only (+revision=final)"});
+      end
     end
     $display("case %s: %0d entries, %0d bytes, %0d packets", name, case_count(slot, 0),
              case_count(slot, 1), case_count(slot, 2));
@@ -482,9 +525,53 @@ module demod_tb;
   // One single transfer. With now set, the address phase is driven at once,
   // otherwise at the next falling edge of hclk. aborted is set when hresetn
   // falls before the transfer ends.
+  //
+  // Every access runs in the master process below, so that Verilator builds
+  // the transfer once instead of inlining it at each of the bench's accesses.
+  // Callers queue for the process in the order in which they arrive.
+  bit          access_requested = 1'b0;
+  bit          access_claimed = 1'b0;
+  bit          access_write;
+  logic [11:0] access_address;
+  logic [31:0] access_wdata;
+  logic [2:0]  access_size;
+  bit          access_now;
+  logic [31:0] access_rdata;
+  bit          access_error;
+  bit          access_aborted;
+
   task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             input logic [2:0] size, output logic [31:0] rdata, output bit error,
                             output bit aborted, input bit now = 1'b0);
+    while (access_claimed) begin
+      wait (!access_claimed);
+    end
+    access_claimed = 1'b1;
+    access_write = write;
+    access_address = address;
+    access_wdata = wdata;
+    access_size = size;
+    access_now = now;
+    access_requested = 1'b1;
+    wait (!access_requested);
+    rdata = access_rdata;
+    error = access_error;
+    aborted = access_aborted;
+    access_claimed = 1'b0;
+  endtask
+
+  initial begin : master
+    forever begin
+      wait (access_requested);
+      transfer(access_write, access_address, access_wdata, access_size, access_rdata, access_error,
+               access_aborted, access_now);
+      access_requested = 1'b0;
+    end
+  end
+
+  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                          input logic [2:0] size, output logic [31:0] rdata, output bit error,
+                          output bit aborted, input bit now);
     int waited;
     bus_acquire();
     rdata = 32'd0;
@@ -690,22 +777,143 @@ module demod_tb;
 
   bit noise_checks = 1'b1;
   int noise_checked = 0;
+  int frequency_checked = 0;
+  int kept_checked = 0;
 
+  // register values as read at word 900, by packet of the case
+  logic [31:0] noise_read [MAX_PACKETS];
+  logic [31:0] cycles_read [MAX_PACKETS];
+  logic [31:0] frequency_read [MAX_PACKETS];
+  bit          cycles_valid [MAX_PACKETS];
+
+  // FREQUENCY loads with NOISE and EST_CYCLES when an estimate ends.
   task automatic check_noise(input int slot, input int index);
     logic [63:0] record;
     logic [31:0] data;
     record = packet_record(slot, index);
     if (record[17]) begin
       noise_checked++;
-      expect_read(NOISE, 32'hFFFFFFFF, record[63:32], $sformatf("NOISE of packet %0d", index));
+      reg_read(NOISE, data);
+      noise_read[index] = data;
+      if (data !== record[63:32]) begin
+        fail($sformatf("NOISE of packet %0d: %03x reads %08x, expected %08x", index, NOISE, data, record[63:32]));
+      end
       reg_read(EST_CYCLES, data);
+      cycles_read[index] = data;
+      cycles_valid[index] = 1'b1;
       if (data == 0 || data > ESTIMATE_BOUND) begin
         fail($sformatf("EST_CYCLES of packet %0d is %0d", index, data));
+      end
+      if (final_revision) begin
+        frequency_checked++;
+        reg_read(FREQUENCY, data);
+        frequency_read[index] = data;
+        if (data !== frequency_value(slot, index)) begin
+          fail($sformatf("FREQUENCY of packet %0d: %03x reads %08x, expected %08x", index, FREQUENCY, data,
+                         frequency_value(slot, index)));
+        end
       end
     end
   endtask
 
+  // The last finished estimate, which NOISE, EST_CYCLES and FREQUENCY hold in
+  // the final revision until the next one ends. A cut that aborts an estimate
+  // leaves them as they were, and a core reset clears them. A packet cut
+  // without a listed NOISE counts as aborted only when it was cut before its
+  // word 63 or less than ABORT_SURE_CYCLES after it, which no estimator
+  // program can finish in; otherwise the registers are taken as unknown.
+  localparam int ABORT_SURE_CYCLES = 512;
+
+  bit          open_packet = 1'b0;
+  int          open_slot = 0;
+  int          open_index = 0;
+  int          open_word63_cycle = -1;
+  bit          kept_known = 1'b1;
+  bit          kept_cycles_known = 1'b1;
+  logic [31:0] kept_noise = 32'd0;
+  logic [31:0] kept_cycles = 32'd0;
+  logic [31:0] kept_frequency = 32'd0;
+
+  task automatic close_packet(input int end_cycle);
+    logic [63:0] record;
+    if (!open_packet) begin
+      return;
+    end
+    record = packet_record(open_slot, open_index);
+    if (record[17]) begin
+      kept_known = 1'b1;
+      kept_noise = record[63:32];
+      kept_frequency = frequency_value(open_slot, open_index);
+      kept_cycles_known = cycles_valid[open_index];
+      kept_cycles = cycles_read[open_index];
+    end else if (open_word63_cycle >= 0 && end_cycle - open_word63_cycle >= ABORT_SURE_CYCLES) begin
+      kept_known = 1'b0;
+    end
+    open_packet = 1'b0;
+  endtask
+
+  always @(negedge rst_n) begin
+    open_packet = 1'b0;
+    kept_known = 1'b1;
+    kept_cycles_known = 1'b1;
+    kept_noise = 32'd0;
+    kept_cycles = 32'd0;
+    kept_frequency = 32'd0;
+  end
+
+  task automatic check_kept(input string when);
+    logic [31:0] data;
+    if (!kept_known) begin
+      return;
+    end
+    kept_checked++;
+    reg_read(NOISE, data);
+    if (data !== kept_noise) begin
+      fail($sformatf("NOISE %s reads %08x, expected %08x of the last finished estimate", when, data, kept_noise));
+    end
+    if (kept_cycles_known) begin
+      reg_read(EST_CYCLES, data);
+      if (data !== kept_cycles) begin
+        fail($sformatf("EST_CYCLES %s reads %0d, expected %0d of the last finished estimate", when, data,
+                       kept_cycles));
+      end
+    end
+    reg_read(FREQUENCY, data);
+    if (data !== kept_frequency) begin
+      fail($sformatf("FREQUENCY %s reads %08x, expected %08x of the last finished estimate", when, data,
+                     kept_frequency));
+    end
+  endtask
+
+  int cfo_writes = 0;
+
+  // Every play runs in the source process below, so that Verilator builds its
+  // body once instead of inlining it at each call.
+  int play_slot = 0;
+  int play_first = 0;
+  int play_count = 0;
+  int play_first_packet = 0;
+  bit play_requested = 1'b0;
+
   task automatic play(input int slot, input int first, input int count, input int first_packet = 0);
+    source_busy = 1'b1;
+    play_slot = slot;
+    play_first = first;
+    play_count = count;
+    play_first_packet = first_packet;
+    play_requested = 1'b1;
+    wait (!play_requested);
+  endtask
+
+  initial begin : source
+    forever begin
+      wait (play_requested);
+      play_entries(play_slot, play_first, play_count, play_first_packet);
+      play_requested = 1'b0;
+    end
+  end
+
+  task automatic play_entries(input int slot, input int first, input int count, input int first_packet);
     logic [63:0] entry;
     int idle;
     source_busy = 1'b1;
@@ -723,6 +931,11 @@ module demod_tb;
           after_disable();
         end
         @(negedge clk);
+      end else if (entry[34]) begin
+        repeat (idle) @(negedge clk);
+        reg_write(CFO_CTRL, entry[31:0]);
+        cfo_writes++;
+        @(negedge clk);
       end else begin
         if (entry[32]) begin
           source_packet++;
@@ -731,6 +944,22 @@ module demod_tb;
           source_packet_word++;
         end
         send_word(entry[31:0], entry[32], idle);
+        if (entry[32]) begin
+          close_packet(cycle);
+          open_packet = 1'b1;
+          open_slot = slot;
+          open_index = source_packet;
+          open_word63_cycle = -1;
+          cycles_valid[source_packet] = 1'b0;
+        end
+        if (open_packet && source_packet_word == 63) begin
+          open_word63_cycle = cycle;
+        end
+        if (noise_checks && final_revision && open_packet && source_packet_word == KEPT_WORD) begin
+          fork
+            check_kept($sformatf("at word %0d of packet %0d", KEPT_WORD, source_packet));
+          join_none
+        end
         if (noise_checks && entry[32] == 1'b0 && source_packet >= 0 && source_packet_word == NOISE_WORD) begin
           fork
             check_noise(slot, source_packet);
@@ -823,6 +1052,10 @@ module demod_tb;
     wait_output(80000, "end of case");
     wait_status(STATUS_IDLE | STATUS_EST_BUSY, STATUS_IDLE, 80000, "IDLE at the end of the case");
     quiet = bytes_taken;
+    if (final_revision && noise_checks) begin
+      close_packet(cycle);
+      check_kept("at the end of the case");
+    end
     expect_read(PKT_COUNT, 32'hFFFFFFFF, case_count(slot, 3) + base_pkt_count, "PKT_COUNT");
     expect_read(CUT_COUNT, 32'hFFFFFFFF, case_count(slot, 4) + base_cut_count, "CUT_COUNT");
     expect_read(DISCARD_COUNT, 32'hFFFFFFFF, case_count(slot, 5) + base_discard_count + extra_discards,
@@ -886,7 +1119,7 @@ module demod_tb;
 
   task automatic setup();
     initial_reset();
-    expect_read(ID, 32'hFFFFFFFF, ID_VALUE, "ID");
+    expect_read(ID, 32'hFFFFFFFF, id_value, "ID");
     write_images();
     reg_write(IRQ_MASK, 32'h7);
     enable_and_wait();
@@ -906,9 +1139,10 @@ module demod_tb;
 
   // runs
 
-  task automatic test_workload();
+  // The workload case, or cfo_workload (the same stream with CORRECT set).
+  task automatic test_workload(input string name);
     real figure;
-    load_case(0, "workload");
+    load_case(0, name);
     watchdog_cycles = 200000;
     setup();
     ready_percent = 100;
@@ -918,15 +1152,159 @@ module demod_tb;
     if (noise_checked != int'(case_count(0, 2))) begin
       fail($sformatf("NOISE checked for %0d of %0d packets", noise_checked, case_count(0, 2)));
     end
+    print_estimates(0);
+    $display("sample port: %0d cycles of back-pressure in all, longest %0d", source_wait, source_wait_longest);
     if (eop_cycles.size() >= 4) begin
       for (int p = 1; p < eop_cycles.size(); p++) begin
         $display("packet %0d: last byte %0d cycles after the one before", p, eop_cycles[p] - eop_cycles[p - 1]);
       end
       figure = real'(eop_cycles[3] - eop_cycles[0]) / real'(3 * PACKET_WORDS);
       $display("FIGURE symbol_cycles %0.3f", figure);
+      if (figure > 8.0) begin
+        fail($sformatf("%0.3f cycles a symbol, more than the 8 of the specification", figure));
+      end
     end else begin
       fail("too few packets for the throughput figure");
     end
+  endtask
+
+  task automatic print_estimates(input int slot);
+    for (int p = 0; p < int'(case_count(slot, 2)); p++) begin
+      if (packet_record(slot, p)[17] && cycles_valid[p]) begin
+        $display("packet %0d: NOISE %0d, EST_CYCLES %0d%s", p, noise_read[p], cycles_read[p],
+                 final_revision ? $sformatf(", FREQUENCY %0d", $signed(frequency_read[p])) : "");
+      end
+    end
+  endtask
+
+  // final revision runs
+
+  task automatic require_final();
+    if (!final_revision) begin
+      fatal({"run ", test_name, " is for the final revision only (+revision=final)"});
+    end
+  endtask
+
+  // Carrier offset at sample 71.5 of each packet of a case, in cycles per
+  // sample, from the case list. NO_OFFSET marks a packet that is not
+  // estimated with the correction. Past the range the estimate wraps, so for
+  // the first packet of cfo_past the value given is +9e-3 less 1/64.
+  localparam real NO_OFFSET = 1.0;
+
+  function automatic real case_offset(input string name, input int index);
+    real offsets[$];
+    case (name)
+      "cfo_range": offsets = '{-4.0e-3, -1.0e-3, 2.0e-3, 5.0e-3};
+      "cfo_edge": offsets = '{6.0e-3, -6.0e-3};
+      "cfo_past": offsets = '{9.0e-3 - 1.0 / 64.0, 1.0e-3};
+      "cfo_drift": offsets = '{2.0e-3, 2.0e-3 + 2.4e-7 * real'(2 * PACKET_WORDS)};
+      "cfo_back_to_back": offsets = '{5.0e-3, -5.0e-3, 0.0, 2.5e-3};
+      "cfo_zero": offsets = '{0.0};
+      "cfo_toggle": offsets = '{1.0e-3, NO_OFFSET, 1.0e-3};
+      "cfo_cut": offsets = '{3.0e-3, NO_OFFSET, -3.0e-3};
+      "cfo_workload": offsets = '{1.0e-5, 1.0e-5, 1.0e-5, 1.0e-5, 1.0e-5};
+      default: offsets = {};
+    endcase
+    return index < offsets.size() ? offsets[index] : NO_OFFSET;
+  endfunction
+
+  // Estimate error allowed by the range rule of the specification: 7.4e-4
+  // without noise and three deviations of 2.4e-4 at 10 dB.
+  localparam real ESTIMATE_ERROR = 7.4e-4 + 3.0 * 2.4e-4;
+
+  task automatic check_offsets(input string name);
+    real offset;
+    real estimate;
+    for (int p = 0; p < int'(case_count(0, 2)); p++) begin
+      offset = case_offset(name, p);
+      if (!packet_record(0, p)[17] || offset == NO_OFFSET) begin
+        continue;
+      end
+      estimate = real'($signed(frequency_read[p][15:0])) / real'(1 << 22);
+      if (estimate - offset > ESTIMATE_ERROR || offset - estimate > ESTIMATE_ERROR) begin
+        fail($sformatf("packet %0d: FREQUENCY gives %0.3e cycles per sample for an offset of %0.3e", p, estimate,
+                       offset));
+      end
+    end
+  endtask
+
+  // A core reset clears CFO_CTRL and the three estimate registers.
+  task automatic reset_clears_estimate();
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_asserted_at = $realtime;
+    #(core_reset_length);
+    @(negedge clk);
+    rst_n = 1'b1;
+    #(3.0 * clk_period + 4.0 * hclk_period);
+    expect_read(CFO_CTRL, 32'hFFFFFFFF, 32'd0, "CFO_CTRL after a core reset");
+    expect_read(NOISE, 32'hFFFFFFFF, 32'd0, "NOISE after a core reset");
+    expect_read(EST_CYCLES, 32'hFFFFFFFF, 32'd0, "EST_CYCLES after a core reset");
+    expect_read(FREQUENCY, 32'hFFFFFFFF, 32'd0, "FREQUENCY after a core reset");
+  endtask
+
+  task automatic test_cfo_case(input string name, input int percent, input int limit);
+    int given;
+    logic [31:0] data;
+    require_final();
+    load_case(0, name);
+    watchdog_cycles = limit;
+    setup();
+    ready_percent = percent;
+    expect_case(0);
+    play(0, 0, int'(case_count(0, 0)));
+    finish_case(0);
+
+    given = 0;
+    for (int p = 0; p < int'(case_count(0, 2)); p++) begin
+      given += int'(packet_record(0, p)[17]);
+    end
+    if (frequency_checked != given || cfo_writes == 0) begin
+      fail($sformatf("FREQUENCY checked for %0d of %0d packets, %0d CFO_CTRL writes", frequency_checked, given,
+                     cfo_writes));
+    end
+    print_estimates(0);
+    check_offsets(name);
+
+    // With the decoder always ready, line rate needs no back-pressure.
+    if (percent == 100) begin
+      $display("sample port: %0d cycles of back-pressure in all", source_wait);
+      if (source_wait != 0) begin
+        fail($sformatf("smp_ready held back the source for %0d cycles at line rate", source_wait));
+      end
+    end
+
+    case (name)
+      "cfo_past": begin
+        // Past the range the packet closes normally with a large NOISE.
+        if (noise_read[0] < 10 * noise_read[1]) begin
+          fail($sformatf("NOISE of the wrapped packet is %0d, less than ten times the %0d of the next one",
+                         noise_read[0], noise_read[1]));
+        end
+      end
+      "cfo_toggle": begin
+        // Packets 1 and 2 see the same buffer traffic, so the frequency step
+        // alone sets their difference.
+        if ($signed(cycles_read[2] - cycles_read[1]) < FREQUENCY_STEP_CYCLES - STEP_TOLERANCE
+            || $signed(cycles_read[2] - cycles_read[1]) > FREQUENCY_STEP_CYCLES + STEP_TOLERANCE) begin
+          fail($sformatf("EST_CYCLES %0d with CORRECT set against %0d with it clear, expected %0d more",
+                         cycles_read[2], cycles_read[1], FREQUENCY_STEP_CYCLES));
+        end
+        expect_read(CFO_CTRL, 32'hFFFFFFFF, 32'd1, "CFO_CTRL at the end of the case");
+      end
+      default: ;
+    endcase
+    reset_clears_estimate();
+  endtask
+
+  task automatic test_cfo_workload();
+    require_final();
+    test_workload("cfo_workload");
+    check_offsets("cfo_workload");
+    if (source_wait != 0) begin
+      fail($sformatf("smp_ready held back the source for %0d cycles at line rate", source_wait));
+    end
+    reset_clears_estimate();
   endtask
 
   task automatic test_stall();
@@ -1310,7 +1688,7 @@ module demod_tb;
     resets_done++;
 
     // transfer A
-    if (!aborted_a && !error_a && !write_a && data_a !== ID_VALUE) begin
+    if (!aborted_a && !error_a && !write_a && data_a !== id_value) begin
       fail($sformatf("read of ID under a reset at offset %0d got OKAY with %08x", offset, data_a));
     end
     if (!core && !aborted_a && error_a) begin
@@ -1371,7 +1749,7 @@ module demod_tb;
     end
     mask_value = 32'(settled);
 
-    expect_read(ID, 32'hFFFFFFFF, ID_VALUE, "ID after a reset");
+    expect_read(ID, 32'hFFFFFFFF, id_value, "ID after a reset");
     expect_read(CTRL, 32'h1, core ? 32'd0 : 32'd1, "CTRL after a reset");
     if (core) begin
       check_irq(1'b0, "after a core reset");
@@ -1551,7 +1929,11 @@ module demod_tb;
     expect_read(DISCARD_COUNT, 32'hFFFFFFFF, 32'd0, "DISCARD_COUNT reset value");
     expect_read(NOISE, 32'hFFFFFFFF, 32'd0, "NOISE reset value");
     expect_read(EST_CYCLES, 32'hFFFFFFFF, 32'd0, "EST_CYCLES reset value");
-    expect_read(ID, 32'hFFFFFFFF, ID_VALUE, "ID");
+    expect_read(ID, 32'hFFFFFFFF, id_value, "ID");
+    if (final_revision) begin
+      expect_read(CFO_CTRL, 32'hFFFFFFFF, 32'd0, "CFO_CTRL reset value");
+      expect_read(FREQUENCY, 32'hFFFFFFFF, 32'd0, "FREQUENCY reset value");
+    end
 
     // read-only registers ignore writes
     reg_write(STATUS, 32'hFFFFFFFF);
@@ -1567,7 +1949,19 @@ module demod_tb;
     expect_read(DISCARD_COUNT, 32'hFFFFFFFF, 32'd0, "DISCARD_COUNT after a write");
     expect_read(NOISE, 32'hFFFFFFFF, 32'd0, "NOISE after a write");
     expect_read(EST_CYCLES, 32'hFFFFFFFF, 32'd0, "EST_CYCLES after a write");
-    expect_read(ID, 32'hFFFFFFFF, ID_VALUE, "ID after a write");
+    expect_read(ID, 32'hFFFFFFFF, id_value, "ID after a write");
+    if (final_revision) begin
+      reg_write(FREQUENCY, 32'hFFFFFFFF);
+      expect_read(FREQUENCY, 32'hFFFFFFFF, 32'd0, "FREQUENCY after a write");
+    end
+
+    // CFO_CTRL holds bit 0 alone
+    if (final_revision) begin
+      reg_write(CFO_CTRL, 32'hFFFFFFFF);
+      expect_read(CFO_CTRL, 32'hFFFFFFFF, 32'h1, "CFO_CTRL after writing all ones");
+      reg_write(CFO_CTRL, 32'hFFFFFFFE);
+      expect_read(CFO_CTRL, 32'hFFFFFFFF, 32'h0, "CFO_CTRL after writing all ones but bit 0");
+    end
 
     // read-write mask
     reg_write(IRQ_MASK, 32'h5);
@@ -1593,9 +1987,17 @@ module demod_tb;
       expect_error(1'b0, ID + 12'(low), 32'h0, 3'd2, "alignment");
       expect_error(1'b1, GRAM_BASE + 12'h40 + 12'(low), ~gram_image[16], 3'd2, "alignment");
     end
-    for (int address = 12'h028; address < 12'h400; address += 12'h04C) begin
+    for (int address = int'(first_unmapped); address < 12'h400; address += 12'h04C) begin
       expect_error(1'b0, 12'(address), 32'h0, 3'd2, "unmapped address");
       expect_error(1'b1, 12'(address), 32'hFFFFFFFF, 3'd2, "unmapped address");
+    end
+    if (final_revision) begin
+      expect_error(1'b0, 12'h034, 32'h0, 3'd2, "unmapped address");
+      expect_error(1'b1, 12'h034, 32'hFFFFFFFF, 3'd2, "unmapped address");
+      expect_read(CFO_CTRL, 32'hFFFFFFFF, 32'h0, "CFO_CTRL after refused writes");
+    end else begin
+      expect_error(1'b0, FREQUENCY, 32'h0, 3'd2, "FREQUENCY in the base revision");
+      expect_error(1'b1, FREQUENCY, 32'hFFFFFFFF, 3'd2, "FREQUENCY in the base revision");
     end
     expect_error(1'b0, 12'h3FC, 32'h0, 3'd2, "unmapped address");
     expect_error(1'b1, 12'h3FC, 32'h1, 3'd2, "unmapped address");
@@ -1640,9 +2042,13 @@ module demod_tb;
     expect_error(1'b1, GRAM_BASE + 12'h7FC, ~gram_image[511], 3'd2, "Gram write while enabled");
     expect_error(1'b0, GRAM_BASE + 12'h0, 32'd0, 3'd2, "Gram read while enabled");
 
-    // cuts, the estimator and IRQ_STATUS
+    // cuts, the estimator and IRQ_STATUS; in the final revision the first
+    // cut falls in the frequency step
     reg_write(IRQ_MASK, 32'h2);
     reg_write(IRQ_STATUS, 32'h7);
+    if (final_revision) begin
+      reg_write(CFO_CTRL, 32'h1);
+    end
     @(negedge clk);
     for (int i = 0; i < 80; i++) begin
       send_word(input_entry(0, i)[31:0], i == 0, 7);
@@ -1667,6 +2073,11 @@ module demod_tb;
     expect_read(PKT_COUNT, 32'hFFFFFFFF, 32'd0, "PKT_COUNT");
     reg_write(IRQ_STATUS, 32'h2);
     check_irq(1'b0, "PKT_CUT cleared");
+    if (final_revision) begin
+      expect_read(NOISE, 32'hFFFFFFFF, 32'd0, "NOISE after an estimate cut in its frequency step");
+      expect_read(EST_CYCLES, 32'hFFFFFFFF, 32'd0, "EST_CYCLES after an estimate cut in its frequency step");
+      expect_read(FREQUENCY, 32'hFFFFFFFF, 32'd0, "FREQUENCY after an estimate cut in its frequency step");
+    end
 
     // the refused window accesses changed nothing
     expect_read(TABLE_BASE + 12'h14, 32'hFFFFFFFF, table_image[5], "table word after refused writes");
@@ -1674,6 +2085,30 @@ module demod_tb;
     expect_read(GRAM_BASE + 12'h7FC, 32'hFFFFFFFF, gram_image[511], "Gram word after refused writes");
     check_table_access();
     test_mode_resets();
+    if (final_revision) begin
+      cfo_control_resets();
+    end
+  endtask
+
+  // CFO_CTRL is a core register: a fabric reset keeps it, a core reset
+  // clears it.
+  task automatic cfo_control_resets();
+    reg_write(CFO_CTRL, 32'h1);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    fabric_asserted_at = $realtime;
+    #(fabric_reset_length);
+    hresetn = 1'b1;
+    hclk_cycles(4);
+    expect_read(CFO_CTRL, 32'hFFFFFFFF, 32'h1, "CFO_CTRL after a fabric reset");
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_asserted_at = $realtime;
+    #(core_reset_length);
+    @(negedge clk);
+    rst_n = 1'b1;
+    #(3.0 * clk_period + 4.0 * hclk_period);
+    expect_read(CFO_CTRL, 32'hFFFFFFFF, 32'h0, "CFO_CTRL after a core reset");
   endtask
 
   // With test_mode high the internal resets are held off, so both resets
@@ -1683,6 +2118,9 @@ module demod_tb;
   // transfers apart, so the request toggle is 1 in one of them.
   task automatic test_mode_resets();
     reg_write(IRQ_MASK, 32'h5);
+    if (final_revision) begin
+      reg_write(CFO_CTRL, 32'h1);
+    end
     for (int round = 0; round < 2; round++) begin
       reg_write(IRQ_STATUS, 32'h7);
       @(negedge clk);
@@ -1705,8 +2143,11 @@ module demod_tb;
       hclk_cycles(4);
       expect_read(IRQ_STATUS, 32'h7, EVENT_DISCARD, $sformatf("IRQ_STATUS after resets in test mode, round %0d", round));
       expect_read(IRQ_MASK, 32'hFFFFFFFF, 32'h5, $sformatf("IRQ_MASK after resets in test mode, round %0d", round));
-      expect_read(ID, 32'hFFFFFFFF, ID_VALUE, $sformatf("ID after resets in test mode, round %0d", round));
+      expect_read(ID, 32'hFFFFFFFF, id_value, $sformatf("ID after resets in test mode, round %0d", round));
       expect_read(CTRL, 32'h1, 32'h0, $sformatf("CTRL after resets in test mode, round %0d", round));
+      if (final_revision) begin
+        expect_read(CFO_CTRL, 32'hFFFFFFFF, 32'h1, $sformatf("CFO_CTRL after resets in test mode, round %0d", round));
+      end
     end
   endtask
 
@@ -1818,7 +2259,7 @@ module demod_tb;
       fail($sformatf("read of IRQ_MASK right behind its write got %0x", second_read[2:0]));
     end
     pipelined_pair(1'b0, ID, 32'h0, IRQ_MASK, 32'h1, first_read, second_read);
-    if (first_read !== ID_VALUE) begin
+    if (first_read !== id_value) begin
       fail($sformatf("pipelined read of ID got %08x", first_read));
     end
     expect_read(IRQ_MASK, 32'h7, 32'h1, "IRQ_MASK after pipelined transfers");
@@ -1868,6 +2309,14 @@ module demod_tb;
   // main
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("revision=%s", revision));
+    if (revision == "final") begin
+      final_revision = 1'b1;
+      id_value = ID_FINAL;
+      first_unmapped = 12'h030;
+    end else if (revision != "base") begin
+      fatal({"unknown revision ", revision});
+    end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("hold_after_cut=%d", hold_release_after_cut));
@@ -1875,11 +2324,12 @@ module demod_tb;
     for (int i = 0; i < 8; i++) begin
       void'(random32());
     end
-    $display("test %s, seed %0d, clk %0.2f ns, hclk %0.2f ns", test_name, seed, clk_period, hclk_period);
+    $display("test %s, %s revision, seed %0d, clk %0.2f ns, hclk %0.2f ns", test_name, revision, seed, clk_period,
+             hclk_period);
     load_images();
 
     case (test_name)
-      "workload": test_workload();
+      "workload": test_workload("workload");
       "stall": test_stall();
       "silence": test_case_run("single", 70, 90000);
       "gap": test_case_run("gap", 70, 140000);
@@ -1890,11 +2340,24 @@ module demod_tb;
       "fabric_reset": test_fabric_reset();
       "both_resets": test_both_resets();
       "registers": test_registers();
+      "cfo_workload": test_cfo_workload();
+      "cfo_range": test_cfo_case("cfo_range", 70, 260000);
+      "cfo_edge": test_cfo_case("cfo_edge", 70, 140000);
+      "cfo_past": test_cfo_case("cfo_past", 70, 140000);
+      "cfo_drift": test_cfo_case("cfo_drift", 100, 140000);
+      "cfo_back_to_back": test_cfo_case("cfo_back_to_back", 100, 180000);
+      "cfo_zero": test_cfo_case("cfo_zero", 70, 90000);
+      "cfo_toggle": test_cfo_case("cfo_toggle", 100, 140000);
+      "cfo_cut": test_cfo_case("cfo_cut", 100, 140000);
       default: fatal({"unknown test ", test_name});
     endcase
 
     $display("run %s: %0d cycles, %0d words taken, %0d bytes taken, %0d complete packets, %0d closing bytes, %0d cut packets with no byte, %0d NOISE values",
              test_name, cycle, words_taken, bytes_taken, complete_packets, closing_bytes, silent_cuts, noise_checked);
+    if (final_revision) begin
+      $display("final revision: %0d FREQUENCY values, %0d checks of the last finished estimate, %0d CFO_CTRL writes",
+               frequency_checked, kept_checked, cfo_writes);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
