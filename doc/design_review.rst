@@ -75,7 +75,8 @@ named by their plusargs (``+test=workload`` is the run ``test=workload``).
      - A frequency register for each reader, double-buffered with the taps,
        the angle taken as frequency times sample index, and a raw path for the
        frequency step.
-     - final-revision run with different offsets in back-to-back packets
+     - ``revision=final,test=cfo_back_to_back`` (different offsets in
+       back-to-back packets)
    * - 7
      - The cell budgets left out the multipliers, so the design came to about
        46,000 cells and 12 taps could not reach 38,000.

@@ -8,7 +8,9 @@ decision byte is compared with the bit-exact chain of the reference model,
 through the cases that ``scripts/make_cases.py`` writes to ``tests/cases/``.
 The bench was written from the interface document and this specification by
 someone other than the RTL's author. Each unit section describes its own unit
-bench, and this section covers only the block as a whole.
+bench, and this section covers only the block as a whole. One bench serves
+both revisions, and ``+revision=final`` tells it that it runs on the final
+revision.
 
 How a run works
 ~~~~~~~~~~~~~~~
@@ -158,9 +160,110 @@ covers.
      - 12
 
 Finding 5 (tie-off pins), 7 (cell budgets), 9 (floorplan) and 10 (loop-phase
-assertion) are not bench matters. Finding 6 belongs to the final revision.
-Its case with different frequency offsets in consecutive packets is
-``cfo_back_to_back`` in ``tests/cases``, which no bench runs yet.
+assertion) are not bench matters. Finding 6 belongs to the final revision and
+is covered by ``revision=final,test=cfo_back_to_back`` below.
+
+Final revision
+~~~~~~~~~~~~~~
+
+With ``+revision=final`` the bench expects ``ID`` 0x444D0002 and the two
+registers at 0x028 and 0x02C, and unmapped addresses from 0x030. Without it,
+0x028 and 0x02C must answer ERROR. Every run of the table above also runs on
+the final revision, where ``CORRECT`` stays clear and the specification
+(section on the final revision, ``Range and rate``) requires the base's
+decisions, ``NOISE`` and counters. The base's case files apply unchanged, and
+their ``frequency.hex`` gives ``FREQUENCY`` zero for every packet.
+
+``FREQUENCY`` is read with ``NOISE`` at word 900 of every packet for which the
+case gives a value, because the interface document (``Frequency correction``)
+loads the three estimate registers together when an estimate ends. At word 40
+of every packet and at the end of a case the bench reads ``NOISE``,
+``EST_CYCLES`` and ``FREQUENCY`` again, and they must still hold the last
+finished estimate, or zero after a core reset. A cut packet whose cut came
+before its word 63 or less than 512 cycles after it cannot have finished its
+estimate (the shortest program takes 2,933 cycles), so it must leave them as
+they were. After a later cut that the case gives no ``NOISE`` for, the bench
+skips this check until the next finished estimate.
+
+The runs below exist only for the final revision, and their names begin with
+``revision=final,``, which the table leaves out. Each begins with the case's
+``CFO_CTRL`` write that sets ``CORRECT``, and ends with a core reset after
+which ``CFO_CTRL``, ``NOISE``, ``EST_CYCLES`` and ``FREQUENCY`` must read 0.
+Besides the bit-exact bytes and ``FREQUENCY``, each value of ``FREQUENCY``
+must lie within 1.46e-3 cycles per sample of the case's offset at sample
+71.5, the margin that the range rule of the specification allows (7.4e-4
+without noise plus three deviations of 2.4e-4). This catches a sign or scale
+error that the model and the RTL might share. The runs at line rate with the
+decoder always ready must see no back-pressure on the sample port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 12
+
+   * - run
+     - stimulus and checks
+     - covers
+   * - ``test=cfo_workload``
+     - The workload case with ``CORRECT`` set: five packets back to back at
+       line rate on the multipath channel with an offset of 1e-5. Every byte,
+       ``NOISE`` and ``FREQUENCY``, no back-pressure, and
+       ``FIGURE symbol_cycles``, which must be 8.0 or less.
+     - 1, 6; throughput, ``Cycles``
+   * - ``test=cfo_range``
+     - Four packets at -4e-3, -1e-3, +2e-3 and +5e-3, 25,000 idle cycles
+       apart, multipath at 16 dB.
+     - ``Range and rate``, first row
+   * - ``test=cfo_edge``
+     - Two packets at +6.0e-3 and -6.0e-3.
+     - ``Range and rate``, first row
+   * - ``test=cfo_past``
+     - A packet at +9e-3, then one at +1e-3. The first must close with 768
+       bytes and ``dec_eop`` without ``dec_err``, be counted in
+       ``PKT_COUNT``, give a wrapped ``FREQUENCY`` (within 1.46e-3 of
+       9e-3 - 1/64), and a ``NOISE`` at least ten times that of the second.
+     - ``Range and rate``, third row
+   * - ``test=cfo_drift``
+     - Two packets back to back with the offset drifting at 2.4e-7 cycles a
+       sample per sample from +2e-3.
+     - ``Range and rate``, rate limit
+   * - ``test=cfo_back_to_back``
+     - Four packets back to back at line rate at +5e-3, -5e-3, 0 and
+       +2.5e-3. The equalizer reads one packet while the estimator reads the
+       next with another frequency, and every tail word belongs to the next
+       packet but is turned with its own packet's frequency.
+     - 6; ``Derotator``
+   * - ``test=cfo_zero``
+     - The ``single`` stream with ``CORRECT`` set. The estimate is -181 and
+       the bytes differ from ``single`` only in the last two.
+     - ``Derotator`` (point 0 passes a sample unchanged)
+   * - ``test=cfo_toggle``
+     - Three packets back to back, ``CORRECT`` cleared after word 65 of the
+       first and set after word 65 of the second. The second packet has
+       ``FREQUENCY`` 0 and the others are corrected. ``EST_CYCLES`` of the
+       third must exceed that of the second by 812, within 16 cycles, and
+       ``CFO_CTRL`` reads 1 at the end.
+     - ``Frequency correction``; ``Cycles``
+   * - ``test=cfo_cut``
+     - A packet at +3e-3, the next cut after 70 words (in its frequency
+       step) by a packet at -3e-3, back to back. At word 40 of the third
+       packet the registers still hold the first packet's values, and the
+       third is decoded from its own preamble.
+     - ``Frequency correction`` (a cut in the frequency step)
+   * - ``test=registers``
+     - The base run, plus ``CFO_CTRL`` and ``FREQUENCY`` reset values, a
+       write to ``FREQUENCY`` ignored, ``CFO_CTRL`` holding bit 0 alone,
+       0x034 unmapped, an estimate with ``CORRECT`` set cut in its frequency
+       step (``NOISE``, ``EST_CYCLES`` and ``FREQUENCY`` stay 0), and
+       ``CFO_CTRL`` kept by a fabric reset and by both resets with
+       ``test_mode`` high, and cleared by a core reset.
+     - address map
+
+The section names in the last column are those of the specification's final
+revision, and ``Frequency correction`` and the address map are the interface
+document's. The list of the final revision's design description holds the
+first nine runs, ``test=registers``, ``test=stall`` and ``test=both_resets``
+with seed 3, all with ``+revision=final``. The other base runs on the final
+revision are run by hand, because a bench may list twelve runs at most.
 
 Resets in traffic
 ~~~~~~~~~~~~~~~~~
@@ -284,6 +387,13 @@ second byte of the cut packet before its closing byte, 2 bytes instead of 1
 with any hold, and the current ``dout`` passes. Further checks have not yet
 been shown to fail on a broken design.
 
+On the base RTL every run with ``+revision=final`` fails, first on ``ID``
+(0x444D0001 against 0x444D0002) and then on the ERROR answers of ``CFO_CTRL``
+and ``FREQUENCY``, and a ``cfo_`` run without ``+revision=final`` stops at
+its start.
+
+The runs of the final revision have not yet been run on its RTL.
+
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -315,7 +425,16 @@ Not covered
   later, and that every word is counted.
 * ``NOISE`` of a packet cut before word 900, and the estimate of a packet cut
   between words 814 and 900.
-* Scan and test mode, which are held low, and the final revision.
+* Scan and test mode, which are held low.
+* In the final revision, the error rate of a corrected packet (within a
+  factor of 2.5 of the base's), which needs the transmitted symbols. The
+  bench has only the model's decisions.
+* A ``CFO_CTRL`` write whose response falls around word 63 of a packet, where
+  the interface document lets either packet take it. Every case places its
+  writes clear of word 63.
+* Exact ``EST_CYCLES`` of the final revision (2,934 and 3,746 at 12 taps).
+  The specification gives them for one pattern of buffer traffic, so the
+  bench checks only the bound and the 812 cycles of the frequency step.
 * Mutants. ``signoff``'s mutant check stops before its first mutant,
   because with no mutant on, ``test=workload`` fails on the RTL as Yosys
   reads it (packet 0 byte 0 is 0x180, expected 0x1B8), while the same run
