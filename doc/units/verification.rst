@@ -390,7 +390,8 @@ been shown to fail on a broken design.
 On the base RTL every run with ``+revision=final`` fails, first on ``ID``
 (0x444D0001 against 0x444D0002) and then on the ERROR answers of ``CFO_CTRL``
 and ``FREQUENCY``, and a ``cfo_`` run without ``+revision=final`` stops at
-its start.
+its start. A copy of ``rtl/ahb.sv`` that also maps 0x02C fails
+``test=registers`` on the base with an OKAY read and write of 0x02C.
 
 The runs of the final revision have not yet been run on its RTL.
 
