@@ -310,9 +310,11 @@ decimals.
 Results
 ~~~~~~~
 
-Verilator 5.046, RTL with the kit views of ``tb/models/``, 12.0 ns ``clk`` and
-20.0 ns ``hclk``, one thread. The times are the wall times of one run each on
-the shared build machine, without the build.
+``signoff run signoff/demod.toml --only lock,design,bench`` on the base RTL,
+which builds the bench with Verilator 5.046 and the kit views of
+``tb/models/``, 12.0 ns ``clk`` and 20.0 ns ``hclk``, one thread a run. The
+times are the wall times of each run on the shared build machine, which ran
+other jobs at a load average near 10, without the build.
 
 .. list-table::
    :header-rows: 1
@@ -322,63 +324,66 @@ the shared build machine, without the build.
      - time
      - result
    * - ``test=workload``
-     - 145,391
-     - 1.2 s
-     - pass, ``symbol_cycles`` 8.000 (packets 25,344 cycles apart)
+     - 145,396
+     - 15.2 s
+     - pass, ``symbol_cycles`` 8.000 (packets 25,344 cycles apart),
+       ``EST_CYCLES`` 2,933 for every packet, no back-pressure
    * - ``test=stall``
-     - 150,746
-     - 1.1 s
+     - 150,741
+     - 16.8 s
      - pass, packets 2 to 4 each 24,976 cycles
    * - ``test=silence``
-     - 44,016
-     - 0.4 s
+     - 44,021
+     - 4.5 s
      - pass
    * - ``test=gap``
-     - 94,356
-     - 0.8 s
+     - 110,301
+     - 13.1 s
      - pass
    * - ``test=framing``
-     - 73,921
-     - 0.6 s
+     - 75,636
+     - 9.9 s
      - pass, the packet cut at 500 words gave nothing
    * - ``test=cut_stall``
-     - 79,761
-     - 0.6 s
+     - 121,824
+     - 13.6 s
      - pass, held byte then closing byte
    * - ``test=disable``
-     - 125,621
-     - 0.9 s
+     - 125,646
+     - 11.8 s
      - pass
    * - ``test=core_reset``
-     - 47,156
-     - 0.4 s
-     - pass, B refused 14 times of 14
+     - 48,231
+     - 4.4 s
+     - pass, B refused 19 times of 19
    * - ``test=fabric_reset``
      - 44,405
-     - 0.3 s
+     - 4.6 s
      - pass, B not taken 14 times of 14
    * - ``test=both_resets +seed=3``
      - 47,163
-     - 0.4 s
+     - 6.0 s
      - pass, 6 not taken, 8 refused
    * - ``test=both_resets +seed=8``
-     - 47,160
-     - 0.4 s
+     - 47,165
+     - 5.2 s
      - pass, 5 not taken, 9 refused
    * - ``test=registers``
-     - 19,354
-     - 0.1 s
+     - 19,574
+     - 1.7 s
      - pass
    * - all twelve
-     - 919,050
-     - 7.4 s
+     - 980,103
+     - 107 s
      -
 
-Under ``signoff run --only design,bench`` an earlier version of the same
-twelve runs took 15.5 s of simulation. Every run also passes when every
-register and memory starts at all ones (``+verilator+rand+reset+1``) and from
-two random starts, as in the gate-level check, and ``both_resets`` passes with
-seeds 1 to 30.
+The check passes (16 of 16 items) but notes that the runs took more than 40 s
+in all, which slows the gate-level and mutant checks. On an idle machine an
+earlier version of the same twelve runs took 15.5 s under the same command.
+Every run also passed when every register and memory started at all ones
+(``+verilator+rand+reset+1``) and from two random starts, as in the
+gate-level check, and ``both_resets`` passed with seeds 1 to 30, on the bench
+before the final revision's additions. These were not repeated since.
 
 Some checks were seen to fail. A changed expected byte gives a mismatch at
 that byte, and an input count one too high gives the wrong ``DISCARD_COUNT``
