@@ -1245,7 +1245,6 @@ module demod_tb;
 
   task automatic test_cfo_case(input string name, input int percent, input int limit);
     int given;
-    logic [31:0] data;
     require_final();
     load_case(0, name);
     watchdog_cycles = limit;
@@ -1283,8 +1282,9 @@ module demod_tb;
         end
       end
       "cfo_toggle": begin
-        // Packets 1 and 2 see the same buffer traffic, so the frequency step
-        // alone sets their difference.
+        // Packets 1 and 2 both arrive behind a packet at line rate, so the
+        // frequency step should set their difference. The tolerance allows
+        // for another phase of the buffer traffic after the CFO_CTRL writes.
         if ($signed(cycles_read[2] - cycles_read[1]) < FREQUENCY_STEP_CYCLES - STEP_TOLERANCE
             || $signed(cycles_read[2] - cycles_read[1]) > FREQUENCY_STEP_CYCLES + STEP_TOLERANCE) begin
           fail($sformatf("EST_CYCLES %0d with CORRECT set against %0d with it clear, expected %0d more",
