@@ -818,16 +818,20 @@ module demod_tb;
 
   // The last finished estimate, which NOISE, EST_CYCLES and FREQUENCY hold in
   // the final revision until the next one ends. A cut that aborts an estimate
-  // leaves them as they were, and a core reset clears them. A packet cut
-  // without a listed NOISE counts as aborted only when it was cut before its
-  // word 63 or less than ABORT_SURE_CYCLES after it, which no estimator
-  // program can finish in; otherwise the registers are taken as unknown.
+  // leaves them as they were, and a core reset clears them. The case's NOISE
+  // stands for a packet only when the run sent it at least GIVEN_WORDS words,
+  // since a run may cut a packet earlier than its case. A packet cut without
+  // it counts as aborted only when it was cut before its word 63 or less than
+  // ABORT_SURE_CYCLES after it, which no estimator program can finish in;
+  // otherwise the registers are taken as unknown.
+  localparam int GIVEN_WORDS = 814;
   localparam int ABORT_SURE_CYCLES = 512;
 
   bit          open_packet = 1'b0;
   int          open_slot = 0;
   int          open_index = 0;
   int          open_word63_cycle = -1;
+  int          open_words = 0;
   bit          kept_known = 1'b1;
   bit          kept_cycles_known = 1'b1;
   logic [31:0] kept_noise = 32'd0;
@@ -840,7 +844,7 @@ module demod_tb;
       return;
     end
     record = packet_record(open_slot, open_index);
-    if (record[17]) begin
+    if (record[17] && open_words >= GIVEN_WORDS) begin
       kept_known = 1'b1;
       kept_noise = record[63:32];
       kept_frequency = frequency_value(open_slot, open_index);
@@ -950,8 +954,10 @@ module demod_tb;
           open_slot = slot;
           open_index = source_packet;
           open_word63_cycle = -1;
+          open_words = 0;
           cycles_valid[source_packet] = 1'b0;
         end
+        open_words++;
         if (open_packet && source_packet_word == 63) begin
           open_word63_cycle = cycle;
         end
