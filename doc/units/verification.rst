@@ -398,7 +398,135 @@ and ``FREQUENCY``, and a ``cfo_`` run without ``+revision=final`` stops at
 its start. A copy of ``rtl/ahb.sv`` that also maps 0x02C fails
 ``test=registers`` on the base with an OKAY read and write of 0x02C.
 
-The runs of the final revision have not yet been run on its RTL.
+On the final revision, one changed ``FREQUENCY`` value in a copy of
+``cfo_zero`` fails that run at word 900 and at the end of the case, and one
+changed decision byte in a copy of ``cfo_back_to_back`` fails that run at the
+byte. The word-40 check first failed ``test=disable`` on the final revision,
+where the bench took a packet's ``NOISE`` from its case although the run had
+cut that packet after 100 words, so that its estimate was aborted. The bench
+now uses a case's ``NOISE`` only for a packet sent with at least 814 words.
+
+Results of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is the base sources with ``eco/final.patch`` of commit e12bc07
+applied, and ``make final_src`` writes its file list. The twelve runs of the
+final revision's list ran under ``signoff run ... --only design,bench`` with a
+scratch configuration that includes ``signoff/demod_final.limits.toml``
+(design 14 of 14, bench 16 of 16, ``bench_symbol_cycles`` 8). The nine other
+base runs with ``+revision=final`` ran in the same Verilator without
+``signoff``, with the build of the section above. Every run passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, all with ``+revision=final``
+     - cycles
+     - time
+     - result
+   * - ``test=cfo_workload``
+     - 145,514
+     - 12.2 s
+     - pass, ``symbol_cycles`` 8.000, no back-pressure, ``EST_CYCLES``
+       3,746 for every packet, ``FREQUENCY`` -1,117 to +278
+   * - ``test=cfo_range``
+     - 195,149
+     - 13.3 s
+     - pass, ``FREQUENCY`` -17,363, -4,743, 7,225 and 21,129
+   * - ``test=cfo_edge``
+     - 94,474
+     - 6.6 s
+     - pass, 25,025 and -26,690
+   * - ``test=cfo_past``
+     - 94,474
+     - 6.3 s
+     - pass, -26,327 (wrapped) with ``NOISE`` 16,634, then 3,560 with
+       ``NOISE`` 784
+   * - ``test=cfo_drift``
+     - 69,484
+     - 5.3 s
+     - pass, 8,678 and 14,595
+   * - ``test=cfo_back_to_back``
+     - 120,169
+     - 9.9 s
+     - pass, 21,633, -21,849, -317 and 10,457
+   * - ``test=cfo_zero``
+     - 44,139
+     - 5.0 s
+     - pass, -181
+   * - ``test=cfo_toggle``
+     - 94,874
+     - 11.2 s
+     - pass, ``EST_CYCLES`` 3,746, 2,934 and 3,747 (813 more with
+       ``CORRECT`` set)
+   * - ``test=cfo_cut``
+     - 70,044
+     - 6.0 s
+     - pass
+   * - ``test=registers``
+     - 19,855
+     - 1.7 s
+     - pass
+   * - ``test=stall``
+     - 150,781
+     - 12.6 s
+     - pass
+   * - ``test=both_resets +seed=3``
+     - 47,163
+     - 3.4 s
+     - pass, 6 not taken, 8 refused
+   * - the twelve above
+     - 1,146,120
+     - 93 s
+     -
+   * - ``test=workload``
+     - 145,431
+     - 34.1 s
+     - pass, ``symbol_cycles`` 8.000, ``EST_CYCLES`` 2,934, the base's
+       bytes and ``NOISE``
+   * - ``test=silence``
+     - 44,056
+     - 9.3 s
+     - pass
+   * - ``test=gap``
+     - 110,336
+     - 22.8 s
+     - pass
+   * - ``test=framing``
+     - 75,676
+     - 15.0 s
+     - pass
+   * - ``test=cut_stall``
+     - 121,864
+     - 26.2 s
+     - pass
+   * - ``test=disable``
+     - 125,681
+     - 26.4 s
+     - pass
+   * - ``test=core_reset``
+     - 48,231
+     - 9.1 s
+     - pass, B refused 19 times of 19
+   * - ``test=fabric_reset``
+     - 44,405
+     - 8.0 s
+     - pass, B not taken 14 times of 14
+   * - ``test=both_resets +seed=8``
+     - 47,165
+     - 8.3 s
+     - pass, 5 not taken, 9 refused
+
+The times of the last nine come from a build without sign-off's
+optimization, two runs at a time on the loaded machine, and are not
+comparable with the others. ``EST_CYCLES`` is 2,934 with ``CORRECT`` clear
+and 3,746 with it set, as the specification gives for 12 taps at line rate.
+The third packet of ``cfo_toggle`` took 3,747, one cycle more, after the two
+``CFO_CTRL`` writes had shifted the source against the buffer's slots. The
+twelve runs took 93 s together, against the 40 s that the bench check aims
+at, so the gate-level and mutant checks of the final revision will be slow.
+``cfo_range`` alone is 195,149 cycles, because its packets are 25,000 idle
+cycles apart.
 
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
