@@ -75,8 +75,8 @@ named by their plusargs (``+test=workload`` is the run ``test=workload``).
      - A frequency register for each reader, double-buffered with the taps,
        the angle taken as frequency times sample index, and a raw path for the
        frequency step.
-     - ``cfo_back_to_back`` (different offsets in back-to-back packets),
-       which no bench runs yet
+     - ``revision=final,test=cfo_back_to_back`` (different offsets in
+       back-to-back packets)
    * - 7
      - The cell budgets left out the multipliers, so the design came to about
        46,000 cells and 12 taps could not reach 38,000.
@@ -203,8 +203,9 @@ one step changed, outside the tree.
      - The estimate counts from the routed base with four lookups and the
        trial-synthesis figures: 8,176 cells and 47.4%, which leaves 0.57
        point (about 1,440 cells) for timing and hold repair.
-     - Nothing yet. The first synthesis of the final revision and the
-       utilization check of its layout will replace the estimate.
+     - The first synthesis of the final revision (run final-1) adds 7,376
+       cells and 5.35% of standard-cell area to the base. The utilization
+       check of its layout is still to come.
    * - 17
      - The bus unit section still had ``ahb`` answer 0x028 to 0x3FC with
        ERROR without crossing, and the bus unit model used the same rule. An
@@ -228,8 +229,8 @@ one step changed, outside the tree.
        is 5,154 against the bound of 6,000.
      - ``python3 -m model.cfo`` (the delay-6 figures) and the self-test
        ``test_estimate_on_clean_channels``, which a single-lag step fails by
-       1.0e-3 to 3.5e-3 cycles per sample on the delay-4 path. No bench
-       runs the ``cfo_`` cases yet.
+       1.0e-3 to 3.5e-3 cycles per sample on the delay-4 path, and the
+       final revision's bench runs ``cfo_range`` and ``cfo_edge``.
    * - 19
      - The plan switched each reader's frequency with the taps. The taps
        swap at the start of a packet's second slot, but the equalizer reads
@@ -256,4 +257,5 @@ one step changed, outside the tree.
      - Self-tests ``test_first_rotated_read_waits_for_the_frequency`` and
        ``test_estimator_reads_its_preamble_turned_back``. In ``cfo_range`` a
        model whose LS estimate reads the words unrotated differs in 525 and
-       644 of 768 bytes of packets 1 and 4. No bench runs the case yet.
+       644 of 768 bytes of packets 1 and 4, and the final revision's bench
+       runs the case.

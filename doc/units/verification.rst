@@ -8,7 +8,9 @@ decision byte is compared with the bit-exact chain of the reference model,
 through the cases that ``scripts/make_cases.py`` writes to ``tests/cases/``.
 The bench was written from the interface document and this specification by
 someone other than the RTL's author. Each unit section describes its own unit
-bench, and this section covers only the block as a whole.
+bench, and this section covers only the block as a whole. One bench serves
+both revisions, and ``+revision=final`` tells it that it runs on the final
+revision.
 
 How a run works
 ~~~~~~~~~~~~~~~
@@ -159,10 +161,112 @@ covers.
 
 Finding 5 (tie-off pins), 7 (cell budgets), 9 (floorplan) and 10 (loop-phase
 assertion) are not bench matters, and neither is finding 16 (the final
-revision's area). Findings 6, 15 and 18 to 20 belong to the final revision,
-whose cases (``cfo_back_to_back``, ``cfo_window`` and the other ``cfo_``
-cases in ``tests/cases``) no bench runs yet. Finding 17 belongs to the bus
-unit test.
+revision's area). Finding 17 belongs to the bus unit test. Findings 6, 15 and
+18 to 20 belong to the final revision: 6, 18 and 20 are covered by the final
+runs below (``cfo_back_to_back`` and ``cfo_range``), while no bench runs
+``cfo_window`` (finding 15) yet and no check covers finding 19.
+
+Final revision
+~~~~~~~~~~~~~~
+
+With ``+revision=final`` the bench expects ``ID`` 0x444D0002 and the two
+registers at 0x028 and 0x02C, and unmapped addresses from 0x030. Without it,
+0x028 and 0x02C must answer ERROR. Every run of the table above also runs on
+the final revision, where ``CORRECT`` stays clear and the specification
+(section on the final revision, ``Range and rate``) requires the base's
+decisions, ``NOISE`` and counters. The base's case files apply unchanged, and
+their ``frequency.hex`` gives ``FREQUENCY`` zero for every packet.
+
+``FREQUENCY`` is read with ``NOISE`` at word 900 of every packet for which the
+case gives a value, because the interface document (``Frequency correction``)
+loads the three estimate registers together when an estimate ends. At word 40
+of every packet and at the end of a case the bench reads ``NOISE``,
+``EST_CYCLES`` and ``FREQUENCY`` again, and they must still hold the last
+finished estimate, or zero after a core reset. A cut packet whose cut came
+before its word 63 or less than 512 cycles after it cannot have finished its
+estimate (the shortest program takes 2,933 cycles), so it must leave them as
+they were. After a later cut that the case gives no ``NOISE`` for, the bench
+skips this check until the next finished estimate.
+
+The runs below exist only for the final revision, and their names begin with
+``revision=final,``, which the table leaves out. Each begins with the case's
+``CFO_CTRL`` write that sets ``CORRECT``, and ends with a core reset after
+which ``CFO_CTRL``, ``NOISE``, ``EST_CYCLES`` and ``FREQUENCY`` must read 0.
+Besides the bit-exact bytes and ``FREQUENCY``, each value of ``FREQUENCY``
+must lie within 1.46e-3 cycles per sample of the case's offset at sample
+71.5, the margin that the range rule of the specification allows (7.4e-4
+without noise plus three deviations of 2.4e-4). This catches a sign or scale
+error that the model and the RTL might share. The runs at line rate with the
+decoder always ready must see no back-pressure on the sample port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 12
+
+   * - run
+     - stimulus and checks
+     - covers
+   * - ``test=cfo_workload``
+     - The workload case with ``CORRECT`` set: five packets back to back at
+       line rate on the multipath channel with an offset of 1e-5. Every byte,
+       ``NOISE`` and ``FREQUENCY``, no back-pressure, and
+       ``FIGURE symbol_cycles``, which must be 8.0 or less.
+     - 1, 6; throughput, ``Cycles``
+   * - ``test=cfo_range``
+     - Four packets at -4e-3, -1e-3, +2e-3 and +5e-3, 25,000 idle cycles
+       apart, multipath at 16 dB.
+     - ``Range and rate``, first row
+   * - ``test=cfo_edge``
+     - Two packets at +6.0e-3 and -6.0e-3.
+     - ``Range and rate``, first row
+   * - ``test=cfo_past``
+     - A packet at +9e-3, then one at +1e-3. The first must close with 768
+       bytes and ``dec_eop`` without ``dec_err``, be counted in
+       ``PKT_COUNT``, give a wrapped ``FREQUENCY`` (within 1.46e-3 of
+       9e-3 - 1/64), and a ``NOISE`` at least ten times that of the second.
+     - ``Range and rate``, third row
+   * - ``test=cfo_drift``
+     - Two packets back to back with the offset drifting at 2.4e-7 cycles a
+       sample per sample from +2e-3.
+     - ``Range and rate``, rate limit
+   * - ``test=cfo_back_to_back``
+     - Four packets back to back at line rate at +5e-3, -5e-3, 0 and
+       +2.5e-3. The equalizer reads one packet while the estimator reads the
+       next with another frequency, and every tail word belongs to the next
+       packet but is turned with its own packet's frequency.
+     - 6; ``Derotator``
+   * - ``test=cfo_zero``
+     - The ``single`` stream with ``CORRECT`` set. The estimate is -181 and
+       the bytes differ from ``single`` only in the last two.
+     - ``Derotator`` (point 0 passes a sample unchanged)
+   * - ``test=cfo_toggle``
+     - Three packets back to back, ``CORRECT`` cleared after word 65 of the
+       first and set after word 65 of the second. The second packet has
+       ``FREQUENCY`` 0 and the others are corrected. ``EST_CYCLES`` of the
+       third must exceed that of the second by 812, within 16 cycles, and
+       ``CFO_CTRL`` reads 1 at the end.
+     - ``Frequency correction``; ``Cycles``
+   * - ``test=cfo_cut``
+     - A packet at +3e-3, the next cut after 70 words (in its frequency
+       step) by a packet at -3e-3, back to back. At word 40 of the third
+       packet the registers still hold the first packet's values, and the
+       third is decoded from its own preamble.
+     - ``Frequency correction`` (a cut in the frequency step)
+   * - ``test=registers``
+     - The base run, plus ``CFO_CTRL`` and ``FREQUENCY`` reset values, a
+       write to ``FREQUENCY`` ignored, ``CFO_CTRL`` holding bit 0 alone,
+       0x034 unmapped, an estimate with ``CORRECT`` set cut in its frequency
+       step (``NOISE``, ``EST_CYCLES`` and ``FREQUENCY`` stay 0), and
+       ``CFO_CTRL`` kept by a fabric reset and by both resets with
+       ``test_mode`` high, and cleared by a core reset.
+     - address map
+
+The section names in the last column are those of the specification's final
+revision, and ``Frequency correction`` and the address map are the interface
+document's. The list of the final revision's design description holds the
+first nine runs, ``test=registers``, ``test=stall`` and ``test=both_resets``
+with seed 3, all with ``+revision=final``. The other base runs on the final
+revision are run by hand, because a bench may list twelve runs at most.
 
 Resets in traffic
 ~~~~~~~~~~~~~~~~~
@@ -209,9 +313,11 @@ decimals.
 Results
 ~~~~~~~
 
-Verilator 5.046, RTL with the kit views of ``tb/models/``, 12.0 ns ``clk`` and
-20.0 ns ``hclk``, one thread. The times are the wall times of one run each on
-the shared build machine, without the build.
+``signoff run signoff/demod.toml --only lock,design,bench`` on the base RTL,
+which builds the bench with Verilator 5.046 and the kit views of
+``tb/models/``, 12.0 ns ``clk`` and 20.0 ns ``hclk``, one thread a run. The
+times are the wall times of each run on the shared build machine, which ran
+other jobs at a load average near 10, without the build.
 
 .. list-table::
    :header-rows: 1
@@ -221,63 +327,66 @@ the shared build machine, without the build.
      - time
      - result
    * - ``test=workload``
-     - 145,391
-     - 1.2 s
-     - pass, ``symbol_cycles`` 8.000 (packets 25,344 cycles apart)
+     - 145,396
+     - 15.2 s
+     - pass, ``symbol_cycles`` 8.000 (packets 25,344 cycles apart),
+       ``EST_CYCLES`` 2,933 for every packet, no back-pressure
    * - ``test=stall``
-     - 150,746
-     - 1.1 s
+     - 150,741
+     - 16.8 s
      - pass, packets 2 to 4 each 24,976 cycles
    * - ``test=silence``
-     - 44,016
-     - 0.4 s
+     - 44,021
+     - 4.5 s
      - pass
    * - ``test=gap``
-     - 94,356
-     - 0.8 s
+     - 110,301
+     - 13.1 s
      - pass
    * - ``test=framing``
-     - 73,921
-     - 0.6 s
+     - 75,636
+     - 9.9 s
      - pass, the packet cut at 500 words gave nothing
    * - ``test=cut_stall``
-     - 79,761
-     - 0.6 s
+     - 121,824
+     - 13.6 s
      - pass, held byte then closing byte
    * - ``test=disable``
-     - 125,621
-     - 0.9 s
+     - 125,646
+     - 11.8 s
      - pass
    * - ``test=core_reset``
-     - 47,156
-     - 0.4 s
-     - pass, B refused 14 times of 14
+     - 48,231
+     - 4.4 s
+     - pass, B refused 19 times of 19
    * - ``test=fabric_reset``
      - 44,405
-     - 0.3 s
+     - 4.6 s
      - pass, B not taken 14 times of 14
    * - ``test=both_resets +seed=3``
      - 47,163
-     - 0.4 s
+     - 6.0 s
      - pass, 6 not taken, 8 refused
    * - ``test=both_resets +seed=8``
-     - 47,160
-     - 0.4 s
+     - 47,165
+     - 5.2 s
      - pass, 5 not taken, 9 refused
    * - ``test=registers``
-     - 19,354
-     - 0.1 s
+     - 19,574
+     - 1.7 s
      - pass
    * - all twelve
-     - 919,050
-     - 7.4 s
+     - 980,103
+     - 107 s
      -
 
-Under ``signoff run --only design,bench`` an earlier version of the same
-twelve runs took 15.5 s of simulation. Every run also passes when every
-register and memory starts at all ones (``+verilator+rand+reset+1``) and from
-two random starts, as in the gate-level check, and ``both_resets`` passes with
-seeds 1 to 30.
+The check passes (16 of 16 items) but notes that the runs took more than 40 s
+in all, which slows the gate-level and mutant checks. On an idle machine an
+earlier version of the same twelve runs took 15.5 s under the same command.
+Every run also passed when every register and memory started at all ones
+(``+verilator+rand+reset+1``) and from two random starts, as in the
+gate-level check, and ``both_resets`` passed with seeds 1 to 30, on the bench
+before the final revision's additions. These were not repeated since.
 
 Some checks were seen to fail. A changed expected byte gives a mismatch at
 that byte, and an input count one too high gives the wrong ``DISCARD_COUNT``
@@ -285,6 +394,142 @@ and ``IRQ_STATUS``. An earlier ``dout`` failed ``cut_stall`` by offering a
 second byte of the cut packet before its closing byte, 2 bytes instead of 1
 with any hold, and the current ``dout`` passes. Further checks have not yet
 been shown to fail on a broken design.
+
+On the base RTL every run with ``+revision=final`` fails, first on ``ID``
+(0x444D0001 against 0x444D0002) and then on the ERROR answers of ``CFO_CTRL``
+and ``FREQUENCY``, and a ``cfo_`` run without ``+revision=final`` stops at
+its start. A copy of ``rtl/ahb.sv`` that also maps 0x02C fails
+``test=registers`` on the base with an OKAY read and write of 0x02C.
+
+On the final revision, one changed ``FREQUENCY`` value in a copy of
+``cfo_zero`` fails that run at word 900 and at the end of the case, and one
+changed decision byte in a copy of ``cfo_back_to_back`` fails that run at the
+byte. The word-40 check first failed ``test=disable`` on the final revision,
+where the bench took a packet's ``NOISE`` from its case although the run had
+cut that packet after 100 words, so that its estimate was aborted. The bench
+now uses a case's ``NOISE`` only for a packet sent with at least 814 words.
+
+Results of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is the base sources with ``eco/final.patch`` of commit e12bc07
+applied, and ``make final_src`` writes its file list. The twelve runs of the
+final revision's list ran under ``signoff run ... --only design,bench`` with a
+scratch configuration that includes ``signoff/demod_final.limits.toml``
+(design 14 of 14, bench 16 of 16, ``bench_symbol_cycles`` 8). The nine other
+base runs with ``+revision=final`` ran in the same Verilator without
+``signoff``, with the build of the section above. Every run passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, all with ``+revision=final``
+     - cycles
+     - time
+     - result
+   * - ``test=cfo_workload``
+     - 145,514
+     - 12.2 s
+     - pass, ``symbol_cycles`` 8.000, no back-pressure, ``EST_CYCLES``
+       3,746 for every packet, ``FREQUENCY`` -1,117 to +278
+   * - ``test=cfo_range``
+     - 195,149
+     - 13.3 s
+     - pass, ``FREQUENCY`` -17,363, -4,743, 7,225 and 21,129
+   * - ``test=cfo_edge``
+     - 94,474
+     - 6.6 s
+     - pass, 25,025 and -26,690
+   * - ``test=cfo_past``
+     - 94,474
+     - 6.3 s
+     - pass, -26,327 (wrapped) with ``NOISE`` 16,634, then 3,560 with
+       ``NOISE`` 784
+   * - ``test=cfo_drift``
+     - 69,484
+     - 5.3 s
+     - pass, 8,678 and 14,595
+   * - ``test=cfo_back_to_back``
+     - 120,169
+     - 9.9 s
+     - pass, 21,633, -21,849, -317 and 10,457
+   * - ``test=cfo_zero``
+     - 44,139
+     - 5.0 s
+     - pass, -181
+   * - ``test=cfo_toggle``
+     - 94,874
+     - 11.2 s
+     - pass, ``EST_CYCLES`` 3,746, 2,934 and 3,747 (813 more with
+       ``CORRECT`` set)
+   * - ``test=cfo_cut``
+     - 70,044
+     - 6.0 s
+     - pass
+   * - ``test=registers``
+     - 19,855
+     - 1.7 s
+     - pass
+   * - ``test=stall``
+     - 150,781
+     - 12.6 s
+     - pass
+   * - ``test=both_resets +seed=3``
+     - 47,163
+     - 3.4 s
+     - pass, 6 not taken, 8 refused
+   * - the twelve above
+     - 1,146,120
+     - 93 s
+     -
+   * - ``test=workload``
+     - 145,431
+     - 34.1 s
+     - pass, ``symbol_cycles`` 8.000, ``EST_CYCLES`` 2,934, the base's
+       bytes and ``NOISE``
+   * - ``test=silence``
+     - 44,056
+     - 9.3 s
+     - pass
+   * - ``test=gap``
+     - 110,336
+     - 22.8 s
+     - pass
+   * - ``test=framing``
+     - 75,676
+     - 15.0 s
+     - pass
+   * - ``test=cut_stall``
+     - 121,864
+     - 26.2 s
+     - pass
+   * - ``test=disable``
+     - 125,681
+     - 26.4 s
+     - pass
+   * - ``test=core_reset``
+     - 48,231
+     - 9.1 s
+     - pass, B refused 19 times of 19
+   * - ``test=fabric_reset``
+     - 44,405
+     - 8.0 s
+     - pass, B not taken 14 times of 14
+   * - ``test=both_resets +seed=8``
+     - 47,165
+     - 8.3 s
+     - pass, 5 not taken, 9 refused
+
+The times of the last nine come from a build without sign-off's
+optimization, two runs at a time on the loaded machine, and are not
+comparable with the others. ``EST_CYCLES`` is 2,934 with ``CORRECT`` clear
+and 3,746 with it set, as the specification gives for 12 taps at line rate.
+The third packet of ``cfo_toggle`` took 3,747, one cycle more, after the two
+``CFO_CTRL`` writes had shifted the source against the buffer's slots. The
+twelve runs took 93 s together, against the 40 s that the bench check aims
+at, so the gate-level and mutant checks of the final revision will be slow.
+``cfo_range`` alone is 195,149 cycles, because its packets are 25,000 idle
+cycles apart.
 
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -317,7 +562,16 @@ Not covered
   later, and that every word is counted.
 * ``NOISE`` of a packet cut before word 900, and the estimate of a packet cut
   between words 814 and 900.
-* Scan and test mode, which are held low, and the final revision.
+* Scan and test mode, which are held low.
+* In the final revision, the error rate of a corrected packet (within a
+  factor of 2.5 of the base's), which needs the transmitted symbols. The
+  bench has only the model's decisions.
+* A ``CFO_CTRL`` write whose response falls around word 63 of a packet, where
+  the interface document lets either packet take it. Every case places its
+  writes clear of word 63.
+* Exact ``EST_CYCLES`` of the final revision (2,934 and 3,746 at 12 taps).
+  The specification gives them for one pattern of buffer traffic, so the
+  bench checks only the bound and the 812 cycles of the frequency step.
 * Mutants. ``signoff``'s mutant check stops before its first mutant,
   because with no mutant on, ``test=workload`` fails on the RTL as Yosys
   reads it (packet 0 byte 0 is 0x180, expected 0x1B8), while the same run
