@@ -5,18 +5,35 @@
 
 The copy's own design.json lists its files relative to the copy, and sign-off reads paths from the
 project's root, so the RTL and the flow's files are named inside the copy. The bench, its cases, the
-specification and the model are the project's own.
+specification and the model are the project's own. The bench's run list is the final revision's
+(tb/README.rst), since a design description holds twelve runs at most.
 """
 
 import json
 import os
 import sys
 
+RUNS = [
+    "+revision=final +test=cfo_workload",
+    "+revision=final +test=cfo_range",
+    "+revision=final +test=cfo_edge",
+    "+revision=final +test=cfo_past",
+    "+revision=final +test=cfo_drift",
+    "+revision=final +test=cfo_back_to_back",
+    "+revision=final +test=cfo_zero",
+    "+revision=final +test=cfo_toggle",
+    "+revision=final +test=cfo_cut",
+    "+revision=final +test=registers",
+    "+revision=final +test=stall",
+    "+revision=final +test=both_resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+]
+
 
 def main(copy):
     design = json.load(open(os.path.join(copy, "design.json")))
     design["files"] = [os.path.join(copy, path) for path in design["files"]]
     design["inc"] = [os.path.join(copy, path) for path in design["inc"]]
+    design["bench"]["plusargs"] = RUNS
     design["flow"]["config"] = os.path.join(copy, design["flow"]["config"])
     design["flow"]["sdc"] = [os.path.join(copy, path) for path in design["flow"]["sdc"]]
     for path in design["files"] + [design["flow"]["config"]] + design["flow"]["sdc"]:
