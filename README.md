@@ -20,50 +20,60 @@ pixel. The picture after the clock tree alone is `runs/base-7-placement.png`.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 69b3a9b: it
-passes its testbench bit-exactly against the reference model, and in run
-base-7 it meets setup and hold at the slow and fast corners after placement
-and after the clock tree, fills the frozen outline to 43.6%, passes the
-size check, and routes globally with no overflow. Detailed routing does not
-converge on that placement: the router's first two iterations took 39
-minutes each and left 305,594 violations, mostly met1 and met2 shorts in the
-placed area (placement density 0.60, no layer adjustment at global routing).
-The route stage is therefore capped at the router's iteration 1, so that the
-base reaches GDS (commit 2a2fc8f, `runs/base-7-routing.rst`).
+The design is **not signed off**, and neither revision has a converged
+route yet. What stands:
 
-Two whole runs of `signoff run signoff/demod.toml` have been made of the
-routed base. The first took run base-7's routed database without its ECO
-stage (finished and streamed directly, in a scratch checkout of 994588d).
-The second, in the project's folder with `--record`, took the final layout
-that `make handoff` builds (route, ECO stage, fill, GDS). In the second,
-lock, design, size, structure (with `ahb_htrans[0]` listed as unread,
-8a48249), bench, equiv, gatesim, coverage, mutants, placement, grid, macros,
-crossings, corners, power, ir, parasitics, sdc, constrained, exceptions and
-goals pass, and it wrote `runs/signoff.csv`, the record that later runs are
-compared with. The misses are in `signoff/pending`: routing, drc, lvs and antenna
-(the capped router's shorts), slack and electrical (detoured wires; setup
--4.50 ns at ss), clocks (port skew and clock-pin slew), and rtl, whose
-reader cannot map five `u_trl` arrays that are written on different gated
-clocks.
+- The base RTL passes its testbench bit-exactly against the reference model
+  and was frozen at 69b3a9b. One change since, with its reason from sign-off's
+  rtl check, declares each clock's part of five `u_trl` arrays as an array of
+  its own (990ba86). `make equiv_frozen` proves its synthesized netlist equal
+  to the frozen RTL's (14,706 flops, `doc/units/trl.rst`), the bench's runs
+  print the same lines as before, and the mutants check now proves three of
+  the four old survivors equivalent.
+- The last whole `signoff run signoff/demod.toml` is still that of run
+  base-7's final layout (1a4b380, capped router): 21 checks pass and routing,
+  drc, lvs, antenna, slack, electrical, clocks and rtl stand in
+  `signoff/pending`. `runs/signoff.csv` is its record.
+- Detailed routing now runs to the router's own end and the stage fails on
+  any violation; global routing fails on any overflow, with no exception at
+  macro edges (4078374). Trials base-9a to base-9d (`runs/base-9-trials.rst`)
+  traced base-7's violation stripes to the corridors where the trellis's long
+  nets cross its dense core, and base-8's overflow to a bay above
+  `u_trb.u_surv1` that opens only to the west. A placement density of 0.45
+  with 0.45 and 0.35 of met1 and met2 taken off at global routing, and met3
+  and met4 left whole, routes globally with no overflow (base-9d, 46% usage,
+  27.8% of the demand on met1 against 41% in base-7). Its detailed route,
+  in a scratch copy of the flow on the frozen RTL's netlist, had brought the
+  router's violations from 109,562 after its first iteration to 60,936 after
+  the second and 56,660 after the third when this README was written, 50
+  minutes into the run.
+- The flow's settings are split by stage (`flow/settings/`), and each stage's
+  stamp hashes only the files that it reads, so a routing setting no longer
+  re-places and a floorplan setting no longer re-synthesizes. CI runs the
+  flow through global placement and scan stitching with `signoff run
+  --early` and the floorplan check on that database.
+- The final revision has its specification (a frequency estimate over the
+  16 lags of two preamble windows, a shared derotator with a frequency
+  register for each reader, `CFO_CTRL` and `FREQUENCY`), a bit-exact model
+  and cases, a design review with six findings fixed (`doc/design_review.rst`,
+  rows 15 to 20), its RTL as `eco/final.patch` with unit benches, and a first
+  synthesis (run final-1: 5.35% more standard-cell area than the base, which
+  gives about 45.9% utilization as an estimate). The bench runs both
+  revisions: `signoff run signoff/demod_final.toml --only lock,design,bench`
+  passes with the twelve final runs, among them the sustained workload with
+  the correction on at 8.000 cycles a symbol. It has not been placed.
 
-The ECO stage (`make eco`) on the capped route: on
-extracted parasitics it repaired setup from -3.05 ns to -0.27 ns on its
-own estimate and hold to +0.05 ns with 325 buffers, but its capped routing
-of the changed nets nearly doubled the router's violations (584,284), so its
-layout is no cleaner. It and the scratch run base-8 (placement density 0.50
-with layer adjustments, which overflowed at global routing above
-`u_trb.u_surv1`) are described in `runs/base-7-routing.rst`. The final
-revision has not been started. Every figure below names the run and commit that produced it; the README's own
-commit is the last one that touched it.
+Every figure below names the run and commit that produced it; the README's
+own commit is the last one that touched it.
 
 | target | specification | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
-| throughput | 8 cycles a symbol, packets back to back | 8.000 (`bench_symbol_cycles`) | `signoff --only lock,design,bench,coverage,mutants`, f444b46 | met in RTL simulation |
-| testbench | self-checking, bit-exact, all runs | 12 of 12 runs pass, 16 of 16 items | whole sign-off run of base-7, 994588d | met |
-| coverage | 90% of lines and branches | passes (3 of 3 items) | same | met |
-| mutants | 26 of 30, and 14 of 20 in control logic | passes (2 of 2 items) on the default draw; 26 of 30 and 14 of 20 with `--seed 2` (cc877a6) | same | met, the second draw at the bar |
-| gate-level simulation | every run on the synthesized and final netlists | passes, 24 of 24 items, on the routed netlist of base-7 | same | met on the capped layout |
-| equivalence | synthesized against final netlist | passes, 6 of 6 items, with scan_en = 0 | same | met |
+| throughput | 8 cycles a symbol, packets back to back | 8.000 (`bench_symbol_cycles`) for the base; 8.000 for the final revision's workload with the correction on | `signoff --only lock,design,bench,coverage,mutants` at e16eb3f; `signoff/demod_final.toml --only lock,design,bench` at 8e82701 | met in RTL simulation |
+| testbench | self-checking, bit-exact, all runs | base: 12 of 12 runs pass, 16 of 16 items (8e82701); final revision: its 12 runs pass, 16 of 16 items (8e82701) | `--only lock,design,bench` of both configurations | met in RTL simulation |
+| coverage | 90% of lines and branches | passes (3 of 3 items) | `--only ...,coverage,mutants`, e16eb3f | met |
+| mutants | 85% of all, 70% in control logic | passes: all 30 of 30 caught (2 more proved equivalent), control 19 of 20 caught (1 more proved equivalent); one survivor, est.sv line 965, argued in `tb/README.rst` to change no output and tried with random stimulus, not proved | same, e16eb3f | met |
+| gate-level simulation | every run on the synthesized and final netlists | passes, 24 of 24 items, on the routed netlist of base-7 | whole sign-off run of base-7, 994588d | met on the capped layout |
+| equivalence | synthesized against final netlist | passes, 6 of 6 items, with scan_en = 0; `make equiv_frozen` proves 990ba86's synthesized netlist equal to the frozen RTL's | base-7, 994588d; equiv_frozen at 3e10c8e | met |
 | core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | +0.191 ns after the clock tree (placement parasitics), -0.209 ns on global-route parasitics; sign-off of the capped final layout after the ECO stage: -4.502 ns (895 endpoints), and -3.052 ns (1,005) without the ECO stage | base-7, 69b3a9b | open |
 | fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | +6.78 ns on the routed layout's extracted parasitics (flow's ECO stage, before repair) | base-7, 69b3a9b | met |
 | hold | no miss at any corner | sign-off of the final layout after the ECO stage: -0.079 ns at ss, -0.239 ns at tt, -0.204 ns at ff (1, 12 and 17 endpoints), worst into `u_trb.u_surv2`'s `din0`; without the ECO stage -0.195, -0.154 and -0.091 ns, in `u_trl` | base-7, 69b3a9b | open |
@@ -74,13 +84,13 @@ commit is the last one that touched it.
 | reset | no control output unknown after reset (own check) | `make xcheck` passes | 35b37ad | met |
 | constraints | both modes, port budgets, bounded crossings | sdc, constrained, exceptions and crossings pass on the routed layout | base-7, 994588d | met |
 | clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | `scripts/clock_report.tcl` on the final layout's extracted parasitics: `clk` 5.08 to 6.81 ns insertion, 1.730 ns skew at ss (0.657 ns at ff), all of it inside `u_trl`; `hclk` 0.021 ns; SRAM clock pins 0.04 to 0.09 ns later than the flops beside them at ss, and `u_trb.u_surv2`'s 0.666 ns later; sign-off: port skew 0.711 ns, clock-pin slew 408 ps at tt (375 pins over) | base-7 final layout, 69b3a9b | open |
-| routing | signals on met1 to met4, clean | global route with no overflow; detailed route capped at iteration 1 with 305,594 router violations, 584,284 after the ECO stage's reroute; sign-off's routing check: 46,712 on the final layout (50,855 without the ECO stage); 692 nets over an antenna ratio; lvs: 2,817 shorts, every other item passing; drc: 62,604 markers in 20 rules on the final layout (42,253 in 14 without the ECO stage) | base-7, 69b3a9b | open |
+| routing | signals on met1 to met4, clean | base-9d (scratch, frozen RTL): global route with no overflow, detailed route 109,562, 60,936 and 56,660 router violations after its first three iterations, still running; base-7: detailed route capped at iteration 1 with 305,594 router violations, 584,284 after the ECO stage's reroute; sign-off's routing check: 46,712 on the final layout; 692 nets over an antenna ratio; lvs: 2,817 shorts, every other item passing; drc: 62,604 markers in 20 rules | base-9d, 7d913b7; base-7, 69b3a9b | open |
 | IR drop | 3% per rail, 4 mW per SRAM | ir passes (static, 80 and 78 feed points); an estimate, since the SRAMs' power is only what their typical Liberty states | base-7, 994588d | met as an estimate |
-| final revision | same outline and pins, within 48% | not started | | open |
+| final revision | same outline and pins, within 48% | specification, model, review, RTL patch and bench runs pass; first synthesis +5.35% standard-cell area, about 45.9% utilization as an estimate; not placed | final-1, e12bc07 | open |
 
 The RTL was frozen at 69b3a9b after the size check of run base-4 (RTL
 35b37ad) failed with 120,960 cells; 69b3a9b takes about 9,700 cells out of the
-trellis. The outline (`die_size` in `flow/settings.tcl`) is the one that a
+trellis. The outline (`die_size` in `flow/settings/floorplan.tcl`) is the one that a
 growth of 1.46 gives for this RTL's synthesized area: 1.39 measured after
 placement in the CI run of 2d9fc14, plus 4.5% for the clock tree and 0.9% for
 the antenna diodes measured in base-4. Base-5 measured 1.47 after the clock
@@ -96,35 +106,37 @@ largest unit, with its 32 hand-written 12 x 12 Booth multipliers and the
 operand registers that closed its timing. The breakdowns by unit are in
 `runs/`.
 
-Known weaknesses: detailed routing does not converge on the base's
-placement, so the routed base is capped and carries 305,594 router
-violations (`runs/base-7-routing.rst`); a lower placement density with layer
-adjustments (base-8, scratch) still overflowed at global routing above
-`u_trb.u_surv1`. The `clk` tree has 1.3 to 1.9 ns of skew at the slow
-corner (runs base-5 to base-7), all inside `u_trl`, since the branches
-behind the trellis clock gates are not balanced against the ungated ones;
-this is also where the hold misses lie. The `clk` port's slew is 1.79 ns
-at ss against 0.5 ns on the routed layout, on the long wire from the pin to
-the tree's root. The SRAMs' `dout0` pins drive up to
-95 fF against their 27.56 fF limit. The whole sign-off run of the routed base
-was made in a scratch checkout outside the project's folder, so its lock
-check had nothing to compare; `signoff run --only lock,structure` in the
-project's folder passes. Its GDS had lost the SRAMs' LEF (fixed in 00c897b),
-so its lvs and drc figures for the macros are not the layout's. The ECO
-stage (`flow/eco.tcl`) has run only on the capped layout, where its
-incremental global route took 33 minutes. Synthesis counts `flow/settings.tcl`
-among its inputs, so every floorplan setting re-synthesizes: a `make
-clock_report` after later floorplan settings ran synthesis again,
-and its netlist was not byte-equal to the one that run base-7 placed (the
-difference was not examined). Of the four mutants of the default draw
-that pass every bench run, sign-off's mutants check proves three equivalent
-since the RTL of 990ba86 (est.sv lines 398 and 432, regs.sv line 106). The
-fourth (est.sv line 965, the accumulator's load enable) stays a survivor,
-which `tb/README.rst` argues changes no output, so no test can catch it;
-that argument was only tried with random stimulus, not proved. The bench's
-twelve runs took 74 to 96 s together on a loaded machine, against 40 s, and
-`make place` takes 49 minutes, so CI takes about an hour against the aim of
-20 minutes.
+Known weaknesses:
+
+- No detailed route has converged yet. Base-7's layout, the last to go
+  through sign-off, carries a capped router's 305,594 violations
+  (`runs/base-7-routing.rst`). Base-9d's route was still running when this
+  README was written, on the frozen RTL's netlist and the clock tree of
+  `flow/cts.tcl` as it stood in base-7.
+- The `clk` tree has 1.3 to 1.9 ns of skew at the slow corner (runs base-5
+  to base-7), all inside `u_trl`, since the branches behind the trellis clock
+  gates are not balanced against the ungated ones; this is also where the
+  hold misses lie. The `clk` port's slew is 1.79 ns at ss on the routed
+  layout, on the long wire from the pin to the tree's root, and the SRAMs'
+  `dout0` pins drive up to 344 fF against their 27.56 fF limit.
+- Setup on base-9d's global-route parasitics is -0.671 ns (55 endpoints),
+  0.9 ns below its figure after the clock tree, more than the 0.3 ns that the
+  flow aims for; the ECO stage on extracted parasitics has to recover it, and
+  it has run only on base-7's capped layout.
+- The rtl check has not run on a layout built from 990ba86. On base-7's final
+  layout its reader maps every memory now, and its registers item pairs
+  1,791 of 13,697 registers badly (`signoff/pending`).
+- The timing-driven repair inside global placement runs on one core and
+  takes about 45 of the 50 minutes of placement, so CI took 56 minutes from
+  an empty build at 4 threads against the aim of 20. Two placements of the
+  same database at the same thread count differed slightly (7,364 against
+  7,361 cells resized in the first repair pass).
+- The bench's twelve runs take 83 to 93 s against 40 s for either revision,
+  which slows the gate-level and mutant checks. The final revision's other
+  nine base runs are run by hand, since a design description holds twelve.
+- Of the final revision's review findings, 15 (the `CFO_CTRL` window) has a
+  case that no bench runs, and 19 (the equalizer's frequency switching one
+  slot before the taps) has no check that could catch it.
 
 ## Layout of the repository
 
@@ -151,13 +163,14 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 
 | command | what it does |
 | --- | --- |
-| `.ci/run` | the landing test: sign-off of the sources, bench, coverage and mutants, the flow through placement and the clock tree, `signoff run --early`, the floorplan check on the database after the clock tree, the reset check |
+| `.ci/run` | the landing test: sign-off of the sources with the bench, coverage and mutants beside the flow through global placement and scan stitching, then `signoff run --early` and the floorplan and scan check on the stitched database; `CI_THREADS` sets the cores (8 by default) |
 | `signoff run signoff/demod.toml --only lock,design,bench --out build/signoff/bench` | the bench and the source checks alone |
-| `make place` | synthesis to detailed placement in `build/flow/` |
-| `make handoff` | on to the clock tree, routing, the ECO stage, fill, the final database, GDS, DEF, netlists, SDC, LEF abstract, and SPEF and Liberty for each corner in `build/flow/final/`; the base (run base-7) has been through routing (capped) and the ECO stage; fill, GDS and the views have run on the routed database without the ECO stage |
-| `make signoff` | everything from the sources, then `signoff run signoff/demod.toml` and the own checks, with its log in `build/signoff/make_signoff.log`; started once from an empty `build/` and stopped during global placement once the uncapped router was seen not to converge; not run to its end yet |
+| `make place` | synthesis to detailed placement in `build/flow/`; each stage reruns when the scripts and settings files that it reads change in content, or the stage before it ran again |
+| `make handoff` | on to the clock tree, routing, the ECO stage, fill, the final database, GDS, DEF, netlists, SDC, LEF abstract, and SPEF and Liberty for each corner in `build/flow/final/`; the route and ECO stages fail on any violation that the router leaves |
+| `make signoff` | everything from the sources, then `signoff run signoff/demod.toml` and the own checks, with its log in `build/signoff/make_signoff.log`; not run to its end yet |
 | `make check`, `make xcheck`, `make scancheck`, `make clock_report` | the own checks (below) |
 | `make equiv_frozen` | synthesizes the frozen RTL (69b3a9b) from its archive in `build/frozen-69b3a9b/` and proves the current synthesized netlist equal to it with `scripts/equiv_netlists.sh` (`doc/units/trl.rst`) |
+| `make final_src`, `make final_synth`, `make final_unit` | the final revision: the base sources copied to `build/final/src` with `eco/final.patch` applied (no fuzz or offset allowed), its design description for `signoff/demod_final.toml`, its synthesis, and the unit benches of its new logic (`eco/README.rst`) |
 | `python3 -m tests.model` | the model's self-tests |
 | `python3 scripts/make_cases.py` | rewrites `tests/cases/` from the model |
 | `sh tests/unit/UNIT/run.sh` | one unit bench (est, eq, mf, bmp, trl, trb, dout, pbuf, bus) |
@@ -167,16 +180,21 @@ from committed files.
 
 Own checks beside `signoff`, for the targets that it does not measure:
 
-- `scripts/check_floorplan.tcl` holds the database after the clock tree to
-  the floorplan and scan targets (utilization, keep-out, pin sides, macro orientation and
-  edge margin, chains, routing layers).
+- `scripts/check_floorplan.tcl` holds a database to the floorplan and scan
+  targets (utilization, keep-out, pin sides, macro orientation and edge
+  margin, chains, routing layers): the stitched database in CI and the one
+  with the clock tree in `make signoff` (`make check CHECK_STAGE=...`).
+  Before the tree, utilization is judged after the growth of 1.056 measured
+  from the stitched database to the tree in run base-7.
 - `scripts/reset_x_check.sh` runs the four-state reset simulation in Icarus.
   Icarus 13 cannot read concurrent assertions, so the check hands it copies
   in which an exact filter blanks them and stops on anything it cannot
   classify.
 - `scripts/scan_shift_check.sh` shifts a pattern through every chain of a
   stitched database in Verilator with the kit's cell models.
-- `scripts/clock_report.tcl` reports insertion delay and skew per clock.
+- `scripts/clock_report.tcl` reports insertion delay and skew per clock;
+  `make clock_report` builds nothing and needs the final database and both
+  SPEF files.
 - `scripts/outline.tcl` computes the outline that gives 44% utilization to
   the cells of a database.
 
