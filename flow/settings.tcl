@@ -100,9 +100,22 @@ set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_cluster_size 20
 set cts_cluster_diameter 60
+set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+# The clock gates get a tree of their own, with up to 16 gates a leaf, so that it is shallower than the
+# register tree by about a gated branch and most gates need only padding.
+set cts_gate_cluster_size 16
+# A last-level branch buffer drives at most this load (pF), about six leaves, 0.15 ns of slew at ss.
+set cts_branch_load 0.080
+set cts_macro_buffer sky130_fd_sc_hd__clkbuf_4
 set macro_clock_pin clk0
 set trellis_registers u_trl.*
-
+# Gated branches are padded with the smallest clock buffer, 0.23 ns at ss, and a gate is fed from higher
+# up only when it is later than its target by more than the tolerance. More pads than cts_max_pads on
+# one gate stop the stage.
+set cts_pad_buffer sky130_fd_sc_hd__clkbuf_1
+set cts_feed_buffer sky130_fd_sc_hd__clkbuf_8
+set cts_balance_tolerance 0.1
+set cts_max_pads 12
 # timing repair after the tree and after global routing
 # The base RTL misses setup by about 4 ns, far beyond what sizing and buffering can win, so setup repair
 # is capped at setup_repair_iterations moves a stage to let the base reach GDS. Hold repair is not capped.
