@@ -116,6 +116,13 @@ set cts_pad_buffer sky130_fd_sc_hd__clkbuf_1
 set cts_feed_buffer sky130_fd_sc_hd__clkbuf_8
 set cts_balance_tolerance 0.1
 set cts_max_pads 12
+# Clock budgets (ns): skew and the latest register's latency by clock and corner, and how late an SRAM's
+# clock pin may be after its capture flops and after the earliest register that drives its inputs.
+set clock_budget {
+    clk  {slow {skew 0.50 insertion 3.0} fast {skew 0.18 insertion 1.8}}
+    hclk {slow {skew 0.60 insertion 6.0} fast {skew 0.18 insertion 1.8}}
+}
+set sram_lag_budget {slow 0.63 fast 0.19}
 # timing repair after the tree and after global routing
 # The base RTL misses setup by about 4 ns, far beyond what sizing and buffering can win, so setup repair
 # is capped at setup_repair_iterations moves a stage to let the base reach GDS. Hold repair is not capped.

@@ -1,6 +1,7 @@
-# Clock skew and insertion delay at the registers, by clock and corner.
+# Clock skew and insertion delay at the registers, by clock and corner, held to the clock budgets.
 #   openroad -exit -no_init scripts/clock_report.tcl     (CLOCK_ODB overrides build/flow/final/demod.odb)
-# The clock stage sources it with clock_report_stage set and its own session loaded.
+# The clock stage sources it with clock_report_stage set and its own session loaded. A budget miss, or a
+# clock or SRAM that cannot be measured, stops the script after the report is written.
 
 if {![info exists clock_report_stage]} {
     source flow/common.tcl
@@ -37,8 +38,10 @@ if {![info exists clock_report_stage]} {
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 set clock_block [ord::get_db_block]
 set register_latency [dict create]
-dict for {pin corners} [dict get $latencies clk] {
-    dict set register_latency [$pin instance] $corners
+dict for {clock pins} $latencies {
+    dict for {pin corners} $pins {
+        dict set register_latency [$pin instance] $corners
+    }
 }
 
 proc clock_figures {values} {
@@ -62,11 +65,20 @@ proc clock_line {text} {
     puts $clock_report $text
 }
 
+set misses {}
+proc budget_check {what value limit} {
+    global misses
+    if {$value > $limit} {
+        lappend misses [format "%s %.3f ns against %.3f ns" $what $value $limit]
+    }
+}
+
 # every register, by clock and corner
 clock_line [format "%-6s %-5s %9s %9s %9s %9s %9s" clock corner registers min_ns mean_ns max_ns skew_ns]
-foreach clock {clk hclk} {
+foreach clock [dict keys $clock_budget] {
     if {![dict exists $latencies $clock]} {
-        error "clock $clock reaches no register through a propagated tree"
+        lappend misses "clock $clock reaches no register through a propagated tree"
+        continue
     }
     set pins [dict get $latencies $clock]
     foreach corner {slow fast} {
@@ -75,8 +87,11 @@ foreach clock {clk hclk} {
             lappend values [dict get $corners $corner]
         }
         lassign [clock_figures $values] low mean high
+        set skew [expr {($high - $low) * 1e9}]
         clock_line [format "%-6s %-5s %9d %9.3f %9.3f %9.3f %9.3f" $clock $corner [llength $values] \
-            [expr {$low * 1e9}] [expr {$mean * 1e9}] [expr {$high * 1e9}] [expr {($high - $low) * 1e9}]]
+            [expr {$low * 1e9}] [expr {$mean * 1e9}] [expr {$high * 1e9}] $skew]
+        budget_check "$clock skew at $corner" $skew [dict get $clock_budget $clock $corner skew]
+        budget_check "$clock insertion at $corner" [expr {$high * 1e9}] [dict get $clock_budget $clock $corner insertion]
     }
 }
 
@@ -97,35 +112,70 @@ foreach corner {slow fast} {
     }
 }
 
-# Each SRAM against the flops that take its read data; a positive lead means the macro is clocked first.
+# Each SRAM against the flops that take its read data and the registers that drive its inputs. A
+# positive lag means the macro is clocked after them.
 clock_line ""
-clock_line [format "%-26s %-5s %9s %9s %9s %9s" macro corner flops macro_ns flops_ns lead_ns]
+clock_line [format "%-26s %-5s %9s %9s %9s %9s %9s" macro corner macro_ns capture_ns lag_ns inputs_ns lag_ns]
 foreach inst [$clock_block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    set macro_pin [get_pins [$inst getName]/$macro_clock_pin]
-    set macro_pin [lindex $macro_pin 0]
-    set flops {}
+    set macro_pin [lindex [get_pins [$inst getName]/$macro_clock_pin] 0]
+    set capture {}
     foreach pin [get_fanout -from [get_pins [$inst getName]/dout0*] -endpoints_only -flat] {
-        lappend flops [$pin instance]
+        lappend capture [$pin instance]
     }
-    set flops [lsort -unique $flops]
+    set port_pins {}
+    foreach pin [get_pins [$inst getName]/*] {
+        if {[regexp {/(din0|addr0|wmask0|csb0|web0)} [get_full_name $pin]]} {
+            lappend port_pins $pin
+        }
+    }
+    set inputs {}
+    foreach pin [get_fanin -to $port_pins -startpoints_only -flat] {
+        if {[$pin instance] ne "NULL" && [dict exists $register_latency [$pin instance]]} {
+            lappend inputs [$pin instance]
+        }
+    }
     foreach corner {slow fast} {
         set macro_time [clock_latency $macro_pin clk $corner]
-        set values {}
-        foreach flop $flops {
+        set capture_times {}
+        foreach flop [lsort -unique $capture] {
             if {[dict exists $register_latency $flop]} {
-                lappend values [dict get $register_latency $flop $corner]
+                lappend capture_times [dict get $register_latency $flop $corner]
             }
         }
-        if {$macro_time eq "" || ![llength $values]} {
-            clock_line [format "%-26s %-5s no clock latency at the macro or its flops" [$inst getName] $corner]
+        set input_times {}
+        foreach flop [lsort -unique $inputs] {
+            lappend input_times [dict get $register_latency $flop $corner]
+        }
+        if {$macro_time eq "" || ![llength $capture_times] || ![llength $input_times]} {
+            clock_line [format "%-26s %-5s no clock latency at the macro, its capture flops or its input registers" \
+                [$inst getName] $corner]
+            lappend misses "[$inst getName] at $corner not measured"
             continue
         }
-        lassign [clock_figures $values] low mean high
-        clock_line [format "%-26s %-5s %9d %9.3f %9.3f %9.3f" [$inst getName] $corner [llength $values] \
-            [expr {$macro_time * 1e9}] [expr {$mean * 1e9}] [expr {($mean - $macro_time) * 1e9}]]
+        lassign [clock_figures $capture_times] - capture_mean
+        lassign [clock_figures $input_times] inputs_first
+        set capture_lag [expr {($macro_time - $capture_mean) * 1e9}]
+        set inputs_lag [expr {($macro_time - $inputs_first) * 1e9}]
+        clock_line [format "%-26s %-5s %9.3f %9.3f %9.3f %9.3f %9.3f" [$inst getName] $corner [expr {$macro_time * 1e9}] \
+            [expr {$capture_mean * 1e9}] $capture_lag [expr {$inputs_first * 1e9}] $inputs_lag]
+        budget_check "[$inst getName] lag behind its capture flops at $corner" $capture_lag [dict get $sram_lag_budget $corner]
+        budget_check "[$inst getName] lag behind its earliest input register at $corner" $inputs_lag \
+            [dict get $sram_lag_budget $corner]
     }
 }
+
+clock_line ""
+if {[llength $misses]} {
+    foreach miss $misses {
+        clock_line "budget miss: $miss"
+    }
+} else {
+    clock_line "every clock within its budget"
+}
 close $clock_report
+if {[llength $misses]} {
+    error "[llength $misses] clock budget misses, first: [lindex $misses 0]"
+}
