@@ -5,6 +5,44 @@ open_stage 6_stitch
 dont_use_cells
 estimate_parasitics -placement
 
+# read-data buffers beside the SRAMs
+# The placer puts each capture flop near the logic that it feeds, up to 330 um from its dout0 pin, and
+# the routed wire then loaded a pin with up to 344 fF against its 27.56 fF limit in run base-7. A buffer
+# goes into the first row beside each pin, outside the gcell row that is kept free along the pins, and
+# drives the long wire. It is kept from repair so that it stays there under its own name.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set read_buffers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^dout0\[(\d+)\]$} [[$iterm getMTerm] getName] - bit] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] - x y
+        set nearest ""
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box xMin] <= $x && $x <= [$box xMax]
+                && ($nearest eq "" || abs([$box yCenter] - $y) < abs([$nearest yCenter] - $y))} {
+                set nearest $box
+            }
+        }
+        set name [$inst getName]_read_buffer_$bit
+        set buffer [insert_buffer -net [get_nets -of_objects [get_pins [$inst getName]/dout0\[$bit\]]] \
+            -buffer_cell $sram_read_buffer -location [list [expr {$x / double($micron)}] [expr {[$nearest yCenter] / double($micron)}]] \
+            -buffer_name $name -net_name [$inst getName]_dout0_$bit]
+        [sta::sta_to_db_inst $buffer] rename $name
+        lappend read_buffers $name
+    }
+}
+# supplies first, since a dont_touch cell takes no new connection
+global_connect
+set_dont_touch [get_cells $read_buffers]
+puts "[llength $read_buffers] read-data buffers beside the SRAMs"
+
 # Repair leaves nets under case analysis alone, so scan_en (one load on every flop and clock gate) and
 # test_mode are freed while the port buffers and the trees behind them are built, then held again.
 unset_case_analysis [get_ports {scan_en test_mode}]

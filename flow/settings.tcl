@@ -123,6 +123,10 @@ set clock_budget {
     hclk {slow {skew 0.60 insertion 6.0} fast {skew 0.18 insertion 1.8}}
 }
 set sram_lag_budget {slow 0.63 fast 0.19}
+# The SRAMs' read-data buffers are placed with the cells (flow/place.tcl); a buf_4 loads a dout0 pin with
+# 2.4 fF against its 27.56 fF limit.
+set sram_read_buffer sky130_fd_sc_hd__buf_4
+
 # timing repair after the tree and after global routing
 # The base RTL misses setup by about 4 ns, far beyond what sizing and buffering can win, so setup repair
 # is capped at setup_repair_iterations moves a stage to let the base reach GDS. Hold repair is not capped.
