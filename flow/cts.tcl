@@ -6,19 +6,21 @@ dont_use_cells
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# Latency of a clock pin's rising edge at one corner in ns, midway between early and late, as the port
-# budgets count it. Reading the pin's arrival first times the design only up to the pin's level.
-proc latency {pin {corner slow}} {
+# Latency of a clock pin's rising edge in ns at the corner that the tree is balanced at, midway between
+# early and late, as the port budgets count it. Reading the pin's arrival first times the design only up
+# to the pin's level.
+proc latency {pin} {
+    global cts_balance_corner
     get_property [get_pins $pin] arrival_max_rise
     set vertex [lindex [[get_pins $pin] vertices] 0]
     set times [::clock_arrival::at_vertex $vertex rise 1]
-    return [expr {[dict get [lindex [dict values $times] 0] $corner] * 1e9}]
+    return [expr {[dict get [lindex [dict values $times] 0] $cts_balance_corner] * 1e9}]
 }
 
-proc mean_latency {pins {corner slow}} {
+proc mean_latency {pins} {
     set total 0.0
     foreach pin $pins {
-        set total [expr {$total + [latency $pin $corner]}]
+        set total [expr {$total + [latency $pin]}]
     }
     return [expr {$total / [llength $pins]}]
 }
@@ -63,7 +65,8 @@ proc clock_input {inst} {
     return NULL
 }
 
-# Clock pins of the registers that a clock net reaches through buffers. A clock gate ends the search.
+# Clock pins of the registers that a clock net reaches through buffers. A clock gate ends the search, and
+# the SRAMs are no registers here.
 proc registers_below {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -76,7 +79,8 @@ proc registers_below {net} {
             if {$output ne "NULL"} {
                 lappend found {*}[registers_below $output]
             }
-        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![get_property [get_cells [$inst getName]] is_clock_gate]} {
+        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![[$inst getMaster] isBlock]
+                && ![get_property [get_cells [$inst getName]] is_clock_gate]} {
             lappend found [pin_name $iterm]
         }
     }
@@ -377,8 +381,8 @@ foreach {inst capture branch} $macro_branches {
     [sta::sta_to_db_inst $buffer] rename [$inst getName]_clock
     set macro_latency [latency [pin_name $clock_pin]]
     set flop_latency [mean_latency $capture]
-    puts [format "%s/%s beside its own buffer on %s: %.3f ns, capture flops %.3f ns at ss" [$inst getName] \
-        $macro_clock_pin [$branch getName] $macro_latency $flop_latency]
+    puts [format "%s/%s beside its own buffer on %s: %.3f ns, capture flops %.3f ns at %s" [$inst getName] \
+        $macro_clock_pin [$branch getName] $macro_latency $flop_latency $cts_balance_corner]
 }
 
 # Clock gates balanced against the free branches
@@ -386,9 +390,9 @@ foreach {inst capture branch} $macro_branches {
 # the gate's clock should arrive at the free registers' mean less that time. A gate that is later than
 # that gets a feed buffer of its own beside a buffer higher up its path, fed like that buffer, at the
 # lowest level that is early enough. Hanging the gate on the higher net itself would load it with a long
-# wire and delay every other gate below it. The feeds load the trunk a little, so the free registers
-# are timed again, and every gate is then padded with small clock buffers beside it to within half a
-# buffer of its target. Two rounds, since a feed changes its gate's own delay.
+# wire and delay every other gate below it. Each feed still loads its net a little and delays the gates
+# below it, so feeds are added in rounds until no gate is late. Every gate is then padded with small
+# clock buffers beside it to within half a buffer of its target.
 proc gate_target {gate registers free_latency} {
     set pin [pin_name [clock_input $gate]]
     set clock_latency [latency $pin]
@@ -405,12 +409,12 @@ set free_registers {}
 foreach clock [all_clocks] {
     dict set free_registers [get_name $clock] [registers_below [source_net $clock]]
 }
-set pad_delay 0.0
-foreach round {1 2} {
-    set free_latency [dict map {clock registers} $free_registers {mean_latency $registers}]
 
-    # feeds from higher up, then the parasitics of the nets they changed
-    set feeds {}
+# feeds, then the parasitics of the nets that they changed
+set feed_rounds 0
+while {1} {
+    set free_latency [dict map {clock registers} $free_registers {mean_latency $registers}]
+    set moves {}
     foreach {inst registers} $gate_registers {
         set target [gate_target $inst $registers $free_latency]
         set clock_pin [clock_input $inst]
@@ -420,7 +424,7 @@ foreach round {1 2} {
         set upper [driver [$clock_pin getNet]]
         while {[is_buffer $upper]} {
             set above [driver [[clock_input $upper] getNet]]
-            if {$above eq "NULL" || ![is_buffer $above] || [driver [[clock_input $above] getNet]] eq "NULL"} {
+            if {![is_buffer $above] || ![is_buffer [driver [[clock_input $above] getNet]]]} {
                 break
             }
             set upper $above
@@ -428,48 +432,58 @@ foreach round {1 2} {
                 break
             }
         }
-        lassign [$upper getLocation] x y
-        set feed [insert_buffer -load_pins [get_pins [pin_name $clock_pin]] -buffer_cell $cts_feed_buffer \
-            -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-            -buffer_name clkbuf_gate_feed -net_name clknet_gate_feed]
-        lappend feeds [sta::sta_to_db_inst $feed] [[clock_input $upper] getNet]
-    }
 
-    # Each feed was inserted before its gate and now takes the input of the buffer that it copies.
-    foreach {feed upper} $feeds {
+        # A gate fed in an earlier round moves its own feed up.
+        set feed [driver [$clock_pin getNet]]
+        if {[llength [[$clock_pin getNet] getITerms]] != 2 || ![string match clkbuf_gate_feed* [$feed getName]]} {
+            set feed [sta::sta_to_db_inst [insert_buffer -load_pins [get_pins [pin_name $clock_pin]] \
+                -buffer_cell $cts_feed_buffer -buffer_name clkbuf_gate_feed -net_name clknet_gate_feed]]
+        }
+        $feed setLocation {*}[$upper getLocation]
+        lappend moves $feed [[clock_input $upper] getNet]
+    }
+    if {[llength $moves] == 0} {
+        break
+    }
+    if {[incr feed_rounds] > $cts_max_feed_rounds} {
+        error "clock gates still late after $cts_max_feed_rounds rounds of feeds"
+    }
+    foreach {feed upper} $moves {
         set input [clock_input $feed]
         $input disconnect
         $input connect $upper
     }
     estimate_parasitics -placement
-    set free_latency [dict map {clock registers} $free_registers {mean_latency $registers}]
-
-    # pads, the earliest gate first so that the first pad measures the pad delay
-    set early {}
-    foreach {inst registers} $gate_registers {
-        set target [gate_target $inst $registers $free_latency]
-        lappend early [list $inst $target [expr {$target - [latency [pin_name [clock_input $inst]]]}]]
-    }
-    set pads 0
-    foreach item [lsort -real -decreasing -index 2 $early] {
-        lassign $item inst target
-        set pin [pin_name [clock_input $inst]]
-        lassign [$inst getLocation] x y
-        set gate_pads 0
-        while {[set gap [expr {$target - [latency $pin]}]] > $pad_delay / 2 && ($pad_delay > 0 || $gap > 0)} {
-            if {[incr gate_pads] > $cts_max_pads} {
-                error "[$inst getName] needs more than $cts_max_pads pads"
-            }
-            insert_buffer -load_pins [get_pins $pin] -buffer_cell $cts_pad_buffer \
-                -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-                -buffer_name clkbuf_gate_pad -net_name clknet_gate_pad
-            set pad_delay [expr {$gap - ($target - [latency $pin])}]
-            incr pads
-        }
-    }
-    puts [format "gate balancing round %d: %d feeds, %d pads of %.3f ns at ss; free registers at %s" \
-        $round [expr {[llength $feeds] / 2}] $pads $pad_delay [dict map {clock value} $free_latency {format %.3f $value}]]
+    puts "gate feeds round $feed_rounds: [expr {[llength $moves] / 2}] gates fed from higher up"
 }
+
+# pads, the earliest gate first so that the first pad measures the pad delay
+set free_latency [dict map {clock registers} $free_registers {mean_latency $registers}]
+set early {}
+foreach {inst registers} $gate_registers {
+    set target [gate_target $inst $registers $free_latency]
+    lappend early [list $inst $target [expr {$target - [latency [pin_name [clock_input $inst]]]}]]
+}
+set pad_delay 0.0
+set pads 0
+foreach item [lsort -real -decreasing -index 2 $early] {
+    lassign $item inst target
+    set pin [pin_name [clock_input $inst]]
+    lassign [$inst getLocation] x y
+    set gate_pads 0
+    while {[set gap [expr {$target - [latency $pin]}]] > $pad_delay / 2 && ($pad_delay > 0 || $gap > 0)} {
+        if {[incr gate_pads] > $cts_max_pads} {
+            error "[$inst getName] needs more than $cts_max_pads pads"
+        }
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell $cts_pad_buffer \
+            -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+            -buffer_name clkbuf_gate_pad -net_name clknet_gate_pad
+        set pad_delay [expr {$gap - ($target - [latency $pin])}]
+        incr pads
+    }
+}
+puts [format "%d pads of %.3f ns on the clock gates; free registers at %s at %s" $pads $pad_delay \
+    [dict map {clock value} $free_latency {format %.3f $value}] $cts_balance_corner]
 
 # Port budgets now count from the mean arrival of the tree at the registers.
 set ::clock_tree_built 1

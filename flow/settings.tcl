@@ -109,13 +109,16 @@ set cts_branch_load 0.080
 set cts_macro_buffer sky130_fd_sc_hd__clkbuf_4
 set macro_clock_pin clk0
 set trellis_registers u_trl.*
-# Gated branches are padded with the smallest clock buffer, 0.23 ns at ss, and a gate is fed from higher
-# up only when it is later than its target by more than the tolerance. More pads than cts_max_pads on
-# one gate stop the stage.
+# Gated branches are balanced at ff, where the skew budget is tightest, and padded with the smallest
+# clock buffer, about 0.075 ns there. A gate is fed from higher up only when it is later than its target
+# by more than the tolerance (ns at ff). More pads than cts_max_pads on one gate, or more rounds of feeds
+# than cts_max_feed_rounds, stop the stage.
+set cts_balance_corner fast
 set cts_pad_buffer sky130_fd_sc_hd__clkbuf_1
-set cts_feed_buffer sky130_fd_sc_hd__clkbuf_8
-set cts_balance_tolerance 0.1
+set cts_feed_buffer sky130_fd_sc_hd__clkbuf_4
+set cts_balance_tolerance 0.04
 set cts_max_pads 12
+set cts_max_feed_rounds 5
 # Clock budgets (ns): skew and the latest register's latency by clock and corner, and how late an SRAM's
 # clock pin may be after its capture flops and after the earliest register that drives its inputs.
 set clock_budget {
