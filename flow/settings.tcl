@@ -101,8 +101,9 @@ set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_s
 set cts_cluster_size 20
 set cts_cluster_diameter 60
 set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_16
-# The clock gates get a tree of their own, with up to 16 gates a leaf, so that it is shallower than the
-# register tree by about a gated branch and most gates need only padding.
+# The clock gates get a tree of their own with up to 16 gates a leaf (6 leaves). With the tree builder's
+# own 4 a leaf (23 leaves), feeding the late gates from higher up had not settled after five rounds
+# (trial ct-13); with 16, one round of 12 feeds did (ct-12).
 set cts_gate_cluster_size 16
 # A last-level branch buffer drives at most this load (pF), about six leaves, 0.15 ns of slew at ss.
 set cts_branch_load 0.080

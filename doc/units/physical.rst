@@ -157,27 +157,145 @@ does not touch the signal layers. The IR check has not been run.
 Clocking
 ~~~~~~~~
 
-``clk`` and ``hclk`` each get their own tree from the south edge, built
-after placement on met3 and met4 with leaf clusters of about 20 flops within
-60 um (``flow/cts.tcl``):
+``clk`` and ``hclk`` enter on the south edge and each get a tree of their own
+after placement, on met3 and met4 (``flow/cts.tcl``). A ``clkbuf_16`` beside
+each clock pin drives the trunk to the top buffer of its tree, near the centre
+of the registers. Below it the tree builder makes an H-tree with leaf clusters
+of about 20 flops within 60 um. The clock stage then corrects two things in
+it:
 
-- Each SRAM's read data changes after the falling edge and is taken at the
-  next rising edge by flops beside the macro. The clock stage finds those
-  capture flops from the macro's ``dout0`` pins, takes the macro's ``clk0``
-  off the net while the tree is built, and then hangs it on the leaf net that
-  most of its capture flops share. Skew between a macro and its capture flops
-  therefore does not eat the half cycle.
-- Clock gates (``sdlclkp``) are sinks of the tree above them and roots of
-  their own subtrees. In scan shift ``scan_en`` opens all of them.
-- After the tree, the SDC is read again with ``clock_tree_built`` set, so the
-  port budgets count from the mean arrival at the registers, and setup and
-  hold are repaired against the propagated clocks. Hold is repaired with
-  ``scan_en`` free, so the shift paths from each flop to the next one's scan
-  input get their buffers too.
+- A register that ends up alone in its cluster is hung on the branch buffer
+  above, a level early. It gets a leaf buffer of its own.
+- The last branch level drives every leaf cluster in its square, from 1 to 20
+  of them (2 to 230 fF). A branch buffer with more than 80 fF of load gets
+  copies, fed like it, that share its leaves by position, so every buffer of
+  that level takes about the same time.
 
-``scripts/clock_report.tcl`` reports insertion delay and skew at the
-registers of each clock and corner, from placement parasitics after the tree
-and from the extracted parasitics of the final layout.
+The clock gates (``sdlclkp``) are placed at the centre of their registers and
+get a tree of their own with up to 16 gates a leaf. A gated branch (the gate
+and the tree below it) takes a fixed time from the gate's clock pin to its
+registers, about 0.8 ns at ss for 16 registers and 1.8 ns for the 960 behind
+``u_trl.u_operand_gate`` (trial ct-2). The gate's clock should therefore
+arrive at the free registers' mean latency less that time. A gate that is
+early gets pads (``clkbuf_1``, 0.07 ns each at ff) beside it. A gate that is
+late by more than 0.04 ns gets a feed buffer of its own beside a buffer higher
+up its path, fed like that buffer, and is then padded. The gates are balanced
+at ff, where the skew budget below is tightest.
+
+Each SRAM's read data changes after the falling edge and is taken at the next
+rising edge by capture flops that the clock stage finds from the macro's
+``dout0`` pins. The macro's ``clk0`` is taken off the net while the tree is
+built and then gets a ``clkbuf_4`` beside the pin, fed from the branch net
+above the leaf of most of its capture flops. The macro is thus clocked at the
+level of its flops without a long leaf wire. A buffer beside each ``dout0``
+pin (see Placement) drives the wire to the capture flop.
+
+After the tree, the SDC is read again with ``clock_tree_built`` set, so the
+port budgets count from the mean arrival at the registers, and setup and hold
+are repaired against the propagated clocks. Hold is repaired with ``scan_en``
+free, so the shift paths from each flop to the next one's scan input get
+their buffers too.
+
+Clock budgets
+^^^^^^^^^^^^^
+
+A register may feed another with no logic between them, as every scan shift
+path does. Such a path meets the 50 ps hold target without a buffer only
+while the capture clock lags the launch clock by less than the launch flop's
+clock-to-output (with the 5% early derate), less the capture flop's hold
+requirement, less the hold uncertainty. For ``sdfxtp_1``, which makes up 9,448
+of the 14,706 flops, the library gives::
+
+    0.95 x 0.199 + 0.038 - 0.05 = 0.18 ns at ff
+    0.95 x 0.657 + 0.143 - 0.05 = 0.71 ns at ss
+
+for a clock slew of 0.08 and 0.25 ns and a load of 3 fF. The skew budget at ff
+is that allowance. At ss the port budgets bind first: sign-off holds every
+register on a port path within 0.5 ns of the mean arrival for ``clk`` (0.6 ns,
+3% of the period, for ``hclk``), and a skew within that keeps every register
+inside it.
+
+The SRAM reads have half a cycle, from the macro's falling edge to the capture
+flop's next rising edge: 6.0 ns less the 0.30 ns setup uncertainty, up to
+0.53 ns from ``clk0`` to ``dout0`` (typical view plus 10%, an estimate),
+0.89 ns of setup at the ``sedfxtp`` capture flop and about 0.4 ns through the
+read buffer and its wire. That leaves about 4 ns at ss (3.95 ns of slack
+measured in trial ct-12), so the reads do not bind the tree. The writes do: the macro takes ``din0``, ``addr0``,
+``wmask0``, ``csb0`` and ``web0`` at its rising edge, so its clock pin may lag
+the registers that drive them by no more than their clock-to-output less the
+macro's hold requirement (-0.056 ns) less 50 ps, that is 0.19 ns at ff and
+0.63 ns at ss. The same bound holds the macro against its capture flops.
+
+With the 5% derates each way, a check loses 10% of the clock latency below
+the last buffer that its launch and capture clocks share. Scan neighbours and
+most short paths part near the leaves, but a path between units can part at
+the root. The latest register's latency is therefore held to where that loss
+equals the setup uncertainty at ss and the hold allowance at ff.
+
+.. list-table:: Clock budgets (ns), at the registers' latency midway between early and late
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - skew
+     - latest register
+     - SRAM clock pin after its capture flops or input registers
+   * - ``clk``
+     - ss
+     - 0.50
+     - 3.0
+     - 0.63
+   * - ``clk``
+     - ff
+     - 0.18
+     - 1.8
+     - 0.19
+   * - ``hclk``
+     - ss
+     - 0.60
+     - 6.0
+     -
+   * - ``hclk``
+     - ff
+     - 0.18
+     - 1.8
+     -
+
+``scripts/clock_report.tcl`` measures these at every register and SRAM and
+stops on a miss. The clock stage runs it on placement parasitics, and ``make
+clock_report`` on the final layout's extracted parasitics.
+
+.. list-table:: The clock stage on the placement of run base-7, placement parasitics
+   :header-rows: 1
+
+   * - item
+     - budget
+     - run base-7
+     - trial ct-12
+   * - ``clk`` skew at ss / ff
+     - 0.50 / 0.18
+     - 1.343 / 0.535
+     - 0.322 / 0.137
+   * - ``clk`` latest register at ss / ff
+     - 3.0 / 1.8
+     - 4.514 / 1.747
+     - 2.815 / 1.123
+   * - ``hclk`` skew at ss / ff
+     - 0.60 / 0.18
+     - 0.007 / 0.004
+     - 0.007 / 0.004
+   * - worst SRAM clock pin after its input registers at ss / ff
+     - 0.63 / 0.19
+     - 0.370 / 0.207 (``u_trb.u_surv2``)
+     - 0.213 / 0.088 (``u_trb.u_surv2``)
+   * - worst clock-pin slew at tt
+     - 0.150
+     - 0.264 (42 pins over)
+     - 0.116
+   * - hold buffers from the stage's repair
+     -
+     - 975
+     - 51
 
 Placement
 ~~~~~~~~~
@@ -193,6 +311,15 @@ legalizes. ``scan_en`` and ``test_mode`` are under case analysis in the SDC,
 which repair leaves alone, so the place stage frees them for that repair and
 holds them again afterwards. Otherwise the 12,574 scan enables would stay on
 one unbuffered net.
+
+The placer puts each SRAM capture flop near the logic that it feeds, up to
+330 um from its ``dout0`` pin, and on the routed layout of run base-7 such a
+wire loaded the pin with up to 344 fF against its 27.56 fF limit. The place
+stage therefore puts a ``buf_4`` beside each ``dout0`` pin before repair, in
+the first row outside the gcell row that is kept free along the pins, named
+``<macro>_read_buffer_<bit>`` (``u_trb.u_surv2.u_macro_read_buffer_21``) and
+kept from repair. The largest ``dout0`` load is then 3.95 fF on placement
+parasitics, with every buffer within 19.3 um of its pin (trial ct-12).
 
 .. list-table:: Placement, run ``base-2``
    :header-rows: 1
