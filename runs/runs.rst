@@ -149,6 +149,16 @@ standard-cell area.
      - not routed
      - 43.6% utilization
      - base-7-placement.rst
+   * - ct-12
+     - 69b3a9b (freeze)
+     - placement with SRAM read buffers, clock tree and repair (propagated clocks), on base-7's stitched database
+     - +0.343
+     - 0
+     - 0.047
+     - not routed
+     - not routed
+     - 1,524,313, 43.4% utilization
+     - clock-tree-trials.rst
    * - base-7
      - 69b3a9b (freeze)
      - global routing and antenna repair (8,941 diodes)
