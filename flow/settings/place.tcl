@@ -5,4 +5,3 @@
 # placed area ran at about 0.6.
 set place_density 0.45
 set buffer_gain 4.0
-
