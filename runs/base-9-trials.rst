@@ -103,3 +103,46 @@ black. They gather at the west mouth of the bay above ``u_surv1`` and along
 the east edge. ``base-9a-congestion.png`` is the same for base-9a, whose
 routability-driven spreading moved the density peaks but added 14% of
 estimated wire (7.31 m against 6.39 m in base-8).
+
+Detailed routing of base-9d
+---------------------------
+
+The route stage of 4078374 (the router to its own end, failing on any
+violation) took base-9d's global route at 8 threads. For its first three
+iterations a second run of the same placement, without antenna repair at
+global routing, shared the machine (96,650 and 52,934 violations after its
+first two iterations; it was stopped). The router converged with no
+violation after its iteration 22, in 2 hours 8 minutes:
+
+.. code-block:: text
+
+   detailed routing: violations after each iteration: 109562 60936 56660 18375 7600 4163 2749 2041
+   1541 1289 529 325 170 89 44 18 17 17 10 9 8 8 0
+   Total wire length = 8032255 um (met1 2385021, met2 2553481, met3 2094099, met4 999561)
+   Total number of vias = 1239065
+
+Against base-7, whose first iteration left 327,006 violations and whose
+second cleared under 7% of them, the first iteration left a third as many
+and the router then cleared them. met1 carries 30% of the wire (41% in
+base-7) and met3 and met4 38% (23%). The stage's antenna check then found
+208 nets over a ratio, and its antenna rounds followed.
+
+This route is a scratch run on the frozen RTL's netlist, with the clock
+tree of base-7's flow and without the ECO stage; setup was -1.059 ns on
+global-route parasitics after antenna repair (58 endpoints). It shows that
+the placement and global-routing settings now committed let the router
+converge. The routed base that sign-off judges has to come from `make
+signoff` at a commit on main.
+
+Run base-10: the committed settings on the new RTL
+--------------------------------------------------
+
+A scratch checkout of 8e82701 (RTL of 990ba86, settings by stage, density
+0.45 and the adjustments of base-9d) ran ``make THREADS=4 groute`` from an
+empty build in 72 minutes. Setup at ss was +0.429 ns after placement and
++0.055 ns after the clock tree (hold +0.045 ns at ff). Global routing had
+no overflow (45.4% usage, 4 minutes 47 seconds), and setup on its
+parasitics was -0.779 ns (64 endpoints). Antenna repair then took the cells
+from 145,788 to 168,025, after which setup was -0.932 ns (130 endpoints, TNS
+-23.9 ns) and hold -0.023 ns at ff (1 endpoint). It was not routed further,
+and its clock tree is the one before the clock-tree rework of 55ac869.

@@ -259,6 +259,26 @@ standard-cell area.
      -
      - 1,097,335 synthesized (119,548 cells), +5.35% on the base
      - final-1-synthesis.rst
+   * - base-9d (scratch)
+     - 69b3a9b (freeze)
+     - detailed routing to the router's own end (2 h 8 min, 8 threads), then antenna rounds
+     - -1.059 (global-route parasitics, after antenna repair)
+     - -15.8
+     - 0.007
+     - 0
+     - 0 router violations after iteration 22
+     -
+     - base-9-trials.rst
+   * - base-10 (scratch)
+     - 990ba86 (flow of 8e82701)
+     - global routing and antenna repair (``make THREADS=4 groute`` from an empty build, 72 minutes)
+     - -0.932 (+0.055 after the tree, +0.429 after placement)
+     - -23.9
+     - -0.023 (1 endpoint); +0.045 after the tree
+     - 0 (45.4% usage)
+     - not routed
+     - 5.66% over the synthesized area in global placement
+     - base-9-trials.rst
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``
 (here by the whole run of base-7's final layout); later whole runs are held
