@@ -43,10 +43,12 @@ route yet. What stands:
   with 0.45 and 0.35 of met1 and met2 taken off at global routing, and met3
   and met4 left whole, routes globally with no overflow (base-9d, 46% usage,
   27.8% of the demand on met1 against 41% in base-7). Its detailed route,
-  in a scratch copy of the flow on the frozen RTL's netlist, had brought the
-  router's violations from 109,562 after its first iteration to 60,936 after
-  the second and 56,660 after the third when this README was written, 50
-  minutes into the run.
+  in a scratch copy of the flow on the frozen RTL's netlist and base-7's
+  clock tree, converged with no violation after the router's iteration 22
+  (109,562 after the first, 2 hours 8 minutes at 8 threads). Base-10 took
+  the committed flow on the RTL of 990ba86 from an empty build to global
+  routing with no overflow. No routed database has yet been through the ECO
+  stage or a whole sign-off run.
 - The flow's settings are split by stage (`flow/settings/`), and each stage's
   stamp hashes only the files that it reads, so a routing setting no longer
   re-places and a floorplan setting no longer re-synthesizes. CI runs the
@@ -83,8 +85,8 @@ own commit is the last one that touched it.
 | scan | full scan, 8 chains | 7 `clk` chains of 2,087 or 2,088 flops, one `hclk` chain of 92, 14,706 flops (`make check`); every chain shifts intact in `scripts/scan_shift_check.sh` on the routed database | base-7 routed without ECO, 69b3a9b | passes |
 | reset | no control output unknown after reset (own check) | `make xcheck` passes | 35b37ad | met |
 | constraints | both modes, port budgets, bounded crossings | sdc, constrained, exceptions and crossings pass on the routed layout | base-7, 994588d | met |
-| clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | `scripts/clock_report.tcl` on the final layout's extracted parasitics: `clk` 5.08 to 6.81 ns insertion, 1.730 ns skew at ss (0.657 ns at ff), all of it inside `u_trl`; `hclk` 0.021 ns; SRAM clock pins 0.04 to 0.09 ns later than the flops beside them at ss, and `u_trb.u_surv2`'s 0.666 ns later; sign-off: port skew 0.711 ns, clock-pin slew 408 ps at tt (375 pins over) | base-7 final layout, 69b3a9b | open |
-| routing | signals on met1 to met4, clean | base-9d (scratch, frozen RTL): global route with no overflow, detailed route 109,562, 60,936 and 56,660 router violations after its first three iterations, still running; base-7: detailed route capped at iteration 1 with 305,594 router violations, 584,284 after the ECO stage's reroute; sign-off's routing check: 46,712 on the final layout; 692 nets over an antenna ratio; lvs: 2,817 shorts, every other item passing; drc: 62,604 markers in 20 rules | base-9d, 7d913b7; base-7, 69b3a9b | open |
+| clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | trial ct-12 of the tree of 55ac869 on base-7's placement (placement parasitics): `clk` skew 0.322 ns at ss and 0.137 ns at ff, latest register 2.815 ns at ss, clock-pin slew at tt up to 0.116 ns, SRAM clock pins within 0.015 ns of their capture flops; base-7's routed tree (sign-off): port skew 0.711 ns, clock-pin slew 408 ps at tt, 1.730 ns of skew at ss in `scripts/clock_report.tcl` | ct-12, 55ac869; base-7 final layout, 69b3a9b | open until routed |
+| routing | signals on met1 to met4, clean | base-9d (scratch, frozen RTL, no ECO stage): global route with no overflow, detailed route converged with 0 router violations after iteration 22 (109,562 after the first); base-7: detailed route capped at iteration 1 with 305,594 router violations, 584,284 after the ECO stage's reroute; sign-off's routing check: 46,712 on the final layout; 692 nets over an antenna ratio; lvs: 2,817 shorts, every other item passing; drc: 62,604 markers in 20 rules | base-9d, 7d913b7; base-7, 69b3a9b | open |
 | IR drop | 3% per rail, 4 mW per SRAM | ir passes (static, 80 and 78 feed points); an estimate, since the SRAMs' power is only what their typical Liberty states | base-7, 994588d | met as an estimate |
 | final revision | same outline and pins, within 48% | specification, model, review, RTL patch and bench runs pass; first synthesis +5.35% standard-cell area, about 45.9% utilization as an estimate; not placed | final-1, e12bc07 | open |
 
@@ -108,17 +110,20 @@ operand registers that closed its timing. The breakdowns by unit are in
 
 Known weaknesses:
 
-- No detailed route has converged yet. Base-7's layout, the last to go
-  through sign-off, carries a capped router's 305,594 violations
-  (`runs/base-7-routing.rst`). Base-9d's route was still running when this
-  README was written, on the frozen RTL's netlist and the clock tree of
-  `flow/cts.tcl` as it stood in base-7.
-- The `clk` tree has 1.3 to 1.9 ns of skew at the slow corner (runs base-5
-  to base-7), all inside `u_trl`, since the branches behind the trellis clock
-  gates are not balanced against the ungated ones; this is also where the
-  hold misses lie. The `clk` port's slew is 1.79 ns at ss on the routed
-  layout, on the long wire from the pin to the tree's root, and the SRAMs'
-  `dout0` pins drive up to 344 fF against their 27.56 fF limit.
+- The only converged route (base-9d) is a scratch run on the frozen RTL's
+  netlist with base-7's clock tree and no ECO stage; setup was -1.06 ns on
+  its global-route parasitics. Base-7's layout, the last to go through a
+  whole sign-off run, carries a capped router's 305,594 violations
+  (`runs/base-7-routing.rst`).
+- The clock tree of 55ac869 (a root buffer at each clock pin, the clock
+  gates on a tree of their own balanced against the free branches, SRAM
+  clock pins on their own buffer, a buffer beside each SRAM read-data pin)
+  met its budgets on base-7's placement with placement parasitics only: `clk`
+  skew 0.322 ns at ss and 0.137 ns at ff against 0.50 and 0.18, 51 hold
+  buffers, `dout0` loads up to 3.95 fF (`runs/clock-tree-trials.rst`). It
+  has not been routed, and the ff skew margin is thin. The sign-off misses
+  of base-7's routed tree (1.73 ns of skew, 1.79 ns of port slew, 344 fF on
+  a `dout0` pin) stand until a routed run judges the new one.
 - Setup on base-9d's global-route parasitics is -0.671 ns (55 endpoints),
   0.9 ns below its figure after the clock tree, more than the 0.3 ns that the
   flow aims for; the ECO stage on extracted parasitics has to recover it, and
@@ -192,7 +197,9 @@ Own checks beside `signoff`, for the targets that it does not measure:
   classify.
 - `scripts/scan_shift_check.sh` shifts a pattern through every chain of a
   stitched database in Verilator with the kit's cell models.
-- `scripts/clock_report.tcl` reports insertion delay and skew per clock;
+- `scripts/clock_report.tcl` reports insertion delay and skew per clock and
+  each SRAM clock pin's lag, and fails on a miss of the budgets in
+  `flow/settings/cts.tcl` (derived in `doc/units/physical.rst`);
   `make clock_report` builds nothing and needs the final database and both
   SPEF files.
 - `scripts/outline.tcl` computes the outline that gives 44% utilization to
