@@ -146,3 +146,25 @@ parasitics was -0.779 ns (64 endpoints). Antenna repair then took the cells
 from 145,788 to 168,025, after which setup was -0.932 ns (130 endpoints, TNS
 -23.9 ns) and hold -0.023 ns at ff (1 endpoint). It was not routed further,
 and its clock tree is the one before the clock-tree rework of 55ac869.
+
+Run base-11: the reworked clock tree on the new RTL
+---------------------------------------------------
+
+The same scratch checkout, moved to the flow with the clock tree of 55ac869
+and the read-data buffers, ran ``make THREADS=4 groute`` again; global
+placement started over, since a stopped earlier attempt had let make delete
+its database. Setup at ss was +0.429 ns after placement, with 224 read-data
+buffers beside the SRAMs, and +0.030 ns after the tree, with hold +0.038 ns
+at ff after 49 hold buffers (975 in base-7). The tree met every budget of
+``scripts/clock_report.tcl`` on placement parasitics:
+
+.. code-block:: text
+
+   clock  corner registers    min_ns   mean_ns    max_ns   skew_ns
+   clk    slow      14614     2.514     2.699     2.899     0.386
+   clk    fast      14614     1.000     1.068     1.158     0.158
+   hclk   slow         92     0.844     0.848     0.852     0.008
+   u_trb.u_surv2.u_macro      slow      2.831     2.736     0.094     2.615     0.215
+   every clock within its budget
+
+Global routing was still running when the session's work stopped.

@@ -279,6 +279,16 @@ standard-cell area.
      - not routed
      - 5.66% over the synthesized area in global placement
      - base-9-trials.rst
+   * - base-11 (scratch)
+     - 990ba86 (flow of 55ac869 and the read-buffer settings file)
+     - clock tree of 55ac869 and repair (``make THREADS=4 groute``, stopped by the end of the session in global routing)
+     - +0.030 (after the tree)
+     - 0
+     - 0.038 (49 hold buffers)
+     - not reached
+     - not routed
+     - 224 read-data buffers
+     - base-9-trials.rst
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``
 (here by the whole run of base-7's final layout); later whole runs are held
