@@ -150,8 +150,8 @@ and its clock tree is the one before the clock-tree rework of 55ac869.
 Run base-11: the reworked clock tree on the new RTL
 ---------------------------------------------------
 
-The same scratch checkout, moved to the flow with the clock tree of 55ac869
-and the read-data buffers, ran ``make THREADS=4 groute`` again; global
+The same scratch checkout, moved to becdf23 (the clock tree of 55ac869 and
+the read-data buffers), ran ``make THREADS=4 groute`` again; global
 placement started over, since a stopped earlier attempt had let make delete
 its database. Setup at ss was +0.429 ns after placement, with 224 read-data
 buffers beside the SRAMs, and +0.030 ns after the tree, with hold +0.038 ns

@@ -280,7 +280,7 @@ standard-cell area.
      - 5.66% over the synthesized area in global placement
      - base-9-trials.rst
    * - base-11 (scratch)
-     - 990ba86 (flow of 55ac869 and the read-buffer settings file)
+     - 990ba86 (flow of becdf23)
      - clock tree of 55ac869 and repair (``make THREADS=4 groute``, stopped by the end of the session in global routing)
      - +0.030 (after the tree)
      - 0
