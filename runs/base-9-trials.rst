@@ -125,7 +125,18 @@ Against base-7, whose first iteration left 327,006 violations and whose
 second cleared under 7% of them, the first iteration left a third as many
 and the router then cleared them. met1 carries 30% of the wire (41% in
 base-7) and met3 and met4 38% (23%). The stage's antenna check then found
-208 nets over a ratio, and its antenna rounds followed.
+208 nets over a ratio. Its first antenna round put in 961 diodes, and
+their reroute started again at 12,498 violations and converged to none after
+the router's iteration 16, leaving 42 nets over a ratio:
+
+.. code-block:: text
+
+   antenna round 1, violations after each iteration: 12498 4364 3907 1721 904 642 528 408 224 196 118 95 38 13 13 13 0
+
+The second round was running when the session's work stopped, so this
+database was not saved and has not been through fill, GDS or sign-off. Each
+antenna round on the routed database costs a route of its own, here about
+35 minutes.
 
 This route is a scratch run on the frozen RTL's netlist, with the clock
 tree of base-7's flow and without the ECO stage; setup was -1.059 ns on
@@ -167,4 +178,5 @@ at ff after 49 hold buffers (975 in base-7). The tree met every budget of
    u_trb.u_surv2.u_macro      slow      2.831     2.736     0.094     2.615     0.215
    every clock within its budget
 
-Global routing was still running when the session's work stopped.
+Global routing then had no overflow (45.4% usage, 6 minutes 10 seconds),
+and its antenna repair was still running when the session's work stopped.

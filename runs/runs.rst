@@ -261,7 +261,7 @@ standard-cell area.
      - final-1-synthesis.rst
    * - base-9d (scratch)
      - 69b3a9b (freeze)
-     - detailed routing to the router's own end (2 h 8 min, 8 threads), then antenna rounds
+     - detailed routing to the router's own end (2 h 8 min, 8 threads); antenna round 1 converged again (208 to 42 nets over a ratio), round 2 stopped unsaved
      - -1.059 (global-route parasitics, after antenna repair)
      - -15.8
      - 0.007
@@ -281,11 +281,11 @@ standard-cell area.
      - base-9-trials.rst
    * - base-11 (scratch)
      - 990ba86 (flow of becdf23)
-     - clock tree of 55ac869 and repair (``make THREADS=4 groute``, stopped by the end of the session in global routing)
+     - global routing with the clock tree of 55ac869 (``make THREADS=4 groute``, stopped in antenna repair)
      - +0.030 (after the tree)
      - 0
      - 0.038 (49 hold buffers)
-     - not reached
+     - 0 (45.4% usage)
      - not routed
      - 224 read-data buffers
      - base-9-trials.rst

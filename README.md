@@ -45,10 +45,14 @@ route yet. What stands:
   27.8% of the demand on met1 against 41% in base-7). Its detailed route,
   in a scratch copy of the flow on the frozen RTL's netlist and base-7's
   clock tree, converged with no violation after the router's iteration 22
-  (109,562 after the first, 2 hours 8 minutes at 8 threads). Base-10 took
-  the committed flow on the RTL of 990ba86 from an empty build to global
-  routing with no overflow. No routed database has yet been through the ECO
-  stage or a whole sign-off run.
+  (109,562 after the first, 2 hours 8 minutes at 8 threads); its first
+  antenna round converged again (208 to 42 nets over a ratio), and the
+  second was stopped unsaved at the end of the session. Base-10 and base-11
+  took the committed flow on the RTL of 990ba86 from an empty build to
+  global routing with no overflow, base-11 with the reworked clock tree
+  within every budget (`clk` skew 0.386 ns at ss, 0.158 ns at ff, 49 hold
+  buffers). No routed database has yet been through the ECO stage or a
+  whole sign-off run, and `make signoff` has not run to its end.
 - The flow's settings are split by stage (`flow/settings/`), and each stage's
   stamp hashes only the files that it reads, so a routing setting no longer
   re-places and a floorplan setting no longer re-synthesizes. CI runs the
