@@ -8,6 +8,55 @@ open_stage 5_gplace
 
 set block [ord::get_db_block]
 
+# Global placement's timing repair drops its new buffers where their nets lie, which can be inside a
+# hard placement blockage: run base-11 left 13 cells over the keep-out at this point, 8 of them buffers
+# up to 185 um inside. Each cell over a hard blockage is moved out across the nearer of the blockage's
+# edges that face the core, so that the chains are stitched by places that legalization keeps.
+set die [$block getDieArea]
+set moved 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        continue
+    }
+    set box [$blockage getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set ibox [$inst getBBox]
+        lassign [list [$ibox xMin] [$ibox yMin] [$ibox xMax] [$ibox yMax]] x0 y0 x1 y1
+        if {$x1 <= $bx0 || $x0 >= $bx1 || $y1 <= $by0 || $y0 >= $by1} {
+            continue
+        }
+        # shifts that clear each edge, kept only where the die leaves room on that side
+        set shifts {}
+        if {$bx0 - ($x1 - $x0) >= [$die xMin]} {
+            lappend shifts [list [expr {$bx0 - $x1}] 0]
+        }
+        if {$bx1 + ($x1 - $x0) <= [$die xMax]} {
+            lappend shifts [list [expr {$bx1 - $x0}] 0]
+        }
+        if {$by0 - ($y1 - $y0) >= [$die yMin]} {
+            lappend shifts [list 0 [expr {$by0 - $y1}]]
+        }
+        if {$by1 + ($y1 - $y0) <= [$die yMax]} {
+            lappend shifts [list 0 [expr {$by1 - $y0}]]
+        }
+        if {$shifts eq {}} {
+            error "[$inst getName] lies over a placement blockage that fills the die"
+        }
+        set best [lindex [lsort -integer -index 2 [lmap shift $shifts {
+            lassign $shift dx dy
+            list $dx $dy [expr {abs($dx) + abs($dy)}]
+        }]] 0]
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + [lindex $best 0]}] [expr {$y + [lindex $best 1]}]
+        incr moved
+    }
+}
+puts "stitch: $moved cells moved out of hard placement blockages"
+
 # The nets between synchronizer stages are kept from repair, and opened here for their scan links alone.
 foreach inst [$block getInsts] {
     if {[string match {*.stage1$*} [$inst getName]]} {
