@@ -30,6 +30,7 @@ endef
 #   cts       the repair margins, shared with the ECO stage
 #   route     the antenna diode of global routing
 #   eco       the diode, the antenna rounds of detailed routing, and extraction for its parasitics
+#   corners   extraction, and the typical corner of the views file
 S := flow/settings
 OPENROAD_SETTINGS := $(S)/kit.tcl $(S)/layers.tcl
 SYNTH_SETTINGS := $(S)/kit.tcl $(S)/synth.tcl
@@ -47,7 +48,7 @@ ECO_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/groute.tcl $(S)/route.tcl
 	$(S)/extraction.tcl
 FINISH_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/finish.tcl
 GDS_SETTINGS := $(S)/kit.tcl
-CORNER_SETTINGS := $(OPENROAD_SETTINGS) $(S)/extraction.tcl
+CORNER_SETTINGS := $(OPENROAD_SETTINGS) $(S)/extraction.tcl $(S)/views.tcl
 
 .PHONY: all views synth floorplan scan tap pdn gplace stitch place cts groute route eco finish gds corners handoff \
 	check early clock_report signoff clean FORCE
@@ -167,13 +168,16 @@ $(F)/gds.sha: flow/gds.tcl flow/stream.py flow/settings.tcl $(GDS_SETTINGS) FORC
 $(F)/demod.gds: $(F)/gds.sha $(F)/demod.odb $(VIEWS)
 	FLOW_SETTINGS="$(GDS_SETTINGS)" tclsh flow/gds.tcl 2>&1 | tee $(B)/12_gds.log
 
-# SPEF and Liberty timing model, one session per corner
+# SPEF and Liberty timing model, one session per corner, and the constraints of each mode
 corners: $(F)/demod_ss_100C_1v60.spef
-$(F)/corners.sha: flow/corner.tcl $(COMMON) $(CORNER_SETTINGS) FORCE
+$(F)/corners.sha: flow/corner.tcl $(COMMON) constraints/shift.sdc $(CORNER_SETTINGS) FORCE
 	$(stamp)
 $(F)/demod_ss_100C_1v60.spef: $(F)/corners.sha $(F)/demod.odb
 	CORNER=slow FLOW_SETTINGS="$(CORNER_SETTINGS)" $(OPENROAD) flow/corner.tcl 2>&1 | tee $(B)/13_slow.log
+	CORNER=typical FLOW_SETTINGS="$(CORNER_SETTINGS)" $(OPENROAD) flow/corner.tcl 2>&1 | tee $(B)/13_typical.log
 	CORNER=fast FLOW_SETTINGS="$(CORNER_SETTINGS)" $(OPENROAD) flow/corner.tcl 2>&1 | tee $(B)/13_fast.log
+	cp constraints/func.sdc $(F)/demod_func.sdc
+	cp constraints/shift.sdc $(F)/demod_shift.sdc
 
 handoff: finish gds corners
 
@@ -198,14 +202,18 @@ check: $(B)/$(CHECK_STAGE).odb
 early: $(B)/6_stitch.odb
 	signoff run signoff/demod.toml --early $<
 
-# Everything from the sources to the hand-off views, then sign-off and the project's own checks. Every
-# check runs even after another has failed, and the log is kept in build/signoff/make_signoff.log.
+# Both revisions from the sources to their hand-off views, side by side, then sign-off of each and the
+# project's own checks of each. Every check runs even after another has failed, and the log is kept in
+# build/signoff/make_signoff.log. SIGNOFF_FLAGS=--record appends the verdicts to runs/signoff.csv.
+SIGNOFF_FLAGS :=
 signoff:
 	@mkdir -p build/signoff
 	{ status=0; \
-	  $(MAKE) --no-print-directory handoff || exit 1; \
-	  signoff run signoff/demod.toml || status=1; \
+	  $(MAKE) --no-print-directory -k -j2 handoff final_flow || status=1; \
+	  signoff run $(SIGNOFF_FLAGS) signoff/demod.toml || status=1; \
+	  signoff run $(SIGNOFF_FLAGS) signoff/demod_final.toml || status=1; \
 	  $(MAKE) --no-print-directory -k xcheck scancheck check clock_report || status=1; \
+	  $(MAKE) --no-print-directory -k final_check final_outline || status=1; \
 	  echo "make signoff: exit $$status"; exit $$status; } 2>&1 | tee build/signoff/make_signoff.log
 
 clean:
@@ -219,36 +227,69 @@ xcheck:
 scancheck:
 	scripts/scan_shift_check.sh
 
-# Final revision, an ECO on the base: the base sources are copied to build/final/src and eco/final.patch
-# is applied to the copy, so the targets above still rebuild the base. The patch must apply exactly, with
-# no fuzz and no offset. build/final/design.json names the patched RTL for sign-off, and synthesis runs
-# flow/synth.tcl inside the copy, into build/final/src/build/flow/synth.
+# Final revision, an ECO on the base: the base sources, the flow, the scripts and this Makefile are copied
+# to build/final/src and eco/final.patch is applied to the copy, so the targets above still rebuild the
+# base. The patch must apply exactly, with no fuzz and no offset. build/final/design.json names the
+# patched RTL for sign-off. The copy's build/ is a link to build/final/build, which outlives a new copy,
+# so the final revision's stages are redone by the same content stamps as the base's. It shares the
+# base's SRAM views.
 FINAL := build/final
 FINAL_SRC := $(FINAL)/src
-FINAL_SYNTH := $(FINAL_SRC)/build/flow/synth
+FINAL_BUILD := $(FINAL)/build
+FINAL_SYNTH := $(FINAL_BUILD)/flow/synth
 
-.PHONY: final_src final_synth final_unit
+.PHONY: final_src final_synth final_unit final_flow final_check
 final_src: $(FINAL)/design.json
-$(FINAL)/inputs.sha: $(RTL) design.json $(wildcard flow/*) $(wildcard constraints/*) eco/final.patch \
-	eco/final_design.py FORCE
+$(FINAL)/inputs.sha: $(RTL) design.json Makefile $(wildcard flow/*.tcl flow/*.py flow/settings/*.tcl) \
+	$(wildcard constraints/*) $(wildcard scripts/*) eco/final.patch eco/final_design.py FORCE
 	$(stamp)
 $(FINAL)/design.json: $(FINAL)/inputs.sha
 	rm -rf $(FINAL_SRC)
-	mkdir -p $(FINAL_SRC)
-	cp -r rtl flow constraints design.json $(FINAL_SRC)/
+	mkdir -p $(FINAL_SRC) $(FINAL_BUILD)/flow
+	cp -r rtl flow constraints scripts design.json Makefile $(FINAL_SRC)/
 	patch -d $(FINAL_SRC) -p1 --batch --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/eco/final.patch \
 		| tee $(FINAL)/patch.log
 	! grep -E "offset|fuzz|FAILED|reject" $(FINAL)/patch.log
+	ln -sfn ../build $(FINAL_SRC)/build
+	ln -sfn ../../../flow/views $(FINAL_BUILD)/flow/views
 	python3 eco/final_design.py $(FINAL_SRC) > $@
 
-# synthesis of the final revision, with the base's SRAM views
-final_synth: $(FINAL_SYNTH)/demod.v
-$(FINAL_SYNTH)/demod.v: $(FINAL)/design.json $(VIEWS)
-	mkdir -p $(FINAL_SYNTH)
-	ln -sfn ../../../../flow/views $(FINAL_SRC)/build/flow/views
-	cd $(FINAL_SRC) && yosys -q -l build/flow/synth/synth.log -c flow/synth.tcl
-	cd $(FINAL_SRC) && python3 flow/unit_report.py build/flow/synth/stat.json > build/flow/synth/units.txt
-	cat $(FINAL_SYNTH)/units.txt
+# synthesis of the final revision
+final_synth: $(FINAL)/design.json $(VIEWS)
+	$(MAKE) --no-print-directory -C $(FINAL_SRC) synth
+
+# layout and hand-off views of the final revision, in the base's outline, macro places and pins
+final_flow: $(FINAL)/design.json $(VIEWS)
+	$(MAKE) --no-print-directory -C $(FINAL_SRC) THREADS=$(THREADS) handoff
+
+# The final revision's floorplan, scan and clock targets. Its planned utilization is the 45.9% that the
+# first synthesis of the final RTL gave at the base's growth (runs/final-1-synthesis.rst); both
+# revisions are held within 48%.
+final_check: $(FINAL)/design.json
+	PLANNED_UTILIZATION=0.46 $(MAKE) --no-print-directory -C $(FINAL_SRC) THREADS=$(THREADS) -k \
+		xcheck scancheck check clock_report
+
+# The final revision's outline, rows, keep-out, macros and pins against the base's, both from their
+# final databases; the report is build/final/compare_outline.rst.
+.PHONY: final_outline compare_outline_test
+final_outline: $(F)/demod.odb $(FINAL_BUILD)/flow/final/demod.odb
+	DUMP_ODB=$(F)/demod.odb DUMP_OUT=$(FINAL)/outline.base.txt $(OPENROAD) scripts/outline_dump.tcl
+	DUMP_ODB=$(FINAL_BUILD)/flow/final/demod.odb DUMP_OUT=$(FINAL)/outline.final.txt \
+		$(OPENROAD) scripts/outline_dump.tcl
+	python3 scripts/compare_outline.py $(FINAL)/outline.base.txt $(FINAL)/outline.final.txt \
+		$(FINAL)/compare_outline.rst
+
+# The comparison must pass on equal dumps and fail on each planted difference (tests/cases/compare_outline).
+compare_outline_test:
+	python3 scripts/compare_outline.py tests/cases/compare_outline/base.txt tests/cases/compare_outline/base.txt >/dev/null
+	for case in moved_pin taller_die; do \
+	    python3 scripts/compare_outline.py tests/cases/compare_outline/base.txt tests/cases/compare_outline/$$case.txt \
+	        >/dev/null; status=$$?; \
+	    [ $$status -eq 1 ] || { echo "compare_outline: $$case gave status $$status, not 1"; exit 1; }; \
+	done
+	python3 scripts/compare_outline.py tests/cases/compare_outline/base.txt tests/cases/compare_outline/unknown_line.txt \
+		>/dev/null 2>&1; status=$$?; [ $$status -eq 2 ] || { echo "compare_outline: unknown_line gave $$status"; exit 1; }
+	@echo "compare_outline_test: pass"
 
 # unit benches of the final revision's new logic against the reference model
 final_unit: $(FINAL)/design.json

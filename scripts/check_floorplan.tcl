@@ -156,8 +156,13 @@ if {$has_tree} {
     set basis [format "%.1f%% before the clock tree times the growth of %.3f to the tree in run base-7" \
         [expr {100 * $used}] $tree_growth]
 }
-judge [expr {abs($judged - $utilization) <= 0.02}] \
-    [format "utilization %.1f%% (%s), planned %.0f%%" [expr {100 * $judged}] $basis [expr {100 * $utilization}]]
+# The plan is the floorplan's utilization, or the revision's own (PLANNED_UTILIZATION, make final_check).
+set planned $utilization
+if {[info exists ::env(PLANNED_UTILIZATION)]} {
+    set planned $::env(PLANNED_UTILIZATION)
+}
+judge [expr {abs($judged - $planned) <= 0.02}] \
+    [format "utilization %.1f%% (%s), planned %.0f%%" [expr {100 * $judged}] $basis [expr {100 * $planned}]]
 # The final revision may fill the base outline to 48%, and no revision more.
 judge [expr {$judged <= 0.48}] [format "utilization %.1f%% within 48%%" [expr {100 * $judged}]]
 
