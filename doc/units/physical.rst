@@ -87,7 +87,7 @@ channels are 61.6 um (``u_bank1`` to ``u_table`` and ``u_gram`` to
 151.9 um between ``u_bank1`` and ``u_bank0`` for the sample pins.
 
 The keep-out for the chip's process monitor is the 300 x 300 um north-east
-corner of the die, from (2,410.32, 1,786.24). It holds a hard placement
+corner of the die, from (2,327.06, 1,720.96) in the frozen outline. It holds a hard placement
 blockage and routing obstructions on met1 to met4. The rows that reach into
 it are cut back to its west edge, so neither cells, taps nor met1 rails enter
 it. Only the met5 straps of the grid cross it.
