@@ -175,11 +175,13 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | `.ci/run` | the landing test: sign-off of the sources with the bench, coverage and mutants beside the flow through global placement and scan stitching, then `signoff run --early` and the floorplan and scan check on the stitched database; `CI_THREADS` sets the cores (8 by default) |
 | `signoff run signoff/demod.toml --only lock,design,bench --out build/signoff/bench` | the bench and the source checks alone |
 | `make place` | synthesis to detailed placement in `build/flow/`; each stage reruns when the scripts and settings files that it reads change in content, or the stage before it ran again |
-| `make handoff` | on to the clock tree, routing, the ECO stage, fill, the final database, GDS, DEF, netlists, SDC, LEF abstract, and SPEF and Liberty for each corner in `build/flow/final/`; the route and ECO stages fail on any violation that the router leaves |
-| `make signoff` | everything from the sources, then `signoff run signoff/demod.toml` and the own checks, with its log in `build/signoff/make_signoff.log`; not run to its end yet |
+| `make handoff` | on to the clock tree, routing, the ECO stage, fill, the final database, GDS, DEF, netlists, LEF abstract, SPEF and Liberty at ss, tt and ff (one session a corner) and the SDC of each mode in `build/flow/final/` (`doc/integration.rst`); the route and ECO stages fail on any violation that the router leaves |
+| `make signoff` | both revisions from the sources to their hand-off views side by side, then `signoff run` of `signoff/demod.toml` and `signoff/demod_final.toml` and the own checks of both, with its log in `build/signoff/make_signoff.log` (`SIGNOFF_FLAGS=--record` records the verdicts); not run to its end yet |
 | `make check`, `make xcheck`, `make scancheck`, `make clock_report` | the own checks (below) |
 | `make equiv_frozen` | synthesizes the frozen RTL (69b3a9b) from its archive in `build/frozen-69b3a9b/` and proves the current synthesized netlist equal to it with `scripts/equiv_netlists.sh` (`doc/units/trl.rst`) |
 | `make final_src`, `make final_synth`, `make final_unit` | the final revision: the base sources copied to `build/final/src` with `eco/final.patch` applied (no fuzz or offset allowed), its design description for `signoff/demod_final.toml`, its synthesis, and the unit benches of its new logic (`eco/README.rst`) |
+| `make final_flow`, `make final_check`, `make final_outline` | the final revision's layout and hand-off views in `build/final/build/flow/` by the copied flow and Makefile, in the base's outline, macro places and pins; its reset, scan, floorplan and clock checks; and its outline, rows, keep-out, macros and every pin shape against the base's final database (`scripts/compare_outline.py`, report in `build/final/compare_outline.rst`) |
+| `make compare_outline_test` | the comparison on the cases of `tests/cases/compare_outline`: equal dumps pass, a moved pin and a taller die fail |
 | `python3 -m tests.model` | the model's self-tests |
 | `python3 scripts/make_cases.py` | rewrites `tests/cases/` from the model |
 | `sh tests/unit/UNIT/run.sh` | one unit bench (est, eq, mf, bmp, trl, trb, dout, pbuf, bus) |
