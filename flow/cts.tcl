@@ -411,11 +411,17 @@ foreach clock [all_clocks] {
 }
 
 # feeds, then the parasitics of the nets that they changed
+# A gate whose feed already hangs at the highest level that a feed may take can be made no earlier. It is
+# left there and listed, and the clock report judges the skew that it leaves.
 set feed_rounds 0
+set topmost [dict create]
 while {1} {
     set free_latency [dict map {clock registers} $free_registers {mean_latency $registers}]
     set moves {}
     foreach {inst registers} $gate_registers {
+        if {[dict exists $topmost [$inst getName]]} {
+            continue
+        }
         set target [gate_target $inst $registers $free_latency]
         set clock_pin [clock_input $inst]
         if {[latency [pin_name $clock_pin]] <= $target + $cts_balance_tolerance} {
@@ -435,7 +441,12 @@ while {1} {
 
         # A gate fed in an earlier round moves its own feed up.
         set feed [driver [$clock_pin getNet]]
-        if {[llength [[$clock_pin getNet] getITerms]] != 2 || ![string match clkbuf_gate_feed* [$feed getName]]} {
+        set fed [expr {[llength [[$clock_pin getNet] getITerms]] == 2 && [string match clkbuf_gate_feed* [$feed getName]]}]
+        if {$fed && $upper eq $feed} {
+            dict set topmost [$inst getName] [list [latency [pin_name $clock_pin]] $target]
+            continue
+        }
+        if {!$fed} {
             set feed [sta::sta_to_db_inst [insert_buffer -load_pins [get_pins [pin_name $clock_pin]] \
                 -buffer_cell $cts_feed_buffer -buffer_name clkbuf_gate_feed -net_name clknet_gate_feed]]
         }
@@ -455,6 +466,10 @@ while {1} {
     }
     estimate_parasitics -placement
     puts "gate feeds round $feed_rounds: [expr {[llength $moves] / 2}] gates fed from higher up"
+}
+dict for {name figures} $topmost {
+    lassign $figures clock_latency target
+    puts [format "%s fed from the highest level: clock pin at %.3f ns, target %.3f ns" $name $clock_latency $target]
 }
 
 # pads, the earliest gate first so that the first pad measures the pad delay

@@ -20,14 +20,16 @@ set cts_macro_buffer sky130_fd_sc_hd__clkbuf_4
 
 # Gated branches are balanced at ff, where the skew budget is tightest, and padded with the smallest
 # clock buffer, about 0.075 ns there. A gate is fed from higher up only when it is later than its target
-# by more than the tolerance (ns at ff). More pads than cts_max_pads on one gate, or more rounds of feeds
-# than cts_max_feed_rounds, stop the stage.
+# by more than the tolerance (ns at ff). A late gate's feed climbs at least one level a round until it
+# hangs at the top, where it stays; u_trl's operand gate in run final-2 reached the top and, before that
+# rule, was moved again in every round until the stage stopped. More pads than cts_max_pads on one gate,
+# or more rounds of feeds than cts_max_feed_rounds, stop the stage.
 set cts_balance_corner fast
 set cts_pad_buffer sky130_fd_sc_hd__clkbuf_1
 set cts_feed_buffer sky130_fd_sc_hd__clkbuf_4
 set cts_balance_tolerance 0.04
 set cts_max_pads 12
-set cts_max_feed_rounds 5
+set cts_max_feed_rounds 10
 
 # Clock budgets (ns): skew and the latest register's latency by clock and corner, and how late an SRAM's
 # clock pin may be after its capture flops and after the earliest register that drives its inputs.
