@@ -289,6 +289,16 @@ standard-cell area.
      - not routed
      - 224 read-data buffers
      - base-9-trials.rst
+   * - final-2
+     - final revision (``eco/final.patch`` of 5268fc4)
+     - clock tree (``make final_flow`` from an empty build), stopped on the clock budgets: ``clk`` skew 0.559 ns at ss and 0.237 ns at ff
+     - +0.444 (+0.737 after placement)
+     - 0
+     - 0.033 (117 hold buffers)
+     - not routed
+     - not routed
+     - 119,207 cells synthesized, 46.0% utilization with the tree, 0 moved pins
+     - final-2-layout.rst
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``
 (here by the whole run of base-7's final layout); later whole runs are held

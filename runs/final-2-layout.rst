@@ -1,0 +1,85 @@
+Final run 2: first layout of the final revision
+===============================================
+
+The final revision was built by ``make THREADS=4 final_flow`` (then
+``THREADS=6`` from the clock tree on) at 5268fc4, in its own folder
+``build/final/build`` from an empty build, by the base's flow and settings
+with the base's ``die_size``. It reached the clock tree and stopped there.
+
+Synthesis gave 119,207 cells and 1,096,807 um2 (``units.txt``), against the
+base's 112,172 cells and 1,041,571 um2. Timing after each stage, from the
+flow's own reports (setup at ss, hold at ff, placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS clk (ns)
+     - hold WNS clk (ns)
+     - note
+   * - global placement
+     - +0.552
+     - -0.003 (32 endpoints)
+     - timing-driven repair added 5.26% of area
+   * - detailed placement
+     - +0.737
+     - +0.046
+     - 224 read-data buffers beside the SRAMs
+   * - clock tree (second attempt)
+     - +0.444
+     - +0.033
+     - 117 hold buffers; tree over its skew budget
+
+Clock tree
+----------
+
+The first attempt stopped in the gate-feed loop::
+
+    gate feeds round 1: 14 gates fed from higher up
+    gate feeds round 2: 1 gates fed from higher up
+    ...
+    gate feeds round 5: 1 gates fed from higher up
+    Error: cts.tcl, 458 clock gates still late after 5 rounds of feeds
+
+``u_trl.u_operand_gate`` was fed from the root buffer's net already and
+still 0.043 ns later than its target at ff (0.359 against 0.316 ns), so the
+loop hung its feed on the same net in every round. Since bf46ee2 such a gate
+stays at the top and is listed. The second attempt then built the whole tree
+and missed three budgets in ``scripts/clock_report.tcl``::
+
+    clk    slow      15067     2.569     2.797     3.129     0.559
+    clk    fast      15067     1.001     1.106     1.238     0.237
+    budget miss: clk skew at slow 0.559 ns against 0.500 ns
+    budget miss: clk insertion at slow 3.129 ns against 3.000 ns
+    budget miss: clk skew at fast 0.237 ns against 0.180 ns
+
+The latest registers were the operand registers under that gate. Its 960
+registers spread over 1,851 x 1,142 um here, against 1,110 x 1,130 um in
+run base-11, where the same script met every budget (0.386 and 0.158 ns).
+A trial in a scratch copy, not committed, cloned each clock gate whose
+registers spread wider than 600 um (25 copies) and fed each copy on its own.
+The operand registers then met their target, but the next latest register,
+``u_regs.fw_wdata[26]`` at 3.132 ns, is on a free leaf: the registers lie in
+the south-west corner at (450, 16) um, and the tree builder reaches them
+through a level-6 buffer in the bottom row driven from a level-4 buffer
+1,050 um away at (562, 1,063) um. That trial missed the same budgets (0.507
+and 0.242 ns), so the clock tree of the final revision stays open. On
+base-11's placement the same cloning gave 0.398 and 0.158 ns, no better than
+without it.
+
+Utilization and pins
+--------------------
+
+``make final_check``'s floorplan script on the database with the clock tree
+(second attempt) gives 46.0% utilization with the tree, within 48% and at
+the 46% planned for the final revision, with 0 instances in the keep-out and
+every pin on its side. ``scripts/compare_outline.py`` finds that database's
+die, core, 1,039 rows, 4 placement blockages, 4 routing obstructions, 7
+macros, 159 ports and 236 pin shapes equal to base-11's (0 moved pins). The
+utilization is before the antenna diodes and the ECO stage, which add cells.
+
+Not run
+-------
+
+Global and detailed routing, the ECO stage, the hand-off views and sign-off
+of the final revision.
