@@ -82,10 +82,13 @@ def packet_result(packet, gram, table, eq_taps, final=False):
     """Listed bytes, cut flag, NOISE and FREQUENCY of one framed packet.
 
     final: the final revision, which applies the packet's CORRECT value.
+    The result also holds "equalizer", the words that the equalizer reads
+    if the packet's estimate ends: words 62 to 3183, or for a cut packet
+    words 62 up to the cut, turned back by the packet's frequency.
     """
     count = packet["count"]
     result = {"count": count, "cut": count < PACKET_WORDS, "bytes": [], "noise": None,
-              "frequency": None}
+              "frequency": None, "equalizer": []}
     if count < 64:
         return result
     if result["cut"]:
@@ -94,6 +97,8 @@ def packet_result(packet, gram, table, eq_taps, final=False):
         words = list(packet["words"]) + list(packet["tail"])
     correct = packet.get("correct", False) if final else None
     survivor_words, best_states, estimate = survivors(words, gram, table, eq_taps, correct)
+    read = equalizer_words(words, estimate["frequency"])
+    result["equalizer"] = read[:max(0, count - eq.FIRST_WORD)] if result["cut"] else read
     if not result["cut"] or count >= NOISE_WORDS:
         result["noise"] = estimate["noise"]
         result["frequency"] = estimate["frequency"]

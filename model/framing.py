@@ -75,6 +75,8 @@ def frame(events, enabled=False, correct=False):
                       "cut"    True if the packet was cut
                       "count"  number of words received
                       "start"  cycle of word 0, "end" cycle of its last word
+                      "preamble_end"  cycle of word 63, if it came
+                      "cut_cycle"  cycle of the event that cut it, if cut
                       "correct"  CORRECT for its estimate
                       "tail"   for a complete packet, the 16 tail words: the
                                next framed words, or 0 where that word comes
@@ -100,9 +102,10 @@ def frame(events, enabled=False, correct=False):
     open_packet = None
     framed = []
 
-    def cut_open():
+    def cut_open(cycle):
         nonlocal open_packet, cuts
         open_packet["cut"] = True
+        open_packet["cut_cycle"] = cycle
         cuts += 1
         open_packet = None
 
@@ -113,7 +116,7 @@ def frame(events, enabled=False, correct=False):
         if "enable" in event:
             running = bool(event["enable"])
             if not running and open_packet is not None:
-                cut_open()
+                cut_open(cycle)
             continue
 
         word = event["word"] & 0xFFFFFFFF
@@ -122,7 +125,7 @@ def frame(events, enabled=False, correct=False):
             continue
         if event.get("sop", False):
             if open_packet is not None:
-                cut_open()
+                cut_open(cycle)
             open_packet = {"words": [], "cut": False, "start": cycle, "correct": correcting}
             packets.append(open_packet)
         elif open_packet is None:
@@ -132,6 +135,7 @@ def frame(events, enabled=False, correct=False):
         open_packet["end"] = cycle
         if len(open_packet["words"]) == PREAMBLE_WORDS:
             open_packet["correct"] = correcting
+            open_packet["preamble_end"] = cycle
         framed.append((cycle, word, len(packets) - 1))
         if len(open_packet["words"]) == PACKET_WORDS:
             open_packet = None

@@ -100,6 +100,24 @@ def test_case_files_are_consistent():
         assert posted == (name in EITHER_NAMES), name
 
 
+def test_equalizer_words():
+    # every packet with NOISE is read from word 62, and in cfo_window the
+    # two outcomes differ only in the second packet's words
+    for name in FINAL_NAMES + ("cfo_workload",):
+        case = _case(name)
+        words = _read(os.path.join(CASES, name, "equalizer.hex"))
+        given = [(record >> 17) & 1 for record in case["packets"]]
+        firsts = [n for n, entry in enumerate(words) if (entry >> 32) & 1]
+        assert len(firsts) == sum(given) and firsts[:1] == [0], name
+        assert all(entry >> 34 == 0 for entry in words), name
+        complete = [record for record in case["packets"] if (record >> 17) & 1 and not (record >> 16) & 1]
+        assert len(words) == 3122 * len(complete), name
+    own = _read(os.path.join(CASES, "cfo_window", "equalizer.hex"))
+    late = _read(os.path.join(CASES, "cfo_window", "next", "equalizer.hex"))
+    differ = [n for n in range(len(own)) if own[n] != late[n]]
+    assert len(own) == len(late) and 3122 <= differ[0] and differ[-1] < 2 * 3122
+
+
 def test_case_outcomes():
     expected = {
         "workload": (5, 0, 0),
@@ -189,6 +207,8 @@ def test_cases_are_up_to_date():
         files = [os.path.join(name, kind + ".hex") for name in fresh_names for kind in KINDS]
         files += [os.path.join(name, "next", kind + ".hex") for name in EITHER_NAMES
                   for kind in OUTCOME_KINDS]
+        files += [os.path.join(name, "equalizer.hex") for name in fresh_names if name in FINAL_NAMES]
+        files += [os.path.join(name, "next", "equalizer.hex") for name in EITHER_NAMES]
         files += ["gram.hex", "table.hex"]
         for name in files:
             with open(os.path.join(scratch, name)) as f:
