@@ -108,6 +108,18 @@ if wanted est; then
   done
 fi
 
+# The bus unit bench's own script runs the final program on ahb, regs and crg over ten runs.
+if wanted bus; then
+  mkdir -p "$build/bus"
+  if BUS_RTL=$rtl BUS_BUILD=$build/bus sh tests/unit/bus/run.sh --revision final $corrupt > "$build/bus/run.log" 2>&1; then
+    echo "PASS bus: $(grep -c "seed .*: PASS" "$build/bus/run.log") runs of the final program"
+  else
+    grep -m 5 "FAIL\|stale\|Error" "$build/bus/run.log"
+    echo "FAIL bus, see $build/bus/run.log"
+    failed=1
+  fi
+fi
+
 if [ $failed -ne 0 ]; then
   echo "eco/unit: FAIL"
   exit 1

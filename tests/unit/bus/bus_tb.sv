@@ -5,6 +5,13 @@ module bus_tb;
 
   localparam longint HCLK_PS = 20000;
 
+  // The final revision's regs adds CFO_CTRL.CORRECT and the FREQUENCY input.
+`ifdef FINAL_REVISION
+  localparam logic [31:0] BLOCK_ID = 32'h444D0002;
+`else
+  localparam logic [31:0] BLOCK_ID = 32'h444D0001;
+`endif
+
   // clocks and resets
   longint clk_ps;
   longint clk_drift_ps;
@@ -24,6 +31,10 @@ module bus_tb;
   logic        est_busy    = 1'b0;
   logic [31:0] noise       = 32'd0;
   logic [15:0] est_cycles  = 16'd0;
+  logic [15:0] frequency   = 16'd0;
+`ifdef FINAL_REVISION
+  logic        correct;
+`endif
   logic        evt_pkt_done = 1'b0;
   logic        evt_cut      = 1'b0;
   logic        evt_discard  = 1'b0;
@@ -129,6 +140,10 @@ module bus_tb;
     .evt_discard       (evt_discard),
     .noise             (noise),
     .est_cycles        (est_cycles),
+`ifdef FINAL_REVISION
+    .correct           (correct),
+    .frequency         (frequency),
+`endif
     .tbl_fw_req        (tbl_fw_req),
     .tbl_fw_write      (tbl_fw_write),
     .tbl_fw_addr       (tbl_fw_addr),
@@ -656,7 +671,7 @@ module bus_tb;
       if (i == 0 && first_edge > 0 && taken_at[ids[i]] != hclk_edge_after(last_release, first_edge)) begin
         fail($sformatf("probe started %0d ps after the reset", taken_at[ids[i]] - last_release));
       end
-      check_core_rule(ids[i], 1'b1, 32'h444D0001, "probe");
+      check_core_rule(ids[i], 1'b1, BLOCK_ID, "probe");
       if (result_resp[ids[i]] == 1) begin
         errors_seen = errors_seen + 1;
       end else if (errors_seen == i) begin
@@ -848,6 +863,7 @@ module bus_tb;
     int     c;
     int     d;
     int     f;
+    int     g;
     longint clk_offset_ps;
 
     if (!$value$plusargs("clk_ps=%d", clk_ps)) clk_ps = 12000;
@@ -910,7 +926,8 @@ module bus_tb;
           wait_hclk(2);
         end
         "S": begin
-          void'($sscanf(line, "S %d %d %d %h %h", a, b, c, d, f));
+          g = 0;
+          void'($sscanf(line, "S %d %d %d %h %h %h", a, b, c, d, f, g));
           check_pending();
           @(negedge clk);
           idle       = 1'(a);
@@ -918,6 +935,7 @@ module bus_tb;
           est_busy   = 1'(c);
           noise      = 32'(d);
           est_cycles = 16'(f);
+          frequency  = 16'(g);
           repeat (2) @(negedge clk);
         end
         "E": begin
