@@ -6,7 +6,8 @@
 The copy's own design.json lists its files relative to the copy, and sign-off reads paths from the
 project's root, so the RTL and the flow's files are named inside the copy. The bench, its cases, the
 specification and the model are the project's own. The bench's run list is the final revision's
-(tb/README.rst), since a design description holds twelve runs at most.
+(tb/README.rst), since a design description holds twelve runs at most, so cfo_window runs after
+cfo_zero in the same simulation.
 """
 
 import json
@@ -20,7 +21,7 @@ RUNS = [
     "+revision=final +test=cfo_past",
     "+revision=final +test=cfo_drift",
     "+revision=final +test=cfo_back_to_back",
-    "+revision=final +test=cfo_zero",
+    "+revision=final +test=cfo_zero +then=cfo_window",
     "+revision=final +test=cfo_toggle",
     "+revision=final +test=cfo_cut",
     "+revision=final +test=registers",

@@ -52,6 +52,8 @@ module demod_tb;
 
   // run options
   string test_name = "workload";
+  string then_name = "";
+  int    run_number = 0;
   string revision = "base";
   bit    final_revision = 1'b0;
   logic [31:0] id_value = ID_BASE;
@@ -218,6 +220,19 @@ module demod_tb;
     return {{16{value[15]}}, value};
   endfunction
 
+  // A case with a posted CFO_CTRL write has a second legal outcome, which
+  // is loaded into slot 1. Where the two differ, a packet's expected values
+  // come from the outcome that the run showed (chosen_slot, -1 until then).
+  bit two_outcomes = 1'b0;
+  int chosen_slot = -1;
+  bit outcome_differs [MAX_PACKETS];
+  bit own_follows = 1'b1;
+  bit next_follows = 1'b1;
+
+  function automatic int outcome_slot(int slot, int index);
+    return slot == 0 && two_outcomes && outcome_differs[index] ? chosen_slot : slot;
+  endfunction
+
   task automatic load_images();
     for (int i = 0; i < 512; i++) begin
       gram_image[i] = 32'd0;
@@ -288,6 +303,62 @@ module demod_tb;
              case_count(slot, 1), case_count(slot, 2));
   endtask
 
+  // next/ of the case in slot 0, which shares its input and counts
+  task automatic load_next_outcome(input string name);
+    string path;
+    int    offset;
+    int    listed;
+    string differing;
+    path = {cases_dir, "/", name, "/next"};
+    for (int i = 0; i < 6; i++) begin
+      counts_b[i] = counts_a[i];
+    end
+    for (int i = 0; i < MAX_PACKETS; i++) begin
+      packets_b[i] = '1;
+      frequency_b[i] = 32'hFFFFFFFF;
+    end
+    $readmemh({path, "/packets.hex"}, packets_b);
+    $readmemh({path, "/output.hex"}, output_b);
+    $readmemh({path, "/frequency.hex"}, frequency_b);
+    offset = 0;
+    differing = "";
+    for (int p = 0; p < int'(counts_a[2]); p++) begin
+      offset_b[p] = offset;
+      listed = int'(packets_b[p][15:0]);
+      outcome_differs[p] = packets_b[p] != packets_a[p] || frequency_b[p] != frequency_a[p];
+      for (int b = 0; b < listed && !outcome_differs[p]; b++) begin
+        outcome_differs[p] = output_b[offset + b] != output_a[offset_a[p] + b];
+      end
+      if (frequency_b[p][31:17] != 0 || frequency_b[p][16] != packets_b[p][17]) begin
+        fatal($sformatf("case %s: next/ frequency entry %0d missing or not matching its packet file", name, p));
+      end
+      if (outcome_differs[p]) begin
+        differing = {differing, $sformatf(" %0d", p)};
+        if (packets_a[p][16] || packets_b[p][16]) begin
+          fatal($sformatf("case %s: packet %0d differs between the outcomes and is cut", name, p));
+        end
+      end
+      offset += listed;
+    end
+    if (offset != int'(counts_a[1]) || differing == "") begin
+      fatal({"case ", name, ": next/ missing, not adding up or the same as the case"});
+    end
+    two_outcomes = 1'b1;
+    chosen_slot = -1;
+    own_follows = 1'b1;
+    next_follows = 1'b1;
+    $display("case %s: second outcome in next/, packets%s differ", name, differing);
+  endtask
+
+  function automatic bit has_posted_write(input int slot);
+    for (int e = 0; e < int'(case_count(slot, 0)); e++) begin
+      if (input_entry(slot, e)[35]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // cycle count and watchdog
   int cycle = 0;
   int watchdog_cycles = 400000;
@@ -343,6 +414,7 @@ module demod_tb;
   task automatic take_byte(input logic [10:0] value);
     expected_packet_t packet;
     logic [10:0] wanted;
+    int slot;
     bytes_taken++;
     forever begin
       if (expected_queue.size() == 0) begin
@@ -350,8 +422,14 @@ module demod_tb;
         return;
       end
       packet = expected_queue[0];
+      slot = outcome_slot(packet.slot, packet.index);
+      if (slot < 0) begin
+        follow_outcomes(packet.index, value, slot);
+      end
+      packet.listed = packet_record(slot, packet.index)[15:0];
+      packet.offset = 16'(packet_offset(slot, packet.index));
       if (packet_bytes_taken == 0 && packet.cut && !is_closing(value)
-          && (packet.listed == 0 || value != output_byte(packet.slot, packet.offset))) begin
+          && (packet.listed == 0 || value != output_byte(slot, packet.offset))) begin
         expected_queue.pop_front();
         silent_cuts++;
         continue;
@@ -381,7 +459,7 @@ module demod_tb;
     if (packet.cut && packet_bytes_taken >= int'(packet.listed)) begin
       fail($sformatf("cut packet %0d gave more than its %0d listed bytes", packet.index, packet.listed));
     end else begin
-      wanted = output_byte(packet.slot, int'(packet.offset) + packet_bytes_taken);
+      wanted = output_byte(slot, int'(packet.offset) + packet_bytes_taken);
       if (value != wanted) begin
         fail($sformatf("packet %0d byte %0d is %03x, expected %03x (err, eop, sop, data)",
                        packet.index, packet_bytes_taken, value, wanted));
@@ -505,6 +583,8 @@ module demod_tb;
   real  last_completed_at = 0.0;
   real  address_taken_at = 0.0;
   int   address_taken_cycle = 0;
+  logic [11:0] address_taken_address = 12'd0;
+  bit   address_taken_write = 1'b0;
   event address_taken;
 
   task automatic bus_acquire();
@@ -602,6 +682,8 @@ module demod_tb;
     end
     address_taken_at = $realtime;
     address_taken_cycle = cycle;
+    address_taken_address = address;
+    address_taken_write = write;
     -> address_taken;
 
     if (!aborted) begin
@@ -737,6 +819,8 @@ module demod_tb;
   int last_sop_cycle = 0;
   int sops_taken = 0;
   int words_since_reset = 0;
+  real word_offered_at = 0.0;
+  real word_taken_at = 0.0;
 
   always @(negedge clk) begin
     if (!smp_valid) begin
@@ -753,10 +837,12 @@ module demod_tb;
     smp_valid = 1'b1;
     smp_data = data;
     smp_sop = sop;
+    word_offered_at = $realtime;
     source_wait_run = 0;
     forever begin
       @(posedge clk);
       if (smp_ready === 1'b1) begin
+        word_taken_at = $realtime;
         break;
       end
       source_wait++;
@@ -790,6 +876,13 @@ module demod_tb;
   task automatic check_noise(input int slot, input int index);
     logic [63:0] record;
     logic [31:0] data;
+    logic [31:0] frequency;
+    if (outcome_slot(slot, index) < 0) begin
+      reg_read(NOISE, data);
+      reg_read(FREQUENCY, frequency);
+      choose_outcome(index, data, frequency);
+    end
+    slot = outcome_slot(slot, index);
     record = packet_record(slot, index);
     if (record[17]) begin
       noise_checked++;
@@ -840,14 +933,18 @@ module demod_tb;
 
   task automatic close_packet(input int end_cycle);
     logic [63:0] record;
+    int slot;
     if (!open_packet) begin
       return;
     end
-    record = packet_record(open_slot, open_index);
-    if (record[17] && open_words >= GIVEN_WORDS) begin
+    slot = outcome_slot(open_slot, open_index);
+    record = packet_record(slot < 0 ? 0 : slot, open_index);
+    if (slot < 0) begin
+      kept_known = 1'b0;
+    end else if (record[17] && open_words >= GIVEN_WORDS) begin
       kept_known = 1'b1;
       kept_noise = record[63:32];
-      kept_frequency = frequency_value(open_slot, open_index);
+      kept_frequency = frequency_value(slot, open_index);
       kept_cycles_known = cycles_valid[open_index];
       kept_cycles = cycles_read[open_index];
     end else if (open_word63_cycle >= 0 && end_cycle - open_word63_cycle >= ABORT_SURE_CYCLES) begin
@@ -890,6 +987,114 @@ module demod_tb;
   endtask
 
   int cfo_writes = 0;
+
+  // A posted CFO_CTRL write lets the stream go on from its address phase.
+  // The bench notes when its response comes (ahb_hreadyout rising) and when
+  // word 63 of the packet after it is offered and taken.
+  bit  posted_busy = 1'b0;
+  bit  posted_open = 1'b0;
+  real posted_response_at = -1.0;
+  real posted_completed_at = -1.0;
+  real window_offered_at = -1.0;
+  real window_taken_at = -1.0;
+  int  window_packet = -1;
+
+  task automatic post_cfo_write(input logic [31:0] value);
+    if (posted_busy) begin
+      fatal("a posted CFO_CTRL write while the last one is still open");
+    end
+    posted_busy = 1'b1;
+    posted_open = 1'b1;
+    posted_response_at = -1.0;
+    posted_completed_at = -1.0;
+    window_offered_at = -1.0;
+    window_taken_at = -1.0;
+    cfo_writes++;
+    fork
+      begin
+        reg_write(CFO_CTRL, value);
+        posted_completed_at = last_completed_at;
+        posted_busy = 1'b0;
+      end
+      begin
+        do @(address_taken); while (!address_taken_write || address_taken_address != CFO_CTRL);
+        @(posedge ahb_hreadyout);
+        posted_response_at = $realtime;
+      end
+    join_none
+    do @(address_taken); while (!address_taken_write || address_taken_address != CFO_CTRL);
+    @(negedge clk);
+  endtask
+
+  // Outcomes that the interface document allows for the posted write, by
+  // the time of its response: 1 the case's own (the write applies to the
+  // packet), 2 next/ (from the packet after it), 3 either.
+  function automatic int allowed_window_outcomes();
+    if (posted_response_at < 0.0 || window_taken_at < 0.0) begin
+      return 0;
+    end
+    if (posted_response_at < window_offered_at) begin
+      return 1;
+    end
+    if (posted_response_at > window_taken_at + 2.0 * clk_period + 5.0 * hclk_period) begin
+      return 2;
+    end
+    return 3;
+  endfunction
+
+  // The outcome that the run took, from whichever shows it first: a byte
+  // that only one outcome lists, or NOISE and FREQUENCY at word 900.
+  task automatic settle_outcome(input int index, input int slot, input string evidence);
+    int allowed;
+    string names [4];
+    string effect;
+    names = '{"neither", "the case's own", "next/", "either"};
+    effect = "uncorrected, the write applied to it";
+    if (slot == 1) begin
+      effect = "corrected, the write applied from the next packet";
+    end
+    allowed = allowed_window_outcomes();
+    chosen_slot = slot;
+    $display("posted CFO_CTRL write: response %0.1f ns after word 63 of packet %0d was taken (%0.1f ns after it was offered, transfer ended %0.1f ns after it was taken), so the interface allows %s",
+             posted_response_at - window_taken_at, window_packet, posted_response_at - window_offered_at,
+             posted_completed_at - window_taken_at, names[allowed]);
+    $display("OUTCOME packet %0d %s (%s, shown by %s at cycle %0d)", index, effect, names[slot + 1], evidence,
+             cycle);
+    if ((allowed & (slot == 0 ? 1 : 2)) == 0) begin
+      fail($sformatf("packet %0d took the outcome of %s, which a response at that time does not allow",
+                     index, names[slot + 1]));
+    end
+  endtask
+
+  task automatic choose_outcome(input int index, input logic [31:0] noise, input logic [31:0] frequency);
+    bit own;
+    bit late;
+    if (chosen_slot >= 0) begin
+      return;
+    end
+    own = noise === packets_a[index][63:32] && frequency === frequency_value(0, index);
+    late = noise === packets_b[index][63:32] && frequency === frequency_value(1, index);
+    if (own && late) begin
+      fatal($sformatf("packet %0d: both outcomes give the same NOISE and FREQUENCY", index));
+    end
+    if (!own && !late) begin
+      fail($sformatf("packet %0d: NOISE %08x and FREQUENCY %08x match neither outcome (%08x, %08x or %08x, %08x)",
+                     index, noise, frequency, packets_a[index][63:32], frequency_value(0, index),
+                     packets_b[index][63:32], frequency_value(1, index)));
+    end
+    settle_outcome(index, own ? 0 : 1, $sformatf("NOISE %0d and FREQUENCY %0d", noise, $signed(frequency)));
+  endtask
+
+  // A byte of an undecided packet is held to both outcomes until one of
+  // them stops listing it.
+  task automatic follow_outcomes(input int index, input logic [10:0] value, output int slot);
+    own_follows &= value == output_a[offset_a[index] + packet_bytes_taken];
+    next_follows &= value == output_b[offset_b[index] + packet_bytes_taken];
+    slot = next_follows && !own_follows ? 1 : 0;
+    if (own_follows != next_follows) begin
+      settle_outcome(index, slot, $sformatf("byte %0d (%03x)", packet_bytes_taken, value));
+    end
+  endtask
 
   // Every play runs in the source process below, so that Verilator builds its
   // body once instead of inlining it at each call.
@@ -935,6 +1140,9 @@ module demod_tb;
           after_disable();
         end
         @(negedge clk);
+      end else if (entry[34] && entry[35]) begin
+        repeat (idle) @(negedge clk);
+        post_cfo_write(entry[31:0]);
       end else if (entry[34]) begin
         repeat (idle) @(negedge clk);
         reg_write(CFO_CTRL, entry[31:0]);
@@ -960,6 +1168,12 @@ module demod_tb;
         open_words++;
         if (open_packet && source_packet_word == 63) begin
           open_word63_cycle = cycle;
+        end
+        if (posted_open && source_packet_word == 63) begin
+          posted_open = 1'b0;
+          window_offered_at = word_offered_at;
+          window_taken_at = word_taken_at;
+          window_packet = source_packet;
         end
         if (noise_checks && final_revision && open_packet && source_packet_word == KEPT_WORD) begin
           fork
@@ -1124,7 +1338,9 @@ module demod_tb;
   endtask
 
   task automatic setup();
-    initial_reset();
+    if (run_number == 0) begin
+      initial_reset();
+    end
     expect_read(ID, 32'hFFFFFFFF, id_value, "ID");
     write_images();
     reg_write(IRQ_MASK, 32'h7);
@@ -1149,7 +1365,7 @@ module demod_tb;
   task automatic test_workload(input string name);
     real figure;
     load_case(0, name);
-    watchdog_cycles = 200000;
+    watchdog_cycles = cycle + 200000;
     setup();
     ready_percent = 100;
     expect_case(0);
@@ -1209,6 +1425,7 @@ module demod_tb;
       "cfo_toggle": offsets = '{1.0e-3, NO_OFFSET, 1.0e-3};
       "cfo_cut": offsets = '{3.0e-3, NO_OFFSET, -3.0e-3};
       "cfo_workload": offsets = '{1.0e-5, 1.0e-5, 1.0e-5, 1.0e-5, 1.0e-5};
+      "cfo_window": offsets = '{2.0e-3, chosen_slot == 1 ? 2.0e-3 : NO_OFFSET, NO_OFFSET};
       default: offsets = {};
     endcase
     return index < offsets.size() ? offsets[index] : NO_OFFSET;
@@ -1253,12 +1470,18 @@ module demod_tb;
     int given;
     require_final();
     load_case(0, name);
-    watchdog_cycles = limit;
+    if (has_posted_write(0)) begin
+      load_next_outcome(name);
+    end
+    watchdog_cycles = cycle + limit;
     setup();
     ready_percent = percent;
     expect_case(0);
     play(0, 0, int'(case_count(0, 0)));
     finish_case(0);
+    if (two_outcomes && chosen_slot < 0) begin
+      fail("the run never showed which outcome the posted CFO_CTRL write took");
+    end
 
     given = 0;
     for (int p = 0; p < int'(case_count(0, 2)); p++) begin
@@ -2312,29 +2535,48 @@ module demod_tb;
     reg_write(IRQ_STATUS, 32'h7);
   endtask
 
-  // main
-  initial begin : main
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("revision=%s", revision));
-    if (revision == "final") begin
-      final_revision = 1'b1;
-      id_value = ID_FINAL;
-      first_unmapped = 12'h030;
-    end else if (revision != "base") begin
-      fatal({"unknown revision ", revision});
-    end
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("cases=%s", cases_dir));
-    void'($value$plusargs("hold_after_cut=%d", hold_release_after_cut));
-    random_state = random_state ^ {32'(seed), 32'(seed * 2654435761)};
-    for (int i = 0; i < 8; i++) begin
-      void'(random32());
-    end
-    $display("test %s, %s revision, seed %0d, clk %0.2f ns, hclk %0.2f ns", test_name, revision, seed, clk_period,
-             hclk_period);
-    load_images();
+  // A second run in the same simulation (+then) starts with both resets at
+  // their minimum length, and the bench forgets the first case.
+  task automatic next_run();
+    @(negedge clk);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    core_asserted_at = $realtime;
+    fabric_asserted_at = $realtime;
+    #(core_reset_length > fabric_reset_length ? core_reset_length : fabric_reset_length);
+    @(negedge clk);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    hclk_cycles(8);
+    @(negedge clk);
 
-    case (test_name)
+    run_number++;
+    expected_queue.delete();
+    packet_bytes_taken = 0;
+    complete_packets = 0;
+    closing_bytes = 0;
+    eop_cycles.delete();
+    noise_checked = 0;
+    frequency_checked = 0;
+    cfo_writes = 0;
+    for (int p = 0; p < MAX_PACKETS; p++) begin
+      noise_read[p] = 32'd0;
+      cycles_read[p] = 32'd0;
+      frequency_read[p] = 32'd0;
+      cycles_valid[p] = 1'b0;
+    end
+    base_pkt_count = 0;
+    base_cut_count = 0;
+    base_discard_count = 0;
+    extra_discards = 0;
+    source_wait = 0;
+    source_wait_longest = 0;
+    two_outcomes = 1'b0;
+    chosen_slot = -1;
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload("workload");
       "stall": test_stall();
       "silence": test_case_run("single", 70, 90000);
@@ -2355,11 +2597,47 @@ module demod_tb;
       "cfo_zero": test_cfo_case("cfo_zero", 70, 90000);
       "cfo_toggle": test_cfo_case("cfo_toggle", 100, 140000);
       "cfo_cut": test_cfo_case("cfo_cut", 100, 140000);
-      default: fatal({"unknown test ", test_name});
+      "cfo_window": test_cfo_case("cfo_window", 100, 140000);
+      default: fatal({"unknown test ", name});
     endcase
+  endtask
+
+  // main
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", then_name));
+    void'($value$plusargs("revision=%s", revision));
+    if (revision == "final") begin
+      final_revision = 1'b1;
+      id_value = ID_FINAL;
+      first_unmapped = 12'h030;
+    end else if (revision != "base") begin
+      fatal({"unknown revision ", revision});
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("hold_after_cut=%d", hold_release_after_cut));
+    random_state = random_state ^ {32'(seed), 32'(seed * 2654435761)};
+    for (int i = 0; i < 8; i++) begin
+      void'(random32());
+    end
+    $display("test %s, %s revision, seed %0d, clk %0.2f ns, hclk %0.2f ns", test_name, revision, seed, clk_period,
+             hclk_period);
+    load_images();
+
+    // Two runs of the final revision's cases can share one simulation.
+    if (then_name != "" && (test_name.substr(0, 3) != "cfo_" || then_name.substr(0, 3) != "cfo_")) begin
+      fatal("+then joins two runs of the final revision's cfo_ cases");
+    end
+    run_test(test_name);
+    if (then_name != "") begin
+      $display("run %s done at cycle %0d with %0d errors, then run %s", test_name, cycle, errors, then_name);
+      next_run();
+      run_test(then_name);
+    end
 
     $display("run %s: %0d cycles, %0d words taken, %0d bytes taken, %0d complete packets, %0d closing bytes, %0d cut packets with no byte, %0d NOISE values",
-             test_name, cycle, words_taken, bytes_taken, complete_packets, closing_bytes, silent_cuts, noise_checked);
+             then_name == "" ? test_name : {test_name, "+", then_name}, cycle, words_taken, bytes_taken, complete_packets, closing_bytes, silent_cuts, noise_checked);
     if (final_revision) begin
       $display("final revision: %0d FREQUENCY values, %0d checks of the last finished estimate, %0d CFO_CTRL writes",
                frequency_checked, kept_checked, cfo_writes);
