@@ -213,7 +213,7 @@ signoff:
 	  signoff run $(SIGNOFF_FLAGS) signoff/demod.toml || status=1; \
 	  signoff run $(SIGNOFF_FLAGS) signoff/demod_final.toml || status=1; \
 	  $(MAKE) --no-print-directory -k xcheck scancheck check clock_report || status=1; \
-	  $(MAKE) --no-print-directory -k final_check final_outline || status=1; \
+	  $(MAKE) --no-print-directory -k final_check final_outline final_eq_check || status=1; \
 	  echo "make signoff: exit $$status"; exit $$status; } 2>&1 | tee build/signoff/make_signoff.log
 
 clean:
@@ -238,7 +238,7 @@ FINAL_SRC := $(FINAL)/src
 FINAL_BUILD := $(FINAL)/build
 FINAL_SYNTH := $(FINAL_BUILD)/flow/synth
 
-.PHONY: final_src final_synth final_unit final_flow final_check
+.PHONY: final_src final_synth final_unit final_flow final_check final_eq_check
 final_src: $(FINAL)/design.json
 $(FINAL)/inputs.sha: $(RTL) design.json Makefile $(wildcard flow/*.tcl flow/*.py flow/settings/*.tcl) \
 	$(wildcard constraints/*) $(wildcard scripts/*) eco/final.patch eco/final_design.py FORCE
@@ -294,6 +294,10 @@ compare_outline_test:
 # unit benches of the final revision's new logic against the reference model
 final_unit: $(FINAL)/design.json
 	eco/unit/run.sh
+
+# the final revision's cfo_ runs with the equalizer's input words checked against the model's
+final_eq_check: $(FINAL)/design.json
+	tb/eq_input_check.sh
 
 # The synthesized netlist against that of the frozen RTL (69b3a9b), built from its own archive. The
 # name map pairs the u_trl arrays that 990ba86 split by write clock.
