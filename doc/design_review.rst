@@ -189,9 +189,12 @@ one step changed, outside the tree.
      - The rule has a window. A response before word 63 is offered applies
        to that packet, one more than 2 Tc + 5 Th (124 ns) after word 63 is
        taken only from the next, and in between either can happen.
-     - ``cfo_window``, a posted write answered 44 to 120 ns after word 63
-       with both outcomes listed, checked by the model self-tests. No bench
-       runs it yet.
+     - ``revision=final,test=cfo_zero,then=cfo_window``: a posted write
+       answered 44 to 120 ns after word 63, with both outcomes listed. The
+       bench derives the allowed outcomes from the response time and fails
+       on any other. With seeds 1 to 9 the response comes 76.8 to 79.8 ns
+       after word 63 is taken and the write applies to that packet. The
+       model self-tests check both outcomes.
    * - 16
      - The area check started from 43.6% after the clock tree, although
        the 48% limit applies to the final layout, and it counted two table
@@ -214,9 +217,10 @@ one step changed, outside the tree.
      - low
      - The final revision's ``ahb`` leaves only 0x030 to 0x3FC unmapped,
        and ``gen_vectors.py`` has ``--revision final``.
-     - Bus unit bench on the base program (10 runs pass). The final
-       program fails on the base RTL with 505 errors and no bench runs it
-       on the final RTL yet.
+     - Bus unit bench: the base program on the base RTL and the final
+       program on the final RTL (``run.sh --revision final``, run by ``make
+       final_unit``), 10 runs each, all passing. The final program fails on
+       the base RTL with 505 errors.
    * - 18
      - The plan estimated the frequency at one lag (about 130 complex
        MACs). That fails whenever the main path is off the lag. On a single
@@ -240,11 +244,15 @@ one step changed, outside the tree.
      - The equalizer frequency is copied from the estimator's at
        ``read_start``, one slot before the taps. The next ``est_start``
        comes at least one cycle later.
-     - No case shows it. A model that turns word 62 with the previous
+     - No decision shows it. A model that turns word 62 with the previous
        frequency changes no byte of ``cfo_back_to_back``, ``cfo_range`` or
        ``cfo_drift`` at 12 taps, and at 24 taps only equalizer outputs 0 and
-       1. Only a check of the equalizer's input words can cover it, and no
-       bench has one yet.
+       1. The equalizer input monitor (``make final_eq_check``) holds every
+       word that ``eq`` receives in the final revision's ``cfo_`` runs to
+       the model's. A copy of the RTL whose equalizer frequency loads with
+       ``tap_swap`` turns words 62 and 63 of every packet wrongly. It
+       passes the bench's ``cfo_back_to_back`` and ``cfo_range`` runs and
+       fails the monitor at word 62 of packet 0.
    * - 20
      - The plan put the frequency step just ahead of the LS step. The
        correlation reads rotated words, so with the step after it the

@@ -97,10 +97,17 @@ compares bit for bit with the reference model, whose vectors its
        rotated fetch): taps, ``NOISE``, ``EST_CYCLES``, ``FREQUENCY``, and the
        frequency and phase of every read, against ``est.estimate``
      - pass
+   * - ``bus``
+     - ``ahb``, ``regs`` and ``crg`` with the final program of
+       ``tests/unit/bus/gen_vectors.py --revision final``
+       (``tests/unit/bus/run.sh --revision final``), five seeds with the
+       wrapper synchronizers and five with the bench model that misses late
+       changes
+     - pass, 10 of 10 runs
 
 ``eco/unit/run.sh --corrupt`` spoils one expected value of each bench and
-all six builds fail. Broken copies of the RTL fail as well (``--rtl DIR
---only NAME``): the normalization's zero test on the sum instead of the
+all six builds and the ten bus runs fail. Broken copies of the RTL fail as
+well (``--rtl DIR --only NAME``): the normalization's zero test on the sum instead of the
 normalized part (244 of 24,265 angles wrong), the derotator without its
 rounding half, a phase step of F instead of 2F in ``pbuf`` (its phase
 assertion), the equalizer reader without the estimator's frequency (words

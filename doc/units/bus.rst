@@ -265,11 +265,15 @@ some ERROR first cycles, and checks the form of every response.
 ``gen_vectors.py --revision final`` writes the final revision's program
 instead: ``ID`` reads 0x444D0002, ``CFO_CTRL`` and ``FREQUENCY`` are read,
 written, reset and met by the reset trials, each ``S`` line also sets the
-frequency input, and the ERROR cases start at 0x030. ``run.sh`` runs the
-base program only, because the final revision's ``regs`` and ``ahb`` are not
-written yet. The final program has only been run against the base RTL, where
-it fails as it must: 505 errors with seed 1, starting with the read of ``ID``
-and the ERROR answers at 0x028 and 0x02C.
+frequency input, and the ERROR cases start at 0x030. ``run.sh --revision
+final`` plays it on the final revision's ``ahb``, ``regs`` and ``crg`` from
+the patched copy that ``make final_src`` writes, with ``CORRECT`` and
+``FREQUENCY`` connected, and ``make final_unit`` runs it. All ten runs pass,
+while ``run.sh`` alone keeps the base program on ``rtl/``. Against the base
+RTL the final program fails as it must: 505 errors with seed 1, starting
+with the read of ``ID`` and the ERROR answers at 0x028 and 0x02C.
+``--corrupt`` spoils the expected value of the first ``ID`` read, and every
+run then fails.
 
 The program covers the reset values, every register read and write, writes to
 read-only registers, all ERROR cases, windows at their bounds and with

@@ -143,9 +143,15 @@ Known weaknesses:
 - The bench's twelve runs take 83 to 93 s against 40 s for either revision,
   which slows the gate-level and mutant checks. The final revision's other
   nine base runs are run by hand, since a design description holds twelve.
-- Of the final revision's review findings, 15 (the `CFO_CTRL` window) has a
-  case that no bench runs, and 19 (the equalizer's frequency switching one
-  slot before the taps) has no check that could catch it.
+- Finding 19 of the final revision's review (the equalizer's frequency
+  switching one slot before the taps) is caught only by the equalizer input
+  monitor. It reaches inside `eq`, so it runs in `make final_eq_check` and
+  `make signoff` but not in the bench that `signoff` judges. Finding 15's
+  case `cfo_window` runs after `cfo_zero` in one simulation, which adds
+  about 9 s to the final revision's bench. With seeds 1 to 9 it always took
+  the same one of its two allowed outcomes (the write applied to its own
+  packet), so the bench's path for the other is tried only on a scratch
+  copy of the case.
 
 ## Layout of the repository
 
