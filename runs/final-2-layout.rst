@@ -63,9 +63,20 @@ The operand registers then met their target, but the next latest register,
 the south-west corner at (450, 16) um, and the tree builder reaches them
 through a level-6 buffer in the bottom row driven from a level-4 buffer
 1,050 um away at (562, 1,063) um. That trial missed the same budgets (0.507
-and 0.242 ns), so the clock tree of the final revision stays open. On
-base-11's placement the same cloning gave 0.398 and 0.158 ns, no better than
-without it.
+and 0.242 ns). On base-11's placement the same cloning gave 0.398 and 0.158
+ns, no better than without it.
+
+A second trial, also not committed, fed every leaf buffer that was more than
+0.06 ns later than its target at ff from higher up its own tree, as the
+script does for the clock gates. On the final revision's placement the feeds
+did not settle: 57, 34, 68, 66, 17, 25, 84, 72, 23 and 12 leaves were moved in
+ten rounds, since each feed loads the net above it and makes other leaves
+late, and the stage stopped. On base-11's placement it settled in two rounds
+but made the ss skew worse (0.464 ns against 0.386), because a leaf fed from
+the level above arrives early at ss. The clock tree of the final revision
+therefore stays open after two trials; the next one should move the registers'
+own leaves rather than feed them, since the late ones sit at the far end of a
+long wire from the level above.
 
 Utilization and pins
 --------------------
