@@ -74,9 +74,8 @@ ten rounds, since each feed loads the net above it and makes other leaves
 late, and the stage stopped. On base-11's placement it settled in two rounds
 but made the ss skew worse (0.464 ns against 0.386), because a leaf fed from
 the level above arrives early at ss. The clock tree of the final revision
-therefore stays open after two trials; the next one should move the registers'
-own leaves rather than feed them, since the late ones sit at the far end of a
-long wire from the level above.
+therefore stays open after two trials. The late leaves sit at the far end of
+a long wire from the level above, which neither trial changed.
 
 Utilization and pins
 --------------------
