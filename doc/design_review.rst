@@ -163,8 +163,9 @@ Final revision
 A review of the final revision's specification worked its cases through in
 the same way and found faults 15 to 17. Rows 18 to 20 are the places where
 the specification had already departed from the plan's final revision, each
-with the failing case that the specification gives. None of the final
-revision's RTL exists yet, so no bench of it covers these rows. Figures of
+with the failing case that the specification gives. The review was
+made before the final revision's RTL existed; the last column names the
+tests that cover each row now. Figures of
 the form "a model that ..." come from runs of the reference model with that
 one step changed, outside the tree.
 

@@ -144,5 +144,6 @@ changes: ``ID`` reads 0x444D0002, and 0x028 answers OKAY instead of ERROR.
 
 The four-state reset check (``scripts/reset_x_check.sh`` on a copy holding
 the patched RTL and its design.json) passes. The top-level ``cfo_`` cases
-are not run by the project's testbench yet, and shift mode, coverage,
-mutants and gate-level simulation of the final revision have not been run.
+run in the final revision's bench (``signoff/demod_final.toml``, tb/README.rst).
+Shift mode, coverage, mutants and gate-level simulation of the final
+revision have not been run.
