@@ -208,8 +208,9 @@ one step changed, outside the tree.
        trial-synthesis figures: 8,176 cells and 47.4%, which leaves 0.57
        point (about 1,440 cells) for timing and hold repair.
      - The first synthesis of the final revision (run final-1) adds 7,376
-       cells and 5.35% of standard-cell area to the base. The utilization
-       check of its layout is still to come.
+       cells and 5.35% of standard-cell area to the base. Its first layout
+       (run final-2) gives 46.0% with the clock tree, before the antenna
+       diodes and the ECO stage.
    * - 17
      - The bus unit section still had ``ahb`` answer 0x028 to 0x3FC with
        ERROR without crossing, and the bus unit model used the same rule. An
