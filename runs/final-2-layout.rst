@@ -73,9 +73,30 @@ did not settle: 57, 34, 68, 66, 17, 25, 84, 72, 23 and 12 leaves were moved in
 ten rounds, since each feed loads the net above it and makes other leaves
 late, and the stage stopped. On base-11's placement it settled in two rounds
 but made the ss skew worse (0.464 ns against 0.386), because a leaf fed from
-the level above arrives early at ss. The clock tree of the final revision
-therefore stays open after two trials. The late leaves sit at the far end of
-a long wire from the level above, which neither trial changed.
+the level above arrives early at ss. 
+The path to the latest register explains it (final-2's tree, placement
+parasitics, latency at each buffer's output)::
+
+    clk_root                 fo  8  128.8 fF   ss 0.411  ff 0.169
+    clkbuf_0_clk_regs        fo  2   75.6 fF   ss 0.782  ff 0.321
+    clkbuf_1_0_0_clk_regs    fo  2   55.7 fF   ss 1.084  ff 0.439
+    clkbuf_2_0_0_clk_regs    fo  2   48.1 fF   ss 1.365  ff 0.549
+    clkbuf_3_0_0_clk_regs    fo  2   53.3 fF   ss 1.647  ff 0.661
+    clkbuf_4_0_0_clk_regs    fo 14  296.1 fF   ss 2.177  ff 0.889
+    clkbuf_6_2_0_clk_regs    fo  4  170.4 fF   ss 2.760  ff 1.121
+    clkbuf_leaf_790_clk_regs fo  4   25.6 fF   ss 3.082  ff 1.238
+
+The level-4 buffer drives 14 buffers, since taking out the single-fanout
+stages hung level 6 on it, and its level-6 load 1,050 um away drives 170
+fF. A third trial, not committed, split every upper branch buffer over the
+80 fF of the last level's rule into copies, from the bottom of the tree up.
+It made 146 copies on the final revision's placement and 82 on base-11's, and
+base-11's tree then missed its budgets by far (0.925 ns at ss, 0.393 ns at ff,
+latest register 3.558 ns), since the copies near the top loaded the nets on
+which the gates are fed (the operand gate's pin at 0.573 ns against 0.359 ns
+before). The final revision's clock tree stays open after these three trials,
+with its best figures 0.507 ns at ss and 0.242 ns at ff (gate copies) against
+the budgets of 0.50 and 0.18 ns.
 
 Utilization and pins
 --------------------
