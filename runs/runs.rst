@@ -299,6 +299,16 @@ standard-cell area.
      - not routed
      - 119,207 cells synthesized, 46.0% utilization with the tree, 0 moved pins
      - final-2-layout.rst
+   * - gp-fast (scratch)
+     - 990ba86 (flow of 641410a, global placement not timing-driven)
+     - global routing, stopped on 262 overflow; clock budgets missed (0.655 ns ss)
+     - +0.020 after the tree (-0.542 after placement)
+     - 0
+     - 0.045
+     - 262 (50.8% usage)
+     - not routed
+     - global placement 2.5 min against about 50
+     - gp-fast-trial.rst
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``
 (here by the whole run of base-7's final layout); later whole runs are held
