@@ -10,64 +10,58 @@ reduced trellis that tracks the carrier phase per survivor. Samples come in one
 east edge. Firmware reaches the tables and registers over an AHB-Lite slave on
 the 50 MHz fabric clock.
 
-![Routed layout of run base-7](runs/base-7-routing.png)
+![Final revision with its clock tree, run final-2](runs/final-2-clock-tree.png)
 
-Run base-7 (the frozen RTL of commit 69b3a9b) after capped detailed
-routing: SRAMs in blue, standard-cell density in grey, registers tinted by
-unit, the process-monitor keep-out and the channels between macros (buffers
-only) in red, and each of sign-off's 50,855 routing violations as a black
-pixel. The picture after the clock tree alone is `runs/base-7-placement.png`.
+The final revision in the base's outline after its clock tree (run final-2,
+not routed): SRAMs in blue, standard-cell density in grey, registers tinted
+by unit, the process-monitor keep-out in the north-east corner and the
+channels between macros in red. The base's routed picture of the capped
+run base-7 is `runs/base-7-routing.png`.
 
 ## Status
 
-The design is **not signed off**, and neither revision has a converged
-route yet. What stands:
+The design is **not signed off**. No `make signoff` from an empty build has
+run to its end, and the last whole `signoff run signoff/demod.toml` is still
+that of base-7's capped layout (1a4b380), whose misses stand in
+`signoff/pending`. What stands:
 
-- The base RTL passes its testbench bit-exactly against the reference model
-  and was frozen at 69b3a9b. One change since, with its reason from sign-off's
-  rtl check, declares each clock's part of five `u_trl` arrays as an array of
-  its own (990ba86). `make equiv_frozen` proves its synthesized netlist equal
-  to the frozen RTL's (14,706 flops, `doc/units/trl.rst`), the bench's runs
-  print the same lines as before, and the mutants check now proves three of
-  the four old survivors equivalent.
-- The last whole `signoff run signoff/demod.toml` is still that of run
-  base-7's final layout (1a4b380, capped router): 21 checks pass and routing,
-  drc, lvs, antenna, slack, electrical, clocks and rtl stand in
-  `signoff/pending`. `runs/signoff.csv` is its record.
-- Detailed routing now runs to the router's own end and the stage fails on
-  any violation; global routing fails on any overflow, with no exception at
-  macro edges (4078374). Trials base-9a to base-9d (`runs/base-9-trials.rst`)
-  traced base-7's violation stripes to the corridors where the trellis's long
-  nets cross its dense core, and base-8's overflow to a bay above
-  `u_trb.u_surv1` that opens only to the west. A placement density of 0.45
-  with 0.45 and 0.35 of met1 and met2 taken off at global routing, and met3
-  and met4 left whole, routes globally with no overflow (base-9d, 46% usage,
-  27.8% of the demand on met1 against 41% in base-7). Its detailed route,
-  in a scratch copy of the flow on the frozen RTL's netlist and base-7's
-  clock tree, converged with no violation after the router's iteration 22
-  (109,562 after the first, 2 hours 8 minutes at 8 threads); its first
-  antenna round converged again (208 to 42 nets over a ratio), and the
-  second was stopped unsaved at the end of the session. Base-10 and base-11
-  took the committed flow on the RTL of 990ba86 from an empty build to
-  global routing with no overflow, base-11 with the reworked clock tree
-  within every budget (`clk` skew 0.386 ns at ss, 0.158 ns at ff, 49 hold
-  buffers). No routed database has yet been through the ECO stage or a
-  whole sign-off run, and `make signoff` has not run to its end.
-- The flow's settings are split by stage (`flow/settings/`), and each stage's
-  stamp hashes only the files that it reads, so a routing setting no longer
-  re-places and a floorplan setting no longer re-synthesizes. CI runs the
-  flow through global placement and scan stitching with `signoff run
-  --early` and the floorplan check on that database.
-- The final revision has its specification (a frequency estimate over the
-  16 lags of two preamble windows, a shared derotator with a frequency
-  register for each reader, `CFO_CTRL` and `FREQUENCY`), a bit-exact model
-  and cases, a design review with six findings fixed (`doc/design_review.rst`,
-  rows 15 to 20), its RTL as `eco/final.patch` with unit benches, and a first
-  synthesis (run final-1: 5.35% more standard-cell area than the base, which
-  gives about 45.9% utilization as an estimate). The bench runs both
-  revisions: `signoff run signoff/demod_final.toml --only lock,design,bench`
-  passes with the twelve final runs, among them the sustained workload with
-  the correction on at 8.000 cycles a symbol. It has not been placed.
+- Base RTL: frozen at 69b3a9b, with one change since (990ba86, each clock's
+  part of five `u_trl` arrays as an array of its own), which `make
+  equiv_frozen` proves equal to the frozen netlist. The bench, coverage and
+  mutants checks pass (run at ee6e0a0: 16 of 16 bench items, 3 of 3 and 2 of 2).
+- Base layout: run base-12 (scratch, RTL of 990ba86, flow of becdf23 from
+  base-11's placement and clock tree) routes globally with no overflow
+  (45.4% usage, 5.5 minutes) and its detailed route was still
+  converging at this commit (104,742 router violations after the first
+  iteration, 183 after the fifteenth). Setup on global-route parasitics is -0.146 ns before antenna
+  repair and -0.997 ns after it (20,424 diodes on 2,919 nets); the worst path
+  then runs through a `buf_2` that drives 278 fF, which is the ECO stage's
+  to repair.
+- Base clock tree: within every budget on base-11's placement (`clk` skew
+  0.386 ns at ss and 0.158 ns at ff, 49 hold buffers, 44.0% utilization with
+  the tree), with placement parasitics; not yet judged on a routed database.
+- Final revision: run final-2 took it from an empty build through placement
+  and its clock tree in the base's outline (`make final_flow`): 119,207
+  synthesized cells, setup +0.444 ns and hold +0.033 ns after the tree, 46.0%
+  utilization with the tree (within 48%), and 0 moved pins, with die, core,
+  rows, blockages, obstructions, macros and every pin shape equal to base-11's
+  (`scripts/compare_outline.py`). Its clock tree misses the `clk` skew budget
+  (0.559 ns at ss and 0.237 ns at ff against 0.50 and 0.18) after three
+  trials (`runs/final-2-layout.rst`), so it has not been routed. Its bench
+  passes 16 of 16 items with `cfo_window` now run, and the equalizer input
+  monitor (`make final_eq_check`) covers review finding 19.
+- Hand-off: `make handoff` writes GDS, LEF abstract, netlists, SPEF and
+  Liberty at ss, tt and ff (each corner in a session of its own, the timing
+  views from the functional constraints without `set_driving_cell`) and the
+  SDC of both modes; `doc/integration.rst` gives pins, clocks, resets, port
+  budgets, the supply feed points, the keep-out and the SRAM caveat. `make
+  signoff` builds and signs off both revisions and runs the own checks of
+  both.
+- Flow and CI: scan stitching moves cells that global placement's repair left
+  over the keep-out (641410a), which failed CI's floorplan check on the
+  stitched database. Global placement without timing (trial gp-fast) would
+  save 47 minutes but overflowed global routing, so CI stays at about an
+  hour against its 20-minute aim.
 
 Every figure below names the run and commit that produced it; the README's
 own commit is the last one that touched it.
@@ -75,24 +69,24 @@ own commit is the last one that touched it.
 | target | specification | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
 | throughput | 8 cycles a symbol, packets back to back | 8.000 (`bench_symbol_cycles`) for the base; 8.000 for the final revision's workload with the correction on | `signoff --only lock,design,bench,coverage,mutants` at e16eb3f; `signoff/demod_final.toml --only lock,design,bench` at 8e82701 | met in RTL simulation |
-| testbench | self-checking, bit-exact, all runs | base: 12 of 12 runs pass, 16 of 16 items (8e82701); final revision: its 12 runs pass, 16 of 16 items (8e82701) | `--only lock,design,bench` of both configurations | met in RTL simulation |
-| coverage | 90% of lines and branches | passes (3 of 3 items) | `--only ...,coverage,mutants`, e16eb3f | met |
-| mutants | 85% of all, 70% in control logic | passes: all 30 of 30 caught (2 more proved equivalent), control 19 of 20 caught (1 more proved equivalent); one survivor, est.sv line 965, argued in `tb/README.rst` to change no output and tried with random stimulus, not proved | same, e16eb3f | met |
+| testbench | self-checking, bit-exact, all runs | base: 12 of 12 runs pass, 16 of 16 items; final revision: its 12 runs pass (`cfo_window` after `cfo_zero` in one of them), 16 of 16 items; equalizer input monitor passes the 9 `cfo_` runs | `--only lock,design,bench` of both configurations and `make final_eq_check` at 04e8009 | met in RTL simulation |
+| coverage | 90% of lines and branches | passes (3 of 3 items) | `--only ...,coverage,mutants` at ee6e0a0 | met |
+| mutants | 85% of all, 70% in control logic | passes: all 30 of 30 caught (2 more proved equivalent), control 19 of 20 caught (1 more proved equivalent); one survivor, est.sv line 965, argued in `tb/README.rst` to change no output and tried with random stimulus, not proved | `--only ...,coverage,mutants` at ee6e0a0 | met |
 | gate-level simulation | every run on the synthesized and final netlists | passes, 24 of 24 items, on the routed netlist of base-7 | whole sign-off run of base-7, 994588d | met on the capped layout |
 | equivalence | synthesized against final netlist | passes, 6 of 6 items, with scan_en = 0; `make equiv_frozen` proves 990ba86's synthesized netlist equal to the frozen RTL's | base-7, 994588d; equiv_frozen at 3e10c8e | met |
 | core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | +0.191 ns after the clock tree (placement parasitics), -0.209 ns on global-route parasitics; sign-off of the capped final layout after the ECO stage: -4.502 ns (895 endpoints), and -3.052 ns (1,005) without the ECO stage | base-7, 69b3a9b | open |
 | fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | +6.78 ns on the routed layout's extracted parasitics (flow's ECO stage, before repair) | base-7, 69b3a9b | met |
 | hold | no miss at any corner | sign-off of the final layout after the ECO stage: -0.079 ns at ss, -0.239 ns at tt, -0.204 ns at ff (1, 12 and 17 endpoints), worst into `u_trb.u_surv2`'s `din0`; without the ECO stage -0.195, -0.154 and -0.091 ns, in `u_trl` | base-7, 69b3a9b | open |
 | size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | `signoff` size passes; 111,996 cells, buffers and ties aside (run base-5) | base-7, 994588d | passes |
-| utilization | 44% with the base netlist | 43.6% after the clock tree (`make check`) | base-5 to base-7, 69b3a9b | met |
+| utilization | 44% with the base netlist | 44.0% after the clock tree (`make check`'s script on base-11's tree) | base-11, becdf23 | met |
 | outline | 1.3:1 with a 300 x 300 um north-east keep-out | frozen at 2,627.06 x 2,020.96 um (5,309,190 um2, 1.30:1), keep-out as placement and met1 to met4 routing blockage, computed from measured growth (1.46 times the synthesized area); `scripts/outline.tcl` on the routed database (1,552,215 um2 of standard cells, fill and decap aside) gives 2,630.07 x 2,023.13 um (5,320,974 um2) for 44%, 3.0 and 2.2 um more than the frozen outline, which that database fills to about 44.2%; the frozen outline was kept, as the two differ by less than a gcell | base-7 routed without ECO, 69b3a9b | fixed |
 | scan | full scan, 8 chains | 7 `clk` chains of 2,087 or 2,088 flops, one `hclk` chain of 92, 14,706 flops (`make check`); every chain shifts intact in `scripts/scan_shift_check.sh` on the routed database | base-7 routed without ECO, 69b3a9b | passes |
 | reset | no control output unknown after reset (own check) | `make xcheck` passes | 35b37ad | met |
 | constraints | both modes, port budgets, bounded crossings | sdc, constrained, exceptions and crossings pass on the routed layout | base-7, 994588d | met |
-| clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | trial ct-12 of the tree of 55ac869 on base-7's placement (placement parasitics): `clk` skew 0.322 ns at ss and 0.137 ns at ff, latest register 2.815 ns at ss, clock-pin slew at tt up to 0.116 ns, SRAM clock pins within 0.015 ns of their capture flops; base-7's routed tree (sign-off): port skew 0.711 ns, clock-pin slew 408 ps at tt, 1.730 ns of skew at ss in `scripts/clock_report.tcl` | ct-12, 55ac869; base-7 final layout, 69b3a9b | open until routed |
+| clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | base: `clk` skew 0.386 ns at ss and 0.158 ns at ff against budgets of 0.50 and 0.18, latest register 2.899 ns at ss, with placement parasitics (base-11, becdf23); final revision: 0.559 and 0.237 ns, budgets missed after three trials (final-2, 5268fc4); base-7's routed tree, the last that sign-off judged, missed with 1.73 ns of skew | base-11; final-2; base-7 | open |
 | routing | signals on met1 to met4, clean | base-9d (scratch, frozen RTL, no ECO stage): global route with no overflow, detailed route converged with 0 router violations after iteration 22 (109,562 after the first); base-7: detailed route capped at iteration 1 with 305,594 router violations, 584,284 after the ECO stage's reroute; sign-off's routing check: 46,712 on the final layout; 692 nets over an antenna ratio; lvs: 2,817 shorts, every other item passing; drc: 62,604 markers in 20 rules | base-9d, 7d913b7; base-7, 69b3a9b | open |
 | IR drop | 3% per rail, 4 mW per SRAM | ir passes (static, 80 and 78 feed points); an estimate, since the SRAMs' power is only what their typical Liberty states | base-7, 994588d | met as an estimate |
-| final revision | same outline and pins, within 48% | specification, model, review, RTL patch and bench runs pass; first synthesis +5.35% standard-cell area, about 45.9% utilization as an estimate; not placed | final-1, e12bc07 | open |
+| final revision | same outline and pins, within 48% | placed with its clock tree in the base's outline: 46.0% utilization with the tree, 0 moved pins (`scripts/compare_outline.py`), clock tree over its skew budget, not routed | final-2, 5268fc4 | open |
 
 The RTL was frozen at 69b3a9b after the size check of run base-4 (RTL
 35b37ad) failed with 120,960 cells; 69b3a9b takes about 9,700 cells out of the
@@ -114,34 +108,34 @@ operand registers that closed its timing. The breakdowns by unit are in
 
 Known weaknesses:
 
-- The only converged route (base-9d) is a scratch run on the frozen RTL's
-  netlist with base-7's clock tree and no ECO stage; setup was -1.06 ns on
-  its global-route parasitics. Base-7's layout, the last to go through a
-  whole sign-off run, carries a capped router's 305,594 violations
-  (`runs/base-7-routing.rst`).
-- The clock tree of 55ac869 (a root buffer at each clock pin, the clock
-  gates on a tree of their own balanced against the free branches, SRAM
-  clock pins on their own buffer, a buffer beside each SRAM read-data pin)
-  met its budgets on base-7's placement with placement parasitics only: `clk`
-  skew 0.322 ns at ss and 0.137 ns at ff against 0.50 and 0.18, 51 hold
-  buffers, `dout0` loads up to 3.95 fF (`runs/clock-tree-trials.rst`). It
-  has not been routed, and the ff skew margin is thin. The sign-off misses
-  of base-7's routed tree (1.73 ns of skew, 1.79 ns of port slew, 344 fF on
-  a `dout0` pin) stand until a routed run judges the new one.
-- Setup on base-9d's global-route parasitics is -0.671 ns (55 endpoints),
-  0.9 ns below its figure after the clock tree, more than the 0.3 ns that the
-  flow aims for; the ECO stage on extracted parasitics has to recover it, and
-  it has run only on base-7's capped layout.
+- No routed database of the current RTL has been through the ECO stage and
+  a whole sign-off run yet. Base-12 is a scratch run whose flow (becdf23)
+  predates this README's commit in its stitching, clock-gate feeds and
+  hand-off views only.
+  Base-7's layout, the last to go through a whole sign-off run, carries a
+  capped router's 305,594 violations (`runs/base-7-routing.rst`).
+- Antenna repair at global routing costs base-12 0.85 ns of setup on
+  global-route parasitics (-0.146 to -0.997 ns) and about 20,000 diodes, 662
+  nets with more than ten each; more than the 0.3 ns that the flow aims to
+  lose between the tree and global routing.
+- The clock-tree script balances the gated branches against the free ones
+  and met its budgets on base-11's placement, but it is sensitive to the
+  placement: on the final revision's (final-2) and on a placement without
+  timing-driven repair (gp-fast) it missed the `clk` skew budget, because
+  taking out the single-fanout stages leaves an upper branch buffer with up
+  to 14 loads (296 fF) and the late registers behind it. Three trials on the
+  final revision, none committed, did not fix it (`runs/final-2-layout.rst`).
 - The rtl check has not run on a layout built from 990ba86. On base-7's final
   layout its reader maps every memory now, and its registers item pairs
   1,791 of 13,697 registers badly (`signoff/pending`).
 - The timing-driven repair inside global placement runs on one core and
-  takes about 45 of the 50 minutes of placement, so CI took 56 minutes from
-  an empty build at 4 threads against the aim of 20. Two placements of the
-  same database at the same thread count differed slightly (7,364 against
-  7,361 cells resized in the first repair pass).
-- The bench's twelve runs take 83 to 93 s against 40 s for either revision,
-  which slows the gate-level and mutant checks. The final revision's other
+  takes about 45 of the 50 minutes of placement, so CI took 61 minutes at 8
+  threads against the aim of 20; dropping it (trial gp-fast) overflowed
+  global routing. Two placements of the same database at the same thread
+  count differed slightly (7,364 against 7,361 cells resized in the first
+  repair pass).
+- The bench's twelve runs take 93 s (base) and 116 s (final revision)
+  against 40 s, which slows the gate-level and mutant checks. The final revision's other
   nine base runs are run by hand, since a design description holds twelve.
 - Finding 19 of the final revision's review (the equalizer's frequency
   switching one slot before the taps) is caught only by the equalizer input
