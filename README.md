@@ -33,7 +33,7 @@ that of base-7's capped layout (1a4b380), whose misses stand in
   base-11's placement and clock tree) routes globally with no overflow
   (45.4% usage, 5.5 minutes) and its detailed route was still
   converging at this commit (104,742 router violations after the first
-  iteration, 183 after the fifteenth). Setup on global-route parasitics is -0.146 ns before antenna
+  iteration, 183 after the fourteenth). Setup on global-route parasitics is -0.146 ns before antenna
   repair and -0.997 ns after it (20,424 diodes on 2,919 nets); the worst path
   then runs through a `buf_2` that drives 278 fF, which is the ECO stage's
   to repair.
