@@ -86,9 +86,10 @@ parasitics, latency at each buffer's output)::
     clkbuf_6_2_0_clk_regs    fo  4  170.4 fF   ss 2.760  ff 1.121
     clkbuf_leaf_790_clk_regs fo  4   25.6 fF   ss 3.082  ff 1.238
 
-The level-4 buffer drives 14 buffers, since taking out the single-fanout
-stages hung level 6 on it, and its level-6 load 1,050 um away drives 170
-fF. A third trial, not committed, split every upper branch buffer over the
+The tree builder left the level-4 buffer driving 14 buffers of level 6 (the
+script took out only one single-fanout stage in this run), and that level-6
+buffer, 1,050 um away in the bottom row, drives 170 fF. The last level's rule
+(at most 80 fF a branch buffer) does not reach these upper levels. A third trial, not committed, split every upper branch buffer over the
 80 fF of the last level's rule into copies, from the bottom of the tree up.
 It made 146 copies on the final revision's placement and 82 on base-11's, and
 base-11's tree then missed its budgets by far (0.925 ns at ss, 0.393 ns at ff,

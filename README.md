@@ -121,9 +121,9 @@ Known weaknesses:
 - The clock-tree script balances the gated branches against the free ones
   and met its budgets on base-11's placement, but it is sensitive to the
   placement: on the final revision's (final-2) and on a placement without
-  timing-driven repair (gp-fast) it missed the `clk` skew budget, because
-  taking out the single-fanout stages leaves an upper branch buffer with up
-  to 14 loads (296 fF) and the late registers behind it. Three trials on the
+  timing-driven repair (gp-fast) it missed the `clk` skew budget. In final-2
+  the tree builder left an upper branch buffer with 14 loads (296 fF), and
+  the latest registers sit behind it. Three trials on the
   final revision, none committed, did not fix it (`runs/final-2-layout.rst`).
 - The rtl check has not run on a layout built from 990ba86. On base-7's final
   layout its reader maps every memory now, and its registers item pairs
