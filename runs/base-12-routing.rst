@@ -1,0 +1,42 @@
+Base run 12: routing of the current RTL with the reworked clock tree
+===================================================================
+
+Base-12 is ``make THREADS=8 signoff`` in a scratch worktree at becdf23 (RTL
+of 990ba86), started from base-11's databases through the clock tree, so it
+begins with global routing. It is the first run of the current RTL and clock
+tree to reach detailed routing.
+
+Global routing
+--------------
+
+With 0.45 and 0.35 of met1 and met2 taken off and met3 and met4 whole, global
+routing ended with no overflow after 28 extra iterations, in 5 minutes 29
+seconds::
+
+    met1            519143        302386           58.25%             0 /  0 /  0
+    met2            629437        330511           52.51%             0 /  0 /  0
+    met3            735948        298787           40.60%             0 /  0 /  0
+    met4            516112        158954           30.80%             0 /  0 /  0
+    Total          2400640       1090638           45.43%             0 /  0 /  0
+
+Setup on global-route parasitics was -0.146 ns (8 endpoints) and hold
+-0.049 ns (14 endpoints), against +0.030 and +0.038 ns after the tree. Antenna
+repair at global routing (5 iterations, ratio margin 30) found 3,114 nets
+over a ratio at first and put in 20,424 diodes on 2,919 nets (662 nets got
+more than ten), and setup then read -0.997 ns (16 endpoints) and hold -0.061
+ns (49 endpoints). The worst path after the repair runs through
+``place42821``, a ``buf_2`` that drives 278 fF with 2.11 ns of slew, on a net
+that carries no diode; electrical repair is left to the ECO stage.
+
+Detailed routing
+----------------
+
+Router violations after each iteration, at 8 threads (iteration 0 started at
+11:04)::
+
+    104742 59540 55287 17345 6977 3798 2795 2163 1753 1490 771 376 248 183 156
+
+Base-9d, on the frozen RTL's netlist with base-7's tree, went from 109,562 to
+44 in the same number of iterations and to 0 after iteration 22; base-12
+follows it closely to iteration 9 (1,490 against 1,289) and clears more
+slowly after that.
