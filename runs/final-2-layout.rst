@@ -95,9 +95,15 @@ It made 146 copies on the final revision's placement and 82 on base-11's, and
 base-11's tree then missed its budgets by far (0.925 ns at ss, 0.393 ns at ff,
 latest register 3.558 ns), since the copies near the top loaded the nets on
 which the gates are fed (the operand gate's pin at 0.573 ns against 0.359 ns
-before). The final revision's clock tree stays open after these three trials,
-with its best figures 0.507 ns at ss and 0.242 ns at ff (gate copies) against
-the budgets of 0.50 and 0.18 ns.
+before). Two more trials, not committed, missed as well. The tree builder's
+``-balance_levels`` left every figure of the second attempt unchanged (0.559
+and 0.237 ns), since the script lists the nets that it builds. Gate copies
+together with splitting only the upper branch buffers of more than four loads
+and 80 fF (78 copies) gave 0.813 and 0.329 ns on the final revision's
+placement, and on base-11's 0.480 and 0.172 ns with the latest register at
+3.044 ns, over the 3.0 ns insertion budget. The final revision's clock tree
+stays open after these five trials, with its best figures 0.507 ns at ss and
+0.242 ns at ff (gate copies) against the budgets of 0.50 and 0.18 ns.
 
 Utilization and pins
 --------------------

@@ -46,7 +46,7 @@ that of base-7's capped layout (1a4b380), whose misses stand in
   utilization with the tree (within 48%), and 0 moved pins, with die, core,
   rows, blockages, obstructions, macros and every pin shape equal to base-11's
   (`scripts/compare_outline.py`). Its clock tree misses the `clk` skew budget
-  (0.559 ns at ss and 0.237 ns at ff against 0.50 and 0.18) after three
+  (0.559 ns at ss and 0.237 ns at ff against 0.50 and 0.18) after five
   trials (`runs/final-2-layout.rst`), so it has not been routed. Its bench
   passes 16 of 16 items with `cfo_window` now run, and the equalizer input
   monitor (`make final_eq_check`) covers review finding 19.
@@ -83,7 +83,7 @@ own commit is the last one that touched it.
 | scan | full scan, 8 chains | 7 `clk` chains of 2,087 or 2,088 flops, one `hclk` chain of 92, 14,706 flops (`make check`); every chain shifts intact in `scripts/scan_shift_check.sh` on the routed database | base-7 routed without ECO, 69b3a9b | passes |
 | reset | no control output unknown after reset (own check) | `make xcheck` passes | 35b37ad | met |
 | constraints | both modes, port budgets, bounded crossings | sdc, constrained, exceptions and crossings pass on the routed layout | base-7, 994588d | met |
-| clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | base: `clk` skew 0.386 ns at ss and 0.158 ns at ff against budgets of 0.50 and 0.18, latest register 2.899 ns at ss, with placement parasitics (base-11, becdf23); final revision: 0.559 and 0.237 ns, budgets missed after three trials (final-2, 5268fc4); base-7's routed tree, the last that sign-off judged, missed with 1.73 ns of skew | base-11; final-2; base-7 | open |
+| clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | base: `clk` skew 0.386 ns at ss and 0.158 ns at ff against budgets of 0.50 and 0.18, latest register 2.899 ns at ss, with placement parasitics (base-11, becdf23); final revision: 0.559 and 0.237 ns, budgets missed after five trials (final-2, 5268fc4); base-7's routed tree, the last that sign-off judged, missed with 1.73 ns of skew | base-11; final-2; base-7 | open |
 | routing | signals on met1 to met4, clean | base-9d (scratch, frozen RTL, no ECO stage): global route with no overflow, detailed route converged with 0 router violations after iteration 22 (109,562 after the first); base-7: detailed route capped at iteration 1 with 305,594 router violations, 584,284 after the ECO stage's reroute; sign-off's routing check: 46,712 on the final layout; 692 nets over an antenna ratio; lvs: 2,817 shorts, every other item passing; drc: 62,604 markers in 20 rules | base-9d, 7d913b7; base-7, 69b3a9b | open |
 | IR drop | 3% per rail, 4 mW per SRAM | ir passes (static, 80 and 78 feed points); an estimate, since the SRAMs' power is only what their typical Liberty states | base-7, 994588d | met as an estimate |
 | final revision | same outline and pins, within 48% | placed with its clock tree in the base's outline: 46.0% utilization with the tree, 0 moved pins (`scripts/compare_outline.py`), clock tree over its skew budget, not routed | final-2, 5268fc4 | open |
@@ -123,7 +123,7 @@ Known weaknesses:
   placement: on the final revision's (final-2) and on a placement without
   timing-driven repair (gp-fast) it missed the `clk` skew budget. In final-2
   the tree builder left an upper branch buffer with 14 loads (296 fF), and
-  the latest registers sit behind it. Three trials on the
+  the latest registers sit behind it. Five trials on the
   final revision, none committed, did not fix it (`runs/final-2-layout.rst`).
 - The rtl check has not run on a layout built from 990ba86. On base-7's final
   layout its reader maps every memory now, and its registers item pairs
