@@ -31,12 +31,22 @@ that carries no diode; electrical repair is left to the ECO stage.
 Detailed routing
 ----------------
 
-Router violations after each iteration, at 8 threads (iteration 0 started at
-11:04)::
+The router converged with no violation after its iteration 28, in 3 hours 11
+minutes at 8 threads (iteration 0 started at 11:04), with 7.95 m of wire and
+1,232,895 vias::
 
-    104742 59540 55287 17345 6977 3798 2795 2163 1753 1490 771 376 248 183 156
+    detailed routing: violations after each iteration: 104742 59540 55287 17345
+    6977 3798 2795 2163 1753 1490 771 376 248 183 156 143 128 128 62 27 22 20 20
+    15 15 15 7 7 0
 
-Base-9d, on the frozen RTL's netlist with base-7's tree, went from 109,562 to
-44 in the same number of iterations and to 0 after iteration 22; base-12
-follows it closely to iteration 9 (1,490 against 1,289) and clears more
-slowly after that.
+    Total wire length on LAYER met1 = 2351212 um.
+    Total wire length on LAYER met2 = 2476677 um.
+    Total wire length on LAYER met3 = 2086323 um.
+    Total wire length on LAYER met4 = 1039194 um.
+
+Base-9d, on the frozen RTL's netlist with base-7's tree, converged after
+iteration 22 in 2 hours 8 minutes; base-12 followed it closely to iteration 9
+(1,490 against 1,289) and cleared the last few hundred more slowly.
+
+The routed wires then broke an antenna ratio on 188 nets (235 pins), and the
+stage's first antenna round put in 875 diodes and routed again.

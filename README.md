@@ -31,9 +31,10 @@ that of base-7's capped layout (1a4b380), whose misses stand in
   mutants checks pass (run at ee6e0a0: 16 of 16 bench items, 3 of 3 and 2 of 2).
 - Base layout: run base-12 (scratch, RTL of 990ba86, flow of becdf23 from
   base-11's placement and clock tree) routes globally with no overflow
-  (45.4% usage, 5.5 minutes) and its detailed route was still
-  converging at this commit (104,742 router violations after the first
-  iteration, 183 after the fourteenth). Setup on global-route parasitics is -0.146 ns before antenna
+  (45.4% usage, 5.5 minutes) and its detailed route converges
+  with no violation after the router's iteration 28 (3 hours 11 minutes at 8
+  threads, 7.95 m of wire); 188 nets then broke an antenna ratio, and the
+  first antenna round was routing again at this commit. Setup on global-route parasitics is -0.146 ns before antenna
   repair and -0.997 ns after it (20,424 diodes on 2,919 nets); the worst path
   then runs through a `buf_2` that drives 278 fF, which is the ECO stage's
   to repair.
