@@ -85,7 +85,7 @@ own commit is the last one that touched it.
 | reset | no control output unknown after reset (own check) | `make xcheck` passes | 35b37ad | met |
 | constraints | both modes, port budgets, bounded crossings | sdc, constrained, exceptions and crossings pass on the routed layout | base-7, 994588d | met |
 | clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | base: `clk` skew 0.386 ns at ss and 0.158 ns at ff against budgets of 0.50 and 0.18, latest register 2.899 ns at ss, with placement parasitics (base-11, becdf23); final revision: 0.559 and 0.237 ns, budgets missed after five trials (final-2, 5268fc4); base-7's routed tree, the last that sign-off judged, missed with 1.73 ns of skew | base-11; final-2; base-7 | open |
-| routing | signals on met1 to met4, clean | base-9d (scratch, frozen RTL, no ECO stage): global route with no overflow, detailed route converged with 0 router violations after iteration 22 (109,562 after the first); base-7: detailed route capped at iteration 1 with 305,594 router violations, 584,284 after the ECO stage's reroute; sign-off's routing check: 46,712 on the final layout; 692 nets over an antenna ratio; lvs: 2,817 shorts, every other item passing; drc: 62,604 markers in 20 rules | base-9d, 7d913b7; base-7, 69b3a9b | open |
+| routing | signals on met1 to met4, clean | base-12 (scratch, RTL of 990ba86, reworked clock tree, before its antenna rounds and the ECO stage): global route with no overflow (45.4% usage), detailed route converged with 0 router violations after iteration 28 (104,742 after the first); base-7, the last layout that sign-off judged: capped router, 46,712 violations in sign-off's routing check | base-12, becdf23; base-7, 994588d | open |
 | IR drop | 3% per rail, 4 mW per SRAM | ir passes (static, 80 and 78 feed points); an estimate, since the SRAMs' power is only what their typical Liberty states | base-7, 994588d | met as an estimate |
 | final revision | same outline and pins, within 48% | placed with its clock tree in the base's outline: 46.0% utilization with the tree, 0 moved pins (`scripts/compare_outline.py`), clock tree over its skew budget, not routed | final-2, 5268fc4 | open |
 
