@@ -75,7 +75,7 @@ own commit is the last one that touched it.
 | mutants | 85% of all, 70% in control logic | passes: all 30 of 30 caught (2 more proved equivalent), control 19 of 20 caught (1 more proved equivalent); one survivor, est.sv line 965, argued in `tb/README.rst` to change no output and tried with random stimulus, not proved | `--only ...,coverage,mutants` at ee6e0a0 | met |
 | gate-level simulation | every run on the synthesized and final netlists | passes, 24 of 24 items, on the routed netlist of base-7 | whole sign-off run of base-7, 994588d | met on the capped layout |
 | equivalence | synthesized against final netlist | passes, 6 of 6 items, with scan_en = 0; `make equiv_frozen` proves 990ba86's synthesized netlist equal to the frozen RTL's | base-7, 994588d; equiv_frozen at 3e10c8e | met |
-| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | +0.191 ns after the clock tree (placement parasitics), -0.209 ns on global-route parasitics; sign-off of the capped final layout after the ECO stage: -4.502 ns (895 endpoints), and -3.052 ns (1,005) without the ECO stage | base-7, 69b3a9b | open |
+| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | base-11/base-12: +0.030 ns after the clock tree (placement parasitics), -0.146 ns on global-route parasitics and -0.997 ns after antenna repair there, before the ECO stage; sign-off of base-7's capped final layout after its ECO stage: -4.502 ns (895 endpoints) | base-11 and base-12, becdf23; base-7, 69b3a9b | open |
 | fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | +6.78 ns on the routed layout's extracted parasitics (flow's ECO stage, before repair) | base-7, 69b3a9b | met |
 | hold | no miss at any corner | sign-off of the final layout after the ECO stage: -0.079 ns at ss, -0.239 ns at tt, -0.204 ns at ff (1, 12 and 17 endpoints), worst into `u_trb.u_surv2`'s `din0`; without the ECO stage -0.195, -0.154 and -0.091 ns, in `u_trl` | base-7, 69b3a9b | open |
 | size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | `signoff` size passes; 111,996 cells, buffers and ties aside (run base-5) | base-7, 994588d | passes |
