@@ -289,6 +289,16 @@ standard-cell area.
      - not routed
      - 224 read-data buffers
      - base-9-trials.rst
+   * - base-12 (scratch)
+     - 990ba86 (flow of becdf23, from base-11's clock tree)
+     - detailed routing converged with 0 router violations after iteration 28 (3 h 11 min at 8 threads); antenna rounds running at this commit
+     - -0.146 on global-route parasitics, -0.997 after antenna repair there
+     - -4.3 (after antenna repair)
+     - -0.061 (49 endpoints)
+     - 0 (45.4% usage)
+     - 0 router violations before the antenna rounds
+     - 7.95 m of wire, 20,424 diodes at global routing
+     - base-12-routing.rst
    * - final-2
      - final revision (``eco/final.patch`` of 5268fc4)
      - clock tree (``make final_flow`` from an empty build), stopped on the clock budgets: ``clk`` skew 0.559 ns at ss and 0.237 ns at ff
