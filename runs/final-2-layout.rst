@@ -116,8 +116,30 @@ die, core, 1,039 rows, 4 placement blockages, 4 routing obstructions, 7
 macros, 159 ports and 236 pin shapes equal to base-11's (0 moved pins). The
 utilization is before the antenna diodes and the ECO stage, which add cells.
 
+Global routing, outside the flow
+--------------------------------
+
+Since the clock-tree stage stops, the flow saves no database after it. Its
+second attempt's database (the committed script, over the skew budget) was
+routed globally in a scratch folder by the final revision's own
+``flow/groute.tcl`` at 6 threads, to see whether the final revision routes in
+the base's outline. It ended with no overflow after 42 extra iterations, in
+14 minutes::
+
+    met1            517484        323377           62.49%             0 /  0 /  0
+    met2            629437        359874           57.17%             0 /  0 /  0
+    met3            735948        305678           41.54%             0 /  0 /  0
+    met4            516112        169200           32.78%             0 /  0 /  0
+    Total          2398981       1158129           48.28%             0 /  0 /  0
+
+against 45.43% for the base (run base-12). Setup on global-route parasitics
+was -0.415 ns (22 endpoints) and hold -0.377 ns (356 endpoints), before
+antenna repair, which found 3,084 nets over a ratio and put in 11,290 diodes
+in its first iteration. The repair had not ended when this record was
+written.
+
 Not run
 -------
 
-Global and detailed routing, the ECO stage, the hand-off views and sign-off
-of the final revision.
+Detailed routing, the ECO stage, the hand-off views and sign-off of the final
+revision.

@@ -48,7 +48,9 @@ that of base-7's capped layout (1a4b380), whose misses stand in
   rows, blockages, obstructions, macros and every pin shape equal to base-11's
   (`scripts/compare_outline.py`). Its clock tree misses the `clk` skew budget
   (0.559 ns at ss and 0.237 ns at ff against 0.50 and 0.18) after five
-  trials (`runs/final-2-layout.rst`), so it has not been routed. Its bench
+  trials (`runs/final-2-layout.rst`), so the flow stops there; its tree's
+  database, routed globally outside the flow, has no overflow (48.3% usage
+  against the base's 45.4%). Its bench
   passes 16 of 16 items with `cfo_window` now run, and the equalizer input
   monitor (`make final_eq_check`) covers review finding 19.
 - Hand-off: `make handoff` writes GDS, LEF abstract, netlists, SPEF and
