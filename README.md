@@ -31,35 +31,35 @@ that of base-7's capped layout (1a4b380), whose misses stand in
   mutants checks pass (run at ee6e0a0: 16 of 16 bench items, 3 of 3 and 2 of 2).
 - Base layout: run base-12 (scratch, RTL of 990ba86, flow of becdf23 from
   base-11's placement and clock tree) routes globally with no overflow
-  (45.4% usage, 5.5 minutes) and its detailed route converges
-  with no violation after the router's iteration 28 (3 hours 11 minutes at 8
+  (45.4% usage, 5.5 minutes) and its detailed route converges with no
+  violation after the router's iteration 28 (3 hours 11 minutes at 8
   threads, 7.95 m of wire); 188 nets then broke an antenna ratio, and the
-  first antenna round was routing again at this commit. Setup on global-route parasitics is -0.146 ns before antenna
-  repair and -0.997 ns after it (20,424 diodes on 2,919 nets); the worst path
-  then runs through a `buf_2` that drives 278 fF, which is the ECO stage's
-  to repair.
+  first antenna round was routing again at this commit. Setup on
+  global-route parasitics is -0.146 ns before antenna repair and -0.997 ns
+  after it (20,424 diodes on 2,919 nets); the worst path then runs through a
+  `buf_2` that drives 278 fF, which is the ECO stage's to repair.
 - Base clock tree: within every budget on base-11's placement (`clk` skew
   0.386 ns at ss and 0.158 ns at ff, 49 hold buffers, 44.0% utilization with
   the tree), with placement parasitics; not yet judged on a routed database.
 - Final revision: run final-2 took it from an empty build through placement
   and its clock tree in the base's outline (`make final_flow`): 119,207
-  synthesized cells, setup +0.444 ns and hold +0.033 ns after the tree, 46.0%
-  utilization with the tree (within 48%), and 0 moved pins, with die, core,
-  rows, blockages, obstructions, macros and every pin shape equal to base-11's
-  (`scripts/compare_outline.py`). Its clock tree misses the `clk` skew budget
-  (0.559 ns at ss and 0.237 ns at ff against 0.50 and 0.18) after five
-  trials (`runs/final-2-layout.rst`), so the flow stops there; its tree's
-  database, routed globally outside the flow, has no overflow (48.3% usage
-  against the base's 45.4%). Its bench
-  passes 16 of 16 items with `cfo_window` now run, and the equalizer input
-  monitor (`make final_eq_check`) covers review finding 19.
+  synthesized cells, setup +0.444 ns and hold +0.033 ns after the tree,
+  46.0% utilization with the tree (within 48%), and 0 moved pins, with die,
+  core, rows, blockages, obstructions, macros and every pin shape equal to
+  base-11's (`scripts/compare_outline.py`). Its clock tree misses the `clk`
+  skew budget (0.559 ns at ss and 0.237 ns at ff against 0.50 and 0.18)
+  after five trials (`runs/final-2-layout.rst`), so the flow stops there;
+  its tree's database, routed globally outside the flow, has no overflow
+  (48.3% usage against the base's 45.4%). Its bench passes 16 of 16 items
+  with `cfo_window` now run, and the equalizer input monitor (`make
+  final_eq_check`) covers review finding 19.
 - Hand-off: `make handoff` writes GDS, LEF abstract, netlists, SPEF and
   Liberty at ss, tt and ff (each corner in a session of its own, the timing
   views from the functional constraints without `set_driving_cell`) and the
   SDC of both modes; `doc/integration.rst` gives pins, clocks, resets, port
   budgets, the supply feed points, the keep-out and the SRAM caveat. `make
-  signoff` builds and signs off both revisions and runs the own checks of
-  both.
+  signoff` builds both revisions, runs `signoff run` on both configurations
+  and runs the own checks of both.
 - Flow and CI: scan stitching moves cells that global placement's repair left
   over the keep-out (641410a), which failed CI's floorplan check on the
   stitched database. Global placement without timing (trial gp-fast) would
