@@ -57,7 +57,10 @@ that of base-7's capped layout (1a4b380), whose misses stand in
   Liberty at ss, tt and ff (each corner in a session of its own, the timing
   views from the functional constraints without `set_driving_cell`) and the
   SDC of both modes; `doc/integration.rst` gives pins, clocks, resets, port
-  budgets, the supply feed points, the keep-out and the SRAM caveat. `make
+  budgets, the supply feed points, the keep-out and the SRAM caveat. The
+  views of the current RTL are not built yet, since no converged route has
+  reached the finish stage; the typical corner's script ran on base-7's
+  final database. `make
   signoff` builds both revisions, runs `signoff run` on both configurations
   and runs the own checks of both.
 - Flow and CI: scan stitching moves cells that global placement's repair left
