@@ -60,9 +60,8 @@ that of base-7's capped layout (1a4b380), whose misses stand in
   budgets, the supply feed points, the keep-out and the SRAM caveat. The
   views of the current RTL are not built yet, since no converged route has
   reached the finish stage; the typical corner's script ran on base-7's
-  final database. `make
-  signoff` builds both revisions, runs `signoff run` on both configurations
-  and runs the own checks of both.
+  final database. `make signoff` builds both revisions, runs `signoff run`
+  on both configurations and runs the own checks of both.
 - Flow and CI: scan stitching moves cells that global placement's repair left
   over the keep-out (641410a), which failed CI's floorplan check on the
   stitched database. Global placement without timing (trial gp-fast) would
