@@ -163,7 +163,9 @@ Known weaknesses:
 | `tests/unit/` | unit benches of every datapath and bus unit against the model |
 | `tests/model/` | self-tests of the model |
 | `constraints/` | SDC by mode, `func.sdc` and `shift.sdc` |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings by stage in `flow/settings/` |
+| `scripts/` | the project's own checks, outline and picture scripts |
+| `eco/` | the final revision as a patch on the base sources, its design description writer and unit benches |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, unit sections, design review |
 | `runs/` | table of runs and a record of each run that decided something |
