@@ -48,5 +48,14 @@ Base-9d, on the frozen RTL's netlist with base-7's tree, converged after
 iteration 22 in 2 hours 8 minutes; base-12 followed it closely to iteration 9
 (1,490 against 1,289) and cleared the last few hundred more slowly.
 
-The routed wires then broke an antenna ratio on 188 nets (235 pins), and the
-stage's first antenna round put in 875 diodes and routed again.
+The routed wires then broke an antenna ratio on 188 nets (235 pins). The
+stage's first antenna round put in 875 diodes and the router converged again
+after 22 iterations, in about 70 minutes::
+
+    detailed routing: violations after each iteration: 11751 3817 3251 2004 1423
+    1061 792 640 578 528 219 161 99 69 59 58 58 58 13 13 13 0
+
+47 nets (50 pins) still broke a ratio, and the second round put in 391
+diodes and was routing again when this record was written, so the stage had
+not saved its database; the ECO stage and sign-off of base-12 are still to
+come. Base-9d's first round went from 208 to 42 nets in 17 iterations.

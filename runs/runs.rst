@@ -291,7 +291,7 @@ standard-cell area.
      - base-9-trials.rst
    * - base-12 (scratch)
      - 990ba86 (flow of becdf23, from base-11's clock tree)
-     - detailed routing converged with 0 router violations after iteration 28 (3 h 11 min at 8 threads); antenna rounds running at this commit
+     - detailed routing converged with 0 router violations after iteration 28 (3 h 11 min at 8 threads); first antenna round converged again (188 to 47 nets over a ratio), second round running at this commit
      - -0.146 on global-route parasitics, -0.997 after antenna repair there
      - -4.3 (after antenna repair)
      - -0.061 (49 endpoints)

@@ -33,11 +33,12 @@ that of base-7's capped layout (1a4b380), whose misses stand in
   base-11's placement and clock tree) routes globally with no overflow
   (45.4% usage, 5.5 minutes) and its detailed route converges with no
   violation after the router's iteration 28 (3 hours 11 minutes at 8
-  threads, 7.95 m of wire); 188 nets then broke an antenna ratio, and the
-  first antenna round was routing again at this commit. Setup on
-  global-route parasitics is -0.146 ns before antenna repair and -0.997 ns
-  after it (20,424 diodes on 2,919 nets); the worst path then runs through a
-  `buf_2` that drives 278 fF, which is the ECO stage's to repair.
+  threads, 7.95 m of wire); 188 nets then broke an antenna ratio, 47 after
+  the first antenna round (which converged again after 22 iterations), and
+  the second round was routing again at this commit. Setup on global-route
+  parasitics is -0.146 ns before antenna repair and -0.997 ns after it
+  (20,424 diodes on 2,919 nets); the worst path then runs through a `buf_2`
+  that drives 278 fF, which is the ECO stage's to repair.
 - Base clock tree: within every budget on base-11's placement (`clk` skew
   0.386 ns at ss and 0.158 ns at ff, 49 hold buffers, 44.0% utilization with
   the tree), with placement parasitics; not yet judged on a routed database.
