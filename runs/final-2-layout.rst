@@ -1,10 +1,11 @@
 Final run 2: first layout of the final revision
 ===============================================
 
-The final revision was built by ``make THREADS=4 final_flow`` (then
-``THREADS=6`` from the clock tree on) at 5268fc4, in its own folder
-``build/final/build`` from an empty build, by the base's flow and settings
-with the base's ``die_size``. It reached the clock tree and stopped there.
+The final revision was built by ``make THREADS=4 final_flow`` with the flow
+of 5268fc4 (``THREADS=6`` and the clock-gate rule of bf46ee2 from the clock
+tree on), in its own folder ``build/final/build`` from an empty build, by the
+base's flow and settings with the base's ``die_size``. It reached the clock
+tree and stopped there.
 
 Synthesis gave 119,207 cells and 1,096,807 um2 (``units.txt``), against the
 base's 112,172 cells and 1,041,571 um2. Timing after each stage, from the
