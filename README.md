@@ -74,7 +74,7 @@ own commit is the last one that touched it.
 
 | target | specification | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
-| throughput | 8 cycles a symbol, packets back to back | 8.000 (`bench_symbol_cycles`) for the base; 8.000 for the final revision's workload with the correction on | `signoff --only lock,design,bench,coverage,mutants` at e16eb3f; `signoff/demod_final.toml --only lock,design,bench` at 8e82701 | met in RTL simulation |
+| throughput | 8 cycles a symbol, packets back to back | 8.000 (`bench_symbol_cycles`) for the base; 8.000 for the final revision's workload with the correction on | `signoff --only lock,design,bench,coverage,mutants` at ee6e0a0; `signoff/demod_final.toml --only lock,design,bench` at 04e8009 | met in RTL simulation |
 | testbench | self-checking, bit-exact, all runs | base: 12 of 12 runs pass, 16 of 16 items; final revision: its 12 runs pass (`cfo_window` after `cfo_zero` in one of them), 16 of 16 items; equalizer input monitor passes the 9 `cfo_` runs | `--only lock,design,bench` of both configurations and `make final_eq_check` at 04e8009 | met in RTL simulation |
 | coverage | 90% of lines and branches | passes (3 of 3 items) | `--only ...,coverage,mutants` at ee6e0a0 | met |
 | mutants | 85% of all, 70% in control logic | passes: all 30 of 30 caught (2 more proved equivalent), control 19 of 20 caught (1 more proved equivalent); one survivor, est.sv line 965, argued in `tb/README.rst` to change no output and tried with random stimulus, not proved | `--only ...,coverage,mutants` at ee6e0a0 | met |
