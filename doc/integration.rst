@@ -190,13 +190,13 @@ Supply
 ------
 
 ``VPWR`` and ``VGND`` are the block's met5 straps, 1.6 um wide at a 54.4 um
-pitch across the whole core (40 ``VPWR`` and 39 ``VGND`` pins in the LEF).
-The chip's grid must join each strap at both ends, on the west and east core
-edges; these are the feed points that the IR-drop figure assumes (the
+pitch across the whole core (40 ``VPWR`` and 39 ``VGND`` straps in the
+database of run base-11). The chip's grid must join each strap at its ends,
+on the west and east core edges; these are the feed points that the IR-drop figure assumes (the
 ``[power]`` sources of the sign-off configurations, written by
 ``scripts/power_sources.tcl``). The SRAMs' ``vccd1`` and ``vssd1`` are on the
-same nets. The block uses met1 to met4 for signals: a chip route over it
-belongs on met5 between the straps, or above.
+same nets. The block uses met1 to met4 for signals, so a chip route over it
+can use met5 between the straps only.
 
 Keep-out
 --------
