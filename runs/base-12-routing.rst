@@ -57,6 +57,6 @@ after 22 iterations, in about 70 minutes::
 
 47 nets (50 pins) still broke a ratio, and the second round put in 391
 diodes and routed again (3,642 violations after its first iteration, 97
-after its eighth) when this record was written, so the stage had not saved
+after its eleventh) when this record was written, so the stage had not saved
 its database; the ECO stage and sign-off of base-12 are still to
 come. Base-9d's first round went from 208 to 42 nets in 17 iterations.
