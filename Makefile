@@ -28,7 +28,6 @@ endef
 #   pdn       the floorplan's macro halo
 #   place     synthesis's buffer cell for the port buffers, and its own buffers file
 #   cts       the repair margins, shared with the ECO stage
-#   route     the antenna diode of global routing
 #   eco       the diode, the antenna rounds of detailed routing, and extraction for its parasitics
 #   corners   extraction, and the typical corner of the views file
 S := flow/settings
@@ -43,7 +42,7 @@ STITCH_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/scan.tcl
 PLACE_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/synth.tcl $(S)/buffers.tcl
 CTS_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/cts.tcl $(S)/repair.tcl
 GROUTE_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/groute.tcl
-ROUTE_SETTINGS := $(OPENROAD_SETTINGS) $(S)/groute.tcl $(S)/route.tcl
+ROUTE_SETTINGS := $(OPENROAD_SETTINGS) $(S)/route.tcl
 ECO_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/groute.tcl $(S)/route.tcl $(S)/repair.tcl $(S)/eco.tcl \
 	$(S)/extraction.tcl
 FINISH_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/finish.tcl

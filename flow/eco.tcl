@@ -82,18 +82,8 @@ set route_violations [detailed_route_counted -verbose 1 -output_drc $reports/10_
 if {$route_violations > 0} {
     error "eco: detailed routing left $route_violations violations, see $reports/10_eco.drc.rpt"
 }
-set round 1
-while {[check_antennas -report_file $reports/10_eco.antenna.rpt] > 0 && $round <= $route_antenna_rounds} {
-    puts "antenna round $round"
-    if {![repair_antennas $diode_cell]} {
-        break
-    }
-    set route_violations [detailed_route_counted -verbose 1 -output_drc $reports/10_eco.drc.rpt]
-    if {$route_violations > 0} {
-        error "eco: detailed routing after antenna round $round left $route_violations violations"
-    }
-    incr round
-}
+# Antenna rounds on the routed wires, with every other cell in place.
+antenna_rounds $diode_cell $route_antenna_rounds $reports/10_eco.antenna.rpt $reports/10_eco.drc.rpt
 
 global_connect
 check_stage

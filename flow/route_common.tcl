@@ -20,3 +20,40 @@ proc detailed_route_counted {args} {
     puts "detailed routing: violations after each iteration: $counts"
     return [lindex $counts end]
 }
+
+# Antenna repair on routed wires that moves no cell but the new diodes. Every placed cell is locked
+# while repair_antennas legalizes its diodes, so that only the repaired nets lose their wires. In run
+# base-12, where the repair legalized all cells, the round after 875 diodes began with 11,751 router
+# violations and took 63 minutes to converge again. Returns what repair_antennas returns.
+proc repair_antennas_in_place {diode_cell} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set inserted [repair_antennas $diode_cell]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    return $inserted
+}
+
+# Rounds of diodes and routing until check_antennas finds no net over a ratio or max_rounds have run.
+# Each route must converge. The nets that are left stand in the report for sign-off to judge.
+proc antenna_rounds {diode_cell max_rounds report drc_report} {
+    set round 1
+    while {[check_antennas -report_file $report] > 0 && $round <= $max_rounds} {
+        puts "antenna round $round"
+        if {![repair_antennas_in_place $diode_cell]} {
+            puts "antenna round $round: repair_antennas inserted nothing"
+            break
+        }
+        set violations [detailed_route_counted -verbose 1 -output_drc $drc_report]
+        if {$violations > 0} {
+            error "detailed routing after antenna round $round left $violations violations, see $drc_report"
+        }
+        incr round
+    }
+}
