@@ -526,4 +526,5 @@ check_stage
 save_stage 8_cts
 report_timing_stage 8_cts
 set clock_report_stage 8_cts
+set clock_report_warn_only 1
 source scripts/clock_report.tcl

@@ -1,7 +1,10 @@
 # Clock skew and insertion delay at the registers, by clock and corner, held to the clock budgets.
 #   openroad -exit -no_init scripts/clock_report.tcl     (CLOCK_ODB overrides build/flow/final/demod.odb)
 # The clock stage sources it with clock_report_stage set and its own session loaded. A budget miss, or a
-# clock or SRAM that cannot be measured, stops the script after the report is written.
+# clock or SRAM that cannot be measured, stops the script after the report is written. Sourced by the
+# clock stage with clock_report_warn_only set, a budget miss (never an unmeasured clock or SRAM) is
+# printed as a warning and the flow goes on, so that a missed budget still leaves a routed layout for
+# the other checks; the check on the final layout (make clock_report) judges the same budgets and fails.
 
 if {![info exists clock_report_stage]} {
     source flow/common.tcl
@@ -66,6 +69,7 @@ proc clock_line {text} {
 }
 
 set misses {}
+set unmeasured {}
 proc budget_check {what value limit} {
     global misses
     if {$value > $limit} {
@@ -78,6 +82,7 @@ clock_line [format "%-6s %-5s %9s %9s %9s %9s %9s" clock corner registers min_ns
 foreach clock [dict keys $clock_budget] {
     if {![dict exists $latencies $clock]} {
         lappend misses "clock $clock reaches no register through a propagated tree"
+        lappend unmeasured $clock
         continue
     }
     set pins [dict get $latencies $clock]
@@ -153,6 +158,7 @@ foreach inst [$clock_block getInsts] {
             clock_line [format "%-26s %-5s no clock latency at the macro, its capture flops or its input registers" \
                 [$inst getName] $corner]
             lappend misses "[$inst getName] at $corner not measured"
+            lappend unmeasured [$inst getName]
             continue
         }
         lassign [clock_figures $capture_times] - capture_mean
@@ -176,6 +182,9 @@ if {[llength $misses]} {
     clock_line "every clock within its budget"
 }
 close $clock_report
-if {[llength $misses]} {
+set warn_only [expr {[info exists clock_report_warn_only] && $clock_report_warn_only && [llength $unmeasured] == 0}]
+if {[llength $misses] && $warn_only} {
+    puts "WARNING: [llength $misses] clock budget misses at $clock_report_stage, first: [lindex $misses 0]"
+} elseif {[llength $misses]} {
     error "[llength $misses] clock budget misses, first: [lindex $misses 0]"
 }
