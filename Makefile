@@ -131,7 +131,7 @@ $(B)/8_cts.odb: $(B)/8_cts.sha $(B)/7_place.odb
 
 # global routing, repair on its parasitics, antennas
 groute: $(B)/9_groute.odb
-$(B)/9_groute.sha: flow/groute.tcl $(COMMON) $(GROUTE_SETTINGS) FORCE
+$(B)/9_groute.sha: flow/groute.tcl flow/route_common.tcl $(COMMON) $(GROUTE_SETTINGS) FORCE
 	$(stamp)
 $(B)/9_groute.odb: $(B)/9_groute.sha $(B)/8_cts.odb
 	FLOW_SETTINGS="$(GROUTE_SETTINGS)" $(OPENROAD) flow/groute.tcl 2>&1 | tee $(B)/9_groute.log

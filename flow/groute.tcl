@@ -1,6 +1,7 @@
 # Global routing, incremental repair on its parasitics, and antenna repair.
 
 source flow/common.tcl
+source flow/route_common.tcl
 set ::clock_tree_built 1
 open_stage 8_cts
 dont_use_cells
@@ -31,8 +32,11 @@ report_timing_stage 9_groute_first
 # incremental updates that had not finished after 25 minutes (run base-4), so the last setup and hold
 # misses are left to the ECO stage on the routed database, where the parasitics are extracted.
 
-# Antennas by the technology LEF, with the SRAM inputs counted by the gate area in their LEF copies.
-repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+# Antennas by the technology LEF, with the SRAM inputs counted by the gate area in their LEF copies. The
+# placed cells stay where they are and only the diodes are placed (flow/route_common.tcl): in run base-12,
+# which legalized every cell around 20,424 diodes and routed 40,749 nets again, setup on global-route
+# parasitics fell from -0.146 to -0.997 ns; from the same tree with the cells locked it read -0.086 ns.
+repair_antennas_in_place $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_placement -verbose
 check_antennas -report_file $reports/9_groute.antenna.rpt
 

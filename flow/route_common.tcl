@@ -21,11 +21,12 @@ proc detailed_route_counted {args} {
     return [lindex $counts end]
 }
 
-# Antenna repair on routed wires that moves no cell but the new diodes. Every placed cell is locked
-# while repair_antennas legalizes its diodes, so that only the repaired nets lose their wires. In run
-# base-12, where the repair legalized all cells, the round after 875 diodes began with 11,751 router
-# violations and took 63 minutes to converge again. Returns what repair_antennas returns.
-proc repair_antennas_in_place {diode_cell} {
+# Antenna repair that moves no cell but the new diodes, at global routing and on routed wires. Every
+# placed cell is locked while repair_antennas legalizes its diodes, so that only the repaired nets are
+# routed again. In run base-12, where the repair legalized all cells, the round on the routed wires after
+# 875 diodes began with 11,751 router violations and took 63 minutes to converge again. The arguments
+# after the diode cell go to repair_antennas, and the proc returns what it returns.
+proc repair_antennas_in_place {diode_cell args} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -33,7 +34,7 @@ proc repair_antennas_in_place {diode_cell} {
             lappend locked $inst
         }
     }
-    set inserted [repair_antennas $diode_cell]
+    set inserted [repair_antennas $diode_cell {*}$args]
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
