@@ -358,20 +358,25 @@ chain ends on it.
 Routing and hand-off
 ~~~~~~~~~~~~~~~~~~~~
 
-Global routing uses met1 to met4 with no capacity taken off any layer. The
-stage stops on overflow, except for single wires in gcells that a macro edge
-crosses, up to a set number of gcells, because the row of gcells across the
-top edge of ``u_mf.u_table`` keeps one wire too many wherever the grid is put.
-After the route the design is repaired on the routed parasitics, legalized,
-routed again where repair changed it, and antennas are repaired with diodes
-(``repair_antennas``, 30% ratio margin). The SRAM views carry a gate area on
-every input pin, since the kit's LEF has no antenna figures for them.
+Global routing uses met1 to met4, with 45% of met1's and 35% of met2's
+capacity taken off for pin access (global routing only, so the placer never
+reads it), and the stage stops on any overflow. Timing is not repaired on the
+global-route parasitics; antennas are (``repair_antennas``, five iterations,
+30% ratio margin), with every placed cell locked so that only the diodes are
+placed and only their nets are routed again. The SRAM views carry a gate area
+on every input pin, since the kit's LEF has no antenna figures for them.
 
-Detailed routing runs on met1 to met4 and repeats antenna repair on the
-routed wires. Fill and decap cells go in after routing, since the kit's decap
-cells have only the met1 rails. The final stage writes the database, DEF,
-netlists with and without supplies, the SDC after the tree and a LEF
-abstract, and one session per corner writes the SPEF (the kit's
-``*.calibre`` rules, max for slow and min for fast) and a Liberty timing
-model. The GDS is streamed by KLayout from the DEF with the cells' and the
+The route stage runs the detailed router on met1 to met4 until it converges,
+and stops if it leaves any violation. The ECO stage then extracts both
+corners, repairs slew, capacitance, setup and hold on those parasitics (hold
+with ``scan_en`` free, so that shift paths get their buffers too), legalizes
+only the new and resized cells, routes again the nets whose pins changed, and
+runs up to three antenna rounds on the routed wires, each with the other
+cells locked and an incremental route that must converge.
+
+Fill and decap cells go in after routing, since the kit's decap cells have
+only the met1 rails. The final stage writes the database, DEF, netlists with
+and without supplies, the SDC after the tree and a LEF abstract, and one
+session per corner (ss, tt and ff) writes the SPEF (the kit's ``*.calibre``
+rules: max, nom and min) and a Liberty timing model. The GDS is streamed by KLayout from the DEF with the cells' and the
 SRAMs' layouts.
