@@ -36,7 +36,12 @@ report_timing_stage 9_groute_first
 # placed cells stay where they are and only the diodes are placed (flow/route_common.tcl): in run base-12,
 # which legalized every cell around 20,424 diodes and routed 40,749 nets again, setup on global-route
 # parasitics fell from -0.146 to -0.997 ns; from the same tree with the cells locked it read -0.086 ns.
-repair_antennas_in_place $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+# The nets that a repair iteration routes again may not fit without overflow where the first route
+# needed its extra iterations. The router then widens the set of nets that it routes again, round after
+# round: on the final revision's placement (run final-3, 48.3% usage, 42 extra iterations) its first
+# iteration had routed 9 times in 50 minutes and not finished. Such overflow is left to the detailed
+# router, whose run must converge; on the base's placement no iteration overflowed.
+repair_antennas_in_place $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
 check_placement -verbose
 check_antennas -report_file $reports/9_groute.antenna.rpt
 
