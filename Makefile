@@ -180,6 +180,14 @@ $(F)/demod_ss_100C_1v60.spef: $(F)/corners.sha $(F)/demod.odb
 
 handoff: finish gds corners
 
+# Per-layer wire resistance and capacitance fitted to the extraction of the routed database, in the form
+# of flow/settings/layers.tcl's layer_rc block, to compare with the figures that the estimates use.
+.PHONY: rc_fit
+rc_fit: $(B)/10_route.odb $(B)/10_eco.odb
+	$(OPENROAD) -python scripts/wire_lengths.py $(B)/10_route.odb $(B)/10_route.lengths.txt
+	python3 scripts/rc_fit.py $(B)/10_route.lengths.txt $(B)/10_route.slow.spef $(B)/10_route.fast.spef \
+		| tee $(B)/rc_fit.tcl
+
 # Clock skew and insertion delay of the final layout on its extracted parasitics. The report builds
 # nothing: it reads the database and the SPEF that make handoff left, and stops when a SPEF is missing
 # or older than the database.

@@ -8,6 +8,7 @@ file mkdir $reports
 proc read_timing_libraries {} {
     global slow_lib fast_lib macro_libs
     define_corners slow fast
+    set ::flow_corners {slow fast}
     read_liberty -corner slow $slow_lib
     read_liberty -corner fast $fast_lib
     foreach lib $macro_libs {
@@ -17,16 +18,27 @@ proc read_timing_libraries {} {
 }
 
 # A constraint that names nothing only warns in OpenSTA, so every warning while reading the SDC stops the stage.
+# The wire models of each defined corner (::flow_corners) come from flow/settings/layers.tcl.
 proc read_constraints {} {
-    global signal_wire_layer clock_wire_layer
+    global signal_wire_layer clock_wire_layer layer_rc
     utl::teeStringBegin
     read_sdc constraints/func.sdc
     set messages [utl::teeStringEnd]
     if {[regexp -line {^\[WARNING.*$} $messages warning]} {
         error "constraints/func.sdc: $warning"
     }
-    set_wire_rc -signal -layer $signal_wire_layer
-    set_wire_rc -clock -layer $clock_wire_layer
+    foreach corner $::flow_corners {
+        foreach {layer figures} $layer_rc($corner) {
+            lassign $figures resistance capacitance
+            if {$capacitance eq ""} {
+                set_layer_rc -via $layer -resistance $resistance -corner $corner
+            } else {
+                set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance -corner $corner
+            }
+        }
+        set_wire_rc -signal -layer $signal_wire_layer -corner $corner
+        set_wire_rc -clock -layer $clock_wire_layer -corner $corner
+    }
 }
 
 proc set_layers {} {

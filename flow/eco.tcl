@@ -75,7 +75,10 @@ foreach {name net} [array get nets] {
     }
 }
 puts "eco: [array size nets] nets routed again"
-global_route -end_incremental
+# Overflow that the incremental route leaves goes to the detailed router, whose run must converge. Without
+# -allow_congestion, run base-13's ECO (20,187 nets, on estimates that were still the technology LEF's)
+# stayed in the incremental global route's widening rounds for 13 minutes before it was stopped.
+global_route -end_incremental -allow_congestion
 
 # The routing layers come from set_routing_layers when the stage opens.
 set route_violations [detailed_route_counted -verbose 1 -output_drc $reports/10_eco.drc.rpt]

@@ -8,6 +8,7 @@ set stage $::env(STAGE)
 set lib_name [expr {$corner eq "slow" ? $slow_lib : $fast_lib}]
 
 define_corners $corner
+set ::flow_corners $corner
 read_liberty -corner $corner $lib_name
 foreach lib $macro_libs {
     read_liberty -corner $corner $lib
