@@ -319,6 +319,36 @@ standard-cell area.
      - not routed
      - global placement 2.5 min against about 50
      - gp-fast-trial.rst
+   * - grt-lock (scratch)
+     - 990ba86 (flow of 511c943, from base-11's clock tree)
+     - global routing with the antenna diodes placed around locked cells
+     - -0.086 after antenna repair (-0.997 in base-12), technology LEF wire models
+     - -0.4
+     - -0.092 (17 endpoints)
+     - 0 (45.4% usage)
+     - not routed here
+     - 19,113 diodes; 2,578 nets rerouted in the first iteration (40,749 in base-12)
+     - base-13-routing.rst
+   * - base-13 (scratch)
+     - 990ba86 (flow of 511c943, from grt-lock's database)
+     - detailed routing converged with 0 router violations after iteration 21 (1 h 52 min at 8 threads); ECO stage stopped in its incremental global route; whole sign-off run without the ECO stage
+     - -5.062 at sign-off (extracted); the flow's estimate had read -0.086
+     - -1,593
+     - -0.604 at ss, -0.343 at tt, -0.213 at ff
+     - 0 (45.4% usage)
+     - 0; sign-off's routing, drc and lvs pass
+     - 7.78 m of wire; 187 nets over an antenna ratio; wire models fitted to its extraction (309ac63)
+     - base-13-routing.rst
+   * - final-3
+     - final revision (``eco/final.patch`` of 4e813b6 to 511c943)
+     - clock tree as final-2 (budgets missed, now a warning); global routing with no overflow (48.3%, 42 extra iterations); detailed routing stopped after iteration 0 (109,028 violations) once the wire models were found wrong
+     - -1.115 after antenna repair (technology LEF wire models)
+     - -3.5
+     - -0.324 (99 endpoints)
+     - 0 (48.3% usage)
+     - not routed
+     - 17,449 diodes; the antenna repair's reroute looped until allowed to leave overflow (0e78fbc)
+     - base-13-routing.rst
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``
 (here by the whole run of base-7's final layout); later whole runs are held
