@@ -34,7 +34,20 @@ proc repair_antennas_in_place {diode_cell args} {
             lappend locked $inst
         }
     }
+
+    # A diode may go on a net that is kept from repair, such as a synchronizer's first stage (run base-14
+    # stopped on ODB-0373 at u_regs.u_req_sync.stage1); it adds no stage between the flops.
+    set kept {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend kept $net
+        }
+    }
     set inserted [repair_antennas $diode_cell {*}$args]
+    foreach net $kept {
+        $net setDoNotTouch 1
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
