@@ -349,6 +349,26 @@ standard-cell area.
      - not routed
      - 17,449 diodes; the antenna repair's reroute looped until allowed to leave overflow (0e78fbc)
      - base-13-routing.rst
+   * - base-14 (scratch)
+     - 990ba86 (flow of 309ac63 from an empty build, fitted wire models; global routing at b9d0bfd)
+     - global routing with antenna repair; not routed (detours after the repair)
+     - -0.087 after the tree; -2.189 on global-route parasitics, -3.944 after antenna repair
+     - -556 (after antenna repair)
+     - -0.396 (197 endpoints) after antenna repair; 603 hold buffers in the clock stage
+     - 0 (60.1% on met1)
+     - not routed
+     - 50.9% utilization with the tree; ``clk`` skew 1.202 ns at ss; 12,384 diodes
+     - base-14-placement.rst
+   * - final-4
+     - final revision (``eco/final.patch`` on the flow of 309ac63, fitted wire models)
+     - clock tree; global routing running at this record
+     - -1.153 after the tree
+     - -30.5
+     - -0.131 (359 hold buffers)
+     - 
+     - not routed
+     - 53.4% utilization with the tree; ``clk`` skew 1.039 ns at ss
+     - base-14-placement.rst
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``
 (here by the whole run of base-7's final layout); later whole runs are held

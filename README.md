@@ -21,53 +21,53 @@ run base-7 is `runs/base-7-routing.png`.
 ## Status
 
 The design is **not signed off**. No `make signoff` from an empty build has
-run to its end, and the last whole `signoff run signoff/demod.toml` is still
-that of base-7's capped layout (1a4b380), whose misses stand in
-`signoff/pending`. What stands:
+run to its end. What stands, with the commits that the figures come from:
 
 - Base RTL: frozen at 69b3a9b, with one change since (990ba86, each clock's
   part of five `u_trl` arrays as an array of its own), which `make
-  equiv_frozen` proves equal to the frozen netlist. The bench, coverage and
-  mutants checks pass (run at ee6e0a0: 16 of 16 bench items, 3 of 3 and 2 of 2).
-- Base layout: run base-12 (scratch, RTL of 990ba86, flow of becdf23 from
-  base-11's placement and clock tree) routes globally with no overflow
-  (45.4% usage, 5.5 minutes) and its detailed route converges with no
-  violation after the router's iteration 28 (3 hours 11 minutes at 8
-  threads, 7.95 m of wire); 188 nets then broke an antenna ratio, 47 after
-  the first antenna round (which converged again after 22 iterations), and
-  the second round was routing again at this commit. Setup on global-route
-  parasitics is -0.146 ns before antenna repair and -0.997 ns after it
-  (20,424 diodes on 2,919 nets); the worst path then runs through a `buf_2`
-  that drives 278 fF, which is the ECO stage's to repair.
-- Base clock tree: within every budget on base-11's placement (`clk` skew
-  0.386 ns at ss and 0.158 ns at ff, 49 hold buffers, 44.0% utilization with
-  the tree), with placement parasitics; not yet judged on a routed database.
-- Final revision: run final-2 took it from an empty build through placement
-  and its clock tree in the base's outline (`make final_flow`): 119,207
-  synthesized cells, setup +0.444 ns and hold +0.033 ns after the tree,
-  46.0% utilization with the tree (within 48%), and 0 moved pins, with die,
-  core, rows, blockages, obstructions, macros and every pin shape equal to
-  base-11's (`scripts/compare_outline.py`). Its clock tree misses the `clk`
-  skew budget (0.559 ns at ss and 0.237 ns at ff against 0.50 and 0.18)
-  after five trials (`runs/final-2-layout.rst`), so the flow stops there;
-  its tree's database, routed globally outside the flow, has no overflow
-  (48.3% usage against the base's 45.4%). Its bench passes 16 of 16 items
-  with `cfo_window` now run, and the equalizer input monitor (`make
-  final_eq_check`) covers review finding 19.
+  equiv_frozen` proves equal to the frozen netlist.
+- First whole sign-off run on a converged route: run base-13 (scratch, RTL of
+  990ba86, flow of 511c943 from base-11's placement and tree) routed with no
+  router violation after iteration 21 (1 hour 52 minutes at 8 threads). Its
+  layout without the ECO stage passes sign-off's routing, drc and lvs, and
+  bench, coverage, mutants, gatesim, equiv, structure, crossings, the
+  constraint checks, placement, macros, grid, power and ir. It misses setup
+  (-5.062 ns at ss), hold (-0.604 ns at ss, -0.343 at tt, -0.213 at ff), slew
+  (50,549 pins at ss), clock-pin slew at tt, antenna (187 nets, whose rounds
+  belong to the skipped ECO stage) and the rtl check's register pairing
+  (`runs/base-13-routing.rst`).
+- Wire models: base-13's extraction showed that every estimate before it
+  took the technology LEF's wire capacitance, about half the extracted one
+  (0.08 against 0.17 to 0.23 fF/um), so placement, the tree and their
+  repairs had worked on light wires, and the global-route estimate of -0.086
+  ns was -5.035 ns once extracted. The flow now uses per-layer resistance and
+  capacitance fitted to that extraction (309ac63, `scripts/rc_fit.py`).
+- Base-14 (scratch, from an empty build with the fitted models, flow of
+  309ac63 and of b9d0bfd for global routing): setup -0.456 ns after global placement and -0.087 ns after the
+  tree, but global placement's repair now adds 20.9% of cell area against
+  5.7% before, so utilization with the tree is 50.9% against the planned 44%
+  and the 48% limit; the `clk` tree misses its budgets widely (skew 1.202 ns
+  at ss against 0.50, latest register 4.749 ns against 3.0), and setup on
+  global-route parasitics is -2.189 ns (873 endpoints), with no overflow.
+  These three are the open work of the base.
+- Flow: antenna diodes are placed around locked cells (setup after the repair
+  -0.086 instead of -0.997 ns on the same database), the route stage saves the
+  converged route and the antenna rounds run in the ECO stage, the clock
+  stage reports a budget miss and goes on (the own check on the final layout
+  still fails on it), and the incremental global routes may leave overflow to
+  the detailed router, which must converge.
+- Final revision: run final-2 placed it in the base's outline with 0 moved
+  pins and 46.0% utilization with its tree on the old wire models; final-3
+  routed it globally with no overflow (48.3% usage) and was stopped in
+  detailed routing once the models were found wrong. It has not been rebuilt
+  with the fitted models through its tree yet.
 - Hand-off: `make handoff` writes GDS, LEF abstract, netlists, SPEF and
-  Liberty at ss, tt and ff (each corner in a session of its own, the timing
-  views from the functional constraints without `set_driving_cell`) and the
-  SDC of both modes; `doc/integration.rst` gives pins, clocks, resets, port
-  budgets, the supply feed points, the keep-out and the SRAM caveat. The
-  views of the current RTL are not built yet, since no converged route has
-  reached the finish stage; the typical corner's script ran on base-7's
-  final database. `make signoff` builds both revisions, runs `signoff run`
-  on both configurations and runs the own checks of both.
-- Flow and CI: scan stitching moves cells that global placement's repair left
-  over the keep-out (641410a), which failed CI's floorplan check on the
-  stitched database. Global placement without timing (trial gp-fast) would
-  save 47 minutes but overflowed global routing, so CI stays at about an
-  hour against its 20-minute aim.
+  Liberty at ss, tt and ff (each corner in a session of its own) and the SDC
+  of both modes; base-13's finished layout went through it.
+  `doc/integration.rst` gives pins, clocks, resets, port budgets, the supply
+  feed points, the keep-out and the SRAM caveat.
+- CI: about 48 minutes at 8 threads (2,893 s for the CI run of b20df1c) against its
+  20-minute aim; global placement's timing-driven repair takes most of it.
 
 Every figure below names the run and commit that produced it; the README's
 own commit is the last one that touched it.
@@ -78,21 +78,21 @@ own commit is the last one that touched it.
 | testbench | self-checking, bit-exact, all runs | base: 12 of 12 runs pass, 16 of 16 items; final revision: its 12 runs pass (`cfo_window` after `cfo_zero` in one of them), 16 of 16 items; equalizer input monitor passes the 9 `cfo_` runs | `--only lock,design,bench` of both configurations and `make final_eq_check` at 04e8009 | met in RTL simulation |
 | coverage | 90% of lines and branches | passes (3 of 3 items) | `--only ...,coverage,mutants` at ee6e0a0 | met |
 | mutants | 85% of all, 70% in control logic | passes: all 30 of 30 caught (2 more proved equivalent), control 19 of 20 caught (1 more proved equivalent); one survivor, est.sv line 965, argued in `tb/README.rst` to change no output and tried with random stimulus, not proved | `--only ...,coverage,mutants` at ee6e0a0 | met |
-| gate-level simulation | every run on the synthesized and final netlists | passes, 24 of 24 items, on the routed netlist of base-7 | whole sign-off run of base-7, 994588d | met on the capped layout |
-| equivalence | synthesized against final netlist | passes, 6 of 6 items, with scan_en = 0; `make equiv_frozen` proves 990ba86's synthesized netlist equal to the frozen RTL's | base-7, 994588d; equiv_frozen at 3e10c8e | met |
-| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | base-11/base-12: +0.030 ns after the clock tree (placement parasitics), -0.146 ns on global-route parasitics and -0.997 ns after antenna repair there, before the ECO stage; sign-off of base-7's capped final layout after its ECO stage: -4.502 ns (895 endpoints) | base-11 and base-12, becdf23; base-7, 69b3a9b | open |
-| fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | +6.78 ns on the routed layout's extracted parasitics (flow's ECO stage, before repair) | base-7, 69b3a9b | met |
-| hold | no miss at any corner | sign-off of the final layout after the ECO stage: -0.079 ns at ss, -0.239 ns at tt, -0.204 ns at ff (1, 12 and 17 endpoints), worst into `u_trb.u_surv2`'s `din0`; without the ECO stage -0.195, -0.154 and -0.091 ns, in `u_trl` | base-7, 69b3a9b | open |
-| size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | `signoff` size passes; 111,996 cells, buffers and ties aside (run base-5) | base-7, 994588d | passes |
-| utilization | 44% with the base netlist | 44.0% after the clock tree (`make check`'s script on base-11's tree) | base-11, becdf23 | met |
+| gate-level simulation | every run on the synthesized and final netlists | passes, 24 of 24 items, on the routed netlist of base-13 | whole sign-off run of base-13 (scratch, 511c943) | met |
+| equivalence | synthesized against final netlist | passes, 6 of 6 items, with scan_en = 0, on base-13; `make equiv_frozen` proves 990ba86's synthesized netlist equal to the frozen RTL's | base-13, 511c943; equiv_frozen at 3e10c8e | met |
+| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | base-13 sign-off (routed, no ECO stage, placed on the LEF's wire models): -5.062 ns (1,176 endpoints); base-14 with the fitted models: -0.087 ns after the tree, -2.189 ns on global-route parasitics, not routed | base-13, 511c943; base-14, 309ac63 | open |
+| fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | passes at sign-off of base-13 | base-13, 511c943 | met |
+| hold | no miss at any corner | base-13 sign-off: -0.604 ns at ss, -0.343 ns at tt, -0.213 ns at ff (200, 222, 225 endpoints), without the ECO stage's hold repair | base-13, 511c943 | open |
+| size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | `signoff` size passes on base-13 (115,530 synthesized cells) | base-13, 511c943 | passes |
+| utilization | 44% with the base netlist | 50.9% after the tree with the fitted wire models (base-14), 44.0% on the LEF's (base-11); global placement's repair adds 20.9% of cell area against 5.7% | base-14, 309ac63; base-11, becdf23 | open |
 | outline | 1.3:1 with a 300 x 300 um north-east keep-out | frozen at 2,627.06 x 2,020.96 um (5,309,190 um2, 1.30:1), keep-out as placement and met1 to met4 routing blockage, computed from measured growth (1.46 times the synthesized area); `scripts/outline.tcl` on the routed database (1,552,215 um2 of standard cells, fill and decap aside) gives 2,630.07 x 2,023.13 um (5,320,974 um2) for 44%, 3.0 and 2.2 um more than the frozen outline, which that database fills to about 44.2%; the frozen outline was kept, as the two differ by less than a gcell | base-7 routed without ECO, 69b3a9b | fixed |
 | scan | full scan, 8 chains | 7 `clk` chains of 2,087 or 2,088 flops, one `hclk` chain of 92, 14,706 flops (`make check`); every chain shifts intact in `scripts/scan_shift_check.sh` on the routed database | base-7 routed without ECO, 69b3a9b | passes |
 | reset | no control output unknown after reset (own check) | `make xcheck` passes | 35b37ad | met |
-| constraints | both modes, port budgets, bounded crossings | sdc, constrained, exceptions and crossings pass on the routed layout | base-7, 994588d | met |
-| clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | base: `clk` skew 0.386 ns at ss and 0.158 ns at ff against budgets of 0.50 and 0.18, latest register 2.899 ns at ss, with placement parasitics (base-11, becdf23); final revision: 0.559 and 0.237 ns, budgets missed after five trials (final-2, 5268fc4); base-7's routed tree, the last that sign-off judged, missed with 1.73 ns of skew | base-11; final-2; base-7 | open |
-| routing | signals on met1 to met4, clean | base-12 (scratch, RTL of 990ba86, reworked clock tree, before its antenna rounds and the ECO stage): global route with no overflow (45.4% usage), detailed route converged with 0 router violations after iteration 28 (104,742 after the first); base-7, the last layout that sign-off judged: capped router, 46,712 violations in sign-off's routing check | base-12, becdf23; base-7, 994588d | open |
-| IR drop | 3% per rail, 4 mW per SRAM | ir passes (static, 80 and 78 feed points); an estimate, since the SRAMs' power is only what their typical Liberty states | base-7, 994588d | met as an estimate |
-| final revision | same outline and pins, within 48% | placed with its clock tree in the base's outline: 46.0% utilization with the tree, 0 moved pins (`scripts/compare_outline.py`), clock tree over its skew budget, not routed | final-2, 5268fc4 | open |
+| constraints | both modes, port budgets, bounded crossings | sdc, constrained, exceptions and crossings pass on base-13's routed layout | base-13, 511c943 | met |
+| clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | base-14 with the fitted models: `clk` skew 1.202 ns at ss and 0.346 ns at ff against 0.50 and 0.18, latest register 4.749 ns against 3.0; base-13 sign-off: port skew passes, clock-pin slew at tt 513 ps (351 of 14,706 pins) | base-14, 309ac63; base-13, 511c943 | open |
+| routing | signals on met1 to met4, clean | base-13: detailed route converged with 0 router violations after iteration 21; sign-off's routing, drc and lvs pass on its layout without the ECO stage; antenna: 187 nets left for the ECO stage's rounds | base-13, 511c943 | met on base-13, antenna open |
+| IR drop | 3% per rail, 4 mW per SRAM | ir passes on base-13 (static, 80 and 78 feed points, 200.6 mW); an estimate, since the SRAMs' power is only what their typical Liberty states | base-13, 511c943 | met as an estimate |
+| final revision | same outline and pins, within 48% | final-2: 46.0% utilization with the tree on the LEF's wire models, 0 moved pins; final-3 routed globally with no overflow; not rebuilt with the fitted models, not routed | final-2, 5268fc4; final-3, 511c943 | open |
 
 The RTL was frozen at 69b3a9b after the size check of run base-4 (RTL
 35b37ad) failed with 120,960 cells; 69b3a9b takes about 9,700 cells out of the
@@ -114,29 +114,32 @@ operand registers that closed its timing. The breakdowns by unit are in
 
 Known weaknesses:
 
-- No routed database of the current RTL has been through the ECO stage and
-  a whole sign-off run yet. Base-12 is a scratch run whose flow (becdf23)
-  predates this README's commit in its stitching, clock-gate feeds and
-  hand-off views only.
-  Base-7's layout, the last to go through a whole sign-off run, carries a
-  capped router's 305,594 violations (`runs/base-7-routing.rst`).
-- Antenna repair at global routing costs base-12 0.85 ns of setup on
-  global-route parasitics (-0.146 to -0.997 ns) and about 20,000 diodes, 662
-  nets with more than ten each; more than the 0.3 ns that the flow aims to
-  lose between the tree and global routing.
-- The clock-tree script balances the gated branches against the free ones
-  and met its budgets on base-11's placement, but it is sensitive to the
-  placement: on the final revision's (final-2) and on a placement without
-  timing-driven repair (gp-fast) it missed the `clk` skew budget. In final-2
-  the tree builder left an upper branch buffer with 14 loads (296 fF), and
-  the latest registers sit behind it. Five trials on the
-  final revision, none committed, did not fix it (`runs/final-2-layout.rst`).
-- The rtl check has not run on a layout built from 990ba86. On base-7's final
-  layout its reader maps every memory now, and its registers item pairs
-  1,791 of 13,697 registers badly (`signoff/pending`).
-- The timing-driven repair inside global placement runs on one core and
-  takes about 45 of the 50 minutes of placement, so CI took 61 minutes at 8
-  threads against the aim of 20; dropping it (trial gp-fast) overflowed
+- No routed database of the current RTL has been through the ECO stage. Base-13's
+  ECO stage, on a layout placed with the LEF's wire models, stopped in its
+  incremental global route, which may now leave overflow to the detailed
+  router; its antenna rounds around locked cells have not run on a converged
+  route yet.
+- Every timing and clock figure before base-13 rests on the LEF's wire
+  models, about half the extracted capacitance; base-11's met budgets and
+  base-12's slack figures no longer stand. With the fitted models the base
+  misses its utilization (50.9%) and its clock budgets, and loses 2.1 ns of
+  setup from the tree to global routing, which the flow does not repair
+  before the ECO stage.
+- The clock-tree script feeds and pads the gated branches to balance them at
+  ff; with the fitted models the gates fed from the top are still late and
+  the skew at ss (1.202 ns) is 3.5 times that at ff. On the old models it
+  was also sensitive to placement (final-2, gp-fast; five trials in
+  `runs/final-2-layout.rst`).
+- The rtl check's registers item fails on base-13 (1,795 of 13,697): the
+  check's reader names the flops of unpacked arrays by element and bit, and
+  synthesis by their bit of the flattened vector (`signoff/pending`).
+- The detailed router's last violations lie in `u_trl`, where the signal
+  pins are densest (about 2,100 in a 100 um square); base-13 converged in 21
+  iterations.
+- The timing-driven repair inside global placement runs on one core. With
+  the fitted wire models global placement took 82 minutes in base-14 (about
+  50 before), so CI, at about 48 minutes on the old models, will take longer
+  against its aim of 20; dropping it (trial gp-fast) overflowed
   global routing. Two placements of the same database at the same thread
   count differed slightly (7,364 against 7,361 cells resized in the first
   repair pass).
