@@ -298,6 +298,17 @@ compare_outline_test:
 		>/dev/null 2>&1; status=$$?; [ $$status -eq 2 ] || { echo "compare_outline: unknown_line gave $$status"; exit 1; }
 	@echo "compare_outline_test: pass"
 
+# The pending-list filter of own checks must pass a listed miss and fail an unlisted one and a log that
+# stops before its count (tests/cases/listed_misses).
+.PHONY: listed_misses_test
+listed_misses_test:
+	python3 scripts/listed_misses.py tests/cases/listed_misses/listed.log check_floorplan tests/cases/listed_misses/pending >/dev/null
+	for case in unlisted stopped; do \
+	    if python3 scripts/listed_misses.py tests/cases/listed_misses/$$case.log check_floorplan tests/cases/listed_misses/pending \
+	        >/dev/null 2>&1; then echo "listed_misses: $$case passed"; exit 1; fi; \
+	done
+	@echo "listed_misses_test: pass"
+
 # unit benches of the final revision's new logic against the reference model
 final_unit: $(FINAL)/design.json
 	eco/unit/run.sh
