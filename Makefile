@@ -307,7 +307,8 @@ final_eq_check: $(FINAL)/design.json
 	tb/eq_input_check.sh
 
 # The synthesized netlist against that of the frozen RTL (69b3a9b), built from its own archive. The
-# name map pairs the u_trl arrays that 990ba86 split by write clock.
+# name map (scripts/frozen_names.py) pairs the frozen flow's flattened array bits with the element
+# and bit names of flow/synth.tcl, and the u_trl arrays that 990ba86 split by write clock.
 FROZEN := 69b3a9b
 FROZEN_DIR := build/frozen-$(FROZEN)
 .PHONY: equiv_frozen

@@ -16,15 +16,21 @@ read_liberty -lib $slow_lib
 foreach lib $macro_libs {
     read_liberty -lib $lib
 }
-read_slang --ignore-assertions --no-implicit-memories --keep-hierarchy --top $design {*}$files
+read_slang --ignore-assertions --keep-hierarchy --top $design {*}$files
 hierarchy -check -top $design
+
+# Register arrays become flops here, before any memory pass can merge or widen their words, so that
+# every flop is named after its element and bit (u_trl.c_one[15][11]) as sign-off's RTL reader names it.
+yosys proc
+memory_collect
+memory_map
 
 # coarse: every multiplier becomes a Booth multiplier, so that all netlists share one architecture
 synth -top $design -booth -run :fine
 
-# fine: memories to flops, adders to Han-Carlson prefix trees
+# fine: adders to Han-Carlson prefix trees, with no memory left
 opt -fast -full
-memory_map
+select -assert-none {t:$mem_v2} {t:$mem}
 opt -full
 techmap -map +/techmap.v -map +/choices/han-carlson.v
 opt -fast

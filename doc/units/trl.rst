@@ -396,23 +396,29 @@ arrays ``lower_nu`` and ``upper_nu``, and the products, the table values of
 cycles 1 to 3 and the path sums are held in registers declared in the
 generate block of their own gate (``stored_real``, ``stored_imag``,
 ``stored_value`` and ``stored_path``), which drive the arrays that the rest
-of the unit reads. A tool that infers memories from the RTL cannot map an
-array with several write clocks, while the synthesis script reads every
-array as registers.
+of the unit reads. Yosys's ``memory_map`` cannot map an array with several
+write clocks, and both the synthesis script and sign-off's RTL reader map
+every register array with it.
 
 The split changes no gate of the synthesized netlist's function. ``make
 equiv_frozen`` synthesizes the frozen RTL (69b3a9b) from its own archive
 under ``build/`` and runs ``scripts/equiv_netlists.sh`` on the two netlists.
 The script cuts every flop into a state input and a next-state output,
-renames the flops of the five old arrays by
+renames the frozen netlist's flops by
 ``tests/cases/equiv_frozen/names.txt``, turns each clock gate into the load
 enable of its flops, cuts the SRAMs out, and has ABC's ``cec`` compare the
 outputs, the SRAM inputs and the next states. Because the proof holds in
-every state, the two netlists behave alike from any common start. On the
-RTL of 990ba86 it paired 14,706 flops and proved all 15,167 outputs equal in
-157 s after the two syntheses (14 s of it in ``cec``), 6 min 55 s for the
-target from an empty ``build/``. It fails when one NAND gate of the new
-netlist is made a NOR, or when two names of the map are swapped.
+every state, the two netlists behave alike from any common start. The map
+also gives the frozen flow's flattened array bits the element and bit names
+that synthesis now uses (``u_trl.c_one[7]`` is ``u_trl.c_one[15][7]``). On
+the RTL of 990ba86 it paired 14,706 flops and proved all 15,167 outputs
+equal in 157 s after the two syntheses (14 s of it in ``cec``), 6 min 55 s
+for the target from an empty ``build/``. It fails when one NAND gate of the
+new netlist is made a NOR, or when two names of the map are swapped. With
+the element and bit names it paired the same 14,706 flops and proved the
+15,167 outputs in 117 s after the two syntheses (29 s in ``cec``), and it
+fails when the four lines of ``u_bmp.entry_low_carry`` are left out of the
+map, since the frozen flow numbered that array's bits from the last element.
 
 The assertions ``copy_reaches_phase`` and ``phase_held_between_steps``
 check that the phases which the lookups of a step read are those written by
