@@ -130,9 +130,11 @@ Known weaknesses:
   the skew at ss (1.202 ns) is 3.5 times that at ff. On the old models it
   was also sensitive to placement (final-2, gp-fast; five trials in
   `runs/final-2-layout.rst`).
-- The rtl check's registers item fails on base-13 (1,795 of 13,697): the
-  check's reader names the flops of unpacked arrays by element and bit, and
-  synthesis by their bit of the flattened vector (`signoff/pending`).
+- The rtl check's registers item fails on base-13 (1,795 of 13,697), since
+  synthesis named the flops of unpacked arrays by their bit of a flattened
+  vector. Synthesis names them by element and bit since 5864181, and on a
+  floorplan database of it the item passes; no routed layout of that
+  synthesis has been judged yet (`signoff/pending`).
 - The detailed router's last violations lie in `u_trl`, where the signal
   pins are densest (about 2,100 in a 100 um square); base-13 converged in 21
   iterations.
