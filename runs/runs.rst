@@ -319,6 +319,16 @@ standard-cell area.
      - not routed
      - global placement 2.5 min against about 50
      - gp-fast-trial.rst
+   * - register-names (scratch)
+     - 309ac63 (synthesis of 5864181)
+     - floorplan, for sign-off's ``rtl`` check on the synthesized netlist: registers pass (1,795 of 13,697 differed before)
+     -
+     -
+     -
+     - not routed
+     - not routed
+     - 1,041,732 synthesized (112,546 cells)
+     - register-names.rst
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``
 (here by the whole run of base-7's final layout); later whole runs are held

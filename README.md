@@ -131,9 +131,12 @@ Known weaknesses:
   the tree builder left an upper branch buffer with 14 loads (296 fF), and
   the latest registers sit behind it. Five trials on the
   final revision, none committed, did not fix it (`runs/final-2-layout.rst`).
-- The rtl check has not run on a layout built from 990ba86. On base-7's final
-  layout its reader maps every memory now, and its registers item pairs
-  1,791 of 13,697 registers badly (`signoff/pending`).
+- The rtl check fails on the layouts built so far, because their synthesis
+  flattened each register array into one vector, whose flops the check
+  cannot pair with the RTL's element and bit names (1,795 of 13,697
+  registers differ). Synthesis names them by element and bit since 5864181,
+  and the check's registers item passes on the floorplan database of that
+  synthesis (`runs/register-names.rst`). No layout has been built from it yet.
 - The timing-driven repair inside global placement runs on one core and
   takes about 45 of the 50 minutes of placement, so CI took 61 minutes at 8
   threads against the aim of 20; dropping it (trial gp-fast) overflowed
