@@ -369,6 +369,16 @@ standard-cell area.
      - not routed
      - 53.4% utilization with the tree; ``clk`` skew 1.039 ns at ss
      - base-14-placement.rst
+   * - register-names (scratch)
+     - 309ac63 (synthesis of 5864181)
+     - floorplan, for sign-off's ``rtl`` check on the synthesized netlist: registers pass (1,795 of 13,697 differed before)
+     -
+     -
+     -
+     - not routed
+     - not routed
+     - 1,041,732 synthesized (112,546 cells)
+     - register-names.rst
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``
 (here by the whole run of base-7's final layout); later whole runs are held

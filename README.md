@@ -134,7 +134,7 @@ Known weaknesses:
   synthesis named the flops of unpacked arrays by their bit of a flattened
   vector. Synthesis names them by element and bit since 5864181, and on a
   floorplan database of it the item passes; no routed layout of that
-  synthesis has been judged yet (`signoff/pending`).
+  synthesis has been judged yet (`runs/register-names.rst`).
 - The detailed router's last violations lie in `u_trl`, where the signal
   pins are densest (about 2,100 in a 100 um square); base-13 converged in 21
   iterations.
