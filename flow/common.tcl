@@ -18,9 +18,10 @@ proc read_timing_libraries {} {
 }
 
 # A constraint that names nothing only warns in OpenSTA, so every warning while reading the SDC stops the stage.
-# The wire models of each defined corner (::flow_corners) come from flow/settings/layers.tcl.
+# The wire models of each defined corner (::flow_corners) come from flow/settings/layers.tcl: signal nets
+# take the layers' figures weighted by their shares of routed wire, clock nets those of their layer.
 proc read_constraints {} {
-    global signal_wire_layer clock_wire_layer layer_rc
+    global signal_wire_share clock_wire_layer layer_rc
     utl::teeStringBegin
     read_sdc constraints/func.sdc
     set messages [utl::teeStringEnd]
@@ -36,7 +37,14 @@ proc read_constraints {} {
                 set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance -corner $corner
             }
         }
-        set_wire_rc -signal -layer $signal_wire_layer -corner $corner
+        set resistance 0.0
+        set capacitance 0.0
+        foreach {layer share} $signal_wire_share {
+            lassign [dict get $layer_rc($corner) $layer] layer_resistance layer_capacitance
+            set resistance [expr {$resistance + $share * $layer_resistance}]
+            set capacitance [expr {$capacitance + $share * $layer_capacitance}]
+        }
+        set_wire_rc -signal -resistance $resistance -capacitance $capacitance -corner $corner
         set_wire_rc -clock -layer $clock_wire_layer -corner $corner
     }
 }

@@ -41,9 +41,6 @@ read_sdc $view_sdc
 if {[regexp -line {^\[WARNING.*$} [utl::teeStringEnd] warning]} {
     error "$view_sdc: $warning"
 }
-set_wire_rc -signal -layer $signal_wire_layer
-set_wire_rc -clock -layer $clock_wire_layer
-
 define_process_corner -ext_model_index 0 $rcx_rules($corner)
 extract_parasitics -ext_model_file $rcx_rules($corner)
 write_spef $final/${design}_$name.spef

@@ -8,7 +8,9 @@ signal net with at least MIN_LENGTH um of wire, a least-squares fit takes the ne
 (coupling counted to ground, as the SPEF's *D_NET total) as the sum of a capacitance per um of each
 layer, and its total resistance (the sum of its *RES entries) as the sum of a resistance per um of each
 layer and one per via of each cut layer. The output is Tcl for flow/settings/layers.tcl, in kohm/um,
-pF/um and kohm, with the fit's median error. It stops if a file is empty or the fit is undetermined.
+pF/um and kohm, with the fit's median error. It also gives each layer's share of the signal wire length,
+from which the estimates before routing weight the layers' figures into one wire model for signal nets.
+It stops if a file is empty or the fit is undetermined.
 """
 import re
 import sys
@@ -78,6 +80,16 @@ def fit(rows, values, names):
 def main():
     lengths = read_lengths(sys.argv[1])
     print("# written by scripts/rc_fit.py from %s, %s and %s" % tuple(p.split("/")[-1] for p in sys.argv[1:4]))
+    totals = {layer: 0.0 for layer in LAYERS}
+    for kind, figures in lengths.values():
+        if kind == "SIGNAL":
+            for layer in LAYERS:
+                totals[layer] += figures.get(layer, 0.0)
+    total = sum(totals.values())
+    if total <= 0:
+        sys.exit("rc_fit: no signal wire in " + sys.argv[1])
+    print("# share of the routed signal wire length by layer (%.0f um in all)" % total)
+    print("set signal_wire_share {%s}" % " ".join("%s %.3f" % (layer, totals[layer] / total) for layer in LAYERS))
     for corner, path in (("slow", sys.argv[2]), ("fast", sys.argv[3])):
         spef = read_spef(path)
         c_rows, c_values, r_rows, r_values = [], [], [], []

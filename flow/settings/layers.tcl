@@ -1,9 +1,8 @@
-# Routing layers, and the layers whose wire models estimate parasitics before routing
+# Routing layers, and the wire models that estimate parasitics before routing
 
 set min_layer met1
 set max_layer met4
 set clock_min_layer met3
-set signal_wire_layer met2
 set clock_wire_layer met3
 
 # Wire resistance and capacitance of each routing layer and via by corner (kohm/um, pF/um; kohm a cut),
@@ -13,7 +12,14 @@ set clock_wire_layer met3
 # -0.086 ns of setup at global routing where the extraction gave -5.035 ns, with 8,039 slew misses.
 # The block below is fitted to that extraction: scripts/wire_lengths.py on the routed database, then
 # scripts/rc_fit.py with the SPEF of flow/extract.tcl at each corner.
+# Before global routing a signal net's wire has no layer yet. Its model is the mean of the layers' figures
+# weighted by their shares of base-13's routed signal wire, 0.202 fF/um and 1.12 ohm/um at ss; met2's
+# 0.174 fF/um alone, the model until 309ac63, read every net's wire about 16% light, and on base-14's
+# tree the global route's parasitics summed to 1.26 times the placement estimate. Clock nets are routed
+# on met3 and met4 and take met3's figures.
 # written by scripts/rc_fit.py from 10_route.lengths.txt, 10_route.slow.spef and 10_route.fast.spef
+# share of the routed signal wire length by layer (7417857 um in all)
+set signal_wire_share {met1 0.297 met2 0.320 met3 0.257 met4 0.126}
 # slow: capacitance from 45227 nets, median error 7.9%; resistance from 45227 nets, median error 0.3%
 set layer_rc(slow) {
     met1 {1.6722e-03 2.0172e-04}
