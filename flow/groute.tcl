@@ -14,9 +14,12 @@ foreach {layer adjustment} $routing_adjustments {
 # The router may finish with overflow so that its congestion report is complete, and the stage then
 # stops on any overflow, since detailed routing does not converge on it. The total is read from the
 # router's own usage table.
+# Layers are assigned with their resistance in view, which puts long nets on met3 and met4, whose wire
+# has a seventh of the resistance of met1's and met2's (flow/settings/layers.tcl). On base-14's tree
+# setup on the global route's parasitics read -1.261 ns with it and -2.189 ns without.
 file delete $reports/9_groute.congestion.rpt
 utl::teeStringBegin
-global_route -allow_congestion -congestion_iterations $congestion_iterations -verbose \
+global_route -allow_congestion -congestion_iterations $congestion_iterations -verbose -resistance_aware \
     -congestion_report_file $reports/9_groute.congestion.rpt
 set log [utl::teeStringEnd]
 if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log - overflow]} {
