@@ -410,6 +410,40 @@ foreach clock [all_clocks] {
     dict set free_registers [get_name $clock] [registers_below [source_net $clock]]
 }
 
+# Each feed drives a wire from high up the tree to its gate, or to a cluster of gates' pads, and takes the
+# smallest cell of cts_feed_sizes whose load limit its load is within. In run base-14 every feed was a
+# clkbuf_4, and on its global route one drove 53 pads over 0.367 pF with 1.66 ns of slew at ss and 1.62 ns
+# of delay. A strong feed loads the net above it with a larger input, so the small cell stays where it
+# serves. Rebuilt from base-14's placement with the weighted wire model (flow/settings/layers.tcl), the
+# tree with every feed a clkbuf_16 and repeaters on the long feed wires had its free registers 0.19 ns
+# later at ff and 1.384 ns of skew at ss (base-14: 1.202 ns); with feeds sized by load, 0.866 ns.
+proc size_feeds {} {
+    global cts_feed_sizes
+    set scene [sta::find_scene slow]
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_gate_feed* [$inst getName]]} {
+            continue
+        }
+        set load [expr {[[sta::find_net [[output_net $inst] getName]] capacitance $scene max] * 1e12}]
+        set cell ""
+        foreach {limit name} $cts_feed_sizes {
+            set cell $name
+            if {$load <= $limit} {
+                break
+            }
+        }
+        if {[[$inst getMaster] getName] ne $cell} {
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+            incr resized
+        }
+    }
+    if {$resized > 0} {
+        estimate_parasitics -placement
+    }
+    return $resized
+}
+
 # feeds, then the parasitics of the nets that they changed
 # A gate whose feed already hangs at the highest level that a feed may take can be made no earlier. It is
 # left there and listed, and the clock report judges the skew that it leaves.
@@ -465,7 +499,8 @@ while {1} {
         $input connect $upper
     }
     estimate_parasitics -placement
-    puts "gate feeds round $feed_rounds: [expr {[llength $moves] / 2}] gates fed from higher up"
+    set resized [size_feeds]
+    puts "gate feeds round $feed_rounds: [expr {[llength $moves] / 2}] gates fed from higher up, $resized feeds resized"
 }
 dict for {name figures} $topmost {
     lassign $figures clock_latency target

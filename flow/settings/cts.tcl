@@ -27,6 +27,9 @@ set cts_macro_buffer sky130_fd_sc_hd__clkbuf_4
 set cts_balance_corner fast
 set cts_pad_buffer sky130_fd_sc_hd__clkbuf_1
 set cts_feed_buffer sky130_fd_sc_hd__clkbuf_4
+# A feed takes the first cell whose load limit (pF) its load is within, or the last one. At ss a clkbuf_4
+# drove 0.184 pF with 0.85 ns of slew and a clkbuf_16 0.329 pF with 0.51 ns in base-14's tree.
+set cts_feed_sizes {0.06 sky130_fd_sc_hd__clkbuf_4 0.15 sky130_fd_sc_hd__clkbuf_8 1.0 sky130_fd_sc_hd__clkbuf_16}
 set cts_balance_tolerance 0.04
 set cts_max_pads 12
 set cts_max_feed_rounds 10
