@@ -44,8 +44,15 @@ report_timing_stage 9_groute_first
 # round: on the final revision's placement (run final-3, 48.3% usage, 42 extra iterations) its first
 # iteration had routed 9 times in 50 minutes and not finished. Such overflow is left to the detailed
 # router, whose run must converge; on the base's placement no iteration overflowed.
-repair_antennas_in_place $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
-check_placement -verbose
+# On base-15b the repair (11,408 diodes; 2,025 nets routed again, then 1,669, 488, 255 and 172) took setup
+# on global-route parasitics from -1.513 to -4.916 ns: the nets that it routed again took detours around
+# the congested regions, one buffer's net growing to 1.078 pF. It therefore runs only where
+# groute_antenna_repair is set, and the ECO stage's rounds on the routed wires (flow/route_common.tcl) take
+# the antennas, where the detailed router joins each diode without a new global route.
+if {$groute_antenna_repair} {
+    repair_antennas_in_place $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
+    check_placement -verbose
+}
 check_antennas -report_file $reports/9_groute.antenna.rpt
 
 estimate_parasitics -global_routing

@@ -9,6 +9,8 @@ set routing_adjustments {met1 0.45 met2 0.35 met3 0 met4 0}
 set congestion_iterations 100
 
 # antennas
+# Whether global routing repairs antennas (flow/groute.tcl); the ECO stage's rounds repair them in any case.
+set groute_antenna_repair 0
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_margin 30
