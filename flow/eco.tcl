@@ -22,7 +22,6 @@ foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_iterations $eco_setup_iterations -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
@@ -75,10 +74,18 @@ foreach {name net} [array get nets] {
     }
 }
 puts "eco: [array size nets] nets routed again"
-# Overflow that the incremental route leaves goes to the detailed router, whose run must converge. Without
-# -allow_congestion, run base-13's ECO (20,187 nets, on estimates that were still the technology LEF's)
-# stayed in the incremental global route's widening rounds for 13 minutes before it was stopped.
-global_route -end_incremental -allow_congestion
+# The changed nets get guides from a whole global route of the design, and the detailed router routes the
+# nets that have no wire. The incremental global route that served before did not end: run base-13's ECO
+# (20,187 nets, on the technology LEF's wire models) sat 13 minutes in its widening rounds, and the same
+# ECO with the fitted models (24,971 nets) sat in the maze routing of its dirty nets for 35 minutes with
+# the router's 50 rounds against overflow and for 15 with 5, each until it was stopped. A whole global
+# route of that ECO's database took about 15 minutes and left overflow. Overflow that the route leaves
+# goes to the detailed router, whose run must converge.
+# The layer adjustments are those of global routing (flow/settings/groute.tcl).
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -resistance_aware -congestion_iterations $eco_congestion_iterations
 
 # The routing layers come from set_routing_layers when the stage opens.
 set route_violations [detailed_route_counted -verbose 1 -output_drc $reports/10_eco.drc.rpt]
