@@ -380,6 +380,57 @@ standard-cell area.
      - 1,041,732 synthesized (112,546 cells)
      - register-names.rst
 
+   * - eco-b13 (scratch)
+     - 990ba86 (base-13's route; flow of 8788cc3, then dd7aebf)
+     - ECO stage on extracted parasitics; stopped in its detailed route after iteration 1 (94,277 then 22,752 violations)
+     - -5.035 extracted; -2.686 after repair_design, -0.909 after setup repair
+     - -176 after setup repair
+     - 0.050 after repair (57 hold buffers)
+     - left to the detailed router (whole global route, about 15 min)
+     - not converged
+     - 13,010 cells new or resized, 24,971 nets routed again; the incremental global route did not end
+     - base-15-trials.rst
+   * - base-15a (scratch)
+     - 5864181 synthesis (flow of 8788cc3: weighted wire model, resistance-aware global routing, feeds sized by load; density 0.45)
+     - global routing with antenna repair; not routed
+     - -1.243 after the tree; -1.750 on global-route parasitics, -1.755 after antenna repair
+     - -329 (after antenna repair)
+     - -0.142 (292 endpoints) after antenna repair
+     - 0 (59.4% on met1, 6 min)
+     - not routed
+     - 52.5% utilization with the tree; ``clk`` skew 0.832 ns at ss
+     - base-15-trials.rst
+   * - base-15b (scratch)
+     - 5864181 synthesis (as base-15a, density 0.55; global routing again without antenna repair, 677e785)
+     - global routing; detailed routing started at 10 threads
+     - -0.820 after the tree; -1.513 on global-route parasitics (-4.916 after the antenna repair that is now off)
+     - -262
+     - -0.122 (198 endpoints)
+     - 0 (54.0% on met1, 17 min)
+     - see base-15-trials.rst
+     - 51.5% utilization with the tree; ``clk`` skew 0.834 ns at ss
+     - base-15-trials.rst
+   * - base-15c (scratch)
+     - 5864181 synthesis (as base-15a, routability-driven placement without timing at 0.60, repair in the placement stage)
+     - global routing stopped after 42 extra rounds (30 min)
+     - -1.315 after detailed placement, -2.133 after the tree (repair capped at 200 moves)
+     - -572
+     - -0.117 (259 endpoints)
+     - not removed when stopped
+     - not routed
+     - 48.6% utilization with the tree; ``clk`` skew 0.989 ns at ss
+     - base-15-trials.rst
+   * - final-5 (scratch)
+     - final revision (``eco/final.patch`` on the flow of c5515d1, density 0.45)
+     - clock tree; global routing stopped for base-15b's route
+     - -1.065 after the tree
+     - -129
+     - -0.060 (103 endpoints) after the tree
+     - not measured
+     - not routed
+     - 54.8% utilization with the tree; ``clk`` skew 1.193 ns at ss
+     - base-15-trials.rst
+
 ``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``
 (here by the whole run of base-7's final layout); later whole runs are held
 within 2% of it.
