@@ -425,7 +425,7 @@ standard-cell area.
      - clock tree; global routing stopped for base-15b's route
      - -1.065 after the tree
      - -129
-     - -0.060 (103 endpoints) after the tree
+     - -0.094 (47 endpoints) after the tree; 209 hold buffers
      - not measured
      - not routed
      - 54.8% utilization with the tree; ``clk`` skew 1.193 ns at ss
