@@ -127,6 +127,22 @@ wire model was still met2's; base-14's own synthesis was the one before
 
 Each repair_design took 41 to 44 minutes on one core.
 
+Two more sessions from base-15b's power-grid database, with the weighted
+wire model, placed at 0.55 without timing and then ran repair_design. With
+the repair before placement, repair_design left 1,583,411 um2 of cells
+(taps included) and -6.338 ns of setup after 49 minutes, against 1,774,000
+um2 that base-15b's timing-driven placement left (1,716,198 um2 placed and
+58,362 um2 of taps). Without it, setup before repair read -168.2 ns (the
+nets with hundreds of loads unbuffered), and repair_design had not ended
+after 95 minutes when this record was written.
+
+A fourth placement, base-15d, runs the timing-driven placement at 0.55 with
+its repairs virtual (``-keep_resize_below_overflow 0``), so that they only
+weight the nets, and repairs in the placement stage as base-15c does. Its
+global placement took 102 minutes at 4 threads and left 5.12 m of HPWL (5.62
+m in base-15b) with no cell added; its placement stage was still in
+repair_design when this record was written.
+
 Three placements of the current synthesis
 -----------------------------------------
 
@@ -191,6 +207,14 @@ placement:
      - -4.916 (11,408 diodes, 21 nets left)
      - 
 
+.. image:: base-15b-placement.png
+
+Base-15b's global-routed placement (``scripts/layout_png.py``): SRAMs in
+blue, cell density in grey, registers tinted by unit, the keep-out in the
+north-east corner. At a density of 0.55 the cells leave the north-west
+corner above ``u_trb.u_surv2``, the south-west strip and the south centre
+free.
+
 Base-15c used the least area but lost the most setup in the tree stage, and
 its global route had not removed its overflow after 42 extra rounds and 30
 minutes, when it was stopped for base-15b's route. Its repair after the tree
@@ -210,7 +234,11 @@ the same repair had cost 0.22 ns. Global routing now leaves the antennas to
 the ECO stage's rounds on the routed wires (``groute_antenna_repair``, 677e785),
 where the detailed router joins each diode, and base-15b's global route was
 run again without the repair (-1.513 ns, no overflow, 17 minutes, 10.59 m
-of guides, met1 54.0% and met4 33.2% used), and its detailed route started.
+of guides, met1 54.0% and met4 33.2% used), and its detailed route started
+at 10 threads. After iterations 0 to 7 it had 119,029, 71,455, 67,113, 30,143, 18,702, 13,587, 10,925 and 9,139 violations, about 13 minutes an iteration
+(base-13: 99,926 after iteration 0 and 6,254 after iteration 4), and it was
+stopped unconverged when the session ended. No routed database of base-15b
+exists.
 
 Final revision, final-5
 -----------------------

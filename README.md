@@ -43,31 +43,51 @@ run to its end. What stands, with the commits that the figures come from:
   ns was -5.035 ns once extracted. The flow now uses per-layer resistance and
   capacitance fitted to that extraction (309ac63, `scripts/rc_fit.py`).
 - Base-14 (scratch, from an empty build with the fitted models, flow of
-  309ac63 and of b9d0bfd for global routing): setup -0.456 ns after global placement and -0.087 ns after the
-  tree, but global placement's repair now adds 20.9% of cell area against
-  5.7% before, so utilization with the tree is 50.9% against the planned 44%
-  and the 48% limit; the `clk` tree misses its budgets widely (skew 1.202 ns
-  at ss against 0.50, latest register 4.749 ns against 3.0), and setup on
-  global-route parasitics is -2.189 ns (873 endpoints), with no overflow.
-  These three are the open work of the base.
-- Flow: antenna diodes are placed around locked cells (setup after the repair
-  -0.086 instead of -0.997 ns on the same database), the route stage saves the
-  converged route and the antenna rounds run in the ECO stage, the clock
-  stage reports a budget miss and goes on (the own check on the final layout
-  still fails on it), and the incremental global routes may leave overflow to
-  the detailed router, which must converge.
+  309ac63): setup -0.087 ns after the tree but -2.189 ns on global-route
+  parasitics, utilization with the tree 50.9%, `clk` skew 1.202 ns at ss.
+- Base-15 trials (`runs/base-15-trials.rst`, synthesis of 5864181): the
+  global route's nets carried 1.26 times the placement estimate, since the
+  estimate took met2's light figures alone and congested regions made
+  detours. Estimates now weight the layers' figures by their shares of
+  routed wire (8abfa31), global routing assigns layers by resistance
+  (352ec7d; -1.261 against -2.189 ns on base-14's tree), clock-gate feeds
+  are sized by load (2da9bd2; skew at ss 0.834 ns on base-15b against
+  1.202 on base-14), and global placement runs at a density of 0.55
+  (a257b66). Base-15b: setup -0.820 ns after the tree and -1.513 ns on the
+  global route with no overflow, utilization 51.5%. Antenna repair at
+  global routing detoured the nets that it rerouted (-4.916 ns), so it is
+  off and the ECO stage's rounds on routed wires take the antennas
+  (677e785). Base-15b's detailed route ran at 10 threads from a global route
+  without that repair and had 119,029, 71,455, 67,113, 30,143, 18,702, 13,587, 10,925 and 9,139 violations after its first eight iterations
+  (about 13 minutes each) when the session ended; it did not converge, and
+  no routed database of base-15b exists.
+  Utilization (48% limit) is not met by any placement yet: 52.5% at a
+  density of 0.45, 51.5% at 0.55, and 48.6% placed without timing at 0.60,
+  which lost 2.1 ns of setup.
+- ECO stage on base-13's route with the fitted models: repair took setup
+  on extracted parasitics from -5.035 to -0.909 ns, but the incremental
+  global route of its 24,971 changed nets did not end; the stage now routes
+  the design globally in whole (dd7aebf, about 15 minutes), and its
+  detailed route then began like one from scratch (94,277 violations after
+  iteration 0); it was stopped after iteration 1.
+- Flow: antenna diodes are placed around locked cells, in the ECO stage's
+  rounds on the routed wires (global routing's repair is off since 677e785);
+  the route stage saves the converged route; the clock stage reports a
+  budget miss and goes on (the own check on the final layout still fails on
+  it); the ECO stage's global route may leave overflow to the detailed
+  router, which must converge.
 - Final revision: run final-2 placed it in the base's outline with 0 moved
-  pins and 46.0% utilization with its tree on the old wire models; final-3
-  routed it globally with no overflow (48.3% usage) and was stopped in
-  detailed routing once the models were found wrong. It has not been rebuilt
-  with the fitted models through its tree yet.
+  pins and 46.0% utilization with its tree on the old wire models; with the
+  fitted models final-5 (flow of c5515d1, density 0.45) reached 54.8% with
+  its tree against the 48% limit, setup -1.065 ns after the tree. It has
+  not been routed with the fitted models.
 - Hand-off: `make handoff` writes GDS, LEF abstract, netlists, SPEF and
   Liberty at ss, tt and ff (each corner in a session of its own) and the SDC
   of both modes; base-13's finished layout went through it.
   `doc/integration.rst` gives pins, clocks, resets, port budgets, the supply
   feed points, the keep-out and the SRAM caveat.
-- CI: about 48 minutes at 8 threads (2,893 s for the CI run of b20df1c) against its
-  20-minute aim; global placement's timing-driven repair takes most of it.
+- CI: 5,541 s (92 minutes) for e2c572c against its 20-minute aim; global
+  placement's timing-driven repair takes most of it.
 
 Every figure below names the run and commit that produced it; the README's
 own commit is the last one that touched it.
@@ -80,19 +100,19 @@ own commit is the last one that touched it.
 | mutants | 85% of all, 70% in control logic | passes: all 30 of 30 caught (2 more proved equivalent), control 19 of 20 caught (1 more proved equivalent); one survivor, est.sv line 965, argued in `tb/README.rst` to change no output and tried with random stimulus, not proved | `--only ...,coverage,mutants` at ee6e0a0 | met |
 | gate-level simulation | every run on the synthesized and final netlists | passes, 24 of 24 items, on the routed netlist of base-13 | whole sign-off run of base-13 (scratch, 511c943) | met |
 | equivalence | synthesized against final netlist | passes, 6 of 6 items, with scan_en = 0, on base-13; `make equiv_frozen` proves 990ba86's synthesized netlist equal to the frozen RTL's | base-13, 511c943; equiv_frozen at 3e10c8e | met |
-| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | base-13 sign-off (routed, no ECO stage, placed on the LEF's wire models): -5.062 ns (1,176 endpoints); base-14 with the fitted models: -0.087 ns after the tree, -2.189 ns on global-route parasitics, not routed | base-13, 511c943; base-14, 309ac63 | open |
+| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | base-13 sign-off (routed, no ECO stage, placed on the LEF's wire models): -5.062 ns (1,176 endpoints); base-15b with the fitted models: -0.820 ns after the tree, -1.513 ns on global-route parasitics | base-13, 511c943; base-15b, 8788cc3 with 677e785 | open |
 | fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | passes at sign-off of base-13 | base-13, 511c943 | met |
 | hold | no miss at any corner | base-13 sign-off: -0.604 ns at ss, -0.343 ns at tt, -0.213 ns at ff (200, 222, 225 endpoints), without the ECO stage's hold repair | base-13, 511c943 | open |
 | size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | `signoff` size passes on base-13 (115,530 synthesized cells) | base-13, 511c943 | passes |
-| utilization | 44% with the base netlist | 50.9% after the tree with the fitted wire models (base-14), 44.0% on the LEF's (base-11); global placement's repair adds 20.9% of cell area against 5.7% | base-14, 309ac63; base-11, becdf23 | open |
+| utilization | 44% with the base netlist; the floorplan check holds both revisions within 48% | 51.5% after the tree (base-15b, density 0.55), 52.5% at 0.45 (base-15a), 48.6% placed without timing at 0.60 (base-15c, which lost 2.1 ns of setup); 44.0% on the LEF's models (base-11) | base-15a/b/c, 8788cc3; base-11, becdf23 | open |
 | outline | 1.3:1 with a 300 x 300 um north-east keep-out | frozen at 2,627.06 x 2,020.96 um (5,309,190 um2, 1.30:1), keep-out as placement and met1 to met4 routing blockage, computed from measured growth (1.46 times the synthesized area); `scripts/outline.tcl` on the routed database (1,552,215 um2 of standard cells, fill and decap aside) gives 2,630.07 x 2,023.13 um (5,320,974 um2) for 44%, 3.0 and 2.2 um more than the frozen outline, which that database fills to about 44.2%; the frozen outline was kept, as the two differ by less than a gcell | base-7 routed without ECO, 69b3a9b | fixed |
 | scan | full scan, 8 chains | 7 `clk` chains of 2,087 or 2,088 flops, one `hclk` chain of 92, 14,706 flops (`make check`); every chain shifts intact in `scripts/scan_shift_check.sh` on the routed database | base-7 routed without ECO, 69b3a9b | passes |
 | reset | no control output unknown after reset (own check) | `make xcheck` passes | 35b37ad | met |
 | constraints | both modes, port budgets, bounded crossings | sdc, constrained, exceptions and crossings pass on base-13's routed layout | base-13, 511c943 | met |
-| clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | base-14 with the fitted models: `clk` skew 1.202 ns at ss and 0.346 ns at ff against 0.50 and 0.18, latest register 4.749 ns against 3.0; base-13 sign-off: port skew passes, clock-pin slew at tt 513 ps (351 of 14,706 pins) | base-14, 309ac63; base-13, 511c943 | open |
+| clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | base-15b with the fitted models: `clk` skew 0.834 ns at ss and 0.296 ns at ff against 0.50 and 0.18, latest register 4.403 ns against 3.0; base-13 sign-off: port skew passes, clock-pin slew at tt 513 ps (351 of 14,706 pins) | base-15b, 8788cc3; base-13, 511c943 | open |
 | routing | signals on met1 to met4, clean | base-13: detailed route converged with 0 router violations after iteration 21; sign-off's routing, drc and lvs pass on its layout without the ECO stage; antenna: 187 nets left for the ECO stage's rounds | base-13, 511c943 | met on base-13, antenna open |
 | IR drop | 3% per rail, 4 mW per SRAM | ir passes on base-13 (static, 80 and 78 feed points, 200.6 mW); an estimate, since the SRAMs' power is only what their typical Liberty states | base-13, 511c943 | met as an estimate |
-| final revision | same outline and pins, within 48% | final-2: 46.0% utilization with the tree on the LEF's wire models, 0 moved pins; final-3 routed globally with no overflow; not rebuilt with the fitted models, not routed | final-2, 5268fc4; final-3, 511c943 | open |
+| final revision | same outline and pins, within 48% | final-2: 46.0% utilization with the tree on the LEF's wire models, 0 moved pins; final-5 with the fitted models: 54.8% with the tree, setup -1.065 ns after it; not routed | final-2, 5268fc4; final-5, c5515d1 | open |
 
 The RTL was frozen at 69b3a9b after the size check of run base-4 (RTL
 35b37ad) failed with 120,960 cells; 69b3a9b takes about 9,700 cells out of the
@@ -114,22 +134,25 @@ operand registers that closed its timing. The breakdowns by unit are in
 
 Known weaknesses:
 
-- No routed database of the current RTL has been through the ECO stage. Base-13's
-  ECO stage, on a layout placed with the LEF's wire models, stopped in its
-  incremental global route, which may now leave overflow to the detailed
-  router; its antenna rounds around locked cells have not run on a converged
-  route yet.
-- Every timing and clock figure before base-13 rests on the LEF's wire
-  models, about half the extracted capacitance; base-11's met budgets and
-  base-12's slack figures no longer stand. With the fitted models the base
-  misses its utilization (50.9%) and its clock budgets, and loses 2.1 ns of
-  setup from the tree to global routing, which the flow does not repair
-  before the ECO stage.
+- No routed database has been through the ECO stage to its end. On
+  base-13's route, the stage's repair changed 13,010 cells and 24,971 nets,
+  its incremental global route did not end, and with a whole global route
+  in its place its detailed route began like one from scratch; it was
+  stopped after two iterations. The ECO stage's antenna rounds, which now
+  take every antenna, have not run on a converged route.
+- Setup on global-route parasitics is still 0.5 to 0.7 ns worse than after
+  the tree (base-15a, base-15b), and the flow does not repair timing before
+  the ECO stage. Antenna repair at global routing detoured the nets that it
+  rerouted around congested regions and is off.
+- Utilization misses 48% in every placement with the fitted models: the
+  repair before placement (`-buffer_gain 4`) adds 13.5% of the synthesized
+  area, and the timing-driven repair inside global placement keeps what it
+  upsizes on the crowded early placement (`runs/base-15-trials.rst`).
 - The clock-tree script feeds and pads the gated branches to balance them at
-  ff; with the fitted models the gates fed from the top are still late and
-  the skew at ss (1.202 ns) is 3.5 times that at ff. On the old models it
-  was also sensitive to placement (final-2, gp-fast; five trials in
-  `runs/final-2-layout.rst`).
+  ff; with feeds sized by load the skew at ss is 0.834 ns (base-15b), still
+  2.8 times that at ff, and the latest register is 4.4 ns at ss against the
+  3.0 ns budget. On the old models it was also sensitive to placement
+  (final-2, gp-fast; five trials in `runs/final-2-layout.rst`).
 - The rtl check's registers item fails on base-13 (1,795 of 13,697), since
   synthesis named the flops of unpacked arrays by their bit of a flattened
   vector. Synthesis names them by element and bit since 5864181, and on a
@@ -140,9 +163,9 @@ Known weaknesses:
   iterations.
 - The timing-driven repair inside global placement runs on one core. With
   the fitted wire models global placement took 82 minutes in base-14 (about
-  50 before), so CI, at about 48 minutes on the old models, will take longer
-  against its aim of 20; dropping it (trial gp-fast) overflowed
-  global routing. Two placements of the same database at the same thread
+  50 before), and CI took 92 minutes for e2c572c against its aim of 20;
+  dropping it overflowed global routing (trial gp-fast on the old models;
+  base-15c, stopped after 42 extra rounds). Two placements of the same database at the same thread
   count differed slightly (7,364 against 7,361 cells resized in the first
   repair pass).
 - The bench's twelve runs take 93 s (base) and 116 s (final revision)
