@@ -237,7 +237,7 @@ run again without the repair (-1.513 ns, no overflow, 17 minutes, 10.59 m
 of guides, met1 54.0% and met4 33.2% used), and its detailed route started
 at 10 threads. After iterations 0 to 7 it had 119,029, 71,455, 67,113, 30,143, 18,702, 13,587, 10,925 and 9,139 violations, about 13 minutes an iteration
 (base-13: 99,926 after iteration 0 and 6,254 after iteration 4), and it was
-stopped unconverged when the session ended. No routed database of base-15b
+stopped unconverged. No routed database of base-15b
 exists.
 
 Final revision, final-5

@@ -402,7 +402,7 @@ standard-cell area.
      - base-15-trials.rst
    * - base-15b (scratch)
      - 5864181 synthesis (as base-15a, density 0.55; global routing again without antenna repair, 677e785)
-     - global routing; detailed routing at 10 threads stopped unconverged after iteration 7 when the session ended
+     - global routing; detailed routing at 10 threads stopped unconverged after iteration 7
      - -0.820 after the tree; -1.513 on global-route parasitics (-4.916 after the antenna repair that is now off)
      - -262
      - -0.122 (198 endpoints)
@@ -422,7 +422,7 @@ standard-cell area.
      - base-15-trials.rst
    * - base-15d (scratch)
      - 5864181 synthesis (as base-15b, with the timing-driven placement's repairs virtual and repair in the placement stage)
-     - global placement (102 min at 4 threads, 5.12 m HPWL, no cell added); placement stage's repair running when the session ended
+     - global placement (102 min at 4 threads, 5.12 m HPWL, no cell added); placement stage's repair stopped before it ended
      - -16.706 after global placement, before any repair
      - -3,945
      - 

@@ -59,7 +59,7 @@ run to its end. What stands, with the commits that the figures come from:
   off and the ECO stage's rounds on routed wires take the antennas
   (677e785). Base-15b's detailed route ran at 10 threads from a global route
   without that repair and had 119,029, 71,455, 67,113, 30,143, 18,702, 13,587, 10,925 and 9,139 violations after its first eight iterations
-  (about 13 minutes each) when the session ended; it did not converge, and
+  (about 13 minutes each) when it was stopped; it did not converge, and
   no routed database of base-15b exists.
   Utilization (48% limit) is not met by any placement yet: 52.5% at a
   density of 0.45, 51.5% at 0.55, and 48.6% placed without timing at 0.60,
