@@ -140,8 +140,12 @@ A fourth placement, base-15d, runs the timing-driven placement at 0.55 with
 its repairs virtual (``-keep_resize_below_overflow 0``), so that they only
 weight the nets, and repairs in the placement stage as base-15c does. Its
 global placement took 102 minutes at 4 threads and left 5.12 m of HPWL (5.62
-m in base-15b) with no cell added; its placement stage was still in
-repair_design when this record was written.
+m in base-15b) with no cell added. In its placement stage repair_design
+added 7.5% of area (13,686 cells resized, 12,716 buffers in 11,215 nets),
+against the 22.3% that base-15b's timing-driven repairs kept, and setup
+read -2.359 ns before setup repair (base-15c: -4.882 ns at that point).
+The setup repair was running, and the run was stopped there; its
+utilization with a tree is not measured.
 
 Three placements of the current synthesis
 -----------------------------------------
@@ -235,7 +239,7 @@ the ECO stage's rounds on the routed wires (``groute_antenna_repair``, 677e785),
 where the detailed router joins each diode, and base-15b's global route was
 run again without the repair (-1.513 ns, no overflow, 17 minutes, 10.59 m
 of guides, met1 54.0% and met4 33.2% used), and its detailed route started
-at 10 threads. After iterations 0 to 7 it had 119,029, 71,455, 67,113, 30,143, 18,702, 13,587, 10,925 and 9,139 violations, about 13 minutes an iteration
+at 10 threads. After iterations 0 to 8 it had 119,029, 71,455, 67,113, 30,143, 18,702, 13,587, 10,925, 9,139 and 7,597 violations, about 13 minutes an iteration
 (base-13: 99,926 after iteration 0 and 6,254 after iteration 4), and it was
 stopped unconverged. No routed database of base-15b
 exists.

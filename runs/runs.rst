@@ -402,12 +402,12 @@ standard-cell area.
      - base-15-trials.rst
    * - base-15b (scratch)
      - 5864181 synthesis (as base-15a, density 0.55; global routing again without antenna repair, 677e785)
-     - global routing; detailed routing at 10 threads stopped unconverged after iteration 7
+     - global routing; detailed routing at 10 threads stopped unconverged after iteration 8
      - -0.820 after the tree; -1.513 on global-route parasitics (-4.916 after the antenna repair that is now off)
      - -262
      - -0.122 (198 endpoints)
      - 0 (54.0% on met1, 17 min)
-     - 119,029, 71,455, 67,113, 30,143, 18,702, 13,587, 10,925 and 9,139 after iterations 0 to 7
+     - 119,029, 71,455, 67,113, 30,143, 18,702, 13,587, 10,925, 9,139 and 7,597 after iterations 0 to 8
      - 51.5% utilization with the tree; ``clk`` skew 0.834 ns at ss
      - base-15-trials.rst
    * - base-15c (scratch)
@@ -422,8 +422,8 @@ standard-cell area.
      - base-15-trials.rst
    * - base-15d (scratch)
      - 5864181 synthesis (as base-15b, with the timing-driven placement's repairs virtual and repair in the placement stage)
-     - global placement (102 min at 4 threads, 5.12 m HPWL, no cell added); placement stage's repair stopped before it ended
-     - -16.706 after global placement, before any repair
+     - global placement (102 min at 4 threads, 5.12 m HPWL, no cell added); placement stage's repair_design (+7.5% area); stopped in its setup repair
+     - -16.706 after global placement, -2.359 after repair_design
      - -3,945
      - 
      - not routed

@@ -58,12 +58,15 @@ run to its end. What stands, with the commits that the figures come from:
   global routing detoured the nets that it rerouted (-4.916 ns), so it is
   off and the ECO stage's rounds on routed wires take the antennas
   (677e785). Base-15b's detailed route ran at 10 threads from a global route
-  without that repair and had 119,029, 71,455, 67,113, 30,143, 18,702, 13,587, 10,925 and 9,139 violations after its first eight iterations
+  without that repair and had 119,029 violations after its first iteration and 7,597 after its ninth
   (about 13 minutes each) when it was stopped; it did not converge, and
   no routed database of base-15b exists.
   Utilization (48% limit) is not met by any placement yet: 52.5% at a
   density of 0.45, 51.5% at 0.55, and 48.6% placed without timing at 0.60,
-  which lost 2.1 ns of setup.
+  which lost 2.1 ns of setup. Base-15d, whose timing-driven placement only
+  weights nets and whose repair follows placement, added 7.5% of area in
+  repair against base-15b's 22.3% and read -2.359 ns before setup repair;
+  it was stopped there, before its tree.
 - ECO stage on base-13's route with the fitted models: repair took setup
   on extracted parasitics from -5.035 to -0.909 ns, but the incremental
   global route of its 24,971 changed nets did not end; the stage now routes
