@@ -1,7 +1,10 @@
-# Timing repair after the tree and in the ECO stage
+# Timing repair after placement, after the tree and in the ECO stage
 
-# The base RTL misses setup by about 4 ns, far beyond what sizing and buffering can win, so setup repair
-# is capped at setup_repair_iterations moves a stage to let the base reach GDS. Hold repair is not capped.
+# Setup repair is capped at a number of its rounds in each stage, so that each stage ends in bounded time.
+# The repair after placement does most of the work, since global placement keeps none of its own
+# (flow/gplace.tcl); the one after the tree takes what the tree's latencies change. Hold repair is not
+# capped.
 set setup_margin 0.0
 set hold_margin 0.05
+set place_setup_iterations 2000
 set setup_repair_iterations 200
