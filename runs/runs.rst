@@ -440,7 +440,56 @@ standard-cell area.
      - not routed
      - 54.8% utilization with the tree; ``clk`` skew 1.193 ns at ss
      - base-15-trials.rst
-
+   * - base-15b route (scratch)
+     - 5864181 synthesis (base-15b's global route, detailed routing again at 8 threads with the flow of d504302)
+     - detailed routing, stopped unconverged after iteration 14
+     - as base-15b
+     - 
+     - 
+     - 0
+     - 119,029, 71,455, 67,113, 30,143, 18,702, 13,587, 10,925, 9,139, 7,597, 5,990, 3,600, 2,624, 2,022, 1,710 and 1,519 after iterations 0 to 14 (the 13th and 14th took 40 and 36 minutes)
+     - 
+     - base-16-trials.rst
+   * - base-16 (scratch)
+     - 5864181 synthesis (flow of 1af8381 from base-15d's global placement: repair virtual in global placement, repair and setup repair after it, density 0.55)
+     - global routing, stopped by the stage on overflow
+     - -0.646 after detailed placement, -1.061 after the tree
+     - -167
+     - -0.056 (28 endpoints)
+     - 9,479 after 75 extra rounds (2 h 15 min); 41,877 in the first pass
+     - not routed
+     - 47.9% utilization with the tree; ``clk`` skew 0.772 ns at ss
+     - base-16-trials.rst
+   * - grt-repair (scratch)
+     - base-15b's tree, global routing, repair on its parasitics, second whole global route (4 threads)
+     - global routing twice
+     - -1.513 on the first global route, -2.715 after repair_design, -1.118 on estimates after the repairs, -1.774 on the second global route
+     - -179
+     - 0.014
+     - 0 in both routes
+     - not routed
+     - 3,488 cells new or resized
+     - base-16-trials.rst
+   * - final-6 (scratch)
+     - final revision (``eco/final.patch`` on the flow of 1af8381, density 0.55)
+     - global routing, stopped by the stage on overflow
+     - -1.109 after setup repair, -1.354 after detailed placement, -1.394 after the tree
+     - -163
+     - -0.167 (61 endpoints)
+     - 25,759 after 64 extra rounds (2 h); 48,489 in the first pass
+     - not routed
+     - 50.1% utilization with the tree; ``clk`` skew 1.509 ns at ss
+     - base-16-trials.rst
+   * - base-17 (scratch)
+     - 5864181 synthesis (flow of 1af8381 at density 0.51)
+     - clock tree; global routing stopped in its extra rounds
+     - -0.884 after setup repair, -1.031 after detailed placement, -1.326 after the tree
+     - -219
+     - -0.046 (46 endpoints)
+     - 35,735 in the first pass
+     - not routed
+     - 48.3% utilization with the tree; ``clk`` skew 0.731 ns at ss
+     - base-16-trials.rst
 ``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``
 (here by the whole run of base-7's final layout); later whole runs are held
 within 2% of it.

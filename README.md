@@ -67,6 +67,23 @@ run to its end. What stands, with the commits that the figures come from:
   weights nets and whose repair follows placement, added 7.5% of area in
   repair against base-15b's 22.3% and read -2.359 ns before setup repair;
   it was stopped there, before its tree.
+- Base-16 trials (`runs/base-16-trials.rst`, same synthesis): global
+  placement now keeps none of its timing repair, and the placement stage
+  repairs and then repairs setup on the spread placement (1af8381). Base-16
+  (density 0.55) reached 47.9% utilization with its tree, within the 48%
+  limit, with setup -0.646 ns after placement and -1.061 ns after the tree,
+  but its global route left an overflow of 9,479 after 75 extra rounds: the
+  repair after placement made the centre of `u_trl` ten points denser than
+  base-15b's. Base-17 (0.51) spread wider but its first global route still overflowed twice as much as base-15b's, in `u_trl`, and it lost 0.3 ns of setup and reached 48.3%. Final-6 (final revision, same flow): 50.1%
+  utilization with its tree against the 48% limit (final-5: 54.8%), -1.394
+  ns after the tree; its global route also overflowed (25,759 after 64 extra rounds). Repair on the global route's
+  parasitics followed by a second whole global route, tried on base-15b's
+  tree, took two and a half hours and left setup at -1.774 against -1.513
+  ns, so the flow does not repair there. Base-15b's detailed route was run
+  again at 8 threads and counted 1,519 violations after iteration
+  14 when it was stopped; it had not converged. The flow as committed
+  (1af8381) therefore stops at global routing on base-16's overflow; the
+  flow of d504302 routes globally without overflow at 51.5%.
 - ECO stage on base-13's route with the fitted models: repair took setup
   on extracted parasitics from -5.035 to -0.909 ns, but the incremental
   global route of its 24,971 changed nets did not end; the stage now routes
@@ -89,8 +106,10 @@ run to its end. What stands, with the commits that the figures come from:
   of both modes; base-13's finished layout went through it.
   `doc/integration.rst` gives pins, clocks, resets, port budgets, the supply
   feed points, the keep-out and the SRAM caveat.
-- CI: 5,541 s (92 minutes) for e2c572c against its 20-minute aim; global
-  placement's timing-driven repair takes most of it.
+- CI: 5,131 s (86 minutes) for d504302 against its 20-minute aim; global
+  placement's timing-driven repair takes most of it, and with that repair
+  virtual (1af8381) global placement took 101 minutes at 8 threads in
+  base-17, so CI will be longer.
 
 Every figure below names the run and commit that produced it; the README's
 own commit is the last one that touched it.
@@ -107,7 +126,7 @@ own commit is the last one that touched it.
 | fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | passes at sign-off of base-13 | base-13, 511c943 | met |
 | hold | no miss at any corner | base-13 sign-off: -0.604 ns at ss, -0.343 ns at tt, -0.213 ns at ff (200, 222, 225 endpoints), without the ECO stage's hold repair | base-13, 511c943 | open |
 | size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | `signoff` size passes on base-13 (115,530 synthesized cells) | base-13, 511c943 | passes |
-| utilization | 44% with the base netlist; the floorplan check holds both revisions within 48% | 51.5% after the tree (base-15b, density 0.55), 52.5% at 0.45 (base-15a), 48.6% placed without timing at 0.60 (base-15c, which lost 2.1 ns of setup); 44.0% on the LEF's models (base-11) | base-15a/b/c, 8788cc3; base-11, becdf23 | open |
+| utilization | 44% with the base netlist; the floorplan check holds both revisions within 48% | 47.9% after the tree with global placement's repair virtual (base-16, density 0.55), whose global route overflowed; 51.5% with the repair kept (base-15b); 44.0% on the LEF's models (base-11) | base-16, 1af8381; base-15b, 8788cc3; base-11, becdf23 | open (the check's own item, within 2 points of the planned 44%, fails) |
 | outline | 1.3:1 with a 300 x 300 um north-east keep-out | frozen at 2,627.06 x 2,020.96 um (5,309,190 um2, 1.30:1), keep-out as placement and met1 to met4 routing blockage, computed from measured growth (1.46 times the synthesized area); `scripts/outline.tcl` on the routed database (1,552,215 um2 of standard cells, fill and decap aside) gives 2,630.07 x 2,023.13 um (5,320,974 um2) for 44%, 3.0 and 2.2 um more than the frozen outline, which that database fills to about 44.2%; the frozen outline was kept, as the two differ by less than a gcell | base-7 routed without ECO, 69b3a9b | fixed |
 | scan | full scan, 8 chains | 7 `clk` chains of 2,087 or 2,088 flops, one `hclk` chain of 92, 14,706 flops (`make check`); every chain shifts intact in `scripts/scan_shift_check.sh` on the routed database | base-7 routed without ECO, 69b3a9b | passes |
 | reset | no control output unknown after reset (own check) | `make xcheck` passes | 35b37ad | met |
@@ -115,7 +134,7 @@ own commit is the last one that touched it.
 | clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | base-15b with the fitted models: `clk` skew 0.834 ns at ss and 0.296 ns at ff against 0.50 and 0.18, latest register 4.403 ns against 3.0; base-13 sign-off: port skew passes, clock-pin slew at tt 513 ps (351 of 14,706 pins) | base-15b, 8788cc3; base-13, 511c943 | open |
 | routing | signals on met1 to met4, clean | base-13: detailed route converged with 0 router violations after iteration 21; sign-off's routing, drc and lvs pass on its layout without the ECO stage; antenna: 187 nets left for the ECO stage's rounds | base-13, 511c943 | met on base-13, antenna open |
 | IR drop | 3% per rail, 4 mW per SRAM | ir passes on base-13 (static, 80 and 78 feed points, 200.6 mW); an estimate, since the SRAMs' power is only what their typical Liberty states | base-13, 511c943 | met as an estimate |
-| final revision | same outline and pins, within 48% | final-2: 46.0% utilization with the tree on the LEF's wire models, 0 moved pins; final-5 with the fitted models: 54.8% with the tree, setup -1.065 ns after it; not routed | final-2, 5268fc4; final-5, c5515d1 | open |
+| final revision | same outline and pins, within 48% | final-2: 46.0% utilization with the tree on the LEF's wire models, 0 moved pins; with the fitted models final-6: 50.1% with the tree, setup -1.394 ns after it, global route overflowing (final-5: 54.8%); not routed | final-2, 5268fc4; final-6, 1af8381 | open |
 
 The RTL was frozen at 69b3a9b after the size check of run base-4 (RTL
 35b37ad) failed with 120,960 cells; 69b3a9b takes about 9,700 cells out of the
@@ -145,12 +164,15 @@ Known weaknesses:
   take every antenna, have not run on a converged route.
 - Setup on global-route parasitics is still 0.5 to 0.7 ns worse than after
   the tree (base-15a, base-15b), and the flow does not repair timing before
-  the ECO stage. Antenna repair at global routing detoured the nets that it
+  the ECO stage; a repair on the global route's parasitics with a second
+  global route made the worst path worse (`runs/base-16-trials.rst`). Antenna repair at global routing detoured the nets that it
   rerouted around congested regions and is off.
-- Utilization misses 48% in every placement with the fitted models: the
-  repair before placement (`-buffer_gain 4`) adds 13.5% of the synthesized
-  area, and the timing-driven repair inside global placement keeps what it
-  upsizes on the crowded early placement (`runs/base-15-trials.rst`).
+- Utilization and routability pull against each other: with global
+  placement's repair kept, the base fills 51.5% (base-15b) and routes
+  globally; with it virtual, 47.9% (base-16) but the repair after placement
+  crowds `u_trl` and global routing overflows. The repair before placement
+  (`-buffer_gain 4`) adds 13.5% of the synthesized area in either case
+  (`runs/base-15-trials.rst`, `runs/base-16-trials.rst`).
 - The clock-tree script feeds and pads the gated branches to balance them at
   ff; with feeds sized by load the skew at ss is 0.834 ns (base-15b), still
   2.8 times that at ff, and the latest register is 4.4 ns at ss against the
@@ -166,7 +188,8 @@ Known weaknesses:
   iterations.
 - The timing-driven repair inside global placement runs on one core. With
   the fitted wire models global placement took 82 minutes in base-14 (about
-  50 before), and CI took 92 minutes for e2c572c against its aim of 20;
+  50 before; 101 at 8 threads with the repair virtual in base-17), and CI
+  took 86 minutes for d504302 against its aim of 20;
   dropping it overflowed global routing (trial gp-fast on the old models;
   base-15c, stopped after 42 extra rounds). Two placements of the same database at the same thread
   count differed slightly (7,364 against 7,361 cells resized in the first
