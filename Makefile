@@ -26,7 +26,8 @@ endef
 # everything from the floorplan. The stages that call check_stage read the power grid's file for the
 # names of the supply nets. Otherwise a stage reads its own file and:
 #   pdn       the floorplan's macro halo
-#   place     synthesis's buffer cell for the port buffers, its own buffers file and the repair margins
+#   place     synthesis's buffer cell for the port buffers, its own buffers file, the repair margins, and
+#             global placement's density for its re-spread
 #   cts       the repair margins, shared with the ECO stage
 #   eco       the diode, the antenna rounds of detailed routing, and extraction for its parasitics
 #   corners   extraction, and the typical corner of the views file
@@ -39,7 +40,8 @@ TAP_SETTINGS := $(OPENROAD_SETTINGS) $(S)/tap.tcl
 PDN_SETTINGS := $(OPENROAD_SETTINGS) $(S)/floorplan.tcl $(S)/pdn.tcl
 GPLACE_SETTINGS := $(OPENROAD_SETTINGS) $(S)/place.tcl
 STITCH_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/scan.tcl
-PLACE_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/synth.tcl $(S)/buffers.tcl $(S)/repair.tcl
+PLACE_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/synth.tcl $(S)/buffers.tcl $(S)/repair.tcl $(S)/place.tcl \
+	$(S)/spread.tcl
 CTS_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/cts.tcl $(S)/repair.tcl
 GROUTE_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/groute.tcl
 ROUTE_SETTINGS := $(OPENROAD_SETTINGS) $(S)/route.tcl

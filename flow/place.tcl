@@ -49,8 +49,27 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs -buffer_cell [lindex $buffer_cell 0]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# re-spread after the electrical repair
+# Global placement spreads the cells at the target density over only part of the free area, since the cells
+# before repair need less (base-16: 42.5% of the free area against 0.55), and the repair then inserts its
+# buffers in place: on base-16 it added 7.5% of area where the cells already sat, up to 70% cell density in
+# 250 um squares of u_trl while the north and south strips of the core stayed under 25%, and its first
+# global route overflowed 38,562 times. Nesterov placement again from the repaired positions, with a high
+# first density penalty so that the cells keep their order, spreads them into the free strips. The read-data
+# buffers are held where they are.
+foreach name $read_buffers {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+set respread_options [list -skip_initial_place -density $place_density -overflow $respread_overflow \
+    -init_density_penalty $respread_density_penalty]
+if {$respread_routability} {
+    lappend respread_options -routability_driven
+}
+global_placement {*}$respread_options
 # Setup repair on the placement estimates, since global placement keeps none of its repair (flow/gplace.tcl).
-# On base-15d the electrical repair above added 7.5% of area and left -2.359 ns of setup at ss.
+# On base-15d the electrical repair above added 7.5% of area and left -2.359 ns of setup at ss; the setup
+# repair itself adds about 0.1%.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_iterations $place_setup_iterations -skip_last_gasp
 
