@@ -50,14 +50,26 @@ buffer_ports -inputs -outputs -buffer_cell [lindex $buffer_cell 0]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# re-spread after the electrical repair
+# Setup repair on the placement estimates, since global placement keeps none of its repair (flow/gplace.tcl).
+# On base-15d the electrical repair above added 7.5% of area and left -2.359 ns of setup at ss; the setup
+# repair itself adds about 0.1%. A tie cell abutting some cells breaks npc.2, so it keeps a site free on
+# each side in every legalization.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_iterations $place_setup_iterations -skip_last_gasp
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# re-spread after the repairs
 # Global placement spreads the cells at the target density over only part of the free area, since the cells
-# before repair need less (base-16: 42.5% of the free area against 0.55), and the repair then inserts its
-# buffers in place: on base-16 it added 7.5% of area where the cells already sat, up to 70% cell density in
-# 250 um squares of u_trl while the north and south strips of the core stayed under 25%, and its first
-# global route overflowed 38,562 times. Nesterov placement again from the repaired positions, with a high
-# first density penalty so that the cells keep their order, spreads them into the free strips. The read-data
-# buffers are held where they are.
+# before repair need less (base-16: 42.5% of the free area against 0.55), and the electrical repair then
+# inserts its buffers in place: on base-16 it added 7.5% of area where the cells already sat, up to 70% cell
+# density in 250 um squares of u_trl while the north and south strips of the core stayed under 25%, and its
+# first global route overflowed 38,562 times. Nesterov placement again from the legalized positions, with a
+# high first density penalty so that the cells keep their order, spreads them into the free strips, and a
+# second setup repair takes back what the moves cost (runs/base-19-trials.rst). The read-data buffers, legal
+# by now, are held where they are while it runs.
+# Run base-19 re-spread before the first setup repair and legalization: the read-data buffers, held
+# unlegalized, failed the placement check, and the one setup repair stopped at -1.895 ns.
 foreach name $read_buffers {
     [$block findInst $name] setPlacementStatus FIRM
 }
@@ -67,14 +79,13 @@ if {$respread_routability} {
     lappend respread_options -routability_driven
 }
 global_placement {*}$respread_options
-# Setup repair on the placement estimates, since global placement keeps none of its repair (flow/gplace.tcl).
-# On base-15d the electrical repair above added 7.5% of area and left -2.359 ns of setup at ss; the setup
-# repair itself adds about 0.1%.
+foreach name $read_buffers {
+    [$block findInst $name] setPlacementStatus PLACED
+}
+detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_iterations $place_setup_iterations -skip_last_gasp
 
-# A tie cell abutting some cells breaks npc.2, so it keeps a site free on each side.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose
