@@ -1,0 +1,173 @@
+Base run 19: re-spread after the electrical repair
+=================================================
+
+Base-16 (``runs/base-16-trials.rst``) met the utilization limit but its
+global route overflowed in ``u_trl``'s centre, where its cell density had
+reached 70% in 250 um squares. This record holds the trials on base-16's
+placed database that found the cause and the fix, and base-19, the run of
+the flow with that fix (ed22a53). All are on the synthesis of 5864181 with
+the flow's settings otherwise as in base-16, in scratch worktrees.
+
+The cause
+---------
+
+Cell area over the free area of each 250 um square of base-16's placed
+database (before the tree), rows from north to south, columns from west
+(x 0) to east (x 2,500 um); ``--`` marks a square that the macros fill:
+
+.. code-block:: text
+
+   y 1750    1    1    1    6    7   13   25   25   12    1    0
+   y 1500    2   18   26   32   48   59   65   62   63   40    3
+   y 1250   19   49   59   55   60   58   70   66   60   59   22
+   y 1000   19   52   63   63   62   57   61   63   63   64   19
+   y  750   --   --   57   61   57   58   58   61   59   39    6
+   y  500    4   40   57   63   59   59   57   54   44    1    0
+   y  250    3   22   26   47   51   61   59   42   24    3    0
+   y    0    1    1    1    2    4   20   17   12    3    1    0
+
+Global placement spreads the cells at the target density (0.55), but before
+the repair they need only 42.5% of the free area (the placer's own line,
+GPL-1004 "Minimum Feasible Density 0.4300"), so the wire-length force
+gathers them in the middle of the core and the north and south strips stay
+nearly empty. The electrical repair of the placement stage then inserts its
+buffers and larger cells where the cells already sit (+7.5% of area), and
+the middle rises to 60 to 70%. The setup repair after it adds only 0.1%
+(312 cells resized, 192 buffers in base-16's log), so the electrical repair
+is what fills the middle.
+
+Trials on base-16's placed database
+-----------------------------------
+
+Each trial reads base-16's ``7_place.odb`` (repaired and legalized), runs
+``global_placement -skip_initial_place`` from the placed positions at
+density 0.55 with the options below, legalizes, and routes globally once
+with the flow's layer adjustments and no extra rounds (about 30 seconds).
+Four threads each, side by side. WNS is setup at ss on the placement
+estimate and then on the first global route's parasitics; overflow is the
+router's usage table total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - options of the re-spread
+     - HPWL after legalization (m)
+     - WNS placement (ns)
+     - overflow, first global route
+     - WNS on it (ns)
+   * - base-16 as placed
+     - none
+     - 5.85
+     - -0.65
+     - 38,562
+     - -1.77
+   * - c
+     - first density penalty 1.0
+     - 6.06
+     - -1.44
+     - 24,715
+     - -2.11
+   * - pad
+     - penalty 5e-3, one site of padding right of every cell
+     - 6.39
+     - -6.26
+     - 24,502
+     - -6.72
+   * - rd
+     - penalty 1.0, routability-driven
+     - 6.24
+     - -1.60
+     - 21,407
+     - -2.41
+   * - d
+     - penalty 1.0, density 0.52
+     - 6.24
+     - -1.50
+     - 25,445
+     - -2.09
+   * - e
+     - penalty 1.0, density 0.52, routability-driven
+     - 6.52
+     - -2.26
+     - 24,358
+     - -3.33
+   * - c + setup repair
+     - trial c, then the flow's setup repair (2,000 rounds) and legalization
+     - 6.07
+     - -0.75 (TNS -45.9)
+     - 24,807
+     - -1.53
+   * - rd + setup repair
+     - trial rd, then the same setup repair
+     - 6.25
+     - -0.37 (TNS -17.6)
+     - 21,780
+     - -1.43
+
+Two trials with the placer's default first penalty (8e-5 and 5e-3 without
+padding) placed again from a clumped start (overflow rising from 0.19 to
+0.37 in the first ten rounds); their sessions stopped on a script error
+after placement and gave no figures. The lower first penalty of the padded
+trial re-placed the design as well, and its timing shows it.
+
+The re-spread costs 0.8 to 1 ns of setup, which the setup repair after it
+takes back at 0.1% of area: the routability-driven re-spread with the
+repair ends 0.28 ns better than base-16 on the placement estimate and 0.34
+ns better on the first global route, with 44% less overflow. A lower
+density only spreads the wire (trials d and e).
+
+Cell density after trial rd (before its setup repair):
+
+.. code-block:: text
+
+   y 1750    1    1    2    4   25   51   51   51   45   11    0
+   y 1500    6   46   26   41   46   49   38   43   49   47   18
+   y 1250   46   51   52   53   46   46   42   45   44   43   22
+   y 1000   40   50   52   53   55   47   49   47   45   49   23
+   y  750   --   --   50   55   52   51   51   49   49   46    9
+   y  500   22   51   52   55   51   52   51   51   42    1    0
+   y  250   17   44   24   41   46   53   52   53   45    2    0
+   y    0    1    1    1    3   13   54   48   47   23    1    0
+
+The whole global route of the flow (up to 100 extra rounds) on trial rd with
+its setup repair, with no tree: no overflow after 25 extra rounds, 6
+minutes at 4 threads, setup -1.59 ns (TNS -488) on its parasitics. Base-16's
+tree database had left 9,479 after 75.
+
+The flow of ed22a53 therefore runs, in the placement stage, the electrical
+repair, a routability-driven re-spread from the repaired positions (first
+density penalty 1.0, overflow target 0.05, ``flow/settings/spread.tcl``)
+with the read-data buffers held in place, and then the setup repair and
+legalization.
+
+Base-19: the re-spread straight after the electrical repair
+-----------------------------------------------------------
+
+Base-19 ran the flow of ed22a53 at 8 threads from base-16's stitched
+database (the same global placement): electrical repair (+7.5%, 13,686
+cells resized, 12,716 buffers, as base-16), the re-spread with the
+read-data buffers held FIRM, one setup repair, legalization. The re-spread
+ran seven routability rounds and went back to the least congested one
+(3.4% inflation, GPL-0089 "Reverting to minimal observed routing
+congestion"), as in trial rd. Setup read -3.409 ns before the setup repair
+(trial rd: -1.60 ns on the legalized, once repaired placement), and the
+repair stopped at -1.895 ns (139 endpoints) after 2,000 rounds on a path
+into ``u_trl.c_two[9][9]``. Legalization then failed the placement check:
+
+.. code-block:: text
+
+   [WARNING DPL-0006] Site aligned check failed (224).
+    u_est.u_gram.u_macro_read_buffer_0
+   ...
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The 224 read-data buffers, inserted at the pins' rows but not yet
+legalized, had been held FIRM before the first legalization, so no
+legalization moved them onto the site grid. The stage stopped after 55
+minutes and saved nothing.
+
+Fix (e5f5cc8): the placement stage runs the trial's sequence: electrical
+repair, setup repair, legalization, the re-spread with the now legal
+read-data buffers held, legalization, a second setup repair and the last
+legalization.
