@@ -541,9 +541,9 @@ read_constraints
 estimate_parasitics -placement
 report_timing_stage 8_cts_tree
 
-# slew and load after legalization moved cells, then setup repair, capped while the base RTL misses setup
+# slew and load after legalization moved cells, then setup repair to its own end (flow/settings/repair.tcl)
 repair_design
-repair_timing -setup -setup_margin $setup_margin -max_iterations $setup_repair_iterations -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
 # Hold is repaired with scan_en free, so the shift paths from each flop to the next one's scan input get
 # their buffers too. Hold checks do not depend on the period, so the functional clocks serve for shift.

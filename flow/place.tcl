@@ -50,12 +50,13 @@ buffer_ports -inputs -outputs -buffer_cell [lindex $buffer_cell 0]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Setup repair on the placement estimates, since global placement keeps none of its repair (flow/gplace.tcl).
+# Setup repair on the placement estimates, since global placement keeps none of its repair (flow/gplace.tcl),
+# to its own end (flow/settings/repair.tcl).
 # On base-15d the electrical repair above added 7.5% of area and left -2.359 ns of setup at ss; the setup
 # repair itself adds about 0.1%. A tie cell abutting some cells breaks npc.2, so it keeps a site free on
 # each side in every legalization.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -max_iterations $place_setup_iterations -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
@@ -84,7 +85,7 @@ foreach name $read_buffers {
 }
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -max_iterations $place_setup_iterations -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
 detailed_placement
 optimize_mirroring
