@@ -26,9 +26,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 
 # electrical
-# The SRAM views' 0.04 ns limit on address and mask pins is dropped in their run-time copies. Every pin is
-# held to the views' default of 0.5 ns instead.
-set_max_transition 0.5 [current_design]
+# Every pin is held to 1.0 ns, two thirds of the standard cells' 1.5 ns. The SRAM views' 0.04 ns limit on
+# address and mask pins is raised to the views' default of 0.5 ns in their run-time copies (flow/views.tcl),
+# and every other SRAM pin takes that default. At 0.5 ns for every pin, the electrical repair after
+# placement inserted 12,716 buffers (+7.5% of area) on base-16; at 1.0 ns it inserted 3,666 (+2.6%).
+set_max_transition 1.0 [current_design]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 

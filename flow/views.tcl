@@ -7,12 +7,13 @@ file mkdir $output
 
 foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
 
-    # Liberty without the 0.04 ns slew limit on addr0, wmask0 and addr1
+    # Liberty with the 0.04 ns slew limit on addr0, wmask0 and addr1 raised to the views' default of 0.5 ns,
+    # which the design's limit (constraints/func.sdc) does not reach
     set name ${macro}_TT_1p8V_25C.lib
     set in [open $kit/lib/$name]
     set text [read $in]
     close $in
-    set count [regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*$\n} $text {} text]
+    set count [regsub -all -line {^(\s*max_transition\s*:\s*)0\.04(\s*;\s*)$} $text {\10.5\2} text]
     if {$count == 0} {
         error "$name: no 0.04 ns max_transition found"
     }

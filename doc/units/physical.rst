@@ -306,8 +306,9 @@ hundreds of loads are buffered by gain before it (``repair_design
 placement took 100 minutes on them in run ``base-1``. The nets between the
 two stages of every synchronizer are kept from repair, so no buffer ever
 stands between the stages. After stitching, the place stage buffers every
-port, repairs slew, capacitance and fanout at the SDC's 0.5 ns limit, and
-legalizes. ``scan_en`` and ``test_mode`` are under case analysis in the SDC,
+port, repairs slew, capacitance and fanout at the SDC's 1.0 ns limit (0.5 ns
+on the SRAMs' pins, their views' own), re-spreads the cells, repairs setup
+and legalizes. ``scan_en`` and ``test_mode`` are under case analysis in the SDC,
 which repair leaves alone, so the place stage frees them for that repair and
 holds them again afterwards. Otherwise the 12,574 scan enables would stay on
 one unbuffered net.
