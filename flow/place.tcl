@@ -78,6 +78,9 @@ set respread_options [list -skip_initial_place -density $place_density -overflow
     -init_density_penalty $respread_density_penalty]
 if {$respread_routability} {
     lappend respread_options -routability_driven
+    if {$respread_use_grt} {
+        lappend respread_options -routability_use_grt
+    }
 }
 global_placement {*}$respread_options
 foreach name $read_buffers {
