@@ -171,3 +171,68 @@ Fix (e5f5cc8): the placement stage runs the trial's sequence: electrical
 repair, setup repair, legalization, the re-spread with the now legal
 read-data buffers held, legalization, a second setup repair and the last
 legalization.
+
+Base-20: slew limit 1.0 ns
+--------------------------
+
+Base-16's electrical repair, which fills ``u_trl``'s centre, mended 14,567
+slew misses against the design-wide 0.5 ns limit with 12,716 buffers. The
+standard cells' Liberty allows 1.5 ns; 0.5 ns is the SRAM views' default,
+which the SDC had applied to every pin. A scratch session on base-16's
+stitched database with 1.0 ns for the design (the SRAM pins keeping their
+views' 0.5 ns) repaired 3,643 slew and 385 capacitance misses with 3,666
+buffers (+2.6% against +7.5%) in 20 minutes at 3 threads, with -2.67 ns of
+setup after it. Base-20 ran the whole flow of f97037d (this limit, on the
+re-spread flow of e5f5cc8) from the synthesis of 5864181 at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base-16 (0.5 ns)
+     - base-20 (1.0 ns)
+   * - global placement (timing-driven, repair virtual)
+     - 102 minutes, HPWL 5.12 m
+     - 47 minutes (pre-placement buffering +5.4%, the two timing rounds'
+       virtual repairs +1.1% and +2.3%)
+   * - electrical repair after placement
+     - +7.5%, 12,716 buffers
+     - +2.5%, 3,526 buffers (3,857 slew and 301 capacitance misses)
+   * - setup repairs of the placement stage
+     - one, -2.359 to -0.435 ns
+     - -2.763 to -0.136 ns in 680 rounds; after the re-spread -3.190 to
+       -0.060 ns in 833 rounds
+   * - placement stage
+     - 60 minutes
+     - 23 minutes
+   * - setup after detailed placement (ns)
+     - -0.646 (342 endpoints)
+     - -0.061 (3 endpoints, TNS -0.086), HPWL 5.64 m
+   * - setup after the tree, before its repair (ns)
+     - -1.121
+     - -0.573 (383 endpoints)
+   * - setup after the tree's repair (capped at 200 rounds), hold repair and
+       legalization (ns)
+     - -1.061
+     - -1.879 (189 endpoints): the capped repair went from -0.573 to -1.684
+   * - hold at ff after the tree (ns)
+     - -0.056
+     - -0.077 (95 endpoints) after 145 hold buffers
+   * - utilization with the tree (``scripts/check_floorplan.tcl``)
+     - 47.9%; the planned-44% item fails
+     - 43.3%; every item of the check passes
+   * - ``clk`` skew at ss / ff (ns), latest register at ss
+     - 0.772 / 0.226, 4.412
+     - 0.785 / 0.254, 4.442
+
+The worst path after the tree's repair (``u_trl.g_path[0]...stored_path[0]``
+to ``u_trl.c_two[0][4]``) ran through an xnor2_2 that drove 0.100 pF with
+1.899 ns of slew after the repair's moves. The same stage from base-20's
+placed database with the cap removed (scratch run b20A, 3 threads): the
+repair ended at -0.215 ns after 651 rounds, and the stage at -0.469 ns (127
+endpoints, TNS -10.1) after hold repair and legalization. A run with the cap
+and without buffer removal (b20B) ended as base-20 did, at -1.879 ns. The
+flow's setup repairs after placement and after the tree therefore run
+uncapped since f93a994; base-20's two placement repairs had ended below the
+cap (680 and 833 of 2,000 rounds), so its placed database is also that of
+the uncapped flow.
