@@ -236,3 +236,67 @@ flow's setup repairs after placement and after the tree therefore run
 uncapped since f93a994; base-20's two placement repairs had ended below the
 cap (680 and 833 of 2,000 rounds), so its placed database is also that of
 the uncapped flow.
+
+Base-20's global route, with the capped tree repair, ran the stage's 100
+extra rounds in 41 minutes at 4 threads and left an overflow of 3 (two on
+met3, one on met4, at x 1,573 to 1,732 um and y 1,538 to 1,559 um in
+``u_trl``); the stage stopped on it. Its first global route without extra
+rounds (scratch, on its tree database) overflowed 30,893 times, with the
+same squares of ``u_trl`` hottest as in base-16 (3,624 to 4,156 in the
+squares at x 1,000 and 1,500, y 1,250 um). Base-20's placement needs less
+area than base-16's, so its re-spread at 0.55 left the north and south
+strips partly empty again (the 250 um squares of the row at y 1,750 um
+under 41%), and the routability rounds of its re-spread kept none of their
+inflation: the placer's wire-density estimate read the same congestion,
+1.2267, in each round (GPL-0089).
+
+Re-spreads of base-20's placed database (scratch, 3 to 4 threads; first
+global route without extra rounds and without the tree, as in the trials
+above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - HPWL after legalization (m)
+     - WNS before the second setup repair (ns)
+     - overflow, first global route
+   * - base-20 as placed
+     - 5.64
+     - -0.06
+     - 28,661
+   * - density 0.50, routability on the estimate
+     - 5.85
+     - -0.53
+     - 26,487
+   * - density 0.47, routability on the estimate
+     - 6.07
+     - -1.02
+     - 26,618
+   * - density 0.55, routability on a global route (``-routability_use_grt``)
+     - 5.79
+     - -1.20
+     - 22,348
+
+With congestion taken from a global route the re-spread kept 2.96% of
+inflation where the route overflowed, and its first global route
+overflowed 22% less; spreading the whole core thinner did little. The flow
+of 3a7fa39 re-spreads that way (base-21).
+
+Runs on the flow before the slew limit
+--------------------------------------
+
+Two runs on the flow of e5f5cc8 (0.5 ns, capped repairs) were stopped once
+base-20 had shown the effect of the limit:
+
+- Base-19b (base, 8 threads, from base-16's stitched database): setup
+  -0.435 ns after the first setup repair, -0.913 ns after the second
+  (capped), -0.858 ns after legalization with 6.29 m of HPWL, -1.516 ns
+  after the tree; stopped in the tree's repair.
+- Final-7 (final revision, 4 threads, from final-6's stitched database):
+  electrical repair +7.4%, setup -1.109 ns after the first setup repair,
+  -0.378 ns after the second, -0.307 ns after legalization (HPWL 6.65 m),
+  -0.935 ns after the tree (hold -0.076 ns at ff), ``clk`` skew 0.954 ns at
+  ss; utilization with the tree 51.3% (``scripts/check_floorplan.tcl`` with
+  the final revision's planned 46%: both items fail); stopped in its global
+  route's extra rounds.
