@@ -6,7 +6,10 @@
 # placement overflowed 342 times at the bay above u_surv1 (base-9b), with none it had no overflow
 # (base-9d). These apply to global routing only, so the placer never reads them.
 set routing_adjustments {met1 0.45 met2 0.35 met3 0 met4 0}
-set congestion_iterations 100
+# The router's extra rounds against overflow. On the placements of the 1.0 ns slew limit the router ended
+# 100 rounds with an overflow of 3 (base-20, 41 minutes at 4 threads) and of 1 (base-20 with the uncapped
+# tree repair, 39 minutes at 8 threads), from about 31,000 in its first pass, so it has 200.
+set congestion_iterations 200
 
 # antennas
 # Whether global routing repairs antennas (flow/groute.tcl); the ECO stage's rounds repair them in any case.
