@@ -300,3 +300,22 @@ base-20 had shown the effect of the limit:
   ss; utilization with the tree 51.3% (``scripts/check_floorplan.tcl`` with
   the final revision's planned 46%: both items fail); stopped in its global
   route's extra rounds.
+
+Base-20's tree database with its first global route's overflow
+(``runs/base-20-congestion.png``, ``scripts/layout_png.py`` with
+``CONGESTION`` set to the report of the first pass): gcells over capacity in
+black over the cell density, SRAMs in blue, registers tinted by unit. The
+overflow gathers in round patches inside ``u_trl`` (pink) north-east of the
+centre, and in vertical and horizontal stripes over the west-middle and
+south-west SRAMs, where only the upper layers pass.
+
+Padding the cells of the overflowing gcells
+-------------------------------------------
+
+A scratch session on b20c's tree database padded the 30,425 cells whose
+centres lie in an overflowing gcell or next to one (20,796 gcells) by one
+site on each side and legalized them (up to 16.3 um of movement, setup
+unchanged at -0.47 ns): the first global route overflowed 31,462 times
+against 31,107 before. Within the patches every cell is padded, so
+legalization has no room to spread them, and the demand is the wire of the
+patches' nets, not their cells' pins: local padding is not the fix.

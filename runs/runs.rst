@@ -490,6 +490,57 @@ standard-cell area.
      - not routed
      - 48.3% utilization with the tree; ``clk`` skew 0.731 ns at ss
      - base-16-trials.rst
+   * - base-19 (scratch)
+     - 5864181 synthesis (flow of ed22a53: re-spread before any legalization, slew limit 0.5 ns)
+     - placement stage, stopped on the placement check (224 read-data buffers held unlegalized)
+     - -1.895 after the one setup repair (capped)
+     - -46
+     -
+     -
+     - not routed
+     - +7.5% in the electrical repair
+     - base-19-trials.rst
+   * - base-19b (scratch)
+     - 5864181 synthesis (flow of e5f5cc8: two setup repairs around the re-spread, 0.5 ns)
+     - clock tree, stopped in its repair
+     - -0.858 after detailed placement, -1.516 after the tree
+     - -353 after the tree
+     - -0.164 after the tree
+     -
+     - not routed
+     - HPWL 6.29 m
+     - base-19-trials.rst
+   * - final-7 (scratch)
+     - final revision (flow of e5f5cc8, 0.5 ns)
+     - global routing, stopped in its extra rounds
+     - -0.307 after detailed placement, -0.935 after the tree
+     - -131
+     - -0.076 (26 endpoints)
+     -
+     - not routed
+     - 51.3% utilization with the tree; ``clk`` skew 0.954 ns at ss
+     - base-19-trials.rst
+   * - base-20 (scratch)
+     - 5864181 synthesis (flow of f97037d: slew limit 1.0 ns, 4 threads)
+     - global routing, stopped by the stage on overflow
+     - -0.061 after detailed placement, -0.573 after the tree, -1.879 after its capped repair
+     - -62
+     - -0.077 (95 endpoints)
+     - 3 after 100 extra rounds (41 min); 30,893 in the first pass
+     - not routed
+     - 43.3% utilization with the tree (every floorplan item passes); ``clk`` skew 0.785 ns at ss
+     - base-19-trials.rst
+   * - b20c (scratch)
+     - base-20's placement (flow of ce58b53: uncapped setup repairs)
+     - global routing, stopped by the stage on overflow
+     - -0.469 after the tree
+     - -10
+     - -0.077 (87 endpoints)
+     - 1 after 100 extra rounds (39 min at 8 threads)
+     - not routed
+     -
+     - base-19-trials.rst
+
 ``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``
 (here by the whole run of base-7's final layout); later whole runs are held
 within 2% of it.
