@@ -319,3 +319,53 @@ unchanged at -0.47 ns): the first global route overflowed 31,462 times
 against 31,107 before. Within the patches every cell is padded, so
 legalization has no room to spread them, and the demand is the wire of the
 patches' nets, not their cells' pins: local padding is not the fix.
+
+Base-21 and final-8: the flow of 3a7fa39
+----------------------------------------
+
+Both from the synthesis of base-20 (base) and final-6 (final revision),
+their global placements rerun with the 1.0 ns limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base-21 (8 threads, from base-20's stitched database)
+     - final-8 (4 threads)
+   * - global placement
+     - base-20's (47 minutes)
+     - 50 minutes, pre-placement buffering +5.7%
+   * - electrical repair after placement
+     - +2.5% (3,526 buffers)
+     - +2.7% (3,849 buffers)
+   * - first setup repair (ns)
+     - -2.763 to -0.136
+     - to -0.311
+   * - re-spread, inflation kept
+     - none (the first round's congestion, 1.2202, stayed the least)
+     - 3.89%
+   * - second setup repair (ns)
+     - -3.026 to -0.104 in 893 rounds
+     - to -0.297
+   * - setup after detailed placement (ns)
+     - -0.001 (1 endpoint), HPWL 5.64 m
+     - -0.323 (3 endpoints, TNS -0.44), HPWL 6.16 m
+   * - setup after the tree (ns)
+     - -0.555 before its repair, -0.48 after it, hold repair and
+       legalization (162 endpoints, TNS -16.5)
+     - -0.593 before its repair, -0.384 after (154 endpoints, TNS -10.7)
+   * - hold at ff after the tree (ns)
+     - -0.021 (20 endpoints)
+     - -0.047 (28 endpoints), 317 hold buffers
+   * - utilization with the tree (own check)
+     - 43.3%, all items pass
+     - 45.8% (planned 46%), all items pass
+   * - ``clk`` skew at ss / ff (ns), latest register at ss
+     - 0.763 / 0.297, 4.411
+     - 0.810 / 0.248, 4.558
+
+Base-21's re-spread kept none of its inflation, so its placement is nearly
+base-20's (HPWL 5.642 against 5.642 m). Both revisions now meet the
+utilization targets on their tree databases, and setup after the tree is
+within 0.5 ns, with the worst paths in ``u_trl`` (base) and
+``u_est.u_angle`` (final revision).

@@ -540,6 +540,26 @@ standard-cell area.
      - not routed
      -
      - base-19-trials.rst
+   * - base-21 (scratch)
+     - 5864181 synthesis (flow of 3a7fa39 from base-20's stitched database, 8 threads)
+     - clock tree; global routing with 200 extra rounds (a63832b) running at the record's commit
+     - -0.001 after detailed placement, -0.48 after the tree
+     - -16.5
+     - -0.021 (20 endpoints)
+     -
+     - not routed
+     - 43.3% utilization with the tree (every floorplan item passes); ``clk`` skew 0.763 ns at ss
+     - base-19-trials.rst
+   * - final-8 (scratch)
+     - final revision (flow of 3a7fa39, 4 threads)
+     - clock tree; global routing running at the record's commit
+     - -0.323 after detailed placement, -0.384 after the tree
+     - -10.7
+     - -0.047 (28 endpoints)
+     -
+     - not routed
+     - 45.8% utilization with the tree (every floorplan item passes); ``clk`` skew 0.810 ns at ss
+     - base-19-trials.rst
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``
 (here by the whole run of base-7's final layout); later whole runs are held

@@ -81,9 +81,30 @@ run to its end. What stands, with the commits that the figures come from:
   tree, took two and a half hours and left setup at -1.774 against -1.513
   ns, so the flow does not repair there. Base-15b's detailed route was run
   again at 8 threads and counted 1,519 violations after iteration
-  14 when it was stopped; it had not converged. The flow as committed
-  (1af8381) therefore stops at global routing on base-16's overflow; the
-  flow of d504302 routes globally without overflow at 51.5%.
+  14 when it was stopped; it had not converged. The flow of 1af8381
+  therefore stopped at global routing on base-16's overflow (the placement
+  stage's re-spread below replaced it).
+- Base-19 to base-21 and final-8 (`runs/base-19-trials.rst`, same
+  synthesis, scratch): global placement leaves the core's north and south
+  strips nearly empty, and the electrical repair after it inserted its
+  buffers where the cells sat, so `u_trl`'s centre reached 70% cell
+  density. The placement stage now repairs, legalizes, re-spreads the cells
+  from their places with congestion taken from a global route, and repairs
+  setup again (e5f5cc8, 3a7fa39); its setup repairs, and the tree's, run
+  uncapped, since the capped repair after base-20's tree had left -1.879
+  against -0.469 ns uncapped (f93a994). The design-wide slew limit is 1.0
+  ns, the SRAM pins keeping their views' 0.5 ns (ce58b53): the electrical
+  repair then adds 2.5% of area instead of 7.5%, global placement takes 47
+  minutes instead of 102, and the placement stage 23 instead of 60 (at 4
+  threads). Base-21 (flow of 3a7fa39): setup -0.001 ns after placement,
+  -0.48 ns after the tree (hold -0.021 ns at ff), utilization with the tree
+  43.3%, every item of `scripts/check_floorplan.tcl` passing, `clk` skew
+  0.763 ns at ss. Final-8 (final revision, same flow): -0.323 ns after
+  placement, -0.384 ns after the tree, 45.8% with the tree, every item of
+  its floorplan check passing. Global routing of these placements ended its
+  100 extra rounds with an overflow of 3 (base-20) and 1 (b20c), from about
+  31,000 in the first pass, in round patches inside `u_trl`; it now has 200
+  rounds (a63832b).
 - ECO stage on base-13's route with the fitted models: repair took setup
   on extracted parasitics from -5.035 to -0.909 ns, but the incremental
   global route of its 24,971 changed nets did not end; the stage now routes
@@ -106,10 +127,11 @@ run to its end. What stands, with the commits that the figures come from:
   of both modes; base-13's finished layout went through it.
   `doc/integration.rst` gives pins, clocks, resets, port budgets, the supply
   feed points, the keep-out and the SRAM caveat.
-- CI: 5,131 s (86 minutes) for d504302 against its 20-minute aim; global
-  placement's timing-driven repair takes most of it, and with that repair
-  virtual (1af8381) global placement took 101 minutes at 8 threads in
-  base-17, so CI will be longer.
+- CI: 7,006 s for 9387a09 against its 20-minute aim; global placement's
+  timing-driven rounds take most of it. With the 1.0 ns slew limit
+  (ce58b53) global placement took 47 minutes at 4 threads in base-20
+  (102 minutes for base-16), so CI should be shorter from that commit on; no
+  CI time of it is known yet.
 
 Every figure below names the run and commit that produced it; the README's
 own commit is the last one that touched it.
@@ -122,19 +144,19 @@ own commit is the last one that touched it.
 | mutants | 85% of all, 70% in control logic | passes: all 30 of 30 caught (2 more proved equivalent), control 19 of 20 caught (1 more proved equivalent); one survivor, est.sv line 965, argued in `tb/README.rst` to change no output and tried with random stimulus, not proved | `--only ...,coverage,mutants` at ee6e0a0 | met |
 | gate-level simulation | every run on the synthesized and final netlists | passes, 24 of 24 items, on the routed netlist of base-13 | whole sign-off run of base-13 (scratch, 511c943) | met |
 | equivalence | synthesized against final netlist | passes, 6 of 6 items, with scan_en = 0, on base-13; `make equiv_frozen` proves 990ba86's synthesized netlist equal to the frozen RTL's | base-13, 511c943; equiv_frozen at 3e10c8e | met |
-| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | base-13 sign-off (routed, no ECO stage, placed on the LEF's wire models): -5.062 ns (1,176 endpoints); base-15b with the fitted models: -0.820 ns after the tree, -1.513 ns on global-route parasitics | base-13, 511c943; base-15b, 8788cc3 with 677e785 | open |
+| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | base-13 sign-off (routed, no ECO stage, placed on the LEF's wire models): -5.062 ns (1,176 endpoints); base-15b with the fitted models: -0.820 ns after the tree, -1.513 ns on global-route parasitics; base-21: -0.001 ns after placement, -0.48 ns after the tree (placement estimates) | base-13, 511c943; base-15b, 8788cc3 with 677e785; base-21, 3a7fa39 | open |
 | fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | passes at sign-off of base-13 | base-13, 511c943 | met |
 | hold | no miss at any corner | base-13 sign-off: -0.604 ns at ss, -0.343 ns at tt, -0.213 ns at ff (200, 222, 225 endpoints), without the ECO stage's hold repair | base-13, 511c943 | open |
 | size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | `signoff` size passes on base-13 (115,530 synthesized cells) | base-13, 511c943 | passes |
-| utilization | 44% with the base netlist; the floorplan check holds both revisions within 48% | 47.9% after the tree with global placement's repair virtual (base-16, density 0.55), whose global route overflowed; 51.5% with the repair kept (base-15b); 44.0% on the LEF's models (base-11) | base-16, 1af8381; base-15b, 8788cc3; base-11, becdf23 | open (the check's own item, within 2 points of the planned 44%, fails) |
+| utilization | 44% with the base netlist; the floorplan check holds both revisions within 48% | 43.3% after the tree (base-20 and base-21), every item of `scripts/check_floorplan.tcl` passing; the final revision 45.8% (final-8), its check passing; neither routed yet | base-21, 3a7fa39; final-8, 3a7fa39 | met on the tree database; to be confirmed on a routed one |
 | outline | 1.3:1 with a 300 x 300 um north-east keep-out | frozen at 2,627.06 x 2,020.96 um (5,309,190 um2, 1.30:1), keep-out as placement and met1 to met4 routing blockage, computed from measured growth (1.46 times the synthesized area); `scripts/outline.tcl` on the routed database (1,552,215 um2 of standard cells, fill and decap aside) gives 2,630.07 x 2,023.13 um (5,320,974 um2) for 44%, 3.0 and 2.2 um more than the frozen outline, which that database fills to about 44.2%; the frozen outline was kept, as the two differ by less than a gcell | base-7 routed without ECO, 69b3a9b | fixed |
 | scan | full scan, 8 chains | 7 `clk` chains of 2,087 or 2,088 flops, one `hclk` chain of 92, 14,706 flops (`make check`); every chain shifts intact in `scripts/scan_shift_check.sh` on the routed database | base-7 routed without ECO, 69b3a9b | passes |
 | reset | no control output unknown after reset (own check) | `make xcheck` passes | 35b37ad | met |
 | constraints | both modes, port budgets, bounded crossings | sdc, constrained, exceptions and crossings pass on base-13's routed layout | base-13, 511c943 | met |
-| clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | base-15b with the fitted models: `clk` skew 0.834 ns at ss and 0.296 ns at ff against 0.50 and 0.18, latest register 4.403 ns against 3.0; base-13 sign-off: port skew passes, clock-pin slew at tt 513 ps (351 of 14,706 pins) | base-15b, 8788cc3; base-13, 511c943 | open |
+| clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | base-21: `clk` skew 0.763 ns at ss and 0.297 ns at ff against 0.50 and 0.18, latest register 4.411 ns against 3.0 (base-15b: 0.834, 0.296, 4.403); base-13 sign-off: port skew passes, clock-pin slew at tt 513 ps (351 of 14,706 pins) | base-21, 3a7fa39; base-13, 511c943 | open |
 | routing | signals on met1 to met4, clean | base-13: detailed route converged with 0 router violations after iteration 21; sign-off's routing, drc and lvs pass on its layout without the ECO stage; antenna: 187 nets left for the ECO stage's rounds | base-13, 511c943 | met on base-13, antenna open |
 | IR drop | 3% per rail, 4 mW per SRAM | ir passes on base-13 (static, 80 and 78 feed points, 200.6 mW); an estimate, since the SRAMs' power is only what their typical Liberty states | base-13, 511c943 | met as an estimate |
-| final revision | same outline and pins, within 48% | final-2: 46.0% utilization with the tree on the LEF's wire models, 0 moved pins; with the fitted models final-6: 50.1% with the tree, setup -1.394 ns after it, global route overflowing (final-5: 54.8%); not routed | final-2, 5268fc4; final-6, 1af8381 | open |
+| final revision | same outline and pins, within 48% | final-8: 45.8% utilization with the tree, setup -0.384 ns after it; final-2: 0 moved pins (LEF's wire models); not routed with the fitted models | final-8, 3a7fa39; final-2, 5268fc4 | open |
 
 The RTL was frozen at 69b3a9b after the size check of run base-4 (RTL
 35b37ad) failed with 120,960 cells; 69b3a9b takes about 9,700 cells out of the
@@ -167,12 +189,13 @@ Known weaknesses:
   the ECO stage; a repair on the global route's parasitics with a second
   global route made the worst path worse (`runs/base-16-trials.rst`). Antenna repair at global routing detoured the nets that it
   rerouted around congested regions and is off.
-- Utilization and routability pull against each other: with global
-  placement's repair kept, the base fills 51.5% (base-15b) and routes
-  globally; with it virtual, 47.9% (base-16) but the repair after placement
-  crowds `u_trl` and global routing overflows. The repair before placement
-  (`-buffer_gain 4`) adds 13.5% of the synthesized area in either case
-  (`runs/base-15-trials.rst`, `runs/base-16-trials.rst`).
+- Global routing of the base converges only just: base-20's and b20c's
+  routes ended their 100 extra rounds with 3 and 1 overflow, in round
+  patches inside `u_trl` where the wire of the patches' own nets, not their
+  cells, fills the gcells; padding those cells changed nothing, and the
+  re-spread's routability rounds keep their inflation only sometimes
+  (3.89% on final-8, none on base-21) (`runs/base-19-trials.rst`). The
+  repair before placement (`-buffer_gain 4`) adds about 5.4% of area.
 - The clock-tree script feeds and pads the gated branches to balance them at
   ff; with feeds sized by load the skew at ss is 0.834 ns (base-15b), still
   2.8 times that at ff, and the latest register is 4.4 ns at ss against the
@@ -188,8 +211,9 @@ Known weaknesses:
   iterations.
 - The timing-driven repair inside global placement runs on one core. With
   the fitted wire models global placement took 82 minutes in base-14 (about
-  50 before; 101 at 8 threads with the repair virtual in base-17), and CI
-  took 86 minutes for d504302 against its aim of 20;
+  50 before; 101 at 8 threads with the repair virtual in base-17; 47 at 4
+  threads with the 1.0 ns slew limit in base-20), and CI took 7,006 s for
+  9387a09 against its aim of 20 minutes;
   dropping it overflowed global routing (trial gp-fast on the old models;
   base-15c, stopped after 42 extra rounds). Two placements of the same database at the same thread
   count differed slightly (7,364 against 7,361 cells resized in the first
