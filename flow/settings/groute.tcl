@@ -5,7 +5,12 @@
 # detailed router left 305,594 violations. met3 and met4 stay whole: with 0.1 taken off them the same
 # placement overflowed 342 times at the bay above u_surv1 (base-9b), with none it had no overflow
 # (base-9d). These apply to global routing only, so the placer never reads them.
-set routing_adjustments {met1 0.45 met2 0.35 met3 0 met4 0}
+# met2 has 0.30 taken off since the placements of the 1.0 ns slew limit: with 0.35 base-20's route ended its
+# 100 extra rounds with an overflow of 3 and b20c's with 1, and the router itself proposed less
+# (GRT-0704 "Try reduce the layer adjustment from 35% to 20%"); with 0.30 base-21's tree database routed
+# with no overflow after 48 extra rounds (scratch, 15 minutes at 4 threads). Of base-15b's last 2,022
+# detailed-routing violations 1,837 were on met1, so met1 keeps its 0.45.
+set routing_adjustments {met1 0.45 met2 0.30 met3 0 met4 0}
 # The router's extra rounds against overflow. On the placements of the 1.0 ns slew limit the router ended
 # 100 rounds with an overflow of 3 (base-20, 41 minutes at 4 threads) and of 1 (base-20 with the uncapped
 # tree repair, 39 minutes at 8 threads), from about 31,000 in its first pass, so it has 200.
