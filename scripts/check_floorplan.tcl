@@ -137,10 +137,11 @@ set free [expr {($cx1 - $cx0) * ($cy1 - $cy0) - $macro_area - [overlap $keepout 
 set used [expr {$cell_area / $free}]
 
 # The targets count the clock tree. A database from before the tree is judged by its figure times the
-# growth that run base-7 measured from the stitched chains to the tree (port buffers, repair, both trees
-# and the hold buffers: 1,449,380 to 1,529,841 um2 of cells). A change of that growth is seen only on a
-# database with the tree.
-set tree_growth 1.056
+# growth that run base-21 measured from the stitched chains to the tree (port buffers, electrical and setup
+# repair, both trees and the hold buffers: 1,363,851 to 1,521,521 um2 of cells, 1.116; base-7, on the flow
+# before the fitted wire models, grew by 1.056). A change of that growth is seen only on a database with
+# the tree.
+set tree_growth 1.116
 set has_tree 0
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
@@ -153,7 +154,7 @@ if {$has_tree} {
     set basis "with the clock tree"
 } else {
     set judged [expr {$used * $tree_growth}]
-    set basis [format "%.1f%% before the clock tree times the growth of %.3f to the tree in run base-7" \
+    set basis [format "%.1f%% before the clock tree times the growth of %.3f to the tree in run base-21" \
         [expr {100 * $used}] $tree_growth]
 }
 # The plan is the floorplan's utilization, or the revision's own (PLANNED_UTILIZATION, make final_check).
