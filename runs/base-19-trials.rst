@@ -369,3 +369,49 @@ base-20's (HPWL 5.642 against 5.642 m). Both revisions now meet the
 utilization targets on their tree databases, and setup after the tree is
 within 0.5 ns, with the worst paths in ``u_trl`` (base) and
 ``u_est.u_angle`` (final revision).
+
+Global routes of base-21 and final-8
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layer adjustment met1, met2
+     - extra rounds
+     - overflow at the end
+     - setup / hold on the route's parasitics (ns)
+   * - base-21 (a63832b, 8 threads)
+     - 0.45, 0.35
+     - 80 of 200, when the router stopped (30 minutes; GRT-0704 "Try reduce
+       the layer adjustment from 35% to 18%")
+     - 9; the stage stopped on it
+     -
+   * - scratch, base-21's tree database (4 threads)
+     - 0.45, 0.30
+     - 48 (15 minutes)
+     - 0
+     - -2.59
+   * - base-22 (75ed3a4, base-21's tree database, 8 threads)
+     - 0.45, 0.30
+     - 47
+     - 0
+     - -2.594 (1,149 endpoints, TNS -792) / -0.181 at ff (118)
+   * - final-8 (3a7fa39, 4 threads)
+     - 0.45, 0.35
+     - 36 (10 minutes)
+     - 0
+     - -1.733 (1,272 endpoints, TNS -627) / -0.147 at ff (156)
+
+More rounds did not bring base-21's route to zero, while 0.05 less taken off
+met2 did; the flow takes 0.30 off met2 since 75ed3a4, and base-22 is base-21
+routed with it. The final revision's placement routed without overflow
+even at 0.35.
+
+Setup on the global route's parasitics is 2.1 ns (base-22) and 1.3 ns
+(final-8) worse than the tree's placement estimate. Base-22's worst path,
+``u_trl.theta[12][5]`` to ``u_trl.table_operand[1][7]``, crosses an
+xor2_4 that drives 0.218 pF with 2.274 ns of slew (2.054 ns of delay) and
+a nand3b_4 into 0.156 pF: the placement estimate misses the length of these
+nets' routes, and the flow repairs nothing between the tree and the ECO
+stage.
