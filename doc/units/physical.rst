@@ -300,15 +300,22 @@ clock_report`` on the final layout's extracted parasitics.
 Placement
 ~~~~~~~~~
 
-Global placement is timing driven at a target density of 0.60. Nets with
-hundreds of loads are buffered by gain before it (``repair_design
+Global placement is timing driven at a target density of 0.55; its timing
+rounds weight the critical nets by a virtual repair and keep none of it.
+Nets with hundreds of loads are buffered by gain before it (``repair_design
 -pre_placement -buffer_gain 4``), because the repair inside timing-driven
 placement took 100 minutes on them in run ``base-1``. The nets between the
 two stages of every synchronizer are kept from repair, so no buffer ever
 stands between the stages. After stitching, the place stage buffers every
 port, repairs slew, capacitance and fanout at the SDC's 1.0 ns limit (0.5 ns
-on the SRAMs' pins, their views' own), re-spreads the cells, repairs setup
-and legalizes. ``scan_en`` and ``test_mode`` are under case analysis in the SDC,
+on the SRAMs' pins, their views' own), repairs setup and legalizes. Global
+placement leaves the north and south strips of the core nearly empty, since
+the cells need less than the target density before repair, and the repair
+inserts its buffers where the cells sit; the stage therefore places the
+cells again from their legal places with a high first density penalty,
+routability-driven with congestion from a global route, legalizes, repairs
+setup a second time and legalizes (``flow/settings/spread.tcl``; runs
+``base-19`` to ``base-21``). The setup repairs run to their own end. ``scan_en`` and ``test_mode`` are under case analysis in the SDC,
 which repair leaves alone, so the place stage frees them for that repair and
 holds them again afterwards. Otherwise the 12,574 scan enables would stay on
 one unbuffered net.
@@ -359,12 +366,13 @@ chain ends on it.
 Routing and hand-off
 ~~~~~~~~~~~~~~~~~~~~
 
-Global routing uses met1 to met4, with 45% of met1's and 35% of met2's
+Global routing uses met1 to met4, with 45% of met1's and 30% of met2's
 capacity taken off for pin access (global routing only, so the placer never
-reads it), and the stage stops on any overflow. Timing is not repaired on the
-global-route parasitics; antennas are (``repair_antennas``, five iterations,
-30% ratio margin), with every placed cell locked so that only the diodes are
-placed and only their nets are routed again. The SRAM views carry a gate area
+reads it), up to 200 extra rounds against overflow, and the stage stops on
+any overflow. Timing is not repaired on the global-route parasitics, and
+antennas are left to the ECO stage's rounds on the routed wires, since
+repair at global routing detoured the nets that it routed again (run
+``base-15b``). The SRAM views carry a gate area
 on every input pin, since the kit's LEF has no antenna figures for them.
 
 The route stage runs the detailed router on met1 to met4 until it converges,
