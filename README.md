@@ -101,10 +101,15 @@ run to its end. What stands, with the commits that the figures come from:
   43.3%, every item of `scripts/check_floorplan.tcl` passing, `clk` skew
   0.763 ns at ss. Final-8 (final revision, same flow): -0.323 ns after
   placement, -0.384 ns after the tree, 45.8% with the tree, every item of
-  its floorplan check passing. Global routing of these placements ended its
-  100 extra rounds with an overflow of 3 (base-20) and 1 (b20c), from about
-  31,000 in the first pass, in round patches inside `u_trl`; it now has 200
-  rounds (a63832b).
+  its floorplan check passing. Global routing of the base's placements ended
+  its 100 extra rounds with an overflow of 3 (base-20) and 1 (b20c), from
+  about 31,000 in the first pass, in round patches inside `u_trl`, and
+  base-21's with 9 after 80 of 200; with 0.30 instead of 0.35 of met2's
+  capacity taken off (75ed3a4) base-22 (base-21's tree) routed globally
+  with no overflow after 47 rounds, setup -2.594 ns and hold -0.181 ns on
+  the route's parasitics. Final-8 routed globally with no overflow after 36
+  rounds (-1.733 ns). The detailed routes of base-22 (8 threads) and final-8
+  (4 threads) were running when this commit was made.
 - ECO stage on base-13's route with the fitted models: repair took setup
   on extracted parasitics from -5.035 to -0.909 ns, but the incremental
   global route of its 24,971 changed nets did not end; the stage now routes
@@ -184,9 +189,12 @@ Known weaknesses:
   in its place its detailed route began like one from scratch; it was
   stopped after two iterations. The ECO stage's antenna rounds, which now
   take every antenna, have not run on a converged route.
-- Setup on global-route parasitics is still 0.5 to 0.7 ns worse than after
-  the tree (base-15a, base-15b), and the flow does not repair timing before
-  the ECO stage; a repair on the global route's parasitics with a second
+- Setup on global-route parasitics is 2.1 ns (base-22) and 1.3 ns
+  (final-8) worse than after the tree (0.5 to 0.7 ns on base-15a and
+  base-15b), since routes in the congested patches are longer than the
+  placement estimate, and the flow does not repair timing before the ECO
+  stage; the ECO stage's setup repair keeps its cap of 1,000 rounds, which
+  after the tree had left the design worse than uncapped; a repair on the global route's parasitics with a second
   global route made the worst path worse (`runs/base-16-trials.rst`). Antenna repair at global routing detoured the nets that it
   rerouted around congested regions and is off.
 - Global routing of the base converges only just: base-20's and b20c's
