@@ -149,7 +149,7 @@ own commit is the last one that touched it.
 | mutants | 85% of all, 70% in control logic | passes: all 30 of 30 caught (2 more proved equivalent), control 19 of 20 caught (1 more proved equivalent); one survivor, est.sv line 965, argued in `tb/README.rst` to change no output and tried with random stimulus, not proved | `--only ...,coverage,mutants` at ee6e0a0 | met |
 | gate-level simulation | every run on the synthesized and final netlists | passes, 24 of 24 items, on the routed netlist of base-13 | whole sign-off run of base-13 (scratch, 511c943) | met |
 | equivalence | synthesized against final netlist | passes, 6 of 6 items, with scan_en = 0, on base-13; `make equiv_frozen` proves 990ba86's synthesized netlist equal to the frozen RTL's | base-13, 511c943; equiv_frozen at 3e10c8e | met |
-| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | base-13 sign-off (routed, no ECO stage, placed on the LEF's wire models): -5.062 ns (1,176 endpoints); base-15b with the fitted models: -0.820 ns after the tree, -1.513 ns on global-route parasitics; base-21: -0.001 ns after placement, -0.48 ns after the tree (placement estimates) | base-13, 511c943; base-15b, 8788cc3 with 677e785; base-21, 3a7fa39 | open |
+| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | base-13 sign-off (routed, no ECO stage, placed on the LEF's wire models): -5.062 ns (1,176 endpoints); base-15b with the fitted models: -0.820 ns after the tree, -1.513 ns on global-route parasitics; base-21: -0.001 ns after placement, -0.48 ns after the tree (placement estimates); base-22 (base-21's tree): -2.594 ns on global-route parasitics | base-13, 511c943; base-15b, 8788cc3 with 677e785; base-21, 3a7fa39; base-22, 75ed3a4 | open |
 | fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | passes at sign-off of base-13 | base-13, 511c943 | met |
 | hold | no miss at any corner | base-13 sign-off: -0.604 ns at ss, -0.343 ns at tt, -0.213 ns at ff (200, 222, 225 endpoints), without the ECO stage's hold repair | base-13, 511c943 | open |
 | size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | `signoff` size passes on base-13 (115,530 synthesized cells) | base-13, 511c943 | passes |
