@@ -415,3 +415,18 @@ xor2_4 that drives 0.218 pF with 2.274 ns of slew (2.054 ns of delay) and
 a nand3b_4 into 0.156 pF: the placement estimate misses the length of these
 nets' routes, and the flow repairs nothing between the tree and the ECO
 stage.
+
+Detailed routes of base-22 and final-8
+--------------------------------------
+
+Both detailed routes started from their global routes above (base-22 at 8
+threads, final-8 at 4, side by side) and were running when this record was
+committed; the counts are the router's own (DRT-0199) after each iteration:
+
+- base-22: 133,023 (16 minutes), 87,225, 82,958 and 41,506 (25 minutes)
+  after iterations 0 to 3; iteration 0's were mostly shorts on met1
+  (53,173) and met3 (22,461) and met1 spacing (18,601). Base-15b at the
+  same iterations: 119,029, 71,455, 67,113 and 30,143.
+- final-8: 119,998, 68,127 and 64,116 after iterations 0 to 2.
+
+Neither had converged, and no routed database of either exists.

@@ -542,7 +542,7 @@ standard-cell area.
      - base-19-trials.rst
    * - base-21 (scratch)
      - 5864181 synthesis (flow of 3a7fa39 from base-20's stitched database, 8 threads)
-     - clock tree; global routing with 200 extra rounds (a63832b) running at the record's commit
+     - clock tree; global routing with 200 extra rounds (a63832b) stopped by the stage on an overflow of 9 after 80 rounds
      - -0.001 after detailed placement, -0.48 after the tree
      - -16.5
      - -0.021 (20 endpoints)
@@ -552,13 +552,23 @@ standard-cell area.
      - base-19-trials.rst
    * - final-8 (scratch)
      - final revision (flow of 3a7fa39, 4 threads)
-     - clock tree; global routing running at the record's commit
-     - -0.323 after detailed placement, -0.384 after the tree
-     - -10.7
-     - -0.047 (28 endpoints)
-     -
-     - not routed
+     - detailed routing, 64,116 violations after iteration 2 when stopped
+     - -0.323 after detailed placement, -0.384 after the tree, -1.733 on global-route parasitics
+     - -10.7 after the tree, -627 on the global route
+     - -0.047 (28 endpoints) after the tree, -0.147 on the global route
+     - 0 after 36 extra rounds
+     - not converged
      - 45.8% utilization with the tree (every floorplan item passes); ``clk`` skew 0.810 ns at ss
+     - base-19-trials.rst
+   * - base-22 (scratch)
+     - base-21's tree database, global routing with 0.30 off met2 (75ed3a4, 8 threads)
+     - detailed routing, 41,506 violations after iteration 3 when stopped
+     - -2.594 on global-route parasitics
+     - -792
+     - -0.181 (118 endpoints)
+     - 0 after 47 extra rounds
+     - not converged
+     - 43.3% utilization with the tree
      - base-19-trials.rst
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``

@@ -108,8 +108,9 @@ run to its end. What stands, with the commits that the figures come from:
   capacity taken off (75ed3a4) base-22 (base-21's tree) routed globally
   with no overflow after 47 rounds, setup -2.594 ns and hold -0.181 ns on
   the route's parasitics. Final-8 routed globally with no overflow after 36
-  rounds (-1.733 ns). The detailed routes of base-22 (8 threads) and final-8
-  (4 threads) were running when this commit was made.
+  rounds (-1.733 ns). The detailed routes of base-22 (8 threads; 41,506 violations
+  after iteration 3, against base-15b's 30,143) and final-8 (4 threads;
+  64,116 after iteration 2) were stopped unconverged at the session's end.
 - ECO stage on base-13's route with the fitted models: repair took setup
   on extracted parasitics from -5.035 to -0.909 ns, but the incremental
   global route of its 24,971 changed nets did not end; the stage now routes
