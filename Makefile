@@ -28,7 +28,8 @@ endef
 #   pdn       the floorplan's macro halo
 #   place     synthesis's buffer cell for the port buffers, its own buffers file, the repair margins, and
 #             global placement's density for its re-spread
-#   cts       the repair margins, shared with the ECO stage
+#   cts       the repair margins, shared with the global-route and ECO stages
+#   groute    the repair margins
 #   eco       the diode, the antenna rounds of detailed routing, and extraction for its parasitics
 #   corners   extraction, and the typical corner of the views file
 S := flow/settings
@@ -43,7 +44,7 @@ STITCH_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/scan.tcl
 PLACE_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/synth.tcl $(S)/buffers.tcl $(S)/repair.tcl $(S)/place.tcl \
 	$(S)/spread.tcl
 CTS_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/cts.tcl $(S)/repair.tcl
-GROUTE_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/groute.tcl
+GROUTE_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/groute.tcl $(S)/repair.tcl
 ROUTE_SETTINGS := $(OPENROAD_SETTINGS) $(S)/route.tcl
 ECO_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/groute.tcl $(S)/route.tcl $(S)/repair.tcl $(S)/eco.tcl \
 	$(S)/extraction.tcl

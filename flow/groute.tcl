@@ -31,9 +31,40 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 report_timing_stage 9_groute_first
 
-# Timing is not repaired here. On global-route parasitics, repair and legalization held the router in
-# incremental updates that had not finished after 25 minutes (run base-4), so the last setup and hold
-# misses are left to the ECO stage on the routed database, where the parasitics are extracted.
+# Setup repair on the global route's parasitics, in rounds (flow/settings/groute.tcl), each followed by
+# legalization and an incremental route of the nets whose cells were changed or moved. The route's detours
+# around the congested mux arrays are what the placement estimate misses: on base-22's route a two-pin net
+# whose pins lie 425 um apart ran 2,401 um, and setup read -2.594 ns against -0.48 after the tree. Sizing
+# alone (no new cells) took that route to -1.15 ns with 610 to 33,630 nets routed again in seconds, and a
+# round with every move to -0.24 ns (scratch trials, runs/base-22-routing.rst). In run base-4 a repair
+# with repair_design before it held the router in incremental updates for 25 minutes; these rounds leave
+# the electrical repair to the tree stage and the ECO stage. The last round repairs hold as well, with
+# scan_en free as in the clock stage. Any overflow that an incremental route leaves stops the stage.
+set round 0
+foreach sequence $groute_repair_rounds {
+    incr round
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin -sequence [join $sequence ,] -skip_last_gasp
+    if {$round == [llength $groute_repair_rounds]} {
+        unset_case_analysis [get_ports scan_en]
+        repair_timing -hold -hold_margin $hold_margin
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    detailed_placement
+    check_placement -verbose
+    utl::teeStringBegin
+    global_route -end_incremental -allow_congestion -verbose \
+        -congestion_report_file $reports/9_groute.round$round.congestion.rpt
+    set log [utl::teeStringEnd]
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log - overflow]} {
+        error "the incremental global route of repair round $round printed no usage table"
+    }
+    if {$overflow > 0} {
+        error "the incremental global route of repair round $round left an overflow of $overflow"
+    }
+    estimate_parasitics -global_routing
+    report_timing_stage 9_groute_round$round
+}
 
 # Antennas by the technology LEF, with the SRAM inputs counted by the gate area in their LEF copies. The
 # placed cells stay where they are and only the diodes are placed (flow/route_common.tcl): in run base-12,

@@ -16,6 +16,12 @@ set routing_adjustments {met1 0.45 met2 0.30 met3 0 met4 0}
 # tree repair, 39 minutes at 8 threads), from about 31,000 in its first pass, so it has 200.
 set congestion_iterations 200
 
+# Setup repair on the global route's parasitics (flow/groute.tcl): one round a list entry, each the moves
+# that repair_timing may make. The first round only sizes cells and swaps pins, so that the bulk of the
+# repair adds no cell; the second may buffer, clone and split too. Setup margin and hold margin come from
+# flow/settings/repair.tcl, and the last round also repairs hold.
+set groute_repair_rounds {{sizeup swap} {unbuffer sizeup swap buffer clone split}}
+
 # antennas
 # Whether global routing repairs antennas (flow/groute.tcl); the ECO stage's rounds repair them in any case.
 set groute_antenna_repair 0
