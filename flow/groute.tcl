@@ -1,4 +1,4 @@
-# Global routing, incremental repair on its parasitics, and antenna repair.
+# Global routing, repair on its parasitics, and antenna repair.
 
 source flow/common.tcl
 source flow/route_common.tcl
@@ -11,57 +11,73 @@ foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The router may finish with overflow so that its congestion report is complete, and the stage then
-# stops on any overflow, since detailed routing does not converge on it. The total is read from the
-# router's own usage table.
+# A whole global route of the placed design. The router may finish with overflow so that its congestion
+# report is complete, and the stage then stops on any overflow, since detailed routing does not converge
+# on it. The total is read from the router's own usage table.
 # Layers are assigned with their resistance in view, which puts long nets on met3 and met4, whose wire
 # has a seventh of the resistance of met1's and met2's (flow/settings/layers.tcl). On base-14's tree
 # setup on the global route's parasitics read -1.261 ns with it and -2.189 ns without.
-file delete $reports/9_groute.congestion.rpt
-utl::teeStringBegin
-global_route -allow_congestion -congestion_iterations $congestion_iterations -verbose -resistance_aware \
-    -congestion_report_file $reports/9_groute.congestion.rpt
-set log [utl::teeStringEnd]
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log - overflow]} {
-    error "global routing printed no usage table"
+proc global_route_whole {report} {
+    global congestion_iterations
+    file delete $report
+    utl::teeStringBegin
+    global_route -allow_congestion -congestion_iterations $congestion_iterations -verbose -resistance_aware \
+        -congestion_report_file $report
+    set log [utl::teeStringEnd]
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log - overflow]} {
+        error "global routing printed no usage table"
+    }
+    if {$overflow > 0} {
+        error "global routing left an overflow of $overflow, see $report"
+    }
 }
-if {$overflow > 0} {
-    error "global routing left an overflow of $overflow, see $reports/9_groute.congestion.rpt"
-}
+global_route_whole $reports/9_groute.congestion.rpt
 estimate_parasitics -global_routing
 report_timing_stage 9_groute_first
 
-# Setup repair on the global route's parasitics, in rounds (flow/settings/groute.tcl), each followed by
-# legalization and an incremental route of the nets whose cells were changed or moved. The route's detours
-# around the congested mux arrays are what the placement estimate misses: on base-22's route a two-pin net
-# whose pins lie 425 um apart ran 2,401 um, and setup read -2.594 ns against -0.48 after the tree. Sizing
-# alone (no new cells) took that route to -1.15 ns with 610 to 33,630 nets routed again in seconds, and a
-# round with every move to -0.24 ns (scratch trials, runs/base-22-routing.rst). In run base-4 a repair
-# with repair_design before it held the router in incremental updates for 25 minutes; these rounds leave
-# the electrical repair to the tree stage and the ECO stage. The last round repairs hold as well, with
-# scan_en free as in the clock stage. Any overflow that an incremental route leaves stops the stage.
+# Setup repair on the global route's parasitics, in rounds (flow/settings/groute.tcl). The route's extra
+# rounds detour nets around the congested mux arrays, which the placement estimate cannot see: on
+# base-22's route a two-pin net whose pins lie 425 um apart ran 2,401 um, and setup read -2.594 ns
+# (TNS -792) against -0.48 ns after the tree (runs/base-22-routing.rst). The drivers of those nets were
+# sized for the estimate's loads. Each round repairs on the route's parasitics, legalizes only the new and
+# resized cells, and routes the whole design again: on base-22's route a round of sizing and pin swaps
+# read -0.93 ns on the old route and -2.23 ns (TNS -143) on the new one, whose detours fall on other nets.
+# An incremental route does not hold here: in final-9 the nets that a sizing round routed again
+# incrementally took new detours (a nand4_4 into 0.495 pF), setup went from -1.704 to -3.628 ns, and the
+# next round's incremental route left an overflow of 33; in run base-4 the incremental updates held the
+# router for 25 minutes. Electrical and hold repair stay with the tree stage and the ECO stage.
+set block [ord::get_db_block]
 set round 0
 foreach sequence $groute_repair_rounds {
     incr round
-    global_route -start_incremental
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
     repair_timing -setup -setup_margin $setup_margin -sequence [join $sequence ,] -skip_last_gasp
-    if {$round == [llength $groute_repair_rounds]} {
-        unset_case_analysis [get_ports scan_en]
-        repair_timing -hold -hold_margin $hold_margin
-        set_case_analysis 0 [get_ports scan_en]
+    set locked {}
+    set changed 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isFixed]} {
+            continue
+        }
+        if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [$master getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            incr changed
+        }
     }
+    puts "global-route repair round $round: $changed new or resized cells"
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
-    utl::teeStringBegin
-    global_route -end_incremental -allow_congestion -verbose \
-        -congestion_report_file $reports/9_groute.round$round.congestion.rpt
-    set log [utl::teeStringEnd]
-    if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log - overflow]} {
-        error "the incremental global route of repair round $round printed no usage table"
-    }
-    if {$overflow > 0} {
-        error "the incremental global route of repair round $round left an overflow of $overflow"
-    }
+    global_route_whole $reports/9_groute.round$round.congestion.rpt
     estimate_parasitics -global_routing
     report_timing_stage 9_groute_round$round
 }

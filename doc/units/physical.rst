@@ -369,14 +369,23 @@ Routing and hand-off
 Global routing uses met1 to met4, with 45% of met1's and 30% of met2's
 capacity taken off for pin access (global routing only, so the placer never
 reads it), up to 200 extra rounds against overflow, and the stage stops on
-any overflow. Timing is not repaired on the global-route parasitics, and
-antennas are left to the ECO stage's rounds on the routed wires, since
-repair at global routing detoured the nets that it routed again (run
-``base-15b``). The SRAM views carry a gate area
+any overflow. The route's extra rounds detour nets around the congested mux
+arrays of ``u_trl``, which the placement estimate cannot see (run
+``base-22``: -2.594 ns on the route's parasitics against -0.48 ns after the
+tree), so the stage then sizes cells and swaps pins on the route's
+parasitics, legalizes only the resized cells and routes the whole design
+again (one round; TNS from -792 to -143 ns on base-22's placement, scratch).
+An incremental route of the repaired nets took new detours and left
+overflow (run ``final-9``). Antennas are left to
+the ECO stage's rounds on the routed wires, since antenna repair at global
+routing detoured the nets that it routed again (run ``base-15b``). The SRAM views carry a gate area
 on every input pin, since the kit's LEF has no antenna figures for them.
 
 The route stage runs the detailed router on met1 to met4 until it converges,
-and stops if it leaves any violation. The ECO stage then extracts both
+in chunks of ten iterations: after a chunk that leaves violations the routed
+database is saved, and the next chunk, in the same run or a later one,
+routes on from it, so that a stopped run loses at most one chunk. The stage
+stops if a chunk removes less than a tenth of its violations. The ECO stage then extracts both
 corners, repairs slew, capacitance, setup and hold on those parasitics (hold
 with ``scan_en`` free, so that shift paths get their buffers too), legalizes
 only the new and resized cells, routes again the nets whose pins changed, and

@@ -1,0 +1,180 @@
+Base run 22: where the global route loses setup, and repair on its parasitics
+=============================================================================
+
+Base-22 (75ed3a4, ``runs/base-19-trials.rst``) routed base-21's tree database
+globally with no overflow, but setup on the route's parasitics read -2.594 ns
+(1,149 endpoints, TNS -792) where the tree's placement estimate had read
+-0.48 ns. This record holds the scratch analyses and trials on base-22's
+databases that found where the difference comes from, the repairs on the
+route's parasitics that were tried (one of them in the flow, 18afb19, and
+its successor), and the detailed routes with saved chunks. The trials ran
+in scratch worktrees at the flow of 75ed3a4 on base-22's tree database
+(``8_cts.odb``) or global route (``9_groute.odb``).
+
+Where the route runs long
+-------------------------
+
+The nets of the 40 worst setup paths (790 nets) on the route's parasitics
+carry 31.8 pF of wire against 23.8 pF in the placement estimate, and their
+guides run 1.87 times their pins' half perimeter. The worst are long two-pin
+nets of the repair's buffers, routed far around:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net (driver)
+     - fanout
+     - half perimeter (um)
+     - global route (um)
+     - wire load, estimate / route (pF)
+   * - ``net50301`` (buf_16)
+     - 1
+     - 425
+     - 2,401
+     - 0.086 / 0.480
+   * - ``net54516`` (buf_6)
+     - 1
+     - 274
+     - 1,656
+     - 0.055 / 0.349
+   * - ``net54507`` (clkbuf_8)
+     - 2
+     - 245
+     - 1,746
+     - 0.050 / 0.338
+   * - ``net50847`` (buf_6)
+     - 1
+     - 438
+     - 1,760
+     - 0.089 / 0.371
+
+``net50301`` joins a wire buffer at (1,345, 1,584) um to
+``u_trl.table_operand[1][19]`` at (1,348, 1,162) um, straight below it; its
+guides run north to y 1,842, 400 um east, down the east side of ``u_trl`` and
+510 um back west. ``net54516`` joins two points south-east of ``u_surv2``
+by way of the channel west of that macro and the strip north of it.
+
+Over all 125,830 signal nets the guides run 7.41 m against a half perimeter
+of 5.65 m (1.31). 1,141 nets run more than twice their half perimeter and
+over 200 um longer; most are select lines of mux arrays, driven by the
+placement's gain buffers to 25 to 40 and-or and mux loads
+(``sky130_fd_sc_hd__a22oi_1``, ``a222oi_1``, ``o211ai_1``, ``mux4_2``):
+``net6597`` (40 loads) has 589 um of half perimeter and 5,989 um of guides.
+``runs/base-22-detours.png`` (drawn by a scratch script from the guides) shows
+the guides of those 1,141 nets in red over the macros (blue): they fill
+rectangular blocks in ``u_trl`` north-east of the centre and west of it, the
+same places as the first route's overflow in ``runs/base-20-congestion.png``.
+Of the 20 columns of 25 um that hold the most vertical guide of these nets,
+19 lie between x 1,125 and 1,900 um and one is the channel between
+``u_est.u_gram`` and ``u_trb.u_surv2`` (x 725 um); that span holds both
+stripes of router violations that base-7 showed (x 1,250 to 1,300 and 1,750
+to 1,800 um), though this route's detailed violations were not mapped.
+
+.. image:: base-22-detours.png
+
+The placement estimate cannot see these detours. The router makes them in its
+extra rounds against overflow: the first pass on base-22's placement (before
+the rounds) read -1.21 ns, the route after its 47 rounds -2.594 ns.
+
+Trials that did not take the loss back
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result
+   * - global route with ``-critical_nets_percentage 10`` (the flow's
+       settings otherwise, 16 minutes)
+     - the same route: 1,126,824 of demand, no overflow, -2.594 ns; the
+       option changed nothing on this design
+   * - global route with ``-use_cugr``
+     - overflow 100,846 after 20 seconds (55,145 nets over capacity in its
+       first stage), -7.64 ns; not usable
+   * - re-spread of the placed database again (first density penalty 1.0,
+       routability-driven with a global route), first-pass route
+     - first-pass overflow 20,266 against 25,985 without the re-spread;
+       setup on the first pass -2.08 against -1.21 ns
+   * - the same with 1 site of padding each side of the 4,324 cells named
+       ``u_trl.*``, or of the 26,542 cells of the and-or and mux masters
+     - overflow 20,316 and 20,382, setup -2.11 and -2.02 ns: global placement
+       ignores ``set_placement_padding`` (its movable area, GPL-0018, is
+       1,481,861.948 um2 in all three), so only legalization saw the padding
+
+Repair on the route's parasitics
+--------------------------------
+
+Scratch trials, each on a session that read base-22's routed database from
+disk, repaired on the route's parasitics inside
+``global_route -start_incremental``, legalized and closed with
+``global_route -end_incremental`` (2 threads); each row starts from the row
+above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup at ss after the repair, estimate (ns)
+     - setup after the incremental route (ns)
+     - nets routed again
+     - time
+   * - base-22's global route
+     -
+     - -2.594 (TNS -792)
+     -
+     -
+   * - setup repair by sizing and pin swaps only: 2,146 upsizings (1,754
+       cells), 2,422 cells moved by legalization
+     - -0.93 (TNS -6.5)
+     - -1.15 (TNS -47.6), no overflow
+     - 33,630
+     - 4.4 minutes
+   * - the same again: 522 upsizings, pins swapped on 302 cells
+     - -0.90
+     - -0.92 (TNS -9.8)
+     - 610
+     - 2.4 minutes
+   * - instead of that, every move: 264 buffers, 243 upsizings, 41 clones,
+       12 buffers removed
+     - -0.17 (TNS -0.40)
+     - -0.24 (TNS -1.14), no overflow
+     - 700
+     - 3.3 minutes
+   * - every move once more: 37 buffers, 18 upsizings
+     - -0.22
+     - -0.22 (TNS -0.64)
+     - 53
+     - 1 minute
+
+These figures do not hold. A session that reads the route from disk knows
+only part of the route's usage (its incremental route reported 23.3% usage
+where the whole route had 45.8%), so the nets that it routed again saw an
+emptier grid than the real one. The flow with these rounds (18afb19) showed
+it:
+
+- final-9 (the final revision's tree database of final-8, 4 threads): the
+  sizing round took the estimate from -1.704 to -1.129 ns (3,051 cells
+  resized), its incremental route rerouted 35,495 nets at the whole route's
+  usage (48.4%), and setup on the new route read -3.628 ns, through a
+  nand4_4 whose rerouted net carried 0.495 pF (4.27 ns of slew); hold at ff
+  went from -0.152 to -0.908 ns, through a clock net of a ``u_trl`` gated
+  branch that now carried 0.714 pF. The second round's incremental route
+  left an overflow of 33 and the stage stopped on it.
+- base-23 (base-22's tree database, 8 threads): the sizing round ran for
+  over 30 minutes inside the incremental route's updates (4 minutes in the
+  trial) and was stopped.
+
+A round that routes the whole design again instead (scratch, from base-22's
+route, 2 threads): sizing and pin swaps (1,756 cells resized, the other
+cells locked, 1,205 moved by legalization) read -0.93 ns (TNS -6.3) on the
+old route; a whole new global route needed 66 extra rounds instead of 47 and
+left no overflow (45.8% to 46.1% usage), and setup on its parasitics read
+-2.23 ns (TNS -143) against -2.594 ns (TNS -792): the new route puts its
+detours on other nets. The round took 30 minutes in all.
+
+The global-route stage now runs that round (flow of the commit after
+18afb19): sizing and pin swaps on the route's parasitics, legalization of the
+resized cells only and a whole new route, which must leave no overflow.
+Electrical and hold repair stay with the tree and ECO stages. The loss to
+the detours is not taken back by it; the setup that the route leaves is
+for the ECO stage on the extracted parasitics.
