@@ -137,7 +137,8 @@ groute: $(B)/9_groute.odb
 $(B)/9_groute.sha: flow/groute.tcl flow/route_common.tcl $(COMMON) $(GROUTE_SETTINGS) FORCE
 	$(stamp)
 $(B)/9_groute.odb: $(B)/9_groute.sha $(B)/8_cts.odb
-	FLOW_SETTINGS="$(GROUTE_SETTINGS)" $(OPENROAD) flow/groute.tcl 2>&1 | tee $(B)/9_groute.log
+	GROUTE_PART=route FLOW_SETTINGS="$(GROUTE_SETTINGS)" $(OPENROAD) flow/groute.tcl 2>&1 | tee $(B)/9_groute.log
+	GROUTE_PART=repair FLOW_SETTINGS="$(GROUTE_SETTINGS)" $(OPENROAD) flow/groute.tcl 2>&1 | tee -a $(B)/9_groute.log
 
 # detailed routing
 route: $(B)/10_route.odb

@@ -1,9 +1,19 @@
-# Global routing, repair on its parasitics, and antenna repair.
+# Global routing, repair on its parasitics, and antenna repair, in two OpenROAD sessions (GROUTE_PART):
+# "route" routes the tree database and saves 9_groute_first; "repair" reads it, repairs setup on the
+# route's parasitics, routes the whole design again and saves 9_groute. The repair runs in a session of
+# its own because in the session that routed, every parasitic update of the repair routes the changed nets
+# again in the router's full grid: base-23's and final-10's sizing repairs sat in those updates
+# (GlobalRouter::updateDirtyRoutes) for over 20 minutes, where the same repair in a session that read the
+# route from disk took 5 minutes.
 
 source flow/common.tcl
 source flow/route_common.tcl
 set ::clock_tree_built 1
-open_stage 8_cts
+set part $::env(GROUTE_PART)
+if {$part ni {route repair}} {
+    error "GROUTE_PART must be route or repair, not $part"
+}
+open_stage [expr {$part eq "route" ? "8_cts" : "9_groute_first"}]
 dont_use_cells
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
@@ -31,15 +41,19 @@ proc global_route_whole {report} {
         error "global routing left an overflow of $overflow, see $report"
     }
 }
-global_route_whole $reports/9_groute.congestion.rpt
-estimate_parasitics -global_routing
-report_timing_stage 9_groute_first
+if {$part eq "route"} {
+    global_route_whole $reports/9_groute.congestion.rpt
+    estimate_parasitics -global_routing
+    save_stage 9_groute_first
+    report_timing_stage 9_groute_first
+    exit
+}
 
-# Setup repair on the global route's parasitics, in rounds (flow/settings/groute.tcl). The route's extra
+# Setup repair on the global route's parasitics (flow/settings/groute.tcl). The route's extra
 # rounds detour nets around the congested mux arrays, which the placement estimate cannot see: on
 # base-22's route a two-pin net whose pins lie 425 um apart ran 2,401 um, and setup read -2.594 ns
 # (TNS -792) against -0.48 ns after the tree (runs/base-22-routing.rst). The drivers of those nets were
-# sized for the estimate's loads. Each round repairs on the route's parasitics, legalizes only the new and
+# sized for the estimate's loads. The repair runs on the route's parasitics, legalizes only the new and
 # resized cells, and routes the whole design again: on base-22's route a round of sizing and pin swaps
 # read -0.93 ns on the old route and -2.23 ns (TNS -143) on the new one, whose detours fall on other nets.
 # An incremental route does not hold here: in final-9 the nets that a sizing round routed again
@@ -47,14 +61,13 @@ report_timing_stage 9_groute_first
 # next round's incremental route left an overflow of 33; in run base-4 the incremental updates held the
 # router for 25 minutes. Electrical and hold repair stay with the tree stage and the ECO stage.
 set block [ord::get_db_block]
-set round 0
-foreach sequence $groute_repair_rounds {
-    incr round
+estimate_parasitics -global_routing
+if {[llength $groute_repair_sequence] > 0} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
-    repair_timing -setup -setup_margin $setup_margin -sequence [join $sequence ,] -skip_last_gasp
+    repair_timing -setup -setup_margin $setup_margin -sequence [join $groute_repair_sequence ,] -skip_last_gasp
     set locked {}
     set changed 0
     foreach inst [$block getInsts] {
@@ -71,15 +84,15 @@ foreach sequence $groute_repair_rounds {
             incr changed
         }
     }
-    puts "global-route repair round $round: $changed new or resized cells"
+    puts "global-route repair: $changed new or resized cells"
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
-    global_route_whole $reports/9_groute.round$round.congestion.rpt
+    global_route_whole $reports/9_groute.repair.congestion.rpt
     estimate_parasitics -global_routing
-    report_timing_stage 9_groute_round$round
+    report_timing_stage 9_groute_repair
 }
 
 # Antennas by the technology LEF, with the SRAM inputs counted by the gate area in their LEF copies. The

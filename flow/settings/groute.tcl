@@ -16,12 +16,12 @@ set routing_adjustments {met1 0.45 met2 0.30 met3 0 met4 0}
 # tree repair, 39 minutes at 8 threads), from about 31,000 in its first pass, so it has 200.
 set congestion_iterations 200
 
-# Setup repair on the global route's parasitics (flow/groute.tcl): one round a list entry, each the moves
-# that repair_timing may make, followed by a whole new global route. One round of sizing and pin swaps
-# adds no cell; on base-22's route it took TNS from -792 to -143 ns and WNS from -2.594 to -2.23 ns, and
-# the new route needed 66 extra rounds instead of 47 (30 minutes at 2 threads with the repair). The setup
-# margin comes from flow/settings/repair.tcl.
-set groute_repair_rounds {{sizeup swap}}
+# The moves of the setup repair on the global route's parasitics (flow/groute.tcl), which is followed by
+# a whole new global route; none for no repair. Sizing and pin swaps add no cell; on base-22's route they
+# took TNS from -792 to -143 ns and WNS from -2.594 to -2.23 ns, and the new route needed 66 extra rounds
+# instead of 47 (30 minutes at 2 threads with the repair). The setup margin comes from
+# flow/settings/repair.tcl.
+set groute_repair_sequence {sizeup swap}
 
 # antennas
 # Whether global routing repairs antennas (flow/groute.tcl); the ECO stage's rounds repair them in any case.
