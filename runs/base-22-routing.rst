@@ -178,3 +178,50 @@ resized cells only and a whole new route, which must leave no overflow.
 Electrical and hold repair stay with the tree and ECO stages. The loss to
 the detours is not taken back by it; the setup that the route leaves is
 for the ECO stage on the extracted parasitics.
+
+Detailed routing in saved chunks
+--------------------------------
+
+Base-22's global route (75ed3a4) was routed again at 8 threads by a scratch
+script that makes the route stage's call with ``-droute_end_iter 10`` and
+saves the database (3 hours 24 minutes, on a machine shared with the runs
+above). The router's own counts (DRT-0199) after iterations 0 to 10:
+
+.. code-block:: text
+
+   133,023  87,225  82,958  41,506  24,604  18,581  14,973  12,718  10,555
+   8,996  5,254
+
+The first four equal those of session 11's run (same threads), so the router
+repeats itself at a fixed thread count. Base-15b's route at the same
+iterations: 119,029 to 3,600.
+
+A run of the router on a routed database keeps its wires: final-8's global
+route, routed for two iterations at 4 threads (119,998 and 68,127, 72
+minutes) and saved, began the next run's first iteration at 68,147, in 3
+minutes instead of 30. The route stage therefore runs in chunks of ten
+iterations and saves each chunk that leaves violations (501a9ff), so that a
+stopped run loses at most one chunk.
+
+Base-22's saved route was continued by the route stage of 501a9ff (its
+saved chunk and key placed by hand, 8 threads). Each chunk begins the
+router's schedule again, and the restarted schedule gains little where the
+first run's later iterations gained much: iteration 10 of the first run
+took 8,996 to 5,254 (-42%), while the second chunk's iterations 0 to 7 went
+5,262 three times (under 2 minutes each), then 5,048, 4,736, 4,456, 4,337
+and 4,264 (8 to 9 minutes each), then 4,173 and 4,059 (10 and 16 minutes).
+The chunk took 72 minutes with the router's pin access, removed 23% of its
+violations (5,254 to 4,059), was saved, and the stage began its third chunk,
+which was stopped with the session. The stage's save and continuation
+worked as meant; whether chunks of ten converge on this placement is not
+known yet.
+
+The global routes of base-23 and final-10 (58bb201) went on to the route
+stage at 4 threads each, beside base-22's route at 8 (15 cores); neither
+finished its first chunk before the session's end, so neither saved a
+database:
+
+- base-23: 131,674 violations after iteration 0 (base-22: 133,023 at 8
+  threads).
+- final-10: 119,498 and 70,083 after iterations 0 and 1 (final-8: 119,998
+  and 68,127).

@@ -570,6 +570,46 @@ standard-cell area.
      - not converged
      - 43.3% utilization with the tree
      - base-19-trials.rst
+   * - final-9 (scratch)
+     - final revision (final-8's tree database, flow of 18afb19, 4 threads)
+     - global routing with repair and incremental routes, stopped by the stage on an overflow of 33 after the second round
+     - -1.704 on the first route, -1.129 estimated after the sizing round, -3.628 after its incremental route
+     - -256 (485 endpoints) after the first round
+     - -0.908 after the first round (a rerouted clock net of 0.714 pF)
+     - 33 (second round's incremental route)
+     - not routed
+     - 3,051 cells resized in the first round, 35,495 nets routed again
+     - base-22-routing.rst
+   * - base-23 (scratch)
+     - base-21's tree database (flow of 58bb201, 8 threads; detailed routing at 4)
+     - global routing with the repair in its own session: sizing and pin swaps, whole new route
+     - -2.594 on the first route, -2.227 on the new route
+     - -792 to -143 (1,149 to 495 endpoints)
+     - -0.181 to -0.224 (140 endpoints)
+     - 0 after 47, then 66 extra rounds (46.1% usage)
+     - 131,674 after iteration 0 (4 threads), stopped with the session
+     - 1,756 cells resized, 1,205 moved by legalization
+     - base-22-routing.rst
+   * - final-10 (scratch)
+     - final revision (final-8's tree database, flow of 58bb201, 4 threads)
+     - global routing with the repair in its own session; detailed routing
+     - -1.704 on the first route, -1.149 on the new route
+     - -597 to -56.7 (1,187 to 350 endpoints)
+     - -0.152 to -0.155 (160 endpoints)
+     - 0 after 36, then 24 extra rounds (47.0% usage)
+     - 119,498 and 70,083 after iterations 0 and 1 (4 threads), stopped with the session
+     - 2,473 cells resized
+     - base-22-routing.rst
+   * - base-22 route (scratch)
+     - base-22's global route (75ed3a4); detailed routing at 8 threads
+     - detailed routing: iterations 0 to 10 by a scratch script (the route stage's call with ``-droute_end_iter 10``, 3 h 24 min), saved; continued by the route stage of 501a9ff from that database
+     - -2.594 on global-route parasitics
+     - -792
+     - -0.181
+     - 0
+     - 133,023, 87,225, 82,958, 41,506, 24,604, 18,581, 14,973, 12,718, 10,555, 8,996 and 5,254 after iterations 0 to 10; second chunk (route stage) 5,262, 5,262, 5,262, 5,048, 4,736, 4,456, 4,337, 4,264, 4,173 and 4,059 after its iterations 0 to 9 (72 minutes), saved; third chunk stopped with the session
+     - 43.3% utilization with the tree
+     - base-22-routing.rst
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``
 (here by the whole run of base-7's final layout); later whole runs are held

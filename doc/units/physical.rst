@@ -373,10 +373,13 @@ any overflow. The route's extra rounds detour nets around the congested mux
 arrays of ``u_trl``, which the placement estimate cannot see (run
 ``base-22``: -2.594 ns on the route's parasitics against -0.48 ns after the
 tree), so the stage then sizes cells and swaps pins on the route's
-parasitics, legalizes only the resized cells and routes the whole design
-again (one round; TNS from -792 to -143 ns on base-22's placement, scratch).
-An incremental route of the repaired nets took new detours and left
-overflow (run ``final-9``). Antennas are left to
+parasitics, in a session of its own that reads the first route from its
+database, legalizes only the resized cells and routes the whole design again
+(run ``base-23``: -2.227 ns, TNS from -792 to -143 ns; ``final-10``: -1.704
+to -1.149 ns). An incremental route of the repaired nets took new detours
+and left overflow (run ``final-9``), and in the session that routed, the
+repair's parasitic updates routed the changed nets again in the full grid
+for over 20 minutes. Antennas are left to
 the ECO stage's rounds on the routed wires, since antenna repair at global
 routing detoured the nets that it routed again (run ``base-15b``). The SRAM views carry a gate area
 on every input pin, since the kit's LEF has no antenna figures for them.

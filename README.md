@@ -111,6 +111,27 @@ run to its end. What stands, with the commits that the figures come from:
   rounds (-1.733 ns). The detailed routes of base-22 (8 threads; 41,506 violations
   after iteration 3, against base-15b's 30,143) and final-8 (4 threads;
   64,116 after iteration 2) were stopped unconverged at the session's end.
+- Base-22 to base-23 and final-9 to final-10 (`runs/base-22-routing.rst`,
+  scratch): the loss between the tree's estimate and base-22's global route
+  comes from the route's detours around the congested mux arrays of `u_trl`
+  (a two-pin net with 425 um between its pins ran 2,401 um; 1,141 nets run
+  over twice their half perimeter, `runs/base-22-detours.png`), which the
+  router makes in its extra rounds (-1.21 ns on the first pass, -2.594 ns
+  after them). Global routing with `-critical_nets_percentage 10` gave the
+  same route, with `-use_cugr` an overflow of 100,846, and global placement
+  ignores `set_placement_padding`. A repair on the route's parasitics
+  with incremental routes (18afb19) looked good in a session that read the
+  route from disk but not in the flow (final-9: -1.704 to -3.628 ns, then an
+  overflow of 33). The stage now sizes cells and swaps pins on the route's
+  parasitics in a session of its own, legalizes the resized cells and
+  routes the whole design again (58bb201): base-23 (base-21's tree) -2.594 to
+  -2.227 ns, TNS -792 to -143 ns; final-10 (final-8's tree) -1.704 to -1.149
+  ns, TNS -597 to -56.7 ns, both without overflow. Detailed routing runs in
+  chunks of ten iterations, each saved for the next run (501a9ff); base-22's
+  route reached 5,254 violations after 11 iterations (3 hours 24 minutes at
+  8 threads) and 4,059 after the route stage's second chunk (72 minutes),
+  which was saved. None has converged, and no layout of the current flow
+  has reached the ECO stage or sign-off.
 - ECO stage on base-13's route with the fitted models: repair took setup
   on extracted parasitics from -5.035 to -0.909 ns, but the incremental
   global route of its 24,971 changed nets did not end; the stage now routes
@@ -133,11 +154,9 @@ run to its end. What stands, with the commits that the figures come from:
   of both modes; base-13's finished layout went through it.
   `doc/integration.rst` gives pins, clocks, resets, port budgets, the supply
   feed points, the keep-out and the SRAM caveat.
-- CI: 7,006 s for 9387a09 against its 20-minute aim; global placement's
-  timing-driven rounds take most of it. With the 1.0 ns slew limit
-  (ce58b53) global placement took 47 minutes at 4 threads in base-20
-  (102 minutes for base-16), so CI should be shorter from that commit on; no
-  CI time of it is known yet.
+- CI: 3,424 s for 4500c99 (7,006 s for 9387a09, before the 1.0 ns slew
+  limit of ce58b53) against its 20-minute aim; global placement's
+  timing-driven rounds take most of it.
 
 Every figure below names the run and commit that produced it; the README's
 own commit is the last one that touched it.
@@ -150,7 +169,7 @@ own commit is the last one that touched it.
 | mutants | 85% of all, 70% in control logic | passes: all 30 of 30 caught (2 more proved equivalent), control 19 of 20 caught (1 more proved equivalent); one survivor, est.sv line 965, argued in `tb/README.rst` to change no output and tried with random stimulus, not proved | `--only ...,coverage,mutants` at ee6e0a0 | met |
 | gate-level simulation | every run on the synthesized and final netlists | passes, 24 of 24 items, on the routed netlist of base-13 | whole sign-off run of base-13 (scratch, 511c943) | met |
 | equivalence | synthesized against final netlist | passes, 6 of 6 items, with scan_en = 0, on base-13; `make equiv_frozen` proves 990ba86's synthesized netlist equal to the frozen RTL's | base-13, 511c943; equiv_frozen at 3e10c8e | met |
-| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | base-13 sign-off (routed, no ECO stage, placed on the LEF's wire models): -5.062 ns (1,176 endpoints); base-15b with the fitted models: -0.820 ns after the tree, -1.513 ns on global-route parasitics; base-21: -0.001 ns after placement, -0.48 ns after the tree (placement estimates); base-22 (base-21's tree): -2.594 ns on global-route parasitics | base-13, 511c943; base-15b, 8788cc3 with 677e785; base-21, 3a7fa39; base-22, 75ed3a4 | open |
+| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | base-13 sign-off (routed, no ECO stage, placed on the LEF's wire models): -5.062 ns (1,176 endpoints); base-15b with the fitted models: -0.820 ns after the tree, -1.513 ns on global-route parasitics; base-21: -0.001 ns after placement, -0.48 ns after the tree (placement estimates); base-22 (base-21's tree): -2.594 ns on global-route parasitics; base-23 (the same tree): -2.227 ns (TNS -143) after the global-route repair | base-13, 511c943; base-15b, 8788cc3 with 677e785; base-21, 3a7fa39; base-22, 75ed3a4; base-23, 58bb201 | open |
 | fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | passes at sign-off of base-13 | base-13, 511c943 | met |
 | hold | no miss at any corner | base-13 sign-off: -0.604 ns at ss, -0.343 ns at tt, -0.213 ns at ff (200, 222, 225 endpoints), without the ECO stage's hold repair | base-13, 511c943 | open |
 | size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | `signoff` size passes on base-13 (115,530 synthesized cells) | base-13, 511c943 | passes |
@@ -162,7 +181,7 @@ own commit is the last one that touched it.
 | clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | base-21: `clk` skew 0.763 ns at ss and 0.297 ns at ff against 0.50 and 0.18, latest register 4.411 ns against 3.0 (base-15b: 0.834, 0.296, 4.403); base-13 sign-off: port skew passes, clock-pin slew at tt 513 ps (351 of 14,706 pins) | base-21, 3a7fa39; base-13, 511c943 | open |
 | routing | signals on met1 to met4, clean | base-13: detailed route converged with 0 router violations after iteration 21; sign-off's routing, drc and lvs pass on its layout without the ECO stage; antenna: 187 nets left for the ECO stage's rounds | base-13, 511c943 | met on base-13, antenna open |
 | IR drop | 3% per rail, 4 mW per SRAM | ir passes on base-13 (static, 80 and 78 feed points, 200.6 mW); an estimate, since the SRAMs' power is only what their typical Liberty states | base-13, 511c943 | met as an estimate |
-| final revision | same outline and pins, within 48% | final-8: 45.8% utilization with the tree, setup -0.384 ns after it; final-2: 0 moved pins (LEF's wire models); not routed with the fitted models | final-8, 3a7fa39; final-2, 5268fc4 | open |
+| final revision | same outline and pins, within 48% | final-8: 45.8% utilization with the tree, setup -0.384 ns after it; final-10 (final-8's tree): -1.149 ns (TNS -56.7) on global-route parasitics after the repair there; final-2: 0 moved pins (LEF's wire models); no converged route with the fitted models | final-8, 3a7fa39; final-10, 58bb201; final-2, 5268fc4 | open |
 
 The RTL was frozen at 69b3a9b after the size check of run base-4 (RTL
 35b37ad) failed with 120,960 cells; 69b3a9b takes about 9,700 cells out of the
@@ -190,14 +209,20 @@ Known weaknesses:
   in its place its detailed route began like one from scratch; it was
   stopped after two iterations. The ECO stage's antenna rounds, which now
   take every antenna, have not run on a converged route.
-- Setup on global-route parasitics is 2.1 ns (base-22) and 1.3 ns
-  (final-8) worse than after the tree (0.5 to 0.7 ns on base-15a and
-  base-15b), since routes in the congested patches are longer than the
-  placement estimate, and the flow does not repair timing before the ECO
-  stage; the ECO stage's setup repair keeps its cap of 1,000 rounds, which
-  after the tree had left the design worse than uncapped; a repair on the global route's parasitics with a second
-  global route made the worst path worse (`runs/base-16-trials.rst`). Antenna repair at global routing detoured the nets that it
-  rerouted around congested regions and is off.
+- Setup on global-route parasitics is 1.7 ns (base-23) and 0.8 ns
+  (final-10) worse than after the tree even after the global-route repair,
+  since the router detours nets around the congested mux arrays of `u_trl`
+  and a new route puts its detours on other nets
+  (`runs/base-22-routing.rst`); the rest is left to the ECO stage, whose
+  setup repair keeps its cap of 1,000 rounds, which after the tree had left
+  the design worse than uncapped. Antenna repair at global routing detoured
+  the nets that it rerouted around congested regions and is off.
+- Detailed routing of the current placements does not converge within a
+  session: base-22's route needed 11 iterations (3 hours 24 minutes at 8
+  threads) to reach 5,254 violations. Saved chunks let a later run go on, but
+  each chunk begins the router's schedule again, and the restarted schedule
+  removed 2 to 6% of the violations an iteration where the first run's
+  iteration 10 removed 42%.
 - Global routing of the base converges only just: base-20's and b20c's
   routes ended their 100 extra rounds with 3 and 1 overflow, in round
   patches inside `u_trl` where the wire of the patches' own nets, not their
