@@ -60,7 +60,7 @@ over 200 um longer; most are select lines of mux arrays, driven by the
 placement's gain buffers to 25 to 40 and-or and mux loads
 (``sky130_fd_sc_hd__a22oi_1``, ``a222oi_1``, ``o211ai_1``, ``mux4_2``):
 ``net6597`` (40 loads) has 589 um of half perimeter and 5,989 um of guides.
-``runs/base-22-detours.png`` (drawn by a scratch script from the guides) shows
+``runs/base-22-detours.png`` (drawn by ``scripts/detours.py`` from the guides) shows
 the guides of those 1,141 nets in red over the macros (blue): they fill
 rectangular blocks in ``u_trl`` north-east of the centre and west of it, the
 same places as the first route's overflow in ``runs/base-20-congestion.png``.
