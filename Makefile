@@ -142,7 +142,7 @@ $(B)/9_groute.odb: $(B)/9_groute.sha $(B)/8_cts.odb
 
 # detailed routing
 route: $(B)/10_route.odb
-$(B)/10_route.sha: flow/route.tcl flow/route_common.tcl $(COMMON) $(ROUTE_SETTINGS) FORCE
+$(B)/10_route.sha: flow/route.tcl flow/route_common.tcl scripts/prune_snapshots.sh $(COMMON) $(ROUTE_SETTINGS) FORCE
 	$(stamp)
 $(B)/10_route.odb: $(B)/10_route.sha $(B)/9_groute.odb
 	FLOW_SETTINGS="$(ROUTE_SETTINGS)" $(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/10_route.log
