@@ -149,7 +149,7 @@ $(B)/10_route.odb: $(B)/10_route.sha $(B)/9_groute.odb
 
 # timing ECO on extracted parasitics: repair, legalization of the changed cells, routing of their nets
 eco: $(B)/10_eco.odb
-$(B)/10_eco.sha: flow/eco.tcl flow/extract.tcl flow/route_common.tcl $(COMMON) $(ECO_SETTINGS) FORCE
+$(B)/10_eco.sha: flow/eco.tcl flow/extract.tcl flow/route_common.tcl flow/snapshots.tcl scripts/prune_snapshots.sh $(COMMON) $(ECO_SETTINGS) FORCE
 	$(stamp)
 $(B)/10_eco.odb: $(B)/10_eco.sha $(B)/10_route.odb
 	CORNER=slow STAGE=10_route FLOW_SETTINGS="$(ECO_SETTINGS)" $(OPENROAD) flow/extract.tcl 2>&1 | tee $(B)/10_eco_slow.log

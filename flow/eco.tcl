@@ -1,94 +1,113 @@
 # Timing ECO on the routed database: extracted parasitics at both corners, electrical, setup and hold
 # repair, legalization of the new and resized cells only, and detailed routing of the nets that they
 # touch. Parasitics at global routing are estimates, so the last repair is made here on extracted ones.
+#
+# The detailed route writes a snapshot after each iteration (flow/snapshots.tcl). A run that was stopped in
+# it continues from the newest snapshot with the same routed database, parasitics and stamp, which already
+# holds the repair and the new global route, so the repair is not made again.
 
 source flow/common.tcl
 source flow/route_common.tcl
+source flow/snapshots.tcl
 set ::clock_tree_built 1
-open_stage 10_route
-dont_use_cells
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set key [snapshot_key [list $out/10_route.odb $out/10_route.slow.spef $out/10_route.fast.spef \
+    $out/10_eco.sha]]
+lassign [snapshot_start $out/10_eco.snapshots $key] start run_folder
+if {$start ne ""} {
+    read_timing_libraries
+    read_db $start
+    read_constraints
+    set_layers
+    dont_use_cells
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+} else {
+    open_stage 10_route
+    dont_use_cells
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Parasitics of each corner from its own extraction (flow/extract.tcl, one session per corner).
-foreach corner {slow fast} {
-    read_spef -corner $corner $out/10_route.$corner.spef
-}
-report_timing_stage 10_eco_before
-
-# The state of every cell before the repair, to find what it changed.
-set block [ord::get_db_block]
-array set before {}
-foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-repair_design
-repair_timing -setup -setup_margin $setup_margin -max_iterations $eco_setup_iterations -skip_last_gasp
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
-
-# Only new and resized cells move in legalization.
-set locked {}
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$inst isFixed]} {
-        continue
+    # Parasitics of each corner from its own extraction (flow/extract.tcl, one session per corner).
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out/10_route.$corner.spef
     }
-    if {[info exists before($name)] && [lindex $before($name) 0] eq [$master getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+    report_timing_stage 10_eco_before
+
+    # The state of every cell before the repair, to find what it changed.
+    set block [ord::get_db_block]
+    array set before {}
+    foreach inst [$block getInsts] {
+        set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -max_iterations $eco_setup_iterations -skip_last_gasp
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin
+    set_case_analysis 0 [get_ports scan_en]
+
+    # Only new and resized cells move in legalization.
+    set locked {}
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isFixed]} {
+            continue
         }
-    } else {
-        lappend changed $inst
-    }
-}
-puts "eco: [llength $changed] new or resized cells"
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets whose pins are new, resized or moved lose their wires and are routed again.
-array set nets {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            set nets([$net getName]) $net
+        if {[info exists before($name)] && [lindex $before($name) 0] eq [$master getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            lappend changed $inst
         }
     }
-}
-foreach {name net} [array get nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    puts "eco: [llength $changed] new or resized cells"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
+    check_placement -verbose
+
+    # Nets whose pins are new, resized or moved lose their wires and are routed again.
+    array set nets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {[info exists before($name)] && $before($name) eq $now} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                set nets([$net getName]) $net
+            }
+        }
+    }
+    foreach {name net} [array get nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [array size nets] nets routed again"
+    # The changed nets get guides from a whole global route of the design, and the detailed router routes the
+    # nets that have no wire. The incremental global route that served before did not end: run base-13's ECO
+    # (20,187 nets, on the technology LEF's wire models) sat 13 minutes in its widening rounds, and the same
+    # ECO with the fitted models (24,971 nets) sat in the maze routing of its dirty nets for 35 minutes with
+    # the router's 50 rounds against overflow and for 15 with 5, each until it was stopped. A whole global
+    # route of that ECO's database took about 15 minutes and left overflow. Overflow that the route leaves
+    # goes to the detailed router, whose run must converge.
+    # The layer adjustments are those of global routing (flow/settings/groute.tcl).
+    foreach {layer adjustment} $routing_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -allow_congestion -resistance_aware -congestion_iterations $eco_congestion_iterations
 }
-puts "eco: [array size nets] nets routed again"
-# The changed nets get guides from a whole global route of the design, and the detailed router routes the
-# nets that have no wire. The incremental global route that served before did not end: run base-13's ECO
-# (20,187 nets, on the technology LEF's wire models) sat 13 minutes in its widening rounds, and the same
-# ECO with the fitted models (24,971 nets) sat in the maze routing of its dirty nets for 35 minutes with
-# the router's 50 rounds against overflow and for 15 with 5, each until it was stopped. A whole global
-# route of that ECO's database took about 15 minutes and left overflow. Overflow that the route leaves
-# goes to the detailed router, whose run must converge.
-# The layer adjustments are those of global routing (flow/settings/groute.tcl).
-foreach {layer adjustment} $routing_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -allow_congestion -resistance_aware -congestion_iterations $eco_congestion_iterations
 
 # The routing layers come from set_routing_layers when the stage opens.
-set route_violations [detailed_route_counted -verbose 1 -output_drc $reports/10_eco.drc.rpt]
+set route_violations [snapshot_route $run_folder $route_snapshots_kept -verbose 1 \
+    -output_drc $reports/10_eco.drc.rpt]
 if {$route_violations > 0} {
     error "eco: detailed routing left $route_violations violations, see $reports/10_eco.drc.rpt"
 }
@@ -98,5 +117,6 @@ antenna_rounds $diode_cell $route_antenna_rounds $reports/10_eco.antenna.rpt $re
 global_connect
 check_stage
 save_stage 10_eco
+file delete -force $out/10_eco.snapshots
 
 # Timing after the ECO is measured on the final database by the corner views (flow/corner.tcl).
