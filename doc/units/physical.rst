@@ -384,16 +384,21 @@ the ECO stage's rounds on the routed wires, since antenna repair at global
 routing detoured the nets that it routed again (run ``base-15b``). The SRAM views carry a gate area
 on every input pin, since the kit's LEF has no antenna figures for them.
 
-The route stage runs the detailed router on met1 to met4 until it converges,
-in chunks of ten iterations: after a chunk that leaves violations the routed
-database is saved, and the next chunk, in the same run or a later one,
-routes on from it, so that a stopped run loses at most one chunk. The stage
-stops if a chunk removes less than a tenth of its violations. The ECO stage then extracts both
-corners, repairs slew, capacitance, setup and hold on those parasitics (hold
+The route stage runs the detailed router's whole schedule on met1 to met4 in
+one call, until it converges, and the router writes its database after each
+iteration (a snapshot). A stopped run continues from the newest snapshot that
+was routed from the same global route by the same scripts and settings. The
+router begins its schedule again on a routed database, whose first
+iterations keep the wires and remove little, so the stage no longer stops
+itself every ten iterations as it did before (run ``base-22``: the
+restarted iterations removed 2 to 6% each, where the first run's iteration
+10 removed 42%). The ECO stage then extracts both corners, repairs slew, capacitance, setup and hold on those parasitics (hold
 with ``scan_en`` free, so that shift paths get their buffers too), legalizes
 only the new and resized cells, routes again the nets whose pins changed, and
 runs up to three antenna rounds on the routed wires, each with the other
-cells locked and an incremental route that must converge.
+cells locked and an incremental route that must converge. Its detailed
+route keeps snapshots the same way, and a stopped ECO continues from its
+newest one without repairing again.
 
 Fill and decap cells go in after routing, since the kit's decap cells have
 only the met1 rails. The final stage writes the database, DEF, netlists with
