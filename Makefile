@@ -45,8 +45,8 @@ PLACE_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/synth.tcl $(S)/buffers.
 	$(S)/spread.tcl
 CTS_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/cts.tcl $(S)/repair.tcl
 GROUTE_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/groute.tcl $(S)/repair.tcl
-ROUTE_SETTINGS := $(OPENROAD_SETTINGS) $(S)/route.tcl
-ECO_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/groute.tcl $(S)/route.tcl $(S)/repair.tcl $(S)/eco.tcl \
+ROUTE_SETTINGS := $(OPENROAD_SETTINGS) $(S)/route.tcl $(S)/route_schedule.tcl
+ECO_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/groute.tcl $(S)/route.tcl $(S)/route_schedule.tcl $(S)/repair.tcl $(S)/eco.tcl \
 	$(S)/extraction.tcl
 FINISH_SETTINGS := $(OPENROAD_SETTINGS) $(S)/pdn.tcl $(S)/finish.tcl
 GDS_SETTINGS := $(S)/kit.tcl
@@ -142,19 +142,31 @@ $(B)/9_groute.odb: $(B)/9_groute.sha $(B)/8_cts.odb
 
 # detailed routing
 route: $(B)/10_route.odb
-$(B)/10_route.sha: flow/route.tcl flow/route_common.tcl scripts/prune_snapshots.sh $(COMMON) $(ROUTE_SETTINGS) FORCE
+# A run that continues from a snapshot ends after a few iterations with 10_route.continue, and the stage
+# runs again (flow/snapshots.tcl).
+$(B)/10_route.sha: flow/route.tcl flow/route_common.tcl flow/snapshots.tcl scripts/prune_snapshots.sh $(COMMON) \
+	$(ROUTE_SETTINGS) FORCE
 	$(stamp)
 $(B)/10_route.odb: $(B)/10_route.sha $(B)/9_groute.odb
-	FLOW_SETTINGS="$(ROUTE_SETTINGS)" $(OPENROAD) flow/route.tcl 2>&1 | tee $(B)/10_route.log
+	rm -f $(B)/10_route.continue; : > $(B)/10_route.log; \
+	while :; do \
+	  FLOW_SETTINGS="$(ROUTE_SETTINGS)" $(OPENROAD) flow/route.tcl 2>&1 | tee -a $(B)/10_route.log || exit 1; \
+	  [ -f $(B)/10_route.continue ] || break; rm $(B)/10_route.continue; \
+	done; test -f $@
 
 # timing ECO on extracted parasitics: repair, legalization of the changed cells, routing of their nets
 eco: $(B)/10_eco.odb
-$(B)/10_eco.sha: flow/eco.tcl flow/extract.tcl flow/route_common.tcl flow/snapshots.tcl scripts/prune_snapshots.sh $(COMMON) $(ECO_SETTINGS) FORCE
+$(B)/10_eco.sha: flow/eco.tcl flow/extract.tcl flow/route_common.tcl flow/snapshots.tcl scripts/prune_snapshots.sh \
+	$(COMMON) $(ECO_SETTINGS) FORCE
 	$(stamp)
 $(B)/10_eco.odb: $(B)/10_eco.sha $(B)/10_route.odb
 	CORNER=slow STAGE=10_route FLOW_SETTINGS="$(ECO_SETTINGS)" $(OPENROAD) flow/extract.tcl 2>&1 | tee $(B)/10_eco_slow.log
 	CORNER=fast STAGE=10_route FLOW_SETTINGS="$(ECO_SETTINGS)" $(OPENROAD) flow/extract.tcl 2>&1 | tee $(B)/10_eco_fast.log
-	FLOW_SETTINGS="$(ECO_SETTINGS)" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/10_eco.log
+	rm -f $(B)/10_eco.continue; : > $(B)/10_eco.log; \
+	while :; do \
+	  FLOW_SETTINGS="$(ECO_SETTINGS)" $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(B)/10_eco.log || exit 1; \
+	  [ -f $(B)/10_eco.continue ] || break; rm $(B)/10_eco.continue; \
+	done; test -f $@
 
 # fill, final database, DEF, netlists, SDC and LEF abstract
 F := $(B)/final

@@ -2,17 +2,18 @@
 # repair, legalization of the new and resized cells only, and detailed routing of the nets that they
 # touch. Parasitics at global routing are estimates, so the last repair is made here on extracted ones.
 #
-# The detailed route writes a snapshot after each iteration (flow/snapshots.tcl). A run that was stopped in
-# it continues from the newest snapshot with the same routed database, parasitics and stamp, which already
-# holds the repair and the new global route, so the repair is not made again.
+# The detailed route keeps snapshots (flow/snapshots.tcl). A run that was stopped in it continues from the
+# newest snapshot with the same routed database, parasitics and settings files, which already holds the
+# repair and the new global route, so the repair is not made again; such a run ends after a few
+# iterations with 10_eco.continue, on which the Makefile starts the stage again.
 
 source flow/common.tcl
 source flow/route_common.tcl
 source flow/snapshots.tcl
 set ::clock_tree_built 1
-set key [snapshot_key [list $out/10_route.odb $out/10_route.slow.spef $out/10_route.fast.spef \
-    $out/10_eco.sha]]
-lassign [snapshot_start $out/10_eco.snapshots $key] start run_folder
+set key [snapshot_key [concat [list $out/10_route.odb $out/10_route.slow.spef $out/10_route.fast.spef] \
+    $settings_files]]
+lassign [snapshot_start $out/10_eco.snapshots $key] start run_folder next
 if {$start ne ""} {
     read_timing_libraries
     read_db $start
@@ -106,8 +107,13 @@ if {$start ne ""} {
 }
 
 # The routing layers come from set_routing_layers when the stage opens.
-set route_violations [snapshot_route $run_folder $route_snapshots_kept -verbose 1 \
-    -output_drc $reports/10_eco.drc.rpt]
+lassign [snapshot_route $run_folder $route_snapshots_kept $next $route_resume_iterations -verbose 1 \
+    -output_drc $reports/10_eco.drc.rpt] route_violations finished
+if {!$finished} {
+    close [open $out/10_eco.continue w]
+    puts "eco: $route_violations violations, continued in the stage's next run"
+    exit
+}
 if {$route_violations > 0} {
     error "eco: detailed routing left $route_violations violations, see $reports/10_eco.drc.rpt"
 }

@@ -8,3 +8,7 @@ set route_drc_report_step 4
 # The router writes its database after each iteration (flow/route.tcl); this many of the newest are kept
 # while it runs, the newest of which may still be being written.
 set route_snapshots_kept 2
+# A run that continues from a snapshot makes this many iterations of the router's schedule, then writes
+# its snapshot and ends, and the stage runs again (flow/snapshots.tcl). Each run first reads the
+# database and checks pin access again (about 5 minutes on the base at 14 threads).
+set route_resume_iterations 6
