@@ -4,8 +4,8 @@
 #
 # The detailed route keeps snapshots (flow/snapshots.tcl). A run that was stopped in it continues from the
 # newest snapshot with the same routed database, parasitics and settings files, which already holds the
-# repair and the new global route, so the repair is not made again; such a run ends after a few
-# iterations with 10_eco.continue, on which the Makefile starts the stage again.
+# repair and the new global route, so the repair is not made again; such a run ends after
+# route_resume_minutes with 10_eco.continue, on which the Makefile starts the stage again.
 
 source flow/common.tcl
 source flow/route_common.tcl
@@ -107,7 +107,7 @@ if {$start ne ""} {
 }
 
 # The routing layers come from set_routing_layers when the stage opens.
-lassign [snapshot_route $run_folder $route_snapshots_kept $next $route_resume_iterations -verbose 1 \
+lassign [snapshot_route $run_folder $route_snapshots_kept $next $route_resume_minutes -verbose 1 \
     -output_drc $reports/10_eco.drc.rpt] route_violations finished
 if {!$finished} {
     close [open $out/10_eco.continue w]

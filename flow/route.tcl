@@ -3,16 +3,18 @@
 # incremental route instead of a full one (flow/eco.tcl).
 #
 # The router keeps snapshots, and a stopped run continues from the newest one with the same global route
-# and settings files (flow/snapshots.tcl). A run from a snapshot makes route_resume_iterations iterations
-# of the router's schedule and ends with a new snapshot and the file 10_route.continue, on which the
-# Makefile starts the stage again.
+# and the same settings files that decide the router's result: the kit, the layers and the router's
+# schedule (flow/snapshots.tcl). A run from a snapshot steps through the router's schedule for
+# route_resume_minutes and ends with a new snapshot and the file 10_route.continue, on which the Makefile
+# starts the stage again.
 
 source flow/common.tcl
 source flow/route_common.tcl
 source flow/snapshots.tcl
 set ::clock_tree_built 1
 
-set key [snapshot_key [concat [list $out/9_groute.odb] $settings_files]]
+set key [snapshot_key [list $out/9_groute.odb flow/settings/kit.tcl flow/settings/layers.tcl \
+    flow/settings/route_schedule.tcl]]
 lassign [snapshot_start $out/10_route.snapshots $key] start run_folder next
 if {$start ne ""} {
     read_timing_libraries
@@ -27,7 +29,7 @@ dont_use_cells
 # The routing layers come from set_routing_layers when the stage opens. The router also writes its
 # violations every route_drc_report_step iterations (10_route.drc.rpt-N.rpt), to show where the last
 # ones lie.
-lassign [snapshot_route $run_folder $route_snapshots_kept $next $route_resume_iterations -verbose 1 \
+lassign [snapshot_route $run_folder $route_snapshots_kept $next $route_resume_minutes -verbose 1 \
     -output_drc $reports/10_route.drc.rpt -drc_report_iter_step $route_drc_report_step] \
     route_violations finished
 if {!$finished} {

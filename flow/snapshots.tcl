@@ -13,13 +13,15 @@
 # From a snapshot after iteration N the run goes on with iteration N + 1 of the same schedule
 # (route_schedule, flow/settings/route_schedule.tcl), one iteration at a time (drt::step_dr). A new call of
 # detailed_route would begin the schedule again, and on base-22's route the restarted iterations 3 to 9
-# removed 1 to 3% of the violations each (6 to 9 minutes apiece at 7 to 11 cores), where its
-# iterations 10 and 11 removed 18% and 15%. The router's state is written to the database only when its steps end
-# (drt::step_end), and a second router started in the same session kept the first one's violations (on
-# a test block its count doubled, from 361 to 722, and then stalled), so a run from a snapshot makes
-# route_resume_iterations iterations, writes its snapshot and ends; the Makefile starts the stage again
-# until it has converged. Single steps lack the router's own growth of the clip size where its workers
-# give up, which the full schedule has.
+# removed 1 to 4% of the violations each (6 to 16 minutes apiece at 7 to 11 cores), where its iterations 10
+# to 12 removed 18%, 15% and 20%. The router's state is written to the database only when its steps end
+# (drt::step_end), and a second router started in the same session kept the first one's violations (on a
+# test block its count doubled, from 361 to 722, and then stalled), so a run from a snapshot steps for
+# route_resume_minutes, writes its snapshot and ends; the Makefile starts the stage again until it has
+# converged. Each such run reads the database and checks pin access again (about 5 minutes on the base at 14
+# threads), and its first step checks the routed database. Single steps lack the growth of the clip size
+# that the router adds between its own iterations (read from this build: up to 18 more, after iterations in
+# which a worker raised a flag).
 
 # The hashes of the files that decide a stage's snapshots.
 proc snapshot_key {files} {
@@ -118,10 +120,10 @@ proc snapshot_strategy {iteration} {
 
 # Routes the open database and returns {violations finished}. With next 0 the whole schedule runs in one
 # call (detailed_route_counted, flow/route_common.tcl, with args) and snapshots go to run_folder, of
-# which the newest kept are kept. With next > 0 the schedule goes on from that iteration for up to
-# iterations iterations; finished is 0 when it stopped with violations before the schedule's end, and
-# the database is then in run_folder's snapshot, for the stage's next run.
-proc snapshot_route {run_folder kept next iterations args} {
+# which the newest kept are kept. With next > 0 the schedule goes on from that iteration until an
+# iteration ends after minutes minutes; finished is 0 when it stopped with violations before the
+# schedule's end, and the database is then in run_folder's snapshot, for the stage's next run.
+proc snapshot_route {run_folder kept next minutes args} {
     global route_schedule
     set history [file dirname $run_folder]/history.txt
     if {$next == 0} {
@@ -147,7 +149,8 @@ proc snapshot_route {run_folder kept next iterations args} {
     set counts [list $violations]
     puts "snapshots: $violations violations on the snapshot"
     set iteration $next
-    while {$violations > 0 && $iteration < $length && $iteration < $next + $iterations} {
+    set stop [expr {[clock seconds] + 60 * $minutes}]
+    while {$violations > 0 && $iteration < $length && ($iteration == $next || [clock seconds] < $stop)} {
         drt::step_dr {*}[snapshot_strategy $iteration]
         set violations [drt::detailed_route_num_drvs]
         lappend counts $violations
