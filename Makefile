@@ -302,6 +302,13 @@ final_outline: $(F)/demod.odb $(FINAL_BUILD)/flow/final/demod.odb
 	python3 scripts/compare_outline.py $(FINAL)/outline.base.txt $(FINAL)/outline.final.txt \
 		$(FINAL)/compare_outline.rst
 
+# The route and ECO stages' snapshots on a small test block (tests/cases/route_snapshots/run.sh): a run
+# from a snapshot goes on with the router's schedule and converges, a truncated snapshot and a new key are
+# not continued from.
+.PHONY: route_snapshots_test
+route_snapshots_test:
+	THREADS=$(THREADS) tests/cases/route_snapshots/run.sh
+
 # The comparison must pass on equal dumps and fail on each planted difference (tests/cases/compare_outline).
 compare_outline_test:
 	python3 scripts/compare_outline.py tests/cases/compare_outline/base.txt tests/cases/compare_outline/base.txt >/dev/null
