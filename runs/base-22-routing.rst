@@ -225,3 +225,119 @@ database:
   threads).
 - final-10: 119,498 and 70,083 after iterations 0 and 1 (final-8: 119,998
   and 68,127).
+
+Snapshots and the router's schedule
+-----------------------------------
+
+The router writes its database after each iteration into the folder of
+``detailed_route_debug -snapshot_dir`` (``drt_iterN.odb``), but only with
+``set_debug_level DRT snapshot 1``: a run on base-22's saved route with the
+folder alone wrote nothing after two iterations, with the debug level it
+wrote ``drt_iter0.odb`` and ``drt_iter1.odb`` (223 MB each). A snapshot
+changes nothing in the run: a test block of 2,643 cells (a registered 32 x 32
+multiply-accumulate, 200 x 200 um, scratch) routed with and without
+snapshots gave the same count after every one of its 45 iterations. The
+route stage therefore runs the router's whole schedule in one call and
+continues a stopped run from the newest snapshot (138f18a).
+
+Base-22's saved route (4,059 violations after the second chunk) was routed
+on in one uninterrupted call from its saved database (scratch, 14 threads on
+7 and then 11 cores, beside base-23's route):
+
+.. code-block:: text
+
+   iterations 0-2    4,063   4,063   4,063        (1 minute, 1 minute, 11 s)
+   iterations 3-9    3,965   3,928   3,886   3,766   3,689   3,562   3,475
+                     (8.6, 9.2, 6.2, 7.6, 7.4, 10.9, 15.6 minutes)
+   iterations 10-12  2,848   2,421   1,929        (22.6, 26.8, 43.7 minutes)
+
+The router's schedule was read from this OpenROAD: ``drt::strategy(shape
+cost, marker cost)`` builds it, and gdb called it in a live process
+(``scripts/router_schedule.sh``, which writes
+``flow/settings/route_schedule.tcl``); a breakpoint on it in a run of the
+test block showed the costs 8 and 32. It has 65 entries. Iterations 0 to 2
+rip up every net (three maze rounds); 3 to 9 rip up only around violations
+with a marker cost of 32 and a fixed-shape cost of 16; 10 to 16 double the
+DRC cost to 16 and raise the fixed-shape cost to 24 and 32; later entries
+raise the costs to 512 and the maze rounds to 64, with rip-up-all and
+near-violation iterations between. A new call begins this schedule again,
+which is why the restarted iterations 3 to 9 above removed 1 to 4% each and
+iterations 10 to 12 removed 18%, 15% and 20%. The router runs its
+rip-up-all iterations incrementally (mode 3) when the database already has
+routed nets (read from the code of ``FlexDR::main`` in this build), which
+is why a call on a routed database keeps its wires.
+
+A run from a snapshot now goes on with the schedule where the snapshot left
+it (18d74f2, f53c5e1): ``detailed_route -single_step_dr``, one step of
+iteration 0 in mode 3 to check the routed database (the router counts no
+violation before its first iteration, and an iteration that rips up only
+around violations does nothing without them), then ``drt::step_dr`` with
+each later entry, until an iteration ends after ``route_resume_minutes``;
+``drt::step_end`` writes the router's state to the database, which is saved
+as the next snapshot, and the Makefile starts the stage again. A second
+router started in the same session kept the first one's violations (the
+test block's count doubled from 361 to 722 at the check and then stalled
+at 361), so each run ends after its snapshot. On the test block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - continuation
+     - violations
+     - converged
+   * - global route
+     - one uninterrupted call
+     - 1,049 after iteration 3; 689 451 277 234 ...
+     - after iteration 44
+   * - snapshot after iteration 3 (1,049)
+     - steps in sessions of six iterations each
+     - check 1,049; 707 489 361 263 217 176; check 175; 128 83 61 ...
+     - after iteration 42 of the schedule
+   * - the same
+     - first step in mode 1 (rip up all) instead of 3
+     - check 4,317
+     - not run on
+   * - database after iteration 6 of the steps (361)
+     - one new call, schedule from its start
+     - 361 361 361 276 177 133 105 ...
+     - after the new call's iteration 41
+   * - the same
+     - steps in one session
+     - check 361; 264 212 159 120 87 ...
+     - after iteration 42 of the schedule (36 steps)
+
+On the test block the stepped continuation saved only six iterations
+against a new call; on base-22 the restarted iterations 3 to 9 cost about
+an hour for 14% of the violations.
+
+On base-22, the check step on the snapshot after iteration 12 counted 1,929
+violations, as the snapshot had, and the step of iteration 13 left 1,724
+(scratch, 4 threads, 43 minutes with the reading, pin access and check);
+the uninterrupted run's own iteration 13 left 1,638 at 14 threads (61
+minutes on 11 shared cores). The two differ in thread count, and the
+stepped run lacks the router's growth of the clip size between iterations,
+so the difference is not attributed. The uninterrupted run was in its
+iteration 14 when the session ended; its newest snapshot is the one after
+iteration 13.
+
+Base-23 and final-10 with snapshots
+-----------------------------------
+
+Base-23's global route (58bb201) was routed from scratch by the route stage
+of 138f18a (8 threads, on 4 cores for the first two hours, then on 11
+shared ones), and final-10's by that of 18d74f2 (6 threads at a lower
+priority on the cores that the other runs left):
+
+.. code-block:: text
+
+   base-23   131,674  84,908  81,509  40,437  26,223  19,458  15,319  12,923  10,723
+             (iterations 0 to 8; base-22 at the same iterations: 133,023 ... 10,555)
+   final-10  119,498  70,083  (iterations 0 and 1)
+
+Both were in their next iteration when the session ended, with snapshots
+after iterations 8 and 1. Their keys have the formats of 138f18a and
+18d74f2, not that of f53c5e1 (global route, kit, layers and schedule), so a
+later run of the current stage starts both again unless the key files are
+rewritten.
+

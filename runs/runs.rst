@@ -610,6 +610,36 @@ standard-cell area.
      - 133,023, 87,225, 82,958, 41,506, 24,604, 18,581, 14,973, 12,718, 10,555, 8,996 and 5,254 after iterations 0 to 10; second chunk (route stage) 5,262, 5,262, 5,262, 5,048, 4,736, 4,456, 4,337, 4,264, 4,173 and 4,059 after its iterations 0 to 9 (72 minutes), saved; third chunk stopped with the session
      - 43.3% utilization with the tree
      - base-22-routing.rst
+   * - base-22 route, one call (scratch)
+     - base-22's saved route (4,059 after the second chunk); one uninterrupted router call with snapshots (138f18a's way), 14 threads on 7 then 11 cores
+     - detailed routing, stopped in iteration 14 at the session's end; snapshot after iteration 13 kept
+     - -2.594 on global-route parasitics
+     - -792
+     - -0.181
+     - 0
+     - 4,063 three times, 3,965, 3,928, 3,886, 3,766, 3,689, 3,562, 3,475, 2,848, 2,421, 1,929 and 1,638 after iterations 0 to 13 (iterations 10 to 13: 23, 27, 44 and 61 minutes); a stepped run of iteration 13 from the snapshot after 12 (4 threads): check 1,929, then 1,724
+     - 43.3% utilization with the tree
+     - base-22-routing.rst
+   * - base-23 route (138f18a)
+     - base-23's global route (58bb201); route stage of 138f18a from scratch, 8 threads
+     - detailed routing, stopped in iteration 9 at the session's end; snapshot after iteration 8 kept
+     - -2.227 on global-route parasitics
+     - -143
+     - -0.224
+     - 0
+     - 131,674, 84,908, 81,509, 40,437, 26,223, 19,458, 15,319, 12,923 and 10,723 after iterations 0 to 8
+     - 43.3% utilization with the tree
+     - base-22-routing.rst
+   * - final-10 route (18d74f2)
+     - final revision, final-10's global route (58bb201); route stage of 18d74f2 from scratch, 6 threads at low priority
+     - detailed routing, stopped in iteration 2 at the session's end; snapshot after iteration 1 kept
+     - -1.149 on global-route parasitics
+     - -56.7
+     - -0.155
+     - 0
+     - 119,498 and 70,083 after iterations 0 and 1
+     - 45.8% utilization with the tree
+     - base-22-routing.rst
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``
 (here by the whole run of base-7's final layout); later whole runs are held

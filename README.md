@@ -126,12 +126,25 @@ run to its end. What stands, with the commits that the figures come from:
   parasitics in a session of its own, legalizes the resized cells and
   routes the whole design again (58bb201): base-23 (base-21's tree) -2.594 to
   -2.227 ns, TNS -792 to -143 ns; final-10 (final-8's tree) -1.704 to -1.149
-  ns, TNS -597 to -56.7 ns, both without overflow. Detailed routing runs in
-  chunks of ten iterations, each saved for the next run (501a9ff); base-22's
-  route reached 5,254 violations after 11 iterations (3 hours 24 minutes at
-  8 threads) and 4,059 after the route stage's second chunk (72 minutes),
-  which was saved. None has converged, and no layout of the current flow
-  has reached the ECO stage or sign-off.
+  ns, TNS -597 to -56.7 ns, both without overflow. Base-22's route reached
+  5,254 violations after 11 iterations (3 hours 24 minutes at 8 threads)
+  and 4,059 after a second run of ten iterations (501a9ff's chunks).
+- Detailed routing in snapshots (138f18a to f53c5e1,
+  `runs/base-22-routing.rst`): the router writes its database after each
+  iteration, and the route and ECO stages run its whole schedule in one
+  call. A new call begins the router's schedule again (on base-22's route
+  its restarted iterations 3 to 9 removed 1 to 4% each, about an hour in
+  all, where iterations 10 to 12 removed 18%, 15% and 20%), so a run from a
+  snapshot steps through the rest of the schedule, which was read from this
+  OpenROAD (`scripts/router_schedule.sh`), for an hour, saves a snapshot,
+  and the Makefile starts it again. `make route_snapshots_test` runs this on
+  a 2,600-cell block. Base-22's route, routed on in one call, went from
+  4,063 to 1,638 violations after 14 iterations (iterations 10 to 13 took
+  23 to 61 minutes each); base-23's route (8 threads) reached 10,723 after
+  iteration 8 and final-10's (6 threads, low priority) 70,083 after
+  iteration 1. None has converged; all three were stopped with snapshots
+  kept, and no layout of the current flow has reached the ECO stage or
+  sign-off.
 - ECO stage on base-13's route with the fitted models: repair took setup
   on extracted parasitics from -5.035 to -0.909 ns, but the incremental
   global route of its 24,971 changed nets did not end; the stage now routes
@@ -219,10 +232,15 @@ Known weaknesses:
   the nets that it rerouted around congested regions and is off.
 - Detailed routing of the current placements does not converge within a
   session: base-22's route needed 11 iterations (3 hours 24 minutes at 8
-  threads) to reach 5,254 violations. Saved chunks let a later run go on, but
-  each chunk begins the router's schedule again, and the restarted schedule
-  removed 2 to 6% of the violations an iteration where the first run's
-  iteration 10 removed 42%.
+  threads) to reach 5,254 violations, and its late iterations take 23 to 61
+  minutes each, most of it in a few workers in `u_trl`'s densest pin area
+  (x 1,500 to 1,850 um, y 1,400 to 1,700 um, met1 shorts and spacing), with
+  about 2 to 4 of 11 cores busy. A run from a snapshot continues the
+  router's schedule in single steps, which lack the router's growth of the
+  clip size between iterations; one stepped iteration left 1,724 where the
+  uninterrupted run's left 1,638 (different thread counts). Each stepped
+  run reads the database and checks pin access again (about 5 minutes),
+  and a snapshot (223 MB) is kept for each run.
 - Global routing of the base converges only just: base-20's and b20c's
   routes ended their 100 extra rounds with 3 and 1 overflow, in round
   patches inside `u_trl` where the wire of the patches' own nets, not their
@@ -289,6 +307,8 @@ The tools come installed on the build machine: `signoff` (the project's
 sign-off command, required), Yosys with `read_slang`, OpenROAD, Verilator 5,
 Icarus Verilog, Python 3 with NumPy, and the sky130A PDK with
 sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
+`scripts/router_schedule.sh`, which rewrites
+`flow/settings/route_schedule.tcl` for another OpenROAD, also needs gdb.
 
 | command | what it does |
 | --- | --- |
@@ -301,6 +321,7 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | `make equiv_frozen` | synthesizes the frozen RTL (69b3a9b) from its archive in `build/frozen-69b3a9b/` and proves the current synthesized netlist equal to it with `scripts/equiv_netlists.sh` (`doc/units/trl.rst`) |
 | `make final_src`, `make final_synth`, `make final_unit` | the final revision: the base sources copied to `build/final/src` with `eco/final.patch` applied (no fuzz or offset allowed), its design description for `signoff/demod_final.toml`, its synthesis, and the unit benches of its new logic (`eco/README.rst`) |
 | `make final_flow`, `make final_check`, `make final_outline` | the final revision's layout and hand-off views in `build/final/build/flow/` by the copied flow and Makefile, in the base's outline, macro places and pins; its reset, scan, floorplan and clock checks; and its outline, rows, keep-out, macros and every pin shape against the base's final database (`scripts/compare_outline.py`, report in `build/final/compare_outline.rst`) |
+| `make route_snapshots_test` | the route and ECO stages' snapshots on a 2,600-cell block in `build/route_snapshots/`: a capped run, one-step runs that go on with the router's schedule, convergence, a truncated snapshot and a new key (`tests/cases/route_snapshots/run.sh`, a few minutes) |
 | `make compare_outline_test` | the comparison on the cases of `tests/cases/compare_outline`: equal dumps pass, a moved pin and a taller die fail |
 | `python3 -m tests.model` | the model's self-tests |
 | `python3 scripts/make_cases.py` | rewrites `tests/cases/` from the model |
