@@ -332,11 +332,11 @@ priority on the cores that the other runs left):
 .. code-block:: text
 
    base-23   131,674  84,908  81,509  40,437  26,223  19,458  15,319  12,923  10,723
-             (iterations 0 to 8; base-22 at the same iterations: 133,023 ... 10,555)
-   final-10  119,498  70,083  (iterations 0 and 1)
+             9,165 (iterations 0 to 9; base-22 at the same iterations: 133,023 ... 8,996)
+   final-10  119,498  70,083  66,726  (iterations 0 to 2)
 
-Both were in their next iteration when the session ended, with snapshots
-after iterations 8 and 1. Their keys have the formats of 138f18a and
+Both were stopped in their next iteration when the session ended, with
+snapshots after iterations 9 and 2. Their keys have the formats of 138f18a and
 18d74f2, not that of f53c5e1 (global route, kit, layers and schedule), so a
 later run of the current stage starts both again unless the key files are
 rewritten.

@@ -622,22 +622,22 @@ standard-cell area.
      - base-22-routing.rst
    * - base-23 route (138f18a)
      - base-23's global route (58bb201); route stage of 138f18a from scratch, 8 threads
-     - detailed routing, stopped in iteration 9 at the session's end; snapshot after iteration 8 kept
+     - detailed routing, stopped in iteration 10 at the session's end; snapshot after iteration 9 kept
      - -2.227 on global-route parasitics
      - -143
      - -0.224
      - 0
-     - 131,674, 84,908, 81,509, 40,437, 26,223, 19,458, 15,319, 12,923 and 10,723 after iterations 0 to 8
+     - 131,674, 84,908, 81,509, 40,437, 26,223, 19,458, 15,319, 12,923, 10,723 and 9,165 after iterations 0 to 9
      - 43.3% utilization with the tree
      - base-22-routing.rst
    * - final-10 route (18d74f2)
      - final revision, final-10's global route (58bb201); route stage of 18d74f2 from scratch, 6 threads at low priority
-     - detailed routing, stopped in iteration 2 at the session's end; snapshot after iteration 1 kept
+     - detailed routing, stopped in iteration 3 at the session's end; snapshot after iteration 2 kept
      - -1.149 on global-route parasitics
      - -56.7
      - -0.155
      - 0
-     - 119,498 and 70,083 after iterations 0 and 1
+     - 119,498, 70,083 and 66,726 after iterations 0 to 2
      - 45.8% utilization with the tree
      - base-22-routing.rst
 

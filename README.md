@@ -140,9 +140,9 @@ run to its end. What stands, with the commits that the figures come from:
   and the Makefile starts it again. `make route_snapshots_test` runs this on
   a 2,600-cell block. Base-22's route, routed on in one call, went from
   4,063 to 1,638 violations after 14 iterations (iterations 10 to 13 took
-  23 to 61 minutes each); base-23's route (8 threads) reached 10,723 after
-  iteration 8 and final-10's (6 threads, low priority) 70,083 after
-  iteration 1. None has converged; all three were stopped with snapshots
+  23 to 61 minutes each); base-23's route (8 threads) reached 9,165 after
+  iteration 9 and final-10's (6 threads, low priority) 66,726 after
+  iteration 2. None has converged; all three were stopped with snapshots
   kept, and no layout of the current flow has reached the ECO stage or
   sign-off.
 - ECO stage on base-13's route with the fitted models: repair took setup
