@@ -20,10 +20,16 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAMs have a typical view only, so their own delays and checks take 10% each way.
+# The SRAMs have a typical view only, so their delays and their setup and hold checks take 10% each way.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
-# The SRAMs have a typical view only, so their own delays and checks take 10% each way.
+# The SRAMs have a typical view only, so their delays and their setup and hold checks take 10% each way.
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
+# The late figure lengthens the SRAMs' setup times (0.103 ns) by 10% and the early one raises their hold times
+# (-0.056 ns) by 10% of their size.
+set_timing_derate -early 0.90 -cell_check [get_lib_cells */sky130_sram_*]
+# The late figure lengthens the SRAMs' setup times (0.103 ns) by 10% and the early one raises their hold times
+# (-0.056 ns) by 10% of their size.
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */sky130_sram_*]
 
 # electrical
 # Every pin is held to 1.0 ns, two thirds of the standard cells' 1.5 ns. The SRAM views' 0.04 ns limit on

@@ -538,9 +538,11 @@ module est #(
   logic        fw_take;
   logic [1:0]  fw_pending;
 
+  // A core reset clears busy at any moment, so the write enable is built only
+  // from terms that the reset clears and can never start a write.
   assign fw_take    = fw_req & ~busy & (fw_pending == 2'b00);
   assign gram_cs    = busy ? (issue & issue_read) : fw_take;
-  assign gram_we    = ~busy & fw_write;
+  assign gram_we    = fw_take & fw_write;
   assign gram_addr  = busy ? issue_address : fw_addr;
   assign gram_wdata = fw_wdata;
   assign fw_ack     = fw_pending[1];

@@ -35,6 +35,7 @@ module mf (
 
   // cache load sequence
   logic       load_active;
+  logic       load_clear;
   logic [7:0] load_addr;
   logic [7:0] next_addr;
 
@@ -52,16 +53,24 @@ module mf (
     end
   end
 
+  // load_clear is the inverse of load_active from the first clock edge after
+  // a reset on, but is cleared by the reset, so that the memory's write
+  // enable has no term that a reset raises.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_active <= 1'b0;
+      load_clear  <= 1'b0;
       load_addr   <= 8'd0;
     end else if (cache_load) begin
       load_active <= 1'b1;
+      load_clear  <= 1'b0;
       load_addr   <= 8'd0;
     end else if (load_active) begin
       load_active <= load_addr != 8'hC1;
+      load_clear  <= load_addr == 8'hC1;
       load_addr   <= next_addr;
+    end else begin
+      load_clear  <= 1'b1;
     end
   end
 
@@ -75,13 +84,13 @@ module mf (
 
   // A firmware request that meets the cache load waits for its end. The
   // register block holds the request's payload until fw_ack.
-  assign fw_serve = (fw_req | fw_waiting) & ~load_active;
+  assign fw_serve = (fw_req | fw_waiting) & load_clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fw_waiting <= 1'b0;
     end else begin
-      fw_waiting <= (fw_req | fw_waiting) & load_active;
+      fw_waiting <= (fw_req | fw_waiting) & ~load_clear;
     end
   end
 

@@ -44,7 +44,9 @@ module seq (
   // after a packet that no word follows.
   localparam logic [3:0] DRAIN_SLOTS = 4'd15;
 
-  // enable and table cache
+  // Enable and table cache. ENABLE set again while a packet is still held
+  // keeps the cache, because mf, bmp and trl read it in every slot and the
+  // tables cannot be written unless the block is idle.
   logic enable_delayed;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -54,7 +56,7 @@ module seq (
       run            <= 1'b0;
     end else begin
       enable_delayed <= enable;
-      cache_load     <= enable & ~enable_delayed;
+      cache_load     <= enable & ~enable_delayed & idle;
       run            <= enable & enable_delayed & ~cache_load & cache_ready;
     end
   end

@@ -38,4 +38,6 @@ module sram_256x32 (
     end
   end
 
+  write_selected: assert property (@(posedge clk) ~we | cs);
+
 endmodule
