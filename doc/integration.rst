@@ -212,9 +212,10 @@ SRAM model caveat
 -----------------
 
 The seven SRAMs (sky130_sram_macros) have a typical Liberty view only, which
-every corner reads. The constraints derate their arcs by 10% each way
-(``set_timing_derate`` on the SRAM cells), so timing through them at ss and
-ff, in the block and in its views, is an estimate. Their clock-to-output and
+every corner reads. The constraints derate their arcs and their setup and
+hold checks by 10% each way (``set_timing_derate -cell_delay`` and
+``-cell_check`` on the SRAM cells), so timing through them at ss and ff, in
+the block and in its views, is an estimate. Their clock-to-output and
 setup at the real slow and fast corners are unknown.
 
 Differences between the revisions

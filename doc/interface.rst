@@ -304,8 +304,12 @@ and ``IRQ_STATUS`` are cleared by a core reset.
 buffer holds no packet word, the estimator is idle, the datapath and the
 traceback have finished, and the decision FIFO is empty. ``STATUS.RUN`` is high
 when ``ENABLE`` is set and the table cache has been loaded. Setting ``ENABLE``
-starts the cache load, which takes fewer than 512 cycles. ``ENABLE`` takes effect
-on its own, with no other register needed.
+while ``IDLE`` is high starts the cache load, which takes fewer than 512
+cycles. Setting it while ``IDLE`` is low keeps the cache, so the packets still
+held are decoded as usual, and ``RUN`` rises a few ``clk`` cycles after the
+core takes the write. The tables cannot have changed in that case, because the table
+window is closed until ``IDLE`` is high. ``ENABLE`` takes effect on its own,
+with no other register needed.
 
 A table or Gram window access while ``ENABLE`` is set or ``IDLE`` is low gets an
 ERROR response and changes nothing. Firmware clears ``ENABLE``, waits for

@@ -167,7 +167,7 @@ waiting access whose answer had already left the core can still end with
 OKAY, and then its read data are right and its write was done. A write that
 ends with ERROR in this race may or may not have been done, because the core
 can finish it just before the reset. A table or Gram word written that way
-keeps whichever value it got. The registers, counters and ``IRQ_STATUS`` are
+keeps whichever value it got, and no other table or Gram word changes. The registers, counters and ``IRQ_STATUS`` are
 cleared, and ``irq`` falls within four ``hclk`` cycles.
 
 While ``hresetn`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and

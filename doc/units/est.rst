@@ -289,6 +289,10 @@ Control
      - one Gram access, ``fw_ack`` two cycles later with ``fw_rdata`` for a
        read; ``fw_req`` can be a pulse or be held until ``fw_ack``
 
+The Gram memory keeps its words across a core reset, which clears ``busy`` in
+any cycle. Its write enable is ``fw_take & fw_write``, so the reset can end
+an access but never start a write.
+
 ``EST_CYCLES`` counts from the ``start`` cycle to the ``done`` cycle and
 saturates at 65,535. Every shadow tap is written 8 times, once a sweep.
 

@@ -161,6 +161,13 @@ the request, and the write lands in the memory after the load. A request in
 the ``cache_load`` cycle itself is served at once, ahead of every read of
 the load, so a write there does reach the cache.
 
+The table memory keeps its words across a core reset, which can come in any
+cycle. Its write enable is therefore built only from terms that the reset
+clears, so the reset can end an access but never start a write. The service
+condition takes ``load_clear``, a flop that equals ``~load_active`` from the
+first clock edge after the reset on and is cleared by the reset, instead of
+``~load_active``, which the reset raises.
+
 Clock gates and checks
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -209,7 +209,11 @@ word is discarded until the next framed ``smp_sop``.
 Enable, run and idle
 ~~~~~~~~~~~~~~~~~~~~
 
-``cache_load`` is a one-cycle pulse in the cycle after ``enable`` rises.
+``cache_load`` is a one-cycle pulse in the cycle after ``enable`` rises
+while ``idle`` is high. When ``enable`` rises while ``idle`` is low, no load
+starts and the cache keeps its words, because mf, bmp and trl read it in
+every slot of the packets still held. The table window is closed while
+``idle`` is low, so the memory still holds the cached words.
 ``run`` is registered from ``enable``, its one-cycle-delayed copy,
 ``~cache_load`` and ``cache_ready``, so it stays low through the cache load
 and falls one cycle after ``enable``. ``idle`` is registered and is high when

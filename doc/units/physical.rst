@@ -223,8 +223,9 @@ read buffer and its wire. That leaves about 4 ns at ss (3.95 ns of slack
 measured in trial ct-12), so the reads do not bind the tree. The writes do: the macro takes ``din0``, ``addr0``,
 ``wmask0``, ``csb0`` and ``web0`` at its rising edge, so its clock pin may lag
 the registers that drive them by no more than their clock-to-output less the
-macro's hold requirement (-0.056 ns) less 50 ps, that is 0.19 ns at ff and
-0.63 ns at ss. The same bound holds the macro against its capture flops.
+macro's hold requirement (-0.056 ns in the typical view, -0.050 ns with the
+10% derate of the SRAMs' checks) less 50 ps, that is 0.19 ns at ff and 0.62
+ns at ss. The same bound holds the macro against its capture flops.
 
 With the 5% derates each way, a check loses 10% of the clock latency below
 the last buffer that its launch and capture clocks share. Scan neighbours and
@@ -244,7 +245,7 @@ equals the setup uncertainty at ss and the hold allowance at ff.
      - ss
      - 0.50
      - 3.0
-     - 0.63
+     - 0.62
    * - ``clk``
      - ff
      - 0.18
@@ -285,7 +286,7 @@ clock_report`` on the final layout's extracted parasitics.
      - 0.007 / 0.004
      - 0.007 / 0.004
    * - worst SRAM clock pin after its input registers at ss / ff
-     - 0.63 / 0.19
+     - 0.62 / 0.19
      - 0.370 / 0.207 (``u_trb.u_surv2``)
      - 0.213 / 0.088 (``u_trb.u_surv2``)
    * - worst clock-pin slew at tt

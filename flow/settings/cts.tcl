@@ -40,4 +40,4 @@ set clock_budget {
     clk  {slow {skew 0.50 insertion 3.0} fast {skew 0.18 insertion 1.8}}
     hclk {slow {skew 0.60 insertion 6.0} fast {skew 0.18 insertion 1.8}}
 }
-set sram_lag_budget {slow 0.63 fast 0.19}
+set sram_lag_budget {slow 0.62 fast 0.19}
