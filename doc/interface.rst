@@ -297,7 +297,8 @@ Address map
      - none
      - the 512 words of the Gram memory, word ``(addr - 0x800) / 4``
 
-Writes to read-only registers are ignored with an OKAY response. The counters
+Bits that the map does not name read as zero and ignore writes. Writes to
+read-only registers are ignored with an OKAY response. The counters
 and ``IRQ_STATUS`` are cleared by a core reset.
 
 ``STATUS.IDLE`` is high when no packet is held anywhere in the block: the
@@ -333,9 +334,8 @@ Frequency correction
 ~~~~~~~~~~~~~~~~~~~~
 
 In the final revision ``CFO_CTRL.CORRECT`` turns on the carrier-frequency
-estimate and the derotation of each packet's samples. The other bits of
-``CFO_CTRL`` read as zero and ignore writes, and the unmapped addresses are
-0x030 to 0x3FC. In the base, 0x028 and 0x02C are unmapped and get ERROR.
+estimate and the derotation of each packet's samples, and the unmapped
+addresses are 0x030 to 0x3FC. In the base, 0x028 and 0x02C are unmapped and get ERROR.
 
 .. list-table:: ``FREQUENCY``
    :header-rows: 1
@@ -413,11 +413,12 @@ While ``hresetn`` is low, ``irq`` is low, ``ahb_hreadyout`` is high and
 whole and its answer is dropped. One that the core has not taken never
 happens. The core datapath keeps running.
 
-The AHB slave leaves reset two ``hclk`` cycles after ``hresetn`` rises. A
-transfer offered in those two cycles is not taken: it gets a zero-wait OKAY
-and changes nothing. The master must therefore start its first transfer no
-earlier than the third cycle after ``hresetn`` rises, which a master behind
-its own two-stage reset synchronizer on the same reset does.
+The AHB slave leaves reset at the second ``hclk`` edge after ``hresetn``
+rises, or at the third on a synchronizer miss. A transfer offered before that
+is not taken: it gets a zero-wait OKAY and changes nothing. A transfer in the
+first two cycles after ``hresetn`` rises is therefore never taken and one in
+the third cycle may not be, so the master must start its first transfer no
+earlier than the fourth cycle.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1

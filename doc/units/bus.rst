@@ -85,7 +85,9 @@ event wins over a clear in the same cycle. ``irq_core`` is a flop of
 one more flop to ``irq``. A change of ``IRQ_STATUS`` or ``IRQ_MASK`` reaches
 ``irq`` within one ``clk`` cycle and four ``hclk`` cycles (three without a
 synchronizer miss), 92 ns at the functional clocks. The longest delay from
-``irq_core`` to ``irq`` seen in the bench was 63.0 ns.
+``irq_core`` to ``irq`` seen in the bench was 63.0 ns. After ``hresetn``
+rises, ``irq`` follows ``IRQ_STATUS & IRQ_MASK`` from the 5th ``hclk`` edge
+(the 6th on a synchronizer miss).
 
 Resets
 ~~~~~~
@@ -192,8 +194,10 @@ clears it at the edge after the flag falls, at most ``4 Th`` after ``rst_n``
 falls. The core samples the toggle first at the third ``clk`` edge after
 ``rst_n`` rises, at least ``2 Tc`` after. So ``rst_n`` needs more than
 ``4 Th - 2 Tc`` (56 ns). The fabric must also see the acknowledge toggle,
-cleared when ``rst_n`` falls, before its flag rises, which needs more than
-``2 Th - Tc`` (28 ns). The rule is therefore four ``hclk`` cycles, which is
+cleared when ``rst_n`` falls, before its flag rises. The toggle passes the
+fabric's synchronizer and one more flop, so it arrives up to ``4 Th`` after
+``rst_n`` falls, and ``core_rst_n_fab`` rises at the earliest ``Tc + Th``
+after ``rst_n`` rises, which needs more than ``3 Th - Tc`` (48 ns). The rule is therefore four ``hclk`` cycles, which is
 80 ns at the functional clocks, or 6.7 ``clk`` cycles.
 
 ``hresetn`` must stay low until the core has cleared its acknowledge toggle,

@@ -79,8 +79,8 @@ Arithmetic
 
 Every sum is exact, and a value is rounded only where the table says so.
 "Round" means (v + 2^(s-1)) >> s with an arithmetic shift, that is half up,
-and "saturate" clamps to 16-bit two's complement. The study below sets these
-widths.
+and v itself at s = 0, and "saturate" clamps to 16-bit two's complement. The
+study below sets these widths.
 
 .. list-table::
    :header-rows: 1
