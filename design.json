@@ -68,7 +68,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stall",
-      "+test=silence",
+      "+test=silence +then=reenable",
       "+test=gap",
       "+test=framing",
       "+test=cut_stall",

@@ -817,6 +817,7 @@ module demod_tb;
   int source_packet = -1;
   int source_packet_word = 0;
   int last_sop_cycle = 0;
+  int last_word_cycle = 0;
   int sops_taken = 0;
   int words_since_reset = 0;
   real word_offered_at = 0.0;
@@ -853,6 +854,7 @@ module demod_tb;
     end
     words_taken++;
     words_since_reset++;
+    last_word_cycle = cycle;
     if (sop) begin
       last_sop_cycle = cycle;
       sops_taken++;
@@ -1693,6 +1695,63 @@ module demod_tb;
     expect_case(1);
     play(1, 0, int'(case_count(1, 0)));
     finish_case(1);
+  endtask
+
+  // ENABLE cleared right after the last word of a whole packet and set again
+  // a given number of cycles after that write's response. The packet was
+  // received in full, so it must come out as if neither write had happened.
+  int reenable_delay = 100;
+
+  task automatic reenable_round(input int delay);
+    logic [31:0] data;
+    int cleared_at;
+    int bytes_at_clear;
+    int set_at;
+    int taken;
+    watchdog_cycles = cycle + 90000;
+    setup();
+    ready_percent = 100;
+    noise_checks = 1'b1;
+    disable_hook = 1'b0;
+    expect_case(0);
+    play(0, 0, int'(case_count(0, 0)));
+
+    // both writes, with no other access between them
+    bytes_at_clear = packet_bytes_taken;
+    reg_write(CTRL, 32'd0);
+    cleared_at = address_taken_cycle;
+    repeat (delay) @(negedge clk);
+    reg_write(CTRL, 32'd1);
+    set_at = cycle;
+    if (complete_packets != 0) begin
+      fail("the packet finished before ENABLE was set again, so the run does not test its decoding across the writes");
+    end
+
+    // A read taken 512 cycles or more after the response must show RUN.
+    forever begin
+      reg_read(STATUS, data);
+      taken = address_taken_cycle - set_at;
+      if ((data & STATUS_RUN) != 0) begin
+        break;
+      end
+      if (taken >= CACHE_LOAD_BOUND) begin
+        fail($sformatf("STATUS is %08x in a read taken %0d cycles after ENABLE was set again", data, taken));
+        break;
+      end
+    end
+    $display("ENABLE cleared in an address phase %0d cycles after the last word, at byte %0d, set again %0d cycles after that response (cycle %0d), STATUS %08x in a read taken %0d cycles later",
+             cleared_at - last_word_cycle, bytes_at_clear, delay, set_at, data, taken);
+    finish_case(0);
+  endtask
+
+  task automatic test_reenable();
+    if (reenable_delay < 0 || reenable_delay > 100) begin
+      fatal($sformatf("+reenable_delay=%0d is outside 0 to 100", reenable_delay));
+    end
+    load_case(0, "single");
+    reenable_round(0);
+    next_run();
+    reenable_round(reenable_delay);
   endtask
 
   // bridge transfer length in core cycles, from the address phase to the response
@@ -2584,6 +2643,7 @@ module demod_tb;
       "framing": test_case_run("framing", 70, 110000);
       "cut_stall": test_cut_stall();
       "disable": test_disable();
+      "reenable": test_reenable();
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
       "both_resets": test_both_resets();
@@ -2617,6 +2677,7 @@ module demod_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", cases_dir));
     void'($value$plusargs("hold_after_cut=%d", hold_release_after_cut));
+    void'($value$plusargs("reenable_delay=%d", reenable_delay));
     random_state = random_state ^ {32'(seed), 32'(seed * 2654435761)};
     for (int i = 0; i < 8; i++) begin
       void'(random32());
@@ -2625,9 +2686,11 @@ module demod_tb;
              hclk_period);
     load_images();
 
-    // Two runs of the final revision's cases can share one simulation.
-    if (then_name != "" && (test_name.substr(0, 3) != "cfo_" || then_name.substr(0, 3) != "cfo_")) begin
-      fatal("+then joins two runs of the final revision's cfo_ cases");
+    // Two runs of the final revision's cases can share one simulation, and
+    // reenable can follow any run.
+    if (then_name != "" && then_name != "reenable"
+        && (test_name.substr(0, 3) != "cfo_" || then_name.substr(0, 3) != "cfo_")) begin
+      fatal("+then joins two runs of the final revision's cfo_ cases, or any run and reenable");
     end
     run_test(test_name);
     if (then_name != "") begin
