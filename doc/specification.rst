@@ -92,7 +92,11 @@ SRAMs, clock gates and synchronizers are used only through the wrappers
 with port 1 tied off. Read data changes after the falling edge, so every read
 is registered at the next rising edge inside the wrapper. Read data presented
 in cycle c (address and select set up to the edge that ends c) is valid in
-cycle c + 2 and held until the next read.
+cycle c + 2 and held until the next read. A write enable is never high
+without its select, which an assertion in each SRAM wrapper checks. The Gram
+and table memories keep their words across a core reset, so their write
+enables are built only from terms that the reset clears, and a reset in any
+cycle can end an access but never start a write.
 
 Symbol slots
 ------------

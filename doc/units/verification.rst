@@ -97,6 +97,15 @@ covers.
      - One packet on a clean single path at delay 8, then silence. All 768
        bytes and ``dec_eop``, the last ones decided on the zero tail.
      - 4, 11
+   * - ``test=reenable``
+     - The ``silence`` packet with ``ENABLE`` cleared right after its last
+       word is taken and set again 0 cycles (first round) or 100 cycles
+       (second round, ``+reenable_delay``) after that write's response, while
+       the packet is still decoded. All 768 bytes bit-exact and closed as a
+       good packet, the counters, and ``RUN`` in a ``STATUS`` read taken
+       within 512 cycles. It runs after ``silence`` in the base's list and
+       after ``registers`` in the final revision's.
+     -
    * - ``test=gap``
      - Two packets 25,000 idle cycles apart. The first ends on a zero tail,
        the second starts from idle.
