@@ -184,13 +184,21 @@ Framing outcomes
    * - word accepted while the demodulator is not running (``STATUS.RUN`` low)
      - discarded and counted
 
-A cut packet produces no further decisions. If any byte of it has been offered
-on the decision port (``dec_valid`` high with that byte), the byte on the port
-stays there until it is taken, the bytes behind it are dropped, and one closing
-byte follows with ``dec_data`` = 0, ``dec_eop`` = 1 and ``dec_err`` = 1. If no
-byte of it has been offered, nothing of it appears on the port. ``CUT_COUNT``
-counts every cut. Packets that were received in full before the cut are decoded
-and returned as usual.
+A cut takes effect at the decision output once the cut packet has left the
+datapath, 15 slots of 8 cycles after its last word slot. Until then its
+decisions come out as usual, and a byte of it can still be offered for the
+first time in the cycle in which the cut takes effect. That is at most 130
+cycles after the cutting word is taken, or 131 cycles after the core takes the
+write that clears ``ENABLE``, while the traceback has room. After a stall of
+the decision port that filled the traceback, it is at most 380 cycles after the
+last cycle in which the port held a byte back (``dec_valid`` high and
+``dec_ready`` low), provided that the port takes every byte from then on. The
+specification derives both bounds. If by then any byte of the packet has been
+offered (``dec_valid`` high with that byte), the byte on the port stays there
+until it is taken, the bytes behind it are dropped, and one closing byte
+follows with ``dec_data`` = 0, ``dec_eop`` = 1 and ``dec_err`` = 1. If none
+has, nothing of it appears on the port. ``CUT_COUNT`` counts every cut. Packets
+that were received in full before the cut are decoded and returned as usual.
 
 While ``rst_n`` is low, ``dec_data``, ``dec_sop``, ``dec_eop`` and ``dec_err``
 are 0. ``dec_err`` is high only while a closing byte is offered.

@@ -201,6 +201,30 @@ slot have ended, then pulses ``trb_cut`` and only then lets the next packet
 start. The cut packet's last step has reached ``trb`` by then, and no step of
 the next packet has.
 
+The interface document bounds the time at which the cut reaches the decision
+port, and the bounds follow from this drain. Counting the cycle in which the
+cutting word is taken as cycle 0, the last word slot is decided in cycle 0 at
+the latest, because the framed ``smp_sop`` stops word slots in cycle 1. The
+15 empty slots are decided in cycles 8 to 120, the last one ends in cycle 128,
+and ``trb_cut`` is high in cycle 129. ``trb`` can still hand a decision to
+``dout`` in that cycle, so a byte of the packet can be offered for the first
+time in cycle 130. Counted from the cycle in which ``regs`` takes the write
+that clears ``ENABLE``, each of these comes one cycle later, because ``run``
+falls one cycle after ``enable``.
+
+No slot starts while ``step_ready`` is low, so a stall of the decision port
+that fills the traceback also holds up the drain. The reversal store then
+holds s of the decisions of a block (at most 128), and the next job, its trace
+reads done, waits for the store to empty before its decode reads, the last of
+which frees the place that ``step_ready`` waits for. Counting the last cycle
+in which the port held a byte back as cycle 0, with the port taking every byte
+after it, decisions leave the store in cycles 2 to s + 1, the decode reads are
+issued in cycles s + 2 to s + 129, and ``step_ready`` rises in cycle s + 130.
+The 15 empty slots are decided from then on, ``trb_cut`` is high in cycle
+s + 251, and a byte can be offered for the first time in cycle s + 252, at
+most 380. Runs of the top-level bench with such cuts reached cycle 130, and
+cycle s + 252 for s from 1 to 125.
+
 Clearing ``ENABLE`` lowers ``run`` one cycle later, which cuts the open
 packet. Complete packets, including their estimate, still finish. Words
 accepted while ``run`` is low are discarded, and after ``RUN`` returns every

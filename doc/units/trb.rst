@@ -157,7 +157,8 @@ A ``cut`` pulse applies to the open packet, the one whose first step has
 arrived and whose last has not. A cut with no open packet changes nothing.
 On a cut the unit frees all of the packet's blocks, stops the packet's job
 and any of its reads in flight, and empties the reversal store if it holds
-the packet's decisions, including one that is offered at that moment. The
+the packet's decisions. A decision that ``dout`` takes in the cycle of the
+cut still goes through, and one that is offered but not taken is dropped. The
 next packet starts at the cut packet's first place. One ``dec_cut`` token is
 then sent after the last decision of the packet before. If a second packet
 is cut while that token still waits, the two cuts share the token, because
