@@ -211,6 +211,15 @@ In practice a packet followed within 2,000 cycles by the next one uses the next
 packet's words, and a packet followed by a gap of more than 20,000 cycles uses
 zeros.
 
+The tail words carry the end of the signal of the last data symbols. When they
+are zero, or do not continue the packet's signal (the first words of a packet
+from another transmission, for example), the data symbols whose signal reaches
+past word 3,167 are decided without that part of it and can be wrong. On a
+channel whose paths lie at delays of up to d T/2 samples (delay 0 putting the
+start of symbol i at sample 2i), these are the last 3 + floor(d/2) data
+symbols, at most the last 9 (in the last three bytes) at delay 12. The
+specification derives the figure.
+
 AHB-Lite slave
 --------------
 

@@ -264,11 +264,24 @@ The detector equations hold. A clean channel gives no symbol errors, on a
 single path at delay 8 and on the multipath channel with a frequency offset
 of 2e-5 cycles per sample, and moderate noise gives the error rates below.
 
-A packet followed by silence has zero tail words, and the samples of its
-last symbols arrive after word 3,167 whenever the channel has a delay. At
-delay 8 the last two to five data symbols (the last one or two bytes) are
-then decided on zeros and are wrong about half the time. The bit-exact
-chain makes the same decisions, so the test cases still check them exactly.
+A packet followed by silence has zero tail words, and the signal of its last
+symbols reaches past word 3,167. Symbol i is sent on samples 2i to 2i + 6,
+because its 3RC pulse lasts three symbols, and a path at delay d brings it in
+on samples 2i + d to 2i + 6 + d. The equalizer takes a path at delay l on tap
+A - l (p_k = conj(h_(A-k)) in the tap equations), so with the 12 taps built
+it covers delays 2 to 13 and reads the tail wherever such a symbol lies (on a
+path at delay 0 or 1 the chain gets about three decisions in four wrong). The
+signal of data symbol i reaches past sample 6,335 when 2i + 6 + d >= 6,336
+for the longest delay d, which holds for the last 3 + floor(d/2) data
+symbols: 7 at delay 8 (the last two bytes) and 9 at delay 12 (the last three
+bytes). With a zero tail, or one that does not continue the packet's signal,
+these symbols are decided on part of their signal. Without noise the chain got
+at most the last ceil(d/2) + 1 of them wrong, each in about three packets of
+four, with zeros and with the first words of an unrelated packet as the tail
+(36 packets on the multipath channel and at delays 2, 4, 8 and 12, and 12 at
+each other delay up to 13). At delay 8 those are the last five. The bit-exact
+chain makes the same decisions as the block, so the test cases still check
+them exactly.
 
 Bit-exact chain
 ~~~~~~~~~~~~~~~
