@@ -55,8 +55,13 @@ with A_i = round(2^20 atan(2^-i) / 2 pi) = 131072, 77376, 40884, 20753, 10417,
 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5. The angle is (z + 8) >> 4
 modulo 2^16, taken as signed. For example P = (1000, 1000) is normalized to
 (32000, 32000) and gives the angle 8,192, one eighth of a turn. Over every
-normalized input the angle is within 3.3 LSB of the exact arctangent. A zero
-P, which only a packet without signal gives, yields the angle 18,183.
+normalized input the angle is within 4.07 LSB of the exact arctangent of that
+input. The figure comes from a run of ``arctangent`` over all 3,221,225,472
+normalized inputs (every pair whose larger part has 15 magnitude bits). The
+angle is at most 4.061 LSB above the exact one, at (1277, 16430) and its turns
+by a quarter turn, the only four inputs beyond 4 LSB, and at most 3.39 LSB
+below it. A zero P, which only a packet without signal gives, yields the
+angle 18,183.
 
 ``frequency_step(preamble_words, gram_words)`` in ``model/est.py`` gives F
 and the intermediate values, and ``arctangent(real, imag)`` the angle alone.
@@ -297,12 +302,13 @@ Verification
 
 ``python3 -m tests.model`` checks the table, the identity at a phase below
 one table step, the derotator against floating point, the arctangent within
-4 LSB over normalized inputs, the estimate on clean channels and its wrap
-past the range, that both readers turn a sample by its index in the packet,
-that ``CORRECT`` clear gives the base's estimate and survivor words, the
-first rotated read after the frequency, and the packet's ``CORRECT`` value
-taken at word 63. Each of these fails on a model with the matching fault
-(a wrong arctangent constant, a sign, the equalizer's first index, the
-estimator's first index, ``FREQUENCY_READY`` less one, the frequency step
-left out, word 64 for word 63). The top-level cases of the final revision
-are the ``cfo_`` cases in ``tests/cases``, whose README lists them.
+4 LSB of the exact angle on 20,000 random normalized inputs, the estimate on
+clean channels and its wrap past the range, that both readers turn a sample
+by its index in the packet, that ``CORRECT`` clear gives the base's estimate
+and survivor words, the first rotated read after the frequency, and the
+packet's ``CORRECT`` value taken at word 63. Each of these fails on a model
+with the matching fault (a wrong arctangent constant, a sign, the
+equalizer's first index, the estimator's first index, ``FREQUENCY_READY``
+less one, the frequency step left out, word 64 for word 63). The top-level
+cases of the final revision are the ``cfo_`` cases in ``tests/cases``, whose
+README lists them.
