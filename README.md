@@ -10,22 +10,39 @@ reduced trellis that tracks the carrier phase per survivor. Samples come in one
 east edge. Firmware reaches the tables and registers over an AHB-Lite slave on
 the 50 MHz fabric clock.
 
-![Final revision with its clock tree, run final-2](runs/final-2-clock-tree.png)
+![Final revision after its global route, run final-11](runs/final-11-global-route.png)
 
-The final revision in the base's outline after its clock tree (run final-2,
-not routed): SRAMs in blue, standard-cell density in grey, registers tinted
-by unit, the process-monitor keep-out in the north-east corner and the
-channels between macros in red. The base's routed picture of the capped
-run base-7 is `runs/base-7-routing.png`.
+The final revision in the base's outline after its global route (run
+final-11, fc3a63d, not yet routed in detail): SRAMs in blue, standard-cell
+density in grey, registers tinted by unit, and the process-monitor keep-out
+in the north-east corner and the channels between macros in red. The base's
+routed picture of the capped run base-7 is `runs/base-7-routing.png`.
 
 ## Status
 
 The design is **not signed off**. No `make signoff` from an empty build has
 run to its end. What stands, with the commits that the figures come from:
 
-- Base RTL: frozen at 69b3a9b, with one change since (990ba86, each clock's
-  part of five `u_trl` arrays as an array of its own), which `make
-  equiv_frozen` proves equal to the frozen netlist.
+- Base RTL: frozen at 69b3a9b, with one change (990ba86, each clock's part
+  of five `u_trl` arrays as an array of its own), which `make equiv_frozen`
+  proved equal to the frozen netlist (last run at 3e10c8e). Since 51eb29a
+  it also carries three mends, which change its logic (`runs/cache-reload-and-reset-writes.rst`): setting
+  `ENABLE` while a packet is still held keeps the table cache instead of
+  reloading it under the packet, and the Gram and table memories' write
+  enables are built so that a core reset can never start a write. Both are
+  carried into the final revision by `eco/final.patch`, which applies with
+  no offset or fuzz. The bench's `reenable` run fails on the RTL of 4ef50cb
+  in both revisions and passes since 51eb29a; the SRAM wrappers' new
+  assertion (no write enable without its select) fired in the Gram wrapper
+  before the mend.
+- Constraints: since 51eb29a both modes also derate the SRAMs' setup and
+  hold checks by 10% (`-cell_check`), which the earlier `-cell_delay`
+  derates did not reach; the SRAM clock pin's lag budget at ss is 0.62 ns.
+- Sources at 77f4f81: `signoff run signoff/demod.toml --only
+  lock,design,bench,coverage,mutants` passes (bench 16 of 16 items,
+  coverage 3 of 3, mutants 30 of 30 and control 19 of 20 caught), and
+  `signoff run signoff/demod_final.toml --only lock,design,bench` passes
+  (16 of 16). CI now runs the second beside the first.
 - First whole sign-off run on a converged route: run base-13 (scratch, RTL of
   990ba86, flow of 511c943 from base-11's placement and tree) routed with no
   router violation after iteration 21 (1 hour 52 minutes at 8 threads). Its
@@ -176,12 +193,12 @@ own commit is the last one that touched it.
 
 | target | specification | measured | run, commit | state |
 | --- | --- | --- | --- | --- |
-| throughput | 8 cycles a symbol, packets back to back | 8.000 (`bench_symbol_cycles`) for the base; 8.000 for the final revision's workload with the correction on | `signoff --only lock,design,bench,coverage,mutants` at ee6e0a0; `signoff/demod_final.toml --only lock,design,bench` at 04e8009 | met in RTL simulation |
-| testbench | self-checking, bit-exact, all runs | base: 12 of 12 runs pass, 16 of 16 items; final revision: its 12 runs pass (`cfo_window` after `cfo_zero` in one of them), 16 of 16 items; equalizer input monitor passes the 9 `cfo_` runs | `--only lock,design,bench` of both configurations and `make final_eq_check` at 04e8009 | met in RTL simulation |
-| coverage | 90% of lines and branches | passes (3 of 3 items) | `--only ...,coverage,mutants` at ee6e0a0 | met |
-| mutants | 85% of all, 70% in control logic | passes: all 30 of 30 caught (2 more proved equivalent), control 19 of 20 caught (1 more proved equivalent); one survivor, est.sv line 965, argued in `tb/README.rst` to change no output and tried with random stimulus, not proved | `--only ...,coverage,mutants` at ee6e0a0 | met |
+| throughput | 8 cycles a symbol, packets back to back | 8.000 (`bench_symbol_cycles`) for the base and for the final revision's workload with the correction on | `signoff --only lock,design,bench,coverage,mutants` and `signoff/demod_final.toml --only lock,design,bench` at 77f4f81 | met in RTL simulation |
+| testbench | self-checking, bit-exact, all runs | base: 12 of 12 runs pass (`reenable` after `silence` in one of them), 16 of 16 items; final revision: its 12 runs pass (`cfo_window` after `cfo_zero` and `reenable` after `registers`), 16 of 16 items; equalizer input monitor passes the 9 `cfo_` runs (04e8009, not run since) | `--only lock,design,bench` of both configurations at 77f4f81; `make final_eq_check` at 04e8009 | met in RTL simulation |
+| coverage | 90% of lines and branches | passes (3 of 3 items) | `--only ...,coverage,mutants` at 77f4f81 | met |
+| mutants | 85% of all, 70% in control logic | passes: all 30 of 30 caught (2 more proved equivalent), control 19 of 20 caught (1 more proved equivalent); one survivor, est.sv line 967 (`op_m.kind == OP_SWEEP` stuck at 1), argued in `tb/README.rst` to change no output and tried with random stimulus, not proved | `--only ...,coverage,mutants` at 77f4f81 | met |
 | gate-level simulation | every run on the synthesized and final netlists | passes, 24 of 24 items, on the routed netlist of base-13 | whole sign-off run of base-13 (scratch, 511c943) | met |
-| equivalence | synthesized against final netlist | passes, 6 of 6 items, with scan_en = 0, on base-13; `make equiv_frozen` proves 990ba86's synthesized netlist equal to the frozen RTL's | base-13, 511c943; equiv_frozen at 3e10c8e | met |
+| equivalence | synthesized against final netlist | passes, 6 of 6 items, with scan_en = 0, on base-13 (RTL before the mends of 51eb29a); `make equiv_frozen` proved 990ba86's synthesized netlist equal to the frozen RTL's; since 51eb29a the mends change the logic | base-13, 511c943; equiv_frozen at 3e10c8e | met on base-13, not run since the mends |
 | core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | base-13 sign-off (routed, no ECO stage, placed on the LEF's wire models): -5.062 ns (1,176 endpoints); base-15b with the fitted models: -0.820 ns after the tree, -1.513 ns on global-route parasitics; base-21: -0.001 ns after placement, -0.48 ns after the tree (placement estimates); base-22 (base-21's tree): -2.594 ns on global-route parasitics; base-23 (the same tree): -2.227 ns (TNS -143) after the global-route repair | base-13, 511c943; base-15b, 8788cc3 with 677e785; base-21, 3a7fa39; base-22, 75ed3a4; base-23, 58bb201 | open |
 | fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | passes at sign-off of base-13 | base-13, 511c943 | met |
 | hold | no miss at any corner | base-13 sign-off: -0.604 ns at ss, -0.343 ns at tt, -0.213 ns at ff (200, 222, 225 endpoints), without the ECO stage's hold repair | base-13, 511c943 | open |
@@ -215,6 +232,26 @@ operand registers that closed its timing. The breakdowns by unit are in
 `runs/`.
 
 Known weaknesses:
+
+- The table memory's write enable at a core reset (51eb29a) has no test
+  that failed before the mend: its old enable never rose without its
+  select in a zero-delay run, so the wrappers' assertion held there, and
+  the race itself cannot be simulated. The packet buffer's and survivor
+  memories' enables keep the same form, since a core reset clears every
+  position that reads them (`runs/cache-reload-and-reset-writes.rst`).
+- `reenable` holds `RUN` to a read taken within 512 cycles of the second
+  write, looser than the interface's few cycles; it tries delays of 0 and
+  100 cycles between the two writes (37 also by hand).
+- The cut bounds of the interface (130 cycles after the cutting word, 131
+  after the write that clears `ENABLE`, 380 after a stall) are derived
+  cycle by cycle; scratch runs reached 130 and 377 but not 131 or 380.
+- `tests/model/test_frequency.py` holds the arctangent to 4 LSB on 20,000
+  random inputs, but its exhaustive worst is 4.061 LSB at four inputs,
+  which the random draw misses; the frequency estimate section states 4.07.
+- With `EQ_TAPS` = 12 the equalizer covers main paths at delays of 2 to 13
+  T/2 samples; on a path at delay 0 or 1 about three quarters of the
+  decisions are wrong in model runs, whatever the tail, and the interface
+  does not state the delays that the block serves.
 
 - No routed database has been through the ECO stage to its end. On
   base-13's route, the stage's repair changed 13,010 cells and 24,971 nets,
@@ -312,13 +349,13 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 
 | command | what it does |
 | --- | --- |
-| `.ci/run` | the landing test: sign-off of the sources with the bench, coverage and mutants beside the flow through global placement and scan stitching, then `signoff run --early` and the floorplan and scan check on the stitched database, whose misses pass only where `signoff/pending` lists them as `check_floorplan:ITEM` (`scripts/listed_misses.py`, tested by `make listed_misses_test`); `CI_THREADS` sets the cores (8 by default) |
+| `.ci/run` | the landing test: sign-off of the sources with the bench, coverage and mutants, and of the final revision's sources (`make final_src`) with its bench, beside the flow through global placement and scan stitching, then `signoff run --early` and the floorplan and scan check on the stitched database, whose misses pass only where `signoff/pending` lists them as `check_floorplan:ITEM` (`scripts/listed_misses.py`, tested by `make listed_misses_test`); `CI_THREADS` sets the cores (8 by default) |
 | `signoff run signoff/demod.toml --only lock,design,bench --out build/signoff/bench` | the bench and the source checks alone |
 | `make place` | synthesis to detailed placement in `build/flow/`; each stage reruns when the scripts and settings files that it reads change in content, or the stage before it ran again |
 | `make handoff` | on to the clock tree, routing, the ECO stage, fill, the final database, GDS, DEF, netlists, LEF abstract, SPEF and Liberty at ss, tt and ff (one session a corner) and the SDC of each mode in `build/flow/final/` (`doc/integration.rst`); the route and ECO stages fail on any violation that the router leaves |
 | `make signoff` | both revisions from the sources to their hand-off views side by side, then `signoff run` of `signoff/demod.toml` and `signoff/demod_final.toml` and the own checks of both, with its log in `build/signoff/make_signoff.log` (`SIGNOFF_FLAGS=--record` records the verdicts); not run to its end yet |
 | `make check`, `make xcheck`, `make scancheck`, `make clock_report` | the own checks (below) |
-| `make equiv_frozen` | synthesizes the frozen RTL (69b3a9b) from its archive in `build/frozen-69b3a9b/` and proves the current synthesized netlist equal to it with `scripts/equiv_netlists.sh` (`doc/units/trl.rst`) |
+| `make equiv_frozen` | synthesizes the frozen RTL (69b3a9b) from its archive in `build/frozen-69b3a9b/` and proves the current synthesized netlist equal to it with `scripts/equiv_netlists.sh` (`doc/units/trl.rst`); it passed at 3e10c8e; since 51eb29a the mends change the logic, so the two netlists can no longer be equal (not run since) |
 | `make final_src`, `make final_synth`, `make final_unit` | the final revision: the base sources copied to `build/final/src` with `eco/final.patch` applied (no fuzz or offset allowed), its design description for `signoff/demod_final.toml`, its synthesis, and the unit benches of its new logic (`eco/README.rst`) |
 | `make final_flow`, `make final_check`, `make final_outline` | the final revision's layout and hand-off views in `build/final/build/flow/` by the copied flow and Makefile, in the base's outline, macro places and pins; its reset, scan, floorplan and clock checks; and its outline, rows, keep-out, macros and every pin shape against the base's final database (`scripts/compare_outline.py`, report in `build/final/compare_outline.rst`) |
 | `make route_snapshots_test` | the route and ECO stages' snapshots on a 2,600-cell block in `build/route_snapshots/`: a capped run, one-step runs that go on with the router's schedule, convergence, a truncated snapshot and a new key (`tests/cases/route_snapshots/run.sh`, a few minutes) |
