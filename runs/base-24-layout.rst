@@ -61,3 +61,28 @@ cause was not isolated.
 
 ``runs/base-24-global-route.png`` and ``runs/final-11-global-route.png`` show
 the two global-routed placements.
+
+Detailed routing
+----------------
+
+Both routes started from their global routes with the stage of f53c5e1 (the
+router's whole schedule in one call, a snapshot after every iteration).
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - base-24
+     - final-11
+   * - 0
+     - 132,183 (61 minutes)
+     - 122,637 (53 minutes)
+
+Base-23's route had 131,674 after its iteration 0. Iteration 1 of both was
+about a fifth done, at 8 to 10 minutes for each tenth, when the session
+ended, so both were stopped with their snapshots after iteration 0 kept.
+Neither layout has reached the ECO stage, its antenna rounds or sign-off,
+so the setup and hold misses above are on global-route parasitics only.
+
+Not run: the ECO stage, the final database, GDS, extraction, the corners'
+views, ``signoff run`` on either layout, and the own checks after the tree.

@@ -640,6 +640,26 @@ standard-cell area.
      - 119,498, 70,083 and 66,726 after iterations 0 to 2
      - 45.8% utilization with the tree
      - base-22-routing.rst
+   * - base-24
+     - 51eb29a (the mends); flow of f53c5e1 at fc3a63d, make from an empty build, 6 threads
+     - detailed routing, stopped at the session's end; snapshot after iteration 0 kept
+     - -0.838 on global-route parasitics (-0.296 after the tree)
+     - -52.7
+     - -0.099
+     - 0
+     - 132,183 after iteration 0 (61 minutes)
+     - 43.5% utilization with the tree
+     - base-24-layout.rst
+   * - final-11
+     - final revision of 51eb29a; flow of f53c5e1 at fc3a63d, make from an empty build, 6 threads
+     - detailed routing, stopped at the session's end; snapshot after iteration 0 kept
+     - -1.303 on global-route parasitics (-0.616 after the tree)
+     - -44.4
+     - -0.102
+     - 0
+     - 122,637 after iteration 0 (53 minutes)
+     - 45.7% utilization with the tree
+     - base-24-layout.rst
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``
 (here by the whole run of base-7's final layout); later whole runs are held
