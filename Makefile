@@ -332,6 +332,19 @@ listed_misses_test:
 	done
 	@echo "listed_misses_test: pass"
 
+# The SRAMs' check derate in both modes' SDC on the synthesized netlist (scripts/derate_check.tcl), the
+# stand-in for sign-off's sdc derate items while they are open (signoff/pending), and its bad inputs
+# (tests/cases/derate_check), each of which must fail.
+.PHONY: derate_check derate_check_test
+derate_check: $(B)/synth/demod.v $(VIEWS)
+	for mode in func shift; do \
+	    DERATE_SDC=constraints/$$mode.sdc DERATE_NETLIST=$(B)/synth/demod.v DERATE_VIEWS=$(B)/views \
+	        sta -no_init -exit scripts/derate_check.tcl 2>&1 | grep -v "^Warning" | tee $(B)/derate_check.$$mode.log; \
+	    grep -q "^derate check passed" $(B)/derate_check.$$mode.log || exit 1; \
+	done
+derate_check_test: $(B)/synth/demod.v $(VIEWS)
+	tests/cases/derate_check/run.sh $(B)/synth/demod.v $(B)/views
+
 # unit benches of the final revision's new logic against the reference model
 final_unit: $(FINAL)/design.json
 	eco/unit/run.sh

@@ -38,6 +38,18 @@ run to its end. What stands, with the commits that the figures come from:
 - Constraints: since 51eb29a both modes also derate the SRAMs' setup and
   hold checks by 10% (`-cell_check`), which the earlier `-cell_delay`
   derates did not reach; the SRAM clock pin's lag budget at ss is 0.62 ns.
+  Sign-off's sdc check fails the early figure (items derate/func and
+  derate/shift, "the derate helps, by 10%"; CI's early run on 5a0c5dd),
+  but the SRAMs' hold times are negative (-0.056 ns), so the early 0.90
+  makes the hold requirement later (-0.0504 ns), a stricter check, where
+  1.10 would ease it. The item stays open for that tool reason in
+  `signoff/pending` (`demod:sdc:derate/func` and `/shift`, their rows for the early run, and the final revision's), and `make
+  derate_check` (`scripts/derate_check.tcl`) stands in: it times every SRAM
+  input pin's setup and hold check in both modes with and without the
+  SDC's derates and fails on any check less than 10% of its size
+  stricter. It passes on the synthesized netlists of both revisions (297
+  pins of the seven macros), and `make derate_check_test` sees it fail on
+  three eased copies of `constraints/func.sdc`; CI runs both.
 - Sources at 77f4f81: `signoff run signoff/demod.toml --only
   lock,design,bench,coverage,mutants` passes (bench 16 of 16 items,
   coverage 3 of 3, mutants 30 of 30 and control 19 of 20 caught), and
@@ -216,7 +228,7 @@ own commit is the last one that touched it.
 | outline | 1.3:1 with a 300 x 300 um north-east keep-out | frozen at 2,627.06 x 2,020.96 um (5,309,190 um2, 1.30:1), keep-out as placement and met1 to met4 routing blockage, computed from measured growth (1.46 times the synthesized area); `scripts/outline.tcl` on the routed database (1,552,215 um2 of standard cells, fill and decap aside) gives 2,630.07 x 2,023.13 um (5,320,974 um2) for 44%, 3.0 and 2.2 um more than the frozen outline, which that database fills to about 44.2%; the frozen outline was kept, as the two differ by less than a gcell | base-7 routed without ECO, 69b3a9b | fixed |
 | scan | full scan, 8 chains | 7 `clk` chains of 2,087 or 2,088 flops, one `hclk` chain of 92, 14,706 flops (`make check`); every chain shifts intact in `scripts/scan_shift_check.sh` on the routed database | base-7 routed without ECO, 69b3a9b | passes |
 | reset | no control output unknown after reset (own check) | `make xcheck` passes | 35b37ad | met |
-| constraints | both modes, port budgets, bounded crossings | sdc, constrained, exceptions and crossings pass on base-13's routed layout | base-13, 511c943 | met |
+| constraints | both modes, port budgets, bounded crossings | sdc, constrained, exceptions and crossings pass on base-13's routed layout; since 51eb29a sdc fails its derate items on the SRAM hold checks' early 0.90, which is stricter on their negative hold times (a tool reason, `signoff/pending`), and `make derate_check` stands in and passes | base-13, 511c943; CI's early run on 5a0c5dd; derate_check on this README's commit | open (tool) |
 | clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | base-21: `clk` skew 0.763 ns at ss and 0.297 ns at ff against 0.50 and 0.18, latest register 4.411 ns against 3.0 (base-15b: 0.834, 0.296, 4.403); base-13 sign-off: port skew passes, clock-pin slew at tt 513 ps (351 of 14,706 pins) | base-21, 3a7fa39; base-13, 511c943 | open |
 | routing | signals on met1 to met4, clean | base-13: detailed route converged with 0 router violations after iteration 21; sign-off's routing, drc and lvs pass on its layout without the ECO stage; antenna: 187 nets left for the ECO stage's rounds | base-13, 511c943 | met on base-13, antenna open |
 | IR drop | 3% per rail, 4 mW per SRAM | ir passes on base-13 (static, 80 and 78 feed points, 200.6 mW); an estimate, since the SRAMs' power is only what their typical Liberty states | base-13, 511c943 | met as an estimate |
@@ -350,7 +362,7 @@ Known weaknesses:
 ## Building and testing
 
 The tools come installed on the build machine: `signoff` (the project's
-sign-off command, required), Yosys with `read_slang`, OpenROAD, Verilator 5,
+sign-off command, required), Yosys with `read_slang`, OpenROAD, OpenSTA (`sta`), Verilator 5,
 Icarus Verilog, Python 3 with NumPy, and the sky130A PDK with
 sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 `scripts/router_schedule.sh`, which rewrites
@@ -358,12 +370,13 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 
 | command | what it does |
 | --- | --- |
-| `.ci/run` | the landing test: sign-off of the sources with the bench, coverage and mutants, and of the final revision's sources (`make final_src`) with its bench, beside the flow through global placement and scan stitching, then `signoff run --early` and the floorplan and scan check on the stitched database, whose misses pass only where `signoff/pending` lists them as `check_floorplan:ITEM` (`scripts/listed_misses.py`, tested by `make listed_misses_test`); `CI_THREADS` sets the cores (8 by default) |
+| `.ci/run` | the landing test: sign-off of the sources with the bench, coverage and mutants, and of the final revision's sources (`make final_src`) with its bench, beside the flow through global placement and scan stitching, then `signoff run --early` and the floorplan and scan check on the stitched database, whose misses pass only where `signoff/pending` lists them as `check_floorplan:ITEM` (`scripts/listed_misses.py`, tested by `make listed_misses_test`), and then `make derate_check_test` and `make derate_check`; `CI_THREADS` sets the cores (8 by default) |
 | `signoff run signoff/demod.toml --only lock,design,bench --out build/signoff/bench` | the bench and the source checks alone |
 | `make place` | synthesis to detailed placement in `build/flow/`; each stage reruns when the scripts and settings files that it reads change in content, or the stage before it ran again |
 | `make handoff` | on to the clock tree, routing, the ECO stage, fill, the final database, GDS, DEF, netlists, LEF abstract, SPEF and Liberty at ss, tt and ff (one session a corner) and the SDC of each mode in `build/flow/final/` (`doc/integration.rst`); the route and ECO stages fail on any violation that the router leaves |
 | `make signoff` | both revisions from the sources to their hand-off views side by side, then `signoff run` of `signoff/demod.toml` and `signoff/demod_final.toml` and the own checks of both, with its log in `build/signoff/make_signoff.log` (`SIGNOFF_FLAGS=--record` records the verdicts); not run to its end yet |
-| `make check`, `make xcheck`, `make scancheck`, `make clock_report` | the own checks (below) |
+| `make check`, `make xcheck`, `make scancheck`, `make clock_report`, `make derate_check` | the own checks (below) |
+| `make derate_check_test` | the derate check on three eased copies of `constraints/func.sdc` (`tests/cases/derate_check/run.sh`), each of which must fail |
 | `make equiv_frozen` | synthesizes the frozen RTL (69b3a9b) from its archive in `build/frozen-69b3a9b/` and proves the current synthesized netlist equal to it with `scripts/equiv_netlists.sh` (`doc/units/trl.rst`); it passed at 3e10c8e; since 51eb29a the mends change the logic, so the two netlists can no longer be equal (not run since) |
 | `make final_src`, `make final_synth`, `make final_unit` | the final revision: the base sources copied to `build/final/src` with `eco/final.patch` applied (no fuzz or offset allowed), its design description for `signoff/demod_final.toml`, its synthesis, and the unit benches of its new logic (`eco/README.rst`) |
 | `make final_flow`, `make final_check`, `make final_outline` | the final revision's layout and hand-off views in `build/final/build/flow/` by the copied flow and Makefile, in the base's outline, macro places and pins; its reset, scan, floorplan and clock checks; and its outline, rows, keep-out, macros and every pin shape against the base's final database (`scripts/compare_outline.py`, report in `build/final/compare_outline.rst`) |
@@ -397,6 +410,11 @@ Own checks beside `signoff`, for the targets that it does not measure:
   SPEF files.
 - `scripts/outline.tcl` computes the outline that gives 44% utilization to
   the cells of a database.
+- `scripts/derate_check.tcl` (OpenSTA, `make derate_check`) holds the setup
+  and hold check at every SRAM input pin of the synthesized netlist, in
+  both modes, to at least 10% of its size stricter with the SDC's derates
+  than with none. It stands in for sign-off's sdc derate items while they
+  are open for a tool reason.
 
 The design is one flat level, so no flat-timing script across a hierarchy is
 needed.
