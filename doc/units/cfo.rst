@@ -302,7 +302,8 @@ Verification
 
 ``python3 -m tests.model`` checks the table, the identity at a phase below
 one table step, the derotator against floating point, the arctangent within
-4 LSB of the exact angle on 20,000 random normalized inputs, the estimate on
+4.07 LSB of the exact angle at the three worst inputs of the exhaustive run
+and on 20,000 random normalized inputs, the estimate on
 clean channels and its wrap past the range, that both readers turn a sample
 by its index in the packet, that ``CORRECT`` clear gives the base's estimate
 and survivor words, the first rotated read after the frequency, and the

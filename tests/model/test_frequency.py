@@ -67,6 +67,11 @@ def test_rotation_follows_floating_point():
 def test_arctangent_accuracy():
     assert est.arctangent(*est.normalize(1000, 1000)[:2]) == 8192
     assert est.arctangent(-32768, 0) == -32768
+    # the frequency estimate section's bound, 4.07 LSB, at the worst normalized inputs of its exhaustive run
+    for p_real, p_imag in ((1277, 16430), (-16430, 1277), (-2414, -17243)):
+        exact = math.atan2(p_imag, p_real) / (2 * math.pi) * 65536
+        error = (est.arctangent(p_real, p_imag) - exact + 32768) % 65536 - 32768
+        assert abs(error) < 4.07, (p_real, p_imag, error)
     rng = np.random.default_rng(4)
     for _ in range(20000):
         bits = int(rng.integers(1, 36))
@@ -78,7 +83,7 @@ def test_arctangent_accuracy():
         assert max(abs(p_real), abs(p_imag)) >= 16384
         exact = math.atan2(imag, real) / (2 * math.pi) * 65536
         error = (est.arctangent(p_real, p_imag) - exact + 32768) % 65536 - 32768
-        assert abs(error) < 4, (real, imag, error)
+        assert abs(error) < 4.07, (real, imag, error)
 
 
 def test_estimate_on_clean_channels():

@@ -266,9 +266,6 @@ Known weaknesses:
 - The cut bounds of the interface (130 cycles after the cutting word, 131
   after the write that clears `ENABLE`, 380 after a stall) are derived
   cycle by cycle; scratch runs reached 130 and 377 but not 131 or 380.
-- `tests/model/test_frequency.py` holds the arctangent to 4 LSB on 20,000
-  random inputs, but its exhaustive worst is 4.061 LSB at four inputs,
-  which the random draw misses; the frequency estimate section states 4.07.
 - With `EQ_TAPS` = 12 the equalizer covers main paths at delays of 2 to 13
   T/2 samples; on a path at delay 0 or 1 about three quarters of the
   decisions are wrong in model runs, whatever the tail, and the interface
