@@ -39,7 +39,8 @@ run to its end. What stands, with the commits that the figures come from:
   hold checks by 10% (`-cell_check`), which the earlier `-cell_delay`
   derates did not reach; the SRAM clock pin's lag budget at ss is 0.62 ns.
   Sign-off's sdc check fails the early figure (items derate/func and
-  derate/shift, "the derate helps, by 10%"; CI's early run on 5a0c5dd),
+  derate/shift, "the derate helps, by 10%"; CI's early run on 5a0c5dd,
+  `runs/sram-check-derate.rst`),
   but the SRAMs' hold times are negative (-0.056 ns), so the early 0.90
   makes the hold requirement later (-0.0504 ns), a stricter check, where
   1.10 would ease it. The item stays open for that tool reason in
