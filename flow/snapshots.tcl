@@ -11,17 +11,17 @@
 # this OpenROAD wrote none); scripts/prune_snapshots.sh keeps the newest while it runs.
 #
 # From a snapshot after iteration N the run goes on with iteration N + 1 of the same schedule
-# (route_schedule, flow/settings/route_schedule.tcl), one iteration at a time (drt::step_dr). A new call of
-# detailed_route would begin the schedule again, and on base-22's route the restarted iterations 3 to 9
-# removed 1 to 4% of the violations each (6 to 16 minutes apiece at 7 to 11 cores), where its iterations 10
-# to 12 removed 18%, 15% and 20%. The router's state is written to the database only when its steps end
-# (drt::step_end), and a second router started in the same session kept the first one's violations (on a
-# test block its count doubled, from 361 to 722, and then stalled), so a run from a snapshot steps for
-# route_resume_minutes, writes its snapshot and ends; the Makefile starts the stage again until it has
-# converged. Each such run reads the database and checks pin access again (about 5 minutes on the base at 14
-# threads), and its first step checks the routed database. Single steps lack the growth of the clip size
-# that the router adds between its own iterations (read from this build: up to 18 more, after iterations in
-# which a worker raised a flag).
+# (route_schedule, flow/settings/route_schedule.tcl), one iteration at a time (drt::step_dr), passing over
+# the entries that rip up all nets. A new call of detailed_route would begin the schedule again, and on
+# base-22's route the restarted iterations 3 to 9 removed 1 to 4% of the violations each (6 to 16 minutes
+# apiece at 7 to 11 cores), where its iterations 10 to 12 removed 18%, 15% and 20%. The router's state is
+# written to the database only when its steps end (drt::step_end), and a second router started in the same
+# session kept the first one's violations (on a test block its count doubled, from 361 to 722, and then
+# stalled), so a run from a snapshot steps for route_resume_minutes, writes its snapshot and ends; the
+# Makefile starts the stage again until it has converged. Each such run reads the database and checks pin
+# access again (about 5 minutes on the base at 14 threads), and its first step checks the routed database.
+# Single steps lack the growth of the clip size that the router adds between its own iterations (read from
+# this build: up to 18 more, after iterations in which a worker raised a flag).
 
 # The hashes of the files that decide a stage's snapshots.
 proc snapshot_key {files} {
@@ -108,7 +108,8 @@ proc snapshot_start {folder key} {
 
 # An entry of the schedule as a resumed run makes it: the router itself runs its rip-up-all iterations
 # incrementally (mode 3) on a database with routed nets, and with mode 1 a test block's first step on a
-# snapshot went from 1,049 violations to 4,317, with mode 3 it kept 1,049.
+# snapshot went from 1,049 violations to 4,317, with mode 3 it kept 1,049. The check step takes entry 0
+# this way.
 proc snapshot_strategy {iteration} {
     global route_schedule
     set strategy [lindex $route_schedule $iteration]
@@ -149,9 +150,19 @@ proc snapshot_route {run_folder kept next minutes args} {
     set counts [list $violations]
     puts "snapshots: $violations violations on the snapshot"
     set iteration $next
+    set stepped 0
     set stop [expr {[clock seconds] + 60 * $minutes}]
-    while {$violations > 0 && $iteration < $length && ($iteration == $next || [clock seconds] < $stop)} {
+    while {$violations > 0 && $iteration < $length && (!$stepped || [clock seconds] < $stop)} {
+        # A rip-up-all entry runs incrementally here and has nothing to route on a routed database: on
+        # base-24's and final-11's routes, iterations 1 and 2 took about five minutes each and went from
+        # 111,255 to 111,249 and from 102,455 to 102,461 violations. It is passed over.
+        if {[lindex $route_schedule $iteration 7] == 1} {
+            puts "snapshots: iteration $iteration of the schedule rips up all nets and is passed over"
+            incr iteration
+            continue
+        }
         drt::step_dr {*}[snapshot_strategy $iteration]
+        set stepped 1
         set violations [drt::detailed_route_num_drvs]
         lappend counts $violations
         puts "snapshots: $violations violations after iteration $iteration of the schedule"
