@@ -86,6 +86,30 @@ global_placement {*}$respread_options
 foreach name $read_buffers {
     [$block findInst $name] setPlacementStatus PLACED
 }
+
+# pin access
+# The router reaches the pins of small many-pin cells only with room beside them, so those cells keep free
+# sites to their right from here on (flow/settings/spread.tcl).
+set pin_dense {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[$master getType] ne "CORE"} {
+            continue
+        }
+        set pins 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                incr pins
+            }
+        }
+        set area [expr {[$master getWidth] * [$master getHeight] / double([$block getDbUnitsPerMicron]) ** 2}]
+        if {$pins / $area >= $pin_dense_ratio} {
+            lappend pin_dense [$master getName]
+        }
+    }
+}
+puts "place: [llength $pin_dense] pin-dense masters keep $pin_dense_padding free sites to their right"
+set_placement_padding -masters $pin_dense -right $pin_dense_padding
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp

@@ -8,3 +8,10 @@ set respread_density_penalty 1.0
 set respread_overflow 0.05
 set respread_routability 1
 set respread_use_grt 1
+# Cells whose signal pins are this dense (pins per um2 of cell) keep this many free sites to their right
+# from the re-spread's legalization on (flow/place.tcl). After the first pass of base-24's detailed route
+# the router's violations followed the pin density of 100 um squares, not their cell density: 128 to 312
+# markers a square above 0.2 pins per um2, 30 to 60 at 0.125 to 0.175, with the cells at 45% to 55% in both.
+# The densest squares held mostly nand2_1, nor2_1, o21ai_0 and a21oi_1 (0.8 pins per um2).
+set pin_dense_ratio 0.6
+set pin_dense_padding 1
