@@ -84,5 +84,85 @@ ended, so both were stopped with their snapshots after iteration 0 kept.
 Neither layout has reached the ECO stage, its antenna rounds or sign-off,
 so the setup and hold misses above are on global-route parasitics only.
 
+Routes continued from the snapshots
+-----------------------------------
+
+In the next session both routes went on from their snapshots after iteration
+0 (make, 6 threads each, side by side, flow of f53c5e1 at fc3a63d). Each run
+read the snapshot, checked pin access and counted the routed database in a
+check step, then stepped through the router's schedule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - base-24
+     - final-11
+   * - check of the snapshot after iteration 0
+     - 111,255
+     - 102,455
+   * - iteration 1 (rip-up-all entry, run incrementally)
+     - 111,252 (about 5 minutes)
+     - 102,463
+   * - iteration 2 (rip-up-all entry, run incrementally)
+     - 111,249 (about 5 minutes)
+     - 102,461
+   * - iteration 3
+     - 77,476 (2 hours 40 minutes)
+     - 62,582 (2 hours 15 minutes)
+   * - check of the snapshot after iteration 3
+     - 77,659
+     - not run
+   * - iteration 4
+     - 38,302 (about 70 minutes)
+     - not run
+
+The check step counts fewer violations than the router's own pass had left
+(132,183 and 122,637), since it counts the saved wires afresh. Iterations 1
+and 2 are rip-up-all entries of the schedule, which a resumed run makes
+incremental, and on a routed database they route nothing. They are passed
+over since 6d36f90, so a run from a snapshot after iteration 0 loses them.
+Iteration 3 took more than twice as long as the whole first pass. Final-11
+was stopped after it, with its snapshot after iteration 3 kept, to free cores
+for base-25 (``runs/base-25-trials.rst``). Base-24 went on with iteration 4
+and was in iteration 5 when the session ended; its snapshot after iteration 4
+is kept in the build cache.
+
+The router's DRC report after a check step on base-24's snapshot after
+iteration 0 (3 threads, in a scratch session) held 20,476 entries, 76% of
+them met1 shorts and spacing. In 100 um squares the entries follow the
+signal pin density and not the cell density:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal pins per um2
+     - squares
+     - entries per square (mean)
+   * - 0.100
+     - 25
+     - 33
+   * - 0.150
+     - 68
+     - 45
+   * - 0.175
+     - 95
+     - 63
+   * - 0.200
+     - 42
+     - 128
+   * - 0.225
+     - 11
+     - 198
+   * - 0.250
+     - 4
+     - 312
+
+Most squares with cells hold 45% to 55% of their free area in cells,
+whatever their count. The densest squares lie in ``u_trl`` and ``u_bmp``
+(x 1,100 to 2,000 um, y 1,000 to 1,800 um), where nand2_1, nor2_1,
+o21ai_0 and a21oi_1, at 0.8 signal pins per um2 of cell, make up 39% of
+the cells.
+
 Not run: the ECO stage, the final database, GDS, extraction, the corners'
 views, ``signoff run`` on either layout, and the own checks after the tree.

@@ -642,24 +642,34 @@ standard-cell area.
      - base-22-routing.rst
    * - base-24
      - 51eb29a (the mends); flow of f53c5e1 at fc3a63d, make from an empty build, 6 threads
-     - detailed routing, stopped at the session's end; snapshot after iteration 0 kept
+     - detailed routing, continued from its snapshot after iteration 0; not converged
      - -0.838 on global-route parasitics (-0.296 after the tree)
      - -52.7
      - -0.099
      - 0
-     - 132,183 after iteration 0 (61 minutes)
+     - 132,183 after iteration 0 (61 minutes); 77,476 after iteration 3 (2 hours 40 minutes); 38,302 after iteration 4 (about 70 minutes); snapshot after iteration 4 kept
      - 43.5% utilization with the tree
      - base-24-layout.rst
    * - final-11
      - final revision of 51eb29a; flow of f53c5e1 at fc3a63d, make from an empty build, 6 threads
-     - detailed routing, stopped at the session's end; snapshot after iteration 0 kept
+     - detailed routing, continued from its snapshot after iteration 0, stopped after iteration 3 with its snapshot kept
      - -1.303 on global-route parasitics (-0.616 after the tree)
      - -44.4
      - -0.102
      - 0
-     - 122,637 after iteration 0 (53 minutes)
+     - 122,637 after iteration 0 (53 minutes); 62,582 after iteration 3 (2 hours 15 minutes)
      - 45.7% utilization with the tree
      - base-24-layout.rst
+   * - base-25
+     - 51eb29a; base-24's stitched database, flow with free sites beside pin-dense cells (22f2bff), 3 threads to placement, 8 after
+     - detailed routing, started at the session's end
+     - -0.593 on global-route parasitics (+0.013 after placement, -0.254 after the tree)
+     - -32.1
+     - -0.094
+     - 0
+     - first pass not finished at the session's end
+     - 43.5% utilization with the tree
+     - base-25-trials.rst
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``
 (here by the whole run of base-7's final layout); later whole runs are held

@@ -316,7 +316,12 @@ inserts its buffers where the cells sit; the stage therefore places the
 cells again from their legal places with a high first density penalty,
 routability-driven with congestion from a global route, legalizes, repairs
 setup a second time and legalizes (``flow/settings/spread.tcl``; runs
-``base-19`` to ``base-21``). The setup repairs run to their own end. ``scan_en`` and ``test_mode`` are under case analysis in the SDC,
+``base-19`` to ``base-21``). From the legalization after that re-spread on,
+every cell with 0.6 signal pins per um2 of its own area or more (nand2_1,
+nor2_1, o21ai_0, a21oi_1 and 26 other small masters) keeps one free site to
+its right, since the detailed router's violations gather where the signal
+pins are densest (run ``base-24``: 128 to 312 per 100 um square above 0.2 pins
+per um2, 30 to 60 at 0.125 to 0.175, at the same cell density). The setup repairs run to their own end. ``scan_en`` and ``test_mode`` are under case analysis in the SDC,
 which repair leaves alone, so the place stage frees them for that repair and
 holds them again afterwards. Otherwise the 12,574 scan enables would stay on
 one unbuffered net.

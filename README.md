@@ -62,9 +62,26 @@ run to its end. What stands, with the commits that the figures come from:
   -52.7) and final-11 -1.303 ns (TNS -44.4), hold about -0.10 ns at ff, and
   43.5% and 45.7% utilization with the tree, the floorplan checks passing.
   Their detailed routes had 132,183 and 122,637 violations after iteration
-  0 and were stopped in iteration 1 at the session's end with their
-  snapshots kept. Neither has reached the ECO stage or sign-off, so no
-  layout with the mends is signed off or judged by `signoff` yet.
+  0. Continued from their snapshots (make, 6 threads each), they had 77,476
+  and 62,582 after iteration 3, which alone took 2 hours 40 minutes and 2
+  hours 15 minutes; final-11 was stopped there with its snapshot kept and
+  base-24 went on to 38,302 after iteration 4 (about 70 minutes) and was
+  in iteration 5 at the landing, its snapshot after iteration 4 kept. Neither has reached the ECO stage or sign-off,
+  so no layout with the mends is signed off or judged by `signoff` yet.
+- Router hot spot (`runs/base-24-layout.rst`): the router's violations
+  follow the signal pin density of the placement, 128 to 312 DRC entries in
+  each 100 um square above 0.2 pins per um2 against 30 to 60 at 0.125 to
+  0.175, at the same cell density of 45% to 55%. Base-25
+  (`runs/base-25-trials.rst`, 22f2bff, merged at 5d40404) keeps a free site to the right of
+  the 30 masters with 0.6 signal pins per um2 or more (nand2_1, nor2_1,
+  o21ai_0, a21oi_1 and the like) from the re-spread's legalization on:
+  +0.013 ns after placement and -0.254 ns after the tree (base-24: -0.094
+  and -0.296 ns), the same 43.5% utilization. Its first global route had no
+  overflow and -1.934 ns (base-24: -1.744 ns); after the sizing, the second
+  had no overflow and -0.593 ns (TNS -32.1, 271 endpoints) against
+  base-24's -0.838 ns (TNS -52.7), hold -0.094 ns at ff. Its detailed route started at 8 threads and
+  was in its first pass at the landing, so the padding's effect on the
+  router is not measured yet.
 - First whole sign-off run on a converged route: run base-13 (scratch, RTL of
   990ba86, flow of 511c943 from base-11's placement and tree) routed with no
   router violation after iteration 21 (1 hour 52 minutes at 8 threads). Its
@@ -206,9 +223,12 @@ run to its end. What stands, with the commits that the figures come from:
   of both modes; base-13's finished layout went through it.
   `doc/integration.rst` gives pins, clocks, resets, port budgets, the supply
   feed points, the keep-out and the SRAM caveat.
-- CI: 3,424 s for 4500c99 (7,006 s for 9387a09, before the 1.0 ns slew
-  limit of ce58b53) against its 20-minute aim; global placement's
-  timing-driven rounds take most of it.
+- CI: 5,534 s for 5a0c5dd at 8 threads, global placement 5,068 s of it
+  (3,424 s for 4500c99, 7,006 s for 9387a09 before the 1.0 ns slew limit
+  of ce58b53), against its 20-minute aim. That run failed only in the
+  early sign-off run, on the sdc derate items that are now open for a tool
+  reason (`runs/sram-check-derate.rst`); the CI of the changes since has
+  not run here as a whole.
 
 Every figure below names the run and commit that produced it; the README's
 own commit is the last one that touched it.
@@ -221,7 +241,7 @@ own commit is the last one that touched it.
 | mutants | 85% of all, 70% in control logic | passes: all 30 of 30 caught (2 more proved equivalent), control 19 of 20 caught (1 more proved equivalent); one survivor, est.sv line 967 (`op_m.kind == OP_SWEEP` stuck at 1), argued in `tb/README.rst` to change no output and tried with random stimulus, not proved | `--only ...,coverage,mutants` at 77f4f81 | met |
 | gate-level simulation | every run on the synthesized and final netlists | passes, 24 of 24 items, on the routed netlist of base-13 | whole sign-off run of base-13 (scratch, 511c943) | met |
 | equivalence | synthesized against final netlist | passes, 6 of 6 items, with scan_en = 0, on base-13 (RTL before the mends of 51eb29a); `make equiv_frozen` proved 990ba86's synthesized netlist equal to the frozen RTL's; since 51eb29a the mends change the logic | base-13, 511c943; equiv_frozen at 3e10c8e | met on base-13, not run since the mends |
-| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | base-13 sign-off (routed, no ECO stage, placed on the LEF's wire models): -5.062 ns (1,176 endpoints); base-15b with the fitted models: -0.820 ns after the tree, -1.513 ns on global-route parasitics; base-21: -0.001 ns after placement, -0.48 ns after the tree (placement estimates); base-22 (base-21's tree): -2.594 ns on global-route parasitics; base-23 (the same tree): -2.227 ns (TNS -143) after the global-route repair; base-24 (the mends, SRAM checks derated): -0.296 ns after the tree, -0.838 ns (TNS -52.7) on its second global route | base-13, 511c943; base-15b, 8788cc3 with 677e785; base-21, 3a7fa39; base-22, 75ed3a4; base-23, 58bb201; base-24, fc3a63d | open |
+| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | base-13 sign-off (routed, no ECO stage, placed on the LEF's wire models): -5.062 ns (1,176 endpoints); base-15b with the fitted models: -0.820 ns after the tree, -1.513 ns on global-route parasitics; base-21: -0.001 ns after placement, -0.48 ns after the tree (placement estimates); base-22 (base-21's tree): -2.594 ns on global-route parasitics; base-23 (the same tree): -2.227 ns (TNS -143) after the global-route repair; base-24 (the mends, SRAM checks derated): -0.296 ns after the tree, -0.838 ns (TNS -52.7) on its second global route; base-25 (free sites beside pin-dense cells): -0.254 ns after the tree, -0.593 ns (TNS -32.1) on its second global route; no layout with the mends routed to convergence | base-13, 511c943; base-15b, 8788cc3 with 677e785; base-21, 3a7fa39; base-22, 75ed3a4; base-23, 58bb201; base-24, fc3a63d; base-25, 22f2bff | open |
 | fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | passes at sign-off of base-13 | base-13, 511c943 | met |
 | hold | no miss at any corner | base-13 sign-off: -0.604 ns at ss, -0.343 ns at tt, -0.213 ns at ff (200, 222, 225 endpoints), without the ECO stage's hold repair | base-13, 511c943 | open |
 | size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | `signoff` size passes on base-13 (115,530 synthesized cells) | base-13, 511c943 | passes |
@@ -233,7 +253,7 @@ own commit is the last one that touched it.
 | clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | base-21: `clk` skew 0.763 ns at ss and 0.297 ns at ff against 0.50 and 0.18, latest register 4.411 ns against 3.0 (base-15b: 0.834, 0.296, 4.403); base-13 sign-off: port skew passes, clock-pin slew at tt 513 ps (351 of 14,706 pins) | base-21, 3a7fa39; base-13, 511c943 | open |
 | routing | signals on met1 to met4, clean | base-13: detailed route converged with 0 router violations after iteration 21; sign-off's routing, drc and lvs pass on its layout without the ECO stage; antenna: 187 nets left for the ECO stage's rounds | base-13, 511c943 | met on base-13, antenna open |
 | IR drop | 3% per rail, 4 mW per SRAM | ir passes on base-13 (static, 80 and 78 feed points, 200.6 mW); an estimate, since the SRAMs' power is only what their typical Liberty states | base-13, 511c943 | met as an estimate |
-| final revision | same outline and pins, within 48% | final-11 (the mends): 45.7% utilization with the tree, setup -0.616 ns after it and -1.303 ns (TNS -44.4) on its second global route; final-8: 45.8%, -0.384 ns after the tree; final-2: 0 moved pins (LEF's wire models); no converged route with the fitted models | final-11, fc3a63d; final-8, 3a7fa39; final-2, 5268fc4 | open |
+| final revision | same outline and pins, within 48% | final-11 (the mends): 45.7% utilization with the tree, setup -0.616 ns after it and -1.303 ns (TNS -44.4) on its second global route, 62,582 router violations after iteration 3 (stopped); final-8: 45.8%, -0.384 ns after the tree; final-2: 0 moved pins (LEF's wire models); no converged route with the fitted models | final-11, fc3a63d; final-8, 3a7fa39; final-2, 5268fc4 | open |
 
 The RTL was frozen at 69b3a9b after the size check of run base-4 (RTL
 35b37ad) failed with 120,960 cells; 69b3a9b takes about 9,700 cells out of the
@@ -296,7 +316,11 @@ Known weaknesses:
   clip size between iterations; one stepped iteration left 1,724 where the
   uninterrupted run's left 1,638 (different thread counts). Each stepped
   run reads the database and checks pin access again (about 5 minutes),
-  and a snapshot (223 MB) is kept for each run.
+  and a snapshot (223 MB) is kept for each run. A resumed run cannot rip up
+  all nets (the router makes those entries incremental on a routed
+  database, where they route nothing), so a run stopped after iteration 0
+  loses iterations 1 and 2; base-24's iteration 3 from that snapshot took 2
+  hours 40 minutes at 6 threads.
 - Global routing of the base converges only just: base-20's and b20c's
   routes ended their 100 extra rounds with 3 and 1 overflow, in round
   patches inside `u_trl` where the wire of the patches' own nets, not their
