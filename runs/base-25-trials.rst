@@ -98,3 +98,6 @@ router's whole schedule in one call, a snapshot after every iteration) and
 was still in its first pass when the session ended, so there is no count to
 set against base-24's 132,183 after iteration 0 yet. Not run: the rest of
 the route, the ECO stage and everything after it.
+
+``runs/base-25-global-route.png`` (``scripts/layout_png.py`` on the database
+after the second global route) shows the placement.
