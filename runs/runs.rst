@@ -662,12 +662,12 @@ standard-cell area.
      - base-24-layout.rst
    * - base-25
      - 51eb29a; base-24's stitched database, flow with free sites beside pin-dense cells (22f2bff), 3 threads to placement, 8 after
-     - detailed routing, started at the session's end
+     - detailed routing, stopped in iteration 1 at the session's end
      - -0.593 on global-route parasitics (+0.013 after placement, -0.254 after the tree)
      - -32.1
      - -0.094
      - 0
-     - first pass not finished at the session's end
+     - 126,776 after iteration 0 (38 minutes at 8 threads); snapshot kept
      - 43.5% utilization with the tree
      - base-25-trials.rst
 

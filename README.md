@@ -79,9 +79,10 @@ run to its end. What stands, with the commits that the figures come from:
   and -0.296 ns), the same 43.5% utilization. Its first global route had no
   overflow and -1.934 ns (base-24: -1.744 ns); after the sizing, the second
   had no overflow and -0.593 ns (TNS -32.1, 271 endpoints) against
-  base-24's -0.838 ns (TNS -52.7), hold -0.094 ns at ff. Its detailed route started at 8 threads and
-  was in its first pass at the landing, so the padding's effect on the
-  router is not measured yet.
+  base-24's -0.838 ns (TNS -52.7), hold -0.094 ns at ff. Its detailed route (8 threads) had
+  126,776 violations after iteration 0 (38 minutes), 4% fewer than
+  base-24's 132,183 (47,472 met1 shorts against 52,498), and was in
+  iteration 1 at the landing with its snapshot after iteration 0 kept.
 - First whole sign-off run on a converged route: run base-13 (scratch, RTL of
   990ba86, flow of 511c943 from base-11's placement and tree) routed with no
   router violation after iteration 21 (1 hour 52 minutes at 8 threads). Its
