@@ -164,5 +164,77 @@ whatever their count. The densest squares lie in ``u_trl`` and ``u_bmp``
 o21ai_0 and a21oi_1, at 0.8 signal pins per um2 of cell, make up 39% of
 the cells.
 
-Not run: the ECO stage, the final database, GDS, extraction, the corners'
-views, ``signoff run`` on either layout, and the own checks after the tree.
+Routes continued in a third session
+-----------------------------------
+
+Both routes went on from their newest snapshots (flow of f53c5e1 at
+fc3a63d): base-24 from the one after iteration 4 with ``make THREADS=8
+handoff``, final-11 from the one after iteration 3 with ``make THREADS=6
+handoff`` in its copy of the sources, side by side. Each run steps through
+the schedule for an hour, saves a snapshot and ends, and the stage starts
+again from it. The check steps on the snapshots are left out below: they
+counted within 7 of the router's own figures, except final-11's first (62,691
+against 62,582 after iteration 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - iterations
+     - base-24
+     - final-11
+   * - 4 to 7
+     - 38,302 (before), 27,037, 20,895, 17,428
+     - 18,368, 8,876, 5,684, 3,945
+   * - 8 to 11
+     - 14,930, 13,220, 8,741, 6,518
+     - 2,923, 2,304, 1,049, 648
+   * - 12 to 15
+     - 5,392, 4,508, 4,130, 3,607
+     - 454, 291, 178, 101
+   * - 16 to 19
+     - 3,213, 3,214 (rip-up-all entry, incremental), 2,346, 1,786
+     - 73, 73 (rip-up-all entry, incremental), 13, 9
+   * - 20 to 27
+     - 1,445, 1,275, 1,131, 1,130 (iterations 20 to 23)
+     - 4, 3, 2, 2, 2, 2, 2, 0
+
+Final-11's route converged: no violation after iteration 27, 3 hours 45
+minutes after the run began from the snapshot after iteration 3 (14:55 to
+18:40 UTC on 6 threads). The route stage's antenna check then found 1,380
+nets (2,313 pins) over a ratio, which the ECO stage's rounds repair.
+Base-24's route went on more slowly and had 1,130 violations after
+iteration 23 (5 hours 45 minutes from its snapshot after iteration 4, on 8
+threads), where the session ended with that iteration's snapshot kept.
+
+The ECO stage of final-11
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On its own extraction (one session per corner) the converged route of
+final-11 had setup -0.943 ns at ss (TNS -24.9, 124 endpoints) and hold
+-0.057 ns at ff (TNS -0.252, 17 endpoints); the flow's estimate on the
+second global route had been -1.303 ns. The repair left setup at -0.207 ns
+(TNS -11.1; 93 cells upsized, 90 pin swaps, 61 clones) and inserted 370 hold
+buffers, after which hold at ff stood at +0.050 ns on scan inputs (SCD),
+with ``scan_en`` free. 1,084 cells were new or resized, legalization moved
+them by 93.5 um at most, and 2,642 nets lost their wires. The whole global
+route of the ECO took about 18 minutes and left congestion to the detailed
+router. Its detailed route (6 threads) then had 47,804 violations after iteration
+0, 11,233 after iteration 1 and 9,838 after iteration 2, and was in
+iteration 3 when the session ended, with its snapshots after iterations 1
+and 2 kept.
+
+The detailed router keeps the wires of nets that it is not asked to route:
+on the kit flow's small example ``gcd`` (scratch, 1 thread), after 20 of
+its 504 nets lost their wires and the design was routed globally again, the
+router's first iteration left 8 violations, against 154 in its route from
+scratch. An ECO therefore costs a detailed route in proportion to the nets
+it changes, not a route from scratch; base-13's ECO changed 24,971 nets.
+
+A scratch extraction of base-24's snapshot after iteration 4 (38,302
+violations, so wires still short and open in places) gave setup +0.98 ns at
+ss (no slew or capacitance miss) and hold -0.18 ns at ff (TNS -13.3, scan
+inputs); base-24's estimate on its second global route had been -0.838 ns.
+
+Not run: base-24's ECO stage, both revisions' final databases, GDS and
+corners' views, ``signoff run`` on either layout, and the own checks after
+the tree.

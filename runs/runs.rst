@@ -670,6 +670,26 @@ standard-cell area.
      - 126,776 after iteration 0 (38 minutes at 8 threads); snapshot kept
      - 43.5% utilization with the tree
      - base-25-trials.rst
+   * - base-24 (continued)
+     - 51eb29a; flow of f53c5e1 at fc3a63d, from the snapshot after iteration 4, 8 threads
+     - detailed routing, not converged when the session ended; snapshot kept
+     - as base-24
+     -
+     -
+     - 0
+     - 38,302 before, 17,428 after iteration 7, 6,518 after 11, 3,213 after 16, 1,445 after 20, 1,130 after 23 (5 hours 45 minutes)
+     - 43.5% utilization with the tree
+     - base-24-layout.rst
+   * - final-11 (continued)
+     - final revision of 51eb29a; flow of f53c5e1 at fc3a63d, from the snapshot after iteration 3, 6 threads
+     - detailed routing converged (0 violations after iteration 27, 3 hours 45 minutes); ECO stage's repair, whole global route and detailed route, not converged when the session ended
+     - -0.943 extracted before the ECO's repair, -0.207 after it (the repair's own figure)
+     - -24.9 before, -11.1 after
+     - -0.057 before (17 endpoints), +0.050 after 370 hold buffers
+     - 0 (route); the ECO's global route left congestion to the detailed router
+     - 18,368 after iteration 4 ... 291 after iteration 13 ... 0 after iteration 27; the ECO's route 47,804, 11,233 and 9,838 after iterations 0 to 2
+     - 1,084 cells new or resized in the ECO, 2,642 nets routed again
+     - base-24-layout.rst
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``
 (here by the whole run of base-7's final layout); later whole runs are held

@@ -54,3 +54,8 @@ derate_check_test`` runs it on three copies of ``constraints/func.sdc`` with
 the derate eased (early 1.10, early 0.95, the late check derate removed), and
 each fails with 304 misses. CI runs both after the floorplan check. The
 whole sign-off run of a layout has not met the new rows yet.
+
+The items were tried again with the same sign-off version (1.6d): an early run
+on base-24's stitched database at bc1e2ae judged derate/func and derate/shift
+as before ("-early -cell_check: the derate helps, by 10%", for both SRAM
+kinds) and passed the other 19 items of sdc; the rows stay open.

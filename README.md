@@ -62,12 +62,20 @@ run to its end. What stands, with the commits that the figures come from:
   -52.7) and final-11 -1.303 ns (TNS -44.4), hold about -0.10 ns at ff, and
   43.5% and 45.7% utilization with the tree, the floorplan checks passing.
   Their detailed routes had 132,183 and 122,637 violations after iteration
-  0. Continued from their snapshots (make, 6 threads each), they had 77,476
-  and 62,582 after iteration 3, which alone took 2 hours 40 minutes and 2
-  hours 15 minutes; final-11 was stopped there with its snapshot kept and
-  base-24 went on to 38,302 after iteration 4 (about 70 minutes) and was
-  in iteration 5 at the landing, its snapshot after iteration 4 kept. Neither has reached the ECO stage or sign-off,
-  so no layout with the mends is signed off or judged by `signoff` yet.
+  0, 77,476 and 62,582 after iteration 3. Continued again from their
+  snapshots (base-24 at 8 threads, final-11 at 6, `runs/base-24-layout.rst`),
+  final-11's route converged, with no violation after iteration 27 (3 hours
+  45 minutes from its snapshot after iteration 3), and went on into the ECO
+  stage: on its own extraction setup was -0.943 ns at ss (TNS -24.9) and
+  hold -0.057 ns at ff; the repair left -0.207 ns (TNS -11.1, its own
+  figure) and put in 370 hold buffers; 1,084 cells were new or resized and
+  2,642 nets lost their wires. The ECO's detailed route had 11,233
+  violations after its iteration 1 and 9,838 after iteration 2 (47,804 after
+  iteration 0) at the landing, with its
+  snapshots kept. Base-24's route had 1,130 violations after iteration 23 at the landing, its snapshot
+  kept. Neither layout has reached its final database, GDS, views or
+  sign-off, so no layout with the mends is signed off or judged by
+  `signoff` yet.
 - Router hot spot (`runs/base-24-layout.rst`): the router's violations
   follow the signal pin density of the placement, 128 to 312 DRC entries in
   each 100 um square above 0.2 pins per um2 against 30 to 60 at 0.125 to
@@ -254,7 +262,7 @@ own commit is the last one that touched it.
 | clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | base-21: `clk` skew 0.763 ns at ss and 0.297 ns at ff against 0.50 and 0.18, latest register 4.411 ns against 3.0 (base-15b: 0.834, 0.296, 4.403); base-13 sign-off: port skew passes, clock-pin slew at tt 513 ps (351 of 14,706 pins) | base-21, 3a7fa39; base-13, 511c943 | open |
 | routing | signals on met1 to met4, clean | base-13: detailed route converged with 0 router violations after iteration 21; sign-off's routing, drc and lvs pass on its layout without the ECO stage; antenna: 187 nets left for the ECO stage's rounds | base-13, 511c943 | met on base-13, antenna open |
 | IR drop | 3% per rail, 4 mW per SRAM | ir passes on base-13 (static, 80 and 78 feed points, 200.6 mW); an estimate, since the SRAMs' power is only what their typical Liberty states | base-13, 511c943 | met as an estimate |
-| final revision | same outline and pins, within 48% | final-11 (the mends): 45.7% utilization with the tree, setup -0.616 ns after it and -1.303 ns (TNS -44.4) on its second global route, 62,582 router violations after iteration 3 (stopped); final-8: 45.8%, -0.384 ns after the tree; final-2: 0 moved pins (LEF's wire models); no converged route with the fitted models | final-11, fc3a63d; final-8, 3a7fa39; final-2, 5268fc4 | open |
+| final revision | same outline and pins, within 48% | final-11 (the mends): 45.7% utilization with the tree, setup -0.616 ns after it and -1.303 ns (TNS -44.4) on its second global route; detailed route converged (0 violations after iteration 27); on its extraction -0.943 ns at ss (TNS -24.9) and hold -0.057 ns at ff before the ECO's repair, -0.207 ns after it (the repair's own figure, 370 hold buffers); the ECO's detailed route not converged (9,838 after its iteration 2); final-8: 45.8%, -0.384 ns after the tree; final-2: 0 moved pins (LEF's wire models) | final-11, fc3a63d; final-8, 3a7fa39; final-2, 5268fc4 | open |
 
 The RTL was frozen at 69b3a9b after the size check of run base-4 (RTL
 35b37ad) failed with 120,960 cells; 69b3a9b takes about 9,700 cells out of the
@@ -297,8 +305,16 @@ Known weaknesses:
   base-13's route, the stage's repair changed 13,010 cells and 24,971 nets,
   its incremental global route did not end, and with a whole global route
   in its place its detailed route began like one from scratch; it was
-  stopped after two iterations. The ECO stage's antenna rounds, which now
-  take every antenna, have not run on a converged route.
+  stopped after two iterations. On final-11's converged route the repair
+  changed 1,084 cells and 2,642 nets, and the detailed route after the
+  whole global route still began with 47,804 violations (9,838 after
+  iteration 2), although the router keeps the wires of the nets that it is
+  not asked to route (`runs/base-24-layout.rst`). The ECO stage's antenna
+  rounds, which take every antenna (1,380 nets on final-11's route), have
+  not run on a converged route.
+- A route run that continues from a snapshot writes its own snapshot only
+  when it ends, after the iteration that passes `route_resume_minutes`
+  (60), so a stop loses up to an hour of iterations.
 - Setup on global-route parasitics is 1.7 ns (base-23) and 0.8 ns
   (final-10) worse than after the tree even after the global-route repair,
   since the router detours nets around the congested mux arrays of `u_trl`
