@@ -32,11 +32,17 @@ if {$start ne ""} {
     }
     report_timing_stage 10_eco_before
 
-    # The state of every cell before the repair, to find what it changed.
+    # The state of every cell and every signal net's pins before the repair, to find what it changed.
     set block [ord::get_db_block]
     array set before {}
     foreach inst [$block getInsts] {
         set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    array set pins_before {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            set pins_before([$net getName]) [net_pins $net]
+        }
     }
 
     repair_design
@@ -70,8 +76,18 @@ if {$start ne ""} {
     }
     check_placement -verbose
 
-    # Nets whose pins are new, resized or moved lose their wires and are routed again.
+    # Nets whose pins are new, resized or moved lose their wires and are routed again, and so do nets whose
+    # pins changed with every cell in place: the repair's pin swaps and the loads that its buffering and
+    # cloning moved to new nets. Run final-11 (flow of fc3a63d) kept the wires of 186 such nets, and its
+    # detailed route stopped on DRT-0206 with 23 of them not reaching their pins.
     array set nets {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] ni {POWER GROUND}
+            && (![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net])} {
+            set nets($name) $net
+        }
+    }
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set now [list [[$inst getMaster] getName] [$inst getLocation]]
