@@ -156,7 +156,7 @@ $(B)/10_route.odb: $(B)/10_route.sha $(B)/9_groute.odb
 
 # timing ECO on extracted parasitics: repair, legalization of the changed cells, routing of their nets
 eco: $(B)/10_eco.odb
-$(B)/10_eco.sha: flow/eco.tcl flow/extract.tcl flow/route_common.tcl flow/snapshots.tcl scripts/prune_snapshots.sh \
+$(B)/10_eco.sha: flow/eco.tcl flow/eco_common.tcl flow/extract.tcl flow/route_common.tcl flow/snapshots.tcl scripts/prune_snapshots.sh \
 	$(COMMON) $(ECO_SETTINGS) FORCE
 	$(stamp)
 $(B)/10_eco.odb: $(B)/10_eco.sha $(B)/10_route.odb

@@ -10,8 +10,9 @@
 source flow/common.tcl
 source flow/route_common.tcl
 source flow/snapshots.tcl
+source flow/eco_common.tcl
 set ::clock_tree_built 1
-set key [snapshot_key [concat [list $out/10_route.odb $out/10_route.slow.spef $out/10_route.fast.spef] \
+set key [eco_snapshot_key [concat [list $out/10_route.odb $out/10_route.slow.spef $out/10_route.fast.spef] \
     $settings_files]]
 lassign [snapshot_start $out/10_eco.snapshots $key] start run_folder next
 if {$start ne ""} {

@@ -21,19 +21,6 @@ proc detailed_route_counted {args} {
     return [lindex $counts end]
 }
 
-# A net's pins as a sorted list of "instance/pin" (and "PIN/port" for its ports), to find the nets whose
-# connections a repair changed.
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins "PIN/[$bterm getName]"
-    }
-    return [lsort $pins]
-}
-
 # Antenna repair that moves no cell but the new diodes, at global routing and on routed wires. Every
 # placed cell is locked while repair_antennas legalizes its diodes, so that only the repaired nets are
 # routed again. In run base-12, where the repair legalized all cells, the round on the routed wires after

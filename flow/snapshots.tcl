@@ -23,22 +23,14 @@
 # that the router adds between its own iterations (read from this build: up to 18 more, after iterations in
 # which a worker raised a flag).
 
-# The hashes of the files that decide a stage's snapshots. A SPEF is hashed without its *DATE line: the
-# Makefile extracts the routed database again before each run of the ECO stage, and the new SPEF differs
-# from the old one only in that line (final-11: the same 204,441,647 bytes, first difference in line 3),
-# which with the whole file hashed deleted the snapshots of the stopped run.
+# The hashes of the files that decide a stage's snapshots.
 proc snapshot_key {files} {
     set key {}
     foreach file $files {
         if {![file exists $file]} {
             error "snapshots: $file is missing"
         }
-        if {[string match *.spef $file]} {
-            set hash [exec sh -c {grep -v '^\*DATE ' "$1" | sha256sum} sh $file]
-        } else {
-            set hash [exec sha256sum $file]
-        }
-        lappend key [lindex $hash 0]
+        lappend key [lindex [exec sha256sum $file] 0]
     }
     return $key
 }

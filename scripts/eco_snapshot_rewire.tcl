@@ -17,35 +17,29 @@ foreach name {INPUT SNAPSHOT OUT} {
     }
 }
 
-# Each signal net's pins as "instance/pin", and each instance's master and location.
-proc net_pins {block pins_var cells_var} {
+source flow/eco_common.tcl
+
+# Each signal net's pins (net_pins) and each instance's master and location.
+proc net_pins_all {block pins_var cells_var} {
     upvar $pins_var pins $cells_var cells
     foreach inst [$block getInsts] {
         set cells([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
+        if {[$net getSigType] ni {POWER GROUND}} {
+            set pins([$net getName]) [net_pins $net]
         }
-        set list {}
-        foreach iterm [$net getITerms] {
-            lappend list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-        foreach bterm [$net getBTerms] {
-            lappend list "PIN/[$bterm getName]"
-        }
-        set pins([$net getName]) [lsort $list]
     }
 }
 
 set input_db [odb::dbDatabase_create]
 odb::read_db $input_db $::env(INPUT)
-net_pins [[$input_db getChip] getBlock] before_pins before_cells
+net_pins_all [[$input_db getChip] getBlock] before_pins before_cells
 odb::dbDatabase_destroy $input_db
 
 read_db $::env(SNAPSHOT)
 set block [ord::get_db_block]
-net_pins $block after_pins after_cells
+net_pins_all $block after_pins after_cells
 
 set rewired 0
 set touched 0

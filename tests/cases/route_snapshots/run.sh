@@ -2,22 +2,23 @@
 # The route and ECO stages' snapshots (flow/snapshots.tcl) on a test block of about 2,600 cells: a run
 # from the global route capped after iteration 3, then runs of one step each from its snapshot, which must
 # go on with the schedule where the snapshot left it and converge; a truncated snapshot and a changed key
-# must not be continued from, and a SPEF's key must ignore its date line. Run from the project's root; a
-# few minutes at 4 threads.
+# must not be continued from, and the ECO stage's key of a SPEF must ignore its date line. Run from the
+# project's root; a few minutes at 4 threads.
 set -euo pipefail
 export WORK=build/route_snapshots
 threads=${THREADS:-4}
 rm -rf "$WORK"; mkdir -p "$WORK"
 fail() { echo "route_snapshots: FAIL: $*"; exit 1; }
-# 0. A SPEF's key ignores its *DATE line (the ECO stage extracts again before each run) and no other line.
+# 0. A SPEF's key in the ECO stage (flow/eco_common.tcl) ignores its *DATE line (the stage extracts again
+# before each run) and no other line.
 printf '*SPEF "IEEE 1481-1998"\n*DESIGN "block"\n*DATE "10:00:00 Monday December 28, 2026"\n*D_NET n1 1.0\n' \
     > "$WORK/a.spef"
 sed 's/10:00:00/11:00:00/' "$WORK/a.spef" > "$WORK/dated.spef"
 sed 's/n1 1.0/n1 1.1/' "$WORK/a.spef" > "$WORK/changed.spef"
 keys=$(tclsh <<EOF
-source flow/snapshots.tcl
-puts [expr {[snapshot_key $WORK/a.spef] eq [snapshot_key $WORK/dated.spef]}]
-puts [expr {[snapshot_key $WORK/a.spef] ne [snapshot_key $WORK/changed.spef]}]
+source flow/eco_common.tcl
+puts [expr {[eco_snapshot_key $WORK/a.spef] eq [eco_snapshot_key $WORK/dated.spef]}]
+puts [expr {[eco_snapshot_key $WORK/a.spef] ne [eco_snapshot_key $WORK/changed.spef]}]
 EOF
 )
 [ "$keys" = "1
