@@ -219,9 +219,10 @@ with ``scan_en`` free. 1,084 cells were new or resized, legalization moved
 them by 93.5 um at most, and 2,642 nets lost their wires. The whole global
 route of the ECO took about 18 minutes and left congestion to the detailed
 router. Its detailed route (6 threads) then had 47,804 violations after iteration
-0, 11,233 after iteration 1 and 9,838 after iteration 2, and was in
-iteration 3 when the session ended, with its snapshots after iterations 1
-and 2 kept.
+0, 11,233 after iteration 1 and 9,838 after iteration 2, and stopped on
+DRT-0206 (checkConnectivity) at the end of iteration 3 (3,366 violations,
+20:22 UTC, before the session ended), with its snapshots after iterations 1
+and 2 kept; the next section gives the cause.
 
 The detailed router keeps the wires of nets that it is not asked to route:
 on the kit flow's small example ``gcd`` (scratch, 1 thread), after 20 of

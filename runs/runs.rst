@@ -682,7 +682,7 @@ standard-cell area.
      - base-24-layout.rst
    * - final-11 (continued)
      - final revision of 51eb29a; flow of f53c5e1 at fc3a63d, from the snapshot after iteration 3, 6 threads
-     - detailed routing converged (0 violations after iteration 27, 3 hours 45 minutes); ECO stage's repair, whole global route and detailed route, not converged when the session ended
+     - detailed routing converged (0 violations after iteration 27, 3 hours 45 minutes); ECO stage's repair, whole global route and detailed route, which stopped on DRT-0206 after its iteration 3 (3,366 violations)
      - -0.943 extracted before the ECO's repair, -0.207 after it (the repair's own figure)
      - -24.9 before, -11.1 after
      - -0.057 before (17 endpoints), +0.050 after 370 hold buffers

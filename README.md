@@ -232,12 +232,13 @@ run to its end. What stands, with the commits that the figures come from:
   of both modes; base-13's finished layout went through it.
   `doc/integration.rst` gives pins, clocks, resets, port budgets, the supply
   feed points, the keep-out and the SRAM caveat.
-- CI: 5,534 s for 5a0c5dd at 8 threads, global placement 5,068 s of it
-  (3,424 s for 4500c99, 7,006 s for 9387a09 before the 1.0 ns slew limit
-  of ce58b53), against its 20-minute aim. That run failed only in the
-  early sign-off run, on the sdc derate items that are now open for a tool
-  reason (`runs/sram-check-derate.rst`); the CI of the changes since has
-  not run here as a whole.
+- CI: passed at 18faf4f in 5,090 s, with the final revision's source and
+  bench checks and the SRAM check derate run beside the base's; 5,534 s
+  for 5a0c5dd at 8 threads, global placement 5,068 s of it (3,424 s for
+  4500c99, 7,006 s for 9387a09 before the 1.0 ns slew limit of ce58b53),
+  against its 20-minute aim. The early sign-off run's sdc derate items
+  fail and are listed in `signoff/pending` for a tool reason
+  (`runs/sram-check-derate.rst`).
 
 Every figure below names the run and commit that produced it; the README's
 own commit is the last one that touched it.
