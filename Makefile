@@ -309,6 +309,13 @@ final_outline: $(F)/demod.odb $(FINAL_BUILD)/flow/final/demod.odb
 route_snapshots_test:
 	THREADS=$(THREADS) tests/cases/route_snapshots/run.sh
 
+# The ECO stage's detailed route after a pin without an access point (DRT-1231): on a routed snapshot of
+# route_snapshots_test, with the router replaced by a stand-in that stops as it does
+# (tests/cases/eco_route/run.sh).
+.PHONY: eco_route_test
+eco_route_test:
+	tests/cases/eco_route/run.sh
+
 # The comparison must pass on equal dumps and fail on each planted difference (tests/cases/compare_outline).
 compare_outline_test:
 	python3 scripts/compare_outline.py tests/cases/compare_outline/base.txt tests/cases/compare_outline/base.txt >/dev/null

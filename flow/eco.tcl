@@ -123,9 +123,15 @@ if {$start ne ""} {
     global_route -allow_congestion -resistance_aware -congestion_iterations $eco_congestion_iterations
 }
 
-# The routing layers come from set_routing_layers when the stage opens.
-lassign [snapshot_route $run_folder $route_snapshots_kept $next $route_resume_minutes -verbose 1 \
-    -output_drc $reports/10_eco.drc.rpt] route_violations finished
+# The routing layers come from set_routing_layers when the stage opens. A pin without an access point
+# (DRT-1231) costs its instance's wires and a new try (eco_route, flow/eco_common.tcl).
+lassign [eco_route $run_folder $next $eco_access_retries $out/10_eco.continue \
+    $route_snapshots_kept $route_resume_minutes -verbose 1 -output_drc $reports/10_eco.drc.rpt] \
+    route_violations finished
+if {$finished eq "retry"} {
+    puts "eco: continued from the saved snapshot in the stage's next run"
+    exit
+}
 if {!$finished} {
     close [open $out/10_eco.continue w]
     puts "eco: $route_violations violations, continued in the stage's next run"

@@ -33,3 +33,62 @@ proc eco_snapshot_key {files} {
     }
     return $key
 }
+
+# Takes the wires off every signal net of an instance and returns the nets' names, sorted.
+proc eco_clear_instance_wires {inst} {
+    set names {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend names [$net getName]
+    }
+    return [lsort -unique $names]
+}
+
+# The ECO stage's detailed route: snapshot_route (flow/snapshots.tcl) with run_folder, next, kept, minutes
+# and the router's args, returning what it returns. The router can stop with DRT-1231 on a pin without
+# an access point, on a cell that the repair left in place beside one that it resized or moved: final-11's
+# ECO, resumed from a snapshot, stopped so in its iteration 4 on _113418_/S0 (mux4_2), whose net the
+# repair had not touched, beside _114292_, resized and moved into the next site. The instance of such a
+# pin then loses the wires of all its signal nets (eco_clear_instance_wires), at most retries times. From
+# the stage's input (next 0) the whole call runs again. A run from a snapshot has written none of its
+# steps to the database, which still holds the snapshot: that is saved again with the wires taken off,
+# continue_file is written, and the proc returns {violations retry}, so that the stage's next run
+# continues from it. Any other error stops the stage.
+proc eco_route {run_folder next retries continue_file kept minutes args} {
+    set history [file dirname $run_folder]/history.txt
+    set tries 0
+    while {[catch {snapshot_route $run_folder $kept $next $minutes {*}$args} result]} {
+        if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $result - inst_name pin_name]} {
+            error $result
+        }
+        if {[incr tries] > $retries} {
+            error "eco: DRT-1231 after $retries retries: $result"
+        }
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "eco: $result, and the design has no instance $inst_name"
+        }
+        set cleared [eco_clear_instance_wires $inst]
+        set line "[file tail $run_folder]: DRT-1231 at $inst_name/$pin_name (try $tries of $retries),\
+            wires taken off [join $cleared {, }]"
+        puts "eco: $line"
+        set channel [open $history a]
+        puts $channel $line
+        close $channel
+        if {$next > 0} {
+            set snapshot $run_folder/drt_iter[expr {$next - 1}].odb
+            write_db $snapshot.new
+            file rename -force $snapshot.new $snapshot
+            close [open $continue_file w]
+            return [list -1 retry]
+        }
+    }
+    return $result
+}

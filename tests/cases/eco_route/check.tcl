@@ -1,0 +1,95 @@
+# The ECO stage's detailed route wrapper (eco_route, flow/eco_common.tcl) on a routed snapshot of the
+# route_snapshots test block, with snapshot_route replaced by a stand-in that stops with the router's
+# DRT-1231 message on its first call. Prints CASE name ok|FAIL lines.
+source flow/route_common.tcl
+source flow/snapshots.tcl
+source flow/eco_common.tcl
+set work $::env(WORK)
+read_db $::env(ROUTED_DB)
+set block [ord::get_db_block]
+
+proc wired_nets {inst} {
+    set wired {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            lappend wired [$net getName]
+        }
+    }
+    return $wired
+}
+# An instance with at least two signal nets that have wires, and the name of its first pin.
+proc wired_instance {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] && [llength [wired_nets $inst]] >= 2} {
+            set ::target $inst
+            set ::name [$inst getName]
+            set ::pin [[[lindex [$inst getITerms] 0] getMTerm] getName]
+            puts "instance $::name, wired nets: [wired_nets $inst]"
+            return
+        }
+    }
+    puts "CASE setup FAIL: no routed instance with two wired nets"
+    exit 1
+}
+wired_instance
+
+# The stand-in: the first $::failures calls stop as the router does, the next returns {0 1} and records
+# the wired nets of the target that it saw.
+set calls 0
+proc snapshot_route {run_folder kept next minutes args} {
+    incr ::calls
+    if {$::calls <= $::failures} {
+        error "\[ERROR DRT-1231\] Pin $::failing_pin does not have access point"
+    }
+    set ::seen [wired_nets $::target]
+    return {0 1}
+}
+proc report {case ok detail} {
+    puts "CASE $case [expr {$ok ? "ok" : "FAIL"}] $detail"
+}
+file mkdir $work/eco/run-1
+
+# 1. From the stage's input: one DRT-1231, the target's wires come off, the call runs again and its result
+# is returned; history.txt names the nets.
+set failures 1
+set calls 0
+set failing_pin $name/$pin
+set result [eco_route $work/eco/run-1 0 2 $work/eco/continue 2 0]
+report input [expr {$result eq {0 1} && $calls == 2 && $seen eq {}}] "result $result, calls $calls, wired $seen"
+set channel [open $work/eco/history.txt]
+set history [read $channel]
+close $channel
+report history [string match "*DRT-1231 at $name/$pin*" $history] [string trim $history]
+
+# 2. From a snapshot, on another instance whose nets still have wires: the database is saved as the
+# snapshot that the run came from, and the continue file is written.
+wired_instance
+set failing_pin $name/$pin
+set calls 0
+set result [eco_route $work/eco/run-1 6 2 $work/eco/continue 2 0]
+set saved [expr {[file exists $work/eco/run-1/drt_iter5.odb] && [file size $work/eco/run-1/drt_iter5.odb] > 0}]
+report snapshot [expr {$result eq {-1 retry} && $calls == 1 && $saved && [file exists $work/eco/continue]
+    && [wired_nets $target] eq {}}] "result $result, calls $calls, snapshot $saved"
+
+# 3. Another error stops the stage.
+proc snapshot_route {args} {
+    error "\[ERROR DRT-0206\] checkConnectivity error"
+}
+report other [expr {[catch {eco_route $work/eco/run-1 0 2 $work/eco/continue 2 0} message]
+    && [string match "*DRT-0206*" $message]}] $message
+
+# 4. A pin that keeps failing stops the stage after the retries.
+proc snapshot_route {args} {
+    incr ::calls
+    error "\[ERROR DRT-1231\] Pin $::failing_pin does not have access point"
+}
+set calls 0
+report retries [expr {[catch {eco_route $work/eco/run-1 0 2 $work/eco/continue 2 0} message]
+    && [string match "*after 2 retries*" $message] && $calls == 3}] "$message, calls $calls"
+
+# 5. An instance that the design does not have stops the stage.
+set calls 0
+set failing_pin nosuch_inst/A
+report unknown [expr {[catch {eco_route $work/eco/run-1 0 2 $work/eco/continue 2 0} message]
+    && [string match "*no instance nosuch_inst*" $message]}] $message
