@@ -236,6 +236,62 @@ violations, so wires still short and open in places) gave setup +0.98 ns at
 ss (no slew or capacitance miss) and hold -0.18 ns at ff (TNS -13.3, scan
 inputs); base-24's estimate on its second global route had been -0.838 ns.
 
+Routes continued in a fourth session
+------------------------------------
+
+Base-24's route went on from its snapshot after iteration 23 (make, 8
+threads, flow of fc3a63d). Its stepped runs of about an hour each left
+953 violations after iterations 24 and 25, 824 after 26, then 746, 669 and
+599, 593 after 30, 560 after 31, 519 after 33, 456 after 34, 435 after 35,
+415 after 37, 399 after 38 and 393 after 39, at 10 to 12 minutes an
+iteration. The session ended in the run that began from the snapshot after
+iteration 37; no later snapshot had been written, since a resumed run
+writes its own only when it ends.
+
+Final-11's ECO stage was resumed from its snapshot after iteration 2:
+
+- The Makefile extracts the routed database again before each run of the
+  ECO stage. The new SPEF files had the same size (204,441,647 bytes) and
+  differed only in their ``*DATE`` line, which changed the stage's snapshot
+  key, so the run would have deleted the ECO's snapshots. The run was
+  stopped, the files were put back from a copy, and the stage was run by
+  hand. The key now hashes each SPEF without that line
+  (``eco_snapshot_key``, 8e54c01), and ``make route_snapshots_test``
+  checks it.
+- The resumed route stopped again on DRT-0206 after its iteration 3 (3,325
+  violations), with the same 23 nets reported as "pin not visited". The
+  stage of fc3a63d took the wires off the nets of new, resized and moved
+  cells only. The repair's pin swaps (``_122669_`` B1 and B2, for example)
+  and the loads that its buffering and cloning moved to new nets (``net474``
+  from 16 pins to 9 behind a new buffer) change a net's pins while every
+  cell on it stays in place: 186 such nets kept wires drawn for other pins.
+  Another 589 nets with changed pins also had a changed cell. Since
+  276fe30 the stage records every signal net's pins before the repair and
+  takes the wires off each net whose pins changed as well.
+- ``scripts/eco_snapshot_rewire.tcl`` took the wires off those 186 nets in
+  the snapshot after iteration 2. From it the stepped run counted 9,286
+  violations on the snapshot and 3,910 after iteration 3, and then stopped
+  in iteration 4 on ``[ERROR DRT-1231] Pin _113418_/S0 does not have access
+  point``. ``_113418_`` is a mux4_2 whose net the repair had not changed;
+  a scratch pin access on the database gave its S0 four preferred access
+  points; the repair had resized ``_114292_`` (o32a_1 to o32a_2) and moved
+  it to the same x in the row above. The cause inside the router was not
+  found. Since a7ae718 the stage takes the wires off every net of an
+  instance whose pin the router reports without an access point, and runs
+  the route again (``eco_route``, ``make eco_route_test``).
+- A scratch run from a snapshot of the route_snapshots test block, with
+  the wires of 20 nets cut, routed them all in its steps, without DRT-0206.
+
+Final-11's ECO stage was then started again from the converged route with
+the mended stage (11ed1f6). Its repair was the same as before (185 buffers
+on 567 nets, 362 hold endpoints, 1,084 new or resized cells, legalization
+moves of 93.5 um at most), and 2,828 nets lost their wires (2,642 and the
+186). Its detailed route was in iteration 0 when the machine stopped.
+
+The build cache did not come back with the next machine, so none of these
+snapshots or databases exists any more. Both revisions were laid out again
+from empty builds (``runs/base-26-layout.rst``).
+
 Not run: base-24's ECO stage, both revisions' final databases, GDS and
 corners' views, ``signoff run`` on either layout, and the own checks after
 the tree.
