@@ -308,11 +308,22 @@ Known weaknesses:
   in its place its detailed route began like one from scratch; it was
   stopped after two iterations. On final-11's converged route the repair
   changed 1,084 cells and 2,642 nets, and the detailed route after the
-  whole global route still began with 47,804 violations (9,838 after
-  iteration 2), although the router keeps the wires of the nets that it is
-  not asked to route (`runs/base-24-layout.rst`). The ECO stage's antenna
-  rounds, which take every antenna (1,380 nets on final-11's route), have
-  not run on a converged route.
+  whole global route began with 47,804 violations (9,838 after iteration
+  2), although the router keeps the wires of the nets that it is not asked
+  to route, and stopped on DRT-0206 after iteration 3: the stage of fc3a63d
+  had kept the wires of 186 nets whose pins the repair's pin swaps and
+  buffering changed with every cell in place. Resumed with those wires off,
+  it stopped on DRT-1231 at a pin of an unchanged mux4 beside a resized
+  cell; the cause inside the router was not found
+  (`runs/base-24-layout.rst`). Since 276fe30 the stage also takes the
+  wires off every net whose pins changed, and since a7ae718 it takes the
+  wires off the nets of an instance whose pin the router finds without an
+  access point and routes again. Neither has run on a full layout to its
+  end (final-11's fresh ECO with the first was in iteration 0 when its
+  machine stopped), and the second has run only against a stand-in router
+  (`make eco_route_test`). The ECO stage's antenna rounds, which take every
+  antenna (1,380 nets on final-11's route), have not run on a converged
+  route.
 - A route run that continues from a snapshot writes its own snapshot only
   when it ends, after the iteration that passes `route_resume_minutes`
   (60), so a stop loses up to an hour of iterations.
@@ -421,6 +432,7 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | `make final_src`, `make final_synth`, `make final_unit` | the final revision: the base sources copied to `build/final/src` with `eco/final.patch` applied (no fuzz or offset allowed), its design description for `signoff/demod_final.toml`, its synthesis, and the unit benches of its new logic (`eco/README.rst`) |
 | `make final_flow`, `make final_check`, `make final_outline` | the final revision's layout and hand-off views in `build/final/build/flow/` by the copied flow and Makefile, in the base's outline, macro places and pins; its reset, scan, floorplan and clock checks; and its outline, rows, keep-out, macros and every pin shape against the base's final database (`scripts/compare_outline.py`, report in `build/final/compare_outline.rst`) |
 | `make route_snapshots_test` | the route and ECO stages' snapshots on a 2,600-cell block in `build/route_snapshots/`: a capped run, one-step runs that go on with the router's schedule, convergence, a truncated snapshot and a new key (`tests/cases/route_snapshots/run.sh`, a few minutes) |
+| `make eco_route_test` | the ECO stage's detailed route after a pin without an access point (DRT-1231) on a routed snapshot that `make route_snapshots_test` leaves, with the router replaced by a stand-in that stops as it does (`tests/cases/eco_route/run.sh`, under a minute) |
 | `make compare_outline_test` | the comparison on the cases of `tests/cases/compare_outline`: equal dumps pass, a moved pin and a taller die fail |
 | `python3 -m tests.model` | the model's self-tests |
 | `python3 scripts/make_cases.py` | rewrites `tests/cases/` from the model |
