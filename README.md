@@ -232,7 +232,9 @@ run to its end. What stands, with the commits that the figures come from:
   of both modes; base-13's finished layout went through it.
   `doc/integration.rst` gives pins, clocks, resets, port budgets, the supply
   feed points, the keep-out and the SRAM caveat.
-- CI: passed at 18faf4f in 5,090 s, with the final revision's source and
+- CI: passed at 29046a0 in 4,853 s at `CI_THREADS=4` (beside the two
+  layouts below, at low priority, with an empty HOME), global placement
+  4,502 s of it; at 18faf4f in 5,090 s, with the final revision's source and
   bench checks and the SRAM check derate run beside the base's; 5,534 s
   for 5a0c5dd at 8 threads, global placement 5,068 s of it (3,424 s for
   4500c99, 7,006 s for 9387a09 before the 1.0 ns slew limit of ce58b53),
