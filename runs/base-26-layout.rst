@@ -68,12 +68,53 @@ and 0.18, latest register 4.874 ns against 3.0 (base-24: 0.746, 0.257,
 Detailed routing
 ----------------
 
+Both routes ran the router's whole schedule in one call from their second
+global routes (flow/route.tcl, a snapshot after each iteration).
+
 .. list-table::
    :header-rows: 1
 
-   * - iteration
-     - base-26
-     - final-12
-   * - 0
-     - 107,291 (14 minutes)
+   * - iterations
+     - base-26 (8 threads)
+     - final-12 (6 threads)
+   * - 0 to 3
+     - 107,291 (14 minutes), 59,301, 54,947, 17,260
+     - 116,408, 64,787, 61,873, 20,580
+   * - 4 to 7
+     - 6,729, 3,632, 2,365, 1,701
+     - 9,251, 5,174, 3,203, 2,395
+   * - 8 to 11
+     - 1,345, 1,155, 475, 294
+     - 1,954, 1,492 (iterations 8 and 9)
+   * - 12 to 15
+     - 205, 149, 104, 92
      -
+   * - 16 to 21
+     - 30, 33, 4, 4, 4, 0
+     -
+
+Base-26's route converged: no violation after iteration 21, 2 hours 34
+minutes after it began (05:47 to 08:21 UTC). Base-24's route (flow of
+fc3a63d, without the free sites, on the machine before this one) had
+132,183 violations after its iteration 0, which took 61 minutes at 6
+threads, and had 393 after iteration 39, over about 12 hours and four
+sessions of stepped runs. The route stage's antenna check found 1,526 nets
+(2,263 pins) over a ratio, which the ECO stage's rounds repair.
+``runs/base-26-route.png`` is the converged route's placement
+(``scripts/layout_png.py``).
+
+The ECO stage of base-26
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage (flow of a7ae718) extracted the converged route at both corners
+(one session each, 08:21 to 08:24 UTC) and read setup -0.528 ns at ss
+(TNS -5.76, 46 endpoints) and hold -0.075 ns at ff (TNS -0.960, 62
+endpoints). The electrical repair inserted 160 buffers in 558 nets (563
+slew and 5 capacitance misses), after which setup stood at -0.394 ns (30
+endpoints). The setup repair (11 cells resized, 14 clones, 4 pin swaps)
+left -0.052 ns with 2 endpoints failing, its own figure, and the hold
+repair inserted 275 buffers, after which hold at ff stood at +0.050 ns.
+855 cells were new or resized, legalization moved them by 90.5 um at most,
+and 2,064 nets lost their wires, among them the nets whose pins the repair
+changed with their cells in place. The stage then routed the design
+globally and began its detailed route.

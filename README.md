@@ -10,13 +10,14 @@ reduced trellis that tracks the carrier phase per survivor. Samples come in one
 east edge. Firmware reaches the tables and registers over an AHB-Lite slave on
 the 50 MHz fabric clock.
 
-![Final revision after its global route, run final-11](runs/final-11-global-route.png)
+![Base after its converged detailed route, run base-26](runs/base-26-route.png)
 
-The final revision in the base's outline after its global route (run
-final-11, fc3a63d, not yet routed in detail): SRAMs in blue, standard-cell
-density in grey, registers tinted by unit, and the process-monitor keep-out
-in the north-east corner and the channels between macros in red. The base's
-routed picture of the capped run base-7 is `runs/base-7-routing.png`.
+The base after its converged detailed route (run base-26, flow of 46170bf,
+before its ECO stage): SRAMs in blue, standard-cell density in grey,
+registers tinted by unit, and the process-monitor keep-out in the
+north-east corner and the channels between macros in red. The final
+revision's picture after its global route (run final-11) is
+`runs/final-11-global-route.png`.
 
 ## Status
 
@@ -56,26 +57,28 @@ run to its end. What stands, with the commits that the figures come from:
   coverage 3 of 3, mutants 30 of 30 and control 19 of 20 caught), and
   `signoff run signoff/demod_final.toml --only lock,design,bench` passes
   (16 of 16). CI now runs the second beside the first.
-- Layouts with the mends (`runs/base-24-layout.rst`): base-24 and final-11
-  from empty builds at fc3a63d (make, 6 threads each, side by side). After
-  the second global route, with no overflow, base-24 has -0.838 ns (TNS
-  -52.7) and final-11 -1.303 ns (TNS -44.4), hold about -0.10 ns at ff, and
-  43.5% and 45.7% utilization with the tree, the floorplan checks passing.
-  Their detailed routes had 132,183 and 122,637 violations after iteration
-  0, 77,476 and 62,582 after iteration 3. Continued again from their
-  snapshots (base-24 at 8 threads, final-11 at 6, `runs/base-24-layout.rst`),
-  final-11's route converged, with no violation after iteration 27 (3 hours
-  45 minutes from its snapshot after iteration 3), and went on into the ECO
-  stage: on its own extraction setup was -0.943 ns at ss (TNS -24.9) and
-  hold -0.057 ns at ff; the repair left -0.207 ns (TNS -11.1, its own
-  figure) and put in 370 hold buffers; 1,084 cells were new or resized and
-  2,642 nets lost their wires. The ECO's detailed route had 11,233
-  violations after its iteration 1 and 9,838 after iteration 2 (47,804 after
-  iteration 0) at the landing, with its
-  snapshots kept. Base-24's route had 1,130 violations after iteration 23 at the landing, its snapshot
-  kept. Neither layout has reached its final database, GDS, views or
-  sign-off, so no layout with the mends is signed off or judged by
-  `signoff` yet.
+- Layouts with the mends (`runs/base-26-layout.rst`): the build cache
+  that held base-24's and final-11's routes did not come back with the
+  machine, so both revisions were laid out again from empty builds:
+  base-26 (`make THREADS=8 handoff`) and final-12 (`make THREADS=6
+  final_flow`) side by side, flow of 46170bf (base-25's free sites beside
+  pin-dense cells and the ECO stage's mends), ECO stage of a7ae718. Base-26:
+  43.7% utilization with the tree, every floorplan item passing; -0.256 ns
+  (TNS -17.8) on its second global route with no overflow; its detailed
+  route converged with no violation after iteration 21 (2 hours 34
+  minutes at 8 threads); on its extraction, setup -0.528 ns at ss (TNS
+  -5.76) and hold -0.075 ns at ff; the ECO stage's repair left -0.052 ns
+  (its own figure, 2 endpoints) and inserted 275 hold buffers, and the
+  ECO's global and detailed routes of 2,064 nets were running at the
+  landing. Final-12: 45.8% with the tree, every floorplan item passing;
+  -0.670 ns (TNS -40.7) on its second global route with no overflow; its
+  detailed route had 1,492 violations after iteration 9 at the landing.
+  Neither layout has reached its final database, GDS, views or sign-off,
+  so no layout with the mends is signed off or judged by `signoff` yet.
+  Base-24 and final-11 (fc3a63d, `runs/base-24-layout.rst`): base-24's
+  route had 393 violations after iteration 39 (about 12 hours of stepped
+  runs); final-11's converged after iteration 27, and its ECO stage stopped
+  twice (DRT-0206 and DRT-1231, the causes of the ECO mends).
 - Router hot spot (`runs/base-24-layout.rst`): the router's violations
   follow the signal pin density of the placement, 128 to 312 DRC entries in
   each 100 um square above 0.2 pins per um2 against 30 to 60 at 0.125 to
@@ -253,19 +256,19 @@ own commit is the last one that touched it.
 | mutants | 85% of all, 70% in control logic | passes: all 30 of 30 caught (2 more proved equivalent), control 19 of 20 caught (1 more proved equivalent); one survivor, est.sv line 967 (`op_m.kind == OP_SWEEP` stuck at 1), argued in `tb/README.rst` to change no output and tried with random stimulus, not proved | `--only ...,coverage,mutants` at 77f4f81 | met |
 | gate-level simulation | every run on the synthesized and final netlists | passes, 24 of 24 items, on the routed netlist of base-13 | whole sign-off run of base-13 (scratch, 511c943) | met |
 | equivalence | synthesized against final netlist | passes, 6 of 6 items, with scan_en = 0, on base-13 (RTL before the mends of 51eb29a); `make equiv_frozen` proved 990ba86's synthesized netlist equal to the frozen RTL's; since 51eb29a the mends change the logic | base-13, 511c943; equiv_frozen at 3e10c8e | met on base-13, not run since the mends |
-| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | base-13 sign-off (routed, no ECO stage, placed on the LEF's wire models): -5.062 ns (1,176 endpoints); base-15b with the fitted models: -0.820 ns after the tree, -1.513 ns on global-route parasitics; base-21: -0.001 ns after placement, -0.48 ns after the tree (placement estimates); base-22 (base-21's tree): -2.594 ns on global-route parasitics; base-23 (the same tree): -2.227 ns (TNS -143) after the global-route repair; base-24 (the mends, SRAM checks derated): -0.296 ns after the tree, -0.838 ns (TNS -52.7) on its second global route; base-25 (free sites beside pin-dense cells): -0.254 ns after the tree, -0.593 ns (TNS -32.1) on its second global route; no layout with the mends routed to convergence | base-13, 511c943; base-15b, 8788cc3 with 677e785; base-21, 3a7fa39; base-22, 75ed3a4; base-23, 58bb201; base-24, fc3a63d; base-25, 22f2bff | open |
+| core clock `clk` | 12.0 ns at ss_100C_1v60 with OCV, 0.30 ns uncertainty | base-13 sign-off (routed, no ECO stage, placed on the LEF's wire models): -5.062 ns (1,176 endpoints); base-15b with the fitted models: -0.820 ns after the tree, -1.513 ns on global-route parasitics; base-21: -0.001 ns after placement, -0.48 ns after the tree (placement estimates); base-22 (base-21's tree): -2.594 ns on global-route parasitics; base-23 (the same tree): -2.227 ns (TNS -143) after the global-route repair; base-24 (the mends, SRAM checks derated): -0.296 ns after the tree, -0.838 ns (TNS -52.7) on its second global route; base-25 (free sites beside pin-dense cells): -0.254 ns after the tree, -0.593 ns (TNS -32.1) on its second global route; base-26 (the same flow, from an empty build): -0.364 ns after the tree, -0.256 ns (TNS -17.8) on its second global route, -0.528 ns (TNS -5.76) on the extraction of its converged route, -0.052 ns after the ECO's repair (its own figure, before the ECO's route) | base-13, 511c943; base-15b, 8788cc3 with 677e785; base-21, 3a7fa39; base-22, 75ed3a4; base-23, 58bb201; base-24, fc3a63d; base-25, 22f2bff; base-26, 46170bf with a7ae718 | open |
 | fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | passes at sign-off of base-13 | base-13, 511c943 | met |
-| hold | no miss at any corner | base-13 sign-off: -0.604 ns at ss, -0.343 ns at tt, -0.213 ns at ff (200, 222, 225 endpoints), without the ECO stage's hold repair | base-13, 511c943 | open |
+| hold | no miss at any corner | base-13 sign-off: -0.604 ns at ss, -0.343 ns at tt, -0.213 ns at ff (200, 222, 225 endpoints), without the ECO stage's hold repair; base-26: -0.075 ns at ff on the extraction of its converged route, +0.050 ns after the ECO's 275 hold buffers (the repair's own figure, before the ECO's route) | base-13, 511c943; base-26, 46170bf with a7ae718 | open |
 | size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | `signoff` size passes on base-13 (115,530 synthesized cells) | base-13, 511c943 | passes |
-| utilization | 44% with the base netlist; the floorplan check holds both revisions within 48% | 43.3% after the tree (base-20 and base-21), every item of `scripts/check_floorplan.tcl` passing; the final revision 45.8% (final-8), its check passing; neither routed yet | base-21, 3a7fa39; final-8, 3a7fa39 | met on the tree database; to be confirmed on a routed one |
+| utilization | 44% with the base netlist; the floorplan check holds both revisions within 48% | 43.7% after the tree (base-26, whose route converged), every item of `scripts/check_floorplan.tcl` passing; the final revision 45.8% (final-12), its check passing; 43.3% and 45.8% in base-21 and final-8 | base-26 and final-12, 46170bf; base-21 and final-8, 3a7fa39 | met on the tree database; to be confirmed on a routed one |
 | outline | 1.3:1 with a 300 x 300 um north-east keep-out | frozen at 2,627.06 x 2,020.96 um (5,309,190 um2, 1.30:1), keep-out as placement and met1 to met4 routing blockage, computed from measured growth (1.46 times the synthesized area); `scripts/outline.tcl` on the routed database (1,552,215 um2 of standard cells, fill and decap aside) gives 2,630.07 x 2,023.13 um (5,320,974 um2) for 44%, 3.0 and 2.2 um more than the frozen outline, which that database fills to about 44.2%; the frozen outline was kept, as the two differ by less than a gcell | base-7 routed without ECO, 69b3a9b | fixed |
 | scan | full scan, 8 chains | 7 `clk` chains of 2,087 or 2,088 flops, one `hclk` chain of 92, 14,706 flops (`make check`); every chain shifts intact in `scripts/scan_shift_check.sh` on the routed database | base-7 routed without ECO, 69b3a9b | passes |
 | reset | no control output unknown after reset (own check) | `make xcheck` passes | 35b37ad | met |
 | constraints | both modes, port budgets, bounded crossings | sdc, constrained, exceptions and crossings pass on base-13's routed layout; since 51eb29a sdc fails its derate items on the SRAM hold checks' early 0.90, which is stricter on their negative hold times (a tool reason, `signoff/pending`), and `make derate_check` stands in and passes | base-13, 511c943; CI's early run on 5a0c5dd; derate_check on this README's commit | open (tool) |
 | clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | base-21: `clk` skew 0.763 ns at ss and 0.297 ns at ff against 0.50 and 0.18, latest register 4.411 ns against 3.0 (base-15b: 0.834, 0.296, 4.403); base-13 sign-off: port skew passes, clock-pin slew at tt 513 ps (351 of 14,706 pins) | base-21, 3a7fa39; base-13, 511c943 | open |
-| routing | signals on met1 to met4, clean | base-13: detailed route converged with 0 router violations after iteration 21; sign-off's routing, drc and lvs pass on its layout without the ECO stage; antenna: 187 nets left for the ECO stage's rounds | base-13, 511c943 | met on base-13, antenna open |
+| routing | signals on met1 to met4, clean | base-13: detailed route converged with 0 router violations after iteration 21; sign-off's routing, drc and lvs pass on its layout without the ECO stage; antenna: 187 nets left for the ECO stage's rounds; base-26 (the mends): detailed route converged with 0 violations after iteration 21 (2 hours 34 minutes at 8 threads), 1,526 antenna nets left for the ECO stage's rounds, the ECO's route running at the landing | base-13, 511c943; base-26, 46170bf | met on base-13, antenna open; base-26 not judged by sign-off yet |
 | IR drop | 3% per rail, 4 mW per SRAM | ir passes on base-13 (static, 80 and 78 feed points, 200.6 mW); an estimate, since the SRAMs' power is only what their typical Liberty states | base-13, 511c943 | met as an estimate |
-| final revision | same outline and pins, within 48% | final-11 (the mends): 45.7% utilization with the tree, setup -0.616 ns after it and -1.303 ns (TNS -44.4) on its second global route; detailed route converged (0 violations after iteration 27); on its extraction -0.943 ns at ss (TNS -24.9) and hold -0.057 ns at ff before the ECO's repair, -0.207 ns after it (the repair's own figure, 370 hold buffers); the ECO's detailed route not converged (9,838 after its iteration 2); final-8: 45.8%, -0.384 ns after the tree; final-2: 0 moved pins (LEF's wire models) | final-11, fc3a63d; final-8, 3a7fa39; final-2, 5268fc4 | open |
+| final revision | same outline and pins, within 48% | final-12 (the mends, flow of 46170bf): 45.8% with the tree, -0.230 ns after it and -0.670 ns (TNS -40.7) on its second global route, no overflow; detailed route at 1,492 violations after iteration 9 at the landing; final-11 (the mends): 45.7% utilization with the tree, setup -0.616 ns after it and -1.303 ns (TNS -44.4) on its second global route; detailed route converged (0 violations after iteration 27); on its extraction -0.943 ns at ss (TNS -24.9) and hold -0.057 ns at ff before the ECO's repair, -0.207 ns after it (the repair's own figure, 370 hold buffers); the ECO's detailed route not converged (9,838 after its iteration 2); final-8: 45.8%, -0.384 ns after the tree; final-2: 0 moved pins (LEF's wire models) | final-12, 46170bf; final-11, fc3a63d; final-8, 3a7fa39; final-2, 5268fc4 | open |
 
 The RTL was frozen at 69b3a9b after the size check of run base-4 (RTL
 35b37ad) failed with 120,960 cells; 69b3a9b takes about 9,700 cells out of the
@@ -337,8 +340,11 @@ Known weaknesses:
   setup repair keeps its cap of 1,000 rounds, which after the tree had left
   the design worse than uncapped. Antenna repair at global routing detoured
   the nets that it rerouted around congested regions and is off.
-- Detailed routing of the current placements does not converge within a
-  session: base-22's route needed 11 iterations (3 hours 24 minutes at 8
+- Detailed routing converges within a session only in one uninterrupted
+  call: base-26's route did in 2 hours 34 minutes (8 threads, this
+  machine), where base-24's stepped runs from snapshots (flow of fc3a63d,
+  without the free sites, on an earlier machine) still had 393 violations
+  after iteration 39. Earlier, base-22's route needed 11 iterations (3 hours 24 minutes at 8
   threads) to reach 5,254 violations, and its late iterations take 23 to 61
   minutes each, most of it in a few workers in `u_trl`'s densest pin area
   (x 1,500 to 1,850 um, y 1,400 to 1,700 um, met1 shorts and spacing), with
