@@ -140,8 +140,9 @@ if {!$finished} {
 if {$route_violations > 0} {
     error "eco: detailed routing left $route_violations violations, see $reports/10_eco.drc.rpt"
 }
-# Antenna rounds on the routed wires, with every other cell in place.
-antenna_rounds $diode_cell $route_antenna_rounds $reports/10_eco.antenna.rpt $reports/10_eco.drc.rpt
+# Antenna rounds on the routed wires, with every other cell in place (flow/eco_common.tcl).
+eco_antenna_rounds $diode_cell $route_antenna_rounds $reports/10_eco.antenna.rpt $reports/10_eco.drc.rpt \
+    $routing_adjustments $eco_congestion_iterations
 
 global_connect
 check_stage

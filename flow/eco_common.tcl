@@ -92,3 +92,30 @@ proc eco_route {run_folder next retries continue_file kept minutes args} {
     }
     return $result
 }
+
+# Rounds of diodes and routing on the ECO stage's routed wires, with every other cell in place, until
+# check_antennas finds no net over a ratio or max_rounds have run. repair_antennas routes its diodes' nets
+# again globally on the usage that the route leaves, and the detailed router refuses guides that this
+# leaves congested: base-26's first round stopped so, on DRT-0352 ("Input route guides are congested").
+# Each round therefore routes the whole design globally again, as the stage does before its detailed
+# route, with the global route's layer adjustments and congestion_iterations rounds against overflow, and
+# its detailed route must converge. The nets that are left stand in the report for sign-off to judge.
+proc eco_antenna_rounds {diode_cell max_rounds report drc_report adjustments congestion_iterations} {
+    set round 1
+    while {[check_antennas -report_file $report] > 0 && $round <= $max_rounds} {
+        puts "eco: antenna round $round"
+        if {![repair_antennas_in_place $diode_cell]} {
+            puts "eco: antenna round $round: repair_antennas inserted nothing"
+            break
+        }
+        foreach {layer adjustment} $adjustments {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+        global_route -allow_congestion -resistance_aware -congestion_iterations $congestion_iterations
+        set violations [detailed_route_counted -verbose 1 -output_drc $drc_report]
+        if {$violations > 0} {
+            error "eco: detailed routing after antenna round $round left $violations violations, see $drc_report"
+        }
+        incr round
+    }
+}
