@@ -85,13 +85,16 @@ global routes (flow/route.tcl, a snapshot after each iteration).
      - 9,251, 5,174, 3,203, 2,395
    * - 8 to 11
      - 1,345, 1,155, 475, 294
-     - 1,954, 1,492 (iterations 8 and 9)
+     - 1,954, 1,492, 656, 412
    * - 12 to 15
      - 205, 149, 104, 92
-     -
-   * - 16 to 21
-     - 30, 33, 4, 4, 4, 0
-     -
+     - 261, 195, 148, 136
+   * - 16 to 19
+     - 30, 33, 4, 4
+     - 95, 95, 29, 24
+   * - 20 to 22
+     - 4, 0 (iterations 20 and 21)
+     - 11, 11, 0
 
 Base-26's route converged: no violation after iteration 21, 2 hours 34
 minutes after it began (05:47 to 08:21 UTC). Base-24's route (flow of
@@ -118,3 +121,25 @@ repair inserted 275 buffers, after which hold at ff stood at +0.050 ns.
 and 2,064 nets lost their wires, among them the nets whose pins the repair
 changed with their cells in place. The stage then routed the design
 globally and began its detailed route.
+
+Its detailed route of the nets without wires converged: 33,846 violations
+after iteration 0, then 4,893, 3,904, 1,100, 463, 178, 76, 27, 27, 1, 1
+and none after iteration 11, in one call. The antenna check that follows
+found 1,544 nets over a ratio. The first antenna round's diodes were
+inserted, and its detailed route stopped at once on DRT-0352 ("Input route
+guides are congested"), about 10:00 UTC, so the stage failed and base-26
+has no ECO database. repair_antennas routes its diodes' nets again
+globally, and the guides that it left were the ones that the router
+refused. Since 954d935 each of the ECO stage's antenna rounds routes the
+whole design globally again, as the stage does before its first detailed
+route. On a routed snapshot of the 2,600-cell block of ``make
+route_snapshots_test`` (not converged), with diodes forced by a ratio margin of 60% (270 diodes), the sequence of
+diodes, whole global route and detailed route ran; the sequence without the
+global route ran too, so the stop was not reproduced on that block.
+
+Final-12's route converged with no violation after iteration 22, at about
+10:00 UTC; the session ended soon after, before its ECO stage had any
+result. The build
+cache that held both routes did not come back with the next machine, and
+both revisions were laid out again (``runs/base-27-layout.rst``).
+

@@ -693,22 +693,22 @@ standard-cell area.
 
    * - base-26
      - 51eb29a (the mends); flow of 46170bf (base-25's free sites, the ECO stage's mends), ECO stage of a7ae718, make from an empty build, 8 threads
-     - detailed routing converged (0 violations after iteration 21, 2 hours 34 minutes); ECO stage's repair done, its detailed route running at the landing
+     - detailed routing converged (0 violations after iteration 21, 2 hours 34 minutes); the ECO stage's repair done and its detailed route converged (0 after its iteration 11); its first antenna round stopped on DRT-0352 (guides congested after repair_antennas)
      - -0.256 on its second global route (-0.364 after the tree); -0.528 extracted before the ECO's repair, -0.052 after it (the repair's own figure)
      - -17.8 on the global route; -5.76 extracted
      - -0.094 on the global route; -0.075 extracted, +0.050 after 275 hold buffers
      - 0
-     - 107,291 after iteration 0 (14 minutes), 1,345 after 8, 92 after 15, 0 after 21
+     - 107,291 after iteration 0 (14 minutes), 1,345 after 8, 92 after 15, 0 after 21; the ECO's route 33,846 after its iteration 0, 0 after 11
      - 43.7% utilization with the tree; 855 cells new or resized in the ECO, 2,064 nets routed again
      - base-26-layout.rst
    * - final-12
      - final revision of 51eb29a; flow of 46170bf, ECO stage of a7ae718, make from an empty build, 6 threads
-     - detailed routing, not converged at the landing
+     - detailed routing converged (0 violations after iteration 22); no ECO result
      - -0.670 on its second global route (-0.230 after the tree)
      - -40.7
      - -0.130
      - 0
-     - 116,408 after iteration 0, 1,492 after iteration 9
+     - 116,408 after iteration 0, 1,492 after iteration 9, 0 after 22
      - 45.8% utilization with the tree
      - base-26-layout.rst
 
