@@ -711,6 +711,26 @@ standard-cell area.
      - 116,408 after iteration 0, 1,492 after iteration 9, 0 after 22
      - 45.8% utilization with the tree
      - base-26-layout.rst
+   * - base-27
+     - 51eb29a (the mends); flow of e040946 (46170bf's to the route), ECO stage of 954d935, make from an empty build, 14 threads
+     - first global route, stopped with overflow after 86 of 200 extra rounds
+     - -0.094 after placement, -0.243 after the tree
+     - -9.46 after the tree
+     - -0.029 after the tree
+     - 30,854 in a scratch first pass; not removed after 86 extra rounds
+     -
+     - 43.6% utilization with the tree
+     - base-27-layout.rst
+   * - final-13
+     - final revision of 51eb29a; flow of e040946, ECO stage of 954d935, make from an empty build, 6 threads to the global route and 14 from the detailed route
+     - detailed routing, iteration 2 at the landing
+     - -0.554 after placement, -0.629 after the tree, -1.287 on its second global route
+     - -64.3 on the global route
+     - -0.091 on the global route
+     - 0
+     - 115,498 after iteration 0 (21 minutes 44 seconds), 63,983 after iteration 1
+     - 45.8% utilization with the tree
+     - base-27-layout.rst
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``
 (here by the whole run of base-7's final layout); later whole runs are held
