@@ -90,14 +90,15 @@ Layouts:
   setup, hold, slew, clock-pin slew, antenna and the rtl check's register
   pairing, the first four on wire models that the flow no longer uses.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open (the sign-off items among them stand in `signoff/pending` with their
+figures and causes):
 
 - Setup and hold of `clk` after the ECO stage: not measured on any layout
   with the mends (best figures in the table below).
 - Clock-tree budgets (own report): `clk` skew 0.857 ns at ss and 0.307 ns
   at ff against 0.50 and 0.18 ns, latest register 4.556 ns against 3.0 ns
-  (base-27; base-26 and final-13 missed by more); several attempts are listed in `runs/clock-tree-trials.rst`
-  and `runs/final-2-layout.rst`.
+  (base-27; base-26 and final-13 missed by more); the attempts are in
+  `runs/clock-tree-trials.rst` and `runs/final-2-layout.rst`.
 - Antenna: 1,526 nets over a ratio on base-26's converged route, left to
   the ECO stage's rounds, which have not finished on a full layout.
 - The sdc derate items (tool reason, above).
