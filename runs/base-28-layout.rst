@@ -1,0 +1,80 @@
+Base-28 and final-14: both revisions from empty builds, and the re-spread
+=========================================================================
+
+The build cache that held base-27's tree database and final-13's route
+snapshots did not come back with the next machine (15 cores at about
+2.0 GHz, as the one before). Both revisions were laid out again from empty
+builds in one checkout at a36a327 (RTL and constraints of 51eb29a, flow of
+954d935), side by side: base-28 with ``make THREADS=8 handoff`` and
+final-14 with ``make final_src`` and then ``make THREADS=6 handoff`` in
+``build/final/src``. ``eco/final.patch`` applied with no offset or fuzz.
+
+Setup at ss and hold at ff are the flow's own figures after each stage
+(placement parasitics up to the tree). Times are wall-clock times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - base-28, first placement (base-28a)
+     - final-14
+   * - global placement
+     - 74 minutes
+     - 93 minutes
+   * - electrical repair after placement
+     - +2.6% (3,740 buffers, 3,750 cells resized)
+     - +2.7% (3,818 buffers)
+   * - first setup repair (ns)
+     - -1.593 to -0.286 (2 endpoints)
+     - -2.593 to -0.077 (3 endpoints)
+   * - re-spread, inflation kept
+     - 29.2%; legalized HPWL 5.67 m before it, 7.44 m after it
+     - 3.89%; HPWL 5.93 m before, 6.25 m after
+   * - second setup repair (ns)
+     - -30.392 to -16.543 (1,373 endpoints), where it stopped
+     - -1.603 to -0.565 (8 endpoints)
+   * - placement stage
+     - 44 minutes; -16.494 ns (TNS -3,051, 1,349 endpoints)
+     - 41 minutes; -0.496 ns (TNS -0.628, 3 endpoints), hold +0.131 ns
+   * - clock tree
+     - -4.402 ns (TNS -907, 1,115 endpoints), hold -0.069 ns; ``clk``
+       skew 1.330 ns at ss and 0.446 ns at ff, latest register 5.023 ns
+     - 17 minutes; -0.71 ns (TNS -8.45, 103 endpoints), hold -0.046 ns
+       (45 endpoints); ``clk`` skew 0.924 ns at ss and 0.276 ns at ff,
+       latest register 4.725 ns
+
+The re-spread of base-28a
+-------------------------
+
+The placement stage spreads the repaired cells again with the placer's
+routability rounds (``flow/settings/spread.tcl`` before base-28b). Each
+round inflates the cells in the tiles that its global route finds
+congested and the placer keeps the round whose congestion was least. On
+base-28a's placement the rounds read 1.2703, 1.2694, 1.2694, 1.2691 and
+1.8900 (the placer's weighted congestion figure), with 5.7%, 8.2%, 13.0%,
+19.6% and 48.8% of inflation; from the third round on the fillers were
+used up and the placer raised the target density (0.58, 0.69, 1.03). It
+went back to the fourth round (GPL-0089), 0.1% less congested than the
+first, and kept 29.2% of inflation in all. The legalized HPWL grew from
+5.67 to 7.44 m, setup fell from -0.286 to -30.392 ns on paths into
+``u_trl.c_two``, and the second setup repair stopped at -16.543 ns.
+Earlier re-spreads kept none (base-21), 3.4% (base-19) and 3.89% (final-8
+and final-14) (``runs/base-19-trials.rst``). Base-28a's tree stage
+recovered to -4.402 ns, and its global route was stopped before its end.
+
+Since base-28b the re-spread spreads by density alone
+(``respread_routability 0``): the rounds' congestion figure moved by 0.1%
+over 20% of inflation on this placement, so the choice among them follows
+noise, and the one placement that kept no inflation before, base-21's,
+routed globally with no overflow at the present layer adjustments
+(base-22, ``runs/base-19-trials.rst``). Base-28b runs the placement stage
+again on base-28's stitched database. Final-14 was placed with the
+routability rounds and goes on as it is.
+
+Sign-off's sdc items in an early run
+------------------------------------
+
+``signoff run signoff/demod.toml --early`` on base-28's stitched database
+(signoff 1.6d): lock, placement, constrained and exceptions pass, and sdc
+passes 19 of 21 items; derate/func and derate/shift fail with the same
+words as before ("the derate helps, by 10%"), so the tool rows stand.
