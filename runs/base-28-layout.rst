@@ -78,3 +78,69 @@ Sign-off's sdc items in an early run
 (signoff 1.6d): lock, placement, constrained and exceptions pass, and sdc
 passes 19 of 21 items; derate/func and derate/shift fail with the same
 words as before ("the derate helps, by 10%"), so the tool rows stand.
+
+Global routes
+-------------
+
+Final-14's global-route stage took 29 minutes (18:30 to 18:59 UTC) at 6
+threads: its first route ended without overflow after 20 extra rounds
+(-1.468 ns, TNS -526, hold -0.112 ns), the sizing on its parasitics
+resized 2,658 cells and swapped pins on 732, and the second route ended
+without overflow after 20 extra rounds: -0.901 ns (TNS -44.7, 318
+endpoints), hold -0.112 ns (108 endpoints). The antenna check on it found
+1,479 nets (2,546 pins), left to the ECO stage's rounds.
+
+Base-28b's first global route began at 19:25 UTC. A scratch first pass of
+the router (no extra rounds, 13 s) on its tree database left an overflow
+of 33,402 (met1 6,361, met2 14,746, met3 4,765, met4 7,530), against
+base-27's 30,854. Of the overflow, 12% lies in the 200 um square at x
+1,200, y 1,200 um, 10% at x 1,600, y 1,600 and 8% at x 1,600, y 1,400, all
+in ``u_trl``'s clusters, and gcells in vertical bands over the SRAMs
+``u_pbuf.u_bank0`` (west edge) and ``u_trb.u_surv1`` (east edge) are over
+capacity too. ``runs/base-28-congestion.png`` (``scripts/layout_png.py`` with
+CONGESTION set to that pass's report) draws each gcell over capacity
+black.
+
+Base-28b's first global route went on for 115 of its 200 extra rounds and
+ended at 20:45 UTC (1 hour 20 minutes) with GRT-0230, the router's limit
+on rounds that raise the overflow, and an overflow of 6 (met3 1, met4 5;
+usage 49.3%), with GRT-0704 proposing to take 18% off met2 instead of 30%.
+The stage stops on any overflow (``flow/groute.tcl``), so base-28b ends
+with its tree database. Base-27's route, on the same flow to the tree, was
+stopped with overflow after 86 rounds; base-26's ended without overflow.
+
+Final-14's detailed route
+-------------------------
+
+The route stage started at 19:10 UTC at 6 threads and was started again at
+19:13 at 10 threads, from its stage input, when cores were free while the
+base was placed. The router's counts (DRT-0199) after each iteration, with
+final-12's (6 threads, converged after iteration 22) beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - final-14 (10 threads)
+     - final-12
+   * - 0
+     - 115,611 (20 minutes 29 seconds)
+     - 116,408
+   * - 1, 2
+     - 63,938, 59,304
+     - 64,787, 61,873
+   * - 3, 4, 5
+     - 19,890, 8,255, 4,946
+     - 20,580, 9,251, 5,174
+   * - 6, 7, 8
+     - 3,462, 2,572, 2,042 (iteration 8 ended at 21:22 UTC)
+     - 3,203, 2,395, 1,954
+
+Checkpoints
+-----------
+
+The session ended before either layout reached its ECO stage, so both build
+folders were archived with ``scripts/checkpoint.sh`` into ``checkpoints/``:
+base-28b with its tree database (``8_cts.odb``), final-14 with its global
+route (``9_groute.odb``) and the route snapshot after iteration 8.
+``checkpoints/README.rst`` says how to go on from them.

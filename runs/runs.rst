@@ -731,6 +731,36 @@ standard-cell area.
      - 115,498 after iteration 0 (21 minutes 44 seconds), 63,983 after iteration 1
      - 45.8% utilization with the tree
      - base-27-layout.rst
+   * - base-28a
+     - 51eb29a (the mends); flow of 954d935, make from an empty build at a36a327, 8 threads
+     - global route, stopped: the re-spread's routability rounds kept 29.2% of inflation
+     - -16.494 after placement, -4.402 after the tree
+     - -3,051 after placement, -907 after the tree
+     - -0.069 after the tree
+     -
+     -
+     - HPWL 7.44 m after the re-spread, against 5.67 m before it
+     - base-28-layout.rst
+   * - base-28b
+     - 51eb29a; flow of f7fa13a (re-spread by density alone) from base-28a's stitched database, 8 threads
+     - first global route: overflow 6 after 115 extra rounds (GRT-0230), the stage stopped; checkpointed after the tree
+     - -0.011 after placement, -0.419 after the tree
+     - -19.6 after the tree
+     - -0.033 after the tree
+     - 33,402 in a scratch first pass on the tree database
+     -
+     - 43.5% utilization with the tree
+     - base-28-layout.rst
+   * - final-14
+     - final revision of 51eb29a; flow of 954d935, make from an empty build at a36a327, 6 threads to the global route and 10 from the detailed route
+     - detailed routing, running at the landing; checkpointed after iteration 8
+     - -0.496 after placement, -0.71 after the tree, -0.901 on its second global route
+     - -44.7 on the global route
+     - -0.112 on the global route
+     - 0
+     - 115,611 after iteration 0 (20 minutes 29 seconds), 63,938, 59,304, 19,890, 8,255, 4,946, 3,462, 2,572 and 2,042 after iterations 1 to 8
+     - 45.9% utilization with the tree
+     - base-28-layout.rst
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``
 (here by the whole run of base-7's final layout); later whole runs are held

@@ -60,20 +60,27 @@ Sources (closed):
 
 Layouts:
 
-- Base-27 and final-13 (`runs/base-27-layout.rst`): both revisions laid out
-  from empty builds with the RTL and constraints of 51eb29a and the flow of
-  954d935. Base-27 (`make THREADS=14 handoff`): -0.243 ns after the tree,
-  43.6% utilization with it, every floorplan item passing, `clk` skew
-  0.857 ns at ss and 0.307 ns at ff; its first global route had not removed
-  its overflow (30,854 in the first pass, in `u_trl`) after 86 of 200 extra
-  rounds, and it was stopped there. Final-13: -0.629 ns after the tree,
-  45.8% with it, every floorplan item passing; -1.287 ns (TNS -64.3) on its
-  second global route with no overflow; its detailed route (14 threads)
-  had 115,498 violations after iteration 0 and 63,983 after iteration 1
-  and was in iteration 2 at this commit. Neither layout has reached its
-  ECO stage. The base's last finished layout is base-13 (below); no layout
-  of the final revision has reached its final database, and the furthest,
-  final-12's, ended with its converged route (46170bf).
+- Base-28 and final-14 (`runs/base-28-layout.rst`): both revisions laid out
+  from empty builds with the RTL and constraints of 51eb29a. Base-28's
+  first placement was spoilt by the re-spread's routability rounds (29.2%
+  of inflation kept, setup -16.5 ns after placement); since f7fa13a the
+  re-spread spreads by density alone, and base-28b placed from the same
+  stitched database: -0.011 ns after placement, -0.419 ns after the tree
+  (TNS -19.6), 43.5% utilization with it, every floorplan item passing,
+  `clk` skew 0.792 ns at ss and 0.255 ns at ff. Its first global route
+  ended with an overflow of 6 (met3 1, met4 5) after 115 of its 200 extra
+  rounds (1 hour 20 minutes, GRT-0230: the router's limit on rounds that
+  raise the overflow), and the stage stopped on it. Final-14 (a36a327, placed with the routability rounds, 3.89%
+  kept): -0.71 ns after the tree, 45.9% with it, every floorplan item
+  passing; -0.901 ns (TNS -44.7) on its second global route with no
+  overflow; its detailed route (10 threads) had 115,611 violations
+  after iteration 0 (20 minutes) and 2,042 after iteration 8, close to
+  final-12's, which converged, and was running at this commit. Neither layout has
+  reached its ECO stage. Their build folders are checkpointed in
+  `checkpoints/` (`checkpoints/README.rst`), so that the next machine goes
+  on from there. The base's last finished layout is base-13 (below); no
+  layout of the final revision has reached its final database, and the
+  furthest, final-12's, ended with its converged route (46170bf).
 - Base-26 and final-12 (flow of 46170bf, ECO stage of a7ae718,
   `runs/base-26-layout.rst`): both detailed routes converged (no violation
   after iterations 21 and 22). Base-26's ECO stage took setup on its
@@ -95,9 +102,9 @@ figures and causes):
 
 - Setup and hold of `clk` after the ECO stage: not measured on any layout
   with the mends (best figures in the table below).
-- Clock-tree budgets (own report): `clk` skew 0.857 ns at ss and 0.307 ns
-  at ff against 0.50 and 0.18 ns, latest register 4.556 ns against 3.0 ns
-  (base-27; base-26 and final-13 missed by more); the attempts are in
+- Clock-tree budgets (own report): `clk` skew 0.792 ns at ss and 0.255 ns
+  at ff against 0.50 and 0.18 ns, latest register 4.380 ns against 3.0 ns
+  (base-28b; base-26 and final-14 missed by more); the attempts are in
   `runs/clock-tree-trials.rst` and `runs/final-2-layout.rst`.
 - Antenna: 1,526 nets over a ratio on base-26's converged route, left to
   the ECO stage's rounds, which have not finished on a full layout.
@@ -129,15 +136,15 @@ ECO stage selects those nets itself).
 | fabric clock `hclk` | 20.0 ns, 0.60 ns uncertainty | passes at sign-off of base-13 | base-13, 511c943 | met on base-13 |
 | hold | no miss at any corner | base-26: -0.075 ns at ff on its extraction, +0.050 ns after the ECO's 275 hold buffers (the repair's own figure) | base-26, 46170bf with a7ae718 | open |
 | size | about 38,000 placed cells (the limits allow 114,000 at sign-off) | size passes on base-13 (115,530 synthesized cells); the design is 2.9 times the planned cell count | base-13, 511c943 | passes the lock |
-| utilization | 44% with the base netlist; both revisions within 48% | 43.6% with the tree (base-27), every item of `scripts/check_floorplan.tcl` passing; final revision 45.8% (final-13), its check passing | base-27 and final-13, e040946 | met on the tree database |
+| utilization | 44% with the base netlist; both revisions within 48% | 43.5% with the tree (base-28b), every item of `scripts/check_floorplan.tcl` passing; final revision 45.9% (final-14), its check passing | base-28b, f7fa13a; final-14, a36a327 | met on the tree database |
 | outline | 1.3:1 with a 300 x 300 um north-east keep-out | 2,627.06 x 2,020.96 um (1.30:1), keep-out as placement and met1 to met4 routing blockage | frozen since base-7, 69b3a9b | fixed |
 | scan | full scan, 8 chains | 7 `clk` chains of 2,087 or 2,088 flops and one `hclk` chain of 92 (`make check`); every chain shifts intact (`scripts/scan_shift_check.sh`) on base-7's routed database | base-7, 69b3a9b | passes |
 | reset | no control output unknown after reset (own check) | `make xcheck` passes | 35b37ad | met |
 | constraints | both modes, port budgets, bounded crossings | sdc, constrained, exceptions and crossings pass on base-13; the sdc derate items fail for a tool reason and `make derate_check` passes in their place | base-13, 511c943; CI at 29046a0 | open (tool) |
-| clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | base-27: `clk` skew 0.857 ns at ss and 0.307 ns at ff against 0.50 and 0.18, latest register 4.556 ns against 3.0; final-13: 1.170, 0.355 and 4.769 ns; base-13: port skew passes, clock-pin slew 513 ps at tt | base-27 and final-13, e040946; base-13, 511c943 | open |
+| clock tree | skew and insertion per clock (own report); sign-off's port skew 0.5 ns, clock-pin slew 150 ps at tt | base-28b: `clk` skew 0.792 ns at ss and 0.255 ns at ff against 0.50 and 0.18, latest register 4.380 ns against 3.0; final-14: 0.924, 0.276 and 4.725 ns; base-13: port skew passes, clock-pin slew 513 ps at tt | base-28b, f7fa13a; final-14, a36a327; base-13, 511c943 | open |
 | routing | signals on met1 to met4, clean | base-26: detailed route converged (0 after iteration 21) and its ECO's route too (0 after iteration 11); 1,526 antenna nets on the route, before the ECO's rounds; base-13: routing, drc and lvs pass at sign-off | base-26, 46170bf with a7ae718; base-13, 511c943 | open (antenna) |
 | IR drop | 3% per rail, 4 mW per SRAM | passes on base-13 (static, 200.6 mW); an estimate, since the SRAMs' power is only what their typical Liberty states | base-13, 511c943 | met as an estimate |
-| final revision | same outline and pins, within 48% | final-12: 45.8% with the tree, -0.670 ns (TNS -40.7) on its second global route with no overflow, detailed route converged (0 after iteration 22); 0 moved pins (final-2, `make final_outline`) | final-12, 46170bf; final-2, 5268fc4 | open |
+| final revision | same outline and pins, within 48% | final-12: 45.8% with the tree, -0.670 ns (TNS -40.7) on its second global route with no overflow, detailed route converged (0 after iteration 22); final-14: 45.9%, -0.901 ns on its second global route, detailed route in progress; 0 moved pins (final-2, `make final_outline`) | final-12, 46170bf; final-14, a36a327; final-2, 5268fc4 | open |
 
 Every open sign-off item stands in `signoff/pending` with its figure and
 cause. The SRAMs have a typical-only Liberty model, so every timing figure
@@ -167,9 +174,14 @@ Known weaknesses:
   in each antenna round (954d935) only on the 2,600-cell test block, where
   the stop that it mends did not occur.
 - A layout of the base takes about five hours to its converged route and
-  one to two more through the ECO stage, and the final revision longer, so
-  a build cache lost with the machine (it was, before base-26 and before
-  base-27) costs a whole session. A route run that continues from a
+  one to two more through the ECO stage on the faster of the machines used,
+  and about twice that on the slower, and the final revision longer, so a
+  build folder lost with the machine (it was, before base-26, base-27 and
+  base-28) costs a whole session. The checkpoints in `checkpoints/` carry a
+  layout's build folder to the next machine; they keep only the newest
+  stage databases, so a change to an earlier stage still starts that
+  layout from an empty build, and they add tens of megabytes to the
+  repository each time. A route run that continues from a
   snapshot writes its own snapshot only when it ends, after the iteration
   that passes `route_resume_minutes` (60), and steps through the router's
   schedule without the router's growth of the clip size between
@@ -190,7 +202,16 @@ Known weaknesses:
   not on others: base-26's ended without overflow, base-27's (the same
   flow at another thread count and machine) still had overflow after 86 of
   its 200 extra rounds, which took 1 hour 48 minutes
-  (`runs/base-27-layout.rst`).
+  (`runs/base-27-layout.rst`). Base-28b's first pass overflowed 33,402
+  times, in `u_trl`'s clusters and over two SRAMs (`u_pbuf.u_bank0`,
+  `u_trb.u_surv1`)
+  (`runs/base-28-congestion.png`).
+- The placer's routability rounds keep the round of least congestion by
+  its own figure, however small the difference: base-28a's re-spread kept
+  29.2% of inflation for 0.1% less congestion. No stage uses them since
+  f7fa13a, whose re-spread spreads by density alone; whether its
+  placements route as well as those with a few percent of inflation kept
+  (base-26) is not yet known.
 - The timing-driven repair inside global placement runs on one core, so
   global placement takes 67 to 105 minutes at 6 to 14 threads and CI over
   an hour against its 20-minute aim; dropping it overflowed global routing
@@ -233,6 +254,7 @@ breakdowns by unit are in `runs/`.
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, unit sections, design review |
 | `runs/` | table of runs and a record of each run that decided something |
+| `checkpoints/` | generated archives of layouts in progress, written by `scripts/checkpoint.sh`, to go on from on another machine (`checkpoints/README.rst`); the flow, CI and sign-off do not read them |
 
 ## Building and testing
 
