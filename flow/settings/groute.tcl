@@ -10,7 +10,11 @@
 # (GRT-0704 "Try reduce the layer adjustment from 35% to 20%"); with 0.30 base-21's tree database routed
 # with no overflow after 48 extra rounds (scratch, 15 minutes at 4 threads). Of base-15b's last 2,022
 # detailed-routing violations 1,837 were on met1, so met1 keeps its 0.45.
-set routing_adjustments {met1 0.45 met2 0.30 met3 0 met4 0}
+# met2 has 0.20 since base-28b's tree database (after the re-spread by density alone): with 0.30 its route
+# ended 115 of 200 extra rounds with an overflow of 6, met3 1 and met4 5, in u_trl's clusters, where met3
+# and met4 were 46% and 37% used over the block, and the router proposed 18% (GRT-0704). met2 runs the
+# same way as met4, so its added tracks take vertical demand off met4 where the clusters cross.
+set routing_adjustments {met1 0.45 met2 0.20 met3 0 met4 0}
 # The router's extra rounds against overflow. On the placements of the 1.0 ns slew limit the router ended
 # 100 rounds with an overflow of 3 (base-20, 41 minutes at 4 threads) and of 1 (base-20 with the uncapped
 # tree repair, 39 minutes at 8 threads), from about 31,000 in its first pass, so it has 200.
