@@ -250,12 +250,12 @@ xcheck:
 scancheck:
 	scripts/scan_shift_check.sh
 
-# Final revision, an ECO on the base: the base sources, the flow, the scripts and this Makefile are copied
-# to build/final/src and eco/final.patch is applied to the copy, so the targets above still rebuild the
-# base. The patch must apply exactly, with no fuzz and no offset. build/final/design.json names the
-# patched RTL for sign-off. The copy's build/ is a link to build/final/build, which outlives a new copy,
-# so the final revision's stages are redone by the same content stamps as the base's. It shares the
-# base's SRAM views.
+# Final revision, an ECO on the base: the base sources, the flow, the scripts, the benches of the reset and
+# scan checks and this Makefile are copied to build/final/src and eco/final.patch is applied to the
+# copy, so the targets above still rebuild the base. The patch must apply exactly, with no fuzz and no
+# offset. build/final/design.json names the patched RTL for sign-off. The copy's build/ is a link to
+# build/final/build, which outlives a new copy, so the final revision's stages are redone by the same
+# content stamps as the base's. It shares the base's SRAM views.
 FINAL := build/final
 FINAL_SRC := $(FINAL)/src
 FINAL_BUILD := $(FINAL)/build
@@ -264,12 +264,15 @@ FINAL_SYNTH := $(FINAL_BUILD)/flow/synth
 .PHONY: final_src final_synth final_unit final_flow final_check final_eq_check
 final_src: $(FINAL)/design.json
 $(FINAL)/inputs.sha: $(RTL) design.json Makefile $(wildcard flow/*.tcl flow/*.py flow/settings/*.tcl) \
-	$(wildcard constraints/*) $(wildcard scripts/*) eco/final.patch eco/final_design.py FORCE
+	$(wildcard constraints/*) $(wildcard scripts/*) $(wildcard tb/models/* tb/scan/* tb/xcheck/*) eco/final.patch \
+	eco/final_design.py FORCE
 	$(stamp)
 $(FINAL)/design.json: $(FINAL)/inputs.sha
 	rm -rf $(FINAL_SRC)
 	mkdir -p $(FINAL_SRC) $(FINAL_BUILD)/flow
 	cp -r rtl flow constraints scripts design.json Makefile $(FINAL_SRC)/
+	mkdir -p $(FINAL_SRC)/tb
+	cp -r tb/models tb/scan tb/xcheck $(FINAL_SRC)/tb/
 	patch -d $(FINAL_SRC) -p1 --batch --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/eco/final.patch \
 		| tee $(FINAL)/patch.log
 	! grep -E "offset|fuzz|FAILED|reject" $(FINAL)/patch.log
@@ -295,7 +298,10 @@ final_check: $(FINAL)/design.json
 # The final revision's outline, rows, keep-out, macros and pins against the base's, both from their
 # final databases; the report is build/final/compare_outline.rst.
 .PHONY: final_outline compare_outline_test
-final_outline: $(F)/demod.odb $(FINAL_BUILD)/flow/final/demod.odb
+final_outline:
+	@for odb in $(F)/demod.odb $(FINAL_BUILD)/flow/final/demod.odb; do \
+	    [ -f $$odb ] || { echo "final_outline: no database $$odb (make handoff final_flow)"; exit 1; }; \
+	done
 	DUMP_ODB=$(F)/demod.odb DUMP_OUT=$(FINAL)/outline.base.txt $(OPENROAD) scripts/outline_dump.tcl
 	DUMP_ODB=$(FINAL_BUILD)/flow/final/demod.odb DUMP_OUT=$(FINAL)/outline.final.txt \
 		$(OPENROAD) scripts/outline_dump.tcl
