@@ -1361,6 +1361,63 @@ module demod_tb;
     end
   endtask
 
+  // Table window accesses in a cache load that ENABLE started and a clearing
+  // write left running. The block is idle, so the window is open, and each
+  // access must wait for the last read of the load. The measured length shows
+  // that the access met the load, because one that missed it takes about as
+  // long as a plain access.
+  task automatic window_during_load();
+    int plain;
+    int index;
+    int written;
+
+    // plain access, no load running
+    plain = 0;
+    for (int i = 0; i < 8; i++) begin
+      index = random_range(0, 255);
+      expect_read(TABLE_BASE + 12'(4 * index), 32'hFFFFFFFF, table_image[index], "table read with no cache load");
+      if (cycle - address_taken_cycle > plain) begin
+        plain = cycle - address_taken_cycle;
+      end
+    end
+
+    // read in a load
+    reg_write(CTRL, 32'd1);
+    reg_write(CTRL, 32'd0);
+    index = random_range(0, 255);
+    expect_read(TABLE_BASE + 12'(4 * index), 32'hFFFFFFFF, table_image[index], "table read during a cache load");
+    check_load_wait("table read", plain);
+
+    // A write during the load reaches the memory but not the cache, so the
+    // word is restored before the next load.
+    written = random_range(0, 47);
+    reg_write(CTRL, 32'd1);
+    reg_write(CTRL, 32'd0);
+    reg_write(TABLE_BASE + 12'(4 * written), ~table_image[written]);
+    check_load_wait("table write", plain);
+    expect_read(TABLE_BASE + 12'(4 * written), 32'hFFFFFFFF, ~table_image[written],
+                "table word written during a cache load");
+    reg_write(TABLE_BASE + 12'(4 * written), table_image[written]);
+    expect_read(TABLE_BASE + 12'(4 * written), 32'hFFFFFFFF, table_image[written], "table word restored");
+  endtask
+
+  task automatic check_load_wait(input string what, input int plain);
+    int length;
+    length = cycle - address_taken_cycle;
+    $display("%s during a cache load: %0d core cycles from the address phase to the response, at most %0d with no load",
+             what, length, plain);
+
+    // The phase of hclk against clk moves a plain access by a cycle or two,
+    // so an access that met the load must be longer by more than that.
+    if (length <= plain + 8) begin
+      fail($sformatf("%s during a cache load took %0d core cycles, within 8 of a plain window access (%0d), so it did not wait for the load",
+                     what, length, plain));
+    end else if (length > plain + 100) begin
+      fail($sformatf("%s during a cache load took %0d core cycles, more than 100 beyond a plain window access (%0d)",
+                     what, length, plain));
+    end
+  endtask
+
   // runs
 
   // The workload case, or cfo_workload (the same stream with CORRECT set).
@@ -2260,6 +2317,7 @@ module demod_tb;
 
     // images while disabled
     write_images();
+    window_during_load();
 
     // bad sizes, alignments and addresses
     reg_write(IRQ_MASK, 32'h3);

@@ -154,7 +154,10 @@ covers.
      - 3, 12
    * - ``test=registers``
      - Reset values of all ten registers, writes to the read-only ones,
-       ``IRQ_MASK``, the images while disabled, every size other than 2, the
+       ``IRQ_MASK``, the images while disabled, a table read and a table
+       write in a cache load that a cleared ``ENABLE`` left running (the
+       image's word, the write read back and restored, and each access more
+       than 8 cycles longer than a plain one), every size other than 2, the
        three unaligned offsets and unmapped addresses (all ERROR and no
        change), IDLE and BUSY (zero-wait OKAY), a deselected transfer, a
        write held by another slave's wait state with wrong data in those
@@ -381,11 +384,12 @@ other jobs at a load average near 10, without the build.
      - 5.2 s
      - pass, 5 not taken, 9 refused
    * - ``test=registers``
-     - 19,574
-     - 1.7 s
-     - pass
+     - 19,979
+     - 2.2 s
+     - pass, the table read and write in the cache load took 87 and 85
+       cycles, against 13 for a plain access
    * - all twelve
-     - 980,103
+     - 980,508
      - 107 s
      -
 
@@ -396,6 +400,10 @@ Every run also passed when every register and memory started at all ones
 (``+verilator+rand+reset+1``) and from two random starts, as in the
 gate-level check, and ``both_resets`` passed with seeds 1 to 30, on the bench
 before the final revision's additions. These were not repeated since.
+
+The ``registers`` row comes from a later run of the same command, after the
+run gained its window accesses in a cache load. The other runs gave the same
+cycle counts there.
 
 Some checks were seen to fail. A changed expected byte gives a mismatch at
 that byte, and an input count one too high gives the wrong ``DISCARD_COUNT``
@@ -476,9 +484,10 @@ base runs with ``+revision=final`` ran in the same Verilator without
      - 6.0 s
      - pass
    * - ``test=registers``
-     - 19,855
+     - 20,260
      - 1.7 s
-     - pass
+     - pass, the table read and write in the cache load took 85 and 87
+       cycles, against 14 for a plain access
    * - ``test=stall``
      - 150,781
      - 12.6 s
@@ -488,7 +497,7 @@ base runs with ``+revision=final`` ran in the same Verilator without
      - 3.4 s
      - pass, 6 not taken, 8 refused
    * - the twelve above
-     - 1,146,120
+     - 1,146,525
      - 93 s
      -
    * - ``test=workload``
@@ -539,6 +548,10 @@ twelve runs took 93 s together, against the 40 s that the bench check aims
 at, so the gate-level and mutant checks of the final revision will be slow.
 ``cfo_range`` alone is 195,149 cycles, because its packets are 25,000 idle
 cycles apart.
+
+The final revision's ``registers`` row was measured again, alone, after the
+run gained its window accesses in a cache load, in a Verilator build with
+sign-off's options.
 
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
