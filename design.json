@@ -70,7 +70,7 @@
       "+test=stall",
       "+test=silence +then=reenable",
       "+test=gap",
-      "+test=framing",
+      "+test=framing +then=divisor",
       "+test=cut_stall",
       "+test=disable",
       "+test=core_reset",

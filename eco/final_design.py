@@ -7,7 +7,8 @@ The copy's own design.json lists its files relative to the copy, and sign-off re
 project's root, so the RTL and the flow's files are named inside the copy. The bench, its cases, the
 specification and the model are the project's own. The bench's run list is the final revision's
 (tb/README.rst), since a design description holds twelve runs at most, so cfo_window runs after
-cfo_zero and reenable after registers in the same simulation.
+cfo_zero, reenable after registers and divisor after both_resets in the same simulation. No cfo_
+run is followed by divisor, whose case has no equalizer words for tb/eq_input_check.sh.
 """
 
 import json
@@ -26,7 +27,7 @@ RUNS = [
     "+revision=final +test=cfo_cut",
     "+revision=final +test=registers +then=reenable",
     "+revision=final +test=stall",
-    "+revision=final +test=both_resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+    "+revision=final +test=both_resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +then=divisor",
 ]
 
 

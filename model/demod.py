@@ -111,7 +111,7 @@ def packet_result(packet, gram, table, eq_taps, final=False):
     return result
 
 
-def run(events, eq_taps=16, enabled=True, final=False):
+def run(events, eq_taps=16, enabled=True, final=False, gram=None):
     """Expected outcome of a timed input stream, see framing.frame().
 
     Returns dict(packets=[packet_result() of every packet that started],
@@ -119,9 +119,12 @@ def run(events, eq_taps=16, enabled=True, final=False):
     bytes as (data, sop, eop).  A cut packet lists the bytes it may release
     before the cut, and the block shows a prefix of them and then a closing
     byte, or nothing.  final: the outcome of the final revision, which
-    follows the "correct" events; the base has no such register.
+    follows the "correct" events; the base has no such register.  gram: the
+    512-word Gram image that firmware loaded, by default that of images().
     """
-    gram, table = images(eq_taps)
+    default_gram, table = images(eq_taps)
+    if gram is None:
+        gram = default_gram
     framed = framing.frame(events, enabled)
     packets = [packet_result(p, gram, table, eq_taps, final) for p in framed["packets"]]
     return {

@@ -1811,6 +1811,47 @@ module demod_tb;
     reenable_round(reenable_delay);
   endtask
 
+  // The divisor case brings its own noise divisor for Gram word 0x101, which
+  // firmware writes with the rest of the image. The image's own word is put
+  // back afterwards, so that a later run sees the image of its case.
+  localparam int NOISE_DIVISOR_WORD = 'h101;
+
+  logic [31:0] divisor_entry [1];
+
+  task automatic test_divisor();
+    logic [31:0] image_word;
+    int given;
+    load_case(0, "divisor");
+    divisor_entry[0] = 32'hFFFFFFFF;
+    $readmemh({cases_dir, "/divisor/divisor.hex"}, divisor_entry);
+    if (divisor_entry[0] == 32'd0 || divisor_entry[0][31:24] != 8'd0) begin
+      fatal($sformatf("case divisor: divisor.hex missing or not a nonzero 24-bit divisor (%08x)", divisor_entry[0]));
+    end
+    image_word = gram_image[NOISE_DIVISOR_WORD];
+    gram_image[NOISE_DIVISOR_WORD] = divisor_entry[0];
+    $display("noise divisor %06x (%0d) in Gram word 0x101, the image's is %0d", divisor_entry[0], divisor_entry[0],
+             image_word[23:0]);
+
+    watchdog_cycles = cycle + 90000;
+    setup();
+    ready_percent = 70;
+    noise_checks = 1'b1;
+    expect_case(0);
+    play(0, 0, int'(case_count(0, 0)));
+    finish_case(0);
+    gram_image[NOISE_DIVISOR_WORD] = image_word;
+
+    // every packet of the case must have had its NOISE read
+    given = 0;
+    for (int p = 0; p < int'(case_count(0, 2)); p++) begin
+      given += int'(packet_record(0, p)[17]);
+    end
+    if (given == 0 || noise_checked != given) begin
+      fail($sformatf("NOISE checked for %0d of %0d packets of the divisor case", noise_checked, given));
+    end
+    print_estimates(0);
+  endtask
+
   // bridge transfer length in core cycles, from the address phase to the response
   int bridge_cycles = 0;
 
@@ -2702,6 +2743,7 @@ module demod_tb;
       "cut_stall": test_cut_stall();
       "disable": test_disable();
       "reenable": test_reenable();
+      "divisor": test_divisor();
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
       "both_resets": test_both_resets();
@@ -2745,10 +2787,10 @@ module demod_tb;
     load_images();
 
     // Two runs of the final revision's cases can share one simulation, and
-    // reenable can follow any run.
-    if (then_name != "" && then_name != "reenable"
+    // reenable or divisor can follow any run.
+    if (then_name != "" && then_name != "reenable" && then_name != "divisor"
         && (test_name.substr(0, 3) != "cfo_" || then_name.substr(0, 3) != "cfo_")) begin
-      fatal("+then joins two runs of the final revision's cfo_ cases, or any run and reenable");
+      fatal("+then joins two runs of the final revision's cfo_ cases, or any run and reenable or divisor");
     end
     run_test(test_name);
     if (then_name != "") begin

@@ -117,6 +117,14 @@ covers.
        normal packet. ``DISCARD_COUNT`` = 70, ``CUT_COUNT`` = 2, both complete
        packets bit-exact.
      - 8
+   * - ``test=divisor``
+     - Two packets back to back at line rate on the multipath channel, with
+       the case's noise divisor of 12,822,001 (above 2^23) written into Gram
+       word 0x101. Both packets bit-exact with their ``NOISE`` (92 and 88),
+       and the run fails unless ``NOISE`` was read for each. It runs after
+       ``framing`` in the base's list and after ``both_resets`` in the final
+       revision's.
+     -
    * - ``test=cut_stall``
      - A complete packet, a packet cut after 1,300 words, a complete packet.
        ``dec_ready`` goes low in the cycle in which the cut packet's first
@@ -277,8 +285,9 @@ The section names in the last column are those of the specification's final
 revision, and ``Frequency correction`` and the address map are the interface
 document's. The list of the final revision's design description holds the
 first nine runs, ``test=registers``, ``test=stall`` and ``test=both_resets``
-with seed 3, all with ``+revision=final``. The other base runs on the final
-revision are run by hand, because a bench may list twelve runs at most.
+with seed 3 followed by ``test=divisor``, all with ``+revision=final``. The
+other base runs on the final revision are run by hand, because a bench may
+list twelve runs at most.
 
 Resets in traffic
 ~~~~~~~~~~~~~~~~~
@@ -355,10 +364,11 @@ other jobs at a load average near 10, without the build.
      - 110,301
      - 13.1 s
      - pass
-   * - ``test=framing``
-     - 75,636
-     - 9.9 s
-     - pass, the packet cut at 500 words gave nothing
+   * - ``test=framing +then=divisor``
+     - 144,996
+     - 28.2 s
+     - pass, the packet cut at 500 words gave nothing, ``NOISE`` 92 and 88
+       with the divisor of 12,822,001
    * - ``test=cut_stall``
      - 121,824
      - 13.6 s
@@ -389,13 +399,17 @@ other jobs at a load average near 10, without the build.
      - pass, the table read and write in the cache load took 87 and 85
        cycles, against 13 for a plain access
    * - all twelve
-     - 980,508
+     - 1,049,868
      - 107 s
      -
 
-The check passes (16 of 16 items) but notes that the runs took more than 40 s
-in all, which slows the gate-level and mutant checks. On an idle machine an
-earlier version of the same twelve runs took 15.5 s under the same command.
+The ``framing +then=divisor`` row comes from a later run of the same command
+with three runs at a time, at a load average near 9. In that run the twelve
+runs took 199 s, against 183 s with ``framing`` alone (13.8 s), and the total
+of 107 s above is that of the list without ``divisor``. The check passes (16
+of 16 items) but notes that the runs took more than 40 s in all, which slows
+the gate-level and mutant checks. On an idle machine an earlier version of the
+same twelve runs took 15.5 s under the same command.
 Every run also passed when every register and memory started at all ones
 (``+verilator+rand+reset+1``) and from two random starts, as in the
 gate-level check, and ``both_resets`` passed with seeds 1 to 30, on the bench
@@ -492,12 +506,13 @@ base runs with ``+revision=final`` ran in the same Verilator without
      - 150,781
      - 12.6 s
      - pass
-   * - ``test=both_resets +seed=3``
-     - 47,163
-     - 3.4 s
-     - pass, 6 not taken, 8 refused
+   * - ``test=both_resets +seed=3 +then=divisor``
+     - 116,563
+     - 24.3 s
+     - pass, 6 not taken, 8 refused, then ``NOISE`` 92 and 88 with the
+       divisor of 12,822,001
    * - the twelve above
-     - 1,146,525
+     - 1,215,925
      - 93 s
      -
    * - ``test=workload``
@@ -547,7 +562,9 @@ The third packet of ``cfo_toggle`` took 3,747, one cycle more, after the two
 twelve runs took 93 s together, against the 40 s that the bench check aims
 at, so the gate-level and mutant checks of the final revision will be slow.
 ``cfo_range`` alone is 195,149 cycles, because its packets are 25,000 idle
-cycles apart.
+cycles apart. The ``both_resets +seed=3 +then=divisor`` row comes from a later
+sign-off run with three runs at a time, in which the twelve runs took 255 s,
+and the total of 93 s is that of the list without ``divisor``.
 
 The final revision's ``registers`` row was measured again, alone, after the
 run gained its window accesses in a cache load, in a Verilator build with

@@ -7,7 +7,7 @@ import tempfile
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
 CASES = os.path.join(ROOT, "tests", "cases")
-BASE_NAMES = ("workload", "single", "gap", "framing", "cut", "enable")
+BASE_NAMES = ("workload", "single", "gap", "framing", "cut", "enable", "divisor")
 FINAL_NAMES = ("cfo_range", "cfo_edge", "cfo_past", "cfo_drift", "cfo_back_to_back", "cfo_zero",
                "cfo_toggle", "cfo_cut", "cfo_window")
 NAMES = BASE_NAMES + FINAL_NAMES
@@ -15,6 +15,8 @@ KINDS = ("counts", "input", "packets", "output", "frequency")
 OUTCOME_KINDS = ("packets", "output", "frequency")
 # cases with a posted write, whose outcome a packet later is in next/
 EITHER_NAMES = ("cfo_window",)
+# cases with their own noise divisor for Gram word 0x101, in divisor.hex
+DIVISOR_NAMES = ("divisor",)
 UNIT = 2.0 ** -22
 
 
@@ -135,6 +137,7 @@ def test_case_outcomes():
         "cfo_toggle": (3, 0, 0),
         "cfo_cut": (2, 1, 0),
         "cfo_window": (3, 0, 0),
+        "divisor": (2, 0, 0),
     }
     for name, (packets, cuts, discards) in expected.items():
         counts = _case(name)["counts"]
@@ -197,9 +200,19 @@ def test_frequency_cases():
     assert zero[:766] == single[:766] and zero != single
 
 
+def test_divisor_case():
+    # a noise divisor in the upper half of its 24 bits, and NOISE for every packet
+    divisor = _read(os.path.join(CASES, "divisor", "divisor.hex"))
+    assert len(divisor) == 1 and 1 << 23 <= divisor[0] < 1 << 24
+    gram = _read(os.path.join(CASES, "gram.hex"))
+    assert divisor[0] != gram[0x101] & 0xFFFFFF
+    records = _case("divisor")["packets"]
+    assert records and all((record >> 17) & 1 and record >> 32 for record in records)
+
+
 def test_cases_are_up_to_date():
-    # regenerates four small cases and compares them with the committed files
-    fresh_names = ("single", "enable", "cfo_zero", "cfo_window")
+    # regenerates five small cases and compares them with the committed files
+    fresh_names = ("single", "enable", "cfo_zero", "cfo_window", "divisor")
     with tempfile.TemporaryDirectory() as scratch:
         subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "make_cases.py"),
                         "--out", scratch, "--only", *fresh_names],
@@ -209,6 +222,7 @@ def test_cases_are_up_to_date():
                   for kind in OUTCOME_KINDS]
         files += [os.path.join(name, "equalizer.hex") for name in fresh_names if name in FINAL_NAMES]
         files += [os.path.join(name, "next", "equalizer.hex") for name in EITHER_NAMES]
+        files += [os.path.join(name, "divisor.hex") for name in DIVISOR_NAMES]
         files += ["gram.hex", "table.hex"]
         for name in files:
             with open(os.path.join(scratch, name)) as f:
