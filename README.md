@@ -40,11 +40,20 @@ Sources (closed):
   4ef50cb in both revisions and passes since 51eb29a; the SRAM wrappers'
   assertion (no write enable without its select) fired in the Gram wrapper
   before the mend.
-- Bench, coverage and mutants: at 77f4f81 `signoff run signoff/demod.toml
+- Bench, coverage and mutants: at 87d5c99 `signoff run signoff/demod.toml
   --only lock,design,bench,coverage,mutants` passes (bench 16 of 16 items,
   coverage 3 of 3, mutants 30 of 30 and control 19 of 20 caught), and
   `signoff run signoff/demod_final.toml --only lock,design,bench` passes (16
-  of 16). CI runs both.
+  of 16). CI runs both. The `registers` run accesses the table window while
+  a cache load that a cleared `ENABLE` left running still reads the memory,
+  and checks the data and that the response waited for the load. The
+  `framing` run is followed by the `divisor` case, whose Gram word 0x101
+  holds a noise divisor of 12,822,001 (above 2^23), so that the wide
+  division's full remainder is used; in the final revision's list it follows
+  `both_resets +seed=3`.
+- Four-state reset check: `make xcheck` passes for both revisions, the
+  final revision's in its patched copy (`make -C build/final/src xcheck`),
+  and CI runs both.
 - Constraints: both modes derate the SRAMs' setup and hold checks by 10%
   (`-cell_check`, since 51eb29a). Sign-off's sdc items derate/func and
   derate/shift fail the early figure ("the derate helps, by 10%"), but the
@@ -267,11 +276,11 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 
 | command | what it does |
 | --- | --- |
-| `.ci/run` | the landing test: sign-off of the sources with the bench, coverage and mutants, and of the final revision's sources (`make final_src`) with its bench, beside the flow through global placement and scan stitching, then `signoff run --early` and the floorplan and scan check on the stitched database, whose misses pass only where `signoff/pending` lists them as `check_floorplan:ITEM` (`scripts/listed_misses.py`, tested by `make listed_misses_test`), and then `make derate_check_test` and `make derate_check`; `CI_THREADS` sets the cores (8 by default) |
+| `.ci/run` | the landing test: sign-off of the sources with the bench, coverage and mutants, and of the final revision's sources (`make final_src`) with its bench, the four-state reset check of both revisions (`make xcheck` and `make -C build/final/src xcheck`), beside the flow through global placement and scan stitching, then `signoff run --early` and the floorplan and scan check on the stitched database, whose misses pass only where `signoff/pending` lists them as `check_floorplan:ITEM` (`scripts/listed_misses.py`, tested by `make listed_misses_test`), and then `make derate_check_test` and `make derate_check`; `CI_THREADS` sets the cores (8 by default) |
 | `signoff run signoff/demod.toml --only lock,design,bench --out build/signoff/bench` | the bench and the source checks alone |
 | `make place` | synthesis to detailed placement in `build/flow/`; each stage reruns when the scripts and settings files that it reads change in content, or the stage before it ran again |
 | `make handoff` | on to the clock tree, routing, the ECO stage, fill, the final database, GDS, DEF, netlists, LEF abstract, SPEF and Liberty at ss, tt and ff (one session a corner) and the SDC of each mode in `build/flow/final/` (`doc/integration.rst`); the route and ECO stages fail on any violation that the router leaves |
-| `make signoff` | both revisions from the sources to their hand-off views side by side, then `signoff run` of `signoff/demod.toml` and `signoff/demod_final.toml` and the own checks of both, with its log in `build/signoff/make_signoff.log` (`SIGNOFF_FLAGS=--record` records the verdicts); not run to its end yet |
+| `make signoff` | both revisions from the sources to their hand-off views side by side, then `signoff run` of `signoff/demod.toml` and `signoff/demod_final.toml` and the own checks of both, with its log in `build/signoff/make_signoff.log` (`SIGNOFF_FLAGS=--record` records the verdicts); it fails until both layouts reach their final databases, which no run of the present flow has done (Status); `runs/signoff.csv` holds the figures of base-7's whole sign-off run (69b3a9b) |
 | `make check`, `make xcheck`, `make scancheck`, `make clock_report`, `make derate_check` | the own checks (below) |
 | `make derate_check_test` | the derate check on three eased copies of `constraints/func.sdc` (`tests/cases/derate_check/run.sh`), each of which must fail |
 | `make equiv_frozen` | synthesizes the frozen RTL (69b3a9b) from its archive in `build/frozen-69b3a9b/` and proves the current synthesized netlist equal to it with `scripts/equiv_netlists.sh` (`doc/units/trl.rst`); it passed at 3e10c8e; since 51eb29a the mends change the logic, so the two netlists can no longer be equal (not run since) |
