@@ -144,3 +144,64 @@ folders were archived with ``scripts/checkpoint.sh`` into ``checkpoints/``:
 base-28b with its tree database (``8_cts.odb``), final-14 with its global
 route (``9_groute.odb``) and the route snapshot after iteration 8.
 ``checkpoints/README.rst`` says how to go on from them.
+
+Base-28c: global route with 0.20 off met2
+-----------------------------------------
+
+The next machine (15 cores at about 2.0 GHz) restored both checkpoints into
+an empty build. The router had proposed 18% off met2 (GRT-0704) where the
+flow took 30%, and base-28b's overflow of 6 lay on met3 and met4 in
+``u_trl``'s clusters, while met3 and met4 were only 46% and 37% used over
+the block. met2 runs the same way as met4, so more met2 tracks take
+vertical demand off met4 where the clusters cross. 90c5784 takes 0.20 off
+met2 (``flow/settings/groute.tcl``), and base-28c ran the global-route
+stage again on base-28b's tree database at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - base-28b (met2 0.30)
+     - base-28c (met2 0.20)
+   * - first route
+     - overflow 6 after 115 extra rounds (1 hour 20 minutes), stopped
+     - no overflow after 22 extra rounds (13 minutes 48 seconds), 10.44 m
+       of wire against 11.27 m, met1 to met4 54.8%, 47.3%, 41.4% and
+       28.6% used
+   * - setup on the first route
+     -
+     - -1.715 ns (TNS -753, 1,184 endpoints), hold -0.106 ns
+   * - sizing on its parasitics
+     -
+     - 2,115 cells resized, pins swapped on 422
+   * - second route
+     -
+     - no overflow after 24 extra rounds (12 minutes 12 seconds); -0.536 ns
+       (TNS -38.1, 269 endpoints), hold -0.103 ns (90 endpoints)
+
+Base-26's second route, at 0.30 on another placement, read -0.256 ns.
+Base-28c's detailed route then started at 4 threads and found 141,864
+violations after iteration 0 (1 hour 55 minutes), against 107,291 for
+base-26 and 115,611 for final-14 at 0.30; whether the freer met2 costs the
+detailed route its convergence is not known yet.
+
+Final-14: route and ECO stage
+-----------------------------
+
+Final-14's route went on in ``build/final/src`` at 8 threads from its
+snapshot after iteration 8 (2,045 violations on reading it), one stepped run
+for the rest of the schedule, and converged: 1,541, 738, 475, 278, 213, 125,
+95 and 58 violations after iterations 9 to 16, iteration 17 (which rips up
+every net) passed over, then 39, 37, 37 and none after iteration 21, in 47
+minutes. The antenna check on the route found 1,313 nets (2,074 pins) over
+a ratio.
+
+The ECO stage extracted the route at both corners and read setup -0.751 ns
+at ss (TNS -20.1, 128 endpoints) and hold -0.059 ns at ff (75 endpoints).
+The electrical repair resized 391 cells and inserted 183 buffers in 559 nets
+(560 slew and 3 capacitance misses); the setup repair (61 resized, 66
+clones, 83 pin swaps) left -0.361 ns with 8 endpoints failing, its own
+figure, and the hold repair inserted 222 buffers, after which hold stood at
++0.050 ns. 919 cells were new or resized and 2,533 nets lost their wires.
+After the whole global route the detailed route of those nets read 46,535,
+8,656 and 6,969 violations after iterations 0 to 2.

@@ -70,26 +70,27 @@ Sources (closed):
 Layouts:
 
 - Base-28 and final-14 (`runs/base-28-layout.rst`): both revisions laid out
-  from empty builds with the RTL and constraints of 51eb29a. Base-28's
-  first placement was spoilt by the re-spread's routability rounds (29.2%
-  of inflation kept, setup -16.5 ns after placement); since f7fa13a the
-  re-spread spreads by density alone, and base-28b placed from the same
-  stitched database: -0.011 ns after placement, -0.419 ns after the tree
-  (TNS -19.6), 43.5% utilization with it, every floorplan item passing,
-  `clk` skew 0.792 ns at ss and 0.255 ns at ff. Its first global route
-  ended with an overflow of 6 (met3 1, met4 5) after 115 of its 200 extra
-  rounds (1 hour 20 minutes, GRT-0230: the router's limit on rounds that
-  raise the overflow), and the stage stopped on it. Final-14 (a36a327, placed with the routability rounds, 3.89%
-  kept): -0.71 ns after the tree, 45.9% with it, every floorplan item
-  passing; -0.901 ns (TNS -44.7) on its second global route with no
-  overflow; its detailed route (10 threads) had 115,611 violations
-  after iteration 0 (20 minutes) and 2,042 after iteration 8, close to
-  final-12's, which converged, and was running at this commit. Neither layout has
-  reached its ECO stage. Their build folders are checkpointed in
-  `checkpoints/` (`checkpoints/README.rst`), so that the next machine goes
-  on from there. The base's last finished layout is base-13 (below); no
-  layout of the final revision has reached its final database, and the
-  furthest, final-12's, ended with its converged route (46170bf).
+  from empty builds with the RTL and constraints of 51eb29a and carried to
+  this machine by their checkpoints. Base-28b (flow of f7fa13a, re-spread
+  by density alone): -0.419 ns after the tree (TNS -19.6), 43.5%
+  utilization with it, every floorplan item passing, `clk` skew 0.792 ns
+  at ss and 0.255 ns at ff. Its first global route kept an overflow of 6
+  (met3 1, met4 5) after 115 extra rounds at 0.30 off met2; since 90c5784
+  the global route takes 0.20 off met2, and base-28c, the same tree
+  database, routed globally with no overflow after 22 and 24 extra rounds
+  (13 and 12 minutes), -0.536 ns (TNS -38.1) and hold -0.103 ns on the
+  second route. Its detailed route (4 threads) had 141,864 violations
+  after iteration 0, against 107,291 for base-26, and was running at this
+  commit. Final-14 (flow of a36a327 in `build/final/src`, placed with the
+  routability rounds, 3.89% kept): -0.71 ns after the tree, 45.9%
+  utilization, -0.901 ns (TNS -44.7) on its second global route; its
+  detailed route converged (no violation after iteration 21), and its ECO
+  stage read -0.751 ns (TNS -20.1) at ss and -0.059 ns at ff on the
+  extraction, left -0.361 ns (8 endpoints, the repair's own figure) and
+  +0.050 ns of hold after 222 buffers, and was routing the changed nets at
+  this commit (6,969 violations after iteration 2). Neither layout has
+  reached its final database. The base's last finished layout is base-13
+  (below); no layout of the final revision has reached its final database.
 - Base-26 and final-12 (flow of 46170bf, ECO stage of a7ae718,
   `runs/base-26-layout.rst`): both detailed routes converged (no violation
   after iterations 21 and 22). Base-26's ECO stage took setup on its
@@ -214,7 +215,10 @@ Known weaknesses:
   (`runs/base-27-layout.rst`). Base-28b's first pass overflowed 33,402
   times, in `u_trl`'s clusters and over two SRAMs (`u_pbuf.u_bank0`,
   `u_trb.u_surv1`)
-  (`runs/base-28-congestion.png`).
+  (`runs/base-28-congestion.png`). With 0.20 off met2 (90c5784) its tree
+  database routed without overflow (base-28c), but no placement from an
+  empty build has been routed with that setting, and base-28c's detailed
+  route began with about a third more violations than base-26's.
 - The placer's routability rounds keep the round of least congestion by
   its own figure, however small the difference: base-28a's re-spread kept
   29.2% of inflation for 0.1% less congestion. No stage uses them since
@@ -225,8 +229,16 @@ Known weaknesses:
   global placement takes 67 to 105 minutes at 6 to 14 threads and CI over
   an hour against its 20-minute aim; dropping it overflowed global routing
   (`runs/gp-fast-trial.rst`, base-15c in `runs/base-15-trials.rst`).
-- The bench's twelve runs take 93 s (base) and 116 s (final revision)
-  against 40 s, which slows the gate-level and mutant checks. The final
+- The bench's twelve runs took 185 s (base) and 248 s (final revision)
+  against 40 s in the sign-off runs at 87d5c99, three at a time on a loaded
+  machine, which slows the gate-level and mutant checks.
+- The `divisor` case's noise divisor (12,822,001) lies above what any
+  reference of the sample format gives (round(97 P) stays under 2^22), so
+  it tests the 24-bit field that the interface allows rather than a
+  realistic preamble. The `registers` run's cache-load step takes an access
+  that is more than 8 core cycles longer than a plain one as having waited
+  for the load; the margin was set from the lengths seen at 12.0 ns `clk`
+  and 20.0 ns `hclk` with one seed, not from a sweep of clock phases. The final
   revision's other nine base runs are run by hand, since a design
   description holds twelve.
 - Finding 19 of the final revision's review (the equalizer's frequency
