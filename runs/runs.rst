@@ -752,14 +752,24 @@ standard-cell area.
      - 43.5% utilization with the tree
      - base-28-layout.rst
    * - final-14
-     - final revision of 51eb29a; flow of 954d935, make from an empty build at a36a327, 6 threads to the global route and 10 from the detailed route
-     - detailed routing, running at the landing; checkpointed after iteration 8
-     - -0.496 after placement, -0.71 after the tree, -0.901 on its second global route
-     - -44.7 on the global route
-     - -0.112 on the global route
+     - final revision of 51eb29a; flow of 954d935, make from an empty build at a36a327, 6 threads to the global route and 10 from the detailed route, then 8 from its checkpoint on the next machine
+     - ECO stage, routing the changed nets
+     - -0.496 after placement, -0.71 after the tree, -0.901 on its second global route, -0.751 on the route's extraction, -0.361 after the ECO's repair (its own figure)
+     - -44.7 on the global route, -20.1 on the extraction
+     - -0.112 on the global route, -0.059 on the extraction, +0.050 after 222 hold buffers
      - 0
-     - 115,611 after iteration 0 (20 minutes 29 seconds), 63,938, 59,304, 19,890, 8,255, 4,946, 3,462, 2,572 and 2,042 after iterations 1 to 8
+     - 115,611 after iteration 0 (20 minutes 29 seconds), 2,042 after iteration 8, 0 after 21; the ECO's route 46,535 after its iteration 0, 6,969 after 2
      - 45.9% utilization with the tree
+     - base-28-layout.rst
+   * - base-28c
+     - 51eb29a; base-28b's tree database, global route and on with the flow of 90c5784 (0.20 off met2), 4 threads
+     - detailed routing
+     - -1.715 on the first global route, -0.536 on the second
+     - -38.1 on the second global route
+     - -0.103 on the second global route
+     - 0 after 22 and 24 extra rounds
+     - 141,864 after iteration 0 (1 hour 55 minutes)
+     - 43.5% utilization with the tree
      - base-28-layout.rst
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/demod.toml --record``
