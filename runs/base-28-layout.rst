@@ -182,8 +182,9 @@ stage again on base-28b's tree database at 4 threads:
 Base-26's second route, at 0.30 on another placement, read -0.256 ns.
 Base-28c's detailed route then started at 4 threads and found 141,864
 violations after iteration 0 (1 hour 55 minutes), against 107,291 for
-base-26 and 115,611 for final-14 at 0.30; whether the freer met2 costs the
-detailed route its convergence is not known yet.
+base-26 and 115,611 for final-14 at 0.30, and 99,788 after iteration 1
+(1 hour 33 minutes), against 64,787 for final-12. Whether the freer met2
+costs the detailed route its convergence is not known yet.
 
 Final-14: route and ECO stage
 -----------------------------
@@ -203,5 +204,10 @@ The electrical repair resized 391 cells and inserted 183 buffers in 559 nets
 clones, 83 pin swaps) left -0.361 ns with 8 endpoints failing, its own
 figure, and the hold repair inserted 222 buffers, after which hold stood at
 +0.050 ns. 919 cells were new or resized and 2,533 nets lost their wires.
-After the whole global route the detailed route of those nets read 46,535,
-8,656 and 6,969 violations after iterations 0 to 2.
+After the whole global route the detailed route of those nets converged in
+one call, in about two hours at 8 threads: 46,535, 8,656, 6,969, 2,849,
+1,369, 837, 622, 487, 371, 324, 194 and 160 violations after iterations 0
+to 11, then 93, 68, 62, 62, 7, 8 and none after iteration 18. The antenna
+check on that route found 1,363 nets (2,179 pins) over a ratio. The first
+antenna round inserted 4,276 diodes, legalized 1,122 cells and routed the
+whole design globally again (954d935).
