@@ -210,4 +210,9 @@ one call, in about two hours at 8 threads: 46,535, 8,656, 6,969, 2,849,
 to 11, then 93, 68, 62, 62, 7, 8 and none after iteration 18. The antenna
 check on that route found 1,363 nets (2,179 pins) over a ratio. The first
 antenna round inserted 4,276 diodes, legalized 1,122 cells and routed the
-whole design globally again (954d935).
+whole design globally again (954d935), and its detailed route started at
+about 18:39 UTC without the stop of base-26's first round (DRT-0352); it
+had 0 violations at 10% of iteration 0 when the session ended. Both build
+folders were archived again (``checkpoints/README.rst``): base-28c after
+iteration 1 of its route, final-14 with its converged route and the ECO
+route's snapshot after iteration 17.

@@ -80,15 +80,20 @@ Layouts:
   database, routed globally with no overflow after 22 and 24 extra rounds
   (13 and 12 minutes), -0.536 ns (TNS -38.1) and hold -0.103 ns on the
   second route. Its detailed route (4 threads) had 141,864 violations
-  after iteration 0, against 107,291 for base-26, and was running at this
-  commit. Final-14 (flow of a36a327 in `build/final/src`, placed with the
+  after iteration 0 and 99,788 after iteration 1, against base-26's
+  107,291 after iteration 0 and final-12's 64,787 after iteration 1, and
+  was running at this commit. Both
+  layouts are checkpointed as they stood (`checkpoints/README.rst`). Final-14 (flow of a36a327 in `build/final/src`, placed with the
   routability rounds, 3.89% kept): -0.71 ns after the tree, 45.9%
   utilization, -0.901 ns (TNS -44.7) on its second global route; its
   detailed route converged (no violation after iteration 21), and its ECO
   stage read -0.751 ns (TNS -20.1) at ss and -0.059 ns at ff on the
   extraction, left -0.361 ns (8 endpoints, the repair's own figure) and
-  +0.050 ns of hold after 222 buffers, and was routing the changed nets at
-  this commit (6,969 violations after iteration 2). Neither layout has
+  +0.050 ns of hold after 222 buffers, and its route of the changed nets
+  converged (none after iteration 18). Its first antenna round (1,363 nets,
+  4,276 diodes, a whole global route again since 954d935) reached its
+  detailed route without base-26's DRT-0352 and was in it at this commit.
+  Neither layout has
   reached its final database. The base's last finished layout is base-13
   (below); no layout of the final revision has reached its final database.
 - Base-26 and final-12 (flow of 46170bf, ECO stage of a7ae718,
