@@ -68,8 +68,12 @@ $(VIEWS): $(B)/views/inputs.sha
 	tclsh flow/views.tcl $(B)/views
 
 # synthesis
+# Synthesis reads only the file list of design.json, so its stamp hashes that list and not the bench's
+# runs that design.json also holds.
 synth: $(B)/synth/demod.v
-$(B)/synth/inputs.sha: design.json $(RTL) flow/synth.tcl flow/unit_report.py flow/settings.tcl $(SYNTH_SETTINGS) FORCE
+$(B)/synth/files.txt: design.json FORCE
+	+@mkdir -p $(@D); printf '%s\n' $(RTL) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(B)/synth/inputs.sha: $(B)/synth/files.txt $(RTL) flow/synth.tcl flow/unit_report.py flow/settings.tcl $(SYNTH_SETTINGS) FORCE
 	$(stamp)
 $(B)/synth/demod.v: $(B)/synth/inputs.sha $(VIEWS)
 	FLOW_SETTINGS="$(SYNTH_SETTINGS)" yosys -q -l $(B)/synth/synth.log -c flow/synth.tcl
