@@ -148,7 +148,7 @@ $(B)/9_groute.odb: $(B)/9_groute.sha $(B)/8_cts.odb
 route: $(B)/10_route.odb
 # A run that continues from a snapshot ends after a few iterations with 10_route.continue, and the stage
 # runs again (flow/snapshots.tcl).
-$(B)/10_route.sha: flow/route.tcl flow/route_common.tcl flow/snapshots.tcl scripts/prune_snapshots.sh $(COMMON) \
+$(B)/10_route.sha: flow/route.tcl flow/route_common.tcl flow/snapshots.tcl flow/eco_common.tcl scripts/prune_snapshots.sh $(COMMON) \
 	$(ROUTE_SETTINGS) FORCE
 	$(stamp)
 $(B)/10_route.odb: $(B)/10_route.sha $(B)/9_groute.odb

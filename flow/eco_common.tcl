@@ -1,5 +1,6 @@
-# Procedures of the ECO stage (flow/eco.tcl) and of scripts/eco_snapshot_rewire.tcl. They are kept out of
-# flow/route_common.tcl and flow/snapshots.tcl, which the global route and route stages' stamps hash.
+# Procedures of the ECO stage (flow/eco.tcl) and of scripts/eco_snapshot_rewire.tcl, and the route stage's
+# retry after DRT-1231 (eco_route, flow/route.tcl). They are kept out of flow/route_common.tcl, which the
+# global route stage's stamp hashes.
 
 # A net's pins as a sorted list of "instance/pin" (and "PIN/port" for its ports), to find the nets whose
 # connections a repair changed.
@@ -51,34 +52,62 @@ proc eco_clear_instance_wires {inst} {
     return [lsort -unique $names]
 }
 
-# The ECO stage's detailed route: snapshot_route (flow/snapshots.tcl) with run_folder, next, kept, minutes
-# and the router's args, returning what it returns. The router can stop with DRT-1231 on a pin without
-# an access point, on a cell that the repair left in place beside one that it resized or moved: final-11's
-# ECO, resumed from a snapshot, stopped so in its iteration 4 on _113418_/S0 (mux4_2), whose net the
-# repair had not touched, beside _114292_, resized and moved into the next site. The instance of such a
-# pin then loses the wires of all its signal nets (eco_clear_instance_wires), at most retries times. From
+# The detailed route of the route and ECO stages: snapshot_route (flow/snapshots.tcl) with run_folder,
+# next, kept, minutes and the router's args, returning what it returns. The router can stop with DRT-1231
+# on a pin without an access point: final-11's ECO, resumed from a snapshot, stopped so in its iteration 4
+# on _113418_/S0 (mux4_2), whose net the repair had not touched, beside _114292_, resized and moved into
+# the next site, and base-28c's route, resumed from its snapshot after iteration 3, in its check step on
+# u_regs.pkt_count[3]$_DFFE_PN0P_/RESET_B. The instance of such a pin then loses the wires of all its
+# signal nets (eco_clear_instance_wires), at most retries times for each pin over the stage's runs. From
 # the stage's input (next 0) the whole call runs again. A run from a snapshot has written none of its
 # steps to the database, which still holds the snapshot: that is saved again with the wires taken off,
 # continue_file is written, and the proc returns {violations retry}, so that the stage's next run
 # continues from it. Any other error stops the stage.
 proc eco_route {run_folder next retries continue_file kept minutes args} {
     set history [file dirname $run_folder]/history.txt
+    set transcript [file dirname $run_folder]/router.log
     set tries 0
-    while {[catch {snapshot_route $run_folder $kept $next $minutes {*}$args} result]} {
-        if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $result - inst_name pin_name]} {
+    while {[catch {tee -file $transcript [list snapshot_route $run_folder $kept $next $minutes {*}$args]} \
+        result]} {
+        # The router's error returns only its id (DRT-1231), and its text goes to the log: the call's
+        # transcript holds it.
+        set message $result
+        if {$result eq "DRT-1231" && [file exists $transcript]} {
+            set channel [open $transcript]
+            foreach line [split [read $channel] \n] {
+                if {[string match {*DRT-1231*} $line]} {
+                    set message $line
+                }
+            }
+            close $channel
+        }
+        if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $message - inst_name pin_name]} {
             error $result
         }
-        if {[incr tries] > $retries} {
-            error "eco: DRT-1231 after $retries retries: $result"
+        # A stage's run that retries from a snapshot ends, so the tries on this pin are also counted in the
+        # history of the stage's earlier runs.
+        set earlier 0
+        if {[file exists $history]} {
+            set channel [open $history]
+            foreach line [split [read $channel] \n] {
+                if {[string first "DRT-1231 at $inst_name/$pin_name " $line] >= 0} {
+                    incr earlier
+                }
+            }
+            close $channel
+        }
+        incr tries
+        if {$tries > $retries || $earlier + 1 > $retries} {
+            error "route: DRT-1231 after $retries retries: $message"
         }
         set inst [[ord::get_db_block] findInst $inst_name]
         if {$inst eq "NULL"} {
-            error "eco: $result, and the design has no instance $inst_name"
+            error "route: $message, and the design has no instance $inst_name"
         }
         set cleared [eco_clear_instance_wires $inst]
         set line "[file tail $run_folder]: DRT-1231 at $inst_name/$pin_name (try $tries of $retries),\
             wires taken off [join $cleared {, }]"
-        puts "eco: $line"
+        puts "route: $line"
         set channel [open $history a]
         puts $channel $line
         close $channel

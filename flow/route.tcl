@@ -11,6 +11,7 @@
 source flow/common.tcl
 source flow/route_common.tcl
 source flow/snapshots.tcl
+source flow/eco_common.tcl
 set ::clock_tree_built 1
 
 set key [snapshot_key [list $out/9_groute.odb flow/settings/kit.tcl flow/settings/layers.tcl \
@@ -29,9 +30,15 @@ dont_use_cells
 # The routing layers come from set_routing_layers when the stage opens. The router also writes its
 # violations every route_drc_report_step iterations (10_route.drc.rpt-N.rpt), to show where the last
 # ones lie.
-lassign [snapshot_route $run_folder $route_snapshots_kept $next $route_resume_minutes -verbose 1 \
-    -output_drc $reports/10_route.drc.rpt -drc_report_iter_step $route_drc_report_step] \
-    route_violations finished
+# A pin without an access point (DRT-1231) costs its instance's wires and a new try (eco_route,
+# flow/eco_common.tcl).
+lassign [eco_route $run_folder $next $route_access_retries $out/10_route.continue $route_snapshots_kept \
+    $route_resume_minutes -verbose 1 -output_drc $reports/10_route.drc.rpt \
+    -drc_report_iter_step $route_drc_report_step] route_violations finished
+if {$finished eq "retry"} {
+    puts "detailed routing: continued from the saved snapshot in the stage's next run"
+    exit
+}
 if {!$finished} {
     close [open $out/10_route.continue w]
     puts "detailed routing: $route_violations violations, continued in the stage's next run"

@@ -13,3 +13,7 @@ set route_snapshots_kept 2
 # Each run first reads the database, checks pin access and the routed wires again (about 5 minutes on
 # the base at 14 threads, and a step); late iterations of the base took 15 to 45 minutes at 11 cores.
 set route_resume_minutes 60
+
+# Times that the route runs again after DRT-1231, a pin without an access point, with the wires of that
+# pin's instance taken off, for each such pin (flow/eco_common.tcl).
+set route_access_retries 5

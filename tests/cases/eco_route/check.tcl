@@ -1,4 +1,4 @@
-# The ECO stage's detailed route wrapper (eco_route, flow/eco_common.tcl) on a routed snapshot of the
+# The route and ECO stages' detailed route wrapper (eco_route, flow/eco_common.tcl) on a routed snapshot of the
 # route_snapshots test block, with snapshot_route replaced by a stand-in that stops with the router's
 # DRT-1231 message on its first call. Prints CASE name ok|FAIL lines.
 source flow/route_common.tcl
@@ -79,17 +79,59 @@ proc snapshot_route {args} {
 report other [expr {[catch {eco_route $work/eco/run-1 0 2 $work/eco/continue 2 0} message]
     && [string match "*DRT-0206*" $message]}] $message
 
-# 4. A pin that keeps failing stops the stage after the retries.
+# 4. A pin that keeps failing stops the stage after the retries (a stage folder of its own, whose history
+# names no try on that pin yet).
 proc snapshot_route {args} {
     incr ::calls
     error "\[ERROR DRT-1231\] Pin $::failing_pin does not have access point"
 }
+file mkdir $work/eco4/run-1
 set calls 0
-report retries [expr {[catch {eco_route $work/eco/run-1 0 2 $work/eco/continue 2 0} message]
+report retries [expr {[catch {eco_route $work/eco4/run-1 0 2 $work/eco4/continue 2 0} message]
     && [string match "*after 2 retries*" $message] && $calls == 3}] "$message, calls $calls"
+
+# 6. The tries of the stage's earlier runs count: from a snapshot, a pin whose instance lost its wires in
+# two earlier runs of the stage (history.txt) stops the stage at once with retries 2, and a third pin is
+# still retried.
+file mkdir $work/eco6/run-1
+set channel [open $work/eco6/history.txt w]
+puts $channel "run-1: DRT-1231 at $name/$pin (try 1 of 2), wires taken off x"
+puts $channel "run-2: DRT-1231 at $name/$pin (try 1 of 2), wires taken off x"
+close $channel
+set failing_pin $name/$pin
+set calls 0
+set stopped [expr {[catch {eco_route $work/eco6/run-1 6 2 $work/eco6/continue 2 0} message]
+    && [string match "*after 2 retries*" $message] && $calls == 1}]
+wired_instance
+set failing_pin $name/$pin
+set calls 0
+set result [eco_route $work/eco6/run-1 6 2 $work/eco6/continue 2 0]
+report earlier_runs [expr {$stopped && $result eq {-1 retry} && $calls == 1}] \
+    "first pin: $message; second pin: result $result, calls $calls"
 
 # 5. An instance that the design does not have stops the stage.
 set calls 0
 set failing_pin nosuch_inst/A
 report unknown [expr {[catch {eco_route $work/eco/run-1 0 2 $work/eco/continue 2 0} message]
     && [string match "*no instance nosuch_inst*" $message]}] $message
+
+# 7. The real router's error returns only its id and logs its text: the pin is read from the call's
+# transcript (router.log beside the run folders), and the instance loses its wires.
+wired_instance
+set failing_pin $name/$pin
+proc snapshot_route {run_folder kept next minutes args} {
+    incr ::calls
+    if {$::calls <= 1} {
+        utl::error DRT 1231 "Pin $::failing_pin does not have access point"
+    }
+    set ::seen [wired_nets $::target]
+    return {0 1}
+}
+file mkdir $work/eco7/run-1
+set calls 0
+set result [eco_route $work/eco7/run-1 0 2 $work/eco7/continue 2 0]
+set channel [open $work/eco7/history.txt]
+set history [read $channel]
+close $channel
+report logged [expr {$result eq {0 1} && $calls == 2 && $seen eq {}
+    && [string match "*DRT-1231 at $name/$pin*" $history]}] "result $result, calls $calls, wired $seen"

@@ -1,5 +1,5 @@
 #!/bin/bash
-# The ECO stage's detailed route wrapper (eco_route, flow/eco_common.tcl) on a routed snapshot that
+# The route and ECO stages' detailed route wrapper (eco_route, flow/eco_common.tcl) on a routed snapshot that
 # tests/cases/route_snapshots/run.sh leaves in build/route_snapshots (make route_snapshots_test). Every
 # case of check.tcl must print ok. Run from the project's root; under a minute.
 set -euo pipefail
@@ -12,6 +12,6 @@ ROUTED_DB=$routed openroad -threads 1 -exit -no_init tests/cases/eco_route/check
     || fail "openroad, see $WORK/check.log"
 grep '^CASE ' "$WORK/check.log"
 cases=$(grep -c '^CASE .* ok' "$WORK/check.log" || true)
-[ "$cases" = 6 ] || fail "$cases of 6 cases ok, see $WORK/check.log"
+[ "$cases" = 8 ] || fail "$cases of 8 cases ok, see $WORK/check.log"
 ! grep -q '^CASE .* FAIL' "$WORK/check.log" || fail "a case failed, see $WORK/check.log"
 echo "eco_route: pass"
