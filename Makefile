@@ -326,6 +326,12 @@ route_snapshots_test:
 eco_route_test:
 	tests/cases/eco_route/run.sh
 
+# The ECO stage's antenna rounds that go on after a stop, on a routed snapshot of route_snapshots_test, with
+# stand-ins for the antenna check, the diodes, the global route and the router (tests/cases/eco_rounds/run.sh).
+.PHONY: eco_rounds_test
+eco_rounds_test:
+	tests/cases/eco_rounds/run.sh
+
 # The comparison must pass on equal dumps and fail on each planted difference (tests/cases/compare_outline).
 compare_outline_test:
 	python3 scripts/compare_outline.py tests/cases/compare_outline/base.txt tests/cases/compare_outline/base.txt >/dev/null

@@ -129,22 +129,105 @@ proc eco_route {run_folder next retries continue_file kept minutes args} {
 # Each round therefore routes the whole design globally again, as the stage does before its detailed
 # route, with the global route's layer adjustments and congestion_iterations rounds against overflow, and
 # its detailed route must converge. The nets that are left stand in the report for sign-off to judge.
-proc eco_antenna_rounds {diode_cell max_rounds report drc_report adjustments congestion_iterations} {
-    set round 1
-    while {[check_antennas -report_file $report] > 0 && $round <= $max_rounds} {
-        puts "eco: antenna round $round"
-        if {![repair_antennas_in_place $diode_cell]} {
-            puts "eco: antenna round $round: repair_antennas inserted nothing"
-            break
+#
+# A round takes hours on the design (final-14's first: 46 minutes of repair_antennas, a global route and
+# a detailed route from 94,626 violations), so a stopped stage goes on from what its rounds reached. Each
+# round's detailed route keeps snapshots in 10_eco.round-N.snapshots (eco_route, with the stage's key and
+# the round's number as the folder's key), and the database of each converged route is saved as
+# 10_eco.round-N.odb with the key in 10_eco.round-N.key (round 0 is the ECO's own route). The stage's
+# next run starts from the newest of these (eco_round_start). The rounds begin with round; run_folder and
+# next are those of a round's route that goes on from its snapshot (snapshot_start), or next is -1 to
+# begin the round with its check. Returns "done", or "stopped" when the route goes on in the stage's
+# next run (continue_file written).
+proc eco_antenna_rounds {diode_cell max_rounds report drc_report adjustments congestion_iterations \
+        out key round run_folder next retries continue_file kept minutes} {
+    while {$round <= $max_rounds} {
+        if {$next < 0} {
+            if {[check_antennas -report_file $report] == 0} {
+                return done
+            }
+            puts "eco: antenna round $round"
+            if {![repair_antennas_in_place $diode_cell]} {
+                puts "eco: antenna round $round: repair_antennas inserted nothing"
+                return done
+            }
+            foreach {layer adjustment} $adjustments {
+                set_global_routing_layer_adjustment $layer $adjustment
+            }
+            global_route -allow_congestion -resistance_aware -congestion_iterations $congestion_iterations
+            lassign [snapshot_start $out/10_eco.round-$round.snapshots [concat $key $round]] - run_folder
+            set next 0
         }
-        foreach {layer adjustment} $adjustments {
-            set_global_routing_layer_adjustment $layer $adjustment
+        lassign [eco_route $run_folder $next $retries $continue_file $kept $minutes -verbose 1 \
+            -output_drc $drc_report] violations finished
+        if {$finished eq "retry"} {
+            puts "eco: antenna round $round continues from the saved snapshot in the stage's next run"
+            return stopped
         }
-        global_route -allow_congestion -resistance_aware -congestion_iterations $congestion_iterations
-        set violations [detailed_route_counted -verbose 1 -output_drc $drc_report]
+        if {!$finished} {
+            close [open $continue_file w]
+            puts "eco: antenna round $round: $violations violations, continued in the stage's next run"
+            return stopped
+        }
         if {$violations > 0} {
             error "eco: detailed routing after antenna round $round left $violations violations, see $drc_report"
         }
+        eco_round_save $out $key $round
+        file delete -force $out/10_eco.round-$round.snapshots
         incr round
+        set next -1
     }
+    check_antennas -report_file $report
+    return done
+}
+
+# Saves the open database as round's converged route, 10_eco.round-N.odb with its key, and deletes the
+# earlier rounds' databases.
+proc eco_round_save {out key round} {
+    set file $out/10_eco.round-$round.odb
+    write_db $file.new
+    file rename -force $file.new $file
+    set channel [open $out/10_eco.round-$round.key w]
+    puts $channel $key
+    close $channel
+    foreach other [glob -nocomplain $out/10_eco.round-*.odb] {
+        if {[regexp {round-(\d+)\.odb$} $other - number] && $number < $round} {
+            file delete -force $other $out/10_eco.round-$number.key
+        }
+    }
+    puts "eco: round $round saved in $file"
+}
+
+# Where the stage's run starts: {round_saved start run_folder next}. round_saved is the newest round whose
+# converged route was saved with this key and reads back (-1 if none, and then the rest is empty). The
+# run then goes on with round_saved + 1: from that round's newest snapshot (start, run_folder, next from
+# snapshot_start), or with start the saved database and next -1.
+proc eco_round_start {out key} {
+    set saved -1
+    foreach file [glob -nocomplain $out/10_eco.round-*.odb] {
+        if {![regexp {round-(\d+)\.odb$} $file - number] || $number <= $saved} {
+            continue
+        }
+        set key_file $out/10_eco.round-$number.key
+        if {![file exists $key_file]} {
+            continue
+        }
+        set channel [open $key_file]
+        set saved_key [string trim [read $channel]]
+        close $channel
+        if {$saved_key eq $key && [snapshot_readable $file]} {
+            set saved $number
+        } else {
+            puts "eco: $file is of another input or does not read back"
+        }
+    }
+    if {$saved < 0} {
+        return {-1 {} {} -1}
+    }
+    set round [expr {$saved + 1}]
+    lassign [snapshot_start $out/10_eco.round-$round.snapshots [concat $key $round]] start run_folder next
+    if {$start eq ""} {
+        return [list $saved $out/10_eco.round-$saved.odb {} -1]
+    }
+    return [list $saved $start $run_folder $next]
 }

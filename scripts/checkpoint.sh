@@ -47,7 +47,7 @@ save)
         path=${file#"$stage"/}
         [ -n "${kept[$path]:-}" ] && continue
         case $path in
-        */10_route.snapshots/run-*/*.odb | */10_eco.snapshots/run-*/*.odb)
+        */10_route.snapshots/run-*/*.odb | */10_eco.snapshots/run-*/*.odb | */10_eco.round-*.snapshots/run-*/*.odb)
             rm "$file"
             continue ;;
         esac

@@ -1,0 +1,17 @@
+#!/bin/bash
+# The ECO stage's antenna rounds that go on after a stop (flow/eco_common.tcl) on a routed snapshot that
+# tests/cases/route_snapshots/run.sh leaves in build/route_snapshots (make route_snapshots_test). Every
+# case of check.tcl must print ok. Run from the project's root; about a minute.
+set -euo pipefail
+export WORK=build/eco_rounds
+fail() { echo "eco_rounds: FAIL: $*"; exit 1; }
+routed=$(ls -t build/route_snapshots/snapshots/run-*/drt_iter*.odb 2>/dev/null | head -1 || true)
+[ -n "$routed" ] || fail "no routed snapshot in build/route_snapshots (make route_snapshots_test)"
+rm -rf "$WORK"; mkdir -p "$WORK"
+ROUTED_DB=$routed openroad -threads 1 -exit -no_init tests/cases/eco_rounds/check.tcl > "$WORK/check.log" 2>&1 \
+    || fail "openroad, see $WORK/check.log"
+grep '^CASE ' "$WORK/check.log"
+cases=$(grep -c '^CASE .* ok' "$WORK/check.log" || true)
+[ "$cases" = 7 ] || fail "$cases of 7 cases ok, see $WORK/check.log"
+! grep -q '^CASE .* FAIL' "$WORK/check.log" || fail "a case failed, see $WORK/check.log"
+echo "eco_rounds: pass"
