@@ -216,3 +216,106 @@ had 0 violations at 10% of iteration 0 when the session ended. Both build
 folders were archived again (``checkpoints/README.rst``): base-28c after
 iteration 1 of its route, final-14 with its converged route and the ECO
 route's snapshot after iteration 17.
+
+Base-28c's route and final-14's first antenna round, continued
+---------------------------------------------------------------
+
+The next session ran on the same machine, whose build folder had been kept,
+in a new checkout of 3709bfe. Both layouts went on from the build as it
+stood.
+
+The base's synthesis stamp hashed the whole of ``design.json``, whose
+bench run list 87d5c99 had changed, so ``make handoff`` would have laid
+the base out again from synthesis. Synthesis reads only the file list, and
+no RTL file, ``flow/synth.tcl`` or synthesis setting had changed since
+51eb29a, before base-28b's synthesis. 876ce17 makes the stamp hash the file
+list alone; the base's build got that stamp once by hand, with its old
+date.
+
+Final-14 went on at 8 threads in ``build/final/src``. The ECO stage
+extracted the route again, found the same key and went on from the ECO
+route's snapshot after iteration 17 (8 violations) with iteration 18,
+which ended with none, as before. The antenna check found 1,363 nets (2,179
+pins). In the first antenna round, ``repair_antennas`` inserted 4,276
+diodes and legalized 1,122 of them, which took 46 minutes (22:19 to 23:05
+UTC). The whole global route that followed ended with congestion
+(GRT-0115), and the detailed route began at about 23:24 UTC without
+DRT-0352. Its counts after each iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations
+     - minutes
+   * - 0
+     - 94,626
+     - 23.8
+   * - 1, 2, 3
+     - 17,246, 14,003, 6,176
+     - 12.1, 9.3, 13.1
+   * - 4, 5, 6
+     - 3,370, 2,499, 1,998
+     - 8.1, 5.1, 3.7
+   * - 7, 8, 9
+     - 1,706, 1,556, 1,448
+     - 5.2, 4.6, 6.3
+   * - 10, 11
+     - 1,190, 995
+     - 8.5, 8.4
+   * - 12, 13, 14
+     - 867, 787, 711
+     - 8.8, 31.2, 24.8
+
+The late iterations kept about one and a half of the 8 cores busy (45
+minutes of processor time in iteration 13's 31), and the round would not
+have ended before this session's landing. Nothing of a round was kept: a
+stop anywhere in the rounds sent the stage's next run back to the ECO
+route's snapshot, and the next round to its repair again. 800787b saves the
+ECO's converged route and each round's (``10_eco.round-N.odb``) and keeps
+snapshots of each round's route, so that a stopped stage goes on with the
+round it was in. Final-14's stage was stopped after iteration 14, and
+``flow/eco.tcl`` and ``flow/eco_common.tcl`` of 800787b were copied into
+its ``build/final/src/flow`` by hand; the rest of its flow stays that of
+a36a327 (its global route at 0.30 off met2). The stage then ran again from
+the ECO route's snapshot.
+
+Base-28c's route went on from its snapshot after iteration 1 at 7 threads,
+one stepped run at a time (``flow/snapshots.tcl``). The check step of the
+first run counted 99,828 violations on the snapshot, iteration 2 (which
+rips up all nets) was passed over, and iteration 3 left 59,445 in 75
+minutes. The check step of the next run, on that snapshot, stopped the
+stage on DRT-1231 (``Pin u_regs.pkt_count\[3\]$_DFFE_PN0P_/RESET_B does
+not have access point``); pin access had found 4 pins without an access
+point in every run of this route, the first included. The route stage had
+no retry, and the ECO stage's could not have served: the router's error
+returns only its id, ``DRT-1231``, and the text with the pin goes only to
+the log, so the retry's pattern never matched. A first change that called
+the ECO stage's retry from the route stage stopped the same way. 1f24125
+reads the pin from the router's log (OpenROAD's ``tee`` into
+``router.log``), counts a pin's tries over the stage's runs, and calls the
+retry from the route stage. Its next run took the wires off the
+instance's six nets, saved the snapshot again, and the run after it
+counted 59,514 violations on it and left 46,504 after iteration 4 (40
+minutes). The stage stood idle for about 55 minutes between the stop and
+the first change.
+
+The violations after iteration 3 (the router's report, 20,197 markers
+listed) lie in ``u_trl``'s clusters: 5,640 in the 200 um square at x 1,600,
+y 1,600 um, 2,441 at x 1,800, y 1,600, 2,076 at x 1,600, y 1,400 and 1,730
+at x 1,400, y 1,600, where base-28b's first global-route pass overflowed
+most. Against final-14 (0.30 off met2, another placement), which went from
+19,890 to 8,255 in its iteration 4, base-28c removed 22% of its violations
+in the same iteration.
+
+In that run (02:29 UTC) the stage extracted the route again, found the same
+key, went on from the ECO route's snapshot after iteration 17 and ended
+iteration 18 with no violation, as twice before; it saved the converged
+route as ``10_eco.round-0.odb`` and began the first antenna round (1,363
+nets, 2,179 pins). It was stopped at 02:50 UTC in that round's
+``repair_antennas`` and made again: the new run read ``10_eco.round-0.odb``
+("eco: goes on with antenna round 1") and its antenna check found the same
+1,363 nets, so the ECO route was not made again. The round went on from
+there, and both layouts were archived (``checkpoints/README.rst``): base-28c
+with the snapshot after iteration 5 (40,098 violations counted on it),
+final-14 with its converged route and ``10_eco.round-0.odb``.

@@ -752,23 +752,23 @@ standard-cell area.
      - 43.5% utilization with the tree
      - base-28-layout.rst
    * - final-14
-     - final revision of 51eb29a; flow of 954d935, make from an empty build at a36a327, 6 threads to the global route and 10 from the detailed route, then 8 from its checkpoint on the next machine
-     - ECO stage, routing the changed nets
+     - final revision of 51eb29a; flow of 954d935, make from an empty build at a36a327, 6 threads to the global route and 10 from the detailed route, then 8 from its checkpoint on the next machine; ECO stage's files of 800787b from the second run of its antenna rounds
+     - ECO stage, the first antenna round's detailed route
      - -0.496 after placement, -0.71 after the tree, -0.901 on its second global route, -0.751 on the route's extraction, -0.361 after the ECO's repair (its own figure)
      - -44.7 on the global route, -20.1 on the extraction
      - -0.112 on the global route, -0.059 on the extraction, +0.050 after 222 hold buffers
      - 0
-     - 115,611 after iteration 0 (20 minutes 29 seconds), 2,042 after iteration 8, 0 after 21; the ECO's route 46,535 after its iteration 0, 6,969 after 2
+     - 115,611 after iteration 0 (20 minutes 29 seconds), 2,042 after iteration 8, 0 after 21; the ECO's route 46,535 after its iteration 0, 0 after 18; the first antenna round's route 94,626 after its iteration 0, 711 after 14, where it was stopped
      - 45.9% utilization with the tree
      - base-28-layout.rst
    * - base-28c
-     - 51eb29a; base-28b's tree database, global route and on with the flow of 90c5784 (0.20 off met2), 4 threads
+     - 51eb29a; base-28b's tree database, global route and on with the flow of 90c5784 (0.20 off met2), 4 threads; from iteration 2 on 7 threads with the route stage of 1f24125
      - detailed routing
      - -1.715 on the first global route, -0.536 on the second
      - -38.1 on the second global route
      - -0.103 on the second global route
      - 0 after 22 and 24 extra rounds
-     - 141,864 after iteration 0 (1 hour 55 minutes)
+     - 141,864 after iteration 0 (1 hour 55 minutes), 59,445 after 3 (75 minutes), 46,504 after 4 (40 minutes)
      - 43.5% utilization with the tree
      - base-28-layout.rst
 

@@ -65,37 +65,45 @@ Sources (closed):
   revisions (297 pins of the seven macros; `runs/sram-check-derate.rst`).
 - CI (`.ci/run`) passed at 29046a0 in 4,853 s at `CI_THREADS=4`, with an
   empty HOME, global placement 4,502 s of it, against the 20-minute aim of
-  the statement of work.
+  the statement of work; it passed in 7,285 s on the landing of 3709bfe.
 
 Layouts:
 
 - Base-28 and final-14 (`runs/base-28-layout.rst`): both revisions laid out
-  from empty builds with the RTL and constraints of 51eb29a and carried to
-  this machine by their checkpoints. Base-28b (flow of f7fa13a, re-spread
-  by density alone): -0.419 ns after the tree (TNS -19.6), 43.5%
-  utilization with it, every floorplan item passing, `clk` skew 0.792 ns
-  at ss and 0.255 ns at ff. Its first global route kept an overflow of 6
-  (met3 1, met4 5) after 115 extra rounds at 0.30 off met2; since 90c5784
-  the global route takes 0.20 off met2, and base-28c, the same tree
-  database, routed globally with no overflow after 22 and 24 extra rounds
-  (13 and 12 minutes), -0.536 ns (TNS -38.1) and hold -0.103 ns on the
-  second route. Its detailed route (4 threads) had 141,864 violations
-  after iteration 0 and 99,788 after iteration 1, against base-26's
-  107,291 after iteration 0 and final-12's 64,787 after iteration 1, and
-  was running at this commit. Both
-  layouts are checkpointed as they stood (`checkpoints/README.rst`). Final-14 (flow of a36a327 in `build/final/src`, placed with the
-  routability rounds, 3.89% kept): -0.71 ns after the tree, 45.9%
-  utilization, -0.901 ns (TNS -44.7) on its second global route; its
-  detailed route converged (no violation after iteration 21), and its ECO
-  stage read -0.751 ns (TNS -20.1) at ss and -0.059 ns at ff on the
-  extraction, left -0.361 ns (8 endpoints, the repair's own figure) and
-  +0.050 ns of hold after 222 buffers, and its route of the changed nets
-  converged (none after iteration 18). Its first antenna round (1,363 nets,
-  4,276 diodes, a whole global route again since 954d935) reached its
-  detailed route without base-26's DRT-0352 and was in it at this commit.
-  Neither layout has
-  reached its final database. The base's last finished layout is base-13
-  (below); no layout of the final revision has reached its final database.
+  from empty builds with the RTL and constraints of 51eb29a. Neither has
+  reached its final database.
+  - Base-28b (flow of f7fa13a, re-spread by density alone): -0.419 ns
+    after the tree (TNS -19.6), 43.5% utilization with it, every floorplan
+    item passing, `clk` skew 0.792 ns at ss and 0.255 ns at ff. Its first
+    global route kept an overflow of 6 at 0.30 off met2.
+  - Base-28c (the same tree database, 0.20 off met2 since 90c5784): no
+    overflow in either global route, -0.536 ns (TNS -38.1) and hold
+    -0.103 ns on the second. Its detailed route had 141,864 violations
+    after iteration 0, 59,445 after iteration 3, 46,504 after iteration 4
+    and 40,098 on the snapshot after iteration 5, most of them in `u_trl`'s
+    clusters, and was in iteration 6 at this commit. Its route from a
+    snapshot stopped on a pin without an access point (DRT-1231) until
+    1f24125 gave the route stage the retry that reads the pin from the
+    router's log.
+  - Final-14 (flow of a36a327 in `build/final/src`, placed with the
+    routability rounds, 3.89% kept): -0.71 ns after the tree, 45.9%
+    utilization, -0.901 ns (TNS -44.7) on its second global route, its
+    route converged (none after iteration 21). Its ECO stage read -0.751 ns
+    (TNS -20.1) at ss and -0.059 ns at ff on the extraction, left -0.361 ns
+    (8 endpoints, the repair's own figure) and +0.050 ns of hold after 222
+    buffers, and its route of the changed nets converged. Its first
+    antenna round (1,363 nets, 4,276 diodes) routed the whole design
+    again: 94,626 violations after iteration 0, 711 after iteration 14,
+    where it was stopped, since it could not end before this commit's
+    landing and kept nothing. Since 800787b the ECO stage saves each
+    converged route and keeps snapshots of each round's route; final-14's
+    stage runs on with `flow/eco.tcl` and `flow/eco_common.tcl` of 800787b
+    copied into its copy of the flow, saved its ECO route as round 0, went
+    on from that database in its next run, and was in the first antenna
+    round's `repair_antennas` again at this commit.
+  - Both layouts are checkpointed as they stood (`checkpoints/README.rst`).
+    The base's last finished layout is base-13 (below); no layout of the
+    final revision has reached its final database.
 - Base-26 and final-12 (flow of 46170bf, ECO stage of a7ae718,
   `runs/base-26-layout.rst`): both detailed routes converged (no violation
   after iterations 21 and 22). Base-26's ECO stage took setup on its
@@ -121,8 +129,9 @@ figures and causes):
   at ff against 0.50 and 0.18 ns, latest register 4.380 ns against 3.0 ns
   (base-28b; base-26 and final-14 missed by more); the attempts are in
   `runs/clock-tree-trials.rst` and `runs/final-2-layout.rst`.
-- Antenna: 1,526 nets over a ratio on base-26's converged route, left to
-  the ECO stage's rounds, which have not finished on a full layout.
+- Antenna: 1,363 nets over a ratio on final-14's ECO route (1,526 on
+  base-26's converged route), left to the ECO stage's rounds, which have
+  not finished on a full layout.
 - The sdc derate items (tool reason, above).
 - The rtl check's registers item: it failed on base-13, whose synthesis
   named the flops of unpacked arrays by their bit of a flattened vector;
@@ -131,6 +140,15 @@ figures and causes):
   (`runs/register-names.rst`).
 - Slew and capacitance: judged only on base-13, on the old wire models
   (50,549 pins over 0.5 ns); the design-wide limit is 1.0 ns since ce58b53.
+- `make signoff` from a clean checkout has not run to its end on any
+  commit and was not run at this one. It lays out both revisions from
+  synthesis side by side and stops at the first stage that fails. The
+  stages in question are the base's detailed route (base-28c's had not
+  converged at this commit) and the ECO stage's antenna rounds (not
+  finished on any layout); no placement from an empty build has been
+  routed with 0.20 off met2. A clean checkout of 6b3b854 (0.30 off met2)
+  was reported to stop in the base's first global route with an overflow
+  of 12.
 - CI's time, 4,853 s against 20 minutes, most of it in global placement,
   whose timing-driven repair runs on one core.
 
@@ -183,11 +201,17 @@ Known weaknesses:
   T/2 samples; on a path at delay 0 or 1 about three quarters of the
   decisions are wrong in model runs, whatever the tail, and the interface
   does not state the delays that the block serves.
-- The ECO stage's mends are not all proven on a full layout: the retry
-  after a pin without an access point (DRT-1231, a7ae718) has run only
-  against a stand-in router (`make eco_route_test`), and the global route
-  in each antenna round (954d935) only on the 2,600-cell test block, where
-  the stop that it mends did not occur.
+- The antenna rounds of the ECO stage go on after a stop since 800787b
+  (each converged route saved, each round's route with snapshots). On a
+  full layout only the save of the ECO's own route and a run that went on
+  from it have run (final-14); a round's saved route and the snapshots of
+  a round's route have run only with stand-ins on the 2,600-cell test
+  block (`make eco_rounds_test`). The retry after a pin without an
+  access point (DRT-1231) reads the pin from the router's log since
+  1f24125, since the router's error returns only its id and the earlier
+  retry could never match it; it has run once on a full layout (base-28c's
+  route, which then went on). The whole global route in each antenna round
+  (954d935) reached its detailed route on final-14 without DRT-0352.
 - A layout of the base takes about five hours to its converged route and
   one to two more through the ECO stage on the faster of the machines used,
   and about twice that on the slower, and the final revision longer, so a
@@ -304,7 +328,8 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | `make final_src`, `make final_synth`, `make final_unit` | the final revision: the base sources copied to `build/final/src` with `eco/final.patch` applied (no fuzz or offset allowed), its design description for `signoff/demod_final.toml`, its synthesis, and the unit benches of its new logic (`eco/README.rst`) |
 | `make final_flow`, `make final_check`, `make final_outline` | the final revision's layout and hand-off views in `build/final/build/flow/` by the copied flow and Makefile, in the base's outline, macro places and pins; its reset, scan, floorplan and clock checks; and its outline, rows, keep-out, macros and every pin shape against the base's final database (`scripts/compare_outline.py`, report in `build/final/compare_outline.rst`) |
 | `make route_snapshots_test` | the route and ECO stages' snapshots on a 2,600-cell block in `build/route_snapshots/`: a capped run, one-step runs that go on with the router's schedule, convergence, a truncated snapshot and a new key (`tests/cases/route_snapshots/run.sh`, a few minutes) |
-| `make eco_route_test` | the ECO stage's detailed route after a pin without an access point (DRT-1231) on a routed snapshot that `make route_snapshots_test` leaves, with the router replaced by a stand-in that stops as it does (`tests/cases/eco_route/run.sh`, under a minute) |
+| `make eco_route_test` | the route and ECO stages' detailed route after a pin without an access point (DRT-1231) on a routed snapshot that `make route_snapshots_test` leaves, with the router replaced by a stand-in that stops as it does (`tests/cases/eco_route/run.sh`, under a minute) |
+| `make eco_rounds_test` | the ECO stage's antenna rounds going on after a stop, on the same snapshot, with stand-ins for the antenna check, the diodes, the global route and the router (`tests/cases/eco_rounds/run.sh`, seconds) |
 | `make compare_outline_test` | the comparison on the cases of `tests/cases/compare_outline`: equal dumps pass, a moved pin and a taller die fail |
 | `python3 -m tests.model` | the model's self-tests |
 | `python3 scripts/make_cases.py` | rewrites `tests/cases/` from the model |
