@@ -67,10 +67,19 @@ proc eco_route {run_folder next retries continue_file kept minutes args} {
     set history [file dirname $run_folder]/history.txt
     set transcript [file dirname $run_folder]/router.log
     set tries 0
-    while {[catch {tee -file $transcript [list snapshot_route $run_folder $kept $next $minutes {*}$args]} \
-        result]} {
-        # The router's error returns only its id (DRT-1231), and its text goes to the log: the call's
-        # transcript holds it.
+    # The router's error returns only its id (DRT-1231), and its text goes to the log: a stepped call's
+    # transcript holds it. A call from the stage's input is not transcribed, since detailed_route_counted
+    # redirects the log itself and OpenROAD allows one redirect at a time (UTL-0102, final-14's first
+    # antenna round from round 0): a bare DRT-1231 there stops the stage, and its next run goes on from
+    # the newest snapshot, where the retry reads the pin.
+    file delete $transcript
+    while {[catch {
+        if {$next > 0} {
+            tee -file $transcript [list snapshot_route $run_folder $kept $next $minutes {*}$args]
+        } else {
+            snapshot_route $run_folder $kept $next $minutes {*}$args
+        }
+    } result]} {
         set message $result
         if {$result eq "DRT-1231" && [file exists $transcript]} {
             set channel [open $transcript]

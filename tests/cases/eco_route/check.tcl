@@ -115,8 +115,8 @@ set failing_pin nosuch_inst/A
 report unknown [expr {[catch {eco_route $work/eco/run-1 0 2 $work/eco/continue 2 0} message]
     && [string match "*no instance nosuch_inst*" $message]}] $message
 
-# 7. The real router's error returns only its id and logs its text: the pin is read from the call's
-# transcript (router.log beside the run folders), and the instance loses its wires.
+# 7. The real router's error returns only its id and logs its text: in a stepped run the pin is read from
+# the call's transcript (router.log beside the run folders), and the instance loses its wires.
 wired_instance
 set failing_pin $name/$pin
 proc snapshot_route {run_folder kept next minutes args} {
@@ -129,9 +129,21 @@ proc snapshot_route {run_folder kept next minutes args} {
 }
 file mkdir $work/eco7/run-1
 set calls 0
-set result [eco_route $work/eco7/run-1 0 2 $work/eco7/continue 2 0]
+set result [eco_route $work/eco7/run-1 3 2 $work/eco7/continue 2 0]
 set channel [open $work/eco7/history.txt]
 set history [read $channel]
 close $channel
-report logged [expr {$result eq {0 1} && $calls == 2 && $seen eq {}
-    && [string match "*DRT-1231 at $name/$pin*" $history]}] "result $result, calls $calls, wired $seen"
+report logged [expr {$result eq {-1 retry} && $calls == 1 && [wired_nets $target] eq {}
+    && [string match "*DRT-1231 at $name/$pin*" $history]}] "result $result, calls $calls"
+
+# 8. From the stage's input the call redirects the log itself, as detailed_route_counted does, and must
+# not meet a redirect of eco_route's (UTL-0102).
+proc snapshot_route {run_folder kept next minutes args} {
+    utl::teeStringBegin
+    utl::info DRT 199 "  Number of violations = 0."
+    set log [utl::teeStringEnd]
+    return {0 1}
+}
+file mkdir $work/eco8/run-1
+report nested [expr {![catch {eco_route $work/eco8/run-1 0 2 $work/eco8/continue 2 0} result]
+    && $result eq {0 1}}] "result $result"

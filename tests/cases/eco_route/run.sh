@@ -12,6 +12,6 @@ ROUTED_DB=$routed openroad -threads 1 -exit -no_init tests/cases/eco_route/check
     || fail "openroad, see $WORK/check.log"
 grep '^CASE ' "$WORK/check.log"
 cases=$(grep -c '^CASE .* ok' "$WORK/check.log" || true)
-[ "$cases" = 8 ] || fail "$cases of 8 cases ok, see $WORK/check.log"
+[ "$cases" = 9 ] || fail "$cases of 9 cases ok, see $WORK/check.log"
 ! grep -q '^CASE .* FAIL' "$WORK/check.log" || fail "a case failed, see $WORK/check.log"
 echo "eco_route: pass"
