@@ -297,7 +297,8 @@ reads the pin from the router's log (OpenROAD's ``tee`` into
 retry from the route stage. Its next run took the wires off the
 instance's six nets, saved the snapshot again, and the run after it
 counted 59,514 violations on it and left 46,504 after iteration 4 (40
-minutes). The stage stood idle for about 55 minutes between the stop and
+minutes) and 40,076 after iteration 5; the next run counted 40,098 on that
+snapshot and left 34,420 after iteration 6. The stage stood idle for about 55 minutes between the stop and
 the first change.
 
 The violations after iteration 3 (the router's report, 20,197 markers
@@ -315,7 +316,14 @@ route as ``10_eco.round-0.odb`` and began the first antenna round (1,363
 nets, 2,179 pins). It was stopped at 02:50 UTC in that round's
 ``repair_antennas`` and made again: the new run read ``10_eco.round-0.odb``
 ("eco: goes on with antenna round 1") and its antenna check found the same
-1,363 nets, so the ECO route was not made again. The round went on from
-there, and both layouts were archived (``checkpoints/README.rst``): base-28c
+1,363 nets, so the ECO route was not made again. Its ``repair_antennas``
+took 6 minutes (46 before) and its global route about 20, and the stage
+then stopped at 03:21 UTC on UTL-0102 ("Unable to start new log redirect
+while another is active"): the transcript that 1f24125 wraps round the
+route enclosed ``detailed_route_counted``, which redirects the log itself,
+and OpenROAD allows one redirect at a time. The same would have stopped the
+route stage from its input. f3b33e9 transcribes only stepped calls. The
+stop was found at 03:40 UTC, too late to run the round again before this
+landing. Both layouts were archived (``checkpoints/README.rst``): base-28c
 with the snapshot after iteration 5 (40,098 violations counted on it),
 final-14 with its converged route and ``10_eco.round-0.odb``.

@@ -768,7 +768,7 @@ standard-cell area.
      - -38.1 on the second global route
      - -0.103 on the second global route
      - 0 after 22 and 24 extra rounds
-     - 141,864 after iteration 0 (1 hour 55 minutes), 59,445 after 3 (75 minutes), 46,504 after 4 (40 minutes)
+     - 141,864 after iteration 0 (1 hour 55 minutes), 59,445 after 3 (75 minutes), 46,504 after 4 (40 minutes), 40,076 after 5, 34,420 after 6
      - 43.5% utilization with the tree
      - base-28-layout.rst
 

@@ -79,9 +79,10 @@ Layouts:
   - Base-28c (the same tree database, 0.20 off met2 since 90c5784): no
     overflow in either global route, -0.536 ns (TNS -38.1) and hold
     -0.103 ns on the second. Its detailed route had 141,864 violations
-    after iteration 0, 59,445 after iteration 3, 46,504 after iteration 4
-    and 40,098 on the snapshot after iteration 5, most of them in `u_trl`'s
-    clusters, and was in iteration 6 at this commit. Its route from a
+    after iteration 0, 59,445 after iteration 3, 46,504 after iteration 4,
+    40,076 after iteration 5 and 34,420 after iteration 6, most of them in
+    `u_trl`'s clusters, and was in iteration 7 at this commit (the
+    checkpoint holds the snapshot after iteration 5). Its route from a
     snapshot stopped on a pin without an access point (DRT-1231) until
     1f24125 gave the route stage the retry that reads the pin from the
     router's log.
@@ -98,9 +99,10 @@ Layouts:
     landing and kept nothing. Since 800787b the ECO stage saves each
     converged route and keeps snapshots of each round's route; final-14's
     stage runs on with `flow/eco.tcl` and `flow/eco_common.tcl` of 800787b
-    copied into its copy of the flow, saved its ECO route as round 0, went
-    on from that database in its next run, and was in the first antenna
-    round's `repair_antennas` again at this commit.
+    copied into its copy of the flow, saved its ECO route as round 0 and
+    went on from that database in its next run, whose first antenna round
+    stopped after its global route on UTL-0102, a fault of 1f24125 that
+    f3b33e9 mends; the round has not been run again.
   - Both layouts are checkpointed as they stood (`checkpoints/README.rst`).
     The base's last finished layout is base-13 (below); no layout of the
     final revision has reached its final database.
@@ -206,7 +208,10 @@ Known weaknesses:
   full layout only the save of the ECO's own route and a run that went on
   from it have run (final-14); a round's saved route and the snapshots of
   a round's route have run only with stand-ins on the 2,600-cell test
-  block (`make eco_rounds_test`). The retry after a pin without an
+  block (`make eco_rounds_test`). A bare DRT-1231 in a route from a
+  stage's input still stops the stage (its next run goes on from the
+  newest snapshot, where the retry serves), since that call cannot be
+  transcribed (f3b33e9). The retry after a pin without an
   access point (DRT-1231) reads the pin from the router's log since
   1f24125, since the router's error returns only its id and the earlier
   retry could never match it; it has run once on a full layout (base-28c's
